@@ -72,8 +72,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+
+# Setup reads about 0.6 ns worse on global-route parasitics than after extraction, and repair here is slow, so it
+# is bounded and the rest is left to the repair on the extracted layout. The tree's repair already left 0.05 ns of
+# hold margin, so hold repair here only mends what the routed wires changed.
+repair_timing -setup -repair_tns 10 -max_iterations 400 -verbose
+repair_timing -hold -hold_margin 0.02 -max_iterations 400 -max_buffer_percent 1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt

@@ -15,7 +15,9 @@ def digest(paths, variables, command):
             total.update(hashlib.sha256(handle.read()).digest())
     for name in variables:
         total.update(f"{name}={os.environ.get(name, '')}\0".encode())
-    total.update("\0".join(command).encode())
+    # The checkout's own path stays out of the digest, so that a result is kept in another checkout of the same files.
+    root = os.getcwd()
+    total.update("\0".join(word.replace(root, ".") for word in command).encode())
     return total.hexdigest()
 
 
