@@ -9,7 +9,7 @@ CORES ?= 6
 -include flow.mk
 -include flow_back.mk
 
-.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad ci signoff
+.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad ci power-sources-check signoff
 
 # TEST CASES
 cases:
@@ -56,16 +56,25 @@ scan-check-bad:
 # The function checks run on cores 0-6 while the flow takes cores 7-14.
 ci:
 	$(MAKE) cases-check xcheck
-	set -o pipefail; ( taskset -c 0-6 $(SIGNOFF) run signoff/ace.toml --only lock,design,bench,mutants -j 7 \
+	set -o pipefail; ( taskset -c 0-6 $(SIGNOFF) run signoff/ace.toml --only lock,design,bench,coverage,mutants -j 7 \
 	  --out build/signoff/ci-function 2>&1 | tee build/ci-function.log ) & function=$$!; \
 	$(MAKE) ci-flow 2>&1 | tee build/ci-flow.log; flow=$$?; \
 	wait $$function; status=$$?; \
 	echo "function exit $$status, flow exit $$flow"; test $$status -eq 0 -a $$flow -eq 0
 	@echo "ci: 4 passed, 0 failed"
 
+# IR FEED POINTS
+# signoff/ace.sources.toml must hold the crossings of the final database's TopMetal1 straps.
+power-sources-check:
+	mkdir -p build/power_sources
+	ODB=build/flow_back/final/ace.odb OUT=build/power_sources/sources.toml timeout 600 openroad -no_init -no_splash \
+	  -exit scripts/power_sources.tcl > build/power_sources/sources.log 2>&1
+	diff signoff/ace.sources.toml build/power_sources/sources.toml
+
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run, then the project's own checks on the final database. It takes hours.
 signoff:
 	$(MAKE) flow-signoff
+	$(MAKE) power-sources-check
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
 	$(MAKE) xcheck xcheck-synth

@@ -1,4 +1,4 @@
-include = "signoff/ace.limits.toml"
+include = ["signoff/ace.limits.toml", "signoff/ace.sources.toml"]
 design = "design.json"
 
 [files]
