@@ -121,12 +121,19 @@ type is in bits [63:60]. Bits not named below are reserved and must be zero, and
      - Band start
      - rows minus one [9:0], record count [25:16]
      - none
+   * - 5
+     - Restart
+     - none
+     - none
 
 Packets are carried out in the order received. A packet is malformed, and sets the malformed-packet error, when its
-type is not listed, when a register write or band start has data words, when an edge or aperture packet has no data
-word, when a data word would go to an index above 511, or when a register write names an unlisted address or a band
+type is not listed, when a register write, band start or Restart has data words, when an edge or aperture
+packet has no data word, when a data word would go to an index above 511, or when a register write names an unlisted address or a band
 start has a record count above 512. ACE then drops the rest of that packet, up to its last word, but keeps every
 write that came before the fault. A register write or band start whose header lacks pkt_last is not carried out.
+
+A Restart packet is one header word with pkt_last set. It marks a packet boundary for the packet receiver after a
+reset (see Resets). Taken in normal operation it does nothing.
 
 Edge records
 ~~~~~~~~~~~~
@@ -135,6 +142,13 @@ A band has up to 512 edge records, with indices 0 to record count minus one. The
 goes to bank i mod 2, at address i div 2. Within each bank the records must be in sweep order, so on every row the
 pixel x of the active records does not decrease with the index. A crossing that breaks this order is sorted
 correctly while it is within reach of the sorter, and may otherwise become a late crossing.
+
+Each bank is read by its own stepper lane at one record per clk_core cycle, active or not, and the fill cannot pass
+a pixel until both lanes have given their crossings up to it. The host must therefore keep inactive records short
+between crossings. Between two consecutive crossings of one bank, the lane may read at most K = 32 inactive
+records. The count runs across row ends (from the bank's last crossing on band row y to its first crossing on a
+later row) and starts at the band start (up to the bank's first crossing). The host meets this rule by cutting
+shorter bands. A band that breaks it can lose pixel beats, and every lost beat sets the FIFO overflow error.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +200,8 @@ Aperture records
 ~~~~~~~~~~~~~~~~
 
 Aperture numbers 1 to 511 name records in the aperture memory for the whole frame. Number 0 means no aperture. A
-record written to number 0 is stored and never read.
+record written to number 0 is stored and never read. An aperture keeps one number in every band in which it has
+edges, and two apertures of one frame never share a number, so a frame holds at most 511 apertures.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +222,12 @@ record written to number 0 is stored and never read.
      - reserved
      -
 
-The result of a closing blob reads the record of its first aperture. The host must not rewrite a record while a blob
-that overlaps its aperture can still close. If it does, the result uses either the old or the new record.
+The result of a closing blob reads the record of its first aperture. The read is made when the core starts to form
+the result, which can be any time after the blob closes, because a result waits while res_ready holds back the
+results before it. A number can therefore be given to a new aperture, and its record rewritten, only after
+sts_busy has been seen low after the last row of the frame that used it. sts_busy is then low only when every blob
+has closed and every result has left, so every read of the old record has been made. A record rewritten earlier
+can give a result that uses the new record.
 
 Registers
 ---------
@@ -250,10 +269,9 @@ crossings at pixels up to p if the count is above 0, and 0 if it is not. An aper
 its opening crossing's pixel up to the pixel before its closing crossing's pixel. A pixel on which one aperture closes
 and another opens is a web pixel.
 
-Crossings at the same pixel from the same bank are applied in index order. The order of crossings at the same pixel
-from different banks is free in this release. For a closing and an opening crossing, such a web pixel is either 0 or
-the opening aperture's number. Two openings from different banks on one pixel mean overlapping apertures, which the
-host must not send.
+At one pixel the opening crossings are applied before the closing crossings, whatever their banks and indices. A
+web pixel therefore has the opening aperture's number. The host must not send two opening crossings on one pixel,
+because they mean overlapping apertures. Closing crossings on one pixel give the same map in any order.
 
 Pixel path
 ----------
@@ -431,24 +449,69 @@ Errors
 Resets
 ------
 
-Both resets are asserted asynchronously and released through synchronizers. Each must be held low for at least
-50 ns (four clk_pix cycles, which is also more than four clk_core cycles), with both clocks running at its release.
+rst_core_n belongs to clk_core and rst_pix_n to clk_pix. Each reset is asserted asynchronously in its own domain, so
+every flop of that domain is reset together, and each is released there through a synchronizer. Each reset also
+reaches the other domain through a two-flop synchronizer, for its assertion as well as its release, and acts there
+at that domain's clock edges. A reset of one domain alone therefore changes nothing in the other domain before an
+edge of the other domain's clock, and no port takes a transfer while the logic behind it is in reset.
+
+Each reset must be held low for at least 50 ns, with both clocks running. The table gives the delays in cycles of
+each clock, counted from the first edge of that clock after the reset pin changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+     - Starts
+     - Ends
+   * - rst_core_n
+     - pkt_ready and res_valid low, every clk_core register at its reset value
+     - at the assertion
+     - 3 clk_core cycles after the release
+   * - rst_core_n
+     - pixel input drops beats, pixel FIFO write side empty
+     - D1 clk_pix cycles after the assertion
+     - D2 clk_pix cycles after the release
+   * - rst_pix_n
+     - pixel input drops beats, every clk_pix register at its reset value
+     - at the assertion
+     - 3 clk_pix cycles after the release
+   * - rst_pix_n
+     - pkt_ready low, core path state cleared, pixel FIFO read side empty
+     - D3 clk_core cycles after the assertion
+     - D4 clk_core cycles after the release
+
+The figures D1 to D4 are set by the synchronizers and the pipelines that each reset clears, and the 50 ns minimum
+covers them.
 
 - Core reset (rst_core_n). Every core register returns to its reset value, including the registers, the sticky
-  errors, sts_row, the band state, the labels and the result FIFO. pkt_ready and res_valid are low from the
-  assertion until three clk_core cycles after the release. The reload request is set.
-- Pixel reset (rst_pix_n). The pixel input drops beats from the assertion until three clk_pix cycles after the release.
-  The core abandons the row in progress, discards the band state and every open blob, and sets the reload request,
-  because the edge records were stepped in place and the rows no longer line up. pkt_ready is low from the assertion
-  until three clk_core cycles after the release, and a packet in progress is lost. The registers, the sticky errors,
-  sts_row and results already formed (including a record whose first beat has left) are kept.
-- Either reset empties the pixel FIFO on both sides.
+  errors, sts_row, the band state, the labels and the result FIFO. The reload request is set.
+- Pixel reset (rst_pix_n). The core abandons the row in progress, discards the band state and every open blob, and
+  sets the reload request, because the edge records were stepped in place and the rows no longer line up. A packet
+  in progress is lost. The registers, the sticky errors, sts_row and results already formed (including a record
+  whose first beat has left) are kept.
+- Either reset empties the pixel FIFO on both sides, and the FIFO never passes a word that was written before the
+  reset or not written at all.
+
+Under a pixel reset alone, pkt_ready falls at a clk_core edge. A word that the host saw accepted (pkt_valid and
+pkt_ready high at a clk_core edge) was then taken by the core. Under a core reset pkt_ready falls at the assertion,
+and the words in flight are lost with the rest of the core state.
+
+**Packets after a reset.** The host DMA can still be delivering the rest of a packet that the reset cut, and further
+packets queued behind it. From the release of either reset the packet receiver therefore drops every word up to and
+including the first word with pkt_last, and then drops whole packets until it takes a Restart packet (a single word
+with pkt_last and type 5). Dropped words set no error and are not carried out, and pkt_ready stays high for
+them as in normal flow control. After a reset the host sends two Restart packets, then its register writes,
+edge and aperture records and band start. The first Restart is dropped when no cut packet remains, and the second is
+then taken. When the tail of a cut packet remains, it ends the first drop phase, the first Restart is taken and the
+second does nothing.
 
 While the reload request is set, the core drops every pixel beat. It takes beats again from the first pix_sof beat
 that it sees while a band is active, so after a reset the host loads a band, sends its band start and then starts a
-frame. The edge and aperture memories are not cleared by a reset. A reset that is asserted during a memory access can still
-corrupt the word being accessed, because the macros have no reset, so after either reset the host loads the edge
-records of the band and the aperture records that later results will read again.
+frame. The edge and aperture memories are not cleared by a reset. A reset that is asserted during a memory access
+can still corrupt the word being accessed, because the macros have no reset, so after either reset the host loads
+the edge records of the band and the aperture records that later results will read again.
 
 Shared resources
 ----------------
