@@ -148,9 +148,22 @@ FIFO and makes the core abandon its row, band state and open blobs, because the 
 and rows no longer line up. It keeps the registers, the sticky errors, sts_row and results already formed. Either
 reset sets the reload request.
 
-clk_core has one ``rst_sync`` for its own reset (``u_rst_core``) and one for the combined reset (``u_rst_path_core``),
-and clk_pix has one for the combined reset (``u_rst_path_pix``). Assertion is asynchronous and needs no clock. Release
-takes the two synchronizer stages, and a port register adds one more cycle before the port accepts traffic. The
+Each reset is asserted asynchronously only in its own domain, where every flop is reset together, and is released
+there through ``rst_sync``. It reaches the other domain through a two-flop synchronizer for its assertion as well as
+its release, and acts there at that domain's clock edges. A pixel reset alone therefore lowers pkt_ready and clears
+the core's path state at a clk_core edge, so a word that the host saw accepted was taken by ``pkt_rx``, and no flop
+of either domain samples a flop that the other domain's reset clears in mid-cycle. The pixel FIFO's two sides are
+cleared at different times, and the FIFO must never pass an unwritten or stale word to ``run_cut`` in between.
+
+After either reset ``pkt_rx`` is in a drop state. It drops words up to and including the first word with pkt_last,
+then drops whole packets until it takes a Restart packet, with pkt_ready high and no error. A pixel reset alone puts
+it in this state too, because the core abandons the band state anyway, and the registers written before the reset
+are kept. The host's sequence of two Restart packets after a reset is given in the ACE interface, Resets.
+
+The cycle figures from each pin to its effect in each domain (D1 to D4 in the ACE interface, Resets) follow from the
+synchronizers and the pipelines that each reset clears, and are given with the RTL. The release sequence in the own
+domain is as follows. Release takes the two synchronizer stages, and a port register adds one more cycle before the
+port accepts traffic. The
 minimum length that the interface gives is set so that the pulse spans the whole release sequence of the slower clock
 plus one cycle, because a release that falls in the first stage's recovery window resolves one cycle late.
 
@@ -176,6 +189,28 @@ or late crossing.
 
 **Stepper.** A band has up to 512 records, 256 per lane, so one pass over a row takes 256 cycles plus the pipeline. The
 stepper runs ahead of the fill, held back by the sorter's slots and the one-row limit.
+
+**Inactive records.** A lane reads every live record of its bank on every row, one per cycle, and a record that is not
+active on the row gives no crossing. While a lane reads inactive records its frontier stands still, and the fill
+stops at the group of the lane's last crossing. ``run_cut`` then lives on the groups between it and that crossing and
+on the 16-word pixel FIFO, at 1.4375 core cycles a beat at the sensor's rate. The tightest case is mid-row:
+
+- The fill is at most L = 16 groups ahead of ``run_cut``.
+- The other lane can fill the sorter with crossings beyond the stalled lane's frontier while three or more slots are
+  free. The stalled lane then inserts alone into the last two slots, so its last crossing lies at most about two
+  groups beyond the fill.
+- ``run_cut`` can therefore wait 16 + 2 + 16 = 34 beats, or 34 x 1.4375 = 48.9 cycles, before a beat is lost.
+- From the read of the next active record to ``run_cut``'s use of its group the pipeline takes about 8 cycles: two
+  for the edge memory read, one in the lane's crossing queue, one for insertion, one for the registered head flag,
+  one in the retire queue, one for the expected-map FIFO and one in ``run_cut``.
+
+That leaves 48.9 - 8 = 40 cycles, so 40 inactive records. At a row end there is more room. Once both lanes have given
+their last crossings of row y, the fill may finish that row, and ``run_cut`` has the expected-map FIFO, the groups of
+the crossings still in the sorter (about 22 with one crossing per group) and the pixel FIFO, 16 + 22 + 16 = 54 beats
+or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
+the mid-row case, because the lanes join the band only then. We set K = 32 inactive records (ACE interface, Edge
+records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start. The
+figure is an estimate until the testbench sweeps the inactive count at the real clocks.
 
 **Fill.** ``span_fill`` spends one cycle on a group with one to four crossings, one cycle on two empty groups in a
 row, and one cycle on an empty group whose neighbour holds a crossing. Crossings reach it at two per cycle at most,
@@ -249,9 +284,16 @@ slot stores x, the closing bit, the aperture number and the row parity.
 
 - **Key.** The key is {parity differs from the fill's row parity, x}, 13 bits. Crossings of the next row therefore sort
   behind the current row, and nothing is cleared at a row boundary.
-- **Order at equal keys.** Each compare is a kept ``xsort_cmp``, the carry-out of slot_key + ~new_key + cin with cin
-  tied low. A new crossing goes ahead of a slot only when its key is strictly lower, so equal keys keep their order of
-  arrival. Two per slot compare against the two new crossings and one compares the new pair, 2 x 24 + 1 = 49 in all.
+- **Order at equal keys.** Each compare is a kept ``xsort_cmp``, the carry-out of slot_key + ~new_key + cin. With
+  cin high the new crossing goes ahead of an equal key. The base drives cin from new_opening AND slot_closing, so a
+  new crossing goes ahead of a slot when its key is lower, or equal with the new crossing opening and the slot
+  closing. The pair compare applies the same rule between the two new crossings (lane 1 goes first when its key is
+  lower, or equal with lane 1 opening and lane 0 closing). Two per slot compare against the two new crossings and one
+  compares the new pair, 2 x 24 + 1 = 49 in all. Other equal keys keep their order of arrival.
+- **Why the order is fixed.** A crossing at pixel x retires only when both lane frontiers are above x, and each bank
+  is in sweep order, so both lanes have given every crossing at x before any of them retires. Every crossing at one
+  pixel is then in the sorter together, openings ahead of closings, whichever lane stalled. The forced retirement of
+  an overflow is the only exception, and it sets its error.
 - **Insertion.** Both lanes insert while three or more slots are free. With two or fewer free, only the lane with the
   lower frontier inserts, so the lagging lane can always advance. A lane that has left the fill's row may fill at most
   half of the slots with next-row crossings.
@@ -700,9 +742,11 @@ ECO readiness
 -------------
 
 **ECO 1** changes the sorter's tie rule so that at equal x a closing crossing retires before an opening one. Every
-comparator is the kept ``xsort_cmp`` with its carry input tied low. ECO 1 drives cin of each from new_closing AND
-slot_opening (for the pair compare, lane 1 closing AND lane 0 opening). That is 49 two-input gates at 24 slots, and the change
-stays inside the sorter region. To leave room for it the base keeps at least 0.3 ns of setup slack on the compare
+comparator is the kept ``xsort_cmp``, and in the base its carry input is new_opening AND slot_closing (for the pair
+compare, lane 1 opening AND lane 0 closing). ECO 1 swaps this to new_closing AND slot_opening (lane 1 closing AND lane
+0 opening). The 49 gates are already placed beside their comparators, so the ECO changes the polarity of their two
+inputs rather than adding logic, about 49 replaced cells and a few inverters at 24 slots, and the change stays inside
+the sorter region. To leave room for it the base keeps at least 0.3 ns of setup slack on the compare
 paths at slow, and the sorter region stays at or below 60% local density.
 
 **ECO 2** adds a bridge flag and a saturating two-bit count of the distinct apertures a blob touches. The base
