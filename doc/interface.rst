@@ -143,12 +143,15 @@ goes to bank i mod 2, at address i div 2. Within each bank the records must be i
 pixel x of the active records does not decrease with the index. A crossing that breaks this order is sorted
 correctly while it is within reach of the sorter, and may otherwise become a late crossing.
 
-Each bank is read by its own stepper lane at one record per clk_core cycle, active or not, and the fill cannot pass
-a pixel until both lanes have given their crossings up to it. The host must therefore keep inactive records short
-between crossings. Between two consecutive crossings of one bank, the lane may read at most K = 32 inactive
-records. The count runs across row ends (from the bank's last crossing on band row y to its first crossing on a
-later row) and starts at the band start (up to the bank's first crossing). The host meets this rule by cutting
-shorter bands. A band that breaks it can lose pixel beats, and every lost beat sets the FIFO overflow error.
+Each bank is read by its own stepper lane, one record per clk_core cycle. On the band's first row a lane reads every
+record of its bank, and on a later row y the records from the first to the last whose last row is at least y. A
+record read on a row on which it is not active gives no crossing, and the fill cannot pass a pixel until both lanes
+have given their crossings up to it. Between two consecutive crossings of one bank, the lane may therefore read at
+most K = 32 inactive records. The count runs across row ends and on into the next band. Records that a lane reads
+on a row before its first crossing of that row are not counted when the bank gave no crossing on the row before, or
+when the row is the first of the first band after a reload request, because the lane then reads them a full row
+ahead of the fill. The host meets this rule by cutting shorter bands. A band that breaks it can lose pixel beats,
+and every lost beat sets the FIFO overflow error.
 
 .. list-table::
    :header-rows: 1

@@ -208,7 +208,9 @@ That leaves 48.9 - 8 = 40 cycles, so 40 inactive records. At a row end there is 
 their last crossings of row y, the fill may finish that row, and ``run_cut`` has the expected-map FIFO, the groups of
 the crossings still in the sorter (about 22 with one crossing per group) and the pixel FIFO, 16 + 22 + 16 = 54 beats
 or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
-the mid-row case, because the lanes join the band only then. We set K = 32 inactive records (ACE interface, Edge
+the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the lane
+starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
+crossing a full row ahead of the fill, and the interface leaves those reads out of the count. We set K = 32 inactive records (ACE interface, Edge
 records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start. The
 figure is an estimate until the testbench sweeps the inactive count at the real clocks.
 
