@@ -1,4 +1,3 @@
-import itertools
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -12,6 +11,7 @@ RECORDS = 512
 LABELS = 256
 RUNS_PER_HALF = 256
 ROW_RELEASE = 2  # rows a label stays held after its blob closes or loses a merge
+INACTIVE_LIMIT = 32  # inactive records a lane may read between two crossings of its bank
 
 # STICKY ERROR BITS
 ERR_FIFO = 1 << 0
@@ -27,6 +27,7 @@ PKT_REGISTER = 1
 PKT_EDGES = 2
 PKT_APERTURES = 3
 PKT_BAND = 4
+PKT_RESTART = 5
 REG_THRESHOLD = 0x00
 REG_ERR_CLEAR = 0x01
 
@@ -198,14 +199,20 @@ def sweep_order(records, rows):
 
 
 def dummy_edge():
+    """A record that is not yet active on any band row, so a lane reads it on every row."""
     return Edge(x=0, slope=0, first_row=1023, last_row=1023, closing=0, aperture=1)
+
+
+def dead_edge():
+    """A record that is never active and lies past its last row after row 0, so a lane reads it on row 0 only."""
+    return Edge(x=0, slope=0, first_row=1, last_row=0, closing=0, aperture=1)
 
 
 def deal(bank0, bank1):
     """Interleave two banks into index order (index i goes to bank i mod 2), padding the shorter one."""
     count = max(len(bank0), len(bank1))
-    bank0 = bank0 + [dummy_edge() for _ in range(count - len(bank0))]
-    bank1 = bank1 + [dummy_edge() for _ in range(count - len(bank1))]
+    bank0 = bank0 + [dead_edge() for _ in range(count - len(bank0))]
+    bank1 = bank1 + [dead_edge() for _ in range(count - len(bank1))]
     return [r for pair in zip(bank0, bank1) for r in pair]
 
 
@@ -247,6 +254,10 @@ def band_start(rows, count):
     return [header(PKT_BAND, (count & 0x3FF) << 16 | ((rows - 1) & 0x3FF))]
 
 
+def restart():
+    return [header(PKT_RESTART)]
+
+
 def edge_packet(first, records):
     return [header(PKT_EDGES, first & 0x1FF)] + [r.encode() for r in records]
 
@@ -264,14 +275,18 @@ def with_last(packets):
 
 
 def parse_packets(words):
+    """Packets as the receiver takes them from its reset on, so the stream must open with two Restart packets."""
     state = {
         "threshold": [],  # (band starts seen before the write, value)
         "apertures": {},
         "bands": [],  # dicts with rows, count and the edge writes loaded for that band
         "errors": 0,
+        "dropped": 0,  # words dropped after the reset
     }
     writes = []
     position = 0
+    started = set()  # aperture numbers named by the edge records of bands already started
+    drop = "tail"
 
     def skip_to_last(k):
         while not (words[k] >> 64) & 1:
@@ -284,7 +299,31 @@ def parse_packets(words):
         data = word & ((1 << 64) - 1)
         kind = data >> 60
 
-        if kind == PKT_REGISTER:
+        # DROP STATE AFTER THE RESET
+        if drop == "tail":
+            end = skip_to_last(position)
+            state["dropped"] += end - position
+            position = end
+            drop = "packets"
+            continue
+        if drop == "packets":
+            if kind == PKT_RESTART and last:
+                drop = None
+                position += 1
+            else:
+                end = skip_to_last(position)
+                state["dropped"] += end - position
+                position = end
+            continue
+
+        if kind == PKT_RESTART:
+            if not last:
+                state["errors"] |= ERR_MALFORMED
+                position = skip_to_last(position)
+                continue
+            position += 1
+
+        elif kind == PKT_REGISTER:
             address = (data >> 48) & 0xFF
             value = data & 0xFFFFFFFF
             if not last or address not in (REG_THRESHOLD, REG_ERR_CLEAR):
@@ -319,6 +358,8 @@ def parse_packets(words):
                 else:
                     if index == 0:
                         raise ModelError("aperture 0 is not a record")
+                    if index in started:
+                        raise ModelError(f"aperture {index} is written after a band that uses it has started")
                     state["apertures"][index] = ApertureRecord.decode(payload)
                 index += 1
                 k += 1
@@ -334,6 +375,7 @@ def parse_packets(words):
                 position = skip_to_last(position)
                 continue
             state["bands"].append({"rows": rows, "count": count, "writes": writes})
+            started |= {r.aperture for _, r in writes if r.first_row <= min(r.last_row, rows - 1)}
             writes = []
             position += 1
 
@@ -341,6 +383,8 @@ def parse_packets(words):
             state["errors"] |= ERR_MALFORMED
             position = skip_to_last(position)
 
+    if drop is not None:
+        raise ModelError("the packet stream never leaves the drop state of the reset")
     return state
 
 
@@ -361,80 +405,30 @@ def _apply(order, count, current):
     return value, count, current
 
 
-def _merged(first, second, prefer_closing):
-    order = []
-    i = j = 0
-    while i < len(first) or j < len(second):
-        if i == len(first):
-            order.append(second[j])
-            j += 1
-        elif j == len(second):
-            order.append(first[i])
-            i += 1
-        elif first[i][0] != second[j][0] and second[j][0] == prefer_closing:
-            order.append(second[j])
-            j += 1
-        else:
-            order.append(first[i])
-            i += 1
-    return order
-
-
-def _interleavings(first, second):
-    n = len(first) + len(second)
-    for slots in itertools.combinations(range(n), len(first)):
-        order = []
-        i = j = 0
-        for k in range(n):
-            if k in slots:
-                order.append(first[i])
-                i += 1
-            else:
-                order.append(second[j])
-                j += 1
-        yield order
-
-
 def expected_row(crossings):
-    """Expected aperture of every pixel with closing-first and opening-first order between banks.
+    """Expected aperture of every pixel. crossings holds (pixel, bank, address, closing, aperture).
 
-    crossings holds (pixel, bank, address, closing, aperture). Returns both maps; they differ only on web
-    pixels whose order the interface leaves free.
+    At one pixel the openings are applied first and then the closings, whatever their banks.
     """
-    close_first = np.zeros(WIDTH, dtype=np.int64)
-    open_first = np.zeros(WIDTH, dtype=np.int64)
+    expected = np.zeros(WIDTH, dtype=np.int64)
     count = current = 0
     previous = 0
     by_pixel = {}
-    for pixel, bank, address, closing, aperture in crossings:
-        by_pixel.setdefault(pixel, []).append((bank, address, closing, aperture))
+    for pixel, _, _, closing, aperture in crossings:
+        by_pixel.setdefault(pixel, []).append((closing, aperture))
 
     for pixel in sorted(by_pixel):
-        fill = current if count else 0
-        close_first[previous:pixel] = fill
-        open_first[previous:pixel] = fill
+        expected[previous:pixel] = current if count else 0
         group = by_pixel[pixel]
-        banks = [[(c, a) for b, _, c, a in sorted(group) if b == bank] for bank in (0, 1)]
-
-        value_close, count_close, current_close = _apply(_merged(banks[0], banks[1], 1), count, current)
-        value_open, _, _ = _apply(_merged(banks[0], banks[1], 0), count, current)
-        if len(group) > 12:
-            raise ModelError(f"too many crossings on pixel {pixel}")
-        outcomes = {_apply(order, count, current) for order in _interleavings(banks[0], banks[1])}
-        if len({(c, a) for _, c, a in outcomes}) > 1:
-            raise ModelError(f"order of crossings on pixel {pixel} changes the rest of the row")
-        if {v for v, _, _ in outcomes} - {value_close, value_open}:
-            raise ModelError(f"pixel {pixel} has more than two possible values")
-
-        close_first[pixel] = value_close
-        open_first[pixel] = value_open
-        count, current = count_close, current_close
+        openings = [c for c in group if not c[0]]
+        if len(openings) > 1:
+            raise ModelError(f"apertures {sorted(a for _, a in openings)} open on one pixel {pixel}")
+        value, count, current = _apply(openings + [c for c in group if c[0]], count, current)
+        expected[pixel] = value
         previous = pixel + 1
 
-    fill = current if count else 0
-    close_first[previous:] = fill
-    open_first[previous:] = fill
-    return close_first, open_first
+    expected[previous:] = current if count else 0
+    return expected
 
 
 def band_crossings(records, row):
@@ -446,15 +440,32 @@ def band_crossings(records, row):
     return crossings
 
 
+def web_row(crossings):
+    """Pixels on which one aperture closes and another opens."""
+    webs = np.zeros(WIDTH, dtype=bool)
+    closing = {}
+    opening = {}
+    for pixel, _, _, is_closing, aperture in crossings:
+        (closing if is_closing else opening).setdefault(pixel, set()).add(aperture)
+    for pixel, numbers in opening.items():
+        if closing.get(pixel, set()) - numbers:
+            webs[pixel] = True
+    return webs
+
+
 def host_expected(bands, rows):
+    """Expected map of the case rows, and its web pixels."""
     expected = np.zeros((rows, WIDTH), dtype=np.int64)
+    webs = np.zeros((rows, WIDTH), dtype=bool)
     row = 0
     for records, band_rows in bands:
         working = [Edge(**vars(r)) for r in records]
         for y in range(band_rows):
-            expected[row] = expected_row(band_crossings(working, y))[0]
+            crossings = band_crossings(working, y)
+            expected[row] = expected_row(crossings)
+            webs[row] = web_row(crossings)
             row += 1
-    return expected
+    return expected, webs
 
 
 # PIXEL PATH
@@ -533,12 +544,11 @@ def result_record(blob, apertures):
 
 
 class Labeler:
-    def __init__(self, variants):
-        self.variants = variants
+    def __init__(self):
         self.parent = {}
-        self.blobs = {}  # root -> list of Blob, one per variant
+        self.blobs = {}  # root -> Blob
         self.previous = []  # (start, end, blob id) of the previous row
-        self.results = [[] for _ in range(variants)]
+        self.results = []
         self.next_id = 0
         self.labels = {}  # label usage, blob id -> (row allocated, row released or None)
         self.row = 0
@@ -568,12 +578,10 @@ class Labeler:
                 roots.add(self.find(previous[j][2]))
                 j += 1
 
-            features = []
-            for v in range(self.variants):
-                e = expected[v][start:end + 1]
-                features.append(Blob(area=end - start + 1, x_sum=(start + end) * (end - start + 1) // 2,
-                                     y_sum=y * (end - start + 1), overlap=int((e != 0).sum()),
-                                     apertures=set(int(a) for a in np.unique(e) if a), last_row=y))
+            e = expected[start:end + 1]
+            features = Blob(area=end - start + 1, x_sum=(start + end) * (end - start + 1) // 2,
+                            y_sum=y * (end - start + 1), overlap=int((e != 0).sum()),
+                            apertures=set(int(a) for a in np.unique(e) if a), last_row=y)
 
             if not roots:
                 root = self.next_id
@@ -586,12 +594,10 @@ class Labeler:
                 root = ordered[0]
                 for other in ordered[1:]:
                     self.parent[other] = root
-                    for v in range(self.variants):
-                        self.blobs[root][v].add(self.blobs[other][v])
+                    self.blobs[root].add(self.blobs[other])
                     del self.blobs[other]
                     self.labels[other][1] = self.row + ROW_RELEASE
-                for v in range(self.variants):
-                    self.blobs[root][v].add(features[v])
+                self.blobs[root].add(features)
             current.append((start, end, root))
 
         live = {self.find(i) for _, _, i in current}
@@ -605,8 +611,7 @@ class Labeler:
         self.row += 1
 
     def close(self, root):
-        for v in range(self.variants):
-            self.results[v].append(self.blobs[root][v])
+        self.results.append(self.blobs[root])
         del self.blobs[root]
         self.labels[root][1] = self.row + ROW_RELEASE
 
@@ -617,18 +622,106 @@ class Labeler:
 
 @dataclass
 class Outcome:
-    results: list  # 128-bit records, closing first on free web pixels
-    alternative: list  # opening first on free web pixels
-    lit_free: int  # lit pixels whose expected aperture the interface leaves free
+    results: list  # 128-bit records
     errors: int  # sts_err[6:0] at the end
     rows: int  # rows taken by the core
     label_overflow: str  # "none", "possible" or "certain"
     blobs: int
     max_runs: int
     max_labels: int
+    worst_inactive: int  # most inactive records a lane read between two crossings
 
 
-def run(packet_words, pixel_words):
+def lane_reads(records, rows):
+    """Records that each lane reads on each band row, as (row, bank, index) in read order.
+
+    On row 0 a lane reads every record of its bank. On a later row y it reads from the first to the last record of
+    its bank whose last row is at least y, because a record past its last row is never active again.
+    """
+    reads = []
+    for bank in (0, 1):
+        indices = list(range(bank, len(records), 2))
+        for y in range(rows):
+            live = indices if y == 0 else [i for i in indices if records[i].last_row >= y]
+            if not live:
+                continue
+            reads += [(y, bank, i) for i in range(live[0], live[-1] + 1, 2)]
+    return reads
+
+
+def check_inactive(records, rows, limit=INACTIVE_LIMIT, carry=None):
+    """Band rule on the inactive records that a lane reads between two crossings of its bank.
+
+    The count runs across row ends and on into the next band (carry, one entry per bank, returned for that band).
+    None means that the lane is a full row ahead of the fill, after a row without a crossing of its bank or on the
+    first band after a reload, so it is not counted until the lane's next crossing. Returns the worst count per
+    bank and the carry.
+    """
+    count = list(carry) if carry is not None else [None, None]
+    worst = [0, 0]
+    by_row = {}
+    for y, bank, i in lane_reads(records, rows):
+        by_row.setdefault((bank, y), []).append(i)
+    for bank in (0, 1):
+        for y in range(rows):
+            crossed = False
+            for i in by_row.get((bank, y), []):
+                if records[i].active(y):
+                    count[bank] = 0
+                    crossed = True
+                elif count[bank] is not None:
+                    count[bank] += 1
+                    worst[bank] = max(worst[bank], count[bank])
+                    if count[bank] > limit:
+                        raise ModelError(f"bank {bank} reads {count[bank]} inactive records between two crossings, "
+                                         f"up to record {i} on band row {y}, above the limit of {limit}")
+            if not crossed:
+                count[bank] = None
+    return worst, count
+
+
+def aperture_regions(rows):
+    """Number of 4-connected regions that each aperture number covers in a frame's expected map."""
+    parent = {}
+
+    def find(k):
+        while parent[k] != k:
+            parent[k] = parent[parent[k]]
+            k = parent[k]
+        return k
+
+    previous = []
+    for y, row in enumerate(rows):
+        bounds = np.concatenate(([0], np.flatnonzero(np.diff(row)) + 1, [WIDTH]))
+        current = []
+        for start, end in zip(bounds[:-1], bounds[1:]):
+            number = int(row[start])
+            if number:
+                key = (y, int(start))
+                parent[key] = key
+                current.append((int(start), int(end) - 1, number, key))
+        for start, end, number, key in current:
+            for p_start, p_end, p_number, p_key in previous:
+                if p_number == number and p_start <= end and start <= p_end:
+                    parent[find(key)] = find(p_key)
+        previous = current
+
+    regions = {}
+    for key in parent:
+        root = find(key)
+        number = int(rows[root[0]][root[1]])
+        regions.setdefault(number, set()).add(root)
+    return {number: len(roots) for number, roots in regions.items()}
+
+
+def check_frame_numbers(rows, frame):
+    for number, count in aperture_regions(rows).items():
+        if count > 1:
+            raise ModelError(f"aperture number {number} names {count} separate apertures in frame {frame}")
+
+
+def run(packet_words, pixel_words, host_rules=True):
+    """Results of a packet stream and a pixel stream. host_rules=False lets a band break the inactive-record rule."""
     state = parse_packets(packet_words)
     errors = state["errors"]
 
@@ -646,11 +739,15 @@ def run(packet_words, pixel_words):
     band_row = 0
     reload = True
     frame_row = 0
+    frame = -1
+    frame_map = []
     taken = 0
-    labeler = Labeler(2)
-    lit_free = 0
+    labeler = Labeler()
+    worst_inactive = 0
+    carry = None
 
     def next_band():
+        nonlocal worst_inactive, carry
         if not band_queue:
             return None
         number, entry = band_queue.pop(0)
@@ -660,6 +757,8 @@ def run(packet_words, pixel_words):
         records = half[:entry["count"]]
         if any(r is None for r in records):
             raise ModelError(f"band {number} uses an edge record that was never written")
+        worst, carry = check_inactive(records, entry["rows"], INACTIVE_LIMIT if host_rules else 1 << 20, carry)
+        worst_inactive = max([worst_inactive] + worst)
         return {"records": records, "rows": entry["rows"]}
 
     for frame_start, beats in split_rows(pixel_words):
@@ -670,12 +769,17 @@ def run(packet_words, pixel_words):
                 if not reload:
                     errors |= ERR_LATE_BAND
                 reload = True
+                carry = None
                 continue
         if reload:
             if not frame_start:
                 continue
             reload = False
         if frame_start:
+            if frame_map:
+                check_frame_numbers(frame_map, frame)
+            frame += 1
+            frame_map = []
             frame_row = 0
 
         if len(beats) != BEATS_PER_ROW:
@@ -685,14 +789,16 @@ def run(packet_words, pixel_words):
         lit[len(beats) * PIXELS_PER_BEAT:] = False
 
         expected = expected_row(band_crossings(band["records"], band_row))
-        lit_free += int((lit & (expected[0] != expected[1])).sum())
+        frame_map.append(expected)
         labeler.take_row(lit, expected, frame_row, frame_start)
 
         band_row += 1
         frame_row = (frame_row + 1) & 0xFFFF
         taken += 1
 
-    results = [[result_record(b, state["apertures"]) for b in variant] for variant in labeler.results]
+    if frame_map:
+        check_frame_numbers(frame_map, frame)
+    results = [result_record(b, state["apertures"]) for b in labeler.results]
 
     if labeler.max_runs > RUNS_PER_HALF or labeler.max_live > LABELS:
         label_overflow = "certain"
@@ -702,6 +808,5 @@ def run(packet_words, pixel_words):
     else:
         label_overflow = "none"
 
-    return Outcome(results=results[0], alternative=results[1], lit_free=lit_free, errors=errors, rows=taken,
-                   label_overflow=label_overflow, blobs=len(results[0]), max_runs=labeler.max_runs,
-                   max_labels=labeler.max_labels)
+    return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
+                   max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive)

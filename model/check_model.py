@@ -29,7 +29,7 @@ def pixel_rows(rows, frames=(0,), beats=None):
 
 
 def simple_case(edges, rows, apertures, extra=()):
-    packets = [ace.register_write(ace.REG_THRESHOLD, 0x80)]
+    packets = [ace.restart(), ace.restart(), ace.register_write(ace.REG_THRESHOLD, 0x80)]
     for number, record in apertures.items():
         packets.append(ace.aperture_packet(number, [record]))
     packets += list(extra)
@@ -74,34 +74,41 @@ def check_stepping():
 # EXPECTED MAP
 
 def check_expected_map():
-    single, _ = ace.expected_row([crossing(10, 0, 0, 0, 5), crossing(20, 1, 0, 1, 5)])
+    single = ace.expected_row([crossing(10, 0, 0, 0, 5), crossing(20, 1, 0, 1, 5)])
     assert single[9] == 0 and (single[10:20] == 5).all() and single[20] == 0
 
-    nested, _ = ace.expected_row([crossing(10, 0, 0, 0, 1), crossing(15, 1, 0, 0, 2),
-                                crossing(20, 0, 1, 1, 2), crossing(25, 1, 1, 1, 1)])
+    nested = ace.expected_row([crossing(10, 0, 0, 0, 1), crossing(15, 1, 0, 0, 2),
+                               crossing(20, 0, 1, 1, 2), crossing(25, 1, 1, 1, 1)])
     assert (nested[10:15] == 1).all() and (nested[15:25] == 2).all() and nested[25] == 0
 
-    # close and open on one pixel from two banks
-    close_first, open_first = ace.expected_row([crossing(10, 0, 0, 0, 3), crossing(30, 1, 0, 1, 3),
-                                              crossing(30, 0, 1, 0, 4), crossing(40, 1, 1, 1, 4)])
-    assert close_first[30] == 0 and open_first[30] == 4
-    assert close_first[29] == 3 and close_first[31] == 4 and open_first[31] == 4
+    # a web pixel takes the opening aperture, from either bank and in either index order
+    for order in ([crossing(30, 1, 0, 1, 3), crossing(30, 0, 1, 0, 4)],
+                  [crossing(30, 0, 1, 0, 4), crossing(30, 1, 0, 1, 3)],
+                  [crossing(30, 0, 1, 1, 3), crossing(30, 0, 2, 0, 4)]):
+        web = ace.expected_row([crossing(10, 0, 0, 0, 3)] + order + [crossing(40, 1, 1, 1, 4)])
+        assert web[29] == 3 and web[30] == 4 and web[31] == 4 and web[40] == 0
+        assert ace.web_row([crossing(10, 0, 0, 0, 3)] + order).nonzero()[0].tolist() == [30]
 
-    # the same two in one bank follow index order
-    both = ace.expected_row([crossing(10, 1, 0, 0, 3), crossing(30, 0, 0, 0, 4),
-                           crossing(30, 0, 1, 1, 3), crossing(40, 1, 1, 1, 4)])
-    assert both[0][30] == 4 and both[1][30] == 4
+    # an aperture that opens and closes on one pixel leaves it at 0, and a closing on its own opening pixel too
+    empty = ace.expected_row([crossing(10, 0, 0, 1, 6), crossing(10, 1, 0, 0, 6)])
+    assert empty[10] == 0 and empty[11] == 0 and not ace.web_row([crossing(10, 0, 0, 1, 6),
+                                                                  crossing(10, 1, 0, 0, 6)]).any()
+
+    # two closings on one pixel give one map in either order
+    inner = [crossing(5, 0, 0, 0, 1), crossing(8, 1, 0, 0, 2)]
+    closings = [crossing(20, 0, 1, 1, 2), crossing(20, 1, 1, 1, 1)]
+    assert (ace.expected_row(inner + closings) == ace.expected_row(inner + closings[::-1])).all()
 
     deep = [crossing(k, k % 2, k // 2, 0, 100 + k) for k in range(17)]
     deep += [crossing(50 + k, (17 + k) % 2, (17 + k) // 2, 1, 116 - k) for k in range(17)]
-    count_held, _ = ace.expected_row(deep)
+    count_held = ace.expected_row(deep)
     assert count_held[16] == 116 and count_held[63] == 116
     assert count_held[64] == 0 and count_held[66] == 0
 
-    open_end, _ = ace.expected_row([crossing(4090, 0, 0, 0, 9)])
+    open_end = ace.expected_row([crossing(4090, 0, 0, 0, 9)])
     assert (open_end[4090:] == 9).all() and open_end[4089] == 0
 
-    stray_close, _ = ace.expected_row([crossing(5, 0, 0, 1, 2), crossing(8, 1, 0, 0, 2)])
+    stray_close = ace.expected_row([crossing(5, 0, 0, 1, 2), crossing(8, 1, 0, 0, 2)])
     assert stray_close[5] == 0 and stray_close[7] == 0 and stray_close[8] == 2
 
 
@@ -168,8 +175,63 @@ def check_packets():
     assert state["apertures"][511] == ace.ApertureRecord(4, 5, 6) and 512 not in state["apertures"]
     assert [b["rows"] for b in state["bands"]] == [2]
 
-    cleared = ace.parse_packets(ace.with_last([[ace.header(9)], ace.register_write(ace.REG_ERR_CLEAR, 0x7F & ace.ERR_MALFORMED)]))
+    cleared = ace.parse_packets(ace.with_last([ace.restart(), ace.restart(), [ace.header(9)],
+                                               ace.register_write(ace.REG_ERR_CLEAR, 0x7F & ace.ERR_MALFORMED)]))
     assert cleared["errors"] == 0
+
+
+# RESTART AFTER A RESET
+
+def check_restart():
+    junk = 0x1111_2222_3333_4444
+    threshold = ace.register_write(ace.REG_THRESHOLD, 0x40)
+
+    # the tail of a cut packet ends the first drop phase, the first Restart is taken and the second does nothing
+    tail = [junk, junk | 1 << 64]
+    stale = ace.with_last([ace.aperture_packet(7, [ace.ApertureRecord(1, 2, 3)]), ace.register_write(0x00, 0x11)])
+    state = ace.parse_packets(tail + stale + ace.with_last([ace.restart(), ace.restart(), threshold]))
+    assert state["dropped"] == 2 + len(stale) and state["threshold"] == [(0, 0x40)]
+    assert state["apertures"] == {} and state["errors"] == 0
+
+    # with no cut packet the first Restart is dropped and the second taken
+    state = ace.parse_packets(ace.with_last([ace.restart(), ace.restart(), threshold]))
+    assert state["dropped"] == 1 and state["threshold"] == [(0, 0x40)]
+
+    # a Restart with a data word is malformed in normal operation and no Restart while dropping
+    state = ace.parse_packets(ace.with_last([ace.restart(), ace.restart(), ace.restart() + [junk], threshold]))
+    assert state["errors"] == ace.ERR_MALFORMED and state["threshold"] == [(0, 0x40)]
+    state = ace.parse_packets(ace.with_last([ace.restart(), ace.restart() + [junk], ace.restart(), threshold]))
+    assert state["dropped"] == 3 and state["errors"] == 0 and state["threshold"] == [(0, 0x40)]
+
+
+# BAND RULE ON INACTIVE RECORDS
+
+def pads_behind(inactive, rows, pattern_rows):
+    """Bank 0 gives one crossing near the row end on the pattern rows, after a run of not yet active records."""
+    waiting = [ace.Edge(ace.fixed(100.0 + 8 * k), 0, pattern_rows, rows - 1, 0, 10 + k) for k in range(inactive)]
+    crossing_record = ace.Edge(ace.fixed(4000.0), 0, 0, pattern_rows - 1, 0, 9)
+    return ace.deal(waiting + [crossing_record], [])
+
+
+def check_band_rule():
+    limit = ace.INACTIVE_LIMIT
+
+    # across a row end bank 0 reads exactly the limit, and bank 1 only dead padding on row 0
+    worst, carry = ace.check_inactive(pads_behind(limit, 4, 3), 4)
+    assert worst == [limit, 0]
+
+    # a row without a crossing of the bank lets its next row start uncounted
+    quiet = [ace.dummy_edge() for _ in range(limit)] + [ace.Edge(ace.fixed(4000.0), 0, 0, 0, 0, 9)]
+    assert ace.check_inactive(ace.deal(quiet, []), 6)[0] == [limit, 0]
+    worst, _ = ace.check_inactive(ace.deal([ace.dummy_edge() for _ in range(3 * limit)], []), 3)
+    assert worst == [0, 0]
+
+    # the count runs on into the next band
+    leading = [ace.Edge(ace.fixed(100.0), 0, 0, 1, 0, 9)] + [ace.dummy_edge() for _ in range(limit - 4)]
+    _, carry = ace.check_inactive(ace.deal(leading, []), 2)
+    assert carry[0] == limit - 4
+    assert ace.check_inactive(ace.deal([ace.dummy_edge() for _ in range(4)] + [ace.Edge(0, 0, 0, 0, 0, 9)], []),
+                              1, carry=carry)[0][0] == limit
 
 
 # STIMULUS THE MODEL REFUSES
@@ -189,11 +251,29 @@ def check_refusals():
     crossed = [ace.Edge(ace.fixed(10.0), ace.fixed(4.0), 0, 9, 0, 1), ace.Edge(ace.fixed(30.0), 0, 0, 9, 0, 2)]
     assert refused(lambda: ace.sweep_order(crossed, 10))
     assert refused(lambda: ace.expected_row([crossing(10, 0, 0, 0, 1), crossing(10, 1, 0, 0, 2)]))
+    assert refused(lambda: ace.expected_row([crossing(10, 0, 0, 0, 1), crossing(10, 0, 1, 0, 2)]))
+
+    # one inactive record above the limit
+    assert refused(lambda: ace.check_inactive(pads_behind(ace.INACTIVE_LIMIT + 1, 4, 3), 4))
+
+    # two separate apertures with one number in a frame, and a record written after its band started
+    twins = [ace.Edge(ace.fixed(10.0), 0, 0, 1, 0, 5), ace.Edge(ace.fixed(20.0), 0, 0, 1, 1, 5),
+             ace.Edge(ace.fixed(40.0), 0, 0, 1, 0, 5), ace.Edge(ace.fixed(50.0), 0, 0, 1, 1, 5)]
+    record = ace.ApertureRecord(20, 0, 0)
+    assert refused(lambda: ace.run(simple_case(twins, 2, {5: record}), pixel_rows([[], []])))
+    assert not refused(lambda: ace.run(simple_case(twins[:2], 2, {5: record}), pixel_rows([[], []])))
+    late = simple_case(twins[:2], 2, {}) + ace.with_last([ace.aperture_packet(5, [record])])
+    assert refused(lambda: ace.parse_packets(late))
+    early = simple_case(twins[:2], 2, {}) + ace.with_last([ace.aperture_packet(6, [record])])
+    assert not refused(lambda: ace.parse_packets(early))
+
+    # a stream that never leaves the reset drop state
+    assert refused(lambda: ace.parse_packets(ace.with_last([ace.restart(), ace.register_write(0x00, 1)])))
 
 
 def main():
     checks = [check_edge_fields, check_stepping, check_expected_map, check_result, check_saturation,
-              check_blobs, check_packets, check_refusals]
+              check_blobs, check_packets, check_restart, check_band_rule, check_refusals]
     for check in checks:
         check()
     print(f"model checks passed: {len(checks)}")

@@ -15,7 +15,7 @@ NO_EVENT = 0xFFFFFFFF
 
 FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
-FLAG_ALTERNATIVE = 1 << 2
+FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 
 
 class Case:
@@ -38,6 +38,8 @@ class Case:
         self.event = NO_EVENT
         self.records = []
         self.expected = None
+        self.webs = None
+        self.outside = 0  # errors expected from a band that breaks the inactive-record rule on purpose
 
     def add(self, edges):
         self.edges += edges
@@ -48,16 +50,38 @@ class Case:
     # HOST VIEW
 
     def plan(self):
+        """Records of every band. A band given by rows alone is cut shorter where it breaks the inactive-record rule."""
         assert sum(rows for _, rows, _ in self.bands) == self.rows
+        limit = ace.INACTIVE_LIMIT if not self.outside else 1 << 20
+        cut = []
         self.records = []
+        carry = None
         for first, rows, explicit in self.bands:
-            records = explicit
-            if records is None:
-                records = ace.sweep_order(ace.band_edges(self.edges, first, rows), rows)
-            ace.check_sweep(records, rows)
-            assert len(records) <= ace.RECORDS
-            self.records.append(records)
-        self.expected = ace.host_expected(list(zip(self.records, [b[1] for b in self.bands])), self.rows)
+            if explicit is not None:
+                ace.check_sweep(explicit, rows)
+                _, carry = ace.check_inactive(explicit, rows, limit, carry)
+                cut.append((first, rows, explicit))
+                self.records.append(explicit)
+                continue
+            start = first
+            while start < first + rows:
+                for length in range(first + rows - start, 0, -1):
+                    records = ace.sweep_order(ace.band_edges(self.edges, start, length), length)
+                    try:
+                        _, next_carry = ace.check_inactive(records, length, limit, carry)
+                        break
+                    except ace.ModelError:
+                        if length == 1:
+                            raise
+                ace.check_sweep(records, length)
+                assert len(records) <= ace.RECORDS
+                cut.append((start, length, None))
+                self.records.append(records)
+                carry = next_carry
+                start += length
+        self.bands = cut
+        self.expected, self.webs = ace.host_expected(list(zip(self.records, [b[1] for b in self.bands])),
+                                                     self.rows)
         return self.expected
 
     def frame_rows(self):
@@ -77,8 +101,8 @@ class Case:
     # LIT MAP
 
     def paint(self, numbers, dx=0, dy=0):
-        """Light the expected pixels of some apertures, moved by (dx, dy)."""
-        mask = np.isin(self.expected, list(numbers))
+        """Light the expected pixels of some apertures, moved by (dx, dy). Web pixels stay dark, as under a web."""
+        mask = np.isin(self.expected, list(numbers)) & ~self.webs
         moved = np.zeros_like(mask)
         src = mask[max(0, -dy):self.rows - max(0, dy), max(0, -dx):ace.WIDTH - max(0, dx)]
         moved[max(0, dy):max(0, dy) + src.shape[0], max(0, dx):max(0, dx) + src.shape[1]] = src
@@ -90,7 +114,9 @@ class Case:
     # OUTPUT
 
     def packets(self):
-        packets = [ace.register_write(ace.REG_THRESHOLD, self.threshold)] if self.header_words is None \
+        # The receiver is in its reset drop state at the start, and two Restart packets leave it.
+        packets = [ace.restart(), ace.restart()]
+        packets += [ace.register_write(ace.REG_THRESHOLD, self.threshold)] if self.header_words is None \
             else [self.header_words]
         table = self.aperture_table()
         numbers = [n for n in sorted(table) if n not in self.skip_apertures]
@@ -136,13 +162,13 @@ class Case:
                 beats.append(sof << 65 | sol << 64 | data)
         return beats
 
-    def write(self, errors=0, lit_free=0, loose=None):
+    def write(self, errors=0, loose=None):
+        outside = self.outside
         pkt = self.packets()
         pix = self.pixels()
-        outcome = ace.run(pkt, pix)
+        outcome = ace.run(pkt, pix, host_rules=not outside)
 
         assert outcome.rows == self.rows, (self.name, outcome.rows)
-        assert outcome.lit_free == lit_free, (self.name, outcome.lit_free)
         assert outcome.errors == errors, (self.name, hex(outcome.errors))
         if loose is None:
             assert outcome.label_overflow == "none", (self.name, outcome.label_overflow)
@@ -154,21 +180,19 @@ class Case:
         if loose is not None:
             flags = FLAG_LOOSE
             low, high = loose(outcome)
-        if lit_free:
-            flags |= FLAG_ALTERNATIVE
-            assert sorted(outcome.results) != sorted(outcome.alternative)
+        if outside:
+            flags = FLAG_OUTSIDE
+            errors = outside
 
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "pkt.hex", pkt, 17)
         write_hex(folder / "pix.hex", pix, 17)
         write_hex(folder / "exp.hex", sorted(outcome.results), 32)
-        if lit_free:
-            write_hex(folder / "alt.hex", sorted(outcome.alternative), 32)
         write_hex(folder / "meta.hex", [self.rows, errors, flags, low, high, self.event], 8)
-        print(f"{self.name:10s} rows {self.rows:3d}  beats {len(pix):6d}  packet words {len(pkt):5d}  "
+        print(f"{self.name:14s} rows {self.rows:3d}  beats {len(pix):6d}  packet words {len(pkt):5d}  "
               f"results {len(outcome.results):4d}  bounds {low}..{high}  errors 0x{errors:02x}  "
-              f"runs/row {outcome.max_runs}  labels {outcome.max_labels}")
+              f"runs/row {outcome.max_runs}  labels {outcome.max_labels}  inactive {outcome.worst_inactive}")
         return outcome
 
 
@@ -315,10 +339,10 @@ def lane_hang():
     group2_bank1 = pads(41, 5, 7, [x + 0.5 for x in whole], 40.0, 0.25)
     group2_bank0 = pads(61, 5, 7, [x + 0.5 for x in right], 12.0, 0.25)
 
-    bank0 = ace.band_edges(group1_bank0 + group2_bank0, 0, 9)
-    bank1 = ace.band_edges(group1_bank1 + group2_bank1, 0, 9)
+    # One band for each group, so that no lane reads the other group's records as inactive ones.
     case.add(group1_bank0 + group1_bank1 + group2_bank0 + group2_bank1)
-    case.band(0, 9, ace.deal(bank0, bank1))
+    case.band(0, 5, ace.deal(ace.band_edges(group1_bank0, 0, 5), ace.band_edges(group1_bank1, 0, 5)))
+    case.band(5, 4, ace.deal(ace.band_edges(group2_bank0, 5, 4), ace.band_edges(group2_bank1, 5, 4)))
     expected = case.plan()
 
     case.paint(range(1, 81))
@@ -458,16 +482,19 @@ def errors():
     case = Case("errors", rows=12, threshold=0x90, seed=16)
     case.add(ace.trapezoid(1, 1, 4, 100.0, 130.0))
     case.add(ace.trapezoid(2, 2, 4, 4040.0, 4060.0))
-    case.add(ace.trapezoid(3, 4, 7, 2000.0, 2030.0))
+    case.add(ace.trapezoid(3, 2, 4, 2000.0, 2030.0))
     case.add(ace.trapezoid(510, 6, 8, 3500.0, 3530.0))
     case.add(ace.trapezoid(511, 6, 8, 4060.0, 4090.0))
     case.band(0, 6)
 
+    # Band 1 fills all 512 records. The fillers are never active and come first, where the lanes read them on
+    # band row 0 a full row ahead of the fill, because band 0 ends with a row without crossings.
     band1 = ace.band_edges(case.edges, 6, 6)
     last = [r for r in band1 if r.aperture == 511]
     others = ace.sweep_order([r for r in band1 if r.aperture != 511], 6)
     assert len(others) % 2 == 0 and [r.closing for r in last] == [0, 1]
-    records = others + [ace.dummy_edge() for _ in range(510 - len(others))] + last
+    fillers = [ace.dead_edge() for _ in range(510 - len(others))]
+    records = fillers[:-2] + others + fillers[-2:] + last
     case.band(6, 6, records)
     case.plan()
     case.paint([1, 2, 3, 510, 511])
@@ -551,7 +578,7 @@ def webs():
     case.spot(2, 2, 2010, 2010)
     case.spot(4, 4, 3010, 3010)
     case.spot(2, 2, 3510, 3510)
-    return case.write(lit_free=1)
+    return case.write()
 
 
 def main():
