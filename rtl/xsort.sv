@@ -52,42 +52,54 @@ module xsort #(
     end
 
     // COMPARATORS
-    // Every compare goes through xsort_cmp with cin tied low, so that a later change of the tie rule
-    // only has to drive cin.
+    // cin carries the tie rule: at equal keys a new opening goes ahead of a closing slot, so that every
+    // opening of a pixel retires before its closings whichever lane delivers first. Each compare has its
+    // own cin gate, and a change of the rule only rewires those gates. The pair compare takes lane 1 as
+    // the new crossing.
     logic [13*N-1:0] slot_keys;
+    logic [N-1:0]    tie_ahead0;       // lane 0 opening against a closing slot
+    logic [N-1:0]    tie_ahead1;
+    logic            tie_pair;         // lane 1 opening against a lane 0 closing
     logic [N-1:0]    ahead_of_slot0;   // lane 0 crossing sorts before slot i
     logic [N-1:0]    ahead_of_slot1;
     logic            lane1_first;
 
     for (genvar i = 0; i < N; i++) begin : g_key
         assign slot_keys[13*i +: 13] = {slot[i].parity ^ fill_parity, slot[i].x};
+        assign tie_ahead0[i] = ~xing_closing[0] & slot[i].closing;
+        assign tie_ahead1[i] = ~xing_closing[1] & slot[i].closing;
     end
+
+    assign tie_pair = ~xing_closing[1] & xing_closing[0];
 
     xsort_cmp u_cmp_lane0 [N-1:0] (
         .slot_key(slot_keys),
         .new_key(new_key[0]),
-        .cin(1'b0),
+        .cin(tie_ahead0),
         .cout(ahead_of_slot0)
     );
 
     xsort_cmp u_cmp_lane1 [N-1:0] (
         .slot_key(slot_keys),
         .new_key(new_key[1]),
-        .cin(1'b0),
+        .cin(tie_ahead1),
         .cout(ahead_of_slot1)
     );
 
     xsort_cmp u_cmp_pair (
         .slot_key(new_key[0]),
         .new_key(new_key[1]),
-        .cin(1'b0),
+        .cin(tie_pair),
         .cout(lane1_first)
     );
 
     // RETIREMENT
+    // A slot retires only below both lane bounds. Each lane gives its crossings in sweep order, so its
+    // later ones lie at or above its bound: every crossing of a pixel is in the slots before the first of
+    // them retires, and no new crossing, at a tie or not, goes ahead of a retirable one.
     // Head flags are registered with the slots, from the bounds of the cycle before. Bounds only rise
-    // within a row and a new crossing never sorts ahead of a retirable one, so a set flag is still true
-    // when it is used. This takes the bound compare off the shift select, at one cycle of retire latency.
+    // within a row, so a set flag is still true when it is used. This takes the bound compare off the
+    // shift select, at one cycle of retire latency.
     logic [1:0] head_ready;
     logic [3:0] retirable;
     logic       stuck;

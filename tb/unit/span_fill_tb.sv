@@ -68,8 +68,10 @@ module span_fill_tb;
     always #5 clk = ~clk;
 
     // BANDS
-    // Bank 0 edges sit on even pixels and bank 1 edges on odd ones, and every slope is a whole number
-    // of pixel pairs, so the two banks never meet on one pixel and the map has a single right answer.
+    // In the random bands bank 0 edges sit on even pixels and bank 1 edges on odd ones, and every slope is
+    // a whole number of pixel pairs, so the two banks never meet on one pixel. The web bands put every
+    // opening in bank 0 and every closing in bank 1 on the pixel of the next opening, so each web pixel
+    // takes one crossing from each lane in whatever order the lanes deliver.
     localparam int BANDS = 12;
     localparam int MAX_ROWS = 600;
 
@@ -109,15 +111,18 @@ module span_fill_tb;
     endfunction
 
     // Random edges, rows of abutting apertures with webs (128 openings a row, half of them closing on the
-    // pixel where the next one opens), or clusters of seven crossings in one group.
+    // pixel where the next one opens), clusters of seven crossings in one group, or webs across the banks.
     task automatic build_band(int b);
         int rows;
         int n;
         int per_bank [2];
         int px_list [256];
+        int web_slope;
         rows = (b == 0) ? 3 : $urandom_range(1, 8);
-        band_dense[b] = (b % 3 == 2) ? 1 : ((b % 4 == 3) ? 2 : 0);
-        if (band_dense[b] == 1) begin
+        band_dense[b] = (b % 3 == 2) ? 1 : ((b % 4 == 3) ? 2 : ((b == 1 || b == 9) ? 3 : 0));
+        if (band_dense[b] == 3) begin
+            n = 256;
+        end else if (band_dense[b] == 1) begin
             n = 512;
         end else if (band_dense[b] == 2) begin
             n = 240;
@@ -128,10 +133,17 @@ module span_fill_tb;
         band_count[b] = n;
         per_bank[0] = (n + 1) / 2;
         per_bank[1] = n / 2;
+        web_slope = $urandom_range(0, 6) - 3;
         for (int bank = 0; bank < 2; bank++) begin
             int slope;
             slope = $urandom_range(0, 6) - 3;
-            if (band_dense[b] == 2) begin
+            if (band_dense[b] == 3) begin
+                // aperture k opens in bank 0 and closes in bank 1 where aperture k + 1 opens
+                for (int k = 0; k < per_bank[bank]; k++) begin
+                    records[b][2*k+bank] = make_record(64 + 20 * (k + bank), web_slope, 0, rows - 1, bank,
+                                                       1 + (k % 511));
+                end
+            end else if (band_dense[b] == 2) begin
                 // clusters of seven crossings in one group, four from bank 0 and three from bank 1
                 for (int k = 0; k < per_bank[bank]; k++) begin
                     int cluster;
@@ -223,9 +235,11 @@ module span_fill_tb;
                         end
                     end
                 end
-                // stable merge by pixel: insertion sort keeps bank order within a pixel
+                // by pixel, openings ahead of closings within a pixel
                 for (int i = 1; i < cross_count; i++) begin
-                    for (int j = i; j > 0 && cross_px[j] < cross_px[j-1]; j--) begin
+                    for (int j = i; j > 0 && (cross_px[j] < cross_px[j-1]
+                                              || (cross_px[j] == cross_px[j-1]
+                                                  && cross_closing[j] < cross_closing[j-1])); j--) begin
                         int t;
                         t = cross_px[j]; cross_px[j] = cross_px[j-1]; cross_px[j-1] = t;
                         t = cross_closing[j]; cross_closing[j] = cross_closing[j-1]; cross_closing[j-1] = t;

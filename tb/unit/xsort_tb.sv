@@ -1,4 +1,4 @@
-// Self-checking testbench of the crossing sorter against a stable sort per row.
+// Self-checking testbench of the crossing sorter against a sort per row, openings first at equal x.
 module xsort_tb;
 
     parameter int SLOTS = 32;
@@ -95,8 +95,9 @@ module xsort_tb;
         return 4096;
     endfunction
 
-    // Row contents: mostly random, with runs of equal x, empty rows, and some rows with every pad of
-    // one bank right of the other bank's crossings, more than the slots hold.
+    // Row contents: mostly random, with runs of equal x, rows where both lanes meet on a few pixels, empty
+    // rows, and some rows with every pad of one bank right of the other bank's crossings, more than the
+    // slots hold.
     task automatic build_rows();
         for (int r = 0; r < ROWS; r++) begin
             int kind;
@@ -107,7 +108,11 @@ module xsort_tb;
                 n = $urandom_range(0, SLOTS / 2 - 2);
                 if (kind == 0) n = 0;
                 for (int k = 0; k < n; k++) begin
-                    row_xing[l][r][k].x = (kind == 1 && k > 0) ? row_xing[l][r][k-1].x : $urandom_range(0, 4095);
+                    if (kind == 2) begin
+                        row_xing[l][r][k].x = 1000 + 8 * $urandom_range(0, 3);
+                    end else begin
+                        row_xing[l][r][k].x = (kind == 1 && k > 0) ? row_xing[l][r][k-1].x : $urandom_range(0, 4095);
+                    end
                     row_xing[l][r][k].closing = $urandom_range(0, 1);
                     row_xing[l][r][k].ap = $urandom_range(1, 511);
                 end
@@ -160,7 +165,8 @@ module xsort_tb;
             && lane_pos[l] < row_count[l][lane_row[l]];
     endfunction
 
-    // The sorter must give the stable sort by x of the order in which it took the crossings.
+    // The sorter must give the sort by x, openings ahead of closings at equal x, and otherwise the order in
+    // which it took the crossings.
     task automatic check_row(int r);
         if (sent_count != retired_count) begin
             $display("ERROR row %0d: %0d crossings retired, %0d sent", r, retired_count, sent_count);
@@ -175,6 +181,9 @@ module xsort_tb;
         for (int i = 1; i < sent_count; i++) begin
             for (int j = i; j > 0 && (expected[j].x < expected[j-1].x
                                       || (expected[j].x == expected[j-1].x
+                                          && expected[j].closing < expected[j-1].closing)
+                                      || (expected[j].x == expected[j-1].x
+                                          && expected[j].closing == expected[j-1].closing
                                           && expected[j].order < expected[j-1].order)); j--) begin
                 xing_t t;
                 t = expected[j];
