@@ -567,8 +567,8 @@ def webs():
     def side(n, closing):
         return band[n][closing]
 
-    # The web between 1 and 2 spans the banks and its order is free. The webs between 3 and 4 and
-    # between 5 and 6 lie in one bank, in closing-first and opening-first index order.
+    # The web between 1 and 2 spans the banks. The webs between 3 and 4 and between 5 and 6 lie in one
+    # bank, in closing-first and opening-first index order. Each web pixel takes the opening aperture.
     bank0 = [side(1, 0), side(2, 0), side(3, 1), side(4, 0), side(6, 0), side(5, 1), side(7, 0), side(8, 0)]
     bank1 = [side(1, 1), side(2, 1), side(3, 0), side(4, 1), side(5, 0), side(6, 1), side(7, 1), side(8, 1)]
     case.band(0, 8, ace.deal(bank0, bank1))
@@ -581,8 +581,132 @@ def webs():
     return case.write()
 
 
+# INACTIVE RECORDS
+
+def inactive_band(name, seed, waiting):
+    """Rows 0 to 7 give one crossing per group in groups 448 to 511, all from the last 64 records. Each lane first
+    reads its share of the waiting records, pads of rows 8 to 11, so it reads them between its last crossing of
+    one row and its first crossing of the next."""
+    case = Case(name, rows=14, threshold=0x80, seed=seed)
+    ends = [ace.trapezoid(1 + j, 0, 7, 8 * (448 + 2 * j) + 3.0, 8 * (449 + 2 * j) + 3.0) for j in range(32)]
+    pitch = min(16, 3584 // waiting)
+    pads = [ace.trapezoid(33 + k, 8, 11, 4.0 + pitch * k, 4.0 + pitch * k + pitch // 2) for k in range(waiting)]
+    for edges in ends + pads:
+        case.add(edges)
+
+    # opening edges in bank 0 and closing edges in bank 1
+    bank0 = [ace.band_edges(e, 0, 14)[0] for e in pads + ends]
+    bank1 = [ace.band_edges(e, 0, 14)[1] for e in pads + ends]
+    case.band(0, 14, ace.deal(bank0, bank1))
+    return case
+
+
+def inactive():
+    case = inactive_band("inactive", 19, ace.INACTIVE_LIMIT)
+    case.plan()
+    case.paint(range(1, 33 + ace.INACTIVE_LIMIT))
+    outcome = case.write()
+    assert outcome.worst_inactive == ace.INACTIVE_LIMIT
+    return outcome
+
+
+def inactive_over():
+    case = inactive_band("inactive_over", 20, 224)
+    case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
+    case.plan()
+    assert len(case.records[0]) == ace.RECORDS
+    case.paint(range(1, 33 + 224))
+    outcome = case.write()
+    assert outcome.worst_inactive == 224
+    return outcome
+
+
+# TIE ORDER
+
+def tie_order():
+    """Eight groups of four rows, each with one web pixel where aperture A closes and B opens from different banks.
+    They cover the closing in bank 0 and in bank 1, the closing or the opening reaching the sorter first, and an
+    empty or a nearly full sorter when the second one arrives."""
+    case = Case("tie_order", rows=40, threshold=0x80, seed=21)
+    number = iter(range(1, 400))
+    webs = []
+    first = 0
+    for group in range(8):
+        close_bank = group % 2
+        close_first = (group // 2) % 2 == 0
+        full = group >= 4
+        web = 700 + 400 * group
+        rows = (first + 0, first + 3)
+
+        def pad(left, right):
+            n = next(number)
+            return ace.band_edges(ace.trapezoid(n, rows[0], rows[1], left, right), first, 5)
+
+        a = pad(web - 10.0, web + 0.4)
+        b = pad(web + 0.7, web + 10.0)
+        before = [pad(web - 330.0 + 16 * k, web - 322.0 + 16 * k) for k in range(18 if full else 3)]
+        after = [pad(web + 30.0 + 16 * k, web + 38.0 + 16 * k) for k in range(15 if full else 0)]
+
+        # The early lane gives its web crossing at once, and in a full group then fills the sorter with crossings
+        # beyond the web. The late lane first gives the crossings before the web, so its web crossing arrives
+        # last, into a nearly full sorter when the group is full.
+        early, late = (a, b) if close_first else (b, a)
+        early_records = early + [r for p in after for r in p]
+        late_records = [r for p in before for r in p] + late
+        banks = [None, None]
+        early_bank = close_bank if close_first else 1 - close_bank
+        banks[early_bank] = early_records
+        banks[1 - early_bank] = late_records
+        case.band(first, 5, ace.deal(banks[0], banks[1]))
+        for p in before + after:
+            case.add([ace.HostEdge(p[0].aperture, 0, rows[0], rows[1], p[0].x, 0),
+                      ace.HostEdge(p[0].aperture, 1, rows[0], rows[1], p[1].x, 0)])
+        webs.append((rows, web, b[0].aperture, [p[0].aperture for p in before + after]))
+        first += 5
+    case.plan()
+
+    for (row0, row1), web, opening, cluster in webs:
+        assert (case.expected[row0:row1 + 1, web] == opening).all()
+        case.paint(cluster)
+        case.spot(row0, row1, web, web)
+    return case.write()
+
+
+# APERTURE NUMBERS ACROSS BANDS
+
+def aperture_bands():
+    """Pads that cross the band boundaries keep their numbers. Pads that start in band 2 take new numbers, and their
+    records are loaded while band 1 runs. Pad 30 ends on band 1's last row and closes on band 2's first."""
+    case = Case("aperture_bands", rows=30, threshold=0x80, seed=22)
+    for k in range(6):
+        case.add(ace.trapezoid(1 + k, 6, 14, 300.0 + 200 * k, 340.0 + 200 * k, 0.25 * (k - 2)))
+    for k in range(6):
+        case.add(ace.trapezoid(10 + k, 1, 5, 2000.0 + 60 * k, 2030.0 + 60 * k))
+    case.add(ace.trapezoid(30, 5, 9, 3000.0, 3040.0))
+    for k in range(6):
+        case.add(ace.trapezoid(40 + k, 13, 18, 2000.0 + 60 * k, 2035.0 + 60 * k, -0.5))
+    for k in range(4):
+        case.add(ace.trapezoid(50 + k, 19, 26, 3300.0 + 100 * k, 3350.0 + 100 * k))
+    case.add(ace.trapezoid(60, 8, 25, 3800.0, 3900.0, 0.75, -0.75))
+    case.band(0, 10)
+    case.band(10, 10)
+    case.band(20, 10)
+    case.plan()
+
+    late = list(range(40, 46)) + list(range(50, 54))
+    case.skip_apertures = set(late)
+    table = case.aperture_table()
+    case.after_band[0] = [ace.aperture_packet(40, [table[n] for n in range(40, 46)]),
+                          ace.aperture_packet(50, [table[n] for n in range(50, 54)])]
+    case.paint([1, 2, 3, 4, 5, 6, 10, 11, 12, 13, 14, 15, 30, 40, 41, 42, 43, 44, 45, 50, 51, 52, 53, 60])
+    case.spot(8, 8, 3010, 3030, False)
+    case.spot(20, 21, 3820, 3830, False)
+    return case.write()
+
+
 def main():
-    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, webs):
+    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, webs,
+                  inactive, inactive_over, tie_order, aperture_bands):
         build()
 
 
