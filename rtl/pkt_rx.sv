@@ -29,6 +29,7 @@ module pkt_rx (
     localparam logic [3:0] TYPE_EDGE      = 4'd2;
     localparam logic [3:0] TYPE_APERTURE  = 4'd3;
     localparam logic [3:0] TYPE_BAND      = 4'd4;
+    localparam logic [3:0] TYPE_RESTART   = 4'd5;
 
     // INPUT BUFFER
     // Two entries, head and skid. pkt_ready is the registered "not full" of the next state, so the
@@ -120,7 +121,8 @@ module pkt_rx (
     } state_t;
 
     state_t     state;
-    logic [9:0] index;   // bit 9 set once the packet has run past 511
+    logic [9:0] index;          // bit 9 set once the packet has run past 511
+    logic       restart_wait;   // whole packets are dropped until a Restart is taken
 
     // HEADER DECODE
     logic [3:0] header_type;
@@ -138,6 +140,7 @@ module pkt_rx (
             TYPE_EDGE:      header_bad = head_last;
             TYPE_APERTURE:  header_bad = head_last;
             TYPE_BAND:      header_bad = ~head_last | ~records_legal;
+            TYPE_RESTART:   header_bad = ~head_last;
             default:        header_bad = 1'b1;
         endcase
     end
@@ -145,8 +148,12 @@ module pkt_rx (
     logic at_header;
     logic at_data;
     logic data_bad;
+    logic restart_taken;
 
-    assign at_header = head_valid & (state == EXPECT_HEADER);
+    // A header met while waiting for a Restart is dropped with its packet, with no error.
+    assign at_header = head_valid & (state == EXPECT_HEADER) & ~restart_wait;
+    assign restart_taken = head_valid & (state == EXPECT_HEADER) & restart_wait
+                         & (header_type == TYPE_RESTART) & head_last;
     assign at_data = head_valid & ((state == EDGE_WORDS) | (state == APERTURE_WORDS));
     assign data_bad = index[9];
 
@@ -182,15 +189,17 @@ module pkt_rx (
     end
 
     // STATE UPDATE
+    // A reset leaves the receiver dropping through the first word with pkt_last, because the host may
+    // still be sending the rest of a packet that the reset cut.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= EXPECT_HEADER;
+            state <= DROP_WORDS;
         end else if (pop) begin
             case (state)
                 EXPECT_HEADER: begin
                     if (head_last) begin
                         state <= EXPECT_HEADER;
-                    end else if (header_bad) begin
+                    end else if (header_bad || restart_wait) begin
                         state <= DROP_WORDS;
                     end else if (header_type == TYPE_EDGE) begin
                         state <= EDGE_WORDS;
@@ -211,6 +220,14 @@ module pkt_rx (
                     end
                 end
             endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_wait <= 1'b1;
+        end else if (restart_taken) begin
+            restart_wait <= 1'b0;
         end
     end
 

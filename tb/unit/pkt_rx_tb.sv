@@ -114,6 +114,13 @@ module pkt_rx_tb;
                     expect_event(4, 0, 0);
                 end
             end
+            5: begin
+                // a Restart in normal operation does nothing, and one with data words is malformed
+                data_words = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 2) : 0;
+                if (data_words != 0) begin
+                    expect_event(4, 0, 0);
+                end
+            end
             default: begin
                 data_words = $urandom_range(0, 3);
                 expect_event(4, 0, 0);
@@ -130,6 +137,31 @@ module pkt_rx_tb;
                 expect_event(4, 0, 0);
             end
         end
+    endtask
+
+    // Words that the receiver must drop after a reset: random packets of every type, none of them a
+    // Restart with pkt_last, so nothing of them may be dispatched.
+    task automatic add_dropped_packet();
+        logic [63:0] header;
+        int          data_words;
+        header = random_word();
+        header[63:60] = 4'($urandom_range(0, 6));
+        if ($urandom_range(0, 1) == 0) begin
+            header[55:48] = 8'd0;
+            header[25:16] = 10'($urandom_range(0, 512));
+        end
+        data_words = (header[63:60] == 4'd5) ? $urandom_range(1, 3) : $urandom_range(0, 4);
+        words.push_back({data_words == 0, header});
+        for (int k = 0; k < data_words; k++) begin
+            words.push_back({k == data_words - 1, random_word()});
+        end
+    endtask
+
+    task automatic add_restart();
+        logic [63:0] header;
+        header = 64'd0;
+        header[63:60] = 4'd5;
+        words.push_back({1'b1, header});
     endtask
 
     // CHECK ONE DISPATCHED EVENT
@@ -247,6 +279,10 @@ module pkt_rx_tb;
         end
         rst_n = 1'b1;
 
+        // The host's sequence after a reset: the first Restart ends the drop phase, the second is taken.
+        add_restart();
+        add_restart();
+
         // FULL RATE
         // Edge words with every ready high must be taken one per cycle.
         begin : full_rate
@@ -289,11 +325,17 @@ module pkt_rx_tb;
         end
 
         // RESET IN A PACKET
-        // The rest of a packet cut by the reset is sent again as a fresh packet's words, so nothing of it
-        // may be dispatched as data.
-        ready_percent = 0;
-        begin : reset_cut
+        // The DMA goes on with the rest of the cut packet and the packets queued behind it. The receiver
+        // must drop the tail through its pkt_last, then whole packets until a Restart, at full rate and
+        // with no event or error. A Restart with a data word is not taken.
+        for (int trial = 0; trial < 40; trial++) begin : reset_cut
             logic [63:0] header;
+            int          tail_words;
+            int          start_count;
+            int          start_cycle;
+            int          sent;
+            ready_percent = 0;
+            repeat (2) @(negedge clk);
             header = 64'd0;
             header[63:60] = 4'd3;
             header[8:0] = 9'd7;
@@ -309,17 +351,43 @@ module pkt_rx_tb;
                 $display("ERROR pkt_ready high in reset");
             end
             rst_n = 1'b1;
-            ready_percent = 100;
+            ready_percent = (trial % 2 == 0) ? 100 : 40;
+            valid_percent = (trial % 2 == 0) ? 100 : 60;
             @(negedge clk);
             if (pkt_ready !== 1'b1) begin
                 errors++;
                 $display("ERROR pkt_ready low after reset");
             end
+
+            // odd trials have no cut tail, so the first Restart is the word that ends the drop phase
+            tail_words = (trial % 2 == 0) ? $urandom_range(1, 5) : 0;
+            for (int k = 0; k < tail_words; k++) begin
+                words.push_back({k == tail_words - 1, random_word()});
+            end
+            if (tail_words == 0) add_restart();
+            repeat ($urandom_range(0, 6)) add_dropped_packet();
+            sent = words.size();
+            start_count = accepted;
+            start_cycle = cycles;
+            while (words.size() != 0) @(negedge clk);
+            if (trial % 2 == 0 && accepted - start_count != sent) begin
+                errors++;
+                $display("ERROR %0d of %0d dropped words accepted", accepted - start_count, sent);
+            end
+            if (trial % 2 == 0 && cycles - start_cycle > sent + 2) begin
+                errors++;
+                $display("ERROR %0d dropped words took %0d cycles at full rate", sent, cycles - start_cycle);
+            end
+
+            add_restart();
+            add_restart();
+            header = 64'd0;
             header[63:60] = 4'd1;
             header[55:48] = 8'd0;
-            header[31:0] = 32'h55;
+            header[31:0] = 32'(trial + 32'h55);
             words.push_back({1'b1, header});
-            expect_event(0, 0, 64'h55);
+            expect_event(0, 0, 64'(trial + 32'h55));
+            while (words.size() != 0) @(negedge clk);
             repeat (10) @(negedge clk);
         end
 
