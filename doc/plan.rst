@@ -211,8 +211,34 @@ or 77 cycles, about 69 records after the pipeline. A band start that arrives aft
 the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the lane
 starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
 crossing a full row ahead of the fill, and the interface leaves those reads out of the count. We set K = 32 inactive records (ACE interface, Edge
-records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start. The
-figure is an estimate until the testbench sweeps the inactive count at the real clocks.
+records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start.
+
+We swept the inactive count in the testbench on the RTL at the real clocks (clk_core 8.695 ns, clk_pix 12.5 ns,
+beats back to back at the sensor's rate), with the two patterns of the inactive case and five or six pixel-clock
+phases for each count. The RTL was that of the opening-first sorter, before the Restart change of ``pkt_rx``, which
+leaves the stepper and the fill as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Estimate (records)
+     - Largest count without a lost beat
+     - Smallest count with a lost beat
+   * - Row end: 64 crossings, one per group in groups 448 to 511, before the inactive records
+     - 69
+     - 76 (all phases)
+     - 78 (all phases)
+   * - Mid-row: bank 1 holds 24 crossings beyond bank 0's frontier, bank 0 gives one crossing per group before the
+       inactive records
+     - 40
+     - 50 (all phases)
+     - 51 (three of six phases), 52 (all)
+
+The estimates are below the measured limits by about ten records, so the pipeline and the lead are counted
+conservatively above. K = 32 keeps 18 records of margin on the mid-row pattern, which covers patterns that we did
+not build. The inactive case holds both patterns at exactly K and must pass, and the inactive_over case holds the
+row-end pattern with 224 records per lane and must lose beats.
 
 **Fill.** ``span_fill`` spends one cycle on a group with one to four crossings, one cycle on two empty groups in a
 row, and one cycle on an empty group whose neighbour holds a crossing. Crossings reach it at two per cycle at most,
