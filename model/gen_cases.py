@@ -602,9 +602,27 @@ def inactive_band(name, seed, waiting):
 
 
 def inactive():
+    """The row-end pattern, then the same gap in mid-row, where bank 1 holds the sorter with 24 crossings beyond
+    bank 0's frontier, so bank 0 inserts into the last two slots and stays close ahead of the fill."""
     case = inactive_band("inactive", 19, ace.INACTIVE_LIMIT)
+    case.rows += 14
+    case.lit = np.zeros((case.rows, ace.WIDTH), dtype=bool)
+    number = iter(range(100, 200))
+
+    def pad(left):
+        edges = ace.trapezoid(next(number), 14, 21, left, left + 8.0)
+        case.add(edges)
+        return ace.band_edges(edges, 14, 14)
+
+    dense = [pad(16 * k + 3.0) for k in range(60)]
+    after = pad(1000.0)
+    crowd = [pad(2000.0 + 16 * k) for k in range(12)]
+    bank0 = [r for p in dense for r in p] + [ace.dummy_edge() for _ in range(ace.INACTIVE_LIMIT)] + after
+    bank1 = [r for p in crowd for r in p]
+    bank1 = [ace.dead_edge() for _ in range(len(bank0) - len(bank1))] + bank1
+    case.band(14, 14, ace.deal(bank0, bank1))
     case.plan()
-    case.paint(range(1, 33 + ace.INACTIVE_LIMIT))
+    case.paint(list(range(1, 33 + ace.INACTIVE_LIMIT)) + list(range(100, next(number))))
     outcome = case.write()
     assert outcome.worst_inactive == ace.INACTIVE_LIMIT
     return outcome
