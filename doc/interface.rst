@@ -127,9 +127,9 @@ type is in bits [63:60]. Bits not named below are reserved and must be zero, and
      - none
 
 Packets are carried out in the order received. A packet is malformed, and sets the malformed-packet error, when its
-type is not listed, when a register write, band start or Restart has data words, when an edge or aperture
-packet has no data word, when a data word would go to an index above 511, or when a register write names an unlisted address or a band
-start has a record count above 512. ACE then drops the rest of that packet, up to its last word, but keeps every
+type is not listed, when a register write, band start or Restart has data words, when an edge or aperture packet has
+no data word, when a data word would go to an index above 511, or when a register write names an unlisted address or
+a band start has a record count above 512. ACE then drops the rest of that packet, up to its last word, but keeps every
 write that came before the fault. A register write or band start whose header lacks pkt_last is not carried out.
 
 A Restart packet is one header word with pkt_last set. It marks a packet boundary for the packet receiver after a
@@ -142,16 +142,6 @@ A band has up to 512 edge records, with indices 0 to record count minus one. The
 goes to bank i mod 2, at address i div 2. Within each bank the records must be in sweep order, so on every row the
 pixel x of the active records does not decrease with the index. A crossing that breaks this order is sorted
 correctly while it is within reach of the sorter, and may otherwise become a late crossing.
-
-Each bank is read by its own stepper lane, one record per clk_core cycle. On the band's first row a lane reads every
-record of its bank, and on a later row y the records from the first to the last whose last row is at least y. A
-record read on a row on which it is not active gives no crossing, and the fill cannot pass a pixel until both lanes
-have given their crossings up to it. Between two consecutive crossings of one bank, the lane may therefore read at
-most K = 32 inactive records. The count runs across row ends and on into the next band. Records that a lane reads
-on a row before its first crossing of that row are not counted when the bank gave no crossing on the row before, or
-when the row is the first of the first band after a reload request, because the lane then reads them a full row
-ahead of the fill. The host meets this rule by cutting shorter bands. A band that breaks it can lose pixel beats,
-and every lost beat sets the FIFO overflow error.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +172,16 @@ On band row y (0 for the band's first row), a record with first row <= y <= last
 at pixel px = x[19:8] with its closing bit and aperture number, and its x is then replaced by x + slope, clamped to
 0 and 0xFFFFF. Inactive records are left unchanged.
 
+Each bank is read by its own stepper lane, one record per clk_core cycle. On the band's first row a lane reads every
+record of its bank, and on a later row y the records from the first to the last whose last row is at least y. A
+record read on a row on which it is not active gives no crossing, and the fill cannot pass a pixel until both lanes
+have given their crossings up to it. Between two consecutive crossings of one bank, the lane may therefore read at
+most K = 32 inactive records. The count runs across row ends and on into the next band. Records that a lane reads
+on a row before its first crossing of that row are not counted when the bank gave no crossing on the row before, or
+when the row is the first of the first band after a reload request, because the lane then reads them a full row
+ahead of the fill. The host meets this rule by cutting shorter bands. A band that breaks it can lose pixel beats,
+and every lost beat sets the FIFO overflow error.
+
 Edge records are written into the half of the edge memory that no band uses. A band start makes that half the
 band's. Edge record words that arrive while a band start is pending wait (pkt_ready low) until the pending band
 becomes active, so they never reach a band that is in use.
@@ -204,7 +204,8 @@ Aperture records
 
 Aperture numbers 1 to 511 name records in the aperture memory for the whole frame. Number 0 means no aperture. A
 record written to number 0 is stored and never read. An aperture keeps one number in every band in which it has
-edges, and two apertures of one frame never share a number, so a frame holds at most 511 apertures.
+edges, and two apertures of one frame never share a number, so a frame holds at most 511 apertures. The record of
+an aperture must be written before the band start of the first band in which the aperture has edges.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,12 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   that lost a union keeps its parent pointer until the second row swap after the union, when no half of the
   row-run memory can still name it.
 - ``blob_match`` reads a closed blob's feature record, with priority over ``blob_acc``, then the aperture record of
-  its first aperture. Three radix-4 dividers (``div_radix4``) form the centroids and the area ratio.
+  its first aperture. Three radix-4 dividers (``div_radix4``) form the centroids and the area ratio. It serves one
+  blob at a time and reads the aperture record in the cycle the feature record arrives, and it takes the next closed
+  blob only when ``res_tx`` has accepted the result. res_ready held low therefore delays the aperture read of every
+  later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low (ACE
+  interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
+  until the result is formed.
 - ``res_tx`` holds the result FIFO and sends each record as two 64-bit beats.
 
 Clock gates, synchronizers and SRAMs sit behind the wrappers ``clk_gate`` (sg13g2_slgcp_1), ``sync_2ff``,
