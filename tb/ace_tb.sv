@@ -11,6 +11,14 @@ module ace_tb;
     localparam int PIX_BEATS = 1 << 16;
     localparam int RECORDS = 1 << 13;
     localparam int FAILURE_LIMIT = 10;
+    localparam logic [63:0] RESTART_HEADER = {4'd5, 60'd0};
+    localparam logic [63:0] MALFORMED_HEADER = {4'hF, 60'd0};
+    localparam logic [63:0] CLEAR_MALFORMED_HEADER = {4'd1, 4'd0, 8'h01, 16'd0, 32'h20};
+    localparam logic [63:0] STALE_THRESHOLD_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'h01};
+    // clk_core edges after rst_pix_n falls at which pkt_ready may still be high, and after its release at which it
+    // is still low
+    localparam int PIX_READY_DELAY = 2;
+    localparam int PIX_READY_RELEASE = 3;
 
     // RUN OPTIONS
     string test_name = "workload";
@@ -26,10 +34,14 @@ module ace_tb;
     bit clocks_on = 1'b0;
     real pix_phase = 0.0;
 
+    realtime core_edge_ns = -1.0;   // last rising clk_core edge
+
     initial begin
         wait (clocks_on);
         forever begin
             #(core_period / 2.0);
+            if (!clk_core)
+                core_edge_ns = $realtime;
             clk_core = ~clk_core;
         end
     end
@@ -94,6 +106,8 @@ module ace_tb;
     logic [31:0] random_state = 32'h1;
 
     task automatic finish_run();
+        $display("port timing: %0d changes of the clk_core outputs, each at a clk_core edge or a core reset unless failed above",
+                 core_output_changes);
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -125,7 +139,6 @@ module ace_tb;
     logic [64:0]  pkt_file [PKT_WORDS];
     logic [65:0]  pix_file [PIX_BEATS];
     logic [127:0] exp_file [RECORDS];
-    logic [127:0] alt_file [RECORDS];
     logic [31:0]  meta_file [8];
     int pkt_count;
     int beat_count;
@@ -136,7 +149,6 @@ module ace_tb;
     int count_max;
     logic [31:0] event_beat;
     logic [127:0] expected[$];
-    logic [127:0] alternative[$];
 
     // Stream rows and frames
     int row_first_beat[$];
@@ -150,7 +162,14 @@ module ace_tb;
     task automatic load_case(string name);
         string dir;
         int records;
+        int present;
         dir = {"tests/cases/", name};
+        present = $fopen({dir, "/meta.hex"}, "r");
+        if (present == 0) begin
+            fail($sformatf("case %s is missing", name));
+            finish_run();
+        end
+        $fclose(present);
         $readmemh({dir, "/pkt.hex"}, pkt_file);
         $readmemh({dir, "/pix.hex"}, pix_file);
         $readmemh({dir, "/exp.hex"}, exp_file);
@@ -171,14 +190,9 @@ module ace_tb;
         expected.delete();
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
-        alternative.delete();
-        if (case_flags[2]) begin
-            $readmemh({dir, "/alt.hex"}, alt_file);
-            for (int i = 1; i <= int'(alt_file[0]); i++)
-                alternative.push_back(alt_file[i]);
-        end
-        if (case_flags[1:0] == 2'b00 || case_flags[1:0] == 2'b11)
-            fail($sformatf("case %s asks for no result check or for both", name));
+        // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone
+        if (case_flags[2] || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
+            fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
                  name, pkt_count, beat_count, case_rows, frames, records, case_errors, case_flags, event_beat);
@@ -276,15 +290,24 @@ module ace_tb;
     bit pkt_hold = 1'b0;
     logic [64:0] pkt_hold_word;
 
-    // Queue the case's packets, optionally without register writes and aperture records
-    task automatic queue_packets(bit edges_only);
+    typedef enum int {PACKETS_ALL, PACKETS_EDGES, PACKETS_NO_REGISTERS} packet_choice_t;
+
+    // Queue the case's packets, all of them, only edge records and band starts, or all but the register writes.
+    // Restart packets of the case are left out, because the bench sends the host's own after every reset.
+    task automatic queue_packets(packet_choice_t choice);
         bit header;
         bit keep;
         header = 1'b1;
         keep = 1'b1;
         for (int i = 1; i <= pkt_count; i++) begin
             if (header)
-                keep = !(edges_only && (pkt_file[i][63:60] == 4'd1 || pkt_file[i][63:60] == 4'd3));
+                case (choice)
+                    PACKETS_EDGES: keep = pkt_file[i][63:60] != 4'd1 && pkt_file[i][63:60] != 4'd3;
+                    PACKETS_NO_REGISTERS: keep = pkt_file[i][63:60] != 4'd1;
+                    default: keep = 1'b1;
+                endcase
+            if (header && pkt_file[i][63:60] == 4'd5)
+                keep = 1'b0;
             if (keep) begin
                 pkt_queue.push_back(pkt_file[i]);
                 pkt_queue_header.push_back(header);
@@ -302,6 +325,12 @@ module ace_tb;
         queue_word(1'b1, {4'd1, 4'd0, address, 16'd0, value}, 1'b1);
     endtask
 
+    // The host's first packets after every reset. The first Restart may be dropped as the tail of a cut packet.
+    task automatic queue_restart();
+        repeat (2)
+            queue_word(1'b1, RESTART_HEADER, 1'b1);
+    endtask
+
     function automatic bit pkt_next_blocked();
         return (pkt_hold_band_start || band_starts_offered == pkt_hold_band) && pkt_queue_header[0]
                && pkt_queue[0][63:60] == 4'd4;
@@ -312,8 +341,14 @@ module ace_tb;
             band_starts_offered++;
     endfunction
 
+    // Every word transferred, with the time of its clk_core edge
+    logic [64:0] accepted_word[$];
+    realtime accepted_ns[$];
+
     always @(posedge clk_core) begin
         if (pkt_valid && pkt_ready) begin
+            accepted_word.push_back({pkt_last, pkt_data});
+            accepted_ns.push_back($realtime);
             if (pkt_header_next && pkt_data[63:60] == 4'd4)
                 band_starts_sent++;
             pkt_header_next = pkt_last;
@@ -472,15 +507,61 @@ module ace_tb;
     bit busy_check = 1'b0;
     logic [15:0] row_base = '0;
 
-    // Port windows after a reset: edges left in which pkt_ready (and for the core reset res_valid) must be low
+    // Port windows after a reset: edges left in which pkt_ready (and for the core reset res_valid) must be low, and
+    // the first edges of a pixel reset alone, which reaches pkt_ready only through a synchronizer
     int ready_low_edges = 0;
+    int ready_grace_edges = 0;
     int core_reset_edges = 0;
     logic [15:0] kept_row;
     logic [6:0] kept_errors;
+    logic [6:0] kept_mask = 7'h7F;   // sticky errors that words already taken may still change
     int kept_edges = 0;
 
-    always @(negedge rst_core_n)
+    realtime core_reset_fall_ns = -1.0;
+
+    always @(negedge rst_core_n) begin
         core_reset_seen = 1'b1;
+        core_reset_fall_ns = $realtime;
+    end
+
+    // PORT TIMING
+    // A clk_core output may change only in the time step of a rising clk_core edge, or where rst_core_n falls and
+    // resets its own domain at once. A pixel reset reaches these outputs only through a synchronizer in clk_core.
+    logic [91:0] core_outputs_seen = '0;
+    int core_output_changes = 0;
+
+    function automatic string output_names(logic [91:0] changed);
+        string names;
+        names = "";
+        if (changed[91])
+            names = {names, " pkt_ready"};
+        if (changed[90])
+            names = {names, " res_valid"};
+        if (changed[89])
+            names = {names, " res_last"};
+        if (|changed[88:25])
+            names = {names, " res_data"};
+        if (|changed[24:9])
+            names = {names, " sts_row"};
+        if (changed[8])
+            names = {names, " sts_busy"};
+        if (|changed[7:0])
+            names = {names, " sts_err"};
+        return names.substr(1, names.len() - 1);
+    endfunction
+
+    always @(pkt_ready, res_valid, res_last, res_data, sts_row, sts_busy, sts_err) begin
+        logic [91:0] outputs;
+        outputs = {pkt_ready, res_valid, res_last, res_data, sts_row, sts_busy, sts_err};
+        if (monitor_on && outputs !== core_outputs_seen) begin
+            core_output_changes++;
+            if ($realtime != core_edge_ns && $realtime != core_reset_fall_ns)
+                fail($sformatf("%s changed %0.3f ns after a clk_core edge, with rst_pix_n %0b and rst_core_n %0b",
+                               output_names(outputs ^ core_outputs_seen), $realtime - core_edge_ns, rst_pix_n,
+                               rst_core_n));
+        end
+        core_outputs_seen = outputs;
+    end
 
     // CORE-SIDE CHECKS
     always @(posedge clk_core) begin
@@ -496,8 +577,10 @@ module ace_tb;
 
             // Reset windows
             if (ready_low_edges > 0) begin
-                if (pkt_ready)
-                    fail("pkt_ready is high during a reset or within three cycles of its release");
+                if (ready_grace_edges > 0)
+                    ready_grace_edges--;
+                else if (pkt_ready)
+                    fail("pkt_ready is high during a reset or in the cycles after its release");
                 if (rst_core_n && rst_pix_n)
                     ready_low_edges--;
             end
@@ -511,7 +594,7 @@ module ace_tb;
                     core_reset_edges--;
             end
             if (kept_edges > 0) begin
-                if (sts_row !== kept_row || sts_err[6:0] !== kept_errors)
+                if (sts_row !== kept_row || (sts_err[6:0] & kept_mask) !== (kept_errors & kept_mask))
                     fail($sformatf("a pixel reset changed sts_row %0d -> %0d or the sticky errors 0x%02h -> 0x%02h",
                                    kept_row, sts_row, kept_errors, sts_err[6:0]));
                 if (rst_pix_n)
@@ -617,13 +700,10 @@ module ace_tb;
     end
 
     // RESETS
-    // Assert the chosen resets at once, hold them for the given time and release them together. The reload
-    // (every packet, or edge records and band starts only) is queued with its band start held back, and its first
-    // word is offered at the release, so that the first cycle after the reset sees an access.
-    task automatic pulse_reset(bit core, bit pix, real length_ns, int reload);
+    realtime reset_release_ns = -1.0;
+
+    task automatic assert_resets(bit core, bit pix);
         segment++;
-        abort_packets();
-        pkt_rule_exempt = 1'b1;
         if (pix && !core) begin
             kept_row = sts_row;
             kept_errors = sts_err[6:0];
@@ -633,25 +713,28 @@ module ace_tb;
         if (pix)
             rst_pix_n = 1'b0;
         ready_low_edges = 1 << 30;
+        ready_grace_edges = core ? 0 : PIX_READY_DELAY;
         if (core)
             core_reset_edges = 1 << 30;
         else if (pix)
             kept_edges = 1 << 30;
         rows_frozen = 1'b1;
         row_end_cycle.delete();
-        #(length_ns);
-        if (reload > 0) begin
-            pkt_hold_band_start = 1'b1;
-            queue_packets(reload == 2);
-        end
-        ready_low_edges = 3;
+    endtask
+
+    task automatic release_resets(bit core, bit pix);
+        if (!core)
+            ready_low_edges = PIX_READY_RELEASE;
+        else
+            ready_low_edges = (pix && PIX_READY_RELEASE > 3) ? PIX_READY_RELEASE : 3;
+        ready_grace_edges = 0;
         if (core)
             core_reset_edges = 3;
         else if (pix)
             kept_edges = 3;
         rst_core_n = 1'b1;
         rst_pix_n = 1'b1;
-        offer_packet_now();
+        reset_release_ns = $realtime;
         fork
             begin
                 repeat (3) @(posedge clk_core);
@@ -659,6 +742,58 @@ module ace_tb;
                 reload_must_hold = 1'b1;
             end
         join_none
+    endtask
+
+    // Assert the chosen resets at once, hold them for the given time and release them together. The host drops its
+    // queue, and after the release sends two Restart packets and the reload (every packet, or edge records and band
+    // starts only) with its band start held back. The first Restart is offered at the release, so that the first
+    // cycle after the reset sees an access.
+    task automatic pulse_reset(bit core, bit pix, real length_ns, int reload);
+        abort_packets();
+        pkt_rule_exempt = 1'b1;
+        assert_resets(core, pix);
+        #(length_ns);
+        queue_restart();
+        if (reload > 0) begin
+            pkt_hold_band_start = 1'b1;
+            queue_packets(reload == 2 ? PACKETS_EDGES : PACKETS_ALL);
+        end
+        release_resets(core, pix);
+        offer_packet_now();
+    endtask
+
+    // A reset that the host DMA does not see: it keeps offering its word and the words queued behind it
+    task automatic pulse_reset_under_traffic(bit core, bit pix, real length_ns);
+        assert_resets(core, pix);
+        #(length_ns);
+        release_resets(core, pix);
+    endtask
+
+    // Wait until the DMA has delivered every queued word, within a bound, because a receiver that takes a dropped
+    // word for a band start can hold pkt_ready low until that band has run
+    task automatic drain_packets(int limit, string label);
+        int cycles;
+        cycles = 0;
+        while ((pkt_queue.size() > 0 || pkt_valid) && cycles < limit) begin
+            @(posedge clk_core);
+            cycles++;
+        end
+        if (cycles >= limit) begin
+            fail($sformatf("%s: %0d words still queued after %0d core cycles", label, pkt_queue.size(), limit));
+            abort_packets();
+            pkt_rule_exempt = 1'b1;
+        end
+    endtask
+
+    // Both resets at the minimum length and the host's Restart packets, so that a run can start a new pass or case
+    // from the reset state
+    task automatic fresh_start();
+        pkt_hold_band_start = 1'b0;
+        pkt_hold_band = -1;
+        @(negedge clk_core);
+        pulse_reset(1'b1, 1'b1, RESET_MIN_NS, 0);
+        drain_packets(200, "Restart packets after both resets");
+        repeat (8) @(posedge clk_core);
     endtask
 
     // Both resets from the start of the run, held for the given time with both clocks running. They fall 1 ps after
@@ -677,6 +812,7 @@ module ace_tb;
         rst_core_n = 1'b1;
         rst_pix_n = 1'b1;
         reload_must_hold = 1'b1;
+        queue_restart();
         repeat (4) @(posedge clk_core);
     endtask
 
@@ -754,8 +890,10 @@ module ace_tb;
     function automatic void check_records(logic [127:0] seen[$], logic [127:0] want[$], string label);
         logic [127:0] missing[$];
         logic [127:0] extra[$];
-        logic [127:0] alt_missing[$];
-        logic [127:0] alt_extra[$];
+        if (case_flags[3]) begin
+            $display("%s: %0d results, not compared, because the case breaks a host rule", label, seen.size());
+            return;
+        end
         if (case_flags[1]) begin
             if (seen.size() < count_min || seen.size() > count_max)
                 fail($sformatf("%s: %0d results, %0d to %0d expected", label, seen.size(), count_min, count_max));
@@ -764,11 +902,6 @@ module ace_tb;
         multiset_diff(want, seen, missing, extra);
         if (missing.size() == 0 && extra.size() == 0)
             return;
-        if (case_flags[2]) begin
-            multiset_diff(alternative, seen, alt_missing, alt_extra);
-            if (alt_missing.size() == 0 && alt_extra.size() == 0)
-                return;
-        end
         fail($sformatf("%s: %0d results, %0d expected, %0d missing, %0d unexpected", label, seen.size(), want.size(),
                        missing.size(), extra.size()));
         show_records("missing", missing);
@@ -778,11 +911,9 @@ module ace_tb;
     function automatic void check_subset(logic [127:0] seen[$], string label);
         logic [127:0] missing[$];
         logic [127:0] extra[$];
-        if (case_flags[1])
+        if (case_flags[1] || case_flags[3])
             return;
         multiset_diff(expected, seen, missing, extra);
-        if (extra.size() != 0 && case_flags[2])
-            multiset_diff(alternative, seen, missing, extra);
         if (extra.size() != 0) begin
             fail($sformatf("%s: %0d results that the case does not hold", label, extra.size()));
             show_records("unexpected", extra);
@@ -837,15 +968,20 @@ module ace_tb;
     endtask
 
     // END OF CASE CHECKS
+    // A case outside the host rules must show at least its own errors, and may show what follows from them
     task automatic check_status(logic [6:0] errors, string label);
-        if (sts_err[6:0] !== errors)
+        if (case_flags[3] && (sts_err[6:0] & errors) !== errors)
+            fail($sformatf("%s: sticky errors 0x%02h, 0x%02h at least expected", label, sts_err[6:0], errors));
+        else if (case_flags[3] && sts_err[6:0] !== errors)
+            $display("%s: sticky errors 0x%02h, beyond the case's 0x%02h", label, sts_err[6:0], errors);
+        else if (sts_err[6:0] !== errors)
             fail($sformatf("%s: sticky errors 0x%02h, 0x%02h expected", label, sts_err[6:0], errors));
         if (sts_err[7])
             fail($sformatf("%s: the reload request is still set", label));
     endtask
 
     task automatic check_idle(string label);
-        if (band_rows_total == case_rows && row_is_dark(case_rows - 1) && sts_busy)
+        if (!case_flags[3] && band_rows_total == case_rows && row_is_dark(case_rows - 1) && sts_busy)
             fail($sformatf("%s: sts_busy is high with every band row taken, every blob closed and every result out", label));
     endtask
 
@@ -891,7 +1027,7 @@ module ace_tb;
                 fail($sformatf("event beat %0d of %s starts no band after the first", held_beat, case_name));
             pkt_hold_band = band_starts_offered + held_band;
         end
-        queue_packets(1'b0);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
         if (held_beat >= 0) begin
             start_frame_beats(0, held_beat);
@@ -918,7 +1054,7 @@ module ace_tb;
         wait_results(earlier + (case_flags[0] ? expected.size() : 0), 1500);
         select_records(segment, seen);
         check_records(seen, expected, {"case ", case_name});
-        if (sts_row !== case_rows[15:0])
+        if (sts_row !== case_rows[15:0] && !case_flags[3])
             fail($sformatf("sts_row is %0d after %0d rows", sts_row, case_rows));
     endtask
 
@@ -936,7 +1072,7 @@ module ace_tb;
         busy_check = 1'b1;
         row_delay_check = 1'b1;
         bands_before = band_starts_sent;
-        queue_packets(1'b0);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
 
         // Power workload at both clocks' own periods
@@ -1045,11 +1181,13 @@ module ace_tb;
             picked = expected;
     endfunction
 
-    task automatic test_reset_core();
+    // Core reset in mid-row, at the minimum length, with an access offered at its release
+    task automatic core_reset_in_row();
         int row;
         int beat;
         int bands_before;
         int earlier;
+        int first_segment;
         logic [127:0] seen[$];
         row = middle_row(1'b0);
         if (row < 0)
@@ -1057,8 +1195,9 @@ module ace_tb;
         beat = row_first_beat[row] + random_range(64, 448);
         $display("core reset at beat %0d (row %0d)", beat, row);
         busy_check = 1'b1;
+        first_segment = segment;
         bands_before = band_starts_sent;
-        queue_packets(1'b0);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
         reset_in_traffic(1'b1, 1'b0, beat, 1);
         if (sts_row !== 16'd0 || sts_err !== 8'h80)
@@ -1068,19 +1207,198 @@ module ace_tb;
         start_reload(case_rows);
         wait_packets_sent();
         wait_results(earlier + expected.size(), 1500);
-        select_records(0, seen);
+        select_records(first_segment, seen);
         check_subset(seen, "results before the core reset");
-        select_records(1, seen);
+        select_records(first_segment + 1, seen);
         check_records(seen, expected, "results after the core reset");
         if (sts_row !== case_rows[15:0])
             fail($sformatf("sts_row is %0d after %0d rows since the core reset", sts_row, case_rows));
         check_status(case_errors, "reset_core");
     endtask
 
-    // A malformed packet bands_before the case gives a sticky error that the pixel reset must keep. The row that closes
+    // RESETS UNDER PACKET TRAFFIC
+    // Queue position of the first edge record packet's header among the case's packets
+    function automatic int first_edge_header();
+        bit header;
+        int position;
+        header = 1'b1;
+        position = 0;
+        for (int i = 1; i <= pkt_count; i++) begin
+            if (header && pkt_file[i][63:60] == 4'd2)
+                return position;
+            if (!(header && pkt_file[i][63:60] == 4'd5))
+                position++;
+            header = pkt_file[i][64];
+        end
+        return -1;
+    endfunction
+
+    // After a reset that the DMA did not see: its words delivered, then the Restart packets, the reload without
+    // register writes, and one pass of the case
+    task automatic reload_after_dropped_words(bit core, string label);
+        int rows;
+        int bands_before;
+        int earlier;
+        logic [15:0] rows_before;
+        logic [127:0] seen[$];
+        logic [127:0] want[$];
+        logic [6:0] held;
+        held = core ? 7'h00 : 7'h20;
+        drain_packets(4000, {label, ": the DMA's words after the reset"});
+        repeat (8) @(posedge clk_core);
+        if (sts_err[6:0] !== held)
+            fail($sformatf("%s: sticky errors 0x%02h after the dropped words, 0x%02h expected", label, sts_err[6:0],
+                           held));
+        rows = pass_rows();
+        pass_expected(rows, want);
+        rows_before = sts_row;
+        earlier = got.size();
+        bands_before = band_starts_sent;
+        queue_restart();
+        queue_packets(PACKETS_NO_REGISTERS);
+        wait_band_start(bands_before);
+        start_frame_beats(0, rows < case_rows ? row_first_beat[rows] : beat_count);
+        while (sts_row != 16'(rows_before + rows))
+            @(posedge clk_core);
+        wait_results(earlier + want.size(), 1500);
+        select_records(segment, seen);
+        check_records(seen, want, {label, ": results of the reload"});
+        check_status(case_errors | held, label);
+    endtask
+
+    // The case's packets and stale words behind them (a THRESHOLD write, and for a pixel reset an ERR_CLEAR of
+    // the malformed-packet error) are queued, and the reset falls at a random point of the cycle after the fourth
+    // word of the first edge record packet. The reload carries no register write, so a dropped word that changed
+    // THRESHOLD or the errors shows in the results or the status.
+    task automatic reset_in_edge_packet(bit core, bit pix);
+        int header;
+        int base;
+        string label;
+        label = core ? "core reset in an edge record packet" : "pixel reset in an edge record packet";
+        header = first_edge_header();
+        if (header < 0)
+            fail($sformatf("case %s has no edge record packet", case_name));
+        if (core && case_threshold != 8'h80)
+            fail($sformatf("case %s writes THRESHOLD, which a reload without register writes loses", case_name));
+        if (!core)
+            queue_word(1'b1, MALFORMED_HEADER, 1'b1);
+        drain_packets(2000, {label, ": the words before the cut"});
+        base = pkt_words_sent;
+        queue_packets(PACKETS_ALL);
+        if (!core)
+            queue_word(1'b1, CLEAR_MALFORMED_HEADER, 1'b1);
+        queue_word(1'b1, STALE_THRESHOLD_HEADER, 1'b1);
+        while (pkt_words_sent < base + header + 4)
+            @(posedge clk_core);
+        #(real'(random_range(0, 8000)) / 1000.0);
+        $display("%s: reset after word %0d of the queue, whose first edge record packet starts at word %0d", label,
+                 pkt_words_sent - base, header);
+        pulse_reset_under_traffic(core, pix, RESET_MIN_NS);
+        reload_after_dropped_words(core, label);
+    endtask
+
+    // A stale THRESHOLD write offered when the core reset falls, just before the edge that would take it. Taken
+    // before the reset it is cleared with the registers, and offered after it it is dropped.
+    task automatic core_reset_in_register_write();
+        real lead;
+        drain_packets(2000, "core reset in a register write: the words before it");
+        lead = real'(random_range(10, 3000)) / 1000.0;
+        @(negedge clk_core);
+        queue_word(1'b1, STALE_THRESHOLD_HEADER, 1'b1);
+        @(posedge clk_core);
+        #(core_period - lead);
+        $display("core reset %0.3f ns before the edge that would take a register write", lead);
+        pulse_reset_under_traffic(1'b1, 1'b0, RESET_MIN_NS);
+        reload_after_dropped_words(1'b1, "core reset in a register write");
+    endtask
+
+    task automatic test_reset_core();
+        reset_in_edge_packet(1'b1, 1'b0);
+        core_reset_in_register_write();
+        core_reset_in_row();
+    endtask
+
+    // PIXEL RESET AGAINST PACKET WORDS
+    // Single-word packets set and clear the malformed-packet error in turn, so sts_err[5] shows the last one carried
+    // out. rst_pix_n falls a little before a clk_core edge of the stream. Every word transferred before the release
+    // must be carried out, and the rest of the stream, which the DMA goes on delivering, is dropped up to the host's
+    // Restart packets.
+    localparam int WORD_TRIALS = 12;
+    real word_reset_lead_ns[6] = '{0.01, 0.1, 0.4, 1.0, 2.0, 3.5};
+
+    task automatic word_reset_trial(int edge_index, real lead, real period);
+        bit state;
+        bit want;
+        int first;
+        int taken;
+        int dropped;
+        logic [6:0] others;
+        state = sts_err[5];
+        others = sts_err[6:0] & ~7'h20;
+        first = accepted_word.size();
+        @(negedge clk_core);
+        for (int i = 0; i < 8; i++)
+            queue_word(1'b1, (state ^ i[0]) ? CLEAR_MALFORMED_HEADER : MALFORMED_HEADER, 1'b1);
+        @(posedge clk_core);
+        repeat (edge_index - 1)
+            @(posedge clk_core);
+        #(period - lead);
+        pulse_reset_under_traffic(1'b0, 1'b1, RESET_MIN_NS);
+        drain_packets(200, "pixel reset in register writes: the stream");
+        queue_restart();
+        drain_packets(200, "pixel reset in register writes: the Restart packets");
+        repeat (12) @(posedge clk_core);
+
+        want = state;
+        taken = 0;
+        dropped = 0;
+        for (int i = first; i < accepted_word.size(); i++) begin
+            if (accepted_ns[i] < reset_release_ns) begin
+                taken++;
+                if (accepted_word[i][63:0] == MALFORMED_HEADER)
+                    want = 1'b1;
+                else if (accepted_word[i][63:0] == CLEAR_MALFORMED_HEADER)
+                    want = 1'b0;
+            end else if (accepted_word[i][63:0] != RESTART_HEADER) begin
+                dropped++;
+            end
+        end
+        $display("pixel reset %0.2f ns before edge %0d of the stream: %0d words taken before the release, %0d after it",
+                 lead, edge_index, taken, dropped);
+        if (sts_err[5] !== want)
+            fail($sformatf("pixel reset %0.2f ns before edge %0d: sts_err[5] is %0b after %0d words taken, %0b expected",
+                           lead, edge_index, sts_err[5], taken, want));
+        if ((sts_err[6:0] & ~7'h20) !== others || !sts_err[7])
+            fail($sformatf("pixel reset %0.2f ns before edge %0d: sts_err 0x%02h, 0x%02h with the reload request expected",
+                           lead, edge_index, sts_err, {1'b1, others | (7'(want) << 5)}));
+
+        // Out of the drop state
+        queue_word(1'b1, want ? CLEAR_MALFORMED_HEADER : MALFORMED_HEADER, 1'b1);
+        drain_packets(200, "pixel reset in register writes: the word after the Restart packets");
+        repeat (12) @(posedge clk_core);
+        if (sts_err[5] !== !want)
+            fail($sformatf("pixel reset %0.2f ns before edge %0d: the word after the Restart packets was not carried out",
+                           lead, edge_index));
+    endtask
+
+    task automatic pixel_reset_in_register_writes();
+        realtime first_edge;
+        real period;
+        drain_packets(2000, "pixel reset in register writes: the words before it");
+        @(posedge clk_core);
+        first_edge = $realtime;
+        @(posedge clk_core);
+        period = $realtime - first_edge;
+        kept_mask = 7'h5F;
+        for (int k = 0; k < WORD_TRIALS; k++)
+            word_reset_trial(1 + k % 4, word_reset_lead_ns[k % 6], period);
+        kept_mask = 7'h7F;
+    endtask
+
+    // A malformed packet ahead of the case gives a sticky error that the pixel reset must keep. The row that closes
     // exactly one blob is followed by the reset, and res_ready falls after that record's first beat, so that the
     // record is split across the reset.
-    task automatic test_reset_pix();
+    task automatic pixel_reset_in_row();
         int rows;
         int row;
         int beat;
@@ -1106,8 +1424,8 @@ module ace_tb;
         errors = case_errors | 7'h20;
         busy_check = 1'b1;
         bands_before = band_starts_sent;
-        queue_word(1'b1, {4'hF, 60'd0}, 1'b1);
-        queue_packets(1'b0);
+        queue_word(1'b1, MALFORMED_HEADER, 1'b1);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
         if (!sts_err[5])
             fail("a packet of type 15 did not set the malformed-packet error");
@@ -1137,6 +1455,13 @@ module ace_tb;
         clear_errors(7'h20);
     endtask
 
+    task automatic test_reset_pix();
+        pixel_reset_in_register_writes();
+        pixel_reset_in_row();
+        fresh_start();
+        reset_in_edge_packet(1'b0, 1'b1);
+    endtask
+
     // Both resets in mid-traffic, then a pixel reset swept across one beat's passage through the pixel FIFO
     localparam int SWEEP_POINTS = 18;
     localparam real SWEEP_STEP_NS = 3.9;
@@ -1155,7 +1480,7 @@ module ace_tb;
         beat = row_first_beat[row] + random_range(64, 448);
         $display("both resets at beat %0d (row %0d)", beat, row);
         bands_before = band_starts_sent;
-        queue_packets(1'b0);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
         reset_in_traffic(1'b1, 1'b1, beat, 1);
         earlier = got.size();
@@ -1173,7 +1498,7 @@ module ace_tb;
             offset = SWEEP_STEP_NS * k + real'(random_range(0, 999)) / 1000.0;
             rows_before = sts_row;
             bands_before = band_starts_sent;
-            queue_packets(1'b1);
+            queue_packets(PACKETS_EDGES);
             wait_band_start(bands_before);
             start_frame_beats(0, SWEEP_BEAT);
             drive_gap(8);
@@ -1215,7 +1540,7 @@ module ace_tb;
         ready_stretch_max = 700;
         ready_mode = READY_RANDOM;
         bands_before = band_starts_sent;
-        queue_packets(1'b0);
+        queue_packets(PACKETS_ALL);
         wait_band_start(bands_before);
         start_frame_beats(0, rows < case_rows ? row_first_beat[rows] : beat_count);
         while (sts_row != rows[15:0])
@@ -1307,16 +1632,44 @@ module ace_tb;
     task automatic test_case();
         bit timed;
         timed = frames == 1 && case_flags[0];
-        row_delay_check = test_name == "u_merge" || test_name == "latency";
+        row_delay_check = case_name == "u_merge" || case_name == "latency";
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
             $display("lone results: %0d, most core cycles from the row update: %0d", lone_results, worst_latency);
         end
-        if (test_name == "latency" && lone_results == 0)
+        if (case_name == "latency" && lone_results == 0)
             fail("the latency case gave no lone result");
-        check_status(case_errors, test_name);
-        check_idle(test_name);
+        check_status(case_errors, case_name);
+        check_idle(case_name);
+        row_delay_check = 1'b0;
+    endtask
+
+    // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
+    // aperture numbering across bands after bands, and the tie order at one pixel after webs
+    function automatic void further_cases(string test, ref string names[$]);
+        names.delete();
+        case (test)
+            "lane_hang": begin
+                names.push_back("inactive");
+                names.push_back("inactive_over");
+            end
+            "bands": names.push_back("aperture_bands");
+            "webs": names.push_back("tie_order");
+            default: ;
+        endcase
+    endfunction
+
+    task automatic run_further_cases();
+        string names[$];
+        further_cases(test_name, names);
+        foreach (names[i]) begin
+            fresh_start();
+            case_name = names[i];
+            load_case(case_name);
+            set_watchdog(2.0);
+            test_case();
+        end
     endtask
 
     function automatic string default_case(string test);
@@ -1330,7 +1683,12 @@ module ace_tb;
     endfunction
 
     // RUN
-    real watchdog_ns = 0.0;
+    realtime watchdog_end_ns = 0.0;
+
+    // Time allowed for the loaded case from now, in passes of its beats at twice the nominal pixel period
+    function automatic void set_watchdog(real passes);
+        watchdog_end_ns = $realtime + 200000.0 + 2.0 * PIX_PERIOD_NOMINAL * real'(beat_count) * passes;
+    endfunction
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1342,8 +1700,7 @@ module ace_tb;
         random_state = (seed * 32'h9E37_79B9) ^ 32'h5A5A_0001;
         $display("test %s, case %s, seed %0d, clk_core %0.3f ns", test_name, case_name, seed, core_period);
         load_case(case_name);
-        watchdog_ns = 200000.0 + 2.0 * PIX_PERIOD_NOMINAL * real'(beat_count) *
-                      (test_name == "reset_both" ? real'(SWEEP_POINTS + 2) : 2.0);
+        set_watchdog(test_name == "reset_both" ? real'(SWEEP_POINTS + 2) : 2.0);
         initial_reset(test_name == "reset_both" ? RESET_MIN_NS : 2.0 * RESET_MIN_NS);
         case (test_name)
             "workload": test_workload();
@@ -1355,15 +1712,17 @@ module ace_tb;
             "lane_hang", "u_merge", "labels", "bands", "latency", "webs": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
+        run_further_cases();
         finish_run();
     end
 
     initial begin
-        wait (watchdog_ns > 0.0);
-        #(watchdog_ns);
+        wait (watchdog_end_ns > 0.0);
+        while ($realtime < watchdog_end_ns)
+            #(watchdog_end_ns - $realtime);
         $display("at the watchdog: sts_row %0d, sts_err 0x%02h, busy %0b, %0d packet words sent, %0d queued, %0d band starts, %0d beats driven, %0d results",
                  sts_row, sts_err, sts_busy, pkt_words_sent, pkt_queue.size(), band_starts_sent, beats_driven, got.size());
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        fail($sformatf("watchdog: test %s, case %s still running at %0.0f ns", test_name, case_name, $realtime));
         finish_run();
     end
 
