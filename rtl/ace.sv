@@ -40,30 +40,32 @@ module ace (
     assign scan_out = 32'd0;
 
     // RESETS
+    // Each reset asserts asynchronously only in its own clock. In the other clock it passes two flops of
+    // that clock's path synchronizer, so it asserts and releases there at a clock edge, from a register.
     logic rst_core_sync_n;   // core reset alone, clk_core
     logic rst_path_core_n;   // either reset, clk_core
     logic rst_path_pix_n;    // either reset, clk_pix
-    logic rst_either_n;
-
-    assign rst_either_n = rst_core_n & rst_pix_n;
 
     rst_sync u_rst_core (
         .clk(clk_core),
         .rst_in_n(rst_core_n),
+        .rst_other_n(1'b1),
         .test_mode(test_mode),
         .rst_out_n(rst_core_sync_n)
     );
 
     rst_sync u_rst_path_core (
         .clk(clk_core),
-        .rst_in_n(rst_either_n),
+        .rst_in_n(rst_core_n),
+        .rst_other_n(rst_pix_n),
         .test_mode(test_mode),
         .rst_out_n(rst_path_core_n)
     );
 
     rst_sync u_rst_path_pix (
         .clk(clk_pix),
-        .rst_in_n(rst_either_n),
+        .rst_in_n(rst_pix_n),
+        .rst_other_n(rst_core_n),
         .test_mode(test_mode),
         .rst_out_n(rst_path_pix_n)
     );
@@ -188,6 +190,7 @@ module ace (
     pkt_rx u_pkt_rx (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
+        .rst_core_n(rst_core_sync_n),
         .test_mode(test_mode),
         .pkt_valid(pkt_valid),
         .pkt_last(pkt_last),

@@ -66,6 +66,8 @@ module pix_fifo (
     logic [4:0] rd_bin_next;
     logic [4:0] rd_gray;        // feeds the write-side synchronizers directly
     logic [4:0] wr_gray_sync;
+    logic [4:0] wr_gray_wait;   // two registers past the synchronizers
+    logic [4:0] wr_gray_seen;
 
     assign rd_bin_next = rd_bin + 5'd1;
 
@@ -79,7 +81,23 @@ module pix_fifo (
         end
     end
 
-    assign valid = (rd_gray != wr_gray_sync);
+    // A pixel reset steps wr_gray back to 0 in one jump, which the synchronizers can take bit by bit. It
+    // clears this side through u_rst_path_core at the second or third clk_core edge after rst_pix_n reaches
+    // that synchronizer, up to 8 ns (the pin's bound) after the jump reaches these ones. Two registers keep
+    // the jump off valid until then, so run_cut never pops on it. A core reset clears this side at once and
+    // the write side within three clk_pix edges, before this side's release at the 50 ns minimum, so the
+    // synchronizers then see only 0 and Gray steps.
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            wr_gray_wait <= 5'd0;
+            wr_gray_seen <= 5'd0;
+        end else begin
+            wr_gray_wait <= wr_gray_sync;
+            wr_gray_seen <= wr_gray_wait;
+        end
+    end
+
+    assign valid = (rd_gray != wr_gray_seen);
     assign busy = valid;
 
     // The word is only used in a cycle in which the synchronized write pointer shows it.

@@ -1,7 +1,8 @@
 // Packet input buffer, header decode and dispatch to the registers and memories.
 module pkt_rx (
     input  logic        clk,
-    input  logic        rst_n,
+    input  logic        rst_n,        // either reset
+    input  logic        rst_core_n,   // core reset alone, for pkt_ready
     input  logic        test_mode,
     input  logic        pkt_valid,
     input  logic        pkt_last,
@@ -69,11 +70,19 @@ module pkt_rx (
         if (!rst_n) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
-            pkt_ready <= 1'b0;
         end else begin
             head_valid <= head_valid_next;
             skid_valid <= skid_valid_next;
-            pkt_ready <= ~(head_valid_next & skid_valid_next);
+        end
+    end
+
+    // Under a pixel reset alone rst_n comes from a clk_core register, and pkt_ready takes it as data, so
+    // the port falls at the edge after rst_n does and never changes between edges.
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            pkt_ready <= 1'b0;
+        end else begin
+            pkt_ready <= rst_n & ~(head_valid_next & skid_valid_next);
         end
     end
 

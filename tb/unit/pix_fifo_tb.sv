@@ -5,7 +5,12 @@ module pix_fifo_tb;
 
     logic        clk_pix = 1'b0;
     logic        clk_core = 1'b0;
-    logic        rst_n = 1'b0;
+    logic        rst_core_n = 1'b0;
+    logic        rst_pix_n = 1'b0;
+    logic        rst_core_late_n = 1'b0;   // rst_core_n as it reaches the clk_pix synchronizer
+    logic        rst_pix_late_n = 1'b0;    // rst_pix_n as it reaches the clk_core synchronizer
+    logic        rst_path_core_n;
+    logic        rst_path_pix_n;
     logic        pix_valid = 1'b0;
     logic        pix_sof = 1'b0;
     logic        pix_sol = 1'b0;
@@ -33,9 +38,34 @@ module pix_fifo_tb;
     always #6250 clk_pix = ~clk_pix;
     always #4347 clk_core = ~clk_core;
 
+    // RESETS
+    // Each pin may reach the other clock's synchronizer later than its own domain's flops by up to the
+    // port's 8 ns bound plus one period, which stands for a first stage that resolves a cycle late.
+    int skew_core_ps = 0;
+    int skew_pix_ps = 0;
+
+    always @(rst_core_n) rst_core_late_n <= #(skew_core_ps) rst_core_n;
+    always @(rst_pix_n) rst_pix_late_n <= #(skew_pix_ps) rst_pix_n;
+
+    rst_sync u_rst_path_core (
+        .clk(clk_core),
+        .rst_in_n(rst_core_n),
+        .rst_other_n(rst_pix_late_n),
+        .test_mode(1'b0),
+        .rst_out_n(rst_path_core_n)
+    );
+
+    rst_sync u_rst_path_pix (
+        .clk(clk_pix),
+        .rst_in_n(rst_pix_n),
+        .rst_other_n(rst_core_late_n),
+        .test_mode(1'b0),
+        .rst_out_n(rst_path_pix_n)
+    );
+
     pix_rx u_pix_rx (
         .clk(clk_pix),
-        .rst_n(rst_n),
+        .rst_n(rst_path_pix_n),
         .pix_valid(pix_valid),
         .pix_sof(pix_sof),
         .pix_sol(pix_sol),
@@ -47,12 +77,12 @@ module pix_fifo_tb;
 
     pix_fifo u_pix_fifo (
         .wr_clk(clk_pix),
-        .wr_rst_n(rst_n),
+        .wr_rst_n(rst_path_pix_n),
         .push(fifo_push),
         .push_data(fifo_push_data),
         .full(fifo_full),
         .rd_clk(clk_core),
-        .rd_rst_n(rst_n),
+        .rd_rst_n(rst_path_core_n),
         .test_mode(1'b0),
         .valid(fifo_valid),
         .pop(fifo_pop),
@@ -62,7 +92,7 @@ module pix_fifo_tb;
 
     run_cut u_run_cut (
         .clk(clk_core),
-        .rst_n(rst_n),
+        .rst_n(rst_path_core_n),
         .test_mode(1'b0),
         .threshold(8'h80),
         .reload(reload),
@@ -95,8 +125,8 @@ module pix_fifo_tb;
     );
 
     // REGS STAND-IN
-    always_ff @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk_core or negedge rst_path_core_n) begin
+        if (!rst_path_core_n) begin
             reload <= 1'b1;
             sts_row <= 16'd0;
         end else begin
@@ -112,8 +142,11 @@ module pix_fifo_tb;
     end
 
     // WORD CHECK
-    // Every word pushed must be popped unchanged and in order.
+    // Every word pushed must be popped unchanged and in order. A write-side reset leaves the words not yet
+    // read in before_reset, where the read side may still take them until its own reset, and a read-side
+    // reset or release drops them. A pop with neither queue holding a word is a stale or unwritten word.
     logic [66:0] pushed [$];
+    logic [66:0] before_reset [$];
     int          errors = 0;
     int          popped = 0;
     int          lost_words = 0;
@@ -126,22 +159,35 @@ module pix_fifo_tb;
         end
     end
 
+    always @(negedge rst_path_pix_n) begin
+        before_reset = pushed;
+        pushed.delete();
+    end
+
+    always @(rst_path_core_n) begin
+        before_reset.delete();
+        if (!rst_path_core_n) pushed.delete();
+    end
+
     always @(posedge clk_core) begin
         overflow_pulses += err_fifo_overflow;
-        if (fifo_pop) begin
-            if (pushed.size() == 0) begin
-                $display("ERROR pop from an empty FIFO");
-                errors++;
-            end else begin
-                logic [66:0] w;
+        if (fifo_pop && rst_path_core_n) begin
+            logic [66:0] w;
+            if (before_reset.size() != 0) begin
+                w = before_reset.pop_front();
+            end else if (pushed.size() != 0) begin
                 w = pushed.pop_front();
-                popped++;
-                if (w !== fifo_pop_data) begin
-                    if (errors < 10) begin
-                        $display("ERROR word %0d: got %h expected %h", popped, fifo_pop_data, w);
-                    end
-                    errors++;
+            end else begin
+                $display("ERROR %0t: pop of a word that was not written since the write side's reset", $time);
+                errors++;
+                w = 'x;
+            end
+            popped++;
+            if (w !== fifo_pop_data) begin
+                if (errors < 10) begin
+                    $display("ERROR word %0d: got %h expected %h", popped, fifo_pop_data, w);
                 end
+                errors++;
             end
         end
     end
@@ -156,13 +202,13 @@ module pix_fifo_tb;
     logic    pix_last = 1'b0;     // the beat at the pins ends its row
 
     always @(posedge clk_pix) begin
-        if (rst_n && pix_valid && pix_last) begin
+        if (rst_path_pix_n && pix_valid && pix_last) begin
             last_beat_edge.push_back($realtime);
         end
     end
 
     always @(sts_row) begin
-        if (rst_n && last_beat_edge.size() != 0) begin
+        if (rst_path_core_n && last_beat_edge.size() != 0) begin
             real cycles;
             cycles = ($realtime - last_beat_edge.pop_front()) / 8695.0;
             if (timing_on) begin
@@ -196,9 +242,20 @@ module pix_fifo_tb;
         repeat (40) @(posedge clk_core);
     endtask
 
+    // One reset pulse of the given length, from a random phase against both clocks.
+    task automatic pulse(bit core, bit pix, int length_ps);
+        #($urandom_range(0, 25000));
+        if (core) rst_core_n = 1'b0;
+        if (pix) rst_pix_n = 1'b0;
+        #(length_ps);
+        rst_core_n = 1'b1;
+        rst_pix_n = 1'b1;
+    endtask
+
     initial begin
         repeat (5) @(posedge clk_pix);
-        rst_n = 1'b1;
+        rst_core_n = 1'b1;
+        rst_pix_n = 1'b1;
         repeat (5) @(posedge clk_pix);
 
         // Back-to-back beats with the core keeping up.
@@ -226,29 +283,39 @@ module pix_fifo_tb;
             errors++;
         end
 
-        // A reset in mid-row empties the FIFO on both sides.
-        fork
-            send_row(1'b0, 512, 0);
-            begin
-                repeat (100) @(posedge clk_core);
-                rst_n = 1'b0;
+        // RESETS IN MID-ROW
+        // Each reset alone and both together, at the 50 ns minimum and longer, from random phases and with
+        // random pin skews, while beats arrive at full rate. After each the FIFO must be empty on both sides,
+        // and the next frame must be counted from its first beat.
+        for (int trial = 0; trial < 120; trial++) begin
+            bit core;
+            bit pix;
+            core = (trial % 3 != 1);
+            pix = (trial % 3 != 0);
+            skew_core_ps = $urandom_range(0, 8000 + 8695 - 100);
+            skew_pix_ps = $urandom_range(0, 8000 + 12500 - 100);
+            fork
+                send_row(1'b0, 512, 0);
+                begin
+                    repeat ($urandom_range(20, 300)) @(posedge clk_core);
+                    pulse(core, pix, (trial % 4 == 3) ? 50000 + $urandom_range(0, 50000) : 50000);
+                end
+            join
+            settle();
+            if (fifo_valid || fifo_busy || u_pix_fifo.wr_gray != u_pix_fifo.rd_gray_sync) begin
+                $display("ERROR FIFO not empty after a reset (core %0b, pixel %0b)", core, pix);
+                errors++;
             end
-        join
-        #1;
-        if (fifo_valid || fifo_busy) begin
-            $display("ERROR FIFO not empty in reset");
-            errors++;
-        end
-        pushed.delete();
-        last_beat_edge.delete();
-        repeat (4) @(posedge clk_pix);
-        rst_n = 1'b1;
-        send_row(1'b1, 512, 0);
-        send_row(1'b0, 512, 10);
-        settle();
-        if (sts_row != 16'd2 || reload) begin
-            $display("ERROR after reset: sts_row %0d reload %0b", sts_row, reload);
-            errors++;
+            pushed.delete();
+            before_reset.delete();
+            last_beat_edge.delete();
+            send_row(1'b1, 512, 0);
+            send_row(1'b0, 512, 10);
+            settle();
+            if (sts_row != 16'd2 || reload) begin
+                $display("ERROR after reset %0d: sts_row %0d reload %0b", trial, sts_row, reload);
+                errors++;
+            end
         end
 
         if (pushed.size() != 0) begin

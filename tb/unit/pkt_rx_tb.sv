@@ -2,7 +2,8 @@
 module pkt_rx_tb;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b1;
+    logic rst_n = 1'b1;        // either reset
+    logic rst_core_n = 1'b1;   // core reset alone
 
     always #5 clk = ~clk;
 
@@ -10,6 +11,7 @@ module pkt_rx_tb;
     initial begin
         #1;
         rst_n = 1'b0;
+        rst_core_n = 1'b0;
     end
 
     logic        pkt_valid;
@@ -278,6 +280,7 @@ module pkt_rx_tb;
             $display("ERROR pkt_ready high in reset");
         end
         rst_n = 1'b1;
+        rst_core_n = 1'b1;
 
         // The host's sequence after a reset: the first Restart ends the drop phase, the second is taken.
         add_restart();
@@ -344,6 +347,7 @@ module pkt_rx_tb;
             words.push_back({1'b1, 64'h2222});
             repeat (6) @(negedge clk);
             rst_n = 1'b0;
+            rst_core_n = 1'b0;
             words.delete();
             @(negedge clk);
             if (pkt_ready !== 1'b0) begin
@@ -351,6 +355,7 @@ module pkt_rx_tb;
                 $display("ERROR pkt_ready high in reset");
             end
             rst_n = 1'b1;
+            rst_core_n = 1'b1;
             ready_percent = (trial % 2 == 0) ? 100 : 40;
             valid_percent = (trial % 2 == 0) ? 100 : 60;
             @(negedge clk);
@@ -387,6 +392,56 @@ module pkt_rx_tb;
             header[31:0] = 32'(trial + 32'h55);
             words.push_back({1'b1, header});
             expect_event(0, 0, 64'(trial + 32'h55));
+            while (words.size() != 0) @(negedge clk);
+            repeat (10) @(negedge clk);
+        end
+
+        // PIXEL RESET ALONE
+        // rst_n then comes from a clk_core register and falls just after an edge. pkt_ready must stay high
+        // to the next edge and fall there, and rise one edge after the release, so that it never changes
+        // between edges. The receiver then drops as after any reset.
+        ready_percent = 100;
+        valid_percent = 100;
+        for (int trial = 0; trial < 8; trial++) begin : pixel_reset
+            logic [63:0] header;
+            while (pkt_ready !== 1'b1) @(posedge clk);
+            @(posedge clk);
+            #1;
+            rst_n = 1'b0;
+            #3;
+            if (pkt_ready !== 1'b1) begin
+                errors++;
+                $display("ERROR pkt_ready fell between edges on a pixel reset");
+            end
+            @(posedge clk);
+            #1;
+            if (pkt_ready !== 1'b0) begin
+                errors++;
+                $display("ERROR pkt_ready high after the edge that follows a pixel reset");
+            end
+            repeat (trial + 1) @(posedge clk);
+            #1;
+            rst_n = 1'b1;
+            #3;
+            if (pkt_ready !== 1'b0) begin
+                errors++;
+                $display("ERROR pkt_ready rose between edges after a pixel reset");
+            end
+            @(posedge clk);
+            #1;
+            if (pkt_ready !== 1'b1) begin
+                errors++;
+                $display("ERROR pkt_ready low one edge after a pixel reset ended");
+            end
+            repeat (trial % 3) add_dropped_packet();
+            add_restart();
+            add_restart();
+            header = 64'd0;
+            header[63:60] = 4'd1;
+            header[55:48] = 8'd0;
+            header[31:0] = 32'(trial + 32'h99);
+            words.push_back({1'b1, header});
+            expect_event(0, 0, 64'(trial + 32'h99));
             while (words.size() != 0) @(negedge clk);
             repeat (10) @(negedge clk);
         end
