@@ -66,8 +66,7 @@ module pix_fifo (
     logic [4:0] rd_bin_next;
     logic [4:0] rd_gray;        // feeds the write-side synchronizers directly
     logic [4:0] wr_gray_sync;
-    logic [4:0] wr_gray_wait;   // two registers past the synchronizers
-    logic [4:0] wr_gray_seen;
+    logic [4:0] wr_gray_seen;   // one register past the synchronizers
 
     assign rd_bin_next = rd_bin + 5'd1;
 
@@ -81,19 +80,18 @@ module pix_fifo (
         end
     end
 
-    // A pixel reset steps wr_gray back to 0 in one jump, which the synchronizers can take bit by bit. It
-    // clears this side through u_rst_path_core at the second or third clk_core edge after rst_pix_n reaches
-    // that synchronizer, up to 8 ns (the pin's bound) after the jump reaches these ones. Two registers keep
-    // the jump off valid until then, so run_cut never pops on it. A core reset clears this side at once and
-    // the write side within three clk_pix edges, before this side's release at the 50 ns minimum, so the
-    // synchronizers then see only 0 and Gray steps.
+    // A pixel reset steps wr_gray back to 0 in one jump, which the synchronizers can take bit by bit.
+    // rst_pix_n reaches u_rst_path_core within its 8 ns bound, less than a clk_core period after the jump
+    // reaches these synchronizers, and clears this side at the second edge after, or the third when it
+    // lands in the first stage's window. Either is no later than the third edge after the jump, the
+    // soonest that this register lets any bit of it reach valid, so run_cut never pops on it.
+    // A core reset clears this side at once and the write side within three clk_pix edges, before this
+    // side's release at the 50 ns minimum, so the synchronizers then see only 0 and Gray steps.
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            wr_gray_wait <= 5'd0;
             wr_gray_seen <= 5'd0;
         end else begin
-            wr_gray_wait <= wr_gray_sync;
-            wr_gray_seen <= wr_gray_wait;
+            wr_gray_seen <= wr_gray_sync;
         end
     end
 

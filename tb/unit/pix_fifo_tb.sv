@@ -39,13 +39,42 @@ module pix_fifo_tb;
     always #4347 clk_core = ~clk_core;
 
     // RESETS
-    // Each pin may reach the other clock's synchronizer later than its own domain's flops by up to the
-    // port's 8 ns bound plus one period, which stands for a first stage that resolves a cycle late.
-    int skew_core_ps = 0;
-    int skew_pix_ps = 0;
+    // Each pin reaches the other clock's synchronizer up to the port's 8 ns bound after its own domain's
+    // flops. A change that lands in the window just before that clock's edge may resolve one edge late,
+    // which the bench gives it by moving the change past the edge. Half the changes are placed in that
+    // window.
+    localparam int CORE_PERIOD_PS = 8694;
+    localparam int PIX_PERIOD_PS = 12500;
+    localparam int PIN_BOUND_PS = 8000;
+    localparam int WINDOW_PS = 300;
 
-    always @(rst_core_n) rst_core_late_n <= #(skew_core_ps) rst_core_n;
-    always @(rst_pix_n) rst_pix_late_n <= #(skew_pix_ps) rst_pix_n;
+    int late_changes = 0;
+
+    // Delay from the pin to the synchronizer's view of it, for a clock with rising edges at
+    // first_edge + k * period.
+    function automatic int crossing_delay(int period, int first_edge);
+        longint now;
+        longint edge_after;
+        int     delay;
+        now = longint'($time);
+        delay = $urandom_range(0, PIN_BOUND_PS);
+        if ($urandom_range(0, 1) == 0) begin
+            // the last edge whose window a change within the bound can reach
+            edge_after = first_edge + period * ((now + PIN_BOUND_PS + WINDOW_PS - first_edge + period) / period - 1);
+            delay = int'(edge_after - now) - $urandom_range(1, WINDOW_PS);
+            if (delay > PIN_BOUND_PS) delay = PIN_BOUND_PS;
+            if (delay < 0) delay = 0;
+        end
+        edge_after = first_edge + period * ((now + delay - first_edge + period) / period);
+        if (edge_after - (now + delay) < WINDOW_PS && $urandom_range(0, 1) == 0) begin
+            late_changes++;
+            delay = int'(edge_after - now) + 1;
+        end
+        return delay;
+    endfunction
+
+    always @(rst_core_n) rst_core_late_n <= #(crossing_delay(PIX_PERIOD_PS, PIX_PERIOD_PS / 2)) rst_core_n;
+    always @(rst_pix_n) rst_pix_late_n <= #(crossing_delay(CORE_PERIOD_PS, CORE_PERIOD_PS / 2)) rst_pix_n;
 
     rst_sync u_rst_path_core (
         .clk(clk_core),
@@ -285,15 +314,13 @@ module pix_fifo_tb;
 
         // RESETS IN MID-ROW
         // Each reset alone and both together, at the 50 ns minimum and longer, from random phases and with
-        // random pin skews, while beats arrive at full rate. After each the FIFO must be empty on both sides,
+        // random pin delays, while beats arrive at full rate. After each the FIFO must be empty on both sides,
         // and the next frame must be counted from its first beat.
         for (int trial = 0; trial < 120; trial++) begin
             bit core;
             bit pix;
             core = (trial % 3 != 1);
             pix = (trial % 3 != 0);
-            skew_core_ps = $urandom_range(0, 8000 + 8695 - 100);
-            skew_pix_ps = $urandom_range(0, 8000 + 12500 - 100);
             fork
                 send_row(1'b0, 512, 0);
                 begin
@@ -322,7 +349,8 @@ module pix_fifo_tb;
             $display("ERROR %0d words left in the FIFO", pushed.size());
             errors++;
         end
-        $display("%0d words checked, %0d lost words", popped, lost_words);
+        $display("%0d words checked, %0d lost words, %0d reset changes resolved an edge late", popped, lost_words,
+                 late_changes);
         if (errors == 0) begin
             $display("PASS pix_fifo_tb");
         end else begin
