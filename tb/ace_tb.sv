@@ -1628,6 +1628,63 @@ module ace_tb;
         clear_errors(7'h10);
     endtask
 
+    // ROW-END MERGE
+    // A U of two arms 10 pixels wide and 2 apart, drawn by the bench on a band of 8 rows with no edges. Its bottom
+    // run (x = 4,070 to 4,091, row 3) is the last run of its row and joins the arms, so the union is still in
+    // flight when the row ends. The right arm goes on to row 6, and exactly one blob must come out.
+    function automatic bit merge_lit(int row, int x);
+        case (row)
+            1, 2: return (x >= 4070 && x <= 4079) || (x >= 4082 && x <= 4091);
+            3: return x >= 4070 && x <= 4091;
+            4, 5, 6: return x >= 4082 && x <= 4091;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    task automatic test_row_end_merge();
+        int first;
+        int bands_before;
+        int area;
+        longint x_sum;
+        logic [63:0] data;
+        logic [127:0] seen[$];
+        logic [127:0] want[$];
+        area = 0;
+        x_sum = 0;
+        for (int row = 0; row < 8; row++)
+            for (int x = 0; x < 4096; x++)
+                if (merge_lit(row, x)) begin
+                    area++;
+                    x_sum += x;
+                end
+        want.push_back({16'd6, 16'd0, 16'd0, 16'(16 * x_sum / area), 8'd0, 16'd0, 16'(area), 24'd0});
+
+        first = got.size();
+        bands_before = band_starts_sent;
+        queue_word(1'b1, {4'd4, 34'd0, 10'd0, 6'd0, 10'd7}, 1'b1);
+        wait_band_start(bands_before);
+        @(posedge clk_pix);
+        reload_must_hold = 1'b0;
+        rows_frozen = 1'b0;
+        for (int row = 0; row < 8; row++)
+            for (int beat = 0; beat < ROW_BEATS; beat++) begin
+                for (int i = 0; i < 8; i++)
+                    data[8 * i +: 8] = merge_lit(row, 8 * beat + i) ? 8'hFF : 8'h00;
+                drive_beat(make_beat(row == 0 && beat == 0, row > 0 && beat == 0, data));
+            end
+        drive_gap(1);
+        wait_results(first + 1, 1500);
+        for (int i = first; i < got.size(); i++)
+            seen.push_back(got[i]);
+        if (seen.size() != 1 || seen[0] !== want[0]) begin
+            fail("a merge in the last run of a row did not give exactly one blob");
+            show_records("seen", seen);
+            show_records("expected", want);
+        end
+        if (sts_row !== 16'd8 || sts_err !== 8'h00)
+            fail($sformatf("row-end merge: sts_row %0d, sts_err 0x%02h (8, 0x00 expected)", sts_row, sts_err));
+    endtask
+
     // Any other case: one pass, with the latency of lone results and the sts_row delay where the case allows
     task automatic test_case();
         bit timed;
@@ -1709,7 +1766,12 @@ module ace_tb;
             "reset_both": test_reset_both();
             "backpressure": test_backpressure();
             "errors": test_errors();
-            "lane_hang", "u_merge", "labels", "bands", "latency", "webs": test_case();
+            "u_merge": begin
+                test_case();
+                fresh_start();
+                test_row_end_merge();
+            end
+            "lane_hang", "labels", "bands", "latency", "webs": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
