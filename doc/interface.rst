@@ -459,8 +459,9 @@ reaches the other domain through a two-flop synchronizer, for its assertion as w
 at that domain's clock edges. A reset of one domain alone therefore changes nothing in the other domain before an
 edge of the other domain's clock, and no port takes a transfer while the logic behind it is in reset.
 
-Each reset must be held low for at least 50 ns, with both clocks running. The table gives the delays in cycles of
-each clock, counted from the first edge of that clock after the reset pin changes.
+Each reset must be held low for at least 50 ns, with both clocks running for the whole pulse. The table counts the
+edges of each clock from the change at the reset pin, which reaches the synchronizers within 8 ns. The later figure
+applies when the first synchronizer stage resolves late.
 
 .. list-table::
    :header-rows: 1
@@ -475,19 +476,20 @@ each clock, counted from the first edge of that clock after the reset pin change
      - 3 clk_core cycles after the release
    * - rst_core_n
      - pixel input drops beats, pixel FIFO write side empty
-     - D1 clk_pix cycles after the assertion
-     - D2 clk_pix cycles after the release
+     - clk_pix edge 2 or 3 after the assertion
+     - a beat is taken again from clk_pix edge 3 or 4 after the release
    * - rst_pix_n
      - pixel input drops beats, every clk_pix register at its reset value
      - at the assertion
      - 3 clk_pix cycles after the release
    * - rst_pix_n
      - pkt_ready low, core path state cleared, pixel FIFO read side empty
-     - D3 clk_core cycles after the assertion
-     - D4 clk_core cycles after the release
+     - clk_core edge 2 or 3 after the assertion, pkt_ready low from edge 3 or 4
+     - clk_core edge 2 or 3 after the release, pkt_ready high from edge 3 or 4
 
-The figures D1 to D4 are set by the synchronizers and the pipelines that each reset clears, and the 50 ns minimum
-covers them.
+The 50 ns minimum covers the other domain's synchronizer. Under a core reset alone the pixel side is cleared at
+most 8 + 3 x 12.5 = 45.5 ns after the assertion. Under a pixel reset alone the core path is cleared at most
+8 + 3 x 8.695 = 34.1 ns after it.
 
 - Core reset (rst_core_n). Every core register returns to its reset value, including the registers, the sticky
   errors, sts_row, the band state, the labels and the result FIFO. The reload request is set.

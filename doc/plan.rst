@@ -165,8 +165,9 @@ then drops whole packets until it takes a Restart packet, with pkt_ready high an
 it in this state too, because the core abandons the band state anyway, and the registers written before the reset
 are kept. The host's sequence of two Restart packets after a reset is given in the ACE interface, Resets.
 
-The cycle figures from each pin to its effect in each domain (D1 to D4 in the ACE interface, Resets) follow from the
-synchronizers and the pipelines that each reset clears, and are given with the RTL. The release sequence in the own
+The cycle figures from each pin to its effect in each domain (ACE interface, Resets) follow from the two
+synchronizer stages in ``rst_sync``, which samples the other domain's reset as data, and from the ``pkt_ready``
+register, which takes the path reset as data. The release sequence in the own
 domain is as follows. Release takes the two synchronizer stages, and a port register adds one more cycle before the
 port accepts traffic. The
 minimum length that the interface gives is set so that the pulse spans the whole release sequence of the slower clock
