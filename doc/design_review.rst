@@ -5,6 +5,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
 concrete cases through it and reported only the faults they could show. There were 13 findings, 12 of them serious.
 Each is fixed in the ACE plan or kept on purpose, and each names the testbench run or flow run that covers it.
 
+A second reading of the plan against the requirements gave findings 14 to 18. Each was first shown by a directed run
+or check on the design as it stood, and all five held.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -107,3 +110,48 @@ Each is fixed in the ACE plan or kept on purpose, and each names the testbench r
      - The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half. The
        size is held by SORT_SLOTS instead, set from the first synthesis to come nearest 32,000 placed cells.
      - the placed cell count of each full flow run against 32,000, reported in the README
+   * - 14
+     - On rows where only the last 64 records in sweep order are active, each lane reads 224 inactive records before
+       its first crossing of the next row. The fill waits for both lane frontiers, run_cut starves behind the
+       16-group map FIFO, and the pixel FIFO overflows at the real clocks.
+     - serious
+     - A band rule in the interface: a lane reads at most K = 32 inactive records between two crossings, across row
+       ends. The host cuts shorter bands to meet it, and the generator refuses bands that break it. The bound was
+       measured at 76 at a row end and 50 mid-row on the RTL at the real clocks.
+     - lane_hang, with the inactive case (exactly 32 at a row end and mid-row, exact results) and inactive_over (224,
+       which must set the FIFO overflow and row length errors)
+   * - 15
+     - The host numbers each band's apertures from 1, so the next band's records overwrite a record that an open blob
+       of the band before still reads when it closes. The result is wrong and no error is set.
+     - serious
+     - An aperture keeps one number in every band of a frame, and a number goes to a new aperture only after sts_busy
+       has been seen low after the frame's last row, because a result can read its record any time after the blob
+       closes while res_ready holds back the results before it. A frame holds at most 511 apertures.
+     - bands, with the aperture_bands case (pads across two band boundaries keeping their numbers, new pads on new
+       numbers loaded while the first band runs), and the model's check on number reuse
+   * - 16
+     - A closing and an opening crossing at one pixel from different lanes arrive in an order that follows the free
+       slots, and so the pixel clock's phase. The web pixel is 0 on one run and the opening aperture on another.
+     - serious
+     - The base order at one pixel is openings first, whatever the banks. Each kept comparator's carry input is
+       new_opening AND slot_closing, and ECO 1 swaps the types. Two openings at one pixel are not allowed.
+     - webs, with the tie_order case (both arrival orders, with the sorter nearly full and nearly empty), and the
+       sorter and fill unit benches
+   * - 17
+     - After a reset in mid-packet the DMA still delivers the rest of the packet, and the cleared receiver takes a
+       payload word as a header, which can write a register or start half a band.
+     - serious
+     - A Restart packet (type 5). After either reset the receiver drops words through the first pkt_last, then whole
+       packets until it takes a Restart. The host sends two Restarts after a reset.
+     - reset_core and reset_pix (resets in an edge packet and a register write, with the DMA continuing and stale
+       writes queued behind)
+   * - 18
+     - rst_pix_n asserted the core side's path reset and pkt_ready asynchronously while clk_core ran, so the host
+       could count a word as sent that the core never took, and flops outside the reset sampled changing state.
+     - serious
+     - Each reset reaches the other domain through a two-flop synchronizer, assertion included, and acts there at
+       clock edges. The FIFO read side waits one register after the write pointer's synchronizers, so it is
+       cleared before the cleared write pointer can reach it.
+     - the bench's port check (every clk_core output changes only at a clk_core edge or the core reset's
+       assertion) and reset_pix at 12 phases before clk_core edges. The FIFO's reset order is checked by its unit
+       bench only, which signoff does not run
