@@ -564,17 +564,22 @@ Floorplan
 Every macro has its signal pins on Metal2 and Metal3 along its bottom edge and its supply pins (VDD!, VDDARRAY! and
 VSS!) as vertical Metal4 stripes over its full height. It blocks Metal1 to Metal4.
 
-**Outline.** Utilization is (cell area + macro area) / core area = 48% with both ECOs in. The first estimate below
-assumed 32,000 cells. The measured design is far larger, and the flow now sizes the core from the synthesized cell
-area times the growth that placement, scan and repair add, measured in run place-05 (1.235). Run place-06 gave:
+**Outline.** Utilization is (cell area + macro area) / core area = 48% with both ECOs in. The outline was frozen
+at RTL freeze from the routed area of route-02, the first run to reach a routed database (RTL of 73e53d9), and
+the placed area of the freeze RTL (fb15c73):
 
-- synthesized cells without buffers: 67,668 cells, 998,544 um2 (10,277 flops)
-- placed cells: 998,544 x 1.235 = 1,233,000 um2 expected, 1,284,044 um2 measured
-- ECOs: 210 instances x 15.8 um2 = 3,319 um2
-- core: (1,284,044 + 3,319 + 1,147,235) / 0.48 = 5.07 mm2, 2,516.64 x 2,014.74 um at 1.25:1, utilization 48.0%
-- die: 10 um on every side, 2,536.64 x 2,034.74 um
+- route-02, routed and repaired: 87,741 cells, 1,477,881 um2, 1.151 times the 1,284,044 um2 placed in the same run
+- freeze RTL, placed in the route-02 outline: 1,299,197 um2, so 1,299,197 x 1.151 = 1,495,400 um2 routed, and
+  about 1,500,000 um2 with the repair on the extracted layout (0.3% in route-02)
+- ECOs: 2 x 250 instances at 16.8 um2 = 8,400 um2, both ECOs at their instance limit
+- macros: 1,147,235 um2
+- core: (1,500,000 + 8,400 + 1,147,235) / 0.48 = 5.533 mm2
+- at 1.25:1 on the site grid (0.48 um) and the row grid (3.78 um): 5,484 sites x 556 rows = 2,632.32 x 2,101.68 um
+  (1.2525:1, 5.5323 mm2, 48.0%)
+- die: 10.08 um (21 sites) and 11.34 um (3 rows) on each side, 2,652.48 x 2,124.36 um
 
-The outline is not frozen yet, because the clock tree and hold repair will add cells. The estimate that the plan
+The placed cells fill 44 to 45% of this core, and the clock tree, hold buffers and routing repair bring them to 48%.
+The measured figure of the first run in the frozen outline is in its run record. The estimate that the plan
 started from follows, and the drawing and the placement table below are at that estimate.
 
 - Cells: 32,000 placed cells at an estimated 18.75 um2 each = 600,000 um2 (the flow takes the synthesized area x 1.2

@@ -36,22 +36,19 @@ puts [format "Without synthesis buffers: %d cells, %d buffers, %.0f um2 of cells
   $cells $buffers $area $macro_area]
 
 # OUTLINE
-# Core area = (cells x growth + ECO cells + macros) / utilization, as a 1.25:1 rectangle on the row grid.
-set eco_area [expr {$eco_instances * $area / $cells}]
-set grown [expr {$area * $growth_factor}]
-set core_area [expr {($grown + $eco_area + $macro_area) / $target_utilization}]
+# The outline is frozen. Its derivation from the routed area is in the plan; the estimate below only shows where
+# this netlist places it.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts "Outline derivation:"
-puts [format "  cells %.0f um2 x %.2f = %.0f um2" $area $growth_factor $grown]
-puts [format "  ECO cells %d x %.2f um2 = %.0f um2" $eco_instances [expr {$area / $cells}] $eco_area]
-puts [format "  macros %.0f um2" $macro_area]
-puts [format "  core = %.0f / %.2f = %.0f um2" [expr {$grown + $eco_area + $macro_area}] $target_utilization $core_area]
-puts [format "  core %.2f x %.2f um (%.4f mm2), die margin %.1f um" $core_width $core_height \
-  [expr {$core_width * $core_height / 1e6}] $core_margin]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the frozen outline $core_width x $core_height um is off the site grid"
+}
+set eco_area [expr {$eco_instances * $area / $cells}]
+puts [format "Core %.2f x %.2f um (%.4f mm2, %.4f:1), synthesized cells and macros fill %.1f%% of it" \
+  $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {$core_width / $core_height}] \
+  [expr {100 * ($area + $eco_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]

@@ -1,8 +1,10 @@
 # FLOORPLAN
 set target_utilization 0.48
 set aspect_ratio 1.25
-set growth_factor 1.235        ;# scan flops, ties and repair at placement, place-05: 1266292 / 1025473 um2
-set eco_instances 210
+set eco_instances 500           ;# both ECOs at their limit of 250 instances
+# Frozen at RTL freeze from the routed area of route-02 (ACE plan, Floorplan)
+set core_width 2632.32          ;# 5,484 sites
+set core_height 2101.68         ;# 556 rows
 set core_margin 10.0
 set utilization_tolerance 0.02
 

@@ -18,10 +18,18 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# UTILIZATION
-# The outline is sized for 48% at placement with both ECOs in. The cells and macros with the ECO allowance must
-# fill between 42% and 48% plus the tolerance.
+# OUTLINE
+# The core must be the frozen outline, at 1.25:1.
 set core [$block getCoreArea]
+set line [format "core %.2f x %.2f um, frozen outline %.2f x %.2f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
+if {abs([um [$core dx]] - $core_width) > 0.001 || abs([um [$core dy]] - $core_height) > 0.001} { fail $line } else { pass $line }
+set ratio [expr {double([$core dx]) / [$core dy]}]
+set line [format "aspect ratio %.4f:1, target %.2f:1 within 0.5%%" $ratio $aspect_ratio]
+if {abs($ratio / $aspect_ratio - 1) > 0.005} { fail $line } else { pass $line }
+
+# UTILIZATION
+# The outline is sized for 48% after routing with both ECOs in, so the placed cells and macros with the ECO
+# allowance must fill between 42% and 48% plus the tolerance.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set cells 0
