@@ -6,7 +6,8 @@ BACK_START ?= $(FLOW_DIR)/detail/ace.odb
 BACK_START_RULE := $(if $(filter $(FLOW_DIR)/detail/ace.odb,$(BACK_START)),flow-detail)
 
 BACK_OPENROAD := openroad -no_init -no_splash -exit
-BACK_ENV := FLOW_THREADS=$(BACK_THREADS) FLOW_ROOT=$(FLOW_ROOT)
+REROUTE_SPEF_DIR ?=
+BACK_ENV := FLOW_THREADS=$(BACK_THREADS) FLOW_ROOT=$(FLOW_ROOT) REROUTE_SPEF_DIR=$(REROUTE_SPEF_DIR)
 BACK_PIN := taskset -c $(BACK_CPUS)
 
 # CLOCK TREE AND ROUTING
@@ -17,14 +18,18 @@ define back_stage
 flow-$(1): $(2)
 	$(BACK_ENV) FLOW_IN=$(3) FLOW_OUT=$(BACK_DIR)/$(1)/ace.odb \
 	$(BACK_PIN) $(FLOW_STAGE) $(1) --dir $(BACK_DIR)/$(1) --timeout $(5) $(FLOW_FAIL) \
-	  --inputs $(3) flow/$(4).tcl flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(6) \
+	  --inputs $(3) flow/$(4).tcl flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(6) --vars REROUTE_SPEF_DIR \
 	  --outputs $(BACK_DIR)/$(1)/ace.odb -- $(BACK_OPENROAD) flow/$(4).tcl
 endef
 
 $(eval $(call back_stage,cts,$(BACK_START_RULE),$(BACK_START),cts,3600,))
 $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
-$(eval $(call back_stage,final,flow-droute,$(BACK_DIR)/droute/ace.odb,finish,3600,flow/stream.py))
+$(eval $(call back_stage,reroute,flow-droute,$(BACK_DIR)/droute/ace.odb,reroute,7200,))
+
+# The final stage takes the timing repair on the extracted layout, or with FINAL_FROM=droute the detailed route.
+FINAL_FROM ?= reroute
+$(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE
 # Routing layers of the final GDS, for the run record and the README.

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] back.tcl]
+set ::flow_stage reroute
+load_back_stage $::env(FLOW_IN)
+set block [ord::get_db_block]
+set report_dir [file dirname $::env(FLOW_OUT)]
+
+# EXTRACTED PARASITICS
+# Sign-off's own extraction at maximum RC for the slow corner and minimum RC for the fast one, where a run has left
+# it (REROUTE_SPEF_DIR), else one extraction with the kit's nominal rules for both. Sign-off scales the nominal
+# capacitance by 1.12 and 0.88, so the nominal extraction gets margins for setup and hold.
+set setup_margin 0.15
+set hold_margin 0.06
+if {[info exists ::env(REROUTE_SPEF_DIR)] && $::env(REROUTE_SPEF_DIR) ne ""} {
+  set setup_margin 0.0
+  set hold_margin 0.01
+  read_spef -corner slow $::env(REROUTE_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(REROUTE_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $report_dir/ace.spef
+  read_spef -corner slow $report_dir/ace.spef
+  read_spef -corner fast $report_dir/ace.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+# Cells that repair adds, resizes or moves lose the routes of all their nets, which the incremental router then
+# rebuilds. Every other wire stays as routed.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -verbose
+# Only sizing and pin swaps for setup. On the routed layout buffer removal crashed in rsz::Resizer::stitchTrees
+# (signal 11), and rebuffering stopped on nets whose global route it could not rebuild (RSZ-0074).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "Rerouting [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+puts "Antenna violations after rerouting: $antenna_violations"
+if {![design_is_routed]} { error "the design has unrouted nets" }
+
+# REPORTS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/ace_final.spef
+read_spef -corner slow $report_dir/ace_final.spef
+read_spef -corner fast $report_dir/ace_final.spef
+timing_reports $report_dir
+save_stage $::env(FLOW_OUT)
