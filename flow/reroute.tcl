@@ -60,8 +60,15 @@ puts "Rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
-puts "Antenna violations after rerouting: $antenna_violations"
+# Rerouted nets can break the antenna rule again, so diodes and one more route while any remain.
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+  puts "Antenna violations after rerouting, round $round: $antenna_violations"
+  if {!$antenna_violations} break
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+if {$antenna_violations} { error "$antenna_violations antenna violations remain after rerouting" }
 if {![design_is_routed]} { error "the design has unrouted nets" }
 
 # REPORTS
