@@ -14,8 +14,13 @@ SCAN_ODB=$odb SCAN_NETLIST=$out/ace.v timeout 900 openroad -no_init -no_splash -
     > "$out/netlist.log" 2>&1 || { echo "SCAN FAIL: netlist"; exit 1; }
 expected=$(grep -oE '^\s*sg13g2_sdf[a-z0-9_]+ ' "$out/ace.v" | wc -l)
 
+# The kit's flop models switch Q in the same time step as the clock. Behind a clock tree of zero-delay buffers the
+# next flop then samples the new value, so a run-time copy gives every flop 0.1 ns from clock to Q.
+sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' $cells/sg13g2_stdcell.v > "$out/sg13g2_stdcell.v"
+grep -q 'buf #0.1 (Q, int_fwire_IQ);' "$out/sg13g2_stdcell.v" || { echo "SCAN FAIL: flop model"; exit 1; }
+
 iverilog -g2012 -DFUNCTIONAL -o "$out/scan.vvp" -s scan_shift_tb tests/scan/scan_shift_tb.v "$out/ace.v" \
-    $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+    $cells/sg13g2_udp.v "$out/sg13g2_stdcell.v" \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
