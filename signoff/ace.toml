@@ -1,5 +1,6 @@
 include = ["signoff/ace.limits.toml", "signoff/ace.sources.toml"]
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/synth/ace.v"
