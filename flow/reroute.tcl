@@ -31,7 +31,7 @@ report_tns -digits 3
 # rebuilds. Every other wire stays as routed.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
 repair_design -verbose
@@ -40,12 +40,25 @@ repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that no routed cell moves under its
+# wires. A shifted neighbour left its old wires ending off its pins, which the router rejects (DRT-1010).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  if {[$inst getPlacementStatus] ni {PLACED}} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
