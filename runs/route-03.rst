@@ -45,8 +45,10 @@ wires kept from the detailed route:
 The 45 such wires end on SRAM pins (y = 129.99 and 1743.12 um, the pin rows of the south row and the edge banks)
 and on block pins of the east edge. We take them to be the detailed router's own off-grid access to pins that, in the
 frozen outline, no longer lie on the track grid: the first detailed route wrote them without complaint, and only the
-second, which reads them back from the database, stops. This was not traced further. The stage now also keeps unchanged cells locked while the new ones are legalized; the off-grid pin access is
-not yet mended, and the stage has not run to its end on this database.
+second, which reads them back from the database, stops. This was not traced further. The stage now also keeps unchanged cells locked while the new ones are legalized. A trial that also rerouted every
+net on an SRAM or block pin (4,609 nets, each pin reconnected to mark its net for the incremental global route) gave
+717,650 violations after the router's first iteration and was stopped; that change was not kept. The off-grid pin
+access is not mended, and the stage has not run to its end on this database.
 
 Sign-off
 --------
