@@ -84,7 +84,8 @@ clocks              fail     clock slew at typical 335 ps against 150 ps at 23 r
 sdc                 pass
 constrained         pass
 exceptions          pass
-drc                 not run  started beside the main run; it had not ended when the work was landed
+drc                 not      started beside the main run. 6 of its 9 parts ended with no item; extra0,
+                    ended    extra3 and extra4 were still running when the work was landed
 ==================  =======  =============================================================================
 
 Report lines:
