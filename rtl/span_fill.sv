@@ -31,7 +31,7 @@ module span_fill (
 
     // RETIRE QUEUE
     // A shift queue keeps its first five entries in fixed flops, which the fill reads every cycle.
-    crossing_t              queue [QUEUE_DEPTH];
+    crossing_t [QUEUE_DEPTH-1:0] queue;
     logic [QUEUE_DEPTH-1:0] queue_valid;
     logic [2:0]             pop_count;
     logic [1:0]             take;
@@ -99,7 +99,7 @@ module span_fill (
     logic [8:0]  group;
     logic [3:0]  count;
     logic [8:0]  aperture;
-    logic [8:0]  partial_ap [8];     // pixels of the group from crossings applied in earlier cycles
+    logic [7:0][8:0] partial_ap;   // pixels of the group from crossings applied in earlier cycles
     logic [7:0]  partial_zero;
 
     // WINDOW OF TWO GROUPS

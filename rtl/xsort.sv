@@ -34,7 +34,7 @@ module xsort #(
 
     // SLOT STATE
     logic [N-1:0] slot_valid;
-    crossing_t    slot [N];
+    crossing_t [N-1:0] slot;
     logic [5:0]   stuck_cycles;
 
     // NEW CROSSINGS
