@@ -90,9 +90,9 @@ clocks             fail     clock slew at typical 444 ps against 150 ps at 61 re
 sdc                pass
 constrained        pass
 exceptions         pass
-drc                not      7 of the deck's 9 parts ended with no item (front, back, wells, extra1, 2, 3
-                   ended    and 5). extra0 (NWell and others, 181 rules) and extra4 (latch-up tie distances
-                            LU.c and LU.c1) were still running after 2.5 hours when the work was landed
+drc                not      8 of the deck's 9 parts ended with no item (front, back, wells, extra0, 1, 2, 3
+                   ended    and 5; extra0 after 2.6 hours). extra4 (latch-up tie distances LU.c and LU.c1)
+                            was still running after 3 hours when the work was landed
 =================  =======  =============================================================================
 
 Report lines:

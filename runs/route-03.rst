@@ -110,6 +110,22 @@ Own checks on this database: the scan shift simulation passes through all 32 cha
 four-state check on the final netlist passes. The IR feed points were generated for the old outline when this run
 started; the file for the frozen outline followed in 4af9dca.
 
+**rtl, trial of the RTL change.** With u_xsort.slot, u_span_fill.queue and u_span_fill.partial_ap declared as
+packed arrays (commit after this record), the bench passes and ``signoff run --only rtl`` on that RTL's detailed
+placement pairs every register but three and matches every macro input:
+
+::
+
+   FAIL  rtl          5 of 6 items passed, 674 s
+        fail registers: 3557 of 10658 registers' next states differ from the RTL: u_blob_acc.held_rec[0], ...
+        note: 3 registers of the RTL have no partner: u_edge_step.cur_records[9], u_pix_fifo.rd_gray[4],
+        u_pix_fifo.wr_bin[4]
+
+The three are registers that synthesis merges with an equal one (the Gray pointers' top bits with the binary
+ones). In the random cycles the RTL starts them apart, which we take to be why the cones behind them (the pixel
+FIFO's words into run_cut, and from there the labels) still differ. Keeping them apart in synthesis is the next
+step; it was not tried.
+
 Open after this run
 -------------------
 

@@ -31,7 +31,7 @@ signoff/pending with its figure and cause. The figures below name their runs.
 | utilization | 48% with both ECOs | 44.3% placed, 47.7% routed | route-03 |
 | routed cells | about 32,000 | 88,109 (1,491,355 um2) | route-03 |
 | static IR drop | 3% per rail | 0.13% (1.6 mV) at 44.5 mW, fed at the TopMetal2 crossings | route-03, ``--only power,ir`` |
-| DRC | no violation | router: 0; the kit's deck: 7 of 9 parts ended with no item, two still running at landing | route-02, route-03 |
+| DRC | no violation | router: 0; the kit's deck: 8 of 9 parts ended with no item, the latch-up part still running at landing | route-02, route-03 |
 | LVS | clean | pass | route-03 sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 26 of 30 and 16 of 20 | route-03 sign-off |
 | scan | every flop in a chain, 400 at most | 10,532 flops in 32 chains, shift passes | tests/scan on route-03 |
@@ -42,7 +42,9 @@ derived from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The first whole sign-off run, route-02 on the trial RTL (commit 73e53d9), gave setup -2.054 ns and hold -0.452 ns;
 route-03 keeps the freeze RTL's changes and halves the hold misses. Neither run has a repair on the extracted
-layout yet: the reroute stage stops on the router's off-grid pin wires (DRT-1010), see runs/route-03.rst.
+layout yet: the reroute stage stops on the router's off-grid pin wires (DRT-1010), see runs/route-03.rst. The RTL
+at the head differs from route-03's in three array declarations (packed, for the register match against the RTL),
+which no full run has taken yet.
 
 ## Layout of the repository
 
