@@ -27,9 +27,9 @@ $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
 $(eval $(call back_stage,reroute,flow-droute,$(BACK_DIR)/droute/ace.odb,reroute,7200,))
 
-# The final stage takes the detailed route, or with FINAL_FROM=reroute the repair on the extracted layout, which
-# stopped on off-grid pin wires of the frozen outline in route-03 (DRT-1010).
-FINAL_FROM ?= droute
+# The final stage takes the repair on the extracted layout, or with FINAL_FROM=droute the detailed route as it
+# stands.
+FINAL_FROM ?= reroute
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE

@@ -38,3 +38,65 @@ proc timing_reports {report_dir} {
   clock_report $report_dir/clock.txt
   puts [read [open $report_dir/clock.txt]]
 }
+
+# REBUFFER STRINGS
+# Names of rebuffer cells (setup repair's naming) that stand in a series of at least min_length, each feeding the
+# next.
+proc rebuffer_strings {min_length} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set head 0 }
+      }
+    }
+    if {!$head} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {[llength $chain] < 1000} {
+      set output [[$current findITerm X] getNet]
+      if {$output eq "NULL"} break
+      set next ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+      }
+      if {$next eq ""} break
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} { lappend found {*}$chain }
+  }
+  return $found
+}
+
+# EXTENDED ACCESS WIRES
+# Nets on a macro pin or a block port whose wire holds a point with an extension. The router's reading of a routed
+# database pairs such a point with the one after the next turn, and rejects the resulting jog (DRT-1010).
+proc extended_pin_nets {block} {
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { incr pins }
+    }
+    if {!$pins} continue
+    $decoder begin $wire
+    while 1 {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -4,17 +4,23 @@ load_back_stage $::env(FLOW_IN)
 set report_dir [file dirname $::env(FLOW_OUT)]
 
 # CLOCK FANOUT
-# The builder gives the root buffer of a small gated tree up to 16 sinks, over the fanout limit of 8. Its sinks are
-# split in x order over new buffers of 8 each.
+# The builder gives the root buffer of a small gated tree up to 16 sinks, over the fanout limit of 8, and a clock
+# gate's output can reach its registers with no tree at all (23 registers of run_label at 335 ps of clock slew in
+# route-03). Such sinks are split in x order over new buffers of 8 each.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
   }
-  if {[llength $loads] <= 8 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  if {[llength $loads] <= 8 || $driver eq ""} continue
+  set driver_master [[$driver getMaster] getName]
+  if {[string match *lgcp* $driver_master]} {
+    $net setSigType CLOCK
+  } elseif {[$net getSigType] ne "CLOCK" || ![string match sg13g2_buf_* $driver_master]} {
+    continue
+  }
   set keyed {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]

@@ -26,11 +26,32 @@ proc macro_size {inst} {
 
 # Place on the manufacturing grid. R0 keeps the pins on the bottom edge, MX turns them to the top. The location
 # is set in the database, because place_macro moves a macro up to 0.2 um to its own grid, off the core edge.
-proc put_macro {inst x y orientation} {
+# The pins' centre line is then moved onto a horizontal routing track (0.42 um pitch from the die's origin), up from
+# the core's bottom edge and down elsewhere. Pins whose centre lay between tracks got access wires with a jog in
+# both axes, which the router cannot read back for an incremental route (DRT-1010 in route-03).
+set track_pitch_y 0.42
+proc pin_centre_offset {master orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mterm [$master findMTerm {A_ADDR[0]}]
+  if {$mterm eq "NULL"} { error "[$master getName] has no A_ADDR[0] pin" }
+  set box [$mterm getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$orientation eq "MX"} { set centre [expr {double([$master getHeight]) / $dbu - $centre}] }
+  return $centre
+}
+proc put_macro {inst x y orientation {snap down}} {
+  global track_pitch_y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grid [expr {round(0.005 * $dbu)}]
+  set pitch [expr {round($track_pitch_y * $dbu)}]
+  set y_dbu [expr {round($y * $dbu / $grid) * $grid}]
+  set pin_y [expr {$y_dbu + round([pin_centre_offset [$inst getMaster] $orientation] * $dbu)}]
+  set off [expr {$pin_y % $pitch}]
+  if {$off != 0} {
+    if {$snap eq "up"} { incr y_dbu [expr {$pitch - $off}] } else { incr y_dbu [expr {-$off}] }
+  }
   $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu / $grid) * $grid}] [expr {round($y * $dbu / $grid) * $grid}]
+  $inst setLocation [expr {round($x * $dbu / $grid) * $grid}] $y_dbu
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "  %-45s %-32s %9.3f %9.3f %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
@@ -63,9 +84,9 @@ set free [expr {$core_w - $equiv_w - 2 * $feature_w}]
 if {$free < 4 * $macro_halo} { error "core is [format %.1f $core_w] um wide, too narrow for the south row" }
 set west_gap [expr {max(2 * $macro_halo, $free / 3)}]
 puts "Macro placement (bounding box):"
-put_macro $equiv $core_x0 $core_y0 MX
-put_macro $feature_lo [expr {$core_x0 + $equiv_w + $west_gap}] $core_y0 MX
-put_macro $feature_hi [expr {$core_x1 - $feature_w}] $core_y0 MX
+put_macro $equiv $core_x0 $core_y0 MX up
+put_macro $feature_lo [expr {$core_x0 + $equiv_w + $west_gap}] $core_y0 MX up
+put_macro $feature_hi [expr {$core_x1 - $feature_w}] $core_y0 MX up
 
 # LABELER BAND
 # Row runs flush west and apertures flush east, pins down, one channel above the south row.

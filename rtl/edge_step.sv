@@ -32,7 +32,6 @@ module edge_step (
     // The active band is the one the fill draws. The fill's band row is counted here from fill_row_done.
     logic       cur_half;
     logic [9:0] cur_rows_m1;
-    logic [9:0] cur_records;
     logic [9:0] fill_row;
     logic       pend_valid;
     logic [9:0] pend_rows_m1;
@@ -55,7 +54,6 @@ module edge_step (
             band_active <= 1'b0;
             cur_half <= 1'b0;
             cur_rows_m1 <= '0;
-            cur_records <= '0;
             fill_row <= '0;
             pend_valid <= 1'b0;
             pend_rows_m1 <= '0;
@@ -65,12 +63,10 @@ module edge_step (
                 band_active <= 1'b1;
                 cur_half <= ~cur_half;
                 cur_rows_m1 <= band_rows_m1;
-                cur_records <= band_records;
                 fill_row <= '0;
             end else if (band_switch) begin
                 cur_half <= ~cur_half;
                 cur_rows_m1 <= pend_valid ? pend_rows_m1 : band_rows_m1;
-                cur_records <= pend_valid ? pend_records : band_records;
                 fill_row <= '0;
                 pend_valid <= 1'b0;
             end else if (band_end) begin
@@ -93,7 +89,6 @@ module edge_step (
     logic       next_exists;
     logic [9:0] next_y;
     logic       next_half;
-    logic [9:0] next_records;
     logic       restart;       // a new band begins and lanes that are not on its first row join it
     logic       restart_half;
     logic [9:0] restart_records;
@@ -101,7 +96,6 @@ module edge_step (
     assign next_exists = band_active & ~fill_row_done & (~band_last_row | pend_valid);
     assign next_y = band_last_row ? 10'd0 : fill_row + 10'd1;
     assign next_half = band_last_row ? ~cur_half : cur_half;
-    assign next_records = band_last_row ? pend_records : cur_records;
 
     assign restart = band_start_idle | band_switch;
     assign restart_half = ~cur_half;
@@ -202,7 +196,8 @@ module edge_step (
                     lane_y <= next_y;
                     lane_half <= next_half;
                     if (band_last_row) begin
-                        lane_count <= (l == 0) ? 9'((next_records + 10'd1) >> 1) : 9'(next_records >> 1);
+                        // The row after the band's last is the first of the pending band (next_exists).
+                        lane_count <= (l == 0) ? 9'((pend_records + 10'd1) >> 1) : 9'(pend_records >> 1);
                         read_index <= '0;
                     end else begin
                         lane_count <= live_end;

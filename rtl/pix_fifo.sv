@@ -18,19 +18,23 @@ module pix_fifo (
 );
 
     // WRITE POINTER
+    // The Gray pointer's top bit is the binary pointer's, so only the four low binary bits have registers of their
+    // own: two equal registers would be merged by synthesis under either name.
+    logic [3:0] wr_low;         // binary pointer, bits 3:0
     logic [4:0] wr_bin;
     logic [4:0] wr_bin_next;
     logic [4:0] wr_gray;        // feeds the read-side synchronizers directly
     logic [4:0] rd_gray_sync;
 
+    assign wr_bin = {wr_gray[4], wr_low};
     assign wr_bin_next = wr_bin + 5'd1;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            wr_bin  <= 5'd0;
+            wr_low  <= 4'd0;
             wr_gray <= 5'd0;
         end else if (push) begin
-            wr_bin  <= wr_bin_next;
+            wr_low  <= wr_bin_next[3:0];
             wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
         end
     end
@@ -62,20 +66,23 @@ module pix_fifo (
     end
 
     // READ POINTER
+    // As on the write side, the top bit is the Gray pointer's.
+    logic [3:0] rd_low;         // binary pointer, bits 3:0
     logic [4:0] rd_bin;
     logic [4:0] rd_bin_next;
     logic [4:0] rd_gray;        // feeds the write-side synchronizers directly
     logic [4:0] wr_gray_sync;
     logic [4:0] wr_gray_seen;   // one register past the synchronizers
 
+    assign rd_bin = {rd_gray[4], rd_low};
     assign rd_bin_next = rd_bin + 5'd1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_bin  <= 5'd0;
+            rd_low  <= 4'd0;
             rd_gray <= 5'd0;
         end else if (pop) begin
-            rd_bin  <= rd_bin_next;
+            rd_low  <= rd_bin_next[3:0];
             rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
         end
     end

@@ -21,8 +21,8 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pix_fifo.wr_gray", "u_pix_fifo.rd_gray", "u_pix_fifo.rd_bin[4]"]
-reason = "Gray-coded pointers of the pixel FIFO, one bit changes per push or pop; the Gray pointer's top bit equals the binary pointer's, and synthesis keeps the read side's under the binary name"
+from = ["u_pix_fifo.wr_gray", "u_pix_fifo.rd_gray"]
+reason = "Gray-coded pointers of the pixel FIFO, one bit changes per push or pop"
 
 [[crossing]]
 scheme = "qualified"
