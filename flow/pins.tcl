@@ -21,7 +21,8 @@ proc macro_top_near {side} {
   return [expr {double($top) / [$block getDbUnitsPerMicron]}]
 }
 
-# Gaps in the south macro row, west to east, as {x0 x1} pairs.
+# Gaps in the south macro row, west to east, as {x0 x1} pairs. The row's macros stand up to one track pitch above
+# the core's edge, where their pins meet a track.
 proc south_gaps {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +31,7 @@ proc south_gaps {} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin]} { lappend edges [list [$box xMin] [$box xMax]] }
+    if {[$box yMin] - [$core yMin] < $dbu} { lappend edges [list [$box xMin] [$box xMax]] }
   }
   set gaps {}
   set edges [lsort -integer -index 0 $edges]

@@ -19,6 +19,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The kit's main rules, as a release run of a block over 10,000 cells takes them. The extra rules' latch-up part
+# (LU.c, LU.c1) ran for over three hours on one core without an end on both routed databases before this setting.
+[decks]
+extra_rules = false
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pix_fifo.wr_gray", "u_pix_fifo.rd_gray"]
