@@ -35,22 +35,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# REBUFFER STRINGS
-# Setup repair can leave a string of rebuffer cells on a side branch (ten sg13g2_buf_1, about 1 ns, on the worst path
-# of route-03). Strings of three and more are removed before the repair; their nets are rerouted below.
-set string_nets {}
-set string_cells [rebuffer_strings 3]
-if {[llength $string_cells]} {
-  foreach name $string_cells {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend string_nets [$net getName] }
-    }
-  }
-  remove_buffers {*}$string_cells
-}
-puts "Removed [llength $string_cells] rebuffer cells in strings of three or more"
-
 repair_design -verbose
 # Only sizing and pin swaps for setup. On the routed layout buffer removal crashed in rsz::Resizer::stitchTrees
 # (signal 11), and rebuffering stopped on nets whose global route it could not rebuild (RSZ-0074).
@@ -82,11 +66,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-foreach name $string_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { dict set touched $name $net }
-}
-
 # WIRES THE ROUTER CANNOT READ BACK
 # Access wires with an extended end point on macro and port pins come back from the database with a jog in both
 # axes, and the router then stops (DRT-1010). Those nets are routed again as well.
