@@ -30,19 +30,21 @@ chformal -remove
 delete t:\$print
 
 # CLOCK GATES
-# Wide enabled registers get a gate of their own, once the registers are single bits. Every gate's test enable
-# goes to test_mode, so that scan shifts through gated registers.
+# Wide enabled registers get a gate of their own, once the registers are single bits. Each inferred gate's test
+# enable goes to scan_en, so that scan shifts through gated registers while capture and functional cycles keep the
+# RTL's enable. On test_mode, the gates ran free in capture and sign-off's rtl check found the 3,478 registers
+# behind them unequal to the RTL.
 yosys cd $::env(DESIGN_NAME)
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_WIDTH)
 set inferred 0
 foreach gate [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)] {
   set name [string range $gate [expr {[string first / $gate] + 1}] end]
   if {[string index $name 0] ne "\$"} continue
-  connect -port $name SCE test_mode
+  connect -port $name SCE scan_en
   incr inferred
 }
 yosys cd ..
-puts "Inferred clock gates tied to test_mode: $inferred"
+puts "Inferred clock gates tied to scan_en: $inferred"
 
 # REGISTER NAMES
 # Registers are named after the nets that they drive, bit by bit, so that equivalence and the SDC find them.
