@@ -44,3 +44,37 @@ flow-final-picture: flow-final
 .PHONY: flow-signoff
 flow-signoff: flow-final
 	timeout 14400 taskset -c $(BACK_CPUS) $(SIGNOFF) run signoff/ace.toml -j $(BACK_THREADS) --out $(BACK_DIR)/signoff
+
+# HAND-OFF VIEWS
+# The views take the final database as it stands and never start the back end, so that they can be written from a
+# database kept elsewhere (BACK_DIR). `make flow-final views` builds both.
+VIEWS_DIR ?= $(BACK_DIR)/views
+VIEWS_ODB := $(BACK_DIR)/final/ace.odb
+
+# One session per corner, each rerun only when the content of its inputs changes. The typical session also writes
+# the abstract and the netlists.
+define view_corner
+.PHONY: views-$(1)
+views-$(1): $(VIEWS_ODB)
+	$(BACK_ENV) FLOW_IN=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(2) \
+	$(BACK_PIN) $(FLOW_STAGE) views_$(1) --dir $(VIEWS_DIR)/$(1) --timeout 3600 $(FLOW_FAIL) \
+	  --inputs $(VIEWS_ODB) flow/views.tcl flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) \
+	  --vars VIEWS_CORNER --outputs $(VIEWS_DIR)/ace_$(2).lib $(VIEWS_DIR)/ace_$(2).spef $(3) \
+	  -- $(BACK_OPENROAD) flow/views.tcl
+endef
+
+$(eval $(call view_corner,slow,slow_1p08V_125C,))
+$(eval $(call view_corner,typ,typ_1p20V_25C,$(VIEWS_DIR)/ace.lef $(VIEWS_DIR)/ace.v $(VIEWS_DIR)/ace_pg.v))
+$(eval $(call view_corner,fast,fast_1p32V_m40C,))
+
+$(VIEWS_DIR)/ace.gds: $(BACK_DIR)/final/ace.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/ace_%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: views-slow views-typ views-fast $(VIEWS_DIR)/ace.gds $(VIEWS_DIR)/ace_func.sdc $(VIEWS_DIR)/ace_shift.sdc
+	ls -l $(VIEWS_DIR)
