@@ -175,9 +175,30 @@ Each of the three databases (base, ECO 1, ECO 2) is handed over with these views
    * - Netlist
      - Verilog of the routed block, with the scan chains
    * - SPEF
-     - Extracted parasitics per corner
+     - Extracted parasitics, one file for each corner's model
    * - SDC
      - The block's constraints for func and shift
 
-The SRAM models of the fast corner exist in the kit only at -55 C, so the block's fast model pairs them with the
-cells at -40 C. No view has been built at the time of writing. The README states what has been built and signed off.
+``make views`` writes them from the final database into ``build/flow_back/views`` (``BACK_DIR`` moves both
+folders). It never starts the back end, so ``make flow-final views`` is needed on a fresh checkout. ``ace.gds`` is a
+copy of the final GDS. ``ace.lef`` comes from OpenROAD's ``write_abstract_lef -bloat_occupied_layers``, so each layer
+that the block uses, Metal1 to TopMetal1, is one obstruction over the whole outline. Note that this obstruction also
+covers the TopMetal1 supply pins. ``ace.v`` and ``ace_pg.v`` are the netlist without and with VDD and VSS. Both leave
+out the fill cells, which hold no device. ``ace_func.sdc`` and ``ace_shift.sdc`` are the mode constraints that
+sign-off reads. They source the sign-off installation's ``sdc.tcl`` for ``at_mean_arrival``, so they can be read only
+where that file is installed.
+
+The models ``ace_slow_1p08V_125C.lib``, ``ace_typ_1p20V_25C.lib`` and ``ace_fast_1p32V_m40C.lib`` come from
+``write_timing_model``, each in an OpenROAD session of its own with exactly one corner's cell and SRAM libraries
+loaded. We keep the corners apart because, with slow and fast in one session, the fast model's clock-to-output delays
+came out as large as the slow corner's and would hide hold misses at the top. The SRAM models of the fast corner exist
+in the kit only at -55 C, so the fast model pairs them with the cells at -40 C. Each session reads the flow's
+constraints on the propagated clock tree (func with scan_en left free, so the scan ports have arcs too), extracts the
+routed layout with OpenROAD's extraction and the kit's nominal rules, writes ``ace_<corner>.spef`` and reads it back
+before the model is written. The three SPEF files therefore hold the same nominal extraction. Sign-off's own
+extraction at each corner's RC is a separate run and is not part of these views.
+
+The models leave out the ports' driving cell, the 5% derate and the clock uncertainty, which belong in the chip's own
+constraints. Inputs are modelled with a 0.05 ns transition. Setup and hold are single values at that transition, and
+clock-to-output is a table over the output load. The views have been written only from an earlier routed database,
+to try the target, and from no signed-off one. The README states what has been built and signed off.
