@@ -72,31 +72,3 @@ proc rebuffer_strings {min_length} {
   }
   return $found
 }
-
-# EXTENDED ACCESS WIRES
-# Nets on a macro pin or a block port whose wire holds a point with an extension. The router's reading of a routed
-# database pairs such a point with the one after the next turn, and rejects the resulting jog (DRT-1010).
-proc extended_pin_nets {block} {
-  set decoder [odb::dbWireDecoder]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set pins [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { incr pins }
-    }
-    if {!$pins} continue
-    $decoder begin $wire
-    while 1 {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        lappend found $net
-        break
-      }
-    }
-  }
-  return $found
-}

@@ -66,13 +66,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-# WIRES THE ROUTER CANNOT READ BACK
-# Access wires with an extended end point on macro and port pins come back from the database with a jog in both
-# axes, and the router then stops (DRT-1010). Those nets are routed again as well.
-set unreadable [extended_pin_nets $block]
-foreach net $unreadable { dict set touched [$net getName] $net }
-puts "Nets with extended access wires on macro or port pins: [llength $unreadable]"
-
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -80,7 +73,30 @@ foreach net [dict values $touched] {
 puts "Rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# WIRES THE ROUTER CANNOT READ BACK
+# Some access wires on off-track macro and port pins come back from the database with a jog in both axes, and the
+# router then stops before its first pass (DRT-1010, 45 nets on route-03). Those nets lose their wires and the route
+# starts again, up to three times.
+# The router's output is held until the attempt ends. The error lines of an attempt that is retried are printed
+# under another tag, since the stage fails on any line that starts with an error tag.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -quiet -variable route_log {detailed_route -output_drc $report_dir/route_drc.rpt \
+    -drc_report_iter_step 5 -verbose 1}} message]
+  set unreadable {}
+  foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend unreadable $net }
+  }
+  if {!$failed || $attempt > 3 || ![llength $unreadable]} {
+    puts $route_log
+    if {$failed} { error "detailed route failed: $message" }
+    break
+  }
+  puts [string map {{[ERROR DRT-1010]} {[RETRIED DRT-1010]}} $route_log]
+  puts "Detailed route attempt $attempt stopped on [llength $unreadable] nets with unreadable wires"
+  foreach net $unreadable { odb::dbWire_destroy [$net getWire] }
+}
+
 # Rerouted nets can break the antenna rule again, so diodes and one more route while any remain.
 for {set round 1} {$round <= 3} {incr round} {
   set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
