@@ -75,6 +75,7 @@ power-sources-check:
 # Every stage to GDS, the whole sign-off run, then the project's own checks on the final database. It takes hours.
 signoff:
 	$(MAKE) flow-signoff
+	$(MAKE) views
 	$(MAKE) power-sources-check
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
 	$(MAKE) xcheck xcheck-synth

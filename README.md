@@ -74,8 +74,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   detailed placement with the floorplan and scan check (and its failing case) and `signoff run --early` on the placed
   database.
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run, the check of the IR feed points
-  against the final database, the scan shift check (and its failing case) and the four-state checks. It takes hours
+  against the final database, the hand-off views, the scan shift check (and its failing case) and the four-state checks. It takes hours
   and runs outside CI. The DRC deck alone ran for more than two hours on the full core.
+- `make views` writes the hand-off views from the final database into build/flow_back/views/: abstract LEF, GDS,
+  netlists, a Liberty model and a SPEF for each corner, and the mode SDCs (doc/integration.rst).
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
