@@ -56,46 +56,23 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
+# FULL DETAILED ROUTE ON THE GUIDES
+# Every signal wire is destroyed and the design routed again on its global guides. An incremental route reads the
+# old wires back, and access wires on off-track macro and port pins return with a jog in both axes, which stops the
+# router (DRT-1010). On route-04 three attempts that each rerouted the nets named by the router met about 40 new
+# ones every time, among some 3,000 nets on macro and port pins.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-puts "Rerouting [dict size $touched] nets"
+puts "Destroyed the wires of $destroyed nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
-
-# WIRES THE ROUTER CANNOT READ BACK
-# Some access wires on off-track macro and port pins come back from the database with a jog in both axes, and the
-# router then stops before its first pass (DRT-1010, 45 nets on route-03). Those nets lose their wires and the route
-# starts again, up to three times.
-# The router's output is held until the attempt ends. The error lines of an attempt that is retried are printed
-# under another tag, since the stage fails on any line that starts with an error tag.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -quiet -variable route_log {detailed_route -output_drc $report_dir/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1}} message]
-  set unreadable {}
-  foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend unreadable $net }
-  }
-  if {!$failed || $attempt > 3 || ![llength $unreadable]} {
-    puts $route_log
-    if {$failed} { error "detailed route failed: $message" }
-    break
-  }
-  puts [string map {{[ERROR DRT-1010]} {[RETRIED DRT-1010]}} $route_log]
-  puts "Detailed route attempt $attempt stopped on [llength $unreadable] nets with unreadable wires"
-  foreach net $unreadable { odb::dbWire_destroy [$net getWire] }
-}
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Rerouted nets can break the antenna rule again, so diodes and one more route while any remain.
 for {set round 1} {$round <= 3} {incr round} {
