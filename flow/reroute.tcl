@@ -21,13 +21,14 @@ proc nominal_parasitics {spef} {
 # in rsz::Resizer::stitchTrees (signal 11), and rebuffering stopped on nets whose global route it could not rebuild
 # (RSZ-0074). Unchanged cells stay locked while the new and resized ones are legalized, so that no routed cell moves
 # under its wires. Returns the nets on every added, resized or moved cell.
-proc repair_round {setup_margin hold_margin} {
+proc repair_round {setup_margin hold_margin {edits {}}} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   global_route -start_incremental
+  uplevel #0 $edits
   repair_design -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
     -skip_buffering -skip_gate_cloning -verbose
@@ -58,6 +59,65 @@ proc repair_round {setup_margin hold_margin} {
   return [dict values $touched]
 }
 
+# PORT BUFFERS
+# Every port meets the logic through a buffer of its own (131 ports met logic directly in route-04's sign-off).
+# test_mode is held by case analysis in the flow SDC, which buffer_ports would skip.
+proc port_buffers {} {
+  unset_case_analysis [get_ports test_mode]
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# CLOCK LEAVES
+# Leaf nets can run long: in route-04 a buf_16 drove 0.33 pF to seven of blob_match's ap1 registers, 293 ps of clock
+# slew at the typical corner against 150. The sinks of every clock net with more than 0.15 ns at a sink at the slow
+# corner are split in x order over buffers of four, each at its group's centre.
+proc split_clock_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set targets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [$box xMin] [$box yMin] $pin $iterm]
+    }
+    if {$driver ne "" && $worst > 0.15} { lappend targets [list $net $worst $loads] }
+  }
+  foreach target $targets {
+    lassign $target net worst loads
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 4} {
+      set group [lrange $loads $first [expr {$first + 3}]]
+      set x 0
+      set y 0
+      set pins {}
+      foreach load $group {
+        incr x [lindex $load 0]
+        incr y [lindex $load 1]
+        lappend pins [lindex $load 2]
+      }
+      set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+      set name "[$net getName]_leaf_[expr {$first / 4}]"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name ${name}_buf \
+        -net_name $name
+      [[lindex $group 0 3] getNet] setSigType CLOCK
+    }
+    puts [format "Split %d sinks of %s (%.3f ns at slow) over %d buffers" [llength $loads] [$net getName] $worst \
+      [expr {([llength $loads] + 3) / 4}]]
+  }
+  puts "Clock nets split: [llength $targets]"
+}
+
 # FIRST REPAIR AND FULL ROUTE
 # Every signal wire is then destroyed and the design routed again on its global guides. A route in a new session
 # reads the old wires back, and access wires on off-track macro and port pins return with a jog in both axes, which
@@ -68,10 +128,10 @@ proc repair_round {setup_margin hold_margin} {
 if {[info exists ::env(REROUTE_SPEF_DIR)] && $::env(REROUTE_SPEF_DIR) ne ""} {
   read_spef -corner slow $::env(REROUTE_SPEF_DIR)/slow_1p08V_125C.spef
   read_spef -corner fast $::env(REROUTE_SPEF_DIR)/fast_1p32V_m40C.spef
-  repair_round 0.0 0.01
+  repair_round 0.0 0.01 {port_buffers; split_clock_leaves}
 } else {
   nominal_parasitics $report_dir/ace.spef
-  repair_round 0.15 0.06
+  repair_round 0.15 0.06 {port_buffers; split_clock_leaves}
 }
 set destroyed 0
 foreach net [$block getNets] {
