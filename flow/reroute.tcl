@@ -162,8 +162,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # The router's output is held until the attempt ends. The error lines of an attempt that is retried are printed
 # under another tag, since the stage fails on any line that starts with an error tag.
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -quiet -variable route_log {detailed_route -output_drc $report_dir/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1}} message]
+  set route [list detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  set failed [catch {tee -quiet -variable route_log $route} message]
   set unreadable {}
   foreach {match name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
     set net [$block findNet $name]
