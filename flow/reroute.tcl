@@ -118,6 +118,23 @@ proc split_clock_leaves {} {
   puts "Clock nets split: [llength $targets]"
 }
 
+proc patched_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set patched 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_RECT} {
+        incr patched
+        break
+      }
+    }
+  }
+  return $patched
+}
+
 # FIRST REPAIR AND FULL ROUTE
 # Every signal wire is then destroyed and the design routed again on its global guides. A route in a new session
 # reads the old wires back, and access wires on off-track macro and port pins return with a jog in both axes, which
@@ -145,6 +162,8 @@ foreach net [$block getNets] {
 puts "Destroyed the wires of $destroyed nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+set patched_routed [patched_wires]
 
 # SECOND REPAIR ON THE NEW WIRES
 # The full route moved setup by 0.8 ns on route-04 (+0.15 repaired, -0.69 after), so the new wires get a second
@@ -191,10 +210,31 @@ for {set round 1} {$round <= 3} {incr round} {
 if {$antenna_violations} { error "$antenna_violations antenna violations remain after rerouting" }
 if {![design_is_routed]} { error "the design has unrouted nets" }
 
+# MINIMUM-AREA PATCHES
+# extract_parasitics drops the router's patch shapes from the wires (route-04 lost them, and sign-off's routing
+# check counted 19,182 minimum-area errors), so the database is saved before the last extraction. The second
+# repair's extraction drops them too, and its route must write them again: the count of wires with a patch after it
+# may not fall below the count after the full route.
+set patched_final [patched_wires]
+puts "Wires with a patch: $patched_routed after the full route, $patched_final now"
+if {$patched_final < $patched_routed} {
+  puts "The patches were not written again, so the design is routed once more from its guides"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+  set patched_final [patched_wires]
+  puts "Wires with a patch after the last route: $patched_final, antenna violations: $antenna_violations"
+  if {$antenna_violations} { error "$antenna_violations antenna violations remain after rerouting" }
+  if {$patched_final < 0.9 * $patched_routed} { error "the routed wires lost their patches" }
+}
+save_stage $::env(FLOW_OUT)
+
 # REPORTS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/ace_final.spef
 read_spef -corner slow $report_dir/ace_final.spef
 read_spef -corner fast $report_dir/ace_final.spef
 timing_reports $report_dir
-save_stage $::env(FLOW_OUT)
