@@ -580,8 +580,18 @@ the placed area of the freeze RTL (fb15c73):
 
 The placed cells fill 44 to 45% of this core, and the clock tree, hold buffers and routing repair bring them to 48%.
 Run route-03, the first in the frozen outline, measured 44.3% placed and 47.7% routed (88,109 cells, 1,491,355 um2),
-before any repair on the extracted layout. The estimate that the plan
-started from follows, and the drawing and the placement table below are at that estimate.
+before any repair on the extracted layout. Route-06, on the freeze RTL below with both repairs on the extracted
+layout, measured 44.3% placed and 48.1% routed (1,515,319 um2 of cells), or 48.3% with the ECO allowance. The
+0.3 points over the derivation are the buffers that route-06 added after route-02's ratio was taken: 190 port
+buffers, 845 hold buffers of the two repairs on the extracted layout and 77 clock leaf buffers.
+
+**RTL freeze.** The RTL is frozen at commit 54ceea1. The last changes were called for by sign-off's rtl check,
+which pairs the netlist's registers with the RTL's by name. The pixel FIFO keeps one register for the pointers'
+shared top bit (synthesis had merged the Gray and the binary copies), edge_step lost a register that no output
+read, and synthesis ties the test enable of its inferred clock gates to scan_en (commit accdc2f), so that capture
+keeps the RTL's enables. The rtl check passes on route-05's placed database and on route-06.
+
+The estimate that the plan started from follows, and the drawing and the placement table below are at that estimate.
 
 - Cells: 32,000 placed cells at an estimated 18.75 um2 each = 600,000 um2 (the flow takes the synthesized area x 1.2
   for scan flops, clock tree and repair).

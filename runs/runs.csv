@@ -8,3 +8,6 @@ place-06,2026-12-23,65d6c16,detail placement,-0.187,-7.761,-0.676,0.0989,,128404
 route-01,2026-12-23,b4558a2,global route (hold repair not finished),-2.331,-2719.062,-0.240,0,,1444151,,52.9,first clock tree (skew 0.78 ns at slow; SRAM offset -0.76 ns mean) and global route of the 57739b8 placement; figures before the route repair; the repair reached -1.172 ns WNS
 route-02,2026-12-23,73e53d9,sign-off (whole run; drc not ended),-2.054,-77.620,-0.452,0,0 (router),1477881,87741,51.8,first routed database and GDS in the outline of place-06; bounded repair at global route; sign-off slack and electrical from nets lengthened by routing; rtl fails on register names
 route-03,2026-12-24,8850a29,sign-off (all but drc; drc not ended),-1.663,-90.460,-0.077,0,0 (router),1491355,88109,47.7,RTL of fb15c73 in the frozen outline; reroute stage stopped on DRT-1010; final from detailed route; rebuffer strings on the worst path
+route-04,2026-12-24,54ceea1,sign-off (whole run; reroute by hand at 9f32109),-1.262,-436.0,-0.003,0,7 (M2.b),1492542,88819,47.7,rtl pairs every register but differs behind the inferred clock gates; reroute retries met new DRT-1010 nets each time so the full reroute came in; extraction dropped the router's patches
+route-05,2026-12-24,accdc2f,reroute (stopped after the full route),-0.282,-11.4,-0.240,0,,,,,freeze RTL; inferred gates on scan_en; rtl passes on the placed database; the retried route's command reached tee unsubstituted (ODB-0269)
+route-06,2026-12-24,8feeb9c,sign-off (whole run),-0.557,-86.3,-0.022,0,0,1515320,89901,48.1,reroute of route-05's detailed route with port buffers and clock leaf splits; 24 checks pass with drc and rtl; open slack clocks electrical

@@ -6,45 +6,45 @@ the block draws the expected aperture map, labels the lit pixels into blobs, and
 blob that closes, with its area ratio against the aperture and its centroid offset. It is one flat block on IHP
 SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input).
 
-![Routed layout, run route-03](runs/route-03.png)
+![Routed layout, run route-06](runs/route-06.png)
 
-The block is **not signed off**. The full-size design of the freeze RTL (commit fb15c73) is placed and routed in
-the frozen outline, with GDS, and its sign-off run (route-03, commit 8850a29) passes 22 checks, among them the
-bench, coverage, mutants, gate-level simulation, equivalence, LVS, routing, power and IR drop. It fails on setup
-and hold after routing, slew and capacitance, clock slew at one gated branch, one antenna net, and the register
-match of the netlist against the RTL; the DRC deck had not ended when the run was recorded. Each miss stands in
+The block is **not signed off**. The freeze RTL (commit 54ceea1) is placed and routed in the frozen outline, with
+GDS and hand-off views. Its whole sign-off run (route-06, commit 8feeb9c) ends SIGNOFF OPEN with 27 checks passed,
+among them the bench, coverage, mutants, gate-level simulation, equivalence, the register match against the RTL,
+crossings, routing, antennas, power, IR drop, LVS and DRC on the kit's main rules. It is open on setup and hold after routing,
+on clock skew and slew at a few registers, and on slew and capacitance at a few pins. Each miss stands in
 signoff/pending with its figure and cause. The figures below name their runs.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | WNS -1.663 ns, 445 endpoints, TNS -90.5 ns (miss) | route-03 sign-off |
-| hold, every corner, after routing | 0 ns | -0.077 ns at slow, -0.068 ns at fast, 79 endpoints (miss) | route-03 sign-off |
-| core clock, placed, ideal clocks | 8.695 ns | WNS -0.050 ns | route-03, detailed placement |
-| pixel clock, slow corner, after routing | 12.5 ns | WNS +5.88 ns | route-03 sign-off |
-| clock tree, clk_core slow | | skew 0.74 ns, mean insertion 3.62 ns | route-03, global route |
-| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.72 ns mean | route-03, global route |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles) | route-03 sign-off, bench |
-| lone result latency | 24 core cycles | 22 (bench_result_latency) | route-03 sign-off, bench |
+| core clock, slow corner, after routing | 8.695 ns | WNS -0.557 ns, 515 endpoints, TNS -86.3 ns (miss) | route-06 sign-off |
+| hold, every corner, after routing | 0 ns | -0.022 ns at fast, 1 endpoint (miss) | route-06 sign-off |
+| core clock, placed, ideal clocks | 8.695 ns | WNS -0.093 ns | route-05, detailed placement |
+| clock tree, clk_core slow | | skew 2.10 ns, mean insertion 3.65 ns | route-06, after the reroute |
+| port skew | 0.5 ns | 1.663 ns at slow, 6 of 284 port registers (miss) | route-06 sign-off |
+| clock slew | 150 ps at typical | 194 ps at 4 registers (miss) | route-06 sign-off |
+| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.75 ns mean | route-06, after the reroute |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles) | route-06 sign-off, bench |
+| lone result latency | 24 core cycles | 22 (bench_result_latency) | route-06 sign-off, bench |
 | outline | rectangle 1.25:1, 48% with both ECOs, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1), frozen | ACE plan, Floorplan |
-| utilization | 48% with both ECOs | 44.3% placed, 47.7% routed | route-03 |
-| routed cells | about 32,000 | 88,109 (1,491,355 um2) | route-03 |
-| static IR drop | 3% per rail | 0.13% (1.6 mV) at 44.5 mW, fed at the TopMetal2 crossings | route-03, ``--only power,ir`` |
-| DRC | no violation | router: 0; the kit's deck: 8 of 9 parts ended with no item, the latch-up part still running at landing | route-02, route-03 |
-| LVS | clean | pass | route-03 sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 26 of 30 and 16 of 20 | route-03 sign-off |
-| scan | every flop in a chain, 400 at most | 10,532 flops in 32 chains, shift passes | tests/scan on route-03 |
+| utilization | 48% with both ECOs | 44.3% placed, 48.1% routed, 48.3% with the ECO allowance | route-05, route-06 |
+| routed cells | about 32,000 | 89,901 (1,515,320 um2) | route-06 |
+| static IR drop | 3% per rail | 0.17% (2.0 mV) at 45.0 mW, fed at the TopMetal2 crossings | route-06 sign-off |
+| DRC | no violation | 0 on the kit's main rules; extra rules not run | route-06 sign-off |
+| LVS | clean | pass | route-06 sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.6%; 86.7% and 80% | route-06 sign-off |
+| scan | every flop in a chain, 400 at most | 10,523 flops in 32 chains, shift passes | tests/scan on route-06 |
 
-The block is about 2.75 times the planned cell count. Synthesis gives 70,542 cells without buffers; the label tables
-of run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was
-derived from the routed area of route-02 and frozen (ACE plan, Floorplan).
+The block is about 2.8 times the planned cell count. Synthesis gives 60,741 logic cells; the label tables of
+run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
+from the routed area of route-02 and frozen (ACE plan, Floorplan). Route-06 ends 0.1 points over its 48%, from the
+port, hold and clock leaf buffers of the repair on the extracted layout.
 
-The first whole sign-off run, route-02 on the trial RTL (commit 73e53d9), gave setup -2.054 ns and hold -0.452 ns;
-route-03 keeps the freeze RTL's changes and halves the hold misses. Neither run has a repair on the extracted
-layout yet: the reroute stage stops on the router's off-grid pin wires (DRT-1010), see runs/route-03.rst. The RTL
-at the head differs from route-03's in three array declarations (packed, for the register match against the RTL),
-which no full run has taken yet.
+The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
+left out (``extra_rules = false`` in signoff/ace.toml): their latch-up part ran for over three hours without an end
+on route-02 and route-03. Where the route-06 skew comes from, and what is next, is in runs/route-06.rst.
 
 ## Layout of the repository
 
@@ -74,8 +74,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   detailed placement with the floorplan and scan check (and its failing case) and `signoff run --early` on the placed
   database.
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run, the check of the IR feed points
-  against the final database, the hand-off views, the scan shift check (and its failing case) and the four-state checks. It takes hours
-  and runs outside CI. The DRC deck alone ran for more than two hours on the full core.
+  against the final database, the hand-off views, the scan shift check (and its failing case) and the four-state
+  checks. It takes hours and runs outside CI. The whole sign-off run of route-06 took 30 minutes on 13 cores.
 - `make views` writes the hand-off views from the final database into build/flow_back/views/: abstract LEF, GDS,
   netlists, a Liberty model and a SPEF for each corner, and the mode SDCs (doc/integration.rst).
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
