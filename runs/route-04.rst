@@ -82,8 +82,8 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/ace.toml -j 7``, 33 minutes, drc on the kit's main rules) on the final
-database of the hand-run reroute ended with SIGNOFF FAIL: 23 passed, among them antenna (its pending row is now
-void), crossings, lvs and ir.
+database of the hand-run reroute ended with SIGNOFF FAIL: 23 passed, among them crossings, lvs and ir. Antenna found
+no violation and failed only on its pending row, which no longer applied.
 
 ==================  =======  =============================================================================
 check               result   figure or cause

@@ -54,8 +54,9 @@ The clock report at slow after the reroute:
    clk_core  slow     9362    3.146    3.648    5.246    2.100           15       -0.747        0.484
    clk_pix   slow     1161    1.347    1.392    1.538    0.191            0            -            -
 
-The skew of clk_core rose from 0.65 ns (route-04) to 2.10 ns. The leaf split put a buffer beside each far sink, so a
-single sink behind a long wire (1.335 ns of slew at one run_label leaf) kept the wire and gained a buffer delay.
+The skew of clk_core rose from 0.65 ns (route-04) to 2.10 ns. We take the rise to come from the leaf split, which
+puts each new buffer at the centre of its sinks: a net with one far sink (1.335 ns of slew at that sink) keeps its
+long wire and gains a buffer delay. This was not traced path by path.
 
 Sign-off
 --------
