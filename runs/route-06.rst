@@ -127,8 +127,8 @@ electrical          open     26 slew and 16 capacitance pins at slow, one SRAM o
 
 Own checks on this database (make power-sources-check scan-check scan-check-bad xcheck xcheck-synth, then make
 views): the IR feed points equal signoff/ace.sources.toml, the scan shift passes through all 32 chains and the cut
-chain fails, the four-state check passes on the RTL and on the synthesized netlist, and the hand-off views were
-written. The four-state check was not run on the final netlist.
+chain fails, the four-state check passes on the RTL, on the synthesized netlist and on the final netlist
+(``tests/xcheck/run.sh build/flow_back/final/ace.v``), and the hand-off views were written.
 
 Open after this run
 -------------------
