@@ -75,3 +75,9 @@ max = 512
 [[goal]]
 figure = "bench_result_latency"
 max = 24
+
+# Outline fixed at RTL freeze: die 2,652.48 x 2,124.36 um (core 2,632.32 x 2,101.68 um, 1.25:1, 48% with both ECOs)
+[[goal]]
+figure = "die_area_um2"
+min = 5634822
+max = 5634823
