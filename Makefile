@@ -9,7 +9,7 @@ CORES ?= 6
 -include flow.mk
 -include flow_back.mk
 
-.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad ci power-sources-check signoff
+.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad ci power-sources-check signoff units
 
 # TEST CASES
 cases:
@@ -79,3 +79,23 @@ signoff:
 	$(MAKE) power-sources-check
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
 	$(MAKE) xcheck xcheck-synth
+
+# CELLS BY UNIT
+# The macro table, the standard cells by unit and a picture of them, from a placed or routed database. UNITS_RUN
+# names the run, for example: make units UNITS_ODB=... UNITS_RUN=route-06 UNITS_PNG=runs/route-06-units.png
+UNITS_ODB ?= build/flow_back/final/ace.odb
+UNITS_DIR ?= build/units
+UNITS_PNG ?= $(UNITS_DIR)/units.png
+UNITS_CPUS ?= 14
+
+units:
+	test -n "$(UNITS_RUN)" || { echo "units: UNITS_RUN must name the run of $(UNITS_ODB)"; exit 1; }
+	mkdir -p $(UNITS_DIR)
+	UNITS_ODB=$(UNITS_ODB) UNITS_DUMP=$(UNITS_DIR)/dump.txt timeout 900 taskset -c $(UNITS_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/units.tcl > $(UNITS_DIR)/units.log 2>&1
+	$(PYTHON) scripts/units.py $(UNITS_DIR)/dump.txt --run $(UNITS_RUN) --cells $(UNITS_DIR)/cells.txt \
+	  --report $(UNITS_DIR)/report.rst >> $(UNITS_DIR)/units.log
+	timeout 900 taskset -c $(UNITS_CPUS) klayout -zz -r scripts/units_picture.py \
+	  -rd cells_file=$(UNITS_DIR)/cells.txt -rd png_file=$(UNITS_PNG) >> $(UNITS_DIR)/units.log 2>&1
+	cat $(UNITS_DIR)/report.rst
+	ls -l $(UNITS_PNG)

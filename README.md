@@ -6,7 +6,10 @@ the block draws the expected aperture map, labels the lit pixels into blobs, and
 blob that closes, with its area ratio against the aperture and its centroid offset. It is one flat block on IHP
 SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input).
 
-![Routed layout, run route-06](runs/route-06.png)
+![Standard cells by unit, run route-06](runs/route-06-units.png)
+
+*Route-06's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
+power grid left out. Written by `make units` (scripts/units_picture.py).*
 
 The block is **not signed off**. The freeze RTL (commit 54ceea1) is placed and routed in the frozen outline, with
 GDS and hand-off views. Its whole sign-off run (route-06, commit 8feeb9c) ends SIGNOFF OPEN with 27 checks passed,
@@ -56,7 +59,7 @@ on route-02 and route-03. Where the route-06 skew comes from, and what is next, 
 | tests/cases/ | test vectors written by the model, and test inputs of the flow checks |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | synthesis script and the OpenROAD stages |
-| scripts/ | stage caching, the floorplan and scan check, the clock report and the IR feed points |
+| scripts/ | stage caching, the floorplan and scan check, the clock report, the IR feed points, and the cells by unit |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | plan, interface, design review table, integration notes |
 | runs/ | run table and run records |
@@ -78,6 +81,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   checks. It takes hours and runs outside CI. The whole sign-off run of route-06 took 30 minutes on 13 cores.
 - `make views` writes the hand-off views from the final database into build/flow_back/views/: abstract LEF, GDS,
   netlists, a Liberty model and a SPEF for each corner, and the mode SDCs (doc/integration.rst).
+- `make units UNITS_ODB=... UNITS_RUN=...` reads a placed or routed database and writes the macro table, the
+  standard cells by unit and the picture above (UNITS_PNG), in build/units/ by default.
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
