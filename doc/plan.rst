@@ -2,9 +2,9 @@ ACE plan
 ========
 
 ACE compares one 4,096-pixel swath of a backlit line sensor with the stencil's Gerber data. It is one flat block,
-``ace``, on the IHP SG13G2 kit, with about 32,000 placed standard cells and nine SRAM macros, running its core at
-115 MHz. What is seen at the ports is specified in the ACE interface. This plan is the design behind it, with its
-floorplan and clocking.
+``ace``, on the IHP SG13G2 kit, with nine SRAM macros and its core at 115 MHz. It was planned at about 32,000
+placed standard cells, and the freeze RTL places 82,068 (Floorplan). What is seen at the ports is specified in the
+ACE interface. This plan is the design behind it, with its floorplan and clocking.
 
 The design and its units
 ------------------------
@@ -591,122 +591,271 @@ shared top bit (synthesis had merged the Gray and the binary copies), edge_step 
 read, and synthesis ties the test enable of its inferred clock gates to scan_en (commit accdc2f), so that capture
 keeps the RTL's enables. The rtl check passes on route-05's placed database and on route-06.
 
-The estimate that the plan started from follows, and the drawing and the placement table below are at that estimate.
+**Planned size and measured size.** The plan started from an estimate of the cells, and the first outline was
+derived from it:
 
 - Cells: 32,000 placed cells at an estimated 18.75 um2 each = 600,000 um2 (the flow takes the synthesized area x 1.2
   for scan flops, clock tree and repair).
 - ECOs: 130 + 80 = 210 instances x 18.75 um2 = 3,938 um2.
-- Core area: (600,000 + 3,938 + 1,147,235) / 0.48 = 3.648 mm2.
-- At 1.25:1 on the site grid (0.48 um) and the row grid (3.78 um), the core width is sqrt(3.648 x 1.25) mm = 2,135.5 um
-  (4,449 sites) and the height 2,135.5 / 1.25 rounded up to 452 rows = 1,708.6 um.
-- Die: a 10 um margin on every side gives 2,155.5 x 1,728.6 um. The flow applies the 1.25:1 to the core, so the die
-  is 1.247:1.
+- Core area: (600,000 + 3,938 + 1,147,235) / 0.48 = 3.648 mm2, or 2,135.5 x 1,708.6 um at 1.25:1.
+
+The freeze RTL places 82,068 cells in 1,301,671 um2 (route-05), 2.6 times the estimated count and 2.2 times its
+area, and routed and repaired it has 89,901 cells in 1,515,320 um2 (route-06). The planned size is therefore the
+measured one, and the outline above is derived from it. The table below is written by ``make units`` from each
+database. Synthesis keeps the unit's name (u_run_label and so on) only on registers and the cells inside wrappers,
+which are 23,467 of route-05's cells. Every other cell is counted with the unit of most of the cells that share a
+net with it, nets of more than 16 pins left out, so the counts per unit are close but not exact. The clock tree
+group holds the clock buffers, the SRAM clock advance and the split leaves, which exist only after the tree stage.
+
+.. list-table:: Standard cells by unit (make units)
+   :header-rows: 1
+
+   * - Unit
+     - route-05, placed: cells
+     - Area (um2)
+     - route-06, routed: cells
+     - Area (um2)
+     - Share of route-06's area
+   * - run_label
+     - 19,921
+     - 339,180
+     - 20,978
+     - 355,615
+     - 23.5%
+   * - run_cut
+     - 15,279
+     - 238,581
+     - 16,143
+     - 252,537
+     - 16.7%
+   * - span_fill
+     - 14,354
+     - 220,096
+     - 14,493
+     - 222,340
+     - 14.7%
+   * - clock tree
+     - 0
+     - 0
+     - 4,143
+     - 156,693
+     - 10.3%
+   * - xsort
+     - 12,074
+     - 131,353
+     - 12,170
+     - 132,446
+     - 8.7%
+   * - blob_acc
+     - 6,653
+     - 117,920
+     - 7,302
+     - 128,441
+     - 8.5%
+   * - pix_fifo
+     - 4,368
+     - 98,027
+     - 4,394
+     - 98,371
+     - 6.5%
+   * - edge_step
+     - 4,436
+     - 68,661
+     - 4,610
+     - 71,642
+     - 4.7%
+   * - blob_match
+     - 2,601
+     - 36,515
+     - 2,715
+     - 38,458
+     - 2.5%
+   * - res_tx
+     - 1,315
+     - 27,740
+     - 1,539
+     - 30,803
+     - 2.0%
+   * - pkt_rx
+     - 755
+     - 15,029
+     - 928
+     - 16,997
+     - 1.1%
+   * - pix_rx
+     - 138
+     - 4,828
+     - 232
+     - 6,105
+     - 0.4%
+   * - regs
+     - 160
+     - 3,277
+     - 232
+     - 4,326
+     - 0.3%
+   * - rst_sync
+     - 14
+     - 464
+     - 22
+     - 544
+     - 0.0%
+   * - Total
+     - 82,068
+     - 1,301,671
+     - 89,901
+     - 1,515,320
+     - 100%
+
+run_label, run_cut and span_fill take 55% of the cell area, and xsort at 24 slots 8.7%. Route-06 adds 213,649 um2 to
+the placement, of which 156,693 um2 is the clock tree and the rest the port, hold and repair buffers.
+
+**Placement at the frozen outline.** The drawing and the table are from the macro locations of route-06's final
+database, which are those of route-05's placement, because the macros are fixed before placement. The unit names
+stand where route-06 placed most of each unit's cells (runs/route-06-units.png).
 
 .. code-block:: text
 
-   Core 2,135.5 x 1,708.6 um, y in um from the core's lower edge, not to scale.
+   Die 2,652.48 x 2,124.36 um, core 2,632.32 x 2,101.68 um. x and y in um from the die's lower left, not to scale.
 
-                                    north: pkt pins
-   1708.6 +------------+=====================+ gap +=====================+------------+
-          |            | E0 bank 0 low  R0   | 100 | E2 bank 1 low  R0   |            |
-          |            | 685.5 x 219.8       |     | 685.5 x 219.8       |            |
-   1488.8 |            +---- pins down ------+ pkt +---- pins down ------+            |
-          |   pix pins   stepper lane 0        rx     stepper lane 1       res, sts   |
-          |   (west)     stepper channel 150 um                            pins       |
-   1338.8 |            +---- pins up --------+     +---- pins up --------+ (east)     |
-          |            | E1 bank 0 high MX   |     | E3 bank 1 high MX   |            |
-   1119.0 |            +---------------------+     +---------------------+            |
-          |   pix_rx, pix_fifo           xsort + span_fill             res_tx, regs   |
-          |   run_cut                    (square region)                              |
-    506.7 +---------------------+                                                     |
-          | R row runs  R0      |                                +------------------+ 478.3
-          | 685.5 x 219.8       |                                | A apertures  R0  |
-    287.0 +---- pins down ------+                                +---- pins down ---+ 287.0
-          |   run_label                 blob_acc                    blob_match        |
-          |                       south channel 150 um                                |
-    137.0 +-- pins up ---+        +---- pins up -------+       +---- pins up -------+ 118.8
-          | Q equiv MX   |  gap   | F0 features lo MX  |  gap  | F1 features hi MX  |
-        0 +--------------+--------+--------------------+-------+--------------------+
-          0            420.0    468.8               1253.3   1351.0              2135.5
-                       pix scan pins                 clk_core, rst_core_n,
-                                                     test_mode, scan_en, core scan pins
+                                                     north: pkt pins
+       2113.0  +--------------------+-----------------------+---+-----------------------+--------------------+
+               |                    | u_mem_bank0_lo  R0    |   | u_mem_bank1_lo  R0    |                    |
+       1893.2  |                    +----- pins down -------+   +----- pins down -------+                    |
+               |                         edge_step lane 0  pkt_rx   edge_step lane 1                         |
+       1743.1  |                    +------ pins up --------+   +------ pins up --------+                    |
+               |                    | u_mem_bank0_hi  MX    |   | u_mem_bank1_hi  MX    |                    |
+       1523.4  |                    +-----------------------+   +-----------------------+                    |
+               |                                                                                             |
+               |  pix_fifo                          span_fill              xsort                             |
+        pix    |  pix_rx                                                 regs                                | res,
+       pins    |             run_label                                                                       | sts
+               |                                                                                             | pins
+               |                                            run_cut                          res_tx          |
+        517.8  +-----------------------+                                                                     |
+        489.4  | u_mem_runs  R0        |                                         +---------------------------+
+               |                       |                                         | u_mem_aperture  R0        |
+        298.1  +----- pins down -------+                                         +------- pins down ---------+
+               |                                                     blob_match                              |
+               |   run_label                   blob_acc                                                      |
+        148.4  +-- pins up ---+                                                                              |
+        130.3  | u_mem_equiv  |       +-------- pins up ----------+              +-------- pins up ----------+
+               | MX           |       | u_mem_feature_lo  MX      |              | u_mem_feature_hi  MX      |
+         11.3  +--------------+-------+---------------------------+--------------+---------------------------+
+             10.1           430.0   644.5                      1429.0          1857.9                    2642.4
+                          pix scan pins                     clk_core, rst_core_n, test_mode,
+                                                            scan_en, core scan pins
 
-.. list-table:: Macro placement at the estimated outline (lower left corner, um from the core's lower left)
+.. list-table:: Macros as placed in route-05 and route-06 (make units), origin at the lower left corner of the placed macro, um from the die's lower left
    :header-rows: 1
 
-   * - Macro
-     - x
-     - y
+   * - Instance
+     - Master
+     - Origin x, y (um)
      - Orientation
-     - Pins face
-   * - Q (label equivalence)
-     - 0
-     - 0
-     - MX
-     - north
-   * - F0 (label features low)
-     - 468.8
-     - 0
-     - MX
-     - north
-   * - F1 (label features high)
-     - 1,351.0
-     - 0
-     - MX
-     - north
-   * - R (row runs)
-     - 0
-     - 287.0
+     - Size (um)
+   * - u_edge_step.u_mem_bank0_lo
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 590.75, 1,893.23
      - R0
-     - south
-   * - A (aperture records)
-     - 1,351.0
-     - 287.0
+     - 685.49 x 219.77
+   * - u_edge_step.u_mem_bank1_lo
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,376.24, 1,893.23
      - R0
-     - south
-   * - E1 and E3 (edge banks, high words)
-     - 332.3 and 1,117.8
-     - 1,119.0
+     - 685.49 x 219.77
+   * - u_edge_step.u_mem_bank0_hi
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 590.75, 1,523.36
      - MX
-     - north
-   * - E0 and E2 (edge banks, low words)
-     - 332.3 and 1,117.8
-     - 1,488.8
+     - 685.49 x 219.77
+   * - u_edge_step.u_mem_bank1_hi
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1,376.24, 1,523.36
+     - MX
+     - 685.49 x 219.77
+   * - u_run_label.u_mem_runs
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 10.08, 298.07
      - R0
-     - south
+     - 685.49 x 219.77
+   * - u_blob_match.u_mem_aperture
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1,857.92, 298.07
+     - R0
+     - 784.48 x 191.34
+   * - u_blob_acc.u_mem_feature_lo
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 644.50, 11.55
+     - MX
+     - 784.48 x 118.78
+   * - u_blob_acc.u_mem_feature_hi
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1,857.92, 11.55
+     - MX
+     - 784.48 x 118.78
+   * - u_run_label.u_mem_equiv
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 10.08, 11.42
+     - MX
+     - 419.95 x 136.97
 
 We place the macros by these rules:
 
 - No macro is turned by 90 degrees. Turned, the SRAM's Metal4 supply stripes would run parallel to the Metal5
   straps and get no vias. Mirroring about x (MX) turns the pins to face north.
-- The edge banks form a block in the north centre, 2 x 685.49 + 100 = 1,471 um wide and 2 x 219.77 + 150 = 589.5 um
-  high. The low words sit flush with the north edge facing down, the high words face up across a 150 um channel that
-  holds the two stepper lanes. The 100 um gap between the banks carries the packet pins, pkt_rx and the crossings
-  down to the sorter.
-- xsort and span_fill sit in one square region just below that gap. The region's wires are the sorter's keys and
+- The edge banks form a block in the north centre, 2 x 685.49 + 100 = 1,471.0 um wide and 2 x 219.77 + 150.1 =
+  589.6 um high, centred on the core at x = 1,326.2. The low words sit flush with the north edge facing down, the
+  high words face up across a 150.1 um channel that holds the two stepper lanes. The 100 um gap between the banks
+  carries the packet pins, pkt_rx and the crossings down to the sorter.
+- xsort and span_fill sit in one region just below the edge block. The region's wires are the sorter's keys and
   shifts, so it is not thinned out.
 - R stands flush with the west edge below the pixel pins, and A flush with the east edge below the result pins, both
-  with pins facing down into the labeler band. Q, F0 and F1 form a row along the south edge with pins facing up, and a
-  150 um channel separates that row from R and A.
+  with pins facing down into the labeler band. Q, F0 and F1 form a row along the south edge with pins facing up. The
+  channel between that row and R and A is 149.7 um above Q and 167.7 um above F0 and F1.
 - Every macro has a 20 um halo, and the ends of the stepper channel and the south channel get soft blockages so that
   cells do not fill the routes between the macro groups.
 
-**Width and height.** The south row is the widest group, with 419.95 + 2 x 784.48 = 1,988.9 um of macros. With the
-estimated core the two gaps in it share 2,135.5 - 1,988.9 = 146.6 um. The flow gives the west gap a third (48.9 um)
-and the east gap the rest (97.7 um). The core height needs 137.0 + 150 + 219.8 for the lower rows and 589.5 for the
-edge block, 1,096.3 um in all, which leaves 612 um for the middle band at the estimated outline.
+**Width and height.** The south row is the widest group, with 419.95 + 2 x 784.48 = 1,988.9 um of macros. In the
+frozen core the two gaps in it share 2,632.32 - 1,988.91 = 643.4 um. The flow gives the west gap a third (214.5 um)
+and the east gap the rest (428.9 um). In height the lower rows take 137.0 + 149.7 + 219.8 = 506.5 um and the edge
+block 589.6 um, which leaves the middle band 1,005.5 um (y = 517.8 to 1,523.4) for the pixel input, the labeler,
+run_cut, the sorter and the fill.
 
-**Pins.** Pins on the north and south edges are on the vertical layers, those on the east and west edges on the
-horizontal ones. At the flow's spacing of 2 um on one layer, the 100 um packet gap has 50 places for 67 pins, and the
-east gap of the south row has 48 for 60 pins. We therefore place the north and south pins on both Metal2 and Metal4
-at 2 um each, across the full width of the gaps (a halo keeps cells out, not pins). This gives 100 places in the
-packet gap and 96 in the east gap. The west and east edges have more than 1,100 um free above R and A for 69 and
-93 pins.
+**Pins.** Pins on the north and south edges are on Metal2, those on the east and west edges on Metal3, 1.44 um apart
+within a group. In route-06 they stand as follows.
 
-**Limits of the outline.** The south row sets the smallest core that still fits. With both gaps at their two halos
-(40 um each) the core must be at least 1,988.9 + 80 = 2,068.9 um wide, which at 1.25:1 and 48% means a cell area of at
-least 2.0689 x 1.6551 x 0.48 - 1.1472 = 0.497 mm2. If the measured cell area at RTL freeze comes in below that,
-one macro leaves the south row. Signals route on Metal2 to Metal5, and Metal5 is the only signal layer over the
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Span (um)
+   * - North, in the gap between the edge banks
+     - pkt_valid, pkt_last, pkt_ready, pkt_data
+     - 67
+     - x = 1,280.6 to 1,375.7
+   * - West, above R
+     - clk_pix, rst_pix_n, pix_valid, pix_sof, pix_sol, pix_data
+     - 69
+     - y = 999.6 to 1,085.3
+   * - East, above A
+     - res_valid, res_last, res_ready, res_data, sts_row, sts_busy, sts_err
+     - 92
+     - y = 1,013.5 to 1,183.6
+   * - South, west gap
+     - scan_in and scan_out of the four clk_pix chains
+     - 8
+     - x = 451.2 to 461.3
+   * - South, east gap
+     - clk_core, rst_core_n, test_mode, scan_en and the 28 clk_core chains
+     - 60
+     - x = 1,449.1 to 1,534.1
+
+**Limits of the outline.** The south row sets the smallest core that still fits, 1,988.9 um of macros and two gaps of
+at least two halos (40 um each), or 2,068.9 um. The frozen core is 563.4 um wider, so the row fits with room to spare
+and the outline is set by area alone. Signals route on Metal2 to Metal5, and Metal5 is the only signal layer over the
 macros.
 
 Power grid
@@ -809,7 +958,7 @@ merge logic and about four flops on the result path.
 
 - placement, macros, pins, power grid and clock tree of the base stay as they are, and every base cell is locked
 - only new and resized cells are placed, and only nets whose pins changed are rerouted
-- at most 250 instances are added or resized and at most 1% of the placed instances (320 at 32,000) are moved
+- at most 250 instances are added or resized and at most 1% of the placed instances (899 of route-06's 89,901) are moved
 - new flops join existing clock leaves and existing scan chains
 - each ECO is proved equivalent to its changed RTL, and its sign-off configuration has the same limits and a
   ``[frozen]`` table
@@ -826,12 +975,12 @@ Main risks
 - The channels around the edge banks are narrow at 48%, and the pin gaps of the north edge and the south row only fit
   with pins on two layers.
 - The 24-cycle result latency has no spare cycle in its budget.
-- The block is larger than planned. The first full synthesis gave about 39,000 cells without buffers at 32 slots, and
-  ``run_label`` alone is about 14,600 cells, because it keeps seven 256-bit label vectors in flops.
+- The block is larger than planned. The freeze RTL places 82,068 cells against 32,000, and ``run_label`` alone has
+  about 20,000 of them (Floorplan), because it keeps seven 256-bit label vectors in flops.
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the
   throughput target.
 - An asynchronous reset in mid-access may violate the setup or hold of a macro's enable and corrupt the word being
   accessed. The host reloads the edge records after a reset anyway, but nothing yet requires it to reload the
   aperture records, so this stays open for the aperture memory.
-- The cell area is an estimate. A measured area far from 0.6 mm2 moves the outline, and below 0.497 mm2 the south
-  row no longer fits.
+- The frozen outline has no spare area. Route-06 fills 48.1% of the core routed, and 48.3% with the ECO allowance,
+  against the 48% that the outline was derived for.
