@@ -746,7 +746,9 @@ stand where route-06 placed most of each unit's cells (runs/route-06-units.png).
                           pix scan pins                     clk_core, rst_core_n, test_mode,
                                                             scan_en, core scan pins
 
-.. list-table:: Macros as placed in route-05 and route-06 (make units), origin at the lower left corner of the placed macro, um from the die's lower left
+The origin in the table is the lower left corner of the macro as placed, in um from the die's lower left.
+
+.. list-table:: Macros as placed in route-05 and route-06 (make units)
    :header-rows: 1
 
    * - Instance
@@ -958,7 +960,8 @@ merge logic and about four flops on the result path.
 
 - placement, macros, pins, power grid and clock tree of the base stay as they are, and every base cell is locked
 - only new and resized cells are placed, and only nets whose pins changed are rerouted
-- at most 250 instances are added or resized and at most 1% of the placed instances (899 of route-06's 89,901) are moved
+- at most 250 instances are added or resized and at most 1% of the placed instances (899 of route-06's 89,901) are
+  moved
 - new flops join existing clock leaves and existing scan chains
 - each ECO is proved equivalent to its changed RTL, and its sign-off configuration has the same limits and a
   ``[frozen]`` table
