@@ -33,7 +33,7 @@ FINAL_FROM ?= reroute
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE
-# Routing layers of the final GDS, for the run record and the README.
+# Routing layers of the final GDS, for the run records.
 .PHONY: flow-final-picture
 flow-final-picture: flow-final
 	timeout 900 $(BACK_PIN) klayout -zz -r flow/layout_picture.py -rd gds_file=$(BACK_DIR)/final/ace.gds \

@@ -35,8 +35,8 @@ font = pya.TextGenerator.default_generator()
 def label(text, x, y, size, backing=True, centred=True):
     shapes = font.text(text, layout.dbu, size / font.dheight())
     box = shapes.bbox()
-    shift = pya.Vector(round(x / layout.dbu) - (box.center().x if centred else box.left), round(y / layout.dbu) - box.center().y)
-    shapes.move(shift)
+    anchor = box.center().x if centred else box.left
+    shapes.move(pya.Vector(round(x / layout.dbu) - anchor, round(y / layout.dbu) - box.center().y))
     if backing:
         top.shapes(layer_of("backing")).insert(shapes.bbox().enlarged(round(0.15 * size / layout.dbu)))
     top.shapes(layer_of("label")).insert(shapes)
