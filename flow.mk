@@ -1,7 +1,9 @@
 # FLOW SETTINGS
 FLOW_DIR ?= build/flow
-FLOW_THREADS ?= 7
-FLOW_CPUS ?= 8-14
+# Placement and repair give the same result only at the same thread count, so it is fixed here and kept in each
+# stage's hash.
+FLOW_THREADS = 8
+FLOW_CPUS ?= 7-14
 FLOW_DESIGN ?= $(if $(wildcard design.json),design.json,$(FLOW_DIR)/stub/design.json)
 FLOW_PYTHON ?= python3
 FLOW_ROOT := $(abspath .)

@@ -1,13 +1,12 @@
 # BACK END SETTINGS
 BACK_DIR ?= build/flow_back
-BACK_THREADS ?= 4
-BACK_CPUS ?= 0-3
+BACK_THREADS = 8
+BACK_CPUS ?= 7-14
 BACK_START ?= $(FLOW_DIR)/detail/ace.odb
 BACK_START_RULE := $(if $(filter $(FLOW_DIR)/detail/ace.odb,$(BACK_START)),flow-detail)
 
 BACK_OPENROAD := openroad -no_init -no_splash -exit
-REROUTE_SPEF_DIR ?=
-BACK_ENV := FLOW_THREADS=$(BACK_THREADS) FLOW_ROOT=$(FLOW_ROOT) REROUTE_SPEF_DIR=$(REROUTE_SPEF_DIR)
+BACK_ENV := FLOW_THREADS=$(BACK_THREADS) FLOW_ROOT=$(FLOW_ROOT)
 BACK_PIN := taskset -c $(BACK_CPUS)
 
 # CLOCK TREE AND ROUTING
@@ -18,18 +17,18 @@ define back_stage
 flow-$(1): $(2)
 	$(BACK_ENV) FLOW_IN=$(3) FLOW_OUT=$(BACK_DIR)/$(1)/ace.odb \
 	$(BACK_PIN) $(FLOW_STAGE) $(1) --dir $(BACK_DIR)/$(1) --timeout $(5) $(FLOW_FAIL) \
-	  --inputs $(3) flow/$(4).tcl flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(6) --vars REROUTE_SPEF_DIR \
+	  --inputs $(3) flow/$(4).tcl flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(6) --vars FLOW_THREADS \
 	  --outputs $(BACK_DIR)/$(1)/ace.odb -- $(BACK_OPENROAD) flow/$(4).tcl
 endef
 
 $(eval $(call back_stage,cts,$(BACK_START_RULE),$(BACK_START),cts,3600,))
 $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
-$(eval $(call back_stage,reroute,flow-droute,$(BACK_DIR)/droute/ace.odb,reroute,7200,))
+$(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,7200,))
 
 # The final stage takes the repair on the extracted layout, or with FINAL_FROM=droute the detailed route as it
 # stands.
-FINAL_FROM ?= reroute
+FINAL_FROM ?= repair
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE
@@ -43,7 +42,7 @@ flow-final-picture: flow-final
 # The whole run, on the final database and GDS that signoff/ace.toml names.
 .PHONY: flow-signoff
 flow-signoff: flow-final
-	timeout 14400 taskset -c $(BACK_CPUS) $(SIGNOFF) run signoff/ace.toml -j $(BACK_THREADS) --out $(BACK_DIR)/signoff
+	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace.toml -j 14 --out $(BACK_DIR)/signoff
 
 # HAND-OFF VIEWS
 # The views take the final database as it stands and never start the back end, so that they can be written from a

@@ -72,3 +72,32 @@ proc rebuffer_strings {min_length} {
   }
   return $found
 }
+
+# EXTRACTION
+# Sign-off's parasitics: the kit's rules with the kit's via resistances, capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one. On route-06's final database the flow's timer read sign-off's setup slack exactly
+# with sign-off's own SPEF (-0.557 ns) and -0.216 ns with the kit's rules unscaled and the database's via resistance.
+# The via resistances are put back after extraction, so that the saved database keeps the technology LEF's.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc extract_corners {spef_dir} {
+  global platform_dir via_resistance
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name ohms} $via_resistance {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  dict for {name ohms} $kept { [$tech findLayer $name] setResistance $ohms }
+  file mkdir $spef_dir
+  write_spef $spef_dir/typ.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef_dir/typ.spef > $spef_dir/$corner.spef
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}

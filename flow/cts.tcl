@@ -28,6 +28,37 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $sram_pins] SRAM clock pins from clk_core"
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Placement puts a clock gate near its enable logic, which can leave it hundreds of um from its registers. Its output
+# then reaches the subtree over one long wire (1.3 ns of slew at slow on route-06). Each gate moves to the centre of
+# its registers before the tree is built, and the enable path takes the wire instead.
+set moved_gates 0
+set longest_move 0.0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  if {!$count} continue
+  lassign [$inst getLocation] old_x old_y
+  set new_x [expr {round($x / $count)}]
+  set new_y [expr {round($y / $count)}]
+  set longest_move [expr {max($longest_move, (abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu))}]
+  $inst setLocation $new_x $new_y
+  incr moved_gates
+}
+detailed_placement
+puts [format "Moved %d clock gates to their registers, longest move %.0f um" $moved_gates $longest_move]
+
 # REGISTER TREE
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
@@ -161,6 +192,116 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 detailed_placement
+
+# LEAVES
+# The builder leaves some leaf nets too long for the clock slew limit (150 ps at typical) and gives the root buffer
+# of a small gated tree up to 16 sinks, over the fanout limit of 8. On such a net the registers are grouped by
+# distance, at most 8 to a group and 60 um across, and every group that breaks the slew bound, or every group where
+# the fanout is over, gets a buffer at its centre. Tree buffers on an over-full net are grouped the same way. The
+# bound at slow on placement parasitics is 0.11 ns, from the route-06 leaves that read 0.13 ns here and 0.19 ns at
+# typical after routing.
+set leaf_slew_bound 0.11
+set leaf_group_size 8
+set leaf_group_span 60.0
+
+proc group_by_distance {items size span} {
+  global dbu
+  set groups {}
+  set items [lsort -integer -index 0 $items]
+  while {[llength $items]} {
+    lassign [lindex $items 0] seed_x seed_y
+    set keyed {}
+    foreach item $items {
+      lassign $item x y
+      lappend keyed [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $item]
+    }
+    set group {}
+    set rest {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lassign $entry distance item
+      if {[llength $group] < $size && $distance <= $span * $dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set items [lsort -integer -index 0 $rest]
+  }
+  return $groups
+}
+
+proc leaf_buffer {net group index} {
+  global dbu
+  set x 0
+  set y 0
+  set pins {}
+  foreach item $group {
+    lassign $item item_x item_y pin
+    incr x $item_x
+    incr y $item_y
+    lappend pins $pin
+  }
+  set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+  set name "[$net getName]_leaf_$index"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name ${name}_buf \
+    -net_name $name
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+
+estimate_parasitics -placement
+set leaf_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
+  dict set leaf_nets [$net getName] $net
+}
+set split_nets 0
+set leaf_buffers 0
+foreach net [dict values $leaf_nets] {
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      lappend others [list $x $y $pin $slew]
+    } else {
+      lappend registers [list $x $y $pin $slew]
+    }
+  }
+  set fanout [expr {[llength $registers] + [llength $others]}]
+  set over [expr {$fanout > 8}]
+  set index 0
+  foreach group [group_by_distance $registers $leaf_group_size $leaf_group_span] {
+    set worst [tcl::mathfunc::max {*}[lmap item $group {lindex $item 3}]]
+    if {$worst <= $leaf_slew_bound && !$over} continue
+    leaf_buffer $net $group $index
+    incr index
+  }
+  if {$over && [llength $others] > 1} {
+    foreach group [group_by_distance $others $leaf_group_size $leaf_group_span] {
+      if {[llength $group] < 2} continue
+      leaf_buffer $net $group $index
+      incr index
+    }
+  }
+  if {$index} {
+    incr split_nets
+    incr leaf_buffers $index
+    puts [format "Leaf %s: %d registers, %d other sinks, %d buffers" [$net getName] [llength $registers] \
+      [llength $others] $index]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set over_bound 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_bound} { incr over_bound }
+}
+puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
 
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1

@@ -3,51 +3,6 @@ set ::flow_stage groute
 load_back_stage $::env(FLOW_IN)
 set report_dir [file dirname $::env(FLOW_OUT)]
 
-# CLOCK FANOUT
-# The builder gives the root buffer of a small gated tree up to 16 sinks, over the fanout limit of 8, and a clock
-# gate's output can reach its registers with no tree at all (23 registers of run_label at 335 ps of clock slew in
-# route-03). Such sinks are split in x order over new buffers of 8 each.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
-  }
-  if {[llength $loads] <= 8 || $driver eq ""} continue
-  set driver_master [[$driver getMaster] getName]
-  if {[string match *lgcp* $driver_master]} {
-    $net setSigType CLOCK
-  } elseif {[$net getSigType] ne "CLOCK" || ![string match sg13g2_buf_* $driver_master]} {
-    continue
-  }
-  set keyed {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend keyed [list [$box xMin] [$box yMin] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  for {set first 0} {$first < [llength $keyed]} {incr first 8} {
-    set group [lrange $keyed $first [expr {$first + 7}]]
-    set pins {}
-    set iterms {}
-    set x 0
-    set y 0
-    foreach item $group {
-      lappend pins [get_pins [lindex $item 2]]
-      lappend iterms [lindex $item 3]
-      incr x [lindex $item 0]
-      incr y [lindex $item 1]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
-    set name "[$net getName]_split_[expr {$first / 8}]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name ${name}_buf -net_name $name
-    [[lindex $iterms 0] getNet] setSigType CLOCK
-  }
-  puts "Split [llength $loads] sinks of [$net getName] over [expr {([llength $loads] + 7) / 8}] buffers"
-}
-
 # TEST MODE NET
 # test_mode is held at 0 in the flow SDC, so repair leaves its net alone, and it reaches every clock gate unbuffered
 # (10.8 ns of slew). The case is lifted for one electrical repair.
