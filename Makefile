@@ -9,7 +9,8 @@ CORES ?= 6
 -include flow.mk
 -include flow_back.mk
 
-.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad ci power-sources-check signoff
+.PHONY: cases cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
+  power-sources-check signoff
 
 # TEST CASES
 cases:
@@ -51,6 +52,29 @@ scan-check-bad:
 	  tests/cases/scan_broken_chain.tcl > build/scan_bad/cut.log 2>&1
 	! tests/scan/run.sh build/scan_bad/ace.odb > build/scan_bad/check.log 2>&1
 	grep -q 'SCAN FAIL chain 5' build/scan_bad/check.log
+
+# ECO READINESS
+# The sorter's compare slack and density and the utilization with both ECOs, on a routed database. With
+# ECO_SPEF_DIR empty the script extracts its own parasitics.
+ECO_ODB ?= $(BACK_DIR)/final/ace.odb
+ECO_SPEF_DIR ?= $(wildcard $(BACK_DIR)/signoff/parasitics)
+ECO_DIR ?= build/eco_readiness
+ECO_RUN = $(BACK_ENV) ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) timeout 3600 $(BACK_PIN) $(BACK_OPENROAD) \
+  scripts/eco_readiness.tcl
+
+eco-readiness:
+	mkdir -p $(ECO_DIR)
+	set -o pipefail; ECO_DIR=$(ECO_DIR) $(ECO_RUN) 2>&1 | tee $(ECO_DIR)/eco_readiness.log
+	grep -q 'ECO READINESS PASSED' $(ECO_DIR)/eco_readiness.log
+
+# A sorter density limit of 5% must fail. The other limits are opened, so that this one alone decides.
+ECO_BAD_LIMITS := min_compare_slack -1.0 max_utilization 1.0 max_sorter_density 0.05
+
+eco-readiness-bad:
+	mkdir -p $(ECO_DIR)/bad
+	! ECO_DIR=$(ECO_DIR)/bad ECO_LIMITS="$(ECO_BAD_LIMITS)" $(ECO_RUN) > $(ECO_DIR)/bad/eco_readiness.log 2>&1
+	grep -q 'FAIL sorter density' $(ECO_DIR)/bad/eco_readiness.log
+	grep -q 'ECO READINESS FAILED: 1$$' $(ECO_DIR)/bad/eco_readiness.log
 
 # CONTINUOUS INTEGRATION
 # The function checks run on cores 0-6 while the flow takes cores 7-14.
