@@ -103,6 +103,8 @@ signoff:
 	$(MAKE) power-sources-check
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
 	$(MAKE) xcheck xcheck-synth
+	$(MAKE) flow-check
+	$(MAKE) eco-readiness ECO_ODB=build/flow_back/final/ace.odb
 
 # CELLS BY UNIT
 # The macro table, the standard cells by unit and a picture of them, from a placed or routed database. UNITS_RUN

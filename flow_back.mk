@@ -42,7 +42,7 @@ flow-final-picture: flow-final
 # The whole run, on the final database and GDS that signoff/ace.toml names.
 .PHONY: flow-signoff
 flow-signoff: flow-final
-	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace.toml -j 14 --out $(BACK_DIR)/signoff
+	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace.toml -j 14 --record --out $(BACK_DIR)/signoff
 
 # HAND-OFF VIEWS
 # The views take the final database as it stands and never start the back end, so that they can be written from a
