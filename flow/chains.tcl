@@ -82,7 +82,20 @@ proc attach {inst pin net} {
   $iterm connect $net
 }
 
-set scan_enable [net_of_bterm [$block findBTerm scan_en]]
+# The scan ports have buffers of their own from placement on, so the enable and each chain start at the output of
+# the input port's buffer, and a chain ends at the input of scan_out's. Returns the buffer on a port's net, or
+# nothing.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $net eq "" || [llength [$net getITerms]] != 1} { return "" }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+  return $inst
+}
+
+set enable_port [$block findBTerm scan_en]
+set buffer [port_buffer $enable_port]
+set scan_enable [expr {$buffer ne "" ? [[$buffer findITerm X] getNet] : [net_of_bterm $enable_port]}]
 set report [open [file join [file dirname $::env(FLOW_OUT)] chains.txt] w]
 set dropped_ties 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -94,7 +107,13 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [linsert [lrange $chain 0 end-2] end [lindex $chain end] [lindex $chain end-1]]
   }
 
-  set previous [net_of_bterm [$block findBTerm "scan_in\[$index\]"]]
+  set in [$block findBTerm "scan_in\[$index\]"]
+  set buffer [port_buffer $in]
+  if {$buffer ne ""} {
+    set previous [net_of_iterm [$buffer findITerm X] "scan_in_${index}_buffered"]
+  } else {
+    set previous [net_of_bterm $in]
+  }
   foreach inst $chain {
     attach $inst SCD $previous
     attach $inst SCE $scan_enable
@@ -102,9 +121,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
 
   set out [$block findBTerm "scan_out\[$index\]"]
-  set tie_net [$out getNet]
+  set buffer [port_buffer $out]
+  set end [expr {$buffer ne "" ? [$buffer findITerm A] : $out}]
+  set tie_net [$end getNet]
   if {$tie_net ne "NULL" && $tie_net ne ""} {
-    $out disconnect
+    $end disconnect
     if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
       set tie [[lindex [$tie_net getITerms] 0] getInst]
       odb::dbInst_destroy $tie
@@ -112,7 +133,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
       incr dropped_ties
     }
   }
-  $out connect $previous
+  $end connect $previous
   set clock [expr {$index < $scan_pix_chains ? "clk_pix" : "clk_core"}]
   puts $report "$index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
 }
