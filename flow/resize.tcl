@@ -7,8 +7,14 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 
 # ELECTRICAL REPAIR
-# The scan enable and the chain wires are buffered here for the first time.
-repair_design -verbose
+# The scan enable and the chain wires are buffered here for the first time. Wires are cut at 800 um, about 160 fF
+# of Metal2 or Metal3 at the slow corner's maximum RC and half the kit's 300 fF default limit. The margins leave a
+# fifth of each limit for routing detours, which the placement estimate does not see.
+# repair_design skips nets held by case analysis, so test_mode is released for it. Left out, its 67 loads saw up to
+# 5.6 ns of slew at route-05's detailed placement.
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports test_mode]
 report_design_area
 
 # SETUP REPAIR
