@@ -5,6 +5,7 @@ place-03,2026-12-23,9bc1b22,detail placement,-0.149,-3.830,-0.635,0.0985,,125736
 place-04,2026-12-23,17911c6,detail placement,-0.255,-4.126,-0.616,0.0996,,1269871,81001,47.7,Metal5 core straps mid-row; growth factor 1.25; worst paths in run_label
 place-05,2026-12-23,17911c6,detail placement,-0.189,-5.723,-0.617,0.0995,,1266292,80995,47.8,growth factor 1.24; worst register path -0.011 ns; scan_en paths worst
 place-06,2026-12-23,65d6c16,detail placement,-0.187,-7.761,-0.676,0.0989,,1284044,81249,48.0,flow of 703dfd3 with growth factor 1.235; all failing register paths in run_label
+place-07,2026-12-24,da44105,detail placement,0.000,0.000,-0.668,0.0992,,1314437,82851,44.6,port buffers and SRAM output buffers fixed at their pins before global placement; repair_design with 800 um wires and 20% margins; 3 slew violators
 route-01,2026-12-23,b4558a2,global route (hold repair not finished),-2.331,-2719.062,-0.240,0,,1444151,,52.9,first clock tree (skew 0.78 ns at slow; SRAM offset -0.76 ns mean) and global route of the 57739b8 placement; figures before the route repair; the repair reached -1.172 ns WNS
 route-02,2026-12-23,73e53d9,sign-off (whole run; drc not ended),-2.054,-77.620,-0.452,0,0 (router),1477881,87741,51.8,first routed database and GDS in the outline of place-06; bounded repair at global route; sign-off slack and electrical from nets lengthened by routing; rtl fails on register names
 route-03,2026-12-24,8850a29,sign-off (all but drc; drc not ended),-1.663,-90.460,-0.077,0,0 (router),1491355,88109,47.7,RTL of fb15c73 in the frozen outline; reroute stage stopped on DRT-1010; final from detailed route; rebuffer strings on the worst path
