@@ -77,5 +77,6 @@ Open
 Not checked
 -----------
 
-The clock tree, routing and sign-off were not run, so the sign-off slew, capacitance and SRAM load figures of
-route-06 are not yet compared. The early sign-off run was not made.
+The early sign-off run on the detailed placement ended with SIGNOFF PARTIAL, with lock, constrained, exceptions
+and sdc passed. The clock tree, routing and full sign-off were not run, so the sign-off slew, capacitance and SRAM
+load figures of route-06 are not yet compared.
