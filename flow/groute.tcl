@@ -28,8 +28,9 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # REPAIR ON ROUTED PARASITICS
-repair_design -verbose
+repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
+sram_input_buffers 0.5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 estimate_parasitics -global_routing

@@ -20,6 +20,28 @@ proc read_corners {} {
   }
 }
 
+# SRAM INPUT SLEW
+# The SRAM views measure slew from 30 to 70% with a derate of 0.5, and the cells from 20 to 80%, so that a cell's
+# 0.463 ns read 0.618 ns at an SRAM data input in place-07, over its limit of 0.595 ns. repair_design leaves such
+# pins, and OpenSTA takes no slew limit on a pin, so every SRAM input over the bound gets a buffer beside it.
+proc sram_input_buffers {bound} {
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet *u_macro] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $bound} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set y [expr {abs($y - [$inst_box yMin] / double($dbu)) < abs($y - [$inst_box yMax] / double($dbu)) ?
+                 [$inst_box yMin] / double($dbu) - 22.0 : [$inst_box yMax] / double($dbu) + 22.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name "sram_input_[incr count]_buf" -net_name "sram_input_$count"
+  }
+  puts "SRAM inputs over $bound ns of slew: $count, each buffered beside its pin"
+}
+
 proc load_stage {odb} {
   global platform_dir flow_root min_routing_layer max_routing_layer
   read_corners

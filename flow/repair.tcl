@@ -16,7 +16,8 @@ proc repair_round {setup_margin hold_margin {edits {}}} {
   }
   global_route -start_incremental
   uplevel #0 $edits
-  repair_design -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  sram_input_buffers 0.5
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
     -skip_buffering -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose

@@ -15,6 +15,7 @@ report_tns -digits 3
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length 800 -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports test_mode]
+sram_input_buffers 0.5
 report_design_area
 
 # SETUP REPAIR
