@@ -66,6 +66,168 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAVES
+# The builder leaves some leaf nets too long for the clock slew limit (150 ps at typical), gives the root buffer of
+# a small gated tree up to 16 sinks, over the fanout limit of 8, and hangs some registers on nets that also drive
+# tree buffers, a level early (0.2 ns at slow in route-07). On such a net the registers are grouped by distance, at
+# most 8 to a group and 60 um across, and every group that breaks the slew bound, or every group where the fanout is
+# over or a tree buffer shares the net, gets a buffer at its centre. Tree buffers on an over-full net are grouped
+# the same way. The bound at slow on placement parasitics is 0.11 ns, from the route-06 leaves that read 0.13 ns here
+# and 0.19 ns at typical after routing.
+set leaf_slew_bound 0.11
+set leaf_group_size 8
+set leaf_group_span 60.0
+
+proc group_by_distance {items size span} {
+  global dbu
+  set groups {}
+  set items [lsort -integer -index 0 $items]
+  while {[llength $items]} {
+    lassign [lindex $items 0] seed_x seed_y
+    set keyed {}
+    foreach item $items {
+      lassign $item x y
+      lappend keyed [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $item]
+    }
+    set group {}
+    set rest {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lassign $entry distance item
+      if {[llength $group] < $size && $distance <= $span * $dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    lappend groups $group
+    set items [lsort -integer -index 0 $rest]
+  }
+  return $groups
+}
+
+proc leaf_buffer {net group index} {
+  global dbu
+  set x 0
+  set y 0
+  set pins {}
+  foreach item $group {
+    lassign $item item_x item_y pin
+    incr x $item_x
+    incr y $item_y
+    lappend pins $pin
+  }
+  set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+  set name "[$net getName]_leaf_$index"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name ${name}_buf \
+    -net_name $name
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+
+estimate_parasitics -placement
+set leaf_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  dict set leaf_nets [$net getName] $net
+}
+set split_nets 0
+set leaf_buffers 0
+foreach net [dict values $leaf_nets] {
+  set registers {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match *lgcp* $master] || [[$inst getMaster] isBlock]} {
+      lappend others [list $x $y $pin $slew]
+    } else {
+      lappend registers [list $x $y $pin $slew]
+    }
+  }
+  set fanout [expr {[llength $registers] + [llength $others]}]
+  set over [expr {$fanout > 8}]
+  set index 0
+  foreach group [group_by_distance $registers $leaf_group_size $leaf_group_span] {
+    set worst [tcl::mathfunc::max {*}[lmap item $group {lindex $item 3}]]
+    if {$worst <= $leaf_slew_bound && !$over && ![llength $others]} continue
+    leaf_buffer $net $group $index
+    incr index
+  }
+  if {$over && [llength $others] > 1} {
+    foreach group [group_by_distance $others $leaf_group_size $leaf_group_span] {
+      if {[llength $group] < 2} continue
+      leaf_buffer $net $group $index
+      incr index
+    }
+  }
+  if {$index} {
+    incr split_nets
+    incr leaf_buffers $index
+    puts [format "Leaf %s: %d registers, %d other sinks, %d buffers" [$net getName] [llength $registers] \
+      [llength $others] $index]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set over_bound 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_bound} { incr over_bound }
+}
+puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
+
+# GATED AND FREE REGISTERS
+# The builder balances the free register tree against the gated subtrees coarsely: in route-07 the free registers
+# were clocked 0.17 ns before the gated ones on average at slow. Buffers go in at the root of the free tree until
+# the two means are within 0.06 ns.
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[string match *lgcp* [[$driver getMaster] getName]]} { return 1 }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc register_means {} {
+  set sums {0.0 0.0}
+  set counts {0 0}
+  foreach pin [sta::all_registers -clock_pins -clock clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set gated [behind_gate $iterm]
+    lset sums $gated [expr {[lindex $sums $gated] + [get_property $pin arrival_max_rise]}]
+    lset counts $gated [expr {[lindex $counts $gated] + 1}]
+  }
+  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+set free_root [$block findNet clk_core_regs]
+if {$free_root eq "NULL"} { error "no clk_core_regs net: the free register tree has another name" }
+foreach pin [$free_root getITerms] {
+  if {[$pin isOutputSignal]} { set free_root_buffer [$pin getInst] }
+}
+for {set added 0} {$added < 6} {incr added} {
+  estimate_parasitics -placement
+  lassign [register_means] free_mean gated_mean
+  puts [format "Register means at slow: free %.3f ns, gated %.3f ns" $free_mean $gated_mean]
+  if {$gated_mean - $free_mean < 0.06} break
+  lassign [$free_root_buffer getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$free_root_buffer getName]/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]] \
+    -buffer_name free_tree_delay_${added}_buf -net_name free_tree_delay_$added
+  [[$free_root_buffer findITerm A] getNet] setSigType CLOCK
+}
+detailed_placement
+puts "Delay buffers at the root of the free register tree: $added"
+
 # TREE TAPS
 # Every input pin of a buffer on the ungated clk_core tree is a place where an SRAM branch can start, at the arrival
 # that the tree gives there.
@@ -192,116 +354,6 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 detailed_placement
-
-# LEAVES
-# The builder leaves some leaf nets too long for the clock slew limit (150 ps at typical) and gives the root buffer
-# of a small gated tree up to 16 sinks, over the fanout limit of 8. On such a net the registers are grouped by
-# distance, at most 8 to a group and 60 um across, and every group that breaks the slew bound, or every group where
-# the fanout is over, gets a buffer at its centre. Tree buffers on an over-full net are grouped the same way. The
-# bound at slow on placement parasitics is 0.11 ns, from the route-06 leaves that read 0.13 ns here and 0.19 ns at
-# typical after routing.
-set leaf_slew_bound 0.11
-set leaf_group_size 8
-set leaf_group_span 60.0
-
-proc group_by_distance {items size span} {
-  global dbu
-  set groups {}
-  set items [lsort -integer -index 0 $items]
-  while {[llength $items]} {
-    lassign [lindex $items 0] seed_x seed_y
-    set keyed {}
-    foreach item $items {
-      lassign $item x y
-      lappend keyed [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $item]
-    }
-    set group {}
-    set rest {}
-    foreach entry [lsort -integer -index 0 $keyed] {
-      lassign $entry distance item
-      if {[llength $group] < $size && $distance <= $span * $dbu} {
-        lappend group $item
-      } else {
-        lappend rest $item
-      }
-    }
-    lappend groups $group
-    set items [lsort -integer -index 0 $rest]
-  }
-  return $groups
-}
-
-proc leaf_buffer {net group index} {
-  global dbu
-  set x 0
-  set y 0
-  set pins {}
-  foreach item $group {
-    lassign $item item_x item_y pin
-    incr x $item_x
-    incr y $item_y
-    lappend pins $pin
-  }
-  set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
-  set name "[$net getName]_leaf_$index"
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location -buffer_name ${name}_buf \
-    -net_name $name
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-}
-
-estimate_parasitics -placement
-set leaf_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  set net [sta::sta_to_db_net [lindex [get_nets -of_objects $pin] 0]]
-  dict set leaf_nets [$net getName] $net
-}
-set split_nets 0
-set leaf_buffers 0
-foreach net [dict values $leaf_nets] {
-  set registers {}
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
-      lappend others [list $x $y $pin $slew]
-    } else {
-      lappend registers [list $x $y $pin $slew]
-    }
-  }
-  set fanout [expr {[llength $registers] + [llength $others]}]
-  set over [expr {$fanout > 8}]
-  set index 0
-  foreach group [group_by_distance $registers $leaf_group_size $leaf_group_span] {
-    set worst [tcl::mathfunc::max {*}[lmap item $group {lindex $item 3}]]
-    if {$worst <= $leaf_slew_bound && !$over} continue
-    leaf_buffer $net $group $index
-    incr index
-  }
-  if {$over && [llength $others] > 1} {
-    foreach group [group_by_distance $others $leaf_group_size $leaf_group_span] {
-      if {[llength $group] < 2} continue
-      leaf_buffer $net $group $index
-      incr index
-    }
-  }
-  if {$index} {
-    incr split_nets
-    incr leaf_buffers $index
-    puts [format "Leaf %s: %d registers, %d other sinks, %d buffers" [$net getName] [llength $registers] \
-      [llength $others] $index]
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-set over_bound 0
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $leaf_slew_bound} { incr over_bound }
-}
-puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
 
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
