@@ -218,18 +218,33 @@ module run_label (
     logic [2:0]    f2_entry;
     logic [7:0]    f2_node;
 
+    // The oldest ready entry from the head on is granted one-hot, and the write hazard is
+    // compared on every entry in parallel, which keeps the head and node muxes out of find_issue.
+    logic [PB-1:0] find_grant;
+    logic [PB-1:0] node_hazard;
+
     always_comb begin
         find_ready = pb_loaded & ~pb_resolved & ~pb_inflight;
         find_any   = |find_ready;
+        for (int i = 0; i < PB; i++) begin
+            find_grant[i]  = find_ready[i];
+            node_hazard[i] = eq_wr_en & (eq_wr_addr == pb_node[i]);
+            for (int j = 0; j < PB; j++) begin
+                if (find_ready[j] && (3'(j) - pb_head) < (3'(i) - pb_head)) begin
+                    find_grant[i] = 1'b0;
+                end
+            end
+        end
         find_entry = pb_head;
-        for (int k = PB - 1; k >= 0; k--) begin
-            if (find_ready[3'(pb_head + 3'(k))]) begin
-                find_entry = 3'(pb_head + 3'(k));
+        if (find_any) begin
+            find_entry = '0;
+            for (int i = 0; i < PB; i++) begin
+                find_entry = find_entry | (find_grant[i] ? 3'(i) : 3'd0);
             end
         end
     end
 
-    assign find_issue = find_any & ~fetch_stop & ~(eq_wr_en & (eq_wr_addr == pb_node[find_entry]));
+    assign find_issue = find_any & ~fetch_stop & ~(|(find_grant & node_hazard));
 
     // FIND RESULT
     logic       land_root;
@@ -282,23 +297,36 @@ module run_label (
     logic [11:0] p_end;
     logic [7:0]  p_root;
     logic        p_before;
-    logic        p_overlap;
     logic        half_full;
     logic        below_drop;
     logic        cmd_free;
     logic [12:0] c_area;
 
-    assign prev_done = c_fs | (prev_used == prev_count);
-    assign p_avail   = (pb_count != 4'd0) & pb_loaded[pb_head] & pb_resolved[pb_head];
-    assign p_start   = pb_start[pb_head];
-    assign p_end     = pb_end[pb_head];
-    assign p_root    = patch(pb_node[pb_head], hist_valid[0], hist_loser[0], hist_winner[0]);
-    assign p_before  = p_end < c_start;
-    assign p_overlap = ~p_before & (p_start <= c_end);
-    assign half_full = cur_count[8];
-    assign below_drop = above_drop & ~c_fs & (c_start <= above_last) & (c_end >= above_first);
-    assign cmd_free  = ~cmd_valid | cmd_ready;
-    assign c_area    = {1'b0, c_end} - {1'b0, c_start} + 13'd1;
+    // The head entry is read from its own registers, kept equal to pb_*[pb_head] by the
+    // buffer control, and its root is patched with the last union here.
+    logic        head_avail;
+    logic [11:0] head_start;
+    logic [11:0] head_end;
+    logic [7:0]  head_node;
+    logic        root_patched;
+    logic        root_same;     // p_root == cur_label
+    logic        root_seen;     // seen_cur[p_root]
+
+    assign prev_done    = c_fs | (prev_used == prev_count);
+    assign p_avail      = head_avail;
+    assign p_start      = head_start;
+    assign p_end        = head_end;
+    assign root_patched = hist_valid[0] & (head_node == hist_loser[0]);
+    assign p_root       = root_patched ? hist_winner[0] : head_node;
+    // Both candidates are compared and looked up before the patch picks one. The pick is an
+    // AND-OR, because a mux between two compares is folded back into one compare behind the mux.
+    assign root_same    = (root_patched & (hist_winner[0] == cur_label)) | (~root_patched & (head_node == cur_label));
+    assign root_seen    = (root_patched & seen_cur[hist_winner[0]]) | (~root_patched & seen_cur[head_node]);
+    assign p_before     = p_end < c_start;
+    assign half_full    = cur_count[8];
+    assign below_drop   = above_drop & ~c_fs & (c_start <= above_last) & (c_end >= above_first);
+    assign cmd_free     = ~cmd_valid | cmd_ready;
+    assign c_area       = {1'b0, c_end} - {1'b0, c_start} + 13'd1;
 
     logic        p_pop;
     logic        run_done;
@@ -317,114 +345,107 @@ module run_label (
     logic        pass_start;
     logic        pass_end;
 
-    always_comb begin
-        p_pop           = 1'b0;
-        run_done        = 1'b0;
-        run_drop        = 1'b0;
-        step_cmd        = 1'b0;
-        step_op         = OP_ADD;
-        step_label      = cur_label;
-        step_other      = p_root;
-        run_write       = 1'b0;
-        run_write_label = cur_label;
-        init_write      = 1'b0;
-        un_fire         = 1'b0;
-        next_has_label  = has_label;
-        next_cur_label  = cur_label;
-        set_seen        = 1'b0;
-        cand_take       = 1'b0;
-        eol_go          = 1'b0;
-        pass_start      = 1'b0;
-        pass_end        = 1'b0;
+    // Step cases
+    logic mark_step;
+    logic row_end;
+    logic run_step;
+    logic prev_live;
+    logic run_over;        // run meets the head entry
+    logic run_alone;       // run meets no previous-row run
+    logic over_go;
+    logic end_reached;
+    logic head_passed;
 
-        if (in0_valid && c_eol && mark_pass) begin
-            // Blobs of the row above with a run over the dropped span get a MARK command.
-            if (prev_used == prev_count || (p_avail && p_start > drop_last)) begin
-                pass_end = 1'b1;
-            end else if (p_avail && (p_end < drop_first || cmd_free)) begin
-                p_pop      = 1'b1;
-                step_cmd   = (p_end >= drop_first);
-                step_op    = OP_MARK;
-                step_label = p_root;
-            end
-        end else if (in0_valid && c_eol) begin
-            // Row end waits for reads in flight, so the closed set is final. The vector updates of the
-            // last run are folded into the row swap, and only the mark pass waits for them.
-            if (!rs1_valid && !rs2_valid && !f1_valid && !f2_valid && !(|fresh)) begin
-                if (drop_seen && !c_fs && !mark_done) begin
-                    pass_start = !ops_pending;
-                end else begin
-                    eol_go = 1'b1;
-                end
-            end
-        end else if (in0_valid) begin
-            if (!prev_done && !p_avail) begin
-                // wait for the find
-            end else if (!prev_done && p_before) begin
-                p_pop = 1'b1;
-            end else if (!prev_done && p_overlap) begin
-                if (half_full) begin
-                    p_pop    = (p_end <= c_end);
-                    run_drop = (p_end >= c_end);
-                end else if (cmd_free || (has_label && p_root == cur_label)) begin
-                    p_pop = (p_end <= c_end);
-                    if (!has_label) begin
-                        step_cmd       = 1'b1;
-                        step_op        = OP_ADD;
-                        step_label     = p_root;
-                        next_has_label = 1'b1;
-                        next_cur_label = p_root;
-                    end else if (p_root != cur_label) begin
-                        step_cmd       = 1'b1;
-                        step_op        = OP_MERGE;
-                        step_label     = un_winner;
-                        step_other     = un_loser;
-                        next_cur_label = un_winner;
-                        un_fire        = 1'b1;
-                    end
-                    if (p_end >= c_end) begin
-                        run_done        = 1'b1;
-                        run_write       = 1'b1;
-                        run_write_label = has_label ? un_winner : p_root;
-                        set_seen        = 1'b1;
-                        next_has_label  = 1'b0;
-                    end
-                end
-            end else begin
-                if (half_full) begin
-                    run_drop = 1'b1;
-                end else if (has_label) begin
-                    run_done        = 1'b1;
-                    run_write       = 1'b1;
-                    run_write_label = cur_label;
-                    set_seen        = 1'b1;
-                    next_has_label  = 1'b0;
-                end else if (!cand_valid) begin
-                    run_drop = 1'b1;
-                end else if (cmd_free) begin
-                    step_cmd        = 1'b1;
-                    step_op         = OP_NEW;
-                    step_label      = cand;
-                    run_done        = 1'b1;
-                    run_write       = 1'b1;
-                    run_write_label = cand;
-                    init_write      = 1'b1;
-                    set_seen        = 1'b1;
-                    cand_take       = 1'b1;
-                end
-            end
-        end
-    end
+    assign mark_step   = in0_valid & c_eol & mark_pass;
+    assign row_end     = in0_valid & c_eol & ~mark_pass;
+    assign run_step    = in0_valid & ~c_eol;
+    assign prev_live   = ~prev_done & p_avail;
+    assign run_over    = run_step & prev_live & ~p_before & (p_start <= c_end);
+    assign run_alone   = run_step & (prev_done | (prev_live & ~p_before & (p_start > c_end)));
+    assign over_go     = ~half_full & (cmd_free | (has_label & root_same));
+    assign end_reached = p_end >= c_end;
+    assign head_passed = p_end <= c_end;
 
+    // Mark pass
+    // Blobs of the row above with a run over the dropped span get a MARK command.
+    logic mark_stop;
+    logic mark_pop;
+
+    assign mark_stop = (prev_used == prev_count) | (p_avail & (p_start > drop_last));
+    assign pass_end  = mark_step & mark_stop;
+    assign mark_pop  = mark_step & ~mark_stop & p_avail & ((p_end < drop_first) | cmd_free);
+
+    // Row end
+    // Row end waits for reads in flight, so the closed set is final. The vector updates of the
+    // last run are folded into the row swap, and only the mark pass waits for them.
+    logic row_quiet;
+    logic row_marks;
+
+    assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~(|fresh);
+    assign row_marks  = drop_seen & ~c_fs & ~mark_done;
+    assign pass_start = row_end & row_quiet & row_marks & ~ops_pending;
+    assign eol_go     = row_end & row_quiet & ~row_marks;
+
+    // Run strobes
+    // Written as sums of the step cases, so the head compares reach them in two levels.
+    assign un_fire    = run_over & over_go & has_label & ~root_same;
+    assign init_write = run_alone & ~half_full & ~has_label & cand_valid & cmd_free;
+    assign cand_take  = init_write;
+    assign run_done   = (run_over & over_go & end_reached) |
+                        (run_alone & ~half_full & (has_label | (cand_valid & cmd_free)));
+    assign run_write  = run_done;
+    assign set_seen   = run_done;
+    assign run_drop   = (run_over & half_full & end_reached) |
+                        (run_alone & (half_full | (~has_label & ~cand_valid)));
+    assign p_pop      = (run_step & prev_live & p_before) |
+                        (run_over & (half_full | over_go) & head_passed) |
+                        mark_pop;
+    assign step_cmd   = (run_over & over_go & ~(has_label & root_same)) | init_write |
+                        (mark_pop & (p_end >= drop_first));
+    assign in_pop     = (run_over & end_reached & (half_full | over_go)) |
+                        (run_alone & (half_full | has_label | ~cand_valid | cmd_free)) |
+                        eol_go;
+
+    // Command and label values
     // A root that already labels runs written in this row wins over one that does not, so
     // those runs keep naming a root and the next row finds them in one read. Without this a
     // comb whose gaps are joined tooth by tooth builds one long chain.
     logic union_swap;
 
-    assign union_swap = seen_cur[p_root] & ~seen_cur[cur_label];
+    assign union_swap = root_seen & ~seen_cur[cur_label];
     assign un_loser   = union_swap ? cur_label : p_root;
     assign un_winner  = union_swap ? p_root : cur_label;
-    assign in_pop    = run_done | run_drop | eol_go;
+
+    always_comb begin
+        if (mark_step) begin
+            step_op    = OP_MARK;
+            step_label = p_root;
+        end else if (run_alone) begin
+            step_op    = OP_NEW;
+            step_label = cand;
+        end else if (has_label) begin
+            step_op    = OP_MERGE;
+            step_label = un_winner;
+        end else begin
+            step_op    = OP_ADD;
+            step_label = p_root;
+        end
+        step_other = (has_label && !mark_step) ? un_loser : p_root;
+
+        if (run_alone) begin
+            run_write_label = has_label ? cur_label : cand;
+        end else begin
+            run_write_label = has_label ? un_winner : p_root;
+        end
+
+        if (run_over && over_go) begin
+            next_has_label = ~end_reached;
+            next_cur_label = has_label ? un_winner : p_root;
+        end else begin
+            next_has_label = has_label & ~(run_alone & ~half_full);
+            next_cur_label = cur_label;
+        end
+    end
 
     // CLOSING
     logic       fresh_any;
@@ -789,6 +810,99 @@ module run_label (
                 pb_node[i] <= patch(pb_node[i], hist_valid[0], hist_loser[0], hist_winner[0]);
             end
         end
+    end
+
+    // HEAD ENTRY COPY
+    // The copy takes the value that pb_*[pb_head] will hold after this edge, from entry 0 on a
+    // restart, the next entry on a pop, and the head entry otherwise. Every entry's next value is
+    // formed first, and the head and next entries are picked from them with one-hot AND-OR
+    // selects. A mux between two indexed reads would be merged by synthesis into one read at a
+    // muxed index, which puts p_pop ahead of the whole read.
+    logic [PB-1:0] entry_load;
+    logic [PB-1:0] entry_find;
+    logic [PB-1:0] entry_loaded;
+    logic [PB-1:0] entry_resolved;
+    logic [11:0]   entry_start [PB];
+    logic [11:0]   entry_end   [PB];
+    logic [7:0]    entry_node  [PB];
+    logic [PB-1:0] head_select;
+    logic [PB-1:0] step_select;
+    logic          head_restart;
+    logic          head_keep;
+    logic          head_advance;
+    logic          stay_avail;
+    logic          step_avail;
+    logic [11:0]   stay_start;
+    logic [11:0]   step_start;
+    logic [11:0]   stay_end;
+    logic [11:0]   step_end;
+    logic [7:0]    stay_node;
+    logic [7:0]    step_node;
+
+    always_comb begin
+        for (int i = 0; i < PB; i++) begin
+            entry_load[i]     = rs2_valid & (rs2_entry == 3'(i));
+            entry_find[i]     = f2_valid & (f2_entry == 3'(i));
+            entry_loaded[i]   = entry_load[i] | pb_loaded[i];
+            entry_resolved[i] = entry_find[i] ? land_root : (~entry_load[i] & pb_resolved[i]);
+            if (entry_load[i]) begin
+                entry_start[i] = runs_rd_data[31:20];
+                entry_end[i]   = runs_rd_data[19:8];
+                entry_node[i]  = runs_rd_data[7:0];
+            end else begin
+                entry_start[i] = pb_start[i];
+                entry_end[i]   = pb_end[i];
+                entry_node[i]  = entry_find[i] ? land_patched :
+                                 patch(pb_node[i], hist_valid[0], hist_loser[0], hist_winner[0]);
+            end
+        end
+    end
+
+    assign head_select = PB'(1) << pb_head;
+    assign step_select = {head_select[PB-2:0], head_select[PB-1]};
+
+    always_comb begin
+        stay_avail = 1'b0;
+        step_avail = 1'b0;
+        stay_start = '0;
+        step_start = '0;
+        stay_end   = '0;
+        step_end   = '0;
+        stay_node  = '0;
+        step_node  = '0;
+        for (int i = 0; i < PB; i++) begin
+            stay_avail = stay_avail | (head_select[i] & entry_loaded[i] & entry_resolved[i]);
+            step_avail = step_avail | (step_select[i] & entry_loaded[i] & entry_resolved[i]);
+            stay_start = stay_start | ({12{head_select[i]}} & entry_start[i]);
+            step_start = step_start | ({12{step_select[i]}} & entry_start[i]);
+            stay_end   = stay_end | ({12{head_select[i]}} & entry_end[i]);
+            step_end   = step_end | ({12{step_select[i]}} & entry_end[i]);
+            stay_node  = stay_node | ({8{head_select[i]}} & entry_node[i]);
+            step_node  = step_node | ({8{step_select[i]}} & entry_node[i]);
+        end
+        stay_avail = stay_avail & ((pb_count != 4'd0) | fetch_issue);
+        step_avail = step_avail & ((pb_count != 4'd1) | fetch_issue);
+    end
+
+    assign head_restart = eol_go | pass_start | pass_end;
+    assign head_keep    = ~head_restart & ~p_pop;
+    assign head_advance = ~head_restart & p_pop;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_avail <= 1'b0;
+        end else begin
+            head_avail <= (head_keep & stay_avail) | (head_advance & step_avail);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        head_start <= ({12{head_restart}} & entry_start[0]) | ({12{head_keep}} & stay_start) |
+                      ({12{head_advance}} & step_start);
+        head_end   <= ({12{head_restart}} & entry_end[0]) | ({12{head_keep}} & stay_end) |
+                      ({12{head_advance}} & step_end);
+        head_node  <= ({8{head_restart}} & entry_node[0]) | ({8{head_keep}} & stay_node) |
+                      ({8{head_advance}} & step_node);
     end
 
     // UNION HISTORY AND VECTOR OPERATIONS
