@@ -463,6 +463,7 @@ module run_label (
     logic       cmd_names_fresh;
     logic       fresh_out;
     logic       fresh_spill;
+    logic       fresh_wait;    // spills unless a union or new label takes the write port
     logic       stored_issue;
 
     label_pick u_pick_fresh (
@@ -528,10 +529,13 @@ module run_label (
     end
 
     // A close waits until the command register no longer holds a command for its label, so
-    // blob_acc has every update queued before blob_match can ask for the record.
+    // blob_acc has every update queued before blob_match can ask for the record. The union and
+    // new-label strobes arrive late, so they gate the spill last.
+    assign fresh_wait  = fresh_any & ~early_sent & ~(out_free & ~cr_busy & ~cmd_names_fresh);
+    assign fresh_spill = fresh_wait & ~un_fire & ~init_write;
+
     always_comb begin
         fresh_out    = 1'b0;
-        fresh_spill  = 1'b0;
         fresh_skip   = 1'b0;
         stored_issue = 1'b0;
         if (fresh_any) begin
@@ -539,8 +543,6 @@ module run_label (
                 fresh_skip = 1'b1;
             end else if (out_free && !cr_busy && !cmd_names_fresh) begin
                 fresh_out = 1'b1;
-            end else if (!un_fire && !init_write) begin
-                fresh_spill = 1'b1;
             end
         end else if (pick_valid && stored[pick_label] && !close_valid && !cr_busy && !find_issue &&
                      !(in0_valid && c_eol) && !(eq_wr_en && eq_wr_addr == pick_label)) begin
@@ -580,14 +582,14 @@ module run_label (
             eq_wr_addr <= '0;
             eq_wr_data <= '0;
         end else begin
-            eq_wr_en <= un_fire | init_write | fresh_spill | land_compress;
+            eq_wr_en <= un_fire | init_write | fresh_wait | land_compress;
             if (un_fire) begin
                 eq_wr_addr <= un_loser;
                 eq_wr_data <= {8'd0, un_winner};
             end else if (init_write) begin
                 eq_wr_addr <= cand;
                 eq_wr_data <= {8'd0, cand};
-            end else if (fresh_spill) begin
+            end else if (fresh_wait) begin
                 eq_wr_addr <= fresh_label;
                 eq_wr_data <= fresh_row;
             end else begin
@@ -926,6 +928,12 @@ module run_label (
         op_seen_label  <= run_write_label;
     end
 
+    logic [255:0] stored_set;
+    logic [255:0] stored_clear;
+
+    assign stored_set   = fresh_wait ? (256'd1 << fresh_label) : 256'd0;
+    assign stored_clear = stored_issue ? (256'd1 << pick_label) : 256'd0;
+
     // A union clears the loser's bits. The winner needs none of them, because it labels the
     // run being written and so is seen in the current row. The clear trails the union by one
     // cycle, and a row end in that cycle takes it into the swap.
@@ -959,11 +967,10 @@ module run_label (
                     fresh[fresh_label] <= 1'b0;
                 end
             end
-            if (fresh_spill) begin
-                stored[fresh_label] <= 1'b1;
-            end
-            if (stored_issue) begin
-                stored[pick_label] <= 1'b0;
+            if (un_fire || init_write) begin
+                stored <= stored & ~stored_clear;
+            end else begin
+                stored <= (stored | stored_set) & ~stored_clear;
             end
         end
     end
