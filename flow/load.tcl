@@ -27,7 +27,7 @@ proc read_corners {} {
 proc sram_input_buffers {bound} {
   set count 0
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet *u_macro] -filter "direction == input"] {
-    if {[get_property $pin slew_max] <= $bound} continue
+    if {[string match *CLK [get_name $pin]] || [get_property $pin slew_max] <= $bound} continue
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
     set inst_box [[$iterm getInst] getBBox]
