@@ -24,7 +24,7 @@ endef
 $(eval $(call back_stage,cts,$(BACK_START_RULE),$(BACK_START),cts,3600,))
 $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
-$(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,7200,))
+$(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,7200,flow/extract.tcl))
 
 # The final stage takes the repair on the extracted layout, or with FINAL_FROM=droute the detailed route as it
 # stands.

@@ -93,6 +93,23 @@ proc skewed_wire_nets {} {
   return $found
 }
 
+# EXTRACTION APART
+# extract_parasitics rewrites the wires it reads: route-07's repair met 126 wires at SRAM pins that the router could
+# no longer read (DRT-1010) after an extraction in its own session, where none had been before. Each extraction
+# therefore runs in a session of its own on a copy of the database, and this session only reads the SPEF.
+proc extract_apart {spef_dir} {
+  global flow_root
+  file mkdir $spef_dir
+  write_db $spef_dir/extract.odb
+  exec env FLOW_IN=$spef_dir/extract.odb SPEF_DIR=$spef_dir openroad -no_init -no_splash -exit \
+    -threads $::env(FLOW_THREADS) $flow_root/flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $spef_dir/extract.odb
+  foreach corner {slow fast} { read_spef -corner $corner $spef_dir/$corner.spef }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
 set skewed [skewed_wire_nets]
 foreach net $skewed { odb::dbWire_destroy [$net getWire] }
 puts "Nets with a wire jogged in both axes: [llength $skewed]"
@@ -100,14 +117,13 @@ set patched_start [patched_wires]
 
 # REPAIR ROUNDS
 # Each round extracts as sign-off does, repairs with a small margin, and routes the nets of changed cells again in
-# this session. A round follows while setup or hold fails on the new wires. The database is saved after each route,
-# because extraction drops the router's patch shapes (route-04 lost 19,182 of them), and the next route writes them
-# again.
+# this session. A round follows while setup or hold fails on the new wires, and the database is saved after each
+# route.
 set setup_margin 0.05
 set hold_margin 0.03
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
-  extract_corners $report_dir/parasitics
+  extract_apart $report_dir/parasitics
   set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
   puts [format "Round %d: setup %.3f ns, hold %.3f ns on the extracted wires" $round [expr {$setup_slack * 1e9}] \
@@ -161,5 +177,5 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 }
 
 # REPORTS
-if {$round > $repair_rounds} { extract_corners $report_dir/parasitics }
+if {$round > $repair_rounds} { extract_apart $report_dir/parasitics }
 timing_reports $report_dir
