@@ -591,6 +591,18 @@ shared top bit (synthesis had merged the Gray and the binary copies), edge_step 
 read, and synthesis ties the test enable of its inferred clock gates to scan_en (commit accdc2f), so that capture
 keeps the RTL's enables. The rtl check passes on route-05's placed database and on route-06.
 
+One change followed the freeze, with sign-off's slack report as its reason: route-06 missed setup at slow by 0.557 ns
+from run_label's pb_head into the stored vector, 28 cells deep. run_label now keeps the head entry of its
+previous-row buffer in registers of its own, picks candidates one-hot, and gates the spill into stored and the
+equivalence write last (commits bade86c and d131f72). Every output is cycle-exact, so the bench's latency (22) and
+row time (512 cycles) are unchanged. The synthesized paths from the run buffer into stored, in0 and eq_wr_data lost
+13 of 27 levels and about 1.6 ns at slow with ideal clocks.
+
+**Tie cells.** Every flop of the kit has a reset pin, so each flop without a reset is held by a tie cell.
+repair_tie_fanout gave every pin a tie of its own (9,987 tie cells, 72,482 um2 in route-06, 1.3% of the core). The
+resize stage now lets the pins in an 80 um square share a tie, at most 8 to one, which left 1,469 tie cells in
+route-08 and 1.1 points of the core for the clock tree, the repairs and the ECOs.
+
 **Planned size and measured size.** The plan started from an estimate of the cells, and the first outline was
 derived from it:
 

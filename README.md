@@ -59,7 +59,7 @@ on route-02 and route-03. Where the route-06 skew comes from, and what is next, 
 | tests/cases/ | test vectors written by the model, and test inputs of the flow checks |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | synthesis script and the OpenROAD stages |
-| scripts/ | stage caching, the floorplan and scan check, the clock report, the IR feed points, and the cells by unit |
+| scripts/ | stage caching, the floorplan and scan check, the clock report, the IR feed points, the cells by unit and the ECO readiness check |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | plan, interface, design review table, integration notes |
 | runs/ | run table and run records |
@@ -76,9 +76,14 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants`, and runs the flow through global and
   detailed placement with the floorplan and scan check (and its failing case) and `signoff run --early` on the placed
   database.
-- `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run, the check of the IR feed points
-  against the final database, the hand-off views, the scan shift check (and its failing case) and the four-state
-  checks. It takes hours and runs outside CI. The whole sign-off run of route-06 took 30 minutes on 13 cores.
+- `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
+  runs/signoff.csv), the hand-off views, the check of the IR feed points against the final database, the scan shift
+  check (and its failing case), the four-state checks, the floorplan check and the ECO readiness check. It takes
+  hours and runs outside CI. Every stage runs on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and
+  flow_back.mk, since placement, routing and repair give other results at another count), and sign-off on 14.
+- `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
+  at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
+  ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
 - `make views` writes the hand-off views from the final database into build/flow_back/views/: abstract LEF, GDS,
   netlists, a Liberty model and a SPEF for each corner, and the mode SDCs (doc/integration.rst).
 - `make units UNITS_ODB=... UNITS_RUN=...` reads a placed or routed database and writes the macro table, the
@@ -89,10 +94,14 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   fails it.
 - `make flow-detail` builds the placed database in build/flow/, and `make flow-final-picture` the routed
   database, GDS and layout picture in build/flow_back/. Each stage reruns when the content of its inputs changes.
+  The back end's stages are cts (clock gates moved beside their registers, the tree, its leaves and the balance of
+  free against gated registers, the SRAM clock branches, then setup and hold repair), groute, droute, repair (rounds
+  of extraction as sign-off extracts, repair and a route of the changed nets only) and final (fill and GDS).
 
 Where the project's own scripts stand beside `signoff`: tests/scan (scan shift through every chain),
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
 keep-outs, pin sides, macro orientation, chains, layers) and `make power-sources-check` (the IR feed points of
-signoff/ace.sources.toml against the final database).
+signoff/ace.sources.toml against the final database) and scripts/eco_readiness.tcl (the ECO plan's slack, density and
+utilization on a routed database).
 
 build/ may be a link to a cache folder. Every result is rebuilt from committed files.
