@@ -104,6 +104,10 @@ proc extract_apart {spef_dir} {
   exec env FLOW_IN=$spef_dir/extract.odb SPEF_DIR=$spef_dir openroad -no_init -no_splash -exit \
     -threads $::env(FLOW_THREADS) $flow_root/flow/extract.tcl >@ stdout 2>@ stderr
   file delete $spef_dir/extract.odb
+  # The resizer estimates the nets that it changes from their global routes, and the SPEF annotates the rest. With
+  # no estimate set it timed them by wire load models (EST-0027): route-08's first round read -0.082 ns to itself
+  # and -0.547 ns once routed and extracted.
+  estimate_parasitics -global_routing
   foreach corner {slow fast} { read_spef -corner $corner $spef_dir/$corner.spef }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
