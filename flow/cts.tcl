@@ -66,6 +66,30 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK GATE OUTPUTS
+# A clock gate is a weak driver (sg13g2_slgcp_1), and the builder can put its subtree's root far from it: in
+# route-08 blob_match's feature gate drove 0.19 pF, with 1.2 ns of slew and 0.9 ns of delay after routing, which
+# made its registers the latest of the tree. A gate whose output net spans more than 40 um gets a buffer beside it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) / double($dbu) <= 40.0} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  lassign [$inst getLocation] x y
+  incr gate_buffers
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -buffer_name gate_output_${gate_buffers}_buf -net_name gate_output_$gate_buffers
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+detailed_placement
+puts "Clock gates with a buffer beside them: $gate_buffers"
+
 # LEAVES
 # The builder leaves some leaf nets too long for the clock slew limit (150 ps at typical), gives the root buffer of
 # a small gated tree up to 16 sinks, over the fanout limit of 8, and hangs some registers on nets that also drive
