@@ -551,6 +551,31 @@ def latency():
     return case.write()
 
 
+# HELD CLOSE
+
+def held_close():
+    """Three groups of rows, each closing two bars on labels of 32 or higher behind a row of narrow bars."""
+    case = Case("held_close", rows=16, threshold=0x80, seed=23)
+    case.band(0, 16)
+    case.plan()
+
+    # Each group fills the low labels with narrow bars that end at the right of the row, packed as tightly as
+    # the feature port allows (2M <= 1.4375 G + B), so the feature commands are still behind at the row end.
+    # The two bars past them close together on labels 40 and 41, 48 and 49, or 56 and 57, while the new run
+    # placed just after the narrow bars still waits as a command. Two closes keep the latency bound of a lone
+    # result out of it.
+    first = 1
+    for count, pitch in ((40, 6), (48, 7), (56, 8)):
+        left = 4084 - pitch * count
+        for k in range(count):
+            case.spot(first, first + 1, left + pitch * k, left + pitch * k)
+        case.spot(first, first, 4089, 4090)
+        case.spot(first, first, 4093, 4095)
+        case.spot(first + 1, first + 1, 4085, 4086)
+        first += 5
+    return case.write()
+
+
 # WEBS
 
 def webs():
@@ -723,7 +748,7 @@ def aperture_bands():
 
 
 def main():
-    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, webs,
+    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, held_close, webs,
                   inactive, inactive_over, tie_order, aperture_bands):
         build()
 
