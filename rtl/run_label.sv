@@ -272,6 +272,7 @@ module run_label (
     logic [15:0]  fresh_row;
 
     logic       op_seen;
+    logic [7:0] op_seen_label;
     logic       ops_pending;
 
     assign ops_pending = hist_valid[0] | op_seen;
@@ -481,44 +482,30 @@ module run_label (
     assign out_free = ~close_valid | close_ready;
     assign cmd_names_fresh = cmd_valid & ~cmd_ready & ((cmd_label == fresh_label) | (cmd_other == fresh_label));
 
-    // PENDING VECTOR UPDATES
-    // The last loser and the last written label are kept predecoded in two groups of 16, so each
-    // vector bit is one AND away from the registers and hist_loser[0] keeps its fanout to the
-    // patches.
-    logic [15:0]  mv_high;
-    logic [15:0]  mv_low;
-    logic [15:0]  op_high;
-    logic [15:0]  op_low;
-    logic [255:0] mv_bits;
-    logic [255:0] op_bits;
+    logic       mv;
+    logic [7:0] mv_l;
 
-    always_ff @(posedge clk) begin
-        mv_high <= 16'd1 << un_loser[7:4];
-        mv_low  <= 16'd1 << un_loser[3:0];
-        op_high <= 16'd1 << run_write_label[7:4];
-        op_low  <= 16'd1 << run_write_label[3:0];
-    end
-
-    always_comb begin
-        for (int i = 0; i < 256; i++) begin
-            mv_bits[i] = hist_valid[0] & mv_high[i/16] & mv_low[i%16];
-            op_bits[i] = op_seen & op_high[i/16] & op_low[i%16];
-        end
-    end
+    assign mv   = hist_valid[0];
+    assign mv_l = hist_loser[0];
 
     // ROW SWAP VECTORS
     // The last run's seen bit and union clear may still be pending at the row end, so they are
     // applied here on the way into the swap.
+    logic [255:0] op_bits;
+    logic [255:0] mv_bits;
     logic [255:0] swap_cur;
     logic [255:0] swap_fresh;
 
+    assign op_bits    = op_seen ? (256'd1 << op_seen_label) : 256'd0;
+    assign mv_bits    = mv ? (256'd1 << mv_l) : 256'd0;
     assign swap_cur   = (seen_cur & ~mv_bits) | op_bits;
-    assign swap_fresh = seen_prev & ~seen_cur & ~mv_bits & ~op_bits;
+    assign swap_fresh = seen_prev & ~mv_bits & ~swap_cur;
 
     // EARLY CLOSE
     // The lowest closing blob is sent in the row-end cycle itself, which takes a cycle off the
     // lone-result latency. In the next cycle fresh still holds it as its lowest bit, and that bit
     // is then cleared with no output.
+    logic       early_any;
     logic [7:0] early_label;
     logic       early_close;
     logic       early_sent;
@@ -526,33 +513,12 @@ module run_label (
 
     label_pick u_pick_early (
         .bits(swap_fresh),
-        .any(),
+        .any(early_any),
         .index(early_label)
     );
 
-    // The held command is tested against every bit below and at its own labels, in parallel with
-    // the pick, so the encoder and an 8-bit compare stay off close_valid and the close enables.
-    logic [255:0] label_at;
-    logic [255:0] label_below;
-    logic [255:0] other_at;
-    logic [255:0] other_below;
-    logic         label_first;
-    logic         other_first;
-    logic         early_held;
-
-    always_comb begin
-        for (int i = 0; i < 256; i++) begin
-            label_at[i]    = (cmd_label == 8'(i));
-            label_below[i] = (cmd_label > 8'(i));
-            other_at[i]    = (cmd_other == 8'(i));
-            other_below[i] = (cmd_other > 8'(i));
-        end
-    end
-
-    assign label_first = (|(swap_fresh & label_at)) & ~(|(swap_fresh & label_below));
-    assign other_first = (|(swap_fresh & other_at)) & ~(|(swap_fresh & other_below));
-    assign early_held  = cmd_valid & ~cmd_ready & (label_first | other_first);
-    assign early_close = eol_go & out_free & ~cr_busy & (|swap_fresh) & ~early_held;
+    assign early_close = eol_go & early_any & out_free & ~cr_busy &
+                         ~(cmd_valid & ~cmd_ready & ((cmd_label == early_label) | (cmd_other == early_label)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -959,6 +925,7 @@ module run_label (
         hist_winner[1] <= hist_winner[0];
         hist_loser[2]  <= hist_loser[1];
         hist_winner[2] <= hist_winner[1];
+        op_seen_label  <= run_write_label;
     end
 
     logic [255:0] stored_set;
@@ -988,9 +955,14 @@ module run_label (
                 fresh     <= swap_fresh;
                 fresh_row <= prev_y;
             end else begin
-                seen_prev <= seen_prev & ~mv_bits;
-                seen_cur  <= (seen_cur & ~mv_bits) | op_bits;
-                lost_new  <= lost_new | mv_bits;
+                if (mv) begin
+                    seen_prev[mv_l] <= 1'b0;
+                    seen_cur[mv_l]  <= 1'b0;
+                    lost_new[mv_l]  <= 1'b1;
+                end
+                if (op_seen) begin
+                    seen_cur[op_seen_label] <= 1'b1;
+                end
                 if (fresh_out || fresh_spill || fresh_skip) begin
                     fresh[fresh_label] <= 1'b0;
                 end
