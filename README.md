@@ -18,6 +18,12 @@ crossings, routing, antennas, power, IR drop, LVS and DRC on the kit's main rule
 on clock skew and slew at a few registers, and on slew and capacitance at a few pins. Each miss stands in
 signoff/pending with its figure and cause. The figures below name their runs.
 
+Routes 07 to 09 changed the flow without reaching a new sign-off run: port and SRAM output buffers and bounded wires
+at placement, shared tie cells, a tree stage that balances gated against free registers and buffers weak clock
+gates, and a repair stage that extracts as sign-off does (the flow then reads sign-off's slack exactly, see
+runs/correlation.rst) and routes only the changed nets. Route-08 routed at 47.1% and missed setup on its repair
+stage's extraction by 0.547 ns, all on run_label's early close.
+
 ## Targets and measured results
 
 | target | specification | measured | run |
@@ -25,14 +31,14 @@ signoff/pending with its figure and cause. The figures below name their runs.
 | core clock, slow corner, after routing | 8.695 ns | WNS -0.557 ns, 515 endpoints, TNS -86.3 ns (miss) | route-06 sign-off |
 | hold, every corner, after routing | 0 ns | -0.022 ns at fast, 1 endpoint (miss) | route-06 sign-off |
 | core clock, placed, ideal clocks | 8.695 ns | WNS -0.093 ns | route-05, detailed placement |
-| clock tree, clk_core slow | | skew 2.10 ns, mean insertion 3.65 ns | route-06, after the reroute |
+| clock tree, clk_core slow | | skew 2.10 ns, mean insertion 3.65 ns; 1.595 ns, 3.94 ns | route-06, after the reroute; route-08, repair stage |
 | port skew | 0.5 ns | 1.663 ns at slow, 6 of 284 port registers (miss) | route-06 sign-off |
 | clock slew | 150 ps at typical | 194 ps at 4 registers (miss) | route-06 sign-off |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.75 ns mean | route-06, after the reroute |
 | throughput | 512 core cycles per row | 512 (bench_row_cycles) | route-06 sign-off, bench |
 | lone result latency | 24 core cycles | 22 (bench_result_latency) | route-06 sign-off, bench |
 | outline | rectangle 1.25:1, 48% with both ECOs, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1), frozen | ACE plan, Floorplan |
-| utilization | 48% with both ECOs | 44.3% placed, 48.1% routed, 48.3% with the ECO allowance | route-05, route-06 |
+| utilization | 48% with both ECOs | 44.3% placed, 48.1% routed, 48.3% with the ECO allowance (miss); 47.1% routed, 47.2% with the allowance | route-05, route-06; route-08 |
 | routed cells | about 32,000 | 89,901 (1,515,320 um2) | route-06 |
 | static IR drop | 3% per rail | 0.17% (2.0 mV) at 45.0 mW, fed at the TopMetal2 crossings | route-06 sign-off |
 | DRC | no violation | 0 on the kit's main rules; extra rules not run | route-06 sign-off |
