@@ -70,26 +70,27 @@ scan-check-bad:
 
 # ECO READINESS
 # The sorter's compare slack and density and the utilization with both ECOs, on a routed database. With
-# ECO_SPEF_DIR empty the script extracts its own parasitics.
-ECO_ODB ?= $(BACK_DIR)/final/ace.odb
-ECO_SPEF_DIR ?= $(wildcard $(BACK_DIR)/signoff/parasitics)
-ECO_DIR ?= build/eco_readiness
-ECO_RUN = $(BACK_ENV) ECO_ODB=$(ECO_ODB) ECO_SPEF_DIR=$(ECO_SPEF_DIR) timeout 3600 $(BACK_PIN) $(BACK_OPENROAD) \
-  scripts/eco_readiness.tcl
+# READINESS_SPEF_DIR empty the script extracts its own parasitics.
+READINESS_ODB ?= $(BACK_DIR)/final/ace.odb
+READINESS_SPEF_DIR ?= $(wildcard $(BACK_DIR)/signoff/parasitics)
+READINESS_DIR ?= build/eco_readiness
+READINESS_RUN = $(BACK_ENV) ECO_ODB=$(READINESS_ODB) ECO_SPEF_DIR=$(READINESS_SPEF_DIR) timeout 3600 \
+  $(BACK_PIN) $(BACK_OPENROAD) scripts/eco_readiness.tcl
 
 eco-readiness:
-	mkdir -p $(ECO_DIR)
-	set -o pipefail; ECO_DIR=$(ECO_DIR) $(ECO_RUN) 2>&1 | tee $(ECO_DIR)/eco_readiness.log
-	grep -q 'ECO READINESS PASSED' $(ECO_DIR)/eco_readiness.log
+	mkdir -p $(READINESS_DIR)
+	set -o pipefail; ECO_DIR=$(READINESS_DIR) $(READINESS_RUN) 2>&1 | tee $(READINESS_DIR)/eco_readiness.log
+	grep -q 'ECO READINESS PASSED' $(READINESS_DIR)/eco_readiness.log
 
 # A sorter density limit of 5% must fail. The other limits are opened, so that this one alone decides.
-ECO_BAD_LIMITS := min_compare_slack -1.0 max_utilization 1.0 max_sorter_density 0.05
+READINESS_BAD_LIMITS := min_compare_slack -1.0 max_utilization 1.0 max_sorter_density 0.05
 
 eco-readiness-bad:
-	mkdir -p $(ECO_DIR)/bad
-	! ECO_DIR=$(ECO_DIR)/bad ECO_LIMITS="$(ECO_BAD_LIMITS)" $(ECO_RUN) > $(ECO_DIR)/bad/eco_readiness.log 2>&1
-	grep -q 'FAIL sorter density' $(ECO_DIR)/bad/eco_readiness.log
-	grep -q 'ECO READINESS FAILED: 1$$' $(ECO_DIR)/bad/eco_readiness.log
+	mkdir -p $(READINESS_DIR)/bad
+	! ECO_DIR=$(READINESS_DIR)/bad ECO_LIMITS="$(READINESS_BAD_LIMITS)" $(READINESS_RUN) \
+	  > $(READINESS_DIR)/bad/eco_readiness.log 2>&1
+	grep -q 'FAIL sorter density' $(READINESS_DIR)/bad/eco_readiness.log
+	grep -q 'ECO READINESS FAILED: 1$$' $(READINESS_DIR)/bad/eco_readiness.log
 
 # CONTINUOUS INTEGRATION
 # The function checks, then the bench on both ECO copies, run on cores 0-6 while the flow takes cores 7-14.
@@ -113,19 +114,49 @@ power-sources-check:
 	diff signoff/ace.sources.toml build/power_sources/sources.toml
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run, then the project's own checks on the final database, then both ECOs
-# to GDS with their own sign-off runs, and last the hand-off views of the two ECO databases. It takes hours.
+# Every stage to GDS and the whole sign-off run of the base, the project's own checks on its final database, both
+# ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
+# one before it fails (make -k), and the run fails if any step did. It takes hours.
+SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
+  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2
+.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+
 signoff:
+	$(MAKE) -k signoff-steps
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+signoff-base:
 	$(MAKE) flow-signoff
+
+signoff-views: signoff-base
 	$(MAKE) views views-check-bad
+
+signoff-sources: signoff-base
 	$(MAKE) power-sources-check
+
+signoff-scan: signoff-base
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
+
+signoff-xcheck: signoff-base
 	$(MAKE) xcheck xcheck-synth
+
+signoff-floorplan: signoff-base
 	$(MAKE) flow-check
-	$(MAKE) eco-readiness ECO_ODB=build/flow_back/final/ace.odb
+
+signoff-readiness: signoff-base
+	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb
+
+signoff-eco1: signoff-base
 	$(MAKE) eco-signoff ECO=eco1
+
+signoff-eco2: signoff-base
 	$(MAKE) eco-signoff ECO=eco2
+
+signoff-views-eco1: signoff-eco1
 	$(MAKE) views VIEWS_SRC=eco1
+
+signoff-views-eco2: signoff-eco2
 	$(MAKE) views VIEWS_SRC=eco2
 
 # CELLS BY UNIT

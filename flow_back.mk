@@ -26,9 +26,12 @@ $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
 $(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,7200,flow/extract.tcl))
 
-# The final stage takes the repair on the extracted layout, or with FINAL_FROM=droute the detailed route as it
+$(eval $(call back_stage,close,flow-repair,$(BACK_DIR)/repair/ace.odb,close,14400,flow/extract.tcl \
+  flow/eco_slack.tcl flow/eco_common.tcl))
+
+# The final stage takes the closure stage's database, or with FINAL_FROM=repair or droute an earlier one as it
 # stands.
-FINAL_FROM ?= repair
+FINAL_FROM ?= close
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE

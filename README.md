@@ -85,8 +85,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
-  readiness check, then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and
-  last the views of both ECO databases. It takes hours and runs outside CI. Every stage runs on 8 threads
+  readiness check (and its failing case), then each ECO to GDS with its own sign-off run (`make eco-signoff
+  ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
+  (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage runs on 8 threads
   (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair give
   other results at another count, and the ECO stages take BACK_THREADS too), and sign-off on 14.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
@@ -120,7 +121,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   database, GDS and layout picture in build/flow_back/. Each stage reruns when the content of its inputs changes.
   The back end's stages are cts (clock gates moved beside their registers, the tree, its leaves and the balance of
   free against gated registers, the SRAM clock branches, then setup and hold repair), groute, droute, repair (rounds
-  of extraction as sign-off extracts, repair and a route of the changed nets only) and final (fill and GDS).
+  of extraction as sign-off extracts, repair and a route of the changed nets only), close (the last violations
+  mended at their cause on the routed database: buffers beside weak drivers of long wires on near-critical paths,
+  a buffer at the centre of any register leaf over the clock slew bound, clock nets over the fanout limit split,
+  then repair and a route of the changed nets, keeping the best round) and final (fill and GDS).
 
 Where the project's own scripts stand beside `signoff`: tests/scan (scan shift through every chain),
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
