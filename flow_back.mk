@@ -28,10 +28,12 @@ $(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,72
 
 $(eval $(call back_stage,close,flow-repair,$(BACK_DIR)/repair/ace.odb,close,14400,flow/extract.tcl \
   flow/eco_slack.tcl flow/eco_common.tcl))
+$(eval $(call back_stage,trim,flow-close,$(BACK_DIR)/close/ace.odb,trim,7200,flow/extract.tcl \
+  flow/eco_slack.tcl flow/eco_common.tcl))
 
-# The final stage takes the closure stage's database, or with FINAL_FROM=repair or droute an earlier one as it
-# stands.
-FINAL_FROM ?= close
+# The final stage takes the last round on the routed database, or with FINAL_FROM=close, repair or droute an
+# earlier one as it stands.
+FINAL_FROM ?= trim
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] eco_slack.tcl]
+set ::flow_stage trim
+load_back_stage $::env(FLOW_IN)
+set block [ord::get_db_block]
+set report_dir [file dirname $::env(FLOW_OUT)]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$max_routing_layer
+
+# sta::max_fanout_violation_count stops with signal 11 on this database, so the violators are counted from the
+# report.
+proc electrical_line {label file} {
+  report_check_types -max_fanout -max_slew -max_capacitance -violators -digits 3 > $file
+  set count [regexp -all {VIOLATED} [read [open $file]]]
+  set line "$label: $count pins over a slew, capacitance or fanout limit"
+  puts $line
+  return $line
+}
+
+# ONE MORE ROUND IN A FRESH SESSION
+# The closure stage's rounds after its first size only, since rebuffering stops on the incremental global routes of
+# a session that has routed once (RSZ-0074). Its kept round missed setup by 0.025 ns on the close gate of run_label
+# and left one data buffer at a fanout of 9, which a later round of repair_design mended. A new session buffers
+# again. The setup margin is the gap between the resizer's estimate and the extracted wires in the closure rounds
+# (+0.044 against -0.208 ns after the first, +0.042 against -0.025 ns after the second), rounded up.
+set setup_margin 0.2
+set hold_margin 0.03
+
+extract_apart $report_dir/parasitics
+set summary [list [slack_line "Closure database"] [electrical_line "Closure database" $report_dir/electrical_before.rpt]]
+file mkdir $report_dir/before
+timing_reports $report_dir/before
+
+set before [cell_states]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+sram_input_buffers 0.5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
+  -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
+
+set changed [legalize_changed $before]
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Rerouting [dict size $changed] nets"
+global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+route_changed $report_dir
+save_stage $::env(FLOW_OUT)
+
+# REPORTS
+extract_apart $report_dir/parasitics
+lappend summary [slack_line "After the round"] [electrical_line "After the round" $report_dir/electrical_after.rpt]
+puts "TRIM ROUND"
+puts [join $summary \n]
+timing_reports $report_dir
