@@ -126,7 +126,7 @@ eco-count: eco-final eco-dump
 # last.
 .PHONY: eco
 eco: eco-final
-	$(MAKE) --no-print-directory scan-check SCAN_ODB=$(ECO_DIR)/final/ace.odb
+	$(MAKE) --no-print-directory scan-check SCAN_ODB=$(ECO_DIR)/final/ace.odb SCAN_OUT=$(ECO_DIR)/scan
 	$(MAKE) --no-print-directory eco-count
 
 # SIGN-OFF

@@ -19,10 +19,11 @@ puts [format "Goal on the touched paths: setup %.3f ns at slow, hold %.3f ns at 
 # REPAIR ROUNDS
 # Each round extracts as sign-off does and repairs with small margins, by sizing and pin swaps for setup and
 # buffers for hold and electrical limits. Every cell and net that the change did not touch is marked dont_touch for
-# the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards.
+# the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards. The
+# last round only extracts and reports, so two rounds are one repair and its check.
 set setup_margin 0.05
 set hold_margin 0.03
-set repair_rounds 3
+set repair_rounds 2
 set summary {}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extract_apart $report_dir/parasitics
@@ -54,8 +55,10 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # No pin swaps: a swap on a touched cell moves a pin onto the net of its other pin, which can be a dont_touch
+  # net, and the database refuses that (ODB-0373).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 100 -skip_buffer_removal \
-    -skip_buffering -skip_gate_cloning -verbose
+    -skip_pin_swap -skip_buffering -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $hold_margin -max_iterations 100 -verbose
   foreach inst $marked_cells { $inst setDoNotTouch 0 }
   foreach net $marked_nets { $net setDoNotTouch 0 }

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 odb=${1:?usage: tests/scan/run.sh DATABASE.odb}
-out=build/scan
+out=${SCAN_OUT:-build/scan}
 mkdir -p "$out"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
