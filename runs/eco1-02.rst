@@ -51,6 +51,9 @@ Failed or not checked
 - The scan shift check fails on the ECO's database, on the same 8 chains (14 to 18, 26, 27, 31) and with the same
   7,871 flops through the other chains as on route-11's own final database, so the fault is the base's. ECO 1 adds
   no flop.
-- Sign-off (signoff/ace_eco1.toml), and so the equivalence of the final netlist with the patched synthesis, was not
+- Of sign-off (signoff/ace_eco1.toml), only frozen and goals ran. frozen passed (ports, pins, pin order, outline
+  and clock tree) with cells_added 61, cells_removed 50, cells_resized 8, cells_moved 6 and nets_rerouted 233 (its
+  counts leave out the 4 diodes), and eco_cells_changed = 69 is within 250. goals failed only on the figures that
+  the checks left out of the run give. The equivalence of the final netlist with the patched synthesis was not
   run. The 27 reused nets are proved by SAT in the patch script; the check points that it takes as unchanged rest
   on 4,096 random patterns until sign-off's equivalence is run.

@@ -57,5 +57,7 @@ Failed or not checked
   result outputs. A second repair round, or buffering of the held_rec data paths, was not run for lack of time.
 - The scan shift check fails on the same 8 chains as route-11's own final database, and the 21 new flops all sit in
   chains 14 to 16, which are among them, so their stitching is not checked by a shift.
-- Sign-off (signoff/ace_eco2.toml), with the equivalence of the final netlist and the frozen clock tree's new
-  sinks, was not run. The 33 reused nets are proved by SAT in the patch script.
+- Of sign-off (signoff/ace_eco2.toml), only frozen and goals ran. frozen passed, the clock tree with the 21 new
+  sinks that the configuration names, with cells_added 96, cells_removed 9, cells_resized 2, cells_moved 2 and
+  nets_rerouted 264, and eco_cells_changed = 98 is within 250. goals failed only on the figures that the checks
+  left out of the run give. The equivalence of the final netlist with the patched synthesis was not run. The 33 reused nets are proved by SAT in the patch script.
