@@ -44,6 +44,6 @@ in the route's own input file; they now live in flow/eco_slack.tcl.
 Not run
 -------
 
-The second repair round was stopped when route-11's final database came in (the base that the ECOs are taken on),
+The second repair round was stopped when route-10's final database came in (the base that the ECOs are taken on),
 and this run has no final database, GDS, count, scan shift check or sign-off run. The touched paths still missed
 the base's slack by 0.155 ns when it was stopped.
