@@ -19,5 +19,5 @@ views-01,2026-12-24,465eee0,views (route-08 detailed route with fill),-0.663,-27
 views-02,2026-12-24,335532e,views (route-06 final database),-0.517,-71.204,-0.107,,,,,,hand-off views of the last database with a sign-off run; read back in sta they give sign-off slack (setup -0.557 TNS -86.3 at slow and hold -0.021 at fast against -0.022); slack columns from the model sessions without an input driver
 route-10,2026-12-24,28596d8,sign-off (whole run),-1.008,-24.8,+0.009,0,0,1528600,89466,48.4,early-close tree and fresh lowest-bit mask in run_label; hold port skew slew and capacitance pass; open slack (close_label gate) clock slew 338 ps and fanout 16 at two gate buffers; 27 checks pass with drc lvs rtl equiv
 eco1-01,2026-12-24,67f746a,ECO repair (stopped in round 2),-0.749,-35.4,-0.095,,,,,,ECO 1 on route-08's detailed route; 51 added 50 removed; touched paths -1.294 ns routed and -0.155 ns after one repair round against +0.538 ns in the base
-eco1-02,2026-12-24,6ef541b,ECO final (one repair round),-1.008,-25.3,+0.009,,,,,,ECO 1 on route-11's final database; 65 added 8 resized 6 moved 124 nets rerouted; touched paths -0.486 ns against -0.020 ns in the base; scan check fails as on the base
-eco2-01,2026-12-24,6ef541b,ECO final (one repair round),-1.591,-28.9,-0.063,,,,,,ECO 2 on route-11's final database; 21 new flops; 115 added 2 resized 2 moved 166 nets rerouted; held_rec data paths miss setup; scan check fails as on the base
+eco1-02,2026-12-24,6ef541b,ECO final (one repair round),-1.008,-25.3,+0.009,,,,,,ECO 1 on a stale copy of route-10's final database (before 28596d8); 65 added 8 resized 6 moved 124 nets rerouted; touched paths -0.486 ns against -0.020 ns in the base; scan check fails on 8 chains as on the stale copy
+eco2-01,2026-12-24,6ef541b,ECO final (one repair round),-1.591,-28.9,-0.063,,,,,,ECO 2 on a stale copy of route-10's final database (before 28596d8); 21 new flops; 115 added 2 resized 2 moved 166 nets rerouted; held_rec data paths miss setup; scan check fails on 8 chains as on the stale copy
