@@ -10,6 +10,14 @@ ECO_BASE ?= $(BACK_DIR)/final/ace.odb
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json 2>/dev/null))
 
+# CORES
+# Each ECO has four cores of its own, so that both rounds can run side by side. ECO 2's core 7 is also the first of
+# the base's back end (BACK_CPUS), so the ECOs run once the base's final database is written.
+ECO_THREADS ?= 4
+ECO_CPUS ?= $(if $(filter eco2,$(ECO)),4-7,0-3)
+ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(FLOW_ROOT)
+ECO_PIN = taskset -c $(ECO_CPUS)
+
 # SYNTHESIS
 # The patched RTL through the base's own synthesis script and settings. Only the source files change.
 ECO_ORFS_DIRS = RESULTS_DIR=$(FLOW_ROOT)/$(ECO_DIR)/synth LOG_DIR=$(FLOW_ROOT)/$(ECO_DIR)/synth/logs \
@@ -17,10 +25,10 @@ ECO_ORFS_DIRS = RESULTS_DIR=$(FLOW_ROOT)/$(ECO_DIR)/synth LOG_DIR=$(FLOW_ROOT)/$
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SRC_RULE)
-	$(FLOW_STAGE) eco_synth --dir $(ECO_DIR)/synth --clean --timeout 3600 \
+	$(ECO_PIN) $(FLOW_STAGE) eco_synth --dir $(ECO_DIR)/synth --clean --timeout 3600 \
 	  --inputs $(ECO_SRC)/design.json $(ECO_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC) \
 	  --vars FLOW_TOP FLOW_THREADS --outputs $(ECO_DIR)/synth/1_2_yosys.v -- \
-	  $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  WORK_HOME=$(FLOW_ROOT)/$(ECO_DIR)/synth $(ECO_ORFS_DIRS) VERILOG_FILES="$(abspath $(ECO_RTL))" synth
 	ln -sf 1_2_yosys.v $(ECO_DIR)/synth/ace.v
 	grep 'Chip area' $(ECO_DIR)/synth/reports/synth_stat.txt | tail -1
@@ -31,10 +39,6 @@ ECO_MACROS = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.lo
   $(FLOW_DESIGN))
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_MACRO_LIBERTY = $(foreach m,$(ECO_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-ECO_THREADS ?= $(BACK_THREADS)
-ECO_CPUS ?= $(BACK_CPUS)
-ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(FLOW_ROOT)
-ECO_PIN = taskset -c $(ECO_CPUS)
 
 .PHONY: eco-dump
 eco-dump:
@@ -126,11 +130,11 @@ eco-count: eco-final eco-dump
 # last.
 .PHONY: eco
 eco: eco-final
-	$(MAKE) --no-print-directory scan-check SCAN_ODB=$(ECO_DIR)/final/ace.odb SCAN_OUT=$(ECO_DIR)/scan
+	$(ECO_PIN) $(MAKE) --no-print-directory scan-check SCAN_ODB=$(ECO_DIR)/final/ace.odb SCAN_OUT=$(ECO_DIR)/scan
 	$(MAKE) --no-print-directory eco-count
 
 # SIGN-OFF
-# The whole run of the ECO's own configuration, on the ECO's final database and GDS.
+# The whole run of the ECO's own configuration, on the ECO's final database and GDS, on the ECO's cores.
 .PHONY: eco-signoff
 eco-signoff: eco
-	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace_$(ECO).toml -j 14 --out $(ECO_DIR)/signoff
+	timeout 28800 $(ECO_PIN) $(SIGNOFF) run signoff/ace_$(ECO).toml -j $(ECO_THREADS) --out $(ECO_DIR)/signoff

@@ -86,9 +86,11 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
   readiness check, then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and
-  last the views of both ECO databases. It takes hours and runs outside CI. Every stage runs on 8 threads
-  (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair give
-  other results at another count, and the ECO stages take BACK_THREADS too), and sign-off on 14.
+  last the views of both ECO databases. It takes hours and runs outside CI. Every stage of the base runs on 8
+  threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair
+  give other results at another count), and its sign-off on 14. Each ECO's stages and its sign-off run take 4
+  threads (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS), so
+  that both rounds can run side by side.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
   at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
   ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
