@@ -14,16 +14,34 @@ puts "Nets that the change touched: [dict size $touched]"
 set base_timing [dict create {*}[read [open $::env(ECO_BASE_TIMING)]]]
 set setup_goal [expr {min(0.0, [dict get $base_timing touched_setup_slow])}]
 set hold_goal [expr {min(0.0, [dict get $base_timing touched_hold_fast])}]
+set design_hold_goal [expr {min(0.0, [dict get $base_timing hold_fast])}]
 puts [format "Goal on the touched paths: setup %.3f ns at slow, hold %.3f ns at fast" $setup_goal $hold_goal]
+puts [format "Goal on every path: hold %.3f ns at fast" $design_hold_goal]
+
+# HOLD MISSES ELSEWHERE
+# New sinks move the mean clock arrival that the port budgets count from, so a hold miss can appear at a port that
+# the change did not touch (in eco2-01, at result outputs). The data nets of every path under the goal are opened to
+# the repair as well.
+proc hold_miss_nets {goal} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $goal -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] { dict set nets [get_full_name $net] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
 
 # REPAIR ROUNDS
-# Each round extracts as sign-off does and repairs with small margins, by sizing and pin swaps for setup and
+# Each round extracts as sign-off does and repairs with small margins, by sizing and buffering for setup and by
 # buffers for hold and electrical limits. Every cell and net that the change did not touch is marked dont_touch for
 # the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards. The
-# last round only extracts and reports, so two rounds are one repair and its check.
+# last round only extracts and reports, so three rounds are two repairs and their check. A second repair is needed
+# because the first one's buffers and sizes are only estimated from the placement until they are routed.
 set setup_margin 0.05
 set hold_margin 0.03
-set repair_rounds 2
+set repair_rounds 3
 set summary {}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extract_apart $report_dir/parasitics
@@ -31,12 +49,19 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   lappend summary [touched_line "Round $round" [dict keys $touched]]
   set setup [touched_slack [dict keys $touched] max slow]
   set hold [touched_slack [dict keys $touched] min fast]
-  if {$setup >= $setup_goal - 0.001 && $hold >= $hold_goal - 0.001} break
+  set design_hold [sta::worst_slack -min -corner fast]
+  if {$setup >= $setup_goal - 0.001 && $hold >= $hold_goal - 0.001 &&
+      $design_hold >= $design_hold_goal - 0.001} break
   if {$round == $repair_rounds} break
+
+  set opened $touched
+  set missed [hold_miss_nets $design_hold_goal]
+  foreach name $missed { dict set opened $name 1 }
+  puts "Round $round: [llength $missed] nets on paths under the hold goal"
 
   set before [cell_states]
   set free_cells {}
-  foreach name [dict keys $touched] {
+  foreach name [dict keys $opened] {
     foreach iterm [[$block findNet $name] getITerms] { dict set free_cells [[$iterm getInst] getName] 1 }
   }
   set marked_cells {}
@@ -47,18 +72,18 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     lappend marked_cells $inst
   }
   foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $opened [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend marked_nets $net
   }
-  puts "Round $round: [dict size $free_cells] cells and [dict size $touched] nets open to repair"
+  puts "Round $round: [dict size $free_cells] cells and [dict size $opened] nets open to repair"
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   # No pin swaps: a swap on a touched cell moves a pin onto the net of its other pin, which can be a dont_touch
   # net, and the database refuses that (ODB-0373).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 100 -skip_buffer_removal \
-    -skip_pin_swap -skip_buffering -skip_gate_cloning -verbose
+    -skip_pin_swap -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $hold_margin -max_iterations 100 -verbose
   foreach inst $marked_cells { $inst setDoNotTouch 0 }
   foreach net $marked_nets { $net setDoNotTouch 0 }

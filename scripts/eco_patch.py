@@ -963,9 +963,15 @@ def main():
         for key in sorted(changed):
             print(f"  changed: {key}")
 
-        patch, removed, location = build_patch(args, library, base, patched, base_sim, patched_sim, excluded,
-                                               changed, base_registers, patched_registers, added_registers,
-                                               base_clocks, patched_clocks)
+        # The first mapping only places the new flops, and the second maps their inputs from those places.
+        mapping = (args, library, base, patched, base_sim, patched_sim, excluded, changed, base_registers,
+                   patched_registers, added_registers, base_clocks, patched_clocks)
+        flop_places = None
+        if added_registers:
+            _, _, first = build_patch(*mapping)
+            names = [patched.cells[patched_registers[key]]["source"] for key in added_registers]
+            flop_places = {name: first[name] for name in names}
+        patch, removed, location = build_patch(*mapping, flop_places)
         failed, examples = prove(args, library, base, patched, base_sim, patched_sim, patch.proofs, patched_kept,
                                  base_kept)
         if not failed:
@@ -1009,9 +1015,20 @@ def main():
             handle.write(f"eco_remove_cell {quoted(base.cells[name]['source'])}\n")
 
 
+TIE_MASTERS = ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def placement_pins(library, cell):
+    """The pins whose nets place a cell. A flop follows its data input and its output only, since its reset, scan
+    and clock nets reach far and are served by whatever is near."""
+    if library[cell["type"]].kind != "ff":
+        return list(cell["pins"])
+    return [pin for pin in cell["pins"] if pin == "D" or library[cell["type"]].directions.get(pin) == "output"]
+
+
 def relax(patch, base, base_sim, gone, fixed=None):
-    """New cells at the mean place of the cells and macro pins that share a net with them, ignoring clock nets and
-    nets of over 40 pins."""
+    """New cells at the mean place of the cells and macro pins that share a net with them, ignoring clock nets, tie
+    nets and nets of over 40 pins."""
     members = defaultdict(set)
     for name, cell in base.cells.items():
         if name not in gone:
@@ -1025,6 +1042,16 @@ def relax(patch, base, base_sim, gone, fixed=None):
         for pin, net in cell["pins"].items():
             members[net].add((name, pin))
         location[name] = (fixed or {}).get(name) or cell["anchor"]
+    ties = {net for name, cell in list(base.cells.items()) + list(patch.new_cells.items())
+            if cell["type"] in TIE_MASTERS for net in cell["pins"].values()}
+
+    # A new flop that reads a macro output stays at that pin, as every SRAM read register of the base does.
+    fixed = dict(fixed or {})
+    for name, cell in patch.new_cells.items():
+        driver = base.drivers.get(cell["pins"].get("D")) if patch.library[cell["type"]].kind == "ff" else None
+        if driver and driver[0] != "port" and base.cells[driver[0]]["kind"] == "macro":
+            fixed[name] = pin_location(base.cells[driver[0]], driver[1])
+            location[name] = fixed[name]
 
     def place(member):
         name, pin = member
@@ -1034,10 +1061,11 @@ def relax(patch, base, base_sim, gone, fixed=None):
 
     for _ in range(40):
         for name, cell in patch.new_cells.items():
-            if fixed and name in fixed:
+            if name in fixed:
                 continue
-            points = [place(other) for net in cell["pins"].values()
-                      if net not in base_sim.clock_nets and len(members[net]) <= 40
+            nets = [cell["pins"][pin] for pin in placement_pins(patch.library, cell)]
+            points = [place(other) for net in nets
+                      if net not in base_sim.clock_nets and net not in ties and len(members[net]) <= 40
                       for other in members[net] if other[0] != name and place(other)]
             if points:
                 location[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
@@ -1045,7 +1073,7 @@ def relax(patch, base, base_sim, gone, fixed=None):
 
 
 def build_patch(args, library, base, patched, base_sim, patched_sim, excluded, changed, base_registers,
-                patched_registers, added_registers, base_clocks, patched_clocks):
+                patched_registers, added_registers, base_clocks, patched_clocks, flop_places=None):
     patch = Patch(args, library, base, patched, base_sim, patched_sim, excluded)
 
     # NEW REGISTERS
@@ -1077,11 +1105,28 @@ def build_patch(args, library, base, patched, base_sim, patched_sim, excluded, c
             patch.connect(name, pin, base.cells[name]["pins"][pin], new_net)
 
     # NEW FLOPS' DATA AND RESET
+    # With the flops' places from a first mapping, each flop takes the nearest base net or tie cell that carries a
+    # reset or a constant, so that no far tie net with too many loads is shared by all of them.
     for key, flop in sorted(new_flops.items()):
         source = flop["source"]
         clock_pin = library[source["type"]].clock_pin
-        pins = {pin: patch.realize(net, None) for pin, net in source["pins"].items()
-                if source["dirs"][pin] == "input" and pin != clock_pin}
+        here = (flop_places or {}).get(flop["name"])
+        pins = {}
+        for pin, net in source["pins"].items():
+            if source["dirs"][pin] != "input" or pin == clock_pin:
+                continue
+            value = patched_sim.values.get(net)
+            if here is None or pin == "D" or value is None:
+                pins[pin] = patch.realize(net, here)
+            elif value in (0, MASK):
+                pins[pin] = patch.constant(value == MASK, here)
+            else:
+                reused = patch.pick(net, patch.by_value.get(value, []), here)
+                if reused is None:
+                    pins[pin] = patch.realize(net, here)
+                else:
+                    patch.proofs.append((net, reused, False))
+                    pins[pin] = reused
         pins[flop["q_pin"]] = flop["q"]
         patch.add_cell(flop["name"], flop["master"], pins, None, "")
         flop["line"] = len(patch.lines) - 1
