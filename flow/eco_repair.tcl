@@ -18,18 +18,38 @@ set design_hold_goal [expr {min(0.0, [dict get $base_timing hold_fast])}]
 puts [format "Goal on the touched paths: setup %.3f ns at slow, hold %.3f ns at fast" $setup_goal $hold_goal]
 puts [format "Goal on every path: hold %.3f ns at fast" $design_hold_goal]
 
-# HOLD MISSES ELSEWHERE
-# New sinks move the mean clock arrival that the port budgets count from, so a hold miss can appear at a port that
-# the change did not touch (in eco2-01, at result outputs). The data nets of every path under the goal are opened to
-# the repair as well.
-proc hold_miss_nets {goal} {
-  set nets {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $goal -group_path_count 1000 \
-                  -endpoint_path_count 1] {
+# MISSES BEYOND THE TOUCHED NETS
+# A touched path that misses its goal can have its slowest stage in a base cell (eco1-03: a nand4_1 of the base with
+# 2.4 ns of slew on the compare path into u_xsort.slot[258]). And new sinks move the mean clock arrival that the port
+# budgets count from, so a hold miss can appear at a port that the change did not touch (eco2-01: result outputs).
+# The data nets of those paths are opened to the repair as well.
+# The paths of one search are read before the next search, which frees them.
+proc path_nets {paths nets_name} {
+  upvar $nets_name nets
+  foreach path $paths {
     foreach point [get_property $path points] {
-      foreach net [get_nets -quiet -of_objects [get_property $point pin]] { dict set nets [get_full_name $net] 1 }
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
     }
   }
+  return [llength $paths]
+}
+
+proc missed_nets {touched setup_goal hold_goal} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set nets {}
+  set setup [path_nets [find_timing_paths -through [get_pins -quiet $pins] -path_delay max -corner slow \
+    -slack_max $setup_goal -group_path_count 1000 -endpoint_path_count 1] nets]
+  set hold [path_nets [find_timing_paths -path_delay min -corner fast -slack_max $hold_goal -group_path_count 1000 \
+    -endpoint_path_count 1] nets]
+  puts "Paths under the goals: $setup through the touched nets at slow, $hold for hold at fast"
   return [dict keys $nets]
 }
 
@@ -55,9 +75,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   if {$round == $repair_rounds} break
 
   set opened $touched
-  set missed [hold_miss_nets $design_hold_goal]
+  set missed [missed_nets [dict keys $touched] $setup_goal $design_hold_goal]
   foreach name $missed { dict set opened $name 1 }
-  puts "Round $round: [llength $missed] nets on paths under the hold goal"
+  puts "Round $round: [llength $missed] nets on paths under the goals"
 
   set before [cell_states]
   set free_cells {}
@@ -88,6 +108,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   foreach inst $marked_cells { $inst setDoNotTouch 0 }
   foreach net $marked_nets { $net setDoNotTouch 0 }
 
+  # A round that changed no cell ends the repair, since the next one would find the same paths.
+  if {[cell_states] eq $before} {
+    puts "Round $round changed no cell"
+    break
+  }
   set changed [legalize_changed $before]
   foreach {name net} $changed {
     dict set touched $name 1
