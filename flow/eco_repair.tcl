@@ -14,12 +14,51 @@ puts "Nets that the change touched: [dict size $touched]"
 set base_timing [dict create {*}[read [open $::env(ECO_BASE_TIMING)]]]
 set setup_goal [expr {min(0.0, [dict get $base_timing touched_setup_slow])}]
 set hold_goal [expr {min(0.0, [dict get $base_timing touched_hold_fast])}]
+set design_hold_goal [expr {min(0.0, [dict get $base_timing hold_fast])}]
 puts [format "Goal on the touched paths: setup %.3f ns at slow, hold %.3f ns at fast" $setup_goal $hold_goal]
+puts [format "Goal on every path: hold %.3f ns at fast" $design_hold_goal]
+
+# MISSES BEYOND THE TOUCHED NETS
+# A touched path that misses its goal can have its slowest stage in a base cell (eco1-03: a nand4_1 of the base with
+# 2.4 ns of slew on the compare path into u_xsort.slot[258]). And new sinks move the mean clock arrival that the port
+# budgets count from, so a hold miss can appear at a port that the change did not touch (eco2-01: result outputs).
+# The data nets of those paths are opened to the repair as well.
+# The paths of one search are read before the next search, which frees them.
+proc path_nets {paths nets_name} {
+  upvar $nets_name nets
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+  return [llength $paths]
+}
+
+proc missed_nets {touched setup_goal hold_goal} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set nets {}
+  set setup [path_nets [find_timing_paths -through [get_pins -quiet $pins] -path_delay max -corner slow \
+    -slack_max $setup_goal -group_path_count 1000 -endpoint_path_count 1] nets]
+  set hold [path_nets [find_timing_paths -path_delay min -corner fast -slack_max $hold_goal -group_path_count 1000 \
+    -endpoint_path_count 1] nets]
+  puts "Paths under the goals: $setup through the touched nets at slow, $hold for hold at fast"
+  return [dict keys $nets]
+}
 
 # REPAIR ROUNDS
-# Each round extracts as sign-off does and repairs with small margins, by sizing and pin swaps for setup and
+# Each round extracts as sign-off does and repairs with small margins, by sizing and buffering for setup and by
 # buffers for hold and electrical limits. Every cell and net that the change did not touch is marked dont_touch for
-# the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards.
+# the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards. The
+# last round only extracts and reports, so three rounds are two repairs and their check. A second repair is needed
+# because the first one's buffers and sizes are only estimated from the placement until they are routed.
 set setup_margin 0.05
 set hold_margin 0.03
 set repair_rounds 3
@@ -30,12 +69,19 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   lappend summary [touched_line "Round $round" [dict keys $touched]]
   set setup [touched_slack [dict keys $touched] max slow]
   set hold [touched_slack [dict keys $touched] min fast]
-  if {$setup >= $setup_goal - 0.001 && $hold >= $hold_goal - 0.001} break
+  set design_hold [sta::worst_slack -min -corner fast]
+  if {$setup >= $setup_goal - 0.001 && $hold >= $hold_goal - 0.001 &&
+      $design_hold >= $design_hold_goal - 0.001} break
   if {$round == $repair_rounds} break
+
+  set opened $touched
+  set missed [missed_nets [dict keys $touched] $setup_goal $design_hold_goal]
+  foreach name $missed { dict set opened $name 1 }
+  puts "Round $round: [llength $missed] nets on paths under the goals"
 
   set before [cell_states]
   set free_cells {}
-  foreach name [dict keys $touched] {
+  foreach name [dict keys $opened] {
     foreach iterm [[$block findNet $name] getITerms] { dict set free_cells [[$iterm getInst] getName] 1 }
   }
   set marked_cells {}
@@ -46,20 +92,27 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     lappend marked_cells $inst
   }
   foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $opened [$net getName]] || [$net isSpecial] || [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend marked_nets $net
   }
-  puts "Round $round: [dict size $free_cells] cells and [dict size $touched] nets open to repair"
+  puts "Round $round: [dict size $free_cells] cells and [dict size $opened] nets open to repair"
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # No pin swaps: a swap on a touched cell moves a pin onto the net of its other pin, which can be a dont_touch
+  # net, and the database refuses that (ODB-0373).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 100 -skip_buffer_removal \
-    -skip_buffering -skip_gate_cloning -verbose
+    -skip_pin_swap -skip_gate_cloning -verbose
   repair_timing -hold -hold_margin $hold_margin -max_iterations 100 -verbose
   foreach inst $marked_cells { $inst setDoNotTouch 0 }
   foreach net $marked_nets { $net setDoNotTouch 0 }
 
+  # A round that changed no cell ends the repair, since the next one would find the same paths.
+  if {[cell_states] eq $before} {
+    puts "Round $round changed no cell"
+    break
+  }
   set changed [legalize_changed $before]
   foreach {name net} $changed {
     dict set touched $name 1
