@@ -18,25 +18,16 @@ set design_hold_goal [expr {min(0.0, [dict get $base_timing hold_fast])}]
 puts [format "Goal on the touched paths: setup %.3f ns at slow, hold %.3f ns at fast" $setup_goal $hold_goal]
 puts [format "Goal on every path: hold %.3f ns at fast" $design_hold_goal]
 
-# MISSES BEYOND THE TOUCHED NETS
-# A touched path that misses its goal can have its slowest stage in a base cell (eco1-03: a nand4_1 of the base with
-# 2.4 ns of slew on the compare path into u_xsort.slot[258]). And new sinks move the mean clock arrival that the port
-# budgets count from, so a hold miss can appear at a port that the change did not touch (eco2-01: result outputs).
-# The data nets of those paths are opened to the repair as well.
-# The paths of one search are read before the next search, which frees them.
-proc path_nets {paths nets_name} {
-  upvar $nets_name nets
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
-        dict set nets [[sta::sta_to_db_net $net] getName] 1
-      }
-    }
-  }
-  return [llength $paths]
-}
+# SLOW STAGES
+# The resizer works on placement estimates and left ECO 1's compare paths 0.9 ns short, with their slowest stage a
+# base nand4_1 driving 0.14 pF at 2.4 ns of slew (eco1-03). So on each touched path under the setup goal, as
+# extracted, every output with more than 0.75 ns of slew gets a buffer beside it, or the next buffer size where it
+# is a buffer itself, before the resizer runs.
+set slow_stage_slew 0.75
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                  sg13g2_buf_8 sg13g2_buf_16}
 
-proc missed_nets {touched setup_goal hold_goal} {
+proc touched_pins {touched} {
   set block [ord::get_db_block]
   set pins {}
   foreach name $touched {
@@ -44,12 +35,60 @@ proc missed_nets {touched setup_goal hold_goal} {
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
   }
+  return [get_pins -quiet $pins]
+}
+
+proc mend_slow_stages {touched goal bound round} {
+  global buffer_sizes
+  set stages {}
+  foreach path [find_timing_paths -through [touched_pins $touched] -path_delay max -corner slow -slack_max $goal \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $bound} continue
+      dict set stages [get_full_name $pin] $pin
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  set resized 0
+  dict for {name pin} $stages {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[$inst isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $buffer_sizes $master]} {
+      replace_cell [get_cells -of_objects $pin] [get_lib_cells */[dict get $buffer_sizes $master]]
+      incr resized
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name "eco_stage_${round}_${buffered}_buf" -net_name "eco_stage_${round}_$buffered"
+  }
+  puts "Round $round: [dict size $stages] outputs over $bound ns of slew on touched paths under the goal,\
+    $buffered buffered, $resized buffers resized"
+}
+
+# HOLD MISSES ELSEWHERE
+# New sinks move the mean clock arrival that the port budgets count from, so a hold miss can appear at a port that
+# the change did not touch (eco2-01: result outputs). The data nets of every path under the goal are opened to the
+# repair as well.
+proc hold_miss_nets {goal} {
   set nets {}
-  set setup [path_nets [find_timing_paths -through [get_pins -quiet $pins] -path_delay max -corner slow \
-    -slack_max $setup_goal -group_path_count 1000 -endpoint_path_count 1] nets]
-  set hold [path_nets [find_timing_paths -path_delay min -corner fast -slack_max $hold_goal -group_path_count 1000 \
-    -endpoint_path_count 1] nets]
-  puts "Paths under the goals: $setup through the touched nets at slow, $hold for hold at fast"
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $goal -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        dict set nets [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
   return [dict keys $nets]
 }
 
@@ -74,12 +113,13 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
       $design_hold >= $design_hold_goal - 0.001} break
   if {$round == $repair_rounds} break
 
-  set opened $touched
-  set missed [missed_nets [dict keys $touched] $setup_goal $design_hold_goal]
-  foreach name $missed { dict set opened $name 1 }
-  puts "Round $round: [llength $missed] nets on paths under the goals"
-
   set before [cell_states]
+  mend_slow_stages [dict keys $touched] $setup_goal $slow_stage_slew $round
+  set opened $touched
+  set missed [hold_miss_nets $design_hold_goal]
+  foreach name $missed { dict set opened $name 1 }
+  puts "Round $round: [llength $missed] nets on paths under the hold goal"
+
   set free_cells {}
   foreach name [dict keys $opened] {
     foreach iterm [[$block findNet $name] getITerms] { dict set free_cells [[$iterm getInst] getName] 1 }
