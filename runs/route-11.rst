@@ -98,9 +98,24 @@ static IR drop                         0.10% at 48.9 mW            0.10% at 48.9
 
 The closure added 182 cells and 3,550 um2 of cell area.
 
+The project's own checks on the same final database: the views and their check (and its failing case), the IR feed
+points, the scan shift through all 32 chains (10,556 flops) and its failing case, the four-state checks on the RTL
+and the netlist, and the floorplan check passed. The ECO readiness check (and its failing case) gave:
+
+::
+
+   PASS compare slack 0.379 ns at slow with 5% OCV, u_edge_step.g_lane[0].queue_entry[0][0]$_DFF_P_/Q to
+        u_xsort.slot[99]$_DFF_P_/D, limit 0.300 ns
+   FAIL sorter density 68.0% in the bin at 1522.2 1791.6 um, limit 60.0%
+   FAIL utilization 48.59% with both ECOs (cells 1532154, 500 instances 8545, macros 1147235 um2, core 5532294 um2),
+        limit 48.0%
+
+The compare paths gained 0.645 ns against route-10 (-0.266 ns), from the buffers on long nets, among them three
+nand4_1 of the sorter's feed at 2.1 to 2.4 ns of slew.
+
 Not run or not checked
 ----------------------
 
-- The extra DRC rules were not run, as before.
+- The extra DRC rules were not run, as before, and sign-off notes that density was not checked.
 - flow/close.tcl and its rounds were run once, in this run. The stage's output depends on the repair stage's
   database and was not tried on another.
