@@ -113,7 +113,9 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
       $design_hold >= $design_hold_goal - 0.001} break
   if {$round == $repair_rounds} break
 
+  # The global router must be in incremental mode before any cell is added, or the new nets get no guides.
   set before [cell_states]
+  global_route -start_incremental
   mend_slow_stages [dict keys $touched] $setup_goal $slow_stage_slew $round
   set opened $touched
   set missed [hold_miss_nets $design_hold_goal]
@@ -138,7 +140,6 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   }
   puts "Round $round: [dict size $free_cells] cells and [dict size $opened] nets open to repair"
 
-  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   # No pin swaps: a swap on a touched cell moves a pin onto the net of its other pin, which can be a dont_touch
   # net, and the database refuses that (ODB-0373).
