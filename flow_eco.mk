@@ -134,7 +134,9 @@ eco: eco-final
 	$(MAKE) --no-print-directory eco-count
 
 # SIGN-OFF
-# The whole run of the ECO's own configuration, on the ECO's final database and GDS, on the ECO's cores.
+# The whole run of the ECO's own configuration, on the ECO's final database and GDS, on the ECO's cores. It records
+# its figures in runs/signoff.csv under the ECO's name, as the base's run does under its own, since the record
+# check of every later run compares against them.
 .PHONY: eco-signoff
 eco-signoff: eco
-	timeout 28800 $(ECO_PIN) $(SIGNOFF) run signoff/ace_$(ECO).toml -j $(ECO_THREADS) --out $(ECO_DIR)/signoff
+	timeout 28800 $(ECO_PIN) $(SIGNOFF) run signoff/ace_$(ECO).toml -j $(ECO_THREADS) --record --out $(ECO_DIR)/signoff
