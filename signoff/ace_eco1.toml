@@ -16,8 +16,8 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_resized"
 max = 250
 
-# 1% of the 89,475 instances (macros and antenna cells included, no fillers) of route-10's final database, the
+# 1% of the 89,657 instances (macros and antenna cells included, no fillers) of route-11's final database, the
 # [frozen] start
 [[goal]]
 figure = "cells_moved"
-max = 894
+max = 896
