@@ -318,9 +318,12 @@ check must fail on it.
    * - route-06 final database
      - all written, check passes, sign-off's slack read back
      - views-02
-   * - Base final database
-     - not yet written
-     -
-   * - ECO 1, ECO 2
-     - not yet written, no database yet
-     -
+   * - route-11 final database (the base)
+     - all written, check passes, the bad fast model fails it
+     - route-11
+   * - ECO 2 database of eco2-03
+     - all written, check passes
+     - eco2-03
+   * - ECO 1 database of eco1-04
+     - all written, check passes
+     - eco1-04

@@ -22,3 +22,5 @@ eco1-01,2026-12-24,67f746a,ECO repair (stopped in round 2),-0.749,-35.4,-0.095,,
 eco1-02,2026-12-24,6ef541b,ECO final (one repair round),-1.008,-25.3,+0.009,,,,,,ECO 1 on a stale copy of route-10's final database (before 28596d8); 65 added 8 resized 6 moved 124 nets rerouted; touched paths -0.486 ns against -0.020 ns in the base; scan check fails on 8 chains as on the stale copy
 eco2-01,2026-12-24,6ef541b,ECO final (one repair round),-1.591,-28.9,-0.063,,,,,,ECO 2 on a stale copy of route-10's final database (before 28596d8); 21 new flops; 115 added 2 resized 2 moved 166 nets rerouted; held_rec data paths miss setup; scan check fails on 8 chains as on the stale copy
 route-11,2026-12-25,4a1f3d1,sign-off (whole run),-0.038,-0.038,+0.027,0,0,1532154,89648,48.4,close and trim stages on route-10 repair database: long-net buffers and leaf buffers and clock fanout split; clock slew and fanout pass; open slack 1 endpoint at the close gate; 27 checks pass with drc lvs rtl equiv
+eco1-04,2026-12-25,eb399da,ECO to GDS (one repair round),-0.038,-0.038,+0.027,,,,,,ECO 1 on route-11 final; 88 added 50 removed 3 resized 2 moved; touched paths -1.719 ns routed and +0.040 ns after repair; scan passes; frozen and equiv pass in its sign-off run
+eco2-03,2026-12-25,eb399da,ECO to GDS (one repair round),-0.038,-0.038,+0.029,,,,,,ECO 2 on route-11 final; 80 added with 21 flops 9 removed 1 resized 1 moved; touched paths -0.123 ns routed and +0.030 ns after repair; scan passes; equiv passes in its sign-off run

@@ -6,53 +6,54 @@ the block draws the expected aperture map, labels the lit pixels into blobs, and
 blob that closes, with its area ratio against the aperture and its centroid offset. It is one flat block on IHP
 SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input).
 
-![Standard cells by unit, run route-10](runs/route-10-units.png)
+![Standard cells by unit, run route-11](runs/route-11-units.png)
 
-*Route-10's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
+*Route-11's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
 power grid left out. Written by `make units` (scripts/units_picture.py).*
 
-The block is **not signed off**. The last whole sign-off run (route-10, commit 28596d8, from `make signoff` in an
-empty build folder) ends SIGNOFF OPEN with 27 checks passed, among them the bench, coverage, mutants, gate-level
+The block is **not signed off**. The last whole sign-off run of the base (route-11, on route-10's routed database
+with the closure stages close and trim) passes 27 checks, among them the bench, coverage, mutants, gate-level
 simulation, equivalence, the register match against the RTL, crossings, routing, antennas, power, IR drop, LVS and
-DRC on the kit's main rules. Hold, port skew, slew and capacitance now pass. It is open on setup at slow (-1.008 ns
-on 79 endpoints, in run_label's early close into the clock gate of its close registers), on clock slew at 20
-register clock pins and on fanout at two clock buffers. Each miss stands in signoff/pending with its figure and
-cause, and runs/route-10.rst has the paths. The figures below name their runs.
-
-Both ECOs exist as patches in eco/ (RTL, model, cases and bench), and their copies pass the bench in CI. The ECO
-stage on the routed database is described under Use; its runs are listed in runs/.
+DRC on the kit's main rules, and hold, port skew, clock slew, slew, capacitance and fanout. It is open on setup at
+slow by 0.038 ns at one endpoint, the clock gate of run_label's close registers, and that row stands in
+signoff/pending with its cause. runs/route-11.rst has the paths and the rounds. Both ECOs were taken to GDS on route-11's final database by
+the ECO stages (eco1-04 and eco2-03), each within the specification's size limits and with the base's placement,
+pins, outline and clock tree frozen. Each inherits the base's one setup miss, and its own touched paths meet timing.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | WNS -1.008 ns, 79 endpoints, TNS -24.8 ns (miss); route-06: -0.557 ns, 515 endpoints | route-10 sign-off |
-| hold, every corner, after routing | 0 ns | +0.009 ns (pass) | route-10 sign-off |
-| core clock, placed, ideal clocks | 8.695 ns | WNS -0.004 ns | route-10, detailed placement |
-| clock tree, clk_core slow | | skew 0.815 ns, mean insertion 3.71 ns after the tree; sign-off's clock skew 1.003 ns | route-10, tree stage; route-10 sign-off |
-| port skew | 0.5 ns | 0.416 ns (pass) | route-10 sign-off |
-| clock slew | 150 ps at typical | 338 ps at 20 register clock pins (miss) | route-10 sign-off |
-| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.69 ns mean | route-10, tree stage |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles) | route-10 sign-off, bench |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | route-10 sign-off, bench |
-| outline | rectangle 1.25:1, 48% with both ECOs, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1), frozen | ACE plan, Floorplan |
-| utilization | 48% with both ECOs | 48.4% routed, sign-off's figure without the ECO allowance (miss); route-08 47.1% | route-10 sign-off; route-08 |
-| routed cells | about 32,000 | 89,466 (1,528,600 um2) | route-10 sign-off |
-| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW, fed at the TopMetal2 crossings | route-10 sign-off |
-| DRC | no violation | 0 on the kit's main rules; extra rules not run | route-10 sign-off |
-| LVS | clean | pass | route-10 sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 86.7% and 80% | route-10 sign-off |
-| ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | -0.266 ns, 68.0%, 48.52% (miss) | make eco-readiness on route-10 |
-| scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains (336 at most), shift passes | make scan-check on route-10 |
+Figures of the base are sign-off's on route-11 unless a run is named. Each ECO column is its own database, made
+from route-11's final database by the ECO stages.
 
-The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells (route-10); the label tables of
+| target | specification | base (route-11) | ECO 1 (eco1-04) | ECO 2 (eco2-03) |
+|---|---|---|---|---|
+| core clock, slow corner, after routing | 8.695 ns | WNS -0.038 ns, 1 endpoint (miss) | WNS -0.038 ns, the base's endpoint (miss); touched paths +0.040 ns | WNS -0.038 ns, the base's endpoint (miss); touched paths +0.030 ns |
+| hold, every corner, after routing | 0 ns | +0.027 ns (pass) | passes (slack check) | passes (slack check) |
+| port skew, clk_core | 0.5 ns | 0.403 ns at slow (pass) | passes (clocks) | passes (clocks) |
+| clock slew | 150 ps at typical | 87.6 ps (pass) | passes (clocks) | passes (clocks) |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
+| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles) | bench passes | bench passes |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | bench passes | bench passes |
+| outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen check) | unchanged (frozen check) |
+| utilization | 48% with both ECOs | 48.4% (sign-off); 48.59% with the ECO allowance (miss) | not ended at this commit | not ended at this commit |
+| placed cells | about 32,000 | 89,648 (1,532,154 um2) | 88 added, 50 removed, 3 resized, 2 moved | 80 added (21 flops), 9 removed, 1 resized, 1 moved |
+| ECO size | at most 250 added or resized, 1% moved | | 91 added or resized, 2 moved (pass) | 81 added or resized, 1 moved (pass) |
+| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | not ended at this commit | not ended at this commit |
+| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | not ended at this commit | not ended at this commit |
+| equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | | |
+| ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
+| scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | shift passes, 32 chains, new flops in existing chains |
+| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | run not ended at this commit; every ended check passes but slack | run not ended at this commit; every ended check passes but slack |
+
+The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells; the label tables of
 run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
-from the routed area of route-02 and frozen (ACE plan, Floorplan). Route-06 ends 0.1 points over its 48%, from the
-port, hold and clock leaf buffers of the repair on the extracted layout.
+from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
 left out (``extra_rules = false`` in signoff/ace.common.toml): their latch-up part ran for over three hours without
-an end on route-02 and route-03. Where the route-06 skew comes from, and what is next, is in runs/route-06.rst.
+an end on route-02 and route-03.
 
 ## Layout of the repository
 
