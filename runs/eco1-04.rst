@@ -42,10 +42,23 @@ scan shift check passed through all 32 chains. The touched compare paths keep 0.
 Sign-off
 --------
 
-The whole sign-off run of the ECO's configuration had not ended when this record was written. Every check that had
-ended passed (lock, design, size, structure, bench, coverage, crossings, equiv against the patched synthesis,
-placement, frozen, antenna, gatesim, grid, electrical, parasitics, corners, constrained, clocks, exceptions, sdc,
-routing), and slack was open on the base's one endpoint (-0.038 ns).
+The whole sign-off run of signoff/ace_eco1.toml on the ECO database (``-j 7 --record``, cores 0 to 6) ended
+SIGNOFF OPEN with 29 checks passed, among them equiv against the patched synthesis, the patched copy's bench,
+frozen, goals, gatesim, electrical, clocks, routing, antenna, IR, LVS and DRC on the kit's main rules, and open on
+slack only, at the base's endpoint:
+
+::
+
+   PASS  frozen     5 of 5 items passed: ports, pins, pin_order, outline, clock_tree with 0 changes
+   PASS  goals      eco_cells_changed 90 (at most 250), cells_moved 2 (at most 896), bench_result_latency 22
+   OPEN  slack      setup/func/slow_1p08V_125C: -0.038212 ns (at least 0), u_run_label.seen_cur[189]$_DFF_PN0_/Q
+                    to _244267_/GATE; 1 of 21763 endpoints miss
+   PASS  ir         0.100% (1.2 mV)
+   PASS  drc        3 of 3 items passed
+
+Sign-off's own count of added and resized cells is 90, one below the ECO stage's 91. Hold is +0.027 ns at fast,
+clock slew 87.6 ps at typical, port skew 0.402 ns at slow, utilization 48.44% (89,686 placed cells). Its figures
+are in runs/signoff.csv under ace_eco1.
 
 Failed or not checked
 ---------------------

@@ -42,8 +42,10 @@ scan shift check passed through all 32 chains.
 Sign-off
 --------
 
-The whole sign-off run of the ECO's configuration had not ended when this record was written. Every check that had
-ended passed (lock, design, size, structure, bench, coverage, crossings, equiv against the patched synthesis,
+The whole sign-off run of signoff/ace_eco2.toml (``-j 8 --record``, cores 7 to 14) gave no verdict: the kernel's
+out-of-memory killer ended its main process (12 GB resident) after the routing check, while two other sign-off
+runs and the ECO 1 repair ran beside it. The ir, rtl, lvs, drc and goals checks had not reported, and no figure
+was recorded. Every check that had ended passed (lock, design, size, structure, bench, coverage, crossings, equiv against the patched synthesis,
 placement, frozen, antenna, gatesim, grid, electrical, parasitics, corners, constrained, clocks, exceptions, sdc,
 routing), and slack was open on the base's one endpoint (-0.038 ns).
 
@@ -51,3 +53,4 @@ Failed or not checked
 ---------------------
 
 - The repair left setup at the base's own -0.038 ns and did not try to mend the base's path.
+- ir, rtl, lvs, drc and goals of the ECO 2 sign-off did not run to their end in the whole run (out of memory).

@@ -36,16 +36,16 @@ from route-11's final database by the ECO stages.
 | throughput | 512 core cycles per row | 512 (bench_row_cycles) | bench passes | bench passes |
 | lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | bench passes | bench passes |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen check) | unchanged (frozen check) |
-| utilization | 48% with both ECOs | 48.4% (sign-off); 48.59% with the ECO allowance (miss) | not ended at this commit | not ended at this commit |
+| utilization | 48% with both ECOs | 48.4% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | not run to its end (see eco2-03) |
 | placed cells | about 32,000 | 89,648 (1,532,154 um2) | 88 added, 50 removed, 3 resized, 2 moved | 80 added (21 flops), 9 removed, 1 resized, 1 moved |
-| ECO size | at most 250 added or resized, 1% moved | | 91 added or resized, 2 moved (pass) | 81 added or resized, 1 moved (pass) |
-| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | not ended at this commit | not ended at this commit |
-| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | not ended at this commit | not ended at this commit |
+| ECO size | at most 250 added or resized, 1% moved | | 90 added or resized, 2 moved (sign-off's goals, pass) | 81 added or resized, 1 moved (pass) |
+| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) | not run to its end (see eco2-03) |
+| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0, LVS passes | not run to its end (see eco2-03) |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | | |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
 | scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | shift passes, 32 chains, new flops in existing chains |
-| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | run not ended at this commit; every ended check passes but slack | run not ended at this commit; every ended check passes but slack |
+| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | OPEN, 29 passed, open on slack | no verdict: the whole run was ended by the kernel's out-of-memory killer after routing; every check that ended passes but slack |
 
 The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells; the label tables of
 run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
