@@ -53,4 +53,7 @@ Failed or not checked
 ---------------------
 
 - The repair left setup at the base's own -0.038 ns and did not try to mend the base's path.
-- ir, rtl, lvs, drc and goals of the ECO 2 sign-off did not run to their end in the whole run (out of memory).
+- ir, rtl, lvs, drc and goals of the ECO 2 sign-off did not run to their end in the whole run (out of memory). A
+  second run of only those checks (``--only lock,ir,rtl,lvs,drc,goals,faults -j 14``, its own folder) passed rtl
+  (6 of 6), ir (2 of 2) and lvs (13 of 13); drc and goals had not ended when this record was written, so ECO 2
+  has no sign-off verdict and no recorded figures.

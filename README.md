@@ -45,7 +45,7 @@ from route-11's final database by the ECO stages.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | | |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
 | scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | shift passes, 32 chains, new flops in existing chains |
-| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | OPEN, 29 passed, open on slack | no verdict: the whole run was ended by the kernel's out-of-memory killer after routing; every check that ended passes but slack |
+| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | OPEN, 29 passed, open on slack | no verdict: the whole run was ended by the kernel's out-of-memory killer after routing; every check that ended passes but slack, and a rerun of the rest passed rtl, ir and lvs, with drc and goals unfinished |
 
 The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells; the label tables of
 run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
