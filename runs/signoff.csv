@@ -16,3 +16,21 @@ ace,setup_slack_ns,-1.00757
 ace,synth_cells,136585
 ace,timed_endpoints,48962
 ace,wire_length_um,6.1444e+06
+ace_eco2,bench_power_from_ns,9300
+ace_eco2,bench_power_to_ns,291311
+ace_eco2,bench_result_latency,22
+ace_eco2,bench_row_cycles,512
+ace_eco2,cell_area_um2,1.53042e+06
+ace_eco2,core_area_um2,5.53229e+06
+ace_eco2,die_area_um2,5.63482e+06
+ace_eco2,eco_cells_changed,80
+ace_eco2,excepted_endpoints,5548
+ace_eco2,exceptions,20
+ace_eco2,hold_slack_ns,0.008358
+ace_eco2,max_delays_ns,8
+ace_eco2,period_ns,8.695
+ace_eco2,power_mw,48.8929
+ace_eco2,setup_slack_ns,-1.00757
+ace_eco2,synth_cells,138179
+ace_eco2,timed_endpoints,49052
+ace_eco2,wire_length_um,6.15874e+06
