@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 set report_dir [file dirname $::env(FLOW_OUT)]
 
 # FILL AND INCREMENTAL ROUTING
+# The base is reused at the routing level: base cells keep their places and nets whose pins did not change keep
+# their wires, as a partition imported at the routing preservation level does in the study of incremental FPGA
+# implementation with Xilinx Partitions, SmartGuide and HMFlow (section 2.1).
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
