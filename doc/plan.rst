@@ -989,9 +989,10 @@ memory's read register, blob_acc's three record copies, blob_match and the resul
 
 - placement, macros, pins, power grid and clock tree of the base stay as they are, and every base cell is locked
 - only new and resized cells are placed, and only nets whose pins changed are rerouted
-- at most 250 instances are added or resized and at most 1% of the placed instances (899 of route-06's 89,901) are
-  moved
-- new flops join existing clock leaves and existing scan chains
+- at most 250 instances are added or resized and at most 1% of the base's instances are moved, counted on the
+  final database that the ECO starts from (894 of route-10's 89,475)
+- new flops are placed by the nets of their data input and output (an SRAM read register at its macro pin), and
+  join existing clock leaves and existing scan chains near that place
 - each ECO is proved equivalent to its changed RTL, and its sign-off configuration has the same limits and a
   ``[frozen]`` table
 
