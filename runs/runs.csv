@@ -22,3 +22,4 @@ eco1-01,2026-12-24,67f746a,ECO repair (stopped in round 2),-0.749,-35.4,-0.095,,
 eco1-02,2026-12-24,6ef541b,ECO final (one repair round),-1.008,-25.3,+0.009,,,,,,ECO 1 on a stale copy of route-10's final database (before 28596d8); 65 added 8 resized 6 moved 124 nets rerouted; touched paths -0.486 ns against -0.020 ns in the base; scan check fails on 8 chains as on the stale copy
 eco2-01,2026-12-24,6ef541b,ECO final (one repair round),-1.591,-28.9,-0.063,,,,,,ECO 2 on a stale copy of route-10's final database (before 28596d8); 21 new flops; 115 added 2 resized 2 moved 166 nets rerouted; held_rec data paths miss setup; scan check fails on 8 chains as on the stale copy
 eco2-02,2026-12-25,7c98fba,sign-off (whole run),-1.008,-24.8,+0.008,0,0,1530416,89543,48.4,ECO 2 on route-10's final database; new flops placed by their data; 86 added 1 resized 1 moved 118 nets rerouted; touched paths +0.054 ns after one repair round; scan passes through 32 chains (10577 flops); 27 checks pass with equiv rtl bench drc lvs frozen; fail on route-10's own clock slew and fanout and open on its setup miss
+eco1-03,2026-12-25,7c98fba,sign-off (whole run),-1.008,-24.6,+0.009,0,0,1529167,89509,48.4,ECO 1 on route-10's final database; two repair rounds with slow stages buffered; 93 added 3 resized 2 moved 146 nets rerouted; touched paths +0.070 ns against -0.020 ns in the base; scan passes through 32 chains; 27 checks pass with equiv rtl bench drc lvs frozen; fail on route-10's own clock slew and fanout and open on its setup miss

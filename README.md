@@ -20,7 +20,10 @@ register clock pins and on fanout at two clock buffers. Each miss stands in sign
 cause, and runs/route-10.rst has the paths. The figures below name their runs.
 
 Both ECOs exist as patches in eco/ (RTL, model, cases and bench), and their copies pass the bench in CI. The ECO
-stage on the routed database is described under Use; its runs are listed in runs/.
+stage on the routed database is described under Use. Both ECOs were taken to GDS on route-10's final database with
+their whole sign-off runs (runs/eco1-03.rst, runs/eco2-02.rst). Each passes 27 checks, among them equivalence with
+its patched synthesis, the bench of its patched copy, frozen, DRC and LVS, and misses only where route-10 itself
+misses (setup into the close_label gate, clock slew and fanout at two clock buffers).
 
 ## Targets and measured results
 
