@@ -5,6 +5,9 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CORES ?= 6
+# The number of cores in a taskset range such as 0-6.
+cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - int(r.split("-")[0]) + 1 \
+  for r in sys.argv[1].split(",")))' $(1))
 
 -include flow.mk
 -include flow_back.mk
@@ -117,17 +120,29 @@ power-sources-check:
 # Every stage to GDS and the whole sign-off run of the base, the project's own checks on its final database, both
 # ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
+# Three steps run at a time. The base's final database is written first, once. Its sign-off run (SIGNOFF_CPUS)
+# then runs beside both ECO rounds (cores 0-3 and 4-7), and the ECO sign-off runs follow it, so that no more than
+# two sign-off runs hold memory at once (three side by side were ended by the out-of-memory killer). SIGNOFF_FLAGS
+# is --record for a closure run and --record --release for a release.
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2
-.PHONY: signoff signoff-steps $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 signoff:
-	$(MAKE) -k signoff-steps
+	rm -f build/signoff-base.status
+	$(MAKE) -k -j 3 signoff-steps
+	test "$$(cat build/signoff-base.status)" = 0
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-signoff-base:
-	$(MAKE) flow-signoff
+signoff-final:
+	$(MAKE) flow-final
+
+# The ECO runs wait for the base's sign-off run but not for its verdict, so this step records its exit status for
+# the last line of make signoff and does not fail itself.
+signoff-base: signoff-final
+	$(MAKE) flow-signoff SIGNOFF_CPUS=8-14; echo $$? > build/signoff-base.status
 
 signoff-views: signoff-base
 	$(MAKE) views views-check-bad
@@ -147,11 +162,17 @@ signoff-floorplan: signoff-base
 signoff-readiness: signoff-base
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb
 
-signoff-eco1: signoff-base
-	$(MAKE) eco-signoff ECO=eco1
+signoff-eco1-round: signoff-final
+	$(MAKE) eco ECO=eco1
 
-signoff-eco2: signoff-base
-	$(MAKE) eco-signoff ECO=eco2
+signoff-eco2-round: signoff-final
+	$(MAKE) eco ECO=eco2
+
+signoff-eco1: signoff-eco1-round signoff-base
+	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-6
+
+signoff-eco2: signoff-eco2-round signoff-base
+	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=7-14
 
 signoff-views-eco1: signoff-eco1
 	$(MAKE) views VIEWS_SRC=eco1

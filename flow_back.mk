@@ -31,9 +31,14 @@ $(eval $(call back_stage,close,flow-repair,$(BACK_DIR)/repair/ace.odb,close,1440
 $(eval $(call back_stage,trim,flow-close,$(BACK_DIR)/close/ace.odb,trim,7200,flow/extract.tcl \
   flow/eco_slack.tcl flow/eco_common.tcl))
 
-# The final stage takes the last round on the routed database, or with FINAL_FROM=close, repair or droute an
+# The fix stage buffers the weak drivers of long wires on the last failing paths, with no repair, and routes only
+# their nets again (flow/fix.tcl).
+$(eval $(call back_stage,fix,flow-trim,$(BACK_DIR)/trim/ace.odb,fix,7200,flow/extract.tcl \
+  flow/eco_slack.tcl flow/eco_common.tcl))
+
+# The final stage takes the last round on the routed database, or with FINAL_FROM=trim, close, repair or droute an
 # earlier one as it stands.
-FINAL_FROM ?= trim
+FINAL_FROM ?= fix
 $(eval $(call back_stage,final,flow-$(FINAL_FROM),$(BACK_DIR)/$(FINAL_FROM)/ace.odb,finish,3600,flow/stream.py))
 
 # PICTURE
@@ -44,10 +49,14 @@ flow-final-picture: flow-final
 	  -rd png_file=$(BACK_DIR)/final/ace.png
 
 # SIGN-OFF
-# The whole run, on the final database and GDS that signoff/ace.toml names.
+# The whole run, on the final database and GDS that signoff/ace.toml names. make signoff runs it on cores 8-14
+# beside both ECO rounds; alone it takes every core.
+SIGNOFF_CPUS ?= 0-14
+SIGNOFF_FLAGS ?= --record
 .PHONY: flow-signoff
 flow-signoff: flow-final
-	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace.toml -j 14 --record --out $(BACK_DIR)/signoff
+	timeout 14400 taskset -c $(SIGNOFF_CPUS) $(SIGNOFF) run signoff/ace.toml -j $(call cpu_count,$(SIGNOFF_CPUS)) \
+	  $(SIGNOFF_FLAGS) --out $(BACK_DIR)/signoff
 
 # HAND-OFF VIEWS
 # The views take a final database as it stands and never start the back end or an ECO, so that they can be written

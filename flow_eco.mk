@@ -17,6 +17,9 @@ ECO_THREADS ?= 4
 ECO_CPUS ?= $(if $(filter eco2,$(ECO)),4-7,0-3)
 ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(FLOW_ROOT)
 ECO_PIN = taskset -c $(ECO_CPUS)
+# The sign-off run takes the ECO's cores unless it is given others (make signoff gives it seven, once the base's
+# run has ended).
+ECO_SIGNOFF_CPUS ?= $(ECO_CPUS)
 
 # SYNTHESIS
 # The patched RTL through the base's own synthesis script and settings. Only the source files change.
@@ -139,4 +142,5 @@ eco: eco-final
 # check of every later run compares against them.
 .PHONY: eco-signoff
 eco-signoff: eco
-	timeout 28800 $(ECO_PIN) $(SIGNOFF) run signoff/ace_$(ECO).toml -j $(ECO_THREADS) --record --out $(ECO_DIR)/signoff
+	timeout 28800 taskset -c $(ECO_SIGNOFF_CPUS) $(SIGNOFF) run signoff/ace_$(ECO).toml \
+	  -j $(call cpu_count,$(ECO_SIGNOFF_CPUS)) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff

@@ -16,7 +16,7 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_resized"
 max = 250
 
-# 1% of the 89,657 instances (macros and antenna cells included, no fillers) of route-11's final database, the
+# 1% of the 89,662 instances (macros and antenna cells included, no fillers) of route-12's final database, the
 # [frozen] start
 [[goal]]
 figure = "cells_moved"

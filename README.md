@@ -90,9 +90,12 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
   (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
-  repair give other results at another count), and its sign-off on 14. Each ECO's stages and its sign-off run take
-  4 threads (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS),
-  so that both rounds can run side by side.
+  repair give other results at another count). Three steps run at a time: once the base's final database is
+  written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each (ECO_THREADS, kept in each
+  stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS); each ECO's sign-off run starts when
+  the base's has ended, ECO 1's on cores 0 to 6 and ECO 2's on cores 7 to 14, so that no more than two sign-off
+  runs hold memory at once. `make signoff SIGNOFF_FLAGS="--record --release"` makes the three sign-off runs
+  release runs.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
   at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
   ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
@@ -127,7 +130,12 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   of extraction as sign-off extracts, repair and a route of the changed nets only), close (the last violations
   mended at their cause on the routed database: buffers beside weak drivers of long wires on near-critical paths,
   a buffer at the centre of any register leaf over the clock slew bound, clock nets over the fanout limit split,
-  then repair and a route of the changed nets, keeping the best round) and final (fill and GDS).
+  then repair and a route of the changed nets, keeping the best round), trim (one more such round in a fresh
+  session, with buffering and a setup margin), fix (the last violations by ECO on the routed database, with no
+  repair: on each path within 0.05 ns of failing, a buf_1 or buf_2 that drives a slow net becomes a buf_4 and any
+  other weak driver of a long slow wire gets a buf_4 beside it; only the new and resized cells are legalized and
+  only their nets routed again, and a round is kept only where the extracted slack is better) and final (fill and
+  GDS).
 
 Where the project's own scripts stand beside `signoff`: tests/scan (scan shift through every chain),
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
