@@ -94,8 +94,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each (ECO_THREADS, kept in each
   stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS); each ECO's sign-off run starts when
   the base's has ended, ECO 1's on cores 0 to 6 and ECO 2's on cores 7 to 14, so that no more than two sign-off
-  runs hold memory at once. `make signoff SIGNOFF_FLAGS="--record --release"` makes the three sign-off runs
-  release runs.
+  runs hold memory at once.
+- `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
+  their figures compared against those that its runs recorded (the base's and ECO 1's side by side, then ECO 2's),
+  in build/release/.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
   at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
   ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
