@@ -111,13 +111,29 @@ eco-repair: eco-route eco-base-timing
 	  $(BACK_OPENROAD) flow/eco_repair.tcl
 	sed -n '/^ECO TIMING/,$$p' $(ECO_DIR)/repair/eco_repair.log | sed -n '2,7p'
 
+# FIX
+# The base's own fix stage (flow/fix.tcl) on the repaired ECO database: on each path within 0.05 ns of failing at
+# slow, slow nets' buf_1 and buf_2 drivers become buf_4 and other weak drivers of long slow wires get a buf_4 beside
+# them, with no repair, only the new and resized cells legalized and only their nets routed again, and a round kept
+# only where the extracted slack is better. Route-12's ECO 2 repair ended at -0.004 ns on a touched path
+# (held_rec[118], behind p2_valid's buffer tree with a buf_2 at 161 fF), which its repair rounds no longer changed.
+# The stage's summary names its input the trim database, as in the base.
+.PHONY: eco-fix
+eco-fix: eco-repair
+	$(ECO_ENV) FLOW_IN=$(ECO_DIR)/repair/ace.odb FLOW_OUT=$(ECO_DIR)/fix/ace.odb \
+	$(ECO_PIN) $(FLOW_STAGE) eco_fix --dir $(ECO_DIR)/fix --timeout 7200 $(FLOW_FAIL) \
+	  --inputs $(ECO_DIR)/repair/ace.odb flow/fix.tcl flow/eco_slack.tcl flow/eco_common.tcl flow/extract.tcl \
+	  flow/back.tcl scripts/clock_report.tcl $(FLOW_COMMON) --vars FLOW_THREADS --outputs $(ECO_DIR)/fix/ace.odb -- \
+	  $(BACK_OPENROAD) flow/fix.tcl
+	sed -n '/^FIX ROUNDS/,$$p' $(ECO_DIR)/fix/eco_fix.log
+
 # FINAL
 # Fill, supply connections, netlists and GDS by the base's own final stage.
 .PHONY: eco-final
-eco-final: eco-repair
-	$(ECO_ENV) FLOW_IN=$(ECO_DIR)/repair/ace.odb FLOW_OUT=$(ECO_DIR)/final/ace.odb \
+eco-final: eco-fix
+	$(ECO_ENV) FLOW_IN=$(ECO_DIR)/fix/ace.odb FLOW_OUT=$(ECO_DIR)/final/ace.odb \
 	$(ECO_PIN) $(FLOW_STAGE) eco_final --dir $(ECO_DIR)/final --timeout 3600 $(FLOW_FAIL) \
-	  --inputs $(ECO_DIR)/repair/ace.odb flow/finish.tcl flow/stream.py flow/back.tcl scripts/clock_report.tcl \
+	  --inputs $(ECO_DIR)/fix/ace.odb flow/finish.tcl flow/stream.py flow/back.tcl scripts/clock_report.tcl \
 	  $(FLOW_COMMON) --vars FLOW_THREADS --outputs $(ECO_DIR)/final/ace.odb $(ECO_DIR)/final/ace.gds -- \
 	  $(BACK_OPENROAD) flow/finish.tcl
 
