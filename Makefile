@@ -122,8 +122,9 @@ power-sources-check:
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
 # Three steps run at a time. The base's final database is written first, once. Its sign-off run (SIGNOFF_CPUS)
 # then runs beside both ECO rounds (cores 0-3 and 4-7), and the ECO sign-off runs follow it, so that no more than
-# two sign-off runs hold memory at once (three side by side were ended by the out-of-memory killer). Each run
-# records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+# two sign-off runs hold memory at once (three side by side were ended by the out-of-memory killer). Both ECO runs
+# side by side ended in route-12's make signoff, but two release runs side by side did not (see RELEASE), so this
+# pair has no margin. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2
@@ -182,20 +183,21 @@ signoff-views-eco2: signoff-eco2
 
 # RELEASE
 # signoff's release bars on the three databases that make signoff built, compared with the figures that its runs
-# recorded (a release run cannot record). Two runs at a time: the base's and ECO 1's, then ECO 2's.
+# recorded (a release run cannot record). One run at a time on every core: two release runs side by side were
+# ended by the out-of-memory killer (12 GB resident each, with the layout checks beside them).
 RELEASE_DIR ?= build/release
 .PHONY: release release-base release-eco1 release-eco2
 release:
-	$(MAKE) -k -j 2 release-base release-eco1 release-eco2
+	$(MAKE) -k release-base release-eco1 release-eco2
 
 release-base:
-	timeout 14400 taskset -c 8-14 $(SIGNOFF) run signoff/ace.toml -j 7 --release --out $(RELEASE_DIR)/ace
+	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace.toml -j 14 --release --out $(RELEASE_DIR)/ace
 
 release-eco1:
-	timeout 14400 taskset -c 0-6 $(SIGNOFF) run signoff/ace_eco1.toml -j 7 --release --out $(RELEASE_DIR)/ace_eco1
+	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace_eco1.toml -j 14 --release --out $(RELEASE_DIR)/ace_eco1
 
-release-eco2: release-base
-	timeout 14400 taskset -c 8-14 $(SIGNOFF) run signoff/ace_eco2.toml -j 7 --release --out $(RELEASE_DIR)/ace_eco2
+release-eco2:
+	timeout 14400 taskset -c 0-14 $(SIGNOFF) run signoff/ace_eco2.toml -j 14 --release --out $(RELEASE_DIR)/ace_eco2
 
 # CELLS BY UNIT
 # The macro table, the standard cells by unit and a picture of them, from a placed or routed database. UNITS_RUN

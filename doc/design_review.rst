@@ -9,7 +9,7 @@ A second reading of the plan against the requirements gave findings 14 to 18. Ea
 or check on the design as it stood, and all five held.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
-route-11 on the freeze RTL, or says that no run covers it.
+route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        The head retires below both frontiers, and a head stuck in a full sorter is retired after 64 cycles with the
        sorter overflow error set.
      - lane_hang (one pad row in one bank and 40 crossings right of x = 2,048)
-     - route-11 sign-off: lane_hang passes in the bench (16 of 16 items)
+     - route-12 sign-off: lane_hang passes in the bench (16 of 16 items)
    * - 2
      - Previous-row runs P1 (label 3), P2 and P3 (label 7). C1 is written with 3, C2 merges 3 and 7, and C3 takes
        the freed label. The next row's run under C1 then joins the blob of C3, and two results come out wrong
@@ -37,14 +37,14 @@ route-11 on the freeze RTL, or says that no run covers it.
      - serious
      - A label that lost a union keeps its parent pointer and is released only after the second row swap.
      - u_merge (a U-shaped blob merging beside a blob that starts in the merge row, both arms continuing)
-     - route-11 sign-off: u_merge passes in the bench
+     - route-12 sign-off: u_merge passes in the bench
    * - 3
      - A row-end tag cleared in the slots misses the one or two crossings per lane still in the stepper pipeline.
        They enter tagged for the next row, sort behind it and are applied one row late.
      - serious
      - Each slot stores its row parity, and the key is {parity differs from the fill's, x}. Nothing is cleared.
      - workload (a pad against x = 0 and a fine-pitch row across a band boundary) and bands, against the model
-     - route-11 sign-off: workload and bands pass in the bench
+     - route-12 sign-off: workload and bands pass in the bench
    * - 4
      - Apertures ending and starting at x = 102 put three crossings in one group, and eight 4-pixel apertures with
        webs put 3, 4, 4, 4 and 1 crossings in five groups. At two crossings per cycle the row takes 516 cycles.
@@ -52,7 +52,7 @@ route-11 on the freeze RTL, or says that no run covers it.
      - A retire queue filled ahead of the fill, four crossings applied per cycle, and two empty groups emitted in
        one cycle to regain the lead through the 16-group expected-map FIFO. The plan derives the worst legal row.
      - workload, phase 2, with rows of abutting apertures and sub-pixel webs, and webs
-     - route-11 sign-off: workload and webs pass, row_cycles 512
+     - route-12 sign-off: workload and webs pass, row_cycles 512
    * - 5
      - With clk_pix at the core's period and no back-pressure, a core that needs 540 cycles a row drops beats, but
        the row counter still follows the source and reads 512. The throughput figure cannot fail.
@@ -60,7 +60,7 @@ route-11 on the freeze RTL, or says that no run covers it.
      - The workload fails on any FIFO overflow, sorter overflow or late crossing, over at least 32 rows of 128
        openings.
      - workload and its row_cycles figure. A fault that slows the core by one cycle per row must make it fail
-     - route-11 sign-off: workload passes with row_cycles 512, and the slow-row fault makes it fail (faults, 2 of 2
+     - route-12 sign-off: workload passes with row_cycles 512, and the slow-row fault makes it fail (faults, 2 of 2
        items)
    * - 6
      - rst_pix_n at frame row 1,000 while the geometry is kept. The edge records were stepped in place, so the next
@@ -70,7 +70,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        loaded and pix_sof arrives.
      - reset_core, reset_pix and reset_both, in mid-row and mid-band, checking the reload request and the results
        after the reload
-     - route-11 sign-off: reset_core, reset_pix and reset_both pass
+     - route-12 sign-off: reset_core, reset_pix and reset_both pass
    * - 7
      - 128 openings split by paste streaks give 256 runs and 256 live blobs, and res_ready held low keeps the labels
        of closed blobs. The pool of 256 labels runs out inside the stated limits.
@@ -79,7 +79,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        finds no label or no room is dropped from labeling, affected results carry the overflow mark, the label
        overflow error is set, and the pixel path never stalls. The interface states how long res_ready may stay low.
      - labels (label exhaustion and a full row half) and backpressure, against the model's marked results
-     - route-11 sign-off: labels and backpressure pass
+     - route-12 sign-off: labels and backpressure pass
    * - 8
      - Blobs touching apertures 5, 6, 6 and 5, 6, 7 look the same when only the first aperture is stored, and a run
        torn along a web never records its second aperture. ECO 2 cannot be built on three reserved bits.
@@ -88,7 +88,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        is in the result) and a third-seen bit. The flag and count bits are reserved.
      - workload (a bridged pair and a blob over three pads) and webs in the base, and the ECO 2 patch's bridges case
        (blobs on one to four apertures, joined by merges, and reused labels), which fails on the base RTL
-     - route-11 sign-off: workload and webs pass on the base. The ECO 2 copy's bench passes with bridges (make
+     - route-12 sign-off: workload and webs pass on the base. The ECO 2 copy's bench passes with bridges (make
        ci-eco). The live aperture data held, but the reserved bits did not: they were constant in the base, so
        synthesis left out every register that would carry them (the feature memory's read register, three record
        copies in blob_acc, blob_match's fields and both result FIFO entries), and ECO 2 adds 21 registers, not about
@@ -98,14 +98,14 @@ route-11 on the freeze RTL, or says that no run covers it.
      - serious
      - Words are 67 bits with a lost-data bit, and run_cut checks that every row has 512 beats.
      - errors (FIFO overflow on the last beat of a row, and a late band)
-     - route-11 sign-off: errors passes
+     - route-12 sign-off: errors passes
    * - 10
      - The aperture and row-run macros were turned by 90 degrees. Their vertical Metal4 supply stripes then run
        parallel to the horizontal Metal5 straps and get no vias.
      - serious
      - No macro is turned. Both sit unturned against the west and east edges with pins facing down.
      - the grid check and IR run of the first full flow run
-     - route-11 sign-off: grid (7 of 7 items) and ir pass, with a static drop of 0.10% (1.2 mV)
+     - route-12 sign-off: grid (7 of 7 items) and ir pass, with a static drop of 0.10% (1.2 mV)
    * - 11
      - The SRAM read margin left out the capture flop's setup and the 5% derate, so the 512-word read has less of the
        period for wire and skew than planned. A clock advance of 0.3 ns still left hold at about -0.23 ns at slow on
@@ -115,7 +115,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        are counted in area and channel density.
      - the clock tree script's report of the advance at the macro clock pins, and the slack on macro pins at slow
        and fast in each run record
-     - route-11: the clock report gives the 15 SRAM clock pins an offset of -0.762 ns mean at slow (spread 0.258
+     - route-12: the clock report gives the 15 SRAM clock pins an offset of -0.762 ns mean at slow (spread 0.258
        ns), and sign-off's hold checks pass at every corner (+0.027 ns at fast), so every macro input meets hold at
        slow and fast. The run record gives no separate setup slack on macro pins
    * - 12
@@ -126,14 +126,14 @@ route-11 on the freeze RTL, or says that no run covers it.
        aperture read runs, and the find depth is bounded at closure. The plan counts the cycles, and the limits hold
        a goal of at most 24 on bench_result_latency.
      - latency (a dense row end with a lone closing blob) and the result_latency figure of the workload
-     - route-11 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 2 of 2 items)
+     - route-12 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 4 of 4 items)
    * - 13
      - The cell ceiling in the limits is 64,000, twice the planned size, so a netlist of 96,000 cells would pass it.
      - not serious, no change
      - The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by half. The
        size is held by SORT_SLOTS instead, set from the first synthesis to come nearest 32,000 placed cells.
      - the placed cell count of each full flow run against 32,000, reported in the README
-     - route-11 sign-off: 89,648 cells placed and routed against 32,000 (66,678 logic cells from synthesis),
+     - route-12 sign-off: 89,653 cells placed and routed against 32,000 (66,678 logic cells from synthesis),
        counted by make units (ACE plan, Floorplan) and in the README
    * - 14
      - On rows where only the last 64 records in sweep order are active, each lane reads 224 inactive records before
@@ -145,7 +145,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        measured at 76 at a row end and 50 mid-row on the RTL at the real clocks.
      - lane_hang, with the inactive case (exactly 32 at a row end and mid-row, exact results) and inactive_over (224,
        which must set the FIFO overflow and row length errors)
-     - route-11 sign-off: lane_hang passes with the inactive and inactive_over cases
+     - route-12 sign-off: lane_hang passes with the inactive and inactive_over cases
    * - 15
      - The host numbers each band's apertures from 1, so the next band's records overwrite a record that an open blob
        of the band before still reads when it closes. The result is wrong and no error is set.
@@ -155,7 +155,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        closes while res_ready holds back the results before it. A frame holds at most 511 apertures.
      - bands, with the aperture_bands case (pads across two band boundaries keeping their numbers, new pads on new
        numbers loaded while the first band runs), and the model's check on number reuse
-     - route-11 sign-off: bands passes with the aperture_bands case. The model's check on number reuse runs when
+     - route-12 sign-off: bands passes with the aperture_bands case. The model's check on number reuse runs when
        make ci writes the cases again, and is in no run record
    * - 16
      - A closing and an opening crossing at one pixel from different lanes arrive in an order that follows the free
@@ -165,7 +165,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        new_opening AND slot_closing, and ECO 1 swaps the types. Two openings at one pixel are not allowed.
      - webs, with the tie_order case (both arrival orders, with the sorter nearly full and nearly empty), and the
        sorter and fill unit benches
-     - route-11 sign-off: webs passes with the tie_order case. No run covers the sorter and fill unit benches, which
+     - route-12 sign-off: webs passes with the tie_order case. No run covers the sorter and fill unit benches, which
        sign-off does not run
    * - 17
      - After a reset in mid-packet the DMA still delivers the rest of the packet, and the cleared receiver takes a
@@ -175,7 +175,7 @@ route-11 on the freeze RTL, or says that no run covers it.
        packets until it takes a Restart. The host sends two Restarts after a reset.
      - reset_core and reset_pix (resets in an edge packet and a register write, with the DMA continuing and stale
        writes queued behind)
-     - route-11 sign-off: reset_core and reset_pix pass
+     - route-12 sign-off: reset_core and reset_pix pass
    * - 18
      - rst_pix_n asserted the core side's path reset and pkt_ready asynchronously while clk_core ran, so the host
        could count a word as sent that the core never took, and flops outside the reset sampled changing state.
@@ -186,4 +186,25 @@ route-11 on the freeze RTL, or says that no run covers it.
      - the bench's port check (every clk_core output changes only at a clk_core edge or the core reset's
        assertion) and reset_pix at 12 phases before clk_core edges. The FIFO's reset order is checked by its unit
        bench only, which signoff does not run
-     - route-11 sign-off: the bench's port check and reset_pix pass. No run covers the FIFO's reset order
+     - route-12 sign-off: the bench's port check and reset_pix pass. No run covers the FIFO's reset order
+
+ECO readiness against what the ECOs needed
+------------------------------------------
+
+The plan kept room for both ECOs in the base: setup slack on the sorter's kept compare paths of at least 0.3 ns at
+slow, cell density in the sorter region of at most 60%, and utilization with both ECOs of at most 48%. Route-12's
+readiness check (scripts/eco_readiness.tcl, from make signoff) measured 0.379 ns on the compare paths (5% OCV),
+68.0% in the worst 50 um bin of the sorter region, and 48.59% utilization with both ECOs' allowance; the last two
+miss the plan.
+
+- ECO 1 (eco1-05) needed 51 new cells and removed 50 in the compare logic. Legalization moved its new cells by
+  5.4 um at most, so the dense region still held them. The compare slack did not carry over: the paths through
+  the touched nets read -1.726 ns after the route, since the new cells and their wires replace the base's sized
+  and buffered ones, and three repair rounds (21 and 2 slow outputs buffered, then sizing) took them to +0.083 ns.
+  The 0.379 ns measured before the change is no bound on the routed change.
+- ECO 2 (eco2-04) needed 21 registers, not the four that finding 8 expected, since the reserved bits were constant
+  in the base and synthesis had left out every register that would carry them (finding 8 above). The live
+  aperture data held as planned. Its paths through the touched nets read -0.139 ns after the route and needed a
+  repair round and the fix stage (a weak buffer chain on p2_valid's load_held net).
+- Each ECO stayed inside the outline and the specification's size limits; the utilization figure with both ECOs
+  stays over 48% because the block is 2.8 times its planned cell count in a frozen outline.

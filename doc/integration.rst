@@ -124,7 +124,7 @@ with 20 fF, in both modes, and the minimum input and output delays are 0 ns.
 A budget counts from the clock's mean arrival at the block's registers, not from the clock pin. In the mode SDCs of
 the views, each input and output delay therefore names a reference register clock pin near that mean. The insertion
 delay from the clock pin to the registers is in the timing models as the clock's minimum and maximum tree path, and
-the chip's clock tree must allow for it. In route-06's views (views-02) it is:
+the chip's clock tree must allow for it. In route-12's views (the signed-off base, written by make signoff) it is:
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +134,17 @@ the chip's clock tree must allow for it. In route-06's views (views-02) it is:
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 2.11 to 4.66
-     - 1.38 to 2.93
-     - 0.97 to 1.95
+     - 2.00 to 3.46
+     - 1.30 to 2.32
+     - 0.92 to 1.65
    * - clk_pix
-     - 1.00 to 1.22
-     - 0.66 to 0.79
-     - 0.45 to 0.54
+     - 1.11 to 1.22
+     - 0.73 to 0.81
+     - 0.50 to 0.56
 
-They will change with each database, and the chip reads them from the models of the database it takes. Route-06's
-sign-off found 6 of its 284 port registers more than 0.5 ns from clk_core's mean arrival at slow (1.663 ns at
-worst), so a port budget there is not yet exact for every bit.
+They will change with each database, and the chip reads them from the models of the database it takes. In
+route-12's sign-off every port register lies within 0.403 ns of its clock's mean arrival at slow (the limit is
+0.5 ns), so each port budget holds for every bit. Each ECO keeps the base's tree.
 
 Resets
 ------
@@ -153,7 +153,7 @@ rst_core_n and rst_pix_n are active low. Each is asserted asynchronously and rel
 the block, so the chip drives them with no relation to either clock. Each must be held low for at least 50 ns, with
 both clocks running for the whole pulse, because the other domain's synchronizer must see the pulse as well (ACE
 interface, Resets). The testbench runs each reset alone and both together at this length, and all three runs passed
-in route-06's sign-off.
+in route-12's sign-off.
 
 Inside the block the path from each reset pin to its synchronizers is bounded at 8.0 ns and has no hold check. The
 timing models carry that bound as setup arcs of the reset pins against both clocks. They are not recovery or removal
@@ -162,8 +162,8 @@ checks, and the chip must not time the resets as synchronous inputs from them.
 Scan and test
 -------------
 
-The block has full scan in 32 chains stitched by location, at most 400 flops each (10,523 flops in route-06, all
-shifting in the project's scan check). Chains 0 to 3 hold the clk_pix flops and chains 4 to 31 the clk_core flops,
+The block has full scan in 32 chains stitched by location, at most 400 flops each (10,556 flops in route-12, all
+shifting in the project's scan check; ECO 2 adds 21 to existing chains). Chains 0 to 3 hold the clk_pix flops and chains 4 to 31 the clk_core flops,
 and each chain's scan_in is sampled and its scan_out launched by that chain's clock. In shift mode scan_en and
 test_mode are 1 and both clocks run at 25 MHz. test_mode forces every clock gate open and hands the raw resets past
 their synchronizers, so the tester controls the resets directly.
@@ -195,15 +195,15 @@ chip's drop down to the crossings adds to it.
      - Share of the supply
      - Run
    * - VDD
-     - 2.03 mV
-     - 0.17%
-     - route-06 sign-off, 45.0 mW at the workload
+     - 1.13 mV
+     - 0.094%
+     - route-12 sign-off, 48.9 mW at the workload
    * - VSS
-     - 1.41 mV
-     - 0.12%
-     - route-06 sign-off, 45.0 mW at the workload
+     - 1.20 mV
+     - 0.100%
+     - route-12 sign-off, 48.9 mW at the workload
 
-No later database has an IR run yet. A chip grid with another pitch or offset, or a block placed in another
+A chip grid with another pitch or offset, or a block placed in another
 orientation than R0 or MY, needs the block's IR run again with its own feed points.
 
 Four instances per chip
@@ -214,8 +214,8 @@ inside the block. Each has its own clocks, resets, packet and result ports, and 
 has 128 chains unless it joins them. Each is placed at R0 or MY, with its lower edge at the same offset from the
 chip's TopMetal2 straps as above. MY swaps the west and east pin edges.
 
-The workload power of route-06, 45.0 mW per instance at the typical corner, gives 180 mW for four. It is the power of
-the testbench workload at full throughput, of which 24.2 mW is the clock tree, and the timing models carry no power.
+The workload power of route-12, 48.9 mW per instance at the typical corner, gives 196 mW for four. It is the power of
+the testbench workload at full throughput, of which 26.3 mW is the clock tree, and the timing models carry no power.
 
 What the timing models leave out
 --------------------------------
@@ -318,7 +318,7 @@ check must fail on it.
    * - route-06 final database
      - all written, check passes, sign-off's slack read back
      - views-02
-   * - route-11 final database (the base)
+   * - route-11 final database
      - all written, check passes, the bad fast model fails it
      - route-11
    * - ECO 2 database of eco2-03
@@ -327,3 +327,12 @@ check must fail on it.
    * - ECO 1 database of eco1-04
      - all written, check passes
      - eco1-04
+   * - route-12 final database (the signed-off base, release 1.0)
+     - all written by make signoff, check passes, the bad fast model fails it
+     - route-12
+   * - ECO 2 database of eco2-04 (release 1.0)
+     - all written by make signoff, check passes
+     - eco2-04
+   * - ECO 1 database of eco1-05 (release 1.0)
+     - all written by make signoff, check passes
+     - eco1-05

@@ -953,9 +953,10 @@ Verification
 
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. In the
-signoff bench run of this release all twelve pass, with row_cycles 512 and result_latency 22. Coverage reaches
-98.7% of the lines and 97.3% of the branches. The mutants check caught 26 of 30 mutants over all modules and 16 of 20
-in control logic. Of the four survivors over all modules we found no port sequence that shows a change:
+signoff bench run of release 1.0 (route-12) all twelve pass, with row_cycles 512 and result_latency 22. Coverage
+reaches 99.0% of the lines and 98.3% of the branches. The mutants check caught 26 of 30 mutants over all modules
+and 16 of 20 in control logic. For the four survivors over all modules no port sequence was found that shows a
+change:
 
 - the divider's running flag without its reset drops on the first clock after the release, while blob_match is idle
 - the aperture macro on an inverted clock differs only when a reset lands in the second half of a cycle with a write
@@ -964,7 +965,8 @@ in control logic. Of the four survivors over all modules we found no port sequen
   pointer is 0, so full cannot change
 - a feature macro read-enabled on writes changes its read register only after the one cycle in which it is used
 
-The control draw's survivors 95, 99, 102 and 105 were not studied, because that draw passes.
+The control draw's survivors 95, 99, 102 and 105 were not studied, and none has a better test yet: this is an open
+weakness of the bench, not a result.
 
 ECO readiness
 -------------

@@ -56,4 +56,6 @@ Failed or not checked
 - ir, rtl, lvs, drc and goals of the ECO 2 sign-off did not run to their end in the whole run (out of memory). A
   second run of only those checks (``--only lock,ir,rtl,lvs,drc,goals,faults -j 14``, its own folder) passed rtl
   (6 of 6), ir (2 of 2) and lvs (13 of 13); drc and goals had not ended when this record was written, so ECO 2
-  has no sign-off verdict and no recorded figures.
+  has no sign-off verdict and no recorded figures. When that run ended, drc had passed (3 of 3 on the main rules),
+  and goals had failed with an error on every item, since a run of only those checks measures none of the figures
+  that the goals bound (SIGNOFF FAIL, 5 passed). Eco2-04 on route-12 replaces this run.

@@ -26,3 +26,6 @@ eco2-02,2026-12-25,7c98fba,sign-off (whole run),-1.008,-24.8,+0.008,0,0,1530416,
 route-11,2026-12-25,4a1f3d1,sign-off (whole run),-0.038,-0.038,+0.027,0,0,1532154,89648,48.4,close and trim stages on route-10 repair database: long-net buffers and leaf buffers and clock fanout split; clock slew and fanout pass; open slack 1 endpoint at the close gate; 27 checks pass with drc lvs rtl equiv
 eco1-04,2026-12-25,eb399da,ECO to GDS (one repair round),-0.038,-0.038,+0.027,,,,,,ECO 1 on route-11 final; 88 added 50 removed 3 resized 2 moved; touched paths -1.719 ns routed and +0.040 ns after repair; scan passes; frozen and equiv pass in its sign-off run
 eco2-03,2026-12-25,eb399da,ECO to GDS (one repair round),-0.038,-0.038,+0.029,,,,,,ECO 2 on route-11 final; 80 added with 21 flops 9 removed 1 resized 1 moved; touched paths -0.123 ns routed and +0.030 ns after repair; scan passes; equiv passes in its sign-off run
+route-12,2026-12-25,4502b13,sign-off (whole run and release),+0.009,0,+0.027,0,0,1532234,89653,48.4,fix stage on route-11 trim database: two rounds with no repair (4 weak drivers buffered then 1 buffered and 1 buf_1 made buf_4); SIGNOFF PASS 30 passed from make signoff; release PASS 31 passed
+eco1-05,2026-12-25,0694e65,sign-off (whole run and release),+0.036,0,+0.027,0,0,1532823,89693,48.4,ECO 1 on route-12 final; three repair rounds then two fix rounds; 90 added 50 removed 4 resized 3 moved 163 nets rerouted; touched paths -1.726 ns routed and +0.083 ns after repair; SIGNOFF PASS 30 passed with frozen goals equiv
+eco2-04,2026-12-25,0694e65,sign-off (whole run and release),+0.036,0,+0.027,0,0,1534199,89731,48.5,ECO 2 on route-12 final; two repair rounds then two fix rounds; 87 added with 21 flops 9 removed 5 resized 3 moved 148 nets rerouted; touched paths -0.139 ns routed and -0.004 ns after repair; SIGNOFF PASS 30 passed with frozen goals equiv

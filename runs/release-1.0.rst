@@ -1,0 +1,58 @@
+Release 1.0: the release runs of the base and both ECOs
+=======================================================
+
+``make signoff`` in a fresh checkout (started on commit 4502b13, with commit 0694e65's ECO fix stage taken in while
+the base's sign-off ran, see the README) built route-12, eco1-05 and eco2-04, recorded each whole sign-off run's
+figures in runs/signoff.csv, and wrote and checked the views of all three databases. The release runs then judged
+the same three databases with ``signoff run --release``, which compares every main figure with that record.
+
+==================  ===============  ==========================================  ========================
+configuration       database         release run                                 verdict
+==================  ===============  ==========================================  ========================
+signoff/ace.toml    route-12         ``-j 7``, cores 8 to 14                     SIGNOFF PASS, 31 passed
+ace_eco1.toml       eco1-05          ``-j 14``, cores 0 to 14, alone                            SIGNOFF PASS, 31 passed
+ace_eco2.toml       eco2-04          ``-j 7``, cores 8 to 14                     SIGNOFF PASS, 31 passed
+==================  ===============  ==========================================  ========================
+
+Base (route-12)::
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ace: 31 passed; not applicable: frozen, rebuilt, levels
+
+ECO 2 (eco2-04)::
+
+   PASS  lvs          13 of 13 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS ace_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+ECO 1 (eco1-05)::
+
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS ace_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+ECO 1's first release run, on cores 0 to 6 beside ECO 2's, was ended by the kernel's out-of-memory killer (its main
+process at 12 GB resident) after the mutants check, with every check that had ended passing; the run above is its
+second, alone. make release now runs one release at a time.
+
+Notes that the release runs print, and what they leave out:
+
+- The kit's extra DRC rules were not run ("this is a release of over 10,000 cells"), and density was not checked.
+- The kit's SRAM macros are black boxes in drc and lvs.
+- The rtl check compares only with scan_en = 0 and leaves the 32 scan outputs uncompared; the shift mode is checked
+  by the project's scan shift check in make signoff.
+- IR drop is static, fed at the 490 points per net of signoff/ace.sources.toml.
+- Eight mutants survive, four of them in the control draw with no better test yet (README).

@@ -6,46 +6,56 @@ the block draws the expected aperture map, labels the lit pixels into blobs, and
 blob that closes, with its area ratio against the aperture and its centroid offset. It is one flat block on IHP
 SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input).
 
-![Standard cells by unit, run route-11](runs/route-11-units.png)
+![Standard cells by unit, run route-12](runs/route-12-units.png)
 
-*Route-11's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
+*Route-12's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
 power grid left out. Written by `make units` (scripts/units_picture.py).*
 
-The block is **not signed off**. The last whole sign-off run of the base (route-11, on route-10's routed database
-with the closure stages close and trim) passes 27 checks, among them the bench, coverage, mutants, gate-level
-simulation, equivalence, the register match against the RTL, crossings, routing, antennas, power, IR drop, LVS and
-DRC on the kit's main rules, and hold, port skew, clock slew, slew, capacitance and fanout. It is open on setup at
-slow by 0.038 ns at one endpoint, the clock gate of run_label's close registers, and that row stands in
-signoff/pending with its cause. runs/route-11.rst has the paths and the rounds. Both ECOs were taken to GDS on route-11's final database by
-the ECO stages (eco1-04 and eco2-03), each within the specification's size limits and with the base's placement,
-pins, outline and clock tree frozen. Each inherits the base's one setup miss, and its own touched paths meet timing.
+Release 1.0 (tag release-1.0). The base block is **signed off**. `make signoff` in a fresh checkout, whose build folder held the
+stages of earlier runs (each reused only where its inputs' content was unchanged), built route-12 and both ECOs
+with their views and ran the three whole sign-off runs. It was started on commit 4502b13; while the base's sign-off
+ran, commit 0694e65 (the ECO fix stage, flow_eco.mk only) was taken into that checkout, so the ECO steps, which make
+starts later as sub-makes, ran with it. The base's run ended SIGNOFF PASS with 30 checks passed, and `signoff run
+--release` on the same database then passed 31, the record among them. Route-12 is route-11 with one more stage on
+the routed database, fix, which mended the last setup miss by ECO (runs/route-12.rst).
+
+Both ECOs were taken to GDS on route-12's final database by the ECO stages (eco1-05 and eco2-04), each within the
+specification's size limits, with the base's ports, pins, pin order, outline and clock tree frozen. Each one's
+whole sign-off run in the same make signoff ended SIGNOFF PASS (30 checks, frozen and the ECO size goals among
+them), and so did its release run. ECO 1 still waits for the customer's approval; ECO 2 does not depend on it.
+
+make signoff exits with one failed step, the ECO readiness check: the plan's sorter density (68.0% against 60%) and
+utilization with both ECOs (48.59% against 48%) miss, and stand in signoff/pending (project row eco_readiness). The
+kit's extra DRC rules and its density rules were not run (see below). Every other step passed. Eight mutants
+survive the bench: four of the whole draw, for which the ACE plan (Verification) found no port sequence that shows
+a change, and four of the control draw (95, 99, 102 and 105), which were not studied and have no better test yet.
 
 ## Targets and measured results
 
-Figures of the base are sign-off's on route-11 unless a run is named. Each ECO column is its own database, made
-from route-11's final database by the ECO stages.
+Figures are sign-off's on route-12, eco1-05 and eco2-04 from that make signoff unless a run is named. Each ECO column is its own database, made from route-12's final
+database by the ECO stages.
 
-| target | specification | base (route-11) | ECO 1 (eco1-04) | ECO 2 (eco2-03) |
+| target | specification | base (route-12) | ECO 1 (eco1-05) | ECO 2 (eco2-04) |
 |---|---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | WNS -0.038 ns, 1 endpoint (miss) | WNS -0.038 ns, the base's endpoint (miss); touched paths +0.040 ns | WNS -0.038 ns, the base's endpoint (miss); touched paths +0.030 ns |
-| hold, every corner, after routing | 0 ns | +0.027 ns (pass) | passes (slack check) | passes (slack check) |
-| port skew, clk_core | 0.5 ns | 0.403 ns at slow (pass) | passes (clocks) | passes (clocks) |
-| clock slew | 150 ps at typical | 87.6 ps (pass) | passes (clocks) | passes (clocks) |
+| core clock, slow corner, after routing | 8.695 ns | WNS +0.009 ns (pass) | WNS +0.036 ns (pass) | WNS +0.036 ns (pass) |
+| hold, every corner, after routing | 0 ns | +0.027 ns at fast (pass) | +0.027 ns (pass) | +0.027 ns (pass) |
+| port skew, clk_core | 0.5 ns | 0.403 ns at slow (pass) | 0.402 ns (pass) | 0.404 ns (pass) |
+| clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles) | bench passes | bench passes |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | bench passes | bench passes |
-| outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen check) | unchanged (frozen check) |
-| utilization | 48% with both ECOs | 48.4% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | not run to its end (see eco2-03) |
-| placed cells | about 32,000 | 89,648 (1,532,154 um2) | 88 added, 50 removed, 3 resized, 2 moved | 80 added (21 flops), 9 removed, 1 resized, 1 moved |
-| ECO size | at most 250 added or resized, 1% moved | | 90 added or resized, 2 moved (sign-off's goals, pass) | 81 added or resized, 1 moved (pass) |
-| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) | not run to its end (see eco2-03) |
-| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0, LVS passes | not run to its end (see eco2-03) |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles) | 512 | 512 |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | 22 | 22 |
+| outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
+| utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
+| placed cells | about 32,000 | 89,653 (1,532,234 um2) | 89,693 (1,532,823 um2) | 89,731 (1,534,199 um2) |
+| ECO size | at most 250 added or resized, 1% moved | | 94 added or resized, 3 moved (goals, pass) | 92 added or resized, 3 moved (goals, pass) |
+| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW |
+| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | | |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | 99.0% and 98.3%; 86.7% and 80% | 99.0% and 98.3%; 86.7% and 80% |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
-| scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | shift passes, 32 chains, new flops in existing chains |
-| sign-off verdict | SIGNOFF PASS | OPEN, 27 passed, open on slack | OPEN, 29 passed, open on slack | no verdict: the whole run was ended by the kernel's out-of-memory killer after routing; every check that ended passes but slack, and a rerun of the rest passed rtl, ir and lvs, with drc and goals unfinished |
+| scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | 10,577 flops, shift passes, new flops in existing chains |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed |
 
 The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells; the label tables of
 run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
@@ -53,7 +63,8 @@ from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
 left out (``extra_rules = false`` in signoff/ace.common.toml): their latch-up part ran for over three hours without
-an end on route-02 and route-03.
+an end on route-02 and route-03. The kit's density rules were not run either (sign-off notes it on every run): the
+block has filler cells and no metal fill, which is left to the chip.
 
 ## Layout of the repository
 
@@ -96,8 +107,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   the base's has ended, ECO 1's on cores 0 to 6 and ECO 2's on cores 7 to 14, so that no more than two sign-off
   runs hold memory at once.
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
-  their figures compared against those that its runs recorded (the base's and ECO 1's side by side, then ECO 2's),
-  in build/release/.
+  their figures compared against those that its runs recorded, one run at a time on every core (two side by side
+  were ended by the out-of-memory killer), in build/release/.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
   at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
   ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
@@ -107,7 +118,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make eco ECO=eco1` (or eco2) takes one ECO from the patched copy to GDS on a copy of the base's final database
   (ECO_BASE), in build/eco/ECO/: synthesis of the patched RTL by flow/synth.tcl, the netlist difference against
   the routed base (scripts/eco_patch.py), the change placed and routed with every base cell locked, sign-off's
-  extraction and a repair of the touched nets only, fill and GDS by the base's final stage, the scan shift check,
+  extraction and a repair of the touched nets only, the base's fix stage, fill and GDS by the base's final stage, the scan shift check,
   and last the count of instances added, resized and moved and nets rerouted (scripts/eco_count.py), held to the
   specification's 250 instances and 1% moved. `make eco-patch-bad` shows the difference failing on a net it
   cannot map.
