@@ -179,7 +179,7 @@ its grid, 2.2 um wide, from y = 11.12 um to 2,113.24 um (VDD) and 2,113.65 um (V
 net at a pitch of 75.6 um, VSS centred at x = 22.22 um and VDD at x = 60.02 um from the die's left edge, then every
 75.6 um (views-01 abstract).
 
-We assume a chip grid of horizontal TopMetal2 straps that crosses the block over its whole width, VDD and VSS in
+The block assumes a chip grid of horizontal TopMetal2 straps that crosses the block over its whole width, VDD and VSS in
 pairs every 150 um, with VDD centred 37.5 um and VSS 112.5 um above the die's lower edge. The chip joins the block
 only by TopVia2 where its strap crosses a block strap of the same net. The block's IR run feeds the grid at exactly
 these crossings, 490 points per net, and at no other place.

@@ -216,10 +216,10 @@ the crossings still in the sorter (about 22 with one crossing per group) and the
 or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
 the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the lane
 starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
-crossing a full row ahead of the fill, and the interface leaves those reads out of the count. We set K = 32 inactive records (ACE interface, Edge
+crossing a full row ahead of the fill, and the interface leaves those reads out of the count. The plan sets K = 32 inactive records (ACE interface, Edge
 records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start.
 
-We swept the inactive count in the testbench on the RTL at the real clocks (clk_core 8.695 ns, clk_pix 12.5 ns,
+The inactive count was swept in the testbench on the RTL at the real clocks (clk_core 8.695 ns, clk_pix 12.5 ns,
 beats back to back at the sensor's rate), with the two patterns of the inactive case and five or six pixel-clock
 phases for each count. The RTL was that of the opening-first sorter, before the Restart change of ``pkt_rx``, which
 leaves the stepper and the fill as they are.
@@ -242,8 +242,8 @@ leaves the stepper and the fill as they are.
      - 51 (three of six phases), 52 (all)
 
 The estimates are below the measured limits by about ten records, so the pipeline and the lead are counted
-conservatively above. K = 32 keeps 18 records of margin on the mid-row pattern, which covers patterns that we did
-not build. The inactive case holds both patterns at exactly K and must pass, and the inactive_over case holds the
+conservatively above. K = 32 keeps 18 records of margin on the mid-row pattern, which covers patterns that were
+not built. The inactive case holds both patterns at exactly K and must pass, and the inactive_over case holds the
 row-end pattern with 224 records per lane and must lose beats.
 
 **Fill.** ``span_fill`` spends one cycle on a group with one to four crossings, one cycle on two empty groups in a
@@ -256,7 +256,7 @@ next row may take only half the slots. A stretch of D groups holding C crossings
    C <= 2 (D + L) + P
 
 For groups of four crossings (C = 4D) this gives D <= L + P/2, which is 28 groups mid-row and 22 groups at the start
-of a row. We read the requirement's condition, no more crossings pending than the sorter has slots, as exactly this
+of a row. The plan reads the requirement's condition, no more crossings pending than the sorter has slots, as exactly this
 bound. Behind a dense stretch the fill regains one group of lead per cycle on pairs of empty groups.
 
 .. list-table:: Fill cycles for rows of 128 openings
@@ -311,7 +311,7 @@ The sorter
 ----------
 
 The sorter holds SORT_SLOTS = 24 crossings. The plan allowed 24 to 48 after trial synthesis. The first full
-synthesis at 32 slots gave 49,196 cells, about 39,000 without buffers, against the planned 32,000, so we took the
+synthesis at 32 slots gave 49,196 cells, about 39,000 without buffers, against the planned 32,000, so the plan took the
 smallest accepted count, which saves about 1,450 cells and gives the sorter's compare path 0.35 ns more slack in the
 unit estimate (+0.41 against +0.07 ns). The placed count still stands above the plan (see Main risks). Each
 slot stores x, the closing bit, the aperture number and the row parity.
@@ -406,7 +406,7 @@ SRAM timing
 -----------
 
 The read data of a macro arrives late in the cycle, and the address and write data must be held long after the
-clock edge. Both come from the kit's Liberty tables. We read them at a clock slew of 0.15 ns, a data slew of 0.10 ns,
+clock edge. Both come from the kit's Liberty tables, read at a clock slew of 0.15 ns, a data slew of 0.10 ns,
 5 fF on the read data and 15 fF on the flop output that drives a macro pin. The spread is over rise and fall and over
 the pins of a bus.
 
@@ -469,7 +469,7 @@ the pins of a bus.
      - 0.32 to 0.38
 
 The setup of address and write data is negative (about -0.6 to -0.9 ns at slow), so those pins have time to spare.
-The flow turns the reset flops and the plain flops into sg13g2_sdfrbp_1 and sg13g2_sdfrbpq_1. We also list
+The flow turns the reset flops and the plain flops into sg13g2_sdfrbp_1 and sg13g2_sdfrbpq_1. The plan also lists
 sg13g2_sdfbbp_1.
 
 .. list-table:: Scan flops (clock slew 0.15 ns, data slew 0.08 ns, 15 fF)
@@ -506,10 +506,10 @@ derate, and the hold uncertainty is 0.05 ns. The slack is 0.37 - 1.01 - 0.05 = -
 pin is the address (0.38 ns) and the slack is 0.95 x 0.18 - 0.38 - 0.05 = -0.26 ns. About 530 macro inputs would need
 delay cells.
 
-**Clock advance.** We therefore clock the macros' clock pins ahead of the register tree by a, tapping them off the
+**Clock advance.** The macros' clock pins are therefore clocked ahead of the register tree by a, taken off the
 tree above the register leaves. Only the branches below the common point see OCV. If the macro branch below that point
 is about 0.3 ns (an estimate), the effective advance in a hold check is 0.95 (0.3 + a) - 1.05 x 0.3 = 0.95 a - 0.03.
-Clearing the worst pin at slow needs 0.95 a - 0.03 >= 0.69, so a >= 0.76 ns. We take a = 0.8 ns at slow.
+Clearing the worst pin at slow needs 0.95 a - 0.03 >= 0.69, so a >= 0.76 ns. The plan takes a = 0.8 ns at slow.
 
 - Slow: 0.95 x 0.8 - 0.03 = 0.73 ns effective, hold slack +0.04 ns on the write data of the 64-bit macros and
   +0.16 ns on the addresses.
@@ -521,7 +521,7 @@ Clearing the worst pin at slow needs 0.95 a - 0.03 >= 0.69, so a >= 0.76 ns. We 
   wire ahead of MEN and WEN at slow.
 
 A larger advance would take the same amount from every path into the macros, and it has to fit inside the register
-tree's insertion delay. We therefore take the smallest round figure that clears the worst pin at both corners. The
+tree's insertion delay. The plan therefore takes the smallest round figure that clears the worst pin at both corners. The
 clock tree script reports the advance at every macro clock pin, and each run record gives the slack on macro pins
 at slow and fast. Whatever hold remains after the advance is repaired with delay cells, which are counted in the cell
 area and in the channel density. All figures in this section rest on the kit's Liberty tables at the slews and loads
@@ -829,7 +829,7 @@ The origin in the table is the lower left corner of the macro as placed, in um f
      - MX
      - 419.95 x 136.97
 
-We place the macros by these rules:
+The macros are placed by these rules:
 
 - No macro is turned by 90 degrees. Turned, the SRAM's Metal4 supply stripes would run parallel to the Metal5
   straps and get no vias. Mirroring about x (MX) turns the pins to face north.
@@ -933,7 +933,7 @@ given in the ACE integration notes (150 um). Sign-off judges the drop at the typ
 
 - The power is an estimate until the workload's power run. At their Liberty access energies (about 36 pJ per read
   and 42 pJ per write for the 2P_512x32, 50 and 63 pJ for the 1P_256x64) the SRAMs come to about 28 mW at full
-  throughput, most of it in the edge banks. We take 22 mW for the cells, about 50 mW in all, so 42 mA at 1.20 V.
+  throughput, most of it in the edge banks. The plan takes 22 mW for the cells, about 50 mW in all, so 42 mA at 1.20 V.
 - The current density is 42 mA / 3.65 mm2 = 11.4 mA/mm2.
 - A TopMetal1 strap (0.021 ohm/sq, 2.2 um wide) between two feeds 150 um apart collects from a 75.6 um band. Its drop
   is 11.4e-9 A/um2 x 75.6 um x (0.021 / 2.2) ohm/um x 150^2 / 8 = 0.02 mV.
