@@ -121,19 +121,21 @@ power-sources-check:
 # ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
 # Three steps run at a time. The base's final database is written first, once. Its sign-off run (SIGNOFF_CPUS)
-# then runs beside both ECO rounds (cores 0-3 and 4-7), and the ECO sign-off runs follow it, so that no more than
-# two sign-off runs hold memory at once (three side by side were ended by the out-of-memory killer). Both ECO runs
-# side by side ended in route-12's make signoff, but two release runs side by side did not (see RELEASE), so this
-# pair has no margin. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+# then runs beside both ECO rounds (cores 0-3 and 4-7), and the ECO sign-off runs follow it one after the other on
+# every core, so that one sign-off run holds memory at a time: two ECO runs side by side passed once and were ended
+# by the out-of-memory killer once (12 GB resident each, with the layout checks beside them). The base's and ECO 1's
+# runs record their exit status instead of failing, so that the runs after them still start; the last lines of
+# make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 signoff:
-	rm -f build/signoff-base.status
+	rm -f build/signoff-base.status build/signoff-eco1.status
 	$(MAKE) -k -j 3 signoff-steps
 	test "$$(cat build/signoff-base.status)" = 0
+	test "$$(cat build/signoff-eco1.status)" = 0
 
 signoff-steps: $(SIGNOFF_STEPS)
 
@@ -170,10 +172,10 @@ signoff-eco2-round: signoff-final
 	$(MAKE) eco ECO=eco2
 
 signoff-eco1: signoff-eco1-round signoff-base
-	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-6
+	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-14; echo $$? > build/signoff-eco1.status
 
-signoff-eco2: signoff-eco2-round signoff-base
-	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=7-14
+signoff-eco2: signoff-eco2-round signoff-eco1
+	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=0-14
 
 signoff-views-eco1: signoff-eco1
 	$(MAKE) views VIEWS_SRC=eco1

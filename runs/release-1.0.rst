@@ -56,3 +56,20 @@ Notes that the release runs print, and what they leave out:
   by the project's scan shift check in make signoff.
 - IR drop is static, fed at the 490 points per net of signoff/ace.sources.toml.
 - Eight mutants survive, four of them in the control draw with no better test yet (README).
+
+Second make signoff on the tagged commit
+----------------------------------------
+
+``make signoff`` was run again in a fresh checkout of the tagged commit (aaded9d), with the same build folder, so
+that one make signoff of one commit stands behind the release. Every stage was reused by its content, the ECO
+copies were written again (their files had changed) and every ECO stage behind them was reused.
+
+- The base's whole sign-off run ended SIGNOFF PASS with 30 checks passed, and its recorded figures equal the
+  committed runs/signoff.csv.
+- ECO 1's whole sign-off run ended SIGNOFF PASS with 30 checks passed, and its recorded figures equal the
+  committed runs/signoff.csv as well.
+- ECO 2's sign-off run, beside ECO 1's, was ended by the kernel's out-of-memory killer (12.6 GB resident), so this
+  make signoff gives ECO 2 no verdict. Its release verdict stands on the first make signoff. make signoff now runs
+  the ECO sign-off runs one after the other; that order was not run before the landing point.
+- The project's own checks gave the same results as the first run: the ECO readiness check fails on its two misses,
+  every other check passes.

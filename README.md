@@ -103,9 +103,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
   repair give other results at another count). Three steps run at a time: once the base's final database is
   written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each (ECO_THREADS, kept in each
-  stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS); each ECO's sign-off run starts when
-  the base's has ended, ECO 1's on cores 0 to 6 and ECO 2's on cores 7 to 14, so that no more than two sign-off
-  runs hold memory at once.
+  stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS); the ECO sign-off runs follow the
+  base's, one after the other on every core, so that one sign-off run holds memory at a time (two side by side
+  were ended by the out-of-memory killer once).
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
