@@ -121,10 +121,10 @@ views-check:
 	$(call VIEWS_CHECK,$(VIEWS_DIR))
 
 # A fast model written with the slow corner loaded as well must fail the check. The other views are links to the
-# good ones.
+# good ones, so the good views are written and checked first (make signoff starts both under -j).
 VIEWS_BAD_DIR ?= build/views_bad
 
-views-check-bad:
+views-check-bad: views
 	rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
 	for file in $(VIEWS_FILES); do ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_BAD_DIR)/$$file; done
 	rm $(VIEWS_BAD_DIR)/ace_fast_1p32V_m40C.lib
