@@ -4,7 +4,25 @@ Release 1.0: the release runs of the base and both ECOs
 ``make signoff`` in a fresh checkout (started on commit 4502b13, with commit 0694e65's ECO fix stage taken in while
 the base's sign-off ran, see the README) built route-12, eco1-05 and eco2-04, recorded each whole sign-off run's
 figures in runs/signoff.csv, and wrote and checked the views of all three databases. The release runs then judged
-the same three databases with ``signoff run --release``, which compares every main figure with that record.
+the same three databases with ``signoff run --release``, which compares every main figure with that record. The
+release runs ran in the same checkout, at commit 0694e65, after the make signoff.
+
+Release 1.0 is not signed off. The specification signs the design off when one make signoff gives SIGNOFF PASS at
+every level and the project's own scripts pass. Each of the three sign-off runs passed, and so did every project
+script except the ECO readiness check, which misses utilization with both ECOs (48.59% against the specification's
+48%) and the plan's sorter density (68.0% against 60%). make signoff exits with that failed step. The block is not
+signed off until that utilization is met, or until three well-founded attempts have missed it and the miss is
+listed with its best figure and cause.
+
+==================  ================================  ==============================================
+database            whole sign-off run                release run
+==================  ================================  ==============================================
+route-12            commit 4502b13                    commit 0694e65
+eco1-05             commit 0694e65 (ECO stages)       commit 0694e65
+eco2-04             commit 0694e65 (ECO stages)       commit 0694e65
+==================  ================================  ==============================================
+
+Commits 4502b13 and 0694e65 differ only in flow_eco.mk, which the base's stages do not read.
 
 ==================  ===============  ==========================================  ========================
 configuration       database         release run                                 verdict
@@ -73,3 +91,22 @@ copies were written again (their files had changed) and every ECO stage behind t
   the ECO sign-off runs one after the other; that order was not run before the landing point.
 - The project's own checks gave the same results as the first run: the ECO readiness check fails on its two misses,
   every other check passes.
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff`` on commit bea57f2, in a fresh clone with an empty build folder, took 408 minutes. The base was
+rebuilt from synthesis to GDS and both ECOs were taken on it (90 added, 4 resized and 3 moved for ECO 1, 87
+added, 5 resized and 3 moved for ECO 2). The three whole sign-off runs each ended SIGNOFF PASS with 30 checks, and
+their recorded figures left runs/signoff.csv unchanged, so route-12, eco1-05 and eco2-04 repeat exactly from
+committed files. The ECO sign-off runs, one after the other, did not run out of memory. The scan, four-state,
+floorplan, IR feed point and views checks passed. The run's logs are not kept in the repository.
+
+Two steps failed:
+
+- The failing case of the views check ran beside ``make views`` under make signoff's ``-j 3``, with no
+  prerequisite between them. It linked the views before the mode SDCs were written, so its check failed on
+  "ace_func.sdc is missing" and "ace_shift.sdc is missing" in place of the planted clock-to-output fault, and its
+  grep for that fault failed. With earlier views in the build folder the race does not show. The failing case
+  now has the views as its prerequisite.
+- The ECO readiness check, on its two misses.

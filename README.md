@@ -11,29 +11,45 @@ SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input)
 *Route-12's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
 power grid left out. Written by `make units` (scripts/units_picture.py).*
 
-Release 1.0 (tag release-1.0). The base block is **signed off**. `make signoff` in a fresh checkout, whose build folder held the
-stages of earlier runs (each reused only where its inputs' content was unchanged), built route-12 and both ECOs
-with their views and ran the three whole sign-off runs. It was started on commit 4502b13; while the base's sign-off
-ran, commit 0694e65 (the ECO fix stage, flow_eco.mk only) was taken into that checkout, so the ECO steps, which make
-starts later as sub-makes, ran with it. The base's run ended SIGNOFF PASS with 30 checks passed, and `signoff run
---release` on the same database then passed 31, the record among them. Route-12 is route-11 with one more stage on
-the routed database, fix, which mended the last setup miss by ECO (runs/route-12.rst).
+Release 1.0 (tag release-1.0) is **not signed off**. The specification signs the design off when one `make signoff`
+gives SIGNOFF PASS at every level and the project's own scripts pass. In the make signoff behind release 1.0 the
+three whole sign-off runs (the base, route-12, and both ECOs, eco1-05 and eco2-04) each ended SIGNOFF PASS with 30
+checks, and `signoff run --release` then passed 31 on each database, the record among them. Every project script
+passed except the ECO readiness check, which misses the specification's utilization with both ECOs (48.59% against
+48%) and the plan's sorter density (68.0% against 60%). make signoff therefore exits with that failed step. Both
+misses stand in signoff/pending (project row eco_readiness). The block stays not signed off until utilization with
+both ECOs meets 48%, or until three well-founded attempts have missed it and the miss is listed with its best
+figure and cause. No attempt at it has been made yet.
 
-Both ECOs were taken to GDS on route-12's final database by the ECO stages (eco1-05 and eco2-04), each within the
-specification's size limits, with the base's ports, pins, pin order, outline and clock tree frozen. Each one's
-whole sign-off run in the same make signoff ended SIGNOFF PASS (30 checks, frozen and the ECO size goals among
-them), and so did its release run. ECO 1 still waits for the customer's approval; ECO 2 does not depend on it.
-
-make signoff exits with one failed step, the ECO readiness check: the plan's sorter density (68.0% against 60%) and
-utilization with both ECOs (48.59% against 48%) miss, and stand in signoff/pending (project row eco_readiness). The
-kit's extra DRC rules and its density rules were not run (see below). Every other step passed. Eight mutants
-survive the bench: four of the whole draw, for which the ACE plan (Verification) found no port sequence that shows
-a change, and four of the control draw (95, 99, 102 and 105), which were not studied and have no better test yet.
+Route-12 is route-11 with one more stage on the routed database, fix, which mended the last setup miss by ECO
+(runs/route-12.rst). Both ECOs were taken to GDS on route-12's final database by the ECO stages, each within the
+specification's size limits, with the base's ports, pins, pin order, outline and clock tree frozen. ECO 1 still
+waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
+were not run (see below). Eight mutants survive the bench: four of the whole draw, for which the ACE plan
+(Verification) found no port sequence that shows a change, and four of the control draw (95, 99, 102 and 105),
+which were not studied and have no better test yet.
 
 ## Targets and measured results
 
-Figures are sign-off's on route-12, eco1-05 and eco2-04 from that make signoff unless a run is named. Each ECO column is its own database, made from route-12's final
-database by the ECO stages.
+The figures come from one `make signoff` in a fresh checkout whose build folder held the stages of earlier runs,
+each reused only where its inputs' content was unchanged (runs/release-1.0.rst). It was started on commit 4502b13.
+While the base's sign-off ran, commit 0694e65 (the ECO fix stage, in flow_eco.mk only) was taken into that
+checkout, so the ECO steps, which make starts later as sub-makes, ran with it.
+
+- Base (route-12): stages and whole sign-off run from commit 4502b13, whose base flow is the same as 0694e65's.
+- ECO 1 (eco1-05) and ECO 2 (eco2-04): ECO stages and whole sign-off runs from commit 0694e65.
+- Release verdicts: `signoff run --release` on the same three databases, in the same checkout at commit 0694e65,
+  against the figures that the make signoff had recorded.
+- A second make signoff on the tagged commit aaded9d reused every stage and gave the base and ECO 1 SIGNOFF PASS
+  with recorded figures equal to runs/signoff.csv. ECO 2's run there was ended by the out-of-memory killer, so ECO
+  2's figures rest on the first make signoff alone.
+- A make signoff on commit bea57f2 from an empty build folder (408 minutes) rebuilt the base from synthesis and
+  both ECOs on it. Its three sign-off runs each ended SIGNOFF PASS with 30 checks and recorded figures equal to
+  runs/signoff.csv, so route-12, eco1-05 and eco2-04 repeat exactly. Two steps failed in it: the ECO readiness
+  check on its two misses, and the failing case of the views check, which raced the views that it links (a
+  prerequisite now orders them).
+
+Each ECO column is its own database, made from route-12's final database by the ECO stages.
 
 | target | specification | base (route-12) | ECO 1 (eco1-05) | ECO 2 (eco2-04) |
 |---|---|---|---|---|
@@ -126,8 +142,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   netlists, a Liberty model and a SPEF for each corner, and the mode SDCs (doc/integration.rst). `make views
   VIEWS_SRC=eco1` (or eco2) writes those of an ECO database into build/eco/eco1/views/, and `make handoff` those of
   all three. Each run ends with scripts/check_views.py (every file present and non-empty, ports alike in netlist,
-  abstract and models, clock to output in corner order), and `make views-check-bad` shows it failing on a fast
-  model written with the slow corner loaded too.
+  abstract and models, clock to output in corner order), and `make views-check-bad` writes and checks the
+  good views first and then shows the check failing on a fast model written with the slow corner loaded too.
 - `make units UNITS_ODB=... UNITS_RUN=...` reads a placed or routed database and writes the macro table, the
   standard cells by unit and the picture above (UNITS_PNG), in build/units/ by default.
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
