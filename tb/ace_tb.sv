@@ -750,8 +750,8 @@ module ace_tb;
     endtask
 
     // Assert the chosen resets at once, hold them for the given time and release them together. The host drops its
-    // queue, and after the release sends two Restart packets and the reload (every packet, or edge records and band
-    // starts only) with its band start held back. The first Restart is offered at the release, so that the first
+    // queue, and after the release sends two Restart packets and the reload (every packet, or every packet but the
+    // register writes) with its band start held back. The first Restart is offered at the release, so that the first
     // cycle after the reset sees an access.
     task automatic pulse_reset(bit core, bit pix, real length_ns, int reload);
         abort_packets();
@@ -761,7 +761,7 @@ module ace_tb;
         queue_restart();
         if (reload > 0) begin
             pkt_hold_band_start = 1'b1;
-            queue_packets(reload == 2 ? PACKETS_EDGES : PACKETS_ALL);
+            queue_packets(reload == 2 ? PACKETS_NO_REGISTERS : PACKETS_ALL);
         end
         release_resets(core, pix);
         offer_packet_now();
