@@ -1321,6 +1321,7 @@ module ace_tb;
         reset_in_edge_packet(1'b1, 1'b0);
         core_reset_in_register_write();
         core_reset_in_row();
+        reset_beat_window(1'b1, 1'b0);
     endtask
 
     // PIXEL RESET AGAINST PACKET WORDS
@@ -1465,6 +1466,7 @@ module ace_tb;
         pixel_reset_in_row();
         fresh_start();
         reset_in_edge_packet(1'b0, 1'b1);
+        reset_beat_window(1'b0, 1'b1);
     endtask
 
     // Both resets in mid-traffic, then a pixel reset swept across one beat's passage through the pixel FIFO
@@ -1531,6 +1533,83 @@ module ace_tb;
                 fail($sformatf("sweep %0d: sts_row %0d, %0d expected", k, sts_row, rows_before + case_rows));
             check_status(case_errors, $sformatf("pixel reset %0.1f ns after the beat was driven", offset));
         end
+        reset_beat_window(1'b1, 1'b1);
+    endtask
+
+    // PIXEL INPUT ACROSS A RESET
+    // With no band, no blob and no result, sts_busy is high only while the pixel FIFO holds a beat. A trial either
+    // offers beats from a few clk_pix edges before the assertion up to edge 2 after the release, none of which may
+    // be taken, or offers one beat at edge 4 after the release alone, which must be taken. In the first case the
+    // reset falls with beats in every cycle of their crossing through the pixel FIFO. Edges are counted from the
+    // change at the reset pin, and the pulse falls at a different point of the clk_pix cycle in each trial.
+    localparam int BEAT_WINDOW_TRIALS = 8;
+    localparam int BEAT_WINDOW_CYCLES = 24;
+
+    task automatic reset_beat_window(bit core, bit pix);
+        string label;
+        label = core ? (pix ? "both resets" : "core reset") : "pixel reset";
+        fresh_start();
+        for (int k = 0; k < BEAT_WINDOW_TRIALS; k++) begin
+            bit late_beat;
+            bit busy_seen;
+            bit fourth_edge_seen;
+            real phase;
+            late_beat = k[0];
+            phase = pix_period * (real'(k / 2) + real'(random_range(20, 980)) / 1000.0) / 4.0;
+            drain_packets(200, {label, " with beats: the Restart packets"});
+            repeat (8) @(posedge clk_core);
+            if (sts_busy)
+                fail($sformatf("%s with beats, trial %0d: sts_busy is high before the trial", label, k));
+
+            // Beats up to the assertion, or none. pix_valid changes at falling clk_pix edges, so that the rising edge
+            // at which a beat is offered does not depend on the order of events at that edge.
+            @(negedge clk_pix);
+            {pix_sof, pix_sol, pix_data} = make_beat(1'b1, 1'b0, {8{8'hFF}});
+            pix_valid = !late_beat;
+            repeat (3) @(posedge clk_pix);
+            #(phase);
+            pulse_reset(core, pix, RESET_MIN_NS, 0);
+
+            // Edges 1 to 4 after the release, and sts_busy from the release on
+            busy_seen = 1'b0;
+            fourth_edge_seen = 1'b0;
+            fork
+                begin
+                    repeat (2) @(posedge clk_pix);
+                    @(negedge clk_pix);
+                    pix_valid = 1'b0;
+                    @(posedge clk_pix);
+                    @(negedge clk_pix);
+                    pix_valid = late_beat;
+                    @(posedge clk_pix);
+                    fourth_edge_seen = 1'b1;
+                    @(negedge clk_pix);
+                    pix_valid = 1'b0;
+                end
+                begin
+                    int cycles;
+                    cycles = 0;
+                    while (cycles < BEAT_WINDOW_CYCLES) begin
+                        @(posedge clk_core);
+                        if (late_beat && !fourth_edge_seen) begin
+                            if (sts_busy)
+                                fail($sformatf("%s at %0.2f ns into a clk_pix cycle: sts_busy is high after the release before any beat was offered",
+                                               label, phase));
+                        end else begin
+                            busy_seen |= sts_busy;
+                            cycles++;
+                        end
+                    end
+                end
+            join
+            if (!late_beat && busy_seen)
+                fail($sformatf("%s at %0.2f ns into a clk_pix cycle: a beat offered during the reset or at edge 1 or 2 after its release was taken",
+                               label, phase));
+            if (late_beat && !busy_seen)
+                fail($sformatf("%s at %0.2f ns into a clk_pix cycle: the beat offered at clk_pix edge 4 after the release was not taken",
+                               label, phase));
+        end
+        $display("%s: %0d trials of beats across the reset", label, BEAT_WINDOW_TRIALS);
     endtask
 
     // Random res_ready with low stretches of up to one row, over the workload's first part
