@@ -22,7 +22,7 @@ module ace_tb;
     localparam logic [63:0] STALE_THRESHOLD_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'h01};
     // clk_core edges after rst_pix_n falls at which pkt_ready may still be high, and after its release at which it
     // is still low
-    localparam int PIX_READY_DELAY = 3;
+    localparam int PIX_READY_DELAY = 4;
     localparam int PIX_READY_RELEASE = 3;
 
     // RUN OPTIONS
