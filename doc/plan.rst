@@ -1016,7 +1016,7 @@ Main risks
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the
   throughput target.
 - An asynchronous reset in mid-access may violate the setup or hold of a macro's enable and corrupt the word being
-  accessed. The host reloads the edge records after a reset anyway, but nothing yet requires it to reload the
-  aperture records, so this stays open for the aperture memory.
+  accessed. ACE interface, Resets therefore has the host load the edge records of the band and the aperture records
+  that later results read again after either reset, and the bench's reloads carry both.
 - The frozen outline has no spare area. Route-06 fills 48.1% of the core routed, and 48.3% with the ECO allowance,
   against the 48% that the outline was derived for.
