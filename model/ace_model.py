@@ -505,6 +505,7 @@ class Blob:
     overlap: int = 0
     apertures: set = field(default_factory=set)
     last_row: int = 0
+    marked: bool = False  # next to a run dropped from labeling
 
     def add(self, other):
         self.area += other.area
@@ -513,6 +514,7 @@ class Blob:
         self.overlap += other.overlap
         self.apertures |= other.apertures
         self.last_row = max(self.last_row, other.last_row)
+        self.marked |= other.marked
 
 
 def result_record(blob, apertures):
@@ -543,8 +545,15 @@ def result_record(blob, apertures):
     return beat1 << 64 | beat0
 
 
+def marked_record(blob, apertures):
+    return result_record(blob, apertures) | int(blob.marked) << 19
+
+
 class Labeler:
-    def __init__(self):
+    """With pool set, a run that finds no label or no room in its row is dropped wherever the interface's holding
+    rules decide it, and decided is cleared where they leave it open."""
+
+    def __init__(self, pool=False):
         self.parent = {}
         self.blobs = {}  # root -> Blob
         self.previous = []  # (start, end, blob id) of the previous row
@@ -555,6 +564,25 @@ class Labeler:
         self.max_labels = 0
         self.max_runs = 0
         self.max_live = 0
+        self.pool = pool
+        self.decided = True
+        self.dropped = 0
+        self.lost_rows = []  # row of every merge that a label lost
+        self.closed = 0
+        self.drop_span = None  # columns from the first to the last dropped run of the previous row
+
+    def label_free(self):
+        """Whether a new run gets a label: True or False where the holding rules decide, None where it depends on
+        when results are formed. A label that lost a merge is held on its merge row and the next, and may be held
+        one row more. A closed blob's label may be held until its result is formed, which has no bound."""
+        recent = sum(1 for row in self.lost_rows if row >= self.row - 1)
+        older = sum(1 for row in self.lost_rows if row == self.row - ROW_RELEASE)
+        held = len(self.blobs) + recent
+        if held >= LABELS:
+            return False
+        if held + older + self.closed < LABELS:
+            return True
+        return None
 
     def find(self, i):
         while self.parent[i] != i:
@@ -566,7 +594,9 @@ class Labeler:
         runs = runs_of(lit)
         self.max_runs = max(self.max_runs, len(runs))
         previous = [] if frame_start else self.previous
+        above = None if frame_start else self.drop_span
         current = []
+        drops = []
         k = 0
 
         for start, end in runs:
@@ -578,10 +608,19 @@ class Labeler:
                 roots.add(self.find(previous[j][2]))
                 j += 1
 
+            if self.pool:
+                free = self.label_free() if not roots else True
+                if free is None:
+                    self.decided = False
+                if len(current) >= RUNS_PER_HALF or free is False:
+                    drops.append((start, end))
+                    continue
+
             e = expected[start:end + 1]
             features = Blob(area=end - start + 1, x_sum=(start + end) * (end - start + 1) // 2,
                             y_sum=y * (end - start + 1), overlap=int((e != 0).sum()),
-                            apertures=set(int(a) for a in np.unique(e) if a), last_row=y)
+                            apertures=set(int(a) for a in np.unique(e) if a), last_row=y,
+                            marked=above is not None and start <= above[1] and end >= above[0])
 
             if not roots:
                 root = self.next_id
@@ -597,8 +636,17 @@ class Labeler:
                     self.blobs[root].add(self.blobs[other])
                     del self.blobs[other]
                     self.labels[other][1] = self.row + ROW_RELEASE
+                    self.lost_rows.append(self.row)
                 self.blobs[root].add(features)
             current.append((start, end, root))
+
+        # Overflow marks on the row above
+        self.dropped += len(drops)
+        self.drop_span = (drops[0][0], drops[-1][1]) if drops else None
+        if drops:
+            for start, end, i in previous:
+                if start <= self.drop_span[1] and end >= self.drop_span[0]:
+                    self.blobs[self.find(i)].marked = True
 
         live = {self.find(i) for _, _, i in current}
         self.max_live = max(self.max_live, len(live))
@@ -614,6 +662,7 @@ class Labeler:
         self.results.append(self.blobs[root])
         del self.blobs[root]
         self.labels[root][1] = self.row + ROW_RELEASE
+        self.closed += 1
 
     def track_labels(self):
         held = sum(1 for _, (_, release) in self.labels.items() if release is None or release >= self.row)
@@ -625,7 +674,7 @@ class Outcome:
     results: list  # 128-bit records
     errors: int  # sts_err[6:0] at the end
     rows: int  # rows taken by the core
-    label_overflow: str  # "none", "possible" or "certain"
+    label_overflow: str  # "none", "modelled" (runs dropped as decided by the model), "possible" or "certain"
     blobs: int
     max_runs: int
     max_labels: int
@@ -743,6 +792,7 @@ def run(packet_words, pixel_words, host_rules=True):
     frame_map = []
     taken = 0
     labeler = Labeler()
+    pooled = Labeler(pool=True)
     worst_inactive = 0
     carry = None
 
@@ -791,6 +841,7 @@ def run(packet_words, pixel_words, host_rules=True):
         expected = expected_row(band_crossings(band["records"], band_row))
         frame_map.append(expected)
         labeler.take_row(lit, expected, frame_row, frame_start)
+        pooled.take_row(lit, expected, frame_row, frame_start)
 
         band_row += 1
         frame_row = (frame_row + 1) & 0xFFFF
@@ -800,7 +851,14 @@ def run(packet_words, pixel_words, host_rules=True):
         check_frame_numbers(frame_map, frame)
     results = [result_record(b, state["apertures"]) for b in labeler.results]
 
-    if labeler.max_runs > RUNS_PER_HALF or labeler.max_live > LABELS:
+    # Where the holding rules decide every label, the dropped runs and the marks are known exactly.
+    if pooled.decided and pooled.dropped:
+        results = [marked_record(b, state["apertures"]) for b in pooled.results]
+        label_overflow = "modelled"
+        errors |= ERR_LABEL
+    elif pooled.decided:
+        label_overflow = "none"
+    elif labeler.max_runs > RUNS_PER_HALF or labeler.max_live > LABELS:
         label_overflow = "certain"
         errors |= ERR_LABEL
     elif labeler.max_labels > LABELS:

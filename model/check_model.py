@@ -234,6 +234,32 @@ def check_band_rule():
                               1, carry=carry)[0][0] == limit
 
 
+# LABEL POOL
+
+def check_label_pool():
+    edges = [ace.Edge(0, 0, 1023, 1023, 0, 1)]
+
+    # 200 blobs of row 0 meet in pairs in row 1 and keep their 200 labels, and one more blob lies above the dropped
+    # span, so 55 of the 60 new runs of row 1 get a label. The last labelled one reaches into the span from row 2.
+    row0 = [span for k in range(100) for span in ((24 * k, 24 * k + 1), (24 * k + 12, 24 * k + 13))] + [(3400, 3405)]
+    row1 = [(24 * k, 24 * k + 13) for k in range(100)] + [(2500 + 16 * j, 2502 + 16 * j) for j in range(60)]
+    outcome = ace.run(simple_case(edges, 5, {}), pixel_rows([row0, row1, [(3364, 3384)], [], []]))
+    fields = [decode(r) for r in outcome.results]
+    assert outcome.label_overflow == "modelled" and outcome.errors == ace.ERR_LABEL
+    assert len(fields) == 100 + 55 + 1
+    assert sorted((f["area"], f["last_row"]) for f in fields if f["overflow"]) == [(6, 0), (24, 2)]
+
+    # a row with more than 256 runs keeps its first 256
+    outcome = ace.run(simple_case(edges, 2, {}), pixel_rows([[(12 * k, 12 * k + 2) for k in range(300)], []]))
+    assert outcome.label_overflow == "modelled" and outcome.errors == ace.ERR_LABEL
+    assert len(outcome.results) == 256 and not any(decode(r)["overflow"] for r in outcome.results)
+
+    # labels of closed blobs may still be held, so the model does not decide the new runs of row 2
+    dots = [(16 * k, 16 * k + 1) for k in range(200)]
+    outcome = ace.run(simple_case(edges, 4, {}), pixel_rows([dots, [], dots[:100], []]))
+    assert outcome.label_overflow == "possible" and outcome.errors == 0
+
+
 # STIMULUS THE MODEL REFUSES
 
 def refused(action):
@@ -273,7 +299,7 @@ def check_refusals():
 
 def main():
     checks = [check_edge_fields, check_stepping, check_expected_map, check_result, check_saturation,
-              check_blobs, check_packets, check_restart, check_band_rule, check_refusals]
+              check_blobs, check_label_pool, check_packets, check_restart, check_band_rule, check_refusals]
     for check in checks:
         check()
     print(f"model checks passed: {len(checks)}")

@@ -171,7 +171,7 @@ class Case:
         assert outcome.rows == self.rows, (self.name, outcome.rows)
         assert outcome.errors == errors, (self.name, hex(outcome.errors))
         if loose is None:
-            assert outcome.label_overflow == "none", (self.name, outcome.label_overflow)
+            assert outcome.label_overflow in ("none", "modelled"), (self.name, outcome.label_overflow)
         else:
             assert outcome.label_overflow == "certain", (self.name, outcome.label_overflow)
 
@@ -434,6 +434,41 @@ def labels():
         return 256 + 5, outcome.blobs
 
     return case.write(errors=ace.ERR_LABEL, loose=bounds)
+
+
+# LABEL POOL
+
+def label_pool():
+    """Labels run out in a row that still has room for runs. Row 0 starts 204 blobs, and row 1 joins 200 of them in
+    pairs, so the 100 labels that lost a merge are still held and 52 labels are free for the 70 new runs of row 1."""
+    case = Case("label_pool", rows=5, threshold=0x80, seed=25)
+    case.band(0, 5)
+    case.plan()
+
+    for k in range(100):
+        case.spot(0, 0, 28 * k, 28 * k + 3)
+        case.spot(0, 0, 28 * k + 14, 28 * k + 17)
+        case.spot(1, 1, 28 * k, 28 * k + 17)
+
+    # The first 52 new runs take the free labels, and the 18 after them, from x = 3,648 to 3,923, are dropped.
+    for j in range(70):
+        case.spot(1, 1, 2816 + 16 * j, 2819 + 16 * j)
+
+    # Blobs beside the dropped span: one above it, one that reaches into it from the row below, and one that ends
+    # in the column before it and carries no mark. A blob far right of the span closes with the one above it.
+    case.spot(0, 0, 3800, 3805)
+    case.spot(0, 1, 3960, 3963)
+    case.spot(2, 2, 3900, 3963)
+    case.spot(0, 1, 3640, 3643)
+    case.spot(2, 2, 3638, 3647)
+    case.spot(0, 0, 4040, 4043)
+
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 100 + 52 + 4
+    assert sorted(f for f in fields if f[1]) == [(6, 1, 0), (72, 1, 2)]
+    assert (18, 0, 2) in fields and (4, 0, 0) in fields
+    return outcome
 
 
 # BANDS
@@ -784,8 +819,8 @@ def aperture_bands():
 
 
 def main():
-    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, held_close, early_close, webs,
-                  inactive, inactive_over, tie_order, aperture_bands):
+    for build in (workload, lane_hang, u_merge, labels, label_pool, bands, errors, latency, held_close, early_close,
+                  webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
 
 

@@ -1717,6 +1717,7 @@ module ace_tb;
                 names.push_back("inactive");
                 names.push_back("inactive_over");
             end
+            "labels": names.push_back("label_pool");
             "bands": names.push_back("aperture_bands");
             "latency": begin
                 names.push_back("held_close");
