@@ -471,6 +471,52 @@ def label_pool():
     return outcome
 
 
+def densest_stretch(lit):
+    """Most runs per group of eight pixels over any stretch of two groups or more, a run counted in the group of its
+    last pixel. Every run is counted, so this bounds the labelling runs of the rate rule."""
+    groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
+    for _, end in ace.runs_of(lit):
+        groups[end // 8] += 1
+    sums = np.concatenate(([0], np.cumsum(groups)))
+    return max((sums[n:] - sums[:-n]).max() / n for n in range(2, len(groups) + 1))
+
+
+def label_pool_lone():
+    """Labels run out at the right end of a row, and a lone blob closes at that row end. Every row holds one run in
+    two groups at most, within the rate rule of the pixel path."""
+    case = Case("label_pool_lone", rows=5, threshold=0x80, seed=26)
+    case.band(0, 5)
+    case.plan()
+
+    # Each 128-pixel cell starts four blobs in row 0. Row 1 joins them in pairs and starts two more, and row 2 joins
+    # each new blob to its right neighbour and starts two more again. The 64 labels that lost a merge in row 1 are
+    # still held in row 2, so its last new run, at x = 4,068, takes the 256th label.
+    for cell in range(32):
+        left = 128 * cell
+        for offset in (0, 32, 64, 96):
+            case.spot(0, 0, left + offset, left + offset + 3)
+        case.spot(1, 1, left, left + 35)
+        case.spot(1, 1, left + 52, left + 55)
+        case.spot(1, 1, left + 64, left + 99)
+        case.spot(1, 1, left + 116, left + 119)
+        case.spot(2, 2, left + 36, left + 39)
+        case.spot(2, 2, left + 52, left + 67)
+        case.spot(2, 2, left + 100, left + 103)
+        if cell < 31:
+            case.spot(2, 2, left + 116, left + 131)
+    case.spot(2, 2, 0, 3)
+
+    # The run at x = 4,088 finds no label. The blob at x = 4,084 has no run in row 2 and closes alone.
+    case.spot(2, 2, 4088, 4091)
+
+    assert max(densest_stretch(row) for row in case.lit) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 129 and not any(f[1] for f in fields)
+    assert [f for f in fields if f[2] == 1] == [(4, 0, 1)]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -819,8 +865,8 @@ def aperture_bands():
 
 
 def main():
-    for build in (workload, lane_hang, u_merge, labels, label_pool, bands, errors, latency, held_close, early_close,
-                  webs, inactive, inactive_over, tie_order, aperture_bands):
+    for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, bands, errors, latency,
+                  held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
 
 

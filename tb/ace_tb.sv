@@ -1694,7 +1694,7 @@ module ace_tb;
     task automatic test_case();
         bit timed;
         timed = frames == 1 && case_flags[0];
-        row_delay_check = case_name == "u_merge" || case_name == "latency";
+        row_delay_check = case_name == "u_merge" || case_name == "latency" || case_name == "label_pool_lone";
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
