@@ -517,6 +517,52 @@ def label_pool_lone():
     return outcome
 
 
+def stretch_excess(lit):
+    """Most runs in any stretch of G groups of eight pixels less 0.7 G, a run counted in the group of its last pixel.
+    The rate rule of the pixel path allows 20. Every run is counted, so this bounds the labelling runs."""
+    groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
+    for _, end in ace.runs_of(lit):
+        groups[end // 8] += 1
+    sums = np.concatenate(([0], np.cumsum(groups)))
+    return max((sums[n:] - sums[:-n]).max() - 0.7 * n for n in range(1, len(groups) + 1))
+
+
+def label_pool_rows():
+    """Labels run out at the right end of a row, and the two rows after it continue every blob, so the core must keep
+    up with 129 labelling runs a row right behind a row end with a dropped run. No blob closes before the dark last
+    row."""
+    case = Case("label_pool_rows", rows=6, threshold=0x80, seed=27)
+    case.band(0, 6)
+    case.plan()
+
+    # Rows 0 to 2 are those of label_pool_lone, except that the blob at x = 4,084 goes on in row 2 and the run
+    # that finds no label moves to x = 4,090. Rows 3 and 4 repeat row 2 without that run.
+    for cell in range(32):
+        left = 128 * cell
+        for offset in (0, 32, 64, 96):
+            case.spot(0, 0, left + offset, left + offset + 3)
+        case.spot(1, 1, left, left + 35)
+        case.spot(1, 1, left + 52, left + 55)
+        case.spot(1, 1, left + 64, left + 99)
+        case.spot(1, 1, left + 116, left + 119)
+        case.spot(2, 4, left + 36, left + 39)
+        case.spot(2, 4, left + 52, left + 67)
+        case.spot(2, 4, left + 100, left + 103)
+        case.spot(2, 4, left + 116, left + 131 if cell < 31 else left + 119)
+    case.spot(2, 4, 0, 3)
+    case.spot(2, 2, 4090, 4093)
+
+    # The blob at x = 4,084 reaches into the dropped run's columns from the row below and alone carries the mark.
+    case.spot(3, 4, 4088, 4091)
+
+    assert max(stretch_excess(row) for row in case.lit) <= 20
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 129 and all(f[2] == 4 for f in fields)
+    assert [f for f in fields if f[1]] == [(24, 1, 4)]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -865,8 +911,8 @@ def aperture_bands():
 
 
 def main():
-    for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, bands, errors, latency,
-                  held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
+    for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, label_pool_rows, bands, errors,
+                  latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
 
 

@@ -1783,6 +1783,7 @@ module ace_tb;
                 test_row_end_merge();
             end
             "lane_hang", "labels", "bands", "latency", "webs": test_case();
+            "label_pool", "label_pool_lone", "label_pool_rows": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
