@@ -1,21 +1,29 @@
 #!/usr/bin/env bash
-# Lone-result latency in the testbench on the RTL, for case $1 (label_pool_lone by default).
-set -euo pipefail
+# Label overflow cases in the testbench on the RTL, each case as a test of its own (label_pool_lone and
+# label_pool_rows by default).
+set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-fail() {
+cases=("$@")
+if [ ${#cases[@]} -eq 0 ]; then
+    cases=(label_pool_lone label_pool_rows)
+fi
+
+out=build/label_overflow
+mkdir -p "$out"
+
+# A failed build fails every case.
+fail_all() {
     echo "$1"
-    echo "LATENCY FAIL"
+    for case in "${cases[@]}"; do
+        echo "LABEL OVERFLOW FAIL $case"
+    done
     exit 1
 }
 
-case=${1:-label_pool_lone}
-out=build/latency
-mkdir -p "$out"
-test -f "tests/cases/$case/meta.hex" || fail "no case tests/cases/$case"
-test -n "${PDK_ROOT:-}" || fail "PDK_ROOT is not set"
-verilator --version 2>/dev/null | grep -q '^Verilator 5\.' || fail "Verilator 5 is not installed"
-
+# BUILD
+test -n "${PDK_ROOT:-}" || fail_all "PDK_ROOT is not set"
+verilator --version 2>/dev/null | grep -q '^Verilator 5\.' || fail_all "Verilator 5 is not installed"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -23,15 +31,46 @@ models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-timeout 600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+rm -f "$out/obj/bench"
+timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique \
-    -j 3 -CFLAGS -O1 --Mdir "$out/obj" --top-module ace_tb -o bench -Itb -Irtl $models $files \
-    > "$out/build.log" 2>&1 || { tail -5 "$out/build.log"; fail "build failed"; }
+    -j "$(nproc)" -CFLAGS -O1 --Mdir "$out/obj" --top-module ace_tb -o bench -Itb -Irtl $models $files \
+    > "$out/build.log" 2>&1 || { tail -5 "$out/build.log"; fail_all "build failed, log in $out/build.log"; }
+test -x "$out/obj/bench" || fail_all "no bench in $out/obj"
 
-# The latency test takes held_close and early_close after the named case, and times their lone results as well.
-timeout 300 "$out/obj/bench" +verilator+seed+1 +test=latency +case="$case" +period_ns=8.695 \
-    > "$out/$case.log" 2>&1 || true
-{ grep -v '^- \|^$' "$out/$case.log" || true; } | tail -8
-grep -q '^BENCH PASS$' "$out/$case.log" || fail "no BENCH PASS in $out/$case.log"
-echo "LATENCY PASS"
+# CASES
+# The testbench takes each label pool case as a test of the same name and runs no further case after it. A case
+# passes only when the bench exits by itself with status 0, loads that case alone, prints no BENCH FAIL and ends
+# with BENCH PASS, so a watchdog stop, a crash or a time-out fails.
+limit=${BENCH_TIMEOUT:-120}
+status=0
+for case in "${cases[@]}"; do
+    log=$out/$case.log
+    if [ ! -f "tests/cases/$case/meta.hex" ]; then
+        echo "no case tests/cases/$case"
+        echo "LABEL OVERFLOW FAIL $case"
+        status=1
+        continue
+    fi
+    rc=0
+    timeout -k 10 "$limit" "$out/obj/bench" +verilator+seed+1 +test="$case" +period_ns=8.695 > "$log" 2>&1 || rc=$?
+    { grep -v '^- \|^$' "$log" || true; } | tail -8
+    last=$({ grep -v '^- \|^$' "$log" || true; } | tail -1)
+    loaded=$(grep -o '^case [^ ]*:' "$log" | tr '\n' ' ')
+    if [ "$rc" -eq 124 ] || [ "$rc" -eq 137 ]; then
+        echo "time-out after $limit s"
+    elif [ "$rc" -ne 0 ]; then
+        echo "bench exit status $rc"
+    fi
+    if [ -n "$loaded" ] && [ "$loaded" != "case $case: " ]; then
+        echo "cases loaded: $loaded"
+    fi
+    if [ "$rc" -eq 0 ] && [ "$loaded" = "case $case: " ] && [ "$last" = "BENCH PASS" ] \
+        && ! grep -q '^BENCH FAIL' "$log"; then
+        echo "LABEL OVERFLOW PASS $case"
+    else
+        echo "LABEL OVERFLOW FAIL $case"
+        status=1
+    fi
+done
+exit $status
