@@ -530,13 +530,14 @@ def stretch_excess(lit):
 def label_pool_rows():
     """Labels run out at the right end of a row, and the two rows after it continue every blob, so the core must keep
     up with 129 labelling runs a row right behind a row end with a dropped run. No blob closes before the dark last
-    row."""
+    row. Every row holds the rate rule of the pixel path in any stretch of two groups or more."""
     case = Case("label_pool_rows", rows=6, threshold=0x80, seed=27)
     case.band(0, 6)
     case.plan()
 
-    # Rows 0 to 2 are those of label_pool_lone, except that the blob at x = 4,084 goes on in row 2 and the run
-    # that finds no label moves to x = 4,090. Rows 3 and 4 repeat row 2 without that run.
+    # Rows 0 to 2 are those of label_pool_lone, except that the blob at x = 4,084 goes on in row 2 and the last cell
+    # starts a third blob there at x = 4,016. The new run at x = 4,068 is then the 65th of row 2 and finds no label.
+    # Rows 3 and 4 repeat row 2 without that run.
     for cell in range(32):
         left = 128 * cell
         for offset in (0, 32, 64, 96):
@@ -547,19 +548,20 @@ def label_pool_rows():
         case.spot(1, 1, left + 116, left + 119)
         case.spot(2, 4, left + 36, left + 39)
         case.spot(2, 4, left + 52, left + 67)
-        case.spot(2, 4, left + 100, left + 103)
+        case.spot(2, 4 if cell < 31 else 2, left + 100, left + 103)
         case.spot(2, 4, left + 116, left + 131 if cell < 31 else left + 119)
     case.spot(2, 4, 0, 3)
-    case.spot(2, 2, 4090, 4093)
+    case.spot(2, 4, 4016, 4018)
 
     # The blob at x = 4,084 reaches into the dropped run's columns from the row below and alone carries the mark.
-    case.spot(3, 4, 4088, 4091)
+    case.spot(3, 4, 4068, 4083)
 
     assert max(stretch_excess(row) for row in case.lit) <= 20
+    assert max(densest_stretch(row) for row in case.lit) <= 0.7
     outcome = case.write(errors=ace.ERR_LABEL)
     fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
     assert len(fields) == 129 and all(f[2] == 4 for f in fields)
-    assert [f for f in fields if f[1]] == [(24, 1, 4)]
+    assert [f for f in fields if f[1]] == [(48, 1, 4)]
     return outcome
 
 
