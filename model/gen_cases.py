@@ -171,7 +171,7 @@ class Case:
         assert outcome.rows == self.rows, (self.name, outcome.rows)
         assert outcome.errors == errors, (self.name, hex(outcome.errors))
         if loose is None:
-            assert outcome.label_overflow == "none", (self.name, outcome.label_overflow)
+            assert outcome.label_overflow in ("none", "modelled"), (self.name, outcome.label_overflow)
         else:
             assert outcome.label_overflow == "certain", (self.name, outcome.label_overflow)
 
@@ -434,6 +434,135 @@ def labels():
         return 256 + 5, outcome.blobs
 
     return case.write(errors=ace.ERR_LABEL, loose=bounds)
+
+
+# LABEL POOL
+
+def label_pool():
+    """Labels run out in a row that still has room for runs. Row 0 starts 204 blobs, and row 1 joins 200 of them in
+    pairs, so the 100 labels that lost a merge are still held and 52 labels are free for the 70 new runs of row 1."""
+    case = Case("label_pool", rows=5, threshold=0x80, seed=25)
+    case.band(0, 5)
+    case.plan()
+
+    for k in range(100):
+        case.spot(0, 0, 28 * k, 28 * k + 3)
+        case.spot(0, 0, 28 * k + 14, 28 * k + 17)
+        case.spot(1, 1, 28 * k, 28 * k + 17)
+
+    # The first 52 new runs take the free labels, and the 18 after them, from x = 3,648 to 3,923, are dropped.
+    for j in range(70):
+        case.spot(1, 1, 2816 + 16 * j, 2819 + 16 * j)
+
+    # Blobs beside the dropped span: one above it, one that reaches into it from the row below, and one that ends
+    # in the column before it and carries no mark. A blob far right of the span closes with the one above it.
+    case.spot(0, 0, 3800, 3805)
+    case.spot(0, 1, 3960, 3963)
+    case.spot(2, 2, 3900, 3963)
+    case.spot(0, 1, 3640, 3643)
+    case.spot(2, 2, 3638, 3647)
+    case.spot(0, 0, 4040, 4043)
+
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 100 + 52 + 4
+    assert sorted(f for f in fields if f[1]) == [(6, 1, 0), (72, 1, 2)]
+    assert (18, 0, 2) in fields and (4, 0, 0) in fields
+    return outcome
+
+
+def densest_stretch(lit):
+    """Most runs per group of eight pixels over any stretch of two groups or more, a run counted in the group of its
+    last pixel. Every run is counted, so this bounds the labelling runs of the rate rule."""
+    groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
+    for _, end in ace.runs_of(lit):
+        groups[end // 8] += 1
+    sums = np.concatenate(([0], np.cumsum(groups)))
+    return max((sums[n:] - sums[:-n]).max() / n for n in range(2, len(groups) + 1))
+
+
+def label_pool_lone():
+    """Labels run out at the right end of a row, and a lone blob closes at that row end. Every row holds one run in
+    two groups at most, within the rate rule of the pixel path."""
+    case = Case("label_pool_lone", rows=5, threshold=0x80, seed=26)
+    case.band(0, 5)
+    case.plan()
+
+    # Each 128-pixel cell starts four blobs in row 0. Row 1 joins them in pairs and starts two more, and row 2 joins
+    # each new blob to its right neighbour and starts two more again. The 64 labels that lost a merge in row 1 are
+    # still held in row 2, so its last new run, at x = 4,068, takes the 256th label.
+    for cell in range(32):
+        left = 128 * cell
+        for offset in (0, 32, 64, 96):
+            case.spot(0, 0, left + offset, left + offset + 3)
+        case.spot(1, 1, left, left + 35)
+        case.spot(1, 1, left + 52, left + 55)
+        case.spot(1, 1, left + 64, left + 99)
+        case.spot(1, 1, left + 116, left + 119)
+        case.spot(2, 2, left + 36, left + 39)
+        case.spot(2, 2, left + 52, left + 67)
+        case.spot(2, 2, left + 100, left + 103)
+        if cell < 31:
+            case.spot(2, 2, left + 116, left + 131)
+    case.spot(2, 2, 0, 3)
+
+    # The run at x = 4,088 finds no label. The blob at x = 4,084 has no run in row 2 and closes alone.
+    case.spot(2, 2, 4088, 4091)
+
+    assert max(densest_stretch(row) for row in case.lit) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 129 and not any(f[1] for f in fields)
+    assert [f for f in fields if f[2] == 1] == [(4, 0, 1)]
+    return outcome
+
+
+def stretch_excess(lit):
+    """Most runs in any stretch of G groups of eight pixels less 0.7 G, a run counted in the group of its last pixel.
+    The rate rule of the pixel path allows 20. Every run is counted, so this bounds the labelling runs."""
+    groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
+    for _, end in ace.runs_of(lit):
+        groups[end // 8] += 1
+    sums = np.concatenate(([0], np.cumsum(groups)))
+    return max((sums[n:] - sums[:-n]).max() - 0.7 * n for n in range(1, len(groups) + 1))
+
+
+def label_pool_rows():
+    """Labels run out at the right end of a row, and the two rows after it continue every blob, so the core must keep
+    up with 129 labelling runs a row right behind a row end with a dropped run. No blob closes before the dark last
+    row. Every row holds the rate rule of the pixel path in any stretch of two groups or more."""
+    case = Case("label_pool_rows", rows=6, threshold=0x80, seed=27)
+    case.band(0, 6)
+    case.plan()
+
+    # Rows 0 to 2 are those of label_pool_lone, except that the blob at x = 4,084 goes on in row 2 and the last cell
+    # starts a third blob there at x = 4,016. The new run at x = 4,068 is then the 65th of row 2 and finds no label.
+    # Rows 3 and 4 repeat row 2 without that run.
+    for cell in range(32):
+        left = 128 * cell
+        for offset in (0, 32, 64, 96):
+            case.spot(0, 0, left + offset, left + offset + 3)
+        case.spot(1, 1, left, left + 35)
+        case.spot(1, 1, left + 52, left + 55)
+        case.spot(1, 1, left + 64, left + 99)
+        case.spot(1, 1, left + 116, left + 119)
+        case.spot(2, 4, left + 36, left + 39)
+        case.spot(2, 4, left + 52, left + 67)
+        case.spot(2, 4 if cell < 31 else 2, left + 100, left + 103)
+        case.spot(2, 4, left + 116, left + 131 if cell < 31 else left + 119)
+    case.spot(2, 4, 0, 3)
+    case.spot(2, 4, 4016, 4018)
+
+    # The blob at x = 4,084 reaches into the dropped run's columns from the row below and alone carries the mark.
+    case.spot(3, 4, 4068, 4083)
+
+    assert max(stretch_excess(row) for row in case.lit) <= 20
+    assert max(densest_stretch(row) for row in case.lit) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 129 and all(f[2] == 4 for f in fields)
+    assert [f for f in fields if f[1]] == [(48, 1, 4)]
+    return outcome
 
 
 # BANDS
@@ -784,8 +913,8 @@ def aperture_bands():
 
 
 def main():
-    for build in (workload, lane_hang, u_merge, labels, bands, errors, latency, held_close, early_close, webs,
-                  inactive, inactive_over, tie_order, aperture_bands):
+    for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, label_pool_rows, bands, errors,
+                  latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
 
 

@@ -1773,7 +1773,7 @@ module ace_tb;
     task automatic test_case();
         bit timed;
         timed = frames == 1 && case_flags[0];
-        row_delay_check = case_name == "u_merge" || case_name == "latency";
+        row_delay_check = case_name == "u_merge" || case_name == "latency" || case_name == "label_pool_lone";
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
@@ -1796,6 +1796,7 @@ module ace_tb;
                 names.push_back("inactive");
                 names.push_back("inactive_over");
             end
+            "labels": names.push_back("label_pool");
             "bands": names.push_back("aperture_bands");
             "latency": begin
                 names.push_back("held_close");
@@ -1861,6 +1862,7 @@ module ace_tb;
                 test_row_end_merge();
             end
             "lane_hang", "labels", "bands", "latency", "webs": test_case();
+            "label_pool", "label_pool_lone", "label_pool_rows": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
