@@ -1787,8 +1787,8 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // aperture numbering across bands after bands, the held and early closes after latency, and the tie order at one
-    // pixel after webs
+    // label pool after labels, the aperture numbering across bands after bands, the held and early closes after
+    // latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
