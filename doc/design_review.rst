@@ -8,6 +8,9 @@ Each is fixed in the ACE plan or kept on purpose, and each names the testbench r
 A second reading of the plan against the requirements gave findings 14 to 18. Each was first shown by a directed run
 or check on the design as it stood, and all five held.
 
+Findings 19 and 20 came from the bench cases written for the mutants that survived release 1.0. Both stand on the
+RTL and have no fix yet.
+
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
 
@@ -78,8 +81,10 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - Labels are released when blob_match has read the closed record, merged ones after two row swaps. A run that
        finds no label or no room is dropped from labeling, affected results carry the overflow mark, the label
        overflow error is set, and the pixel path never stalls. The interface states how long res_ready may stay low.
-     - labels (label exhaustion and a full row half) and backpressure, against the model's marked results
-     - route-12 sign-off: labels and backpressure pass
+     - labels (label exhaustion and a full row half) with the label_pool case (the pool runs out in a row that
+       has room for runs, with merge losers held), and backpressure, against the model's marked results
+     - mutants-01: labels with label_pool and backpressure pass. The label pool cases outside the bench miss
+       (findings 19 and 20)
    * - 8
      - Blobs touching apertures 5, 6, 6 and 5, 6, 7 look the same when only the first aperture is stored, and a run
        torn along a web never records its second aperture. ECO 2 cannot be built on three reserved bits.
@@ -126,7 +131,8 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        aperture read runs, and the find depth is bounded at closure. The plan counts the cycles, and the limits hold
        a goal of at most 24 on bench_result_latency.
      - latency (a dense row end with a lone closing blob) and the result_latency figure of the workload
-     - route-12 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 4 of 4 items)
+     - route-12 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 4 of 4 items). After a
+       row that drops a run the bound is missed (finding 19)
    * - 13
      - The cell ceiling in the limits is 64,000, twice the planned size, so a netlist of 96,000 cells would pass it.
      - not serious, no change
@@ -187,6 +193,24 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        assertion) and reset_pix at 12 phases before clk_core edges. The FIFO's reset order is checked by its unit
        bench only, which signoff does not run
      - route-12 sign-off: the bench's port check and reset_pix pass. No run covers the FIFO's reset order
+   * - 19
+     - Labels run out within every rule of the interface (label_pool_lone: 64 merge losers held, one run of the row
+       dropped) and a lone blob closes at the end of that row. Its result leaves 225 core cycles after the row
+       update, against 24, because run_label walks the runs of the row above for overflow marks before its row
+       swap, about 1.56 cycles a run, and the latency budget does not count that walk.
+     - serious
+     - None yet. A walk over only the runs that overlap the dropped span would shorten it. The miss stands in
+       signoff/pending (label_overflow).
+     - label_pool_lone in make label-overflow, outside the sign-off bench
+     - mutants-01 record: make label-overflow fails on it (225 cycles)
+   * - 20
+     - The same walk after a row that drops a run, followed by two rows of 129 continuing runs (label_pool_rows),
+       puts the core behind the sensor. The pixel FIFO overflows in row 3 and sets its error, and results are lost,
+       although every row is within the rate rule. The feature-port bound of the plan does not count the walk.
+     - serious
+     - None yet, as for finding 19 (signoff/pending, label_overflow).
+     - label_pool_rows in make label-overflow, outside the sign-off bench
+     - mutants-01 record: make label-overflow fails on it (sts_err 0x43, 115 of 129 results)
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

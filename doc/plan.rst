@@ -952,21 +952,94 @@ Verification
 ------------
 
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
-reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. In the
-signoff bench run of release 1.0 (route-12) all twelve pass, with row_cycles 512 and result_latency 22. Coverage
-reaches 99.0% of the lines and 98.3% of the branches. The mutants check caught 26 of 30 mutants over all modules
-and 16 of 20 in control logic. For the four survivors over all modules no port sequence was found that shows a
-change:
+reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
+runs take further cases after their own, among them label_pool after labels. In run mutants-01 all twelve pass, with
+row_cycles 512 and result_latency 22. Coverage reaches 99.2% of the lines and 98.4% of the branches. The
+mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic.
 
-- the divider's running flag without its reset drops on the first clock after the release, while blob_match is idle
-- the aperture macro on an inverted clock differs only when a reset lands in the second half of a cycle with a write
-  pending, which ACE interface, Resets already leaves to the host's reload
-- a second synchronizer stage of the read pointer without its reset is stale for one pixel cycle while the write
-  pointer is 0, so full cannot change
-- a feature macro read-enabled on writes changes its read register only after the one cycle in which it is used
+**Mutants caught by new tests.** Two survivors of release 1.0's control draw now fail the bench.
 
-The control draw's survivors 95, 99, 102 and 105 were not studied, and none has a better test yet: this is an open
-weakness of the bench, not a result.
+- Survivor 95 makes the free-label picker report a free label when none is free. In label_pool, row 0 starts 204
+  blobs and row 1 joins 200 of them in pairs, so the 100 labels that lost a merge stay held (ACE interface, Result
+  back-pressure) and 18 of the 70 new runs of row 1 find no label. We check that exactly those runs are dropped,
+  that sts_err shows the label overflow alone, and that the overflow mark is on exactly the blobs with a run over
+  the dropped span in the row above or below (ACE interface, Errors). On the mutant the labels run stops at its
+  watchdog with results missing.
+- Survivor 105 leaves the pixel input's valid register out of the reset. reset_core, reset_pix and reset_both each
+  end with eight trials of their own reset at the minimum length, at four points of the clk_pix cycle, with no
+  band, blob or result, so that sts_busy shows a beat in the pixel FIFO. Beats offered from three clk_pix edges
+  before the assertion up to edge 2 after the release must not be taken, and a lone beat offered at edge 4 must be
+  (ACE interface, Resets). Edge 3, which the interface leaves open, is not tested. On the mutant the beat of the
+  last edge in reset is taken.
+
+**Survivors with no port sequence.** For the six other survivors we ran the three reset runs with seeds 1 to 5 and
+directed resets against each mutant in a scratch copy of the bench, not kept, which compared every port output with
+the design's cycle by cycle. No output changed.
+
+- Survivor 2, the divider's running flag without its reset. blob_match's path reset spans at least two clk_core
+  edges after any reset pulse, and the step count resets to 0, so the flag clears at the first of them. The one
+  extra quotient step that it allows is overwritten by the next start. We tried core, pixel and both resets at
+  eight points of the cycle in the first, fourth and seventh cycle of a division (72 trials).
+- Survivor 19, the aperture macro on the falling clock edge. Its pins come from registers, so each access takes
+  place half a cycle early with the same outcome. Only a core reset asserted in the second half of a cycle with an
+  aperture write pending makes a difference, since the mutant has then written the word and the design drops it
+  with the other words in flight. A pixel reset reaches blob_match at a clk_core edge and cannot do this. With the
+  host's reload, 96 trials (each reset at eight points of the cycle, during the third and fifth aperture writes of
+  u_merge and its first and third aperture reads) changed no output. When the host reloads only the edge records, a
+  core reset late in the cycle of the last aperture write gives two wrong results on the design and none on the
+  mutant. ACE interface, Resets forbids that sequence, because after either reset the host loads the aperture
+  records that later results read again. The content of an aperture word whose write a reset cut is left open.
+- Survivor 21, the second synchronizer stage of the read pointer without its reset. The write side is held in
+  reset over at least two clk_pix edges, and the first of them clears this stage from its reset first stage. Until
+  then the write pointer is 0 and the pointer bits that decide full are 0, so full stays low. We tried the pixel
+  reset swept across a beat's crossing, each reset with beats in every cycle of the crossing, and 72 resets at eight
+  points of the clk_pix cycle while the stage held 1.
+- Survivor 22, a feature macro read-enabled on writes. The written word reaches the read register one cycle after
+  the write. Every feature read is used two cycles after it is issued, and the earliest write on the single port
+  comes in the next cycle, so that word arrives one cycle after the read data has been used. The workload has 3,452
+  reads followed by a write in the next cycle and 1,112 writes followed by a read, and 96 resets during feature
+  writes and reads changed no output.
+- Survivor 99, a previous-row buffer entry that keeps its resolved flag when it is loaded. `make proof`
+  (tests/formal/run.sh) proves by k-induction at depth 4, on run_label alone with every input and all memory read
+  data free, that no entry is loaded while its resolved flag is set, the only case in which the mutant changes
+  entry_resolved. Six invariants of the buffer carry the induction. The proof fails on a copy with the pop's clear
+  of the resolved flag removed. The mutants check's own proof does not decide within its time, so 99 stays on its
+  list of survivors.
+- Survivor 102, the stored-close issue register of run_label without its reset. run_label's path reset also spans at
+  least two clk_core edges, and the register takes the stored-close issue, which is 0 while the pick register is in
+  reset, so the first edge clears it. We tried each reset at eight points of the cycle while the register was high,
+  during the first three stored closes of u_merge (72 trials). Only a 2 ns core pulse with test_mode high, which
+  bypasses the synchronizers, leaves it set after the release, and sts_busy then stays high and an extra result
+  comes out. ACE interface, Ports (test_mode is 0 in functional operation) and ACE interface, Resets (each reset
+  held low for at least 50 ns with both clocks running) forbid that sequence.
+
+**Misses after a dropped run.** `make label-overflow` (tests/label_overflow/run.sh) runs the testbench on two cases
+in which labels run out within every rule of the interface, with res_ready high. Both fail on the RTL and stay out of
+the sign-off bench as listed misses (signoff/pending, label_overflow). The script passes on label_pool.
+
+- label_pool_lone closes a lone blob at the end of the row that drops a run. Its second beat leaves 225 core cycles
+  after the row update, against 24.
+- label_pool_rows keeps 129 runs in each of the two rows after the row that drops a run. The core falls behind the
+  sensor in row 3, the pixel FIFO overflows (sts_err 0x43), and 115 of the 129 results have come out when the bench
+  stops at its watchdog.
+
+At a row end with a dropped run, run_label walks the runs of the row above for overflow marks before its row swap,
+about 1.56 core cycles a run. Neither the budget under Result latency nor the feature-port bound counts that walk. A
+walk over only the runs that overlap the dropped span would shorten it. run_label is not changed yet.
+
+**Weaknesses of the bench.**
+
+- The rate rule of ACE interface, Pixel path, read literally, fails any group of eight pixels that holds one run. The
+  label pool cases hold it for every stretch of two groups or more (at most 0.67 labelling runs a group), and label_pool,
+  which is in the sign-off bench, has 1.0 over two groups at one place.
+- ACE interface, Result back-pressure holds a label that lost a merge "for two more rows". The RTL frees it at the
+  second row end after the merge, and the model leaves the row after that undecided.
+- The pixel reset alone is the only reset swept across one beat's crossing with a band active and results checked.
+  The beat trials of each reset see only sts_busy.
+- A random start state is covered only by the initial reset (both resets together, at the minimum length in
+  reset_both). The interface gives no outcome for one reset alone acting on a random state.
+- The lone result figure of the latency run adds up over latency, held_close and early_close.
+- Survivor 95 is caught by the watchdog of the labels run, because a run waits for the full count of results.
 
 ECO readiness
 -------------

@@ -73,7 +73,8 @@ Notes that the release runs print, and what they leave out:
 - The rtl check compares only with scan_en = 0 and leaves the 32 scan outputs uncompared; the shift mode is checked
   by the project's scan shift check in make signoff.
 - IR drop is static, fed at the 490 points per net of signoff/ace.sources.toml.
-- Eight mutants survive, four of them in the control draw with no better test yet (README).
+- Eight mutants survived this bench, four of them in the control draw with no better test then (runs/mutants-01.rst
+  has the bench that followed).
 
 Second make signoff on the tagged commit
 ----------------------------------------

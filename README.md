@@ -19,15 +19,22 @@ passed except the ECO readiness check, which misses the specification's utilizat
 48%) and the plan's sorter density (68.0% against 60%). make signoff therefore exits with that failed step. Both
 misses stand in signoff/pending (project row eco_readiness). The block stays not signed off until utilization with
 both ECOs meets 48%, or until three well-founded attempts have missed it and the miss is listed with its best
-figure and cause. No attempt at it has been made yet.
+figure and cause. No attempt at it has been made yet. The label overflow cases, written after release 1.0, miss
+as well (below), and make signoff now runs them.
 
 Route-12 is route-11 with one more stage on the routed database, fix, which mended the last setup miss by ECO
 (runs/route-12.rst). Both ECOs were taken to GDS on route-12's final database by the ECO stages, each within the
 specification's size limits, with the base's ports, pins, pin order, outline and clock tree frozen. ECO 1 still
 waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
-were not run (see below). Eight mutants survive the bench: four of the whole draw, for which the ACE plan
-(Verification) found no port sequence that shows a change, and four of the control draw (95, 99, 102 and 105),
-which were not studied and have no better test yet.
+were not run (see below).
+
+Two more misses stand in signoff/pending (project row label_overflow). When labels run out within every rule of the
+interface, a lone result after that row leaves 225 core cycles after the row update (24 allowed), and two busy rows
+after it overflow the pixel FIFO, because run_label walks the runs of the row above for overflow marks before its
+row swap. `make label-overflow` shows both and fails (ACE plan, Verification, run mutants-01). Six mutants survive
+the bench of mutants-01: four of the whole draw and two of the control draw. For five of them no port sequence
+within the interface shows a change, and for survivor 99 `make proof` proves that the state in which it would act
+never arises (ACE plan, Verification).
 
 ## Targets and measured results
 
@@ -68,7 +75,7 @@ Each ECO column is its own database, made from route-12's final database by the 
 | static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW |
 | DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 86.7% and 80% | 99.0% and 98.3%; 86.7% and 80% | 99.0% and 98.3%; 86.7% and 80% |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.4%; 86.7% and 90% (mutants-01, commit b773af0) | 99.2% and 98.4%; 86.7% and 90% (mutants-01) | 99.2% and 98.4%; 86.7% and 90% (mutants-01) |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
 | scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | 10,577 flops, shift passes, new flops in existing chains |
 | sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed |
@@ -113,7 +120,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
-  readiness check (and its failing case), then each ECO to GDS with its own sign-off run (`make eco-signoff
+  readiness check (and its failing case), the label overflow cases and the proof behind survivor 99 (`make
+  label-overflow` and `make proof`, beside the base's stages), then each ECO to GDS with its own sign-off run (`make eco-signoff
   ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
   (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
@@ -170,6 +178,8 @@ Where the project's own scripts stand beside `signoff`: tests/scan (scan shift t
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
 keep-outs, pin sides, macro orientation, chains, layers), `make power-sources-check` (the IR feed points of
 signoff/ace.sources.toml against the final database), scripts/eco_readiness.tcl (the ECO plan's slack, density and
-utilization on a routed database) and scripts/check_views.py (the hand-off views of a database).
+utilization on a routed database), scripts/check_views.py (the hand-off views of a database),
+tests/label_overflow (the testbench on the label pool cases outside the sign-off bench) and tests/formal (the proof
+on run_label's previous-row buffer).
 
 build/ may be a link to a cache folder. Every result is rebuilt from committed files.
