@@ -111,3 +111,16 @@ Two steps failed:
   grep for that fault failed. With earlier views in the build folder the race does not show. The failing case
   now has the views as its prerequisite.
 - The ECO readiness check, on its two misses.
+
+The prerequisite was then run from an empty build folder on commit 62524a5. ``make flow-final-picture`` rebuilt
+the base from synthesis in 211 minutes on cores 7 to 14, with 89,662 instances without fill and the fix stage's
+second round at +0.009 ns at slow, as in route-12. ``make -j 3 views views-check-bad``, as make signoff runs it,
+wrote and checked the views first and only then ran the failing case, which failed on the planted fault alone
+(3.5 minutes in all)::
+
+   VIEWS CHECK PASSED
+   ...
+   FAIL ace_fast_1p32V_m40C.lib: nominal 1.08 V and 125.0 C, not 1.32 V and -40.0 C
+   FAIL clock-to-output pkt_ready (cell_fall from clk_core, 0.001 pF) of ace_fast_1p32V_m40C.lib 3.844 ns not below typ_1p20V_25C 2.422 ns
+   FAIL clock-to-output: 1736 table entries of fast_1p32V_m40C not below typ_1p20V_25C
+   VIEWS CHECK FAILED: 12
