@@ -99,7 +99,8 @@ Misses after a dropped run
    BENCH FAIL at 353600.000 ns (core cycle 40662): watchdog: test label_pool_rows, case label_pool_rows still running at 353600 ns
    LABEL OVERFLOW FAIL label_pool_rows
 
-and passes on label_pool (``tests/label_overflow/run.sh label_pool``, LABEL OVERFLOW PASS). A probe bench, not kept,
+and passes on label_pool (``tests/label_overflow/run.sh label_pool``, LABEL OVERFLOW PASS). The same script in
+each ECO's copy (build/eco/ecoN/src, from ``make eco-src``) gave the same lines on the ECO's RTL. A probe bench, not kept,
 timed the row end of label_pool_lone: the row update at core cycle 2969, the row end at run_label at 2978, the walk
 over all 128 runs of the row above for overflow marks until 3178, the row swap and close at 3179 and 3180, and the
 second beat at 3194. The walk is not in the plan's latency budget or its feature-port bound. Both misses stand in

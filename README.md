@@ -66,8 +66,8 @@ Each ECO column is its own database, made from route-12's final database by the 
 | clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles) | 512 | 512 |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24 | 22 | 22 |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles); after a row that drops a run the core falls behind and the pixel FIFO overflows (label_pool_rows, miss, mutants-01) | 512; the same miss on the ECO copy | 512; the same miss on the ECO copy |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24; 225 after a row that drops a run (label_pool_lone, miss, mutants-01) | 22; the same 225 on the ECO copy | 22; the same 225 on the ECO copy |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
 | placed cells | about 32,000 | 89,653 (1,532,234 um2) | 89,693 (1,532,823 um2) | 89,731 (1,534,199 um2) |
