@@ -972,9 +972,10 @@ mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control l
   (ACE interface, Resets). Edge 3, which the interface leaves open, is not tested. On the mutant the beat of the
   last edge in reset is taken.
 
-**Survivors with no port sequence.** For the six other survivors we ran the three reset runs with seeds 1 to 5 and
-directed resets against each mutant in a scratch copy of the bench, not kept, which compared every port output with
-the design's cycle by cycle. No output changed.
+**Survivors with no port sequence.** For survivors 2, 19, 21, 22 and 102 we ran the three reset runs with seeds 1 to
+5 and directed resets against each mutant in a scratch copy of the bench, not kept, which compared every port
+output with the design's cycle by cycle. No output changed under a sequence that the interface allows. Survivor 99
+has a proof instead.
 
 - Survivor 2, the divider's running flag without its reset. blob_match's path reset spans at least two clk_core
   edges after any reset pulse, and the step count resets to 0, so the flag clears at the first of them. The one
@@ -1029,9 +1030,9 @@ walk over only the runs that overlap the dropped span would shorten it. run_labe
 
 **Weaknesses of the bench.**
 
-- The rate rule of ACE interface, Pixel path, read literally, fails any group of eight pixels that holds one run. The
-  label pool cases hold it for every stretch of two groups or more (at most 0.67 labelling runs a group), and label_pool,
-  which is in the sign-off bench, has 1.0 over two groups at one place.
+- The rate rule of ACE interface, Pixel path, read literally, fails any group of eight pixels that holds one run.
+  label_pool_lone and label_pool_rows hold it for every stretch of two groups or more (at most 0.67 labelling runs a
+  group), and label_pool, which is in the sign-off bench, has 1.0 over two groups at one place.
 - ACE interface, Result back-pressure holds a label that lost a merge "for two more rows". The RTL frees it at the
   second row end after the merge, and the model leaves the row after that undecided.
 - The pixel reset alone is the only reset swept across one beat's crossing with a band active and results checked.
