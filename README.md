@@ -157,6 +157,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
+- `make label-overflow` runs the testbench on label_pool_lone and label_pool_rows, in which labels run out within
+  the interface's rules, and fails on both today (signoff/pending, label_overflow). `tests/label_overflow/run.sh
+  label_pool` shows it passing on a case that the design meets. `make proof` runs the k-induction proof on
+  run_label's previous-row buffer (tests/formal).
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
