@@ -299,9 +299,10 @@ Each blob has these features:
 A blob closes at the end of the first row of its frame that has no run connected to it. The blobs of a frame's last
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
-The core keeps up with the sensor while a row has at most 128 openings, and more generally while the runs of any
-stretch of a row that start a label or add to a label other than the previous run's number no more than 0.7 per
-group of eight pixels. Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO
+The core keeps up with the sensor while, over every stretch of two or more groups of eight pixels, each row holds at
+most 0.7 runs and joins per group. A run counts once, and a join counts once for every further run of the row above,
+carrying another label, that a run of the row touches. A row of at most 128 openings keeps up when its openings keep
+this rule, and so does one run joined under them. Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO
 overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
@@ -331,7 +332,7 @@ Each closing blob gives one record of two beats. Beat 0 has res_last low and bea
    * - 0
      - [19]
      - overflow
-     - The area held at 65,535, or a run next to the blob was dropped from labeling
+     - The area held at 65,535, or a run was dropped from labeling in a row of the blob or next to one
    * - 0
      - [20]
      - bridge
@@ -380,7 +381,7 @@ The expected area and centroids come from the record of the first aperture. An e
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
 after the sts_row update for the row that closes the blob. The bound holds for rows within the rate rule under
-Pixel path (0.7 labelling runs per group of eight pixels). A burst of narrow runs at the row end beyond that rule
+Pixel path (0.7 runs and joins per group of eight pixels). A burst of narrow runs at the row end beyond that rule
 delays the row end and can take a lone result past 24 cycles (an uncommitted bench trial gave 27 and 31 cycles with 12 and 16
 one-pixel bars at a 6-pixel pitch).
 
@@ -388,7 +389,8 @@ Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
-blobs, by closed blobs until their result is formed, and by labels that lost a merge for two more rows. With B open
+blobs, by closed blobs until their result is formed, and by labels that lost a merge until the end of the row after
+the one in which they lost. With B open
 blobs and C blobs closing per row, res_ready may stay low for about (256 - 2B) / C rows before labels run out. The
 pixel path never waits for this, so runs that then find no label are dropped as described under Errors.
 
@@ -449,9 +451,9 @@ Errors
 - Late crossing. The crossing is applied at the first pixel of the group that the fill is working on.
 - Late band. The row is dropped, with every beat up to the next frame start, as for a reload.
 - Malformed packet. See Packets.
-- Label overflow. The run's pixels are not counted in any blob. Results of blobs that have a run overlapping the
-  columns from the first to the last dropped run of a row, in the row above or the row below it, carry the overflow
-  mark. Blobs that the dropped run would have joined can come out as separate results.
+- Label overflow. The run's pixels are not counted in any blob. Every blob that has a run in the row of the dropped
+  run, or in the row above or below it within the frame, carries the overflow mark. Blobs that the dropped run would
+  have joined can come out as separate results.
 
 Resets
 ------

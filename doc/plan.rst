@@ -39,10 +39,12 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
 - ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
 - ``run_cut`` takes one pixel beat and one expected-map word per cycle, thresholds the pixels and cuts runs with
   their x range, sums, overlap count, first and second distinct aperture and a third-seen bit. It also counts the
-  beats of every row.
+  beats of every row. A run that goes on past the end of a group in which no run ends gets an open record, which
+  carries the run's start and the group's last pixel, when the run queue is empty.
 - ``run_label`` labels each run against the previous row's runs in the row-run memory, with union-find in the
   equivalence memory. Each current run is written with its root as known at that time, and paths are compressed as
-  the finds go, so chains stay short.
+  the finds go, so chains stay short. The open records of a run take its label and make its joins while the run
+  grows, and its last record adds its features (Labeler below).
 - ``blob_acc`` keeps a 128-bit feature record per label and updates it by read-modify-write. It holds the current
   label's record in registers while consecutive runs hit it. A union adds the loser's record into the root. A label
   that lost a union keeps its parent pointer until the second row swap after the union, when no half of the
@@ -289,23 +291,75 @@ The last row breaks the bound and is outside the throughput target. At the senso
 the stretch takes (256 - 24) / 2 = 116 cycles, in which the sensor delivers 116 / 1.4375 = 81 beats, fewer than the
 65 + 16 groups that the fill has ready.
 
-**Feature port.** The two feature memories are one 128-bit port with one access per cycle. A run that does not hit the
-record held in ``blob_acc`` costs a read and a write, a union about two more cycles, and a closing blob one read by
-``blob_match``. With R runs, U unions and K closes in a row, 512 cycles per row hold while
+**Labeler.** ``run_label`` takes at most one step per cycle. A step passes the head run of the row above, finishes
+the current record, or both, so a row of R runs under a row of R' runs takes at most R + R' steps, plus its open
+records and the cycles in which the command register is full. A step that joins two labels sends one MERGE.
+
+An open record lets the labeler pass and join the runs of the row above that start at or before the record's last
+pixel, while the run is still growing. Without them, a run that ends at x = 4,095 under 254 teeth of the row above
+would leave 254 joins for the row end, and a lone result of that row would leave about 275 cycles after the row
+update. Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty,
+and ``run_label`` drops an open record at once when the next record of the run is behind it in its input buffer,
+because that record covers more of the run. When the labeler keeps up, the work left at a run's end is the runs of
+the row above under the groups still between the slot stage of ``run_cut`` and the labeler's input buffer, five
+records or about four row-above runs at the rate rule.
+
+The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
+with zero features, which loads the label's record into ``blob_acc``, and the last record sends the ADD with the
+features in a step that sends nothing else. That step is the pass of a row-above run that the run already holds, or
+the run's end with no row-above run left under it, and it is an extra step only when every step of the last record
+joins. The open records have then taken at least one step off the last record, so a run's last record never takes
+more steps than the whole run took without open records.
+
+**Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
+record in registers and writes back the record that it replaces. The held record is always the current run's label,
+because the first command of a run names it and each join names it as winner or loser. A MERGE with neither record
+held therefore never arrives, and no command costs more than two port cycles.
+
+.. list-table:: Port cycles per command
+   :header-rows: 1
+
+   * - Command
+     - Port cycles
+   * - NEW
+     - 1, the write-back of its record
+   * - ADD to the held record
+     - 0
+   * - ADD to another record
+     - 2, its read and its write-back
+   * - MERGE into the held record
+     - 1, the loser's read (the loser is never written back)
+   * - MERGE of the held record into another
+     - 2, the winner's read and its write-back
+   * - Close (``blob_match``)
+     - 1, the read
+
+With R runs, U joins and K closes in a row, 512 cycles per row hold while
 
    2R + 2U + K <= 512
 
-A row of 128 runs uses 256 cycles, half of the port, and leaves 256 cycles for unions and closes. Without unions or
+A row of 128 runs uses 256 cycles, half of the port, and leaves 256 cycles for joins and closes. Without joins or
 closes the bound is 256 runs, which is also the capacity of a row-run half.
 
-The bound also holds inside a row. At the sensor's rate a group arrives every 1.4375 core cycles, and a run that
-misses the record held in ``blob_acc`` costs two port cycles, so a stretch of G groups with M such runs keeps up while
+The bound also holds inside a row. At the sensor's rate a group arrives every 1.4375 core cycles. A stretch of G
+groups with M runs and joins keeps the port up while
 
    2M <= 1.4375 G + B
 
-where B, about 40 runs, is what the pixel FIFO, the run queue and the stages between them hold. A row of 300 bars
-8 pixels apart breaks it (M = 300 over G = 300 gives a backlog of about 170 runs) and overflows the pixel FIFO, so
-the labels testbench case keeps its bars 13 pixels apart (M = 300 over G = 488).
+where B, about 40 runs, is what the pixel FIFO, the run queue and the stages between them hold. The labeler's steps
+in the stretch are at most its runs plus the row-above runs under it. The rate rule of ACE interface, Pixel path
+therefore counts every run and every join, at most 0.7 per group in each row over any stretch of two groups or more.
+That gives at most 1.4 port cycles and 1.4 labeler steps per group, below the 1.4375 cycles in which a group arrives.
+The rule of release 1.0 counted only the runs that start a label or add to a label other than the previous run's.
+It allowed a comb of one-pixel bars two pixels apart under one run of the row above, four records per group where
+``run_cut`` sends one per cycle and the labeler takes one step each.
+A row of 300 bars 8 pixels apart breaks the bound (M = 300 over G = 300 gives a backlog of about 170 runs) and
+overflows the pixel FIFO, so the labels testbench case keeps its bars 13 pixels apart (M = 300 over G = 488).
+
+The promise of 128 openings per row holds where the openings keep the rate rule, 0.7 per group or one per 11.4
+pixels over any stretch, and a run joined under them adds one join per opening. Openings closer than that, such as
+128 one-pixel bars two pixels apart, take one cycle of ``run_cut`` output and one or two port cycles each at four
+per group, and the pixel FIFO overflows, as it did in release 1.0.
 
 The sorter
 ----------
@@ -401,6 +455,38 @@ the bench run of this release), and the latency case closes a lone blob right be
 and another alone on label 244 after 245 bars (23 at worst). A row whose last run joins two blobs uses that cycle as
 well. The early_close case, which the latency run takes after it, closes a lone blob at such a row end in exactly 24
 cycles.
+
+The row end does the same work whatever the row held. A row that dropped runs has no second pass over the row above
+(Label overflow below), and a wide last run has made its joins in its open records, so only the runs of the row above
+under its last groups are left. The cases wide_run_teeth and wide_run_half put one run under 254 and 128 teeth of the
+row above with a lone blob closing at its end, and label_pool_lone closes a lone blob at the end of a row that drops
+runs. Each checks the lone result against 24 cycles.
+
+Label overflow
+--------------
+
+A run that finds no free label, or that arrives when its row already holds 256 runs, is dropped and sets the label
+overflow error. We mark every blob that has a run in the row of the dropped run, in the row above or in the row below
+within the frame (ACE interface, Errors). The mark is decided without a pass over either row.
+
+- A blob with a run in the row below is marked by that run's own command. Every NEW and ADD of a row after a row
+  that dropped a run carries the mark into the feature record, and a MERGE carries it on.
+- A blob that closes at the end of the row that dropped the run, or at the end of the next row, has its last run in
+  the row above or in the row itself. The row swap gives that closing set one mark flag, ``blob_match`` ORs the flag
+  of the close into the result, and a close that waits in the stored set keeps its flag in a 256-bit vector beside
+  the stored set.
+- Every other blob with a run in one of the three rows goes on into the row below, and is marked there.
+
+Release 1.0 marked only the blobs with a run over the span from the first to the last dropped run, in the row above
+or below. It marked the row above in a second pass over that row at the row end, one MARK command for each blob, and
+that broke the latency and throughput budgets in three ways (ACE design review, findings 19 to 23). The span itself
+is known only at the row end, so marking it exactly during the row's own pass needs a tentative and a confirmed
+label vector, both carried through every join, about 512 flops and two 256-way selects. The row rule needs 256 flops
+and no cycles, and every blob that the span rule marks keeps its mark, because it has a run in the row above or the
+row below.
+
+Labels are freed as before. A dropped run holds no label, and a blob that closes is freed when its result is formed,
+so after the rows that drop runs every label returns to the free pool while res_ready is high.
 
 SRAM timing
 -----------
