@@ -130,6 +130,7 @@ module ace (
     logic        run_valid;
     logic        run_ready;
     logic        run_eol;
+    logic        run_open;
     logic        run_frame_start;
     logic [15:0] run_y;
     logic [11:0] run_start;
@@ -163,6 +164,7 @@ module ace (
     logic        close_ready;
     logic [7:0]  close_label;
     logic [15:0] close_row;
+    logic        close_mark;
     logic        rel_valid;
     logic [7:0]  rel_label;
     logic        feat_rd_valid;
@@ -349,6 +351,7 @@ module ace (
         .run_valid(run_valid),
         .run_ready(run_ready),
         .run_eol(run_eol),
+        .run_open(run_open),
         .run_frame_start(run_frame_start),
         .run_y(run_y),
         .run_start(run_start),
@@ -374,6 +377,7 @@ module ace (
         .run_valid(run_valid),
         .run_ready(run_ready),
         .run_eol(run_eol),
+        .run_open(run_open),
         .run_frame_start(run_frame_start),
         .run_y(run_y),
         .run_start(run_start),
@@ -401,6 +405,7 @@ module ace (
         .close_ready(close_ready),
         .close_label(close_label),
         .close_row(close_row),
+        .close_mark(close_mark),
         .rel_valid(rel_valid),
         .rel_label(rel_label),
         .err_label_overflow(err_label_overflow),
@@ -441,6 +446,7 @@ module ace (
         .close_ready(close_ready),
         .close_label(close_label),
         .close_row(close_row),
+        .close_mark(close_mark),
         .rel_valid(rel_valid),
         .rel_label(rel_label),
         .feat_rd_valid(feat_rd_valid),

@@ -32,7 +32,6 @@ module blob_acc (
     localparam logic [1:0] OP_NEW   = 2'd0;
     localparam logic [1:0] OP_ADD   = 2'd1;
     localparam logic [1:0] OP_MERGE = 2'd2;
-    localparam logic [1:0] OP_MARK  = 2'd3;
 
     localparam int DEPTH = 4;
     localparam int QW    = 116;
@@ -262,7 +261,7 @@ module blob_acc (
                 issue_advance = 1'b1;
                 issue_kind    = K_NEW;
                 issue_write   = 1'b1;
-            end else if (i_op == OP_ADD || i_op == OP_MARK) begin
+            end else if (i_op == OP_ADD) begin
                 if (last_valid && last_label == i_label) begin
                     issue         = 1'b1;
                     issue_advance = 1'b1;
@@ -361,7 +360,7 @@ module blob_acc (
             cmd_rec[113:105] <= p1_word[10:2];
             cmd_rec[114]     <= p1_word[1];
         end
-        cmd_rec[115] <= (p1_has_run & p1_word[0]) | (p1_word[115:114] == OP_MARK);
+        cmd_rec[115] <= p1_has_run & p1_word[0];
     end
 
     label_combine u_combine (

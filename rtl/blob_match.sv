@@ -7,6 +7,7 @@ module blob_match (
     output logic         close_ready,
     input  logic [7:0]   close_label,
     input  logic [15:0]  close_row,
+    input  logic         close_mark,
     output logic         rel_valid,
     output logic [7:0]   rel_label,
     output logic         feat_rd_valid,
@@ -80,11 +81,13 @@ module blob_match (
     // CLOSE FIELDS
     logic [7:0]  label;
     logic [15:0] last_row;
+    logic        row_mark;     // a run was dropped in the blob's last row or in the row that closed it
 
     always_ff @(posedge clk) begin
         if (close_take) begin
             label <= close_label;
             last_row <= close_row;
+            row_mark <= close_mark;
         end
     end
 
@@ -124,7 +127,7 @@ module blob_match (
         ap1 <= feat_ap1;
         ap2 <= feat_data[113:105];
         third_seen <= feat_data[114];
-        overflow_mark <= feat_data[115];
+        overflow_mark <= feat_data[115] | row_mark;
     end
 
     // LABEL RELEASE

@@ -21,6 +21,7 @@ module run_cut (
     output logic        run_valid,
     input  logic        run_ready,
     output logic        run_eol,
+    output logic        run_open,
     output logic        run_frame_start,
     output logic [15:0] run_y,
     output logic [11:0] run_start,
@@ -415,12 +416,20 @@ module run_cut (
     end
 
     // RUN RECORDS
-    // Entry: sof, eol, has run, aperture set, overlap, end, start.
-    localparam int ENTRY = 59;
+    // Entry: open, sof, eol, has run, aperture set, overlap, end, start.
+    localparam int ENTRY = 60;
 
     logic [ENTRY-1:0] record [4];
+    logic             queue_empty;
     logic [2:0]       writes;
     logic [2:0]       cut_writes;
+
+    // OPEN RECORD
+    // A run that goes on past a group with no run end is sent as an open record, so that the labeler joins the
+    // runs of the row above while the run grows. Only an empty queue takes one, so it never delays a run.
+    logic open_write;
+
+    assign open_write = slot_valid & slot_open & (slot_ends == 3'd0) & queue_empty;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -431,6 +440,7 @@ module run_cut (
             record[k][56] = 1'b1;
             record[k][57] = slot_last_group & (slot_ends == 3'(k + 1));
             record[k][58] = slot_sof;
+            record[k][59] = 1'b0;
         end
         if (open_valid) begin
             record[0][11:0] = open_start;
@@ -438,12 +448,17 @@ module run_cut (
             record[0][55:37] = joined_set;
         end
         if (slot_ends == 3'd0) begin
-            record[0][56] = 1'b0;
-            record[0][57] = 1'b1;
+            record[0][56] = open_write;
+            record[0][57] = ~open_write;
+            record[0][59] = open_write;
+        end
+        if (open_write) begin
+            record[0][11:0] = open_valid ? open_start : {slot_group, slot_open_first};
+            record[0][23:12] = {slot_group, 3'd7};
         end
     end
 
-    assign writes = slot_valid ? (slot_ends + {2'd0, slot_last_group & (slot_ends == 3'd0)}) : 3'd0;
+    assign writes = slot_valid ? (slot_ends + {2'd0, (slot_last_group | open_write) & (slot_ends == 3'd0)}) : 3'd0;
     assign cut_writes = cut_valid ? (cut_ends + {2'd0, cut_last & (cut_ends == 3'd0)}) : 3'd0;
 
     // RUN QUEUE
@@ -528,8 +543,6 @@ module run_cut (
 
     // An empty queue passes the slot stage's first record straight to the output stage. It is
     // still written at wr_ptr, which is then also the read pointer, and counts as popped at once.
-    logic queue_empty;
-
     assign queue_empty = (queue_count == 5'd0);
     assign head = queue_empty ? record[0] : queue[rd_ptr];
     assign head_y = head[58] ? 16'd0 : next_y;
@@ -636,6 +649,7 @@ module run_cut (
 
     always_ff @(posedge run_clk) begin
         run_eol <= ~mul[56];
+        run_open <= mul[59];
         run_frame_start <= mul[58];
         run_y <= mul_y;
         run_start <= mul[11:0];

@@ -8,6 +8,7 @@ module run_label (
     input  logic        run_valid,
     output logic        run_ready,
     input  logic        run_eol,
+    input  logic        run_open,
     input  logic        run_frame_start,
     input  logic [15:0] run_y,
     input  logic [11:0] run_start,
@@ -39,6 +40,7 @@ module run_label (
     input  logic        close_ready,
     output logic [7:0]  close_label,
     output logic [15:0] close_row,
+    output logic        close_mark,
     input  logic        rel_valid,
     input  logic [7:0]  rel_label,
 
@@ -49,12 +51,11 @@ module run_label (
     localparam logic [1:0] OP_NEW   = 2'd0;
     localparam logic [1:0] OP_ADD   = 2'd1;
     localparam logic [1:0] OP_MERGE = 2'd2;
-    localparam logic [1:0] OP_MARK  = 2'd3;
 
     localparam int PB = 8;   // previous-row runs in flight
 
     // INPUT BUFFER
-    localparam int IW = 126;
+    localparam int IW = 127;
 
     logic [IW-1:0] in_word;
     logic [IW-1:0] in0;
@@ -64,7 +65,7 @@ module run_label (
     logic          in_push;
     logic          in_pop;
 
-    assign in_word = {run_eol, run_frame_start, run_y, run_start, run_end, run_xsum, run_ysum,
+    assign in_word = {run_open, run_eol, run_frame_start, run_y, run_start, run_end, run_xsum, run_ysum,
                       run_overlap, run_ap1, run_ap2, run_third};
     assign run_ready = ~in1_valid;
     assign in_push = run_valid & run_ready;
@@ -97,6 +98,7 @@ module run_label (
         end
     end
 
+    logic        c_open;
     logic        c_eol;
     logic        c_fs;
     logic [15:0] c_y;
@@ -109,7 +111,7 @@ module run_label (
     logic [8:0]  c_ap2;
     logic        c_third;
 
-    assign {c_eol, c_fs, c_y, c_start, c_end, c_xsum, c_ysum, c_overlap, c_ap1, c_ap2, c_third} = in0;
+    assign {c_open, c_eol, c_fs, c_y, c_start, c_end, c_xsum, c_ysum, c_overlap, c_ap1, c_ap2, c_third} = in0;
 
     // MEMORIES
     logic        runs_rd_en;
@@ -156,11 +158,8 @@ module run_label (
     logic        has_label;
     logic [7:0]  cur_label;
     logic        drop_seen;
-    logic [11:0] drop_first;
-    logic [11:0] drop_last;
     logic        above_drop;   // the previous row had dropped runs
-    logic [11:0] above_first;
-    logic [11:0] above_last;
+    logic        feat_due;     // the run's label came from an open record, its features are still to be sent
 
     // UNION HISTORY
     // A find read sees unions written two cycles before it is issued, so its data is brought
@@ -193,15 +192,13 @@ module run_label (
     logic [3:0]  pb_count;
 
     logic        fetch_stop;
-    logic        mark_pass;    // re-walk of the previous row for overflow marks
-    logic        mark_done;
     logic        fetch_issue;
     logic        rs1_valid;
     logic [2:0]  rs1_entry;
     logic        rs2_valid;
     logic [2:0]  rs2_entry;
 
-    assign fetch_stop  = in0_valid & c_eol & ~mark_pass;
+    assign fetch_stop  = in0_valid & c_eol;
     assign fetch_issue = ~fetch_stop & (prev_read != prev_count) & (pb_count != 4'(PB));
     assign runs_rd_en   = fetch_issue;
     assign runs_rd_addr = {~cur_half, prev_read[7:0]};
@@ -270,12 +267,12 @@ module run_label (
     logic [255:0] stored;      // closed earlier, row kept in the equivalence memory
     logic [255:0] free;
     logic [15:0]  fresh_row;
+    logic         fresh_mark;    // the fresh set closed at the end of a row that dropped a run, or the row after
+    logic [255:0] stored_mark;
+    logic         swap_mark;
 
     logic       op_seen;
     logic [7:0] op_seen_label;
-    logic       ops_pending;
-
-    assign ops_pending = hist_valid[0] | op_seen;
 
     // FREE LABELS
     logic       cand_valid;
@@ -298,7 +295,6 @@ module run_label (
     logic [7:0]  p_root;
     logic        p_before;
     logic        half_full;
-    logic        below_drop;
     logic        cmd_free;
     logic [12:0] c_area;
 
@@ -324,7 +320,6 @@ module run_label (
     assign root_seen    = (root_patched & seen_cur[hist_winner[0]]) | (~root_patched & seen_cur[head_node]);
     assign p_before     = p_end < c_start;
     assign half_full    = cur_count[8];
-    assign below_drop   = above_drop & ~c_fs & (c_start <= above_last) & (c_end >= above_first);
     assign cmd_free     = ~cmd_valid | cmd_ready;
     assign c_area       = {1'b0, c_end} - {1'b0, c_start} + 13'd1;
 
@@ -342,11 +337,8 @@ module run_label (
     logic [7:0]  next_cur_label;
     logic        set_seen;
     logic        eol_go;
-    logic        pass_start;
-    logic        pass_end;
 
     // Step cases
-    logic mark_step;
     logic row_end;
     logic run_step;
     logic prev_live;
@@ -355,55 +347,51 @@ module run_label (
     logic over_go;
     logic end_reached;
     logic head_passed;
+    logic add_due;         // the last record of the run still has to send its ADD
+    logic add_hold;        // a join takes the command, so the run waits a step for its ADD
+    logic add_send;
 
-    assign mark_step   = in0_valid & c_eol & mark_pass;
-    assign row_end     = in0_valid & c_eol & ~mark_pass;
+    assign row_end     = in0_valid & c_eol;
     assign run_step    = in0_valid & ~c_eol;
     assign prev_live   = ~prev_done & p_avail;
     assign run_over    = run_step & prev_live & ~p_before & (p_start <= c_end);
     assign run_alone   = run_step & (prev_done | (prev_live & ~p_before & (p_start > c_end)));
-    assign over_go     = ~half_full & (cmd_free | (has_label & root_same));
+    assign add_due     = feat_due & ~c_open;
+    assign add_hold    = add_due & ~root_same;
+    assign over_go     = ~half_full & (cmd_free | (has_label & root_same & ~add_due));
     assign end_reached = p_end >= c_end;
     assign head_passed = p_end <= c_end;
 
-    // Mark pass
-    // Blobs of the row above with a run over the dropped span get a MARK command.
-    logic mark_stop;
-    logic mark_pop;
-
-    assign mark_stop = (prev_used == prev_count) | (p_avail & (p_start > drop_last));
-    assign pass_end  = mark_step & mark_stop;
-    assign mark_pop  = mark_step & ~mark_stop & p_avail & ((p_end < drop_first) | cmd_free);
-
     // Row end
     // Row end waits for reads in flight, so the closed set is final. The vector updates of the
-    // last run are folded into the row swap, and only the mark pass waits for them.
+    // last run are folded into the row swap.
     logic row_quiet;
-    logic row_marks;
 
     assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~(|fresh);
-    assign row_marks  = drop_seen & ~c_fs & ~mark_done;
-    assign pass_start = row_end & row_quiet & row_marks & ~ops_pending;
-    assign eol_go     = row_end & row_quiet & ~row_marks;
+    assign eol_go     = row_end & row_quiet;
 
     // Run strobes
-    // Written as sums of the step cases, so the head compares reach them in two levels.
+    // Written as sums of the step cases, so the head compares reach them in two levels. An open record
+    // joins and takes a label but never finishes, writes or drops a run, and it is dropped at once when the
+    // next record of its run is behind it.
     assign un_fire    = run_over & over_go & has_label & ~root_same;
-    assign init_write = run_alone & ~half_full & ~has_label & cand_valid & cmd_free;
+    assign init_write = run_alone & ~half_full & ~has_label & cand_valid & cmd_free & ~c_open;
     assign cand_take  = init_write;
-    assign run_done   = (run_over & over_go & end_reached) |
-                        (run_alone & ~half_full & (has_label | (cand_valid & cmd_free)));
+    assign run_done   = (run_over & over_go & end_reached & ~c_open & ~(has_label & add_hold)) |
+                        (run_alone & ~half_full & ~c_open & ((has_label & ~add_due) | ((has_label | cand_valid) & cmd_free)));
     assign run_write  = run_done;
     assign set_seen   = run_done;
-    assign run_drop   = (run_over & half_full & end_reached) |
-                        (run_alone & (half_full | (~has_label & ~cand_valid)));
+    assign run_drop   = (run_over & half_full & end_reached & ~c_open) |
+                        (run_alone & ~c_open & (half_full | (~has_label & ~cand_valid)));
+    assign add_send   = (run_over & over_go & has_label & root_same & add_due) |
+                        (run_alone & ~half_full & add_due & cmd_free);
     assign p_pop      = (run_step & prev_live & p_before) |
-                        (run_over & (half_full | over_go) & head_passed) |
-                        mark_pop;
-    assign step_cmd   = (run_over & over_go & ~(has_label & root_same)) | init_write |
-                        (mark_pop & (p_end >= drop_first));
-    assign in_pop     = (run_over & end_reached & (half_full | over_go)) |
-                        (run_alone & (half_full | has_label | ~cand_valid | cmd_free)) |
+                        (run_over & (half_full | over_go) & head_passed);
+    assign step_cmd   = (run_over & over_go & ~(has_label & root_same & ~add_due)) | init_write |
+                        (run_alone & ~half_full & add_due & cmd_free);
+    assign in_pop     = (run_over & end_reached & (half_full | (over_go & ~(has_label & add_hold)))) |
+                        (run_alone & (c_open | half_full | cmd_free | (has_label & ~add_due) | (~has_label & ~cand_valid))) |
+                        (run_step & c_open & in1_valid) |
                         eol_go;
 
     // Command and label values
@@ -417,12 +405,12 @@ module run_label (
     assign un_winner  = union_swap ? p_root : cur_label;
 
     always_comb begin
-        if (mark_step) begin
-            step_op    = OP_MARK;
-            step_label = p_root;
-        end else if (run_alone) begin
-            step_op    = OP_NEW;
-            step_label = cand;
+        if (run_alone) begin
+            step_op    = has_label ? OP_ADD : OP_NEW;
+            step_label = has_label ? cur_label : cand;
+        end else if (has_label && root_same) begin
+            step_op    = OP_ADD;
+            step_label = cur_label;
         end else if (has_label) begin
             step_op    = OP_MERGE;
             step_label = un_winner;
@@ -430,7 +418,7 @@ module run_label (
             step_op    = OP_ADD;
             step_label = p_root;
         end
-        step_other = (has_label && !mark_step) ? un_loser : p_root;
+        step_other = has_label ? un_loser : p_root;
 
         if (run_alone) begin
             run_write_label = has_label ? cur_label : cand;
@@ -439,10 +427,10 @@ module run_label (
         end
 
         if (run_over && over_go) begin
-            next_has_label = ~end_reached;
+            next_has_label = c_open | ~end_reached | (has_label & add_hold);
             next_cur_label = has_label ? un_winner : p_root;
         end else begin
-            next_has_label = has_label & ~(run_alone & ~half_full);
+            next_has_label = has_label & ~(run_alone & ~half_full & ~c_open & (~add_due | cmd_free));
             next_cur_label = cur_label;
         end
     end
@@ -509,6 +497,11 @@ module run_label (
     assign mv_bits    = mv ? (256'd1 << mv_l) : 256'd0;
     assign swap_cur   = (seen_cur & ~mv_bits) | op_bits;
     assign swap_fresh = seen_prev & ~mv_bits & ~swap_cur;
+
+    // OVERFLOW MARK OF THE CLOSING SET
+    // Blobs closing now have their last run in the row above. They are marked when this row dropped a run, unless
+    // it starts a frame, or when the row above did.
+    assign swap_mark  = (drop_seen & ~c_fs) | above_drop;
 
     // EARLY CLOSE
     // The lowest closing blob is sent in the row-end cycle itself, which takes a cycle off the
@@ -665,18 +658,19 @@ module run_label (
     end
 
     always_ff @(posedge clk) begin
+        // An open record's ADD only loads the label's record, since the run's sums are not known yet
         if (step_cmd) begin
             cmd_op      <= step_op;
             cmd_label   <= step_label;
             cmd_other   <= step_other;
-            cmd_area    <= c_area;
-            cmd_xsum    <= c_xsum;
-            cmd_ysum    <= c_ysum;
-            cmd_overlap <= c_overlap;
-            cmd_ap1     <= c_ap1;
-            cmd_ap2     <= c_ap2;
-            cmd_third   <= c_third;
-            cmd_mark    <= below_drop;
+            cmd_area    <= c_open ? 13'd0 : c_area;
+            cmd_xsum    <= c_open ? 24'd0 : c_xsum;
+            cmd_ysum    <= c_open ? 28'd0 : c_ysum;
+            cmd_overlap <= c_open ? 13'd0 : c_overlap;
+            cmd_ap1     <= c_open ? 9'd0 : c_ap1;
+            cmd_ap2     <= c_open ? 9'd0 : c_ap2;
+            cmd_third   <= c_third & ~c_open;
+            cmd_mark    <= above_drop & ~c_fs;
         end
     end
 
@@ -686,17 +680,21 @@ module run_label (
             close_valid <= 1'b0;
             close_label <= '0;
             close_row   <= '0;
+            close_mark  <= 1'b0;
         end else begin
             close_valid <= (close_valid & ~close_ready) | early_close | fresh_out | cr2_valid;
             if (early_close) begin
                 close_label <= early_label;
                 close_row   <= prev_y;
+                close_mark  <= swap_mark;
             end else if (fresh_out) begin
                 close_label <= fresh_label;
                 close_row   <= fresh_row;
+                close_mark  <= fresh_mark;
             end else if (cr2_valid) begin
                 close_label <= cr2_label;
                 close_row   <= eq_rd_data;
+                close_mark  <= stored_mark[cr2_label];
             end
         end
     end
@@ -713,27 +711,13 @@ module run_label (
             has_label   <= 1'b0;
             cur_label   <= '0;
             drop_seen   <= 1'b0;
-            drop_first  <= '0;
-            drop_last   <= '0;
             above_drop  <= 1'b0;
-            above_first <= '0;
-            above_last  <= '0;
+            feat_due    <= 1'b0;
             err_label_overflow <= 1'b0;
-            mark_pass   <= 1'b0;
-            mark_done   <= 1'b0;
         end else begin
             err_label_overflow <= run_drop;
             has_label <= next_has_label;
-            if (pass_start) begin
-                mark_pass <= 1'b1;
-            end
-            if (pass_end) begin
-                mark_pass <= 1'b0;
-                mark_done <= 1'b1;
-            end
-            if (eol_go) begin
-                mark_done <= 1'b0;
-            end
+            feat_due  <= (feat_due & ~add_send) | (run_over & over_go & ~has_label & c_open);
             cur_label <= next_cur_label;
             if (eol_go) begin
                 cur_half    <= ~cur_half;
@@ -744,11 +728,6 @@ module run_label (
                 prev_y      <= c_y;
                 drop_seen   <= 1'b0;
                 above_drop  <= drop_seen;
-                above_first <= drop_first;
-                above_last  <= drop_last;
-            end else if (pass_start || pass_end) begin
-                prev_read <= '0;
-                prev_used <= '0;
             end else begin
                 if (run_write) begin
                     cur_count <= cur_count + 9'd1;
@@ -761,10 +740,6 @@ module run_label (
                 end
                 if (run_drop) begin
                     drop_seen <= 1'b1;
-                    drop_last <= c_end;
-                    if (!drop_seen) begin
-                        drop_first <= c_start;
-                    end
                 end
             end
         end
@@ -801,7 +776,7 @@ module run_label (
             f2_entry  <= f1_entry;
             f2_node   <= f1_node;
 
-            if (eol_go || pass_start || pass_end) begin
+            if (eol_go) begin
                 pb_head     <= '0;
                 pb_tail     <= '0;
                 pb_count    <= '0;
@@ -928,7 +903,7 @@ module run_label (
         step_avail = step_avail & ((pb_count != 4'd1) | fetch_issue);
     end
 
-    assign head_restart = eol_go | pass_start | pass_end;
+    assign head_restart = eol_go;
     assign head_keep    = ~head_restart & ~p_pop;
     assign head_advance = ~head_restart & p_pop;
 
@@ -975,6 +950,14 @@ module run_label (
     logic [255:0] fresh_clear;   // a bit each, so that fresh gets no shared clock gate
 
     assign stored_set   = fresh_wait ? fresh_lowest : 256'd0;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 256; i++) begin
+            if (stored_set[i]) begin
+                stored_mark[i] <= fresh_mark;
+            end
+        end
+    end
     assign fresh_clear  = (fresh_out | fresh_spill | fresh_skip) ? fresh_lowest : 256'd0;
     assign stored_clear = stored_issue ? (256'd1 << pick_label) : 256'd0;
 
@@ -990,6 +973,7 @@ module run_label (
             fresh     <= '0;
             stored    <= '0;
             fresh_row <= '0;
+            fresh_mark <= 1'b0;
         end else begin
             if (eol_go) begin
                 seen_prev <= swap_cur;
@@ -998,6 +982,7 @@ module run_label (
                 lost_new  <= '0;
                 fresh     <= swap_fresh;
                 fresh_row <= prev_y;
+                fresh_mark <= swap_mark;
             end else begin
                 if (mv) begin
                     seen_prev[mv_l] <= 1'b0;

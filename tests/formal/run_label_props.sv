@@ -2,10 +2,6 @@
 module run_label_props (
     input logic       clk,
     input logic       rst_n,
-    input logic       in0_valid,
-    input logic       c_eol,
-    input logic       mark_pass,
-    input logic       mark_done,
     input logic [2:0] pb_head,
     input logic [2:0] pb_tail,
     input logic [3:0] pb_count,
@@ -48,25 +44,16 @@ module run_label_props (
             end
 
             // HELPER INVARIANTS
-            // The induction at depth 4 needs all six, and ends unknown without any one of them.
             assert (pb_count <= 4'd8);
-            assert (!mark_done || (in0_valid && c_eol && !mark_pass));
-
-            // The mark pass ends without waiting for its reads, so a fetch or find still in flight lands in the
-            // buffer that the restart has just emptied. The buffer invariants are therefore held only while
-            // mark_done is low. While it is high the row end issues no read, and those reads drain within two
-            // cycles, inside the depth of the induction (depth 3 ends unknown).
-            if (!mark_done) begin
-                assert (pb_tail == 3'(pb_head + pb_count[2:0]));
-                for (int i = 0; i < PB; i++) begin
-                    if (pb_loaded[i]) begin
-                        assert (occupied(3'(i)));
-                    end
-                    if (pb_resolved[i]) begin
-                        assert (pb_loaded[i]);
-                    end
-                    assert (pb_inflight[i] == ((f1_valid && f1_entry == 3'(i)) || (f2_valid && f2_entry == 3'(i))));
+            assert (pb_tail == 3'(pb_head + pb_count[2:0]));
+            for (int i = 0; i < PB; i++) begin
+                if (pb_loaded[i]) begin
+                    assert (occupied(3'(i)));
                 end
+                if (pb_resolved[i]) begin
+                    assert (pb_loaded[i]);
+                end
+                assert (pb_inflight[i] == ((f1_valid && f1_entry == 3'(i)) || (f2_valid && f2_entry == 3'(i))));
             end
         end
     end
