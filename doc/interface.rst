@@ -332,7 +332,8 @@ Each closing blob gives one record of two beats. Beat 0 has res_last low and bea
    * - 0
      - [19]
      - overflow
-     - The area held at 65,535, or a run was dropped from labeling in a row of the blob or next to one
+     - The area held at 65,535, or a run was dropped from labeling in a row of the blob or in the row above or
+       below one, within the frame (Errors)
    * - 0
      - [20]
      - bridge

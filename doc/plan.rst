@@ -295,8 +295,11 @@ the stretch takes (256 - 24) / 2 = 116 cycles, in which the sensor delivers 116 
 the current record, or both, so a row of R runs under a row of R' runs takes at most R + R' steps, plus its open
 records and the cycles in which the command register is full. A step that joins two labels sends one MERGE.
 
-An open record lets the labeler pass and join the runs of the row above that start at or before the record's last
-pixel, while the run is still growing. Without them, a run that ends at x = 4,095 under 254 teeth of the row above
+An open record lets the labeler work on the runs of the row above while the run is still growing. For an open record
+that ends at pixel g, a head run that ends before the run's start is passed as usual, a head run that starts at or
+before g joins the run, and it is passed only when it ends at or before g. A head run that reaches past g stays for the
+run's later records and for the next run. A run in a row that already holds 256 runs takes no label and makes no join
+in any of its records, because the count changes only when a run is written. Without them, a run that ends at x = 4,095 under 254 teeth of the row above
 would leave 254 joins for the row end, and a lone result of that row would leave about 275 cycles after the row
 update. Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty,
 and ``run_label`` drops an open record at once when the next record of the run is behind it in its input buffer,
@@ -306,9 +309,9 @@ records or about four row-above runs at the rate rule.
 
 The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
 with zero features, which loads the label's record into ``blob_acc``, and the last record sends the ADD with the
-features in a step that sends nothing else. That step is the pass of a row-above run that the run already holds, or
-the run's end with no row-above run left under it, and it is an extra step only when every step of the last record
-joins. The open records have then taken at least one step off the last record, so a run's last record never takes
+features in a step that sends nothing else. That step is a step on a row-above run that already carries the run's
+label, whether it passes that run or ends the run on it, or the run's end with no row-above run left under it. It is
+an extra step only when every step of the last record joins. The open records have then taken at least one step off the last record, so a run's last record never takes
 more steps than the whole run took without open records.
 
 **Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
@@ -470,11 +473,13 @@ overflow error. We mark every blob that has a run in the row of the dropped run,
 within the frame (ACE interface, Errors). The mark is decided without a pass over either row.
 
 - A blob with a run in the row below is marked by that run's own command. Every NEW and ADD of a row after a row
-  that dropped a run carries the mark into the feature record, and a MERGE carries it on.
+  that dropped a run carries the mark into the feature record, and a MERGE carries it on. The first row of a frame
+  sends no mark, since the row before it belongs to another frame.
 - A blob that closes at the end of the row that dropped the run, or at the end of the next row, has its last run in
   the row above or in the row itself. The row swap gives that closing set one mark flag, ``blob_match`` ORs the flag
   of the close into the result, and a close that waits in the stored set keeps its flag in a 256-bit vector beside
-  the stored set.
+  the stored set. At the end of a frame's first row the closing set is the last row of the frame before, so its flag
+  comes from that row's drops alone.
 - Every other blob with a run in one of the three rows goes on into the row below, and is marked there.
 
 Release 1.0 marked only the blobs with a run over the span from the first to the last dropped run, in the row above
