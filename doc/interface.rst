@@ -300,9 +300,9 @@ A blob closes at the end of the first row of its frame that has no run connected
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
 The core keeps up with the sensor while, over every stretch of two or more groups of eight pixels, each row holds at
-most 0.7 runs and joins per group. A run counts once, and a join counts once for every further run of the row above,
-carrying another label, that a run of the row touches. A row of at most 128 openings keeps up when its openings keep
-this rule, and so does one run joined under them. Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO
+most 0.7 runs and joins per group. A run counts once, in the group of its last pixel, and a join counts once for every
+further run of the row above, carrying another label, that a run of the row touches, in the group of that run's last
+pixel. A row of at most 128 openings at least 16 pixels apart keeps this rule, and so does one run joined under them. Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO
 overflow error, and the row it belongs to is completed as described under Errors.
 
 Results

@@ -303,9 +303,11 @@ in any of its records, because the count changes only when a run is written. Wit
 would leave 254 joins for the row end, and a lone result of that row would leave about 275 cycles after the row
 update. Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty,
 and ``run_label`` drops an open record at once when the next record of the run is behind it in its input buffer,
-because that record covers more of the run. When the labeler keeps up, the work left at a run's end is the runs of
-the row above under the groups still between the slot stage of ``run_cut`` and the labeler's input buffer, five
-records or about four row-above runs at the rate rule.
+because that record covers more of the run. Open records reach the labeler one group apart, at most one a cycle,
+and a join takes one step, so the labeler has joined the runs under a group before the record of the next group
+arrives. What is left for the last record is the join of a row-above run in the last group or two, and the rate rule
+allows at most one row-above run in any two groups. That is the one join that a short last run could also make in
+release 1.0, and it uses the spare cycle of the row end (Result latency).
 
 The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
 with zero features, which loads the label's record into ``blob_acc``, and the last record sends the ADD with the
@@ -349,9 +351,13 @@ groups with M runs and joins keeps the port up while
 
    2M <= 1.4375 G + B
 
-where B, about 40 runs, is what the pixel FIFO, the run queue and the stages between them hold. The labeler's steps
-in the stretch are at most its runs plus the row-above runs under it. The rate rule of ACE interface, Pixel path
+where B is the backlog that the pixel FIFO, the run queue and the stages between them absorb, about 40 runs or 80
+port cycles. A close costs one port cycle, and every closing blob began with a NEW of one port cycle, so a NEW and its
+later close stay within the two cycles that the bound gives each run. The labeler's steps in the stretch are at most
+its runs plus the row-above runs under it. The rate rule of ACE interface, Pixel path
 therefore counts every run and every join, at most 0.7 per group in each row over any stretch of two groups or more.
+A run counts in the group of its last pixel, and a join in the group of the last pixel of the row-above run that it
+joins.
 That gives at most 1.4 port cycles and 1.4 labeler steps per group, below the 1.4375 cycles in which a group arrives.
 The rule of release 1.0 counted only the runs that start a label or add to a label other than the previous run's.
 It allowed a comb of one-pixel bars two pixels apart under one run of the row above, four records per group where
@@ -359,10 +365,15 @@ It allowed a comb of one-pixel bars two pixels apart under one run of the row ab
 A row of 300 bars 8 pixels apart breaks the bound (M = 300 over G = 300 gives a backlog of about 170 runs) and
 overflows the pixel FIFO, so the labels testbench case keeps its bars 13 pixels apart (M = 300 over G = 488).
 
-The promise of 128 openings per row holds where the openings keep the rate rule, 0.7 per group or one per 11.4
-pixels over any stretch, and a run joined under them adds one join per opening. Openings closer than that, such as
-128 one-pixel bars two pixels apart, take one cycle of ``run_cut`` output and one or two port cycles each at four
-per group, and the pixel FIFO overflows, as it did in release 1.0.
+The requirements ask for one row per 512 core cycles while a row has at most 128 openings, with no condition on their
+spacing. We hold it where the openings keep the rate rule, which openings at least 16 pixels apart do (a stretch of
+two groups then holds one, and of three groups two), and a run joined under them adds one join per opening. Closer
+openings in consecutive rows break it. Pads of 4 pixels at an 8-pixel pitch give one run per group, and each run adds
+to a record that is not held, so the port needs 2 cycles a group against the 1.4375 in which a group arrives. Over 128
+groups that is 72 cycles of backlog, more than B, and the pixel FIFO overflows. One-pixel bars two pixels apart are
+worse, at four runs per group. Release 1.0 overflowed in the same cases. Holding them would take a run queue of about
+50 records instead of 16, about 2,000 more flops, so we state the narrower promise in ACE interface, Pixel path and
+list it as a departure from the requirements (ACE design review).
 
 The sorter
 ----------

@@ -446,6 +446,8 @@ module run_label (
     logic [7:0] cr1_label;
     logic       cr2_valid;
     logic [7:0] cr2_label;
+    logic       cr1_mark;
+    logic       cr2_mark;
     logic       cr_busy;
     logic       out_free;
     logic       cmd_hits_fresh;
@@ -604,6 +606,8 @@ module run_label (
     always_ff @(posedge clk) begin
         cr1_label <= pick_label;
         cr2_label <= cr1_label;
+        cr1_mark  <= stored_mark[pick_label];
+        cr2_mark  <= cr1_mark;
     end
 
     // EQUIVALENCE READ PORT
@@ -694,7 +698,7 @@ module run_label (
             end else if (cr2_valid) begin
                 close_label <= cr2_label;
                 close_row   <= eq_rd_data;
-                close_mark  <= stored_mark[cr2_label];
+                close_mark  <= cr2_mark;
             end
         end
     end
@@ -951,9 +955,11 @@ module run_label (
 
     assign stored_set   = fresh_wait ? fresh_lowest : 256'd0;
 
+    // A label outside the stored set follows fresh_mark, so it holds the right flag once it spills. This keeps
+    // the late spill strobe off the 256 flops.
     always_ff @(posedge clk) begin
         for (int i = 0; i < 256; i++) begin
-            if (stored_set[i]) begin
+            if (!stored[i]) begin
                 stored_mark[i] <= fresh_mark;
             end
         end
