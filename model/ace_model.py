@@ -505,7 +505,7 @@ class Blob:
     overlap: int = 0
     apertures: set = field(default_factory=set)
     last_row: int = 0
-    marked: bool = False  # next to a run dropped from labeling
+    marked: bool = False  # a run in the row of a dropped run, or in the row above or below it
 
     def add(self, other):
         self.area += other.area
@@ -569,7 +569,7 @@ class Labeler:
         self.dropped = 0
         self.lost_rows = []  # row of every merge that a label lost
         self.closed = 0
-        self.drop_span = None  # columns from the first to the last dropped run of the previous row
+        self.dropped_above = False  # the previous row of the frame dropped a run
 
     def label_free(self):
         """Whether a new run gets a label: True or False where the holding rules decide, None where it depends on
@@ -594,7 +594,7 @@ class Labeler:
         runs = runs_of(lit)
         self.max_runs = max(self.max_runs, len(runs))
         previous = [] if frame_start else self.previous
-        above = None if frame_start else self.drop_span
+        above = self.dropped_above and not frame_start
         current = []
         drops = []
         k = 0
@@ -620,7 +620,7 @@ class Labeler:
             features = Blob(area=end - start + 1, x_sum=(start + end) * (end - start + 1) // 2,
                             y_sum=y * (end - start + 1), overlap=int((e != 0).sum()),
                             apertures=set(int(a) for a in np.unique(e) if a), last_row=y,
-                            marked=above is not None and start <= above[1] and end >= above[0])
+                            marked=above)
 
             if not roots:
                 root = self.next_id
@@ -640,13 +640,12 @@ class Labeler:
                 self.blobs[root].add(features)
             current.append((start, end, root))
 
-        # Overflow marks on the row above
+        # Overflow marks on the row above and this row, within the frame
         self.dropped += len(drops)
-        self.drop_span = (drops[0][0], drops[-1][1]) if drops else None
+        self.dropped_above = bool(drops)
         if drops:
-            for start, end, i in previous:
-                if start <= self.drop_span[1] and end >= self.drop_span[0]:
-                    self.blobs[self.find(i)].marked = True
+            for _, _, i in previous + current:
+                self.blobs[self.find(i)].marked = True
 
         live = {self.find(i) for _, _, i in current}
         self.max_live = max(self.max_live, len(live))

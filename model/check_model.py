@@ -240,24 +240,48 @@ def check_label_pool():
     edges = [ace.Edge(0, 0, 1023, 1023, 0, 1)]
 
     # 200 blobs of row 0 meet in pairs in row 1 and keep their 200 labels, and one more blob lies above the dropped
-    # span, so 55 of the 60 new runs of row 1 get a label. The last labelled one reaches into the span from row 2.
+    # runs, so 55 of the 60 new runs of row 1 get a label. The last labelled one goes on into row 2. Every blob has a
+    # run in row 0, 1 or 2 and carries the mark.
     row0 = [span for k in range(100) for span in ((24 * k, 24 * k + 1), (24 * k + 12, 24 * k + 13))] + [(3400, 3405)]
     row1 = [(24 * k, 24 * k + 13) for k in range(100)] + [(2500 + 16 * j, 2502 + 16 * j) for j in range(60)]
     outcome = ace.run(simple_case(edges, 5, {}), pixel_rows([row0, row1, [(3364, 3384)], [], []]))
     fields = [decode(r) for r in outcome.results]
     assert outcome.label_overflow == "modelled" and outcome.errors == ace.ERR_LABEL
     assert len(fields) == 100 + 55 + 1
-    assert sorted((f["area"], f["last_row"]) for f in fields if f["overflow"]) == [(6, 0), (24, 2)]
+    assert all(f["overflow"] for f in fields)
+    assert sorted((f["area"], f["last_row"]) for f in fields if f["area"] not in (3, 18)) == [(6, 0), (24, 2)]
 
-    # a row with more than 256 runs keeps its first 256
+    # a row with more than 256 runs keeps its first 256, and their blobs carry the mark
     outcome = ace.run(simple_case(edges, 2, {}), pixel_rows([[(12 * k, 12 * k + 2) for k in range(300)], []]))
     assert outcome.label_overflow == "modelled" and outcome.errors == ace.ERR_LABEL
-    assert len(outcome.results) == 256 and not any(decode(r)["overflow"] for r in outcome.results)
+    assert len(outcome.results) == 256 and all(decode(r)["overflow"] for r in outcome.results)
 
     # labels of closed blobs may still be held, so the model does not decide the new runs of row 2
     dots = [(16 * k, 16 * k + 1) for k in range(200)]
     outcome = ace.run(simple_case(edges, 4, {}), pixel_rows([dots, [], dots[:100], []]))
     assert outcome.label_overflow == "possible" and outcome.errors == 0
+
+
+def marks(rows, frames=(0,)):
+    edges = [ace.Edge(0, 0, 1023, 1023, 0, 1)]
+    outcome = ace.run(simple_case(edges, len(rows), {}), pixel_rows(rows, frames=frames))
+    assert outcome.label_overflow == "modelled" and outcome.errors == ace.ERR_LABEL
+    return sorted((f["area"], f["last_row"], f["overflow"]) for f in map(decode, outcome.results))
+
+
+def check_overflow_marks():
+    bars = [(12 * k, 12 * k + 2) for k in range(257)]
+
+    # A frame of one row holds one label, so the last of 256 runs in the next frame's first row finds none. The
+    # blobs of that row carry the mark, and the blob of the frame before does not.
+    assert marks([[(1000, 1003)], bars[:256], []], frames=(0, 1)) == [(3, 0, 1)] * 255 + [(4, 0, 0)]
+
+    # Rows 1 and 5 each hold 257 runs under one blob, so their last run finds no room. The marks go to the blobs
+    # with a run in rows 0 to 2 and 4 to 5, wherever they lie in x, and to none in row 3 or in the next frame.
+    rows = [[(0, 3083), (4000, 4003)], bars, [(3070, 3080), (3900, 3903)], [(3950, 3953)],
+            [(0, 3083)], bars, [(2000, 2003)], []]
+    assert marks(rows, frames=(0, 6)) == [(4, 0, 0), (4, 0, 1), (4, 2, 1), (4, 3, 0), (11, 2, 1), (3852, 1, 1),
+                                          (3852, 5, 1)]
 
 
 # STIMULUS THE MODEL REFUSES
@@ -299,7 +323,7 @@ def check_refusals():
 
 def main():
     checks = [check_edge_fields, check_stepping, check_expected_map, check_result, check_saturation,
-              check_blobs, check_label_pool, check_packets, check_restart, check_band_rule, check_refusals]
+              check_blobs, check_label_pool, check_overflow_marks, check_packets, check_restart, check_band_rule, check_refusals]
     for check in checks:
         check()
     print(f"model checks passed: {len(checks)}")
