@@ -454,8 +454,9 @@ def label_pool():
     for j in range(70):
         case.spot(1, 1, 2816 + 16 * j, 2819 + 16 * j)
 
-    # Blobs beside the dropped span: one above it, one that reaches into it from the row below, and one that ends
-    # in the column before it and carries no mark. A blob far right of the span closes with the one above it.
+    # Blobs beside the dropped runs: one above them, one that reaches under them from the row below, one that ends in
+    # the column before them, and one far to their right. Each has a run in row 0, 1 or 2 and carries the mark, as
+    # every other blob of the case does.
     case.spot(0, 0, 3800, 3805)
     case.spot(0, 1, 3960, 3963)
     case.spot(2, 2, 3900, 3963)
@@ -465,15 +466,14 @@ def label_pool():
 
     outcome = case.write(errors=ace.ERR_LABEL)
     fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
-    assert len(fields) == 100 + 52 + 4
-    assert sorted(f for f in fields if f[1]) == [(6, 1, 0), (72, 1, 2)]
-    assert (18, 0, 2) in fields and (4, 0, 0) in fields
+    assert len(fields) == 100 + 52 + 4 and all(f[1] for f in fields)
+    assert (6, 1, 0) in fields and (72, 1, 2) in fields and (18, 1, 2) in fields and (4, 1, 0) in fields
     return outcome
 
 
 def densest_stretch(lit):
     """Most runs per group of eight pixels over any stretch of two groups or more, a run counted in the group of its
-    last pixel. Every run is counted, so this bounds the labelling runs of the rate rule."""
+    last pixel. Joins are left out."""
     groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
     for _, end in ace.runs_of(lit):
         groups[end // 8] += 1
@@ -483,7 +483,7 @@ def densest_stretch(lit):
 
 def label_pool_lone():
     """Labels run out at the right end of a row, and a lone blob closes at that row end. Every row holds one run in
-    two groups at most, within the rate rule of the pixel path."""
+    two groups at most. Joins are not counted here: a run and its join fall in one group in row 1 and row 2."""
     case = Case("label_pool_lone", rows=5, threshold=0x80, seed=26)
     case.band(0, 5)
     case.plan()
@@ -506,20 +506,21 @@ def label_pool_lone():
             case.spot(2, 2, left + 116, left + 131)
     case.spot(2, 2, 0, 3)
 
-    # The run at x = 4,088 finds no label. The blob at x = 4,084 has no run in row 2 and closes alone.
+    # The run at x = 4,088 finds no label, so every blob, with a run in row 1 or 2, carries the mark. The blob at
+    # x = 4,084 has no run in row 2 and closes alone.
     case.spot(2, 2, 4088, 4091)
 
     assert max(densest_stretch(row) for row in case.lit) <= 0.7
     outcome = case.write(errors=ace.ERR_LABEL)
     fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
-    assert len(fields) == 129 and not any(f[1] for f in fields)
-    assert [f for f in fields if f[2] == 1] == [(4, 0, 1)]
+    assert len(fields) == 129 and all(f[1] for f in fields)
+    assert [f for f in fields if f[2] == 1] == [(4, 1, 1)]
     return outcome
 
 
 def stretch_excess(lit):
     """Most runs in any stretch of G groups of eight pixels less 0.7 G, a run counted in the group of its last pixel.
-    The rate rule of the pixel path allows 20. Every run is counted, so this bounds the labelling runs."""
+    The feature-port bound of the plan leaves 20 to the pixel FIFO and the stages behind it (B / 2)."""
     groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
     for _, end in ace.runs_of(lit):
         groups[end // 8] += 1
@@ -530,7 +531,7 @@ def stretch_excess(lit):
 def label_pool_rows():
     """Labels run out at the right end of a row, and the two rows after it continue every blob, so the core must keep
     up with 129 labelling runs a row right behind a row end with a dropped run. No blob closes before the dark last
-    row. Every row holds the rate rule of the pixel path in any stretch of two groups or more."""
+    row. Every row holds one run in two groups at most over any stretch of two groups or more, joins not counted."""
     case = Case("label_pool_rows", rows=6, threshold=0x80, seed=27)
     case.band(0, 6)
     case.plan()
@@ -553,15 +554,16 @@ def label_pool_rows():
     case.spot(2, 4, 0, 3)
     case.spot(2, 4, 4016, 4018)
 
-    # The blob at x = 4,084 reaches into the dropped run's columns from the row below and alone carries the mark.
+    # The blob at x = 4,084 reaches under the dropped run from the row below. Every blob has a run in rows 1 to 3 and
+    # carries the mark.
     case.spot(3, 4, 4068, 4083)
 
     assert max(stretch_excess(row) for row in case.lit) <= 20
     assert max(densest_stretch(row) for row in case.lit) <= 0.7
     outcome = case.write(errors=ace.ERR_LABEL)
     fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
-    assert len(fields) == 129 and all(f[2] == 4 for f in fields)
-    assert [f for f in fields if f[1]] == [(48, 1, 4)]
+    assert len(fields) == 129 and all(f[2] == 4 for f in fields) and all(f[1] for f in fields)
+    assert (48, 1, 4) in fields
     return outcome
 
 
