@@ -551,9 +551,10 @@ def marked_record(blob, apertures):
 
 class Labeler:
     """With pool set, a run that finds no label or no room in its row is dropped wherever the interface's holding
-    rules decide it, and decided is cleared where they leave it open."""
+    rules decide it, and decided is cleared where they leave it open. With settle_rows set, the label of a blob that
+    closed is taken as free from that many rows after its closing row on, because its result has been formed."""
 
-    def __init__(self, pool=False):
+    def __init__(self, pool=False, settle_rows=None):
         self.parent = {}
         self.blobs = {}  # root -> Blob
         self.previous = []  # (start, end, blob id) of the previous row
@@ -569,6 +570,8 @@ class Labeler:
         self.dropped = 0
         self.lost_rows = []  # row of every merge that a label lost
         self.closed = 0
+        self.close_rows = []  # row at whose end each blob closed
+        self.settle_rows = settle_rows
         self.dropped_above = False  # the previous row of the frame dropped a run
 
     def label_free(self):
@@ -578,9 +581,12 @@ class Labeler:
         recent = sum(1 for row in self.lost_rows if row >= self.row - 1)
         older = sum(1 for row in self.lost_rows if row == self.row - ROW_RELEASE)
         held = len(self.blobs) + recent
+        closed = self.closed
+        if self.settle_rows is not None:
+            closed = sum(1 for row in self.close_rows if row > self.row - self.settle_rows)
         if held >= LABELS:
             return False
-        if held + older + self.closed < LABELS:
+        if held + older + closed < LABELS:
             return True
         return None
 
@@ -662,6 +668,7 @@ class Labeler:
         del self.blobs[root]
         self.labels[root][1] = self.row + ROW_RELEASE
         self.closed += 1
+        self.close_rows.append(self.row)
 
     def track_labels(self):
         held = sum(1 for _, (_, release) in self.labels.items() if release is None or release >= self.row)
@@ -768,8 +775,10 @@ def check_frame_numbers(rows, frame):
             raise ModelError(f"aperture number {number} names {count} separate apertures in frame {frame}")
 
 
-def run(packet_words, pixel_words, host_rules=True):
-    """Results of a packet stream and a pixel stream. host_rules=False lets a band break the inactive-record rule."""
+def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
+    """Results of a packet stream and a pixel stream. host_rules=False lets a band break the inactive-record rule.
+    settle_rows is the number of rows after a blob's close from which the pool takes its label as free, for a run
+    with res_ready high throughout (None: never, since the interface gives no bound)."""
     state = parse_packets(packet_words)
     errors = state["errors"]
 
@@ -791,7 +800,7 @@ def run(packet_words, pixel_words, host_rules=True):
     frame_map = []
     taken = 0
     labeler = Labeler()
-    pooled = Labeler(pool=True)
+    pooled = Labeler(pool=True, settle_rows=settle_rows)
     worst_inactive = 0
     carry = None
 

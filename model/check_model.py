@@ -261,6 +261,12 @@ def check_label_pool():
     outcome = ace.run(simple_case(edges, 4, {}), pixel_rows([dots, [], dots[:100], []]))
     assert outcome.label_overflow == "possible" and outcome.errors == 0
 
+    # labels of blobs that closed at the end of row 1 are free in row 3 when results are formed within two rows, and
+    # may still be held in row 2
+    rows = [dots, [], [], dots[:100], []]
+    assert ace.run(simple_case(edges, 5, {}), pixel_rows(rows), settle_rows=2).label_overflow == "none"
+    assert ace.run(simple_case(edges, 4, {}), pixel_rows([dots] + rows[2:]), settle_rows=2).label_overflow == "possible"
+
 
 def marks(rows, frames=(0,)):
     edges = [ace.Edge(0, 0, 1023, 1023, 0, 1)]

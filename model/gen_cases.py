@@ -40,6 +40,7 @@ class Case:
         self.expected = None
         self.webs = None
         self.outside = 0  # errors expected from a band that breaks the inactive-record rule on purpose
+        self.settle_rows = None  # rows after a close from which the model takes the blob's label as free
 
     def add(self, edges):
         self.edges += edges
@@ -166,7 +167,7 @@ class Case:
         outside = self.outside
         pkt = self.packets()
         pix = self.pixels()
-        outcome = ace.run(pkt, pix, host_rules=not outside)
+        outcome = ace.run(pkt, pix, host_rules=not outside, settle_rows=self.settle_rows)
 
         assert outcome.rows == self.rows, (self.name, outcome.rows)
         assert outcome.errors == errors, (self.name, hex(outcome.errors))
@@ -471,12 +472,17 @@ def label_pool():
     return outcome
 
 
-def densest_stretch(lit):
-    """Most runs per group of eight pixels over any stretch of two groups or more, a run counted in the group of its
-    last pixel. Joins are left out."""
+def densest_stretch(lit, above=None):
+    """Most runs and joins per group of eight pixels over any stretch of two groups or more, with the row above given,
+    or runs alone without it. A run is counted in the group of its last pixel. Every further run of the row above
+    that it touches counts as a join, whatever label that run carries, in the group of that run's last pixel."""
     groups = np.zeros(ace.WIDTH // 8, dtype=np.int64)
-    for _, end in ace.runs_of(lit):
+    previous = ace.runs_of(above) if above is not None else []
+    for start, end in ace.runs_of(lit):
         groups[end // 8] += 1
+        touched = [p_end for p_start, p_end in previous if p_start <= end and p_end >= start]
+        for p_end in touched[1:]:
+            groups[p_end // 8] += 1
     sums = np.concatenate(([0], np.cumsum(groups)))
     return max((sums[n:] - sums[:-n]).max() / n for n in range(2, len(groups) + 1))
 
@@ -564,6 +570,104 @@ def label_pool_rows():
     fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
     assert len(fields) == 129 and all(f[2] == 4 for f in fields) and all(f[1] for f in fields)
     assert (48, 1, 4) in fields
+    return outcome
+
+
+def rate_peak(case):
+    """Densest stretch of runs and joins over the rows of a case of one frame."""
+    return max(densest_stretch(case.lit[y], case.lit[y - 1] if y else None) for y in range(case.rows))
+
+
+# WIDE RUNS
+
+def wide_run(name, seed, teeth):
+    """A wide run under the teeth of the row above. Row 0 holds a dot and the teeth, row 1 one run from x = 16 to the
+    row's end, which joins every tooth, and row 2 the teeth again. The dot closes alone at the end of row 1, right
+    behind the wide run's row end, and the blob of the teeth closes alone at the end of row 3."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    case.spot(0, 0, 0, 3)
+    for k in range(teeth):
+        case.spot(0, 0, 16 * k + 24, 16 * k + 27)
+        case.spot(2, 2, 16 * k + 24, 16 * k + 27)
+    case.spot(1, 1, 16, ace.WIDTH - 1)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == [(4, 0), (8 * teeth + ace.WIDTH - 16, 2)]
+    return outcome
+
+
+def wide_run_teeth():
+    return wide_run("wide_run_teeth", 28, 254)
+
+
+def wide_run_half():
+    return wide_run("wide_run_half", 29, 128)
+
+
+# LABELS RUN OUT AT BOTH ENDS OF A ROW
+
+def whole_row_drop():
+    """Row 0 takes every label with 256 blobs. Row 1 drops a run at each end, where no label is free, and adds to the
+    254 blobs between them, so the dropped runs span the whole row. Row 2 adds to the same 254 blobs again. After
+    eight dark rows, in which every closed blob's result is formed, row 11 needs all 256 labels and drops none."""
+    case = Case("whole_row_drop", rows=13, threshold=0x80, seed=30)
+    case.band(0, 13)
+    case.plan()
+
+    for k in range(256):
+        case.spot(0, 0, 16 * k + 4, 16 * k + 7)
+        case.spot(11, 11, 16 * k + 4, 16 * k + 7)
+    for k in range(1, 255):
+        case.spot(1, 2, 16 * k + 6, 16 * k + 9)
+    case.spot(1, 1, 0, 1)
+    case.spot(1, 1, ace.WIDTH - 2, ace.WIDTH - 1)
+
+    # The blobs at x = 4 and x = 4,084 close at the end of row 1, so whether the runs at the ends of row 2 would find
+    # their labels depends on when those two results are formed. Row 2 leaves them out. Eight rows cover the 254
+    # results that close at the end of row 3, which the bench forms at about 56 a row.
+    case.settle_rows = 8
+    assert rate_peak(case) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert sorted(fields) == sorted([(4, 1, 0)] * 2 + [(12, 1, 2)] * 254 + [(4, 0, 11)] * 256)
+    return outcome
+
+
+def drop_both_ends():
+    """Labels run out before the first run of row 2, whose first and last runs are dropped, and a lone blob closes at
+    that row end. Each 64-pixel cell starts two blobs in row 0. Row 1 joins them and starts two more, so the
+    128 labels that lost or kept a merge and the 128 new ones hold the whole pool through row 2. Every row keeps one
+    run or join in any two groups."""
+    case = Case("drop_both_ends", rows=4, threshold=0x80, seed=31)
+    case.band(0, 4)
+    case.plan()
+
+    for cell in range(64):
+        left = 64 * cell
+        case.spot(0, 0, left + 20, left + 23)
+        case.spot(0, 0, left + 32, left + 35)
+        case.spot(1, 1, left, left + 2)
+        case.spot(1, 1, left + 16, left + 18)
+        case.spot(1, 1, left + 20, left + 55)
+        case.spot(2, 2, left + 16, left + 18)
+        case.spot(2, 2, left + 32, left + 35)
+        if cell > 0:
+            case.spot(2, 2, left, left + 2)
+
+    # The blob at x = 0 has no run in row 2 and closes alone. The dropped runs at x = 4 and x = 4,094 touch no run of
+    # row 1.
+    case.spot(2, 2, 4, 5)
+    case.spot(2, 2, ace.WIDTH - 2, ace.WIDTH - 1)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = [(r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results]
+    assert len(fields) == 192 and all(f[1] for f in fields)
+    assert [f for f in fields if f[2] == 1] == [(3, 1, 1)]
     return outcome
 
 
@@ -917,6 +1021,8 @@ def aperture_bands():
 def main():
     for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, label_pool_rows, bands, errors,
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
+        build()
+    for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
 
 

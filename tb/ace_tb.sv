@@ -1773,7 +1773,8 @@ module ace_tb;
     task automatic test_case();
         bit timed;
         timed = frames == 1 && case_flags[0];
-        row_delay_check = case_name == "u_merge" || case_name == "latency" || case_name == "label_pool_lone";
+        row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
+                                            "whole_row_drop", "drop_both_ends"};
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
@@ -1863,6 +1864,7 @@ module ace_tb;
             end
             "lane_hang", "labels", "bands", "latency", "webs": test_case();
             "label_pool", "label_pool_lone", "label_pool_rows": test_case();
+            "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
