@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units label-overflow proof
+  power-sources-check signoff release units proof
 
 # TEST CASES
 cases:
@@ -57,12 +57,7 @@ xcheck:
 xcheck-synth: flow-synth
 	tests/xcheck/run.sh build/flow/synth/ace.v
 
-# LABEL OVERFLOW AND PROOF
-# The testbench on the cases in which labels run out within the interface's rules. They stay out of the sign-off
-# bench because both miss today (signoff/pending, label_overflow), and the script passes on label_pool.
-label-overflow:
-	taskset -c 0-2 tests/label_overflow/run.sh
-
+# PROOF
 # The k-induction proof that an entry of run_label's previous-row buffer is never loaded while resolved.
 proof:
 	taskset -c 3 tests/formal/run.sh
@@ -138,7 +133,7 @@ power-sources-check:
 # make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
-  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-bench-extra
+  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 signoff:
@@ -173,8 +168,8 @@ signoff-floorplan: signoff-base
 	$(MAKE) flow-check
 
 # Needs no database, so it runs beside the base's stages.
-signoff-bench-extra:
-	$(MAKE) label-overflow proof
+signoff-proof:
+	$(MAKE) proof
 
 signoff-readiness: signoff-base
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb

@@ -1788,8 +1788,8 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // label pool after labels, the aperture numbering across bands after bands, the held and early closes after
-    // latency, and the tie order at one pixel after webs
+    // label pool cases after labels, the aperture numbering across bands after bands, the held and early closes and
+    // the wide runs after latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -1797,11 +1797,19 @@ module ace_tb;
                 names.push_back("inactive");
                 names.push_back("inactive_over");
             end
-            "labels": names.push_back("label_pool");
+            "labels": begin
+                names.push_back("label_pool");
+                names.push_back("label_pool_lone");
+                names.push_back("label_pool_rows");
+                names.push_back("whole_row_drop");
+                names.push_back("drop_both_ends");
+            end
             "bands": names.push_back("aperture_bands");
             "latency": begin
                 names.push_back("held_close");
                 names.push_back("early_close");
+                names.push_back("wide_run_teeth");
+                names.push_back("wide_run_half");
             end
             "webs": names.push_back("tie_order");
             default: ;

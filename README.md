@@ -19,8 +19,8 @@ passed except the ECO readiness check, which misses the specification's utilizat
 48%) and the plan's sorter density (68.0% against 60%). make signoff therefore exits with that failed step. Both
 misses stand in signoff/pending (project row eco_readiness). The block stays not signed off until utilization with
 both ECOs meets 48%, or until three well-founded attempts have missed it and the miss is listed with its best
-figure and cause. No attempt at it has been made yet. The label overflow cases, written after release 1.0, miss
-as well (below), and make signoff now runs them.
+figure and cause. No attempt at it has been made yet. The cases at the labeler's limits, written after release
+1.0, now run in the sign-off bench, and one of them misses (below).
 
 Route-12 is route-11 with one more stage on the routed database, fix, which mended the last setup miss by ECO
 (runs/route-12.rst). Both ECOs were taken to GDS on route-12's final database by the ECO stages, each within the
@@ -28,10 +28,10 @@ specification's size limits, with the base's ports, pins, pin order, outline and
 waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
 were not run (see below).
 
-Two more misses stand in signoff/pending (project row label_overflow). When labels run out within every rule of the
-interface, a lone result after that row leaves 225 core cycles after the row update (24 allowed), and two busy rows
-after it overflow the pixel FIFO, because run_label walks the runs of the row above for overflow marks before its
-row swap. `make label-overflow` shows both and fails (ACE plan, Verification, run mutants-01). Six mutants survive
+One more miss stands in signoff/pending (ace*:bench:test=latency). On the labeler with open records and overflow
+marks by row, the cases in which labels run out pass in the testbench, but in wide_run_teeth, one run to the row
+end under 254 teeth of the row above, a lone result leaves 25 core cycles after the row update (24 allowed), 26 in
+the latency run (ACE plan, Verification). No sign-off run has covered that RTL yet. Six mutants survive
 the bench of mutants-01: four of the whole draw and two of the control draw. For five of them no port sequence
 within the interface shows a change, and for survivor 99 `make proof` proves that the state in which it would act
 never arises (ACE plan, Verification).
@@ -66,8 +66,8 @@ Each ECO column is its own database, made from route-12's final database by the 
 | clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles); after a row that drops a run the core falls behind and the pixel FIFO overflows (label_pool_rows, miss, mutants-01) | 512; the same miss on the ECO copy | 512; the same miss on the ECO copy |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24; 225 after a row that drops a run (label_pool_lone, miss, mutants-01) | 22; the same 225 on the ECO copy | 22; the same 225 on the ECO copy |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles); after a row that drops a run the core falls behind and the pixel FIFO overflows (label_pool_rows, miss, mutants-01); passes on the labeler with open records (testbench, not signed off) | 512; the same miss on the ECO copy | 512; the same miss on the ECO copy |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24; 225 after a row that drops a run (label_pool_lone, miss, mutants-01); on the labeler with open records 24 there and 25 to 26 under a wide run (wide_run_teeth, miss, testbench, not signed off) | 22; the same 225 on the ECO copy | 22; the same 225 on the ECO copy |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
 | placed cells | about 32,000 | 89,653 (1,532,234 um2) | 89,693 (1,532,823 um2) | 89,731 (1,534,199 um2) |
@@ -120,9 +120,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
-  readiness check (and its failing case), the label overflow cases and the proof behind survivor 99 (`make
-  label-overflow` and `make proof`, beside the base's stages), then each ECO to GDS with its own sign-off run (`make eco-signoff
-  ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
+  readiness check (and its failing case), the proof behind survivor 99 (`make proof`, beside the base's stages),
+  then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
   (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
   repair give other results at another count). Three steps run at a time: once the base's final database is
@@ -157,10 +156,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
-- `make label-overflow` runs the testbench on label_pool_lone and label_pool_rows, in which labels run out within
-  the interface's rules, and fails on both today (signoff/pending, label_overflow). `tests/label_overflow/run.sh
-  label_pool` shows it passing on a case that the design meets. `make proof` runs the k-induction proof on
-  run_label's previous-row buffer (tests/formal).
+- `make proof` runs the k-induction proof on run_label's previous-row buffer (tests/formal).
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
@@ -182,8 +178,7 @@ Where the project's own scripts stand beside `signoff`: tests/scan (scan shift t
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
 keep-outs, pin sides, macro orientation, chains, layers), `make power-sources-check` (the IR feed points of
 signoff/ace.sources.toml against the final database), scripts/eco_readiness.tcl (the ECO plan's slack, density and
-utilization on a routed database), scripts/check_views.py (the hand-off views of a database),
-tests/label_overflow (the testbench on the label pool cases outside the sign-off bench) and tests/formal (the proof
-on run_label's previous-row buffer).
+utilization on a routed database), scripts/check_views.py (the hand-off views of a database) and tests/formal (the
+proof on run_label's previous-row buffer).
 
 build/ may be a link to a cache folder. Every result is rebuilt from committed files.
