@@ -8,8 +8,9 @@ Each is fixed in the ACE plan or kept on purpose, and each names the testbench r
 A second reading of the plan against the requirements gave findings 14 to 18. Each was first shown by a directed run
 or check on the design as it stood, and all five held.
 
-Findings 19 and 20 came from the bench cases written for the mutants that survived release 1.0. Both stand on the
-RTL and have no fix yet.
+Findings 19 and 20 came from the bench cases written for the mutants that survived release 1.0. The labeler now
+decides the overflow marks by row without a pass over the row above, and both cases pass in the testbench on that
+RTL, which no sign-off run has covered yet.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -199,18 +200,23 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        update, against 24, because run_label walks the runs of the row above for overflow marks before its row
        swap, about 1.56 cycles a run, and the latency budget does not count that walk.
      - serious
-     - None yet. A walk over only the runs that overlap the dropped span would shorten it. The miss stands in
-       signoff/pending (label_overflow).
-     - label_pool_lone in make label-overflow, outside the sign-off bench
-     - mutants-01 record: make label-overflow fails on it (225 cycles)
+     - The walk is gone. A dropped run marks every blob with a run in its row or in the row above or below it
+       within the frame (ACE interface, Errors), and the labeler decides the marks during the rows themselves and
+       at the row swap.
+     - labels, with the label_pool_lone and drop_both_ends cases (dropped runs at both ends of a row, then a lone
+       close)
+     - mutants-01 record: label_pool_lone fails (225 cycles) on the RTL before the change. No sign-off run on the
+       new RTL yet; a Verilator run of the bench gives 24 cycles on both cases
    * - 20
      - The same walk after a row that drops a run, followed by two rows of 129 continuing runs (label_pool_rows),
        puts the core behind the sensor. The pixel FIFO overflows in row 3 and sets its error, and results are lost,
        although every row is within the rate rule. The feature-port bound of the plan does not count the walk.
      - serious
-     - None yet, as for finding 19 (signoff/pending, label_overflow).
-     - label_pool_rows in make label-overflow, outside the sign-off bench
-     - mutants-01 record: make label-overflow fails on it (sts_err 0x43, 115 of 129 results)
+     - As for finding 19.
+     - labels, with the label_pool_rows and whole_row_drop cases (the whole row between the dropped runs, and a
+       later row that needs every label again)
+     - mutants-01 record: label_pool_rows fails (sts_err 0x43, 115 of 129 results) on the RTL before the change. No
+       sign-off run on the new RTL yet; a Verilator run of the bench passes both
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

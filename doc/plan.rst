@@ -1044,7 +1044,9 @@ Verification
 
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
-runs take further cases after their own, among them label_pool after labels. In run mutants-01 all twelve pass, with
+runs take further cases after their own. labels takes the cases in which labels run out (label_pool, label_pool_lone,
+label_pool_rows, whole_row_drop and drop_both_ends), and latency takes held_close, early_close, wide_run_teeth and
+wide_run_half. In run mutants-01, before the last six of these joined, all twelve pass, with
 row_cycles 512 and result_latency 22. Coverage reaches 99.2% of the lines and 98.4% of the branches. The
 mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic.
 
@@ -1053,9 +1055,8 @@ mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control l
 - Survivor 95 makes the free-label picker report a free label when none is free. In label_pool, row 0 starts 204
   blobs and row 1 joins 200 of them in pairs, so the 100 labels that lost a merge stay held (ACE interface, Result
   back-pressure) and 18 of the 70 new runs of row 1 find no label. We check that exactly those runs are dropped,
-  that sts_err shows the label overflow alone, and that the overflow mark is on exactly the blobs with a run over
-  the dropped span in the row above or below (ACE interface, Errors). On the mutant the labels run stops at its
-  watchdog with results missing.
+  that sts_err shows the label overflow alone, and that every blob carries the overflow mark, since each has a run in
+  row 0, 1 or 2 (ACE interface, Errors). On the mutant the labels run stops at its watchdog with results missing.
 - Survivor 105 leaves the pixel input's valid register out of the reset. reset_core, reset_pix and reset_both each
   end with eight trials of their own reset at the minimum length, at four points of the clk_pix cycle, with no
   band, blob or result, so that sts_busy shows a beat in the pixel FIFO. Beats offered from three clk_pix edges
@@ -1105,32 +1106,72 @@ has a proof instead.
   comes out. ACE interface, Ports (test_mode is 0 in functional operation) and ACE interface, Resets (each reset
   held low for at least 50 ns with both clocks running) forbid that sequence.
 
-**Misses after a dropped run.** `make label-overflow` (tests/label_overflow/run.sh) runs the testbench on two cases
-in which labels run out within every rule of the interface, with res_ready high. Both fail on the RTL and stay out of
-the sign-off bench as listed misses (signoff/pending, label_overflow). The script passes on label_pool.
+**Cases at the labeler's limits.** Each of these cases keeps every rule of the interface, with res_ready high, and
+is checked against the model's results, against the model's sts_err exactly (so a lost beat fails on the FIFO
+overflow error), against the 4 to 8 cycles of every sts_row update and against 24 cycles for every lone result.
 
-- label_pool_lone closes a lone blob at the end of the row that drops a run. Its second beat leaves 225 core cycles
-  after the row update, against 24.
-- label_pool_rows keeps 129 runs in each of the two rows after the row that drops a run. The core falls behind the
-  sensor in row 3, the pixel FIFO overflows (sts_err 0x43), and 115 of the 129 results have come out when the bench
-  stops at its watchdog.
+.. list-table::
+   :header-rows: 1
 
-At a row end with a dropped run, run_label walks the runs of the row above for overflow marks before its row swap,
-about 1.56 core cycles a run. Neither the budget under Result latency nor the feature-port bound counts that walk. A
-walk over only the runs that overlap the dropped span would shorten it. run_label is not changed yet.
+   * - Case
+     - Rows
+     - RTL before open records
+     - RTL with open records
+   * - label_pool_lone
+     - One run dropped at the right end of a row, a lone close at that row end
+     - 225 cycles, marks by span
+     - 24 cycles, passes
+   * - label_pool_rows
+     - One run dropped, then two rows of 129 continuing runs
+     - sts_err 0x43, 115 of 129 results
+     - passes
+   * - wide_run_teeth
+     - One run from x = 16 to the row end under 254 teeth, a dot closing alone at that row end
+     - 278 cycles, row update 146 cycles late, sts_err 0x03, 1 of 2 results
+     - 25 cycles alone, 26 in the latency run (miss)
+   * - wide_run_half
+     - The same under 128 teeth
+     - 152 cycles, row update 59 cycles late, sts_err 0x03, 1 of 2 results
+     - 23 cycles, passes
+   * - whole_row_drop
+     - All 256 labels taken, runs dropped at both ends of the next row with 254 joins between them, a later row that
+       needs all 256 labels again
+     - row updates up to 327 cycles late, sts_err 0x43, 161 results missing
+     - passes
+   * - drop_both_ends
+     - The first and last runs of a row dropped, a lone close at that row end
+     - 407 cycles, the lone blob without its mark
+     - 24 cycles, passes
+
+Both columns come from a Verilator build of the current testbench, as the sign-off bench builds it, on the RTL
+before and after the labeler's change. The wide runs stop at the watchdog on the earlier RTL, so their lone figures
+there come from a copy of the testbench that prints each result's cycle. No sign-off run has
+covered the new RTL yet. The wide_run_teeth miss stands in signoff/pending.
 
 **Weaknesses of the bench.**
 
-- The rate rule of ACE interface, Pixel path, read literally, fails any group of eight pixels that holds one run.
-  label_pool_lone and label_pool_rows hold it for every stretch of two groups or more (at most 0.67 labelling runs a
-  group), and label_pool, which is in the sign-off bench, has 1.0 over two groups at one place.
-- ACE interface, Result back-pressure holds a label that lost a merge "for two more rows". The RTL frees it at the
-  second row end after the merge, and the model leaves the row after that undecided.
+- ACE interface, Pixel path does not say in which group of eight pixels a run or a join counts. The generator counts
+  a run in the group of its last pixel, and a join in the group of the last pixel of the run of the row above that
+  it joins. drop_both_ends needs 256 runs and joins in the row before the dropped runs to hold the whole pool, so it
+  keeps 0.7 only when counted that way (1.0 with runs at their first pixel). label_pool_lone and label_pool_rows keep
+  it for their runs, but a run and its join fall in one group, so with joins counted they reach 1.0 over two groups.
+  label_pool has 1.0 over two groups with runs alone.
+- The interface gives no time within which a closed blob's label returns to the pool with res_ready high. The
+  later row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there
+  (settle_rows). The bench formed about 56 results a row in a trial.
+- A label that lost a merge is free from the end of the row after the merge row (ACE interface, Result
+  back-pressure). The model still leaves the row after that undecided, so no case depends on the exact row of
+  release.
+- No case drops runs in two consecutive rows. Row 2 of whole_row_drop leaves out row 1's end runs, because whether
+  they find a label depends on when two results of row 1 are formed.
+- Each case runs at one phase of the pixel clock. The wide_run_teeth figure moves from 25 to 26 cycles with the
+  phase that the cases before it leave.
 - The pixel reset alone is the only reset swept across one beat's crossing with a band active and results checked.
   The beat trials of each reset see only sts_busy.
 - A random start state is covered only by the initial reset (both resets together, at the minimum length in
   reset_both). The interface gives no outcome for one reset alone acting on a random state.
-- The lone result figure of the latency run adds up over latency, held_close and early_close.
+- The lone result figure of the latency run adds up over latency and its four further cases, and that of the labels
+  run over the label pool cases.
 - Survivor 95 is caught by the watchdog of the labels run, because a run waits for the full count of results.
 
 ECO readiness
