@@ -505,7 +505,7 @@ class Blob:
     overlap: int = 0
     apertures: set = field(default_factory=set)
     last_row: int = 0
-    marked: bool = False  # next to a run dropped from labeling
+    marked: bool = False  # a run in the row of a dropped run, or in the row above or below it
 
     def add(self, other):
         self.area += other.area
@@ -551,9 +551,10 @@ def marked_record(blob, apertures):
 
 class Labeler:
     """With pool set, a run that finds no label or no room in its row is dropped wherever the interface's holding
-    rules decide it, and decided is cleared where they leave it open."""
+    rules decide it, and decided is cleared where they leave it open. With settle_rows set, the label of a blob that
+    closed is taken as free from that many rows after its closing row on, because its result has been formed."""
 
-    def __init__(self, pool=False):
+    def __init__(self, pool=False, settle_rows=None):
         self.parent = {}
         self.blobs = {}  # root -> Blob
         self.previous = []  # (start, end, blob id) of the previous row
@@ -569,7 +570,9 @@ class Labeler:
         self.dropped = 0
         self.lost_rows = []  # row of every merge that a label lost
         self.closed = 0
-        self.drop_span = None  # columns from the first to the last dropped run of the previous row
+        self.close_rows = []  # row at whose end each blob closed
+        self.settle_rows = settle_rows
+        self.dropped_above = False  # the previous row of the frame dropped a run
 
     def label_free(self):
         """Whether a new run gets a label: True or False where the holding rules decide, None where it depends on
@@ -578,9 +581,12 @@ class Labeler:
         recent = sum(1 for row in self.lost_rows if row >= self.row - 1)
         older = sum(1 for row in self.lost_rows if row == self.row - ROW_RELEASE)
         held = len(self.blobs) + recent
+        closed = self.closed
+        if self.settle_rows is not None:
+            closed = sum(1 for row in self.close_rows if row > self.row - self.settle_rows)
         if held >= LABELS:
             return False
-        if held + older + self.closed < LABELS:
+        if held + older + closed < LABELS:
             return True
         return None
 
@@ -594,7 +600,7 @@ class Labeler:
         runs = runs_of(lit)
         self.max_runs = max(self.max_runs, len(runs))
         previous = [] if frame_start else self.previous
-        above = None if frame_start else self.drop_span
+        above = self.dropped_above and not frame_start
         current = []
         drops = []
         k = 0
@@ -620,7 +626,7 @@ class Labeler:
             features = Blob(area=end - start + 1, x_sum=(start + end) * (end - start + 1) // 2,
                             y_sum=y * (end - start + 1), overlap=int((e != 0).sum()),
                             apertures=set(int(a) for a in np.unique(e) if a), last_row=y,
-                            marked=above is not None and start <= above[1] and end >= above[0])
+                            marked=above)
 
             if not roots:
                 root = self.next_id
@@ -640,13 +646,12 @@ class Labeler:
                 self.blobs[root].add(features)
             current.append((start, end, root))
 
-        # Overflow marks on the row above
+        # Overflow marks on the row above and this row, within the frame
         self.dropped += len(drops)
-        self.drop_span = (drops[0][0], drops[-1][1]) if drops else None
+        self.dropped_above = bool(drops)
         if drops:
-            for start, end, i in previous:
-                if start <= self.drop_span[1] and end >= self.drop_span[0]:
-                    self.blobs[self.find(i)].marked = True
+            for _, _, i in previous + current:
+                self.blobs[self.find(i)].marked = True
 
         live = {self.find(i) for _, _, i in current}
         self.max_live = max(self.max_live, len(live))
@@ -663,6 +668,7 @@ class Labeler:
         del self.blobs[root]
         self.labels[root][1] = self.row + ROW_RELEASE
         self.closed += 1
+        self.close_rows.append(self.row)
 
     def track_labels(self):
         held = sum(1 for _, (_, release) in self.labels.items() if release is None or release >= self.row)
@@ -769,8 +775,10 @@ def check_frame_numbers(rows, frame):
             raise ModelError(f"aperture number {number} names {count} separate apertures in frame {frame}")
 
 
-def run(packet_words, pixel_words, host_rules=True):
-    """Results of a packet stream and a pixel stream. host_rules=False lets a band break the inactive-record rule."""
+def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
+    """Results of a packet stream and a pixel stream. host_rules=False lets a band break the inactive-record rule.
+    settle_rows is the number of rows after a blob's close from which the pool takes its label as free, for a run
+    with res_ready high throughout (None: never, since the interface gives no bound)."""
     state = parse_packets(packet_words)
     errors = state["errors"]
 
@@ -792,7 +800,7 @@ def run(packet_words, pixel_words, host_rules=True):
     frame_map = []
     taken = 0
     labeler = Labeler()
-    pooled = Labeler(pool=True)
+    pooled = Labeler(pool=True, settle_rows=settle_rows)
     worst_inactive = 0
     carry = None
 

@@ -1773,7 +1773,8 @@ module ace_tb;
     task automatic test_case();
         bit timed;
         timed = frames == 1 && case_flags[0];
-        row_delay_check = case_name == "u_merge" || case_name == "latency" || case_name == "label_pool_lone";
+        row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
+                                            "whole_row_drop", "drop_both_ends"};
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
@@ -1787,8 +1788,8 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // label pool after labels, the aperture numbering across bands after bands, the held and early closes after
-    // latency, and the tie order at one pixel after webs
+    // label pool cases after labels, the aperture numbering across bands after bands, the held and early closes and
+    // the wide runs after latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -1796,11 +1797,19 @@ module ace_tb;
                 names.push_back("inactive");
                 names.push_back("inactive_over");
             end
-            "labels": names.push_back("label_pool");
+            "labels": begin
+                names.push_back("label_pool");
+                names.push_back("label_pool_lone");
+                names.push_back("label_pool_rows");
+                names.push_back("whole_row_drop");
+                names.push_back("drop_both_ends");
+            end
             "bands": names.push_back("aperture_bands");
             "latency": begin
                 names.push_back("held_close");
                 names.push_back("early_close");
+                names.push_back("wide_run_teeth");
+                names.push_back("wide_run_half");
             end
             "webs": names.push_back("tie_order");
             default: ;
@@ -1863,6 +1872,7 @@ module ace_tb;
             end
             "lane_hang", "labels", "bands", "latency", "webs": test_case();
             "label_pool", "label_pool_lone", "label_pool_rows": test_case();
+            "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
