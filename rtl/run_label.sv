@@ -372,8 +372,9 @@ module run_label (
 
     // Run strobes
     // Written as sums of the step cases, so the head compares reach them in two levels. An open record
-    // joins and takes a label but never finishes, writes or drops a run, and it is dropped at once when the
-    // next record of its run is behind it.
+    // joins and takes a label but never finishes, writes or drops a run. It stays until the next record of its
+    // run arrives and is replaced by it in that cycle, so it never takes a step of its own and never holds
+    // run_ready low.
     assign un_fire    = run_over & over_go & has_label & ~root_same;
     assign init_write = run_alone & ~half_full & ~has_label & cand_valid & cmd_free & ~c_open;
     assign cand_take  = init_write;
@@ -389,9 +390,9 @@ module run_label (
                         (run_over & (half_full | over_go) & head_passed);
     assign step_cmd   = (run_over & over_go & ~(has_label & root_same & ~add_due)) | init_write |
                         (run_alone & ~half_full & add_due & cmd_free);
-    assign in_pop     = (run_over & end_reached & (half_full | (over_go & ~(has_label & add_hold)))) |
-                        (run_alone & (c_open | half_full | cmd_free | (has_label & ~add_due) | (~has_label & ~cand_valid))) |
-                        (run_step & c_open & in1_valid) |
+    assign in_pop     = (run_over & end_reached & ~c_open & (half_full | (over_go & ~(has_label & add_hold)))) |
+                        (run_alone & ~c_open & (half_full | cmd_free | (has_label & ~add_due) | (~has_label & ~cand_valid))) |
+                        (run_step & c_open & (in1_valid | in_push)) |
                         eol_go;
 
     // Command and label values
