@@ -302,8 +302,11 @@ run's later records and for the next run. A run in a row that already holds 256 
 in any of its records, because the count changes only when a run is written. Without them, a run that ends at x = 4,095 under 254 teeth of the row above
 would leave 254 joins for the row end, and a lone result of that row would leave about 275 cycles after the row
 update. Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty,
-and ``run_label`` drops an open record at once when the next record of the run is behind it in its input buffer,
-because that record covers more of the run. Open records reach the labeler one group apart, at most one a cycle,
+so it never delays a run behind it. ``run_label`` keeps an open record in its input buffer until the next record of
+the run arrives, and replaces it with that record in the same cycle, because the later record covers more of the
+run. An open record therefore takes no step of its own and never holds run_ready low. A first version popped each
+open record in a step of its own, and under 254 teeth (wide_run_teeth) the labeler then took 1.5 cycles a group and
+throttled ``run_cut`` to one record in two cycles, which left the lone result at 25 and 26 cycles. Open records reach the labeler one group apart, at most one a cycle,
 and a join takes one step, so the labeler has joined the runs under a group before the record of the next group
 arrives. What is left for the last record is the join of a row-above run in the last group or two, and the rate rule
 allows at most one row-above run in any two groups. That is the one join that a short last run could also make in
