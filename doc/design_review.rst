@@ -8,9 +8,10 @@ Each is fixed in the ACE plan or kept on purpose, and each names the testbench r
 A second reading of the plan against the requirements gave findings 14 to 18. Each was first shown by a directed run
 or check on the design as it stood, and all five held.
 
-Findings 19 and 20 came from the bench cases written for the mutants that survived release 1.0. The labeler now
-decides the overflow marks by row without a pass over the row above, and both cases pass in the testbench on that
-RTL, which no sign-off run has covered yet.
+Findings 19 and 20 came from the bench cases written for the mutants that survived release 1.0. Findings 21 to 23
+came from a reading of run_label against the interface at its limits, and each was then shown by a bench case on the
+RTL of release 1.0. The labeler change that answers them was written into the plan first and reviewed by two
+reviewers who had only the requirements, the interface and the plan. Their findings that held are 24 to 30.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -217,6 +218,95 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        later row that needs every label again)
      - mutants-01 record: label_pool_rows fails (sts_err 0x43, 115 of 129 results) on the RTL before the change. No
        sign-off run on the new RTL yet; a Verilator run of the bench passes both
+   * - 21
+     - One run from x = 16 to the row end under 254 four-pixel teeth of the row above, and a dot that closes alone
+       at that row end (wide_run_teeth), keep every rule. run_cut sent a run only when it ended, so run_label joined
+       the 254 teeth one a step after the row's last beat, and the row swap waited for them. The dot's result left
+       278 core cycles after the row update and the next row lost beats. With 128 teeth (wide_run_half) it was 152
+       cycles.
+     - serious
+     - run_cut sends an open record for a run that goes on past a group with no run end while its queue is empty,
+       and run_label joins the row-above runs under it while it grows (ACE plan, Throughput, Labeler).
+     - latency, with the wide_run_teeth and wide_run_half cases
+     - labeler-01: 23 cycles on both, no lost beat; on the RTL of release 1.0 they fail (278 and 152 cycles, sts_err
+       0x03)
+   * - 22
+     - Row 0 holds 256 one-run blobs and takes every label. Row 1 drops a run at each end and adds to 254 labels
+       (whole_row_drop). The mark pass then sent a MARK to each of the 256 blobs, two port cycles each, so the row
+       took about 1,020 port cycles against the 736 of a sensor row, and the later rows lost beats.
+     - serious
+     - Marks by row, decided at the row swap and carried by the row-below runs' own commands, with no command of
+       their own (ACE plan, Label overflow).
+     - labels, with the whole_row_drop case, which also takes all 256 labels again in a later row
+     - labeler-01: passes; on the RTL of release 1.0 it fails (sts_err 0x43, 161 results missing)
+   * - 23
+     - Any second pass at a row end costs about ten cycles even over no runs, on a path that uses 23 of its 24.
+       Labels run out in a row whose first and last runs are dropped, and a lone blob closes at that row end
+       (drop_both_ends).
+     - serious
+     - As for finding 22. There is no second pass, so the row swap never waits for one.
+     - labels, with the drop_both_ends case
+     - labeler-01: 24 cycles; on the RTL of release 1.0 it fails (407 cycles)
+   * - 24
+     - The plan said that about four row-above runs are left for a wide run's last record. Under 254 teeth that is
+       two or three joins and the ADD, past the spare cycle of the row end. The first RTL of the change showed it
+       (wide_run_teeth, 25 and 26 cycles), because each open record also took a step of its own.
+     - serious
+     - An open record stays in the input buffer until the next record of its run replaces it in the same cycle.
+       The rate rule allows one row-above run in any two groups, so the last record has at most one join, the one
+       that a short last run could also make.
+     - latency, with the wide_run_teeth case
+     - labeler-01: 23 cycles
+   * - 25
+     - The requirements ask for one row per 512 core cycles while a row has at most 128 openings. Pads of 4 pixels
+       at an 8-pixel pitch in consecutive rows give one run per group, each an ADD to a record that is not held,
+       2 port cycles a group against 1.4375, 72 cycles of backlog over 128 groups, and the pixel FIFO overflows.
+     - serious
+     - Kept, as a departure from the requirements. The interface promises 128 openings only at a 16-pixel spacing.
+       Holding the closer pitch needs a run queue of about 50 records instead of 16 (about 2,000 flops).
+     - no case yet
+     - none; the count is by reasoning, and release 1.0 has the same limit by the same count
+   * - 26
+     - The rate rule read as 0.7 per group over two groups allows one run in any two groups, so openings 12 pixels
+       apart break it, and it did not say in which group a run or a join counts, nor what closes cost.
+     - minor
+     - The interface counts a run in the group of its last pixel and a join in the group of the joined run's last
+       pixel, and gives the 16-pixel spacing. The plan pays each close out of the NEW that began its blob.
+     - the rate check of gen_cases.py on every label pool and wide-run case
+     - labeler-01 (the cases are generated under the rule)
+   * - 27
+     - As first written, the plan's mark paths ignored frames. A frame's last row would have marked the next frame's
+       first-row blobs, and a drop in a frame's first row would have marked the previous frame's blobs that close
+       there, against ACE interface, Errors.
+     - minor
+     - The plan states that a frame's first row sends no mark and that its closing set takes its flag from the
+       previous row's drops alone. The RTL did so from the start.
+     - the model's own check (check_model.py) on a copy that ignores frames; no bench case drops a run next to a
+       frame start
+     - none in the bench
+   * - 28
+     - As first written, the plan joined every row-above run that starts by an open record's last pixel. That joins
+       a run that ends before the current run starts, and passes one that reaches past the record, which a later run
+       of the row also touches.
+     - serious
+     - The plan states the rule the RTL holds. A head run joins when it ends at or after the run's start and starts
+       by the record's last pixel, and it is passed only when it ends by that pixel.
+     - workload, latency and labels, in which long runs pass over many row-above runs
+     - labeler-01
+   * - 29
+     - The plan did not say whether a run in a row that already holds 256 runs makes joins in its open records.
+       If it did, two blobs would be joined through pixels that belong to no blob.
+     - minor
+     - The count changes only when a run is written, so a run of a full row takes no label and makes no join in
+       any of its records. The plan says so.
+     - no case has a long run in a full row
+     - none
+   * - 30
+     - The plan did not count the area of the change.
+     - minor
+     - ACE plan, Floorplan, gives the placed area of labeler-01 against the freeze RTL.
+     - make ci
+     - labeler-01
 
 ECO readiness against what the ECOs needed
 ------------------------------------------
