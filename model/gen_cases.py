@@ -935,6 +935,36 @@ def inactive_over():
     return outcome
 
 
+# PADS IN CONSECUTIVE ROWS
+
+def pads(name, seed, pitch):
+    """Rows 0 to 5 hold 128 pads of four pixels in the same columns, so every pad adds to the label of the pad above,
+    which blob_acc does not hold. Four dark rows close every blob."""
+    case = Case(name, rows=10, threshold=0x80, seed=seed)
+    case.band(0, 10)
+    case.plan()
+    for k in range(128):
+        case.spot(0, 5, pitch * k + 2, pitch * k + 5)
+    return case
+
+
+def pads_close():
+    """One run per group, above the rate rule, so the feature port falls behind and beats are lost."""
+    case = pads("pads_close", 32, 8)
+    case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
+    assert rate_peak(case) == 1.0
+    return case.write()
+
+
+def pads_spaced():
+    """The same rows at a 16-pixel pitch, which keeps the rate rule."""
+    case = pads("pads_spaced", 33, 16)
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    assert sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results) == [(24, 5)] * 128
+    return outcome
+
+
 # TIE ORDER
 
 def tie_order():
@@ -1023,6 +1053,8 @@ def main():
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
+        build()
+    for build in (pads_close, pads_spaced):
         build()
 
 

@@ -1774,7 +1774,7 @@ module ace_tb;
         bit timed;
         timed = frames == 1 && case_flags[0];
         row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
-                                            "whole_row_drop", "drop_both_ends"};
+                                            "whole_row_drop", "drop_both_ends", "pads_spaced"};
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
@@ -1803,6 +1803,8 @@ module ace_tb;
                 names.push_back("label_pool_rows");
                 names.push_back("whole_row_drop");
                 names.push_back("drop_both_ends");
+                names.push_back("pads_close");
+                names.push_back("pads_spaced");
             end
             "bands": names.push_back("aperture_bands");
             "latency": begin
@@ -1873,6 +1875,7 @@ module ace_tb;
             "lane_hang", "labels", "bands", "latency", "webs": test_case();
             "label_pool", "label_pool_lone", "label_pool_rows": test_case();
             "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
+            "pads_close", "pads_spaced": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
