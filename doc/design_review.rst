@@ -264,8 +264,9 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - serious
      - Kept, as a departure from the requirements. The interface promises 128 openings only at a 16-pixel spacing.
        Holding the closer pitch needs a run queue of about 50 records instead of 16 (about 2,000 flops).
-     - no case yet
-     - none; the count is by reasoning, and release 1.0 has the same limit by the same count
+     - labels, with the pads_close case (must lose beats) and pads_spaced (16 pixels apart, must keep up)
+     - labeler-01 testbench runs: pads_close loses 161 beats (sts_err 0x03), the same cycle for cycle on the RTL of
+       release 1.0, and pads_spaced matches the model
    * - 26
      - The rate rule read as 0.7 per group over two groups allows one run in any two groups, so openings 12 pixels
        apart break it, and it did not say in which group a run or a join counts, nor what closes cost.

@@ -354,8 +354,9 @@ groups with M runs and joins keeps the port up while
 
    2M <= 1.4375 G + B
 
-where B is the backlog that the pixel FIFO, the run queue and the stages between them absorb, about 40 runs or 80
-port cycles. A close costs one port cycle, and every closing blob began with a NEW of one port cycle, so a NEW and its
+where B is the backlog in port cycles that the pixel FIFO, the run queue and the stages between them absorb. The
+pads cases measure it at about 46: 80 pads of 4 pixels at an 8-pixel pitch in consecutive rows keep up, with at most
+13 words in the pixel FIFO, and 84 lose beats. A close costs one port cycle, and every closing blob began with a NEW of one port cycle, so a NEW and its
 later close stay within the two cycles that the bound gives each run. The labeler's steps in the stretch are at most
 its runs plus the row-above runs under it. The rate rule of ACE interface, Pixel path
 therefore counts every run and every join, at most 0.7 per group in each row over any stretch of two groups or more.
@@ -373,8 +374,9 @@ spacing. We hold it where the openings keep the rate rule, which openings at lea
 two groups then holds one, and of three groups two), and a run joined under them adds one join per opening. Closer
 openings in consecutive rows break it. Pads of 4 pixels at an 8-pixel pitch give one run per group, and each run adds
 to a record that is not held, so the port needs 2 cycles a group against the 1.4375 in which a group arrives. Over 128
-groups that is 72 cycles of backlog, more than B, and the pixel FIFO overflows. One-pixel bars two pixels apart are
-worse, at four runs per group. Release 1.0 overflowed in the same cases. Holding them would take a run queue of about
+groups that is 72 cycles of backlog, more than B, and the pixel FIFO overflows (pads_close loses 161 beats over six
+rows, the same on the RTL of release 1.0, and pads_spaced, the same pads 16 pixels apart, keeps up). One-pixel bars two pixels apart are
+worse, at four runs per group. Holding them would take a run queue of about
 50 records instead of 16, about 2,000 more flops, so we state the narrower promise in ACE interface, Pixel path and
 list it as a departure from the requirements (ACE design review).
 
