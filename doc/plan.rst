@@ -695,6 +695,12 @@ layout, measured 44.3% placed and 48.1% routed (1,515,319 um2 of cells), or 48.3
 0.3 points over the derivation are the buffers that route-06 added after route-02's ratio was taken: 190 port
 buffers, 845 hold buffers of the two repairs on the extracted layout and 77 clock leaf buffers.
 
+The labeler's open records and row marks (run labeler-01) add 894 placed cells and 21,706 um2 at detail placement,
+1.7% more than route-12 rebuilt at the same stage. run_label takes 17,364 um2 of it, most of that the 256 flops
+that keep the mark of a stored close, and run_cut 2,050 um2. Route-12 grew by 1.167 from detail placement to its
+final database, so the change should add about 25,300 um2 routed, 0.46 points of utilization, to the 48.59% with both
+ECOs that route-12 measured. The area recovery has to take that back as well.
+
 **RTL freeze.** The RTL is frozen at commit 54ceea1. The last changes were called for by sign-off's rtl check,
 which pairs the netlist's registers with the RTL's by name. The pixel FIFO keeps one register for the pointers'
 shared top bit (synthesis had merged the Gray and the binary copies), edge_step lost a register that no output
