@@ -671,6 +671,39 @@ def drop_both_ends():
     return outcome
 
 
+# THIRD CLOSING LABEL
+
+def first3_rank():
+    """An early close on the third-lowest closing label. Row 0 starts blobs 0 to 63 at the left and 64 and 65 at the
+    right end, and row 1 starts 66 and 67 at the left and four dots 68 to 71 before the right end. The last run of
+    row 2 joins 64 and 65 in its last step, so at that row end both are still pending (a union loser and a seen
+    label) and the early close skips them for 67, the third-lowest closing label, while 66 goes on."""
+    case = Case("first3_rank", rows=4, threshold=0x80, seed=32)
+    case.band(0, 4)
+    case.plan()
+
+    for k in range(64):
+        case.spot(0, 2, 16 * k, 16 * k + 3)
+    case.spot(1, 2, 1040, 1043)
+    case.spot(1, 1, 1072, 1075)
+    for k in range(4):
+        case.spot(1, 1, 3968 + 16 * k, 3971 + 16 * k)
+
+    # 64 and 65 end two groups apart in rows 0 and 1. The run that joins them lies in one group, so it sends no open
+    # record and makes both joins itself. The dots and 67 give its record a step each on its way to 64, which lets
+    # the row end arrive behind it.
+    case.spot(0, 1, 4072, 4073)
+    case.spot(0, 0, 4088, 4091)
+    case.spot(1, 1, 4075, 4091)
+    case.spot(2, 2, 4072, 4077)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == sorted([(12, 2)] * 64 + [(8, 2), (31, 2)] + [(4, 1)] * 5)
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -1024,6 +1057,7 @@ def main():
         build()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
+    first3_rank()
 
 
 if __name__ == "__main__":

@@ -1788,8 +1788,9 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // label pool cases after labels, the aperture numbering across bands after bands, the held and early closes and
-    // the wide runs after latency, and the tie order at one pixel after webs
+    // label pool cases after labels, the aperture numbering across bands after bands, the held and early closes,
+    // the wide runs and the early close on the third closing label after latency, and the tie order at one pixel
+    // after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -1810,6 +1811,7 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
+                names.push_back("first3_rank");
             end
             "webs": names.push_back("tie_order");
             default: ;
