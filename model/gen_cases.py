@@ -704,6 +704,35 @@ def first3_rank():
     return outcome
 
 
+# CLOSES BESIDE MERGES
+
+def close_merge():
+    """Blobs close at every row end while the next row joins pairs. Each row starts pairs of runs in every third slot of
+    32 pixels, the row below joins each pair with one run, and the joined blob closes at the end of the row after
+    that, so every row end closes 24 blobs whose feature reads fall among the next row's MERGE commands."""
+    case = Case("close_merge", rows=14, threshold=0x80, seed=33)
+    case.band(0, 14)
+    case.plan()
+
+    # Slot k of a row lies at x = 32 k. A pair starts in slot 3 c + r mod 3 of row r, and row r + 1 joins it there.
+    # The pair's runs end two groups apart, and so do the joining run and the run of the pair that it joins.
+    for row in range(12):
+        for cell in range(24):
+            if row < 11:
+                left = 96 * cell + 32 * (row % 3)
+                case.spot(row, row, left, left + 3)
+                case.spot(row, row, left + 6, left + 23)
+            if row > 0:
+                left = 96 * cell + 32 * ((row - 1) % 3)
+                case.spot(row, row, left, left + 7)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == sorted((30, row) for row in range(1, 12) for _ in range(24)), fields[:4]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -1058,6 +1087,7 @@ def main():
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
     first3_rank()
+    close_merge()
 
 
 if __name__ == "__main__":

@@ -1788,9 +1788,9 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // label pool cases after labels, the aperture numbering across bands after bands, the held and early closes,
-    // the wide runs and the early close on the third closing label after latency, and the tie order at one pixel
-    // after webs
+    // closes beside merges after u_merge, the label pool cases after labels, the aperture numbering across bands
+    // after bands, the held and early closes, the wide runs and the early close on the third closing label after
+    // latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -1805,6 +1805,7 @@ module ace_tb;
                 names.push_back("whole_row_drop");
                 names.push_back("drop_both_ends");
             end
+            "u_merge": names.push_back("close_merge");
             "bands": names.push_back("aperture_bands");
             "latency": begin
                 names.push_back("held_close");
