@@ -733,6 +733,32 @@ def close_merge():
     return outcome
 
 
+# MARKED CLOSES BEHIND UNMARKED ONES
+
+def mark_backlog():
+    """Closes of a marked row end are still waiting when an unmarked row end closes more blobs. Row 0 takes every label
+    with 256 blobs, and row 1 drops a run at its left end, where no label is free. 192 blobs end in row 1 and close at
+    the end of row 2, which carries the mark, and their results take about three rows. The 63 blobs that end in row 2
+    close at the end of row 3, which carries none, while a marked close waits for blob_match."""
+    case = Case("mark_backlog", rows=5, threshold=0x80, seed=34)
+    case.band(0, 5)
+    case.plan()
+
+    for k in range(256):
+        case.spot(0, 0, 16 * k + 4, 16 * k + 7)
+    for k in range(1, 256):
+        case.spot(1, 1 if k % 4 else 2, 16 * k + 4, 16 * k + 7)
+    case.spot(1, 1, 0, 1)
+
+    # The blobs of row 2 are marked by their own runs, since row 1 dropped a run. Those that close at the end of
+    # row 2 have no run after row 1 and carry the mark of their row end alone.
+    assert rate_peak(case) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = sorted((r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results)
+    assert fields == sorted([(4, 1, 0)] + [(8, 1, 1)] * 192 + [(12, 1, 2)] * 63), fields[:4]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -1088,6 +1114,7 @@ def main():
         build()
     first3_rank()
     close_merge()
+    mark_backlog()
 
 
 if __name__ == "__main__":

@@ -1804,6 +1804,7 @@ module ace_tb;
                 names.push_back("label_pool_rows");
                 names.push_back("whole_row_drop");
                 names.push_back("drop_both_ends");
+                names.push_back("mark_backlog");
             end
             "u_merge": names.push_back("close_merge");
             "bands": names.push_back("aperture_bands");
