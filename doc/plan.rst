@@ -1059,8 +1059,8 @@ Verification
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
 runs take further cases after their own. labels takes the cases in which labels run out (label_pool, label_pool_lone,
-label_pool_rows, whole_row_drop and drop_both_ends), and latency takes held_close, early_close, wide_run_teeth and
-wide_run_half. In run mutants-01, before the last six of these joined, all twelve pass, with
+label_pool_rows, whole_row_drop, drop_both_ends and mark_backlog), u_merge takes close_merge, and latency takes
+held_close, early_close, wide_run_teeth, wide_run_half and first3_rank. In run mutants-01, before the last six of these joined, all twelve pass, with
 row_cycles 512 and result_latency 22. Coverage reaches 99.2% of the lines and 98.4% of the branches. The
 mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic.
 
@@ -1077,6 +1077,19 @@ mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control l
   before the assertion up to edge 2 after the release must not be taken, and a lone beat offered at edge 4 must be
   (ACE interface, Resets). Edge 3, which the interface leaves open, is not tested. On the mutant the beat of the
   last edge in reset is taken.
+
+Three survivors of run mutants-02 fail the bench with a further case each. We built the bench on that run's
+mutated netlist and ran it with and without each mutant, seeds 1 to 6. No sign-off run has covered these cases yet.
+
+- Survivor 29 makes label_first3 give the third-lowest label of 64 to 67 as 66 where it is 67. In first3_rank the
+  last run of row 2 joins 64 and 65 in its last step, so both are still pending at the row end and the early close
+  takes the third pick, 67, while 66 goes on. On the mutant the result of 67 is missing and 66 gives an early one.
+- Survivor 98 lets a MERGE that reads the feature port issue in the cycle of a granted feature read. In close_merge
+  every row end closes 24 blobs while the next row joins 24 pairs, and 11 or 12 results come out wrong on the
+  mutant. first3_rank fails on it too.
+- Survivor 103 makes blob_match's row mark follow run_label's close register instead of the close taken. In
+  mark_backlog 192 blobs close at a marked row end and 63 at the next, unmarked one while a marked close still
+  waits, and on the mutant one blob of the first set loses its overflow mark.
 
 **Survivors with no port sequence.** For survivors 2, 19, 21, 22 and 102 we ran the three reset runs with seeds 1 to
 5 and directed resets against each mutant in a scratch copy of the bench, not kept, which compared every port
