@@ -671,6 +671,94 @@ def drop_both_ends():
     return outcome
 
 
+# THIRD CLOSING LABEL
+
+def first3_rank():
+    """An early close on the third-lowest closing label. Row 0 starts blobs 0 to 63 at the left and 64 and 65 at the
+    right end, and row 1 starts 66 and 67 at the left and four dots 68 to 71 before the right end. The last run of
+    row 2 joins 64 and 65 in its last step, so at that row end both are still pending (a union loser and a seen
+    label) and the early close skips them for 67, the third-lowest closing label, while 66 goes on."""
+    case = Case("first3_rank", rows=4, threshold=0x80, seed=32)
+    case.band(0, 4)
+    case.plan()
+
+    for k in range(64):
+        case.spot(0, 2, 16 * k, 16 * k + 3)
+    case.spot(1, 2, 1040, 1043)
+    case.spot(1, 1, 1072, 1075)
+    for k in range(4):
+        case.spot(1, 1, 3968 + 16 * k, 3971 + 16 * k)
+
+    # 64 and 65 end two groups apart in rows 0 and 1. The run that joins them lies in one group, so it sends no open
+    # record and makes both joins itself. The dots and 67 give its record a step each on its way to 64, which lets
+    # the row end arrive behind it.
+    case.spot(0, 1, 4072, 4073)
+    case.spot(0, 0, 4088, 4091)
+    case.spot(1, 1, 4075, 4091)
+    case.spot(2, 2, 4072, 4077)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == sorted([(12, 2)] * 64 + [(8, 2), (31, 2)] + [(4, 1)] * 5)
+    return outcome
+
+
+# CLOSES BESIDE MERGES
+
+def close_merge():
+    """Blobs close at every row end while the next row joins pairs. Each row starts pairs of runs in every third slot of
+    32 pixels, the row below joins each pair with one run, and the joined blob closes at the end of the row after
+    that, so every row end closes 24 blobs whose feature reads fall among the next row's MERGE commands."""
+    case = Case("close_merge", rows=14, threshold=0x80, seed=33)
+    case.band(0, 14)
+    case.plan()
+
+    # Slot k of a row lies at x = 32 k. A pair starts in slot 3 c + r mod 3 of row r, and row r + 1 joins it there.
+    # The pair's runs end two groups apart, and so do the joining run and the run of the pair that it joins.
+    for row in range(12):
+        for cell in range(24):
+            if row < 11:
+                left = 96 * cell + 32 * (row % 3)
+                case.spot(row, row, left, left + 3)
+                case.spot(row, row, left + 6, left + 23)
+            if row > 0:
+                left = 96 * cell + 32 * ((row - 1) % 3)
+                case.spot(row, row, left, left + 7)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == sorted((30, row) for row in range(1, 12) for _ in range(24)), fields[:4]
+    return outcome
+
+
+# MARKED CLOSES BEHIND UNMARKED ONES
+
+def mark_backlog():
+    """Closes of a marked row end are still waiting when an unmarked row end closes more blobs. Row 0 takes every label
+    with 256 blobs, and row 1 drops a run at its left end, where no label is free. 192 blobs end in row 1 and close at
+    the end of row 2, which carries the mark, and their results take about three rows. The 63 blobs that end in row 2
+    close at the end of row 3, which carries none, while a marked close waits for blob_match."""
+    case = Case("mark_backlog", rows=5, threshold=0x80, seed=34)
+    case.band(0, 5)
+    case.plan()
+
+    for k in range(256):
+        case.spot(0, 0, 16 * k + 4, 16 * k + 7)
+    for k in range(1, 256):
+        case.spot(1, 1 if k % 4 else 2, 16 * k + 4, 16 * k + 7)
+    case.spot(1, 1, 0, 1)
+
+    # The blobs of row 2 are marked by their own runs, since row 1 dropped a run. Those that close at the end of
+    # row 2 have no run after row 1 and carry the mark of their row end alone.
+    assert rate_peak(case) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = sorted((r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results)
+    assert fields == sorted([(4, 1, 0)] + [(8, 1, 1)] * 192 + [(12, 1, 2)] * 63), fields[:4]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -1056,6 +1144,9 @@ def main():
         build()
     for build in (pads_close, pads_spaced):
         build()
+    first3_rank()
+    close_merge()
+    mark_backlog()
 
 
 if __name__ == "__main__":
