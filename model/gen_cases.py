@@ -671,6 +671,60 @@ def drop_both_ends():
     return outcome
 
 
+# FIND OVER A LOST ROOT
+
+def find_hop():
+    """A run written with a root that loses a union later in its own row, so a find from the row below reads a label
+    that is no longer a root. An arch of rows 0 and 1 gives its two legs one label P, and row 2 starts a blob Q
+    between the legs that touches neither. In row 3 run a is written under the left leg with P and run b under Q
+    with Q. Run c then takes Q from the blob between the legs and meets the right leg, and since both roots already
+    label runs of the row, P loses. Row 4 continues run a."""
+    case = Case("find_hop", rows=6, threshold=0x80, seed=34)
+    case.band(0, 6)
+    case.plan()
+
+    left = 1000
+    case.spot(0, 0, left, left + 63)
+    case.spot(1, 2, left, left + 3)
+    case.spot(1, 2, left + 60, left + 63)
+    case.spot(2, 2, left + 16, left + 40)
+    case.spot(3, 4, left, left + 3)
+    case.spot(3, 3, left + 16, left + 19)
+    case.spot(3, 3, left + 32, left + 83)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = [(r >> 24 & 0xFFFF, r >> 112) for r in outcome.results]
+    assert fields == [(64 + 16 + 25 + 4 + 4 + 52 + 4, 4)]
+    return outcome
+
+
+# AREA AND OVERLAP HELD
+
+def big_blob():
+    """Rows 0 to 15 are lit across the whole row under one aperture, which opens at x = 0 and has no closing side,
+    so the blob's area and overlap both pass 65,535 when its last run is added. Row 16 is dark and closes it."""
+    case = Case("big_blob", rows=17, threshold=0x80, seed=35)
+    case.add(ace.trapezoid(7, 0, 15, 0.0, 0)[:1])
+    case.band(0, 17)
+    case.plan()
+    case.spot(0, 15, 0, ace.WIDTH - 1)
+    assert (case.expected[0:16] == 7).all() and not case.expected[16].any()
+
+    # The record's 16 bits cannot hold the aperture's 65,536 pixels.
+    table = case.aperture_table()
+    case.overrides[7] = ace.ApertureRecord(area=0xFFFF, cx=table[7].cx, cy=table[7].cy)
+
+    # The interface leaves the centroid and ratio of a held blob open. The core forms them from the held area and
+    # overlap, and the model from the true ones. With exactly 65,536 pixels both give the same record.
+    held = ace.Blob(area=0xFFFF, x_sum=16 * sum(range(ace.WIDTH)), y_sum=ace.WIDTH * sum(range(16)),
+                    overlap=0xFFFF, apertures={7}, last_row=15)
+    assert case.lit.sum() == 0x10000 and rate_peak(case) <= 0.7
+    outcome = case.write()
+    assert outcome.results == [ace.result_record(held, case.aperture_table()) | 1 << 19]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -1053,6 +1107,8 @@ def main():
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
+        build()
+    for build in (find_hop, big_blob):
         build()
     for build in (pads_close, pads_spaced):
         build()

@@ -1775,6 +1775,7 @@ module ace_tb;
         timed = frames == 1 && case_flags[0];
         row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
+        row_delay_check |= case_name inside {"find_hop", "big_blob"};
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
         if (timed) begin
             measure_latency(segment);
@@ -1805,6 +1806,8 @@ module ace_tb;
                 names.push_back("drop_both_ends");
                 names.push_back("pads_close");
                 names.push_back("pads_spaced");
+                names.push_back("find_hop");
+                names.push_back("big_blob");
             end
             "bands": names.push_back("aperture_bands");
             "latency": begin
@@ -1876,6 +1879,7 @@ module ace_tb;
             "label_pool", "label_pool_lone", "label_pool_rows": test_case();
             "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             "pads_close", "pads_spaced": test_case();
+            "find_hop", "big_blob": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
