@@ -1164,6 +1164,23 @@ before and after the labeler's change. The wide runs stop at the watchdog on the
 there come from a copy of the testbench that prints each result's cycle. No sign-off run has
 covered the new RTL yet. The wide_run_teeth miss stands in signoff/pending.
 
+**Cases for unreached branches.** The labels run also takes find_hop and big_blob, which reach three branches that
+no other case reached. Both keep the rate rule and are compared exactly with the model.
+
+- find_hop writes run a of a row with root P and run b with root Q. A later run of that row joins Q first and then
+  P. Both roots already label runs of the row, so P loses, and a find from run a in the next row reads P, which is
+  no longer a root, and takes a second read (``run_label``, the hop count of a previous-row entry).
+- big_blob lights 16 full rows under one aperture that opens at x = 0 and has no closing side. The last run takes
+  area and overlap from 61,440 to 65,536, so both hold at 65,535 and the result carries the overflow mark
+  (``label_combine``). The interface leaves the centroid and ratio of a held blob open. At exactly 65,536 pixels
+  the model's values from the true area and the core's from the held one agree, which lets the case be compared
+  exactly. The aperture record gives an area of 65,535, because its 16 bits cannot hold 65,536. No case has a larger
+  blob, since the bench compares whole records and those open fields would then differ.
+
+A Verilator build of the bench with line coverage shows each branch taken in the labels run, and both cases fail on
+scratch copies of the RTL without the holds or with every find read taken as a root. They add 187 us of simulated
+time to the labels run, about 0.2 s. No sign-off run has covered them yet.
+
 **Weaknesses of the bench.**
 
 - ACE interface, Pixel path does not say in which group of eight pixels a run or a join counts. The generator counts
