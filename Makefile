@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof
+  power-sources-check signoff release units proof power-up
 
 # TEST CASES
 cases:
@@ -57,7 +57,12 @@ xcheck:
 xcheck-synth: flow-synth
 	tests/xcheck/run.sh build/flow/synth/ace.v
 
-# PROOF
+# POWER-UP STATE AND PROOF
+# The testbench from a random power-up state, each case first in its run. It fails today on span_fill's partial map,
+# which no reset clears (signoff/pending, power_up_map).
+power-up:
+	taskset -c 4-6 tests/power_up/run.sh
+
 # The k-induction proof that an entry of run_label's previous-row buffer is never loaded while resolved.
 proof:
 	taskset -c 3 tests/formal/run.sh
@@ -133,7 +138,7 @@ power-sources-check:
 # make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
-  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof
+  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 signoff:
@@ -167,9 +172,12 @@ signoff-xcheck: signoff-base
 signoff-floorplan: signoff-base
 	$(MAKE) flow-check
 
-# Needs no database, so it runs beside the base's stages.
+# Neither needs a database, so both run beside the base's stages.
 signoff-proof:
 	$(MAKE) proof
+
+signoff-power-up:
+	$(MAKE) power-up
 
 signoff-readiness: signoff-base
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb
