@@ -12,6 +12,7 @@ Findings 19 and 20 came from the bench cases written for the mutants that surviv
 came from a reading of run_label against the interface at its limits, and each was then shown by a bench case on the
 RTL of release 1.0. The labeler change that answers them was written into the plan first and reviewed by two
 reviewers who had only the requirements, the interface and the plan. Their findings that held are 24 to 30.
+Finding 31 came from a run of the bench from a random power-up state.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -308,6 +309,17 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - ACE plan, Floorplan, gives the placed area of labeler-01 against the freeze RTL.
      - make ci
      - labeler-01
+   * - 31
+     - After power-up and the initial reset, a lit pixel in the first group of the first row takes an aperture
+       number from flops that no reset clears. span_fill's partial map of the group in progress is cleared only at
+       a row end. With every register drawn at random, first3_rank and label_pool each give one result with first
+       aperture 511 when they run first in their test. ACE plan, Resets says that a core reset clears every core
+       register.
+     - serious
+     - None yet. A reset, or a clear at the path reset, of the partial map in span_fill. It was found while the
+       bench cases for the labeler's mutants were written, and the labeler change did not take it in.
+     - make power-up (tests/power_up/run.sh), outside the sign-off bench, which runs these cases after others
+     - make power-up fails at seeds 1 to 3 and passes from zeros (signoff/pending, power_up_map)
 
 ECO readiness against what the ECOs needed
 ------------------------------------------
