@@ -678,20 +678,30 @@ def first3_rank():
     right end, and row 1 starts 66 and 67 at the left and four dots 68 to 71 before the right end. The last run of
     row 2 joins 64 and 65 in its last step, so at that row end both are still pending (a union loser and a seen
     label) and the early close skips them for 67, the third-lowest closing label, while 66 goes on."""
-    case = Case("first3_rank", rows=4, threshold=0x80, seed=32)
+    return third_closing("first3_rank", 64)
+
+
+def first3_rank_high():
+    """The same early close on labels 72 to 75, with 72 blobs at the left of row 0."""
+    return third_closing("first3_rank_high", 72)
+
+
+def third_closing(name, low):
+    case = Case(name, rows=4, threshold=0x80, seed=32)
     case.band(0, 4)
     case.plan()
 
-    for k in range(64):
+    for k in range(low):
         case.spot(0, 2, 16 * k, 16 * k + 3)
-    case.spot(1, 2, 1040, 1043)
-    case.spot(1, 1, 1072, 1075)
+    left = 1040 if low == 64 else 16 * low + 48
+    case.spot(1, 2, left, left + 3)
+    case.spot(1, 1, left + 32, left + 35)
     for k in range(4):
         case.spot(1, 1, 3968 + 16 * k, 3971 + 16 * k)
 
-    # 64 and 65 end two groups apart in rows 0 and 1. The run that joins them lies in one group, so it sends no open
-    # record and makes both joins itself. The dots and 67 give its record a step each on its way to 64, which lets
-    # the row end arrive behind it.
+    # The first two blobs at the right end two groups apart in rows 0 and 1. The run that joins them lies in one
+    # group, so it sends no open record and makes both joins itself. The dots and the third closing blob give its
+    # record a step each on its way to the first, which lets the row end arrive behind it.
     case.spot(0, 1, 4072, 4073)
     case.spot(0, 0, 4088, 4091)
     case.spot(1, 1, 4075, 4091)
@@ -700,7 +710,7 @@ def first3_rank():
     assert rate_peak(case) <= 0.7
     outcome = case.write()
     fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
-    assert fields == sorted([(12, 2)] * 64 + [(8, 2), (31, 2)] + [(4, 1)] * 5)
+    assert fields == sorted([(12, 2)] * low + [(8, 2), (31, 2)] + [(4, 1)] * 5)
     return outcome
 
 
@@ -1200,6 +1210,7 @@ def main():
     for build in (pads_close, pads_spaced):
         build()
     first3_rank()
+    first3_rank_high()
     close_merge()
     mark_backlog()
 

@@ -1818,6 +1818,7 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
+                names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
             "webs": names.push_back("tie_order");
