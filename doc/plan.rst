@@ -1067,12 +1067,17 @@ Verification
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
 runs take further cases after their own. labels takes the cases in which labels run out (label_pool, label_pool_lone,
-label_pool_rows, whole_row_drop, drop_both_ends and mark_backlog), u_merge takes close_merge, and latency takes
-held_close, early_close, wide_run_teeth, wide_run_half and first3_rank. In run mutants-01, before the last six of these joined, all twelve pass, with
-row_cycles 512 and result_latency 22. Coverage reaches 99.2% of the lines and 98.4% of the branches. The
-mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic.
+label_pool_rows, whole_row_drop, drop_both_ends and mark_backlog), the pads cases (pads_close, pads_spaced) and
+find_hop and big_blob. u_merge takes close_merge, and latency takes held_close, early_close, wide_run_teeth,
+wide_run_half, first3_rank and first3_rank_high. In run labeler-01 all twelve pass, with row_cycles 512 and result_latency 22, in
+11.9 s of RTL simulation against the 40 s allowed. Coverage reaches 99.28% of the lines and 98.92% of the branches.
+The mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The ECO copies give the
+same mutant figures.
 
-**Mutants caught by new tests.** Two survivors of release 1.0's control draw now fail the bench.
+The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the
+two found in mutants-01 on the RTL of release 1.0.
+
+**Mutants caught by new tests.** Two survivors of release 1.0's control draw failed the bench in mutants-01.
 
 - Survivor 95 makes the free-label picker report a free label when none is free. In label_pool, row 0 starts 204
   blobs and row 1 joins 200 of them in pairs, so the 100 labels that lost a merge stay held (ACE interface, Result
@@ -1086,12 +1091,15 @@ mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control l
   (ACE interface, Resets). Edge 3, which the interface leaves open, is not tested. On the mutant the beat of the
   last edge in reset is taken.
 
-Three survivors of run mutants-02 fail the bench with a further case each. We built the bench on that run's
-mutated netlist and ran it with and without each mutant, seeds 1 to 6. No sign-off run has covered these cases yet.
+Three survivors of the first mutants run on the labeler's RTL fail the bench with a further case each. We built the
+bench on that run's mutated netlist and ran it with and without each mutant, seeds 1 to 6, and the mutants check of
+labeler-01 then caught all three.
 
 - Survivor 29 makes label_first3 give the third-lowest label of 64 to 67 as 66 where it is 67. In first3_rank the
   last run of row 2 joins 64 and 65 in its last step, so both are still pending at the row end and the early close
   takes the third pick, 67, while 66 goes on. On the mutant the result of 67 is missing and 66 gives an early one.
+  ECO 2's draw puts its mutant 29 on the same pick for labels 72 to 75, and first3_rank_high, the same case with 72
+  blobs at the left, catches it there.
 - Survivor 98 lets a MERGE that reads the feature port issue in the cycle of a granted feature read. In close_merge
   every row end closes 24 blobs while the next row joins 24 pairs, and 11 or 12 results come out wrong on the
   mutant. first3_rank fails on it too.
@@ -1099,10 +1107,11 @@ mutated netlist and ran it with and without each mutant, seeds 1 to 6. No sign-o
   mark_backlog 192 blobs close at a marked row end and 63 at the next, unmarked one while a marked close still
   waits, and on the mutant one blob of the first set loses its overflow mark.
 
-**Survivors with no port sequence.** For survivors 2, 19, 21, 22 and 102 we ran the three reset runs with seeds 1 to
-5 and directed resets against each mutant in a scratch copy of the bench, not kept, which compared every port
-output with the design's cycle by cycle. No output changed under a sequence that the interface allows. Survivor 99
-has a proof instead.
+**Survivors with no port sequence.** Six mutants survive labeler-01: 2, 19, 21, 22, 100 and 104. They make the
+same changes as survivors 2, 19, 21, 22, 99 and 102 of mutants-01, in logic that the labeler change left as it was.
+For 2, 19, 21, 22 and 104 we ran, in mutants-01, the three reset runs with seeds 1 to 5 and directed resets against
+each mutant in a scratch copy of the bench, not kept, which compared every port output with the design's cycle by
+cycle. No output changed under a sequence that the interface allows. Survivor 100 has a proof instead.
 
 - Survivor 2, the divider's running flag without its reset. blob_match's path reset spans at least two clk_core
   edges after any reset pulse, and the step count resets to 0, so the flag clears at the first of them. The one
@@ -1127,13 +1136,14 @@ has a proof instead.
   comes in the next cycle, so that word arrives one cycle after the read data has been used. The workload has 3,452
   reads followed by a write in the next cycle and 1,112 writes followed by a read, and 96 resets during feature
   writes and reads changed no output.
-- Survivor 99, a previous-row buffer entry that keeps its resolved flag when it is loaded. `make proof`
+- Survivor 100, a previous-row buffer entry that keeps its resolved flag when it is loaded. `make proof`
   (tests/formal/run.sh) proves by k-induction at depth 4, on run_label alone with every input and all memory read
   data free, that no entry is loaded while its resolved flag is set, the only case in which the mutant changes
-  entry_resolved. Six invariants of the buffer carry the induction. The proof fails on a copy with the pop's clear
-  of the resolved flag removed. The mutants check's own proof does not decide within its time, so 99 stays on its
-  list of survivors.
-- Survivor 102, the stored-close issue register of run_label without its reset. run_label's path reset also spans at
+  entry_resolved. Five invariants of the buffer carry the induction. Without the mark pass the row restart no
+  longer meets reads in flight, so they hold in every state, where the proof of mutants-01 held them only outside
+  the pass. The proof passes on the labeler's RTL and fails on a copy with the pop's clear of the resolved flag
+  removed. The mutants check's own proof does not decide within its time, so 100 stays on its list of survivors.
+- Survivor 104, the stored-close issue register of run_label without its reset. run_label's path reset also spans at
   least two clk_core edges, and the register takes the stored-close issue, which is 0 while the pick register is in
   reset, so the first edge clears it. We tried each reset at eight points of the cycle while the register was high,
   during the first three stored closes of u_merge (72 trials). Only a 2 ns core pulse with test_mode high, which
@@ -1163,7 +1173,7 @@ overflow error), against the 4 to 8 cycles of every sts_row update and against 2
    * - wide_run_teeth
      - One run from x = 16 to the row end under 254 teeth, a dot closing alone at that row end
      - 278 cycles, row update 146 cycles late, sts_err 0x03, 1 of 2 results
-     - 25 cycles alone, 26 in the latency run (miss)
+     - 23 cycles, passes
    * - wide_run_half
      - The same under 128 teeth
      - 152 cycles, row update 59 cycles late, sts_err 0x03, 1 of 2 results
@@ -1180,8 +1190,12 @@ overflow error), against the 4 to 8 cycles of every sts_row update and against 2
 
 Both columns come from a Verilator build of the current testbench, as the sign-off bench builds it, on the RTL
 before and after the labeler's change. The wide runs stop at the watchdog on the earlier RTL, so their lone figures
-there come from a copy of the testbench that prints each result's cycle. No sign-off run has
-covered the new RTL yet. The wide_run_teeth miss stands in signoff/pending.
+there come from a copy of the testbench that prints each result's cycle. The bench of labeler-01 runs them all. A
+first version of the change left wide_run_teeth at 25 and 26 cycles (ACE plan, Throughput, Labeler).
+
+pads_close holds 128 pads of 4 pixels at an 8-pixel pitch in six rows, above the rate rule, and must lose beats and
+set the FIFO overflow error. It loses 161 beats, the same on the RTL of release 1.0. pads_spaced is the same at a
+16-pixel pitch and is compared with the model.
 
 **Cases for unreached branches.** The labels run also takes find_hop and big_blob, which reach three branches that
 no other case reached. Both keep the rate rule and are compared exactly with the model.
@@ -1198,16 +1212,14 @@ no other case reached. Both keep the rate rule and are compared exactly with the
 
 A Verilator build of the bench with line coverage shows each branch taken in the labels run, and both cases fail on
 scratch copies of the RTL without the holds or with every find read taken as a root. They add 187 us of simulated
-time to the labels run, about 0.2 s. No sign-off run has covered them yet.
+time to the labels run, about 0.2 s.
 
 **Weaknesses of the bench.**
 
-- ACE interface, Pixel path does not say in which group of eight pixels a run or a join counts. The generator counts
-  a run in the group of its last pixel, and a join in the group of the last pixel of the run of the row above that
-  it joins. drop_both_ends needs 256 runs and joins in the row before the dropped runs to hold the whole pool, so it
-  keeps 0.7 only when counted that way (1.0 with runs at their first pixel). label_pool_lone and label_pool_rows keep
-  it for their runs, but a run and its join fall in one group, so with joins counted they reach 1.0 over two groups.
-  label_pool has 1.0 over two groups with runs alone.
+- label_pool_lone and label_pool_rows keep the rate rule for their runs, but a run and its join fall in one group, so
+  with joins counted, as ACE interface, Pixel path now counts them, they reach 1.0 over two groups. label_pool has
+  1.0 over two groups with runs alone. All three pass. drop_both_ends keeps 0.7 only with a run counted in the group
+  of its last pixel, as the interface counts it.
 - The interface gives no time within which a closed blob's label returns to the pool with res_ready high. The
   later row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there
   (settle_rows). The bench formed about 56 results a row in a trial.
@@ -1216,14 +1228,16 @@ time to the labels run, about 0.2 s. No sign-off run has covered them yet.
   release.
 - No case drops runs in two consecutive rows. Row 2 of whole_row_drop leaves out row 1's end runs, because whether
   they find a label depends on when two results of row 1 are formed.
-- Each case runs at one phase of the pixel clock. The wide_run_teeth figure moves from 25 to 26 cycles with the
-  phase that the cases before it leave.
+- Each case runs at one phase of the pixel clock, the one that the cases before it leave.
 - The pixel reset alone is the only reset swept across one beat's crossing with a band active and results checked.
   The beat trials of each reset see only sts_busy.
 - A random start state is covered only by the initial reset (both resets together, at the minimum length in
-  reset_both). The interface gives no outcome for one reset alone acting on a random state.
-- The lone result figure of the latency run adds up over latency and its four further cases, and that of the labels
-  run over the label pool cases.
+  reset_both). The interface gives no outcome for one reset alone acting on a random state. Most cases run as
+  further cases after others, so the bench does not see a register that the initial reset leaves at its power-up
+  value. `make power-up` (tests/power_up/run.sh) runs first3_rank and label_pool first in their runs from a random
+  state, and fails on span_fill's partial map (ACE design review, finding 31; signoff/pending, power_up_map).
+- The lone result figure of the latency run adds up over latency and its further cases, and that of the labels run
+  over the label pool cases.
 - Survivor 95 is caught by the watchdog of the labels run, because a run waits for the full count of results.
 
 ECO readiness

@@ -18,6 +18,55 @@ A first version popped each open record in a step of its own. Under 254 teeth th
 group and throttled run_cut's output to one record in two cycles, so wide_run_teeth left its lone result 25 cycles
 after the row update (26 in the latency run). Replacing the open record in the cycle the next one arrives gave 23.
 
+Function
+--------
+
+``signoff run ... --only lock,design,bench,coverage,mutants --record`` ran for signoff/ace.toml, ace_eco1.toml and
+ace_eco2.toml on cores 7 to 14, on commit 7b09bc9 with the RTL of fec7fd9. Each recorded its four bench figures,
+which equal those in runs/signoff.csv, so the file did not change. The reference is mutants-01 on commit b773af0.
+
+==============================  ==================  ==================
+figure                          mutants-01          labeler-01
+==============================  ==================  ==================
+mutants, all modules            26 of 30            26 of 30
+mutants, control logic          18 of 20            18 of 20
+lines covered                   99.15%              99.28%
+branches covered                98.43%              98.92%
+bench runs                      12 pass             12 pass
+RTL simulation time             12.4 s              11.9 s (40 s allowed)
+row_cycles, result_latency      512, 22             512, 22
+==============================  ==================  ==================
+
+The change gave a new draw. Its first run, on commit 05bdc4b with the cases of the labeler's limits only, caught 25
+of 30 and 16 of 20 and covered 99.02% of the lines and 98.31% of the branches::
+
+   FAIL  mutants      1 of 2 items passed, 220 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 29 (all): rtl/label_first3.sv:56: u_run_label.u_first_closing.level[6].node_index[1128] stuck at 0
+           note: survivor 98 (control): rtl/blob_acc.sv:249: u_blob_acc.write_hold stuck at 0 in '~write_hold', in the logic of u_blob_acc.port_free
+           note: survivor 103 (control): rtl/blob_match.sv:87: u_blob_match.close_take stuck at 1 as the condition of 'if (close_take) begin', in the logic of u_blob_match.row_mark
+
+The cases first3_rank, close_merge and mark_backlog were written for these three, and find_hop and big_blob for the
+find that takes a second read and the holds of area and overlap, which no case reached once the mark pass, whose
+finds came after the row's unions, was gone (ACE plan, Verification). On the final bench::
+
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 49 s
+   PASS  mutants      2 of 2 items passed, 239 s
+           note: survivor 2 (all): rtl/div_radix4.sv:105: u_blob_match.u_div_cx.running is never reset
+           note: survivor 19 (all): rtl/sram_1p_512x64.sv:13: u_blob_match.u_div_cx.u_step_gate.clk inverted at pin A_CLK of u_blob_match.u_mem_aperture.u_macro
+           note: survivor 21 (all): rtl/sync_2ff.sv:12: u_pix_fifo.u_sync_rd_ptr[1].u_sync.stage2 is never reset
+           note: survivor 22 (all): rtl/sram_1p_256x64.sv:17: u_blob_acc.u_mem_feature_hi.wr stuck at 0 in '~wr', in the logic of u_blob_acc.u_mem_feature_lo.macro_dout
+           note: survivor 100 (control): rtl/run_label.sv:871: '~entry_load[i]' stuck at 1, in the logic of u_run_label.entry_resolved
+           note: survivor 104 (control): rtl/run_label.sv:593: u_run_label.cr1_valid is never reset
+
+Both ECO copies give the same mutant figures and survivors. ECO 1 covers the same lines and branches in 14.1 s of
+RTL simulation, and ECO 2 covers 99.29% of its lines and 98.93% of its branches in 10.8 s. A run of all three on
+commit 9ed74ea, before first3_rank_high, caught 25 of 30 on ECO 2: its draw puts mutant 29 on the third pick of
+labels 72 to 75 (node_index[1080]) where the base's is on 64 to 67. first3_rank_high fails on it on ECO 2's mutated
+netlist (``case first3_rank_high: 79 results, 79 expected, 1 missing, 1 unexpected``) and passes without it. ``make proof`` passes on the new run_label in 16 s, and fails on a copy with the pop's clear of the
+resolved flag removed (``DONE (UNKNOWN, rc=4)``, ``PROOF FAIL``). ``make xcheck`` passes.
+
 Flow
 ----
 
@@ -62,3 +111,6 @@ Not run
 -------
 
 - No routed run and no whole sign-off run on this RTL. Routed figures in the README stay those of release 1.0.
+- Gate simulation of the new cases, which only a whole sign-off run makes.
+- ``make power-up``, written in this run's work, fails on span_fill's partial map after power-up (ACE design review,
+  finding 31), which the labeler change does not touch.

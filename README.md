@@ -19,8 +19,7 @@ passed except the ECO readiness check, which misses the specification's utilizat
 48%) and the plan's sorter density (68.0% against 60%). make signoff therefore exits with that failed step. Both
 misses stand in signoff/pending (project row eco_readiness). The block stays not signed off until utilization with
 both ECOs meets 48%, or until three well-founded attempts have missed it and the miss is listed with its best
-figure and cause. No attempt at it has been made yet. The cases at the labeler's limits, written after release
-1.0, now run in the sign-off bench, and one of them misses (below).
+figure and cause. No attempt at it has been made yet.
 
 Route-12 is route-11 with one more stage on the routed database, fix, which mended the last setup miss by ECO
 (runs/route-12.rst). Both ECOs were taken to GDS on route-12's final database by the ECO stages, each within the
@@ -28,13 +27,24 @@ specification's size limits, with the base's ports, pins, pin order, outline and
 waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
 were not run (see below).
 
-One more miss stands in signoff/pending (ace*:bench:test=latency). On the labeler with open records and overflow
-marks by row, the cases in which labels run out pass in the testbench, but in wide_run_teeth, one run to the row
-end under 254 teeth of the row above, a lone result leaves 25 core cycles after the row update (24 allowed), 26 in
-the latency run (ACE plan, Verification). No sign-off run has covered that RTL yet. Six mutants survive
-the bench of mutants-01: four of the whole draw and two of the control draw. For five of them no port sequence
-within the interface shows a change, and for survivor 99 `make proof` proves that the state in which it would act
-never arises (ACE plan, Verification).
+The RTL at the head differs from release 1.0 in run_cut, run_label, blob_acc and blob_match. Bench cases written
+after release 1.0 showed the labeler missing the interface's latency and throughput promises at its limits, when
+labels run out and under a wide run below many runs (ACE design review, findings 19 to 30). run_cut now sends open
+records for a run that goes on past a group, so that run_label joins the runs of the row above while the run grows,
+and a dropped run marks every blob in its row and the rows next to it at the row swap, with no second pass over the
+row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path and Errors). Every one of those cases
+passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passes on this RTL.
+No routed run has been made on it, so the routed figures below are release 1.0's. The change adds 21,706 um2 of
+placed cells (1.7%), about 0.46 points of utilization, which the area recovery must take back as well. The
+requirements' throughput for 128 openings holds only for openings 16 pixels apart or more, a departure listed in
+the ACE design review (finding 25).
+
+A run of the bench from a random power-up state found that the first group of the first row can take its aperture
+numbers from span_fill flops that no reset clears (ACE design review, finding 31). `make power-up` shows it and
+fails, and it stands in signoff/pending (power_up_map) until span_fill is changed. Six mutants survive the bench of
+labeler-01, four of the whole draw and two of the control draw. For five of them no port sequence within the
+interface shows a change, and for survivor 100 `make proof` proves that the state in which it would act never
+arises (ACE plan, Verification).
 
 ## Targets and measured results
 
@@ -66,8 +76,8 @@ Each ECO column is its own database, made from route-12's final database by the 
 | clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles); after a row that drops a run the core falls behind and the pixel FIFO overflows (label_pool_rows, miss, mutants-01); passes on the labeler with open records (testbench, not signed off) | 512; the same miss on the ECO copy | 512; the same miss on the ECO copy |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); the early_close case reaches 24; 225 after a row that drops a run (label_pool_lone, miss, mutants-01); on the labeler with open records 24 there and 25 to 26 under a wide run (wide_run_teeth, miss, testbench, not signed off) | 22; the same 225 on the ECO copy | 22; the same 225 on the ECO copy |
+| throughput | 512 core cycles per row | 512 (bench_row_cycles); the cases at the labeler's limits keep up on the RTL at the head (labeler-01, not routed); 128 openings only at a 16-pixel spacing (pads_close, departure) | 512; the same on the ECO copy (labeler-01) | 512; the same on the ECO copy (labeler-01) |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench on the RTL at the head, 24 after a row that drops runs and 23 under a wide run (labeler-01) | 22; the same on the ECO copy (labeler-01) | 22; the same on the ECO copy (labeler-01) |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
 | placed cells | about 32,000 | 89,653 (1,532,234 um2) | 89,693 (1,532,823 um2) | 89,731 (1,534,199 um2) |
@@ -75,7 +85,7 @@ Each ECO column is its own database, made from route-12's final database by the 
 | static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW |
 | DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.2% and 98.4%; 86.7% and 90% (mutants-01, commit b773af0) | 99.2% and 98.4%; 86.7% and 90% (mutants-01) | 99.2% and 98.4%; 86.7% and 90% (mutants-01) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% (labeler-01, RTL at the head) | 99.3% and 98.9%; 86.7% and 90% (labeler-01) | 99.3% and 98.9%; 86.7% and 90% (labeler-01) |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
 | scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | 10,577 flops, shift passes, new flops in existing chains |
 | sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed |
@@ -120,7 +130,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
-  readiness check (and its failing case), the proof behind survivor 99 (`make proof`, beside the base's stages),
+  readiness check (and its failing case), the proof behind survivor 100 (`make proof`) and the power-up runs (`make
+  power-up`, which fails today), both beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
   (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
@@ -157,6 +168,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
 - `make proof` runs the k-induction proof on run_label's previous-row buffer (tests/formal).
+- `make power-up` runs the testbench on first3_rank and label_pool first in their runs, from a random power-up
+  state at seeds 1 to 3 (tests/power_up/run.sh). It fails today on span_fill's partial map (signoff/pending,
+  power_up_map), and `RESET_FILL=0 tests/power_up/run.sh` shows the same runs passing from zeros.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
@@ -178,7 +192,7 @@ Where the project's own scripts stand beside `signoff`: tests/scan (scan shift t
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
 keep-outs, pin sides, macro orientation, chains, layers), `make power-sources-check` (the IR feed points of
 signoff/ace.sources.toml against the final database), scripts/eco_readiness.tcl (the ECO plan's slack, density and
-utilization on a routed database), scripts/check_views.py (the hand-off views of a database) and tests/formal (the
-proof on run_label's previous-row buffer).
+utilization on a routed database), scripts/check_views.py (the hand-off views of a database), tests/formal (the
+proof on run_label's previous-row buffer) and tests/power_up (the bench from a random power-up state).
 
 build/ may be a link to a cache folder. Every result is rebuilt from committed files.
