@@ -84,10 +84,10 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - Labels are released when blob_match has read the closed record, merged ones after two row swaps. A run that
        finds no label or no room is dropped from labeling, affected results carry the overflow mark, the label
        overflow error is set, and the pixel path never stalls. The interface states how long res_ready may stay low.
-     - labels (label exhaustion and a full row half) with the label_pool case (the pool runs out in a row that
-       has room for runs, with merge losers held), and backpressure, against the model's marked results
-     - mutants-01: labels with label_pool and backpressure pass. The label pool cases outside the bench miss
-       (findings 19 and 20)
+     - labels (label exhaustion and a full row half) with the label pool cases (the pool runs out in a row that
+       has room for runs, with merge losers held, and the cases of findings 19 to 23), and backpressure, against
+       the model's marked results
+     - labeler-01: labels with every label pool case and backpressure pass
    * - 8
      - Blobs touching apertures 5, 6, 6 and 5, 6, 7 look the same when only the first aperture is stored, and a run
        torn along a web never records its second aperture. ECO 2 cannot be built on three reserved bits.
@@ -134,8 +134,8 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        aperture read runs, and the find depth is bounded at closure. The plan counts the cycles, and the limits hold
        a goal of at most 24 on bench_result_latency.
      - latency (a dense row end with a lone closing blob) and the result_latency figure of the workload
-     - route-12 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 4 of 4 items). After a
-       row that drops a run the bound is missed (finding 19)
+     - route-12 sign-off: latency passes, result_latency 22 against the goal of 24 (goals, 4 of 4 items).
+       labeler-01: the lone results of every latency and label pool case are within 24 on the RTL at the head
    * - 13
      - The cell ceiling in the limits is 64,000, twice the planned size, so a netlist of 96,000 cells would pass it.
      - not serious, no change
@@ -207,8 +207,7 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        at the row swap.
      - labels, with the label_pool_lone and drop_both_ends cases (dropped runs at both ends of a row, then a lone
        close)
-     - mutants-01 record: label_pool_lone fails (225 cycles) on the RTL before the change. No sign-off run on the
-       new RTL yet; a Verilator run of the bench gives 24 cycles on both cases
+     - labeler-01: 24 cycles on both; on the RTL before the change label_pool_lone gives 225 cycles (mutants-01)
    * - 20
      - The same walk after a row that drops a run, followed by two rows of 129 continuing runs (label_pool_rows),
        puts the core behind the sensor. The pixel FIFO overflows in row 3 and sets its error, and results are lost,
@@ -217,8 +216,8 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - As for finding 19.
      - labels, with the label_pool_rows and whole_row_drop cases (the whole row between the dropped runs, and a
        later row that needs every label again)
-     - mutants-01 record: label_pool_rows fails (sts_err 0x43, 115 of 129 results) on the RTL before the change. No
-       sign-off run on the new RTL yet; a Verilator run of the bench passes both
+     - labeler-01: both pass; on the RTL before the change label_pool_rows gives sts_err 0x43 and 115 of 129
+       results (mutants-01)
    * - 21
      - One run from x = 16 to the row end under 254 four-pixel teeth of the row above, and a dot that closes alone
        at that row end (wide_run_teeth), keep every rule. run_cut sent a run only when it ended, so run_label joined
