@@ -292,32 +292,36 @@ the stretch takes (256 - 24) / 2 = 116 cycles, in which the sensor delivers 116 
 65 + 16 groups that the fill has ready.
 
 **Labeler.** ``run_label`` takes at most one step per cycle. A step passes the head run of the row above, finishes
-the current record, or both, so a row of R runs under a row of R' runs takes at most R + R' steps, plus its open
-records and the cycles in which the command register is full. A step that joins two labels sends one MERGE.
+the current record, or both, so a row of R runs under a row of R' runs takes at most R + R' steps, plus the cycles
+in which the command register is full. A step that joins two labels sends one MERGE.
 
-An open record lets the labeler work on the runs of the row above while the run is still growing. For an open record
-that ends at pixel g, a head run that ends before the run's start is passed as usual, a head run that starts at or
-before g joins the run, and it is passed only when it ends at or before g. A head run that reaches past g stays for the
-run's later records and for the next run. A run in a row that already holds 256 runs takes no label and makes no join
-in any of its records, because the count changes only when a run is written. Without them, a run that ends at x = 4,095 under 254 teeth of the row above
-would leave 254 joins for the row end, and a lone result of that row would leave about 275 cycles after the row
-update. Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty,
-so it never delays a run behind it. ``run_label`` keeps an open record in its input buffer until the next record of
-the run arrives, and replaces it with that record in the same cycle, because the later record covers more of the
-run. An open record therefore takes no step of its own and never holds run_ready low. A first version popped each
-open record in a step of its own, and under 254 teeth (wide_run_teeth) the labeler then took 1.5 cycles a group and
-throttled ``run_cut`` to one record in two cycles, which left the lone result at 25 and 26 cycles. Open records reach the labeler one group apart, at most one a cycle,
-and a join takes one step, so the labeler has joined the runs under a group before the record of the next group
-arrives. What is left for the last record is the join of a row-above run in the last group or two, and the rate rule
-allows at most one row-above run in any two groups. That is the one join that a short last run could also make in
-release 1.0, and it uses the spare cycle of the row end (Result latency).
+Open records let the labeler work on the runs of the row above while a run is still growing. Without them, a run
+that ends at x = 4,095 under 254 teeth of the row above would leave 254 joins for the row end, and a lone result of
+that row would leave about 275 cycles after the row update. For an open record that ends at pixel g, a head run that
+ends before the run's start is passed as usual, and a head run that starts at or before g joins the run. It is passed
+only when it ends at or before g, so a head run that reaches past g stays for the run's later records and for the
+next run. A run in a row that already holds 256 runs takes no label and makes no join in any of its records, because
+the count changes only when a run is written.
+
+Open records cost no throughput, for two reasons. ``run_cut`` writes one only while its run queue is empty, so it
+never delays a run behind it. ``run_label`` keeps an open record in its input buffer until the next record of the run
+arrives, and replaces it with that record in the same cycle, because the later record covers more of the run. An
+open record therefore takes no step of its own and never holds run_ready low. A first version popped each open record
+in a step of its own. Under 254 teeth (wide_run_teeth) the labeler then took 1.5 cycles a group and throttled
+``run_cut`` to one record in two cycles, which left the lone result at 25 and 26 cycles.
+
+Open records reach the labeler one group apart, at most one a cycle, and a join takes one step, so the labeler has
+joined the runs under a group before the record of the next group arrives. What is left for the last record is the
+join of a row-above run in the last group or two, and the rate rule allows at most one row-above run in any two
+groups. That is the one join that a short last run could also make in release 1.0, and it uses the spare cycle of
+the row end (Result latency).
 
 The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
 with zero features, which loads the label's record into ``blob_acc``, and the last record sends the ADD with the
 features in a step that sends nothing else. That step is a step on a row-above run that already carries the run's
 label, whether it passes that run or ends the run on it, or the run's end with no row-above run left under it. It is
-an extra step only when every step of the last record joins. The open records have then taken at least one step off the last record, so a run's last record never takes
-more steps than the whole run took without open records.
+an extra step only when every step of the last record joins. The open records have then taken at least one step off
+the last record, so a run's last record never takes more steps than the whole run took without open records.
 
 **Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
 record in registers and writes back the record that it replaces. The held record is always the current run's label,
