@@ -300,10 +300,11 @@ A blob closes at the end of the first row of its frame that has no run connected
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
 The core keeps up with the sensor while, over every stretch of two or more groups of eight pixels, each row holds at
-most 0.7 runs and joins per group. A run counts once, in the group of its last pixel, and a join counts once for every
+most 0.7 runs and joins per group. A run counts once, in the group of its last pixel. A join counts once for every
 further run of the row above, carrying another label, that a run of the row touches, in the group of that run's last
-pixel. A row of at most 128 openings at least 16 pixels apart keeps this rule, and so does one run joined under them. Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO
-overflow error, and the row it belongs to is completed as described under Errors.
+pixel. A row of at most 128 openings at least 16 pixels apart keeps this rule, and so does one run joined under them.
+Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full
+is dropped, which sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
 -------
@@ -391,9 +392,9 @@ Result back-pressure
 
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
 blobs, by closed blobs until their result is formed, and by labels that lost a merge until the end of the row after
-the one in which they lost. With B open
-blobs and C blobs closing per row, res_ready may stay low for about (256 - 2B) / C rows before labels run out. The
-pixel path never waits for this, so runs that then find no label are dropped as described under Errors.
+the one in which they lost. With B open blobs and C blobs closing per row, res_ready may stay low for about
+(256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
+dropped as described under Errors.
 
 Status
 ------
