@@ -768,6 +768,58 @@ def mark_backlog():
     assert fields == sorted([(4, 1, 0)] + [(8, 1, 1)] * 192 + [(12, 1, 2)] * 63), fields[:4]
 
 
+# DROPS BESIDE FRAME STARTS
+
+def frame_drop():
+    """Runs dropped in the last row of one frame and in the first row of another. Frame 0 (rows 0 and 1) takes every
+    label with 256 blobs in row 0, and row 1 drops a run at its left end. Frame 1 (rows 2 to 9) starts four blobs in
+    the right half of row 2 and ends with 250 blobs in row 9, which hold their labels through row 10. Frame 2 (rows 10
+    to 13) starts six blobs in row 10, where its seventh new run finds no label."""
+    case = Case("frame_drop", rows=14, threshold=0x80, seed=36)
+    case.band(0, 14)
+    case.frames.update({2: True, 10: True})
+    case.plan()
+
+    # Frame 0. The blobs that go on into row 1 close at the end of row 2, the first row of frame 1, and carry the
+    # mark of row 1 there. The others close at the end of row 1.
+    for k in range(256):
+        case.spot(0, 1 if 1 <= k <= 191 else 0, 16 * k + 4, 16 * k + 7)
+    case.spot(1, 1, 0, 1)
+
+    # Frame 1. Its first row follows a dropping row of another frame and carries no mark. Its new runs lie in the
+    # right half, where the labels of the 65 blobs that closed at the end of row 1 are free again.
+    case.spot(2, 3, 2500, 2503)
+    case.spot(2, 2, 3000, 3003)
+    case.spot(2, 3, 3500, 3505)
+    case.spot(2, 2, 4090, 4095)
+    for k in range(250):
+        case.spot(9, 9, 16 * k + 4, 16 * k + 7)
+
+    # Frame 2. The blobs of row 9 close at the end of row 10 without the mark of row 10's drop. The blobs with a run
+    # in row 10 or 11 carry it, and the one that starts in row 12 does not. The new runs of rows 11 and 12 lie near
+    # the right end, behind the first results of the 250 blobs that closed at the end of row 10.
+    case.spot(10, 12, 200, 203)
+    for left in (600, 1400, 1800, 2200):
+        case.spot(10, 10, left, left + 3)
+    case.spot(10, 11, 1000, 1011)
+    case.spot(10, 10, 3000, 3003)
+    case.spot(11, 12, 4000, 4003)
+    case.spot(12, 12, 3500, 3503)
+
+    # A closed blob's label is taken as free from the next row on. Rows 2, 11 and 12 need the labels of the row end
+    # before them, so their new runs start at x = 2,500 or later, after a few dozen results have been formed (about
+    # 56 a row in the bench). Row 9 comes seven rows after the last close of frame 0.
+    case.settle_rows = 1
+    assert rate_peak(case) <= 0.7
+    outcome = case.write(errors=ace.ERR_LABEL)
+    fields = sorted((r >> 24 & 0xFFFF, r >> 19 & 1, r >> 112) for r in outcome.results)
+    frame0 = [(4, 1, 0)] * 65 + [(8, 1, 1)] * 191
+    frame1 = [(8, 0, 1), (4, 0, 0), (12, 0, 1), (6, 0, 0)] + [(4, 0, 7)] * 250
+    frame2 = [(12, 1, 2)] + [(4, 1, 0)] * 4 + [(24, 1, 1), (8, 1, 2), (4, 0, 2)]
+    assert fields == sorted(frame0 + frame1 + frame2), fields[:4]
+    return outcome
+
+
 # FIND OVER A LOST ROOT
 
 def find_hop():
@@ -1213,6 +1265,7 @@ def main():
     first3_rank_high()
     close_merge()
     mark_backlog()
+    frame_drop()
 
 
 if __name__ == "__main__":

@@ -1810,6 +1810,7 @@ module ace_tb;
                 names.push_back("mark_backlog");
                 names.push_back("find_hop");
                 names.push_back("big_blob");
+                names.push_back("frame_drop");
             end
             "u_merge": names.push_back("close_merge");
             "bands": names.push_back("aperture_bands");
