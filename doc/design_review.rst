@@ -282,9 +282,10 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - minor
      - The plan states that a frame's first row sends no mark and that its closing set takes its flag from the
        previous row's drops alone. The RTL did so from the start.
-     - the model's own check (check_model.py) on a copy that ignores frames; no bench case drops a run next to a
-       frame start
-     - none in the bench
+     - labels, with the frame_drop case (a run dropped in the last row of a frame and in the first row of the
+       next), and the model's own check (check_model.py) on a copy that ignores frames
+     - labeler-01 testbench runs: frame_drop passes, and fails on scratch copies of run_label that ignore the frame
+       start in the closing flag (250 results wrongly marked) or in the row-below mark (4)
    * - 28
      - As first written, the plan joined every row-above run that starts by an open record's last pixel. That joins
        a run that ends before the current run starts, and passes one that reaches past the record, which a later run

@@ -1071,8 +1071,8 @@ Verification
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
 runs take further cases after their own. labels takes the cases in which labels run out (label_pool, label_pool_lone,
-label_pool_rows, whole_row_drop, drop_both_ends and mark_backlog), the pads cases (pads_close, pads_spaced) and
-find_hop and big_blob. u_merge takes close_merge, and latency takes held_close, early_close, wide_run_teeth,
+label_pool_rows, whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads cases (pads_close,
+pads_spaced) and find_hop and big_blob. u_merge takes close_merge, and latency takes held_close, early_close, wide_run_teeth,
 wide_run_half, first3_rank and first3_rank_high. In run labeler-01 all twelve pass, with row_cycles 512 and result_latency 22, in
 11.9 s of RTL simulation against the 40 s allowed. Coverage reaches 99.28% of the lines and 98.92% of the branches.
 The mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The ECO copies give the
@@ -1230,6 +1230,8 @@ time to the labels run, about 0.2 s.
 - A label that lost a merge is free from the end of the row after the merge row (ACE interface, Result
   back-pressure). The model still leaves the row after that undecided, so no case depends on the exact row of
   release.
+- frame_drop drops a run in the last row of a frame and in the first row of the next one, and relies on labels of
+  blobs closed one row before coming back in time (settle_rows = 1), as the bench forms about 56 results a row.
 - No case drops runs in two consecutive rows. Row 2 of whole_row_drop leaves out row 1's end runs, because whether
   they find a label depends on when two results of row 1 are formed.
 - Each case runs at one phase of the pixel clock, the one that the cases before it leave.
