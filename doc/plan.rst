@@ -1074,7 +1074,7 @@ runs take further cases after their own. labels takes the cases in which labels 
 label_pool_rows, whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads cases (pads_close,
 pads_spaced) and find_hop and big_blob. u_merge takes close_merge, and latency takes held_close, early_close, wide_run_teeth,
 wide_run_half, first3_rank and first3_rank_high. In run labeler-01 all twelve pass, with row_cycles 512 and result_latency 22, in
-11.9 s of RTL simulation against the 40 s allowed. Coverage reaches 99.28% of the lines and 98.92% of the branches.
+11.7 s of RTL simulation against the 40 s allowed. Coverage reaches 99.28% of the lines and 98.92% of the branches.
 The mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The ECO copies give the
 same mutant figures.
 

@@ -22,7 +22,7 @@ Function
 --------
 
 ``signoff run ... --only lock,design,bench,coverage,mutants --record`` ran for signoff/ace.toml, ace_eco1.toml and
-ace_eco2.toml on cores 7 to 14, on commit 7b09bc9 with the RTL of fec7fd9. Each recorded its four bench figures,
+ace_eco2.toml on cores 7 to 14, on commit 9e91b11 with the RTL of fec7fd9. Each recorded its four bench figures,
 which equal those in runs/signoff.csv, so the file did not change. The reference is mutants-01 on commit b773af0.
 
 ==============================  ==================  ==================
@@ -33,7 +33,7 @@ mutants, control logic          18 of 20            18 of 20
 lines covered                   99.15%              99.28%
 branches covered                98.43%              98.92%
 bench runs                      12 pass             12 pass
-RTL simulation time             12.4 s              11.9 s (40 s allowed)
+RTL simulation time             12.4 s              11.7 s (40 s allowed)
 row_cycles, result_latency      512, 22             512, 22
 ==============================  ==================  ==================
 
@@ -48,7 +48,8 @@ of 30 and 16 of 20 and covered 99.02% of the lines and 98.31% of the branches::
 
 The cases first3_rank, close_merge and mark_backlog were written for these three, and find_hop and big_blob for the
 find that takes a second read and the holds of area and overlap, which no case reached once the mark pass, whose
-finds came after the row's unions, was gone (ACE plan, Verification). On the final bench::
+finds came after the row's unions, was gone. frame_drop came last, for the frame starts of both mark paths (ACE plan,
+Verification). On the final bench::
 
    PASS  bench        16 of 16 items passed, 38 s
    PASS  coverage     3 of 3 items passed, 49 s
@@ -60,8 +61,8 @@ finds came after the row's unions, was gone (ACE plan, Verification). On the fin
            note: survivor 100 (control): rtl/run_label.sv:871: '~entry_load[i]' stuck at 1, in the logic of u_run_label.entry_resolved
            note: survivor 104 (control): rtl/run_label.sv:593: u_run_label.cr1_valid is never reset
 
-Both ECO copies give the same mutant figures and survivors. ECO 1 covers the same lines and branches in 14.1 s of
-RTL simulation, and ECO 2 covers 99.29% of its lines and 98.93% of its branches in 10.8 s. A run of all three on
+Both ECO copies give the same mutant figures and survivors. ECO 1 covers the same lines and branches in 12.4 s of
+RTL simulation, and ECO 2 covers 99.29% of its lines and 98.93% of its branches in 13.2 s. A run of all three on
 commit 9ed74ea, before first3_rank_high, caught 25 of 30 on ECO 2: its draw puts mutant 29 on the third pick of
 labels 72 to 75 (node_index[1080]) where the base's is on 64 to 67. first3_rank_high fails on it on ECO 2's mutated
 netlist (``case first3_rank_high: 79 results, 79 expected, 1 missing, 1 unexpected``) and passes without it. ``make proof`` passes on the new run_label in 16 s, and fails on a copy with the pop's clear of the
