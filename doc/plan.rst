@@ -373,16 +373,212 @@ It allowed a comb of one-pixel bars two pixels apart under one run of the row ab
 A row of 300 bars 8 pixels apart breaks the bound (M = 300 over G = 300 gives a backlog of about 170 runs) and
 overflows the pixel FIFO, so the labels testbench case keeps its bars 13 pixels apart (M = 300 over G = 488).
 
-The requirements ask for one row per 512 core cycles while a row has at most 128 openings, with no condition on their
-spacing. We hold it where the openings keep the rate rule, which openings at least 16 pixels apart do (a stretch of
-two groups then holds one, and of three groups two), and a run joined under them adds one join per opening. Closer
-openings in consecutive rows break it. Pads of 4 pixels at an 8-pixel pitch give one run per group, and each run adds
-to a record that is not held, so the port needs 2 cycles a group against the 1.4375 in which a group arrives. Over 128
-groups that is 72 cycles of backlog, more than B, and the pixel FIFO overflows (pads_close loses 161 beats over six
-rows, the same on the RTL of release 1.0, and pads_spaced, the same pads 16 pixels apart, keeps up). One-pixel bars two pixels apart are
-worse, at four runs per group. Holding them would take a run queue of about
-50 records instead of 16, about 2,000 more flops, so we state the narrower promise in ACE interface, Pixel path and
-list it as a departure from the requirements (ACE design review).
+**Openings closer than 16 pixels.** The requirements ask for one row per 512 core cycles while a row has at most 128
+openings, with no condition on their spacing. The design misses that for openings closer than 16 pixels in
+consecutive rows, and the miss stands in signoff/pending (openings_pitch). What it keeps is the rate rule of ACE
+interface, Pixel path. Openings at least 16 pixels apart keep that rule (a stretch of two groups then holds one, and
+of three groups two), and a run joined under them adds one join per opening.
+
+Pads of 4 pixels at an 8-pixel pitch give one run a group. Each run adds to the label of the pad above, which
+``blob_acc`` does not hold, so the feature port needs 2 cycles a group against the 1.4375 in which a group arrives.
+Over 128 groups that is 72 port cycles of backlog, more than B, and the pixel FIFO overflows. In the testbench runs
+of labeler-01, pads_close loses 161 beats over six rows and ends with sts_err 0x03 (FIFO overflow and row length),
+the same on the RTL of release 1.0. pads_spaced, the same pads 16 pixels apart, keeps up.
+
+**Ways to hold closer pitches.** We compared four ways on rows of 128 openings of P/2 pixels at a pitch of P = 8, 4
+and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
+one ADD to a record that is not held. The first row's runs are NEWs of one port cycle, so the later rows are the
+worse. The openings span 16P groups, which arrive in 23P core cycles at the sensor's rate. Against that a row needs:
+
+- 256 feature-port cycles, two for each ADD, or 128 with a port that takes such an ADD in one cycle
+- 128 labeler steps and 128 run records from ``run_cut``, both at one a cycle
+
+The backlog is what a stage needs less the cycles in which the groups arrive. The runs waiting at its peak are those
+that have arrived less those that the slowest stage has finished, 128 - 23P / 2 with a two-cycle ADD and 128 - 23P,
+where that is positive, with a one-cycle ADD.
+
+.. list-table:: Backlog of a row of 128 openings in consecutive rows
+   :header-rows: 1
+
+   * - Pitch (opening)
+     - Groups
+     - Arrival (cycles)
+     - Port backlog, ADD in 2 cycles
+     - Runs waiting
+     - Port backlog, ADD in 1 cycle
+     - Labeler backlog (steps)
+     - Runs waiting
+   * - 8 pixels (4)
+     - 128
+     - 184
+     - 72
+     - 36
+     - none
+     - none
+     - 0
+   * - 4 pixels (2)
+     - 64
+     - 92
+     - 164
+     - 82
+     - 36
+     - 36
+     - 36
+   * - 2 pixels (1)
+     - 32
+     - 46
+     - 210
+     - 105
+     - 82
+     - 82
+     - 82
+
+The pixel FIFO, the run queue and the stages between them absorb B = 46 port cycles at the 8-pixel pitch, or 23 runs
+at two cycles each. We credit those 23 runs at every pitch. That is conservative at 4 and 2 pixels, where each pixel
+FIFO word carries two or four runs. Each way must store the rest, rounded up to what its structure takes and with no
+other margin.
+
+- Longer pixel FIFO. A 67-bit word holds one group, so the 13, 59 and 82 runs beyond the credit are 13, 30 and 21
+  words. The Gray-coded pointers take a power of two, so the FIFO grows to 32 or 64 words.
+- Longer run queue. A record is 60 bits and the queue has four banks, so 13, 59 and 82 records make a queue of 32,
+  76 or 100.
+- Write-combining ADD queue in ``blob_acc``, in place of its four-entry command queue. An entry holds a label and a
+  feature delta (area, x and y sums, overlap, two apertures, the third and mark bits), 106 bits, and drains in the
+  row's spare port cycles at two cycles each. Here it combines nothing, because every ADD of a row names another
+  label. It therefore stores as many runs as a longer queue, at 106 bits a run instead of 60 or 67. The labeler
+  still takes one step a run, so at 4 and 2 pixels the runs that it cannot take yet (36 and 82 at the peak) wait in
+  front of it, 13 and 59 beyond the credit, in 16 more run records or 16 more pixel FIFO words. The queue holds the
+  rest of the runs waiting, 13, 46 and 23 entries. The close of a blob must also read its record with any pending
+  delta merged in, which needs a label compare on every entry, or a lone result waits behind up to 48 entries at
+  two cycles each against its 24 cycles.
+- Two-port feature memory. Four RM_IHPSG13_2P_256x32 (702.83 x 136.97 um) replace the two single-port 256x64
+  macros. Port A reads a record while port B writes back the one it replaces, so an ADD to a record that is not
+  held takes one cycle, and at the 8-pixel pitch nothing waits. At 4 and 2 pixels the labeler's step rate binds,
+  and 13 and 59 runs beyond the credit wait in front of it, in 16 more run records or, cheaper at the 2-pixel
+  pitch, 16 more pixel FIFO words. The macros add 385,067 - 186,361 = 198,705 um2. They do not fit the south row,
+  whose 1,988.9 um of macros would become 419.95 + 4 x 702.83 = 3,231 um in a core 2,632.32 um wide, so a second
+  macro row takes about 180 um of the middle band. Macros, grid, clock tree and placement are frozen for both ECOs,
+  so this way means a new floorplan, a new base and both ECOs taken again on it. Banks of single-port macros cost
+  more and keep the two-cycle case. The kit has no 128-word macro 64 bits wide, eight RM_IHPSG13_1P_64x64 add
+  217,552 um2, and a read and a write-back that meet in one bank still take two cycles.
+
+The labeler's own step rate is no way on these memories. Four runs a group at the 2-pixel pitch need 2.8 steps a
+cycle, and a labeler of three steps a cycle would need three row-above finds and three run writes a cycle, where the
+equivalence memory has one read port and the row-run memory one write port, and three ADDs a cycle at the feature
+port. Every way above therefore stores the labeler's input backlog instead.
+
+Area counts 63.5 um2 a flop, the mean of route-12's 10,556 scan flops (670,637 um2), and an estimate of 1.2 times
+that for the logic around each stored bit (write enables, read multiplexers, pointers and compares), so 139.7 um2 a
+stored bit. For plain storage the estimate is on the high side: ``pix_fifo`` in route-06 holds 1,072 bits in 98,371
+um2, pointers and synchronizers included, about 92 um2 a bit. One point of utilization is 55,323 um2 of the
+5,532,294 um2 core.
+
+.. list-table:: Storage and area to hold 128 openings at closer pitches (estimates)
+   :header-rows: 1
+
+   * - Way
+     - Pitch
+     - Backlog
+     - Storage added
+     - Flops
+     - Area (um2)
+     - Points
+   * - Longer pixel FIFO
+     - 8
+     - 72 port cycles, 36 runs
+     - 16 words of 67 bits (32 in all)
+     - 1,072
+     - 149,758
+     - 2.71
+   * -
+     - 4
+     - 164 port cycles, 82 runs
+     - 48 words (64 in all)
+     - 3,216
+     - 449,275
+     - 8.12
+   * -
+     - 2
+     - 210 port cycles, 105 runs
+     - 48 words (64 in all)
+     - 3,216
+     - 449,275
+     - 8.12
+   * - Longer run queue
+     - 8
+     - 72 port cycles, 36 runs
+     - 16 records of 60 bits (32 in all)
+     - 960
+     - 134,112
+     - 2.42
+   * -
+     - 4
+     - 164 port cycles, 82 runs
+     - 60 records (76 in all)
+     - 3,600
+     - 502,920
+     - 9.09
+   * -
+     - 2
+     - 210 port cycles, 105 runs
+     - 84 records (100 in all)
+     - 5,040
+     - 704,088
+     - 12.73
+   * - Write-combining ADD queue
+     - 8
+     - 72 port cycles, 36 runs
+     - 16 entries of 106 bits
+     - 1,696
+     - 236,931
+     - 4.28
+   * -
+     - 4
+     - 164 port cycles and 36 steps, 82 runs
+     - 48 entries and 16 run records
+     - 6,048
+     - 844,906
+     - 15.27
+   * -
+     - 2
+     - 210 port cycles and 82 steps, 105 runs
+     - 24 entries and 16 pixel FIFO words
+     - 3,616
+     - 505,155
+     - 9.13
+   * - Two-port feature memory
+     - 8
+     - none
+     - four 2P 256x32 macros for two 1P 256x64
+     - 0
+     - 198,705 (macros)
+     - 3.59
+   * -
+     - 4
+     - 36 port cycles and 36 steps, 36 runs
+     - the macros and 16 run records
+     - 960
+     - 332,817
+     - 6.02
+   * -
+     - 2
+     - 82 port cycles and 82 steps, 82 runs
+     - the macros and 16 pixel FIFO words
+     - 1,072
+     - 348,463
+     - 6.30
+
+The room for any of them is what the area recovery leaves under 48% with both ECOs. That figure will come from the
+utilization with both ECOs of the release run made after the recovery, and it is not known yet. Route-12 measured
+48.59% with the ECO allowance, and labeler-01 adds about 0.46 points. Only the 8-pixel pitch is within a few points.
+The run queue of 32 records would fit in about 2.4 points, and the pixel FIFO of 32 words in about 2.7. The two-port
+memory needs 3.6 points at any pitch and a new floorplan, and every way at 4 or 2 pixels needs 6.0 to 15.3 points.
+
+The testbench and its cases are locked, and pads_close is a case that must lose beats and end with sts_err 0x03.
+Any of these ways would therefore make the locked bench fail on pads_close. Building one needs new cases that keep
+up at 8, 4 and 2 pixels and a new expectation for pads_close, and its size would be set by a sweep in the testbench
+like the inactive-record sweep above, not by this count. None of the ways has been built or simulated. The figures
+come from the widths in the RTL and the counts above.
 
 The sorter
 ----------
