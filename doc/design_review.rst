@@ -262,8 +262,10 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        at an 8-pixel pitch in consecutive rows give one run per group, each an ADD to a record that is not held,
        2 port cycles a group against 1.4375, 72 cycles of backlog over 128 groups, and the pixel FIFO overflows.
      - serious
-     - Kept, as a departure from the requirements. The interface promises 128 openings only at a 16-pixel spacing.
-       Holding the closer pitch needs a run queue of about 50 records instead of 16 (about 2,000 flops).
+     - None. It stands as a miss of the specification (signoff/pending, openings_pitch), and the interface promises
+       128 openings only at a 16-pixel spacing. ACE plan, Throughput compares four ways to hold closer pitches. At
+       an 8-pixel pitch the cheapest is a run queue of 32 records (960 flops, about 2.4 points of utilization), and
+       every way at a 4- or 2-pixel pitch needs 6 points or more.
      - labels, with the pads_close case (must lose beats) and pads_spaced (16 pixels apart, must keep up)
      - labeler-01 testbench runs: pads_close loses 161 beats (sts_err 0x03), the same cycle for cycle on the RTL of
        release 1.0, and pads_spaced matches the model
