@@ -36,8 +36,8 @@ row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path an
 passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passes on this RTL.
 No routed run has been made on it, so the routed figures below are release 1.0's. The change adds 21,706 um2 of
 placed cells (1.7%), about 0.46 points of utilization, which the area recovery must take back as well. The
-requirements' throughput for 128 openings holds only for openings 16 pixels apart or more, a departure listed in
-the ACE design review (finding 25).
+requirements' throughput of 128 openings a row is missed for openings closer than 16 pixels in consecutive rows
+(ACE design review, finding 25). The ACE plan, Throughput compares ways to hold closer pitches, and none is built.
 
 A run of the bench from a random power-up state found that the first group of the first row can take its aperture
 numbers from span_fill flops that no reset clears (ACE design review, finding 31). `make power-up` shows it and
@@ -45,6 +45,15 @@ fails, and it stands in signoff/pending (power_up_map) until span_fill is change
 labeler-01, four of the whole draw and two of the control draw. For five of them no port sequence within the
 interface shows a change, and for survivor 100 `make proof` proves that the state in which it would act never
 arises (ACE plan, Verification).
+
+The open items stand in signoff/pending, one project row each, with the figure and cause:
+
+- eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
+  route-12
+- power_up_map, span_fill's partial map after power-up (`make power-up` fails at seeds 1 to 3)
+- openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
+  8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
+  record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
 
 ## Targets and measured results
 
@@ -76,7 +85,7 @@ Each ECO column is its own database, made from route-12's final database by the 
 | clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row | 512 (bench_row_cycles); the cases at the labeler's limits keep up on the RTL at the head (labeler-01, not routed); 128 openings only at a 16-pixel spacing (pads_close, departure) | 512; the same on the ECO copy (labeler-01) | 512; the same on the ECO copy (labeler-01) |
+| throughput | 512 core cycles per row, up to 128 openings | miss: 512 (bench_row_cycles) and the cases at the labeler's limits keep up on the RTL at the head (labeler-01, not routed), but openings closer than 16 pixels do not, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (pads_close, 8-pixel pitch, loses 161 beats; signoff/pending, openings_pitch) | miss; the same on the ECO copy (labeler-01) | miss; the same on the ECO copy (labeler-01) |
 | lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench on the RTL at the head, 24 after a row that drops runs and 23 under a wide run (labeler-01) | 22; the same on the ECO copy (labeler-01) | 22; the same on the ECO copy (labeler-01) |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
