@@ -60,8 +60,10 @@ xcheck-synth: flow-synth
 # POWER-UP STATE AND PROOF
 # The testbench from a random power-up state, each case first in its run. It fails today on span_fill's partial map,
 # which no reset clears (signoff/pending, power_up_map).
+POWER_UP_CPUS ?= 4-6
+
 power-up:
-	taskset -c 4-6 tests/power_up/run.sh
+	taskset -c $(POWER_UP_CPUS) tests/power_up/run.sh
 
 # The k-induction proof that an entry of run_label's previous-row buffer is never loaded while resolved.
 proof:
