@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # The testbench from a random power-up state: each case runs first in its test, right after the initial reset, with
-# every register and memory bit of the model drawn at random (+verilator+rand+reset+1), at seeds 1 to 3. With
-# RESET_FILL=0 the same runs start from zeros instead.
+# every register and memory bit of the model drawn at random (+verilator+rand+reset+2), at seeds 1 to 3. With
+# RESET_FILL=0 the same runs start from zeros, and with RESET_FILL=1 from ones, the same state at every seed.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/power_up
 mkdir -p "$out"
-fill=${RESET_FILL:-1}
+fill=${RESET_FILL:-2}
 runs=("test=latency case=first3_rank" "test=labels case=label_pool")
 
 # A failed build fails every run.
