@@ -282,14 +282,20 @@ module span_fill (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 8; i++) begin
-            if (row_end) begin
-                partial_ap[i] <= '0;
-            end else if (emit_one || emit_two) begin
-                partial_ap[i] <= chain_ap[pop_count];
-            end else begin
-                partial_ap[i] <= pixel_ap[i];
+    // The path reset clears the partial map as well, so that a reset in mid-row or at power-up leaves no stale
+    // aperture in the first group of the next row.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_ap <= '0;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                if (row_end) begin
+                    partial_ap[i] <= '0;
+                end else if (emit_one || emit_two) begin
+                    partial_ap[i] <= chain_ap[pop_count];
+                end else begin
+                    partial_ap[i] <= pixel_ap[i];
+                end
             end
         end
     end
