@@ -58,8 +58,8 @@ xcheck-synth: flow-synth
 	tests/xcheck/run.sh build/flow/synth/ace.v
 
 # POWER-UP STATE AND PROOF
-# The testbench from a random power-up state, each case first in its run. It fails today on span_fill's partial map,
-# which no reset clears (signoff/pending, power_up_map).
+# The testbench from a random power-up state at seeds 1 to 3, each case first in its run, so that a register that the
+# initial reset leaves at its power-up value shows in the results.
 POWER_UP_CPUS ?= 4-6
 
 power-up:
