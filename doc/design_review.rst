@@ -314,14 +314,16 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
    * - 31
      - After power-up and the initial reset, a lit pixel in the first group of the first row takes an aperture
        number from flops that no reset clears. span_fill's partial map of the group in progress is cleared only at
-       a row end. With every register drawn at random, first3_rank and label_pool each give one result with first
-       aperture 511 when they run first in their test. ACE plan, Resets says that a core reset clears every core
-       register.
+       a row end. With every register set to ones, first3_rank and label_pool each give one result with first
+       aperture 511 when they run first in their test, and with every register drawn at random another aperture
+       at each seed. A path reset in mid-row leaves the same flops holding apertures of the abandoned row. ACE
+       plan, Resets says that a core reset clears every core register.
      - serious
-     - None yet. A reset, or a clear at the path reset, of the partial map in span_fill. It was found while the
-       bench cases for the labeler's mutants were written, and the labeler change did not take it in.
-     - make power-up (tests/power_up/run.sh), outside the sign-off bench, which runs these cases after others
-     - make power-up fails at seeds 1 to 3 and passes from zeros (signoff/pending, power_up_map)
+     - The partial map (partial_ap) is reset to zero by span_fill's path reset, and is still cleared at every row
+       end. No other register changed.
+     - make power-up (tests/power_up/run.sh) at seeds 1 to 3, outside the sign-off bench, which runs these cases
+       after others
+     - reset-01: make power-up passes at seeds 1 to 3, and failed at each of them on the RTL before the fix
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

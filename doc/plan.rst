@@ -149,11 +149,13 @@ specification's uncertainty and 5% derate on cells and nets.
 Resets
 ------
 
-The port behaviour of both resets is given in the ACE interface, Resets. A core reset alone clears every core
-register, the band state, the labels and the result FIFO. A pixel reset alone drops the pixel input, empties the pixel
-FIFO and makes the core abandon its row, band state and open blobs, because the edge records were stepped in place
-and rows no longer line up. It keeps the registers, the sticky errors, sts_row and results already formed. Either
-reset sets the reload request.
+The port behaviour of both resets is given in the ACE interface, Resets. A core reset alone clears the band state, the
+labels, the result FIFO and every core register except those read only while a valid flag of their own is set (queue
+entries, pipeline stages, read data). span_fill's partial map of the group in progress is among the registers reset,
+so that neither power-up nor a reset in mid-row leaves an aperture behind for the next row. A pixel reset alone drops
+the pixel input, empties the pixel FIFO and makes the core abandon its row, band state and open blobs, because the
+edge records were stepped in place and rows no longer line up. It keeps the registers, the sticky errors, sts_row and
+results already formed. Either reset sets the reload request.
 
 Each reset is asserted asynchronously only in its own domain, where every flop is reset together, and is released
 there through ``rst_sync``. It reaches the other domain through a two-flop synchronizer for its assertion as well as
@@ -1433,11 +1435,12 @@ time to the labels run, about 0.2 s.
 - Each case runs at one phase of the pixel clock, the one that the cases before it leave.
 - The pixel reset alone is the only reset swept across one beat's crossing with a band active and results checked.
   The beat trials of each reset see only sts_busy.
-- A random start state is covered only by the initial reset (both resets together, at the minimum length in
-  reset_both). The interface gives no outcome for one reset alone acting on a random state. Most cases run as
-  further cases after others, so the bench does not see a register that the initial reset leaves at its power-up
-  value. `make power-up` (tests/power_up/run.sh) runs first3_rank and label_pool first in their runs from a random
-  state, and fails on span_fill's partial map (ACE design review, finding 31; signoff/pending, power_up_map).
+- In the sign-off bench a random start state is covered only by the initial reset (both resets together, at the
+  minimum length in reset_both). The interface gives no outcome for one reset alone acting on a random state. Most
+  cases run as further cases after others, so the bench does not see a register that the initial reset leaves at
+  its power-up value. `make power-up` (tests/power_up/run.sh) runs first3_rank and label_pool first in their runs,
+  with every register and memory bit drawn at random, at seeds 1 to 3. It found span_fill's partial map without a
+  reset (ACE design review, finding 31), and passes since the partial map is reset (reset-01).
 - The lone result figure of the latency run adds up over latency and its further cases, and that of the labels run
   over the label pool cases.
 - Survivor 95 is caught by the watchdog of the labels run, because a run waits for the full count of results.

@@ -27,30 +27,30 @@ specification's size limits, with the base's ports, pins, pin order, outline and
 waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
 were not run (see below).
 
-The RTL at the head differs from release 1.0 in run_cut, run_label, blob_acc and blob_match. Bench cases written
-after release 1.0 showed the labeler missing the interface's latency and throughput promises at its limits, when
-labels run out and under a wide run below many runs (ACE design review, findings 19 to 30). run_cut now sends open
-records for a run that goes on past a group, so that run_label joins the runs of the row above while the run grows,
-and a dropped run marks every blob in its row and the rows next to it at the row swap, with no second pass over the
-row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path and Errors). Every one of those cases
-passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passes on this RTL.
-No routed run has been made on it, so the routed figures below are release 1.0's. The change adds 21,706 um2 of
-placed cells (1.7%), about 0.46 points of utilization, which the area recovery must take back as well. The
-requirements' throughput of 128 openings a row is missed for openings closer than 16 pixels in consecutive rows
-(ACE design review, finding 25). The ACE plan, Throughput compares ways to hold closer pitches, and none is built.
+The RTL at the head differs from release 1.0 in run_cut, run_label, blob_acc, blob_match and span_fill. Bench cases
+written after release 1.0 showed the labeler missing the interface's latency and throughput promises at its limits,
+when labels run out and under a wide run below many runs (ACE design review, findings 19 to 30). run_cut now sends
+open records for a run that goes on past a group, so that run_label joins the runs of the row above while the run
+grows, and a dropped run marks every blob in its row and the rows next to it at the row swap, with no second pass
+over the row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path and Errors). Every one of
+those cases passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passed on
+that RTL. No routed run has been made on it, so the routed figures below are release 1.0's. The change adds 21,706
+um2 of placed cells (1.7%), about 0.46 points of utilization, which the area recovery must take back as well. The
+requirements' throughput of 128 openings a row is missed for openings closer than 16 pixels in consecutive rows (ACE
+design review, finding 25). The ACE plan, Throughput compares ways to hold closer pitches, and none is built.
 
-A run of the bench from a random power-up state found that the first group of the first row can take its aperture
-numbers from span_fill flops that no reset clears (ACE design review, finding 31). `make power-up` shows it and
-fails, and it stands in signoff/pending (power_up_map) until span_fill is changed. Six mutants survive the bench of
-labeler-01, four of the whole draw and two of the control draw. For five of them no port sequence within the
-interface shows a change, and for survivor 100 `make proof` proves that the state in which it would act never
-arises (ACE plan, Verification).
+A run of the bench from a random power-up state found that the first group of the first row could take its aperture
+numbers from span_fill flops that no reset cleared (ACE design review, finding 31). span_fill's partial map is now
+reset with the path reset, and `make power-up` passes at seeds 1 to 3 (run reset-01). The function checks of
+sign-off pass on this RTL for the base and both ECO copies, and no synthesis or flow has been run on it. Six mutants
+survive the bench of labeler-01 and of reset-01, the same six, four of the whole draw and two of the control draw.
+For five of them no port sequence within the interface shows a change, and for survivor 100 `make proof` proves that
+the state in which it would act never arises (ACE plan, Verification).
 
 The open items stand in signoff/pending, one project row each, with the figure and cause:
 
 - eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
   route-12
-- power_up_map, span_fill's partial map after power-up (`make power-up` fails at seeds 1 to 3)
 - openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
   8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
   record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
@@ -94,7 +94,7 @@ Each ECO column is its own database, made from route-12's final database by the 
 | static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW |
 | DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% (labeler-01, RTL at the head) | 99.3% and 98.9%; 86.7% and 90% (labeler-01) | 99.3% and 98.9%; 86.7% and 90% (labeler-01) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% (reset-01, RTL at the head) | 99.3% and 98.9%; 86.7% and 90% (reset-01) | 99.3% and 98.9%; 86.7% and 90% (reset-01) |
 | ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
 | scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | 10,577 flops, shift passes, new flops in existing chains |
 | sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed |
@@ -140,7 +140,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
   readiness check (and its failing case), the proof behind survivor 100 (`make proof`) and the power-up runs (`make
-  power-up`, which fails today), both beside the base's stages,
+  power-up`), both beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
   (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
   on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
@@ -177,9 +177,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
 - `make proof` runs the k-induction proof on run_label's previous-row buffer (tests/formal).
-- `make power-up` runs the testbench on first3_rank and label_pool first in their runs, from a random power-up
-  state at seeds 1 to 3 (tests/power_up/run.sh). It fails today on span_fill's partial map (signoff/pending,
-  power_up_map), and `RESET_FILL=0 tests/power_up/run.sh` shows the same runs passing from zeros.
+- `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
+  memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
+  zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (4-6).
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
