@@ -30,3 +30,4 @@ route-12,2026-12-25,4502b13,sign-off (whole run and release),+0.009,0,+0.027,0,0
 eco1-05,2026-12-25,0694e65,sign-off (whole run and release),+0.036,0,+0.027,0,0,1532823,89693,48.4,ECO 1 on route-12 final; three repair rounds then two fix rounds; 90 added 50 removed 4 resized 3 moved 163 nets rerouted; touched paths -1.726 ns routed and +0.083 ns after repair; SIGNOFF PASS 30 passed with frozen goals equiv
 eco2-04,2026-12-25,0694e65,sign-off (whole run and release),+0.036,0,+0.027,0,0,1534199,89731,48.5,ECO 2 on route-12 final; two repair rounds then two fix rounds; 87 added with 21 flops 9 removed 5 resized 3 moved 148 nets rerouted; touched paths -0.139 ns routed and -0.004 ns after repair; SIGNOFF PASS 30 passed with frozen goals equiv
 labeler-01,2026-12-26,fec7fd9,detail placement (make ci-flow),-0.006,-0.006,-0.678,,,1334531,82974,44.9,run_label open records and overflow marks by row; ideal clocks and placement parasitics; route-12 rebuilt at the same stage -0.004 ns and 1312825 um2 of 82080 cells; worst path fresh to eq_wr_data in run_label
+reset-01,2026-12-26,a29d9d3,function (bench coverage mutants; no synthesis),,,,,,,,,span_fill partial_ap on the path reset; make power-up passes at seeds 1 to 3 from a random state and failed at each before; base and both ECO copies 26 of 30 and 18 of 20 mutants with lines 99.28% and branches 98.92% (ECO 2 99.29% and 98.93%); no cell count
