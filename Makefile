@@ -60,14 +60,14 @@ xcheck-synth: flow-synth
 # POWER-UP STATE AND PROOF
 # The testbench from a random power-up state at seeds 1 to 3, each case first in its run, so that a register that the
 # initial reset leaves at its power-up value shows in the results.
-POWER_UP_CPUS ?= 4-6
+POWER_UP_CPUS ?= 0-2
 
 power-up:
 	taskset -c $(POWER_UP_CPUS) tests/power_up/run.sh
 
 # The k-induction proof that an entry of run_label's previous-row buffer is never loaded while resolved.
 proof:
-	taskset -c 3 tests/formal/run.sh
+	taskset -c 0 tests/formal/run.sh
 
 # SCAN SHIFT CHECK
 # Every chain of a database shifts a pattern through, and a chain cut from its input must fail.
@@ -159,20 +159,23 @@ signoff-final:
 signoff-base: signoff-final
 	$(MAKE) flow-signoff SIGNOFF_CPUS=8-14; echo $$? > build/signoff-base.status
 
+# The base's own checks take the sign-off run's cores, beside the ECO rounds on cores 0 to 7.
+POST_BASE := BACK_CPUS=8-14 BACK_THREADS=7 FLOW_CPUS=8-14
+
 signoff-views: signoff-base
-	$(MAKE) views views-check-bad
+	$(MAKE) views views-check-bad $(POST_BASE)
 
 signoff-sources: signoff-base
-	$(MAKE) power-sources-check
+	$(MAKE) power-sources-check $(POST_BASE)
 
 signoff-scan: signoff-base
-	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb
+	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
 signoff-xcheck: signoff-base
-	$(MAKE) xcheck xcheck-synth
+	$(MAKE) xcheck xcheck-synth $(POST_BASE)
 
 signoff-floorplan: signoff-base
-	$(MAKE) flow-check
+	$(MAKE) flow-check $(POST_BASE)
 
 # Neither needs a database, so both run beside the base's stages.
 signoff-proof:
@@ -182,7 +185,7 @@ signoff-power-up:
 	$(MAKE) power-up
 
 signoff-readiness: signoff-base
-	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb
+	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
 signoff-eco1-round: signoff-final
 	$(MAKE) eco ECO=eco1

@@ -1,7 +1,9 @@
 # BACK END SETTINGS
 BACK_DIR ?= build/flow_back
-BACK_THREADS = 8
-BACK_CPUS ?= 7-14
+# Twelve threads on cores 3 to 14 while the base runs alone; make signoff keeps cores 0 to 2 for the proof and the
+# power-up runs. Detailed routing gives the same result only at the same thread count, so it is fixed here.
+BACK_THREADS = 12
+BACK_CPUS ?= 3-14
 BACK_START ?= $(FLOW_DIR)/detail/ace.odb
 BACK_START_RULE := $(if $(filter $(FLOW_DIR)/detail/ace.odb,$(BACK_START)),flow-detail)
 

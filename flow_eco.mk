@@ -11,8 +11,8 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json 2>/dev/null))
 
 # CORES
-# Each ECO has four cores of its own, so that both rounds can run side by side. ECO 2's core 7 is also the first of
-# the base's back end (BACK_CPUS), so the ECOs run once the base's final database is written.
+# Each ECO has four cores of its own, so that both rounds can run side by side. Both lie inside the base's back end
+# (BACK_CPUS), so the ECOs run once the base's final database is written.
 ECO_THREADS ?= 4
 ECO_CPUS ?= $(if $(filter eco2,$(ECO)),4-7,0-3)
 ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(FLOW_ROOT)
@@ -155,8 +155,9 @@ eco: eco-final
 # SIGN-OFF
 # The whole run of the ECO's own configuration, on the ECO's final database and GDS, on the ECO's cores. It records
 # its figures in runs/signoff.csv under the ECO's name, as the base's run does under its own, since the record
-# check of every later run compares against them.
+# check of every later run compares against them. The scan check and the count belong to the round (make eco), so
+# make signoff runs them once.
 .PHONY: eco-signoff
-eco-signoff: eco
+eco-signoff: eco-final
 	timeout 28800 taskset -c $(ECO_SIGNOFF_CPUS) $(SIGNOFF) run signoff/ace_$(ECO).toml \
 	  -j $(call cpu_count,$(ECO_SIGNOFF_CPUS)) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
