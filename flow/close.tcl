@@ -178,7 +178,7 @@ proc clock_fanout {} {
 # The bound on register clock slew at slow is 0.15 ns, from route-10, where 0.41 ns at slow read 338 ps at typical
 # against the specification's 150 ps.
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.01
 set leaf_slew_bound 0.15
 set close_rounds 3
 set results {}

@@ -60,8 +60,11 @@ detailed_placement
 puts [format "Moved %d clock gates to their registers, longest move %.0f um" $moved_gates $longest_move]
 
 # REGISTER TREE
+# The builder repeats each trunk every distance_between_buffers. At 200 um a register sat up to 24 buffers below the
+# port (3.7 ns at slow in route-12). On route-12's placement 600 um gave 13% fewer buffers and 0.23 ns less mean
+# insertion delay at slow (runs/area-01.rst, tree trials).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -distance_between_buffers 600 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -96,9 +99,9 @@ puts "Clock gates with a buffer beside them: $gate_buffers"
 # tree buffers, a level early (0.2 ns at slow in route-07). On such a net the registers are grouped by distance, at
 # most 8 to a group and 60 um across, and every group that breaks the slew bound, or every group where the fanout is
 # over or a tree buffer shares the net, gets a buffer at its centre. Tree buffers on an over-full net are grouped
-# the same way. The bound at slow on placement parasitics is 0.11 ns, from the route-06 leaves that read 0.13 ns here
-# and 0.19 ns at typical after routing.
-set leaf_slew_bound 0.11
+# the same way. The bound at slow on placement parasitics is 0.12 ns. Route-12 built its leaves to 0.11 ns here and
+# read 0.120 ns at slow after routing and 87.6 ps at typical in sign-off, against the specification's 150 ps.
+set leaf_slew_bound 0.12
 set leaf_group_size 8
 set leaf_group_span 60.0
 
@@ -202,6 +205,74 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $leaf_slew_bound} { incr over_bound }
 }
 puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# With trunk buffers 600 um apart the builder hangs up to 32 buffers on the root net of a small gated tree. Their
+# sinks are grouped 8 at a time within 400 um, each group behind a buffer of its own.
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend sinks [list $x $y [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  }
+  if {[llength $sinks] <= 8} continue
+  set index 100
+  foreach group [group_by_distance $sinks 8 400.0] {
+    if {[llength $group] < 2} continue
+    leaf_buffer $net $group $index
+    incr index
+    incr fanout_buffers
+  }
+}
+detailed_placement
+puts "Buffers on clock nets over the fanout limit: $fanout_buffers"
+
+# LEAF SIZES
+# The builder gives every buffer the root's size (sg13g2_buf_16, 45 um2). A buffer that drives registers only takes
+# the smallest of buf_4 and buf_8 that keeps its registers under the leaf bound. Buffers higher in the tree keep their
+# size, because the builder balanced the tree with their delays, and the latency buffers (delaybuf) keep theirs too.
+proc leaf_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+      slew_max])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match delaybuf* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set drives_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_buffer 1
+    }
+  }
+  if {!$drives_buffer} { lappend leaves $inst }
+}
+set resized {}
+foreach inst $leaves {
+  set original [[$inst getMaster] getName]
+  foreach size {sg13g2_buf_4 sg13g2_buf_8} {
+    if {$size eq $original} break
+    replace_cell [$inst getName] $size
+    if {[leaf_slew $inst] <= $leaf_slew_bound} {
+      dict incr resized "$original to $size"
+      break
+    }
+    replace_cell [$inst getName] $original
+  }
+}
+puts "Leaf buffers resized: $resized"
 
 # GATED AND FREE REGISTERS
 # The builder balances the free register tree against the gated subtrees coarsely: in route-07 the free registers

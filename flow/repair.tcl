@@ -128,9 +128,10 @@ set patched_start [patched_wires]
 # REPAIR ROUNDS
 # Each round extracts as sign-off does, repairs with a small margin, and routes the nets of changed cells again in
 # this session. A round follows while setup or hold fails on the new wires, and the database is saved after each
-# route.
+# route. The flow's timer reads hold 12 ps worse than sign-off at fast (runs/correlation.rst), so the hold margin
+# stays under that.
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.01
 set repair_rounds 3
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   extract_apart $report_dir/parasitics $round

@@ -22,7 +22,7 @@ proc electrical_line {label file} {
 # again. The setup margin is the gap between the resizer's estimate and the extracted wires in the closure rounds
 # (+0.044 against -0.208 ns after the first, +0.042 against -0.025 ns after the second), rounded up.
 set setup_margin 0.2
-set hold_margin 0.03
+set hold_margin 0.01
 
 extract_apart $report_dir/parasitics
 set summary [list [slack_line "Closure database"] [electrical_line "Closure database" $report_dir/electrical_before.rpt]]
