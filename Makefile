@@ -237,3 +237,38 @@ units:
 	  -rd cells_file=$(UNITS_DIR)/cells.txt -rd png_file=$(UNITS_PNG) >> $(UNITS_DIR)/units.log 2>&1
 	cat $(UNITS_DIR)/report.rst
 	ls -l $(UNITS_PNG)
+
+# AREA BY CLASS
+# The standard-cell area by class, the clock trees and the signal buffer trees of one database, for run records.
+# AREA_RUN names the run, for example: make area AREA_ODB=build/flow_back/fix/ace.odb AREA_RUN=route-12-fix
+# A routed database is extracted here unless AREA_SPEF_DIR holds an extraction of it.
+AREA_ODB ?= $(BACK_DIR)/final/ace.odb
+AREA_SPEF_DIR ?=
+AREA_CPUS ?= 0-5
+AREA_DIR = build/area/$(AREA_RUN)
+AREA_BAD_DIR = build/area/bad
+AREA_COMMAND = FLOW_THREADS=1 FLOW_ROOT=$(FLOW_ROOT) AREA_SPEF_DIR=$(AREA_SPEF_DIR) timeout 3600 \
+  taskset -c $(AREA_CPUS) openroad -no_init -no_splash -exit -threads 1 scripts/area_classes.tcl
+.PHONY: area area-bad
+
+area:
+	test -n "$(AREA_RUN)" || { echo "area: AREA_RUN must name the run of $(AREA_ODB)"; exit 1; }
+	mkdir -p $(AREA_DIR)
+	AREA_ODB=$(AREA_ODB) AREA_RUN=$(AREA_RUN) AREA_DIR=$(AREA_DIR) $(AREA_COMMAND) > $(AREA_DIR)/area.log 2>&1 || \
+	  { grep '^FAIL\|^Error\|FAILED' $(AREA_DIR)/area.log; exit 1; }
+	grep -q '^AREA CLASSES PASSED' $(AREA_DIR)/area.log
+	cat $(AREA_DIR)/report.txt
+
+# A cell of a master with no Liberty model, and a missing database, must each fail.
+area-bad:
+	mkdir -p $(AREA_BAD_DIR)
+	FLOW_IN=$(AREA_ODB) FLOW_OUT=$(AREA_BAD_DIR)/ace.odb timeout 600 taskset -c $(AREA_CPUS) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/area/unknown_master.tcl > $(AREA_BAD_DIR)/write.log 2>&1
+	! AREA_ODB=$(AREA_BAD_DIR)/ace.odb AREA_RUN=bad AREA_DIR=$(AREA_BAD_DIR)/unknown $(AREA_COMMAND) \
+	  > $(AREA_BAD_DIR)/unknown.log 2>&1
+	grep -q '^FAIL cannot class master area_unknown_1 (type CORE, no Liberty model): 1 cells$$' $(AREA_BAD_DIR)/unknown.log
+	grep -q '^AREA CLASSES FAILED: 1$$' $(AREA_BAD_DIR)/unknown.log
+	! AREA_ODB=$(AREA_BAD_DIR)/missing.odb AREA_RUN=bad AREA_DIR=$(AREA_BAD_DIR)/missing $(AREA_COMMAND) \
+	  > $(AREA_BAD_DIR)/missing.log 2>&1
+	grep -q '^FAIL no database at $(AREA_BAD_DIR)/missing.odb$$' $(AREA_BAD_DIR)/missing.log
+	@echo "area-bad: both bad inputs failed as they must"
