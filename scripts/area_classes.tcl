@@ -785,7 +785,7 @@ line "Signal buffers"
 line
 line "Fanout of the nets that signal buffers drive, antenna diodes not counted:"
 line
-foreach text [table [list fanout {*}$buffer_bins] [list [list nets {*}[dict values $buffer_histogram]]]] { line $text }
+foreach text [table [list fanout {*}$buffer_bins] [list [list nets {*}[lmap count [dict values $buffer_histogram] {grouped $count}]]]] { line $text }
 line
 line "[grouped [dict size $sources]] source nets have a signal buffer tree. The ten of highest fanout, with the hold"
 line "delay cells in their trees and the levels of both:"
@@ -801,7 +801,7 @@ foreach tree [lrange $trees 0 9] {
   }
   set row [list $name $origin [grouped $fanout] [grouped $buffer_count]]
   foreach size $sizes {
-    lappend row [expr {[dict exists $buffers $size] ? [dict get $buffers $size] : 0}]
+    lappend row [grouped [expr {[dict exists $buffers $size] ? [dict get $buffers $size] : 0}]]
   }
   lappend row $depth
   lappend rows $row
