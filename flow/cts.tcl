@@ -171,7 +171,7 @@ foreach net [dict values $leaf_nets] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match *lgcp* $master] || [[$inst getMaster] isBlock]} {
       lappend others [list $x $y $pin $slew]
-    } else {
+    } elseif {[[$inst getMaster] isSequential]} {
       lappend registers [list $x $y $pin $slew]
     }
   }
