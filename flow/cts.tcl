@@ -61,10 +61,10 @@ puts [format "Moved %d clock gates to their registers, longest move %.0f um" $mo
 
 # REGISTER TREE
 # The builder repeats each trunk every distance_between_buffers. At 200 um a register sat up to 24 buffers below the
-# port (3.7 ns at slow in route-12). On route-12's placement 600 um gave 13% fewer buffers and 0.23 ns less mean
-# insertion delay at slow (runs/area-01.rst, tree trials).
+# port (3.7 ns at slow in route-12). Of 200, 400 and 600 um on the same placement, 400 um left the least setup miss
+# after global routing (runs/area-01.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 600 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -207,7 +207,7 @@ foreach pin [sta::all_registers -clock_pins] {
 puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
 
 # CLOCK NETS OVER THE FANOUT LIMIT
-# With trunk buffers 600 um apart the builder hangs up to 32 buffers on the root net of a small gated tree. Their
+# With trunk buffers 400 um apart or more the builder can hang 16 buffers on the root net of a small gated tree. Their
 # sinks are grouped 8 at a time within 400 um, each group behind a buffer of its own.
 set fanout_buffers 0
 foreach net [$block getNets] {
@@ -463,7 +463,9 @@ report_tns -digits 3
 
 # SETUP AND HOLD REPAIR
 repair_timing -setup -repair_tns 20 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Hold is repaired to zero here. The routed stages repair what the wires take from it, on extracted parasitics, where
+# the flow reads hold 12 ps worse than sign-off. A margin of 0.05 ns here cost 2,127 delay cells against 1,370.
+repair_timing -hold -hold_margin 0.0 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose
