@@ -97,9 +97,10 @@ proc hold_miss_nets {goal} {
 # buffers for hold and electrical limits. Every cell and net that the change did not touch is marked dont_touch for
 # the repair, so that nothing else of the base is sized, buffered or moved, and the marks come off afterwards. The
 # last round only extracts and reports, so three rounds are two repairs and their check. A second repair is needed
-# because the first one's buffers and sizes are only estimated from the placement until they are routed.
+# because the first one's buffers and sizes are only estimated from the placement until they are routed. The hold
+# margin stays under the 12 ps by which the flow reads hold worse than sign-off, as in the base's routed stages.
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.01
 set repair_rounds 3
 set summary {}
 for {set round 1} {$round <= $repair_rounds} {incr round} {
