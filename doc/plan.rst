@@ -836,6 +836,34 @@ at slow and fast. Whatever hold remains after the advance is repaired with delay
 area and in the channel density. All figures in this section rest on the kit's Liberty tables at the slews and loads
 named above, and are estimates until the first routed run.
 
+Clock tree
+----------
+
+The tree is built after placement by the flow's clock tree stage (flow/cts.tcl). It drives 9,628 register clock
+pins and 132 clock gates in clk_core, and 1,161 registers and 17 clock gates in clk_pix. The SRAM clock pins are
+taken off the tree for the build and hung on it afterwards, ahead of the registers (SRAM timing).
+
+**Leaves.** The fanout limit of 8 in the kit's Liberty, which sign-off applies to clock nets too, sets the leaf: at
+most 8 registers, grouped within 100 um. Such a leaf is about 8 x 3 fF of clock pins and 40 to 60 fF of wire. An
+sg13g2_buf_4 (14.5 um2) drives it at under 0.12 ns of slew at slow on placement parasitics, and an sg13g2_buf_8
+(23.6 um2) takes the longer leaves. The bound of 0.12 ns comes from route-12, whose leaves were built to 0.11 ns at
+this point and read 0.120 ns at slow after routing and 87.6 ps at typical in sign-off, against the specification's
+150 ps. The builder gives every buffer the root buffer's size, sg13g2_buf_16 (45.4 um2), so the stage sizes each
+buffer that drives only registers to the smaller of the two that meets the bound. Trunk and branch buffers keep
+the builder's size, because the builder balanced the tree with their delays, and so do its latency buffers.
+
+**Levels.** The builder splits each subtree's region in two until at most 8 sinks remain, so the number of levels
+above a leaf is about log2 of the subtree's leaf count. The free register tree (about 3,100 registers) has 9 branch
+levels, a gated subtree of 72 registers 4. A subtree whose count is just over a power of two times 8 ends with
+leaves of 4 or 5 registers, which is why a leaf drives 4.9 registers on average rather than 8 (runs/area-01.rst).
+Trunk buffers repeat every 400 um along each branch. The gates' subtrees are balanced against the free tree by the
+builder's latency buffers and by up to six buffers at the free tree's root (flow/cts.tcl).
+
+**Hold.** Hold is repaired to zero after the tree, on placement parasitics, and again after routing on extracted
+parasitics with a margin of 0.01 ns, under the 12 ps by which the flow's timer reads hold worse than sign-off's
+(runs/correlation.rst). The routed repair sees what the wires change, so a margin at the tree stage only adds delay
+cells.
+
 Floorplan
 ---------
 
