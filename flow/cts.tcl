@@ -69,6 +69,38 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# The builder puts a leaf buffer at its branch point, which can stand hundreds of um from its registers, across a
+# macro. In area-02 a leaf of 4 registers 310 um from its buffer was routed 1,452 um around a macro, mostly on
+# Metal5 (0.33 pF against 0.06 pF estimated). A buffer that drives only registers moves to their centre when it
+# stands more than 50 um from it, so that the long wire is driven by the branch buffer above.
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set x 0.0
+  set y 0.0
+  set count 0
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isSequential]} { set registers_only 0 }
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+    incr count
+  }
+  if {!$registers_only || !$count} continue
+  lassign [$inst getLocation] old_x old_y
+  set new_x [expr {round($x / $count)}]
+  set new_y [expr {round($y / $count)}]
+  if {abs($new_x - $old_x) + abs($new_y - $old_y) <= 50 * $dbu} continue
+  $inst setLocation $new_x $new_y
+  incr moved_leaves
+}
+puts "Leaf buffers moved to their registers: $moved_leaves"
+
 # CLOCK GATE OUTPUTS
 # A clock gate is a weak driver (sg13g2_slgcp_1), and the builder can put its subtree's root far from it: in
 # route-08 blob_match's feature gate drove 0.19 pF, with 1.2 ns of slew and 0.9 ns of delay after routing, which
