@@ -34,8 +34,8 @@ open records for a run that goes on past a group, so that run_label joins the ru
 grows, and a dropped run marks every blob in its row and the rows next to it at the row swap, with no second pass
 over the row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path and Errors). Every one of
 those cases passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passed on
-that RTL. No routed run has been made on it, so the routed figures below are release 1.0's. The change adds 21,706
-um2 of placed cells (1.7%), about 0.46 points of utilization, which the area recovery must take back as well. The
+that RTL. The change adds 21,706 um2 of placed cells (1.7%), about 0.46 points of utilization. No make signoff has
+been run on it, so the figures in the table below are release 1.0's. The
 requirements' throughput of 128 openings a row is missed for openings closer than 16 pixels in consecutive rows (ACE
 design review, finding 25). The ACE plan, Throughput compares ways to hold closer pitches, and none is built.
 
@@ -47,10 +47,23 @@ survive the bench of labeler-01 and of reset-01, the same six, four of the whole
 For five of them no port sequence within the interface shows a change, and for survivor 100 `make proof` proves that
 the state in which it would act never arises (ACE plan, Verification).
 
+The area recovery for release 1.1 has begun with the clock tree, which held 162,846 um2 in route-12, 10.6% of the
+standard-cell area, because the tree builder gives every buffer the root's size, sg13g2_buf_16 (runs/area-route-12.rst).
+flow/cts.tcl now sizes the leaves from their registers' slew, spaces the trunk buffers 400 um apart, splits clock nets
+over the fanout limit, and repairs hold to zero after the tree, with a routed hold margin of 0.01 ns (ACE plan, Clock
+tree). On the head's placement the tree fell to 89,708 um2 and utilization with the ECO allowance to 47.33% at global
+routing, against 48.95% with route-12's tree on the same placement (run area-01). Run area-02 took it through the
+routed stages: the repair stage ended at -0.675 ns and 47.45%, but 29 leaves that the builder had left across a macro
+from their registers were routed up to 1,452 um and broke the clock slew bound, and the closure stage, whose leaf
+buffers broke hold, kept none of its rounds (runs/area-02.rst). Such leaf buffers now move beside their registers,
+which no routed run has checked yet. The base's stages now run on 12 threads, which took detailed routing from about
+30 to 21 minutes. Release 1.1 waits for one make signoff of the base and both ECOs from an empty build folder.
+
 The open items stand in signoff/pending, one project row each, with the figure and cause:
 
 - eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
-  route-12
+  route-12. On area-02's repair database the density reads 68.2%, in a bin at the edge of the sorter's box that holds
+  no sorter cell, and at most 60.5% in the bins that hold the comparators which ECO 1 changes
 - openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
   8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
   record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
@@ -142,13 +155,15 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   readiness check (and its failing case), the proof behind survivor 100 (`make proof`) and the power-up runs (`make
   power-up`), both beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
-  (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. Every stage of the base runs
-  on 8 threads (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and
-  repair give other results at another count). Three steps run at a time: once the base's final database is
-  written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each (ECO_THREADS, kept in each
-  stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS); the ECO sign-off runs follow the
-  base's, one after the other on every core, so that one sign-off run holds memory at a time (two side by side
-  were ended by the out-of-memory killer once).
+  (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. The base's placement stages
+  run on 8 threads on cores 7 to 14 and its back end on 12 threads on cores 3 to 14, while the proof and the
+  power-up runs take cores 0 to 2 (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since
+  placement, routing and repair give other results at another count). Three steps run at a time: once the base's
+  final database is written, its sign-off run and then its own checks take cores 8 to 14 while the ECO rounds take
+  4 threads each (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7
+  (ECO_CPUS). Each round ends with its scan shift check and count, which the ECO sign-off runs do not repeat. The
+  ECO sign-off runs follow the base's, one after the other on every core, so that one sign-off run holds memory at a
+  time (two side by side were ended by the out-of-memory killer once).
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
@@ -171,6 +186,11 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   all three. Each run ends with scripts/check_views.py (every file present and non-empty, ports alike in netlist,
   abstract and models, clock to output in corner order), and `make views-check-bad` writes and checks the
   good views first and then shows the check failing on a fast model written with the slow corner loaded too.
+- `make area AREA_ODB=... AREA_RUN=...` counts the standard cells of a database by class (scan flops, clock tree,
+  clock gates, hold delay cells, signal buffers, inverters, ties, logic), the utilization as the ECO readiness check
+  counts it, and each clock tree's buffers by size and fanout, its insertion delay and its power at slow, in
+  build/area/AREA_RUN/ (scripts/area_classes.tcl). `make area-bad` shows it failing on a cell that it cannot class
+  and on a missing database.
 - `make units UNITS_ODB=... UNITS_RUN=...` reads a placed or routed database and writes the macro table, the
   standard cells by unit and the picture above (UNITS_PNG), in build/units/ by default.
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
