@@ -99,6 +99,10 @@ The scan flops grew by 233 (the labeler change and span_fill's reset), the logic
 tree's own instance power at slow on OpenSTA's default activity (runs/area-route-12.rst says how it is counted),
 not the workload's.
 
+The resizer's power recovery was tried on this run's tree-stage database (``repair_timing -recover_power 100`` on
+placement parasitics, 3 threads, outside the flow): it resized 737 cells for 939 um2 less and took TNS at slow
+from -0.537 to -3.742 ns, so the flow does not use it.
+
 Not run: the trim, fix and final stages, sign-off, and both ECOs. The sorter density of the ECO readiness check
 reads 68.2% on this database, in a bin at the edge of the sorter's box that holds no sorter cell. The bins that
 hold the comparators which ECO 1 changes (u_xsort.u_cmp*, 116 bins) read 60.5% at most; the check's definition and
