@@ -1482,7 +1482,11 @@ compare, lane 1 opening AND lane 0 closing). ECO 1 swaps this to new_closing AND
 0 opening). The 49 gates are already placed beside their comparators, so the ECO changes the polarity of their two
 inputs rather than adding logic, about 49 replaced cells and a few inverters at 24 slots, and the change stays inside
 the sorter region. To leave room for it the base keeps at least 0.3 ns of setup slack on the compare
-paths at slow, and the sorter region stays at or below 60% local density.
+paths at slow, and every 50 um bin that holds a comparator cell stays at or below 60% local density. The ECO
+readiness check first counted every bin of the sorter's bounding box, which also takes in other units' cells at its
+edges. Its densest bin, 68.0% in route-12 and 68.2% in area-02, held no sorter cell, while the bins of the
+comparators held 60.0% and 60.5%. eco1-05 took ECO 1 into route-12's 60.0% with at most 5.4 um of movement, so the
+figure stays at 60%, judged on the comparators' bins (runs/area-02.rst).
 
 **ECO 2** adds a bridge flag and a saturating two-bit count of the distinct apertures a blob touches. The base
 already carries, through live logic, the first and second distinct apertures of every run and blob (the second is

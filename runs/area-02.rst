@@ -103,7 +103,9 @@ The resizer's power recovery was tried on this run's tree-stage database (``repa
 placement parasitics, 3 threads, outside the flow): it resized 737 cells for 939 um2 less and took TNS at slow
 from -0.537 to -3.742 ns, so the flow does not use it.
 
-Not run: the trim, fix and final stages, sign-off, and both ECOs. The sorter density of the ECO readiness check
-reads 68.2% on this database, in a bin at the edge of the sorter's box that holds no sorter cell. The bins that
-hold the comparators which ECO 1 changes (u_xsort.u_cmp*, 116 bins) read 60.5% at most; the check's definition and
-the plan's figure are open.
+Not run: the trim, fix and final stages, sign-off, and both ECOs. The sorter density of the ECO readiness check read
+68.2% on this database, in a bin at the edge of the sorter's box that holds no sorter cell. The bins that hold the
+comparators which ECO 1 changes (u_xsort.u_cmp_*, 116 bins) read 60.5% at most, against route-12's 60.0% (118
+bins, measured the same way on its rebuilt final database), into which eco1-05 took ECO 1. The check now judges
+those bins only and prints the box's densest bin (ACE plan, ECO readiness). On route-12's final database it
+passes the density at 60.0% and still fails utilization at 48.59%.

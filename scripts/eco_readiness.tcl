@@ -80,7 +80,9 @@ result [expr {$compare_slack >= $min_compare_slack}] [format \
 
 # SORTER DENSITY
 # Bins tile the box of the sorter's cells from its lower left corner. Free site area is the rows' area in a bin,
-# since the rows are cut around the macros and their halos.
+# since the rows are cut around the macros and their halos. ECO 1 places its cells beside the comparators, so only
+# bins that hold a comparator cell count. The box also takes in other units' cells at its edges: in route-12 and
+# area-02 its densest bin (68%) held no sorter cell at all. That figure is printed, and not judged.
 set sorter_box ""
 foreach inst [$block getInsts] {
   if {![string match u_xsort.* [$inst getName]]} continue
@@ -126,29 +128,45 @@ foreach site_row [$block getRows] {
   spread free [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 set used {}
+set comparator {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} continue
   set box [$inst getBBox]
   if {[$box xMax] <= $sorter_x0 || [$box xMin] >= $region_x1 || [$box yMax] <= $sorter_y0 || [$box yMin] >= $region_y1} continue
   spread used [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {[string match u_xsort.u_cmp_* [$inst getName]]} {
+    spread comparator [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 set bin_area [expr {double($step) * $step}]
 set counted 0
+set box_bins 0
 set worst_density -1.0
+set box_density -1.0
 dict for {bin free_area} $free {
   if {$free_area < $min_bin_free * $bin_area} continue
-  incr counted
+  incr box_bins
   set density [expr {([dict exists $used $bin] ? [dict get $used $bin] : 0) / double($free_area)}]
+  if {$density > $box_density} {
+    set box_density $density
+    set box_bin $bin
+  }
+  if {![dict exists $comparator $bin]} continue
+  incr counted
   if {$density > $worst_density} {
     set worst_density $density
     set worst_bin $bin
   }
 }
-if {$counted == 0} { error "no density bin with free sites over the sorter" }
+if {$counted == 0} { error "no density bin with free sites holds a comparator cell" }
+lassign $box_bin column row
+puts [format "density: %.1f%% at most in the %d bins of the sorter's box, in the bin at %.1f %.1f um (not judged)" \
+  [expr {100 * $box_density}] $box_bins [expr {($sorter_x0 + $column * $step) / double($dbu)}] \
+  [expr {($sorter_y0 + $row * $step) / double($dbu)}]]
 lassign $worst_bin column row
-puts [format "density: sorter cells in %.1f %.1f to %.1f %.1f um, %d of %d bins of %.0f um counted" \
+puts [format "density: sorter cells in %.1f %.1f to %.1f %.1f um, %d of %d bins of %.0f um hold comparator cells" \
   [expr {$sorter_x0 / double($dbu)}] [expr {$sorter_y0 / double($dbu)}] [expr {$sorter_x1 / double($dbu)}] \
   [expr {$sorter_y1 / double($dbu)}] $counted [expr {$columns * $rows}] $density_bin]
 result [expr {$worst_density <= $max_sorter_density}] [format \

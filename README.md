@@ -62,8 +62,9 @@ which no routed run has checked yet. The base's stages now run on 12 threads, wh
 The open items stand in signoff/pending, one project row each, with the figure and cause:
 
 - eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
-  route-12. On area-02's repair database the density reads 68.2%, in a bin at the edge of the sorter's box that holds
-  no sorter cell, and at most 60.5% in the bins that hold the comparators which ECO 1 changes
+  route-12. The check now judges the density only in the bins that hold the comparators which ECO 1 changes, where
+  route-12 reads 60.0% (pass) and area-02's repair database 60.5%; the 68% bins at the edge of the sorter's box
+  hold no sorter cell
 - openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
   8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
   record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
@@ -168,7 +169,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
-  at slow (at least 0.3 ns), the worst cell density in the sorter region (at most 60%) and utilization with both
+  at slow (at least 0.3 ns), the worst cell density in the 50 um bins that hold the sorter's comparator cells (at
+most 60%) and utilization with both
   ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
 - `make eco-src ECO=eco1` builds build/eco/eco1/src, a copy of the tracked files as they stand with the patches of
   eco/eco1/ applied in name order, and build/eco/eco1/design.json, which names the copy's files from the project's
