@@ -850,7 +850,11 @@ sg13g2_buf_4 (14.5 um2) drives it at under 0.12 ns of slew at slow on placement 
 this point and read 0.120 ns at slow after routing and 87.6 ps at typical in sign-off, against the specification's
 150 ps. The builder gives every buffer the root buffer's size, sg13g2_buf_16 (45.4 um2), so the stage sizes each
 buffer that drives only registers to the smaller of the two that meets the bound. Trunk and branch buffers keep
-the builder's size, because the builder balanced the tree with their delays, and so do its latency buffers.
+the builder's size, because the builder balanced the tree with their delays, and so do its latency buffers. The
+builder also puts a leaf buffer at its branch point, which can stand hundreds of um from its registers and across a
+macro, where the route detours and the placement estimate of the wire is far too low (area-02: 0.33 pF routed
+against 0.06 pF estimated). Every leaf buffer that stands more than 50 um from its registers' centre is therefore
+moved there before it is sized, and the buffer above drives the long wire.
 
 **Levels.** The builder splits each subtree's region in two until at most 8 sinks remain, so the number of levels
 above a leaf is about log2 of the subtree's leaf count. The free register tree (about 3,100 registers) has 9 branch
