@@ -1533,3 +1533,6 @@ Main risks
   that later results read again after either reset, and the bench's reloads carry both.
 - The frozen outline has no spare area. Route-06 fills 48.1% of the core routed, and 48.3% with the ECO allowance,
   against the 48% that the outline was derived for.
+- The labeler change's fresh-label loop (fresh through label_lowest, the close decision and the clear back into
+  fresh, about 45 cells) is the worst path of the head's placement. With route-12's tree on that placement, global
+  routing ends at -0.540 ns against route-12's -0.144 ns (area-01), so the routed stages start further from closure.
