@@ -854,7 +854,8 @@ the builder's size, because the builder balanced the tree with their delays, and
 builder also puts a leaf buffer at its branch point, which can stand hundreds of um from its registers and across a
 macro, where the route detours and the placement estimate of the wire is far too low (area-02: 0.33 pF routed
 against 0.06 pF estimated). Every leaf buffer that stands more than 50 um from its registers' centre is therefore
-moved there before it is sized, and the buffer above drives the long wire.
+moved there with the builder's dummy loads on its net before it is sized, and the buffer above drives the long
+wire.
 
 **Levels.** The builder splits each subtree's region in two until at most 8 sinks remain, so the number of levels
 above a leaf is about log2 of the subtree's leaf count. The free register tree (about 3,100 registers) has 9 branch

@@ -72,8 +72,9 @@ estimate_parasitics -placement
 # LEAF BUFFERS BESIDE THEIR REGISTERS
 # The builder puts a leaf buffer at its branch point, which can stand hundreds of um from its registers, across a
 # macro. In area-02 a leaf of 4 registers 310 um from its buffer was routed 1,452 um around a macro, mostly on
-# Metal5 (0.33 pF against 0.06 pF estimated). A buffer that drives only registers moves to their centre when it
-# stands more than 50 um from it, so that the long wire is driven by the branch buffer above.
+# Metal5 (0.33 pF against 0.06 pF estimated). A buffer that drives only registers, and the builder's dummy loads,
+# moves to the registers' centre with its dummy loads when it stands more than 50 um from it, so that the long wire
+# is driven by the branch buffer above. Area-03 showed that a dummy load on the net must not stop the move.
 set moved_leaves 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -82,11 +83,17 @@ foreach inst [$block getInsts] {
   set x 0.0
   set y 0.0
   set count 0
+  set dummies {}
   set registers_only 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {![[[$iterm getInst] getMaster] isSequential]} { set registers_only 0 }
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set sink [$iterm getInst]
+    if {[string match clkload* [$sink getName]]} {
+      lappend dummies $sink
+      continue
+    }
+    if {![[$sink getMaster] isSequential]} { set registers_only 0 }
+    lassign [$sink getLocation] sink_x sink_y
     set x [expr {$x + $sink_x}]
     set y [expr {$y + $sink_y}]
     incr count
@@ -97,6 +104,7 @@ foreach inst [$block getInsts] {
   set new_y [expr {round($y / $count)}]
   if {abs($new_x - $old_x) + abs($new_y - $old_y) <= 50 * $dbu} continue
   $inst setLocation $new_x $new_y
+  foreach dummy $dummies { $dummy setLocation $new_x $new_y }
   incr moved_leaves
 }
 puts "Leaf buffers moved to their registers: $moved_leaves"

@@ -59,7 +59,10 @@ flow/cts.tcl now moves every leaf buffer that drives only registers to their cen
 50 um from it, before the leaves are checked and sized, so that the long wire moves to the net above, which a
 branch buffer of the builder's size drives. On the head's placement this moved 464 leaves, and left the insertion
 delay (mean 3.661 ns at slow) and the skew (0.971 ns) as they were without it (area-01's 400 um tree: 3.659 and
-0.966 ns). No routed run has checked it yet.
+0.966 ns). A first routed check (area-03a, stopped in the repair stage at -1.028 ns and -0.185 ns of hold after
+detailed routing) still had slow leaves, up to 0.503 ns: their nets also carried one of the builder's dummy load
+inverters beside the buffer, so the move passed them by. The move now ignores dummy loads and takes them along. No
+routed run has checked that yet.
 
 Area and clock tree
 -------------------
