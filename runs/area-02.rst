@@ -61,8 +61,9 @@ branch buffer of the builder's size drives. On the head's placement this moved 4
 delay (mean 3.661 ns at slow) and the skew (0.971 ns) as they were without it (area-01's 400 um tree: 3.659 and
 0.966 ns). A first routed check (area-03a, stopped in the repair stage at -1.028 ns and -0.185 ns of hold after
 detailed routing) still had slow leaves, up to 0.503 ns: their nets also carried one of the builder's dummy load
-inverters beside the buffer, so the move passed them by. The move now ignores dummy loads and takes them along. No
-routed run has checked that yet.
+inverters beside the buffer, so the move passed them by. The move now ignores dummy loads and takes them along. On
+the head's placement it then moves 735 leaves, with clk_core's mean insertion delay at 3.653 ns and its skew at
+0.954 ns at slow before repair (area-03's tree stage). No routed run has checked it yet.
 
 Area and clock tree
 -------------------
