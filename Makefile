@@ -132,22 +132,28 @@ power-sources-check:
 # Every stage to GDS and the whole sign-off run of the base, the project's own checks on its final database, both
 # ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
-# Three steps run at a time. The base's final database is written first, once. Its sign-off run (SIGNOFF_CPUS)
-# then runs beside both ECO rounds (cores 0-3 and 4-7), and the ECO sign-off runs follow it one after the other on
-# every core, so that one sign-off run holds memory at a time: two ECO runs side by side passed once and were ended
-# by the out-of-memory killer once (12 GB resident each, with the layout checks beside them). The base's and ECO 1's
-# runs record their exit status instead of failing, so that the runs after them still start; the last lines of
-# make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+# Three steps run at a time, and at most two sign-off runs (each up to 18.5 GB resident at its layout-versus-
+# schematic step) hold memory at once. The base's final database is written first, once, with the proof and the
+# power-up check beside it on cores 0-2. The base's sign-off run then starts on cores 8-14 beside both ECO rounds
+# (cores 0-3 and 4-7). ECO 1's sign-off run starts once both rounds have ended, on cores 0-7, beside the base's;
+# ECO 2's starts once the base's has ended, on cores 8-14. The base's own checks run once ECO 1's sign-off run has
+# ended, on cores 0-6, beside ECO 2's. A sign-off run is bound by its chain of checks, not by its cores (release
+# 1.0's base run took about an hour on 7 cores, its ECO runs about 68 minutes each on 15), so runs side by side
+# save about an hour against one after the other. Two ECO runs side by side were once ended by the out-of-memory
+# killer with the layout checks beside them; here no project check runs beside two sign-off runs. The base's and
+# ECO 1's runs and both ECO rounds record their exit status instead of failing, so that the runs after them still
+# start; the last lines of make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
+SIGNOFF_STATUS := base eco1 eco1-round eco2-round
 signoff:
-	rm -f build/signoff-base.status build/signoff-eco1.status
+	rm -f $(SIGNOFF_STATUS:%=build/signoff-%.status)
 	$(MAKE) -k -j 3 signoff-steps
-	test "$$(cat build/signoff-base.status)" = 0
-	test "$$(cat build/signoff-eco1.status)" = 0
+	for s in $(SIGNOFF_STATUS); do echo "signoff-$$s: exit $$(cat build/signoff-$$s.status)"; done
+	for s in $(SIGNOFF_STATUS); do test "$$(cat build/signoff-$$s.status)" = 0 || exit 1; done
 
 signoff-steps: $(SIGNOFF_STEPS)
 
@@ -159,22 +165,22 @@ signoff-final:
 signoff-base: signoff-final
 	$(MAKE) flow-signoff SIGNOFF_CPUS=8-14; echo $$? > build/signoff-base.status
 
-# The base's own checks take the sign-off run's cores, beside the ECO rounds on cores 0 to 7.
-POST_BASE := BACK_CPUS=8-14 BACK_THREADS=7 FLOW_CPUS=8-14
+# The base's own checks wait for ECO 1's sign-off run and take its cores, beside ECO 2's run on cores 8 to 14.
+POST_BASE := BACK_CPUS=0-6 BACK_THREADS=7 FLOW_CPUS=0-6
 
-signoff-views: signoff-base
+signoff-views: signoff-base signoff-eco1
 	$(MAKE) views views-check-bad $(POST_BASE)
 
-signoff-sources: signoff-base
+signoff-sources: signoff-base signoff-eco1
 	$(MAKE) power-sources-check $(POST_BASE)
 
-signoff-scan: signoff-base
+signoff-scan: signoff-base signoff-eco1
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
-signoff-xcheck: signoff-base
+signoff-xcheck: signoff-base signoff-eco1
 	$(MAKE) xcheck xcheck-synth $(POST_BASE)
 
-signoff-floorplan: signoff-base
+signoff-floorplan: signoff-base signoff-eco1
 	$(MAKE) flow-check $(POST_BASE)
 
 # Neither needs a database, so both run beside the base's stages.
@@ -184,20 +190,22 @@ signoff-proof:
 signoff-power-up:
 	$(MAKE) power-up
 
-signoff-readiness: signoff-base
+signoff-readiness: signoff-base signoff-eco1
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
+# The rounds record their exit status too, so that ECO 1's sign-off run and the base's own checks after it start
+# even when a round fails.
 signoff-eco1-round: signoff-final
-	$(MAKE) eco ECO=eco1
+	$(MAKE) eco ECO=eco1; echo $$? > build/signoff-eco1-round.status
 
 signoff-eco2-round: signoff-final
-	$(MAKE) eco ECO=eco2
+	$(MAKE) eco ECO=eco2; echo $$? > build/signoff-eco2-round.status
 
-signoff-eco1: signoff-eco1-round signoff-base
-	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-14; echo $$? > build/signoff-eco1.status
+signoff-eco1: signoff-eco1-round signoff-eco2-round
+	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-7; echo $$? > build/signoff-eco1.status
 
-signoff-eco2: signoff-eco2-round signoff-eco1
-	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=0-14
+signoff-eco2: signoff-eco2-round signoff-base
+	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=8-14
 
 signoff-views-eco1: signoff-eco1
 	$(MAKE) views VIEWS_SRC=eco1
