@@ -155,23 +155,24 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
   readiness check (and its failing case), the proof behind survivor 100 (`make proof`) and the power-up runs (`make
   power-up`), both beside the base's stages,
-  then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1`, then eco2), and last the views of both ECO databases. Every step runs even when one before it fails
-  (make -k), and `make signoff` fails if any did. It takes hours and runs outside CI. The base's placement stages
-  run on 8 threads on cores 7 to 14 and its back end on 12 threads on cores 3 to 14, while the proof and the
-  power-up runs take cores 0 to 2 (FLOW_THREADS and BACK_THREADS are fixed in flow.mk and flow_back.mk, since
-  placement, routing and repair give other results at another count). Three steps run at a time: once the base's
-  final database is written, its sign-off run and then its own checks take cores 8 to 14 while the ECO rounds take
-  4 threads each (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7
-  (ECO_CPUS). Each round ends with its scan shift check and count, which the ECO sign-off runs do not repeat. The
-  ECO sign-off runs follow the base's, one after the other on every core, so that one sign-off run holds memory at a
-  time (two side by side were ended by the out-of-memory killer once).
+  then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1` and eco2), and last the views of
+  both ECO databases. Every step runs even when one before it fails (make -k), and `make signoff` fails if any did.
+  It takes hours and runs outside CI. The base's placement stages run on 8 threads on cores 7 to 14 and its back
+  end on 12 threads on cores 3 to 14, while the proof and the power-up runs take cores 0 to 2 (FLOW_THREADS and
+  BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair give other results at
+  another count). Three steps run at a time, and at most two sign-off runs (up to 18.5 GB each): once the base's
+  final database is written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each
+  (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS). Each round
+  ends with its scan shift check and count, which the ECO sign-off runs do not repeat. ECO 1's sign-off run starts
+  on cores 0 to 7 once both rounds have ended, ECO 2's on cores 8 to 14 once the base's has ended, and the base's
+  own checks on cores 0 to 6 once ECO 1's has ended, beside ECO 2's. A sign-off run is bound by its chain of checks
+  rather than its cores, so two side by side save about an hour against one after the other.
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
 - `make eco-readiness` measures a routed database against the ECO plan: setup slack of the sorter's compare paths
   at slow (at least 0.3 ns), the worst cell density in the 50 um bins that hold the sorter's comparator cells (at
-most 60%) and utilization with both
-  ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
+  most 60%) and utilization with both ECOs (at most 48%). `make eco-readiness-bad` shows it failing on a density limit of 5%.
 - `make eco-src ECO=eco1` builds build/eco/eco1/src, a copy of the tracked files as they stand with the patches of
   eco/eco1/ applied in name order, and build/eco/eco1/design.json, which names the copy's files from the project's
   root for signoff/ace_eco1.toml. ECO 2 is the same with eco2. `make ci-eco` runs both copies' bench.
