@@ -205,12 +205,12 @@ for {set round 1} {1} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   sram_input_buffers 0.5
 
-  # After a round's route the incremental global routes no longer reach every pin of some nets, and rebuffering
-  # stops on them (RSZ-0074, place39781/X in the second round). Later rounds size only, and their long nets take
-  # the buffers above.
-  set buffering [expr {$round == 1 ? {} : {-skip_buffering}}]
+  # Setup repair sizes only; long nets take the buffers above. After a round's route the incremental global routes
+  # no longer reach every pin of some nets, and rebuffering stops on them (RSZ-0074, place39781/X in a second round).
+  # In the first round of area-04 rebuffering strung 42 sg13g2_buf_1 in series on a path into run_label's stored
+  # map (-1.417 ns against -0.616 before the round), and buffer removal on the routed layout has crashed (repair).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
-    -skip_gate_cloning {*}$buffering -verbose
+    -skip_gate_cloning -skip_buffering -verbose
   repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
 
   # The split edits the database directly, and the timer then stops on the moved sinks' parasitics (EST-0104), so

@@ -69,45 +69,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# LEAF BUFFERS BESIDE THEIR REGISTERS
-# The builder puts a leaf buffer at its branch point, which can stand hundreds of um from its registers, across a
-# macro. In area-02 a leaf of 4 registers 310 um from its buffer was routed 1,452 um around a macro, mostly on
-# Metal5 (0.33 pF against 0.06 pF estimated). A buffer that drives only registers, and the builder's dummy loads,
-# moves to the registers' centre with its dummy loads when it stands more than 50 um from it, so that the long wire
-# is driven by the branch buffer above. Area-03 showed that a dummy load on the net must not stop the move.
-set moved_leaves 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  set x 0.0
-  set y 0.0
-  set count 0
-  set dummies {}
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set sink [$iterm getInst]
-    if {[string match clkload* [$sink getName]]} {
-      lappend dummies $sink
-      continue
-    }
-    if {![[$sink getMaster] isSequential]} { set registers_only 0 }
-    lassign [$sink getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-    incr count
-  }
-  if {!$registers_only || !$count} continue
-  lassign [$inst getLocation] old_x old_y
-  set new_x [expr {round($x / $count)}]
-  set new_y [expr {round($y / $count)}]
-  if {abs($new_x - $old_x) + abs($new_y - $old_y) <= 50 * $dbu} continue
-  $inst setLocation $new_x $new_y
-  foreach dummy $dummies { $dummy setLocation $new_x $new_y }
-  incr moved_leaves
-}
-puts "Leaf buffers moved to their registers: $moved_leaves"
+# Leaf buffers stay where the builder puts them. Area-03a and area-04 moved every leaf buffer that stood over 50 um
+# from its registers to their centre; the long wire then moved up to the branch net above, which detoured in turn
+# (the branch nets of res_tx's gated leaves read up to 0.40 ns at slow after routing in area-04). Long leaves are
+# split instead (LEAVES).
 
 # CLOCK GATE OUTPUTS
 # A clock gate is a weak driver (sg13g2_slgcp_1), and the builder can put its subtree's root far from it: in
@@ -141,9 +106,14 @@ puts "Clock gates with a buffer beside them: $gate_buffers"
 # over or a tree buffer shares the net, gets a buffer at its centre. Tree buffers on an over-full net are grouped
 # the same way. The bound at slow on placement parasitics is 0.12 ns. Route-12 built its leaves to 0.11 ns here and
 # read 0.120 ns at slow after routing and 87.6 ps at typical in sign-off, against the specification's 150 ps.
+# Placement parasitics miss a leaf net's detours: every register leaf that read over 0.15 ns at slow after
+# routing in area-02 and in area-04 (the leaf nets of gated registers spread under their gate, up to 0.49 ns) spanned
+# more than 300 um with its driver. On a net that spans more than 300 um every group gets a buffer, so that the long
+# wire is driven by the builder's buffer and each group by one of its own.
 set leaf_slew_bound 0.12
 set leaf_group_size 8
 set leaf_group_span 60.0
+set leaf_long_span 300.0
 
 proc group_by_distance {items size span} {
   global dbu
@@ -217,10 +187,12 @@ foreach net [dict values $leaf_nets] {
   }
   set fanout [expr {[llength $registers] + [llength $others]}]
   set over [expr {$fanout > 8}]
+  set box [$net getTermBBox]
+  set long [expr {[llength $registers] > 1 && ([$box dx] + [$box dy]) / double($dbu) > $leaf_long_span}]
   set index 0
   foreach group [group_by_distance $registers $leaf_group_size $leaf_group_span] {
     set worst [tcl::mathfunc::max {*}[lmap item $group {lindex $item 3}]]
-    if {$worst <= $leaf_slew_bound && !$over && ![llength $others]} continue
+    if {$worst <= $leaf_slew_bound && !$over && !$long && ![llength $others]} continue
     leaf_buffer $net $group $index
     incr index
   }
@@ -275,6 +247,11 @@ puts "Buffers on clock nets over the fanout limit: $fanout_buffers"
 # The builder gives every buffer the root's size (sg13g2_buf_16, 45 um2). A buffer that drives registers only takes
 # the smallest of buf_4 and buf_8 that keeps its registers under the leaf bound. Buffers higher in the tree keep their
 # size, because the builder balanced the tree with their delays, and the latency buffers (delaybuf) keep theirs too.
+# Since placement parasitics miss detours, the size also follows the span of the leaf net with its driver, from the
+# routed leaves of area-04's repair stage (slow corner, sign-off's extraction): buf_4 leaves within 200 um read at
+# most 0.123 ns (1,792 leaves) and those of 200 to 300 um up to 0.165 ns, buf_8 leaves of 200 to 300 um at most
+# 0.100 ns. So buf_4 serves up to 200 um and buf_8 up to 300 um; a longer leaf keeps the builder's size.
+set leaf_span_limit {sg13g2_buf_4 200.0 sg13g2_buf_8 300.0}
 proc leaf_slew {inst} {
   set worst 0.0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
@@ -302,8 +279,11 @@ foreach inst [$block getInsts] {
 set resized {}
 foreach inst $leaves {
   set original [[$inst getMaster] getName]
+  set box [[[$inst findITerm X] getNet] getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
   foreach size {sg13g2_buf_4 sg13g2_buf_8} {
     if {$size eq $original} break
+    if {$span > [dict get $leaf_span_limit $size]} continue
     replace_cell [$inst getName] $size
     if {[leaf_slew $inst] <= $leaf_slew_bound} {
       dict incr resized "$original to $size"
