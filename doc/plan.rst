@@ -852,10 +852,14 @@ this point and read 0.120 ns at slow after routing and 87.6 ps at typical in sig
 buffer that drives only registers to the smaller of the two that meets the bound. Trunk and branch buffers keep
 the builder's size, because the builder balanced the tree with their delays, and so do its latency buffers. The
 builder also puts a leaf buffer at its branch point, which can stand hundreds of um from its registers and across a
-macro, where the route detours and the placement estimate of the wire is far too low (area-02: 0.33 pF routed
-against 0.06 pF estimated). Every leaf buffer that stands more than 50 um from its registers' centre is therefore
-moved there with the builder's dummy loads on its net before it is sized, and the buffer above drives the long
-wire.
+macro, and it hangs the registers of a gate spread over a wide area on a few leaves. Where such a leaf net detours,
+the placement estimate of its wire is far too low (area-02: 0.33 pF routed against 0.06 pF estimated), and every
+register leaf that read over 0.15 ns at slow after routing in area-02 and area-04 spanned more than 300 um with its
+driver. The registers of a leaf net that spans more than 300 um are therefore grouped, 8 at most and 60 um across,
+each group behind a buffer of its own, so that the builder's buffer drives the long wire. The size also follows the
+leaf's span: buf_4 up to 200 um and buf_8 up to 300 um, from the routed leaves of area-04 (runs/area-04.rst).
+Moving the leaf buffers to their registers instead (area-03a, area-04) only moved the long wire up to the branch
+net above, which detoured in turn.
 
 **Levels.** The builder splits each subtree's region in two until at most 8 sinks remain, so the number of levels
 above a leaf is about log2 of the subtree's leaf count. The free register tree (about 3,100 registers) has 9 branch
