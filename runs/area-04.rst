@@ -26,7 +26,9 @@ run_label. Its worst path (fresh[130] to eq_wr_data[7], -0.616 ns) ends in an sg
 
 ``make area`` on the repair stage's database (standard cells 89,178 of 1,469,733 um2, clk_core's and clk_pix's
 trees 4,101 buffers and inverters of 88,706 um2, hold delay cells 1,546 of 25,246 um2): 47.47% with the macros
-and the ECO allowance.
+and the ECO allowance. ``make eco-readiness`` on the same database (its own extraction) passed: compare slack
+0.745 ns at slow, 57.4% in the densest 50 um bin that holds comparator cells (116 such bins; the sorter box's
+densest bin, 69.0%, holds none and is not judged), 47.47% with both ECOs.
 
 Register clock slew after routing
 ---------------------------------
