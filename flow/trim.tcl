@@ -16,11 +16,12 @@ proc electrical_line {label file} {
 }
 
 # ONE MORE ROUND IN A FRESH SESSION
-# The closure stage's rounds after its first size only, since rebuffering stops on the incremental global routes of
-# a session that has routed once (RSZ-0074). Its kept round missed setup by 0.025 ns on the close gate of run_label
-# and left one data buffer at a fanout of 9, which a later round of repair_design mended. A new session buffers
-# again. The setup margin is the gap between the resizer's estimate and the extracted wires in the closure rounds
-# (+0.044 against -0.208 ns after the first, +0.042 against -0.025 ns after the second), rounded up.
+# In route-11 the closure stage's kept round missed setup by 0.025 ns on the close gate of run_label and left one
+# data buffer at a fanout of 9, which a later round of repair_design mended. Setup repair sizes only: in area-05
+# rebuffering stopped here too on the incremental global routes (RSZ-0074 on run_label's fresh[0]), although the
+# session had not routed yet. The setup margin is the gap between the resizer's estimate and the extracted wires
+# in the closure rounds (+0.044 against -0.208 ns after the first, +0.042 against -0.025 ns after the second),
+# rounded up.
 set setup_margin 0.2
 set hold_margin 0.01
 
@@ -34,7 +35,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 sram_input_buffers 0.5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 600 -skip_buffer_removal \
-  -skip_gate_cloning -verbose
+  -skip_gate_cloning -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -max_iterations 600 -verbose
 
 set changed [legalize_changed $before]
