@@ -26,6 +26,7 @@ set setup_margin 0.2
 set hold_margin 0.01
 
 extract_apart $report_dir/parasitics
+set setup_before [sta::worst_slack -max -corner slow]
 set summary [list [slack_line "Closure database"] [electrical_line "Closure database" $report_dir/electrical_before.rpt]]
 file mkdir $report_dir/before
 timing_reports $report_dir/before
@@ -48,8 +49,19 @@ route_changed $report_dir
 save_stage $::env(FLOW_OUT)
 
 # REPORTS
+# The round is kept only where the extracted setup slack is better and hold still passes. In area-05 the round
+# took the closure database from -0.027 to -0.112 ns on the extracted wires.
 extract_apart $report_dir/parasitics
+set setup_after [sta::worst_slack -max -corner slow]
+set hold_after [sta::worst_slack -min -corner fast]
 lappend summary [slack_line "After the round"] [electrical_line "After the round" $report_dir/electrical_after.rpt]
 puts "TRIM ROUND"
 puts [join $summary \n]
-timing_reports $report_dir
+if {$setup_after > $setup_before && $hold_after >= 0} {
+  timing_reports $report_dir
+  puts "Kept: the database after the round"
+} else {
+  file copy -force $::env(FLOW_IN) $::env(FLOW_OUT)
+  foreach report [glob $report_dir/before/*] { file copy -force $report $report_dir }
+  puts "Kept: the closure database"
+}
