@@ -35,3 +35,4 @@ area-01,2026-12-26,bf87e49,global route (make flow-groute; variants of flow/cts.
 area-02,2026-12-26,41253c2,repair (closure kept round 0; stopped in trim),-0.675,,+0.010,0,0,1468369,89054,47.5,sized tree of area-01 routed on 12 threads; 29 leaves over 0.15 ns of clock slew after routing (up to 0.475 ns) where the builder left the leaf buffer across a macro from its registers; closure rounds broke hold; utilization column with macros and the ECO allowance (47.45%)
 area-03a,2026-12-26,e2c497c,detailed route (extracted; stopped in repair round 1),-1.028,,-0.185,0,0,,,,leaf buffers moved beside their registers (464 of them); global route -1.051 ns at a clock-gate enable and TNS -115.2 ns; leaves whose net also held a dummy load inverter were not moved and still read up to 0.503 ns of clock slew at slow after routing
 area-04,2026-12-26,b43da36,repair (make signoff from an empty build folder; stopped in closure round 2),-0.616,-5.466,+0.010,0,,1469733,89178,47.5,leaf move of area-03 from synthesis: 98 minutes to closure; register clock slew up to 0.491 ns at slow on gated leaves over 300 um; closure round 1 strung 42 buf_1 in series (-1.417 ns); utilization column with macros and the ECO allowance (47.47%)
+area-05,2026-12-26,c8709bb,final (fix round 2; placement stages of area-04 reused),+0.052,0,+0.010,0,,1486616,89731,47.8,register leaves over 300 um split into groups and leaf sizes bounded by span (e5155bf); closure by sizing only reached -0.027 ns in round 3; trim round not kept (-0.112 ns); register clock slew 0.137 ns at slow; utilization column with macros and the ECO allowance (47.78%)

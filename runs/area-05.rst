@@ -1,0 +1,86 @@
+area-05: split long leaves, sizing-only closure, and the base closed at 47.78%
+==============================================================================
+
+Area-05 took the head's RTL through the back end with the fixes of area-04 (commit e5155bf), in the build folder
+of area-04, whose placement stages it reused by content. The tree stage keeps the builder's leaf buffers where the
+builder put them, splits every register leaf net over 300 um into groups with buffers of their own, and sizes a
+leaf buf_4 only within 200 um and buf_8 only within 300 um. The closure rounds repair setup by sizing only.
+Two more faults showed in the trim stage and were fixed in the run (commits 6fcb2f3 and c8709bb, below). All
+stages ran on 12 threads, cores 3 to 14.
+
+Stages
+------
+
+=================  =======  ===========  ==========  ===========  =================================================
+stage              minutes  setup (ns)   TNS (ns)    hold (ns)    note
+=================  =======  ===========  ==========  ===========  =================================================
+cts                11       -0.301       -0.615      -0.059       569 group buffers on 229 leaf nets; skew 1.018 ns at slow
+groute             13       -0.468       -174.4      -0.037
+droute             17       -1.087       -57.1       -0.269       extracted by the repair stage
+repair             32       -1.065       -50.0       +0.009       418 endpoints failing, all in run_label
+close, round 1     26       -0.157       -0.184      +0.010       90 long nets buffered
+close, round 2              -0.136       -0.192      +0.009       19 long nets buffered
+close, round 3              -0.027       -0.044      +0.010       kept
+trim               13       -0.112       -1.022      +0.010       not kept (closure database kept)
+fix, round 1       17       +0.034       0           +0.010       5 nets mended
+fix, round 2                +0.052       0           +0.010       3 nets mended, kept
+final              1                                              fill and GDS
+=================  =======  ===========  ==========  ===========  =================================================
+
+Setup at slow, hold at fast, on the flow's extraction with sign-off's rules. Register clock slew was 0.137 ns at
+slow in every closure round, against 0.491 ns in area-04, and no leaf needed a buffer in closure. The tree stage
+sized 1,589 leaves from buf_16 to buf_4, 383 from buf_16 to buf_8, and its 569 group buffers to buf_4.
+
+The worst path after the repair stage was run_label's fresh[0] to eq_wr_data[7], whose last gate, an
+sg13g2_a22oi_1, drove 0.146 pF to the equivalence memory's write register with 1.88 ns of slew; the closure's long
+net buffers took it. The paths left after that are the labeler's fresh-label loop (fresh to fresh through
+label_lowest): -0.337 ns after repair, with 0.40 ns of clock skew against it between two branches of the free
+tree, and -0.027 ns after closure.
+
+Trim
+----
+
+The trim stage's setup repair stopped on its first rebuffering with RSZ-0074 (a global route that reached one of two
+pins of run_label's fresh[0]), in a session that had not routed yet. It now sizes only (commit 6fcb2f3). Sizing with
+its setup margin of 0.2 ns then took the closure database from -0.027 to -0.112 ns on the extracted wires, so the
+stage now keeps its round only where the extracted setup slack is better and hold passes (commit c8709bb). Here it
+kept the closure database, and the fix stage took that to +0.052 ns in two rounds.
+
+Area
+----
+
+``make area`` on the final database against route-12's fix database (runs/area-route-12.rst) and against the
+head's placement with route-12's tree at global route (area-01):
+
+==================================  ====================  ====================  ====================
+class                               route-12 fix          route-12's tree at    area-05 final
+                                                          groute, head RTL
+==================================  ====================  ====================  ====================
+scan flops                          10,556 / 670,637      10,789 / 685,295      10,789 / 685,362
+clock tree buffers and inverters    4,238 / 162,846       4,354 / 168,824       4,581 / 102,348
+clock gates                         134 / 4,133           132 / 4,072           132 / 4,072
+hold delay cells                    2,349 / 38,358        1,758 / 28,707        1,513 / 24,707
+signal buffers                      14,735 / 147,884      14,038 / 138,390      14,176 / 143,893
+inverters                           6,965 / 48,624        6,726 / 43,087        6,726 / 43,134
+ties                                1,459 / 10,589        1,496 / 10,857        1,496 / 10,857
+logic                               49,023 / 448,106      50,318 / 472,060      50,318 / 472,243
+standard cells                      89,459 / 1,531,178    89,611 / 1,551,292    89,731 / 1,486,616
+with macros and the ECO allowance   48.59%                48.95%                47.78%
+==================================  ====================  ====================  ====================
+
+clk_core's tree holds 2,276 leaves (1,944 buf_4, 313 buf_8, 19 buf_16) and 1,040 inner buffers (996 buf_16),
+90,435 um2 with the builder's dummy loads. A leaf drives 4.23 registers on average; the split gave 289 leaves of
+one register behind a gate. The goal of 47.5% or less is missed by 0.28 points; the specification's 48% holds
+with 0.22 points (about 12,000 um2) to spare before the ECOs.
+
+Sign-off
+--------
+
+Not yet run when this record was written.
+
+Not done here
+-------------
+
+- The run reused area-04's placement stages, so it is not a rebuild from an empty build folder.
+- The inner tree nets that the 400 um trunk spacing leaves long (up to 1,525 um with 0.36 ns at slow at their
+  loads in area-02) were not changed; only register clock pins are judged.
