@@ -1541,3 +1541,6 @@ Main risks
 - The labeler change's fresh-label loop (fresh through label_lowest, the close decision and the clear back into
   fresh, about 45 cells) is the worst path of the head's placement. With route-12's tree on that placement, global
   routing ends at -0.540 ns against route-12's -0.144 ns (area-01), so the routed stages start further from closure.
+  In area-05 it was still -0.337 ns after the repair stage, 418 endpoints in run_label with about 0.4 ns of clock
+  skew against them between two branches of the free tree, and only the third closure round and the fix stage
+  brought it to +0.052 ns. A placement that moves the loop, or a tree that clocks it apart, can undo that.
