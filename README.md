@@ -47,17 +47,20 @@ survive the bench of labeler-01 and of reset-01, the same six, four of the whole
 For five of them no port sequence within the interface shows a change, and for survivor 100 `make proof` proves that
 the state in which it would act never arises (ACE plan, Verification).
 
-The area recovery for release 1.1 has begun with the clock tree, which held 162,846 um2 in route-12, 10.6% of the
-standard-cell area, because the tree builder gives every buffer the root's size, sg13g2_buf_16 (runs/area-route-12.rst).
-flow/cts.tcl now sizes the leaves from their registers' slew, spaces the trunk buffers 400 um apart, splits clock nets
-over the fanout limit, and repairs hold to zero after the tree, with a routed hold margin of 0.01 ns (ACE plan, Clock
-tree). On the head's placement the tree fell to 89,708 um2 and utilization with the ECO allowance to 47.33% at global
-routing, against 48.95% with route-12's tree on the same placement (run area-01). Run area-02 took it through the
-routed stages: the repair stage ended at -0.675 ns and 47.45%, but 29 leaves that the builder had left across a macro
-from their registers were routed up to 1,452 um and broke the clock slew bound, and the closure stage, whose leaf
-buffers broke hold, kept none of its rounds (runs/area-02.rst). Such leaf buffers now move beside their registers,
-which no routed run has checked yet. The base's stages now run on 12 threads, which took detailed routing from about
-30 to 21 minutes. Release 1.1 waits for one make signoff of the base and both ECOs from an empty build folder.
+The area recovery for release 1.1 took the clock tree first. It held 162,846 um2 in route-12, 10.6% of the
+standard-cell area, because the tree builder gives every buffer the root's size, sg13g2_buf_16
+(runs/area-route-12.rst). flow/cts.tcl now spaces the trunk buffers 400 um apart, splits clock nets over the fanout
+limit, sizes each leaf from its registers' slew and its net's span (buf_4 within 200 um, buf_8 within 300 um),
+splits register leaves that span more than 300 um into groups with buffers of their own, and repairs hold to zero
+after the tree, with a routed hold margin of 0.01 ns (ACE plan, Clock tree). The closure, trim and fix stages
+repair setup by sizing and by buffering the weak drivers of long wires, and trim keeps its round only where it
+helps. Run area-05 closed the base on the RTL at the head at +0.052 ns at slow and +0.010 ns of hold at fast on
+the flow's extraction, with a clk_core tree of 90,435 um2 and 47.78% utilization with the macros and the ECO
+allowance, against 48.95% with route-12's tree on the same placement (runs/area-05.rst). Area-02 to area-04 on the
+way failed on slow leaves of gated registers spread over 300 um and more, and on a closure round that strung 42
+buf_1 in series. Area-05 reused area-04's placement stages, so release 1.1 still waits for one make signoff of the
+base and both ECOs from an empty build folder on this flow. Area-04 was such a run on the flow before, with the
+new order of sign-off runs; it was stopped in closure after 98 minutes.
 
 The open items stand in signoff/pending, one project row each, with the figure and cause:
 
