@@ -76,7 +76,29 @@ with 0.22 points (about 12,000 um2) to spare before the ECOs.
 Sign-off
 --------
 
-Not yet run when this record was written.
+``make signoff`` in the same build folder (commit c8709bb, every stage of the base reused) ran the whole sign-off
+run of the base with ``--record`` on cores 8 to 14 beside both ECO rounds. It ended in 39 minutes::
+
+   PASS  slack        39 of 39 items passed, 657 s
+   PASS  clocks       16 of 16 items passed, 846 s
+   PASS  lvs          13 of 13 items passed, 1677 s
+   PASS  drc          3 of 3 items passed, 1826 s
+   SIGNOFF PASS ace: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+==========================================  ===============  ===============
+figure (sign-off)                           route-12         area-05
+==========================================  ===============  ===============
+setup slack at slow                         +0.009 ns        +0.052 ns
+hold slack at fast                          +0.027 ns        +0.010 ns
+port skew, clk_core at slow                 0.403 ns         0.367 ns
+clock slew at typical                       87.6 ps          84.6 ps
+power at the workload                       48.87 mW         44.35 mW
+cell area                                   1,532,234 um2    1,487,600 um2
+static IR drop, VDD                         0.10%            0.14%
+==========================================  ===============  ===============
+
+The power figure is sign-off's, at typical with the bench's activity between 9,300 and 291,311 ns. Hold at
+sign-off equals the flow's +0.010 ns, the routed hold margin, with nothing to spare.
 
 Not done here
 -------------
