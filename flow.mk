@@ -12,9 +12,12 @@ FLOW_TOP := $(shell $(FLOW_PYTHON) -c 'import json, sys; print(json.load(open(sy
 FLOW_RTL := $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN))
 export FLOW_TOP FLOW_RTL FLOW_ROOT FLOW_THREADS
 
+# The cores stay out of a stage's hash, so taskset goes ahead of the stage script. In make signoff the base's own
+# checks, on other cores, ran synthesis and placement again (area-05), two of them at once in one folder.
 FLOW_PIN := taskset -c $(FLOW_CPUS)
 FLOW_STAGE := $(FLOW_PYTHON) scripts/flow/stage.py
-FLOW_OPENROAD := $(FLOW_PIN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_TOOL := openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+FLOW_OPENROAD := $(FLOW_PIN) $(FLOW_TOOL)
 FLOW_SDC := constraints/flow.sdc constraints/func.sdc
 FLOW_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC)
 FLOW_FAIL := --fail-on '^\[ERROR' --fail-on 'STA-[0-9]+\].*not found'
@@ -26,10 +29,10 @@ FLOW_ORFS_DIRS = RESULTS_DIR=$(FLOW_ROOT)/$(FLOW_DIR)/synth LOG_DIR=$(FLOW_ROOT)
 
 .PHONY: flow-synth
 flow-synth:
-	$(FLOW_STAGE) synth --dir $(FLOW_DIR)/synth --clean --timeout 3600 \
+	$(FLOW_PIN) $(FLOW_STAGE) synth --dir $(FLOW_DIR)/synth --clean --timeout 3600 \
 	  --inputs $(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/synth.tcl $(FLOW_SDC) \
 	  --vars FLOW_TOP FLOW_THREADS --outputs $(FLOW_DIR)/synth/1_synth.odb -- \
-	  $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	  WORK_HOME=$(FLOW_ROOT)/$(FLOW_DIR)/synth $(FLOW_ORFS_DIRS) synth
 	ln -sf 1_synth.odb $(FLOW_DIR)/synth/ace.odb
 	ln -sf 1_2_yosys.v $(FLOW_DIR)/synth/ace.v
@@ -42,9 +45,9 @@ define flow_stage
 .PHONY: flow-$(1)
 flow-$(1): flow-$(2)
 	FLOW_IN=$(FLOW_DIR)/$(2)/ace.odb FLOW_OUT=$(FLOW_DIR)/$(1)/ace.odb \
-	$(FLOW_STAGE) $(1) --dir $(FLOW_DIR)/$(1) --timeout $(3) $(FLOW_FAIL) \
+	$(FLOW_PIN) $(FLOW_STAGE) $(1) --dir $(FLOW_DIR)/$(1) --timeout $(3) $(FLOW_FAIL) \
 	  --inputs $(FLOW_DIR)/$(2)/ace.odb flow/$(1).tcl $(FLOW_COMMON) --vars FLOW_THREADS \
-	  --outputs $(FLOW_DIR)/$(1)/ace.odb -- $(FLOW_OPENROAD) flow/$(1).tcl
+	  --outputs $(FLOW_DIR)/$(1)/ace.odb -- $(FLOW_TOOL) flow/$(1).tcl
 endef
 
 $(eval $(call flow_stage,floorplan,synth,900))
