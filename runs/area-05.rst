@@ -100,9 +100,65 @@ static IR drop, VDD                         0.10%            0.14%
 The power figure is sign-off's, at typical with the bench's activity between 9,300 and 291,311 ns. Hold at
 sign-off equals the flow's +0.010 ns, the routed hold margin, with nothing to spare.
 
+Both ECOs were taken on this base by the ECO stages and signed off in the same make signoff:
+
+===========================  ===================================  ===================================
+figure                       ECO 1                                ECO 2
+===========================  ===================================  ===================================
+ECO count                    83 added, 49 removed, 0 resized,     79 added, 9 removed, 0 resized,
+                             0 moved of 89,920                    0 moved of 89,920
+legalization                 6.1 um at most
+setup, hold (sign-off)       +0.052 ns, +0.007 ns                 +0.052 ns, +0.009 ns
+power at the workload        44.36 mW                             44.37 mW
+cell area                    1,487,930 um2                        1,489,390 um2
+scan shift check             passes, 32 chains                    passes, 32 chains
+verdict                      SIGNOFF PASS, 30 passed              SIGNOFF PASS, 30 passed
+===========================  ===================================  ===================================
+
+With both ECOs applied the cells take 1,489,720 um2 by sign-off's count (the base's 1,487,600 and the two ECOs'
+330 and 1,790 um2), 47.66% of the core with the macros. ``make eco-readiness`` on the final database with
+sign-off's parasitics::
+
+   PASS compare slack 0.430 ns at slow with 5% OCV, u_edge_step.g_lane[1].queue_entry[0][2]$_DFF_P_/Q to u_xsort.slot[187]$_DFF_P_/D, limit 0.300 ns
+   PASS sorter density 57.6% in the bin at 2072.4 1691.6 um, limit 60.0%
+   PASS utilization 47.78% with both ECOs (cells 1487596, 500 instances 8273, macros 1147235 um2, core 5532294 um2), limit 48.0%
+   ECO READINESS PASSED
+
+The recorded figures of the three runs are in runs/signoff.csv.
+
+make signoff
+------------
+
+This make signoff ran with every base stage reused and took 117 minutes, with the new order of sign-off runs:
+
+=====================================  ============  =====
+step                                   cores         start and end
+=====================================  ============  =====
+proof, power-up                        0-2           12:49 to 12:51
+base sign-off run                      8-14          12:50 to 13:28
+ECO 2 round, ECO 1 round               4-7, 0-3      12:50 to 13:48, 13:55
+ECO 2 sign-off run                     8-14          13:48 to 14:25
+ECO 1 sign-off run                     0-7           13:55 to 14:33
+the base's own checks, ECO views       0-6, 3-14     14:33 to 14:46
+=====================================  ============  =====
+
+Memory peaked at 44.4 GB of 47 GB (3.9 GB available) with both ECO sign-off runs in their layout checks, each
+with a 12 GB sign-off process and two or three KLayout and Magic runs of 1.5 to 2.7 GB beside it.
+
+Every step passed except the four-state check of the synthesized netlist (xcheck-synth). The base's own checks ran
+with FLOW_CPUS=0-6, and the placement stages kept taskset inside the command that a stage hashes, so synthesis
+and placement ran again for them, two synthesis runs at once in one folder, and one failed. Taskset now stands ahead
+of the stage script (commit 758576a). ``make xcheck-synth`` on that commit then passed (XCHECK PASS), and the
+floorplan check passed on the placement that was run again.
+
+With the base's stage times above (about 140 minutes from synthesis to GDS), a make signoff from an empty build
+folder should take about 260 minutes on this flow.
+
 Not done here
 -------------
 
-- The run reused area-04's placement stages, so it is not a rebuild from an empty build folder.
+- The run reused area-04's placement stages, so it is not a rebuild from an empty build folder, and its make
+  signoff failed on one step.
+- ``make area`` was not run on the ECO databases.
 - The inner tree nets that the 400 um trunk spacing leaves long (up to 1,525 um with 0.36 ns at slow at their
   loads in area-02) were not changed; only register clock pins are judged.

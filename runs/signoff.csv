@@ -3,52 +3,52 @@ ace,bench_power_from_ns,9300
 ace,bench_power_to_ns,291311
 ace,bench_result_latency,22
 ace,bench_row_cycles,512
-ace,cell_area_um2,1.53223e+06
+ace,cell_area_um2,1.4876e+06
 ace,core_area_um2,5.53229e+06
 ace,die_area_um2,5.63482e+06
-ace,excepted_endpoints,5548
+ace,excepted_endpoints,5632
 ace,exceptions,20
-ace,hold_slack_ns,0.027131
+ace,hold_slack_ns,0.010202
 ace,max_delays_ns,8
 ace,period_ns,8.695
-ace,power_mw,48.8742
-ace,setup_slack_ns,0.009376
-ace,synth_cells,136585
-ace,timed_endpoints,48962
-ace,wire_length_um,6.14481e+06
+ace,power_mw,44.3479
+ace,setup_slack_ns,0.052268
+ace,synth_cells,139447
+ace,timed_endpoints,49957
+ace,wire_length_um,6.20729e+06
 ace_eco1,bench_power_from_ns,9300
 ace_eco1,bench_power_to_ns,291311
 ace_eco1,bench_result_latency,22
 ace_eco1,bench_row_cycles,512
-ace_eco1,cell_area_um2,1.53282e+06
+ace_eco1,cell_area_um2,1.48793e+06
 ace_eco1,core_area_um2,5.53229e+06
 ace_eco1,die_area_um2,5.63482e+06
-ace_eco1,eco_cells_changed,94
-ace_eco1,excepted_endpoints,5548
+ace_eco1,eco_cells_changed,76
+ace_eco1,excepted_endpoints,5632
 ace_eco1,exceptions,20
-ace_eco1,hold_slack_ns,0.027131
+ace_eco1,hold_slack_ns,0.007019
 ace_eco1,max_delays_ns,8
 ace_eco1,period_ns,8.695
-ace_eco1,power_mw,48.8822
-ace_eco1,setup_slack_ns,0.036314
-ace_eco1,synth_cells,136281
-ace_eco1,timed_endpoints,48962
-ace_eco1,wire_length_um,6.16865e+06
+ace_eco1,power_mw,44.3595
+ace_eco1,setup_slack_ns,0.052268
+ace_eco1,synth_cells,139459
+ace_eco1,timed_endpoints,49957
+ace_eco1,wire_length_um,6.22966e+06
 ace_eco2,bench_power_from_ns,9300
 ace_eco2,bench_power_to_ns,291311
 ace_eco2,bench_result_latency,22
 ace_eco2,bench_row_cycles,512
-ace_eco2,cell_area_um2,1.5342e+06
+ace_eco2,cell_area_um2,1.48939e+06
 ace_eco2,core_area_um2,5.53229e+06
 ace_eco2,die_area_um2,5.63482e+06
-ace_eco2,eco_cells_changed,92
-ace_eco2,excepted_endpoints,5548
+ace_eco2,eco_cells_changed,74
+ace_eco2,excepted_endpoints,5632
 ace_eco2,exceptions,20
-ace_eco2,hold_slack_ns,0.026708
+ace_eco2,hold_slack_ns,0.009416
 ace_eco2,max_delays_ns,8
 ace_eco2,period_ns,8.695
-ace_eco2,power_mw,48.8959
-ace_eco2,setup_slack_ns,0.036326
-ace_eco2,synth_cells,138179
-ace_eco2,timed_endpoints,49052
-ace_eco2,wire_length_um,6.15906e+06
+ace_eco2,power_mw,44.3738
+ace_eco2,setup_slack_ns,0.052268
+ace_eco2,synth_cells,139179
+ace_eco2,timed_endpoints,50047
+ace_eco2,wire_length_um,6.22097e+06
