@@ -58,16 +58,22 @@ helps. Run area-05 closed the base on the RTL at the head at +0.052 ns at slow a
 the flow's extraction, with a clk_core tree of 90,435 um2 and 47.78% utilization with the macros and the ECO
 allowance, against 48.95% with route-12's tree on the same placement (runs/area-05.rst). Area-02 to area-04 on the
 way failed on slow leaves of gated registers spread over 300 um and more, and on a closure round that strung 42
-buf_1 in series. Area-05 reused area-04's placement stages, so release 1.1 still waits for one make signoff of the
-base and both ECOs from an empty build folder on this flow. Area-04 was such a run on the flow before, with the
-new order of sign-off runs; it was stopped in closure after 98 minutes.
+buf_1 in series. A make signoff in area-05's build folder, with every base stage reused, then gave SIGNOFF PASS for the base
+(+0.052 ns, hold +0.010 ns, port skew 0.367 ns, clock slew 84.6 ps, 44.35 mW against route-12's 48.87) and for
+both ECOs taken on it (83 and 79 instances added, none resized or moved), 47.66% with both ECOs and 47.78% with the
+ECO allowance, and the ECO readiness check passed (0.430 ns, 57.6%). It failed on one step, the four-state check of
+the synthesized netlist, because the base's own checks ran synthesis again on other cores (fixed, and the check
+passed after). Area-05 reused area-04's placement stages, so release 1.1 still waits for one make signoff of the
+base and both ECOs from an empty build folder on this flow, which should take about 260 minutes. Area-04 was such
+a run on the flow before; it was stopped in closure after 98 minutes. runs/signoff.csv holds area-05's figures.
 
 The open items stand in signoff/pending, one project row each, with the figure and cause:
 
 - eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
   route-12. The check now judges the density only in the bins that hold the comparators which ECO 1 changes, where
   route-12 reads 60.0% (pass) and area-02's repair database 60.5%; the 68% bins at the edge of the sorter's box
-  hold no sorter cell
+  hold no sorter cell. Area-05 passes all three (47.78% with the allowance); the row goes with the make signoff
+  from an empty build folder
 - openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
   8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
   record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
