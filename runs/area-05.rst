@@ -49,6 +49,11 @@ kept the closure database, and the fix stage took that to +0.052 ns in two round
 Area
 ----
 
+.. image:: area-05-units.png
+
+Area-05's final database by unit (``make units``, scripts/units_picture.py), the clock tree in grey.
+
+
 ``make area`` on the final database against route-12's fix database (runs/area-route-12.rst) and against the
 head's placement with route-12's tree at global route (area-01):
 
