@@ -124,7 +124,8 @@ with 20 fF, in both modes, and the minimum input and output delays are 0 ns.
 A budget counts from the clock's mean arrival at the block's registers, not from the clock pin. In the mode SDCs of
 the views, each input and output delay therefore names a reference register clock pin near that mean. The insertion
 delay from the clock pin to the registers is in the timing models as the clock's minimum and maximum tree path, and
-the chip's clock tree must allow for it. In route-12's views (the signed-off base, written by make signoff) it is:
+the chip's clock tree must allow for it. In area-06's views (the base of release 1.1, written by make signoff), for
+the rising edge, it is:
 
 .. list-table::
    :header-rows: 1
@@ -134,16 +135,16 @@ the chip's clock tree must allow for it. In route-12's views (the signed-off bas
      - Typical (ns)
      - Fast (ns)
    * - clk_core
-     - 2.00 to 3.46
-     - 1.30 to 2.32
-     - 0.92 to 1.65
+     - 1.92 to 3.59
+     - 1.25 to 2.40
+     - 0.88 to 1.70
    * - clk_pix
-     - 1.11 to 1.22
-     - 0.73 to 0.81
-     - 0.50 to 0.56
+     - 1.00 to 1.42
+     - 0.65 to 0.91
+     - 0.45 to 0.63
 
 They will change with each database, and the chip reads them from the models of the database it takes. In
-route-12's sign-off every port register lies within 0.403 ns of its clock's mean arrival at slow (the limit is
+area-06's sign-off every port register lies within 0.367 ns of its clock's mean arrival at slow (the limit is
 0.5 ns), so each port budget holds for every bit. Each ECO keeps the base's tree.
 
 Resets
@@ -153,7 +154,7 @@ rst_core_n and rst_pix_n are active low. Each is asserted asynchronously and rel
 the block, so the chip drives them with no relation to either clock. Each must be held low for at least 50 ns, with
 both clocks running for the whole pulse, because the other domain's synchronizer must see the pulse as well (ACE
 interface, Resets). The testbench runs each reset alone and both together at this length, and all three runs passed
-in route-12's sign-off.
+in area-06's sign-off.
 
 Inside the block the path from each reset pin to its synchronizers is bounded at 8.0 ns and has no hold check. The
 timing models carry that bound as setup arcs of the reset pins against both clocks. They are not recovery or removal
@@ -162,7 +163,7 @@ checks, and the chip must not time the resets as synchronous inputs from them.
 Scan and test
 -------------
 
-The block has full scan in 32 chains stitched by location, at most 400 flops each (10,556 flops in route-12, all
+The block has full scan in 32 chains stitched by location, at most 400 flops each (10,789 flops in area-06, all
 shifting in the project's scan check; ECO 2 adds 21 to existing chains). Chains 0 to 3 hold the clk_pix flops and chains 4 to 31 the clk_core flops,
 and each chain's scan_in is sampled and its scan_out launched by that chain's clock. In shift mode scan_en and
 test_mode are 1 and both clocks run at 25 MHz. test_mode forces every clock gate open and hands the raw resets past
@@ -195,13 +196,13 @@ chip's drop down to the crossings adds to it.
      - Share of the supply
      - Run
    * - VDD
-     - 1.13 mV
-     - 0.094%
-     - route-12 sign-off, 48.9 mW at the workload
+     - 1.66 mV
+     - 0.138%
+     - area-06 sign-off, 44.3 mW at the workload
    * - VSS
-     - 1.20 mV
-     - 0.100%
-     - route-12 sign-off, 48.9 mW at the workload
+     - 1.05 mV
+     - 0.087%
+     - area-06 sign-off, 44.3 mW at the workload
 
 A chip grid with another pitch or offset, or a block placed in another
 orientation than R0 or MY, needs the block's IR run again with its own feed points.
@@ -214,8 +215,8 @@ inside the block. Each has its own clocks, resets, packet and result ports, and 
 has 128 chains unless it joins them. Each is placed at R0 or MY, with its lower edge at the same offset from the
 chip's TopMetal2 straps as above. MY swaps the west and east pin edges.
 
-The workload power of route-12, 48.9 mW per instance at the typical corner, gives 196 mW for four. It is the power of
-the testbench workload at full throughput, of which 26.3 mW is the clock tree, and the timing models carry no power.
+The workload power of area-06, 44.3 mW per instance at the typical corner, gives 177 mW for four. It is the power of
+the testbench workload at full throughput, of which 20.3 mW is the clock network, and the timing models carry no power.
 
 What the timing models leave out
 --------------------------------
@@ -327,7 +328,7 @@ check must fail on it.
    * - ECO 1 database of eco1-04
      - all written, check passes
      - eco1-04
-   * - route-12 final database (the signed-off base, release 1.0)
+   * - route-12 final database (the base of release 1.0)
      - all written by make signoff, check passes, the bad fast model fails it
      - route-12
    * - ECO 2 database of eco2-04 (release 1.0)
@@ -336,3 +337,12 @@ check must fail on it.
    * - ECO 1 database of eco1-05 (release 1.0)
      - all written by make signoff, check passes
      - eco1-05
+   * - area-06 final database (the base of release 1.1)
+     - all written by make signoff, check passes, the bad fast model fails it
+     - area-06
+   * - ECO 1 database of eco1-06 (release 1.1)
+     - all written by make signoff, check passes
+     - eco1-06
+   * - ECO 2 database of eco2-05 (release 1.1)
+     - all written by make signoff, check passes
+     - eco2-05

@@ -1495,7 +1495,9 @@ paths at slow, and every 50 um bin that holds a comparator cell stays at or belo
 readiness check first counted every bin of the sorter's bounding box, which also takes in other units' cells at its
 edges. Its densest bin, 68.0% in route-12 and 68.2% in area-02, held no sorter cell, while the bins of the
 comparators held 60.0% and 60.5%. eco1-05 took ECO 1 into route-12's 60.0% with at most 5.4 um of movement, so the
-figure stays at 60%, judged on the comparators' bins (runs/area-02.rst).
+figure stays at 60%, judged on the comparators' bins (runs/area-02.rst). Area-06, the base of release 1.1, holds
+57.6% in its densest comparator bin and 0.430 ns on the compare paths, and eco1-06 went in with no cell moved
+(runs/release-1.1.rst).
 
 **ECO 2** adds a bridge flag and a saturating two-bit count of the distinct apertures a blob touches. The base
 already carries, through live logic, the first and second distinct apertures of every run and blob (the second is
