@@ -33,8 +33,8 @@ power-sources-check). "Record" is not applicable in these runs because make sign
 Every database of the base that was compared has the checksum of area-05's: the detail placement, cts, repair,
 closure, trim and final databases, and both ECOs' final databases. Area-06 is therefore area-05 rebuilt from
 nothing, and area-05's stage figures and tables (runs/area-05.rst) hold for it. The base's GDS differs from
-area-05's in 2,964 bytes; the first differences that were read lie in the GDS header's date fields, and the rest
-were not read.
+area-05's in 2,964 bytes, every one of them inside the date fields of the library's and the 493 structures'
+BGNLIB and BGNSTR records (read by a short Python walk over the GDS records, not kept).
 
 Steps and times
 ---------------
@@ -91,7 +91,10 @@ ECO goals (added, resized, moved)                                               
 =====================================  ===================  ===================  ===================  ===================
 
 Power is sign-off's, at typical with the bench's activity between 9,300 and 291,311 ns, the same window in
-every run. ECO 1's round counted 83 instances added, 49 removed, 0 resized and 0 moved of 89,920, with 155 nets
+every run. Gate simulation passed its 24 items in each run: the bench's 12 runs on the synthesized and on the final
+netlist, each from four power-up fills (seeds 1 to 3 and ones). The labeler's cases (label_pool to frame_drop,
+pads_close and pads_spaced among them, and the wide-run and first3_rank cases) run inside the labels and latency
+runs, so they passed as gate simulation too, with no finding. ECO 1's round counted 83 instances added, 49 removed, 0 resized and 0 moved of 89,920, with 155 nets
 rerouted; ECO 2's 79 added, 9 removed, 0 resized and 0 moved, with 128 nets rerouted (scripts/eco_count.py, which
 counts fill and antenna cells that sign-off's goals leave out).
 
@@ -176,18 +179,69 @@ inner, area-06         137    380    87    273    41     12    9     101    0
 
 clk_pix's tree fell from 21,775 um2 (279 buf_16 leaves, 195 buf_16 inner buffers) to 11,913 um2 (214 buf_4, 85
 buf_8 and 4 buf_16 leaves; 124 buf_16 and 14 buf_8 inner buffers), and its clock power at slow from 1.00 to 0.74
-mW. The clk_core tree's area fell by 36% and its internal power by 36%, while its insertion spread at slow grew
-from 1.04 to 1.51 ns: the split of long register leaves gave 289 leaves of one register behind a gate, and the
-tree's insertion delay is still over 40% of the period. Port skew at sign-off is lower (0.367 against 0.403 ns).
-The SRAM clock pins arrive 0.767 ns before the register mean at slow (0.573 to 0.930 ns by pin; flow's clock
-report of the closure stage), against the plan's 0.8 ns.
+mW. The clk_core tree's area fell by 36% and its internal power by 36%, while the spread of its register arrivals at
+slow grew from 1.04 to 1.51 ns (the cause was not looked into), and its mean insertion delay is still over 40% of
+the period. Port skew at sign-off is lower (0.367 against 0.403 ns).
+The SRAM clock pins arrive 0.767 ns before the register mean at slow (0.572 to 0.930 ns by pin, 8 of 15 pins under
+0.76 ns; flow's clock report of the closure stage), against the plan's 0.8 ns. Setup and hold at every macro pin
+pass at sign-off.
 
 Release runs
 ------------
 
-``make release`` started at 20:05 in the same clone, at commit d55c267, which differs from 4f66e7e only in
-signoff/pending (the eco_readiness row taken out, since the check now passes). Its verdicts are not in this record
-yet.
+``make release`` ran in the same clone at commit d55c267, which differs from 4f66e7e only in signoff/pending (the
+eco_readiness row taken out, since the check now passes). Each run had every core to itself (``-j 14``, cores 0 to
+14) and compared its main figures with those that the make signoff had recorded in runs/signoff.csv.
+
+==================  ===============  ===============  ======================================================================
+configuration       database         start to end     verdict
+==================  ===============  ===============  ======================================================================
+signoff/ace.toml    area-06          20:06 to 20:39   SIGNOFF PASS ace: 31 passed; not applicable: frozen, rebuilt, levels
+ace_eco1.toml       eco1-06          20:39 to 21:13   SIGNOFF PASS ace_eco1: 31 passed; not applicable: rebuilt, levels, faults
+ace_eco2.toml       eco2-05          21:13 to 21:46   SIGNOFF PASS ace_eco2: 31 passed; not applicable: rebuilt, levels, faults
+==================  ===============  ===============  ======================================================================
+
+Base (area-06), the last groups to end::
+
+   PASS  rtl          6 of 6 items passed, 1382 s
+   PASS  lvs          13 of 13 items passed, 1643 s
+   PASS  drc          3 of 3 items passed, 1936 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 68 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ace: 31 passed; not applicable: frozen, rebuilt, levels
+
+ECO 1 (eco1-06)::
+
+   PASS  rtl          6 of 6 items passed, 1408 s
+   PASS  lvs          13 of 13 items passed, 1701 s
+   PASS  drc          3 of 3 items passed, 1995 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ace_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+ECO 2 (eco2-05)::
+
+   PASS  rtl          6 of 6 items passed, 1358 s
+   PASS  lvs          13 of 13 items passed, 1658 s
+   PASS  drc          3 of 3 items passed, 1977 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ace_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+The three release runs took 100 minutes one after the other, each bound by its DRC (about 33 minutes).
+
+Notes that the release runs print, and what they leave out:
+
+- The kit's extra DRC rules were not run ("this is a release of over 10,000 cells"), and density was not checked.
+- The kit's SRAM macros are black boxes in DRC and LVS.
+- The rtl check compares only with scan_en = 0 and leaves the 32 scan outputs uncompared; the shift mode is checked
+  by the project's scan shift check in make signoff.
+- IR drop is static, with ideal supplies at the 490 points per net of signoff/ace.sources.toml.
+- rst_core_n is listed as a crossing with a reason and not verified; both resets are timed by set_max_delay alone.
+- Power activity comes from a run without cell delays, so glitch power is left out.
+- Six mutants survive the bench, the same six as in reset-01 (survivors 2, 19, 21 and 22 of the whole draw, 100 and
+  104 of the control draw).
 
 Not done or not met here
 ------------------------
@@ -199,5 +253,4 @@ Not done or not met here
 - Utilization with the ECO allowance, 47.78%, meets the specification's 48% and is 0.28 points over the 47.5% that
   the area recovery planned for.
 - Inner clock nets left long by the 400 um trunk spacing were not changed; the tree's insertion spread grew.
-- The GDS byte differences against area-05 were read only in part (above).
 - The run's logs, databases and GDS are not kept in the repository.

@@ -36,3 +36,6 @@ area-02,2026-12-26,41253c2,repair (closure kept round 0; stopped in trim),-0.675
 area-03a,2026-12-26,e2c497c,detailed route (extracted; stopped in repair round 1),-1.028,,-0.185,0,0,,,,leaf buffers moved beside their registers (464 of them); global route -1.051 ns at a clock-gate enable and TNS -115.2 ns; leaves whose net also held a dummy load inverter were not moved and still read up to 0.503 ns of clock slew at slow after routing
 area-04,2026-12-26,b43da36,repair (make signoff from an empty build folder; stopped in closure round 2),-0.616,-5.466,+0.010,0,,1469733,89178,47.5,leaf move of area-03 from synthesis: 98 minutes to closure; register clock slew up to 0.491 ns at slow on gated leaves over 300 um; closure round 1 strung 42 buf_1 in series (-1.417 ns); utilization column with macros and the ECO allowance (47.47%)
 area-05,2026-12-26,c8709bb,final (fix round 2; placement stages of area-04 reused),+0.052,0,+0.010,0,,1486616,89731,47.8,register leaves over 300 um split into groups and leaf sizes bounded by span (e5155bf); closure by sizing only reached -0.027 ns in round 3; trim round not kept (-0.112 ns); register clock slew 0.137 ns at slow; utilization column with macros and the ECO allowance (47.78%)
+area-06,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.010,0,0,1487596,89911,47.6,make signoff from an empty build folder in 290 minutes; every database equal to area-05's; SIGNOFF PASS 30 passed; every project script passed (ECO readiness 0.430 ns 57.6% 47.78%); release PASS 31 passed
+eco1-06,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.007,0,0,1487933,89945,47.6,ECO 1 on area-06 final in the same make signoff; 83 added 49 removed 0 resized 0 moved 155 nets rerouted; SIGNOFF PASS 30 passed; release PASS 31 passed
+eco2-05,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.009,0,0,1489390,89981,47.7,ECO 2 on area-06 final in the same make signoff; 79 added 9 removed 0 resized 0 moved 128 nets rerouted; SIGNOFF PASS 30 passed; release PASS 31 passed

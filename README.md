@@ -6,123 +6,97 @@ the block draws the expected aperture map, labels the lit pixels into blobs, and
 blob that closes, with its area ratio against the aperture and its centroid offset. It is one flat block on IHP
 SG13G2 with nine SRAM macros, clocked at 115 MHz (core) and 80 MHz (pixel input).
 
-![Standard cells by unit, run route-12](runs/route-12-units.png)
+![Standard cells by unit, run area-06](runs/area-06-units.png)
 
-*Route-12's final database: standard cells coloured by unit, the macros outlined with their wrapper names, and the
-power grid left out. Written by `make units` (scripts/units_picture.py).*
+*Area-06's final database, the base of release 1.1: standard cells coloured by unit, the clock tree in grey, the
+macros outlined with their wrapper names, and the power grid left out. Written by `make units`
+(scripts/units_picture.py).*
 
-Release 1.0 (tag release-1.0) is **not signed off**. The specification signs the design off when one `make signoff`
-gives SIGNOFF PASS at every level and the project's own scripts pass. In the make signoff behind release 1.0 the
-three whole sign-off runs (the base, route-12, and both ECOs, eco1-05 and eco2-04) each ended SIGNOFF PASS with 30
-checks, and `signoff run --release` then passed 31 on each database, the record among them. Every project script
-passed except the ECO readiness check, which misses the specification's utilization with both ECOs (48.59% against
-48%) and the plan's sorter density (68.0% against 60%). make signoff therefore exits with that failed step. Both
-misses stand in signoff/pending (project row eco_readiness). The block stays not signed off until utilization with
-both ECOs meets 48%, or until three well-founded attempts have missed it and the miss is listed with its best
-figure and cause. No attempt at it has been made yet.
+## Status
 
-Route-12 is route-11 with one more stage on the routed database, fix, which mended the last setup miss by ECO
-(runs/route-12.rst). Both ECOs were taken to GDS on route-12's final database by the ECO stages, each within the
-specification's size limits, with the base's ports, pins, pin order, outline and clock tree frozen. ECO 1 still
-waits for the customer's approval; ECO 2 does not depend on it. The kit's extra DRC rules and its density rules
-were not run (see below).
+Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
+power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
+in a fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its
+final database (eco1-06 and eco2-05) in 290 minutes (runs/release-1.1.rst). Its three whole sign-off runs each
+ended SIGNOFF PASS with 30 checks, and every project script passed: the scan shift check, the four-state checks,
+the floorplan check, the IR feed points, the hand-off views of all three databases, the proof, the power-up runs
+and the ECO readiness check, with utilization at 47.66% with both ECOs applied and 47.78% with the ECO allowance,
+against the specification's 48%. `signoff run --release` then passed on all three databases, one at a time, 31
+checks each. The tag release-1.1 stands on the commit that adds these records, which differs from 4f66e7e only in
+the README, doc/, runs/ and signoff/pending.
 
-The RTL at the head differs from release 1.0 in run_cut, run_label, blob_acc, blob_match and span_fill. Bench cases
-written after release 1.0 showed the labeler missing the interface's latency and throughput promises at its limits,
-when labels run out and under a wide run below many runs (ACE design review, findings 19 to 30). run_cut now sends
-open records for a run that goes on past a group, so that run_label joins the runs of the row above while the run
-grows, and a dropped run marks every blob in its row and the rows next to it at the row swap, with no second pass
-over the row above (ACE plan, Throughput and Label overflow; ACE interface, Pixel path and Errors). Every one of
-those cases passes in the sign-off bench of the base and both ECO copies (run labeler-01), and `make ci` passed on
-that RTL. The change adds 21,706 um2 of placed cells (1.7%), about 0.46 points of utilization. No make signoff has
-been run on it, so the figures in the table below are release 1.0's. The
-requirements' throughput of 128 openings a row is missed for openings closer than 16 pixels in consecutive rows (ACE
-design review, finding 25). The ACE plan, Throughput compares ways to hold closer pitches, and none is built.
+By the specification's own terms release 1.1 is **not signed off in full**: the requirements' throughput of one
+row per 512 core cycles with up to 128 openings is missed for openings closer than 16 pixels in consecutive rows,
+and that miss stands in signoff/pending (openings_pitch) with its figures and cause. Every other target in the
+table below is met by this one make signoff.
 
-A run of the bench from a random power-up state found that the first group of the first row could take its aperture
-numbers from span_fill flops that no reset cleared (ACE design review, finding 31). span_fill's partial map is now
-reset with the path reset, and `make power-up` passes at seeds 1 to 3 (run reset-01). The function checks of
-sign-off pass on this RTL for the base and both ECO copies, and no synthesis or flow has been run on it. Six mutants
-survive the bench of labeler-01 and of reset-01, the same six, four of the whole draw and two of the control draw.
-For five of them no port sequence within the interface shows a change, and for survivor 100 `make proof` proves that
-the state in which it would act never arises (ACE plan, Verification).
+What changed against release 1.0 (route-12, eco1-05, eco2-04):
 
-The area recovery for release 1.1 took the clock tree first. It held 162,846 um2 in route-12, 10.6% of the
-standard-cell area, because the tree builder gives every buffer the root's size, sg13g2_buf_16
-(runs/area-route-12.rst). flow/cts.tcl now spaces the trunk buffers 400 um apart, splits clock nets over the fanout
-limit, sizes each leaf from its registers' slew and its net's span (buf_4 within 200 um, buf_8 within 300 um),
-splits register leaves that span more than 300 um into groups with buffers of their own, and repairs hold to zero
-after the tree, with a routed hold margin of 0.01 ns (ACE plan, Clock tree). The closure, trim and fix stages
-repair setup by sizing and by buffering the weak drivers of long wires, and trim keeps its round only where it
-helps. Run area-05 closed the base on the RTL at the head at +0.052 ns at slow and +0.010 ns of hold at fast on
-the flow's extraction, with a clk_core tree of 90,435 um2 and 47.78% utilization with the macros and the ECO
-allowance, against 48.95% with route-12's tree on the same placement (runs/area-05.rst). Area-02 to area-04 on the
-way failed on slow leaves of gated registers spread over 300 um and more, and on a closure round that strung 42
-buf_1 in series. A make signoff in area-05's build folder, with every base stage reused, then gave SIGNOFF PASS for the base
-(+0.052 ns, hold +0.010 ns, port skew 0.367 ns, clock slew 84.6 ps, 44.35 mW against route-12's 48.87) and for
-both ECOs taken on it (83 and 79 instances added, none resized or moved), 47.66% with both ECOs and 47.78% with the
-ECO allowance, and the ECO readiness check passed (0.430 ns, 57.6%). It failed on one step, the four-state check of
-the synthesized netlist, because the base's own checks ran synthesis again on other cores (fixed, and the check
-passed after). Area-05 reused area-04's placement stages, so release 1.1 still waits for one make signoff of the
-base and both ECOs from an empty build folder on this flow, which should take about 260 minutes. Area-04 was such
-a run on the flow before; it was stopped in closure after 98 minutes. runs/signoff.csv holds area-05's figures.
+- RTL: the labeler keeps the interface's latency and throughput promises at its limits, when labels run out and
+  under a wide run below many runs (ACE design review, findings 19 to 30), and span_fill's partial map is reset with
+  the path reset (finding 31). The bench and its cases are those of labeler-01 and reset-01.
+- Clock tree: the builder gave every buffer the root's size, sg13g2_buf_16, and the tree held 162,846 um2 in
+  route-12 (runs/area-route-12.rst). flow/cts.tcl now spaces the trunk buffers 400 um apart, sizes each leaf from
+  its registers' slew and its net's span (buf_4 within 200 um, buf_8 within 300 um), splits register leaves over
+  300 um into groups with buffers of their own, and repairs hold to zero after the tree with a routed hold margin
+  of 0.01 ns (ACE plan, Clock tree). The tree now holds 102,348 um2, and hold delay cells fell from 38,358 to
+  24,707 um2.
+- Closure: the close and trim stages repair setup by sizing only, and trim keeps its round only where the
+  extracted slack improves (runs/area-04.rst, runs/area-05.rst).
+- make signoff: at most two sign-off runs at once, beside the ECO rounds, and each ECO's scan check and count run
+  once, in its round (see Use): 290 minutes from an empty build folder, against release 1.0's 408.
+- Standard cells 1,486,616 um2 against route-12's 1,531,178 (make area), power at the workload 44.35 mW against
+  48.87 mW (sign-off).
 
-The open items stand in signoff/pending, one project row each, with the figure and cause:
+Open, and listed in signoff/pending or below:
 
-- eco_readiness, utilization with both ECOs (48.59% against 48%) and the sorter density (68.0% against 60%) on
-  route-12. The check now judges the density only in the bins that hold the comparators which ECO 1 changes, where
-  route-12 reads 60.0% (pass) and area-02's repair database 60.5%; the 68% bins at the edge of the sorter's box
-  hold no sorter cell. Area-05 passes all three (47.78% with the allowance); the row goes with the make signoff
-  from an empty build folder
-- openings_pitch, the throughput for 128 openings closer than 16 pixels in consecutive rows (pads_close at an
-  8-pixel pitch loses 161 beats over six rows with sts_err 0x03 in labeler-01), because every ADD to a feature
-  record that is not held takes two feature-port cycles against the 1.4375 core cycles in which a group arrives
+- openings_pitch (above). The ACE plan, Throughput compares ways to hold closer pitches; none is built.
+- Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
+  with nothing to spare.
+- The labeler's fresh-label loop stays the critical path (-0.337 ns after the repair stage); closure takes three
+  rounds and the fix stage two.
+- Utilization with the allowance is 47.78%, within the specification's 48% and 0.28 points over the 47.5% that the
+  area recovery planned for.
+- The kit's extra DRC rules and its density rules were not run (see below); the SRAM macros are black boxes in DRC
+  and LVS.
+- Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
+- The fix stage mends one path for each endpoint in a round.
+- The SRAM clock pins arrive 0.767 ns before the register mean at slow, but 8 of the 15 pins by less than the
+  0.76 ns that the plan derived from the read path (0.572 ns at the least); their setup and hold pass at sign-off.
+- Memory: with both ECO sign-off runs side by side in their layout checks, area-06's make signoff peaked at 44.1 GB
+  of 47 GB (3.8 GB available).
 
 ## Targets and measured results
 
-The figures come from one `make signoff` in a fresh checkout whose build folder held the stages of earlier runs,
-each reused only where its inputs' content was unchanged (runs/release-1.0.rst). It was started on commit 4502b13.
-While the base's sign-off ran, commit 0694e65 (the ECO fix stage, in flow_eco.mk only) was taken into that
-checkout, so the ECO steps, which make starts later as sub-makes, ran with it.
+The figures come from one `make signoff` of commit 4f66e7e, in a fresh clone with an empty build folder, which
+rebuilt the base from synthesis to GDS (area-06) and took both ECOs on its final database (eco1-06, eco2-05), and
+from `signoff run --release` on the same three databases afterwards (runs/release-1.1.rst). Each ECO column is its
+own database. Sign-off's figures are at the corner named, with extracted parasitics and 5% OCV.
 
-- Base (route-12): stages and whole sign-off run from commit 4502b13, whose base flow is the same as 0694e65's.
-- ECO 1 (eco1-05) and ECO 2 (eco2-04): ECO stages and whole sign-off runs from commit 0694e65.
-- Release verdicts: `signoff run --release` on the same three databases, in the same checkout at commit 0694e65,
-  against the figures that the make signoff had recorded.
-- A second make signoff on the tagged commit aaded9d reused every stage and gave the base and ECO 1 SIGNOFF PASS
-  with recorded figures equal to runs/signoff.csv. ECO 2's run there was ended by the out-of-memory killer, so ECO
-  2's figures rest on the first make signoff alone.
-- A make signoff on commit bea57f2 from an empty build folder (408 minutes) rebuilt the base from synthesis and
-  both ECOs on it. Its three sign-off runs each ended SIGNOFF PASS with 30 checks and recorded figures equal to
-  runs/signoff.csv, so route-12, eco1-05 and eco2-04 repeat exactly. Two steps failed in it: the ECO readiness
-  check on its two misses, and the failing case of the views check, which raced the views that it links (a
-  prerequisite now orders them).
-
-Each ECO column is its own database, made from route-12's final database by the ECO stages.
-
-| target | specification | base (route-12) | ECO 1 (eco1-05) | ECO 2 (eco2-04) |
+| target | specification | base (area-06) | ECO 1 (eco1-06) | ECO 2 (eco2-05) |
 |---|---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | WNS +0.009 ns (pass) | WNS +0.036 ns (pass) | WNS +0.036 ns (pass) |
-| hold, every corner, after routing | 0 ns | +0.027 ns at fast (pass) | +0.027 ns (pass) | +0.027 ns (pass) |
-| port skew, clk_core | 0.5 ns | 0.403 ns at slow (pass) | 0.402 ns (pass) | 0.404 ns (pass) |
-| clock slew | 150 ps at typical | 87.6 ps (pass) | 87.6 ps (pass) | 87.6 ps (pass) |
+| core clock, slow corner, after routing | 8.695 ns | WNS +0.052 ns (pass) | WNS +0.052 ns (pass) | WNS +0.052 ns (pass) |
+| hold, every corner, after routing | 0 ns | +0.010 ns at fast (pass) | +0.007 ns (pass) | +0.009 ns (pass) |
+| port skew, clk_core | 0.5 ns | 0.367 ns at slow (pass) | 0.367 ns (pass) | 0.367 ns (pass) |
+| clock slew | 150 ps at typical | 84.6 ps (pass) | 84.6 ps (pass) | 84.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
-| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | -0.762 ns mean (flow's clock report) | frozen tree | frozen tree |
-| throughput | 512 core cycles per row, up to 128 openings | miss: 512 (bench_row_cycles) and the cases at the labeler's limits keep up on the RTL at the head (labeler-01, not routed), but openings closer than 16 pixels do not, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (pads_close, 8-pixel pitch, loses 161 beats; signoff/pending, openings_pitch) | miss; the same on the ECO copy (labeler-01) | miss; the same on the ECO copy (labeler-01) |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench on the RTL at the head, 24 after a row that drops runs and 23 under a wide run (labeler-01) | 22; the same on the ECO copy (labeler-01) | 22; the same on the ECO copy (labeler-01) |
+| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | 0.767 ns mean; by pin 0.572 to 0.930 ns, 8 of 15 pins under 0.76 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
+| throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
+| lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench (labeler-01) | 22 | 22 |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
-| utilization | 48% with both ECOs | 48.43% (sign-off); 48.59% with the ECO allowance (miss) | 48.44% (sign-off) | 48.47% (sign-off) |
-| placed cells | about 32,000 | 89,653 (1,532,234 um2) | 89,693 (1,532,823 um2) | 89,731 (1,534,199 um2) |
-| ECO size | at most 250 added or resized, 1% moved | | 94 added or resized, 3 moved (goals, pass) | 92 added or resized, 3 moved (goals, pass) |
-| static IR drop | 3% per rail | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW | 0.10% (1.2 mV) at 48.9 mW |
+| utilization | 48% with both ECOs | 47.63% (sign-off); 47.66% with both ECOs applied, 47.78% with the ECO allowance (pass) | 47.63% (sign-off) | 47.66% (sign-off) |
+| placed cells | about 32,000 | 89,911 (1,487,596 um2) | 89,945 (1,487,933 um2) | 89,981 (1,489,390 um2) |
+| ECO size | at most 250 added or resized, 1% moved | | 76 added, 0 resized, 0 moved (goals, pass) | 74 added, 0 resized, 0 moved (goals, pass) |
+| static IR drop | 3% per rail | 0.14% (1.7 mV) at 44.3 mW | 0.14% (1.7 mV) | 0.14% (1.7 mV) |
+| power at the workload | no limit; sign-off's figure at typical | 44.35 mW, clock 20.31 mW (release 1.0: 48.87 mW) | 44.36 mW | 44.37 mW |
 | DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
 | equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% (reset-01, RTL at the head) | 99.3% and 98.9%; 86.7% and 90% (reset-01) | 99.3% and 98.9%; 86.7% and 90% (reset-01) |
-| ECO readiness | compare slack 0.3 ns, sorter density 60%, utilization with both ECOs 48% | 0.379 ns (pass), 68.0% and 48.59% (miss) | | |
-| scan | every flop in a chain, 400 at most | 10,556 flops in 32 chains, shift passes | shift passes, 32 chains | 10,577 flops, shift passes, new flops in existing chains |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed | PASS, 30 passed; release PASS, 31 passed |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% | 99.3% and 98.9%; 86.7% and 90% | 99.3% and 98.9%; 86.7% and 90% |
+| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.430 ns, 57.6%, 47.78% (pass) | | |
+| scan | every flop in a chain, 400 at most | 10,789 flops in 32 chains, shift passes | shift passes, 32 chains | 10,810 flops, shift passes, new flops in existing chains |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release SIGNOFF PASS, 31 passed | PASS, 30 passed; release SIGNOFF PASS, 31 passed | PASS, 30 passed; release SIGNOFF PASS, 31 passed |
 
-The block is about 2.8 times the planned cell count. Synthesis gives 66,678 logic cells; the label tables of
+The block is about 2.8 times the planned cell count. Synthesis gives 67,965 logic cells (area-06); the label tables of
 run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
 from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
@@ -166,7 +140,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   power-up`), both beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1` and eco2), and last the views of
   both ECO databases. Every step runs even when one before it fails (make -k), and `make signoff` fails if any did.
-  It takes hours and runs outside CI. The base's placement stages run on 8 threads on cores 7 to 14 and its back
+  It takes hours and runs outside CI: 290 minutes from an empty build folder in area-06. The base's placement stages run on 8 threads on cores 7 to 14 and its back
   end on 12 threads on cores 3 to 14, while the proof and the power-up runs take cores 0 to 2 (FLOW_THREADS and
   BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair give other results at
   another count). Three steps run at a time, and at most two sign-off runs (up to 18.5 GB each): once the base's
