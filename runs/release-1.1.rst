@@ -95,8 +95,10 @@ every run. Gate simulation passed its 24 items in each run: the bench's 12 runs 
 netlist, each from four power-up fills (seeds 1 to 3 and ones). The labeler's cases (label_pool to frame_drop,
 pads_close and pads_spaced among them, and the wide-run and first3_rank cases) run inside the labels and latency
 runs, so they passed as gate simulation too, with no finding. ECO 1's round counted 83 instances added, 49 removed, 0 resized and 0 moved of 89,920, with 155 nets
-rerouted; ECO 2's 79 added, 9 removed, 0 resized and 0 moved, with 128 nets rerouted (scripts/eco_count.py, which
-counts fill and antenna cells that sign-off's goals leave out).
+rerouted; ECO 2's 79 added, 9 removed, 0 resized and 0 moved, with 128 nets rerouted (scripts/eco_count.py).
+The round's count leaves out fill cells but counts antenna diodes, and sign-off's goal counts neither: ECO 1's 83
+are sign-off's 76 cells and 7 antenna diodes (sg13g2_antennanp), ECO 2's 79 are its 74 and 5 diodes, read from
+the added instances that each round lists.
 
 ``make eco-readiness`` on the base's final database with sign-off's parasitics::
 
