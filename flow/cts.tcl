@@ -110,6 +110,11 @@ puts "Clock gates with a buffer beside them: $gate_buffers"
 # routing in area-02 and in area-04 (the leaf nets of gated registers spread under their gate, up to 0.49 ns) spanned
 # more than 300 um with its driver. On a net that spans more than 300 um every group gets a buffer, so that the long
 # wire is driven by the builder's buffer and each group by one of its own.
+# Group buffers under the builder's buffer put their registers one level below the rest of the tree, which the
+# builder had balanced without them. In area-06 the 856 registers behind them were the latest of the tree, up to
+# 0.40 ns after the other gated registers once routed (4.359 against 3.960 ns at slow). Where the builder's buffer
+# is left driving group buffers only, it is taken out and the group buffers hang on the net above, so that they
+# keep the builder's level. A net above that would go over the fanout limit keeps the extra level.
 set leaf_slew_bound 0.12
 set leaf_group_size 8
 set leaf_group_span 60.0
@@ -160,6 +165,46 @@ proc leaf_buffer {net group index} {
   [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc lift_groups {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { return 0 }
+  set above [[$buffer findITerm A] getNet]
+  set above_driver [net_driver $above]
+  if {$above_driver eq "" || [string match *lgcp* [[[$above_driver getInst] getMaster] getName]]} { return 0 }
+  set groups {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match "[$net getName]_leaf_*" [$inst getName]]} {
+      lappend groups $iterm
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      return 0
+    }
+  }
+  set fanout [expr {[llength [$above getITerms]] - 2 + [llength $groups]}]
+  if {![llength $groups] || $fanout > 8} { return 0 }
+  foreach iterm $groups {
+    $iterm disconnect
+    $iterm connect $above
+  }
+  foreach inst $dummies { odb::dbInst_destroy $inst }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
 estimate_parasitics -placement
 set leaf_nets {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -169,6 +214,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 set split_nets 0
 set leaf_buffers 0
+set lifted 0
 foreach net [dict values $leaf_nets] {
   set registers {}
   set others {}
@@ -208,6 +254,7 @@ foreach net [dict values $leaf_nets] {
     incr leaf_buffers $index
     puts [format "Leaf %s: %d registers, %d other sinks, %d buffers" [$net getName] [llength $registers] \
       [llength $others] $index]
+    incr lifted [lift_groups $net]
   }
 }
 detailed_placement
@@ -216,7 +263,8 @@ set over_bound 0
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $leaf_slew_bound} { incr over_bound }
 }
-puts "Leaf buffers: $leaf_buffers on $split_nets clock nets; register clock pins over $leaf_slew_bound ns now: $over_bound"
+puts "Leaf buffers: $leaf_buffers on $split_nets clock nets, $lifted of those nets lifted to the net above"
+puts "Register clock pins over $leaf_slew_bound ns now: $over_bound"
 
 # CLOCK NETS OVER THE FANOUT LIMIT
 # With trunk buffers 400 um apart or more the builder can hang 16 buffers on the root net of a small gated tree. Their
@@ -294,21 +342,80 @@ foreach inst $leaves {
 }
 puts "Leaf buffers resized: $resized"
 
+# EARLY GATED SUBTREES
+# The builder balances a gate's subtree only against the tree that drives the gate, so a gate behind another gate
+# stays early: in area-06 the 101 registers behind u_run_cut's prep gate and the gate under it arrived 0.55 ns
+# before the register mean at slow. A gate whose registers arrive more than 0.15 ns early on average gets buffers
+# at its clock pin. Outer gates go first, since a buffer there also delays the gates behind them.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc gate_depth {gate} {
+  set depth 0
+  while {[set gate [gate_above [$gate findITerm CLK]]] ne ""} { incr depth }
+  return $depth
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+estimate_parasitics -placement
+set registers {}
+set gate_registers {}
+foreach pin [sta::all_registers -clock_pins -clock clk_core] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  lappend registers $pin
+  set gate [gate_above $iterm]
+  if {$gate ne ""} { dict lappend gate_registers [$gate getName] $pin }
+}
+set register_mean [mean_arrival $registers]
+set gates [lsort -integer -index 1 [lmap name [dict keys $gate_registers] {
+  list $name [gate_depth [$block findInst $name]]
+}]]
+set gate_delays 0
+foreach entry $gates {
+  set gate [$block findInst [lindex $entry 0]]
+  set pins [dict get $gate_registers [$gate getName]]
+  set early [expr {$register_mean - [mean_arrival $pins]}]
+  set added 0
+  while {$early > 0.15 && $added < 8} {
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]] \
+      -buffer_name gate_delay_${gate_delays}_buf -net_name gate_delay_$gate_delays
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    incr gate_delays
+    incr added
+    estimate_parasitics -placement
+    set early [expr {$register_mean - [mean_arrival $pins]}]
+  }
+  if {$added} {
+    puts [format "Gate %s: %d registers, %d buffers at its clock pin, now %.3f ns before the register mean" \
+      [$gate getName] [llength $pins] $added $early]
+  }
+}
+detailed_placement
+puts "Buffers at the clock pins of early gates: $gate_delays"
+
 # GATED AND FREE REGISTERS
 # The builder balances the free register tree against the gated subtrees coarsely: in route-07 the free registers
 # were clocked 0.17 ns before the gated ones on average at slow. Buffers go in at the root of the free tree until
 # the two means are within 0.06 ns.
 proc behind_gate {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq ""} { return 0 }
-    if {[string match *lgcp* [[$driver getMaster] getName]]} { return 1 }
-    set net [[$driver findITerm A] getNet]
-  }
+  return [expr {[gate_above $iterm] ne ""}]
 }
 
 proc register_means {} {
