@@ -832,7 +832,15 @@ Clearing the worst pin at slow needs 0.95 a - 0.03 >= 0.69, so a >= 0.76 ns. The
 A larger advance would take the same amount from every path into the macros, and it has to fit inside the register
 tree's insertion delay. The plan therefore takes the smallest round figure that clears the worst pin at both corners. The
 clock tree script reports the advance at every macro clock pin, and each run record gives the slack on macro pins
-at slow and fast. Whatever hold remains after the advance is repaired with delay cells, which are counted in the cell
+at slow and fast.
+
+Sign-off's own paths of area-06 replace the estimate above with a window (runs/cts-01.rst). The read path does not
+bind at these placements (least slack 0.733 ns at slow, at a pin advanced 0.582 ns), setup into the macros allows
+about 1.7 ns (least input setup slack 0.898 ns at 0.844 ns of advance), and hold without delay cells needs 1.06 to
+1.13 ns at the 64-bit feature macros' write data, 1.01 ns at the run memory's write port and 0.36 to 0.78 ns at the
+edge banks' write ports. No single advance clears every write pin, so 0.8 ns stays the tree's target, a pin below about
+1.7 ns is accepted where sign-off's setup and hold pass at its macro, and the hold that the advance leaves is repaired
+with delay cells (71 macro input pins in area-06). The 0.76 ns above is a figure for the 64-bit write data alone, not a minimum for every pin. Whatever hold remains after the advance is repaired with delay cells, which are counted in the cell
 area and in the channel density. All figures in this section rest on the kit's Liberty tables at the slews and loads
 named above, and are estimates until the first routed run.
 
@@ -859,14 +867,22 @@ driver. The registers of a leaf net that spans more than 300 um are therefore gr
 each group behind a buffer of its own, so that the builder's buffer drives the long wire. The size also follows the
 leaf's span: buf_4 up to 200 um and buf_8 up to 300 um, from the routed leaves of area-04 (runs/area-04.rst).
 Moving the leaf buffers to their registers instead (area-03a, area-04) only moved the long wire up to the branch
-net above, which detoured in turn.
+net above, which detoured in turn. The group buffers must keep the builder's level, though. Hung under the
+builder's buffer they put their registers one level below the balanced tree, and in area-06 those were the latest
+of the tree once routed (runs/cts-01.rst). Where the builder's buffer is left driving group buffers only, it is
+taken out and the group buffers hang on the net above, if that net stays within the fanout limit.
 
 **Levels.** The builder splits each subtree's region in two until at most 8 sinks remain, so the number of levels
 above a leaf is about log2 of the subtree's leaf count. The free register tree (about 3,100 registers) has 9 branch
 levels, a gated subtree of 72 registers 4. A subtree whose count is just over a power of two times 8 ends with
 leaves of 4 or 5 registers, which is why a leaf drives 4.9 registers on average rather than 8 (runs/area-01.rst).
 Trunk buffers repeat every 400 um along each branch. The gates' subtrees are balanced against the free tree by the
-builder's latency buffers and by up to six buffers at the free tree's root (flow/cts.tcl).
+builder's latency buffers and by up to six buffers at the free tree's root (flow/cts.tcl). The builder balances a
+gate's subtree only against the tree that drives the gate, so a gate behind another gate gets no latency buffers of
+its own, and the 101 registers behind u_run_cut's prep gate arrived 0.53 ns before the register mean. A gate whose
+registers arrive more than 0.15 ns early on average therefore gets buffers at its clock pin, outer gates first. On
+area-06's placement the two rules took the spread at slow from 1.02 to 0.66 ns at the tree stage and the tree from
+102,348 to 95,788 um2 (cts-01).
 
 **Hold.** Hold is repaired to zero after the tree, on placement parasitics, and again after routing on extracted
 parasitics with a margin of 0.01 ns, under the 12 ps by which the flow's timer reads hold worse than sign-off's
