@@ -132,23 +132,22 @@ power-sources-check:
 # Every stage to GDS and the whole sign-off run of the base, the project's own checks on its final database, both
 # ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
-# Three steps run at a time, and at most two sign-off runs (each up to 18.5 GB resident at its layout-versus-
-# schematic step) hold memory at once. The base's final database is written first, once, with the proof and the
-# power-up check beside it on cores 0-2. The base's sign-off run then starts on cores 8-14 beside both ECO rounds
-# (cores 0-3 and 4-7). ECO 1's sign-off run starts once both rounds have ended, on cores 0-7, beside the base's;
-# ECO 2's starts once the base's has ended, on cores 8-14. The base's own checks run once ECO 1's sign-off run has
-# ended, on cores 0-6, beside ECO 2's. A sign-off run is bound by its chain of checks, not by its cores (release
-# 1.0's base run took about an hour on 7 cores, its ECO runs about 68 minutes each on 15), so runs side by side
-# save about an hour against one after the other. Two ECO runs side by side were once ended by the out-of-memory
-# killer with the layout checks beside them; here no project check runs beside two sign-off runs. The base's and
-# ECO 1's runs and both ECO rounds record their exit status instead of failing, so that the runs after them still
-# start; the last lines of make signoff then fail on any of them. Each run records its figures in runs/signoff.csv (SIGNOFF_FLAGS).
+# Three steps run at a time, and one sign-off run at a time holds memory: two side by side, each near 22 GB in its
+# layout checks, took area-06's make signoff to 44.1 GB of 47. The base's final database is written first, once,
+# with the proof and the power-up check beside it on cores 0-2. The base's sign-off run then starts on cores 11-14
+# beside both ECO rounds (ECO 1 on cores 0-3, ECO 2 on 4-10), whose repair stages hold a few GB each. ECO 2's
+# sign-off run starts once its round and the base's run have ended, on cores 8-14, and ECO 1's once ECO 2's has
+# ended, on cores 7-14. The base's own checks start once the base's run and ECO 1's round have ended, on cores 0-6,
+# beside ECO 2's run. ECO 2's round has seven threads because its round and its sign-off run set the start of ECO 1's
+# run. The base's and ECO 1's runs and both ECO rounds record their exit status instead of failing, so that the runs
+# after them still start; the last lines of make signoff then fail on any of them. Each run records its figures in
+# runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
-SIGNOFF_STATUS := base eco1 eco1-round eco2-round
+SIGNOFF_STATUS := base eco1 eco2 eco1-round eco2-round
 signoff:
 	rm -f $(SIGNOFF_STATUS:%=build/signoff-%.status)
 	$(MAKE) -k -j 3 signoff-steps
@@ -163,24 +162,24 @@ signoff-final:
 # The ECO runs wait for the base's sign-off run but not for its verdict, so this step records its exit status for
 # the last line of make signoff and does not fail itself.
 signoff-base: signoff-final
-	$(MAKE) flow-signoff SIGNOFF_CPUS=8-14; echo $$? > build/signoff-base.status
+	$(MAKE) flow-signoff SIGNOFF_CPUS=11-14; echo $$? > build/signoff-base.status
 
-# The base's own checks wait for ECO 1's sign-off run and take its cores, beside ECO 2's run on cores 8 to 14.
+# The base's own checks wait for ECO 1's round and take its cores and three more, beside ECO 2's run on cores 8 to 14.
 POST_BASE := BACK_CPUS=0-6 BACK_THREADS=7 FLOW_CPUS=0-6
 
-signoff-views: signoff-base signoff-eco1
+signoff-views: signoff-base signoff-eco1-round
 	$(MAKE) views views-check-bad $(POST_BASE)
 
-signoff-sources: signoff-base signoff-eco1
+signoff-sources: signoff-base signoff-eco1-round
 	$(MAKE) power-sources-check $(POST_BASE)
 
-signoff-scan: signoff-base signoff-eco1
+signoff-scan: signoff-base signoff-eco1-round
 	$(MAKE) scan-check scan-check-bad SCAN_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
-signoff-xcheck: signoff-base signoff-eco1
+signoff-xcheck: signoff-base signoff-eco1-round
 	$(MAKE) xcheck xcheck-synth $(POST_BASE)
 
-signoff-floorplan: signoff-base signoff-eco1
+signoff-floorplan: signoff-base signoff-eco1-round
 	$(MAKE) flow-check $(POST_BASE)
 
 # Neither needs a database, so both run beside the base's stages.
@@ -190,7 +189,7 @@ signoff-proof:
 signoff-power-up:
 	$(MAKE) power-up
 
-signoff-readiness: signoff-base signoff-eco1
+signoff-readiness: signoff-base signoff-eco1-round
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)
 
 # The rounds record their exit status too, so that ECO 1's sign-off run and the base's own checks after it start
@@ -201,17 +200,18 @@ signoff-eco1-round: signoff-final
 signoff-eco2-round: signoff-final
 	$(MAKE) eco ECO=eco2; echo $$? > build/signoff-eco2-round.status
 
-signoff-eco1: signoff-eco1-round signoff-eco2-round
-	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=0-7; echo $$? > build/signoff-eco1.status
+# ECO 2's run records its exit status too, so that ECO 1's run after it still starts.
+signoff-eco1: signoff-eco1-round signoff-eco2
+	$(MAKE) eco-signoff ECO=eco1 ECO_SIGNOFF_CPUS=7-14; echo $$? > build/signoff-eco1.status
 
 signoff-eco2: signoff-eco2-round signoff-base
-	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=8-14
+	$(MAKE) eco-signoff ECO=eco2 ECO_SIGNOFF_CPUS=8-14; echo $$? > build/signoff-eco2.status
 
 signoff-views-eco1: signoff-eco1
 	$(MAKE) views VIEWS_SRC=eco1
 
 signoff-views-eco2: signoff-eco2
-	$(MAKE) views VIEWS_SRC=eco2
+	$(MAKE) views VIEWS_SRC=eco2 $(POST_BASE)
 
 # RELEASE
 # signoff's release bars on the three databases that make signoff built, compared with the figures that its runs

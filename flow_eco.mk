@@ -11,10 +11,11 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json 2>/dev/null))
 
 # CORES
-# Each ECO has four cores of its own, so that both rounds can run side by side. Both lie inside the base's back end
-# (BACK_CPUS), so the ECOs run once the base's final database is written.
-ECO_THREADS ?= 4
-ECO_CPUS ?= $(if $(filter eco2,$(ECO)),4-7,0-3)
+# Each ECO has cores of its own, so that both rounds can run side by side: ECO 1 four and ECO 2 seven, because in
+# make signoff ECO 2's round and sign-off run come first and ECO 1's sign-off run waits for them. Both lie inside the
+# base's back end (BACK_CPUS), so the ECOs run once the base's final database is written.
+ECO_THREADS ?= $(if $(filter eco2,$(ECO)),7,4)
+ECO_CPUS ?= $(if $(filter eco2,$(ECO)),4-10,0-3)
 ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(FLOW_ROOT)
 ECO_PIN = taskset -c $(ECO_CPUS)
 # The sign-off run takes the ECO's cores unless it is given others (make signoff gives it seven, once the base's
