@@ -16,6 +16,7 @@
     "rtl/span_fill.sv",
     "rtl/pix_rx.sv",
     "rtl/pix_fifo.sv",
+    "rtl/group_fifo.sv",
     "rtl/run_cut.sv",
     "rtl/label_pick.sv",
     "rtl/label_first3.sv",

@@ -1,5 +1,10 @@
 // Stencil aperture comparison engine, one 4,096-pixel swath.
-module ace (
+module ace #(
+    parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
+    parameter int GROUP_DEPTH = 64,      // group FIFO words behind its head
+    parameter int QUEUE_DEPTH = 16,      // run queue records, 8 or 16
+    parameter bit EXACT_ROOM = 1'b0      // run_cut's room test counts the word's own records
+) (
     // CORE CLOCK AND TEST
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -125,6 +130,13 @@ module ace (
     logic        fifo_valid;
     logic        fifo_pop;
     logic [66:0] fifo_pop_data;
+    logic        fifo_busy;
+
+    // GROUP FIFO
+    logic        group_valid;
+    logic        group_pop;
+    logic [10:0] group_word;     // lost, sof, row start, lit[7:0]
+    logic        group_busy;
 
     // RUNS
     logic        run_valid;
@@ -320,7 +332,9 @@ module ace (
         .fifo_full(fifo_full)
     );
 
-    pix_fifo u_pix_fifo (
+    pix_fifo #(
+        .DEPTH(PIX_DEPTH)
+    ) u_pix_fifo (
         .wr_clk(clk_pix),
         .wr_rst_n(rst_path_pix_n),
         .push(fifo_push),
@@ -332,19 +346,39 @@ module ace (
         .valid(fifo_valid),
         .pop(fifo_pop),
         .pop_data(fifo_pop_data),
-        .busy(busy[3])
+        .busy(fifo_busy)
     );
 
-    run_cut u_run_cut (
+    group_fifo #(
+        .GROUP_DEPTH(GROUP_DEPTH)
+    ) u_group_fifo (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
         .test_mode(test_mode),
         .threshold(threshold),
-        .reload(reload),
-        .band_active(band_active),
         .fifo_valid(fifo_valid),
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
+        .head_valid(group_valid),
+        .head_pop(group_pop),
+        .head_word(group_word),
+        .busy(group_busy)
+    );
+
+    assign busy[3] = fifo_busy | group_busy;
+
+    run_cut #(
+        .QUEUE_DEPTH(QUEUE_DEPTH),
+        .EXACT_ROOM(EXACT_ROOM)
+    ) u_run_cut (
+        .clk(clk_core),
+        .rst_n(rst_path_core_n),
+        .test_mode(test_mode),
+        .reload(reload),
+        .band_active(band_active),
+        .group_valid(group_valid),
+        .group_pop(group_pop),
+        .group_word(group_word),
         .map_valid(map_valid),
         .map_ready(map_ready),
         .map_data(map_data),

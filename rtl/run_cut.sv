@@ -1,16 +1,18 @@
-// Thresholds pixel beats against the expected map and cuts each row into runs.
-module run_cut (
+// Cuts each row of lit pixel groups into runs against the expected map.
+module run_cut #(
+    parameter int QUEUE_DEPTH = 16,      // run records, a power of two in four banks
+    parameter bit EXACT_ROOM = 1'b0      // the room test counts the word's own records instead of four
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
-    input  logic [7:0]  threshold,
     input  logic        reload,
     input  logic        band_active,
 
-    // PIXEL FIFO
-    input  logic        fifo_valid,
-    output logic        fifo_pop,
-    input  logic [66:0] fifo_data,
+    // GROUP FIFO HEAD
+    input  logic        group_valid,
+    output logic        group_pop,
+    input  logic [10:0] group_word,      // lost, sof, row start, lit[7:0]
 
     // EXPECTED MAP
     input  logic        map_valid,
@@ -70,48 +72,27 @@ module run_cut (
         end
     endfunction
 
-    // FIFO WORD STAGE
+    // GROUP WORD
     logic        word_valid;
-    logic [66:0] word;
+    logic [10:0] word;
     logic        word_done;
-    logic        word_clk;
 
-    assign fifo_pop = fifo_valid & (~word_valid | word_done);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_valid <= 1'b0;
-        end else begin
-            word_valid <= fifo_pop | (word_valid & ~word_done);
-        end
-    end
-
-    // The FIFO word is only sampled in a cycle of fifo_pop, which follows from the synchronized
-    // write pointer.
-    clk_gate u_word_gate (
-        .clk(clk),
-        .enable(fifo_pop),
-        .test_mode(test_mode),
-        .gclk(word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-        word <= fifo_data;
-    end
+    assign word_valid = group_valid;
+    assign word = group_word;
+    assign group_pop = word_done;
 
     logic word_start;
     logic word_sof;
     logic word_lost;
 
-    assign word_start = word[64];
-    assign word_sof = word[65];
-    assign word_lost = word[66];
+    assign word_start = word[8];
+    assign word_sof = word[9];
+    assign word_lost = word[10];
 
     // ROW STATE
     logic       row_active;      // a row has started and has fewer than 512 beats
     logic [8:0] beat;            // index of the next beat of the row
     logic       row_sof;
-    logic [7:0] row_threshold;
     logic       extra_seen;      // err_row_length already given for beats past the 512th
     logic       room;
 
@@ -150,7 +131,6 @@ module run_cut (
             row_active <= 1'b0;
             beat <= 9'd0;
             row_sof <= 1'b0;
-            row_threshold <= 8'd0;
             extra_seen <= 1'b0;
         end else begin
             if (group_take) begin
@@ -159,7 +139,6 @@ module run_cut (
             if (start_take) begin
                 row_active <= 1'b1;
                 row_sof <= word_sof;
-                row_threshold <= threshold;
                 extra_seen <= 1'b0;
             end else if (row_done) begin
                 row_active <= 1'b0;
@@ -170,15 +149,10 @@ module run_cut (
         end
     end
 
-    // THRESHOLD
-    logic [7:0] pixel_threshold;
+    // LIT PIXELS
     logic [7:0] new_lit;
 
-    assign pixel_threshold = row_active ? row_threshold : threshold;
-
-    for (genvar i = 0; i < 8; i++) begin : compare
-        assign new_lit[i] = ~pad & (word[8 * i +: 8] >= pixel_threshold);
-    end
+    assign new_lit = word[7:0] & {8{~pad}};
 
     // TAKEN GROUP
     // A group waits here for the first pixel of the next group, so that a run ending on pixel 7
@@ -458,20 +432,30 @@ module run_cut (
         end
     end
 
+    // The open record of the group in the cut stage is not reserved, because it is written only into an empty
+    // queue and the two groups behind it write at most eight records, which a queue of nine holds. A shorter
+    // queue must reserve it, or the row end overflows it behind a stalled output.
+    localparam bit OPEN_RESERVED = (QUEUE_DEPTH < 9);
+
     assign writes = slot_valid ? (slot_ends + {2'd0, (slot_last_group | open_write) & (slot_ends == 3'd0)}) : 3'd0;
-    assign cut_writes = cut_valid ? (cut_ends + {2'd0, cut_last & (cut_ends == 3'd0)}) : 3'd0;
+    assign cut_writes = cut_valid ? (cut_ends + {2'd0, (cut_last | (OPEN_RESERVED & cut_open)) & (cut_ends == 3'd0)})
+                                  : 3'd0;
 
     // RUN QUEUE
-    // Four banks of four entries, so that up to four records are written in one cycle without a
-    // multiplexer in front of every entry.
-    logic [ENTRY-1:0] queue [16];
-    logic [ENTRY-1:0] bank_record [4];
-    logic [3:0]       wr_ptr;
-    logic [3:0]       rd_ptr;
-    logic [4:0]       queue_count;
-    logic             queue_pop;
-    logic [2:0]       take_writes;
-    logic [4:0]       reserved;
+    // Four banks, so that up to four records are written in one cycle without a multiplexer in front
+    // of every entry.
+    localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
+    localparam int QUEUE_COUNT = $clog2(QUEUE_DEPTH + 1);
+    localparam int RESERVED = $clog2(QUEUE_DEPTH + 13);
+
+    logic [ENTRY-1:0]       queue [QUEUE_DEPTH];
+    logic [ENTRY-1:0]       bank_record [4];
+    logic [QUEUE_INDEX-1:0] wr_ptr;
+    logic [QUEUE_INDEX-1:0] rd_ptr;
+    logic [QUEUE_COUNT-1:0] queue_count;
+    logic                   queue_pop;
+    logic [2:0]             take_writes;
+    logic [RESERVED-1:0]    reserved;
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -479,15 +463,15 @@ module run_cut (
         end
     end
 
-    for (genvar j = 0; j < 16; j++) begin : entry
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : entry
         logic entry_clk;
-        logic [3:0] offset;
+        logic [QUEUE_INDEX-1:0] offset;
 
-        assign offset = 4'(j) - wr_ptr;
+        assign offset = QUEUE_INDEX'(j) - wr_ptr;
 
         clk_gate u_clk_gate (
             .clk(clk),
-            .enable(offset < {1'b0, writes}),
+            .enable(offset < QUEUE_INDEX'(writes)),
             .test_mode(test_mode),
             .gclk(entry_clk)
         );
@@ -503,30 +487,43 @@ module run_cut (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            wr_ptr <= 4'd0;
-            rd_ptr <= 4'd0;
-            queue_count <= 5'd0;
+            wr_ptr <= '0;
+            rd_ptr <= '0;
+            queue_count <= '0;
         end else begin
-            wr_ptr <= wr_ptr + {1'b0, writes};
-            rd_ptr <= rd_ptr + {3'd0, queue_pop};
-            queue_count <= queue_count + {2'd0, writes} - {4'd0, queue_pop};
+            wr_ptr <= wr_ptr + QUEUE_INDEX'(writes);
+            rd_ptr <= rd_ptr + QUEUE_INDEX'(queue_pop);
+            queue_count <= queue_count + QUEUE_COUNT'(writes) - QUEUE_COUNT'(queue_pop);
         end
     end
 
-    // A group is taken only while the queue can hold four more records beyond those that the
-    // groups in the pipeline may still write.
-    always_comb begin
-        take_writes = 3'd0;
+    // A group is taken only while the queue can hold the records that it may write beyond those that
+    // the groups in the pipeline may still write. A group writes at most one record for each run that
+    // it holds, or the row end alone, so never more than four.
+    function automatic logic [2:0] group_writes(input logic [7:0] lit, input logic last);
+        group_writes = 3'd0;
         for (int i = 0; i < 8; i++) begin
-            take_writes = take_writes + {2'd0, take_lit[i] & ((i == 0) | ~take_lit[(i + 7) % 8])};
+            group_writes = group_writes + {2'd0, lit[i] & ((i == 0) | ~lit[(i + 7) % 8])};
         end
-        if (take_last & (take_lit == 8'd0)) begin
-            take_writes = 3'd1;
+        if (last & (lit == 8'd0)) begin
+            group_writes = 3'd1;
         end
-    end
+    endfunction
 
-    assign reserved = queue_count + (take_valid ? {2'd0, take_writes} : 5'd0) + {2'd0, cut_writes} + {2'd0, writes};
-    assign room = (reserved <= 5'd12);
+    assign take_writes = group_writes(take_lit, take_last);
+
+    assign reserved = RESERVED'(queue_count) + (take_valid ? RESERVED'(take_writes) : RESERVED'(0))
+                    + RESERVED'(cut_writes) + RESERVED'(writes);
+
+    // The word's own records, so that a group with no run is taken while the queue is full.
+    if (EXACT_ROOM) begin : exact_room
+        logic [2:0] word_writes;
+
+        assign word_writes = group_writes(new_lit, last_beat);
+        assign room = ({1'b0, reserved} + (RESERVED + 1)'(word_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
+    end else begin : four_room
+        assign room = (reserved <= RESERVED'(QUEUE_DEPTH - 4));
+    end
 
     // OUTPUT PREPARATION
     logic [ENTRY-1:0] head;
@@ -543,7 +540,7 @@ module run_cut (
 
     // An empty queue passes the slot stage's first record straight to the output stage. It is
     // still written at wr_ptr, which is then also the read pointer, and counts as popped at once.
-    assign queue_empty = (queue_count == 5'd0);
+    assign queue_empty = (queue_count == QUEUE_COUNT'(0));
     assign head = queue_empty ? record[0] : queue[rd_ptr];
     assign head_y = head[58] ? 16'd0 : next_y;
 
@@ -662,7 +659,7 @@ module run_cut (
         run_third <= mul[55];
     end
 
-    assign busy = row_active | word_valid | take_valid | cut_valid | slot_valid | open_valid | (queue_count != 5'd0)
+    assign busy = row_active | take_valid | cut_valid | slot_valid | open_valid | (queue_count != QUEUE_COUNT'(0))
                 | prep_valid | mul_valid | run_valid;
 
 endmodule

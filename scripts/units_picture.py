@@ -9,8 +9,8 @@ import pya
 # In data-flow order, the geometry path first, then the pixel path.
 colours = {
     "pkt_rx": 0x800000, "regs": 0x9a6324, "edge_step": 0xe6194b, "xsort": 0xf58231, "span_fill": 0xffd11a,
-    "pix_rx": 0x000075, "pix_fifo": 0x4363d8, "run_cut": 0x42d4f4, "run_label": 0x3cb44b, "blob_acc": 0x911eb4,
-    "blob_match": 0xf032e6, "res_tx": 0x469990, "rst_sync": 0x000000, "clock_tree": 0xc8c8c8,
+    "pix_rx": 0x000075, "pix_fifo": 0x4363d8, "group_fifo": 0xaaffc3, "run_cut": 0x42d4f4, "run_label": 0x3cb44b,
+    "blob_acc": 0x911eb4, "blob_match": 0xf032e6, "res_tx": 0x469990, "rst_sync": 0x000000, "clock_tree": 0xc8c8c8,
     "unattributed": 0x808080,
 }
 

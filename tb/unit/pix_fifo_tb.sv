@@ -1,7 +1,10 @@
-// Unit testbench of the pixel path from the pins through pix_rx, pix_fifo and run_cut.
+// Unit testbench of the pixel path from the pins through pix_rx, pix_fifo, group_fifo and run_cut.
 `timescale 1ps/1ps
 
-module pix_fifo_tb;
+module pix_fifo_tb #(
+    parameter int PIX_DEPTH = 16,
+    parameter int GROUP_DEPTH = 64
+);
 
     logic        clk_pix = 1'b0;
     logic        clk_core = 1'b0;
@@ -22,6 +25,10 @@ module pix_fifo_tb;
     logic        fifo_pop;
     logic [66:0] fifo_pop_data;
     logic        fifo_busy;
+    logic        group_valid;
+    logic        group_pop;
+    logic [10:0] group_word;
+    logic        group_busy;
     logic        map_on = 1'b1;
     logic        map_ready;
     logic        reload;
@@ -104,7 +111,9 @@ module pix_fifo_tb;
         .fifo_full(fifo_full)
     );
 
-    pix_fifo u_pix_fifo (
+    pix_fifo #(
+        .DEPTH(PIX_DEPTH)
+    ) u_pix_fifo (
         .wr_clk(clk_pix),
         .wr_rst_n(rst_path_pix_n),
         .push(fifo_push),
@@ -119,16 +128,31 @@ module pix_fifo_tb;
         .busy(fifo_busy)
     );
 
-    run_cut u_run_cut (
+    group_fifo #(
+        .GROUP_DEPTH(GROUP_DEPTH)
+    ) u_group_fifo (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
         .test_mode(1'b0),
         .threshold(8'h80),
-        .reload(reload),
-        .band_active(1'b1),
         .fifo_valid(fifo_valid),
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
+        .head_valid(group_valid),
+        .head_pop(group_pop),
+        .head_word(group_word),
+        .busy(group_busy)
+    );
+
+    run_cut u_run_cut (
+        .clk(clk_core),
+        .rst_n(rst_path_core_n),
+        .test_mode(1'b0),
+        .reload(reload),
+        .band_active(1'b1),
+        .group_valid(group_valid),
+        .group_pop(group_pop),
+        .group_word(group_word),
         .map_valid(map_on),
         .map_ready(map_ready),
         .map_data(72'd0),
@@ -301,9 +325,9 @@ module pix_fifo_tb;
             errors++;
         end
 
-        // Overflow: the core stops taking beats, so the FIFO fills and beats are dropped.
+        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped.
         map_on = 1'b0;
-        send_row(1'b0, 40, 0);
+        send_row(1'b0, PIX_DEPTH + GROUP_DEPTH + 24, 0);
         map_on = 1'b1;
         send_row(1'b0, 512, 0);
         settle();
@@ -329,7 +353,7 @@ module pix_fifo_tb;
                 end
             join
             settle();
-            if (fifo_valid || fifo_busy || u_pix_fifo.wr_gray != u_pix_fifo.rd_gray_sync) begin
+            if (fifo_valid || fifo_busy || group_busy || u_pix_fifo.wr_gray != u_pix_fifo.rd_gray_sync) begin
                 $display("ERROR FIFO not empty after a reset (core %0b, pixel %0b)", core, pix);
                 errors++;
             end

@@ -1,22 +1,25 @@
 // Unit testbench of run_cut against a row-level model of the pixel path.
 `timescale 1ns/1ps
 
-module run_cut_tb;
+module run_cut_tb #(
+    parameter int QUEUE_DEPTH = 16,
+    parameter bit EXACT_ROOM = 1'b0
+);
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
-    logic [7:0]  threshold = 8'h80;
     logic        reload;
     logic        band_active = 1'b0;
-    logic        fifo_valid;
-    logic        fifo_pop;
-    logic [66:0] fifo_data;
+    logic        group_valid;
+    logic        group_pop;
+    logic [10:0] group_word;
     logic        map_valid;
     logic        map_ready;
     logic [71:0] map_data;
     logic        run_valid;
     logic        run_ready;
     logic        run_eol;
+    logic        run_open;
     logic        run_frame_start;
     logic [15:0] run_y;
     logic [11:0] run_start;
@@ -36,22 +39,25 @@ module run_cut_tb;
 
     always #4 clk = ~clk;
 
-    run_cut u_dut (
+    run_cut #(
+        .QUEUE_DEPTH(QUEUE_DEPTH),
+        .EXACT_ROOM(EXACT_ROOM)
+    ) u_dut (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(1'b0),
-        .threshold(threshold),
         .reload(reload),
         .band_active(band_active),
-        .fifo_valid(fifo_valid),
-        .fifo_pop(fifo_pop),
-        .fifo_data(fifo_data),
+        .group_valid(group_valid),
+        .group_pop(group_pop),
+        .group_word(group_word),
         .map_valid(map_valid),
         .map_ready(map_ready),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),
         .run_eol(run_eol),
+        .run_open(run_open),
         .run_frame_start(run_frame_start),
         .run_y(run_y),
         .run_start(run_start),
@@ -82,9 +88,13 @@ module run_cut_tb;
     end
 
     // STIMULUS QUEUES
-    logic [66:0] words [$];
+    // Words arrive thresholded as the group FIFO writes them: a row start against the threshold of the
+    // moment, which it latches for the words after it.
+    logic [10:0] words [$];
     logic [71:0] maps [$];
-    int          thr_at_word [int];   // threshold written when this word index is popped
+    int          thr_at_word [int];   // threshold written just before this word index is thresholded
+    int          thr_now = 8'h80;
+    int          thr_row = 0;
     int          word_index = 0;
     int          map_index = 0;
     int          fifo_gap = 10;       // percent of cycles with the FIFO empty
@@ -97,8 +107,8 @@ module run_cut_tb;
     // Sources are sampled at the falling edge, because a continuous assignment does not follow
     // a queue that grows.
     always @(negedge clk) begin
-        fifo_valid = (word_index < words.size()) && fifo_on;
-        fifo_data = (word_index < words.size()) ? words[word_index] : 67'bx;
+        group_valid = (word_index < words.size()) && fifo_on;
+        group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
         map_valid = (map_index < maps.size()) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
     end
@@ -107,10 +117,7 @@ module run_cut_tb;
         fifo_on <= ($urandom_range(99) >= fifo_gap);
         map_on <= ($urandom_range(99) >= map_gap);
         run_ready <= ($urandom_range(99) >= ready_gap);
-        if (fifo_pop) begin
-            if (thr_at_word.exists(word_index)) begin
-                threshold <= 8'(thr_at_word[word_index]);
-            end
+        if (group_pop) begin
             word_index <= word_index + 1;
         end
         if (map_valid && map_ready) begin
@@ -146,8 +153,6 @@ module run_cut_tb;
     bit     m_extra = 0;
     bit     m_sof;
     int     m_y;
-    int     m_thr_now = 8'h80;
-    int     m_thr_row;
     bit     m_lit [4096];
     int     m_beats;
     int     m_map [$][4096];
@@ -235,6 +240,19 @@ module run_cut_tb;
         end
     endfunction
 
+    // Three runs, then an open group and two groups of four runs at the row end. With the run output
+    // stalled the three runs fill the output stages and the open record finds the queue empty. A group
+    // is written once the group after it is taken, but the last group of a row at once, so the row end
+    // writes nine records behind the stalled output.
+    function automatic bit queue_pattern(int g, int i);
+        case (g)
+            500: return (i == 0) || (i == 2) || (i == 4);
+            509: return (i == 7);
+            510, 511: return (i % 2) == 0;
+            default: return 0;
+        endcase
+    endfunction
+
     function automatic logic [63:0] make_beat(int kind, int g);
         logic [63:0] d;
         for (int i = 0; i < 8; i++) begin
@@ -244,23 +262,22 @@ module run_cut_tb;
                 2: d[8 * i +: 8] = ((i % 2) == 1) ? 8'hff : 8'h00;
                 3: d[8 * i +: 8] = (((8 * g + i) / 37) % 3 != 0) ? 8'hf0 : 8'h10;
                 4: d[8 * i +: 8] = 8'hff;
+                6: d[8 * i +: 8] = queue_pattern(g, i) ? 8'hff : 8'h00;
+                7: d[8 * i +: 8] = ((g < QUEUE_DEPTH / 4) && ((i % 2) == 0)) ? 8'hff : 8'h00;
                 default: d[8 * i +: 8] = 8'h00;
             endcase
         end
         return d;
     endfunction
 
-    // Model of one FIFO word taken by the core.
-    function automatic void model_word(logic [66:0] w, int index, bit band);
+    // Model of one group word taken by the core.
+    function automatic void model_word(logic [10:0] w, bit band);
         bit start;
         bit sof;
-        start = w[64];
-        sof = w[65];
-        if (w[66]) begin
+        start = w[8];
+        sof = w[9];
+        if (w[10]) begin
             want_overflow++;
-        end
-        if (thr_at_word.exists(index)) begin
-            m_thr_now = thr_at_word[index];
         end
         if (m_active && start) begin
             want_row_length++;
@@ -295,7 +312,6 @@ module run_cut_tb;
             if (m_active) begin
                 m_extra = 0;
                 m_beats = 0;
-                m_thr_row = m_thr_now;
                 rows_started++;
                 make_map_row();
             end else begin
@@ -303,7 +319,7 @@ module run_cut_tb;
             end
         end
         for (int i = 0; i < 8; i++) begin
-            m_lit[8 * m_beats + i] = (w[8 * i +: 8] >= 8'(m_thr_row));
+            m_lit[8 * m_beats + i] = w[i];
         end
         m_beats++;
         if (m_beats == 512) begin
@@ -317,13 +333,26 @@ module run_cut_tb;
 
     task automatic add_row(int beats, int kind, bit sof, bit band, int lost_at = -1);
         for (int g = 0; g < beats; g++) begin
-            logic [66:0] w;
-            w = {1'b0, sof && (g == 0), g == 0, make_beat(kind, g)};
+            logic [10:0] w;
+            logic [63:0] d;
+            int          thr;
+            d = make_beat(kind, g);
+            if (thr_at_word.exists(stream_index)) begin
+                thr_now = thr_at_word[stream_index];
+            end
+            if (g == 0) begin
+                thr_row = thr_now;
+            end
+            thr = (g == 0) ? thr_now : thr_row;
+            w = {1'b0, sof && (g == 0), g == 0, 8'd0};
+            for (int i = 0; i < 8; i++) begin
+                w[i] = (d[8 * i +: 8] >= 8'(thr));
+            end
             if (g == lost_at) begin
-                w[66] = 1'b1;
+                w[10] = 1'b1;
             end
             words.push_back(w);
-            model_word(w, stream_index, band);
+            model_word(w, band);
             stream_index++;
         end
     endtask
@@ -349,6 +378,7 @@ module run_cut_tb;
     int got_reload_clear = 0;
     int errors = 0;
     int entries = 0;
+    int open_records = 0;
     int max_queue = 0;
 
     always_ff @(posedge clk) begin
@@ -360,11 +390,29 @@ module run_cut_tb;
         if (u_dut.queue_count > max_queue) begin
             max_queue <= u_dut.queue_count;
         end
-        if (u_dut.queue_count > 16) begin
+        if (u_dut.queue_count > QUEUE_DEPTH) begin
             $display("ERROR queue count %0d", u_dut.queue_count);
             errors++;
         end
-        if (run_valid && run_ready) begin
+        // An open record names the start of the run that goes on and the last pixel of a group inside it.
+        if (run_valid && run_ready && run_open) begin
+            entry_t e;
+            open_records++;
+            if (expected.size() == 0) begin
+                $display("ERROR unexpected open record start=%0d", run_start);
+                errors++;
+            end else begin
+                e = expected[0];
+                if (e.eol || run_eol || run_frame_start != e.sof || run_y != 16'(e.y)
+                    || run_start != 12'(e.first) || run_end >= 12'(e.last) || run_end[2:0] != 3'd7) begin
+                    if (errors < 10) begin
+                        $display("ERROR open record %0d: got y=%0d %0d..%0d, run y=%0d %0d..%0d eol=%0b",
+                                 open_records, run_y, run_start, run_end, e.y, e.first, e.last, e.eol);
+                    end
+                    errors++;
+                end
+            end
+        end else if (run_valid && run_ready) begin
             entry_t e;
             if (expected.size() == 0) begin
                 $display("ERROR unexpected run entry eol=%0b start=%0d", run_eol, run_start);
@@ -395,7 +443,7 @@ module run_cut_tb;
     int stuck = 0;
 
     always_ff @(posedge clk) begin
-        stuck <= (fifo_pop || (run_valid && run_ready)) ? 0 : stuck + 1;
+        stuck <= (group_pop || (run_valid && run_ready)) ? 0 : stuck + 1;
         if (stuck > 20000) begin
             $display("FAIL run_cut_tb: no progress, word %0d of %0d, map %0d of %0d, %0d entries left",
                      word_index, words.size(), map_index, maps.size(), expected.size());
@@ -514,9 +562,36 @@ module run_cut_tb;
         drain();
         check_counts("worst rows");
 
+        // Queue bound: the run output stalls while open records find the queue empty.
+        ready_gap = 100;
+        add_row(512, 6, 1'b0, 1'b1);
+        repeat (700) @(posedge clk);
+        ready_gap = 10;
+        drain();
+        check_counts("queue bound");
+
+        // Groups of four runs fill the output stages and the queue beyond the four-record room, and unlit groups
+        // follow. The room test on the word's own records takes every one of them up to the row end, which
+        // needs a record.
+        begin
+            int first;
+            first = stream_index;
+            ready_gap = 100;
+            add_row(512, 7, 1'b0, 1'b1);
+            repeat (700) @(posedge clk);
+            $display("stalled output: %0d of 512 groups taken", word_index - first);
+            if (EXACT_ROOM ? (word_index - first != 512) : (word_index - first > 16)) begin
+                $display("ERROR %0d groups taken with the output stalled", word_index - first);
+                errors++;
+            end
+            ready_gap = 10;
+            drain();
+            check_counts("stalled output");
+        end
+
         measure_rate();
         check_counts("rate");
-        $display("largest queue fill %0d", max_queue);
+        $display("largest queue fill %0d, %0d open records", max_queue, open_records);
         if (errors == 0) begin
             $display("PASS run_cut_tb");
         end else begin
