@@ -65,7 +65,8 @@ POWER_UP_CPUS ?= 0-2
 power-up:
 	taskset -c $(POWER_UP_CPUS) tests/power_up/run.sh
 
-# The k-induction proof that an entry of run_label's previous-row buffer is never loaded while resolved.
+# The k-induction proofs that an entry of run_label's previous-row buffer is never loaded while resolved, and that
+# group_fifo keeps its words in order with the count of writes less reads.
 proof:
 	taskset -c 0 tests/formal/run.sh
 

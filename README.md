@@ -182,7 +182,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
-- `make proof` runs the k-induction proof on run_label's previous-row buffer (tests/formal).
+- `make proof` runs the k-induction proofs on run_label's previous-row buffer and on group_fifo's order and count
+  (tests/formal).
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (4-6).
