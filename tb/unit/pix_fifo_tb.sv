@@ -272,6 +272,31 @@ module pix_fifo_tb #(
         end
     end
 
+    // THRESHOLD DELAY
+    // Time from the clk_pix edge that samples a row's first beat to the clk_core edge at which the group FIFO
+    // compares it with THRESHOLD.
+    realtime first_beat_edge [$];
+    real     start_min = 1.0e9;
+    real     start_max = 0.0;
+    logic    pix_first = 1'b0;    // the beat at the pins starts its row
+
+    always @(posedge clk_pix) begin
+        if (rst_path_pix_n && pix_valid && pix_first) begin
+            first_beat_edge.push_back($realtime);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst_path_core_n && fifo_pop && fifo_pop_data[64] && first_beat_edge.size() != 0) begin
+            real cycles;
+            cycles = ($realtime - first_beat_edge.pop_front()) / 8695.0;
+            if (timing_on) begin
+                if (cycles < start_min) start_min = cycles;
+                if (cycles > start_max) start_max = cycles;
+            end
+        end
+    end
+
     // STIMULUS
     task automatic send_row(bit sof, int beats, int gap_percent);
         for (int b = 0; b < beats; b++) begin
@@ -286,6 +311,7 @@ module pix_fifo_tb #(
             // Mostly dark with lit spans, so that the runs stay well below one per cycle.
             pix_data <= ($urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
             pix_last <= (b == beats - 1);
+            pix_first <= (b == 0);
         end
         @(posedge clk_pix);
         pix_valid <= 1'b0;
@@ -320,6 +346,7 @@ module pix_fifo_tb #(
         settle();
         timing_on = 1'b0;
         $display("sts_row delay over %0d rows: %.2f to %.2f clk_core cycles", rows_timed, delay_min, delay_max);
+        $display("row start thresholded %.2f to %.2f clk_core cycles after its clk_pix edge", start_min, start_max);
         if (rows_timed != 13 || delay_min < 4.0 || delay_max > 8.0) begin
             $display("ERROR sts_row delay outside 4 to 8 cycles");
             errors++;
@@ -360,6 +387,7 @@ module pix_fifo_tb #(
             pushed.delete();
             before_reset.delete();
             last_beat_edge.delete();
+            first_beat_edge.delete();
             send_row(1'b1, 512, 0);
             send_row(1'b0, 512, 10);
             settle();
