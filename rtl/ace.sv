@@ -120,7 +120,9 @@ module ace #(
 
     // EXPECTED MAP
     logic        map_valid;
+    logic        map_two;
     logic        map_ready;
+    logic        map_pop_two;
     logic [71:0] map_data;     // aperture number of pixel i in [9i+8:9i]
 
     // PIXEL FIFO
@@ -313,7 +315,9 @@ module ace #(
         .fill_parity(fill_parity),
         .fill_row_done(fill_row_done),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .err_late_crossing(err_late_crossing),
         .busy(busy[2])
@@ -366,6 +370,7 @@ module ace #(
     );
 
     assign busy[3] = fifo_busy | group_busy;
+    assign map_pop_two = 1'b0;
 
     run_cut #(
         .QUEUE_DEPTH(QUEUE_DEPTH),

@@ -14,7 +14,9 @@ module span_fill (
     output logic        fill_parity,
     output logic        fill_row_done,
     output logic        map_valid,
+    output logic        map_two,          // two or more words held
     input  logic        map_ready,
+    input  logic        map_pop_two,      // with map_ready, two words taken
     output logic [71:0] map_data,
     output logic        err_late_crossing,
     output logic        busy
@@ -307,7 +309,7 @@ module span_fill (
     logic [MAP_DEPTH-1:0][71:0] map_word;
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
-    logic        map_pop;
+    logic [1:0]  map_pops;
 
     for (genvar i = 0; i < 8; i++) begin : g_word
         assign first_word[9*i +: 9] = pixel[i];
@@ -335,8 +337,9 @@ module span_fill (
     end
 
     assign map_valid = map_count != 5'd0;
+    assign map_two = map_count > 5'd1;
     assign map_data = map_word[read_ptr];
-    assign map_pop = map_valid & map_ready;
+    assign map_pops = (map_valid & map_ready) ? {map_pop_two, ~map_pop_two} : 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -345,8 +348,8 @@ module span_fill (
             map_count <= '0;
         end else begin
             write_ptr <= write_ptr + (emit_two ? 4'd2 : (emit_one ? 4'd1 : 4'd0));
-            read_ptr <= read_ptr + 4'(map_pop);
-            map_count <= map_count + (emit_two ? 5'd2 : (emit_one ? 5'd1 : 5'd0)) - 5'(map_pop);
+            read_ptr <= read_ptr + 4'(map_pops);
+            map_count <= map_count + (emit_two ? 5'd2 : (emit_one ? 5'd1 : 5'd0)) - 5'(map_pops);
         end
     end
 

@@ -32,7 +32,10 @@ module span_fill_tb;
     logic        fill_parity;
     logic        fill_row_done;
     logic        map_valid;
+    logic        map_two;
     logic        map_ready = 1'b0;
+    logic        map_pop_two;
+    logic        two_on = 1'b0;
     logic [71:0] map_data;
     logic        err_sorter_overflow;
     logic        err_late_crossing;
@@ -61,7 +64,8 @@ module span_fill_tb;
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .band_active(band_active),
         .ret_valid(ret_valid), .ret_ready(ret_ready), .ret_x(ret_x), .ret_closing(ret_closing),
         .ret_ap(ret_ap), .sort_head(sort_head), .lane_bound(lane_bound), .fill_parity(fill_parity),
-        .fill_row_done(fill_row_done), .map_valid(map_valid), .map_ready(map_ready), .map_data(map_data),
+        .fill_row_done(fill_row_done), .map_valid(map_valid), .map_two(map_two), .map_ready(map_ready),
+        .map_pop_two(map_pop_two), .map_data(map_data),
         .err_late_crossing(err_late_crossing), .busy(busy[2])
     );
 
@@ -85,6 +89,7 @@ module span_fill_tb;
     int cycle;
     int errors;
     int words;
+    int pairs;
     int late_count;
     int overflow_count;
     int rows_seen;
@@ -314,6 +319,10 @@ module span_fill_tb;
     end
 
     // MAP CHECK
+    // Before the throughput phase the reader takes two words at random, as run_cut does for a pair, never the last
+    // group of a row with the first of the next. The second word has no port, so it is read inside the FIFO.
+    assign map_pop_two = two_on && map_two && (words % 512 != 511);
+
     always @(posedge clk) begin
         if (rst_n) begin
             cycle++;
@@ -346,9 +355,17 @@ module span_fill_tb;
                                      map_data[9*i +: 9], expected[row][8*group+i]);
                             errors++;
                         end
+                        if (map_pop_two && errors < 20
+                            && u_span_fill.map_word[u_span_fill.read_ptr + 4'd1][9*i +: 9] !== expected[row][8*group+8+i]) begin
+                            $display("ERROR row %0d pixel %0d: second map word %0d, expected %0d", row, 8*group+8+i,
+                                     u_span_fill.map_word[u_span_fill.read_ptr + 4'd1][9*i +: 9],
+                                     expected[row][8*group+8+i]);
+                            errors++;
+                        end
                     end
                 end
-                words++;
+                words += map_pop_two ? 2 : 1;
+                pairs += map_pop_two;
             end
             // Empty cycles count only while the fill has a further row in hand, so a band started late by
             // the loader is not charged to the fill.
@@ -357,6 +374,7 @@ module span_fill_tb;
                 gap_cycles++;
             end
             map_ready <= ($urandom_range(0, 99) < ready_percent);
+            two_on <= (ready_percent < 100) && ($urandom_range(0, 99) < 40);
         end
     end
 
@@ -389,8 +407,8 @@ module span_fill_tb;
                      overflow_count);
             errors++;
         end
-        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles",
-                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles);
+        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles, %0d pops of two",
+                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles, pairs);
         if (errors == 0) begin
             $display("PASS");
         end else begin
