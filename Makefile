@@ -66,7 +66,7 @@ power-up:
 	taskset -c $(POWER_UP_CPUS) tests/power_up/run.sh
 
 # The k-induction proofs that an entry of run_label's previous-row buffer is never loaded while resolved, and that
-# group_fifo keeps its words in order with the count of writes less reads.
+# group_fifo keeps its groups in order, counted through run words, with the groups held equal to writes less reads.
 proof:
 	taskset -c 0 tests/formal/run.sh
 

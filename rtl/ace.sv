@@ -1,7 +1,7 @@
 // Stencil aperture comparison engine, one 4,096-pixel swath.
 module ace #(
     parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
-    parameter int GROUP_DEPTH = 64,      // group FIFO words behind its head
+    parameter int GROUP_DEPTH = 48,      // group FIFO words behind its head
     parameter int QUEUE_DEPTH = 16,      // run queue records, 8 or 16
     parameter bit EXACT_ROOM = 1'b0      // run_cut's room test counts the word's own records
 ) (
@@ -136,7 +136,9 @@ module ace #(
 
     // GROUP FIFO
     logic        group_valid;
+    logic        group_pair;
     logic        group_pop;
+    logic        group_pop_two;
     logic [10:0] group_word;     // lost, sof, row start, lit[7:0]
     logic        group_busy;
 
@@ -364,13 +366,16 @@ module ace #(
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
         .head_valid(group_valid),
+        .head_pair(group_pair),
         .head_pop(group_pop),
+        .head_pop_two(group_pop_two),
         .head_word(group_word),
         .busy(group_busy)
     );
 
     assign busy[3] = fifo_busy | group_busy;
     assign map_pop_two = 1'b0;
+    assign group_pop_two = 1'b0;
 
     run_cut #(
         .QUEUE_DEPTH(QUEUE_DEPTH),

@@ -1,6 +1,6 @@
-// Thresholded pixel groups between the pixel FIFO and run_cut.
+// Thresholded pixel groups between the pixel FIFO and run_cut, with stretches of unlit groups kept as counts.
 module group_fifo #(
-    parameter int GROUP_DEPTH = 64   // stored words behind the head register
+    parameter int GROUP_DEPTH = 48   // stored words behind the head register
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -14,8 +14,10 @@ module group_fifo #(
 
     // HEAD
     output logic        head_valid,
+    output logic        head_pair,       // a run word with two or more groups left
     input  logic        head_pop,
-    output logic [10:0] head_word,   // lost, sof, row start, lit[7:0]
+    input  logic        head_pop_two,    // with head_pop, both groups of a pair
+    output logic [10:0] head_word,       // lost, sof, row start, lit[7:0]
 
     output logic        busy
 );
@@ -39,7 +41,6 @@ module group_fifo #(
     logic [7:0]  word_threshold;
     logic        row_start;
     logic [7:0]  lit;
-    logic [10:0] word;
 
     assign fifo_pop = fifo_valid & ~full;
     assign row_start = fifo_data[64];
@@ -49,8 +50,6 @@ module group_fifo #(
         assign lit[i] = (fifo_data[8 * i +: 8] >= word_threshold);
     end
 
-    assign word = {fifo_data[66:64], lit};
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_threshold <= 8'd0;
@@ -59,16 +58,42 @@ module group_fifo #(
         end
     end
 
+    // WORD
+    // Word: run, lost, sof, row start, then lit[7:0] for a group or n - 1 for a run of n unlit groups. An unlit
+    // group with no flag is a run word of one group as it stands.
+    logic        unlit;
+    logic [11:0] word;
+
+    assign unlit = (lit == 8'd0) & (fifo_data[66:64] == 3'd0);
+    assign word = {unlit, fifo_data[66:64], lit};
+
+    // HEAD STATE
+    logic [11:0] head;
+    logic        head_done;      // the head's last group is taken
+    logic        count_down;
+
+    assign head_done = head_pop & (~head[11] | (head[7:0] == 8'd0) | (head_pop_two & (head[7:0] == 8'd1)));
+    assign count_down = head_pop & ~head_done;
+
+    // TAIL
+    // The last stored word, kept beside the storage so that a merge needs no read of it.
+    logic [INDEX-1:0] tail_index;
+    logic             tail_run;
+    logic [7:0]       tail_count;    // n - 1 of a run word
+
     // WRITE AND READ
     // A word that finds the storage empty and the head free or leaving goes straight to the head, so that run_cut
-    // sees it in the cycle after the pop from the pixel FIFO.
+    // sees it in the cycle after the pop from the pixel FIFO. An unlit group merges into the stored tail only while
+    // that word stays in storage, because a merge into the word that moves to the head at the same edge is lost.
     logic to_head;
+    logic merge;
     logic store;
     logic load;
 
-    assign to_head = fifo_pop & empty & (~head_valid | head_pop);
-    assign store = fifo_pop & ~to_head;
-    assign load = head_pop & ~empty;
+    assign load = head_done & ~empty;
+    assign to_head = fifo_pop & empty & (~head_valid | head_done);
+    assign merge = fifo_pop & unlit & ~empty & tail_run & (tail_count != 8'hff) & ~(load & (count == COUNT'(1)));
+    assign store = fifo_pop & ~to_head & ~merge;
 
     function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
         next_index = (index == INDEX'(GROUP_DEPTH - 1)) ? INDEX'(0) : index + INDEX'(1);
@@ -90,23 +115,36 @@ module group_fifo #(
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (store) begin
+            tail_index <= wr_index;
+            tail_run <= word[11];
+            tail_count <= word[7:0];
+        end else if (merge) begin
+            tail_count <= tail_count + 8'd1;
+        end
+    end
+
     // STORAGE
-    logic [10:0] storage [GROUP_DEPTH];
+    logic [11:0] entry_word;
+    logic [11:0] storage [GROUP_DEPTH];
+
+    assign entry_word = merge ? {4'b1000, tail_count + 8'd1} : word;
 
     for (genvar k = 0; k < GROUP_DEPTH; k++) begin : entry
         logic entry_clk;
 
         clk_gate u_clk_gate (
             .clk(clk),
-            .enable(store && (wr_index == INDEX'(k))),
+            .enable((store && (wr_index == INDEX'(k))) || (merge && (tail_index == INDEX'(k)))),
             .test_mode(test_mode),
             .gclk(entry_clk)
         );
 
-        logic [10:0] stored;
+        logic [11:0] stored;
 
         always_ff @(posedge entry_clk) begin
-            stored <= word;
+            stored <= entry_word;
         end
 
         assign storage[k] = stored;
@@ -119,20 +157,30 @@ module group_fifo #(
         if (!rst_n) begin
             head_valid <= 1'b0;
         end else begin
-            head_valid <= to_head | load | (head_valid & ~head_pop);
+            head_valid <= to_head | load | (head_valid & ~head_done);
         end
     end
 
     clk_gate u_head_gate (
         .clk(clk),
-        .enable(to_head | load),
+        .enable(to_head | load | count_down),
         .test_mode(test_mode),
         .gclk(head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-        head_word <= to_head ? word : storage[rd_index];
+        if (to_head) begin
+            head <= word;
+        end else if (load) begin
+            head <= storage[rd_index];
+        end else begin
+            head[7:0] <= head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
+        end
     end
+
+    // A run word shows as an unlit group with no flag, since its flags are 0.
+    assign head_pair = head_valid & head[11] & (head[7:0] != 8'd0);
+    assign head_word = {head[10:8], head[7:0] & {8{~head[11]}}};
 
     // A stored word always has one in the head ahead of it.
     assign busy = head_valid;

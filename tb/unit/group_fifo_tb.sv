@@ -1,8 +1,8 @@
-// Unit testbench of group_fifo against a queue model of its words.
+// Unit testbench of group_fifo against a group queue and a word model of its storage.
 `timescale 1ns/1ps
 
 module group_fifo_tb #(
-    parameter int GROUP_DEPTH = 64
+    parameter int GROUP_DEPTH = 48
 );
 
     logic        clk = 1'b0;
@@ -12,7 +12,9 @@ module group_fifo_tb #(
     logic        fifo_pop;
     logic [66:0] fifo_data;
     logic        head_valid;
+    logic        head_pair;
     logic        head_pop;
+    logic        head_pop_two;
     logic [10:0] head_word;
     logic        busy;
 
@@ -29,92 +31,181 @@ module group_fifo_tb #(
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_data),
         .head_valid(head_valid),
+        .head_pair(head_pair),
         .head_pop(head_pop),
+        .head_pop_two(head_pop_two),
         .head_word(head_word),
         .busy(busy)
     );
 
     // SOURCE AND SINK
-    // The pixel FIFO stand-in offers the next word of its queue, and the sink pops the head at random.
+    // The pixel FIFO stand-in offers the next word of its queue, and the sink pops the head at random, two groups
+    // at a time while the head holds a pair. A directed step follows a plan of arrivals and pops instead, one
+    // entry a cycle.
     logic [66:0] source [$];
     int          source_gap = 10;   // percent of cycles with the pixel FIFO empty
     int          pop_gap = 10;      // percent of cycles in which a valid head is not popped
+    int          pair_percent = 50; // percent of pops of a pair that take both groups
+    bit          directed = 1'b0;
+    bit          arrive_plan [$];
+    int          pop_plan [$];      // 0 none, 1 one group, 2 both groups of a pair
     bit          source_on;
     bit          sink_on;
+    int          sink_groups;
 
     // Inputs change at the falling edge, so that each rising edge samples settled values.
     always @(negedge clk) begin
-        source_on = ($urandom_range(99) >= source_gap);
-        sink_on = ($urandom_range(99) >= pop_gap);
+        if (directed) begin
+            source_on = (arrive_plan.size() != 0) ? arrive_plan.pop_front() : 1'b0;
+            sink_groups = (pop_plan.size() != 0) ? pop_plan.pop_front() : 0;
+        end else begin
+            source_on = ($urandom_range(99) >= source_gap);
+            sink_on = ($urandom_range(99) >= pop_gap);
+            sink_groups = !sink_on ? 0 : ($urandom_range(99) < pair_percent) ? 2 : 1;
+        end
         fifo_valid = source_on && (source.size() != 0);
         fifo_data = (source.size() != 0) ? source[0] : 67'bx;
-        head_pop = sink_on && head_valid;
+        head_pop = (sink_groups != 0) && head_valid;
+        head_pop_two = head_pop && (sink_groups == 2) && head_pair;
     end
 
-    // MODEL
+    // MODELS
     // A word is thresholded when it leaves the pixel FIFO. A row start uses THRESHOLD and latches it for the
-    // words after it.
-    logic [10:0] expected [$];
+    // words after it. The group queue holds every group as run_cut must see it, and the word model follows the
+    // storage rules: an unlit group with no flag merges into the stored tail when that word is a run word of
+    // fewer than 256 groups and does not move to the head in the same cycle.
+    logic [10:0] groups [$];
+    logic [11:0] model_store [$];
+    logic [11:0] model_head;
+    bit          model_head_valid = 1'b0;
     int          model_threshold = 0;
     int          written = 0;
     int          read = 0;
+    int          pairs = 0;
+    int          merges = 0;
+    int          races = 0;          // merges refused because the tail moved to the head
     int          errors = 0;
 
-    function automatic logic [10:0] model_word(logic [66:0] w);
-        logic [10:0] m;
+    function automatic logic [11:0] model_word(logic [66:0] w);
+        logic [11:0] m;
         int          level;
         if (w[64]) begin
             model_threshold = threshold;
         end
         level = w[64] ? threshold : model_threshold;
-        m = {w[66:64], 8'd0};
+        m = {1'b0, w[66:64], 8'd0};
         for (int i = 0; i < 8; i++) begin
             m[i] = (w[8 * i +: 8] >= 8'(level));
         end
+        m[11] = (m[10:0] == 11'd0);
         return m;
     endfunction
 
+    function automatic int word_groups(logic [11:0] w);
+        return w[11] ? int'(w[7:0]) + 1 : 1;
+    endfunction
+
+    task automatic error(string text);
+        if (errors < 12) begin
+            $display("ERROR %0t: %s", $time, text);
+        end
+        errors++;
+    endtask
+
     always @(posedge clk) begin
         if (rst_n) begin
-            // Room for the head and GROUP_DEPTH stored words, and a pop on every cycle with room.
-            if (fifo_pop !== (fifo_valid && (expected.size() <= GROUP_DEPTH))) begin
-                $display("ERROR %0t: fifo_pop %b with %0d words held, source valid %b", $time, fifo_pop,
-                         expected.size(), fifo_valid);
-                errors++;
+            int          pops;
+            bit          done;
+            bit          load;
+            logic [11:0] incoming;
+
+            // Outputs against the word model
+            if (fifo_pop !== (fifo_valid && (model_store.size() < GROUP_DEPTH))) begin
+                error($sformatf("fifo_pop %b with %0d words stored, source valid %b", fifo_pop, model_store.size(),
+                                fifo_valid));
             end
-            // The head shows the oldest word from the cycle after it was popped from the pixel FIFO.
-            if (head_valid !== (expected.size() != 0) || busy !== head_valid) begin
-                $display("ERROR %0t: head_valid %b busy %b with %0d words held", $time, head_valid, busy,
-                         expected.size());
-                errors++;
+            if (head_valid !== model_head_valid || busy !== head_valid) begin
+                error($sformatf("head_valid %b busy %b, model head %b", head_valid, busy, model_head_valid));
             end
-            if (u_dut.count + head_valid != expected.size()) begin
-                $display("ERROR %0t: count %0d plus head against %0d words", $time, u_dut.count, expected.size());
-                errors++;
+            if (u_dut.count != model_store.size()) begin
+                error($sformatf("count %0d against %0d words", u_dut.count, model_store.size()));
             end
-            if (head_pop) begin
-                logic [10:0] want;
-                want = expected.pop_front();
-                read++;
-                if (head_word !== want) begin
-                    if (errors < 10) begin
-                        $display("ERROR word %0d: got %h expected %h", read, head_word, want);
-                    end
-                    errors++;
+            for (int k = 0; k < model_store.size(); k++) begin
+                if (u_dut.storage[(int'(u_dut.rd_index) + k) % GROUP_DEPTH] !== model_store[k]) begin
+                    error($sformatf("stored word %0d is %h, model %h", k,
+                                    u_dut.storage[(int'(u_dut.rd_index) + k) % GROUP_DEPTH], model_store[k]));
                 end
             end
+            if (model_head_valid) begin
+                if (head_word !== (model_head[11] ? 11'd0 : model_head[10:0])
+                    || head_pair !== (model_head[11] && model_head[7:0] != 8'd0)) begin
+                    error($sformatf("head %h pair %b, model head %h", head_word, head_pair, model_head));
+                end
+            end else if (head_pair !== 1'b0) begin
+                error("head_pair with no head");
+            end
+
+            // Groups in order
+            pops = !head_pop ? 0 : head_pop_two ? 2 : 1;
+            for (int k = 0; k < pops; k++) begin
+                logic [10:0] want;
+                if (groups.size() == 0) begin
+                    error("pop with no group held");
+                    break;
+                end
+                want = groups.pop_front();
+                read++;
+                if (head_word !== want || (head_pop_two && want != 11'd0)) begin
+                    error($sformatf("group %0d: got %h expected %h, pair %b", read, head_word, want, head_pop_two));
+                end
+            end
+            pairs += head_pop_two;
+
+            // Word model step
+            done = head_pop && model_head_valid && (!model_head[11] || word_groups(model_head) <= pops);
+            load = done && (model_store.size() != 0);
+            if (head_pop && !done) begin
+                model_head[7:0] = model_head[7:0] - 8'(pops);
+            end
+            if (done && !load) begin
+                model_head_valid = 1'b0;
+            end
             if (fifo_pop) begin
-                expected.push_back(model_word(source.pop_front()));
+                incoming = model_word(source.pop_front());
+                groups.push_back(incoming[10:0]);
                 written++;
+                if (model_store.size() == 0 && (!model_head_valid || done)) begin
+                    model_head = incoming;
+                    model_head_valid = 1'b1;
+                end else if (incoming[11] && model_store.size() != 0 && model_store[$][11]
+                             && model_store[$][7:0] != 8'hff) begin
+                    if (load && model_store.size() == 1) begin
+                        races++;
+                        model_store.push_back(incoming);
+                    end else begin
+                        merges++;
+                        model_store[$][7:0] = model_store[$][7:0] + 8'd1;
+                    end
+                end else begin
+                    model_store.push_back(incoming);
+                end
+            end
+            if (load) begin
+                model_head = model_store.pop_front();
+                model_head_valid = 1'b1;
             end
         end
     end
 
     // STIMULUS
     int stream_beat = 0;
+    int dark_percent = 50;
 
     function automatic logic [63:0] random_beat();
         logic [63:0] d;
+        if ($urandom_range(99) < dark_percent) begin
+            return 64'd0;
+        end
         for (int i = 0; i < 8; i++) begin
             case ($urandom_range(3))
                 0: d[8 * i +: 8] = 8'($urandom);
@@ -138,14 +229,21 @@ module group_fifo_tb #(
         end
     endtask
 
+    task automatic add_word(bit lost, bit sof, bit start, logic [63:0] d);
+        source.push_back({lost, sof, start, d});
+    endtask
+
     task automatic wait_empty();
         int limit;
         limit = 0;
-        while ((source.size() != 0 || expected.size() != 0) && limit < 100000) begin
+        while ((source.size() != 0 || groups.size() != 0) && limit < 100000) begin
             @(posedge clk);
             limit++;
         end
         repeat (2) @(posedge clk);
+        if (groups.size() != 0 || head_valid) begin
+            error($sformatf("%0d groups not drained", groups.size()));
+        end
     endtask
 
     // Threshold changes at random rising edges, as register writes do.
@@ -153,12 +251,79 @@ module group_fifo_tb #(
 
     always @(posedge clk) begin
         if (threshold_walk && $urandom_range(49) == 0) begin
-            threshold <= 8'($urandom);
+            threshold <= 8'($urandom_range(1, 255));
         end
     end
 
     task automatic check(string phase);
-        $display("%s: %0d words written, %0d read, %0d errors", phase, written, read, errors);
+        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges, %0d merges refused at a load, %0d errors",
+                 phase, written, read, pairs, merges, races, errors);
+    endtask
+
+    task automatic expect_words(string name, int want_count, int want_groups [$]);
+        if (model_store.size() != want_count || u_dut.count != want_count) begin
+            error($sformatf("%s: %0d words stored, model %0d, expected %0d", name, u_dut.count, model_store.size(),
+                            want_count));
+        end
+        foreach (want_groups[k]) begin
+            if (k < model_store.size() && word_groups(model_store[k]) != want_groups[k]) begin
+                error($sformatf("%s: word %0d holds %0d groups, expected %0d", name, k, word_groups(model_store[k]),
+                                want_groups[k]));
+            end
+        end
+    endtask
+
+    // MERGE AGAINST A LOAD
+    // The only stored word is a run word, and unlit groups arrive every period cycles while the head's last
+    // group is taken at the given offset, so that the move of that word into the head meets an arrival at
+    // every alignment. head_kind 0 is a lit group in the head, 1 a run word of one group, 2 and 3 a run word of
+    // three groups taken as two and one or as one and two.
+    task automatic merge_race(int head_kind, int period, int offset);
+        int last_pops [$];
+        directed = 1'b1;
+        arrive_plan.delete();
+        pop_plan.delete();
+        source.delete();
+        case (head_kind)
+            0: begin
+                add_word(1'b0, 1'b0, 1'b0, 64'hff);
+                repeat (2) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+                repeat (3) arrive_plan.push_back(1'b1);
+                repeat (3) pop_plan.push_back(0);
+                last_pops = '{1};
+            end
+            1: begin
+                repeat (3) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+                repeat (3) arrive_plan.push_back(1'b1);
+                repeat (3) pop_plan.push_back(0);
+                last_pops = '{1};
+            end
+            default: begin
+                add_word(1'b0, 1'b0, 1'b0, 64'hff);
+                repeat (3) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+                repeat (4) arrive_plan.push_back(1'b1);
+                repeat (4) pop_plan.push_back(0);
+                pop_plan.push_back(1);
+                arrive_plan.push_back(1'b0);
+                repeat (2) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+                repeat (2) arrive_plan.push_back(1'b1);
+                repeat (2) pop_plan.push_back(0);
+                last_pops = (head_kind == 2) ? '{2, 1} : '{1, 2};
+            end
+        endcase
+        repeat (8) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        for (int c = 0; c < 8 * period + 8; c++) begin
+            arrive_plan.push_back((c % period) == 0 && c < 8 * period);
+            pop_plan.push_back(0);
+        end
+        pop_plan[pop_plan.size() - 8 * period - 8 + offset] = last_pops[$];
+        if (last_pops.size() == 2) begin
+            pop_plan[pop_plan.size() - 8 * period - 8 + offset - 1] = last_pops[0];
+        end
+        while (arrive_plan.size() != 0 || pop_plan.size() != 0) @(posedge clk);
+        directed = 1'b0;
+        pop_gap = 0;
+        wait_empty();
     endtask
 
     initial begin
@@ -179,34 +344,85 @@ module group_fifo_tb #(
         end
         check("fall-through");
 
-        // Order under random gaps on both sides, with the threshold moving.
+        // Order under random gaps on both sides, with the threshold moving and pairs taken at random.
         threshold_walk = 1'b1;
         source_gap = 30;
         pop_gap = 30;
         add_words(3000);
         wait_empty();
+        dark_percent = 90;
+        source_gap = 5;
+        pop_gap = 60;
+        add_words(6000);
+        wait_empty();
+        dark_percent = 50;
         check("random order");
 
         // Full: the sink stops until the FIFO holds the head and GROUP_DEPTH words, and the source waits.
+        threshold_walk = 1'b0;
+        threshold = 8'h80;
         pop_gap = 100;
         source_gap = 0;
-        add_words(GROUP_DEPTH + 20);
+        for (int k = 0; k < GROUP_DEPTH + 20; k++) begin
+            add_word(1'b0, 1'b0, 1'b0, (k % 3 == 0) ? 64'd0 : 64'hff);
+        end
         repeat (GROUP_DEPTH + 20) @(posedge clk);
-        if (expected.size() != GROUP_DEPTH + 1 || !u_dut.full || fifo_pop) begin
-            $display("ERROR full: %0d words held, full %b", expected.size(), u_dut.full);
-            errors++;
+        if (model_store.size() != GROUP_DEPTH || !u_dut.full || fifo_pop) begin
+            error($sformatf("full: %0d words stored, full %b", model_store.size(), u_dut.full));
         end
         pop_gap = 0;
         wait_empty();
         check("full");
 
+        // Count 256: a lit group in the head, then 600 unlit groups make words of 256, 256 and 88 groups. A row
+        // start, a lost mark and a sof that follow a run word each start a word, and so does the unlit group after
+        // them.
+        pop_gap = 100;
+        add_word(1'b0, 1'b0, 1'b0, 64'hff);
+        repeat (600) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b1, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b1, 1'b0, 1'b0, 64'd0);
+        repeat (2) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b1, 1'b1, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        repeat (620) @(posedge clk);
+        if (GROUP_DEPTH >= 9) expect_words("count 256", 9, '{256, 256, 88, 1, 1, 1, 2, 1, 1});
+        if (model_store.size() == 9 && (model_store[3] != 12'h100 || model_store[5] != 12'h400
+                                        || model_store[7] != 12'h300)) begin
+            error($sformatf("flagged words %h %h %h", model_store[3], model_store[5], model_store[7]));
+        end
+        // Countdown by one and two: the sink takes the 256-group words in pairs, then in ones.
+        pop_gap = 0;
+        pair_percent = 100;
+        repeat (140) @(posedge clk);
+        pair_percent = 0;
+        repeat (100) @(posedge clk);
+        pair_percent = 50;
+        wait_empty();
+        check("count 256");
+
+        // Merge against the move of the only stored word into the head.
+        for (int head_kind = 0; head_kind < 4; head_kind++) begin
+            for (int period = 1; period <= 3; period++) begin
+                for (int offset = 0; offset < 6; offset++) begin
+                    merge_race(head_kind, period, offset);
+                end
+            end
+        end
+        check("merge against load");
+        if (races == 0 && GROUP_DEPTH > 1) begin
+            error("no merge met a load");
+        end
+
         // Threshold latch while words are buffered: a row start that enters behind stored words of the row before
         // takes the new threshold, and the words already stored keep the old one.
-        threshold_walk = 1'b0;
         threshold = 8'h40;
         pop_gap = 100;
         stream_beat = 0;
-        add_words(6);
+        for (int k = 0; k < 6; k++) begin
+            add_word(1'b0, 1'b0, k == 0, {8{8'h50}});
+        end
         repeat (10) @(posedge clk);
         threshold = 8'hc0;
         for (int k = 0; k < 6; k++) begin
@@ -224,41 +440,54 @@ module group_fifo_tb #(
         // checks alone.
         if (GROUP_DEPTH >= 19) begin
             logic [7:0] lit [$];
-            for (int k = 0; k < expected.size(); k++) begin
-                lit.push_back(expected[k][7:0]);
+            foreach (groups[k]) begin
+                lit.push_back(groups[k][7:0]);
             end
             // Six words of the first row, six lit at 0x40, the row start unlit at 0xc0, six lit at 0xc0 and the
             // last word unlit against the latched 0xc0 although THRESHOLD is 0x10.
             if (lit.size() != 20 || lit[6] != 8'hff || lit[12] != 8'h00 || lit[13] != 8'hff || lit[19] != 8'h00) begin
-                $display("ERROR threshold latch: %p", lit);
-                errors++;
+                error($sformatf("threshold latch: %p", lit));
             end
         end
         pop_gap = 0;
         wait_empty();
         check("threshold latch");
 
-        // Reset with the FIFO full, and a word offered in the first cycle after the release.
-        for (int trial = 0; trial < 8; trial++) begin
+        // Reset with the FIFO full of words, run words among them, with merges and countdowns in progress, and a
+        // word offered in the first cycle after the release.
+        for (int trial = 0; trial < 16; trial++) begin
             int first_written;
-            pop_gap = 100;
+            dark_percent = (trial % 2 == 0) ? 90 : 30;
+            pop_gap = (trial % 4 < 2) ? 100 : 20;
             source_gap = 0;
-            add_words(GROUP_DEPTH + 8);
-            repeat (GROUP_DEPTH + 4 + trial) @(posedge clk);
-            if (!u_dut.full) begin
-                $display("ERROR reset trial %0d: FIFO not full before the reset", trial);
-                errors++;
+            add_words(GROUP_DEPTH * 8);
+            repeat (2 * GROUP_DEPTH + 8 + trial) @(posedge clk);
+            if (trial % 4 < 2 && (trial % 2 == 1) && !u_dut.full) begin
+                error($sformatf("reset trial %0d: FIFO not full before the reset", trial));
             end
-            #(1 + trial);
+            // A single stored word is full at once and takes no merge.
+            if (trial % 2 == 0 && GROUP_DEPTH > 1) begin
+                bit run_held;
+                run_held = model_head_valid && model_head[11];
+                foreach (model_store[k]) begin
+                    run_held |= model_store[k][11];
+                end
+                if (!run_held) begin
+                    error($sformatf("reset trial %0d: no run word held", trial));
+                end
+            end
+            #(1 + trial % 8);
             rst_n = 1'b0;
             source.delete();
-            expected.delete();
+            groups.delete();
+            model_store.delete();
+            model_head_valid = 1'b0;
             model_threshold = 0;
             first_written = written;
             #1;
-            if (head_valid || busy || u_dut.count != 0) begin
-                $display("ERROR reset: head_valid %b busy %b count %0d", head_valid, busy, u_dut.count);
-                errors++;
+            if (head_valid || head_pair || busy || u_dut.count != 0) begin
+                error($sformatf("reset: head_valid %b head_pair %b busy %b count %0d", head_valid, head_pair, busy,
+                                u_dut.count));
             end
             pop_gap = 0;
             stream_beat = 0;
@@ -269,24 +498,36 @@ module group_fifo_tb #(
             @(posedge clk);
             #1;
             if (!head_valid || written != first_written + 1) begin
-                $display("ERROR first cycle after the reset: head_valid %b", head_valid);
-                errors++;
+                error($sformatf("first cycle after the reset: head_valid %b", head_valid));
             end
             wait_empty();
         end
-        check("reset full");
+        dark_percent = 50;
+        check("reset");
 
-        // Sustained rate: one word a cycle through the FIFO.
+        // Sustained rate: one lit group a cycle through the FIFO, and unlit groups taken two a cycle.
         source_gap = 0;
         pop_gap = 0;
+        pair_percent = 0;
         begin
             int start_read;
             start_read = read;
-            add_words(1000);
+            for (int k = 0; k < 1000; k++) begin
+                add_word(1'b0, 1'b0, 1'b0, 64'hff);
+            end
             repeat (1002) @(posedge clk);
             if (read - start_read != 1000) begin
-                $display("ERROR rate: %0d words in 1002 cycles", read - start_read);
-                errors++;
+                error($sformatf("rate: %0d groups in 1002 cycles", read - start_read));
+            end
+            wait_empty();
+            pair_percent = 100;
+            start_read = read;
+            for (int k = 0; k < 1000; k++) begin
+                add_word(1'b0, 1'b0, 1'b0, 64'd0);
+            end
+            repeat (1002) @(posedge clk);
+            if (read - start_read != 1000 || groups.size() != 0) begin
+                error($sformatf("rate of pairs: %0d groups in 1002 cycles", read - start_read));
             end
         end
         wait_empty();

@@ -3,7 +3,7 @@
 
 module pix_fifo_tb #(
     parameter int PIX_DEPTH = 16,
-    parameter int GROUP_DEPTH = 64
+    parameter int GROUP_DEPTH = 48
 );
 
     logic        clk_pix = 1'b0;
@@ -26,7 +26,9 @@ module pix_fifo_tb #(
     logic [66:0] fifo_pop_data;
     logic        fifo_busy;
     logic        group_valid;
+    logic        group_pair;
     logic        group_pop;
+    logic        group_pop_two = 1'b0;
     logic [10:0] group_word;
     logic        group_busy;
     logic        map_on = 1'b1;
@@ -139,7 +141,9 @@ module pix_fifo_tb #(
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
         .head_valid(group_valid),
+        .head_pair(group_pair),
         .head_pop(group_pop),
+        .head_pop_two(group_pop_two),
         .head_word(group_word),
         .busy(group_busy)
     );
@@ -298,7 +302,7 @@ module pix_fifo_tb #(
     end
 
     // STIMULUS
-    task automatic send_row(bit sof, int beats, int gap_percent);
+    task automatic send_row(bit sof, int beats, int gap_percent, bit lit = 1'b0);
         for (int b = 0; b < beats; b++) begin
             @(posedge clk_pix);
             while ($urandom_range(99) < gap_percent) begin
@@ -309,7 +313,7 @@ module pix_fifo_tb #(
             pix_sof <= sof && (b == 0);
             pix_sol <= (b == 0);
             // Mostly dark with lit spans, so that the runs stay well below one per cycle.
-            pix_data <= ($urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
+            pix_data <= (lit || $urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
             pix_last <= (b == beats - 1);
             pix_first <= (b == 0);
         end
@@ -352,9 +356,10 @@ module pix_fifo_tb #(
             errors++;
         end
 
-        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped.
+        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped. The beats are lit, because
+        // unlit ones would merge into run words.
         map_on = 1'b0;
-        send_row(1'b0, PIX_DEPTH + GROUP_DEPTH + 24, 0);
+        send_row(1'b0, PIX_DEPTH + GROUP_DEPTH + 24, 0, 1'b1);
         map_on = 1'b1;
         send_row(1'b0, 512, 0);
         settle();

@@ -1,8 +1,9 @@
-// Word order and occupancy of group_fifo, bound into it, with a clocked top for its gated storage.
+// Group order and occupancy of group_fifo, bound into it, with a clocked top for its gated storage.
 module group_fifo_props #(
     parameter int GROUP_DEPTH = 5,
     localparam int INDEX = (GROUP_DEPTH > 1) ? $clog2(GROUP_DEPTH) : 1,
-    localparam int COUNT = $clog2(GROUP_DEPTH + 1)
+    localparam int COUNT = $clog2(GROUP_DEPTH + 1),
+    localparam int HELD = COUNT + 9           // groups held, up to 256 in each word and the head
 ) (
     input logic             clk,
     input logic             rst_n,
@@ -10,14 +11,20 @@ module group_fifo_props #(
     input logic             full,
     input logic             empty,
     input logic             load,
-    input logic [10:0]      word,
+    input logic [11:0]      word,
     input logic             head_valid,
+    input logic             head_pair,
     input logic             head_pop,
+    input logic             head_pop_two,
     input logic [10:0]      head_word,
+    input logic [11:0]      head,
     input logic [COUNT-1:0] count,
     input logic [INDEX-1:0] wr_index,
     input logic [INDEX-1:0] rd_index,
-    input logic [10:0]      storage [GROUP_DEPTH]
+    input logic [INDEX-1:0] tail_index,
+    input logic             tail_run,
+    input logic [7:0]       tail_count,
+    input logic [11:0]      storage [GROUP_DEPTH]
 );
 
     // START IN RESET
@@ -39,29 +46,58 @@ module group_fifo_props #(
         end
     end
 
-    // run_cut pops only a valid head.
+    // run_cut pops only a valid head, and two groups only from a pair.
     always @(*) begin
         assume (!head_pop || head_valid);
+        assume (!head_pop_two || (head_pop && head_pair));
     end
 
-    // WRITES MINUS READS
-    logic [COUNT:0] held;
+    // GROUPS IN A WORD
+    function automatic logic [HELD-1:0] groups(input logic [11:0] w);
+        return w[11] ? HELD'(w[7:0]) + HELD'(1) : HELD'(1);
+    endfunction
+
+    // Slot of the word offset places behind the oldest, for offsets below twice the depth.
+    function automatic logic [INDEX:0] slot(input int offset);
+        logic [INDEX+1:0] sum;
+        sum = (INDEX + 2)'(rd_index) + (INDEX + 2)'(offset);
+        return (INDEX + 1)'((sum >= (INDEX + 2)'(GROUP_DEPTH)) ? sum - (INDEX + 2)'(GROUP_DEPTH) : sum);
+    endfunction
+
+    logic [HELD-1:0] pops;
+    logic [HELD-1:0] head_groups;
+    logic [11:0]     ordered [GROUP_DEPTH];        // stored words, oldest first
+    logic [HELD-1:0] prefix [GROUP_DEPTH + 1];   // groups in the stored words ahead of each word
+
+    assign pops = !head_pop ? HELD'(0) : (head_pop_two ? HELD'(2) : HELD'(1));
+    assign head_groups = head_valid ? groups(head) : HELD'(0);
+
+    always @(*) begin
+        prefix[0] = '0;
+        for (int i = 0; i < GROUP_DEPTH; i++) begin
+            ordered[i] = storage[slot(i)];
+            prefix[i + 1] = prefix[i] + ((i < int'(count)) ? groups(ordered[i]) : HELD'(0));
+        end
+    end
+
+    // WRITES MINUS READS, IN GROUPS
+    logic [HELD-1:0] held;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held <= '0;
         end else begin
-            held <= held + {{COUNT{1'b0}}, fifo_pop} - {{COUNT{1'b0}}, head_pop};
+            held <= held + HELD'(fifo_pop) - pops;
         end
     end
 
-    // TRACKED WORD
-    // One write chosen freely is followed to its read, counting the words ahead of it.
+    // TRACKED GROUP
+    // One group written at a moment chosen freely is followed to its read, counting the groups ahead of it.
     (* anyseq *) logic mark;
-    logic           tracking;
-    logic           tracked_out;
-    logic [10:0]    tracked;
-    logic [COUNT:0] ahead;
+    logic            tracking;
+    logic            tracked_out;
+    logic [11:0]     tracked;
+    logic [HELD-1:0] ahead;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -70,22 +106,18 @@ module group_fifo_props #(
             tracked <= '0;
             ahead <= '0;
         end else if (tracking) begin
-            if (head_pop && ahead == '0) begin
+            if (ahead < pops) begin
                 tracking <= 1'b0;
                 tracked_out <= 1'b1;
-            end else if (head_pop) begin
-                ahead <= ahead - (COUNT + 1)'(1);
+            end else begin
+                ahead <= ahead - pops;
             end
         end else if (!tracked_out && mark && fifo_pop) begin
             tracking <= 1'b1;
             tracked <= word;
-            ahead <= held - (COUNT + 1)'(head_pop);
+            ahead <= held - pops;
         end
     end
-
-    function automatic int slot(input int offset);
-        return (int'(rd_index) + offset) % GROUP_DEPTH;
-    endfunction
 
     always @(*) begin
         if (started && rst_n) begin
@@ -97,23 +129,53 @@ module group_fifo_props #(
             assert (!load || !empty);
             assert (head_valid || empty);
 
-            // COUNT EQUALS WRITES MINUS READS
-            assert (held == (COUNT + 1)'(count) + (COUNT + 1)'(head_valid));
+            // GROUPS HELD EQUAL WRITES MINUS READS
+            assert (held == head_groups + prefix[GROUP_DEPTH]);
 
             // ORDER
-            if (tracking && head_pop && ahead == '0) begin
-                assert (head_word == tracked);
+            // The tracked group is shown as it was written, or as an unlit group with no flag from a run word,
+            // and the second group of a pair is always such a group.
+            if (tracking && ahead == '0 && head_pop) begin
+                assert (head_word == (tracked[11] ? 11'd0 : tracked[10:0]));
+            end
+            if (tracking && ahead == HELD'(1) && head_pop_two) begin
+                assert (tracked[11]);
             end
 
             // HELPER INVARIANTS
             assert (int'(rd_index) < GROUP_DEPTH);
-            assert (int'(wr_index) == slot(int'(count)));
+            assert ((INDEX + 1)'(wr_index) == slot(int'(count)));
+            if (head_valid && head[11]) begin
+                assert (head[10:8] == 3'd0);
+            end
+            for (int i = 0; i < GROUP_DEPTH; i++) begin
+                if (i < int'(count) && ordered[i][11]) begin
+                    assert (ordered[i][10:8] == 3'd0);
+                end
+            end
+            if (!empty) begin
+                assert ((INDEX + 1)'(tail_index) == slot(int'(count) - 1));
+                assert (tail_run == storage[tail_index][11]);
+                assert (tail_count == storage[tail_index][7:0]);
+            end
             if (tracking) begin
                 assert (ahead < held);
-                if (ahead == '0) begin
-                    assert (head_word == tracked);
-                end else begin
-                    assert (storage[slot(int'(ahead) - 1)] == tracked);
+                assert (tracked[11] == (tracked[10:0] == 11'd0));
+                if (ahead < head_groups) begin
+                    if (tracked[11]) begin
+                        assert (head[11]);
+                    end else begin
+                        assert (head == tracked && ahead == '0);
+                    end
+                end
+                for (int i = 0; i < GROUP_DEPTH; i++) begin
+                    if (i < int'(count) && ahead >= head_groups + prefix[i] && ahead < head_groups + prefix[i + 1]) begin
+                        if (tracked[11]) begin
+                            assert (ordered[i][11]);
+                        end else begin
+                            assert (ordered[i] == tracked && ahead == head_groups + prefix[i]);
+                        end
+                    end
                 end
             end
         end
@@ -131,7 +193,8 @@ module group_fifo_formal #(
     input logic [7:0]  threshold,
     input logic        fifo_valid,
     input logic [66:0] fifo_data,
-    input logic        head_pop
+    input logic        head_pop,
+    input logic        head_pop_two
 );
 
     (* gclk *) logic step;
@@ -152,7 +215,9 @@ module group_fifo_formal #(
         .fifo_pop(),
         .fifo_data(fifo_data),
         .head_valid(),
+        .head_pair(),
         .head_pop(head_pop),
+        .head_pop_two(head_pop_two),
         .head_word(),
         .busy()
     );

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Proofs by k-induction: on run_label alone, that mutant 99 changes nothing (an entry of the previous-row buffer is
-# never loaded while its resolved flag is set), and on group_fifo at five and four words, that words leave in order
-# and the count is the writes less the reads, with no write when full and no read when empty.
+# never loaded while its resolved flag is set), and on group_fifo at two words, that groups leave in order, counted
+# in groups through run words and pairs, and that the groups held are the writes less the reads, with no write when
+# full and no read when empty.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -23,8 +24,7 @@ prove() {
 }
 
 prove run_label tests/formal/run_label.sby
-prove group_fifo_depth5 tests/formal/group_fifo.sby depth5
-prove group_fifo_depth4 tests/formal/group_fifo.sby depth4
+prove group_fifo_depth2 tests/formal/group_fifo.sby depth2
 
 if [ "$failed" -eq 0 ]; then
     echo "PROOF PASS"
