@@ -2,8 +2,9 @@
 module ace #(
     parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
     parameter int GROUP_DEPTH = 48,      // group FIFO words behind its head
-    parameter int QUEUE_DEPTH = 16,      // run queue records, 8 or 16
-    parameter bit EXACT_ROOM = 1'b0      // run_cut's room test counts the word's own records
+    parameter int QUEUE_DEPTH = 8,       // run queue records, 8 or 16
+    parameter bit EXACT_ROOM = 1'b1,     // run_cut's room test counts the word's own records
+    parameter bit PAIR_TAKE = 1'b1       // run_cut takes two unlit groups of a run word in one cycle
 ) (
     // CORE CLOCK AND TEST
     input  logic        clk_core,
@@ -374,12 +375,11 @@ module ace #(
     );
 
     assign busy[3] = fifo_busy | group_busy;
-    assign map_pop_two = 1'b0;
-    assign group_pop_two = 1'b0;
 
     run_cut #(
         .QUEUE_DEPTH(QUEUE_DEPTH),
-        .EXACT_ROOM(EXACT_ROOM)
+        .EXACT_ROOM(EXACT_ROOM),
+        .PAIR_TAKE(PAIR_TAKE)
     ) u_run_cut (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
@@ -387,10 +387,14 @@ module ace #(
         .reload(reload),
         .band_active(band_active),
         .group_valid(group_valid),
+        .group_pair(group_pair),
         .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
         .group_word(group_word),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),

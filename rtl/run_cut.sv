@@ -1,7 +1,8 @@
 // Cuts each row of lit pixel groups into runs against the expected map.
 module run_cut #(
-    parameter int QUEUE_DEPTH = 16,      // run records, a power of two in four banks
-    parameter bit EXACT_ROOM = 1'b0      // the room test counts the word's own records instead of four
+    parameter int QUEUE_DEPTH = 8,       // run records, a power of two in four banks
+    parameter bit EXACT_ROOM = 1'b1,     // the room test counts the word's own records instead of four
+    parameter bit PAIR_TAKE = 1'b1       // two unlit groups of a run word taken in one cycle
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -11,12 +12,16 @@ module run_cut #(
 
     // GROUP FIFO HEAD
     input  logic        group_valid,
+    input  logic        group_pair,      // the head holds two or more unlit groups of one run word
     output logic        group_pop,
+    output logic        group_pop_two,
     input  logic [10:0] group_word,      // lost, sof, row start, lit[7:0]
 
     // EXPECTED MAP
     input  logic        map_valid,
+    input  logic        map_two,         // the map FIFO holds two or more words
     output logic        map_ready,
+    output logic        map_pop_two,
     input  logic [71:0] map_data,
 
     // RUNS
@@ -98,12 +103,15 @@ module run_cut #(
 
     logic pad;
     logic beat_in;
+    logic pair_in;
     logic start_in;
     logic group_take;
+    logic pair_take;
     logic start_take;
     logic pad_take;
     logic drop;
     logic last_beat;
+    logic row_end;       // the take holds beat 511, alone or as the second of a pair
 
     assign last_beat = (beat == 9'd511);
 
@@ -112,16 +120,25 @@ module run_cut #(
     assign beat_in = row_active & word_valid & ~word_start;
     assign start_in = ~row_active & word_valid & word_start & (~reload | (word_sof & band_active));
 
+    // PAIR TAKE
+    // Two unlit groups of a run word go as one unlit group numbered as the second. A pair needs no map data, since
+    // no pixel of it is lit, but both map words are popped.
+    assign pair_in = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
+    assign row_end = last_beat | (pair_in & (beat == 9'd510));
+
     assign map_ready = (pad | beat_in | start_in) & room;
     assign group_take = map_ready & map_valid;
+    assign pair_take = pair_in & group_take;
     assign start_take = start_in & group_take;
     assign pad_take = pad & group_take;
+    assign map_pop_two = pair_take;
+    assign group_pop_two = pair_take;
 
     assign err_late_band = ~row_active & word_valid & word_start & ~reload & ~map_valid & ~band_active;
     assign drop = ~row_active & word_valid & (reload ? ~(word_sof & band_active) : ~word_start);
     assign word_done = (group_take & ~pad) | err_late_band | drop;
 
-    assign row_done = group_take & last_beat;
+    assign row_done = group_take & row_end;
     assign reload_clear = start_take & reload;
     assign err_row_length = (pad_take & last_beat) | (drop & ~reload & ~extra_seen);
     assign err_fifo_overflow = word_done & word_lost;
@@ -134,7 +151,7 @@ module run_cut #(
             extra_seen <= 1'b0;
         end else begin
             if (group_take) begin
-                beat <= beat + 9'd1;
+                beat <= beat + {7'd0, pair_take, ~pair_take};
             end
             if (start_take) begin
                 row_active <= 1'b1;
@@ -186,8 +203,8 @@ module run_cut #(
     always_ff @(posedge take_clk) begin
         take_lit <= new_lit;
         take_map <= map_data;
-        take_group <= beat;
-        take_last <= last_beat;
+        take_group <= beat + {8'd0, pair_in};
+        take_last <= row_end;
         take_sof <= row_active ? row_sof : word_sof;
     end
 
@@ -519,7 +536,7 @@ module run_cut #(
     if (EXACT_ROOM) begin : exact_room
         logic [2:0] word_writes;
 
-        assign word_writes = group_writes(new_lit, last_beat);
+        assign word_writes = group_writes(new_lit, row_end);
         assign room = ({1'b0, reserved} + (RESERVED + 1)'(word_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
     end else begin : four_room
         assign room = (reserved <= RESERVED'(QUEUE_DEPTH - 4));

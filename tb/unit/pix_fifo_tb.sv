@@ -28,7 +28,7 @@ module pix_fifo_tb #(
     logic        group_valid;
     logic        group_pair;
     logic        group_pop;
-    logic        group_pop_two = 1'b0;
+    logic        group_pop_two;
     logic [10:0] group_word;
     logic        group_busy;
     logic        map_on = 1'b1;
@@ -155,10 +155,14 @@ module pix_fifo_tb #(
         .reload(reload),
         .band_active(1'b1),
         .group_valid(group_valid),
+        .group_pair(group_pair),
         .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
         .group_word(group_word),
         .map_valid(map_on),
+        .map_two(map_on),
         .map_ready(map_ready),
+        .map_pop_two(),
         .map_data(72'd0),
         .run_valid(run_valid),
         .run_ready(1'b1),

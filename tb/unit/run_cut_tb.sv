@@ -2,8 +2,9 @@
 `timescale 1ns/1ps
 
 module run_cut_tb #(
-    parameter int QUEUE_DEPTH = 16,
-    parameter bit EXACT_ROOM = 1'b0
+    parameter int QUEUE_DEPTH = 8,
+    parameter bit EXACT_ROOM = 1'b1,
+    parameter bit PAIR_TAKE = 1'b1
 );
 
     logic        clk = 1'b0;
@@ -11,10 +12,14 @@ module run_cut_tb #(
     logic        reload;
     logic        band_active = 1'b0;
     logic        group_valid;
+    logic        group_pair;
     logic        group_pop;
+    logic        group_pop_two;
     logic [10:0] group_word;
     logic        map_valid;
+    logic        map_two;
     logic        map_ready;
+    logic        map_pop_two;
     logic [71:0] map_data;
     logic        run_valid;
     logic        run_ready;
@@ -41,7 +46,8 @@ module run_cut_tb #(
 
     run_cut #(
         .QUEUE_DEPTH(QUEUE_DEPTH),
-        .EXACT_ROOM(EXACT_ROOM)
+        .EXACT_ROOM(EXACT_ROOM),
+        .PAIR_TAKE(PAIR_TAKE)
     ) u_dut (
         .clk(clk),
         .rst_n(rst_n),
@@ -49,10 +55,14 @@ module run_cut_tb #(
         .reload(reload),
         .band_active(band_active),
         .group_valid(group_valid),
+        .group_pair(group_pair),
         .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
         .group_word(group_word),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),
@@ -100,28 +110,54 @@ module run_cut_tb #(
     int          fifo_gap = 10;       // percent of cycles with the FIFO empty
     int          map_gap = 10;
     int          ready_gap = 10;
+    int          pair_gap = 30;       // percent of cycles in which two unlit groups ahead are not shown as a pair
+    int          map_ahead = 0;       // map words shown beyond the one being read, or 0 for all
 
     logic fifo_on;
     logic map_on;
+    logic pair_on;
+    int   map_shown;
 
     // Sources are sampled at the falling edge, because a continuous assignment does not follow
-    // a queue that grows.
+    // a queue that grows. Two unlit groups with no flag ahead stand for a run word of two or more groups, which
+    // the group FIFO shows as a pair.
     always @(negedge clk) begin
+        map_shown = (map_ahead == 0) ? maps.size() : ((map_index + map_ahead < maps.size()) ? map_index + map_ahead
+                                                                                            : maps.size());
         group_valid = (word_index < words.size()) && fifo_on;
         group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
-        map_valid = (map_index < maps.size()) && map_on;
+        group_pair = group_valid && pair_on && (word_index + 1 < words.size()) && (words[word_index] == 11'd0)
+                     && (words[word_index + 1] == 11'd0);
+        map_valid = (map_index < map_shown) && map_on;
+        map_two = (map_index + 1 < map_shown) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
     end
+
+    int pairs = 0;
+    int pairs_at_row_end = 0;    // pairs of beats 510 and 511
+    int group_errors = 0;
 
     always_ff @(posedge clk) begin
         fifo_on <= ($urandom_range(99) >= fifo_gap);
         map_on <= ($urandom_range(99) >= map_gap);
+        pair_on <= ($urandom_range(99) >= pair_gap);
         run_ready <= ($urandom_range(99) >= ready_gap);
         if (group_pop) begin
-            word_index <= word_index + 1;
+            word_index <= word_index + (group_pop_two ? 2 : 1);
         end
         if (map_valid && map_ready) begin
-            map_index <= map_index + 1;
+            map_index <= map_index + (map_pop_two ? 2 : 1);
+        end
+        if (group_pop_two) begin
+            pairs <= pairs + 1;
+            pairs_at_row_end <= pairs_at_row_end + (u_dut.beat == 9'd510);
+        end
+        // A pair takes two groups of one run word and two map words, and only when both are there.
+        if ((group_pop_two && !(group_pop && group_pair)) || (map_pop_two && !(map_ready && map_two))
+            || (group_pop_two !== map_pop_two) || (!PAIR_TAKE && group_pop_two)) begin
+            $display("ERROR %0t: pair pop %b with pair %b, map pop two %b with two words %b", $time, group_pop_two,
+                     group_pair, map_pop_two, map_two);
+            group_errors <= group_errors + 1;
         end
     end
 
@@ -138,6 +174,7 @@ module run_cut_tb #(
         logic [8:0]  ap1;
         logic [8:0]  ap2;
         logic        third;
+        logic        unlit_end;   // the row's last group is unlit, and the entry names it as run_start and run_end
     } entry_t;
 
     entry_t expected [$];
@@ -204,6 +241,10 @@ module run_cut_tb #(
             entry_t e;
             e = '0;
             e.eol = 1;
+            e.unlit_end = 1;
+            for (int i = 4088; i < 4096; i++) begin
+                e.unlit_end &= !m_lit[i];
+            end
             e.sof = m_sof;
             e.y = m_y;
             expected.push_back(e);
@@ -253,6 +294,28 @@ module run_cut_tb #(
         endcase
     endfunction
 
+    // Runs that end on pixel 7 of a group followed by unlit groups: a lone pixel 7, a whole group, a run from the
+    // group before, and pixels 0 and 7 of one group.
+    function automatic bit seven_pattern(int g, int i);
+        case (g % 12)
+            0: return i == 7;
+            3: return 1;
+            6: return i >= 6;
+            7: return 1;
+            10: return (i == 0) || (i == 7);
+            default: return 0;
+        endcase
+    endfunction
+
+    // Records for the queue and the three output stages exactly, then unlit groups from group 4 or 6, which are
+    // taken as pairs up to beats 510 and 511.
+    function automatic bit full_pattern(int g, int i);
+        if (g >= 1 && g <= QUEUE_DEPTH / 4) begin
+            return (i % 2) == 0;
+        end
+        return (g == QUEUE_DEPTH / 4 + 1) && (i < 6) && ((i % 2) == 0);
+    endfunction
+
     function automatic logic [63:0] make_beat(int kind, int g);
         logic [63:0] d;
         for (int i = 0; i < 8; i++) begin
@@ -264,6 +327,8 @@ module run_cut_tb #(
                 4: d[8 * i +: 8] = 8'hff;
                 6: d[8 * i +: 8] = queue_pattern(g, i) ? 8'hff : 8'h00;
                 7: d[8 * i +: 8] = ((g < QUEUE_DEPTH / 4) && ((i % 2) == 0)) ? 8'hff : 8'h00;
+                8: d[8 * i +: 8] = seven_pattern(g, i) ? 8'hff : 8'h00;
+                9: d[8 * i +: 8] = full_pattern(g, i) ? 8'hff : 8'h00;
                 default: d[8 * i +: 8] = 8'h00;
             endcase
         end
@@ -421,6 +486,7 @@ module run_cut_tb #(
                 e = expected.pop_front();
                 entries++;
                 if (run_eol != e.eol || run_frame_start != e.sof || run_y != 16'(e.y)
+                    || (e.unlit_end && (run_start != 12'd4088 || run_end != 12'd4088))
                     || (!e.eol && (run_start != 12'(e.first) || run_end != 12'(e.last)
                         || run_xsum != 24'(e.xsum) || run_ysum != 28'(e.ysum)
                         || run_overlap != 13'(e.overlap) || run_ap1 != 9'(e.ap1)
@@ -466,8 +532,9 @@ module run_cut_tb #(
     endtask
 
     // ROW TIMING
-    // With the FIFO and map always ready and the run output free, one row takes 512 cycles.
-    task automatic measure_rate();
+    // With the FIFO and map always ready and the run output free, one row takes 512 cycles one group at a time.
+    // A dark row takes its row start alone, 255 pairs and beat 511 alone.
+    task automatic measure_rate(int kind, int want);
         int start_cycle;
         int cycles;
         int first_done;
@@ -475,15 +542,15 @@ module run_cut_tb #(
         map_gap = 0;
         ready_gap = 0;
         for (int r = 0; r < 10; r++) begin
-            add_row(512, 3, r == 0, 1'b1);
+            add_row(512, kind, r == 0, 1'b1);
         end
         first_done = got_row_done;
         while (got_row_done < first_done + 2) @(posedge clk);
         start_cycle = $time;
         while (got_row_done < first_done + 10) @(posedge clk);
         cycles = ($time - start_cycle) / 8 / 8;
-        $display("rate: %0d cycles per row over 8 rows", cycles);
-        if (cycles != 512) begin
+        $display("rate: %0d cycles per row over 8 rows of kind %0d", cycles, kind);
+        if (cycles != want) begin
             $display("ERROR row rate %0d", cycles);
             errors++;
         end
@@ -571,27 +638,125 @@ module run_cut_tb #(
         check_counts("queue bound");
 
         // Groups of four runs fill the output stages and the queue beyond the four-record room, and unlit groups
-        // follow. The room test on the word's own records takes every one of them up to the row end, which
-        // needs a record.
+        // follow, in pairs where the pair take is on. The room test on the word's own records takes every one of
+        // them up to the row end, which needs a record.
         begin
             int first;
+            int first_pairs;
             first = stream_index;
+            first_pairs = pairs;
             ready_gap = 100;
+            pair_gap = 0;
             add_row(512, 7, 1'b0, 1'b1);
             repeat (700) @(posedge clk);
-            $display("stalled output: %0d of 512 groups taken", word_index - first);
+            $display("stalled output: %0d of 512 groups taken, %0d pairs", word_index - first, pairs - first_pairs);
             if (EXACT_ROOM ? (word_index - first != 512) : (word_index - first > 16)) begin
                 $display("ERROR %0d groups taken with the output stalled", word_index - first);
                 errors++;
             end
+            if (EXACT_ROOM && PAIR_TAKE && pairs - first_pairs < 200) begin
+                $display("ERROR %0d pairs taken with the output stalled", pairs - first_pairs);
+                errors++;
+            end
             ready_gap = 10;
+            pair_gap = 30;
             drain();
             check_counts("stalled output");
         end
 
-        measure_rate();
+        // Queue full with unlit pairs behind it. Every pair is taken, since it writes no record, up to the pair of
+        // beats 510 and 511, whose end-of-row entry waits for room.
+        begin
+            int first;
+            int first_pairs;
+            int want;
+            first = stream_index;
+            first_pairs = pairs;
+            ready_gap = 100;
+            pair_gap = 0;
+            add_row(512, 9, 1'b0, 1'b1);
+            repeat (700) @(posedge clk);
+            $display("queue full: %0d of 512 groups taken, %0d pairs, queue %0d", word_index - first,
+                     pairs - first_pairs, u_dut.queue_count);
+            want = PAIR_TAKE ? 510 : 511;
+            if (EXACT_ROOM && (word_index - first != want || u_dut.queue_count != QUEUE_DEPTH)) begin
+                $display("ERROR %0d groups taken with the queue full, %0d expected", word_index - first, want);
+                errors++;
+            end
+            ready_gap = 10;
+            pair_gap = 30;
+            drain();
+            check_counts("queue full");
+        end
+
+        // Long dark rows, whose beats past the 512th are dropped one at a time, and a row after them.
+        pair_gap = 0;
+        add_row(520, 5, 1'b0, 1'b1);
+        add_row(513, 5, 1'b0, 1'b1);
+        add_row(512, 0, 1'b0, 1'b1);
+        drain();
+        pair_gap = 30;
+        check_counts("long dark rows");
+
+        // Pairs behind runs that end on pixel 7, which close at the pair's take.
+        begin
+            int first_pairs;
+            first_pairs = pairs;
+            pair_gap = 0;
+            for (int r = 0; r < 4; r++) begin
+                add_row(512, 8, 1'b0, 1'b1);
+            end
+            drain();
+            pair_gap = 30;
+            check_counts("pairs after pixel 7");
+            if (PAIR_TAKE && pairs - first_pairs < 4 * 120) begin
+                $display("ERROR %0d pairs after pixel 7", pairs - first_pairs);
+                errors++;
+            end
+        end
+
+        // The map FIFO shows exactly one word, so no pair is taken, then exactly two.
+        begin
+            int first_pairs;
+            first_pairs = pairs;
+            pair_gap = 0;
+            map_gap = 0;
+            map_ahead = 1;
+            add_row(512, 5, 1'b0, 1'b1);
+            add_row(512, 8, 1'b0, 1'b1);
+            drain();
+            check_counts("one map word");
+            if (pairs != first_pairs) begin
+                $display("ERROR %0d pairs with one map word", pairs - first_pairs);
+                errors++;
+            end
+            map_ahead = 2;
+            add_row(512, 5, 1'b0, 1'b1);
+            add_row(512, 8, 1'b0, 1'b1);
+            drain();
+            check_counts("two map words");
+            if (PAIR_TAKE && pairs == first_pairs) begin
+                $display("ERROR no pair with two map words");
+                errors++;
+            end
+            map_ahead = 0;
+            map_gap = 10;
+            pair_gap = 30;
+        end
+
+        pair_gap = 100;
+        measure_rate(3, 512);
+        pair_gap = 0;
+        measure_rate(5, PAIR_TAKE ? 257 : 512);
+        pair_gap = 30;
         check_counts("rate");
-        $display("largest queue fill %0d, %0d open records", max_queue, open_records);
+        $display("largest queue fill %0d, %0d open records, %0d pairs, %0d pairs of beats 510 and 511", max_queue,
+                 open_records, pairs, pairs_at_row_end);
+        if (PAIR_TAKE && pairs_at_row_end == 0) begin
+            $display("ERROR no pair of beats 510 and 511");
+            errors++;
+        end
+        errors += group_errors;
         if (errors == 0) begin
             $display("PASS run_cut_tb");
         end else begin
