@@ -1,5 +1,11 @@
 // Stencil aperture comparison engine, one 4,096-pixel swath.
-module ace (
+module ace #(
+    parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
+    parameter int GROUP_DEPTH = 48,      // group FIFO words behind its head
+    parameter int QUEUE_DEPTH = 8,       // run queue records, 8 or 16
+    parameter bit EXACT_ROOM = 1'b1,     // run_cut's room test counts the word's own records
+    parameter bit PAIR_TAKE = 1'b1       // run_cut takes two unlit groups of a run word in one cycle
+) (
     // CORE CLOCK AND TEST
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -115,7 +121,9 @@ module ace (
 
     // EXPECTED MAP
     logic        map_valid;
+    logic        map_two;
     logic        map_ready;
+    logic        map_pop_two;
     logic [71:0] map_data;     // aperture number of pixel i in [9i+8:9i]
 
     // PIXEL FIFO
@@ -125,6 +133,15 @@ module ace (
     logic        fifo_valid;
     logic        fifo_pop;
     logic [66:0] fifo_pop_data;
+    logic        fifo_busy;
+
+    // GROUP FIFO
+    logic        group_valid;
+    logic        group_pair;
+    logic        group_pop;
+    logic        group_pop_two;
+    logic [10:0] group_word;     // lost, sof, row start, lit[7:0]
+    logic        group_busy;
 
     // RUNS
     logic        run_valid;
@@ -301,7 +318,9 @@ module ace (
         .fill_parity(fill_parity),
         .fill_row_done(fill_row_done),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .err_late_crossing(err_late_crossing),
         .busy(busy[2])
@@ -320,7 +339,9 @@ module ace (
         .fifo_full(fifo_full)
     );
 
-    pix_fifo u_pix_fifo (
+    pix_fifo #(
+        .DEPTH(PIX_DEPTH)
+    ) u_pix_fifo (
         .wr_clk(clk_pix),
         .wr_rst_n(rst_path_pix_n),
         .push(fifo_push),
@@ -332,21 +353,48 @@ module ace (
         .valid(fifo_valid),
         .pop(fifo_pop),
         .pop_data(fifo_pop_data),
-        .busy(busy[3])
+        .busy(fifo_busy)
     );
 
-    run_cut u_run_cut (
+    group_fifo #(
+        .GROUP_DEPTH(GROUP_DEPTH)
+    ) u_group_fifo (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
         .test_mode(test_mode),
         .threshold(threshold),
-        .reload(reload),
-        .band_active(band_active),
         .fifo_valid(fifo_valid),
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
+        .head_valid(group_valid),
+        .head_pair(group_pair),
+        .head_pop(group_pop),
+        .head_pop_two(group_pop_two),
+        .head_word(group_word),
+        .busy(group_busy)
+    );
+
+    assign busy[3] = fifo_busy | group_busy;
+
+    run_cut #(
+        .QUEUE_DEPTH(QUEUE_DEPTH),
+        .EXACT_ROOM(EXACT_ROOM),
+        .PAIR_TAKE(PAIR_TAKE)
+    ) u_run_cut (
+        .clk(clk_core),
+        .rst_n(rst_path_core_n),
+        .test_mode(test_mode),
+        .reload(reload),
+        .band_active(band_active),
+        .group_valid(group_valid),
+        .group_pair(group_pair),
+        .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
+        .group_word(group_word),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),

@@ -1,7 +1,10 @@
-// Unit testbench of the pixel path from the pins through pix_rx, pix_fifo and run_cut.
+// Unit testbench of the pixel path from the pins through pix_rx, pix_fifo, group_fifo and run_cut.
 `timescale 1ps/1ps
 
-module pix_fifo_tb;
+module pix_fifo_tb #(
+    parameter int PIX_DEPTH = 16,
+    parameter int GROUP_DEPTH = 48
+);
 
     logic        clk_pix = 1'b0;
     logic        clk_core = 1'b0;
@@ -22,6 +25,12 @@ module pix_fifo_tb;
     logic        fifo_pop;
     logic [66:0] fifo_pop_data;
     logic        fifo_busy;
+    logic        group_valid;
+    logic        group_pair;
+    logic        group_pop;
+    logic        group_pop_two;
+    logic [10:0] group_word;
+    logic        group_busy;
     logic        map_on = 1'b1;
     logic        map_ready;
     logic        reload;
@@ -104,7 +113,9 @@ module pix_fifo_tb;
         .fifo_full(fifo_full)
     );
 
-    pix_fifo u_pix_fifo (
+    pix_fifo #(
+        .DEPTH(PIX_DEPTH)
+    ) u_pix_fifo (
         .wr_clk(clk_pix),
         .wr_rst_n(rst_path_pix_n),
         .push(fifo_push),
@@ -119,18 +130,39 @@ module pix_fifo_tb;
         .busy(fifo_busy)
     );
 
-    run_cut u_run_cut (
+    group_fifo #(
+        .GROUP_DEPTH(GROUP_DEPTH)
+    ) u_group_fifo (
         .clk(clk_core),
         .rst_n(rst_path_core_n),
         .test_mode(1'b0),
         .threshold(8'h80),
-        .reload(reload),
-        .band_active(1'b1),
         .fifo_valid(fifo_valid),
         .fifo_pop(fifo_pop),
         .fifo_data(fifo_pop_data),
+        .head_valid(group_valid),
+        .head_pair(group_pair),
+        .head_pop(group_pop),
+        .head_pop_two(group_pop_two),
+        .head_word(group_word),
+        .busy(group_busy)
+    );
+
+    run_cut u_run_cut (
+        .clk(clk_core),
+        .rst_n(rst_path_core_n),
+        .test_mode(1'b0),
+        .reload(reload),
+        .band_active(1'b1),
+        .group_valid(group_valid),
+        .group_pair(group_pair),
+        .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
+        .group_word(group_word),
         .map_valid(map_on),
+        .map_two(map_on),
         .map_ready(map_ready),
+        .map_pop_two(),
         .map_data(72'd0),
         .run_valid(run_valid),
         .run_ready(1'b1),
@@ -248,8 +280,33 @@ module pix_fifo_tb;
         end
     end
 
+    // THRESHOLD DELAY
+    // Time from the clk_pix edge that samples a row's first beat to the clk_core edge at which the group FIFO
+    // compares it with THRESHOLD.
+    realtime first_beat_edge [$];
+    real     start_min = 1.0e9;
+    real     start_max = 0.0;
+    logic    pix_first = 1'b0;    // the beat at the pins starts its row
+
+    always @(posedge clk_pix) begin
+        if (rst_path_pix_n && pix_valid && pix_first) begin
+            first_beat_edge.push_back($realtime);
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst_path_core_n && fifo_pop && fifo_pop_data[64] && first_beat_edge.size() != 0) begin
+            real cycles;
+            cycles = ($realtime - first_beat_edge.pop_front()) / 8695.0;
+            if (timing_on) begin
+                if (cycles < start_min) start_min = cycles;
+                if (cycles > start_max) start_max = cycles;
+            end
+        end
+    end
+
     // STIMULUS
-    task automatic send_row(bit sof, int beats, int gap_percent);
+    task automatic send_row(bit sof, int beats, int gap_percent, bit lit = 1'b0);
         for (int b = 0; b < beats; b++) begin
             @(posedge clk_pix);
             while ($urandom_range(99) < gap_percent) begin
@@ -260,8 +317,9 @@ module pix_fifo_tb;
             pix_sof <= sof && (b == 0);
             pix_sol <= (b == 0);
             // Mostly dark with lit spans, so that the runs stay well below one per cycle.
-            pix_data <= ($urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
+            pix_data <= (lit || $urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
             pix_last <= (b == beats - 1);
+            pix_first <= (b == 0);
         end
         @(posedge clk_pix);
         pix_valid <= 1'b0;
@@ -296,14 +354,16 @@ module pix_fifo_tb;
         settle();
         timing_on = 1'b0;
         $display("sts_row delay over %0d rows: %.2f to %.2f clk_core cycles", rows_timed, delay_min, delay_max);
+        $display("row start thresholded %.2f to %.2f clk_core cycles after its clk_pix edge", start_min, start_max);
         if (rows_timed != 13 || delay_min < 4.0 || delay_max > 8.0) begin
             $display("ERROR sts_row delay outside 4 to 8 cycles");
             errors++;
         end
 
-        // Overflow: the core stops taking beats, so the FIFO fills and beats are dropped.
+        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped. The beats are lit, because
+        // unlit ones would merge into run words.
         map_on = 1'b0;
-        send_row(1'b0, 40, 0);
+        send_row(1'b0, PIX_DEPTH + GROUP_DEPTH + 24, 0, 1'b1);
         map_on = 1'b1;
         send_row(1'b0, 512, 0);
         settle();
@@ -329,13 +389,14 @@ module pix_fifo_tb;
                 end
             join
             settle();
-            if (fifo_valid || fifo_busy || u_pix_fifo.wr_gray != u_pix_fifo.rd_gray_sync) begin
+            if (fifo_valid || fifo_busy || group_busy || u_pix_fifo.wr_gray != u_pix_fifo.rd_gray_sync) begin
                 $display("ERROR FIFO not empty after a reset (core %0b, pixel %0b)", core, pix);
                 errors++;
             end
             pushed.delete();
             before_reset.delete();
             last_beat_edge.delete();
+            first_beat_edge.delete();
             send_row(1'b1, 512, 0);
             send_row(1'b0, 512, 10);
             settle();

@@ -1,22 +1,30 @@
 // Unit testbench of run_cut against a row-level model of the pixel path.
 `timescale 1ns/1ps
 
-module run_cut_tb;
+module run_cut_tb #(
+    parameter int QUEUE_DEPTH = 8,
+    parameter bit EXACT_ROOM = 1'b1,
+    parameter bit PAIR_TAKE = 1'b1
+);
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
-    logic [7:0]  threshold = 8'h80;
     logic        reload;
     logic        band_active = 1'b0;
-    logic        fifo_valid;
-    logic        fifo_pop;
-    logic [66:0] fifo_data;
+    logic        group_valid;
+    logic        group_pair;
+    logic        group_pop;
+    logic        group_pop_two;
+    logic [10:0] group_word;
     logic        map_valid;
+    logic        map_two;
     logic        map_ready;
+    logic        map_pop_two;
     logic [71:0] map_data;
     logic        run_valid;
     logic        run_ready;
     logic        run_eol;
+    logic        run_open;
     logic        run_frame_start;
     logic [15:0] run_y;
     logic [11:0] run_start;
@@ -36,22 +44,30 @@ module run_cut_tb;
 
     always #4 clk = ~clk;
 
-    run_cut u_dut (
+    run_cut #(
+        .QUEUE_DEPTH(QUEUE_DEPTH),
+        .EXACT_ROOM(EXACT_ROOM),
+        .PAIR_TAKE(PAIR_TAKE)
+    ) u_dut (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(1'b0),
-        .threshold(threshold),
         .reload(reload),
         .band_active(band_active),
-        .fifo_valid(fifo_valid),
-        .fifo_pop(fifo_pop),
-        .fifo_data(fifo_data),
+        .group_valid(group_valid),
+        .group_pair(group_pair),
+        .group_pop(group_pop),
+        .group_pop_two(group_pop_two),
+        .group_word(group_word),
         .map_valid(map_valid),
+        .map_two(map_two),
         .map_ready(map_ready),
+        .map_pop_two(map_pop_two),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),
         .run_eol(run_eol),
+        .run_open(run_open),
         .run_frame_start(run_frame_start),
         .run_y(run_y),
         .run_start(run_start),
@@ -82,39 +98,66 @@ module run_cut_tb;
     end
 
     // STIMULUS QUEUES
-    logic [66:0] words [$];
+    // Words arrive thresholded as the group FIFO writes them: a row start against the threshold of the
+    // moment, which it latches for the words after it.
+    logic [10:0] words [$];
     logic [71:0] maps [$];
-    int          thr_at_word [int];   // threshold written when this word index is popped
+    int          thr_at_word [int];   // threshold written just before this word index is thresholded
+    int          thr_now = 8'h80;
+    int          thr_row = 0;
     int          word_index = 0;
     int          map_index = 0;
     int          fifo_gap = 10;       // percent of cycles with the FIFO empty
     int          map_gap = 10;
     int          ready_gap = 10;
+    int          pair_gap = 30;       // percent of cycles in which two unlit groups ahead are not shown as a pair
+    int          map_ahead = 0;       // map words shown beyond the one being read, or 0 for all
 
     logic fifo_on;
     logic map_on;
+    logic pair_on;
+    int   map_shown;
 
     // Sources are sampled at the falling edge, because a continuous assignment does not follow
-    // a queue that grows.
+    // a queue that grows. Two unlit groups with no flag ahead stand for a run word of two or more groups, which
+    // the group FIFO shows as a pair.
     always @(negedge clk) begin
-        fifo_valid = (word_index < words.size()) && fifo_on;
-        fifo_data = (word_index < words.size()) ? words[word_index] : 67'bx;
-        map_valid = (map_index < maps.size()) && map_on;
+        map_shown = (map_ahead == 0) ? maps.size() : ((map_index + map_ahead < maps.size()) ? map_index + map_ahead
+                                                                                            : maps.size());
+        group_valid = (word_index < words.size()) && fifo_on;
+        group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
+        group_pair = group_valid && pair_on && (word_index + 1 < words.size()) && (words[word_index] == 11'd0)
+                     && (words[word_index + 1] == 11'd0);
+        map_valid = (map_index < map_shown) && map_on;
+        map_two = (map_index + 1 < map_shown) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
     end
+
+    int pairs = 0;
+    int pairs_at_row_end = 0;    // pairs of beats 510 and 511
+    int group_errors = 0;
 
     always_ff @(posedge clk) begin
         fifo_on <= ($urandom_range(99) >= fifo_gap);
         map_on <= ($urandom_range(99) >= map_gap);
+        pair_on <= ($urandom_range(99) >= pair_gap);
         run_ready <= ($urandom_range(99) >= ready_gap);
-        if (fifo_pop) begin
-            if (thr_at_word.exists(word_index)) begin
-                threshold <= 8'(thr_at_word[word_index]);
-            end
-            word_index <= word_index + 1;
+        if (group_pop) begin
+            word_index <= word_index + (group_pop_two ? 2 : 1);
         end
         if (map_valid && map_ready) begin
-            map_index <= map_index + 1;
+            map_index <= map_index + (map_pop_two ? 2 : 1);
+        end
+        if (group_pop_two) begin
+            pairs <= pairs + 1;
+            pairs_at_row_end <= pairs_at_row_end + (u_dut.beat == 9'd510);
+        end
+        // A pair takes two groups of one run word and two map words, and only when both are there.
+        if ((group_pop_two && !(group_pop && group_pair)) || (map_pop_two && !(map_ready && map_two))
+            || (group_pop_two !== map_pop_two) || (!PAIR_TAKE && group_pop_two)) begin
+            $display("ERROR %0t: pair pop %b with pair %b, map pop two %b with two words %b", $time, group_pop_two,
+                     group_pair, map_pop_two, map_two);
+            group_errors <= group_errors + 1;
         end
     end
 
@@ -131,6 +174,7 @@ module run_cut_tb;
         logic [8:0]  ap1;
         logic [8:0]  ap2;
         logic        third;
+        logic        unlit_end;   // the row's last group is unlit, and the entry names it as run_start and run_end
     } entry_t;
 
     entry_t expected [$];
@@ -146,8 +190,6 @@ module run_cut_tb;
     bit     m_extra = 0;
     bit     m_sof;
     int     m_y;
-    int     m_thr_now = 8'h80;
-    int     m_thr_row;
     bit     m_lit [4096];
     int     m_beats;
     int     m_map [$][4096];
@@ -199,6 +241,10 @@ module run_cut_tb;
             entry_t e;
             e = '0;
             e.eol = 1;
+            e.unlit_end = 1;
+            for (int i = 4088; i < 4096; i++) begin
+                e.unlit_end &= !m_lit[i];
+            end
             e.sof = m_sof;
             e.y = m_y;
             expected.push_back(e);
@@ -235,6 +281,41 @@ module run_cut_tb;
         end
     endfunction
 
+    // Three runs, then an open group and two groups of four runs at the row end. With the run output
+    // stalled the three runs fill the output stages and the open record finds the queue empty. A group
+    // is written once the group after it is taken, but the last group of a row at once, so the row end
+    // writes nine records behind the stalled output.
+    function automatic bit queue_pattern(int g, int i);
+        case (g)
+            500: return (i == 0) || (i == 2) || (i == 4);
+            509: return (i == 7);
+            510, 511: return (i % 2) == 0;
+            default: return 0;
+        endcase
+    endfunction
+
+    // Runs that end on pixel 7 of a group followed by unlit groups: a lone pixel 7, a whole group, a run from the
+    // group before, and pixels 0 and 7 of one group.
+    function automatic bit seven_pattern(int g, int i);
+        case (g % 12)
+            0: return i == 7;
+            3: return 1;
+            6: return i >= 6;
+            7: return 1;
+            10: return (i == 0) || (i == 7);
+            default: return 0;
+        endcase
+    endfunction
+
+    // Records for the queue and the three output stages exactly, then unlit groups from group 4 or 6, which are
+    // taken as pairs up to beats 510 and 511.
+    function automatic bit full_pattern(int g, int i);
+        if (g >= 1 && g <= QUEUE_DEPTH / 4) begin
+            return (i % 2) == 0;
+        end
+        return (g == QUEUE_DEPTH / 4 + 1) && (i < 6) && ((i % 2) == 0);
+    endfunction
+
     function automatic logic [63:0] make_beat(int kind, int g);
         logic [63:0] d;
         for (int i = 0; i < 8; i++) begin
@@ -244,23 +325,24 @@ module run_cut_tb;
                 2: d[8 * i +: 8] = ((i % 2) == 1) ? 8'hff : 8'h00;
                 3: d[8 * i +: 8] = (((8 * g + i) / 37) % 3 != 0) ? 8'hf0 : 8'h10;
                 4: d[8 * i +: 8] = 8'hff;
+                6: d[8 * i +: 8] = queue_pattern(g, i) ? 8'hff : 8'h00;
+                7: d[8 * i +: 8] = ((g < QUEUE_DEPTH / 4) && ((i % 2) == 0)) ? 8'hff : 8'h00;
+                8: d[8 * i +: 8] = seven_pattern(g, i) ? 8'hff : 8'h00;
+                9: d[8 * i +: 8] = full_pattern(g, i) ? 8'hff : 8'h00;
                 default: d[8 * i +: 8] = 8'h00;
             endcase
         end
         return d;
     endfunction
 
-    // Model of one FIFO word taken by the core.
-    function automatic void model_word(logic [66:0] w, int index, bit band);
+    // Model of one group word taken by the core.
+    function automatic void model_word(logic [10:0] w, bit band);
         bit start;
         bit sof;
-        start = w[64];
-        sof = w[65];
-        if (w[66]) begin
+        start = w[8];
+        sof = w[9];
+        if (w[10]) begin
             want_overflow++;
-        end
-        if (thr_at_word.exists(index)) begin
-            m_thr_now = thr_at_word[index];
         end
         if (m_active && start) begin
             want_row_length++;
@@ -295,7 +377,6 @@ module run_cut_tb;
             if (m_active) begin
                 m_extra = 0;
                 m_beats = 0;
-                m_thr_row = m_thr_now;
                 rows_started++;
                 make_map_row();
             end else begin
@@ -303,7 +384,7 @@ module run_cut_tb;
             end
         end
         for (int i = 0; i < 8; i++) begin
-            m_lit[8 * m_beats + i] = (w[8 * i +: 8] >= 8'(m_thr_row));
+            m_lit[8 * m_beats + i] = w[i];
         end
         m_beats++;
         if (m_beats == 512) begin
@@ -317,13 +398,26 @@ module run_cut_tb;
 
     task automatic add_row(int beats, int kind, bit sof, bit band, int lost_at = -1);
         for (int g = 0; g < beats; g++) begin
-            logic [66:0] w;
-            w = {1'b0, sof && (g == 0), g == 0, make_beat(kind, g)};
+            logic [10:0] w;
+            logic [63:0] d;
+            int          thr;
+            d = make_beat(kind, g);
+            if (thr_at_word.exists(stream_index)) begin
+                thr_now = thr_at_word[stream_index];
+            end
+            if (g == 0) begin
+                thr_row = thr_now;
+            end
+            thr = (g == 0) ? thr_now : thr_row;
+            w = {1'b0, sof && (g == 0), g == 0, 8'd0};
+            for (int i = 0; i < 8; i++) begin
+                w[i] = (d[8 * i +: 8] >= 8'(thr));
+            end
             if (g == lost_at) begin
-                w[66] = 1'b1;
+                w[10] = 1'b1;
             end
             words.push_back(w);
-            model_word(w, stream_index, band);
+            model_word(w, band);
             stream_index++;
         end
     endtask
@@ -349,6 +443,7 @@ module run_cut_tb;
     int got_reload_clear = 0;
     int errors = 0;
     int entries = 0;
+    int open_records = 0;
     int max_queue = 0;
 
     always_ff @(posedge clk) begin
@@ -360,11 +455,29 @@ module run_cut_tb;
         if (u_dut.queue_count > max_queue) begin
             max_queue <= u_dut.queue_count;
         end
-        if (u_dut.queue_count > 16) begin
+        if (u_dut.queue_count > QUEUE_DEPTH) begin
             $display("ERROR queue count %0d", u_dut.queue_count);
             errors++;
         end
-        if (run_valid && run_ready) begin
+        // An open record names the start of the run that goes on and the last pixel of a group inside it.
+        if (run_valid && run_ready && run_open) begin
+            entry_t e;
+            open_records++;
+            if (expected.size() == 0) begin
+                $display("ERROR unexpected open record start=%0d", run_start);
+                errors++;
+            end else begin
+                e = expected[0];
+                if (e.eol || run_eol || run_frame_start != e.sof || run_y != 16'(e.y)
+                    || run_start != 12'(e.first) || run_end >= 12'(e.last) || run_end[2:0] != 3'd7) begin
+                    if (errors < 10) begin
+                        $display("ERROR open record %0d: got y=%0d %0d..%0d, run y=%0d %0d..%0d eol=%0b",
+                                 open_records, run_y, run_start, run_end, e.y, e.first, e.last, e.eol);
+                    end
+                    errors++;
+                end
+            end
+        end else if (run_valid && run_ready) begin
             entry_t e;
             if (expected.size() == 0) begin
                 $display("ERROR unexpected run entry eol=%0b start=%0d", run_eol, run_start);
@@ -373,6 +486,7 @@ module run_cut_tb;
                 e = expected.pop_front();
                 entries++;
                 if (run_eol != e.eol || run_frame_start != e.sof || run_y != 16'(e.y)
+                    || (e.unlit_end && (run_start != 12'd4088 || run_end != 12'd4088))
                     || (!e.eol && (run_start != 12'(e.first) || run_end != 12'(e.last)
                         || run_xsum != 24'(e.xsum) || run_ysum != 28'(e.ysum)
                         || run_overlap != 13'(e.overlap) || run_ap1 != 9'(e.ap1)
@@ -395,7 +509,7 @@ module run_cut_tb;
     int stuck = 0;
 
     always_ff @(posedge clk) begin
-        stuck <= (fifo_pop || (run_valid && run_ready)) ? 0 : stuck + 1;
+        stuck <= (group_pop || (run_valid && run_ready)) ? 0 : stuck + 1;
         if (stuck > 20000) begin
             $display("FAIL run_cut_tb: no progress, word %0d of %0d, map %0d of %0d, %0d entries left",
                      word_index, words.size(), map_index, maps.size(), expected.size());
@@ -418,8 +532,9 @@ module run_cut_tb;
     endtask
 
     // ROW TIMING
-    // With the FIFO and map always ready and the run output free, one row takes 512 cycles.
-    task automatic measure_rate();
+    // With the FIFO and map always ready and the run output free, one row takes 512 cycles one group at a time.
+    // A dark row takes its row start alone, 255 pairs and beat 511 alone.
+    task automatic measure_rate(int kind, int want);
         int start_cycle;
         int cycles;
         int first_done;
@@ -427,15 +542,15 @@ module run_cut_tb;
         map_gap = 0;
         ready_gap = 0;
         for (int r = 0; r < 10; r++) begin
-            add_row(512, 3, r == 0, 1'b1);
+            add_row(512, kind, r == 0, 1'b1);
         end
         first_done = got_row_done;
         while (got_row_done < first_done + 2) @(posedge clk);
         start_cycle = $time;
         while (got_row_done < first_done + 10) @(posedge clk);
         cycles = ($time - start_cycle) / 8 / 8;
-        $display("rate: %0d cycles per row over 8 rows", cycles);
-        if (cycles != 512) begin
+        $display("rate: %0d cycles per row over 8 rows of kind %0d", cycles, kind);
+        if (cycles != want) begin
             $display("ERROR row rate %0d", cycles);
             errors++;
         end
@@ -514,9 +629,134 @@ module run_cut_tb;
         drain();
         check_counts("worst rows");
 
-        measure_rate();
+        // Queue bound: the run output stalls while open records find the queue empty.
+        ready_gap = 100;
+        add_row(512, 6, 1'b0, 1'b1);
+        repeat (700) @(posedge clk);
+        ready_gap = 10;
+        drain();
+        check_counts("queue bound");
+
+        // Groups of four runs fill the output stages and the queue beyond the four-record room, and unlit groups
+        // follow, in pairs where the pair take is on. The room test on the word's own records takes every one of
+        // them up to the row end, which needs a record.
+        begin
+            int first;
+            int first_pairs;
+            first = stream_index;
+            first_pairs = pairs;
+            ready_gap = 100;
+            pair_gap = 0;
+            add_row(512, 7, 1'b0, 1'b1);
+            repeat (700) @(posedge clk);
+            $display("stalled output: %0d of 512 groups taken, %0d pairs", word_index - first, pairs - first_pairs);
+            if (EXACT_ROOM ? (word_index - first != 512) : (word_index - first > 16)) begin
+                $display("ERROR %0d groups taken with the output stalled", word_index - first);
+                errors++;
+            end
+            if (EXACT_ROOM && PAIR_TAKE && pairs - first_pairs < 200) begin
+                $display("ERROR %0d pairs taken with the output stalled", pairs - first_pairs);
+                errors++;
+            end
+            ready_gap = 10;
+            pair_gap = 30;
+            drain();
+            check_counts("stalled output");
+        end
+
+        // Queue full with unlit pairs behind it. Every pair is taken, since it writes no record, up to the pair of
+        // beats 510 and 511, whose end-of-row entry waits for room.
+        begin
+            int first;
+            int first_pairs;
+            int want;
+            first = stream_index;
+            first_pairs = pairs;
+            ready_gap = 100;
+            pair_gap = 0;
+            add_row(512, 9, 1'b0, 1'b1);
+            repeat (700) @(posedge clk);
+            $display("queue full: %0d of 512 groups taken, %0d pairs, queue %0d", word_index - first,
+                     pairs - first_pairs, u_dut.queue_count);
+            want = PAIR_TAKE ? 510 : 511;
+            if (EXACT_ROOM && (word_index - first != want || u_dut.queue_count != QUEUE_DEPTH)) begin
+                $display("ERROR %0d groups taken with the queue full, %0d expected", word_index - first, want);
+                errors++;
+            end
+            ready_gap = 10;
+            pair_gap = 30;
+            drain();
+            check_counts("queue full");
+        end
+
+        // Long dark rows, whose beats past the 512th are dropped one at a time, and a row after them.
+        pair_gap = 0;
+        add_row(520, 5, 1'b0, 1'b1);
+        add_row(513, 5, 1'b0, 1'b1);
+        add_row(512, 0, 1'b0, 1'b1);
+        drain();
+        pair_gap = 30;
+        check_counts("long dark rows");
+
+        // Pairs behind runs that end on pixel 7, which close at the pair's take.
+        begin
+            int first_pairs;
+            first_pairs = pairs;
+            pair_gap = 0;
+            for (int r = 0; r < 4; r++) begin
+                add_row(512, 8, 1'b0, 1'b1);
+            end
+            drain();
+            pair_gap = 30;
+            check_counts("pairs after pixel 7");
+            if (PAIR_TAKE && pairs - first_pairs < 4 * 120) begin
+                $display("ERROR %0d pairs after pixel 7", pairs - first_pairs);
+                errors++;
+            end
+        end
+
+        // The map FIFO shows exactly one word, so no pair is taken, then exactly two.
+        begin
+            int first_pairs;
+            first_pairs = pairs;
+            pair_gap = 0;
+            map_gap = 0;
+            map_ahead = 1;
+            add_row(512, 5, 1'b0, 1'b1);
+            add_row(512, 8, 1'b0, 1'b1);
+            drain();
+            check_counts("one map word");
+            if (pairs != first_pairs) begin
+                $display("ERROR %0d pairs with one map word", pairs - first_pairs);
+                errors++;
+            end
+            map_ahead = 2;
+            add_row(512, 5, 1'b0, 1'b1);
+            add_row(512, 8, 1'b0, 1'b1);
+            drain();
+            check_counts("two map words");
+            if (PAIR_TAKE && pairs == first_pairs) begin
+                $display("ERROR no pair with two map words");
+                errors++;
+            end
+            map_ahead = 0;
+            map_gap = 10;
+            pair_gap = 30;
+        end
+
+        pair_gap = 100;
+        measure_rate(3, 512);
+        pair_gap = 0;
+        measure_rate(5, PAIR_TAKE ? 257 : 512);
+        pair_gap = 30;
         check_counts("rate");
-        $display("largest queue fill %0d", max_queue);
+        $display("largest queue fill %0d, %0d open records, %0d pairs, %0d pairs of beats 510 and 511", max_queue,
+                 open_records, pairs, pairs_at_row_end);
+        if (PAIR_TAKE && pairs_at_row_end == 0) begin
+            $display("ERROR no pair of beats 510 and 511");
+            errors++;
+        end
+        errors += group_errors;
         if (errors == 0) begin
             $display("PASS run_cut_tb");
         end else begin
