@@ -1,3 +1,4 @@
+import bisect
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -12,6 +13,9 @@ LABELS = 256
 RUNS_PER_HALF = 256
 ROW_RELEASE = 2  # rows a label stays held after its blob closes or loses a merge
 INACTIVE_LIMIT = 32  # inactive records a lane may read between two crossings of its bank
+GROUPS = WIDTH // PIXELS_PER_BEAT
+SENSOR_GROUP_CYCLES = 1.4375  # core cycles between groups at the sensor's rate (736 / 512)
+CORE_GROUP_CYCLES = 1.0
 
 # STICKY ERROR BITS
 ERR_FIFO = 1 << 0
@@ -675,6 +679,66 @@ class Labeler:
         self.max_labels = max(self.max_labels, held)
 
 
+# PIXEL PATH BACKLOG
+
+def group_costs(lit, above, frame_start, new_cost=1):
+    """Core cycles of every group of a row under the rate rule, max(1, 2 (runs + joins)).
+
+    A run counts in the group of its last pixel. Every further run of the row above that a run touches counts as a
+    join, whatever label it carries, in the group of that row-above run's last pixel. The runs of a frame's first row
+    all start labels and count new_cost each.
+    """
+    counts = np.zeros(GROUPS, dtype=np.int64)
+    previous = [] if frame_start or above is None else runs_of(above)
+    ends = [end for _, end in previous]
+    for start, end in runs_of(lit):
+        counts[end // PIXELS_PER_BEAT] += 1
+        k = bisect.bisect_left(ends, start)
+        touched = []
+        while k < len(previous) and previous[k][0] <= end:
+            touched.append(previous[k][1])
+            k += 1
+        for above_end in touched[1:]:
+            counts[above_end // PIXELS_PER_BEAT] += 1
+    weight = new_cost if frame_start else 2
+    return np.maximum(1, weight * counts)
+
+
+@dataclass
+class Backlog:
+    peak: list  # most groups waiting in each row
+    end: list  # groups waiting when each row's last group arrives
+    core_cycles: list  # cycles of each row with a group every core cycle
+
+
+def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, new_cost=1):
+    """Groups waiting in the pixel path, rows back to back with a group every period core cycles.
+
+    A group waits from its arrival until its cost is paid, and the core pays one group at a time in order. The count
+    is taken at each arrival, the arriving group included.
+    """
+    costs = [group_costs(lit, rows[y - 1] if y else None, frame_starts[y], new_cost) for y, lit in enumerate(rows)]
+    if not costs:
+        return Backlog(peak=[], end=[], core_cycles=[])
+    flat = np.concatenate(costs)
+    arrival = np.arange(len(flat)) * period
+    finish = np.empty(len(flat))
+    paid = 0.0
+    for n, cost in enumerate(flat):
+        paid = max(paid, arrival[n]) + cost
+        finish[n] = paid
+    waiting = np.arange(1, len(flat) + 1) - np.searchsorted(finish, arrival, side="right")
+    waiting = waiting.reshape(len(rows), GROUPS)
+    return Backlog(peak=waiting.max(axis=1).tolist(), end=waiting[:, -1].tolist(),
+                   core_cycles=[int(c.sum()) for c in costs])
+
+
+def check_backlog(backlog, limit):
+    for y, peak in enumerate(backlog.peak):
+        if peak > limit:
+            raise ModelError(f"row {y} has {peak} groups waiting, above the {limit} that the core keeps up with")
+
+
 @dataclass
 class Outcome:
     results: list  # 128-bit records
@@ -685,6 +749,7 @@ class Outcome:
     max_runs: int
     max_labels: int
     worst_inactive: int  # most inactive records a lane read between two crossings
+    backlog: Backlog  # pixel path at the sensor's rate, over the rows taken
 
 
 def lane_reads(records, rows):
@@ -803,6 +868,8 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
     pooled = Labeler(pool=True, settle_rows=settle_rows)
     worst_inactive = 0
     carry = None
+    taken_lit = []
+    taken_starts = []
 
     def next_band():
         nonlocal worst_inactive, carry
@@ -850,6 +917,8 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
         frame_map.append(expected)
         labeler.take_row(lit, expected, frame_row, frame_start)
         pooled.take_row(lit, expected, frame_row, frame_start)
+        taken_lit.append(lit)
+        taken_starts.append(frame_start)
 
         band_row += 1
         frame_row = (frame_row + 1) & 0xFFFF
@@ -875,4 +944,5 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
         label_overflow = "none"
 
     return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
-                   max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive)
+                   max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive,
+                   backlog=pixel_backlog(taken_lit, taken_starts))

@@ -290,6 +290,70 @@ def check_overflow_marks():
                                           (3852, 5, 1)]
 
 
+# PIXEL PATH BACKLOG
+
+def lit_row(spans):
+    row = np.zeros(ace.WIDTH, dtype=bool)
+    for x0, x1 in spans:
+        row[x0:x1 + 1] = True
+    return row
+
+
+def ticked_backlog(rows, frame_starts, ticks_per_group):
+    """Groups waiting at each arrival, stepped in sixteenths of a core cycle, as a reference for pixel_backlog."""
+    costs = [int(c) for y, lit in enumerate(rows)
+             for c in ace.group_costs(lit, rows[y - 1] if y else None, frame_starts[y])]
+    queue = []
+    finish = None
+    waiting = []
+    t = 0
+    while len(waiting) < len(costs):
+        if finish == t:
+            queue.pop(0)
+            finish = None
+        if t % ticks_per_group == 0:
+            queue.append(costs[t // ticks_per_group])
+            waiting.append(len(queue))
+        if finish is None and queue:
+            finish = t + 16 * queue[0]
+        t += 1
+    return np.array(waiting).reshape(len(rows), ace.GROUPS)
+
+
+def check_backlog():
+    # runs of a frame's first row count one cycle, later runs and joins two
+    first = lit_row([(0, 0), (2, 2), (9, 9), (20, 20)])
+    below = lit_row([(0, 31)])
+    costs = ace.group_costs(first, None, True)
+    assert costs[:4].tolist() == [2, 1, 1, 1] and costs.sum() == 513
+    costs = ace.group_costs(below, first, False)
+    assert costs[:5].tolist() == [2, 2, 2, 2, 1] and costs.sum() == 516
+    assert ace.group_costs(below, first, True)[:4].tolist() == [1, 1, 1, 1]
+
+    # Pads of four pixels at an 8-pixel pitch over the first 128 groups. In the second row the 128 pads are paid 256
+    # cycles after the row starts, when 179 groups have arrived and 127 are paid.
+    pads = lit_row([(8 * k + 2, 8 * k + 5) for k in range(128)])
+    backlog = ace.pixel_backlog([pads, pads], [True, False])
+    assert backlog.peak == [1, 52] and backlog.end == [1, 1]
+    assert backlog.core_cycles == [512, 640]
+    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 129]
+
+    # the queue against a reference stepped in sixteenths of a cycle, at both rates
+    rng = np.random.default_rng(5)
+    rows = [rng.random(ace.WIDTH) < density for density in (0.3, 0.5, 0.4, 0.6)]
+    starts = [True, False, True, False]
+    for period, ticks in ((ace.SENSOR_GROUP_CYCLES, 23), (ace.CORE_GROUP_CYCLES, 16)):
+        backlog = ace.pixel_backlog(rows, starts, period=period)
+        reference = ticked_backlog(rows, starts, ticks)
+        assert backlog.peak == reference.max(axis=1).tolist(), (period, backlog.peak)
+        assert backlog.end == reference[:, -1].tolist()
+
+    # a case carries the backlog of the rows that the core takes
+    outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}),
+                      pixel_rows([[(8 * k + 2, 8 * k + 5) for k in range(128)]] * 2 + [[]]))
+    assert outcome.backlog.peak == [1, 52, 1] and outcome.backlog.core_cycles == [512, 640, 512]
+
+
 # STIMULUS THE MODEL REFUSES
 
 def refused(action):
@@ -323,13 +387,20 @@ def check_refusals():
     early = simple_case(twins[:2], 2, {}) + ace.with_last([ace.aperture_packet(6, [record])])
     assert not refused(lambda: ace.parse_packets(early))
 
+    # a row whose backlog is beyond the limit
+    bars = lit_row([(2 * k, 2 * k) for k in range(128)])
+    backlog = ace.pixel_backlog([bars, bars], [True, False])
+    assert not refused(lambda: ace.check_backlog(backlog, max(backlog.peak)))
+    assert refused(lambda: ace.check_backlog(backlog, max(backlog.peak) - 1))
+
     # a stream that never leaves the reset drop state
     assert refused(lambda: ace.parse_packets(ace.with_last([ace.restart(), ace.register_write(0x00, 1)])))
 
 
 def main():
     checks = [check_edge_fields, check_stepping, check_expected_map, check_result, check_saturation,
-              check_blobs, check_label_pool, check_overflow_marks, check_packets, check_restart, check_band_rule, check_refusals]
+              check_blobs, check_label_pool, check_overflow_marks, check_packets, check_restart, check_band_rule,
+              check_backlog, check_refusals]
     for check in checks:
         check()
     print(f"model checks passed: {len(checks)}")
