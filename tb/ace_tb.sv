@@ -10,6 +10,10 @@ module ace_tb;
     localparam int ROW_BEATS = 512;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
+    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars. The
+    // latency run takes the lone closes behind a backlog before the closes on the third label.
+    localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
+                                         "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
     localparam real RESET_MIN_NS = 50.0;
     localparam int PKT_WORDS = 1 << 14;
@@ -32,12 +36,15 @@ module ace_tb;
     bit verbose = 1'b0;
     real core_period = 8.695;
     real pix_period = PIX_PERIOD_NOMINAL;
+    bit core_rate = 1'b0;           // case beats at the core's period, back to back
 
     // CLOCKS
     logic clk_core = 1'b0;
     logic clk_pix = 1'b0;
     bit clocks_on = 1'b0;
     real pix_phase = 0.0;
+    real pix_shift = 0.0;           // added once to the next clk_pix half period
+    real stream_phase = -1.0;       // clk_pix rises this long after clk_core at the start of the beats
 
     realtime core_edge_ns = -1.0;   // last rising clk_core edge
 
@@ -55,7 +62,8 @@ module ace_tb;
         wait (clocks_on);
         #(pix_phase);
         forever begin
-            #(pix_period / 2.0);
+            #(pix_period / 2.0 + pix_shift);
+            pix_shift = 0.0;
             clk_pix = ~clk_pix;
         end
     end
@@ -195,8 +203,11 @@ module ace_tb;
         expected.delete();
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
-        // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone
-        if (case_flags[2] || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
+        // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
+        // Bit 4 asks for three phases of clk_pix, bit 5 leaves the sts_row delay unbounded and bit 6 the latency of
+        // lone results.
+        if (case_flags[2] || case_flags[31:7] != 0
+            || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
@@ -501,6 +512,7 @@ module ace_tb;
     bit rows_frozen = 1'b0;
 
     bit row_delay_check = 1'b0;
+    bit row_delay_open = 1'b0;      // delays measured but not bounded
     longint row_end_cycle[$];
     int beats_in_row = 0;
     int worst_row_delay = 0;
@@ -508,6 +520,7 @@ module ace_tb;
 
     bit throughput_phase = 1'b0;
     bit throughput_failed = 1'b0;
+    longint first_sample_cycle = -1;  // core cycle of the first beat sampled since it was cleared
     bit reload_must_hold = 1'b0;
     bit busy_check = 1'b0;
     logic [15:0] row_base = '0;
@@ -667,7 +680,7 @@ module ace_tb;
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
                             if (!throughput_phase) begin
-                                if (delay < 4 || delay > 8)
+                                if (!row_delay_open && (delay < 4 || delay > 8))
                                     fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
                                                    sts_row, delay));
                                 if (delay > worst_row_delay)
@@ -695,6 +708,8 @@ module ace_tb;
     // PIXEL-SIDE MONITOR
     always @(posedge clk_pix) begin
         if (pix_valid) begin
+            if (first_sample_cycle < 0)
+                first_sample_cycle = core_cycle;
             if (pix_sof || pix_sol)
                 beats_in_row = 1;
             else
@@ -830,7 +845,20 @@ module ace_tb;
         repeat (736) @(posedge clk_core);
     endtask
 
+    // Stretch the next low half of clk_pix, so that the rise after it comes the given time after a clk_core edge
+    task automatic align_pix_phase(real offset);
+        real rise;
+        real want;
+        @(posedge clk_pix);
+        rise = $realtime + pix_period;
+        want = core_edge_ns + offset + core_period * $ceil((rise - core_edge_ns - offset) / core_period);
+        pix_shift = want - rise;
+        @(posedge clk_pix);
+    endtask
+
     task automatic start_frame_beats(int first, int count);
+        if (stream_phase >= 0.0)
+            align_pix_phase(stream_phase);
         @(posedge clk_pix);
         reload_must_hold = 1'b0;
         rows_frozen = 1'b0;
@@ -964,6 +992,11 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
+            if (case_flags[5] || case_flags[6])
+                $display("lone result of last row %0d: %0d core cycles after the row update%s", last_row,
+                         got_cycle[i] - start, case_flags[6] ? ", beyond the rate rule and not bounded" : "");
+            if (case_flags[6])
+                continue;
             if (int'(got_cycle[i] - start) > worst_latency)
                 worst_latency = int'(got_cycle[i] - start);
             if (got_cycle[i] - start > LATENCY_LIMIT)
@@ -1772,11 +1805,34 @@ module ace_tb;
     // Any other case: one pass, with the latency of lone results and the sts_row delay where the case allows
     task automatic test_case();
         bit timed;
+        int first_update;
         timed = frames == 1 && case_flags[0];
         row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
+        row_delay_check |= case_flags[5];
+        row_delay_open = case_flags[5];
+        best_row_delay = 1 << 30;
+        worst_row_delay = 0;
+        first_update = update_value.size();
+        if (core_rate) begin
+            set_pix_period(core_period);
+            throughput_phase = 1'b1;
+        end
+        first_sample_cycle = -1;
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
+        if (core_rate) begin
+            string cycles;
+            cycles = "";
+            for (int u = first_update; u < update_value.size(); u++)
+                cycles = {cycles, $sformatf(" %0d", update_cycle[u] - (u == first_update ? first_sample_cycle - 1
+                                                                                         : update_cycle[u - 1]))};
+            $display("core cycles of each row at the core's rate:%s", cycles);
+            throughput_phase = 1'b0;
+            set_pix_period(PIX_PERIOD_NOMINAL);
+        end
+        if (case_flags[5])
+            $display("sts_row delay %0d to %0d core cycles after the row's last beat", best_row_delay, worst_row_delay);
         if (timed) begin
             measure_latency(segment);
             $display("lone results: %0d, most core cycles from the row update: %0d", lone_results, worst_latency);
@@ -1786,6 +1842,30 @@ module ace_tb;
         check_status(case_errors, case_name);
         check_idle(case_name);
         row_delay_check = 1'b0;
+        row_delay_open = 1'b0;
+    endtask
+
+    // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
+    // apart
+    task automatic test_case_phases();
+        real base;
+        if (!case_flags[4]) begin
+            test_case();
+            return;
+        end
+        base = core_period * real'(random_range(0, 999)) / 3000.0;
+        for (int k = 0; k < 3; k++) begin
+            if (k > 0) begin
+                fresh_start();
+                load_case(case_name);
+                set_watchdog(2.0);
+            end
+            stream_phase = base + core_period * real'(k) / 3.0;
+            $display("case %s, pass %0d: clk_pix rises %0.3f ns after clk_core at the start of the beats", case_name, k,
+                     stream_phase);
+            test_case();
+            stream_phase = -1.0;
+        end
     endtask
 
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
@@ -1807,6 +1887,9 @@ module ace_tb;
                 names.push_back("drop_both_ends");
                 names.push_back("pads_close");
                 names.push_back("pads_spaced");
+                foreach (PITCH_CASES[p])
+                    names.push_back(PITCH_CASES[p]);
+                names.push_back("bars_over");
                 names.push_back("mark_backlog");
                 names.push_back("find_hop");
                 names.push_back("big_blob");
@@ -1819,6 +1902,8 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
+                names.push_back("backlog_close");
+                names.push_back("bars_row_end");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
@@ -1835,7 +1920,7 @@ module ace_tb;
             case_name = names[i];
             load_case(case_name);
             set_watchdog(2.0);
-            test_case();
+            test_case_phases();
         end
     endtask
 
@@ -1861,6 +1946,7 @@ module ace_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         verbose = $test$plusargs("verbose");
+        core_rate = $test$plusargs("core_rate");
         void'($value$plusargs("period_ns=%f", core_period));
         if (!$value$plusargs("case=%s", case_name))
             case_name = default_case(test_name);
@@ -1886,6 +1972,9 @@ module ace_tb;
             "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             "pads_close", "pads_spaced": test_case();
             "find_hop", "big_blob": test_case();
+            "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
+                test_case_phases();
+            "bars_over", "backlog_close", "bars_row_end": test_case_phases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
