@@ -10,6 +10,7 @@ module ace_tb;
     localparam int ROW_BEATS = 512;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
+    localparam int ROW_CYCLES_LIMIT = 512;
     // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars. The
     // latency run takes the lone closes behind a backlog before the closes on the third label.
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
@@ -1100,7 +1101,8 @@ module ace_tb;
         int split;
         int from_ns;
         int phase_rows;
-        longint first_update;
+        int rows;
+        int row_cycles;
         longint last_update;
         int first_index;
         int bands_before;
@@ -1124,20 +1126,31 @@ module ace_tb;
         $display("phase 1: %0d rows, sts_row delay %0d to %0d core cycles", phase_rows, best_row_delay,
                  worst_row_delay);
 
-        // Throughput with clk_pix at the core's period and beats back to back
+        // Throughput with clk_pix at the core's period and beats back to back. A core that needs more than 512
+        // cycles a row falls behind the beats by the difference on every row, and the group FIFO can hide that
+        // over these rows. The core's own cycles per row are therefore taken from the first beat of the phase to
+        // the update for its last row, less the delay of a row that the core kept up with (the worst of phase 1).
         set_pix_period(core_period);
         throughput_phase = 1'b1;
         first_index = update_value.size();
+        first_sample_cycle = -1;
         send_beats(split, beat_count - split);
         while (sts_row != case_rows[15:0])
             @(posedge clk_core);
-        first_update = update_cycle[first_index];
+        @(posedge clk_core);
+        rows = update_value.size() - first_index;
         last_update = update_cycle[update_value.size() - 1];
-        if (update_value.size() - first_index < 32)
-            fail($sformatf("the throughput phase has %0d rows, 32 or more needed", update_value.size() - first_index));
-        else
-            $display("FIGURE row_cycles %0d", (last_update - first_update + (update_value.size() - first_index - 1) / 2) /
-                     (update_value.size() - first_index - 1));
+        if (rows < 32) begin
+            fail($sformatf("the throughput phase has %0d rows, 32 or more needed", rows));
+        end else begin
+            row_cycles = int'((last_update - first_sample_cycle + 1 - worst_row_delay + rows / 2) / rows);
+            $display("FIGURE row_cycles %0d", row_cycles);
+            $display("phase 2: %0d rows, last update %0d core cycles after the last beat", rows,
+                     last_update - first_sample_cycle + 1 - ROW_BEATS * rows);
+            if (row_cycles > ROW_CYCLES_LIMIT)
+                fail($sformatf("the core needs %0d cycles a row at its own rate, %0d allowed", row_cycles,
+                               ROW_CYCLES_LIMIT));
+        end
         wait_packets_sent();
         wait_results(expected.size(), 1000);
         throughput_phase = 1'b0;
