@@ -681,62 +681,116 @@ class Labeler:
 
 # PIXEL PATH BACKLOG
 
-def group_costs(lit, above, frame_start, new_cost=1):
-    """Core cycles of every group of a row under the rate rule, max(1, 2 (runs + joins)).
+RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
+
+
+def group_costs(lit, above, frame_start, new_cost=2):
+    """Core cycles of each costed group of a row under the rate rule, 2 (runs + joins) + passes and at least 1, and 0
+    for an unlit group, which the core takes two a cycle.
 
     A run counts in the group of its last pixel. Every further run of the row above that a run touches counts as a
-    join, whatever label it carries, in the group of that row-above run's last pixel. The runs of a frame's first row
-    all start labels and count new_cost each.
+    join, whatever label it carries, in the group of that row-above run's last pixel. A row-above run that no run
+    touches is a pass, counted in the group of the first run that starts after it, or of the row's last group. At a
+    frame start every run of the row before is a pass, and the runs count new_cost each.
     """
     counts = np.zeros(GROUPS, dtype=np.int64)
-    previous = [] if frame_start or above is None else runs_of(above)
+    passes = np.zeros(GROUPS, dtype=np.int64)
+    previous = runs_of(above) if above is not None else []
     ends = [end for _, end in previous]
-    for start, end in runs_of(lit):
+    touched = np.zeros(len(previous), dtype=bool)
+    current = runs_of(lit)
+    for start, end in current:
         counts[end // PIXELS_PER_BEAT] += 1
+        if frame_start:
+            continue
         k = bisect.bisect_left(ends, start)
-        touched = []
+        first = True
         while k < len(previous) and previous[k][0] <= end:
-            touched.append(previous[k][1])
+            if not first:
+                counts[previous[k][1] // PIXELS_PER_BEAT] += 1
+            touched[k] = True
+            first = False
             k += 1
-        for above_end in touched[1:]:
-            counts[above_end // PIXELS_PER_BEAT] += 1
+    starts = [start for start, _ in current]
+    for k, (_, end) in enumerate(previous):
+        if not touched[k]:
+            j = bisect.bisect_right(starts, end)
+            passes[current[j][1] // PIXELS_PER_BEAT if j < len(current) else GROUPS - 1] += 1
     weight = new_cost if frame_start else 2
-    return np.maximum(1, weight * counts)
+    costs = weight * counts + passes
+    costed = lit.reshape(GROUPS, PIXELS_PER_BEAT).any(axis=1) | (costs > 0)
+    return np.where(costed, np.maximum(1, costs), 0)
 
 
 @dataclass
 class Backlog:
-    peak: list  # most groups waiting in each row
-    end: list  # groups waiting when each row's last group arrives
-    core_cycles: list  # cycles of each row with a group every core cycle
+    peak: list  # most group FIFO words waiting in each row
+    end: list  # words waiting when each row's last group arrives
+    behind: list  # groups not yet paid when each row's last group arrives
+    core_cycles: list  # cycles that each row costs with its unlit groups taken two a cycle
 
 
-def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, new_cost=1):
-    """Groups waiting in the pixel path, rows back to back with a group every period core cycles.
+def group_words(costs):
+    """Group FIFO word of every group of the rows. A row's first group and every costed group take a word of their
+    own, and up to RUN_WORD_GROUPS unlit groups between them share one."""
+    words = np.empty(len(costs), dtype=np.int64)
+    word = -1
+    count = RUN_WORD_GROUPS
+    for n, cost in enumerate(costs):
+        alone = cost > 0 or n % GROUPS == 0
+        if alone or count == RUN_WORD_GROUPS:
+            word += 1
+            count = RUN_WORD_GROUPS if alone else 1
+        else:
+            count += 1
+        words[n] = word
+    return words
 
-    A group waits from its arrival until its cost is paid, and the core pays one group at a time in order. The count
-    is taken at each arrival, the arriving group included.
+
+def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, new_cost=2):
+    """Words waiting in the group FIFO, rows back to back with a group every period core cycles.
+
+    The core pays the groups in order. A costed group takes its cost. An unlit group takes one cycle, and takes the
+    next group of its word with it when that one has arrived. A group waits from its arrival until it is paid, and the
+    words waiting are counted at each arrival, the arriving group's included.
     """
-    costs = [group_costs(lit, rows[y - 1] if y else None, frame_starts[y], new_cost) for y, lit in enumerate(rows)]
-    if not costs:
-        return Backlog(peak=[], end=[], core_cycles=[])
-    flat = np.concatenate(costs)
-    arrival = np.arange(len(flat)) * period
-    finish = np.empty(len(flat))
+    if not rows:
+        return Backlog(peak=[], end=[], behind=[], core_cycles=[])
+    row_costs = [group_costs(lit, rows[y - 1] if y else None, frame_starts[y], new_cost) for y, lit in enumerate(rows)]
+    costs = np.concatenate(row_costs)
+    words = group_words(costs)
+    arrival = np.arange(len(costs)) * period
+    finish = np.empty(len(costs))
     paid = 0.0
-    for n, cost in enumerate(flat):
-        paid = max(paid, arrival[n]) + cost
-        finish[n] = paid
-    waiting = np.arange(1, len(flat) + 1) - np.searchsorted(finish, arrival, side="right")
-    waiting = waiting.reshape(len(rows), GROUPS)
+    n = 0
+    while n < len(costs):
+        paid = max(paid, arrival[n])
+        if not costs[n] and n + 1 < len(costs) and words[n + 1] == words[n] and arrival[n + 1] <= paid:
+            paid += 1
+            finish[n:n + 2] = paid
+            n += 2
+        else:
+            paid += max(1, costs[n])
+            finish[n] = paid
+            n += 1
+    first_waiting = np.searchsorted(finish, arrival, side="right")
+    waiting = (words - words[first_waiting] + 1).reshape(len(rows), GROUPS)
+
+    cycles = []
+    for y, row in enumerate(row_costs):
+        row_words = words[y * GROUPS:(y + 1) * GROUPS]
+        unlit = (row == 0) & (np.arange(GROUPS) > 0)
+        shared = np.bincount(row_words[unlit] - row_words[0]) if unlit.any() else np.zeros(1, dtype=np.int64)
+        cycles.append(int(np.maximum(1, row[~unlit]).sum() + ((shared + 1) // 2).sum()))
+    last = np.arange(GROUPS - 1, len(costs), GROUPS)
     return Backlog(peak=waiting.max(axis=1).tolist(), end=waiting[:, -1].tolist(),
-                   core_cycles=[int(c.sum()) for c in costs])
+                   behind=(last - first_waiting[last]).tolist(), core_cycles=cycles)
 
 
 def check_backlog(backlog, limit):
     for y, peak in enumerate(backlog.peak):
         if peak > limit:
-            raise ModelError(f"row {y} has {peak} groups waiting, above the {limit} that the core keeps up with")
+            raise ModelError(f"row {y} has {peak} words waiting, above the {limit} that the core keeps up with")
 
 
 @dataclass

@@ -300,48 +300,61 @@ def lit_row(spans):
 
 
 def ticked_backlog(rows, frame_starts, ticks_per_group):
-    """Groups waiting at each arrival, stepped in sixteenths of a core cycle, as a reference for pixel_backlog."""
-    costs = [int(c) for y, lit in enumerate(rows)
-             for c in ace.group_costs(lit, rows[y - 1] if y else None, frame_starts[y])]
+    """Words waiting at each arrival, stepped in sixteenths of a core cycle, as a reference for pixel_backlog."""
+    costs = np.concatenate([ace.group_costs(lit, rows[y - 1] if y else None, frame_starts[y])
+                            for y, lit in enumerate(rows)])
+    words = ace.group_words(costs)
     queue = []
     finish = None
+    taken = 0
     waiting = []
     t = 0
     while len(waiting) < len(costs):
         if finish == t:
-            queue.pop(0)
+            del queue[:taken]
             finish = None
         if t % ticks_per_group == 0:
-            queue.append(costs[t // ticks_per_group])
-            waiting.append(len(queue))
+            queue.append(t // ticks_per_group)
+            waiting.append(len({words[n] for n in queue}))
         if finish is None and queue:
-            finish = t + 16 * queue[0]
+            head = queue[0]
+            pair = costs[head] == 0 and len(queue) > 1 and words[queue[1]] == words[head]
+            taken = 2 if pair else 1
+            finish = t + 16 * (1 if pair else max(1, costs[head]))
         t += 1
     return np.array(waiting).reshape(len(rows), ace.GROUPS)
 
 
 def check_backlog():
-    # runs of a frame's first row count one cycle, later runs and joins two
+    # Runs and joins count two cycles and passes one. Unlit groups cost nothing of their own, and a row's first group
+    # takes a word of its own.
     first = lit_row([(0, 0), (2, 2), (9, 9), (20, 20)])
-    below = lit_row([(0, 31)])
     costs = ace.group_costs(first, None, True)
-    assert costs[:4].tolist() == [2, 1, 1, 1] and costs.sum() == 513
-    costs = ace.group_costs(below, first, False)
-    assert costs[:5].tolist() == [2, 2, 2, 2, 1] and costs.sum() == 516
-    assert ace.group_costs(below, first, True)[:4].tolist() == [1, 1, 1, 1]
+    assert costs[:4].tolist() == [4, 2, 2, 0] and costs.sum() == 8
+    assert ace.group_costs(first, None, True, new_cost=1)[:3].tolist() == [2, 1, 1]
+    costs = ace.group_costs(lit_row([(0, 31)]), first, False)
+    assert costs[:5].tolist() == [2, 2, 2, 2, 0] and costs.sum() == 8
+    costs = ace.group_costs(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
+    assert costs[6] == 4 and costs[-1] == 1 and costs.sum() == 5
+    costs = ace.group_costs(lit_row([(50, 52), (60, 62)]), lit_row([(50, 52)]), True)
+    assert costs[6] == 2 and costs[7] == 3 and costs.sum() == 5
+    words = ace.group_words(np.array([0] * 300 + [3] + [0] * 211 + [0, 0, 5] + [0] * 509))
+    assert words[[0, 1, 256, 257, 299, 300, 301, 511, 512, 513, 514, 515, 1023]].tolist() == \
+        [0, 1, 1, 2, 2, 3, 4, 4, 5, 6, 7, 8, 9]
 
-    # Pads of four pixels at an 8-pixel pitch over the first 128 groups. In the second row the 128 pads are paid 256
-    # cycles after the row starts, when 179 groups have arrived and 127 are paid.
+    # Pads of four pixels at an 8-pixel pitch over the first 128 groups, in two rows. The 128 pads of a row are paid
+    # 256 cycles after it starts, and at the arrival of pad 127, 91 are paid. The unlit groups then go two a cycle.
     pads = lit_row([(8 * k + 2, 8 * k + 5) for k in range(128)])
     backlog = ace.pixel_backlog([pads, pads], [True, False])
-    assert backlog.peak == [1, 52] and backlog.end == [1, 1]
-    assert backlog.core_cycles == [512, 640]
-    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 129]
+    assert backlog.peak == [37, 37] and backlog.end == [1, 1]
+    assert backlog.core_cycles == [128 * 2 + 128 + 64] * 2
+    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [65, 65]
 
     # the queue against a reference stepped in sixteenths of a cycle, at both rates
     rng = np.random.default_rng(5)
-    rows = [rng.random(ace.WIDTH) < density for density in (0.3, 0.5, 0.4, 0.6)]
-    starts = [True, False, True, False]
+    rows = [rng.random(ace.WIDTH) < density for density in (0.01, 0.05, 0.4, 0.02)]
+    rows.append(lit_row([(16 * k, 16 * k + 1) for k in range(200)]))
+    starts = [True, False, True, False, False]
     for period, ticks in ((ace.SENSOR_GROUP_CYCLES, 23), (ace.CORE_GROUP_CYCLES, 16)):
         backlog = ace.pixel_backlog(rows, starts, period=period)
         reference = ticked_backlog(rows, starts, ticks)
@@ -351,8 +364,7 @@ def check_backlog():
     # a case carries the backlog of the rows that the core takes
     outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}),
                       pixel_rows([[(8 * k + 2, 8 * k + 5) for k in range(128)]] * 2 + [[]]))
-    assert outcome.backlog.peak == [1, 52, 1] and outcome.backlog.core_cycles == [512, 640, 512]
-
+    assert outcome.backlog.peak == [37, 37, 1] and outcome.backlog.core_cycles == [448, 448, 256 + 128]
 
 # STIMULUS THE MODEL REFUSES
 

@@ -17,8 +17,8 @@ FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
-FLAG_BACKLOG = 1 << 5  # rows can end inside a backlog: sts_row delays are printed, not bounded
-FLAG_LATENCY_OPEN = 1 << 6  # lone results beyond the rate rule: latencies are printed, not bounded
+FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows that end inside a backlog, with no bound on their sts_row
+                       # delay or on the latency of their lone results
 
 
 class Case:
@@ -44,7 +44,7 @@ class Case:
         self.webs = None
         self.outside = 0  # errors expected from a band that breaks the inactive-record rule on purpose
         self.settle_rows = None  # rows after a close from which the model takes the blob's label as free
-        self.flags = 0  # FLAG_PHASES, FLAG_BACKLOG and FLAG_LATENCY_OPEN
+        self.flags = 0  # FLAG_PHASES and FLAG_BACKLOG
 
     def add(self, edges):
         self.edges += edges
@@ -195,7 +195,11 @@ class Case:
         write_hex(folder / "pkt.hex", pkt, 17)
         write_hex(folder / "pix.hex", pix, 17)
         write_hex(folder / "exp.hex", sorted(outcome.results), 32)
-        write_hex(folder / "meta.hex", [self.rows, errors, flags, low, high, self.event], 8)
+        meta = [self.rows, errors, flags, low, high, self.event]
+        if flags & FLAG_BACKLOG:
+            assert self.rows <= 32
+            meta.append(sum(1 << y for y, behind in enumerate(outcome.backlog.behind) if behind))
+        write_hex(folder / "meta.hex", meta, 8)
         print(f"{self.name:14s} rows {self.rows:3d}  beats {len(pix):6d}  packet words {len(pkt):5d}  "
               f"results {len(outcome.results):4d}  bounds {low}..{high}  errors 0x{errors:02x}  "
               f"runs/row {outcome.max_runs}  labels {outcome.max_labels}  inactive {outcome.worst_inactive}  "
@@ -1189,9 +1193,9 @@ def openings(case, rows, pitch, count, right, width=None):
 
 def pitch_case(pitch):
     """128 openings in the last 128 pitches of the row, on rows 0 to 3 of one frame and rows 4 to 7 of the next, so
-    that every row start and the frame start arrive while groups of the row before still wait. Each
-    run after a frame's first row adds to the label of the run above, which blob_acc does not hold. The dark row 8
-    closes the second frame's blobs."""
+    that every row start and the frame start arrive while groups of the row before still wait. Each run after a
+    frame's first row adds to the label of the run above, which blob_acc does not hold. The dark row 8 closes the
+    second frame's blobs."""
     case = Case(f"pitch_{pitch}", rows=9, threshold=0x80, seed=40 + pitch)
     case.frames[4] = True
     case.band(0, 9)
@@ -1199,56 +1203,70 @@ def pitch_case(pitch):
     openings(case, (0, 7), pitch, 128, ace.WIDTH)
     case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
-    backlog = outcome.backlog
-    assert len(outcome.results) == 256
-    assert min(backlog.end[1:4] + backlog.end[5:8]) > 1 and backlog.core_cycles[1] > 512
+    assert len(outcome.results) == 256 and min(outcome.backlog.behind[:8]) > 0
     return outcome
 
 
 def bars_over():
-    """192 one-pixel bars at a 2-pixel pitch in six consecutive rows, more than 128 openings and far beyond the rate
-    rule, so the pixel FIFO overflows and rows are completed short."""
+    """256 openings of 3 pixels at a 6-pixel pitch in six consecutive rows, twice the requirement's 128 openings and
+    beyond the rate rule, so the pixel FIFO overflows and rows are completed short."""
     case = Case("bars_over", rows=8, threshold=0x80, seed=50)
     case.band(0, 8)
     case.plan()
-    openings(case, (0, 5), 2, 192, 1408)
+    openings(case, (0, 5), 6, 256, ace.WIDTH, width=3)
     case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
     outcome = case.write()
-    assert outcome.backlog.core_cycles[1] == 48 * 8 + 464
+    assert max(outcome.backlog.peak) >= 90
+    return outcome
+
+
+def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
+    """A lone blob closes at the end of row 1, whose 48 openings of 3 pixels at a 6-pixel pitch end before x =
+    dense_right and whose last groups hold openings of 4 pixels at tail_pitch, as in the row above. The openings go on
+    in row 2, and the dot in row 0 is the lone blob."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    openings(case, (0, 2), 6, 48, dense_right, width=3)
+    openings(case, (0, 2), tail_pitch, tail_count, ace.WIDTH, width=4)
+    case.spot(0, 0, 2000, 2003)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    tail = tail_pitch * tail_count
+    assert densest_stretch(case.lit[1][-tail:], case.lit[0][-tail:]) <= 0.7
     return outcome
 
 
 def backlog_close():
-    """A lone blob closes at the end of a row whose 96 pads at an 8-pixel pitch leave groups waiting at the row end.
-    The last 64 groups of the row are dark, so the row end keeps the rate rule of release 1.1. The dot at x = 0 is
-    the lone blob, and the pads go on for one more row."""
-    case = Case("backlog_close", rows=4, threshold=0x80, seed=51)
-    case.band(0, 4)
-    case.plan()
-    openings(case, (0, 2), 8, 96, ace.WIDTH - 8 * 64)
-    case.spot(0, 0, 0, 3)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG
-    outcome = case.write()
-    assert outcome.backlog.end[1] > 16 and max(outcome.backlog.peak) < 48
-    assert densest_stretch(case.lit[1][-8 * 64:], case.lit[0][-8 * 64:]) == 0
+    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
+    row end and the lone result is measured."""
+    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
+    assert outcome.backlog.behind[1] > 16
+    return outcome
+
+
+def backlog_early():
+    """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
+    the row end and the lone result is bounded."""
+    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
+    assert outcome.backlog.behind == [0, 0, 0, 0] and max(outcome.backlog.peak) > 16
     return outcome
 
 
 def bars_row_end():
     """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
-    to 6, beyond the rate rule. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars' second row, while
-    the bars' runs still wait."""
+    to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
+    second row, while the bars' runs still wait."""
     case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
     case.band(0, 8)
     case.plan()
     for first, count in ((0, 12), (4, 16)):
         openings(case, (first, first + 2), 6, count, ace.WIDTH, width=1)
         case.spot(first, first, 0, 3)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG | FLAG_LATENCY_OPEN
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
-    assert rate_peak(case) > 0.7
+    assert rate_peak(case) > 0.7 and outcome.backlog.behind[1] and outcome.backlog.behind[5]
     return outcome
-
 
 # TIE ORDER
 
@@ -1345,7 +1363,7 @@ def main():
         build()
     for pitch in PITCHES:
         pitch_case(pitch)
-    for build in (bars_over, backlog_close, bars_row_end):
+    for build in (bars_over, backlog_close, backlog_early, bars_row_end):
         build()
     first3_rank()
     first3_rank_high()

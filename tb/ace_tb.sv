@@ -162,6 +162,7 @@ module ace_tb;
     int count_min;
     int count_max;
     logic [31:0] event_beat;
+    logic [31:0] backlog_rows;      // rows whose sts_row delay and lone results are not bounded
     logic [127:0] expected[$];
 
     // Stream rows and frames
@@ -205,11 +206,14 @@ module ace_tb;
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
-        // Bit 4 asks for three phases of clk_pix, bit 5 leaves the sts_row delay unbounded and bit 6 the latency of
-        // lone results.
-        if (case_flags[2] || case_flags[31:7] != 0
+        // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows that end inside a
+        // backlog under the rate rule.
+        if (case_flags[2] || case_flags[31:6] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
+        backlog_rows = case_flags[5] ? meta_file[7] : '0;
+        if (case_flags[5] && (int'(meta_file[0]) < 7 || case_rows > 32))
+            fail($sformatf("case %s marks rows inside a backlog, but its meta.hex has no such word", name));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
                  name, pkt_count, beat_count, case_rows, frames, records, case_errors, case_flags, event_beat);
@@ -262,6 +266,10 @@ module ace_tb;
             header = word[64];
         end
     endtask
+
+    function automatic bit in_backlog(int row);
+        return case_flags[5] && row >= 0 && row < 32 && backlog_rows[row];
+    endfunction
 
     function automatic bit row_is_dark(int row);
         int last;
@@ -513,11 +521,12 @@ module ace_tb;
     bit rows_frozen = 1'b0;
 
     bit row_delay_check = 1'b0;
-    bit row_delay_open = 1'b0;      // delays measured but not bounded
     longint row_end_cycle[$];
     int beats_in_row = 0;
     int worst_row_delay = 0;
     int best_row_delay = 1 << 30;
+    int worst_backlog_delay = 0;    // rows that end inside a backlog
+    int best_backlog_delay = 1 << 30;
 
     bit throughput_phase = 1'b0;
     bit throughput_failed = 1'b0;
@@ -680,8 +689,14 @@ module ace_tb;
                         end else begin
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
-                            if (!throughput_phase) begin
-                                if (!row_delay_open && (delay < 4 || delay > 8))
+                            if (throughput_phase) begin
+                            end else if (in_backlog(int'(sts_row - row_base) - 1)) begin
+                                if (delay > worst_backlog_delay)
+                                    worst_backlog_delay = delay;
+                                if (delay < best_backlog_delay)
+                                    best_backlog_delay = delay;
+                            end else begin
+                                if (delay < 4 || delay > 8)
                                     fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
                                                    sts_row, delay));
                                 if (delay > worst_row_delay)
@@ -993,10 +1008,13 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
-            if (case_flags[5] || case_flags[6])
-                $display("lone result of last row %0d: %0d core cycles after the row update%s", last_row,
-                         got_cycle[i] - start, case_flags[6] ? ", beyond the rate rule and not bounded" : "");
-            if (case_flags[6])
+            if (in_backlog(closing))
+                $display("lone result of last row %0d: %0d core cycles after the row update, which ends inside a backlog",
+                         last_row, got_cycle[i] - start);
+            else if (case_flags[5])
+                $display("lone result of last row %0d: %0d core cycles after the row update", last_row,
+                         got_cycle[i] - start);
+            if (in_backlog(closing))
                 continue;
             if (int'(got_cycle[i] - start) > worst_latency)
                 worst_latency = int'(got_cycle[i] - start);
@@ -1824,9 +1842,10 @@ module ace_tb;
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
         row_delay_check |= case_flags[5];
-        row_delay_open = case_flags[5];
         best_row_delay = 1 << 30;
         worst_row_delay = 0;
+        best_backlog_delay = 1 << 30;
+        worst_backlog_delay = 0;
         first_update = update_value.size();
         if (core_rate) begin
             set_pix_period(core_period);
@@ -1844,8 +1863,11 @@ module ace_tb;
             throughput_phase = 1'b0;
             set_pix_period(PIX_PERIOD_NOMINAL);
         end
-        if (case_flags[5])
-            $display("sts_row delay %0d to %0d core cycles after the row's last beat", best_row_delay, worst_row_delay);
+        if (case_flags[5] && worst_row_delay > 0)
+            $display("sts_row delay after the row's last beat: %0d to %0d core cycles", best_row_delay, worst_row_delay);
+        if (case_flags[5] && worst_backlog_delay > 0)
+            $display("sts_row delay after the last beat of a row that ends inside a backlog: %0d to %0d core cycles",
+                     best_backlog_delay, worst_backlog_delay);
         if (timed) begin
             measure_latency(segment);
             $display("lone results: %0d, most core cycles from the row update: %0d", lone_results, worst_latency);
@@ -1855,7 +1877,6 @@ module ace_tb;
         check_status(case_errors, case_name);
         check_idle(case_name);
         row_delay_check = 1'b0;
-        row_delay_open = 1'b0;
     endtask
 
     // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
@@ -1916,6 +1937,7 @@ module ace_tb;
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
                 names.push_back("backlog_close");
+                names.push_back("backlog_early");
                 names.push_back("bars_row_end");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
@@ -1987,7 +2009,7 @@ module ace_tb;
             "find_hop", "big_blob": test_case();
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
-            "bars_over", "backlog_close", "bars_row_end": test_case_phases();
+            "bars_over", "backlog_close", "backlog_early", "bars_row_end": test_case_phases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
