@@ -1162,11 +1162,12 @@ def pads(name, seed, pitch):
 
 
 def pads_close():
-    """One run per group, above the rate rule, so the feature port falls behind and beats are lost."""
+    """One run per group, above the rate rule of release 1.1, which the group FIFO holds."""
     case = pads("pads_close", 32, 8)
-    case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
     assert rate_peak(case) == 1.0
-    return case.write()
+    outcome = case.write()
+    assert sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results) == [(24, 5)] * 128
+    return outcome
 
 
 def pads_spaced():
