@@ -1,4 +1,4 @@
-import bisect
+from collections import deque
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -682,109 +682,184 @@ class Labeler:
 # PIXEL PATH BACKLOG
 
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
+QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
+NEW_PORT_CYCLES = 1  # a NEW only writes its record back
+SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
 
-def group_costs(lit, above, frame_start, new_cost=2):
-    """Core cycles of each costed group of a row under the rate rule, 2 (runs + joins) + passes and at least 1, and 0
-    for an unlit group, which the core takes two a cycle.
+def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
+    """Labeler entries of a row, as (steps, port cycles, queue record) in the group in which run_cut writes them.
 
-    A run counts in the group of its last pixel. Every further run of the row above that a run touches counts as a
-    join, whatever label it carries, in the group of that row-above run's last pixel. A row-above run that no run
-    touches is a pass, counted in the group of the first run that starts after it, or of the row's last group. At a
-    frame start every run of the row before is a pass, and the runs count new_cost each.
+    A run's record is written in the group of its last pixel. Before it the labeler passes, a step each, the runs of
+    the row above that end before the run starts. It takes a step for each row-above run that the run touches, in the
+    group of that run's last pixel or of the run's own if later, as an open record does, and a step for the record
+    itself when the run touches none, or one more for its ADD when a run over two groups or more has a join. A run that
+    touches none is a NEW. Otherwise its first touch is an ADD, which costs no port cycle when the run before touched
+    only that row-above run, whose record is then held, and two otherwise, and each further touch is a MERGE of two.
+    The row end takes a step and one port cycle for each row-above run that no run touched, for the close of its blob.
+    At a frame start the row above is not read and every run of it closes. The row end rides on the last group's run.
     """
-    counts = np.zeros(GROUPS, dtype=np.int64)
-    passes = np.zeros(GROUPS, dtype=np.int64)
-    previous = runs_of(above) if above is not None else []
-    ends = [end for _, end in previous]
-    touched = np.zeros(len(previous), dtype=bool)
-    current = runs_of(lit)
-    for start, end in current:
-        counts[end // PIXELS_PER_BEAT] += 1
-        if frame_start:
-            continue
-        k = bisect.bisect_left(ends, start)
-        first = True
-        while k < len(previous) and previous[k][0] <= end:
-            if not first:
-                counts[previous[k][1] // PIXELS_PER_BEAT] += 1
-            touched[k] = True
-            first = False
+    entries = [[] for _ in range(GROUPS)]
+    above_runs = runs_of(above) if above is not None else []
+    previous = [] if frame_start else above_runs
+    touched = [False] * len(previous)
+    k = 0
+    held = None
+    for start, end in runs_of(lit):
+        passes = 0
+        while k < len(previous) and previous[k][1] < start:
+            passes += 1
             k += 1
-    starts = [start for start, _ in current]
-    for k, (_, end) in enumerate(previous):
-        if not touched[k]:
-            j = bisect.bisect_right(starts, end)
-            passes[current[j][1] // PIXELS_PER_BEAT if j < len(current) else GROUPS - 1] += 1
-    weight = new_cost if frame_start else 2
-    costs = weight * counts + passes
-    costed = lit.reshape(GROUPS, PIXELS_PER_BEAT).any(axis=1) | (costs > 0)
-    return np.where(costed, np.maximum(1, costs), 0)
+        touches = []
+        while k < len(previous) and previous[k][0] <= end:
+            touches.append(k)
+            touched[k] = True
+            if previous[k][1] > end:
+                break
+            k += 1
+
+        last_group = end // PIXELS_PER_BEAT
+        steps = {last_group: 0}
+        cycles = {last_group: 0}
+        for n, j in enumerate(touches):
+            g = min(previous[j][1] // PIXELS_PER_BEAT, last_group)
+            steps[g] = steps.get(g, 0) + 1
+            cycles[g] = cycles.get(g, 0) + (2 if n or j != held else 0)
+        if touches:
+            steps[last_group] += int(len(touches) > 1 and start // PIXELS_PER_BEAT != last_group)
+            held = touches[0] if len(touches) == 1 else None
+        else:
+            steps[last_group] += 1
+            cycles[last_group] += new_cost
+            held = None
+        groups = sorted(steps)
+        steps[groups[0]] += passes
+        for g in groups:
+            entries[g].append((steps[g], cycles[g], int(g == last_group)))
+    closes = len(above_runs) if frame_start else touched.count(False)
+    last = entries[GROUPS - 1]
+    last.append((1, closes, 0 if any(record for _, _, record in last) else 1))
+    return entries
+
+
+def row_writes(lit):
+    """Records that run_cut's room test counts for each group: one for each run that has a pixel in it, or one for
+    the end-of-row entry in an unlit last group."""
+    pixels = lit.reshape(GROUPS, PIXELS_PER_BEAT)
+    starts = pixels & ~np.concatenate((np.zeros((GROUPS, 1), dtype=bool), pixels[:, :-1]), axis=1)
+    writes = starts.sum(axis=1)
+    writes[-1] = max(writes[-1], 1)
+    return writes
 
 
 @dataclass
 class Backlog:
-    peak: list  # most group FIFO words waiting in each row
-    end: list  # words waiting when each row's last group arrives
-    behind: list  # groups not yet paid when each row's last group arrives
-    core_cycles: list  # cycles that each row costs with its unlit groups taken two a cycle
+    peak: list  # most group FIFO words waiting in each row, the head counted as a word of its own
+    before_last: list  # words waiting just before each row's last group arrives
+    behind: list  # groups not taken yet when each row's last group arrives, the last one not counted
+    row_cycles: list  # cycles from the take of the row's last group to the next row's, the first from the first arrival
+    taken: list  # cycle in which run_cut takes each group, at the last phase tried
 
 
-def group_words(costs):
-    """Group FIFO word of every group of the rows. A row's first group and every costed group take a word of their
-    own, and up to RUN_WORD_GROUPS unlit groups between them share one."""
-    words = np.empty(len(costs), dtype=np.int64)
-    word = -1
-    count = RUN_WORD_GROUPS
-    for n, cost in enumerate(costs):
-        alone = cost > 0 or n % GROUPS == 0
-        if alone or count == RUN_WORD_GROUPS:
-            word += 1
-            count = RUN_WORD_GROUPS if alone else 1
-        else:
-            count += 1
-        words[n] = word
-    return words
+def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True):
+    """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
-
-def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, new_cost=2):
-    """Words waiting in the group FIFO, rows back to back with a group every period core cycles.
-
-    The core pays the groups in order. A costed group takes its cost. An unlit group takes one cycle, and takes the
-    next group of its word with it when that one has arrived. A group waits from its arrival until it is paid, and the
-    words waiting are counted at each arrival, the arriving group's included.
+    run_cut takes the head's next group in a cycle, or two groups of an unlit-run word that holds both, while the
+    records in flight and the group's own writes stay within queue. The labeler starts a record's steps in the cycle
+    after its take and takes one step a cycle, and the feature port starts a record's cycles once its last step is
+    done. Records leave the count when their port cycles end. The FIFO holds a row start and every lit group in a word
+    of its own. An unlit group joins the stored tail word when that is an unlit-run word with room, and otherwise
+    starts a word, so the head, which takes the incoming word only while storage is empty, is never added to.
     """
-    if not rows:
-        return Backlog(peak=[], end=[], behind=[], core_cycles=[])
-    row_costs = [group_costs(lit, rows[y - 1] if y else None, frame_starts[y], new_cost) for y, lit in enumerate(rows)]
-    costs = np.concatenate(row_costs)
-    words = group_words(costs)
-    arrival = np.arange(len(costs)) * period
-    finish = np.empty(len(costs))
-    paid = 0.0
-    n = 0
-    while n < len(costs):
-        paid = max(paid, arrival[n])
-        if not costs[n] and n + 1 < len(costs) and words[n + 1] == words[n] and arrival[n + 1] <= paid:
-            paid += 1
-            finish[n:n + 2] = paid
-            n += 2
-        else:
-            paid += max(1, costs[n])
-            finish[n] = paid
-            n += 1
-    first_waiting = np.searchsorted(finish, arrival, side="right")
-    waiting = (words - words[first_waiting] + 1).reshape(len(rows), GROUPS)
+    count = len(entries)
+    rows = count // GROUPS
+    peak = [0] * rows
+    before_last = [0] * rows
+    behind = [0] * rows
+    taken = [0] * count
+    head = None  # [unlit-run word, next group, groups left]
+    storage = deque()
+    flight = deque()  # cycle in which the port ends each record in flight
+    labeler = 0
+    port = 0
+    next_take = 0
+    arrived = 0
+    t = int(arrival[0])
+    while next_take < count:
+        while flight and flight[0] <= t:
+            flight.popleft()
 
-    cycles = []
-    for y, row in enumerate(row_costs):
-        row_words = words[y * GROUPS:(y + 1) * GROUPS]
-        unlit = (row == 0) & (np.arange(GROUPS) > 0)
-        shared = np.bincount(row_words[unlit] - row_words[0]) if unlit.any() else np.zeros(1, dtype=np.int64)
-        cycles.append(int(np.maximum(1, row[~unlit]).sum() + ((shared + 1) // 2).sum()))
-    last = np.arange(GROUPS - 1, len(costs), GROUPS)
-    return Backlog(peak=waiting.max(axis=1).tolist(), end=waiting[:, -1].tolist(),
-                   behind=(last - first_waiting[last]).tolist(), core_cycles=cycles)
+        # RUN_CUT
+        if head is not None:
+            run_word, group, left = head
+            size = 2 if pairs and run_word and left >= 2 else 1
+            if len(flight) + sum(writes[group:group + size]) <= queue:
+                for g in range(group, group + size):
+                    for steps, cycles, record in entries[g]:
+                        labeler = max(labeler, t + 1) + steps
+                        port = max(port, labeler) + cycles
+                        if record:
+                            flight.append(port)
+                        elif flight:
+                            flight[-1] = max(flight[-1], port)
+                    taken[g] = t
+                next_take += size
+                head = [run_word, group + size, left - size] if left > size else None
+
+        # GROUP FIFO
+        if head is None and storage:
+            head = storage.popleft()
+        while arrived < count and arrival[arrived] <= t:
+            g = arrived
+            arrived += 1
+            if g % GROUPS == GROUPS - 1:
+                before_last[g // GROUPS] = int(head is not None) + len(storage)
+                behind[g // GROUPS] = g - next_take
+            run_word = dark[g] and g % GROUPS != 0
+            if head is None:
+                head = [run_word, g, 1]
+            elif run_word and storage and storage[-1][0] and storage[-1][2] < RUN_WORD_GROUPS:
+                storage[-1][2] += 1
+            else:
+                storage.append([run_word, g, 1])
+        row = (arrived - 1) // GROUPS
+        peak[row] = max(peak[row], int(head is not None) + len(storage))
+        t += 1
+        if head is None and not storage and arrived < count:
+            t = max(t, int(arrival[arrived]))
+
+    last = [taken[GROUPS * (y + 1) - 1] for y in range(rows)]
+    cycles = [last[0] - int(arrival[0]) + 1] + [b - a for a, b in zip(last, last[1:])]
+    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken)
+
+
+def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
+                  new_cost=NEW_PORT_CYCLES, phases=None):
+    """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
+    arrival phases (every figure is the most over the phases)."""
+    if not rows:
+        return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[])
+    entries = []
+    writes = []
+    for y, lit in enumerate(rows):
+        entries += row_entries(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
+        writes.append(row_writes(lit))
+    writes = np.concatenate(writes)
+    dark = ~np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT).any(axis=1)
+    if phases is None:
+        phases = SENSOR_PHASES if period != CORE_GROUP_CYCLES else [0]
+    index = np.arange(len(entries))
+    result = None
+    for phase in phases:
+        arrival = np.ceil(index * period + phase / 16).astype(np.int64)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs)
+        if result is None:
+            result = backlog
+        else:
+            for name in ("peak", "before_last", "behind", "row_cycles"):
+                setattr(result, name, [max(a, b) for a, b in zip(getattr(result, name), getattr(backlog, name))])
+            result.taken = backlog.taken
+    return result
 
 
 def check_backlog(backlog, limit):

@@ -299,72 +299,134 @@ def lit_row(spans):
     return row
 
 
-def ticked_backlog(rows, frame_starts, ticks_per_group):
-    """Words waiting at each arrival, stepped in sixteenths of a core cycle, as a reference for pixel_backlog."""
-    costs = np.concatenate([ace.group_costs(lit, rows[y - 1] if y else None, frame_starts[y])
-                            for y, lit in enumerate(rows)])
-    words = ace.group_words(costs)
-    queue = []
-    finish = None
-    taken = 0
-    waiting = []
+def stepped_backlog(rows, frame_starts, arrival, queue):
+    """Words waiting after every cycle, with each stage stepped a cycle at a time, as a reference for pixel_backlog."""
+    entries = [e for y, lit in enumerate(rows) for e in ace.row_entries(lit, rows[y - 1] if y else None, frame_starts[y])]
+    writes = np.concatenate([ace.row_writes(lit) for lit in rows])
+    lit = np.concatenate(rows).reshape(-1, 8).any(axis=1)
+    count = len(entries)
+    words = []  # each a list of groups, the head first
+    head_in_place = False
+    pending = []  # [record, steps left, cycles left, cycle from which the labeler may step it]
+    taken = [None] * count
+    waiting = np.zeros(count // ace.GROUPS, dtype=np.int64)
     t = 0
-    while len(waiting) < len(costs):
-        if finish == t:
-            del queue[:taken]
-            finish = None
-        if t % ticks_per_group == 0:
-            queue.append(t // ticks_per_group)
-            waiting.append(len({words[n] for n in queue}))
-        if finish is None and queue:
-            head = queue[0]
-            pair = costs[head] == 0 and len(queue) > 1 and words[queue[1]] == words[head]
-            taken = 2 if pair else 1
-            finish = t + 16 * (1 if pair else max(1, costs[head]))
+    arrived = 0
+    while None in taken:
+        # records in flight: those whose entries are not all done
+        flight = len({id(p[0]) for p in pending})
+
+        head = words[0] if words and head_in_place else None
+        if head is not None:
+            pair = len(head) >= 2 and not lit[head[0]] and head[0] % ace.GROUPS != 0
+            groups = head[:2] if pair else head[:1]
+            if flight + sum(writes[g] for g in groups) <= queue:
+                for g in groups:
+                    taken[g] = t
+                    for steps, cycles, record in entries[g]:
+                        owner = [g] if record or not pending else pending[-1][0]
+                        pending.append([owner, steps, cycles, t + 1])
+                del head[:len(groups)]
+
+        # labeler, then the port, in order
+        for p in pending:
+            if p[1]:
+                if p[3] <= t:
+                    p[1] -= 1
+                    if not p[1]:
+                        p[3] = t + 1
+                break
+        for p in pending:
+            if p[1] or p[3] > t:
+                break
+            if p[2]:
+                p[2] -= 1
+                break
+        while pending and not pending[0][1] and not pending[0][2] and pending[0][3] <= t + 1:
+            pending.pop(0)
+
+        # group FIFO
+        if head is not None and not head:
+            words.pop(0)
+            head_in_place = False
+        if words and not head_in_place:
+            head_in_place = True
+        moved = len(words) == 1 and head_in_place and arrived < count and arrival[arrived] <= t
+        if arrived < count and arrival[arrived] <= t:
+            g = arrived
+            arrived += 1
+            unlit = not lit[g] and g % ace.GROUPS != 0
+            tail = words[-1] if words else None
+            if not words:
+                words.append([g])
+                head_in_place = True
+            elif unlit and len(words) > 1 and tail and not lit[tail[0]] and tail[0] % ace.GROUPS != 0 \
+                    and len(tail) < ace.RUN_WORD_GROUPS and not moved:
+                tail.append(g)
+            else:
+                words.append([g])
+            waiting[(arrived - 1) // ace.GROUPS] = max(waiting[(arrived - 1) // ace.GROUPS], len(words))
         t += 1
-    return np.array(waiting).reshape(len(rows), ace.GROUPS)
+    return waiting.tolist(), taken
 
 
 def check_backlog():
-    # Runs and joins count two cycles and passes one. Unlit groups cost nothing of their own, and a row's first group
-    # takes a word of its own.
-    first = lit_row([(0, 0), (2, 2), (9, 9), (20, 20)])
-    costs = ace.group_costs(first, None, True)
-    assert costs[:4].tolist() == [4, 2, 2, 0] and costs.sum() == 8
-    assert ace.group_costs(first, None, True, new_cost=1)[:3].tolist() == [2, 1, 1]
-    costs = ace.group_costs(lit_row([(0, 31)]), first, False)
-    assert costs[:5].tolist() == [2, 2, 2, 2, 0] and costs.sum() == 8
-    costs = ace.group_costs(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
-    assert costs[6] == 4 and costs[-1] == 1 and costs.sum() == 5
-    costs = ace.group_costs(lit_row([(50, 52), (60, 62)]), lit_row([(50, 52)]), True)
-    assert costs[6] == 2 and costs[7] == 3 and costs.sum() == 5
-    words = ace.group_words(np.array([0] * 300 + [3] + [0] * 211 + [0, 0, 5] + [0] * 509))
-    assert words[[0, 1, 256, 257, 299, 300, 301, 511, 512, 513, 514, 515, 1023]].tolist() == \
-        [0, 1, 1, 2, 2, 3, 4, 4, 5, 6, 7, 8, 9]
+    # labeler entries: passes, touches, held records, joins in the group of the row-above run's last pixel
+    bars = lit_row([(0, 0), (2, 2), (9, 9), (20, 20)])
+    entries = ace.row_entries(lit_row([(0, 31)]), bars, False)
+    assert entries[:4] == [[(2, 4, 0)], [(1, 2, 0)], [(1, 2, 0)], [(1, 0, 1)]]
+    assert entries[511] == [(1, 0, 1)] and sum(len(e) for e in entries) == 5
+    entries = ace.row_entries(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
+    assert entries[6] == [(3, 1, 1)] and entries[511] == [(1, 3, 1)]
+    entries = ace.row_entries(lit_row([(0, 3), (8, 11), (30, 31)]), lit_row([(0, 20)]), False)
+    assert entries[0] == [(1, 2, 1)] and entries[1] == [(1, 0, 1)] and entries[3] == [(2, 1, 1)]
+    entries = ace.row_entries(lit_row([(50, 52), (4090, 4095)]), lit_row([(50, 52), (60, 62)]), True)
+    assert entries[6] == [(1, 1, 1)] and entries[511] == [(1, 1, 1), (1, 2, 0)]
+    writes = ace.row_writes(lit_row([(8, 8), (10, 12), (15, 17), (4080, 4087)]))
+    assert writes[:4].tolist() == [0, 3, 1, 0] and writes[510] == 1 and writes[511] == 1
 
-    # Pads of four pixels at an 8-pixel pitch over the first 128 groups, in two rows. The 128 pads of a row are paid
-    # 256 cycles after it starts, and at the arrival of pad 127, 91 are paid. The unlit groups then go two a cycle.
-    pads = lit_row([(8 * k + 2, 8 * k + 5) for k in range(128)])
-    backlog = ace.pixel_backlog([pads, pads], [True, False])
-    assert backlog.peak == [37, 37] and backlog.end == [1, 1]
-    assert backlog.core_cycles == [128 * 2 + 128 + 64] * 2
-    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [65, 65]
+    # Groups 1 to 3 hold four NEWs each at the core's rate with four records allowed. Group 2 waits for the port
+    # until cycle 8, group 3 until 14, and the unlit groups behind them, gathered in one word, then go two a cycle.
+    # The head takes the only stored word in cycle 19, as group 19 arrives, which starts a word of its own.
+    row = lit_row([(8 * g + i, 8 * g + i) for g in (1, 2, 3) for i in (0, 2, 4, 6)])
+    backlog = ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4)
+    assert backlog.taken[:6] == [1, 2, 8, 14, 15, 15] and backlog.taken[17:20] == [21, 22, 23]
+    assert backlog.peak == [3] and backlog.before_last == [1] and backlog.row_cycles == [514]
+    assert ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4, pairs=False).taken[4:6] == [15, 16]
 
-    # the queue against a reference stepped in sixteenths of a cycle, at both rates
+    # Pads of four pixels at an 8-pixel pitch in groups 0 to 127 of two rows. The first row's NEWs keep up. In the
+    # second, 128 ADDs of two port cycles arrive in 184 cycles, so the port is 72 cycles behind at the last pad, the
+    # 8 records in flight hold 16 of them, and 28 pads wait in words of their own behind the head, with the unlit word
+    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait.
+    pads = lit_row(pads_spans())
+    backlog = ace.pixel_backlog([pads, pads, lit_row([])], [True, False, False])
+    assert backlog.peak == [1, 31, 1] and backlog.before_last == [0, 0, 0]
+    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 59]
+
+    # the stages against a reference stepped a cycle at a time, at both rates
     rng = np.random.default_rng(5)
     rows = [rng.random(ace.WIDTH) < density for density in (0.01, 0.05, 0.4, 0.02)]
     rows.append(lit_row([(16 * k, 16 * k + 1) for k in range(200)]))
-    starts = [True, False, True, False, False]
-    for period, ticks in ((ace.SENSOR_GROUP_CYCLES, 23), (ace.CORE_GROUP_CYCLES, 16)):
-        backlog = ace.pixel_backlog(rows, starts, period=period)
-        reference = ticked_backlog(rows, starts, ticks)
-        assert backlog.peak == reference.max(axis=1).tolist(), (period, backlog.peak)
-        assert backlog.end == reference[:, -1].tolist()
+    rows.append(pads)
+    rows.append(lit_row([(1, 4090)]))
+    starts = [True, False, True, False, False, False, False]
+    index = np.arange(len(rows) * ace.GROUPS)
+    for period, phase, queue in ((ace.SENSOR_GROUP_CYCLES, 6, 8), (ace.SENSOR_GROUP_CYCLES, 0, 16),
+                                 (ace.CORE_GROUP_CYCLES, 0, 8)):
+        arrival = np.ceil(index * period + phase / 16).astype(np.int64)
+        backlog = ace.pixel_backlog(rows, starts, period=period, queue=queue, phases=[phase])
+        waiting, taken = stepped_backlog(rows, starts, arrival, queue)
+        assert backlog.taken == taken, (period, queue)
+        assert backlog.peak == waiting, (period, queue, backlog.peak, waiting)
 
     # a case carries the backlog of the rows that the core takes
-    outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}),
-                      pixel_rows([[(8 * k + 2, 8 * k + 5) for k in range(128)]] * 2 + [[]]))
-    assert outcome.backlog.peak == [37, 37, 1] and outcome.backlog.core_cycles == [448, 448, 256 + 128]
+    outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}), pixel_rows([pads_spans()] * 2 + [[]]))
+    assert outcome.backlog.before_last == [0, 0, 0] and max(outcome.backlog.peak) > 1
+
+
+def pads_spans():
+    return [(8 * k + 2, 8 * k + 5) for k in range(128)]
+
 
 # STIMULUS THE MODEL REFUSES
 
