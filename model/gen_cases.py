@@ -17,6 +17,7 @@ FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
+FLAG_LISTED = 1 << 6  # lone results listed with their latency, not bounded
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
                        # with no bound on their sts_row delay or on the latency of their lone results
 
@@ -1156,6 +1157,44 @@ def inactive_over():
     return outcome
 
 
+def inactive_peak():
+    """A lane reads K inactive records in mid-row while the words waiting are at the rule's limit. Rows 0 to 5 hold
+    100 pads of four pixels at an 8-pixel pitch from group 0, 16 unlit groups and then as many such pads as bring the
+    rule's words to the limit. Bank 0 gives one crossing per group up to group 115, then reads the inactive records,
+    while bank 1 holds the sorter with 24 crossings beyond, so the fill stands at group 116 as run_cut takes the
+    unlit groups in pairs and the second stretch of pads arrives."""
+    case = Case("inactive_peak", rows=8, threshold=0x80, seed=55)
+    number = iter(range(1, 200))
+
+    def pad(left):
+        edges = ace.trapezoid(next(number), 0, 5, left, left + 8.0)
+        case.add(edges)
+        return ace.band_edges(edges, 0, 8)
+
+    dense = [pad(16 * k + 3.0) for k in range(58)]
+    after = pad(8 * 117 + 3.0)
+    crowd = [pad(2000.0 + 16 * k) for k in range(12)]
+    bank0 = [r for p in dense for r in p] + [ace.dummy_edge() for _ in range(ace.INACTIVE_LIMIT)] + after
+    bank1 = [r for p in crowd for r in p]
+    bank1 = [ace.dead_edge() for _ in range(len(bank0) - len(bank1))] + bank1
+    case.band(0, 8, ace.deal(bank0, bank1))
+    case.plan()
+
+    def rows_with(second):
+        row = np.zeros(ace.WIDTH, dtype=bool)
+        for g in list(range(100)) + list(range(116, 116 + second)):
+            row[8 * g + 2:8 * g + 6] = True
+        return [row] * 6 + [np.zeros(ace.WIDTH, dtype=bool)] * 2
+
+    starts = [True] + [False] * 7
+    second = next(n for n in range(40, 396) if max(ace.pixel_backlog(rows_with(n), starts).peak) >= ace.SENSOR_WORDS)
+    case.lit[:] = rows_with(second)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    assert outcome.worst_inactive == ace.INACTIVE_LIMIT and max(outcome.backlog.peak) == ace.SENSOR_WORDS
+    return outcome
+
+
 # PADS IN CONSECUTIVE ROWS
 
 def pads(name, seed, pitch):
@@ -1229,7 +1268,7 @@ def bars_over():
     return outcome
 
 
-def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
+def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count, listed):
     """A lone blob closes at the end of row 1, whose 48 openings of 3 pixels at a 6-pixel pitch end before x =
     dense_right and whose last groups hold openings of 4 pixels at tail_pitch, as in the row above. The openings go on
     in row 2, and the dot in row 0 is the lone blob."""
@@ -1239,7 +1278,7 @@ def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
     openings(case, (0, 2), 6, 48, dense_right, width=3)
     openings(case, (0, 2), tail_pitch, tail_count, ace.WIDTH, width=4)
     case.spot(0, 0, 2000, 2003)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    case.flags = FLAG_PHASES | FLAG_BACKLOG | (FLAG_LISTED if listed else 0)
     outcome = case.write()
     tail = tail_pitch * tail_count
     assert densest_stretch(case.lit[1][-tail:], case.lit[0][-tail:]) <= 0.7
@@ -1249,7 +1288,7 @@ def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
 def backlog_close():
     """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
     row end and the lone result is measured."""
-    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
+    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24, True)
     assert outcome.backlog.before_last[1] > 0
     return outcome
 
@@ -1257,7 +1296,7 @@ def backlog_close():
 def backlog_early():
     """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
     the row end and the lone result is bounded."""
-    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
+    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16, False)
     assert not any(outcome.backlog.before_last) and max(outcome.backlog.peak) > 8
     return outcome
 
@@ -1265,14 +1304,15 @@ def backlog_early():
 def bars_row_end():
     """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
     to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
-    second row, while the bars' runs still wait."""
+    second row, while the bars' records are still in flight. Those records are not words of the group FIFO, so the
+    lone results are listed with their latency."""
     case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
     case.band(0, 8)
     case.plan()
     for first, count in ((0, 12), (4, 16)):
         openings(case, (first, first + 2), 6, count, ace.WIDTH, width=1)
         case.spot(first, first, 0, 3)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    case.flags = FLAG_PHASES | FLAG_BACKLOG | FLAG_LISTED
     outcome = case.write()
     assert rate_peak(case) > 0.7
     return outcome
@@ -1364,6 +1404,7 @@ def main():
     for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, label_pool_rows, bands, errors,
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
+    inactive_peak()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
     for build in (find_hop, big_blob):
