@@ -206,9 +206,9 @@ module ace_tb;
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
-        // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows that end inside a
-        // backlog under the rate rule.
-        if (case_flags[2] || case_flags[31:6] != 0
+        // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows with group FIFO words
+        // waiting just before their last beat under the rate rule. Bit 6 lists the case's lone results unbounded.
+        if (case_flags[2] || case_flags[31:7] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
@@ -1008,14 +1008,18 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
-            if (in_backlog(closing))
-                $display("lone result of last row %0d: %0d core cycles after the row update, which ends inside a backlog",
-                         last_row, got_cycle[i] - start);
-            else if (case_flags[5])
-                $display("lone result of last row %0d: %0d core cycles after the row update", last_row,
+            if (case_flags[6]) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, listed", last_row,
                          got_cycle[i] - start);
-            if (in_backlog(closing))
                 continue;
+            end
+            if (in_backlog(closing)) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, not bounded, since words wait before the row's last beat",
+                         last_row, got_cycle[i] - start);
+                continue;
+            end
+            $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d", last_row,
+                     got_cycle[i] - start, LATENCY_LIMIT);
             if (int'(got_cycle[i] - start) > worst_latency)
                 worst_latency = int'(got_cycle[i] - start);
             if (got_cycle[i] - start > LATENCY_LIMIT)
@@ -1912,6 +1916,7 @@ module ace_tb;
             "lane_hang": begin
                 names.push_back("inactive");
                 names.push_back("inactive_over");
+                names.push_back("inactive_peak");
             end
             "labels": begin
                 names.push_back("label_pool");
@@ -2009,7 +2014,7 @@ module ace_tb;
             "find_hop", "big_blob": test_case();
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
-            "bars_over", "backlog_close", "backlog_early", "bars_row_end": test_case_phases();
+            "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak": test_case_phases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
