@@ -684,6 +684,7 @@ class Labeler:
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
+GROUP_FIFO_WORDS = 49  # GROUP_DEPTH and the head
 SENSOR_WORDS = 46  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 

@@ -46,6 +46,8 @@ class Case:
         self.outside = 0  # errors expected from a band that breaks the inactive-record rule on purpose
         self.settle_rows = None  # rows after a close from which the model takes the blob's label as free
         self.flags = 0  # FLAG_PHASES and FLAG_BACKLOG
+        self.values = None  # pixel values in place of the random ones
+        self.second_threshold = None  # THRESHOLD that the bench writes during the stream, for alt.hex
 
     def add(self, edges):
         self.edges += edges
@@ -146,6 +148,8 @@ class Case:
         return ace.with_last(packets)
 
     def pixels(self):
+        if self.values is not None:
+            return self.packed(self.values)
         values = np.where(self.lit,
                           self.rng.integers(self.threshold, 256, self.lit.shape),
                           self.rng.integers(0, max(self.threshold, 1), self.lit.shape))
@@ -154,6 +158,9 @@ class Case:
         if self.threshold:
             values = np.where(edge_case & ~self.lit, self.threshold - 1, values)
 
+        return self.packed(values)
+
+    def packed(self, values):
         packed = values.astype(np.uint8).reshape(self.rows, ace.BEATS_PER_ROW, ace.PIXELS_PER_BEAT)
         packed = np.ascontiguousarray(packed).view("<u8")[..., 0]
 
@@ -196,6 +203,11 @@ class Case:
         write_hex(folder / "pkt.hex", pkt, 17)
         write_hex(folder / "pix.hex", pix, 17)
         write_hex(folder / "exp.hex", sorted(outcome.results), 32)
+        if self.second_threshold is not None:
+            self.threshold = self.second_threshold
+            second = ace.run(self.packets(), pix)
+            assert second.errors == outcome.errors and second.results != outcome.results
+            write_hex(folder / "alt.hex", sorted(second.results), 32)
         meta = [self.rows, errors, flags, low, high, self.event]
         if flags & FLAG_BACKLOG:
             assert self.rows <= 32
@@ -1317,6 +1329,55 @@ def bars_row_end():
     assert rate_peak(case) > 0.7
     return outcome
 
+# THRESHOLD NEAR A ROW START
+
+def threshold_row(case, row):
+    """Pixels 100 to 103 of the row are lit at either THRESHOLD, and 104 to 107 only at the bench's second one."""
+    case.values[row, 100:104] = 0xF0
+    case.values[row, 104:108] = 0x90
+
+
+def threshold_window():
+    """Row 1 holds a blob of area 4 at THRESHOLD 0xA0 and of area 8 once the bench has written 0x80 (alt.hex). The
+    bench sweeps that write over the clk_core edges around the clk_pix edge that samples row 1's first beat."""
+    case = Case("threshold_window", rows=4, threshold=0xA0, seed=56)
+    case.band(0, 4)
+    case.plan()
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    threshold_row(case, 1)
+    case.second_threshold = 0x80
+    outcome = case.write()
+    assert [r >> 24 & 0xFFFF for r in outcome.results] == [4]
+    return outcome
+
+
+def threshold_backlog():
+    """Openings of 2 pixels at a 4-pixel pitch at the end of rows 0 to 2, as many as keep the group FIFO full at the
+    start of row 3, whose blob takes the old or the new THRESHOLD as in threshold_window. The words stay within what
+    the pixel FIFO adds, so no beat is lost."""
+    case = Case("threshold_backlog", rows=6, threshold=0xA0, seed=57)
+    case.band(0, 6)
+    case.plan()
+    starts = [True] + [False] * 5
+
+    def rows_with(count):
+        lit = np.zeros((case.rows, ace.WIDTH), dtype=bool)
+        left = ace.WIDTH - 4 * count
+        for k in range(count):
+            lit[0:3, left + 4 * k + 2:left + 4 * k + 4] = True
+        return lit
+
+    count = next(n for n in range(64, 250, 2)
+                 if max(ace.pixel_backlog(list(rows_with(n)), starts).peak) >= ace.GROUP_FIFO_WORDS + 8)
+    case.values = np.where(rows_with(count), 0xF0, 0)
+    threshold_row(case, 3)
+    case.second_threshold = 0x80
+    case.flags = FLAG_BACKLOG
+    outcome = case.write()
+    assert outcome.backlog.before_last[2] > ace.GROUP_FIFO_WORDS
+    return outcome
+
+
 # TIE ORDER
 
 def tie_order():
@@ -1405,6 +1466,8 @@ def main():
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
     inactive_peak()
+    threshold_window()
+    threshold_backlog()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
     for build in (find_hop, big_blob):
