@@ -154,6 +154,7 @@ module ace_tb;
     logic [65:0]  pix_file [PIX_BEATS];
     logic [127:0] exp_file [RECORDS];
     logic [31:0]  meta_file [8];
+    logic [127:0] alt_file [RECORDS];
     int pkt_count;
     int beat_count;
     int case_rows;
@@ -164,6 +165,7 @@ module ace_tb;
     logic [31:0] event_beat;
     logic [31:0] backlog_rows;      // rows whose sts_row delay and lone results are not bounded
     logic [127:0] expected[$];
+    logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
 
     // Stream rows and frames
     int row_first_beat[$];
@@ -205,6 +207,14 @@ module ace_tb;
         expected.delete();
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
+        alternative.delete();
+        present = $fopen({dir, "/alt.hex"}, "r");
+        if (present != 0) begin
+            $fclose(present);
+            $readmemh({dir, "/alt.hex"}, alt_file);
+            for (int i = 1; i <= int'(alt_file[0]); i++)
+                alternative.push_back(alt_file[i]);
+        end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
         // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows with group FIFO words
         // waiting just before their last beat under the rate rule. Bit 6 lists the case's lone results unbounded.
@@ -529,6 +539,7 @@ module ace_tb;
     int best_backlog_delay = 1 << 30;
 
     bit throughput_phase = 1'b0;
+    realtime row_start_ns[$];       // clk_pix edge that sampled each row's first beat
     bit throughput_failed = 1'b0;
     longint first_sample_cycle = -1;  // core cycle of the first beat sampled since it was cleared
     bit reload_must_hold = 1'b0;
@@ -726,10 +737,12 @@ module ace_tb;
         if (pix_valid) begin
             if (first_sample_cycle < 0)
                 first_sample_cycle = core_cycle;
-            if (pix_sof || pix_sol)
+            if (pix_sof || pix_sol) begin
                 beats_in_row = 1;
-            else
+                row_start_ns.push_back($realtime);
+            end else begin
                 beats_in_row++;
+            end
             if (beats_in_row == ROW_BEATS && row_delay_check)
                 row_end_cycle.push_back(core_cycle);
         end
@@ -1906,6 +1919,101 @@ module ace_tb;
         end
     endtask
 
+    // THRESHOLD NEAR A ROW START
+    // A THRESHOLD write transferred at clk_core edge W applies to the row whose first beat is sampled at clk_pix edge P0
+    // when W <= P0 + 21.2 ns, and not when W > P0 + 38.6 ns, with the pixel FIFO empty and no packet word ahead.
+    localparam real THRESHOLD_TAKEN_NS = 21.2;
+    localparam real THRESHOLD_MISSED_NS = 38.6;
+
+    // One pass of a case with alt.hex, with THRESHOLD 0x80 written at about the given time after the first beat of the
+    // given row. Returns the write's time from that beat and whether the row took the new value.
+    task automatic threshold_pass(int row, real after_ns, output real lead_ns, output bit taken);
+        int bands_before;
+        int earlier;
+        int first_start;
+        realtime first_beat_ns;
+        realtime write_ns;
+        logic [127:0] seen[$];
+        logic [127:0] missing[$];
+        logic [127:0] extra[$];
+        earlier = got.size();
+        bands_before = band_starts_sent;
+        busy_check = 1'b1;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        wait_packets_sent();
+        first_start = row_start_ns.size();
+        fork
+            start_frame_beats(0, beat_count);
+        join_none
+        wait (row_start_ns.size() > first_start);
+        first_beat_ns = row_start_ns[first_start] + pix_period * real'(row_first_beat[row]);
+
+        // The driver offers a queued word at the next clk_core edge, and it is transferred at the edge after.
+        while ($realtime + 1.5 * core_period < first_beat_ns + after_ns)
+            @(posedge clk_core);
+        queue_register_write(8'h00, 32'h80);
+        wait_packets_sent();
+        write_ns = accepted_ns[accepted_ns.size() - 1];
+        wait (row_start_ns.size() > first_start + row);
+        if (row_start_ns[first_start + row] != first_beat_ns)
+            fail($sformatf("row %0d's first beat was sampled at %0.3f ns, %0.3f ns expected", row,
+                           row_start_ns[first_start + row], first_beat_ns));
+        lead_ns = write_ns - first_beat_ns;
+        wait_results(earlier + expected.size(), 300);
+
+        select_records(segment, seen);
+        multiset_diff(alternative, seen, missing, extra);
+        taken = missing.size() == 0 && extra.size() == 0;
+        if (!taken)
+            check_records(seen, expected, $sformatf("%s with THRESHOLD written %0.1f ns after row %0d's first beat",
+                                                    case_name, lead_ns, row));
+        check_status(case_errors, case_name);
+    endtask
+
+    task automatic test_threshold();
+        real base;
+        real lead_ns;
+        bit taken;
+        real latest_taken;
+        real earliest_missed;
+        base = core_period * real'(random_range(0, 999)) / 1000.0;
+        latest_taken = -1000.0;
+        earliest_missed = 1000.0;
+        for (int k = 0; k < 20; k++) begin
+            fresh_start();
+            case_name = "threshold_window";
+            load_case(case_name);
+            set_watchdog(2.0);
+            stream_phase = base + core_period * real'(k % 2) / 2.0;
+            threshold_pass(1, core_period * real'(k / 2 - 3), lead_ns, taken);
+            stream_phase = -1.0;
+            $display("THRESHOLD written %0.3f ns (%0.2f core cycles) after row 1's first beat: %s value", lead_ns,
+                     lead_ns / core_period, taken ? "new" : "old");
+            if (lead_ns <= THRESHOLD_TAKEN_NS && !taken)
+                fail($sformatf("THRESHOLD written %0.3f ns after the row's first beat did not apply to the row", lead_ns));
+            if (lead_ns > THRESHOLD_MISSED_NS && taken)
+                fail($sformatf("THRESHOLD written %0.3f ns after the row's first beat applied to the row", lead_ns));
+            if (taken && lead_ns > latest_taken)
+                latest_taken = lead_ns;
+            if (!taken && lead_ns < earliest_missed)
+                earliest_missed = lead_ns;
+        end
+        $display("THRESHOLD window: taken up to %0.3f ns after the row's first beat, missed from %0.3f ns", latest_taken,
+                 earliest_missed);
+        if (earliest_missed < latest_taken)
+            fail("a THRESHOLD write missed a row that an earlier write took");
+
+        // Behind a full group FIFO the row's first beat waits in the pixel FIFO and may take a later write.
+        fresh_start();
+        case_name = "threshold_backlog";
+        load_case(case_name);
+        set_watchdog(2.0);
+        threshold_pass(3, 8.0 * core_period, lead_ns, taken);
+        $display("THRESHOLD written %0.3f ns after a row start that waits behind a full group FIFO: %s value", lead_ns,
+                 taken ? "new" : "old");
+    endtask
+
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
     // closes beside merges after u_merge, the label pool cases after labels, the aperture numbering across bands
     // after bands, the held and early closes, the wide runs and the early close on the third closing label after
@@ -2018,6 +2126,8 @@ module ace_tb;
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
+        if (test_name == "bands")
+            test_threshold();
         finish_run();
     end
 
