@@ -1542,12 +1542,67 @@ module ace_tb;
         clear_errors(7'h20);
     endtask
 
+    // A pixel reset in mid-frame, after which the host loads and starts a band while the sensor goes on with the frame.
+    // Those beats, mostly unlit groups, are dropped under the reload request, which must hold until the next pix_sof,
+    // and sts_row counts on from there.
+    task automatic pixel_reset_mid_frame();
+        int row;
+        int bands_before;
+        int first_segment;
+        int base;
+        logic [127:0] seen[$];
+        fresh_start();
+        case_name = "u_merge";
+        load_case(case_name);
+        set_watchdog(3.0);
+        row = 2;
+        busy_check = 1'b1;
+        first_segment = segment;
+        bands_before = band_starts_sent;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        stream_done = 1'b0;
+        base = beats_driven;
+        fork
+            begin
+                start_frame_beats(0, beat_count);
+                stream_done = 1'b1;
+            end
+        join_none
+        while (beats_driven - base < row_first_beat[row] + ROW_BEATS / 2)
+            @(posedge clk_pix);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS, 1);
+        bands_before = band_starts_sent;
+        pkt_hold_band_start = 1'b0;
+        while (band_starts_sent == bands_before)
+            @(posedge clk_core);
+        $display("pixel reset in row %0d, band start %0d beats later with %0d beats of the frame still to come", row,
+                 beats_driven - base - row_first_beat[row] - ROW_BEATS / 2, beat_count - beats_driven + base);
+        if (stream_done)
+            fail("the band start after the pixel reset came after the frame's last beat");
+        wait (stream_done);
+        repeat (40) @(posedge clk_core);
+        if (sts_row !== row[15:0] || !sts_err[7])
+            fail($sformatf("before the next pix_sof: sts_row %0d, sts_err 0x%02h (%0d and the reload request expected)",
+                           sts_row, sts_err, row));
+        start_frame_beats(0, beat_count);
+        while (sts_row != 16'(row + case_rows))
+            @(posedge clk_core);
+        wait_results(expected.size(), 1500);
+        select_records(first_segment, seen);
+        check_subset(seen, "results before the pixel reset in mid-frame");
+        select_records(first_segment + 1, seen);
+        check_records(seen, expected, "results after the pixel reset in mid-frame");
+        check_status(case_errors, "pixel reset in mid-frame");
+    endtask
+
     task automatic test_reset_pix();
         pixel_reset_in_register_writes();
         pixel_reset_in_row();
         fresh_start();
         reset_in_edge_packet(1'b0, 1'b1);
         reset_beat_window(1'b0, 1'b1);
+        pixel_reset_mid_frame();
     endtask
 
     // Both resets in mid-traffic, then a pixel reset swept across one beat's passage through the pixel FIFO
