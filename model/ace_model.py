@@ -761,6 +761,7 @@ class Backlog:
     behind: list  # groups not taken yet when each row's last group arrives, the last one not counted
     row_cycles: list  # cycles from the take of the row's last group to the next row's, the first from the first arrival
     taken: list  # cycle in which run_cut takes each group, at the last phase tried
+    races: int = 0  # cycles in which the head takes the only stored word, a run word, as an unlit group arrives
 
 
 def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True):
@@ -775,6 +776,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     """
     count = len(entries)
     rows = count // GROUPS
+    races = 0
     peak = [0] * rows
     before_last = [0] * rows
     behind = [0] * rows
@@ -809,6 +811,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                 head = [run_word, group + size, left - size] if left > size else None
 
         # GROUP FIFO
+        racing = head is None and len(storage) == 1 and storage[0][0]
         if head is None and storage:
             head = storage.popleft()
         while arrived < count and arrival[arrived] <= t:
@@ -818,6 +821,8 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                 before_last[g // GROUPS] = int(head is not None) + len(storage)
                 behind[g // GROUPS] = g - next_take
             run_word = dark[g] and g % GROUPS != 0
+            races += int(racing and run_word)
+            racing = False
             if head is None:
                 head = [run_word, g, 1]
             elif run_word and storage and storage[-1][0] and storage[-1][2] < RUN_WORD_GROUPS:
@@ -832,7 +837,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
 
     last = [taken[GROUPS * (y + 1) - 1] for y in range(rows)]
     cycles = [last[0] - int(arrival[0]) + 1] + [b - a for a, b in zip(last, last[1:])]
-    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken)
+    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken, races=races)
 
 
 def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
@@ -861,6 +866,7 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
             for name in ("peak", "before_last", "behind", "row_cycles"):
                 setattr(result, name, [max(a, b) for a, b in zip(getattr(result, name), getattr(backlog, name))])
             result.taken = backlog.taken
+            result.races += backlog.races
     return result
 
 

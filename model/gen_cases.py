@@ -17,6 +17,7 @@ FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
+FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
 FLAG_LISTED = 1 << 6  # lone results listed with their latency, not bounded
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
                        # with no bound on their sts_row delay or on the latency of their lone results
@@ -1329,6 +1330,43 @@ def bars_row_end():
     assert rate_peak(case) > 0.7
     return outcome
 
+def band_backlog():
+    """Openings of 2 pixels at a 4-pixel pitch end every row, so groups still wait at each row end. The bench holds the
+    start of band 2 (rows 4 to 8) until just before the last beat of band 1's last row, which is still in time."""
+    case = Case("band_backlog", rows=9, threshold=0x80, seed=58)
+    case.add(ace.trapezoid(1, 1, 6, 400.0, 440.0))
+    case.band(0, 4)
+    case.band(4, 5)
+    case.plan()
+    openings(case, (0, 7), 4, 128, ace.WIDTH)
+    case.paint([1])
+    case.flags = FLAG_BACKLOG
+    case.event = 4 * ace.BEATS_PER_ROW
+    outcome = case.write()
+    assert outcome.backlog.before_last[3] > 0 and len(case.bands) == 2
+    return outcome
+
+
+def drain_race():
+    """Rows of 1 to 8 groups of one-pixel bars at a 2-pixel pitch after each row start, sent at the core's rate. The
+    backlog behind each stretch drains behind one run word, which the head takes as unlit groups arrive, at a
+    different alignment in each row."""
+    case = Case("drain_race", rows=17, threshold=0x80, seed=59)
+    case.frames[8] = True
+    case.band(0, 17)
+    case.plan()
+    for y in range(16):
+        for g in range(1, 2 + (y * 3) % 8):
+            for i in (0, 2, 4, 6):
+                case.spot(y, y, 8 * g + i, 8 * g + i)
+    case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)],
+                             period=ace.CORE_GROUP_CYCLES)
+    assert core.races >= 16 and max(core.peak) > 4
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1468,6 +1506,8 @@ def main():
     inactive_peak()
     threshold_window()
     threshold_backlog()
+    band_backlog()
+    drain_race()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
     for build in (find_hop, big_blob):
