@@ -217,8 +217,9 @@ module ace_tb;
         end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
         // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows with group FIFO words
-        // waiting just before their last beat under the rate rule. Bit 6 lists the case's lone results unbounded.
-        if (case_flags[2] || case_flags[31:7] != 0
+        // waiting just before their last beat under the rate rule. Bit 6 lists the case's lone results unbounded, and
+        // bit 7 sends the case at the core's rate.
+        if (case_flags[2] || case_flags[31:8] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
@@ -1908,8 +1909,10 @@ module ace_tb;
     // Any other case: one pass, with the latency of lone results and the sts_row delay where the case allows
     task automatic test_case();
         bit timed;
+        bit at_core;
         int first_update;
         timed = frames == 1 && case_flags[0];
+        at_core = core_rate || case_flags[7];
         row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
@@ -1919,13 +1922,13 @@ module ace_tb;
         best_backlog_delay = 1 << 30;
         worst_backlog_delay = 0;
         first_update = update_value.size();
-        if (core_rate) begin
+        if (at_core) begin
             set_pix_period(core_period);
             throughput_phase = 1'b1;
         end
         first_sample_cycle = -1;
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
-        if (core_rate) begin
+        if (at_core) begin
             string cycles;
             cycles = "";
             for (int u = first_update; u < update_value.size(); u++)
@@ -2069,6 +2072,52 @@ module ace_tb;
                  taken ? "new" : "old");
     endtask
 
+    // BAND START UNDER A BACKLOG
+    // The start of band 2 is held until a few cycles before the clk_pix edge that samples the last beat of band 1's last
+    // row, while groups of that row still wait. It is in time, so band 2 must take its rows with no late band.
+    task automatic test_band_in_time();
+        int bands_before;
+        int first_start;
+        int last_beat;
+        realtime last_beat_ns;
+        realtime start_ns;
+        logic [127:0] seen[$];
+        fresh_start();
+        case_name = "band_backlog";
+        load_case(case_name);
+        set_watchdog(2.0);
+        busy_check = 1'b1;
+        row_delay_check = 1'b1;
+        bands_before = band_starts_sent;
+        pkt_hold_band = band_starts_offered + 1;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        first_start = row_start_ns.size();
+        fork
+            start_frame_beats(0, beat_count);
+        join_none
+        wait (row_start_ns.size() > first_start);
+        last_beat = int'(event_beat) - 1;
+        last_beat_ns = row_start_ns[first_start] + pix_period * real'(last_beat);
+        while ($realtime + 4.0 * core_period < last_beat_ns)
+            @(posedge clk_core);
+        pkt_hold_band = -1;
+        while (band_starts_sent == bands_before + 1)
+            @(posedge clk_core);
+        start_ns = accepted_ns[accepted_ns.size() - 1];
+        $display("band 2 started %0.3f ns before the clk_pix edge of band 1's last beat", last_beat_ns - start_ns);
+        if (start_ns >= last_beat_ns)
+            fail("the band start was transferred after the last beat of the band before it");
+        wait_packets_sent();
+        wait_results(expected.size(), 1500);
+        select_records(segment, seen);
+        check_records(seen, expected, "band_backlog");
+        if (sts_row !== case_rows[15:0])
+            fail($sformatf("sts_row is %0d after %0d rows", sts_row, case_rows));
+        check_status(case_errors, "band_backlog");
+        row_delay_check = 1'b0;
+    endtask
+
     // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
     // closes beside merges after u_merge, the label pool cases after labels, the aperture numbering across bands
     // after bands, the held and early closes, the wide runs and the early close on the third closing label after
@@ -2092,6 +2141,7 @@ module ace_tb;
                 foreach (PITCH_CASES[p])
                     names.push_back(PITCH_CASES[p]);
                 names.push_back("bars_over");
+                names.push_back("drain_race");
                 names.push_back("mark_backlog");
                 names.push_back("find_hop");
                 names.push_back("big_blob");
@@ -2177,12 +2227,14 @@ module ace_tb;
             "find_hop", "big_blob": test_case();
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
-            "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak": test_case_phases();
+            "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
-        if (test_name == "bands")
+        if (test_name == "bands") begin
             test_threshold();
+            test_band_in_time();
+        end
         finish_run();
     end
 
