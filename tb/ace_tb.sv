@@ -2038,13 +2038,13 @@ module ace_tb;
         base = core_period * real'(random_range(0, 999)) / 1000.0;
         latest_taken = -1000.0;
         earliest_missed = 1000.0;
-        for (int k = 0; k < 20; k++) begin
+        for (int k = 0; k < 30; k++) begin
             fresh_start();
             case_name = "threshold_window";
             load_case(case_name);
             set_watchdog(2.0);
-            stream_phase = base + core_period * real'(k % 2) / 2.0;
-            threshold_pass(1, core_period * real'(k / 2 - 3), lead_ns, taken);
+            stream_phase = base + core_period * real'(k % 3) / 3.0;
+            threshold_pass(1, core_period * real'(k / 3 - 3), lead_ns, taken);
             stream_phase = -1.0;
             $display("THRESHOLD written %0.3f ns (%0.2f core cycles) after row 1's first beat: %s value", lead_ns,
                      lead_ns / core_period, taken ? "new" : "old");
