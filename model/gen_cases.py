@@ -18,9 +18,14 @@ FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
-FLAG_LISTED = 1 << 6  # lone results listed with their latency, not bounded
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
-                       # with no bound on their sts_row delay or on the latency of their lone results
+                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group,
+                       # whose lone results are listed with their latency, not bounded
+RATE_LIMIT = 0.7  # runs and joins a group over a row, within which a lone result leaves in 24 cycles
+
+# Cases of release 1.1 without the row masks, whose lone results the bench bounds on every row. Each has a closing
+# row with two runs, or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
+BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close"}
 
 
 class Case:
@@ -210,17 +215,26 @@ class Case:
             assert second.errors == outcome.errors and second.results != outcome.results
             write_hex(folder / "alt.hex", sorted(second.results), 32)
         meta = [self.rows, errors, flags, low, high, self.event]
+        dense = dense_rows(self)
         if flags & FLAG_BACKLOG:
             assert self.rows <= 32
             meta.append(sum(1 << y for y, words in enumerate(outcome.backlog.before_last) if words))
+            meta.append(sum(1 << y for y in dense))
         elif flags & FLAG_EXACT:
-            assert not any(outcome.backlog.before_last[y] for y in lone_rows(outcome.results)), self.name
+            assert self.name in BOUNDED_BEYOND_RATE or not set(lone_rows(outcome.results)) & set(dense), self.name
         write_hex(folder / "meta.hex", meta, 8)
         print(f"{self.name:14s} rows {self.rows:3d}  beats {len(pix):6d}  packet words {len(pkt):5d}  "
               f"results {len(outcome.results):4d}  bounds {low}..{high}  errors 0x{errors:02x}  "
               f"runs/row {outcome.max_runs}  labels {outcome.max_labels}  inactive {outcome.worst_inactive}  "
               f"backlog {max(outcome.backlog.peak)}")
         return outcome
+
+
+def dense_rows(case):
+    """Rows beyond RATE_LIMIT runs and joins a group over some stretch, the joins counted against the row above unless
+    the row starts a frame."""
+    return [y for y in range(case.rows)
+            if densest_stretch(case.lit[y], None if y in case.frames or y == 0 else case.lit[y - 1]) > RATE_LIMIT]
 
 
 def lone_rows(results):
@@ -1281,7 +1295,7 @@ def bars_over():
     return outcome
 
 
-def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count, listed):
+def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
     """A lone blob closes at the end of row 1, whose 48 openings of 3 pixels at a 6-pixel pitch end before x =
     dense_right and whose last groups hold openings of 4 pixels at tail_pitch, as in the row above. The openings go on
     in row 2, and the dot in row 0 is the lone blob."""
@@ -1291,25 +1305,25 @@ def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count, listed):
     openings(case, (0, 2), 6, 48, dense_right, width=3)
     openings(case, (0, 2), tail_pitch, tail_count, ace.WIDTH, width=4)
     case.spot(0, 0, 2000, 2003)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG | (FLAG_LISTED if listed else 0)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
     tail = tail_pitch * tail_count
-    assert densest_stretch(case.lit[1][-tail:], case.lit[0][-tail:]) <= 0.7
+    assert densest_stretch(case.lit[1][-tail:], case.lit[0][-tail:]) <= RATE_LIMIT and 1 in dense_rows(case)
     return outcome
 
 
 def backlog_close():
     """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
-    row end and the lone result is measured."""
-    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24, True)
+    row end and the lone result is listed with its latency."""
+    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
     assert outcome.backlog.before_last[1] > 0
     return outcome
 
 
 def backlog_early():
     """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
-    the row end and the lone result is bounded."""
-    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16, False)
+    the row end, and the lone result is listed with its latency, since the row is still beyond 0.7 runs a group."""
+    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
     assert not any(outcome.backlog.before_last) and max(outcome.backlog.peak) > 8
     return outcome
 
@@ -1317,17 +1331,16 @@ def backlog_early():
 def bars_row_end():
     """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
     to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
-    second row, while the bars' records are still in flight. Those records are not words of the group FIFO, so the
-    lone results are listed with their latency."""
+    second row, while the bars' records are still in flight, and the lone results are listed with their latency."""
     case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
     case.band(0, 8)
     case.plan()
     for first, count in ((0, 12), (4, 16)):
         openings(case, (first, first + 2), 6, count, ace.WIDTH, width=1)
         case.spot(first, first, 0, 3)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG | FLAG_LISTED
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
-    assert rate_peak(case) > 0.7
+    assert {1, 5} <= set(dense_rows(case))
     return outcome
 
 def band_backlog():

@@ -153,7 +153,7 @@ module ace_tb;
     logic [64:0]  pkt_file [PKT_WORDS];
     logic [65:0]  pix_file [PIX_BEATS];
     logic [127:0] exp_file [RECORDS];
-    logic [31:0]  meta_file [8];
+    logic [31:0]  meta_file [9];
     logic [127:0] alt_file [RECORDS];
     int pkt_count;
     int beat_count;
@@ -163,7 +163,8 @@ module ace_tb;
     int count_min;
     int count_max;
     logic [31:0] event_beat;
-    logic [31:0] backlog_rows;      // rows whose sts_row delay and lone results are not bounded
+    logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
+    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group, whose lone results are listed
     logic [127:0] expected[$];
     logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
 
@@ -216,14 +217,15 @@ module ace_tb;
                 alternative.push_back(alt_file[i]);
         end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
-        // Bit 4 asks for three phases of clk_pix, and with bit 5 word 7 of meta.hex marks the rows with group FIFO words
-        // waiting just before their last beat under the rate rule. Bit 6 lists the case's lone results unbounded, and
-        // bit 7 sends the case at the core's rate.
-        if (case_flags[2] || case_flags[31:8] != 0
+        // Bit 4 asks for three phases of clk_pix. With bit 5, word 7 of meta.hex marks the rows with group FIFO words
+        // waiting just before their last beat under the rate rule, and word 8 the rows beyond 0.7 runs and joins a
+        // group. Bit 7 sends the case at the core's rate.
+        if (case_flags[2] || case_flags[6] || case_flags[31:8] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
-        if (case_flags[5] && (int'(meta_file[0]) < 7 || case_rows > 32))
+        dense_rows = case_flags[5] ? meta_file[8] : '0;
+        if (case_flags[5] && (int'(meta_file[0]) < 8 || case_rows > 32))
             fail($sformatf("case %s marks rows inside a backlog, but its meta.hex has no such word", name));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
@@ -280,6 +282,10 @@ module ace_tb;
 
     function automatic bit in_backlog(int row);
         return case_flags[5] && row >= 0 && row < 32 && backlog_rows[row];
+    endfunction
+
+    function automatic bit beyond_rate(int row);
+        return case_flags[5] && row >= 0 && row < 32 && dense_rows[row];
     endfunction
 
     function automatic bit row_is_dark(int row);
@@ -1022,13 +1028,9 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
-            if (case_flags[6]) begin
-                $display("lone result of last row %0d: %0d core cycles after the row update, listed", last_row,
-                         got_cycle[i] - start);
-                continue;
-            end
-            if (in_backlog(closing)) begin
-                $display("lone result of last row %0d: %0d core cycles after the row update, not bounded, since words wait before the row's last beat",
+            // The bound holds for a closing row within 0.7 runs and joins a group. Beyond it the figure is listed.
+            if (beyond_rate(closing)) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, listed, since the row is beyond 0.7 runs and joins a group",
                          last_row, got_cycle[i] - start);
                 continue;
             end
