@@ -1,3 +1,4 @@
+from collections import deque
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -12,6 +13,9 @@ LABELS = 256
 RUNS_PER_HALF = 256
 ROW_RELEASE = 2  # rows a label stays held after its blob closes or loses a merge
 INACTIVE_LIMIT = 32  # inactive records a lane may read between two crossings of its bank
+GROUPS = WIDTH // PIXELS_PER_BEAT
+SENSOR_GROUP_CYCLES = 1.4375  # core cycles between groups at the sensor's rate (736 / 512)
+CORE_GROUP_CYCLES = 1.0
 
 # STICKY ERROR BITS
 ERR_FIFO = 1 << 0
@@ -675,6 +679,203 @@ class Labeler:
         self.max_labels = max(self.max_labels, held)
 
 
+# PIXEL PATH BACKLOG
+
+RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
+QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
+NEW_PORT_CYCLES = 1  # a NEW only writes its record back
+GROUP_FIFO_WORDS = 49  # GROUP_DEPTH and the head
+SENSOR_WORDS = 46  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
+SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
+
+
+def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
+    """Labeler entries of a row, as (steps, port cycles, queue record) in the group in which run_cut writes them.
+
+    A run's record is written in the group of its last pixel. Before it the labeler passes, a step each, the runs of
+    the row above that end before the run starts. It takes a step for each row-above run that the run touches, in the
+    group of that run's last pixel or of the run's own if later, as an open record does, and a step for the record
+    itself when the run touches none, or one more for its ADD when a run over two groups or more has a join. A run that
+    touches none is a NEW. Otherwise its first touch is an ADD, which costs no port cycle when the run before touched
+    only that row-above run, whose record is then held, and two otherwise, and each further touch is a MERGE of two.
+    The row end takes a step and one port cycle for each row-above run that no run touched, for the close of its blob.
+    At a frame start the row above is not read and every run of it closes. The row end rides on the last group's run.
+    """
+    entries = [[] for _ in range(GROUPS)]
+    above_runs = runs_of(above) if above is not None else []
+    previous = [] if frame_start else above_runs
+    touched = [False] * len(previous)
+    k = 0
+    held = None
+    for start, end in runs_of(lit):
+        passes = 0
+        while k < len(previous) and previous[k][1] < start:
+            passes += 1
+            k += 1
+        touches = []
+        while k < len(previous) and previous[k][0] <= end:
+            touches.append(k)
+            touched[k] = True
+            if previous[k][1] > end:
+                break
+            k += 1
+
+        last_group = end // PIXELS_PER_BEAT
+        steps = {last_group: 0}
+        cycles = {last_group: 0}
+        for n, j in enumerate(touches):
+            g = min(previous[j][1] // PIXELS_PER_BEAT, last_group)
+            steps[g] = steps.get(g, 0) + 1
+            cycles[g] = cycles.get(g, 0) + (2 if n or j != held else 0)
+        if touches:
+            steps[last_group] += int(len(touches) > 1 and start // PIXELS_PER_BEAT != last_group)
+            held = touches[0] if len(touches) == 1 else None
+        else:
+            steps[last_group] += 1
+            cycles[last_group] += new_cost
+            held = None
+        groups = sorted(steps)
+        steps[groups[0]] += passes
+        for g in groups:
+            entries[g].append((steps[g], cycles[g], int(g == last_group)))
+    closes = len(above_runs) if frame_start else touched.count(False)
+    last = entries[GROUPS - 1]
+    last.append((1, closes, 0 if any(record for _, _, record in last) else 1))
+    return entries
+
+
+def row_writes(lit):
+    """Records that run_cut's room test counts for each group: one for each run that has a pixel in it, or one for
+    the end-of-row entry in an unlit last group."""
+    pixels = lit.reshape(GROUPS, PIXELS_PER_BEAT)
+    starts = pixels & ~np.concatenate((np.zeros((GROUPS, 1), dtype=bool), pixels[:, :-1]), axis=1)
+    writes = starts.sum(axis=1)
+    writes[-1] = max(writes[-1], 1)
+    return writes
+
+
+@dataclass
+class Backlog:
+    peak: list  # most group FIFO words waiting in each row, the head counted as a word of its own
+    before_last: list  # words waiting just before each row's last group arrives
+    behind: list  # groups not taken yet when each row's last group arrives, the last one not counted
+    row_cycles: list  # cycles from the take of the row's last group to the next row's, the first from the first arrival
+    taken: list  # cycle in which run_cut takes each group, at the last phase tried
+    races: int = 0  # cycles in which the head takes the only stored word, a run word, as an unlit group arrives
+
+
+def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True):
+    """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
+
+    run_cut takes the head's next group in a cycle, or two groups of an unlit-run word that holds both, while the
+    records in flight and the group's own writes stay within queue. The labeler starts a record's steps in the cycle
+    after its take and takes one step a cycle, and the feature port starts a record's cycles once its last step is
+    done. Records leave the count when their port cycles end. The FIFO holds a row start and every lit group in a word
+    of its own. An unlit group joins the stored tail word when that is an unlit-run word with room, and otherwise
+    starts a word, so the head, which takes the incoming word only while storage is empty, is never added to.
+    """
+    count = len(entries)
+    rows = count // GROUPS
+    races = 0
+    peak = [0] * rows
+    before_last = [0] * rows
+    behind = [0] * rows
+    taken = [0] * count
+    head = None  # [unlit-run word, next group, groups left]
+    storage = deque()
+    flight = deque()  # cycle in which the port ends each record in flight
+    labeler = 0
+    port = 0
+    next_take = 0
+    arrived = 0
+    t = int(arrival[0])
+    while next_take < count:
+        while flight and flight[0] <= t:
+            flight.popleft()
+
+        # RUN_CUT
+        if head is not None:
+            run_word, group, left = head
+            size = 2 if pairs and run_word and left >= 2 else 1
+            if len(flight) + sum(writes[group:group + size]) <= queue:
+                for g in range(group, group + size):
+                    for steps, cycles, record in entries[g]:
+                        labeler = max(labeler, t + 1) + steps
+                        port = max(port, labeler) + cycles
+                        if record:
+                            flight.append(port)
+                        elif flight:
+                            flight[-1] = max(flight[-1], port)
+                    taken[g] = t
+                next_take += size
+                head = [run_word, group + size, left - size] if left > size else None
+
+        # GROUP FIFO
+        racing = head is None and len(storage) == 1 and storage[0][0]
+        if head is None and storage:
+            head = storage.popleft()
+        while arrived < count and arrival[arrived] <= t:
+            g = arrived
+            arrived += 1
+            if g % GROUPS == GROUPS - 1:
+                before_last[g // GROUPS] = int(head is not None) + len(storage)
+                behind[g // GROUPS] = g - next_take
+            run_word = dark[g] and g % GROUPS != 0
+            races += int(racing and run_word)
+            racing = False
+            if head is None:
+                head = [run_word, g, 1]
+            elif run_word and storage and storage[-1][0] and storage[-1][2] < RUN_WORD_GROUPS:
+                storage[-1][2] += 1
+            else:
+                storage.append([run_word, g, 1])
+        row = (arrived - 1) // GROUPS
+        peak[row] = max(peak[row], int(head is not None) + len(storage))
+        t += 1
+        if head is None and not storage and arrived < count:
+            t = max(t, int(arrival[arrived]))
+
+    last = [taken[GROUPS * (y + 1) - 1] for y in range(rows)]
+    cycles = [last[0] - int(arrival[0]) + 1] + [b - a for a, b in zip(last, last[1:])]
+    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken, races=races)
+
+
+def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
+                  new_cost=NEW_PORT_CYCLES, phases=None):
+    """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
+    arrival phases (every figure is the most over the phases)."""
+    if not rows:
+        return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[])
+    entries = []
+    writes = []
+    for y, lit in enumerate(rows):
+        entries += row_entries(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
+        writes.append(row_writes(lit))
+    writes = np.concatenate(writes)
+    dark = ~np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT).any(axis=1)
+    if phases is None:
+        phases = SENSOR_PHASES if period != CORE_GROUP_CYCLES else [0]
+    index = np.arange(len(entries))
+    result = None
+    for phase in phases:
+        arrival = np.ceil(index * period + phase / 16).astype(np.int64)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs)
+        if result is None:
+            result = backlog
+        else:
+            for name in ("peak", "before_last", "behind", "row_cycles"):
+                setattr(result, name, [max(a, b) for a, b in zip(getattr(result, name), getattr(backlog, name))])
+            result.taken = backlog.taken
+            result.races += backlog.races
+    return result
+
+
+def check_backlog(backlog, limit):
+    for y, peak in enumerate(backlog.peak):
+        if peak > limit:
+            raise ModelError(f"row {y} has {peak} words waiting, above the {limit} that the core keeps up with")
+
+
 @dataclass
 class Outcome:
     results: list  # 128-bit records
@@ -685,6 +886,7 @@ class Outcome:
     max_runs: int
     max_labels: int
     worst_inactive: int  # most inactive records a lane read between two crossings
+    backlog: Backlog  # pixel path at the sensor's rate, over the rows taken
 
 
 def lane_reads(records, rows):
@@ -803,6 +1005,8 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
     pooled = Labeler(pool=True, settle_rows=settle_rows)
     worst_inactive = 0
     carry = None
+    taken_lit = []
+    taken_starts = []
 
     def next_band():
         nonlocal worst_inactive, carry
@@ -850,6 +1054,8 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
         frame_map.append(expected)
         labeler.take_row(lit, expected, frame_row, frame_start)
         pooled.take_row(lit, expected, frame_row, frame_start)
+        taken_lit.append(lit)
+        taken_starts.append(frame_start)
 
         band_row += 1
         frame_row = (frame_row + 1) & 0xFFFF
@@ -875,4 +1081,5 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
         label_overflow = "none"
 
     return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
-                   max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive)
+                   max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive,
+                   backlog=pixel_backlog(taken_lit, taken_starts))

@@ -16,6 +16,16 @@ NO_EVENT = 0xFFFFFFFF
 FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
+FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
+FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
+FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
+                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group,
+                       # whose lone results are listed with their latency, not bounded
+RATE_LIMIT = 0.7  # runs and joins a group over a row, within which a lone result leaves in 24 cycles
+
+# Cases of release 1.1 without the row masks, whose lone results the bench bounds on every row. Each has a closing
+# row with two runs, or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
+BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close"}
 
 
 class Case:
@@ -41,6 +51,9 @@ class Case:
         self.webs = None
         self.outside = 0  # errors expected from a band that breaks the inactive-record rule on purpose
         self.settle_rows = None  # rows after a close from which the model takes the blob's label as free
+        self.flags = 0  # FLAG_PHASES and FLAG_BACKLOG
+        self.values = None  # pixel values in place of the random ones
+        self.second_threshold = None  # THRESHOLD that the bench writes during the stream, for alt.hex
 
     def add(self, edges):
         self.edges += edges
@@ -141,6 +154,8 @@ class Case:
         return ace.with_last(packets)
 
     def pixels(self):
+        if self.values is not None:
+            return self.packed(self.values)
         values = np.where(self.lit,
                           self.rng.integers(self.threshold, 256, self.lit.shape),
                           self.rng.integers(0, max(self.threshold, 1), self.lit.shape))
@@ -149,6 +164,9 @@ class Case:
         if self.threshold:
             values = np.where(edge_case & ~self.lit, self.threshold - 1, values)
 
+        return self.packed(values)
+
+    def packed(self, values):
         packed = values.astype(np.uint8).reshape(self.rows, ace.BEATS_PER_ROW, ace.PIXELS_PER_BEAT)
         packed = np.ascontiguousarray(packed).view("<u8")[..., 0]
 
@@ -184,17 +202,45 @@ class Case:
         if outside:
             flags = FLAG_OUTSIDE
             errors = outside
+        flags |= self.flags
 
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "pkt.hex", pkt, 17)
         write_hex(folder / "pix.hex", pix, 17)
         write_hex(folder / "exp.hex", sorted(outcome.results), 32)
-        write_hex(folder / "meta.hex", [self.rows, errors, flags, low, high, self.event], 8)
+        if self.second_threshold is not None:
+            self.threshold = self.second_threshold
+            second = ace.run(self.packets(), pix)
+            assert second.errors == outcome.errors and second.results != outcome.results
+            write_hex(folder / "alt.hex", sorted(second.results), 32)
+        meta = [self.rows, errors, flags, low, high, self.event]
+        dense = dense_rows(self)
+        if flags & FLAG_BACKLOG:
+            assert self.rows <= 32
+            meta.append(sum(1 << y for y, words in enumerate(outcome.backlog.before_last) if words))
+            meta.append(sum(1 << y for y in dense))
+        elif flags & FLAG_EXACT:
+            assert self.name in BOUNDED_BEYOND_RATE or not set(lone_rows(outcome.results)) & set(dense), self.name
+        write_hex(folder / "meta.hex", meta, 8)
         print(f"{self.name:14s} rows {self.rows:3d}  beats {len(pix):6d}  packet words {len(pkt):5d}  "
               f"results {len(outcome.results):4d}  bounds {low}..{high}  errors 0x{errors:02x}  "
-              f"runs/row {outcome.max_runs}  labels {outcome.max_labels}  inactive {outcome.worst_inactive}")
+              f"runs/row {outcome.max_runs}  labels {outcome.max_labels}  inactive {outcome.worst_inactive}  "
+              f"backlog {max(outcome.backlog.peak)}")
         return outcome
+
+
+def dense_rows(case):
+    """Rows beyond RATE_LIMIT runs and joins a group over some stretch, the joins counted against the row above unless
+    the row starts a frame."""
+    return [y for y in range(case.rows)
+            if densest_stretch(case.lit[y], None if y in case.frames or y == 0 else case.lit[y - 1]) > RATE_LIMIT]
+
+
+def lone_rows(results):
+    """Rows at whose end a blob closes alone."""
+    last_rows = [r >> 112 for r in results]
+    return sorted(row + 1 for row in set(last_rows) if last_rows.count(row) == 1)
 
 
 def write_hex(path, words, digits):
@@ -1138,6 +1184,44 @@ def inactive_over():
     return outcome
 
 
+def inactive_peak():
+    """A lane reads K inactive records in mid-row while the words waiting are at the rule's limit. Rows 0 to 5 hold
+    100 pads of four pixels at an 8-pixel pitch from group 0, 16 unlit groups and then as many such pads as bring the
+    rule's words to the limit. Bank 0 gives one crossing per group up to group 115, then reads the inactive records,
+    while bank 1 holds the sorter with 24 crossings beyond, so the fill stands at group 116 as run_cut takes the
+    unlit groups in pairs and the second stretch of pads arrives."""
+    case = Case("inactive_peak", rows=8, threshold=0x80, seed=55)
+    number = iter(range(1, 200))
+
+    def pad(left):
+        edges = ace.trapezoid(next(number), 0, 5, left, left + 8.0)
+        case.add(edges)
+        return ace.band_edges(edges, 0, 8)
+
+    dense = [pad(16 * k + 3.0) for k in range(58)]
+    after = pad(8 * 117 + 3.0)
+    crowd = [pad(2000.0 + 16 * k) for k in range(12)]
+    bank0 = [r for p in dense for r in p] + [ace.dummy_edge() for _ in range(ace.INACTIVE_LIMIT)] + after
+    bank1 = [r for p in crowd for r in p]
+    bank1 = [ace.dead_edge() for _ in range(len(bank0) - len(bank1))] + bank1
+    case.band(0, 8, ace.deal(bank0, bank1))
+    case.plan()
+
+    def rows_with(second):
+        row = np.zeros(ace.WIDTH, dtype=bool)
+        for g in list(range(100)) + list(range(116, 116 + second)):
+            row[8 * g + 2:8 * g + 6] = True
+        return [row] * 6 + [np.zeros(ace.WIDTH, dtype=bool)] * 2
+
+    starts = [True] + [False] * 7
+    second = next(n for n in range(40, 396) if max(ace.pixel_backlog(rows_with(n), starts).peak) >= ace.SENSOR_WORDS)
+    case.lit[:] = rows_with(second)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    assert outcome.worst_inactive == ace.INACTIVE_LIMIT and max(outcome.backlog.peak) == ace.SENSOR_WORDS
+    return outcome
+
+
 # PADS IN CONSECUTIVE ROWS
 
 def pads(name, seed, pitch):
@@ -1152,11 +1236,12 @@ def pads(name, seed, pitch):
 
 
 def pads_close():
-    """One run per group, above the rate rule, so the feature port falls behind and beats are lost."""
+    """One run per group, above the rate rule of release 1.1, which the group FIFO holds."""
     case = pads("pads_close", 32, 8)
-    case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
     assert rate_peak(case) == 1.0
-    return case.write()
+    outcome = case.write()
+    assert sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results) == [(24, 5)] * 128
+    return outcome
 
 
 def pads_spaced():
@@ -1165,6 +1250,182 @@ def pads_spaced():
     assert rate_peak(case) <= 0.7
     outcome = case.write()
     assert sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results) == [(24, 5)] * 128
+    return outcome
+
+
+# OPENINGS AT CLOSE PITCHES
+
+PITCHES = (2, 3, 4, 5, 6, 8, 10, 12, 16)
+
+
+def openings(case, rows, pitch, count, right, width=None):
+    """count openings of half the pitch (one pixel at least), the last one ending just before x = right."""
+    width = width or max(1, pitch // 2)
+    left = right - count * pitch
+    for k in range(count):
+        case.spot(rows[0], rows[1], left + pitch * k + pitch - width, left + pitch * (k + 1) - 1)
+
+
+def pitch_case(pitch):
+    """128 openings in the last 128 pitches of the row, on rows 0 to 3 of one frame and rows 4 to 7 of the next, so
+    that every row start and the frame start arrive while groups of the row before still wait. Each run after a
+    frame's first row adds to the label of the run above, which blob_acc does not hold. The dark row 8 closes the
+    second frame's blobs."""
+    case = Case(f"pitch_{pitch}", rows=9, threshold=0x80, seed=40 + pitch)
+    case.frames[4] = True
+    case.band(0, 9)
+    case.plan()
+    openings(case, (0, 7), pitch, 128, ace.WIDTH)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    assert len(outcome.results) == 256 and (pitch > 8 or min(outcome.backlog.before_last[1:4]) > 0)
+    return outcome
+
+
+def bars_over():
+    """256 openings of 3 pixels at a 6-pixel pitch in six consecutive rows, twice the requirement's 128 openings and
+    beyond the rate rule, so the pixel FIFO overflows and rows are completed short."""
+    case = Case("bars_over", rows=8, threshold=0x80, seed=50)
+    case.band(0, 8)
+    case.plan()
+    openings(case, (0, 5), 6, 256, ace.WIDTH, width=3)
+    case.outside = ace.ERR_FIFO | ace.ERR_ROW_LENGTH
+    outcome = case.write()
+    assert max(outcome.backlog.peak) >= 80
+    return outcome
+
+
+def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
+    """A lone blob closes at the end of row 1, whose 48 openings of 3 pixels at a 6-pixel pitch end before x =
+    dense_right and whose last groups hold openings of 4 pixels at tail_pitch, as in the row above. The openings go on
+    in row 2, and the dot in row 0 is the lone blob."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    openings(case, (0, 2), 6, 48, dense_right, width=3)
+    openings(case, (0, 2), tail_pitch, tail_count, ace.WIDTH, width=4)
+    case.spot(0, 0, 2000, 2003)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    tail = tail_pitch * tail_count
+    assert densest_stretch(case.lit[1][-tail:], case.lit[0][-tail:]) <= RATE_LIMIT and 1 in dense_rows(case)
+    return outcome
+
+
+def backlog_close():
+    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
+    row end and the lone result is listed with its latency."""
+    outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
+    assert outcome.backlog.before_last[1] > 0
+    return outcome
+
+
+def backlog_early():
+    """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
+    the row end, and the lone result is listed with its latency, since the row is still beyond 0.7 runs a group."""
+    outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
+    assert not any(outcome.backlog.before_last) and max(outcome.backlog.peak) > 8
+    return outcome
+
+
+def bars_row_end():
+    """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
+    to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
+    second row, while the bars' records are still in flight, and the lone results are listed with their latency."""
+    case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
+    case.band(0, 8)
+    case.plan()
+    for first, count in ((0, 12), (4, 16)):
+        openings(case, (first, first + 2), 6, count, ace.WIDTH, width=1)
+        case.spot(first, first, 0, 3)
+    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    outcome = case.write()
+    assert {1, 5} <= set(dense_rows(case))
+    return outcome
+
+def band_backlog():
+    """Openings of 2 pixels at a 4-pixel pitch end every row, so groups still wait at each row end. The bench holds the
+    start of band 2 (rows 4 to 8) until just before the last beat of band 1's last row, which is still in time."""
+    case = Case("band_backlog", rows=9, threshold=0x80, seed=58)
+    case.add(ace.trapezoid(1, 1, 6, 400.0, 440.0))
+    case.band(0, 4)
+    case.band(4, 5)
+    case.plan()
+    openings(case, (0, 7), 4, 128, ace.WIDTH)
+    case.paint([1])
+    case.flags = FLAG_BACKLOG
+    case.event = 4 * ace.BEATS_PER_ROW
+    outcome = case.write()
+    assert outcome.backlog.before_last[3] > 0 and len(case.bands) == 2
+    return outcome
+
+
+def drain_race():
+    """Rows of 1 to 8 groups of one-pixel bars at a 2-pixel pitch after each row start, sent at the core's rate. The
+    backlog behind each stretch drains behind one run word, which the head takes as unlit groups arrive, at a
+    different alignment in each row."""
+    case = Case("drain_race", rows=17, threshold=0x80, seed=59)
+    case.frames[8] = True
+    case.band(0, 17)
+    case.plan()
+    for y in range(16):
+        for g in range(1, 2 + (y * 3) % 8):
+            for i in (0, 2, 4, 6):
+                case.spot(y, y, 8 * g + i, 8 * g + i)
+    case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)],
+                             period=ace.CORE_GROUP_CYCLES)
+    assert core.races >= 16 and max(core.peak) > 4
+    return outcome
+
+
+# THRESHOLD NEAR A ROW START
+
+def threshold_row(case, row):
+    """Pixels 100 to 103 of the row are lit at either THRESHOLD, and 104 to 107 only at the bench's second one."""
+    case.values[row, 100:104] = 0xF0
+    case.values[row, 104:108] = 0x90
+
+
+def threshold_window():
+    """Row 1 holds a blob of area 4 at THRESHOLD 0xA0 and of area 8 once the bench has written 0x80 (alt.hex). The
+    bench sweeps that write over the clk_core edges around the clk_pix edge that samples row 1's first beat."""
+    case = Case("threshold_window", rows=4, threshold=0xA0, seed=56)
+    case.band(0, 4)
+    case.plan()
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    threshold_row(case, 1)
+    case.second_threshold = 0x80
+    outcome = case.write()
+    assert [r >> 24 & 0xFFFF for r in outcome.results] == [4]
+    return outcome
+
+
+def threshold_backlog():
+    """Openings of 2 pixels at a 4-pixel pitch at the end of rows 0 to 2, as many as keep the group FIFO full at the
+    start of row 3, whose blob takes the old or the new THRESHOLD as in threshold_window. The words stay within what
+    the pixel FIFO adds, so no beat is lost."""
+    case = Case("threshold_backlog", rows=6, threshold=0xA0, seed=57)
+    case.band(0, 6)
+    case.plan()
+    starts = [True] + [False] * 5
+
+    def rows_with(count):
+        lit = np.zeros((case.rows, ace.WIDTH), dtype=bool)
+        left = ace.WIDTH - 4 * count
+        for k in range(count):
+            lit[0:3, left + 4 * k + 2:left + 4 * k + 4] = True
+        return lit
+
+    count = next(n for n in range(64, 250, 2)
+                 if max(ace.pixel_backlog(list(rows_with(n)), starts).peak) >= ace.GROUP_FIFO_WORDS + 8)
+    case.values = np.where(rows_with(count), 0xF0, 0)
+    threshold_row(case, 3)
+    case.second_threshold = 0x80
+    case.flags = FLAG_BACKLOG
+    outcome = case.write()
+    assert outcome.backlog.before_last[2] > ace.GROUP_FIFO_WORDS
     return outcome
 
 
@@ -1255,11 +1516,20 @@ def main():
     for build in (workload, lane_hang, u_merge, labels, label_pool, label_pool_lone, label_pool_rows, bands, errors,
                   latency, held_close, early_close, webs, inactive, inactive_over, tie_order, aperture_bands):
         build()
+    inactive_peak()
+    threshold_window()
+    threshold_backlog()
+    band_backlog()
+    drain_race()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
     for build in (find_hop, big_blob):
         build()
     for build in (pads_close, pads_spaced):
+        build()
+    for pitch in PITCHES:
+        pitch_case(pitch)
+    for build in (bars_over, backlog_close, backlog_early, bars_row_end):
         build()
     first3_rank()
     first3_rank_high()

@@ -10,6 +10,11 @@ module ace_tb;
     localparam int ROW_BEATS = 512;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
+    localparam int ROW_CYCLES_LIMIT = 512;
+    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars. The
+    // latency run takes the lone closes behind a backlog before the closes on the third label.
+    localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
+                                         "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
     localparam real RESET_MIN_NS = 50.0;
     localparam int PKT_WORDS = 1 << 14;
@@ -32,12 +37,15 @@ module ace_tb;
     bit verbose = 1'b0;
     real core_period = 8.695;
     real pix_period = PIX_PERIOD_NOMINAL;
+    bit core_rate = 1'b0;           // case beats at the core's period, back to back
 
     // CLOCKS
     logic clk_core = 1'b0;
     logic clk_pix = 1'b0;
     bit clocks_on = 1'b0;
     real pix_phase = 0.0;
+    real pix_shift = 0.0;           // added once to the next clk_pix half period
+    real stream_phase = -1.0;       // clk_pix rises this long after clk_core at the start of the beats
 
     realtime core_edge_ns = -1.0;   // last rising clk_core edge
 
@@ -55,7 +63,8 @@ module ace_tb;
         wait (clocks_on);
         #(pix_phase);
         forever begin
-            #(pix_period / 2.0);
+            #(pix_period / 2.0 + pix_shift);
+            pix_shift = 0.0;
             clk_pix = ~clk_pix;
         end
     end
@@ -144,7 +153,8 @@ module ace_tb;
     logic [64:0]  pkt_file [PKT_WORDS];
     logic [65:0]  pix_file [PIX_BEATS];
     logic [127:0] exp_file [RECORDS];
-    logic [31:0]  meta_file [8];
+    logic [31:0]  meta_file [9];
+    logic [127:0] alt_file [RECORDS];
     int pkt_count;
     int beat_count;
     int case_rows;
@@ -153,7 +163,10 @@ module ace_tb;
     int count_min;
     int count_max;
     logic [31:0] event_beat;
+    logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
+    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group, whose lone results are listed
     logic [127:0] expected[$];
+    logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
 
     // Stream rows and frames
     int row_first_beat[$];
@@ -195,9 +208,25 @@ module ace_tb;
         expected.delete();
         for (int i = 1; i <= records; i++)
             expected.push_back(exp_file[i]);
-        // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone
-        if (case_flags[2] || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
+        alternative.delete();
+        present = $fopen({dir, "/alt.hex"}, "r");
+        if (present != 0) begin
+            $fclose(present);
+            $readmemh({dir, "/alt.hex"}, alt_file);
+            for (int i = 1; i <= int'(alt_file[0]); i++)
+                alternative.push_back(alt_file[i]);
+        end
+        // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
+        // Bit 4 asks for three phases of clk_pix. With bit 5, word 7 of meta.hex marks the rows with group FIFO words
+        // waiting just before their last beat under the rate rule, and word 8 the rows beyond 0.7 runs and joins a
+        // group. Bit 7 sends the case at the core's rate.
+        if (case_flags[2] || case_flags[6] || case_flags[31:8] != 0
+            || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
+        backlog_rows = case_flags[5] ? meta_file[7] : '0;
+        dense_rows = case_flags[5] ? meta_file[8] : '0;
+        if (case_flags[5] && (int'(meta_file[0]) < 8 || case_rows > 32))
+            fail($sformatf("case %s marks rows inside a backlog, but its meta.hex has no such word", name));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
                  name, pkt_count, beat_count, case_rows, frames, records, case_errors, case_flags, event_beat);
@@ -250,6 +279,14 @@ module ace_tb;
             header = word[64];
         end
     endtask
+
+    function automatic bit in_backlog(int row);
+        return case_flags[5] && row >= 0 && row < 32 && backlog_rows[row];
+    endfunction
+
+    function automatic bit beyond_rate(int row);
+        return case_flags[5] && row >= 0 && row < 32 && dense_rows[row];
+    endfunction
 
     function automatic bit row_is_dark(int row);
         int last;
@@ -505,9 +542,13 @@ module ace_tb;
     int beats_in_row = 0;
     int worst_row_delay = 0;
     int best_row_delay = 1 << 30;
+    int worst_backlog_delay = 0;    // rows that end inside a backlog
+    int best_backlog_delay = 1 << 30;
 
     bit throughput_phase = 1'b0;
+    realtime row_start_ns[$];       // clk_pix edge that sampled each row's first beat
     bit throughput_failed = 1'b0;
+    longint first_sample_cycle = -1;  // core cycle of the first beat sampled since it was cleared
     bit reload_must_hold = 1'b0;
     bit busy_check = 1'b0;
     logic [15:0] row_base = '0;
@@ -666,7 +707,13 @@ module ace_tb;
                         end else begin
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
-                            if (!throughput_phase) begin
+                            if (throughput_phase) begin
+                            end else if (in_backlog(int'(sts_row - row_base) - 1)) begin
+                                if (delay > worst_backlog_delay)
+                                    worst_backlog_delay = delay;
+                                if (delay < best_backlog_delay)
+                                    best_backlog_delay = delay;
+                            end else begin
                                 if (delay < 4 || delay > 8)
                                     fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
                                                    sts_row, delay));
@@ -695,10 +742,14 @@ module ace_tb;
     // PIXEL-SIDE MONITOR
     always @(posedge clk_pix) begin
         if (pix_valid) begin
-            if (pix_sof || pix_sol)
+            if (first_sample_cycle < 0)
+                first_sample_cycle = core_cycle;
+            if (pix_sof || pix_sol) begin
                 beats_in_row = 1;
-            else
+                row_start_ns.push_back($realtime);
+            end else begin
                 beats_in_row++;
+            end
             if (beats_in_row == ROW_BEATS && row_delay_check)
                 row_end_cycle.push_back(core_cycle);
         end
@@ -830,7 +881,20 @@ module ace_tb;
         repeat (736) @(posedge clk_core);
     endtask
 
+    // Stretch the next low half of clk_pix, so that the rise after it comes the given time after a clk_core edge
+    task automatic align_pix_phase(real offset);
+        real rise;
+        real want;
+        @(posedge clk_pix);
+        rise = $realtime + pix_period;
+        want = core_edge_ns + offset + core_period * $ceil((rise - core_edge_ns - offset) / core_period);
+        pix_shift = want - rise;
+        @(posedge clk_pix);
+    endtask
+
     task automatic start_frame_beats(int first, int count);
+        if (stream_phase >= 0.0)
+            align_pix_phase(stream_phase);
         @(posedge clk_pix);
         reload_must_hold = 1'b0;
         rows_frozen = 1'b0;
@@ -964,6 +1028,14 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
+            // The bound holds for a closing row within 0.7 runs and joins a group. Beyond it the figure is listed.
+            if (beyond_rate(closing)) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, listed, since the row is beyond 0.7 runs and joins a group",
+                         last_row, got_cycle[i] - start);
+                continue;
+            end
+            $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d", last_row,
+                     got_cycle[i] - start, LATENCY_LIMIT);
             if (int'(got_cycle[i] - start) > worst_latency)
                 worst_latency = int'(got_cycle[i] - start);
             if (got_cycle[i] - start > LATENCY_LIMIT)
@@ -1067,7 +1139,8 @@ module ace_tb;
         int split;
         int from_ns;
         int phase_rows;
-        longint first_update;
+        int rows;
+        int row_cycles;
         longint last_update;
         int first_index;
         int bands_before;
@@ -1091,20 +1164,31 @@ module ace_tb;
         $display("phase 1: %0d rows, sts_row delay %0d to %0d core cycles", phase_rows, best_row_delay,
                  worst_row_delay);
 
-        // Throughput with clk_pix at the core's period and beats back to back
+        // Throughput with clk_pix at the core's period and beats back to back. A core that needs more than 512
+        // cycles a row falls behind the beats by the difference on every row, and the group FIFO can hide that
+        // over these rows. The core's own cycles per row are therefore taken from the first beat of the phase to
+        // the update for its last row, less the delay of a row that the core kept up with (the worst of phase 1).
         set_pix_period(core_period);
         throughput_phase = 1'b1;
         first_index = update_value.size();
+        first_sample_cycle = -1;
         send_beats(split, beat_count - split);
         while (sts_row != case_rows[15:0])
             @(posedge clk_core);
-        first_update = update_cycle[first_index];
+        @(posedge clk_core);
+        rows = update_value.size() - first_index;
         last_update = update_cycle[update_value.size() - 1];
-        if (update_value.size() - first_index < 32)
-            fail($sformatf("the throughput phase has %0d rows, 32 or more needed", update_value.size() - first_index));
-        else
-            $display("FIGURE row_cycles %0d", (last_update - first_update + (update_value.size() - first_index - 1) / 2) /
-                     (update_value.size() - first_index - 1));
+        if (rows < 32) begin
+            fail($sformatf("the throughput phase has %0d rows, 32 or more needed", rows));
+        end else begin
+            row_cycles = int'((last_update - first_sample_cycle + 1 - worst_row_delay + rows / 2) / rows);
+            $display("FIGURE row_cycles %0d", row_cycles);
+            $display("phase 2: %0d rows, last update %0d core cycles after the last beat", rows,
+                     last_update - first_sample_cycle + 1 - ROW_BEATS * rows);
+            if (row_cycles > ROW_CYCLES_LIMIT)
+                fail($sformatf("the core needs %0d cycles a row at its own rate, %0d allowed", row_cycles,
+                               ROW_CYCLES_LIMIT));
+        end
         wait_packets_sent();
         wait_results(expected.size(), 1000);
         throughput_phase = 1'b0;
@@ -1461,12 +1545,67 @@ module ace_tb;
         clear_errors(7'h20);
     endtask
 
+    // A pixel reset in mid-frame, after which the host loads and starts a band while the sensor goes on with the frame.
+    // Those beats, mostly unlit groups, are dropped under the reload request, which must hold until the next pix_sof,
+    // and sts_row counts on from there.
+    task automatic pixel_reset_mid_frame();
+        int row;
+        int bands_before;
+        int first_segment;
+        int base;
+        logic [127:0] seen[$];
+        fresh_start();
+        case_name = "u_merge";
+        load_case(case_name);
+        set_watchdog(3.0);
+        row = 2;
+        busy_check = 1'b1;
+        first_segment = segment;
+        bands_before = band_starts_sent;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        stream_done = 1'b0;
+        base = beats_driven;
+        fork
+            begin
+                start_frame_beats(0, beat_count);
+                stream_done = 1'b1;
+            end
+        join_none
+        while (beats_driven - base < row_first_beat[row] + ROW_BEATS / 2)
+            @(posedge clk_pix);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS, 1);
+        bands_before = band_starts_sent;
+        pkt_hold_band_start = 1'b0;
+        while (band_starts_sent == bands_before)
+            @(posedge clk_core);
+        $display("pixel reset in row %0d, band start %0d beats later with %0d beats of the frame still to come", row,
+                 beats_driven - base - row_first_beat[row] - ROW_BEATS / 2, beat_count - beats_driven + base);
+        if (stream_done)
+            fail("the band start after the pixel reset came after the frame's last beat");
+        wait (stream_done);
+        repeat (40) @(posedge clk_core);
+        if (sts_row !== row[15:0] || !sts_err[7])
+            fail($sformatf("before the next pix_sof: sts_row %0d, sts_err 0x%02h (%0d and the reload request expected)",
+                           sts_row, sts_err, row));
+        start_frame_beats(0, beat_count);
+        while (sts_row != 16'(row + case_rows))
+            @(posedge clk_core);
+        wait_results(expected.size(), 1500);
+        select_records(first_segment, seen);
+        check_subset(seen, "results before the pixel reset in mid-frame");
+        select_records(first_segment + 1, seen);
+        check_records(seen, expected, "results after the pixel reset in mid-frame");
+        check_status(case_errors, "pixel reset in mid-frame");
+    endtask
+
     task automatic test_reset_pix();
         pixel_reset_in_register_writes();
         pixel_reset_in_row();
         fresh_start();
         reset_in_edge_packet(1'b0, 1'b1);
         reset_beat_window(1'b0, 1'b1);
+        pixel_reset_mid_frame();
     endtask
 
     // Both resets in mid-traffic, then a pixel reset swept across one beat's passage through the pixel FIFO
@@ -1772,11 +1911,40 @@ module ace_tb;
     // Any other case: one pass, with the latency of lone results and the sts_row delay where the case allows
     task automatic test_case();
         bit timed;
+        bit at_core;
+        int first_update;
         timed = frames == 1 && case_flags[0];
+        at_core = core_rate || case_flags[7];
         row_delay_check = case_name inside {"u_merge", "latency", "label_pool_lone", "wide_run_teeth", "wide_run_half",
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
+        row_delay_check |= case_flags[5];
+        best_row_delay = 1 << 30;
+        worst_row_delay = 0;
+        best_backlog_delay = 1 << 30;
+        worst_backlog_delay = 0;
+        first_update = update_value.size();
+        if (at_core) begin
+            set_pix_period(core_period);
+            throughput_phase = 1'b1;
+        end
+        first_sample_cycle = -1;
         run_case(-1, event_beat != 32'hFFFF_FFFF ? int'(event_beat) : -1);
+        if (at_core) begin
+            string cycles;
+            cycles = "";
+            for (int u = first_update; u < update_value.size(); u++)
+                cycles = {cycles, $sformatf(" %0d", update_cycle[u] - (u == first_update ? first_sample_cycle - 1
+                                                                                         : update_cycle[u - 1]))};
+            $display("core cycles of each row at the core's rate:%s", cycles);
+            throughput_phase = 1'b0;
+            set_pix_period(PIX_PERIOD_NOMINAL);
+        end
+        if (case_flags[5] && worst_row_delay > 0)
+            $display("sts_row delay after the row's last beat: %0d to %0d core cycles", best_row_delay, worst_row_delay);
+        if (case_flags[5] && worst_backlog_delay > 0)
+            $display("sts_row delay after the last beat of a row that ends inside a backlog: %0d to %0d core cycles",
+                     best_backlog_delay, worst_backlog_delay);
         if (timed) begin
             measure_latency(segment);
             $display("lone results: %0d, most core cycles from the row update: %0d", lone_results, worst_latency);
@@ -1785,6 +1953,170 @@ module ace_tb;
             fail("the latency case gave no lone result");
         check_status(case_errors, case_name);
         check_idle(case_name);
+        row_delay_check = 1'b0;
+    endtask
+
+    // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
+    // apart
+    task automatic test_case_phases();
+        real base;
+        if (!case_flags[4]) begin
+            test_case();
+            return;
+        end
+        base = core_period * real'(random_range(0, 999)) / 3000.0;
+        for (int k = 0; k < 3; k++) begin
+            if (k > 0) begin
+                fresh_start();
+                load_case(case_name);
+                set_watchdog(2.0);
+            end
+            stream_phase = base + core_period * real'(k) / 3.0;
+            $display("case %s, pass %0d: clk_pix rises %0.3f ns after clk_core at the start of the beats", case_name, k,
+                     stream_phase);
+            test_case();
+            stream_phase = -1.0;
+        end
+    endtask
+
+    // THRESHOLD NEAR A ROW START
+    // A THRESHOLD write transferred at clk_core edge W applies to the row whose first beat is sampled at clk_pix edge P0
+    // when W <= P0 + 21.2 ns, and not when W > P0 + 38.6 ns, with the pixel FIFO empty and no packet word ahead.
+    localparam real THRESHOLD_TAKEN_NS = 21.2;
+    localparam real THRESHOLD_MISSED_NS = 38.6;
+
+    // One pass of a case with alt.hex, with THRESHOLD 0x80 written at about the given time after the first beat of the
+    // given row. Returns the write's time from that beat and whether the row took the new value.
+    task automatic threshold_pass(int row, real after_ns, output real lead_ns, output bit taken);
+        int bands_before;
+        int earlier;
+        int first_start;
+        realtime first_beat_ns;
+        realtime write_ns;
+        logic [127:0] seen[$];
+        logic [127:0] missing[$];
+        logic [127:0] extra[$];
+        earlier = got.size();
+        bands_before = band_starts_sent;
+        busy_check = 1'b1;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        wait_packets_sent();
+        first_start = row_start_ns.size();
+        fork
+            start_frame_beats(0, beat_count);
+        join_none
+        wait (row_start_ns.size() > first_start);
+        first_beat_ns = row_start_ns[first_start] + pix_period * real'(row_first_beat[row]);
+
+        // The driver offers a queued word at the next clk_core edge, and it is transferred at the edge after.
+        while ($realtime + 1.5 * core_period < first_beat_ns + after_ns)
+            @(posedge clk_core);
+        queue_register_write(8'h00, 32'h80);
+        wait_packets_sent();
+        write_ns = accepted_ns[accepted_ns.size() - 1];
+        wait (row_start_ns.size() > first_start + row);
+        if (row_start_ns[first_start + row] != first_beat_ns)
+            fail($sformatf("row %0d's first beat was sampled at %0.3f ns, %0.3f ns expected", row,
+                           row_start_ns[first_start + row], first_beat_ns));
+        lead_ns = write_ns - first_beat_ns;
+        wait_results(earlier + expected.size(), 300);
+
+        select_records(segment, seen);
+        multiset_diff(alternative, seen, missing, extra);
+        taken = missing.size() == 0 && extra.size() == 0;
+        if (!taken)
+            check_records(seen, expected, $sformatf("%s with THRESHOLD written %0.1f ns after row %0d's first beat",
+                                                    case_name, lead_ns, row));
+        check_status(case_errors, case_name);
+    endtask
+
+    task automatic test_threshold();
+        real base;
+        real lead_ns;
+        bit taken;
+        real latest_taken;
+        real earliest_missed;
+        base = core_period * real'(random_range(0, 999)) / 1000.0;
+        latest_taken = -1000.0;
+        earliest_missed = 1000.0;
+        for (int k = 0; k < 30; k++) begin
+            fresh_start();
+            case_name = "threshold_window";
+            load_case(case_name);
+            set_watchdog(2.0);
+            stream_phase = base + core_period * real'(k % 3) / 3.0;
+            threshold_pass(1, core_period * real'(k / 3 - 3), lead_ns, taken);
+            stream_phase = -1.0;
+            $display("THRESHOLD written %0.3f ns (%0.2f core cycles) after row 1's first beat: %s value", lead_ns,
+                     lead_ns / core_period, taken ? "new" : "old");
+            if (lead_ns <= THRESHOLD_TAKEN_NS && !taken)
+                fail($sformatf("THRESHOLD written %0.3f ns after the row's first beat did not apply to the row", lead_ns));
+            if (lead_ns > THRESHOLD_MISSED_NS && taken)
+                fail($sformatf("THRESHOLD written %0.3f ns after the row's first beat applied to the row", lead_ns));
+            if (taken && lead_ns > latest_taken)
+                latest_taken = lead_ns;
+            if (!taken && lead_ns < earliest_missed)
+                earliest_missed = lead_ns;
+        end
+        $display("THRESHOLD window: taken up to %0.3f ns after the row's first beat, missed from %0.3f ns", latest_taken,
+                 earliest_missed);
+        if (earliest_missed < latest_taken)
+            fail("a THRESHOLD write missed a row that an earlier write took");
+
+        // Behind a full group FIFO the row's first beat waits in the pixel FIFO and may take a later write.
+        fresh_start();
+        case_name = "threshold_backlog";
+        load_case(case_name);
+        set_watchdog(2.0);
+        threshold_pass(3, 8.0 * core_period, lead_ns, taken);
+        $display("THRESHOLD written %0.3f ns after a row start that waits behind a full group FIFO: %s value", lead_ns,
+                 taken ? "new" : "old");
+    endtask
+
+    // BAND START UNDER A BACKLOG
+    // The start of band 2 is held until a few cycles before the clk_pix edge that samples the last beat of band 1's last
+    // row, while groups of that row still wait. It is in time, so band 2 must take its rows with no late band.
+    task automatic test_band_in_time();
+        int bands_before;
+        int first_start;
+        int last_beat;
+        realtime last_beat_ns;
+        realtime start_ns;
+        logic [127:0] seen[$];
+        fresh_start();
+        case_name = "band_backlog";
+        load_case(case_name);
+        set_watchdog(2.0);
+        busy_check = 1'b1;
+        row_delay_check = 1'b1;
+        bands_before = band_starts_sent;
+        pkt_hold_band = band_starts_offered + 1;
+        queue_packets(PACKETS_ALL);
+        wait_band_start(bands_before);
+        first_start = row_start_ns.size();
+        fork
+            start_frame_beats(0, beat_count);
+        join_none
+        wait (row_start_ns.size() > first_start);
+        last_beat = int'(event_beat) - 1;
+        last_beat_ns = row_start_ns[first_start] + pix_period * real'(last_beat);
+        while ($realtime + 4.0 * core_period < last_beat_ns)
+            @(posedge clk_core);
+        pkt_hold_band = -1;
+        while (band_starts_sent == bands_before + 1)
+            @(posedge clk_core);
+        start_ns = accepted_ns[accepted_ns.size() - 1];
+        $display("band 2 started %0.3f ns before the clk_pix edge of band 1's last beat", last_beat_ns - start_ns);
+        if (start_ns >= last_beat_ns)
+            fail("the band start was transferred after the last beat of the band before it");
+        wait_packets_sent();
+        wait_results(expected.size(), 1500);
+        select_records(segment, seen);
+        check_records(seen, expected, "band_backlog");
+        if (sts_row !== case_rows[15:0])
+            fail($sformatf("sts_row is %0d after %0d rows", sts_row, case_rows));
+        check_status(case_errors, "band_backlog");
         row_delay_check = 1'b0;
     endtask
 
@@ -1798,6 +2130,7 @@ module ace_tb;
             "lane_hang": begin
                 names.push_back("inactive");
                 names.push_back("inactive_over");
+                names.push_back("inactive_peak");
             end
             "labels": begin
                 names.push_back("label_pool");
@@ -1807,6 +2140,10 @@ module ace_tb;
                 names.push_back("drop_both_ends");
                 names.push_back("pads_close");
                 names.push_back("pads_spaced");
+                foreach (PITCH_CASES[p])
+                    names.push_back(PITCH_CASES[p]);
+                names.push_back("bars_over");
+                names.push_back("drain_race");
                 names.push_back("mark_backlog");
                 names.push_back("find_hop");
                 names.push_back("big_blob");
@@ -1819,6 +2156,9 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
+                names.push_back("backlog_close");
+                names.push_back("backlog_early");
+                names.push_back("bars_row_end");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
@@ -1835,7 +2175,7 @@ module ace_tb;
             case_name = names[i];
             load_case(case_name);
             set_watchdog(2.0);
-            test_case();
+            test_case_phases();
         end
     endtask
 
@@ -1861,6 +2201,7 @@ module ace_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         verbose = $test$plusargs("verbose");
+        core_rate = $test$plusargs("core_rate");
         void'($value$plusargs("period_ns=%f", core_period));
         if (!$value$plusargs("case=%s", case_name))
             case_name = default_case(test_name);
@@ -1886,9 +2227,16 @@ module ace_tb;
             "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             "pads_close", "pads_spaced": test_case();
             "find_hop", "big_blob": test_case();
+            "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
+                test_case_phases();
+            "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
+        if (test_name == "bands") begin
+            test_threshold();
+            test_band_in_time();
+        end
         finish_run();
     end
 
