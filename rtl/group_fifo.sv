@@ -1,6 +1,6 @@
 // Thresholded pixel groups between the pixel FIFO and run_cut, with stretches of unlit groups kept as counts.
 module group_fifo #(
-    parameter int GROUP_DEPTH = 48   // stored words behind the head register
+    parameter int GROUP_DEPTH = 64   // stored words behind the head register
 ) (
     input  logic        clk,
     input  logic        rst_n,

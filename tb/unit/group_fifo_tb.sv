@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module group_fifo_tb #(
-    parameter int GROUP_DEPTH = 48
+    parameter int GROUP_DEPTH = 64
 );
 
     logic        clk = 1'b0;
