@@ -684,8 +684,13 @@ class Labeler:
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
-GROUP_FIFO_WORDS = 49  # GROUP_DEPTH and the head
-SENSOR_WORDS = 46  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
+GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
+# Limits of the rate rule on the words waiting. The model counted up to 3 words fewer than the RTL at the core's rate
+# (12 px) and up to 5 fewer at the sensor's (10 px), so each limit stands at least that far below the FIFO's words.
+# The sensor's limit is also the most that inactive_peak reaches with K inactive records before the label pool runs
+# out, and the RTL kept up there with 51 words.
+CORE_WORDS = 62  # words waiting that the core keeps up with at its own rate
+SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
 

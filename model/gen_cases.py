@@ -1279,6 +1279,9 @@ def pitch_case(pitch):
     case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
     assert len(outcome.results) == 256 and (pitch > 8 or min(outcome.backlog.before_last[1:4]) > 0)
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES)
+    ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
+    ace.check_backlog(core, ace.CORE_WORDS)
     return outcome
 
 
@@ -1418,8 +1421,10 @@ def threshold_backlog():
             lit[0:3, left + 4 * k + 2:left + 4 * k + 4] = True
         return lit
 
+    # The model counts about 4 words more than the RTL at this pitch, so 4 words over the FIFO's fill it at the row
+    # start. 8 over lost 4 beats at 48 and at 64 words.
     count = next(n for n in range(64, 250, 2)
-                 if max(ace.pixel_backlog(list(rows_with(n)), starts).peak) >= ace.GROUP_FIFO_WORDS + 8)
+                 if max(ace.pixel_backlog(list(rows_with(n)), starts).peak) >= ace.GROUP_FIFO_WORDS + 4)
     case.values = np.where(rows_with(count), 0xF0, 0)
     threshold_row(case, 3)
     case.second_threshold = 0x80
