@@ -959,11 +959,12 @@ module ace_tb;
     function automatic void check_records(logic [127:0] seen[$], logic [127:0] want[$], string label);
         logic [127:0] missing[$];
         logic [127:0] extra[$];
-        if (case_flags[3]) begin
+        if (case_flags[3] && sts_err[6:0] == 7'h00) begin
+            $display("%s: the case breaks a host rule, but no error was flagged, so the results are compared", label);
+        end else if (case_flags[3]) begin
             $display("%s: %0d results, not compared, because the case breaks a host rule", label, seen.size());
             return;
-        end
-        if (case_flags[1]) begin
+        end else if (case_flags[1]) begin
             if (seen.size() < count_min || seen.size() > count_max)
                 fail($sformatf("%s: %0d results, %0d to %0d expected", label, seen.size(), count_min, count_max));
             return;
@@ -1045,9 +1046,12 @@ module ace_tb;
     endtask
 
     // END OF CASE CHECKS
-    // A case outside the host rules must show at least its own errors, and may show what follows from them
+    // A case outside the host rules must show at least its own errors, and may show what follows from them. A case
+    // whose errors are those of lost beats alone may also lose none, and its results are then compared exactly.
     task automatic check_status(logic [6:0] errors, string label);
-        if (case_flags[3] && (sts_err[6:0] & errors) !== errors)
+        if (case_flags[3] && sts_err[6:0] == 7'h00 && (errors & ~7'h03) == 7'h00)
+            $display("%s: no beat lost, where the case allows errors 0x%02h", label, errors);
+        else if (case_flags[3] && (sts_err[6:0] & errors) !== errors)
             fail($sformatf("%s: sticky errors 0x%02h, 0x%02h at least expected", label, sts_err[6:0], errors));
         else if (case_flags[3] && sts_err[6:0] !== errors)
             $display("%s: sticky errors 0x%02h, beyond the case's 0x%02h", label, sts_err[6:0], errors);
