@@ -255,8 +255,11 @@ Registers
      - write only
      - Each bit written as 1 clears that sticky error in sts_err
 
-A new THRESHOLD applies from the next row that the core starts after the write. The row in progress keeps the old
-value. Registers keep their values through a pixel reset.
+Each row is thresholded with the value that THRESHOLD holds when the row's first beat enters the group FIFO, and
+keeps it to its end. While the core keeps up (Pixel path), a register write whose packet word is transferred at most
+21 ns after the clk_pix edge at which a row's first beat is sampled applies to that row, and a write transferred more
+than 39 ns after it applies from the next row. Under a backlog the row's first beat waits in the pixel FIFO, so the
+row can take a value written after that beat. Registers keep their values through a pixel reset.
 
 Expected aperture map
 ---------------------
@@ -299,12 +302,30 @@ Each blob has these features:
 A blob closes at the end of the first row of its frame that has no run connected to it. The blobs of a frame's last
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
-The core keeps up with the sensor while, over every stretch of two or more groups of eight pixels, each row holds at
-most 0.7 runs and joins per group. A run counts once, in the group of its last pixel. A join counts once for every
-further run of the row above, carrying another label, that a run of the row touches, in the group of that run's last
-pixel. A row of at most 128 openings at least 16 pixels apart keeps this rule, and so does one run joined under them.
-Beyond that the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full
-is dropped, which sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
+Beats cross into clk_core through the pixel FIFO (16 beats) and wait, thresholded, in the group FIFO (64 words and a
+head), where a stretch of up to 256 unlit groups without row flags takes one word. The core keeps up with the sensor
+while the backlog of the model below stays within the group FIFO. The reference model holds this model
+(pixel_backlog in model/ace_model.py), and every test case is written against it.
+
+- Groups of eight pixels arrive 1.4375 clk_core cycles apart at the sensor's rate (one beat every 12.5 ns), or one a
+  cycle at the core's rate.
+- run_cut takes the groups in order, one a cycle, or two unlit groups of one count word in one cycle. It takes a
+  group only while at most 8 records are on their way to the feature port.
+- Each record costs the labeler one step for its run, one for each join and one for each row-above run that it passes
+  without a join. A run counts in the group of its last pixel, a join in the group of the last pixel of the
+  row-above run that it joins.
+- The feature port takes 1 cycle for a NEW and 2 for an ADD or MERGE to a record that the accumulator does not hold
+  (the record of the previous command's label is held).
+- The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit groups
+  without row flags counted as one word, and the group in the head as a word of its own.
+
+The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records
+(Edge records) included, and at the core's rate a row takes 512 cycles while the words waiting never exceed 62 and
+the model's row takes at most 512. Both limits stand below the group FIFO's 65 words by the most that the model fell
+short of the RTL in the testbench. Rows of at most 128 openings at any pitch from 2 to 16 pixels, in consecutive rows
+and across a frame start, keep up at both rates (the pitch cases). Beyond the rule the pixel FIFO can
+overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the
+FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
 -------
@@ -382,10 +403,12 @@ The expected area and centroids come from the record of the first aperture. An e
 
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
-after the sts_row update for the row that closes the blob. The bound holds for rows within the rate rule under
-Pixel path (0.7 runs and joins per group of eight pixels). A burst of narrow runs at the row end beyond that rule
-delays the row end and can take a lone result past 24 cycles (an uncommitted bench trial gave 27 and 31 cycles with 12 and 16
-one-pixel bars at a 6-pixel pitch).
+after the sts_row update for the row that closes the blob. The bound holds when the row that closes the blob holds at most 0.7 runs and joins per group of eight pixels over
+every stretch of two groups or more, counted as under Pixel path (the rule of release 1.1). A dense row end
+beyond it leaves records for the feature port behind the sts_row update and can take a lone result past 24 cycles.
+The testbench lists these with their figures: a lone dot closing behind 12 and 16 one-pixel bars at a 6-pixel pitch
+at the row end leaves after 28 and 31 to 32 cycles (bars_row_end), and one closing behind 48 openings at a 6-pixel
+pitch followed by 24 at 16 pixels after 38 cycles (backlog_close).
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -400,11 +423,12 @@ Status
 ------
 
 sts_row counts the rows that the core has taken, since the core reset. It changes once per row, 4 to 8 clk_core
-cycles after the clk_pix edge at which the row's last beat is sampled at the port, when the core was keeping up with
-the sensor before that beat.
+cycles after the clk_pix edge at which the row's last beat is sampled at the port, when no word waited in the model of
+Pixel path just before that beat arrived. A row that ends inside a backlog is counted when run_cut takes its last
+group, up to a few hundred cycles later (210 in the 2-pixel pitch case).
 
-sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO holds a
-beat.
+sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO or the
+group FIFO holds a beat.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +469,9 @@ Errors
 ------
 
 - FIFO overflow. The dropped beat is lost and the next beat written carries a mark of the loss. The row's beats are
-  counted as for a short row.
+  counted as for a short row. A dropped beat that carried pix_sol or pix_sof takes its row start with it, so the
+  beats of that row complete the row before it, if that row was short, or are dropped as beats after the 512th.
+  sts_row then counts one row less, and the band's rows stay one row behind the sensor's until the next reload.
 - Row length. A row that ends (at pix_sol or pix_sof) with fewer than 512 beats is completed as if the missing beats
   were unlit. Beats after the 512th and before the next row start are dropped.
 - Sorter overflow. The sorter's head crossing is retired although a crossing below it may still arrive, which can
@@ -490,7 +516,7 @@ applies when the first synchronizer stage resolves late.
      - at the assertion
      - 3 clk_pix cycles after the release
    * - rst_pix_n
-     - pkt_ready low, core path state cleared, pixel FIFO read side empty
+     - pkt_ready low, core path state cleared, pixel FIFO read side and group FIFO empty
      - clk_core edge 2 or 3 after the assertion, pkt_ready low from edge 3 or 4
      - clk_core edge 2 or 3 after the release, pkt_ready high from edge 3 or 4
 
@@ -504,8 +530,8 @@ most 8 + 3 x 12.5 = 45.5 ns after the assertion. Under a pixel reset alone the c
   sets the reload request, because the edge records were stepped in place and the rows no longer line up. A packet
   in progress is lost. The registers, the sticky errors, sts_row and results already formed (including a record
   whose first beat has left) are kept.
-- Either reset empties the pixel FIFO on both sides, and the FIFO never passes a word that was written before the
-  reset or not written at all.
+- Either reset empties the pixel FIFO on both sides and the group FIFO, and neither FIFO passes a word that was
+  written before the reset or not written at all.
 
 Under a pixel reset alone, pkt_ready falls at a clk_core edge. A word that the host saw accepted (pkt_valid and
 pkt_ready high at a clk_core edge) was then taken by the core. Under a core reset pkt_ready falls at the assertion,

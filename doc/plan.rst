@@ -15,10 +15,10 @@ apertures it overlaps into the labeler, and closed blobs leave as results.
 
 .. code-block:: text
 
-   pkt_rx --> edge_step --> xsort --> span_fill --+
-      |                                           v
-      +--> regs                 pix_rx --> pix_fifo --> run_cut --> run_label --> blob_acc --> blob_match --> res_tx
-      +--> aperture records (blob_match) -------------------------------------------------------^
+   pkt_rx --> edge_step --> xsort --> span_fill ---------------+
+      |                                                        v
+      +--> regs      pix_rx --> pix_fifo --> group_fifo --> run_cut --> run_label --> blob_acc --> blob_match --> res_tx
+      +--> aperture records (blob_match) --------------------------------------------------------------^
 
 Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``.
 
@@ -37,7 +37,10 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
 - ``pix_rx`` registers the pixel pins and writes the pixel FIFO. A beat that finds the FIFO full is dropped, and the
   next word written carries a lost-data bit.
 - ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
-- ``run_cut`` takes one pixel beat and one expected-map word per cycle, thresholds the pixels and cuts runs with
+- ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 64 words of 12
+  bits and a head: a group's lit bits with its row flags, or a count of up to 256 unlit groups (Throughput).
+- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two unlit groups and two map words,
+  and cuts runs with
   their x range, sums, overlap count, first and second distinct aperture and a third-seen bit. It also counts the
   beats of every row. A run that goes on past the end of a group in which no run ends gets an open record, which
   carries the run's start and the group's last pixel, when the run queue is empty.
@@ -193,9 +196,10 @@ cycles per row, which is the throughput target. The sensor delivers a row in 512
 band loads, labeler bursts and feature merges.
 
 The workload run measures the core's capacity in its second phase, where clk_pix runs at the core's period and beats
-arrive back to back. A core that is one cycle per row too slow gains one word per row in the 16-word pixel FIFO, so it
-overflows within 16 rows, inside the 32 measured rows. The run therefore fails on any FIFO overflow, sorter overflow
-or late crossing.
+arrive back to back. The run fails on any FIFO overflow, sorter overflow or late crossing, and on more than 512 core
+cycles a row, counted from the phase's first beat to the sts_row update of its last row, less the update's delay on a
+row that the core kept up with. A core that is one cycle a row too slow gains one word a row, which the group FIFO
+(below) would hide for about 80 rows, so the overflow alone no longer catches it within the 32 measured rows.
 
 **Stepper.** A band has up to 512 records, 256 per lane, so one pass over a row takes 256 cycles plus the pipeline. The
 stepper runs ahead of the fill, held back by the sorter's slots and the one-row limit.
@@ -314,8 +318,8 @@ in a step of its own. Under 254 teeth (wide_run_teeth) the labeler then took 1.5
 
 Open records reach the labeler one group apart, at most one a cycle, and a join takes one step, so the labeler has
 joined the runs under a group before the record of the next group arrives. What is left for the last record is the
-join of a row-above run in the last group or two, and the rate rule allows at most one row-above run in any two
-groups. That is the one join that a short last run could also make in release 1.0, and it uses the spare cycle of
+join of a row-above run in the last group or two, and in a row of the 0.7 rule under which the lone result is bounded
+(ACE interface, Results) there is at most one row-above run in any two groups. That is the one join that a short last run could also make in release 1.0, and it uses the spare cycle of
 the row end (Result latency).
 
 The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
@@ -355,40 +359,154 @@ With R runs, U joins and K closes in a row, 512 cycles per row hold while
 A row of 128 runs uses 256 cycles, half of the port, and leaves 256 cycles for joins and closes. Without joins or
 closes the bound is 256 runs, which is also the capacity of a row-run half.
 
-The bound also holds inside a row. At the sensor's rate a group arrives every 1.4375 core cycles. A stretch of G
-groups with M runs and joins keeps the port up while
+The bound also holds inside a row, as long as the groups that wait for the port have somewhere to wait. At the
+sensor's rate a group arrives every 1.4375 core cycles. Pads of 4 pixels at an 8-pixel pitch in consecutive rows
+give one run a group, each an ADD to the label of the pad above, which ``blob_acc`` does not hold, so the port needs
+2 cycles a group. Over 128 groups that is 256 port cycles against 184 cycles of arrival. ``run_cut`` takes the groups
+in order, so every group that arrives while such a stretch is paid off waits as well, most of them unlit. At a pitch
+of P pixels the peak is about 160 - 16P groups (128 at 2 pixels, 32 at 8). Release 1.1 held the wait in the 16-word
+pixel FIFO and the 16-record run queue, about 46 port cycles, and kept up only with openings 16 pixels apart or more
+(the 0.7-a-group rule of that release). pads_close lost 161 beats there.
 
-   2M <= 1.4375 G + B
+**Group FIFO.** ``group_fifo`` holds the backlog in clk_core between the pixel FIFO's read side and ``run_cut``, in its
+narrowest form. It takes a word from the pixel FIFO every cycle while it has room and thresholds it on the way in, so
+a word is 12 bits: the row flags (lost, sof, row start) and the eight lit bits. A stretch of up to 256 unlit groups
+without flags is one word holding its count, because an unlit group that arrives behind such a word in storage is
+added to its count. The words waiting are then the lit groups that are not yet paid, plus one for each stretch of
+unlit groups between them, which is about the runs waiting of the table below rather than the groups. A row start is
+compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is applied when a group enters the FIFO
+(ACE interface, Registers).
 
-where B is the backlog in port cycles that the pixel FIFO, the run queue and the stages between them absorb. The
-pads cases measure it at about 46: 80 pads of 4 pixels at an 8-pixel pitch in consecutive rows keep up, with at most
-13 words in the pixel FIFO, and 84 lose beats. A close costs one port cycle, and every closing blob began with a NEW of one port cycle, so a NEW and its
-later close stay within the two cycles that the bound gives each run. The labeler's steps in the stretch are at most
-its runs plus the row-above runs under it. The rate rule of ACE interface, Pixel path
-therefore counts every run and every join, at most 0.7 per group in each row over any stretch of two groups or more.
-A run counts in the group of its last pixel, and a join in the group of the last pixel of the row-above run that it
-joins.
-That gives at most 1.4 port cycles and 1.4 labeler steps per group, below the 1.4375 cycles in which a group arrives.
-The rule of release 1.0 counted only the runs that start a label or add to a label other than the previous run's.
-It allowed a comb of one-pixel bars two pixels apart under one run of the row above, four records per group where
-``run_cut`` sends one per cycle and the labeler takes one step each.
-A row of 300 bars 8 pixels apart breaks the bound (M = 300 over G = 300 gives a backlog of about 170 runs) and
-overflows the pixel FIFO, so the labels testbench case keeps its bars 13 pixels apart (M = 300 over G = 488).
+- The head is a register that ``run_cut`` reads as its word. A word that finds the storage empty goes straight to the
+  head, so ``run_cut`` sees a beat in the same cycle after its pop from the pixel FIFO as in release 1.1, and sts_row
+  keeps its 4 to 8 cycles.
+- A merge goes only into a stored word that is not moving to the head in that cycle. The head is never merged into,
+  so a stretch that starts in the head takes a second word.
+- Storage is in clock-gated flops, one gate a word, as in the pixel FIFO. A pixel reset clears the FIFO with the rest
+  of the core's pixel path.
 
-**Openings closer than 16 pixels.** The requirements ask for one row per 512 core cycles while a row has at most 128
-openings, with no condition on their spacing. The design misses that for openings closer than 16 pixels in
-consecutive rows, and the miss stands in signoff/pending (openings_pitch). What it keeps is the rate rule of ACE
-interface, Pixel path. Openings at least 16 pixels apart keep that rule (a stretch of two groups then holds one, and
-of three groups two), and a run joined under them adds one join per opening.
+**Two unlit groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
+pay for dense stretches, but at the core's own rate, with a group every cycle, a row whose groups cost two port cycles
+each can never get the cycles back (128 x 2 + 384 = 640 cycles at an 8-pixel pitch). When the head is a count word
+with two groups or more left and the expected-map FIFO holds two words, ``run_cut`` therefore takes both groups in one
+cycle, as ``span_fill`` emits two empty map groups in one cycle. An unlit group writes no record (except a row's end
+entry), needs no map data and closes any run that ended on the pixel before it, so the pair passes down the pipeline
+as one unlit group with the second group's number. At the core's rate a row of 128 openings then takes 128 x 2 +
+384 / 2 = 448 cycles at an 8-pixel pitch, 64 x 4 + 448 / 2 = 480 at 4 and 32 x 8 + 480 / 2 = 496 at 2.
 
-Pads of 4 pixels at an 8-pixel pitch give one run a group. Each run adds to the label of the pad above, which
-``blob_acc`` does not hold, so the feature port needs 2 cycles a group against the 1.4375 in which a group arrives.
-Over 128 groups that is 72 port cycles of backlog, more than B, and the pixel FIFO overflows. In the testbench runs
-of labeler-01, pads_close loses 161 beats over six rows and ends with sts_err 0x03 (FIFO overflow and row length),
-the same on the RTL of release 1.0. pads_spaced, the same pads 16 pixels apart, keeps up.
+**Run queue.** With the backlog waiting upstream, the run queue only has to cover the records of one group and the
+pipeline, so it holds 8 records in four banks of two, taken while the records reserved and the taken group's own
+stay within 8 (an unlit group other than a row's last is taken with the queue full). The open record of the group in
+the cut stage is reserved too, because with 8 records a row end behind a stalled output could otherwise write nine.
 
-**Ways to hold closer pitches.** We compared four ways on rows of 128 openings of P/2 pixels at a pitch of P = 8, 4
-and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
+**Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
+run: groups arrive 1.4375 cycles apart (1 at the core's rate), ``run_cut`` takes a group a cycle or an unlit pair,
+the labeler takes a step for each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD
+or MERGE to a record that is not held and 1 for a NEW, with at most 8 records between ``run_cut`` and the port. The
+core keeps up while the words waiting never exceed the group FIFO's depth less the margin below, and a row takes 512
+cycles at the core's rate while the model's row does. The pixel FIFO's 16 words are not counted, because the
+inactive-record rule above needs them for a fill stall. The model is part of the reference model
+(model/ace_model.py), and every case of the testbench is written against it.
+
+**Depth.** The depth was set by a sweep in the testbench on the RTL (clk_core 8.695 ns, beats back to back at 12.5 ns
+for the sensor's rate or at the core's period for the core's rate), with the pitch cases (128 openings of P/2
+pixels, at least one, in consecutive rows across a frame start), pads_close and the directed cases, each at six
+phases of clk_pix. A cell gives the peak words (stored words and the head), then the beats lost. The run queue held 8
+records in every column.
+
+.. list-table:: Peak words in the group FIFO and beats lost, by depth
+   :header-rows: 1
+
+   * - Case
+     - Sensor's rate, 40 words
+     - Sensor's rate, 64 words
+     - Core's rate, 48 words
+     - Core's rate, 56 words
+     - Core's rate, 64 words
+   * - pitch_2
+     - 26, none
+     - 26, none
+     - 27, none
+     - 27, none
+     - 27, none
+   * - pitch_3
+     - 33, none
+     - 33, none
+     - 37, none
+     - 37, none
+     - 37, none
+   * - pitch_4
+     - 38, none
+     - 38, none
+     - 45, none
+     - 45, none
+     - 45, none
+   * - pitch_5
+     - 41, none
+     - 41, none
+     - 49, 93 lost
+     - 51, none
+     - 51, none
+   * - pitch_6
+     - 41, none
+     - 42, none
+     - 49, 197 lost
+     - 55, none
+     - 55, none
+   * - pitch_8
+     - 33, none
+     - 33, none
+     - 49, 174 lost
+     - 57, none
+     - 58, none
+   * - pitch_10
+     - 16, none
+     - 16, none
+     - 49, 25 lost
+     - 56, none
+     - 56, none
+   * - pitch_12
+     - 1, none
+     - 1, none
+     - 44, none
+     - 44, none
+     - 44, none
+   * - pitch_16
+     - 1, none
+     - 1, none
+     - 1, none
+     - 1, none
+     - 1, none
+   * - pads_close
+     - 27, none
+     - 27, none
+     - 49, 349 lost
+     - 56, none
+     - 56, none
+
+At 56 words the 8-pixel case filled the FIFO and kept up only because the pixel FIFO took the rest, and with the
+openings moved 5 to 7 pixels off the row end it lost 10 beats a pass. At 64 words the same offsets at 5 to 12 pixels
+kept up at both rates (peak 60 of 65 words at 8 pixels and the core's rate). The depth is therefore 64 words. At the
+sensor's rate alone 40 would do, and inactive_peak (32 inactive records read while the words waiting stand at the
+rule's limit of 55) peaks at 51 words with no beat lost. A full FIFO also refuses an unlit group that would only merge into its tail, so the
+pixel FIFO covers about 16 cycles and a depth one word short loses beats. Where nothing was lost every case ended
+with sts_err 0x00 and exact results, and every nine-row pitch case took 9 x 512 cycles at the core's rate from its
+first beat to its last sts_row update, plus the update's 7 cycles. Single rows take 404 to 637 cycles between
+updates, because a frame's first row pays NEWs of one port cycle and the next row ADDs of two, and the group FIFO
+carries the difference. Without the pair take the directed drain_race case took 513 to 547 cycles a row at the
+core's rate. The model is high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and low by up to 5
+where the labeler binds (10 pixels at the sensor's rate), so the interface's limits stand below the 65 words: 55
+at the sensor's rate, which inactive_peak reaches before its labels run out, and 62 at the core's rate.
+
+The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
+a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
+of a dense row end still in the run queue and the labeler do: backlog_close (a lone dot behind 48 openings at a
+6-pixel pitch and 24 at 16 pixels) gives 38 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
+row end give 28 and 31 to 32 cycles (bars_row_end). The bound therefore stays with the rows of the 0.7-a-group rule, as in release 1.1, and
+the interface lists the dense row ends with their figures.
+
+**Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
+pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
 one ADD to a record that is not held. The first row's runs are NEWs of one port cycle, so the later rows are the
 worse. The openings span 16P groups, which arrive in 23P core cycles at the sensor's rate. Against that a row needs:
 
@@ -475,7 +593,7 @@ stored bit. For plain storage the estimate is on the high side: ``pix_fifo`` in 
 um2, pointers and synchronizers included, about 92 um2 a bit. One point of utilization is 55,323 um2 of the
 5,532,294 um2 core.
 
-.. list-table:: Storage and area to hold 128 openings at closer pitches (estimates)
+.. list-table:: Storage and area to hold 128 openings at closer pitches (estimates, except where measured)
    :header-rows: 1
 
    * - Way
@@ -569,18 +687,41 @@ um2, pointers and synchronizers included, about 92 um2 a bit. One point of utili
      - 1,072
      - 348,463
      - 6.30
+   * - Group FIFO, one word a group
+     - 2 to 16
+     - up to 135 groups at 2 pixels (about 167 - 16P), sensor's rate only
+     - 128 words of 11 bits, less the 67-bit word stage of run_cut
+     - 1,341
+     - 123,372
+     - 2.23
+   * - Group FIFO of one word a group, two unlit groups a cycle
+     - 2 to 16
+     - about 128 groups at 8 pixels at the core's rate
+     - 128 words of 11 bits and a pop of two from the map FIFO, less the word stage
+     - 1,341
+     - about 124,400
+     - 2.25
+   * - Group FIFO with count words, two unlit groups a cycle, run queue of 8 (built)
+     - 2 to 16
+     - 60 words at the core's rate, 42 at the sensor's (measured)
+     - 64 words and a head of 12 bits, less 8 run records and the word stage
+     - 233
+     - -34,313 in synthesis (measured)
+     - -0.62
 
-The room for any of them is what the area recovery leaves under 48% with both ECOs. That figure will come from the
-utilization with both ECOs of the release run made after the recovery, and it is not known yet. Route-12 measured
-48.59% with the ECO allowance, and labeler-01 adds about 0.46 points. Only the 8-pixel pitch is within a few points.
-The run queue of 32 records would fit in about 2.4 points, and the pixel FIFO of 32 words in about 2.7. The two-port
-memory needs 3.6 points at any pitch and a new floorplan, and every way at 4 or 2 pixels needs 6.0 to 15.3 points.
-
-The testbench and its cases are locked, and pads_close is a case that must lose beats and end with sts_err 0x03.
-Any of these ways would therefore make the locked bench fail on pads_close. Building one needs new cases that keep
-up at 8, 4 and 2 pixels and a new expectation for pads_close, and its size would be set by a sweep in the testbench
-like the inactive-record sweep above, not by this count. None of the ways has been built or simulated. The figures
-come from the widths in the RTL and the counts above.
+The first four ways were counted before any of them was built, with 139.7 um2 a stored bit for the first
+four ways. The room for them was what the area recovery left under 48% with both ECOs: area-06 measured 47.78% with
+the ECO allowance, 0.22 points. Every one of those ways needs 2.4 points or more. The group FIFO rows count 92 um2 a
+stored bit (``pix_fifo`` in route-06). A group FIFO of one word a group holds the sensor's rate only with 128 words,
+because the unlit groups behind a dense stretch wait with it (the testbench sweep of its first version needed 128
+words at 2 pixels), and keeping the core's rate as well needs the pair take on top. Count words make the unlit
+groups nearly free, and the backlog then waits upstream, so the run queue shrinks from 16 records to 8 and the
+67-bit word stage to the 12-bit head. That way is smaller than release 1.1 in synthesis (1,799,348 against
+1,833,661 um2 of standard cells), and it is the one built. Placed, it is not smaller: in trial placements at the
+release's thread count, utilization with the ECO allowance read 45.5% at 64 words and 45.3% at 48, against area-06's
+45.2% at the same stage. Area-06 gained 2.58 points from there to its final database, and the tree of cts-01 is
+about 0.12 points smaller, so the base is expected at about 47.9%, close to the specification's 48%. The release run
+measures it.
 
 The sorter
 ----------
