@@ -12,7 +12,10 @@ Findings 19 and 20 came from the bench cases written for the mutants that surviv
 came from a reading of run_label against the interface at its limits, and each was then shown by a bench case on the
 RTL of release 1.0. The labeler change that answers them was written into the plan first and reviewed by two
 reviewers who had only the requirements, the interface and the plan. Their findings that held are 24 to 30.
-Finding 31 came from a run of the bench from a random power-up state.
+Finding 31 came from a run of the bench from a random power-up state. Findings 32 to 50 came from two reviews of the
+group FIFO change (ACE plan, Throughput), each by a reviewer who had only the requirements, the plan, the interface and
+the change, before its RTL. Findings 32 to 43 are those of the first version (one word a group), 44 to 50 those of the
+second (count words and two unlit groups a cycle), which answered the first.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -324,6 +327,120 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - make power-up (tests/power_up/run.sh) at seeds 1 to 3, outside the sign-off bench, which runs these cases
        after others
      - reset-01: make power-up passes at seeds 1 to 3, and failed at each of them on the RTL before the fix
+   * - 32
+     - With one word a group, every unlit group that arrives while a dense stretch is paid off waits too, so the peak ahead of run_cut is about 160 - 16P groups at a pitch of P (128 at 2 pixels), not the 27 to 44 counted from runs.
+     - serious
+     - Count words for stretches of unlit groups, sized by a sweep in the testbench.
+     - pitch_2 to pitch_16 at six phases
+     - pitch-01: 64 words hold every pitch at both rates
+   * - 33
+     - A word that arrives as the head is popped went to storage and reached the head a cycle late, moving sts_row to 7 to 9 cycles.
+     - serious
+     - The head takes the incoming word when storage is empty and the head is free or leaving.
+     - sts_row's 4 to 8 cycles in every run, pix_fifo_tb
+     - pitch-01: 6 to 7 cycles on rows kept up with
+   * - 34
+     - The rate rule charged nothing for row-above runs that the labeler passes without a join.
+     - serious
+     - The model charges a labeler step for each pass.
+     - the model's own checks (check_model.py)
+     - pitch-01
+   * - 35
+     - A lone result behind a row whose tail keeps the 0.7 rule but whose run queue is full at the sts_row update leaves after 38 cycles.
+     - serious
+     - The 24-cycle bound stays with rows of the 0.7 rule, and dense row ends are listed with their figures.
+     - backlog_close and bars_row_end, listed
+     - pitch-01: 38, 28 and 31 to 32 cycles, listed
+   * - 36
+     - pads_close keeps up with the group FIFO and could no longer end with sts_err 0x03.
+     - serious
+     - Its expectation is exact results with no error. bars_over (256 openings) keeps the drop path tested.
+     - pads_close, bars_over
+     - pitch-01
+   * - 37
+     - With an 8-word pixel FIFO the inactive-record rule would hold only 29 records at the group FIFO's limit.
+     - serious
+     - The pixel FIFO keeps 16 words, and the rule's limit of 55 words includes a read of 32 inactive records.
+     - inactive_peak
+     - pitch-01: 51 words, no beat lost
+   * - 38
+     - An unlit last group could overrun a full queue under the room test on the word's own records.
+     - minor
+     - An unlit last group counts the end-of-row entry.
+     - run_cut_tb
+     - unit bench
+   * - 39
+     - sts_row's condition named the group FIFO's state, which no port shows.
+     - minor
+     - Stated as no word waiting in the model just before the row's last beat.
+     - every run, rows inside a backlog marked by the case
+     - pitch-01
+   * - 40
+     - The THRESHOLD sentence was not in port terms.
+     - minor
+     - The interface gives the window in ns from the row's first beat.
+     - threshold cases in the bands run
+     - pitch-01: taken up to 22.6 to 29.1 ns, missed from 30.0 ns
+   * - 41
+     - Whether a band start is in time now depends on a backlog the host cannot see.
+     - minor
+     - A band start sent before the band's last beat is in time.
+     - band_backlog
+     - pitch-01
+   * - 42
+     - The change costed the other way but not its own area.
+     - minor
+     - The plan's storage and area table carries the group FIFO ways.
+     - trial placement and the release run
+     - placement trials: 45.5% at 64 words
+   * - 43
+     - A beat lost at a row start merges rows, which Errors did not describe.
+     - minor
+     - ACE interface, Errors describes it.
+     - none
+     - none
+   * - 44
+     - A merge into the only stored word in the cycle that word moves to the head loses a group.
+     - serious
+     - A merge goes only into a stored tail that stays in storage.
+     - drain_race, group_fifo_tb, the group FIFO proof
+     - pitch-01, unit bench, proof at two words
+   * - 45
+     - 11-bit words marking a count word by sof would stop run_cut under the reload request.
+     - serious
+     - 12-bit words with a count flag.
+     - reset_pix with a band started in mid-frame
+     - pitch-01
+   * - 46
+     - The core's-rate recount covered only 2, 4 and 8 pixels, and the serial rule needed 86 words.
+     - serious
+     - The rule is the overlapped-stage model, and the depth comes from the sweep at both rates.
+     - pitch cases at the core's rate, with offsets
+     - pitch-01: peak 60 of 65 words
+   * - 47
+     - An 8-record queue cut the inactive-record margin below K = 32 at 48 words.
+     - serious
+     - 64 words, with inactive_peak in the sweep.
+     - inactive_peak
+     - pitch-01
+   * - 48
+     - A second read of the map FIFO would cost 0.25 points and its data is never used.
+     - serious
+     - A pair needs only two words in the map FIFO and a pop of two.
+     - run_cut_tb, span_fill_tb
+     - unit bench
+   * - 49
+     - A stretch that starts in the head takes a second word.
+     - minor
+     - The model counts the head as a word.
+     - the sweep against the model
+     - pitch-01
+   * - 50
+     - Words waiting counted with the row's own last group exclude every row whose last group is lit.
+     - minor
+     - Counted just before the last beat.
+     - early_close and the latency rows stay checked
+     - pitch-01
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

@@ -39,3 +39,6 @@ area-05,2026-12-26,c8709bb,final (fix round 2; placement stages of area-04 reuse
 area-06,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.010,0,0,1487596,89911,47.6,make signoff from an empty build folder in 290 minutes; every database equal to area-05's; SIGNOFF PASS 30 passed; every project script passed (ECO readiness 0.430 ns 57.6% 47.78%); release PASS 31 passed
 eco1-06,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.007,0,0,1487933,89945,47.6,ECO 1 on area-06 final in the same make signoff; 83 added 49 removed 0 resized 0 moved 155 nets rerouted; SIGNOFF PASS 30 passed; release PASS 31 passed
 eco2-05,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.009,0,0,1489390,89981,47.7,ECO 2 on area-06 final in the same make signoff; 79 added 9 removed 0 resized 0 moved 128 nets rerouted; SIGNOFF PASS 30 passed; release PASS 31 passed
+pitch-01-a,2026-12-27,c3ddefa,detail placement,-0.412,-79.738,,,,1332241,,45.0,one word a group in a group FIFO of 48 words; run queue of 8; tree of cts-01 not yet reached
+pitch-01-b,2026-12-27,c3ddefa,repair (stopped),-0.852,-191.379,,,,1350062,,45.3,count words and pair take at 48 words; placement wns -0.293 tns -16.302; cts wns -0.852; groute wns -1.317 tns -625.338; stopped in repair when the session ran out
+pitch-01-c,2026-12-27,e1d52ca,detail placement,-0.810,-0.902,,,,1361600,,45.5,count words and pair take at 64 words (the landed RTL); worst path the fresh-label loop
