@@ -14,6 +14,17 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
+The head carries the group FIFO change for release 1.2 (ACE plan, Throughput): thresholded groups wait between the
+pixel FIFO and run_cut in 64 words of 12 bits, with stretches of unlit groups as count words, and run_cut takes two
+unlit groups a cycle. In the testbench every row of 128 openings at pitches of 2 to 16 pixels, in consecutive rows and
+across a frame start, keeps up at the sensor's rate and at the core's rate, and pads_close keeps up with exact
+results, so openings_pitch has left signoff/pending (runs/pitch-01.rst). The flow's clock tree also changed
+(runs/cts-01.rst), and make signoff now runs one sign-off run at a time. None of this has been through make signoff
+yet: the base has not been routed with the change, its trial placements read 45.5% utilization at 64 words against
+area-06's 45.2% (about 47.9% expected at the end, against 48%), and the labeler's fresh-label loop and the group
+FIFO's word gates were the worst paths of a back end stopped in repair. The figures and the table below are those of
+release 1.1.
+
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
 power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
 in a fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its
@@ -50,7 +61,7 @@ What changed against release 1.0 (route-12, eco1-05, eco2-04):
 
 Open, and listed in signoff/pending or below:
 
-- openings_pitch (above). The ACE plan, Throughput compares ways to hold closer pitches; none is built.
+- openings_pitch (above) for release 1.1. The head builds the group FIFO way (see above).
 - Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
   with nothing to spare.
 - The labeler's fresh-label loop stays the critical path (-0.337 ns after the repair stage); closure takes three
@@ -61,8 +72,9 @@ Open, and listed in signoff/pending or below:
   and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
 - The fix stage mends one path for each endpoint in a round.
-- The SRAM clock pins arrive 0.767 ns before the register mean at slow, but 8 of the 15 pins by less than the
-  0.76 ns that the plan derived from the read path (0.572 ns at the least); their setup and hold pass at sign-off.
+- The SRAM clock pins arrive 0.767 ns before the register mean at slow (0.572 to 0.930 ns by pin). Sign-off's own
+  macro paths of area-06 set a window in place of the plan's earlier 0.76 ns minimum (runs/cts-01.rst), and every
+  pin is inside it.
 - Memory: with both ECO sign-off runs side by side in their layout checks, area-06's make signoff peaked at 44.1 GB
   of 47 GB (3.8 GB available).
 
@@ -80,7 +92,7 @@ own database. Sign-off's figures are at the corner named, with extracted parasit
 | port skew, clk_core | 0.5 ns | 0.367 ns at slow (pass) | 0.367 ns (pass) | 0.367 ns (pass) |
 | clock slew | 150 ps at typical | 84.6 ps (pass) | 84.6 ps (pass) | 84.6 ps (pass) |
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
-| SRAM clock advance, slow | about 0.8 ns (0.76 minimum) | 0.767 ns mean; by pin 0.572 to 0.930 ns, 8 of 15 pins under 0.76 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
+| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.767 ns mean; by pin 0.572 to 0.930 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
 | throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
 | lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench (labeler-01) | 22 | 22 |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
@@ -143,13 +155,13 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   It takes hours and runs outside CI: 290 minutes from an empty build folder in area-06. The base's placement stages run on 8 threads on cores 7 to 14 and its back
   end on 12 threads on cores 3 to 14, while the proof and the power-up runs take cores 0 to 2 (FLOW_THREADS and
   BACK_THREADS are fixed in flow.mk and flow_back.mk, since placement, routing and repair give other results at
-  another count). Three steps run at a time, and at most two sign-off runs (up to 18.5 GB each): once the base's
-  final database is written, its sign-off run takes cores 8 to 14 while the ECO rounds take 4 threads each
-  (ECO_THREADS, kept in each stage's hash), ECO 1 on cores 0 to 3 and ECO 2 on cores 4 to 7 (ECO_CPUS). Each round
-  ends with its scan shift check and count, which the ECO sign-off runs do not repeat. ECO 1's sign-off run starts
-  on cores 0 to 7 once both rounds have ended, ECO 2's on cores 8 to 14 once the base's has ended, and the base's
-  own checks on cores 0 to 6 once ECO 1's has ended, beside ECO 2's. A sign-off run is bound by its chain of checks
-  rather than its cores, so two side by side save about an hour against one after the other.
+  another count). Three steps run at a time, and one sign-off run at a time, since two side by side took area-06's
+  run to 44.1 GB of 47: once the base's final database is written, its sign-off run takes cores 11 to 14 while the
+  ECO rounds run, ECO 1 on 4 threads on cores 0 to 3 and ECO 2 on 7 threads on cores 4 to 10 (ECO_THREADS and
+  ECO_CPUS, kept in each stage's hash). Each round ends with its scan shift check and count, which the ECO sign-off
+  runs do not repeat. ECO 2's sign-off run starts on cores 8 to 14 once its round and the base's run have ended, the
+  base's own checks on cores 0 to 6 once ECO 1's round has ended, and ECO 1's sign-off run on cores 7 to 14 once
+  ECO 2's has ended. This order has not yet been run.
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
