@@ -7,9 +7,10 @@ TopMetal1 over its whole area. The chip owns TopMetal2. These notes give what th
 The ports, packets, registers and results are specified in the ACE interface, and the design behind them in the ACE
 plan.
 
-Figures that were measured name their run. Route-06 is the last database with a whole sign-off run, and views-02
-wrote its hand-off views. Views-01 tried the views on route-08's detailed route with fill added, which has route-06's
-outline, pins and grid.
+Figures that were measured name their run. The notes and the views describe the databases of release 1.1: area-06's
+final database and the ECO databases eco1-06 and eco2-05 taken on it, each of which passed a whole sign-off run and
+had its hand-off views written by make signoff. Views-01 tried the views first, on route-08's detailed route with fill
+added, which has the same outline, pins and grid.
 
 Outline and pins
 ----------------
@@ -227,7 +228,7 @@ clock-to-output as a table over the output load, the clock pins' tree paths and 
 constraints must add what the models leave out:
 
 - The block's internal paths. A model shows nothing of the slack between the block's registers, which the block's own
-  sign-off covers. Route-06, the last database with a sign-off run, is open on setup, hold, clock skew and slew.
+  sign-off covers. Area-06, eco1-06 and eco2-05 each met setup, hold, clock skew and slew in their sign-off runs.
 - Port delays, output loads and the 5% derate, which the model writer sets aside, and the clock uncertainty, which is
   not in its checks.
 - The driving cell. The models are written with a 0.05 ns transition on every input, clocks included, because with

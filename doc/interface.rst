@@ -132,6 +132,10 @@ no data word, when a data word would go to an index above 511, or when a registe
 a band start has a record count above 512. ACE then drops the rest of that packet, up to its last word, but keeps every
 write that came before the fault. A register write or band start whose header lacks pkt_last is not carried out.
 
+A word that must wait, and the word behind it, are held in order in the packet receiver's two-word input buffer, and
+pkt_ready falls only when both entries are full. The header of an edge packet is taken before its first data word
+waits.
+
 A Restart packet is one header word with pkt_last set. It marks a packet boundary for the packet receiver after a
 reset (see Resets). Taken in normal operation it does nothing.
 
@@ -183,15 +187,16 @@ ahead of the fill. The host meets this rule by cutting shorter bands. A band tha
 and every lost beat sets the FIFO overflow error.
 
 Edge records are written into the half of the edge memory that no band uses. A band start makes that half the
-band's. Edge record words that arrive while a band start is pending wait (pkt_ready low) until the pending band
-becomes active, so they never reach a band that is in use.
+band's, and the load half changes only then, so a load that a band's end splits lands in one half. Edge record words
+that arrive while a band start is pending wait (Packets) until the pending band becomes active, so they never reach a
+band that is in use.
 
 Band start
 ~~~~~~~~~~
 
 A band start gives the band's rows (1 to 1,024, sent minus one) and its record count (0 to 512). With no band active
 it starts at once. With a band active it is pending, and starts when the fill has finished the last row of the active
-band, so consecutive bands follow with no gap. A second band start while one is pending waits (pkt_ready low).
+band, so consecutive bands follow with no gap. A second band start while one is pending waits (Packets).
 
 The host must transfer the first band start after a reload request at least one sensor row (6.4 us, 736 clk_core
 cycles) before the pix_sof beat that follows it, because the stepper starts that band's first row only at the band
@@ -255,6 +260,8 @@ Registers
      - write only
      - Each bit written as 1 clears that sticky error in sts_err
 
+Data bits above a register's own bits are ignored.
+
 Each row is thresholded with the value that THRESHOLD holds when the row's first beat enters the group FIFO, and
 keeps it to its end. While the core keeps up (Pixel path), a register write whose packet word is transferred at most
 21 ns after the clk_pix edge at which a row's first beat is sampled applies to that row, and a write transferred more
@@ -284,7 +291,9 @@ Pixel path
 ----------
 
 A row is 512 beats. Its first beat has pix_sol set, and the first beat of a frame has pix_sof set (pix_sof alone also
-starts a row). The frame row y counts from 0 at pix_sof and wraps at 65,536.
+starts a row). The frame row y counts from 0 at pix_sof and wraps at 65,536. clk_pix may stop between frames from
+the second clk_pix edge after the one that samples the last beat, which is written into the pixel FIFO one edge
+later. It must run through every reset pulse.
 
 A lit pixel is one with a value of at least THRESHOLD. A run is a maximal span of lit pixels in a row. Two runs on
 consecutive rows of one frame are connected when their x ranges share at least one column. A blob is a set of runs
@@ -441,7 +450,8 @@ group FIFO holds a beat.
      - A pixel beat was dropped because the pixel FIFO was full
    * - 1
      - row length
-     - A row did not have exactly 512 beats
+     - A row did not have exactly 512 beats, the beats lost to a FIFO overflow counted as missing, so an overflow
+       sets bits 0 and 1
    * - 2
      - sorter overflow
      - The crossing sorter was full and stuck, and its head was retired anyway
@@ -526,8 +536,8 @@ most 8 + 3 x 12.5 = 45.5 ns after the assertion. Under a pixel reset alone the c
 
 - Core reset (rst_core_n). Every core register returns to its reset value, including the registers, the sticky
   errors, sts_row, the band state, the labels and the result FIFO. The reload request is set.
-- Pixel reset (rst_pix_n). The core abandons the row in progress, discards the band state and every open blob, and
-  sets the reload request, because the edge records were stepped in place and the rows no longer line up. A packet
+- Pixel reset (rst_pix_n). The core abandons the row in progress, discards the band state, every open blob and every
+  closed blob whose result is not yet formed, and sets the reload request, because the edge records were stepped in place and the rows no longer line up. A packet
   in progress is lost. The registers, the sticky errors, sts_row and results already formed (including a record
   whose first beat has left) are kept.
 - Either reset empties the pixel FIFO on both sides and the group FIFO, and neither FIFO passes a word that was
@@ -557,8 +567,8 @@ Shared resources
 
 - Edge memory. Band loads write one half while the stepper reads and writes back the other, so the two never meet.
   Loads wait for the write port in cycles in which the stepper writes back.
-- Aperture memory. Reads for closing blobs have priority over packet writes. An aperture packet word waits with
-  pkt_ready low while a read is made. Results read the record as described under Aperture records.
+- Aperture memory. Reads for closing blobs have priority over packet writes. An aperture packet word waits
+  (Packets) while a read is made. Results read the record as described under Aperture records.
 - Feature and equivalence memories. Merges and updates are made in the order of the runs. A result reads its blob's
   record after every update of that blob, so merges are never seen half done.
 - Result port. Records leave whole. Beat 1 follows beat 0 of the same record.

@@ -36,8 +36,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_des
 estimate_parasitics -global_routing
 
 # Setup reads about 0.6 ns worse on global-route parasitics than after extraction, and repair here is slow, so it
-# is bounded and the rest is left to the repair on the extracted layout. The tree's repair already left 0.05 ns of
-# hold margin, so hold repair here only mends what the routed wires changed.
+# is bounded and the rest is left to the repair on the extracted layout. The tree stage repairs hold to 0.0 ns, so
+# hold repair here mends what the routed wires changed and adds the margin of 0.02 ns.
 repair_timing -setup -repair_tns 10 -max_iterations 400 -verbose
 
 # REBUFFER STRINGS
