@@ -81,7 +81,7 @@ flow-check: flow-detail
 	  2>&1 | tee $(FLOW_DIR)/detail/check_floorplan.log
 	grep -q 'FLOORPLAN CHECK PASSED' $(FLOW_DIR)/detail/check_floorplan.log
 
-# The check must reject a database with a turned macro.
+# The check must reject a database with a turned macro, and one filled over 48%.
 flow-check-bad: flow-detail
 	mkdir -p $(FLOW_DIR)/check_bad
 	FLOW_IN=$(FLOW_DIR)/detail/ace.odb FLOW_OUT=$(FLOW_DIR)/check_bad/ace.odb \
@@ -89,6 +89,11 @@ flow-check-bad: flow-detail
 	! FLOW_IN=$(FLOW_DIR)/check_bad/ace.odb timeout 900 $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/check_bad/check_floorplan.log 2>&1
 	grep 'FAIL .*u_mem_aperture.* is placed R90' $(FLOW_DIR)/check_bad/check_floorplan.log
+	FLOW_IN=$(FLOW_DIR)/detail/ace.odb FLOW_OUT=$(FLOW_DIR)/check_bad/over.odb \
+	  timeout 600 $(FLOW_OPENROAD) tests/cases/floorplan_over_utilization.tcl > $(FLOW_DIR)/check_bad/over.log 2>&1
+	! FLOW_IN=$(FLOW_DIR)/check_bad/over.odb timeout 900 $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/check_bad/check_over.log 2>&1
+	grep 'FAIL utilization .*allowed 42% to 48%' $(FLOW_DIR)/check_bad/check_over.log
 
 flow-early: flow-detail
 	timeout 1800 signoff run signoff/ace.toml --early $(FLOW_DIR)/detail/ace.odb --out $(FLOW_DIR)/early

@@ -6,7 +6,6 @@ set eco_instances 500           ;# both ECOs at their limit of 250 instances
 set core_width 2632.32          ;# 5,484 sites
 set core_height 2101.68         ;# 556 rows
 set core_margin 10.0
-set utilization_tolerance 0.02
 
 # MACROS
 set macro_halo 20.0

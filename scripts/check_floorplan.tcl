@@ -28,8 +28,8 @@ set line [format "aspect ratio %.4f:1, target %.2f:1 within 0.5%%" $ratio $aspec
 if {abs($ratio / $aspect_ratio - 1) > 0.005} { fail $line } else { pass $line }
 
 # UTILIZATION
-# The outline is sized for 48% after routing with both ECOs in, so the placed cells and macros with the ECO
-# allowance must fill between 42% and 48% plus the tolerance.
+# The outline is sized for 48% after routing with both ECOs in. Cell area only grows after placement, so the placed
+# cells and macros with the ECO allowance must already fill no more than 48%, and at least 42%.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set cells 0
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 set eco_area [expr {$eco_instances * $cell_area / $cells}]
 set utilization [expr {($cell_area + $eco_area + $macro_area) / $core_area}]
 set low [expr {$target_utilization - 0.06}]
-set high [expr {$target_utilization + $utilization_tolerance}]
+set high $target_utilization
 set line [format "utilization %.1f%% (cells %.0f, ECO allowance %.0f, macros %.0f um2, core %.0f um2), allowed %.0f%% to %.0f%%" \
   [expr {100 * $utilization}] $cell_area $eco_area $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
 if {$utilization < $low || $utilization > $high} { fail $line } else { pass $line }

@@ -144,7 +144,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make ci` is the test command. It checks that the committed cases are the model's, runs the four-state check,
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants` and then the same lock, design and
   bench checks on both ECO copies, and runs the flow through global and detailed placement with the floorplan and
-  scan check (and its failing case) and `signoff run --early` on the placed database.
+  scan check and `signoff run --early` on the placed database. The floorplan check holds the placed cells and macros
+  with the ECO allowance to at most the specification's 48%, with no tolerance, since cell area only grows after
+  placement, and its failing cases are a turned macro and a placement filled over 48%.
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
