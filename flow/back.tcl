@@ -39,40 +39,6 @@ proc timing_reports {report_dir} {
   puts [read [open $report_dir/clock.txt]]
 }
 
-# REBUFFER STRINGS
-# Names of rebuffer cells (setup repair's naming) that stand in a series of at least min_length, each feeding the
-# next.
-proc rebuffer_strings {min_length} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set head 1
-    if {$input ne "NULL"} {
-      foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set head 0 }
-      }
-    }
-    if {!$head} continue
-    set chain [list [$inst getName]]
-    set current $inst
-    while {[llength $chain] < 1000} {
-      set output [[$current findITerm X] getNet]
-      if {$output eq "NULL"} break
-      set next ""
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
-      }
-      if {$next eq ""} break
-      lappend chain [$next getName]
-      set current $next
-    }
-    if {[llength $chain] >= $min_length} { lappend found {*}$chain }
-  }
-  return $found
-}
-
 # EXTRACTION
 # Sign-off's parasitics: the kit's rules with the kit's via resistances, capacitance scaled by 1.12 at the slow
 # corner and 0.88 at the fast one. On route-06's final database the flow's timer read sign-off's setup slack exactly

@@ -590,6 +590,7 @@ report_tns -digits 3
 
 # SETUP AND HOLD REPAIR
 repair_timing -setup -repair_tns 20 -verbose
+remove_rebuffer_strings 20 200
 # Hold is repaired to zero here. The routed stages repair what the wires take from it, on extracted parasitics, where
 # the flow reads hold 12 ps worse than sign-off. A margin of 0.05 ns here cost 2,127 delay cells against 1,370.
 repair_timing -hold -hold_margin 0.0 -verbose

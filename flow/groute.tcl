@@ -40,17 +40,8 @@ estimate_parasitics -global_routing
 # hold repair here mends what the routed wires changed and adds the margin of 0.02 ns.
 repair_timing -setup -repair_tns 10 -max_iterations 400 -verbose
 
-# REBUFFER STRINGS
-# Setup repair can leave a string of rebuffer cells on a side branch (ten sg13g2_buf_1, about 1 ns, on the worst path
-# of route-03). Strings of three and more are removed and the paths repaired again by sizing only. On route-03's
-# database this took the worst slack here from -0.580 to -0.323 ns.
-set string_cells [rebuffer_strings 3]
-puts "Rebuffer cells in strings of three or more: [llength $string_cells]"
-if {[llength $string_cells]} {
-  remove_buffers {*}$string_cells
-  repair_timing -setup -repair_tns 10 -max_iterations 200 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -verbose
-}
+# On route-03's database the removal of rebuffer strings took the worst slack here from -0.580 to -0.323 ns.
+remove_rebuffer_strings 10 200
 repair_timing -hold -hold_margin 0.02 -max_iterations 400 -max_buffer_percent 1 -verbose
 global_route -start_incremental
 detailed_placement

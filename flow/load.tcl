@@ -57,3 +57,49 @@ proc save_stage {odb} {
   write_db $odb
   puts "Wrote $odb"
 }
+
+# REBUFFER STRINGS
+# Names of rebuffer cells (setup repair's naming) that stand in a series of at least min_length, each feeding the
+# next.
+proc rebuffer_strings {min_length} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    if {$input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set head 0 }
+      }
+    }
+    if {!$head} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while {[llength $chain] < 1000} {
+      set output [[$current findITerm X] getNet]
+      if {$output eq "NULL"} break
+      set next ""
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+      }
+      if {$next eq ""} break
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} { lappend found {*}$chain }
+  }
+  return $found
+}
+
+# Setup repair can string rebuffer cells into a delay line on a critical path (ten sg13g2_buf_1, about 1 ns, on the
+# worst path of route-03). Strings of three and more are removed and the paths repaired again by sizing only.
+proc remove_rebuffer_strings {repair_tns max_iterations} {
+  set string_cells [rebuffer_strings 3]
+  puts "Rebuffer cells in strings of three or more: [llength $string_cells]"
+  if {[llength $string_cells]} {
+    remove_buffers {*}$string_cells
+    repair_timing -setup -repair_tns $repair_tns -max_iterations $max_iterations -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+  }
+}

@@ -76,6 +76,7 @@ report_design_area
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+remove_rebuffer_strings 100 200
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3
