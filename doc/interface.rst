@@ -412,12 +412,7 @@ The expected area and centroids come from the record of the first aperture. An e
 
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
-after the sts_row update for the row that closes the blob. The bound holds when the row that closes the blob holds at most 0.7 runs and joins per group of eight pixels over
-every stretch of two groups or more, counted as under Pixel path (the rule of release 1.1). A dense row end
-beyond it leaves records for the feature port behind the sts_row update and can take a lone result past 24 cycles.
-The testbench lists these with their figures: a lone dot closing behind 12 and 16 one-pixel bars at a 6-pixel pitch
-at the row end leaves after 28 and 31 to 32 cycles (bars_row_end), and one closing behind 48 openings at a 6-pixel
-pitch followed by 24 at 16 pixels after 38 cycles (backlog_close).
+after the sts_row update for the row that closes the blob.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
