@@ -19,9 +19,13 @@ FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in met
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
-                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group,
-                       # whose lone results are listed with their latency, not bounded
-RATE_LIMIT = 0.7  # runs and joins a group over a row, within which a lone result leaves in 24 cycles
+                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group
+RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
+
+# Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
+# FIGURE result_latency is the one that the sign-off goal judges, and a lone result over 24 cycles on such a row is a
+# miss of that goal there. Every other lone result over 24 cycles fails the bench.
+LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_backlog"}
 
 # Cases of release 1.1 without the row masks, whose lone results the bench bounds on every row. Each has a closing
 # row with two runs, or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
@@ -220,6 +224,8 @@ class Case:
             assert self.rows <= 32
             meta.append(sum(1 << y for y, words in enumerate(outcome.backlog.before_last) if words))
             meta.append(sum(1 << y for y in dense))
+            if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
+                assert self.name in LATENCY_BY_FIGURE, self.name
         elif flags & FLAG_EXACT:
             assert self.name in BOUNDED_BEYOND_RATE or not set(lone_rows(outcome.results)) & set(dense), self.name
         write_hex(folder / "meta.hex", meta, 8)
@@ -1316,8 +1322,8 @@ def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
 
 
 def backlog_close():
-    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
-    row end and the lone result is listed with its latency."""
+    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow. Groups still wait at the row
+    end, and the lone result leaves behind records still in flight."""
     outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
     assert outcome.backlog.before_last[1] > 0
     return outcome
@@ -1325,7 +1331,7 @@ def backlog_close():
 
 def backlog_early():
     """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
-    the row end, and the lone result is listed with its latency, since the row is still beyond 0.7 runs a group."""
+    the row end, but the row is still beyond 0.7 runs a group."""
     outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
     assert not any(outcome.backlog.before_last) and max(outcome.backlog.peak) > 8
     return outcome
@@ -1334,7 +1340,7 @@ def backlog_early():
 def bars_row_end():
     """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
     to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
-    second row, while the bars' records are still in flight, and the lone results are listed with their latency."""
+    second row, while the bars' records are still in flight."""
     case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
     case.band(0, 8)
     case.plan()

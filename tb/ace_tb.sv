@@ -11,8 +11,7 @@ module ace_tb;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
-    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars. The
-    // latency run takes the lone closes behind a backlog before the closes on the third label.
+    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
@@ -122,6 +121,11 @@ module ace_tb;
     task automatic finish_run();
         $display("port timing: %0d changes of the clk_core outputs, each at a clk_core edge or a core reset unless failed above",
                  core_output_changes);
+        if (lone_results > 0) begin
+            $display("lone results measured: %0d, %0d of them over %0d cycles on rows beyond 0.7 runs and joins a group",
+                     lone_results, latency_misses, LATENCY_LIMIT);
+            $display("FIGURE result_latency %0d", worst_latency);
+        end
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -164,7 +168,7 @@ module ace_tb;
     int count_max;
     logic [31:0] event_beat;
     logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
-    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group, whose lone results are listed
+    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group
     logic [127:0] expected[$];
     logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
 
@@ -999,8 +1003,13 @@ module ace_tb;
     endfunction
 
     // LATENCY OF LONE RESULTS
+    // Every lone result is bounded by 24 cycles, and FIGURE result_latency gives the worst of the run. Sign-off's goal
+    // on the lone-result latency judges the workload run's figure, so the workload run also takes the cases with a lone
+    // result on a row beyond 0.7 runs and joins a group, where the design is known to miss the bound. There such a
+    // miss is left to that goal. Every other lone result over the bound fails the run.
     int worst_latency = -1;
     int lone_results = 0;
+    int latency_misses = 0;
 
     task automatic measure_latency(int which);
         foreach (got[i]) begin
@@ -1008,6 +1017,7 @@ module ace_tb;
             int closing;
             longint start;
             bit alone;
+            int latency;
             if (got_segment[i] != which)
                 continue;
             last_row = int'(got[i][127:112]);
@@ -1029,19 +1039,20 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
-            // The bound holds for a closing row within 0.7 runs and joins a group. Beyond it the figure is listed.
-            if (beyond_rate(closing)) begin
-                $display("lone result of last row %0d: %0d core cycles after the row update, listed, since the row is beyond 0.7 runs and joins a group",
-                         last_row, got_cycle[i] - start);
-                continue;
+            latency = int'(got_cycle[i] - start);
+            if (latency > worst_latency)
+                worst_latency = latency;
+            if (latency <= LATENCY_LIMIT) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d",
+                         last_row, latency, LATENCY_LIMIT);
+            end else if (test_name == "workload" && beyond_rate(closing)) begin
+                latency_misses++;
+                $display("lone result of last row %0d: %0d core cycles after the row update, a miss of the %0d allowed on a row beyond 0.7 runs and joins a group, left to the goal on FIGURE result_latency",
+                         last_row, latency, LATENCY_LIMIT);
+            end else begin
+                fail($sformatf("lone result of last row %0d left %0d core cycles after the update of sts_row for its closing row (%0d allowed)",
+                               last_row, latency, LATENCY_LIMIT));
             end
-            $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d", last_row,
-                     got_cycle[i] - start, LATENCY_LIMIT);
-            if (int'(got_cycle[i] - start) > worst_latency)
-                worst_latency = int'(got_cycle[i] - start);
-            if (got_cycle[i] - start > LATENCY_LIMIT)
-                fail($sformatf("lone result of last row %0d left %0d core cycles after the row update (%0d allowed)",
-                               last_row, got_cycle[i] - start, LATENCY_LIMIT));
         end
     endtask
 
@@ -1203,9 +1214,6 @@ module ace_tb;
         measure_latency(segment);
         if (lone_results == 0)
             fail("no lone result to measure the latency on");
-        else
-            $display("FIGURE result_latency %0d", worst_latency);
-        $display("lone results measured: %0d", lone_results);
         if (sts_row !== case_rows[15:0])
             fail($sformatf("sts_row is %0d after %0d rows", sts_row, case_rows));
         check_status(case_errors, "workload");
@@ -2124,13 +2132,19 @@ module ace_tb;
         row_delay_check = 1'b0;
     endtask
 
-    // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // closes beside merges after u_merge, the label pool cases after labels, the aperture numbering across bands
-    // after bands, the held and early closes, the wide runs and the early close on the third closing label after
-    // latency, and the tie order at one pixel after webs
+    // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
+    // workload, the inactive-record cases after lane_hang, the closes beside merges after u_merge, the label pool
+    // cases after labels, the aperture numbering across bands after bands, the held and early closes, the wide runs
+    // and the early close on the third closing label after latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
+            "workload": begin
+                names.push_back("backlog_close");
+                names.push_back("backlog_early");
+                names.push_back("bars_row_end");
+                names.push_back("band_backlog");
+            end
             "lane_hang": begin
                 names.push_back("inactive");
                 names.push_back("inactive_over");
@@ -2160,9 +2174,6 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
-                names.push_back("backlog_close");
-                names.push_back("backlog_early");
-                names.push_back("bars_row_end");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
@@ -2234,6 +2245,7 @@ module ace_tb;
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
+            "band_backlog": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
