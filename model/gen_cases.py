@@ -18,8 +18,9 @@ FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
-FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
-                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group
+FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat
+                       # (at the core's rate where the case is sent so), with no bound on their sts_row delay, and
+                       # word 8 the rows beyond 0.7 runs and joins a group
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
@@ -222,7 +223,11 @@ class Case:
         dense = dense_rows(self)
         if flags & FLAG_BACKLOG:
             assert self.rows <= 32
-            meta.append(sum(1 << y for y, words in enumerate(outcome.backlog.before_last) if words))
+            backlog = outcome.backlog
+            if flags & FLAG_CORE_RATE:
+                backlog = ace.pixel_backlog(list(self.lit), [y in self.frames for y in range(self.rows)],
+                                            period=ace.CORE_GROUP_CYCLES)
+            meta.append(sum(1 << y for y, words in enumerate(backlog.before_last) if words))
             meta.append(sum(1 << y for y in dense))
             if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
                 assert self.name in LATENCY_BY_FIGURE, self.name
@@ -1389,6 +1394,36 @@ def drain_race():
     return outcome
 
 
+
+# LIT ROWS OVER FINE OPENINGS
+
+def lit_fine_pitch():
+    """Rows lit from end to end over 128 one-pixel openings at a 2-pixel pitch, sent at the core's rate, so the fill
+    meets eight crossings in each group of the openings while run_cut sees only lit groups. Rows 0 and 2 stand alone
+    with the openings from x = 0 and x = 251, and rows 4 to 9 follow one another with them from x = 500. Each band's
+    records are dealt to the banks by aperture, so both banks are in sweep order. The model's pixel path has one
+    record a row and no word waiting."""
+    case = Case("lit_fine_pitch", rows=11, threshold=0x80, seed=60)
+    number = 1
+    for first, rows, lit_rows, left in ((0, 2, 1, 0), (2, 2, 1, 251), (4, 7, 6, 500)):
+        banks = ([], [])
+        for i in range(128):
+            edges = ace.trapezoid(number + i, first, first + lit_rows - 1, left + 2 * i, left + 2 * i + 1)
+            banks[i % 2].extend(ace.band_edges(edges, first, rows))
+        case.band(first, rows, ace.deal(*banks))
+        number += 128
+    case.plan()
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    case.values[[0, 2, 4, 5, 6, 7, 8, 9]] = 0x80
+    case.lit = case.values >= case.threshold
+    case.flags = FLAG_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
+    outcome = case.write()
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES)
+    assert max(core.peak) <= 1 and not any(core.before_last) and max(core.row_cycles[1:]) == ace.BEATS_PER_ROW
+    assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [ace.WIDTH, ace.WIDTH, 6 * ace.WIDTH]
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1547,6 +1582,7 @@ def main():
     close_merge()
     mark_backlog()
     frame_drop()
+    lit_fine_pitch()
 
 
 if __name__ == "__main__":

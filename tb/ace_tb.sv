@@ -222,8 +222,8 @@ module ace_tb;
         end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
         // Bit 4 asks for three phases of clk_pix. With bit 5, word 7 of meta.hex marks the rows with group FIFO words
-        // waiting just before their last beat under the rate rule, and word 8 the rows beyond 0.7 runs and joins a
-        // group. Bit 7 sends the case at the core's rate.
+        // waiting just before their last beat under the rate rule, at the rate at which the case is sent, and word 8
+        // the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate.
         if (case_flags[2] || case_flags[6] || case_flags[31:8] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
@@ -542,6 +542,7 @@ module ace_tb;
     bit rows_frozen = 1'b0;
 
     bit row_delay_check = 1'b0;
+    bit core_row_check = 1'b0;      // sts_row bounded at the core's rate too, on the rows where nothing waits
     longint row_end_cycle[$];
     int beats_in_row = 0;
     int worst_row_delay = 0;
@@ -711,14 +712,17 @@ module ace_tb;
                         end else begin
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
-                            if (throughput_phase) begin
+                            if (throughput_phase && !core_row_check) begin
                             end else if (in_backlog(int'(sts_row - row_base) - 1)) begin
                                 if (delay > worst_backlog_delay)
                                     worst_backlog_delay = delay;
                                 if (delay < best_backlog_delay)
                                     best_backlog_delay = delay;
                             end else begin
-                                if (delay < 4 || delay > 8)
+                                if (throughput_phase && delay > 8)
+                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat at the core's rate (4 to 8 allowed), so the core took more than 512 cycles a row",
+                                                   sts_row, delay));
+                                else if (delay < 4 || delay > 8)
                                     fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
                                                    sts_row, delay));
                                 if (delay > worst_row_delay)
@@ -1931,6 +1935,7 @@ module ace_tb;
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
         row_delay_check |= case_flags[5];
+        core_row_check = at_core && case_flags[5];
         best_row_delay = 1 << 30;
         worst_row_delay = 0;
         best_backlog_delay = 1 << 30;
@@ -1966,6 +1971,7 @@ module ace_tb;
         check_status(case_errors, case_name);
         check_idle(case_name);
         row_delay_check = 1'b0;
+        core_row_check = 1'b0;
     endtask
 
     // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
@@ -2133,9 +2139,10 @@ module ace_tb;
     endtask
 
     // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
-    // workload, the inactive-record cases after lane_hang, the closes beside merges after u_merge, the label pool
-    // cases after labels, the aperture numbering across bands after bands, the held and early closes, the wide runs
-    // and the early close on the third closing label after latency, and the tie order at one pixel after webs
+    // workload, the inactive-record cases and lit rows over fine openings after lane_hang, the closes beside merges
+    // after u_merge, the label pool cases after labels, the aperture numbering across bands after bands, the held
+    // and early closes, the wide runs and the early close on the third closing label after latency, and the tie
+    // order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -2149,6 +2156,7 @@ module ace_tb;
                 names.push_back("inactive");
                 names.push_back("inactive_over");
                 names.push_back("inactive_peak");
+                names.push_back("lit_fine_pitch");
             end
             "labels": begin
                 names.push_back("label_pool");
@@ -2245,6 +2253,7 @@ module ace_tb;
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
+            "lit_fine_pitch": test_case_phases();
             "band_backlog": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
