@@ -1424,6 +1424,70 @@ def lit_fine_pitch():
     return outcome
 
 
+# LABELS FREED BEHIND CLOSING ROWS
+
+def one_row_pads(name, seed, pitch, width, frames, core_rate=False):
+    """Frames of three bands of two rows, with 128 pads one row high at the right end of each band's first row and
+    its second row blank, so every pad closes at the end of the row after it and the next band's 128 pads take labels
+    behind them. The pads are numbered 1 to 384 in every frame and their records are written before the first band.
+    The closes at a row end are taken in the unlit groups that start the next row, so the words waiting stay within
+    the rate rule."""
+    case = Case(name, rows=6 * frames, threshold=0x80, seed=seed)
+    for frame in range(1, frames):
+        case.frames[6 * frame] = True
+    for frame in range(frames):
+        for band in range(3):
+            row = 6 * frame + 2 * band
+            for k in range(128):
+                left = ace.WIDTH - pitch * (128 - k)
+                case.add(ace.trapezoid(1 + 128 * band + k, row, row, left, left + width))
+            case.band(row, 2)
+    case.plan()
+    case.overrides = ace.aperture_records(case.expected[:6], case.frame_rows()[:6])
+    case.paint(range(1, 385))
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    starts = [y in case.frames for y in range(case.rows)]
+    ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
+    ace.check_backlog(ace.pixel_backlog(list(case.lit), starts, period=ace.CORE_GROUP_CYCLES), ace.CORE_WORDS)
+    assert len(outcome.results) == 384 * frames and outcome.max_labels <= ace.LABELS
+    assert {r >> 24 & 0xFFFF for r in outcome.results} == {width} and not any(r >> 19 & 1 for r in outcome.results)
+    return outcome
+
+
+def pads_one_row():
+    return one_row_pads("pads_one_row", 61, 9, 5, 2)
+
+
+def pads_one_row_core():
+    return one_row_pads("pads_one_row_core", 62, 8, 4, 1, core_rate=True)
+
+
+def pads_frame_start():
+    """128 pads three rows high at the right end of the row close at the end of the blank row 3, 128 pads on row 4,
+    the frame's last row, stay open through the next frame's first row, and that frame starts 128 pads two rows high,
+    closed by its blank row 2."""
+    case = Case("pads_frame_start", rows=8, threshold=0x80, seed=64)
+    case.frames[5] = True
+    for first_number, row0, row1 in ((1, 0, 2), (129, 4, 4), (257, 5, 6)):
+        for k in range(128):
+            left = ace.WIDTH - 9 * (128 - k)
+            case.add(ace.trapezoid(first_number + k, row0, row1, left, left + 4))
+    case.band(0, 8)
+    case.plan()
+    case.paint(range(1, 385))
+
+    # The new frame's pads need the labels of the pads that closed at the end of row 3, so those results must be
+    # formed within two rows.
+    case.settle_rows = 2
+    outcome = case.write()
+    ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
+    assert sorted({(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}) == [(4, 0x100), (8, 0x100), (12, 0x100)]
+    assert not any(r >> 19 & 1 for r in outcome.results)
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1583,6 +1647,8 @@ def main():
     mark_backlog()
     frame_drop()
     lit_fine_pitch()
+    for build in (pads_one_row, pads_one_row_core, pads_frame_start):
+        build()
 
 
 if __name__ == "__main__":

@@ -911,12 +911,15 @@ module ace_tb;
     endtask
 
     // Wait until the run holds at least the given number of records and both the pixel input and the result port
-    // have been quiet
+    // have been quiet. A design that drops results stops here after a long quiet time, so that the comparison names
+    // the missing records.
+    localparam int RESULT_TIMEOUT = 5000;
+
     task automatic wait_results(int total, int quiet);
         forever begin
             @(posedge clk_core);
-            if (got.size() >= total && core_cycle - last_result_cycle >= quiet && core_cycle - last_beat_cycle >= quiet
-                && !res_valid)
+            if ((got.size() >= total || core_cycle - last_result_cycle >= RESULT_TIMEOUT)
+                && core_cycle - last_result_cycle >= quiet && core_cycle - last_beat_cycle >= quiet && !res_valid)
                 break;
         end
     endtask
@@ -1061,6 +1064,17 @@ module ace_tb;
     endtask
 
     // END OF CASE CHECKS
+    function automatic string error_names(logic [6:0] bits);
+        string names;
+        string each[7] = '{"FIFO overflow", "row length", "sorter overflow", "late crossing", "late band",
+                           "malformed packet", "label overflow"};
+        names = "";
+        for (int i = 0; i < 7; i++)
+            if (bits[i])
+                names = {names, names == "" ? "" : ", ", each[i]};
+        return names == "" ? "none" : names;
+    endfunction
+
     // A case outside the host rules must show at least its own errors, and may show what follows from them. A case
     // whose errors are those of lost beats alone may also lose none, and its results are then compared exactly.
     task automatic check_status(logic [6:0] errors, string label);
@@ -1071,7 +1085,8 @@ module ace_tb;
         else if (case_flags[3] && sts_err[6:0] !== errors)
             $display("%s: sticky errors 0x%02h, beyond the case's 0x%02h", label, sts_err[6:0], errors);
         else if (sts_err[6:0] !== errors)
-            fail($sformatf("%s: sticky errors 0x%02h, 0x%02h expected", label, sts_err[6:0], errors));
+            fail($sformatf("%s: sticky errors 0x%02h, 0x%02h expected (%s differing)", label, sts_err[6:0], errors,
+                           error_names(sts_err[6:0] ^ errors)));
         if (sts_err[7])
             fail($sformatf("%s: the reload request is still set", label));
     endtask
@@ -2174,6 +2189,9 @@ module ace_tb;
                 names.push_back("find_hop");
                 names.push_back("big_blob");
                 names.push_back("frame_drop");
+                names.push_back("pads_one_row");
+                names.push_back("pads_one_row_core");
+                names.push_back("pads_frame_start");
             end
             "u_merge": names.push_back("close_merge");
             "bands": names.push_back("aperture_bands");
@@ -2254,7 +2272,7 @@ module ace_tb;
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch": test_case_phases();
-            "band_backlog": test_case();
+            "band_backlog", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
