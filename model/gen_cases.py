@@ -1488,6 +1488,27 @@ def pads_frame_start():
     return outcome
 
 
+# LONE RESULT BEHIND A COMB
+
+def comb_close():
+    """Combs of k one-pixel teeth at a 4-pixel pitch under a bar, for k = 4, 9, 32 and 64, four rows each. The row
+    after the teeth closes the comb and holds one run, at x = 4,080, and the row after that closes the run. Both
+    close alone, and the closing rows keep within 0.7 runs and joins a group."""
+    case = Case("comb_close", rows=16, threshold=0x80, seed=63)
+    case.band(0, 16)
+    case.plan()
+    for n, (teeth, left) in enumerate(((4, 0), (9, 333), (32, 1000), (64, 500))):
+        row = 4 * n
+        case.spot(row, row, left, left + 4 * teeth)
+        for t in range(teeth):
+            case.spot(row + 1, row + 1, left + 4 * t, left + 4 * t)
+        case.spot(row + 2, row + 2, 4080, 4085)
+    assert all(densest_stretch(case.lit[y], case.lit[y - 1]) <= RATE_LIMIT for y in range(2, 16, 4))
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2, 3, 6, 7, 10, 11, 14, 15]
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1649,6 +1670,7 @@ def main():
     lit_fine_pitch()
     for build in (pads_one_row, pads_one_row_core, pads_frame_start):
         build()
+    comb_close()
 
 
 if __name__ == "__main__":

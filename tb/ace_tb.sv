@@ -2156,8 +2156,8 @@ module ace_tb;
     // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
     // workload, the inactive-record cases and lit rows over fine openings after lane_hang, the closes beside merges
     // after u_merge, the label pool cases after labels, the aperture numbering across bands after bands, the held
-    // and early closes, the wide runs and the early close on the third closing label after latency, and the tie
-    // order at one pixel after webs
+    // and early closes, the wide runs, the comb and the early close on the third closing label after latency, and
+    // the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -2200,6 +2200,7 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
+                names.push_back("comb_close");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
@@ -2272,7 +2273,7 @@ module ace_tb;
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch": test_case_phases();
-            "band_backlog", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
+            "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
