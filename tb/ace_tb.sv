@@ -1516,6 +1516,114 @@ module ace_tb;
         kept_mask = 7'h7F;
     endtask
 
+    // REGISTER WRITE AT THE EDGES OF A PIXEL RESET
+    // THRESHOLD holds 0x60, and a write of 0xA0 is offered first at clk_core edge k, counted from the first edge after
+    // rst_pix_n falls (edge 0 is the last one before it). A write transferred before the release must be carried
+    // out, and one that pkt_ready holds back is dropped after the release with the cut packet. A band of three rows
+    // with no records then carries a frame whose only pixel above 0 is 0x80 at pixel 100 of row 0, which is lit, a
+    // blob of area 1, only while THRESHOLD holds 0x60.
+    localparam logic [63:0] THRESHOLD_LOW_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'h60};
+    localparam logic [63:0] THRESHOLD_HIGH_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'hA0};
+    localparam int WRITE_EDGE_LAST = 4;
+
+    task automatic register_write_edge_trial(int write_edge);
+        int first_word;
+        int first_result;
+        int bands_before;
+        int taken_edge;
+        bit taken;
+        realtime fall_ns;
+        logic [6:0] errors;
+        logic [63:0] data;
+        logic [127:0] seen[$];
+        logic [127:0] want[$];
+        drain_packets(200, "register write at a pixel reset: the words before it");
+        queue_word(1'b1, THRESHOLD_LOW_HEADER, 1'b1);
+        wait_packets_sent();
+        repeat (8) @(posedge clk_core);
+        first_word = accepted_word.size();
+        errors = sts_err[6:0];
+
+        // The write, and the reset falling between edge 0 and edge 1
+        @(negedge clk_core);
+        if (write_edge == 0) begin
+            queue_word(1'b1, THRESHOLD_HIGH_HEADER, 1'b1);
+            offer_packet_now();
+        end
+        @(posedge clk_core);
+        #(real'(random_range(200, 8400)) / 1000.0);
+        fall_ns = $realtime;
+        fork
+            pulse_reset_under_traffic(1'b0, 1'b1, RESET_MIN_NS);
+            begin
+                if (write_edge > 0) begin
+                    repeat (write_edge - 1)
+                        @(posedge clk_core);
+                    if (write_edge > 1)
+                        #0.5;
+                    queue_word(1'b1, THRESHOLD_HIGH_HEADER, 1'b1);
+                    offer_packet_now();
+                end
+            end
+        join
+        drain_packets(200, "register write at a pixel reset: the write");
+
+        taken = 1'b0;
+        taken_edge = -1;
+        for (int i = first_word; i < accepted_word.size(); i++)
+            if (accepted_word[i][63:0] == THRESHOLD_HIGH_HEADER && accepted_ns[i] < reset_release_ns) begin
+                taken = 1'b1;
+                taken_edge = accepted_ns[i] < fall_ns ? 0 : int'($ceil((accepted_ns[i] - fall_ns) / core_period));
+            end
+        if (taken && taken_edge != write_edge)
+            fail($sformatf("the THRESHOLD write offered first at clk_core edge %0d was transferred at edge %0d",
+                           write_edge, taken_edge));
+        if (taken)
+            $display("THRESHOLD write offered at clk_core edge %0d of a pixel reset: transferred before the release",
+                     write_edge);
+        else
+            $display("THRESHOLD write offered at clk_core edge %0d of a pixel reset: held back by pkt_ready low, dropped after the release",
+                     write_edge);
+
+        // The frame that shows the value
+        first_result = got.size();
+        bands_before = band_starts_sent;
+        queue_restart();
+        queue_word(1'b1, {4'd4, 34'd0, 10'd0, 6'd0, 10'd2}, 1'b1);
+        wait_band_start(bands_before);
+        @(posedge clk_pix);
+        reload_must_hold = 1'b0;
+        rows_frozen = 1'b0;
+        for (int i = 0; i < 3 * ROW_BEATS; i++) begin
+            data = (i == 12) ? 64'h0000_0080_0000_0000 : 64'd0;
+            drive_beat(make_beat(i == 0, i % ROW_BEATS == 0 && i > 0, data));
+        end
+        drive_gap(1);
+        wait_results(first_result, 300);
+        for (int i = first_result; i < got.size(); i++)
+            seen.push_back(got[i]);
+        if (!taken)
+            want.push_back({16'd0, 16'd0, 16'd0, 16'd1600, 8'd0, 16'd0, 16'd1, 24'd0});
+        if (seen.size() != want.size() || (want.size() == 1 && seen[0] !== want[0])) begin
+            if (taken)
+                fail($sformatf("a THRESHOLD write of 0xA0 transferred at clk_core edge %0d after rst_pix_n fell was lost: pixel 100 at 0x80 gave %0d result(s), none expected",
+                               write_edge, seen.size()));
+            else
+                fail($sformatf("THRESHOLD after a write held back at clk_core edge %0d of a pixel reset: %0d result(s) where the blob of pixel 100 was expected",
+                               write_edge, seen.size()));
+            show_records("seen", seen);
+            show_records("expected", want);
+        end
+        if (sts_err !== {1'b0, errors})
+            fail($sformatf("sts_err 0x%02h after the frame that follows the pixel reset, 0x%02h expected", sts_err,
+                           {1'b0, errors}));
+    endtask
+
+    task automatic pixel_reset_register_edges();
+        for (int k = 0; k <= WRITE_EDGE_LAST; k++)
+            register_write_edge_trial(k);
+    endtask
+
     // A malformed packet ahead of the case gives a sticky error that the pixel reset must keep. The row that closes
     // exactly one blob is followed by the reset, and res_ready falls after that record's first beat, so that the
     // record is split across the reset.
@@ -1633,6 +1741,8 @@ module ace_tb;
     task automatic test_reset_pix();
         pixel_reset_in_register_writes();
         pixel_reset_in_row();
+        fresh_start();
+        pixel_reset_register_edges();
         fresh_start();
         reset_in_edge_packet(1'b0, 1'b1);
         reset_beat_window(1'b0, 1'b1);
