@@ -1483,8 +1483,8 @@ def pads_frame_start():
     case.settle_rows = 2
     outcome = case.write()
     ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
-    assert sorted({(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}) == [(4, 0x100), (8, 0x100), (12, 0x100)]
-    assert not any(r >> 19 & 1 for r in outcome.results)
+    fields = {(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}
+    assert sorted(fields) == [(4, 0x100), (8, 0x100), (12, 0x100)] and not any(r >> 19 & 1 for r in outcome.results)
     return outcome
 
 
