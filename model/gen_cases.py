@@ -18,10 +18,15 @@ FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
-FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
-                       # with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a group,
-                       # whose lone results are listed with their latency, not bounded
-RATE_LIMIT = 0.7  # runs and joins a group over a row, within which a lone result leaves in 24 cycles
+FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat
+                       # (at the core's rate where the case is sent so), with no bound on their sts_row delay, and
+                       # word 8 the rows beyond 0.7 runs and joins a group
+RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
+
+# Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
+# FIGURE result_latency is the one that the sign-off goal judges, and a lone result over 24 cycles on such a row is a
+# miss of that goal there. Every other lone result over 24 cycles fails the bench.
+LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_backlog"}
 
 # Cases of release 1.1 without the row masks, whose lone results the bench bounds on every row. Each has a closing
 # row with two runs, or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
@@ -218,8 +223,14 @@ class Case:
         dense = dense_rows(self)
         if flags & FLAG_BACKLOG:
             assert self.rows <= 32
-            meta.append(sum(1 << y for y, words in enumerate(outcome.backlog.before_last) if words))
+            backlog = outcome.backlog
+            if flags & FLAG_CORE_RATE:
+                backlog = ace.pixel_backlog(list(self.lit), [y in self.frames for y in range(self.rows)],
+                                            period=ace.CORE_GROUP_CYCLES)
+            meta.append(sum(1 << y for y, words in enumerate(backlog.before_last) if words))
             meta.append(sum(1 << y for y in dense))
+            if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
+                assert self.name in LATENCY_BY_FIGURE, self.name
         elif flags & FLAG_EXACT:
             assert self.name in BOUNDED_BEYOND_RATE or not set(lone_rows(outcome.results)) & set(dense), self.name
         write_hex(folder / "meta.hex", meta, 8)
@@ -1316,8 +1327,8 @@ def lone_behind_dense(name, seed, dense_right, tail_pitch, tail_count):
 
 
 def backlog_close():
-    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow, so groups still wait at the
-    row end and the lone result is listed with its latency."""
+    """The dense openings end at group 463 and 24 openings at a 16-pixel pitch follow. Groups still wait at the row
+    end, and the lone result leaves behind records still in flight."""
     outcome = lone_behind_dense("backlog_close", 51, 8 * 464, 16, 24)
     assert outcome.backlog.before_last[1] > 0
     return outcome
@@ -1325,7 +1336,7 @@ def backlog_close():
 
 def backlog_early():
     """The dense openings lie in groups 0 to 35 and 16 openings at a 24-pixel pitch end the row, so nothing waits at
-    the row end, and the lone result is listed with its latency, since the row is still beyond 0.7 runs a group."""
+    the row end, but the row is still beyond 0.7 runs a group."""
     outcome = lone_behind_dense("backlog_early", 53, 8 * 36, 24, 16)
     assert not any(outcome.backlog.before_last) and max(outcome.backlog.peak) > 8
     return outcome
@@ -1334,7 +1345,7 @@ def backlog_early():
 def bars_row_end():
     """One-pixel bars at a 6-pixel pitch at the right end of three rows, 12 of them in rows 0 to 2 and 16 in rows 4
     to 6, beyond the rate rule of release 1.1. A dot at x = 0 in rows 0 and 4 closes alone at the end of the bars'
-    second row, while the bars' records are still in flight, and the lone results are listed with their latency."""
+    second row, while the bars' records are still in flight."""
     case = Case("bars_row_end", rows=8, threshold=0x80, seed=52)
     case.band(0, 8)
     case.plan()
@@ -1380,6 +1391,121 @@ def drain_race():
     core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)],
                              period=ace.CORE_GROUP_CYCLES)
     assert core.races >= 16 and max(core.peak) > 4
+    return outcome
+
+
+
+# LIT ROWS OVER FINE OPENINGS
+
+def lit_fine_pitch():
+    """Rows lit from end to end over 128 one-pixel openings at a 2-pixel pitch, sent at the core's rate, so the fill
+    meets eight crossings in each group of the openings while run_cut sees only lit groups. Rows 0 and 2 stand alone
+    with the openings from x = 0 and x = 251, and rows 4 to 9 follow one another with them from x = 500. Each band's
+    records are dealt to the banks by aperture, so both banks are in sweep order. The model's pixel path has one
+    record a row and no word waiting."""
+    case = Case("lit_fine_pitch", rows=11, threshold=0x80, seed=60)
+    number = 1
+    for first, rows, lit_rows, left in ((0, 2, 1, 0), (2, 2, 1, 251), (4, 7, 6, 500)):
+        banks = ([], [])
+        for i in range(128):
+            edges = ace.trapezoid(number + i, first, first + lit_rows - 1, left + 2 * i, left + 2 * i + 1)
+            banks[i % 2].extend(ace.band_edges(edges, first, rows))
+        case.band(first, rows, ace.deal(*banks))
+        number += 128
+    case.plan()
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    case.values[[0, 2, 4, 5, 6, 7, 8, 9]] = 0x80
+    case.lit = case.values >= case.threshold
+    case.flags = FLAG_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
+    outcome = case.write()
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES)
+    assert max(core.peak) <= 1 and not any(core.before_last) and max(core.row_cycles[1:]) == ace.BEATS_PER_ROW
+    assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [ace.WIDTH, ace.WIDTH, 6 * ace.WIDTH]
+    return outcome
+
+
+# LABELS FREED BEHIND CLOSING ROWS
+
+def one_row_pads(name, seed, pitch, width, frames, core_rate=False):
+    """Frames of three bands of two rows, with 128 pads one row high at the right end of each band's first row and
+    its second row blank, so every pad closes at the end of the row after it and the next band's 128 pads take labels
+    behind them. The pads are numbered 1 to 384 in every frame and their records are written before the first band.
+    The closes at a row end are taken in the unlit groups that start the next row, so the words waiting stay within
+    the rate rule."""
+    case = Case(name, rows=6 * frames, threshold=0x80, seed=seed)
+    for frame in range(1, frames):
+        case.frames[6 * frame] = True
+    for frame in range(frames):
+        for band in range(3):
+            row = 6 * frame + 2 * band
+            for k in range(128):
+                left = ace.WIDTH - pitch * (128 - k)
+                case.add(ace.trapezoid(1 + 128 * band + k, row, row, left, left + width))
+            case.band(row, 2)
+    case.plan()
+    case.overrides = ace.aperture_records(case.expected[:6], case.frame_rows()[:6])
+    case.paint(range(1, 385))
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    starts = [y in case.frames for y in range(case.rows)]
+    ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
+    ace.check_backlog(ace.pixel_backlog(list(case.lit), starts, period=ace.CORE_GROUP_CYCLES), ace.CORE_WORDS)
+    assert len(outcome.results) == 384 * frames and outcome.max_labels <= ace.LABELS
+    assert {r >> 24 & 0xFFFF for r in outcome.results} == {width} and not any(r >> 19 & 1 for r in outcome.results)
+    return outcome
+
+
+def pads_one_row():
+    return one_row_pads("pads_one_row", 61, 9, 5, 2)
+
+
+def pads_one_row_core():
+    return one_row_pads("pads_one_row_core", 62, 8, 4, 1, core_rate=True)
+
+
+def pads_frame_start():
+    """128 pads three rows high at the right end of the row close at the end of the blank row 3, 128 pads on row 4,
+    the frame's last row, stay open through the next frame's first row, and that frame starts 128 pads two rows high,
+    closed by its blank row 2."""
+    case = Case("pads_frame_start", rows=8, threshold=0x80, seed=64)
+    case.frames[5] = True
+    for first_number, row0, row1 in ((1, 0, 2), (129, 4, 4), (257, 5, 6)):
+        for k in range(128):
+            left = ace.WIDTH - 9 * (128 - k)
+            case.add(ace.trapezoid(first_number + k, row0, row1, left, left + 4))
+    case.band(0, 8)
+    case.plan()
+    case.paint(range(1, 385))
+
+    # The new frame's pads need the labels of the pads that closed at the end of row 3, so those results must be
+    # formed within two rows.
+    case.settle_rows = 2
+    outcome = case.write()
+    ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
+    fields = {(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}
+    assert sorted(fields) == [(4, 0x100), (8, 0x100), (12, 0x100)] and not any(r >> 19 & 1 for r in outcome.results)
+    return outcome
+
+
+# LONE RESULT BEHIND A COMB
+
+def comb_close():
+    """Combs of k one-pixel teeth at a 4-pixel pitch under a bar, for k = 4, 9, 32 and 64, four rows each. The row
+    after the teeth closes the comb and holds one run, at x = 4,080, and the row after that closes the run. Both
+    close alone, and the closing rows keep within 0.7 runs and joins a group."""
+    case = Case("comb_close", rows=16, threshold=0x80, seed=63)
+    case.band(0, 16)
+    case.plan()
+    for n, (teeth, left) in enumerate(((4, 0), (9, 333), (32, 1000), (64, 500))):
+        row = 4 * n
+        case.spot(row, row, left, left + 4 * teeth)
+        for t in range(teeth):
+            case.spot(row + 1, row + 1, left + 4 * t, left + 4 * t)
+        case.spot(row + 2, row + 2, 4080, 4085)
+    assert all(densest_stretch(case.lit[y], case.lit[y - 1]) <= RATE_LIMIT for y in range(2, 16, 4))
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2, 3, 6, 7, 10, 11, 14, 15]
     return outcome
 
 
@@ -1541,6 +1667,10 @@ def main():
     close_merge()
     mark_backlog()
     frame_drop()
+    lit_fine_pitch()
+    for build in (pads_one_row, pads_one_row_core, pads_frame_start):
+        build()
+    comb_close()
 
 
 if __name__ == "__main__":

@@ -11,8 +11,7 @@ module ace_tb;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
-    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars. The
-    // latency run takes the lone closes behind a backlog before the closes on the third label.
+    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
@@ -122,6 +121,11 @@ module ace_tb;
     task automatic finish_run();
         $display("port timing: %0d changes of the clk_core outputs, each at a clk_core edge or a core reset unless failed above",
                  core_output_changes);
+        if (lone_results > 0) begin
+            $display("lone results measured: %0d, %0d of them over %0d cycles on rows beyond 0.7 runs and joins a group",
+                     lone_results, latency_misses, LATENCY_LIMIT);
+            $display("FIGURE result_latency %0d", worst_latency);
+        end
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -164,7 +168,7 @@ module ace_tb;
     int count_max;
     logic [31:0] event_beat;
     logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
-    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group, whose lone results are listed
+    logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group
     logic [127:0] expected[$];
     logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
 
@@ -218,8 +222,8 @@ module ace_tb;
         end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
         // Bit 4 asks for three phases of clk_pix. With bit 5, word 7 of meta.hex marks the rows with group FIFO words
-        // waiting just before their last beat under the rate rule, and word 8 the rows beyond 0.7 runs and joins a
-        // group. Bit 7 sends the case at the core's rate.
+        // waiting just before their last beat under the rate rule, at the rate at which the case is sent, and word 8
+        // the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate.
         if (case_flags[2] || case_flags[6] || case_flags[31:8] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
@@ -538,6 +542,7 @@ module ace_tb;
     bit rows_frozen = 1'b0;
 
     bit row_delay_check = 1'b0;
+    bit core_row_check = 1'b0;      // sts_row bounded at the core's rate too, on the rows where nothing waits
     longint row_end_cycle[$];
     int beats_in_row = 0;
     int worst_row_delay = 0;
@@ -707,14 +712,17 @@ module ace_tb;
                         end else begin
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
-                            if (throughput_phase) begin
+                            if (throughput_phase && !core_row_check) begin
                             end else if (in_backlog(int'(sts_row - row_base) - 1)) begin
                                 if (delay > worst_backlog_delay)
                                     worst_backlog_delay = delay;
                                 if (delay < best_backlog_delay)
                                     best_backlog_delay = delay;
                             end else begin
-                                if (delay < 4 || delay > 8)
+                                if (throughput_phase && delay > 8)
+                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat at the core's rate (4 to 8 allowed), so the core took more than 512 cycles a row",
+                                                   sts_row, delay));
+                                else if (delay < 4 || delay > 8)
                                     fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
                                                    sts_row, delay));
                                 if (delay > worst_row_delay)
@@ -903,12 +911,15 @@ module ace_tb;
     endtask
 
     // Wait until the run holds at least the given number of records and both the pixel input and the result port
-    // have been quiet
+    // have been quiet. A design that drops results stops here after a long quiet time, so that the comparison names
+    // the missing records.
+    localparam int RESULT_TIMEOUT = 5000;
+
     task automatic wait_results(int total, int quiet);
         forever begin
             @(posedge clk_core);
-            if (got.size() >= total && core_cycle - last_result_cycle >= quiet && core_cycle - last_beat_cycle >= quiet
-                && !res_valid)
+            if ((got.size() >= total || core_cycle - last_result_cycle >= RESULT_TIMEOUT)
+                && core_cycle - last_result_cycle >= quiet && core_cycle - last_beat_cycle >= quiet && !res_valid)
                 break;
         end
     endtask
@@ -999,8 +1010,13 @@ module ace_tb;
     endfunction
 
     // LATENCY OF LONE RESULTS
+    // Every lone result is bounded by 24 cycles, and FIGURE result_latency gives the worst of the run. Sign-off's goal
+    // on the lone-result latency judges the workload run's figure, so the workload run also takes the cases with a lone
+    // result on a row beyond 0.7 runs and joins a group, where the design is known to miss the bound. There such a
+    // miss is left to that goal. Every other lone result over the bound fails the run.
     int worst_latency = -1;
     int lone_results = 0;
+    int latency_misses = 0;
 
     task automatic measure_latency(int which);
         foreach (got[i]) begin
@@ -1008,6 +1024,7 @@ module ace_tb;
             int closing;
             longint start;
             bit alone;
+            int latency;
             if (got_segment[i] != which)
                 continue;
             last_row = int'(got[i][127:112]);
@@ -1029,23 +1046,35 @@ module ace_tb;
             if (!alone)
                 continue;
             lone_results++;
-            // The bound holds for a closing row within 0.7 runs and joins a group. Beyond it the figure is listed.
-            if (beyond_rate(closing)) begin
-                $display("lone result of last row %0d: %0d core cycles after the row update, listed, since the row is beyond 0.7 runs and joins a group",
-                         last_row, got_cycle[i] - start);
-                continue;
+            latency = int'(got_cycle[i] - start);
+            if (latency > worst_latency)
+                worst_latency = latency;
+            if (latency <= LATENCY_LIMIT) begin
+                $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d",
+                         last_row, latency, LATENCY_LIMIT);
+            end else if (test_name == "workload" && beyond_rate(closing)) begin
+                latency_misses++;
+                $display("lone result of last row %0d: %0d core cycles after the row update, a miss of the %0d allowed on a row beyond 0.7 runs and joins a group, left to the goal on FIGURE result_latency",
+                         last_row, latency, LATENCY_LIMIT);
+            end else begin
+                fail($sformatf("lone result of last row %0d left %0d core cycles after the update of sts_row for its closing row (%0d allowed)",
+                               last_row, latency, LATENCY_LIMIT));
             end
-            $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d", last_row,
-                     got_cycle[i] - start, LATENCY_LIMIT);
-            if (int'(got_cycle[i] - start) > worst_latency)
-                worst_latency = int'(got_cycle[i] - start);
-            if (got_cycle[i] - start > LATENCY_LIMIT)
-                fail($sformatf("lone result of last row %0d left %0d core cycles after the row update (%0d allowed)",
-                               last_row, got_cycle[i] - start, LATENCY_LIMIT));
         end
     endtask
 
     // END OF CASE CHECKS
+    function automatic string error_names(logic [6:0] bits);
+        string names;
+        string each[7] = '{"FIFO overflow", "row length", "sorter overflow", "late crossing", "late band",
+                           "malformed packet", "label overflow"};
+        names = "";
+        for (int i = 0; i < 7; i++)
+            if (bits[i])
+                names = {names, names == "" ? "" : ", ", each[i]};
+        return names == "" ? "none" : names;
+    endfunction
+
     // A case outside the host rules must show at least its own errors, and may show what follows from them. A case
     // whose errors are those of lost beats alone may also lose none, and its results are then compared exactly.
     task automatic check_status(logic [6:0] errors, string label);
@@ -1056,7 +1085,8 @@ module ace_tb;
         else if (case_flags[3] && sts_err[6:0] !== errors)
             $display("%s: sticky errors 0x%02h, beyond the case's 0x%02h", label, sts_err[6:0], errors);
         else if (sts_err[6:0] !== errors)
-            fail($sformatf("%s: sticky errors 0x%02h, 0x%02h expected", label, sts_err[6:0], errors));
+            fail($sformatf("%s: sticky errors 0x%02h, 0x%02h expected (%s differing)", label, sts_err[6:0], errors,
+                           error_names(sts_err[6:0] ^ errors)));
         if (sts_err[7])
             fail($sformatf("%s: the reload request is still set", label));
     endtask
@@ -1203,9 +1233,6 @@ module ace_tb;
         measure_latency(segment);
         if (lone_results == 0)
             fail("no lone result to measure the latency on");
-        else
-            $display("FIGURE result_latency %0d", worst_latency);
-        $display("lone results measured: %0d", lone_results);
         if (sts_row !== case_rows[15:0])
             fail($sformatf("sts_row is %0d after %0d rows", sts_row, case_rows));
         check_status(case_errors, "workload");
@@ -1489,6 +1516,114 @@ module ace_tb;
         kept_mask = 7'h7F;
     endtask
 
+    // REGISTER WRITE AT THE EDGES OF A PIXEL RESET
+    // THRESHOLD holds 0x60, and a write of 0xA0 is offered first at clk_core edge k, counted from the first edge after
+    // rst_pix_n falls (edge 0 is the last one before it). A write transferred before the release must be carried
+    // out, and one that pkt_ready holds back is dropped after the release with the cut packet. A band of three rows
+    // with no records then carries a frame whose only pixel above 0 is 0x80 at pixel 100 of row 0, which is lit, a
+    // blob of area 1, only while THRESHOLD holds 0x60.
+    localparam logic [63:0] THRESHOLD_LOW_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'h60};
+    localparam logic [63:0] THRESHOLD_HIGH_HEADER = {4'd1, 4'd0, 8'h00, 16'd0, 32'hA0};
+    localparam int WRITE_EDGE_LAST = 4;
+
+    task automatic register_write_edge_trial(int write_edge);
+        int first_word;
+        int first_result;
+        int bands_before;
+        int taken_edge;
+        bit taken;
+        realtime fall_ns;
+        logic [6:0] errors;
+        logic [63:0] data;
+        logic [127:0] seen[$];
+        logic [127:0] want[$];
+        drain_packets(200, "register write at a pixel reset: the words before it");
+        queue_word(1'b1, THRESHOLD_LOW_HEADER, 1'b1);
+        wait_packets_sent();
+        repeat (8) @(posedge clk_core);
+        first_word = accepted_word.size();
+        errors = sts_err[6:0];
+
+        // The write, and the reset falling between edge 0 and edge 1
+        @(negedge clk_core);
+        if (write_edge == 0) begin
+            queue_word(1'b1, THRESHOLD_HIGH_HEADER, 1'b1);
+            offer_packet_now();
+        end
+        @(posedge clk_core);
+        #(real'(random_range(200, 8400)) / 1000.0);
+        fall_ns = $realtime;
+        fork
+            pulse_reset_under_traffic(1'b0, 1'b1, RESET_MIN_NS);
+            begin
+                if (write_edge > 0) begin
+                    repeat (write_edge - 1)
+                        @(posedge clk_core);
+                    if (write_edge > 1)
+                        #0.5;
+                    queue_word(1'b1, THRESHOLD_HIGH_HEADER, 1'b1);
+                    offer_packet_now();
+                end
+            end
+        join
+        drain_packets(200, "register write at a pixel reset: the write");
+
+        taken = 1'b0;
+        taken_edge = -1;
+        for (int i = first_word; i < accepted_word.size(); i++)
+            if (accepted_word[i][63:0] == THRESHOLD_HIGH_HEADER && accepted_ns[i] < reset_release_ns) begin
+                taken = 1'b1;
+                taken_edge = accepted_ns[i] < fall_ns ? 0 : int'($ceil((accepted_ns[i] - fall_ns) / core_period));
+            end
+        if (taken && taken_edge != write_edge)
+            fail($sformatf("the THRESHOLD write offered first at clk_core edge %0d was transferred at edge %0d",
+                           write_edge, taken_edge));
+        if (taken)
+            $display("THRESHOLD write offered at clk_core edge %0d of a pixel reset: transferred before the release",
+                     write_edge);
+        else
+            $display("THRESHOLD write offered at clk_core edge %0d of a pixel reset: held back by pkt_ready low, dropped after the release",
+                     write_edge);
+
+        // The frame that shows the value
+        first_result = got.size();
+        bands_before = band_starts_sent;
+        queue_restart();
+        queue_word(1'b1, {4'd4, 34'd0, 10'd0, 6'd0, 10'd2}, 1'b1);
+        wait_band_start(bands_before);
+        @(posedge clk_pix);
+        reload_must_hold = 1'b0;
+        rows_frozen = 1'b0;
+        for (int i = 0; i < 3 * ROW_BEATS; i++) begin
+            data = (i == 12) ? 64'h0000_0080_0000_0000 : 64'd0;
+            drive_beat(make_beat(i == 0, i % ROW_BEATS == 0 && i > 0, data));
+        end
+        drive_gap(1);
+        wait_results(first_result, 300);
+        for (int i = first_result; i < got.size(); i++)
+            seen.push_back(got[i]);
+        if (!taken)
+            want.push_back({16'd0, 16'd0, 16'd0, 16'd1600, 8'd0, 16'd0, 16'd1, 24'd0});
+        if (seen.size() != want.size() || (want.size() == 1 && seen[0] !== want[0])) begin
+            if (taken)
+                fail($sformatf("a THRESHOLD write of 0xA0 transferred at clk_core edge %0d after rst_pix_n fell was lost: pixel 100 at 0x80 gave %0d result(s), none expected",
+                               write_edge, seen.size()));
+            else
+                fail($sformatf("THRESHOLD after a write held back at clk_core edge %0d of a pixel reset: %0d result(s) where the blob of pixel 100 was expected",
+                               write_edge, seen.size()));
+            show_records("seen", seen);
+            show_records("expected", want);
+        end
+        if (sts_err !== {1'b0, errors})
+            fail($sformatf("sts_err 0x%02h after the frame that follows the pixel reset, 0x%02h expected", sts_err,
+                           {1'b0, errors}));
+    endtask
+
+    task automatic pixel_reset_register_edges();
+        for (int k = 0; k <= WRITE_EDGE_LAST; k++)
+            register_write_edge_trial(k);
+    endtask
+
     // A malformed packet ahead of the case gives a sticky error that the pixel reset must keep. The row that closes
     // exactly one blob is followed by the reset, and res_ready falls after that record's first beat, so that the
     // record is split across the reset.
@@ -1606,6 +1741,8 @@ module ace_tb;
     task automatic test_reset_pix();
         pixel_reset_in_register_writes();
         pixel_reset_in_row();
+        fresh_start();
+        pixel_reset_register_edges();
         fresh_start();
         reset_in_edge_packet(1'b0, 1'b1);
         reset_beat_window(1'b0, 1'b1);
@@ -1923,6 +2060,7 @@ module ace_tb;
                                             "whole_row_drop", "drop_both_ends", "pads_spaced"};
         row_delay_check |= case_name inside {"find_hop", "big_blob"};
         row_delay_check |= case_flags[5];
+        core_row_check = at_core && case_flags[5];
         best_row_delay = 1 << 30;
         worst_row_delay = 0;
         best_backlog_delay = 1 << 30;
@@ -1958,6 +2096,7 @@ module ace_tb;
         check_status(case_errors, case_name);
         check_idle(case_name);
         row_delay_check = 1'b0;
+        core_row_check = 1'b0;
     endtask
 
     // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
@@ -2124,17 +2263,25 @@ module ace_tb;
         row_delay_check = 1'b0;
     endtask
 
-    // Cases that a run takes after its own, each from both resets: the inactive-record cases after lane_hang, the
-    // closes beside merges after u_merge, the label pool cases after labels, the aperture numbering across bands
-    // after bands, the held and early closes, the wide runs and the early close on the third closing label after
-    // latency, and the tie order at one pixel after webs
+    // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
+    // workload, the inactive-record cases and lit rows over fine openings after lane_hang, the closes beside merges
+    // after u_merge, the label pool cases after labels, the aperture numbering across bands after bands, the held
+    // and early closes, the wide runs, the comb and the early close on the third closing label after latency, and
+    // the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
+            "workload": begin
+                names.push_back("backlog_close");
+                names.push_back("backlog_early");
+                names.push_back("bars_row_end");
+                names.push_back("band_backlog");
+            end
             "lane_hang": begin
                 names.push_back("inactive");
                 names.push_back("inactive_over");
                 names.push_back("inactive_peak");
+                names.push_back("lit_fine_pitch");
             end
             "labels": begin
                 names.push_back("label_pool");
@@ -2152,6 +2299,9 @@ module ace_tb;
                 names.push_back("find_hop");
                 names.push_back("big_blob");
                 names.push_back("frame_drop");
+                names.push_back("pads_one_row");
+                names.push_back("pads_one_row_core");
+                names.push_back("pads_frame_start");
             end
             "u_merge": names.push_back("close_merge");
             "bands": names.push_back("aperture_bands");
@@ -2160,9 +2310,7 @@ module ace_tb;
                 names.push_back("early_close");
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
-                names.push_back("backlog_close");
-                names.push_back("backlog_early");
-                names.push_back("bars_row_end");
+                names.push_back("comb_close");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
             end
@@ -2234,6 +2382,8 @@ module ace_tb;
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
+            "lit_fine_pitch": test_case_phases();
+            "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
