@@ -42,3 +42,4 @@ eco2-05,2026-12-26,4f66e7e,sign-off (whole run and release),+0.052,0,+0.009,0,0,
 pitch-01-a,2026-12-27,c3ddefa,detail placement,-0.412,-79.738,,,,1332241,,45.0,one word a group in a group FIFO of 48 words; run queue of 8; tree of cts-01 not yet reached
 pitch-01-b,2026-12-27,c3ddefa,repair (stopped),-0.852,-191.379,,,,1350062,,45.3,count words and pair take at 48 words; placement wns -0.293 tns -16.302; cts wns -0.852; groute wns -1.317 tns -625.338; stopped in repair when the session ran out
 pitch-01-c,2026-12-27,e1d52ca,detail placement,-0.810,-0.902,,,,1361600,,45.5,count words and pair take at 64 words (the landed RTL); worst path the fresh-label loop
+strings-01,2026-12-27,35b310d,global route,-0.379,-31.710,,0,,1486478,,47.6,head RTL of 06294c8 with rebuffer strings removed after setup repair at resize and tree stages; detail wns -0.009 (was -0.810); cts wns -0.760; groute before repair -1.587
