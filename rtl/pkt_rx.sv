@@ -1,8 +1,8 @@
 // Packet input buffer, header decode and dispatch to the registers and memories.
 module pkt_rx (
     input  logic        clk,
-    input  logic        rst_n,        // either reset
-    input  logic        rst_core_n,   // core reset alone, for pkt_ready
+    input  logic        rst_n,        // either reset, taken as data
+    input  logic        rst_core_n,   // core reset alone
     input  logic        test_mode,
     input  logic        pkt_valid,
     input  logic        pkt_last,
@@ -66,8 +66,8 @@ module pkt_rx (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
@@ -77,7 +77,8 @@ module pkt_rx (
     end
 
     // Under a pixel reset alone rst_n comes from a clk_core register, and pkt_ready takes it as data, so
-    // the port falls at the edge after rst_n does and never changes between edges.
+    // the port falls at the edge after rst_n does and never changes between edges. The buffer is not reset
+    // by rst_n, because it still takes the word accepted at that edge.
     always_ff @(posedge clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
             pkt_ready <= 1'b0;
@@ -167,19 +168,21 @@ module pkt_rx (
     assign data_bad = index[9];
 
     // DISPATCH
+    // Under a pixel reset alone the held words are still carried out in order, so that no accepted register
+    // write is lost. Edge, aperture and band words go nowhere then, because the logic behind them is in reset.
     assign reg_wr_valid = at_header & (header_type == TYPE_REG_WRITE) & ~header_bad;
     assign reg_wr_addr = head_data[55:48];
     assign reg_wr_data = head_data[31:0];
 
-    assign band_valid = at_header & (header_type == TYPE_BAND) & ~header_bad;
+    assign band_valid = at_header & (header_type == TYPE_BAND) & ~header_bad & rst_n;
     assign band_rows_m1 = head_data[9:0];
     assign band_records = head_data[25:16];
 
-    assign edge_wr_valid = at_data & (state == EDGE_WORDS) & ~data_bad;
+    assign edge_wr_valid = at_data & (state == EDGE_WORDS) & ~data_bad & rst_n;
     assign edge_wr_index = index[8:0];
     assign edge_wr_data = head_data;
 
-    assign ap_wr_valid = at_data & (state == APERTURE_WORDS) & ~data_bad;
+    assign ap_wr_valid = at_data & (state == APERTURE_WORDS) & ~data_bad & rst_n;
     assign ap_wr_addr = index[8:0];
     assign ap_wr_data = head_data;
 
@@ -187,7 +190,9 @@ module pkt_rx (
 
     always_comb begin
         pop = 1'b0;
-        if (head_valid) begin
+        if (head_valid & ~rst_n) begin
+            pop = 1'b1;
+        end else if (head_valid) begin
             case (state)
                 EXPECT_HEADER:  pop = ~band_valid | band_ready;
                 EDGE_WORDS:     pop = data_bad | edge_wr_ready;
@@ -199,9 +204,16 @@ module pkt_rx (
 
     // STATE UPDATE
     // A reset leaves the receiver dropping through the first word with pkt_last, because the host may
-    // still be sending the rest of a packet that the reset cut.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // still be sending the rest of a packet that the reset cut. Under a pixel reset alone the state is
+    // cleared at the edge that pops the last held word, once pkt_ready is low, so no word can follow.
+    logic path_clear;
+
+    assign path_clear = ~rst_n & ~pkt_ready & ~skid_valid;
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            state <= DROP_WORDS;
+        end else if (path_clear) begin
             state <= DROP_WORDS;
         end else if (pop) begin
             case (state)
@@ -232,8 +244,10 @@ module pkt_rx (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            restart_wait <= 1'b1;
+        end else if (path_clear) begin
             restart_wait <= 1'b1;
         end else if (restart_taken) begin
             restart_wait <= 1'b0;

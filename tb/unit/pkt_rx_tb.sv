@@ -183,8 +183,14 @@ module pkt_rx_tb;
         end
     endtask
 
+    // A pixel reset alone leaves the registers running, so a register write may be dispatched while rst_n is low,
+    // but nothing may reach the memories or the band logic then.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_core_n && !rst_n && (edge_wr_valid || ap_wr_valid || band_valid)) begin
+            errors++;
+            $display("ERROR dispatch to the path in reset");
+        end
+        if (rst_core_n) begin
             if ((reg_wr_valid + (edge_wr_valid && edge_wr_ready) + (ap_wr_valid && ap_wr_ready) +
                  (band_valid && band_ready) + err_malformed) > 1) begin
                 errors++;
@@ -247,12 +253,27 @@ module pkt_rx_tb;
         band_ready <= ($urandom_range(0, 99) < ready_percent);
     end
 
+    // While capture is set, every register write that the port accepts is expected to be carried out. After the
+    // first edge that samples rst_n low, the port must accept nothing.
+    bit capture = 1'b0;
+    bit at_header = 1'b1;
+    int reset_edges = 0;
+
     always @(posedge clk) begin
         cycles <= cycles + 1;
         if (pkt_valid && pkt_ready) begin
             accepted <= accepted + 1;
+            if (rst_core_n && reset_edges != 0) begin
+                errors++;
+                $display("ERROR word accepted %0d edges into a pixel reset", reset_edges + 1);
+            end
+            if (capture && at_header && words[0][63:60] == 4'd1) begin
+                expect_event(0, words[0][55:48], {32'd0, words[0][31:0]});
+            end
+            at_header <= words[0][64];
             void'(words.pop_front());
         end
+        reset_edges <= rst_n ? 0 : reset_edges + 1;
     end
 
     always @(negedge clk) begin
@@ -444,6 +465,63 @@ module pkt_rx_tb;
             expect_event(0, 0, 64'(trial + 32'h99));
             while (words.size() != 0) @(negedge clk);
             repeat (10) @(negedge clk);
+        end
+
+        // PIXEL RESET WITH WORDS IN FLIGHT
+        // Register writes are sent back to back and rst_n falls at every offset from their first word, with the
+        // buffer free or held full by a waiting aperture word and the write behind it. Each write that the port accepted, up to the
+        // edge at which pkt_ready falls, must be carried out, and the waiting aperture word must be dropped. The
+        // words not yet accepted are dropped after the release, as the rest of a cut stream.
+        for (int trial = 0; trial < 32; trial++) begin : reset_in_flight
+            logic [63:0] header;
+            int          offset;
+            bit          blocked;
+            int          hold;
+            offset = trial % 8;
+            blocked = (trial / 8) % 2;
+            hold = 2 + trial % 5;
+            ready_percent = blocked ? 0 : 100;
+            valid_percent = 100;
+            while (pkt_ready !== 1'b1 || expected.size() != 0) @(negedge clk);
+            capture = 1'b1;
+            if (blocked) begin
+                header = 64'd0;
+                header[63:60] = 4'd3;
+                header[8:0] = 9'd20;
+                words.push_back({1'b0, header});
+                words.push_back({1'b1, random_word()});
+            end
+            for (int k = 0; k < 6; k++) begin
+                header = 64'd0;
+                header[63:60] = 4'd1;
+                header[55:48] = 8'd0;
+                header[31:0] = 32'(32'h1000 * (trial + 1) + k);
+                words.push_back({1'b1, header});
+            end
+            repeat (offset + 1) @(posedge clk);
+            #1;
+            rst_n = 1'b0;
+            repeat (hold) @(posedge clk);
+            #1;
+            capture = 1'b0;
+            rst_n = 1'b1;
+            ready_percent = 100;
+            add_restart();
+            add_restart();
+            header = 64'd0;
+            header[63:60] = 4'd1;
+            header[55:48] = 8'd0;
+            header[31:0] = 32'(trial + 32'h77);
+            words.push_back({1'b1, header});
+            expect_event(0, 0, 64'(trial + 32'h77));
+            while (words.size() != 0) @(negedge clk);
+            repeat (10) @(negedge clk);
+            if (expected.size() != 0) begin
+                errors++;
+                $display("ERROR pixel reset %0d edges after the first write, buffer %s: %0d accepted writes lost",
+                         offset + 1, blocked ? "full" : "free", expected.size());
+                expected.delete();
+            end
         end
 
         if (expected.size() != 0) begin
