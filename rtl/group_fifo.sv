@@ -22,18 +22,21 @@ module group_fifo #(
     output logic        busy
 );
 
-    localparam int INDEX = (GROUP_DEPTH > 1) ? $clog2(GROUP_DEPTH) : 1;
+    localparam int SLOTS = GROUP_DEPTH - 1;   // the newest word waits in the tail register
+    localparam int INDEX = (SLOTS > 1) ? $clog2(SLOTS) : 1;
     localparam int COUNT = $clog2(GROUP_DEPTH + 1);
 
     // STORAGE STATE
     logic [INDEX-1:0] wr_index;
     logic [INDEX-1:0] rd_index;
-    logic [COUNT-1:0] count;         // stored words, the head not counted
+    logic [COUNT-1:0] count;         // stored words with the tail, the head not counted
     logic             empty;
     logic             full;
+    logic             tail_only;
 
     assign empty = (count == COUNT'(0));
     assign full = (count == COUNT'(GROUP_DEPTH));
+    assign tail_only = (count == COUNT'(1));
 
     // THRESHOLD
     // A row start is compared with the register and sets the threshold of the words after it.
@@ -75,28 +78,27 @@ module group_fifo #(
     assign head_done = head_pop & (~head[11] | (head[7:0] == 8'd0) | (head_pop_two & (head[7:0] == 8'd1)));
     assign count_down = head_pop & ~head_done;
 
-    // TAIL
-    // The last stored word, kept beside the storage so that a merge needs no read of it.
-    logic [INDEX-1:0] tail_index;
-    logic             tail_run;
-    logic [7:0]       tail_count;    // n - 1 of a run word
-
     // WRITE AND READ
     // A word that finds the storage empty and the head free or leaving goes straight to the head, so that run_cut
-    // sees it in the cycle after the pop from the pixel FIFO. An unlit group merges into the stored tail only while
-    // that word stays in storage, because a merge into the word that moves to the head at the same edge is lost.
-    logic to_head;
-    logic merge;
-    logic store;
-    logic load;
+    // sees it in the cycle after the pop from the pixel FIFO. An unlit group merges into the tail only while that
+    // word stays behind the head, because a merge into the word that moves to the head at the same edge is lost.
+    logic [11:0] tail;           // the newest word
+    logic        to_head;
+    logic        merge;
+    logic        store;
+    logic        load;
+    logic        keep;           // the tail moves into the storage
+    logic        advance;        // the head takes the oldest slot
 
     assign load = head_done & ~empty;
     assign to_head = fifo_pop & empty & (~head_valid | head_done);
-    assign merge = fifo_pop & unlit & ~empty & tail_run & (tail_count != 8'hff) & ~(load & (count == COUNT'(1)));
+    assign merge = fifo_pop & unlit & ~empty & tail[11] & (tail[7:0] != 8'hff) & ~(load & tail_only);
     assign store = fifo_pop & ~to_head & ~merge;
+    assign keep = store & ~empty & ~(load & tail_only);
+    assign advance = load & ~tail_only;
 
     function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
-        next_index = (index == INDEX'(GROUP_DEPTH - 1)) ? INDEX'(0) : index + INDEX'(1);
+        next_index = (index == INDEX'(SLOTS - 1)) ? INDEX'(0) : index + INDEX'(1);
     endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -105,49 +107,61 @@ module group_fifo #(
             rd_index <= '0;
             count <= '0;
         end else begin
-            if (store) begin
+            if (keep) begin
                 wr_index <= next_index(wr_index);
             end
-            if (load) begin
+            if (advance) begin
                 rd_index <= next_index(rd_index);
             end
             count <= count + COUNT'(store) - COUNT'(load);
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (store) begin
-            tail_index <= wr_index;
-            tail_run <= word[11];
-            tail_count <= word[7:0];
-        end else if (merge) begin
-            tail_count <= tail_count + 8'd1;
+    // TAIL
+    // Every pop writes the tail, which is free when the storage is empty.
+    logic tail_clk;
+
+    clk_gate u_tail_gate (
+        .clk(clk),
+        .enable(fifo_pop),
+        .test_mode(test_mode),
+        .gclk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+        if (merge) begin
+            tail[7:0] <= tail[7:0] + 8'd1;
+        end else begin
+            tail <= word;
         end
     end
 
     // STORAGE
-    logic [11:0] entry_word;
-    logic [11:0] storage [GROUP_DEPTH];
+    // Every pop copies the tail into the free slot at the write index, and the slot is kept only when a stored
+    // word follows the tail. The gate enables therefore wait for neither the compare nor the merge decision.
+    logic [11:0] storage [SLOTS > 0 ? SLOTS : 1];
 
-    assign entry_word = merge ? {4'b1000, tail_count + 8'd1} : word;
+    if (SLOTS > 0) begin : slots
+        for (genvar k = 0; k < SLOTS; k++) begin : entry
+            logic entry_clk;
 
-    for (genvar k = 0; k < GROUP_DEPTH; k++) begin : entry
-        logic entry_clk;
+            clk_gate u_clk_gate (
+                .clk(clk),
+                .enable(fifo_pop && (wr_index == INDEX'(k))),
+                .test_mode(test_mode),
+                .gclk(entry_clk)
+            );
 
-        clk_gate u_clk_gate (
-            .clk(clk),
-            .enable((store && (wr_index == INDEX'(k))) || (merge && (tail_index == INDEX'(k)))),
-            .test_mode(test_mode),
-            .gclk(entry_clk)
-        );
+            logic [11:0] stored;
 
-        logic [11:0] stored;
+            always_ff @(posedge entry_clk) begin
+                stored <= tail;
+            end
 
-        always_ff @(posedge entry_clk) begin
-            stored <= entry_word;
+            assign storage[k] = stored;
         end
-
-        assign storage[k] = stored;
+    end else begin : no_slots
+        assign storage[0] = tail;
     end
 
     // HEAD
@@ -172,7 +186,7 @@ module group_fifo #(
         if (to_head) begin
             head <= word;
         end else if (load) begin
-            head <= storage[rd_index];
+            head <= tail_only ? tail : storage[rd_index];
         end else begin
             head[7:0] <= head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
         end

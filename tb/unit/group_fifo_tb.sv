@@ -130,10 +130,13 @@ module group_fifo_tb #(
             if (u_dut.count != model_store.size()) begin
                 error($sformatf("count %0d against %0d words", u_dut.count, model_store.size()));
             end
+            // The newest word waits in the tail register and the older ones in the slots from the read index.
             for (int k = 0; k < model_store.size(); k++) begin
-                if (u_dut.storage[(int'(u_dut.rd_index) + k) % GROUP_DEPTH] !== model_store[k]) begin
-                    error($sformatf("stored word %0d is %h, model %h", k,
-                                    u_dut.storage[(int'(u_dut.rd_index) + k) % GROUP_DEPTH], model_store[k]));
+                logic [11:0] stored;
+                stored = (k == model_store.size() - 1) ? u_dut.tail
+                                                       : u_dut.storage[(int'(u_dut.rd_index) + k) % (GROUP_DEPTH - 1)];
+                if (stored !== model_store[k]) begin
+                    error($sformatf("stored word %0d is %h, model %h", k, stored, model_store[k]));
                 end
             end
             if (model_head_valid) begin

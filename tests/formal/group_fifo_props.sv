@@ -1,7 +1,8 @@
 // Group order and occupancy of group_fifo, bound into it, with a clocked top for its gated storage.
 module group_fifo_props #(
     parameter int GROUP_DEPTH = 5,
-    localparam int INDEX = (GROUP_DEPTH > 1) ? $clog2(GROUP_DEPTH) : 1,
+    localparam int SLOTS = GROUP_DEPTH - 1,
+    localparam int INDEX = (SLOTS > 1) ? $clog2(SLOTS) : 1,
     localparam int COUNT = $clog2(GROUP_DEPTH + 1),
     localparam int HELD = COUNT + 9           // groups held, up to 256 in each word and the head
 ) (
@@ -21,10 +22,8 @@ module group_fifo_props #(
     input logic [COUNT-1:0] count,
     input logic [INDEX-1:0] wr_index,
     input logic [INDEX-1:0] rd_index,
-    input logic [INDEX-1:0] tail_index,
-    input logic             tail_run,
-    input logic [7:0]       tail_count,
-    input logic [11:0]      storage [GROUP_DEPTH]
+    input logic [11:0]      tail,
+    input logic [11:0]      storage [SLOTS > 0 ? SLOTS : 1]
 );
 
     // START IN RESET
@@ -57,16 +56,16 @@ module group_fifo_props #(
         return w[11] ? HELD'(w[7:0]) + HELD'(1) : HELD'(1);
     endfunction
 
-    // Slot of the word offset places behind the oldest, for offsets below twice the depth.
+    // Slot of the word offset places behind the oldest, for offsets below twice the slots.
     function automatic logic [INDEX:0] slot(input int offset);
         logic [INDEX+1:0] sum;
         sum = (INDEX + 2)'(rd_index) + (INDEX + 2)'(offset);
-        return (INDEX + 1)'((sum >= (INDEX + 2)'(GROUP_DEPTH)) ? sum - (INDEX + 2)'(GROUP_DEPTH) : sum);
+        return (INDEX + 1)'((sum >= (INDEX + 2)'(SLOTS)) ? sum - (INDEX + 2)'(SLOTS) : sum);
     endfunction
 
     logic [HELD-1:0] pops;
     logic [HELD-1:0] head_groups;
-    logic [11:0]     ordered [GROUP_DEPTH];        // stored words, oldest first
+    logic [11:0]     ordered [GROUP_DEPTH];        // stored words, oldest first, the tail last
     logic [HELD-1:0] prefix [GROUP_DEPTH + 1];   // groups in the stored words ahead of each word
 
     assign pops = !head_pop ? HELD'(0) : (head_pop_two ? HELD'(2) : HELD'(1));
@@ -75,7 +74,7 @@ module group_fifo_props #(
     always @(*) begin
         prefix[0] = '0;
         for (int i = 0; i < GROUP_DEPTH; i++) begin
-            ordered[i] = storage[slot(i)];
+            ordered[i] = (i == int'(count) - 1) ? tail : storage[slot(i)];
             prefix[i + 1] = prefix[i] + ((i < int'(count)) ? groups(ordered[i]) : HELD'(0));
         end
     end
@@ -143,8 +142,8 @@ module group_fifo_props #(
             end
 
             // HELPER INVARIANTS
-            assert (int'(rd_index) < GROUP_DEPTH);
-            assert ((INDEX + 1)'(wr_index) == slot(int'(count)));
+            assert (int'(rd_index) < SLOTS || rd_index == '0);
+            assert ((INDEX + 1)'(wr_index) == slot(empty ? 0 : int'(count) - 1));
             if (head_valid && head[11]) begin
                 assert (head[10:8] == 3'd0);
             end
@@ -152,11 +151,6 @@ module group_fifo_props #(
                 if (i < int'(count) && ordered[i][11]) begin
                     assert (ordered[i][10:8] == 3'd0);
                 end
-            end
-            if (!empty) begin
-                assert ((INDEX + 1)'(tail_index) == slot(int'(count) - 1));
-                assert (tail_run == storage[tail_index][11]);
-                assert (tail_count == storage[tail_index][7:0]);
             end
             if (tracking) begin
                 assert (ahead < held);
