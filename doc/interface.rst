@@ -522,7 +522,8 @@ applies when the first synchronizer stage resolves late.
      - 3 clk_pix cycles after the release
    * - rst_pix_n
      - pkt_ready low, core path state cleared, pixel FIFO read side and group FIFO empty
-     - clk_core edge 2 or 3 after the assertion, pkt_ready low from edge 3 or 4
+     - clk_core edge 2 or 3 after the assertion; pkt_ready falls at edge 3 or 4, which is the last edge at which a
+       word is accepted, and the words held then are carried out or dropped by edge 4 or 5
      - clk_core edge 2 or 3 after the release, pkt_ready high from edge 3 or 4
 
 The 50 ns minimum covers the other domain's synchronizer. Under a core reset alone the pixel side is cleared at
@@ -533,13 +534,15 @@ most 8 + 3 x 12.5 = 45.5 ns after the assertion. Under a pixel reset alone the c
   errors, sts_row, the band state, the labels and the result FIFO. The reload request is set.
 - Pixel reset (rst_pix_n). The core abandons the row in progress, discards the band state, every open blob and every
   closed blob whose result is not yet formed, and sets the reload request, because the edge records were stepped in place and the rows no longer line up. A packet
-  in progress is lost. The registers, the sticky errors, sts_row and results already formed (including a record
+  in progress is lost, except its register writes (below). The registers, the sticky errors, sts_row and results already formed (including a record
   whose first beat has left) are kept.
 - Either reset empties the pixel FIFO on both sides and the group FIFO, and neither FIFO passes a word that was
   written before the reset or not written at all.
 
-Under a pixel reset alone, pkt_ready falls at a clk_core edge. A word that the host saw accepted (pkt_valid and
-pkt_ready high at a clk_core edge) was then taken by the core. Under a core reset pkt_ready falls at the assertion,
+Under a pixel reset alone, pkt_ready falls at a clk_core edge. Every word that the host saw accepted (pkt_valid and
+pkt_ready high at a clk_core edge) is taken by the core. The register writes among the words held in the input buffer
+(Packets) are carried out in order, and edge, aperture and band-start words held there are dropped with the packet in
+progress. Under a core reset pkt_ready falls at the assertion,
 and the words in flight are lost with the rest of the core state.
 
 **Packets after a reset.** The host DMA can still be delivering the rest of a packet that the reset cut, and further

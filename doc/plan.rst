@@ -162,19 +162,21 @@ results already formed. Either reset sets the reload request.
 
 Each reset is asserted asynchronously only in its own domain, where every flop is reset together, and is released
 there through ``rst_sync``. It reaches the other domain through a two-flop synchronizer for its assertion as well as
-its release, and acts there at that domain's clock edges. A pixel reset alone therefore lowers pkt_ready and clears
-the core's path state at a clk_core edge, so a word that the host saw accepted was taken by ``pkt_rx``, and no flop
-of either domain samples a flop that the other domain's reset clears in mid-cycle. The pixel FIFO's two sides are
+its release, and acts there at that domain's clock edges. A pixel reset alone therefore clears the core's path state
+at a clk_core edge and lowers pkt_ready one edge later, and no flop of either domain samples a flop that the other
+domain's reset clears in mid-cycle. ``pkt_rx`` is cleared by the core reset alone. Under a pixel reset it keeps its
+input buffer and carries out the register writes held there in order, while edge, aperture and band-start words
+are dropped, so every word that the host saw accepted is taken and no accepted register write is lost. The pixel FIFO's two sides are
 cleared at different times, and the FIFO must never pass an unwritten or stale word to ``run_cut`` in between.
 
 After either reset ``pkt_rx`` is in a drop state. It drops words up to and including the first word with pkt_last,
 then drops whole packets until it takes a Restart packet, with pkt_ready high and no error. A pixel reset alone puts
-it in this state too, because the core abandons the band state anyway, and the registers written before the reset
+it in this state too, at the edge after pkt_ready falls, because the core abandons the band state anyway, and the registers written before the reset
 are kept. The host's sequence of two Restart packets after a reset is given in the ACE interface, Resets.
 
 The cycle figures from each pin to its effect in each domain (ACE interface, Resets) follow from the two
 synchronizer stages in ``rst_sync``, which samples the other domain's reset as data, and from the ``pkt_ready``
-register, which takes the path reset as data. The release sequence in the own
+register, which takes the path reset as data one edge after the path state. The release sequence in the own
 domain is as follows. Release takes the two synchronizer stages, and a port register adds one more cycle before the
 port accepts traffic. The
 minimum length that the interface gives is set so that the pulse spans the whole release sequence of the slower clock
@@ -380,10 +382,12 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
 - The head is a register that ``run_cut`` reads as its word. A word that finds the storage empty goes straight to the
   head, so ``run_cut`` sees a beat in the same cycle after its pop from the pixel FIFO as in release 1.1, and sts_row
   keeps its 4 to 8 cycles.
-- A merge goes only into a stored word that is not moving to the head in that cycle. The head is never merged into,
-  so a stretch that starts in the head takes a second word.
-- Storage is in clock-gated flops, one gate a word, as in the pixel FIFO. A pixel reset clears the FIFO with the rest
-  of the core's pixel path.
+- The newest stored word waits in a tail register, and unlit groups merge there, unless the tail moves to the head
+  in that cycle. The head is never merged into, so a stretch that starts in the head takes a second word.
+- Every pop from the pixel FIFO copies the tail into the free slot at the write index, and the slot is kept only when
+  a new word follows, so the 63 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
+  in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
+  merge decision. A pixel reset clears the FIFO with the rest of the core's pixel path.
 
 **Two unlit groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
 pay for dense stretches, but at the core's own rate, with a group every cycle, a row whose groups cost two port cycles
