@@ -16,6 +16,7 @@ module blob_match_tb;
     logic         close_ready;
     logic [7:0]   close_label;
     logic [15:0]  close_row;
+    logic         close_mark;
     logic         rel_valid;
     logic [7:0]   rel_label;
     logic         feat_rd_valid;
@@ -52,7 +53,7 @@ module blob_match_tb;
         return 16'(value);
     endfunction
 
-    function automatic logic [127:0] result_of(input logic [127:0] f, input logic [15:0] row);
+    function automatic logic [127:0] result_of(input logic [127:0] f, input logic [15:0] row, input logic mark);
         logic [63:0]  a;
         longint       area;
         longint       cx;
@@ -67,7 +68,7 @@ module blob_match_tb;
         r[8:0] = f[104:96];
         r[17:9] = f[113:105];
         r[18] = f[114];
-        r[19] = f[115];
+        r[19] = f[115] | mark;
         r[39:24] = f[15:0];
         r[79:64] = 16'(cx);
         r[127:112] = row;
@@ -152,6 +153,7 @@ module blob_match_tb;
             close_valid <= rst_n && ($urandom_range(0, 99) < close_percent);
             close_label <= 8'($urandom_range(label_low, label_high));
             close_row <= 16'($urandom);
+            close_mark <= ($urandom_range(0, 7) == 0);
         end
     end
 
@@ -167,7 +169,7 @@ module blob_match_tb;
                 $display("ERROR busy %0b with %0d blobs held", busy, expected.size());
             end
             if (close_valid && close_ready) begin
-                expected.push_back(result_of(features[close_label], close_row));
+                expected.push_back(result_of(features[close_label], close_row, close_mark));
                 expected_label.push_back(close_label);
                 close_cycle.push_back(cycle);
             end
@@ -197,7 +199,7 @@ module blob_match_tb;
                 end else begin
                     if (rec_data != expected[0]) begin
                         errors++;
-                        $display("ERROR label %0d: result %h, expected %h", expected_label[0], rec_data, expected[0]);
+                        $display("ERROR label %0d: result %h, expected %h (cycle %0d)", expected_label[0], rec_data, expected[0], cycle);
                     end
                     if (released.size() != 1 || released[0] != expected_label[0]) begin
                         errors++;
@@ -223,6 +225,7 @@ module blob_match_tb;
     function automatic logic [127:0] random_feature(input int ap_limit);
         logic [127:0] f;
         longint       area;
+        logic [63:0]  draw;
         f = '0;
         case ($urandom_range(0, 3))
             0: area = $urandom_range(1, 16);
@@ -231,9 +234,12 @@ module blob_match_tb;
             default: area = 65535 - $urandom_range(0, 3);
         endcase
         f[15:0] = 16'(area);
-        f[43:16] = 28'(({$urandom, $urandom} % (area * 4095 + 1)));
+        // Each draw is taken into a variable first, because the simulator evaluates a random operand of % twice.
+        draw = {$urandom, $urandom};
+        f[43:16] = 28'(draw % (area * 4095 + 1));
         f[59:44] = ($urandom_range(0, 1) == 0) ? 16'($urandom_range(0, int'(area))) : 16'($urandom);
-        f[95:64] = 32'(({$urandom, $urandom} % (area * 65535 + 1)));
+        draw = {$urandom, $urandom};
+        f[95:64] = 32'(draw % (area * 65535 + 1));
         f[104:96] = ($urandom_range(0, 4) == 0) ? 9'd0 : 9'($urandom_range(1, ap_limit));
         f[113:105] = 9'($urandom);
         f[114] = 1'($urandom);
@@ -267,6 +273,7 @@ module blob_match_tb;
 
     initial begin
         close_valid = 1'b0;
+        close_mark = 1'b0;
         ap_wr_valid = 1'b0;
         rec_ready = 1'b1;
         feat_rd_ready = 1'b1;
@@ -305,6 +312,7 @@ module blob_match_tb;
                 close_valid = 1'b1;
                 close_label = 8'($urandom);
                 close_row = 16'($urandom);
+                close_mark = 1'($urandom);
                 @(negedge clk);
                 close_valid = 1'b0;
                 repeat (20) @(negedge clk);
