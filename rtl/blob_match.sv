@@ -26,72 +26,48 @@ module blob_match (
 );
 
     // SEQUENCE
-    // One blob at a time. The feature read is offered in the cycle the close is taken, so close_ready
-    // stays a register and blob_acc can grant at once.
-    typedef enum logic [1:0] {
-        IDLE,
-        FEATURE_REQUEST,
-        FEATURE_WAIT,
-        COMPUTE
-    } state_t;
+    // A close stays on its port until its feature word arrives, and is taken then. Its read is asked for at once
+    // when no record is being formed, or while the record in work ends within two cycles and res_tx has room for
+    // it. The word comes two cycles after the grant at the earliest, so it never arrives before that record has
+    // left, and with res_ready high a record forms every ten cycles.
+    logic asked;        // a granted read whose word has not arrived
+    logic forming;      // a feature word taken, its record not yet taken
+    logic finishing;
+    logic result_take;
+    logic cx_ending;
+    logic cy_ending;
+    logic ratio_ending;
+    logic [1:0] ap_pending;   // aperture read in flight, two cycles
 
-    state_t state;
-    logic   idle;
-    logic   close_take;
-    logic   result_take;
-
-    assign idle = (state == IDLE);
-    assign close_ready = idle;
-    assign close_take = close_valid & idle;
     assign result_take = rec_valid & rec_ready;
+    assign finishing = cx_ending & cy_ending & ratio_ending & (ap_pending == 2'b00) & rec_ready;
 
-    assign feat_rd_valid = close_take | (state == FEATURE_REQUEST);
+    assign feat_rd_valid = close_valid & ~asked & (~forming | finishing);
+    assign feat_rd_label = close_label;
+    assign close_ready = feat_data_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
+            asked <= 1'b0;
+            forming <= 1'b0;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (close_valid) begin
-                        state <= feat_rd_ready ? FEATURE_WAIT : FEATURE_REQUEST;
-                    end
-                end
-                FEATURE_REQUEST: begin
-                    if (feat_rd_ready) begin
-                        state <= FEATURE_WAIT;
-                    end
-                end
-                FEATURE_WAIT: begin
-                    if (feat_data_valid) begin
-                        state <= COMPUTE;
-                    end
-                end
-                default: begin
-                    if (result_take) begin
-                        state <= IDLE;
-                    end
-                end
-            endcase
+            asked <= (asked & ~feat_data_valid) | (feat_rd_valid & feat_rd_ready);
+            forming <= (forming & ~result_take) | feat_data_valid;
         end
     end
 
-    assign busy = ~idle;
+    assign busy = asked | forming;
 
     // CLOSE FIELDS
     logic [7:0]  label;
     logic [15:0] last_row;
-    logic        row_mark;     // a run was dropped in the blob's last row or in the row that closed it
 
     always_ff @(posedge clk) begin
-        if (close_take) begin
+        if (feat_data_valid) begin
             label <= close_label;
             last_row <= close_row;
-            row_mark <= close_mark;
         end
     end
-
-    assign feat_rd_label = idle ? close_label : label;
 
     // FEATURE FIELDS
     logic [15:0] feat_area;
@@ -127,7 +103,7 @@ module blob_match (
         ap1 <= feat_ap1;
         ap2 <= feat_data[113:105];
         third_seen <= feat_data[114];
-        overflow_mark <= feat_data[115] | row_mark;
+        overflow_mark <= feat_data[115] | close_mark;
     end
 
     // LABEL RELEASE
@@ -147,7 +123,6 @@ module blob_match (
     logic        ap_read;
     logic        ap_write;
     logic [63:0] ap_record;
-    logic [1:0]  ap_pending;   // read in flight, two cycles
 
     assign ap_read = feat_data_valid & (feat_ap1 != 9'd0);
     assign ap_wr_ready = ~feat_data_valid;
@@ -204,7 +179,8 @@ module blob_match (
         .numerator({feat_xsum, 4'b0000}),
         .divisor(centroid_divisor),
         .quotient(cx),
-        .done(cx_done)
+        .done(cx_done),
+        .ending(cx_ending)
     );
 
     div_radix4 #(
@@ -218,7 +194,8 @@ module blob_match (
         .numerator({feat_ysum, 4'b0000}),
         .divisor(centroid_divisor),
         .quotient(cy),
-        .done(cy_done)
+        .done(cy_done),
+        .ending(cy_ending)
     );
 
     div_radix4 #(
@@ -232,7 +209,8 @@ module blob_match (
         .numerator({8'd0, overlap, 8'd0}),
         .divisor(exp_area),
         .quotient(ratio_quotient),
-        .done(ratio_done)
+        .done(ratio_done),
+        .ending(ratio_ending)
     );
 
     // RESULT FIELDS
@@ -283,7 +261,9 @@ module blob_match (
     end
 
     // RESULT RECORD
-    assign rec_valid = (state == COMPUTE) & cx_done & cy_done & ratio_done & (ap_pending == 2'b00);
+    // The next feature word arrives in the cycle that the record leaves, at the earliest. Its start drops the
+    // centroid dividers' done flags for that cycle, while their quotients still hold this record's values.
+    assign rec_valid = forming & (feat_data_valid | (cx_done & cy_done)) & ratio_done & (ap_pending == 2'b00);
 
     assign rec_data = {
         last_row, offset_y, offset_x, cx,

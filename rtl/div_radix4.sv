@@ -10,7 +10,8 @@ module div_radix4 #(
     input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,   // taken with start
     input  logic [DIVISOR_BITS-1:0]               divisor,     // held from start until done
     output logic [QUOTIENT_BITS-1:0]              quotient,
-    output logic                                  done
+    output logic                                  done,
+    output logic                                  ending       // done within two cycles
 );
 
     function automatic int width_of(int value);
@@ -117,5 +118,6 @@ module div_radix4 #(
 
     assign quotient = shift;
     assign done = ~running & ~start;
+    assign ending = ~start & (~running | (count <= COUNT_BITS'(1)));
 
 endmodule

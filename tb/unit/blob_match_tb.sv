@@ -89,7 +89,8 @@ module blob_match_tb;
     endfunction
 
     // FEATURE PORT MODEL
-    // Answers a fixed number of cycles after the grant, as blob_acc does.
+    // Answers a fixed number of cycles after the grant, as blob_acc does. blob_match asks for the next word two
+    // cycles before the record in work forms, so with a port of fewer cycles only lone closes are run.
     int   feature_delay = 3;
     int   feature_ready_percent = 100;
     int   pending_label [$];
@@ -147,9 +148,25 @@ module blob_match_tb;
     int latency = 0;
     int released [$];
 
+    // A close changes only after the edge that took it.
+    logic close_taken = 1'b0;
+
+    always @(posedge clk) begin
+        close_taken <= close_valid && close_ready;
+    end
+
+    // rec_ready falls only after a record is taken, as res_tx's room does.
+    logic rec_taken = 1'b0;
+
+    always @(posedge clk) begin
+        rec_taken <= rec_valid && rec_ready;
+    end
+
     always @(negedge clk) begin
-        rec_ready <= ($urandom_range(0, 99) < rec_ready_percent);
-        if (drive_random && (!close_valid || close_ready)) begin
+        if (!rec_ready || rec_taken) begin
+            rec_ready <= ($urandom_range(0, 99) < rec_ready_percent);
+        end
+        if (drive_random && (!close_valid || close_taken)) begin
             close_valid <= rst_n && ($urandom_range(0, 99) < close_percent);
             close_label <= 8'($urandom_range(label_low, label_high));
             close_row <= 16'($urandom);
@@ -162,21 +179,44 @@ module blob_match_tb;
     logic         feat_held;
     logic [7:0]   feat_held_label;
 
+    // A close is taken when its feature word arrives, so its latency counts from the cycle it was first offered.
+    logic offered = 1'b0;
+    int   offer_cycle;
+    int   take_cycle = 0;
+    int   take_gap = 0;
+    logic measure_gap = 1'b0;
+    int   worst_gap = 0;
+    int   gaps = 0;
+
+    always @(negedge clk) begin
+        if (rst_n && busy != (expected.size() != 0 || pending_label.size() != 0 || feat_data_valid)) begin
+            errors++;
+            $display("ERROR busy %0b with %0d blobs held and %0d reads open", busy, expected.size(),
+                     pending_label.size());
+        end
+    end
+
     always @(posedge clk) begin
         if (rst_n) begin
-            if (busy != (expected.size() != 0)) begin
-                errors++;
-                $display("ERROR busy %0b with %0d blobs held", busy, expected.size());
+            if (close_valid && !offered) begin
+                offer_cycle = cycle;
             end
+            offered = close_valid && !close_ready;
             if (close_valid && close_ready) begin
                 expected.push_back(result_of(features[close_label], close_row, close_mark));
                 expected_label.push_back(close_label);
-                close_cycle.push_back(cycle);
+                close_cycle.push_back(offer_cycle);
+                take_gap = cycle - take_cycle;
+                take_cycle = cycle;
+                if (measure_gap) begin
+                    worst_gap = (take_gap > worst_gap) ? take_gap : worst_gap;
+                    gaps++;
+                end
             end
             if (rel_valid) begin
                 if (expected_label.size() == 0 || rel_label != expected_label[0]) begin
                     errors++;
-                    $display("ERROR release of label %0d", rel_label);
+                    $display("ERROR release of label %0d (cycle %0d, %0d owed, first %0d)", rel_label, cycle, expected_label.size(), expected_label.size() ? expected_label[0] : -1);
                 end
                 released.push_back(rel_label);
             end
@@ -265,7 +305,7 @@ module blob_match_tb;
 
     task automatic wait_idle();
         close_percent = 0;
-        while (expected.size() != 0) begin
+        while (expected.size() != 0 || close_valid) begin
             @(negedge clk);
         end
         repeat (3) @(negedge clk);
@@ -313,6 +353,7 @@ module blob_match_tb;
                 close_label = 8'($urandom);
                 close_row = 16'($urandom);
                 close_mark = 1'($urandom);
+                @(posedge clk iff close_ready);
                 @(negedge clk);
                 close_valid = 1'b0;
                 repeat (20) @(negedge clk);
@@ -323,12 +364,29 @@ module blob_match_tb;
             end
         end
 
+        // CLOSE RATE
+        // With closes always waiting, res_tx always ready and the feature port answering two cycles after the
+        // grant, as blob_acc does, a close is taken every ten cycles.
+        feature_delay = 2;
+        close_percent = 100;
+        drive_random = 1'b1;
+        repeat (40) @(negedge clk);
+        measure_gap = 1'b1;
+        repeat (1000) @(negedge clk);
+        measure_gap = 1'b0;
+        if (gaps < 90 || worst_gap > 10) begin
+            errors++;
+            $display("ERROR closes taken up to %0d cycles apart (%0d closes), ten expected", worst_gap, gaps);
+        end
+        $display("close rate: %0d closes in 1000 cycles, at most %0d cycles apart", gaps, worst_gap);
+        wait_idle();
+
         // RANDOM TRAFFIC WITH CONCURRENT APERTURE WRITES
         drive_random = 1'b1;
         ap_low = 400;
         ap_high = 511;
         for (int phase = 0; phase < 8; phase++) begin
-            feature_delay = 1 + phase % 4;
+            feature_delay = 2 + phase % 4;
             close_percent = (phase % 2 == 0) ? 100 : 30;
             rec_ready_percent = (phase < 4) ? 100 : 40;
             feature_ready_percent = (phase < 2) ? 100 : 50;
