@@ -1,8 +1,8 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index c1332dd..016f53e 100644
+index e75515c..1e7e68a 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -113,6 +113,8 @@ module blob_match (
+@@ -89,6 +89,8 @@ module blob_match (
      logic [8:0]  ap2;
      logic        third_seen;
      logic        overflow_mark;
@@ -11,16 +11,16 @@ index c1332dd..016f53e 100644
  
      clk_gate u_feature_gate (
          .clk(clk),
-@@ -128,6 +130,8 @@ module blob_match (
+@@ -104,6 +106,8 @@ module blob_match (
          ap2 <= feat_data[113:105];
          third_seen <= feat_data[114];
-         overflow_mark <= feat_data[115] | row_mark;
+         overflow_mark <= feat_data[115] | close_mark;
 +        bridge <= feat_data[116];
 +        aperture_count <= feat_data[118:117];
      end
  
      // LABEL RELEASE
-@@ -287,7 +291,7 @@ module blob_match (
+@@ -267,7 +271,7 @@ module blob_match (
  
      assign rec_data = {
          last_row, offset_y, offset_x, cx,
