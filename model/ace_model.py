@@ -684,18 +684,23 @@ class Labeler:
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
+CLOSE_CYCLES = 10  # cycles between blob_match's feature reads of closed blobs, with res_ready high
+READ_PORT_CYCLES = 1  # port cycles of a feature read
+DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting. The model counted up to 3 words fewer than the RTL at the core's rate
-# (12 px) and up to 5 fewer at the sensor's (10 px), so each limit stands at least that far below the FIFO's words.
-# The sensor's limit is also the most that inactive_peak reaches with K inactive records before the label pool runs
-# out, and the RTL kept up there with 51 words.
-CORE_WORDS = 62  # words waiting that the core keeps up with at its own rate
+# Limits of the rate rule on the words waiting. With blob_match's feature reads counted, the model counts 1 to 11
+# words more than the RTL in every pitch case at the core's rate, where the RTL held at most 59 words. The core's
+# limit is therefore the most that those cases reach, one word beyond the group FIFO's 65, which the 16-beat pixel
+# FIFO in front of it holds. The sensor's limit is the most that inactive_peak reaches with K inactive records
+# before the label pool runs out, and the RTL kept up there with 51 words.
+CORE_WORDS = 66  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
 
 def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
-    """Labeler entries of a row, as (steps, port cycles, queue record) in the group in which run_cut writes them.
+    """Labeler entries of a row, as (steps, port cycles, queue record, closes) in the group in which run_cut writes
+    them.
 
     A run's record is written in the group of its last pixel. Before it the labeler passes, a step each, the runs of
     the row above that end before the run starts. It takes a step for each row-above run that the run touches, in the
@@ -703,8 +708,8 @@ def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
     itself when the run touches none, or one more for its ADD when a run over two groups or more has a join. A run that
     touches none is a NEW. Otherwise its first touch is an ADD, which costs no port cycle when the run before touched
     only that row-above run, whose record is then held, and two otherwise, and each further touch is a MERGE of two.
-    The row end takes a step and one port cycle for each row-above run that no run touched, for the close of its blob.
-    At a frame start the row above is not read and every run of it closes. The row end rides on the last group's run.
+    The row end takes a step and closes the blob of each row-above run that no run touched. At a frame start the row
+    above is not read and every run of it closes. The row end rides on the last group's run.
     """
     entries = [[] for _ in range(GROUPS)]
     above_runs = runs_of(above) if above is not None else []
@@ -742,10 +747,10 @@ def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
         groups = sorted(steps)
         steps[groups[0]] += passes
         for g in groups:
-            entries[g].append((steps[g], cycles[g], int(g == last_group)))
+            entries[g].append((steps[g], cycles[g], int(g == last_group), 0))
     closes = len(above_runs) if frame_start else touched.count(False)
     last = entries[GROUPS - 1]
-    last.append((1, closes, 0 if any(record for _, _, record in last) else 1))
+    last.append((1, 0, 0 if any(record for _, _, record, _ in last) else 1, closes))
     return entries
 
 
@@ -778,6 +783,12 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     done. Records leave the count when their port cycles end. The FIFO holds a row start and every lit group in a word
     of its own. An unlit group joins the stored tail word when that is an unlit-run word with room, and otherwise
     starts a word, so the head, which takes the incoming word only while storage is empty, is never added to.
+
+    blob_match reads the record of each closed blob, the first in the cycle after the row end's step and the next
+    ones CLOSE_CYCLES apart, behind the reads of earlier row ends. A read that is due when the port would start the
+    cycles of a later row's command goes first, and a command with no port cycles never waits for one. A read holds
+    the port for READ_PORT_CYCLES, and for DRAIN_PORT_CYCLES more when it follows a one-cycle command straight away,
+    because the write-backs of a stream of NEWs must drain before blob_acc grants it.
     """
     count = len(entries)
     rows = count // GROUPS
@@ -789,8 +800,11 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     head = None  # [unlit-run word, next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
+    reads = deque()  # cycle in which each feature read of a closed blob is due
+    last_read = None
     labeler = 0
     port = 0
+    last_cycles = 0  # port cycles of the work that ends at port, a read counted as none
     next_take = 0
     arrived = 0
     t = int(arrival[0])
@@ -804,13 +818,25 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             size = 2 if pairs and run_word and left >= 2 else 1
             if len(flight) + sum(writes[group:group + size]) <= queue:
                 for g in range(group, group + size):
-                    for steps, cycles, record in entries[g]:
+                    for steps, cycles, record, closes in entries[g]:
                         labeler = max(labeler, t + 1) + steps
-                        port = max(port, labeler) + cycles
+                        end = max(port, labeler)
+                        if cycles:
+                            while reads and reads[0] <= max(port, labeler):
+                                due = reads.popleft()
+                                drain = DRAIN_PORT_CYCLES if last_cycles == 1 and due <= port else 0
+                                port = max(port, due) + READ_PORT_CYCLES + drain
+                                last_cycles = 0
+                            port = max(port, labeler) + cycles
+                            last_cycles = cycles
+                            end = port
+                        for _ in range(closes):
+                            last_read = labeler if last_read is None else max(labeler, last_read + CLOSE_CYCLES)
+                            reads.append(last_read)
                         if record:
-                            flight.append(port)
+                            flight.append(end)
                         elif flight:
-                            flight[-1] = max(flight[-1], port)
+                            flight[-1] = max(flight[-1], end)
                     taken[g] = t
                 next_take += size
                 head = [run_word, group + size, left - size] if left > size else None

@@ -307,7 +307,11 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     count = len(entries)
     words = []  # each a list of groups, the head first
     head_in_place = False
-    pending = []  # [record, steps left, cycles left, cycle from which the labeler may step it]
+    pending = []  # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes]
+    reads = []  # [cycle due, group of the row end] of each feature read of a closed blob
+    last_read = None
+    reading = 0  # port cycles left of the read in progress
+    served = 0  # port cycles of the command whose last cycle the port served in the cycle before, a read as none
     taken = [None] * count
     waiting = np.zeros(count // ace.GROUPS, dtype=np.int64)
     t = 0
@@ -323,9 +327,9 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
             if flight + sum(writes[g] for g in groups) <= queue:
                 for g in groups:
                     taken[g] = t
-                    for steps, cycles, record in entries[g]:
+                    for steps, cycles, record, closes in entries[g]:
                         owner = [g] if record or not pending else pending[-1][0]
-                        pending.append([owner, steps, cycles, t + 1])
+                        pending.append([owner, steps, cycles, t + 1, g, cycles, closes])
                 del head[:len(groups)]
 
         # labeler, then the port, in order
@@ -335,13 +339,31 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
                     p[1] -= 1
                     if not p[1]:
                         p[3] = t + 1
+                        for _ in range(p[6]):
+                            last_read = t + 1 if last_read is None else max(t + 1, last_read + ace.CLOSE_CYCLES)
+                            reads.append([last_read, p[4]])
                 break
+        # A read goes once the port has ended the cycles of its own row and no later command is under way.
+        port_head = None
         for p in pending:
             if p[1] or p[3] > t:
                 break
             if p[2]:
-                p[2] -= 1
+                port_head = p
                 break
+        if reading:
+            reading -= 1
+            served = 0
+        elif reads and reads[0][0] <= t and not any(p[2] for p in pending if p[4] <= reads[0][1]) \
+                and (port_head is None or port_head[2] == port_head[5]):
+            reads.pop(0)
+            reading = ace.READ_PORT_CYCLES - 1 + (ace.DRAIN_PORT_CYCLES if served == 1 else 0)
+            served = 0
+        elif port_head is not None:
+            port_head[2] -= 1
+            served = port_head[5] if not port_head[2] else 0
+        else:
+            served = 0
         while pending and not pending[0][1] and not pending[0][2] and pending[0][3] <= t + 1:
             pending.pop(0)
 
@@ -374,14 +396,14 @@ def check_backlog():
     # labeler entries: passes, touches, held records, joins in the group of the row-above run's last pixel
     bars = lit_row([(0, 0), (2, 2), (9, 9), (20, 20)])
     entries = ace.row_entries(lit_row([(0, 31)]), bars, False)
-    assert entries[:4] == [[(2, 4, 0)], [(1, 2, 0)], [(1, 2, 0)], [(1, 0, 1)]]
-    assert entries[511] == [(1, 0, 1)] and sum(len(e) for e in entries) == 5
+    assert entries[:4] == [[(2, 4, 0, 0)], [(1, 2, 0, 0)], [(1, 2, 0, 0)], [(1, 0, 1, 0)]]
+    assert entries[511] == [(1, 0, 1, 0)] and sum(len(e) for e in entries) == 5
     entries = ace.row_entries(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
-    assert entries[6] == [(3, 1, 1)] and entries[511] == [(1, 3, 1)]
+    assert entries[6] == [(3, 1, 1, 0)] and entries[511] == [(1, 0, 1, 3)]
     entries = ace.row_entries(lit_row([(0, 3), (8, 11), (30, 31)]), lit_row([(0, 20)]), False)
-    assert entries[0] == [(1, 2, 1)] and entries[1] == [(1, 0, 1)] and entries[3] == [(2, 1, 1)]
+    assert entries[0] == [(1, 2, 1, 0)] and entries[1] == [(1, 0, 1, 0)] and entries[3] == [(2, 1, 1, 0)]
     entries = ace.row_entries(lit_row([(50, 52), (4090, 4095)]), lit_row([(50, 52), (60, 62)]), True)
-    assert entries[6] == [(1, 1, 1)] and entries[511] == [(1, 1, 1), (1, 2, 0)]
+    assert entries[6] == [(1, 1, 1, 0)] and entries[511] == [(1, 1, 1, 0), (1, 0, 0, 2)]
     writes = ace.row_writes(lit_row([(8, 8), (10, 12), (15, 17), (4080, 4087)]))
     assert writes[:4].tolist() == [0, 3, 1, 0] and writes[510] == 1 and writes[511] == 1
 
@@ -403,13 +425,22 @@ def check_backlog():
     assert backlog.peak == [1, 31, 1] and backlog.before_last == [0, 0, 0]
     assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 59]
 
+    # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row, whose 128
+    # new runs end 6 groups before its end. A read right behind a NEW waits for the write-backs to drain, so groups
+    # still wait when that row's last group arrives.
+    dots = lit_row([(4 * k, 4 * k) for k in range(128)])
+    news = lit_row([(4048 - 6 * (128 - k), 4051 - 6 * (128 - k)) for k in range(128)])
+    backlog = ace.pixel_backlog([dots, lit_row([]), news, lit_row([])], [True, False, False, False])
+    assert backlog.before_last[2] > 0 and ace.row_entries(lit_row([]), dots, False)[511] == [(1, 0, 1, 128)]
+
     # the stages against a reference stepped a cycle at a time, at both rates
     rng = np.random.default_rng(5)
     rows = [rng.random(ace.WIDTH) < density for density in (0.01, 0.05, 0.4, 0.02)]
     rows.append(lit_row([(16 * k, 16 * k + 1) for k in range(200)]))
     rows.append(pads)
     rows.append(lit_row([(1, 4090)]))
-    starts = [True, False, True, False, False, False, False]
+    rows += [dots, lit_row([]), news]
+    starts = [True, False, True, False, False, False, False, False, False, False]
     index = np.arange(len(rows) * ace.GROUPS)
     for period, phase, queue in ((ace.SENSOR_GROUP_CYCLES, 6, 8), (ace.SENSOR_GROUP_CYCLES, 0, 16),
                                  (ace.CORE_GROUP_CYCLES, 0, 8)):
