@@ -58,18 +58,7 @@ module blob_match (
 
     assign busy = asked | forming;
 
-    // CLOSE FIELDS
-    logic [7:0]  label;
-    logic [15:0] last_row;
-
-    always_ff @(posedge clk) begin
-        if (feat_data_valid) begin
-            label <= close_label;
-            last_row <= close_row;
-        end
-    end
-
-    // FEATURE FIELDS
+    // FEATURE AND CLOSE FIELDS
     logic [15:0] feat_area;
     logic [27:0] feat_xsum;
     logic [15:0] feat_overlap;
@@ -83,6 +72,8 @@ module blob_match (
     assign feat_ap1 = feat_data[104:96];
 
     logic        feature_clk;
+    logic [7:0]  label;
+    logic [15:0] last_row;
     logic [15:0] area;
     logic [15:0] overlap;
     logic [8:0]  ap1;
@@ -98,6 +89,8 @@ module blob_match (
     );
 
     always_ff @(posedge feature_clk) begin
+        label <= close_label;
+        last_row <= close_row;
         area <= feat_area;
         overlap <= feat_overlap;
         ap1 <= feat_ap1;

@@ -1,8 +1,8 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index e75515c..1e7e68a 100644
+index e297df4..176d8f2 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -89,6 +89,8 @@ module blob_match (
+@@ -80,6 +80,8 @@ module blob_match (
      logic [8:0]  ap2;
      logic        third_seen;
      logic        overflow_mark;
@@ -11,7 +11,7 @@ index e75515c..1e7e68a 100644
  
      clk_gate u_feature_gate (
          .clk(clk),
-@@ -104,6 +106,8 @@ module blob_match (
+@@ -97,6 +99,8 @@ module blob_match (
          ap2 <= feat_data[113:105];
          third_seen <= feat_data[114];
          overflow_mark <= feat_data[115] | close_mark;
@@ -20,7 +20,7 @@ index e75515c..1e7e68a 100644
      end
  
      // LABEL RELEASE
-@@ -267,7 +271,7 @@ module blob_match (
+@@ -260,7 +264,7 @@ module blob_match (
  
      assign rec_data = {
          last_row, offset_y, offset_x, cx,
