@@ -111,7 +111,7 @@ class Model:
         self.next_id = 0
         self.prev = []
         self.prev_y = 0
-        self.prev_span = None
+        self.prev_drop = False
         self.in_use = 0
         self.lost_new = 0
         self.lost_old = 0
@@ -156,8 +156,8 @@ class Model:
         above = [] if fs else self.prev
         cur = []
         written = 0
-        span = None
-        below_span = None if fs else self.prev_span
+        dropped = False
+        above_dropped = self.prev_drop and not fs
         for (s, e) in runs:
             r = run_features(y, s, e, amap)
             over = [p for p in above if p[0] <= e and p[1] >= s]
@@ -178,16 +178,19 @@ class Model:
                     self.in_use += 1
             if blob is None:
                 self.drops += 1
-                span = (s, e) if span is None else (span[0], e)
+                dropped = True
                 continue
             written += 1
             self.add(blob, r)
-            if below_span and s <= below_span[1] and e >= below_span[0]:
+            if above_dropped:
                 self.feat[self.find(blob)]["mark"] = 1
             cur.append((s, e, blob))
-        if span and not fs:
-            for p in self.prev:
-                if p[0] <= span[1] and p[1] >= span[0]:
+        # a dropped run marks every blob with a run in its row or in the row above, within the frame
+        if dropped:
+            for c in cur:
+                self.feat[self.find(c[2])]["mark"] = 1
+            if not fs:
+                for p in self.prev:
                     self.feat[self.find(p[2])]["mark"] = 1
 
         # row end
@@ -221,7 +224,7 @@ class Model:
         self.lost_new = 0
         self.prev = cur
         self.prev_y = y
-        self.prev_span = span
+        self.prev_drop = dropped
 
     def run(self, stim):
         for ev in stim.events:

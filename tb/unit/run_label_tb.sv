@@ -11,6 +11,7 @@ module run_label_tb;
     logic        run_valid = 1'b0;
     logic        run_ready;
     logic        run_eol = 1'b0;
+    logic        run_open = 1'b0;
     logic        run_frame_start = 1'b0;
     logic [15:0] run_y = '0;
     logic [11:0] run_start = '0;
@@ -40,6 +41,7 @@ module run_label_tb;
     logic        close_ready;
     logic [7:0]  close_label;
     logic [15:0] close_row;
+    logic        close_mark;
     logic        rel_valid = 1'b0;
     logic [7:0]  rel_label = '0;
     logic        feat_rd_valid = 1'b0;
@@ -53,7 +55,7 @@ module run_label_tb;
 
     run_label dut (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
-        .run_valid(run_valid), .run_ready(run_ready), .run_eol(run_eol),
+        .run_valid(run_valid), .run_ready(run_ready), .run_eol(run_eol), .run_open(run_open),
         .run_frame_start(run_frame_start), .run_y(run_y), .run_start(run_start), .run_end(run_end),
         .run_xsum(run_xsum), .run_ysum(run_ysum), .run_overlap(run_overlap), .run_ap1(run_ap1),
         .run_ap2(run_ap2), .run_third(run_third),
@@ -62,7 +64,7 @@ module run_label_tb;
         .cmd_overlap(cmd_overlap), .cmd_ap1(cmd_ap1), .cmd_ap2(cmd_ap2), .cmd_third(cmd_third),
         .cmd_mark(cmd_mark),
         .close_valid(close_valid), .close_ready(close_ready), .close_label(close_label),
-        .close_row(close_row), .rel_valid(rel_valid), .rel_label(rel_label),
+        .close_row(close_row), .close_mark(close_mark), .rel_valid(rel_valid), .rel_label(rel_label),
         .err_label_overflow(err_label_overflow), .busy(busy_label)
     );
 
@@ -219,6 +221,7 @@ module run_label_tb;
     rstate_t rstate = R_IDLE;
     logic [7:0]  r_label;
     logic [15:0] r_row;
+    logic        r_mark;
     longint      grant_cycle;
     logic        bp_ok;
 
@@ -233,6 +236,7 @@ module run_label_tb;
                 if (close_valid && close_ready) begin
                     r_label <= close_label;
                     r_row <= close_row;
+                    r_mark <= close_mark;
                     feat_rd_valid <= 1'b1;
                     feat_rd_label <= close_label;
                     rstate <= R_REQ;
@@ -250,7 +254,7 @@ module run_label_tb;
                     if (cycle - grant_cycle != 2) $display("ERROR feature answer after %0d cycles", cycle - grant_cycle);
                     $display("RES %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", r_label, r_row,
                              feat_data[15:0], feat_data[43:16], feat_data[95:64], feat_data[59:44],
-                             feat_data[104:96], feat_data[113:105], feat_data[114], feat_data[115],
+                             feat_data[104:96], feat_data[113:105], feat_data[114], feat_data[115] | r_mark,
                              feat_data[116], {feat_data[127:117], feat_data[63:60]});
                     rel_valid <= 1'b1;
                     rel_label <= r_label;
