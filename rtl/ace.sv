@@ -158,6 +158,8 @@ module ace #(
     logic [8:0]  run_ap1;
     logic [8:0]  run_ap2;
     logic        run_third;
+    logic        scan_valid;
+    logic [11:0] scan_x;
     logic        row_done;
     logic        reload_clear;
 
@@ -410,6 +412,8 @@ module ace #(
         .run_ap1(run_ap1),
         .run_ap2(run_ap2),
         .run_third(run_third),
+        .scan_valid(scan_valid),
+        .scan_x(scan_x),
         .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
@@ -436,6 +440,8 @@ module ace #(
         .run_ap1(run_ap1),
         .run_ap2(run_ap2),
         .run_third(run_third),
+        .scan_valid(scan_valid),
+        .scan_x(scan_x),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_op(cmd_op),

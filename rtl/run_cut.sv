@@ -39,6 +39,8 @@ module run_cut #(
     output logic [8:0]  run_ap1,
     output logic [8:0]  run_ap2,
     output logic        run_third,
+    output logic        scan_valid,      // every record of the row not yet sent starts at or after scan_x
+    output logic [11:0] scan_x,
 
     // STATUS
     output logic        row_done,
@@ -674,6 +676,37 @@ module run_cut #(
         run_ap1 <= mul[45:37];
         run_ap2 <= mul[54:46];
         run_third <= mul[55];
+    end
+
+    // SCAN POSITION
+    // While no record waits behind the cut stages, every record of the row still to come starts at the open run's
+    // start or in the oldest group in the stages. The labeler passes the runs of the row above that end before it
+    // while it waits, so that a run far to the right finds them passed.
+    logic       scan_empty;
+    logic [8:0] scan_group;
+
+    assign scan_empty = (queue_count == QUEUE_COUNT'(0)) & ~prep_valid & ~mul_valid & ~run_valid;
+
+    always_comb begin
+        if (slot_valid) begin
+            scan_group = slot_group;
+        end else if (cut_valid) begin
+            scan_group = cut_group;
+        end else if (take_valid) begin
+            scan_group = take_group;
+        end else begin
+            scan_group = beat;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_valid <= 1'b0;
+            scan_x <= '0;
+        end else begin
+            scan_valid <= scan_empty & (slot_valid | cut_valid | take_valid | row_active);
+            scan_x <= open_valid ? open_start : {scan_group, 3'd0};
+        end
     end
 
     assign busy = row_active | take_valid | cut_valid | slot_valid | open_valid | (queue_count != QUEUE_COUNT'(0))

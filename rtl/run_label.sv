@@ -19,6 +19,8 @@ module run_label (
     input  logic [8:0]  run_ap1,
     input  logic [8:0]  run_ap2,
     input  logic        run_third,
+    input  logic        scan_valid,
+    input  logic [11:0] scan_x,
 
     // FEATURE COMMANDS
     output logic        cmd_valid,
@@ -362,6 +364,13 @@ module run_label (
     assign end_reached = p_end >= c_end;
     assign head_passed = p_end <= c_end;
 
+    // Scan pass
+    // With no record to work on, a head run that ends before the cut stages' scan position can meet no run still to
+    // come in this row, so it is passed at once rather than walked when the next run arrives.
+    logic scan_pass;
+
+    assign scan_pass = ~in0_valid & scan_valid & p_avail & (prev_used != prev_count) & (p_end < scan_x);
+
     // Row end
     // Row end waits for reads in flight, so the closed set is final. The vector updates of the
     // last run are folded into the row swap.
@@ -386,7 +395,7 @@ module run_label (
                         (run_alone & ~c_open & (half_full | (~has_label & ~cand_valid)));
     assign add_send   = (run_over & over_go & has_label & root_same & add_due) |
                         (run_alone & ~half_full & add_due & cmd_free);
-    assign p_pop      = (run_step & prev_live & p_before) |
+    assign p_pop      = (run_step & prev_live & p_before) | scan_pass |
                         (run_over & (half_full | over_go) & head_passed);
     assign step_cmd   = (run_over & over_go & ~(has_label & root_same & ~add_due)) | init_write |
                         (run_alone & ~half_full & add_due & cmd_free);

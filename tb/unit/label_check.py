@@ -410,6 +410,21 @@ def case_row_start_union(rng):
     return st, False
 
 
+def case_comb_far(rng):
+    # combs of 4 to 64 one-pixel teeth under a bar, whose closing row holds one run at pixel 4,080, so the teeth
+    # must be passed while the row is scanned and the comb closes right at that row end
+    st = Stimulus()
+    for teeth, left in ((4, 0), (9, 333), (32, 1000), (64, 500)):
+        rows = []
+        rows.append([(left, left + 4 * teeth)])
+        rows.append([(left + 4 * k, left + 4 * k) for k in range(teeth)])
+        rows.append([(4080, 4085)])
+        rows.append([])
+        st.frame(rows)
+    st.frame([[]])
+    return st, False
+
+
 def case_throughput(rng):
     # 40 rows of 128 openings, every run continuing its blob, paced at 512 cycles a row
     st = Stimulus()
@@ -448,9 +463,14 @@ CASES = {
     "saturate": case_saturate,
     "churn": case_churn,
     "row_start_union": case_row_start_union,
+    "comb_far": case_comb_far,
     "throughput": case_throughput,
     "throughput_streaks": case_throughput_streaks,
 }
+
+
+# Most cycles from a row end taken to the first close after it, for cases that bound it
+CLOSE_LATENCY = {"comb_far": 2}
 
 
 # BUILD AND RUN
@@ -526,11 +546,13 @@ def check_case(name, binary, build_dir, seed):
         errors.append("%d unexpected results, e.g. %s" % (sum(extra.values()), list(extra)[:3]))
     if info.get("overflow", -1) != model.drops:
         errors.append("label overflow pulses %s, expected %d" % (info.get("overflow"), model.drops))
+    if name in CLOSE_LATENCY and info.get("lat_max", 0) > CLOSE_LATENCY[name]:
+        errors.append("a close left %s cycles after its row end, %d allowed" % (info["lat_max"], CLOSE_LATENCY[name]))
     if paced and info.get("late", 0) > 16:
         errors.append("runs taken up to %d cycles late" % info["late"])
-    summary = "results %d, drops %d, close latency %s..%s, late %s, find reads %s (extra %s)" % (
+    summary = "results %d, drops %d, close latency %s..%s, late %s, find reads %s (extra %s), scan passes %s" % (
         len(got), model.drops, info.get("lat_min"), info.get("lat_max"), info.get("late"),
-        info.get("max_reads"), info.get("extra_reads"))
+        info.get("max_reads"), info.get("extra_reads"), info.get("scan_passes"))
     return errors, summary
 
 

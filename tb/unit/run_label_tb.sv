@@ -23,6 +23,10 @@ module run_label_tb;
     logic [8:0]  run_ap2 = '0;
     logic        run_third = 1'b0;
 
+    logic        scan_valid;
+    logic [11:0] scan_x;
+    logic        scan_enable = 1'b0;
+
     logic        cmd_valid;
     logic        cmd_ready;
     logic [1:0]  cmd_op;
@@ -58,7 +62,7 @@ module run_label_tb;
         .run_valid(run_valid), .run_ready(run_ready), .run_eol(run_eol), .run_open(run_open),
         .run_frame_start(run_frame_start), .run_y(run_y), .run_start(run_start), .run_end(run_end),
         .run_xsum(run_xsum), .run_ysum(run_ysum), .run_overlap(run_overlap), .run_ap1(run_ap1),
-        .run_ap2(run_ap2), .run_third(run_third),
+        .run_ap2(run_ap2), .run_third(run_third), .scan_valid(scan_valid), .scan_x(scan_x),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_label(cmd_label),
         .cmd_other(cmd_other), .cmd_area(cmd_area), .cmd_xsum(cmd_xsum), .cmd_ysum(cmd_ysum),
         .cmd_overlap(cmd_overlap), .cmd_ap1(cmd_ap1), .cmd_ap2(cmd_ap2), .cmd_third(cmd_third),
@@ -100,6 +104,15 @@ module run_label_tb;
     logic   eol_waiting = 1'b0;
     integer max_reads = 0;
     integer extra_reads = 0;
+    integer scan_passes = 0;
+
+    // SCAN POSITION
+    // The next record to be offered bounds the runs still to come in its row, and a row's end entry leaves none
+    // but those ending on pixel 4,095. The position is given in a random half of the cycles.
+    always @(posedge clk) scan_enable <= ($urandom % 2) == 0;
+
+    assign scan_valid = have & scan_enable;
+    assign scan_x = run_eol ? 12'hFFF : run_start;
 
     task automatic read_next();
         integer n;
@@ -187,6 +200,7 @@ module run_label_tb;
         $display("INFO cycles %0d", cycle);
         $display("INFO max_reads %0d", max_reads);
         $display("INFO extra_reads %0d", extra_reads);
+        $display("INFO scan_passes %0d", scan_passes);
         $display("INFO done 1");
         $finish;
     end
@@ -194,6 +208,11 @@ module run_label_tb;
     // LABEL OVERFLOW PULSES
     always @(posedge clk) begin
         if (err_label_overflow) overflow_count <= overflow_count + 1;
+    end
+
+    // ROW-ABOVE RUNS PASSED WHILE NO RECORD WAITS
+    always @(posedge clk) begin
+        if (dut.scan_pass) scan_passes <= scan_passes + 1;
     end
 
     // FIND DEPTH, reads per previous-row run
