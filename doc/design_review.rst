@@ -348,9 +348,9 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
    * - 35
      - A lone result behind a row whose tail keeps the 0.7 rule but whose run queue is full at the sts_row update leaves after 38 cycles.
      - serious
-     - The 24-cycle bound stays with rows of the 0.7 rule, and dense row ends are listed with their figures.
-     - backlog_close and bars_row_end, listed
-     - pitch-01: 38, 28 and 31 to 32 cycles, listed
+     - Open. The bound applies to every lone result. The dense row ends miss it, and the miss stands in signoff/pending.
+     - backlog_close, backlog_early, bars_row_end and band_backlog in the workload run, whose result_latency figure sign-off's goal judges
+     - 41 cycles (band_backlog), 38 (backlog_close), 28 and 31 to 32 (bars_row_end), a miss
    * - 36
      - pads_close keeps up with the group FIFO and could no longer end with sts_err 0x03.
      - serious

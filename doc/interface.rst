@@ -325,6 +325,9 @@ while the backlog of the model below stays within the group FIFO. The reference 
   row-above run that it joins.
 - The feature port takes 1 cycle for a NEW and 2 for an ADD or MERGE to a record that the accumulator does not hold
   (the record of the previous command's label is held).
+- The row end takes a labeler step and no port cycle. From the cycle after it, the record of each blob that it closes
+  is read, 10 cycles apart and behind the reads of earlier row ends. A read that is due when the port would start a
+  later command goes first and takes 1 port cycle, or 3 right after a NEW.
 - The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit groups
   without row flags counted as one word, and the group in the head as a word of its own.
 
@@ -418,18 +421,24 @@ Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
-blobs, by closed blobs until their result is formed, and by labels that lost a merge until the end of the row after
-the one in which they lost. With B open blobs and C blobs closing per row, res_ready may stay low for about
+blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after
+the one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from
+the cycle after that row end, one every 10 clk_core cycles (up to 12 behind a stream of NEW commands) and behind the
+closes of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with
+res_ready high, when a row end closes many blobs and the rows right after it open many new ones before the closed
+labels come back. Rows of 128 pads one row high with a blank row between them keep their labels at the sensor's
+rate. Such rows at the core's rate, and a frame start that follows a row end closing 128 pads while the frame's last
+row holds 128 more, can run out of labels when the pads start the row. With B open blobs and C blobs closing per row, res_ready may stay low for about
 (256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
 dropped as described under Errors.
 
 Status
 ------
 
-sts_row counts the rows that the core has taken, since the core reset. It changes once per row, 4 to 8 clk_core
-cycles after the clk_pix edge at which the row's last beat is sampled at the port, when no word waited in the model of
-Pixel path just before that beat arrived. A row that ends inside a backlog is counted when run_cut takes its last
-group, up to a few hundred cycles later (210 in the 2-pixel pitch case).
+sts_row counts the rows that the core has taken, since the core reset. It changes once per row, when run_cut takes
+the row's last group. With clk_pix at 80 MHz or faster that is 4 to 8 clk_core cycles after the clk_pix edge at which
+the row's last beat is sampled at the port, when the model of Pixel path takes the row's last group as it arrives. A
+row whose last group waits is counted up to a few hundred cycles later (210 in the 2-pixel pitch case).
 
 sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO or the
 group FIFO holds a beat.

@@ -303,6 +303,11 @@ the stretch takes (256 - 24) / 2 = 116 cycles, in which the sensor delivers 116 
 the current record, or both, so a row of R runs under a row of R' runs takes at most R + R' steps, plus the cycles
 in which the command register is full. A step that joins two labels sends one MERGE.
 
+While no record waits for it, ``run_label`` also passes the row-above runs that end before ``run_cut``'s scan
+position, which ``run_cut`` gives as the open run's start, or else the first pixel of the oldest group in its cut
+stages. A run far to the right of the runs above it therefore finds them passed when it arrives, and the row end
+that closes their blobs does not wait for a walk over them after the row update.
+
 Open records let the labeler work on the runs of the row above while a run is still growing. Without them, a run
 that ends at x = 4,095 under 254 teeth of the row above would leave 254 joins for the row end, and a lone result of
 that row would leave about 275 cycles after the row update. For an open record that ends at pixel g, a head run that
@@ -320,8 +325,8 @@ in a step of its own. Under 254 teeth (wide_run_teeth) the labeler then took 1.5
 
 Open records reach the labeler one group apart, at most one a cycle, and a join takes one step, so the labeler has
 joined the runs under a group before the record of the next group arrives. What is left for the last record is the
-join of a row-above run in the last group or two, and in a row of the 0.7 rule under which the lone result is bounded
-(ACE interface, Results) there is at most one row-above run in any two groups. That is the one join that a short last run could also make in release 1.0, and it uses the spare cycle of
+join of a row-above run in the last group or two, and in a row of at most 0.7 runs and joins a group there is at
+most one row-above run in any two groups. That is the one join that a short last run could also make in release 1.0, and it uses the spare cycle of
 the row end (Result latency).
 
 The features of a run are known only at its last record. The first join of an open record therefore sends an ADD
@@ -506,8 +511,9 @@ The lone result's 24 cycles (Result latency) are counted from the sts_row update
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
 of a dense row end still in the run queue and the labeler do: backlog_close (a lone dot behind 48 openings at a
 6-pixel pitch and 24 at 16 pixels) gives 38 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
-row end give 28 and 31 to 32 cycles (bars_row_end). The bound therefore stays with the rows of the 0.7-a-group rule, as in release 1.1, and
-the interface lists the dense row ends with their figures.
+row end give 28 and 31 to 32 cycles (bars_row_end), and band_backlog 41. These dense row ends miss the requirements'
+bound, and the miss stands in signoff/pending with these figures. A sparse closing row behind a long walk of the
+labeler meets it, since the labeler passes the runs above behind ``run_cut``'s scan position (Labeler).
 
 **Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
 pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
