@@ -59,13 +59,17 @@ module group_fifo #(
     end
 
     // WORD
-    // Word: run, lost, sof, row start, then lit[7:0] for a group or n - 1 for a run of n unlit groups. An unlit
-    // group with no flag is a run word of one group as it stands.
+    // Word: run, lost, sof, row start, then lit[7:0] for a group. A run word of n groups with no flag, all unlit or
+    // all lit, holds 0, 0, lit, n - 1 instead. An unlit group with no flag is a run word of one group as it stands.
     logic        unlit;
+    logic        lit_all;
+    logic        run;
     logic [11:0] word;
 
     assign unlit = (lit == 8'd0) & (fifo_data[66:64] == 3'd0);
-    assign word = {unlit, fifo_data[66:64], lit};
+    assign lit_all = (lit == 8'hff) & (fifo_data[66:64] == 3'd0);
+    assign run = unlit | lit_all;
+    assign word = {run, fifo_data[66:65], fifo_data[64] | lit_all, lit & {8{~lit_all}}};
 
     // HEAD STATE
     logic [11:0] head;
@@ -79,12 +83,14 @@ module group_fifo #(
     // The last stored word, kept beside the storage so that a merge needs no read of it.
     logic [INDEX-1:0] tail_index;
     logic             tail_run;
+    logic             tail_lit;
     logic [7:0]       tail_count;    // n - 1 of a run word
 
     // WRITE AND READ
     // A word that finds the storage empty and the head free or leaving goes straight to the head, so that run_cut
-    // sees it in the cycle after the pop from the pixel FIFO. An unlit group merges into the stored tail only while
-    // that word stays in storage, because a merge into the word that moves to the head at the same edge is lost.
+    // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a stored tail
+    // of its kind only while that word stays in storage, because a merge into the word that moves to the head at the
+    // same edge is lost.
     logic to_head;
     logic merge;
     logic store;
@@ -92,7 +98,8 @@ module group_fifo #(
 
     assign load = head_done & ~empty;
     assign to_head = fifo_pop & empty & (~head_valid | head_done);
-    assign merge = fifo_pop & unlit & ~empty & tail_run & (tail_count != 8'hff) & ~(load & (count == COUNT'(1)));
+    assign merge = fifo_pop & run & ~empty & tail_run & (tail_lit == lit_all) & (tail_count != 8'hff)
+                 & ~(load & (count == COUNT'(1)));
     assign store = fifo_pop & ~to_head & ~merge;
 
     function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
@@ -119,6 +126,7 @@ module group_fifo #(
         if (store) begin
             tail_index <= wr_index;
             tail_run <= word[11];
+            tail_lit <= word[8];
             tail_count <= word[7:0];
         end else if (merge) begin
             tail_count <= tail_count + 8'd1;
@@ -129,7 +137,7 @@ module group_fifo #(
     logic [11:0] entry_word;
     logic [11:0] storage [GROUP_DEPTH];
 
-    assign entry_word = merge ? {4'b1000, tail_count + 8'd1} : word;
+    assign entry_word = merge ? {3'b100, tail_lit, tail_count + 8'd1} : word;
 
     for (genvar k = 0; k < GROUP_DEPTH; k++) begin : entry
         logic entry_clk;
@@ -178,9 +186,9 @@ module group_fifo #(
         end
     end
 
-    // A run word shows as an unlit group with no flag, since its flags are 0.
+    // A run word shows as one of its groups with no flag.
     assign head_pair = head_valid & head[11] & (head[7:0] != 8'd0);
-    assign head_word = {head[10:8], head[7:0] & {8{~head[11]}}};
+    assign head_word = head[11] ? {3'd0, {8{head[8]}}} : head[10:0];
 
     // A stored word always has one in the head ahead of it.
     assign busy = head_valid;

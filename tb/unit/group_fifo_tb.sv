@@ -72,8 +72,8 @@ module group_fifo_tb #(
     // MODELS
     // A word is thresholded when it leaves the pixel FIFO. A row start uses THRESHOLD and latches it for the
     // words after it. The group queue holds every group as run_cut must see it, and the word model follows the
-    // storage rules: an unlit group with no flag merges into the stored tail when that word is a run word of
-    // fewer than 256 groups and does not move to the head in the same cycle.
+    // storage rules: an unlit or fully lit group with no flag merges into the stored tail when that word is a run
+    // word of its kind of fewer than 256 groups and does not move to the head in the same cycle.
     logic [10:0] groups [$];
     logic [11:0] model_store [$];
     logic [11:0] model_head;
@@ -98,7 +98,15 @@ module group_fifo_tb #(
             m[i] = (w[8 * i +: 8] >= 8'(level));
         end
         m[11] = (m[10:0] == 11'd0);
+        if (m[10:0] == 11'h0ff) begin
+            m = 12'h900;
+        end
         return m;
+    endfunction
+
+    // A group as run_cut sees it, with a run word shown as one of its groups.
+    function automatic logic [10:0] shown(logic [11:0] w);
+        return w[11] ? {3'd0, {8{w[8]}}} : w[10:0];
     endfunction
 
     function automatic int word_groups(logic [11:0] w);
@@ -137,7 +145,7 @@ module group_fifo_tb #(
                 end
             end
             if (model_head_valid) begin
-                if (head_word !== (model_head[11] ? 11'd0 : model_head[10:0])
+                if (head_word !== shown(model_head)
                     || head_pair !== (model_head[11] && model_head[7:0] != 8'd0)) begin
                     error($sformatf("head %h pair %b, model head %h", head_word, head_pair, model_head));
                 end
@@ -155,7 +163,7 @@ module group_fifo_tb #(
                 end
                 want = groups.pop_front();
                 read++;
-                if (head_word !== want || (head_pop_two && want != 11'd0)) begin
+                if (head_word !== want || (head_pop_two && !(want inside {11'h000, 11'h0ff}))) begin
                     error($sformatf("group %0d: got %h expected %h, pair %b", read, head_word, want, head_pop_two));
                 end
             end
@@ -172,13 +180,13 @@ module group_fifo_tb #(
             end
             if (fifo_pop) begin
                 incoming = model_word(source.pop_front());
-                groups.push_back(incoming[10:0]);
+                groups.push_back(shown(incoming));
                 written++;
                 if (model_store.size() == 0 && (!model_head_valid || done)) begin
                     model_head = incoming;
                     model_head_valid = 1'b1;
                 end else if (incoming[11] && model_store.size() != 0 && model_store[$][11]
-                             && model_store[$][7:0] != 8'hff) begin
+                             && model_store[$][8] == incoming[8] && model_store[$][7:0] != 8'hff) begin
                     if (load && model_store.size() == 1) begin
                         races++;
                         model_store.push_back(incoming);
@@ -200,11 +208,15 @@ module group_fifo_tb #(
     // STIMULUS
     int stream_beat = 0;
     int dark_percent = 50;
+    int bright_percent = 15;
 
     function automatic logic [63:0] random_beat();
         logic [63:0] d;
         if ($urandom_range(99) < dark_percent) begin
             return 64'd0;
+        end
+        if ($urandom_range(99) < bright_percent) begin
+            return {64{1'b1}};
         end
         for (int i = 0; i < 8; i++) begin
             case ($urandom_range(3))
@@ -402,6 +414,30 @@ module group_fifo_tb #(
         wait_empty();
         check("count 256");
 
+        // The same with fully lit groups: a partly lit group in the head, then 600 fully lit groups, which make
+        // words of 256, 256 and 88, and an unlit group, a fully lit one and an unlit one, which are words of their
+        // own.
+        pop_gap = 100;
+        add_word(1'b0, 1'b0, 1'b0, 64'hff);
+        repeat (600) add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b1, {64{1'b1}});
+        repeat (620) @(posedge clk);
+        if (GROUP_DEPTH >= 7) expect_words("count 256 lit", 7, '{256, 256, 88, 1, 1, 1, 1});
+        if (model_store.size() == 7 && (model_store[0] != 12'h9ff || model_store[3] != 12'h800
+                                        || model_store[4] != 12'h900 || model_store[6] != 12'h1ff)) begin
+            error($sformatf("lit run words %h %h %h %h", model_store[0], model_store[3], model_store[4],
+                            model_store[6]));
+        end
+        pop_gap = 0;
+        pair_percent = 100;
+        repeat (140) @(posedge clk);
+        pair_percent = 50;
+        wait_empty();
+        check("count 256 lit");
+
         // Merge against the move of the only stored word into the head.
         for (int head_kind = 0; head_kind < 4; head_kind++) begin
             for (int period = 1; period <= 3; period++) begin
@@ -528,6 +564,15 @@ module group_fifo_tb #(
             repeat (1002) @(posedge clk);
             if (read - start_read != 1000 || groups.size() != 0) begin
                 error($sformatf("rate of pairs: %0d groups in 1002 cycles", read - start_read));
+            end
+            wait_empty();
+            start_read = read;
+            for (int k = 0; k < 1000; k++) begin
+                add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+            end
+            repeat (1002) @(posedge clk);
+            if (read - start_read != 1000 || groups.size() != 0) begin
+                error($sformatf("rate of lit pairs: %0d groups in 1002 cycles", read - start_read));
             end
         end
         wait_empty();

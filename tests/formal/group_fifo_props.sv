@@ -23,6 +23,7 @@ module group_fifo_props #(
     input logic [INDEX-1:0] rd_index,
     input logic [INDEX-1:0] tail_index,
     input logic             tail_run,
+    input logic             tail_lit,
     input logic [7:0]       tail_count,
     input logic [11:0]      storage [GROUP_DEPTH]
 );
@@ -133,10 +134,10 @@ module group_fifo_props #(
             assert (held == head_groups + prefix[GROUP_DEPTH]);
 
             // ORDER
-            // The tracked group is shown as it was written, or as an unlit group with no flag from a run word,
-            // and the second group of a pair is always such a group.
+            // The tracked group is shown as it was written, or as an unlit or fully lit group with no flag from a
+            // run word of its kind, and the second group of a pair is always such a group.
             if (tracking && ahead == '0 && head_pop) begin
-                assert (head_word == (tracked[11] ? 11'd0 : tracked[10:0]));
+                assert (head_word == (tracked[11] ? {3'd0, {8{tracked[8]}}} : tracked[10:0]));
             end
             if (tracking && ahead == HELD'(1) && head_pop_two) begin
                 assert (tracked[11]);
@@ -146,24 +147,26 @@ module group_fifo_props #(
             assert (int'(rd_index) < GROUP_DEPTH);
             assert ((INDEX + 1)'(wr_index) == slot(int'(count)));
             if (head_valid && head[11]) begin
-                assert (head[10:8] == 3'd0);
+                assert (head[10:9] == 2'd0);
             end
             for (int i = 0; i < GROUP_DEPTH; i++) begin
                 if (i < int'(count) && ordered[i][11]) begin
-                    assert (ordered[i][10:8] == 3'd0);
+                    assert (ordered[i][10:9] == 2'd0);
                 end
             end
             if (!empty) begin
                 assert ((INDEX + 1)'(tail_index) == slot(int'(count) - 1));
                 assert (tail_run == storage[tail_index][11]);
+                assert (tail_lit == storage[tail_index][8]);
                 assert (tail_count == storage[tail_index][7:0]);
             end
             if (tracking) begin
                 assert (ahead < held);
-                assert (tracked[11] == (tracked[10:0] == 11'd0));
+                assert (tracked[11] ? (tracked[10:9] == 2'd0 && tracked[7:0] == 8'd0)
+                                    : (tracked[10:0] != 11'd0 && tracked[10:0] != 11'h0ff));
                 if (ahead < head_groups) begin
                     if (tracked[11]) begin
-                        assert (head[11]);
+                        assert (head[11] && head[8] == tracked[8]);
                     end else begin
                         assert (head == tracked && ahead == '0);
                     end
@@ -171,7 +174,7 @@ module group_fifo_props #(
                 for (int i = 0; i < GROUP_DEPTH; i++) begin
                     if (i < int'(count) && ahead >= head_groups + prefix[i] && ahead < head_groups + prefix[i + 1]) begin
                         if (tracked[11]) begin
-                            assert (ordered[i][11]);
+                            assert (ordered[i][11] && ordered[i][8] == tracked[8]);
                         end else begin
                             assert (ordered[i] == tracked && ahead == head_groups + prefix[i]);
                         end
