@@ -124,6 +124,7 @@ module ace #(
     logic        map_two;
     logic        map_ready;
     logic        map_pop_two;
+    logic        map_next_flat;
     logic [71:0] map_data;     // aperture number of pixel i in [9i+8:9i]
 
     // PIXEL FIFO
@@ -319,6 +320,7 @@ module ace #(
         .fill_row_done(fill_row_done),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
         .map_data(map_data),
@@ -393,6 +395,7 @@ module ace #(
         .group_word(group_word),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
         .map_data(map_data),

@@ -2,7 +2,7 @@
 module run_cut #(
     parameter int QUEUE_DEPTH = 8,       // run records, a power of two in four banks
     parameter bit EXACT_ROOM = 1'b1,     // the room test counts the word's own records instead of four
-    parameter bit PAIR_TAKE = 1'b1       // two unlit groups of a run word taken in one cycle
+    parameter bit PAIR_TAKE = 1'b1       // two groups of a run word taken in one cycle
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -12,7 +12,7 @@ module run_cut #(
 
     // GROUP FIFO HEAD
     input  logic        group_valid,
-    input  logic        group_pair,      // the head holds two or more unlit groups of one run word
+    input  logic        group_pair,      // the head holds two or more groups of one run word
     output logic        group_pop,
     output logic        group_pop_two,
     input  logic [10:0] group_word,      // lost, sof, row start, lit[7:0]
@@ -20,6 +20,7 @@ module run_cut #(
     // EXPECTED MAP
     input  logic        map_valid,
     input  logic        map_two,         // the map FIFO holds two or more words
+    input  logic        map_next_flat,   // the second word's group holds no crossing
     output logic        map_ready,
     output logic        map_pop_two,
     input  logic [71:0] map_data,
@@ -122,8 +123,15 @@ module run_cut #(
 
     // PAIR TAKE
     // Two unlit groups of a run word go as one unlit group numbered as the second. A pair needs no map data, since
-    // no pixel of it is lit, but both map words are popped.
-    assign pair_in = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
+    // no pixel of it is lit, but both map words are popped. Two lit groups of a run word are taken together only
+    // inside a run that goes on from the group before and when the second group holds no crossing, so that its map
+    // is the first group's last pixel throughout. The pair then goes as the first group's map numbered as the
+    // second, with eight more overlap pixels where that last pixel has an aperture.
+    logic pair_ahead;
+    logic lit_pair;
+
+    assign pair_ahead = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
+    assign pair_in = pair_ahead & (~word[0] | lit_pair);
     assign row_end = last_beat | (pair_in & (beat == 9'd510));
 
     assign map_ready = (pad | beat_in | start_in) & room;
@@ -180,10 +188,12 @@ module run_cut #(
     logic [8:0]  take_group;
     logic        take_last;
     logic        take_sof;
+    logic        take_pair;         // a lit pair
     logic        take_clk;
     logic        cut;
 
     assign cut = take_valid & (group_take | take_last);
+    assign lit_pair = map_next_flat & take_valid & take_lit[7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -206,6 +216,7 @@ module run_cut #(
         take_group <= beat + {8'd0, pair_in};
         take_last <= row_end;
         take_sof <= row_active ? row_sof : word_sof;
+        take_pair <= pair_in & word[0];
     end
 
     // SEGMENTED SCAN
@@ -265,6 +276,7 @@ module run_cut #(
     logic [8:0]  cut_group;
     logic        cut_last;
     logic        cut_sof;
+    logic        cut_extra;         // a lit pair whose second group has an aperture
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -285,6 +297,7 @@ module run_cut #(
         cut_group <= take_group;
         cut_last <= take_last;
         cut_sof <= take_sof;
+        cut_extra <= take_pair & (take_map[71:63] != 9'd0);
     end
 
     // LAST SCAN LEVEL
@@ -347,6 +360,7 @@ module run_cut #(
     logic [8:0]  slot_group;
     logic        slot_last_group;
     logic        slot_sof;
+    logic        slot_extra;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -371,6 +385,7 @@ module run_cut #(
         slot_group <= cut_group;
         slot_last_group <= cut_last;
         slot_sof <= cut_sof;
+        slot_extra <= cut_extra;
     end
 
     // OPEN RUN
@@ -383,7 +398,7 @@ module run_cut #(
 
     // The open run always goes on into the first run of the next group.
     assign joined_set = merge_set(open_set, slot_lead_set);
-    assign joined_count = open_count + {9'd0, slot_lead_count};
+    assign joined_count = open_count + {9'd0, slot_lead_count} + {9'd0, slot_extra, 3'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -532,11 +547,12 @@ module run_cut #(
     assign reserved = RESERVED'(queue_count) + (take_valid ? RESERVED'(take_writes) : RESERVED'(0))
                     + RESERVED'(cut_writes) + RESERVED'(writes);
 
-    // The word's own records, so that a group with no run is taken while the queue is full.
+    // The word's own records, so that a group with no run is taken while the queue is full. The row end counts only
+    // for an unlit word, so the lit pair's terms are left out of it to keep them off the room test.
     if (EXACT_ROOM) begin : exact_room
         logic [2:0] word_writes;
 
-        assign word_writes = group_writes(new_lit, row_end);
+        assign word_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
         assign room = ({1'b0, reserved} + (RESERVED + 1)'(word_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
     end else begin : four_room
         assign room = (reserved <= RESERVED'(QUEUE_DEPTH - 4));

@@ -17,6 +17,7 @@ module span_fill (
     output logic        map_two,          // two or more words held
     input  logic        map_ready,
     input  logic        map_pop_two,      // with map_ready, two words taken
+    output logic        map_next_flat,    // the second word's group holds no crossing
     output logic [71:0] map_data,
     output logic        err_late_crossing,
     output logic        busy
@@ -103,6 +104,7 @@ module span_fill (
     logic [8:0]  aperture;
     logic [7:0][8:0] partial_ap;   // pixels of the group from crossings applied in earlier cycles
     logic [7:0]  partial_zero;
+    logic        touched;                  // a crossing of group g was applied in an earlier cycle
 
     // WINDOW OF TWO GROUPS
     // Offsets count from the group's first pixel. A crossing behind the fill is taken at offset 0, and
@@ -246,6 +248,7 @@ module span_fill (
             fill_row_done <= 1'b0;
             err_late_crossing <= 1'b0;
             partial_zero <= '0;
+            touched <= 1'b0;
         end else begin
             fill_row_done <= row_end;
             err_late_crossing <= row_run & (|(late & in_group[3:0]));
@@ -264,6 +267,7 @@ module span_fill (
                 count <= '0;
                 aperture <= '0;
                 partial_zero <= '0;
+                touched <= 1'b0;
             end else begin
                 count <= chain_count[pop_count];
                 aperture <= chain_ap[pop_count];
@@ -272,13 +276,16 @@ module span_fill (
                     group_next <= group_next + 10'd2;
                     group_after <= group_after + 10'd2;
                     partial_zero <= '0;
+                    touched <= 1'b0;
                 end else if (emit_one) begin
                     group <= group + 9'd1;
                     group_next <= group_next + 10'd1;
                     group_after <= group_after + 10'd1;
                     partial_zero <= '0;
+                    touched <= 1'b0;
                 end else begin
                     partial_zero <= pixel_zero[7:0];
+                    touched <= touched | (pop_count != 3'd0);
                 end
             end
         end
@@ -303,10 +310,14 @@ module span_fill (
     end
 
     // EXPECTED MAP FIFO
-    // Every word has its own clock gate, opened only in the cycle that writes it.
+    // Every word has its own clock gate, opened only in the cycle that writes it. Each word also keeps a flag for a
+    // group that holds no crossing, whose pixels all carry the aperture of the group before's last pixel.
     logic [71:0] first_word;
     logic [71:0] second_word;
+    logic        first_flat;
+    logic        second_flat;
     logic [MAP_DEPTH-1:0][71:0] map_word;
+    logic [MAP_DEPTH-1:0] map_flat;
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
     logic [1:0]  map_pops;
@@ -315,6 +326,9 @@ module span_fill (
         assign first_word[9*i +: 9] = pixel[i];
         assign second_word[9*i +: 9] = pixel[i+8];
     end
+
+    assign first_flat = (group_count == 3'd0) & ~touched;
+    assign second_flat = (window_count == group_count);
 
     for (genvar j = 0; j < MAP_DEPTH; j++) begin : g_map
         logic write_first;
@@ -333,12 +347,14 @@ module span_fill (
 
         always_ff @(posedge word_clk) begin
             map_word[j] <= write_first ? first_word : second_word;
+            map_flat[j] <= write_first ? first_flat : second_flat;
         end
     end
 
     assign map_valid = map_count != 5'd0;
     assign map_two = map_count > 5'd1;
     assign map_data = map_word[read_ptr];
+    assign map_next_flat = map_flat[read_ptr + 4'd1];
     assign map_pops = (map_valid & map_ready) ? {map_pop_two, ~map_pop_two} : 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,7 @@ module run_cut_tb #(
     logic [10:0] group_word;
     logic        map_valid;
     logic        map_two;
+    logic        map_next_flat;
     logic        map_ready;
     logic        map_pop_two;
     logic [71:0] map_data;
@@ -61,6 +62,7 @@ module run_cut_tb #(
         .group_word(group_word),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
         .map_data(map_data),
@@ -110,7 +112,9 @@ module run_cut_tb #(
     int          fifo_gap = 10;       // percent of cycles with the FIFO empty
     int          map_gap = 10;
     int          ready_gap = 10;
-    int          pair_gap = 30;       // percent of cycles in which two unlit groups ahead are not shown as a pair
+    int          pair_gap = 30;       // percent of cycles in which two groups ahead are not shown as a pair
+    int          flat_gap = 20;       // percent of cycles in which a flat second map word is not shown as flat
+    bit          one_aperture = 0;    // map rows of a single aperture, every word flat
     int          map_ahead = 0;       // map words shown beyond the one being read, or 0 for all
 
     logic fifo_on;
@@ -118,22 +122,41 @@ module run_cut_tb #(
     logic pair_on;
     int   map_shown;
 
+    // A map word is flat when all its pixels carry the last pixel of the word before, as for a group with no
+    // crossing. span_fill may leave the flag off, never set it wrongly.
+    function automatic bit flat_word(int k);
+        if (k < 1 || k >= maps.size()) begin
+            return 0;
+        end
+        for (int i = 0; i < 8; i++) begin
+            if (maps[k][9 * i +: 9] != maps[k - 1][71:63]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    logic flat_on;
+
     // Sources are sampled at the falling edge, because a continuous assignment does not follow
-    // a queue that grows. Two unlit groups with no flag ahead stand for a run word of two or more groups, which
-    // the group FIFO shows as a pair.
+    // a queue that grows. Two unlit groups, or two fully lit ones, with no flag ahead stand for a run word of two or
+    // more groups, which the group FIFO shows as a pair.
     always @(negedge clk) begin
         map_shown = (map_ahead == 0) ? maps.size() : ((map_index + map_ahead < maps.size()) ? map_index + map_ahead
                                                                                             : maps.size());
         group_valid = (word_index < words.size()) && fifo_on;
         group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
-        group_pair = group_valid && pair_on && (word_index + 1 < words.size()) && (words[word_index] == 11'd0)
-                     && (words[word_index + 1] == 11'd0);
+        group_pair = group_valid && pair_on && (word_index + 1 < words.size())
+                     && (words[word_index] inside {11'h000, 11'h0ff}) && (words[word_index + 1] == words[word_index]);
         map_valid = (map_index < map_shown) && map_on;
         map_two = (map_index + 1 < map_shown) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
+        map_next_flat = map_two && flat_on && flat_word(map_index + 1);
     end
 
     int pairs = 0;
+    int lit_pairs = 0;
+    int lit_pairs_extra = 0;     // lit pairs whose second group has an aperture
     int pairs_at_row_end = 0;    // pairs of beats 510 and 511
     int group_errors = 0;
 
@@ -141,6 +164,7 @@ module run_cut_tb #(
         fifo_on <= ($urandom_range(99) >= fifo_gap);
         map_on <= ($urandom_range(99) >= map_gap);
         pair_on <= ($urandom_range(99) >= pair_gap);
+        flat_on <= ($urandom_range(99) >= flat_gap);
         run_ready <= ($urandom_range(99) >= ready_gap);
         if (group_pop) begin
             word_index <= word_index + (group_pop_two ? 2 : 1);
@@ -151,10 +175,14 @@ module run_cut_tb #(
         if (group_pop_two) begin
             pairs <= pairs + 1;
             pairs_at_row_end <= pairs_at_row_end + (u_dut.beat == 9'd510);
+            lit_pairs <= lit_pairs + group_word[0];
+            lit_pairs_extra <= lit_pairs_extra + (group_word[0] && map_data[71:63] != 9'd0);
         end
         // A pair takes two groups of one run word and two map words, and only when both are there.
+        // Two lit groups only with a flat second map word, inside a run from the group before.
         if ((group_pop_two && !(group_pop && group_pair)) || (map_pop_two && !(map_ready && map_two))
-            || (group_pop_two !== map_pop_two) || (!PAIR_TAKE && group_pop_two)) begin
+            || (group_pop_two !== map_pop_two) || (!PAIR_TAKE && group_pop_two)
+            || (group_pop_two && group_word[0] && !(map_next_flat && u_dut.take_valid && u_dut.take_lit[7]))) begin
             $display("ERROR %0t: pair pop %b with pair %b, map pop two %b with two words %b", $time, group_pop_two,
                      group_pair, map_pop_two, map_two);
             group_errors <= group_errors + 1;
@@ -261,7 +289,7 @@ module run_cut_tb #(
         while (x < 4096) begin
             int len;
             int ap;
-            len = $urandom_range(1, ($urandom_range(3) == 0) ? 3 : 60);
+            len = one_aperture ? 4096 : $urandom_range(1, ($urandom_range(3) == 0) ? 3 : 60);
             ap = ($urandom_range(2) == 0) ? 0 : $urandom_range(1, 20);
             if ($urandom_range(9) == 0) begin
                 ap = $urandom_range(1, 511);
@@ -316,6 +344,17 @@ module run_cut_tb #(
         return (g == QUEUE_DEPTH / 4 + 1) && (i < 6) && ((i % 2) == 0);
     endfunction
 
+    // Stretches of fully lit groups, after a group whose pixel 7 is unlit (groups 4 to 9 of 16) or lit (groups 12
+    // to 15 after the lit pixels 4 to 7 of group 11).
+    function automatic bit stretch_pattern(int g, int i);
+        case (g % 16)
+            3: return i < 4;
+            4, 5, 6, 7, 8, 9, 12, 13, 14, 15: return 1;
+            11: return i >= 4;
+            default: return 0;
+        endcase
+    endfunction
+
     function automatic logic [63:0] make_beat(int kind, int g);
         logic [63:0] d;
         for (int i = 0; i < 8; i++) begin
@@ -329,6 +368,7 @@ module run_cut_tb #(
                 7: d[8 * i +: 8] = ((g < QUEUE_DEPTH / 4) && ((i % 2) == 0)) ? 8'hff : 8'h00;
                 8: d[8 * i +: 8] = seven_pattern(g, i) ? 8'hff : 8'h00;
                 9: d[8 * i +: 8] = full_pattern(g, i) ? 8'hff : 8'h00;
+                10: d[8 * i +: 8] = stretch_pattern(g, i) ? 8'hff : 8'h00;
                 default: d[8 * i +: 8] = 8'h00;
             endcase
         end
@@ -744,14 +784,37 @@ module run_cut_tb #(
             pair_gap = 30;
         end
 
+        // Fully lit groups in pairs where the second map word is flat, against maps of narrow and wide apertures,
+        // in whole lit rows and in stretches after a group whose pixel 7 is lit or unlit.
+        begin
+            int first_pairs;
+            first_pairs = lit_pairs;
+            pair_gap = 0;
+            for (int r = 0; r < 6; r++) begin
+                add_row(512, (r % 2 == 0) ? 4 : 10, r == 3, 1'b1);
+            end
+            drain();
+            pair_gap = 30;
+            check_counts("lit pairs");
+            if (PAIR_TAKE && (lit_pairs - first_pairs < 300 || lit_pairs_extra == 0)) begin
+                $display("ERROR %0d lit pairs, %0d with an aperture", lit_pairs - first_pairs, lit_pairs_extra);
+                errors++;
+            end
+        end
+
         pair_gap = 100;
         measure_rate(3, 512);
         pair_gap = 0;
         measure_rate(5, PAIR_TAKE ? 257 : 512);
+        one_aperture = 1;
+        flat_gap = 0;
+        measure_rate(4, PAIR_TAKE ? 257 : 512);
+        one_aperture = 0;
+        flat_gap = 20;
         pair_gap = 30;
         check_counts("rate");
-        $display("largest queue fill %0d, %0d open records, %0d pairs, %0d pairs of beats 510 and 511", max_queue,
-                 open_records, pairs, pairs_at_row_end);
+        $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture), %0d pairs of beats 510 and 511",
+                 max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, pairs_at_row_end);
         if (PAIR_TAKE && pairs_at_row_end == 0) begin
             $display("ERROR no pair of beats 510 and 511");
             errors++;

@@ -35,6 +35,7 @@ module span_fill_tb;
     logic        map_two;
     logic        map_ready = 1'b0;
     logic        map_pop_two;
+    logic        map_next_flat;
     logic        two_on = 1'b0;
     logic [71:0] map_data;
     logic        err_sorter_overflow;
@@ -65,7 +66,7 @@ module span_fill_tb;
         .ret_valid(ret_valid), .ret_ready(ret_ready), .ret_x(ret_x), .ret_closing(ret_closing),
         .ret_ap(ret_ap), .sort_head(sort_head), .lane_bound(lane_bound), .fill_parity(fill_parity),
         .fill_row_done(fill_row_done), .map_valid(map_valid), .map_two(map_two), .map_ready(map_ready),
-        .map_pop_two(map_pop_two), .map_data(map_data),
+        .map_pop_two(map_pop_two), .map_next_flat(map_next_flat), .map_data(map_data),
         .err_late_crossing(err_late_crossing), .busy(busy[2])
     );
 
@@ -90,6 +91,7 @@ module span_fill_tb;
     int errors;
     int words;
     int pairs;
+    int flats;
     int late_count;
     int overflow_count;
     int rows_seen;
@@ -364,6 +366,17 @@ module span_fill_tb;
                         end
                     end
                 end
+                // A flat second word carries this word's last pixel throughout.
+                if (map_two && map_next_flat && group < 511 && row < total_rows) begin
+                    flats++;
+                    for (int i = 0; i < 8; i++) begin
+                        if (expected[row][8*group+8+i] !== expected[row][8*group+7] && errors < 20) begin
+                            $display("ERROR row %0d group %0d: flagged flat, pixel %0d is %0d after %0d", row,
+                                     group + 1, 8*group+8+i, expected[row][8*group+8+i], expected[row][8*group+7]);
+                            errors++;
+                        end
+                    end
+                end
                 words += map_pop_two ? 2 : 1;
                 pairs += map_pop_two;
             end
@@ -402,13 +415,17 @@ module span_fill_tb;
             $display("ERROR geometry path not idle at the end (busy %b)", busy);
             errors++;
         end
+        if (flats < 1000) begin
+            $display("ERROR only %0d map words flagged flat", flats);
+            errors++;
+        end
         if (late_count != 0 || overflow_count != 0) begin
             $display("ERROR %0d late crossings and %0d sorter overflows on legal bands", late_count,
                      overflow_count);
             errors++;
         end
-        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles, %0d pops of two",
-                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles, pairs);
+        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles, %0d pops of two, %0d flat words seen",
+                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles, pairs, flats);
         if (errors == 0) begin
             $display("PASS");
         end else begin
