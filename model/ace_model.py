@@ -749,6 +749,141 @@ def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
     return entries
 
 
+# EXPECTED MAP FILL
+
+MAP_WORDS = 16  # span_fill's expected-map FIFO
+FILL_HELD = 32  # crossings read and not yet passed by the fill: the sorter's 24 slots and the retire queue's 8
+FILL_NEXT_ROW = 12  # of those, crossings of the row after the fill's, half of the sorter's slots
+# Cycles from a lane's crossing or row end to the fill's use of it. The stages count about 8, and 12 keeps the model's
+# fill no faster than the RTL's over dense stretches in the testbench (openings at 2 to 8 pixels, up to 15 cycles slower).
+FILL_LATENCY = 12
+FILL_ROW_GAP = 3  # cycles from the fill's last group of a row to its first group of the next
+BAND_LEAD = 736  # cycles from the first band start to the first group, the least that the host rule allows
+
+
+@dataclass
+class FillRows:
+    """Geometry of the rows that the core takes, for the fill term of the pixel path model."""
+    lanes: list  # per row and lane, the pixel of each crossing in the order that the lane gives them
+    band_first: list  # per row, whether it is the first row of its band
+
+
+def row_lanes(crossings):
+    return [[pixel for pixel, bank, _, _, _ in crossings if bank == lane] for lane in (0, 1)]
+
+
+class Fill:
+    """The stepper lanes and span_fill a cycle at a time, ahead of run_cut.
+
+    Each lane gives one crossing a cycle, on the fill's row or the row after it, but never on a band's first row
+    before the fill has started it. Inactive records are left out, since the band rule on them (Edge records) is a
+    margin of its own. A crossing waits while FILL_HELD are given and not passed, or FILL_NEXT_ROW of the next row,
+    and with two places or fewer left only the lane with the lower last crossing gives one. The fill passes group g
+    once each lane's last crossing lies beyond the group or the lane has ended the row, FILL_LATENCY cycles after it
+    was given, one group a cycle or two that hold four crossings or fewer together, and a group of c crossings no
+    sooner than c / 4 cycles after the group before, while the expected-map FIFO has room. Crossings leave the count
+    as their group is passed, and run_cut can take a group from the cycle after.
+    """
+
+    def __init__(self, geometry, start):
+        self.reads = geometry.lanes
+        self.band_first = geometry.band_first
+        rows = len(self.reads)
+        self.counts = np.zeros(rows * GROUPS + 1, dtype=np.int64)
+        for y, lanes in enumerate(self.reads):
+            for lane in lanes:
+                for x in lane:
+                    self.counts[y * GROUPS + x // PIXELS_PER_BEAT] += 1
+        self.passed = [None] * (rows * GROUPS)
+        self.lane_row = [0, 0]
+        self.lane_index = [0, 0]
+        self.lane_events = [deque(), deque()]  # (cycle, row, pixel, or None for the row's end)
+        self.seen = [(-1, 0), (-1, 0)]  # latest row of each lane that the fill sees, and its last pixel there
+        self.front = [(-1, 0), (-1, 0)]  # the same as the lane reads it
+        self.held = [0] * (rows + 1)  # crossings read and not passed, by row
+        self.row = 0
+        self.group = 0
+        self.group_start = start
+        self.words = 0
+        self.t = start
+
+    def flat(self, g):
+        return self.counts[g] == 0
+
+    def ready(self, g, t):
+        return self.passed[g] is not None and self.passed[g] < t
+
+    def pop(self, n):
+        self.words -= n
+
+    def advance(self, t):
+        while self.t <= t:
+            self.cycle(self.t)
+            self.t += 1
+
+    def beyond(self, g):
+        """Both lanes have shown a crossing beyond group g of the fill's row, or that row's end."""
+        end = (g + 1) * PIXELS_PER_BEAT
+        return all(row > self.row or (row == self.row and pixel >= end) for row, pixel in self.seen)
+
+    def cycle(self, t):
+        rows = len(self.reads)
+        for lane in (0, 1):
+            events = self.lane_events[lane]
+            while events and events[0][0] <= t:
+                _, row, pixel = events.popleft()
+                self.seen[lane] = (row, 1 << 20) if pixel is None else (row, pixel)
+
+        # STEPPER LANES
+        # With two places or fewer left only the lane with the lower last crossing may take one.
+        held = sum(self.held)
+        lower = 0 if self.front[0] <= self.front[1] else 1
+        for lane in (0, 1):
+            row = self.lane_row[lane]
+            if row >= rows or row > self.row + 1 or (row > self.row and self.band_first[row]):
+                continue
+            reads = self.reads[row][lane]
+            index = self.lane_index[lane]
+            if index < len(reads):
+                pixel = reads[index]
+                ahead = row > self.row
+                if held >= FILL_HELD or (ahead and self.held[row] >= FILL_NEXT_ROW) \
+                        or (held >= FILL_HELD - 2 and lane != lower):
+                    continue
+                held += 1
+                self.held[row] += 1
+                self.front[lane] = (row, pixel)
+                self.lane_events[lane].append((t + FILL_LATENCY, row, pixel))
+                index += 1
+            if index >= len(reads):
+                self.lane_events[lane].append((t + FILL_LATENCY, row, None))
+                self.front[lane] = (row, 1 << 20)
+                self.lane_row[lane] += 1
+                index = 0
+            self.lane_index[lane] = index
+
+        # FILL
+        if self.row >= rows or t < self.group_start:
+            return
+        g = self.group
+        first = self.row * GROUPS + g
+        cost = (int(self.counts[first]) + 3) // 4
+        if self.words >= MAP_WORDS or not self.beyond(g) or t < self.group_start + max(cost, 1) - 1:
+            return
+        two = (g < GROUPS - 1 and self.words <= MAP_WORDS - 2 and self.counts[first] + self.counts[first + 1] <= 4
+               and self.beyond(g + 1))
+        for k in range(1 + int(two)):
+            self.passed[first + k] = t
+            self.held[self.row] -= int(self.counts[first + k])
+        self.words += 1 + int(two)
+        self.group += 1 + int(two)
+        self.group_start = t + 1
+        if self.group == GROUPS:
+            self.row += 1
+            self.group = 0
+            self.group_start = t + FILL_ROW_GAP
+
+
 def row_writes(lit):
     """Records that run_cut's room test counts for each group: one for each run that has a pixel in it, or one for
     the end-of-row entry in an unlit last group."""
@@ -769,16 +904,22 @@ class Backlog:
     races: int = 0  # cycles in which the head takes the only stored word, a run word, as an unlit group arrives
 
 
-def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True):
+def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True, full=None, tail_lit=None,
+                  fill=None):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
-    run_cut takes the head's next group in a cycle, or two groups of an unlit-run word that holds both, while the
-    records in flight and the group's own writes stay within queue. The labeler starts a record's steps in the cycle
-    after its take and takes one step a cycle, and the feature port starts a record's cycles once its last step is
-    done. Records leave the count when their port cycles end. The FIFO holds a row start and every lit group in a word
-    of its own. An unlit group joins the stored tail word when that is an unlit-run word with room, and otherwise
-    starts a word, so the head, which takes the incoming word only while storage is empty, is never added to.
+    run_cut takes the head's next group in a cycle, or two groups of a run word that holds both, while the records in
+    flight and the group's own writes stay within queue, and only once fill has passed the group's map (every map is
+    ready without fill). Two lit groups go together only when pixel 7 of the group before is lit (tail_lit) and the
+    second group holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step
+    a cycle, and the feature port starts a record's cycles once its last step is done. Records leave the count when
+    their port cycles end. The FIFO holds a row start and every group that is neither unlit nor fully lit (full) in a
+    word of its own. An unlit or fully lit group joins the stored tail word when that is a run word of its kind with
+    room, and otherwise starts a word, so the head, which takes the incoming word only while storage is empty, is
+    never added to.
     """
+    if full is None:
+        full = np.zeros(len(entries), dtype=bool)
     count = len(entries)
     rows = count // GROUPS
     races = 0
@@ -786,7 +927,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     before_last = [0] * rows
     behind = [0] * rows
     taken = [0] * count
-    head = None  # [unlit-run word, next group, groups left]
+    head = None  # [run word kind (0 none, 1 unlit, 2 lit), next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
     labeler = 0
@@ -795,14 +936,23 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     arrived = 0
     t = int(arrival[0])
     while next_take < count:
+        if fill is not None and t > arrival[-1] + BAND_LEAD + count:
+            raise ModelError(f"the fill passes no group of row {fill.row} after group {fill.group}")
         while flight and flight[0] <= t:
             flight.popleft()
 
         # RUN_CUT
+        if fill is not None:
+            fill.advance(t)
         if head is not None:
             run_word, group, left = head
+            ready = fill is None or fill.ready(group, t)
             size = 2 if pairs and run_word and left >= 2 else 1
-            if len(flight) + sum(writes[group:group + size]) <= queue:
+            if size == 2 and fill is not None and not fill.ready(group + 1, t):
+                size = 1
+            if size == 2 and run_word == 2 and not (tail_lit[group - 1] and (fill is None or fill.flat(group + 1))):
+                size = 1
+            if ready and len(flight) + sum(writes[group:group + size]) <= queue:
                 for g in range(group, group + size):
                     for steps, cycles, record in entries[g]:
                         labeler = max(labeler, t + 1) + steps
@@ -814,6 +964,8 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                     taken[g] = t
                 next_take += size
                 head = [run_word, group + size, left - size] if left > size else None
+                if fill is not None:
+                    fill.pop(size)
 
         # GROUP FIFO
         racing = head is None and len(storage) == 1 and storage[0][0]
@@ -825,12 +977,12 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             if g % GROUPS == GROUPS - 1:
                 before_last[g // GROUPS] = int(head is not None) + len(storage)
                 behind[g // GROUPS] = g - next_take
-            run_word = dark[g] and g % GROUPS != 0
+            run_word = (1 if dark[g] else 2 if full[g] else 0) if g % GROUPS != 0 else 0
             races += int(racing and run_word)
             racing = False
             if head is None:
                 head = [run_word, g, 1]
-            elif run_word and storage and storage[-1][0] and storage[-1][2] < RUN_WORD_GROUPS:
+            elif run_word and storage and storage[-1][0] == run_word and storage[-1][2] < RUN_WORD_GROUPS:
                 storage[-1][2] += 1
             else:
                 storage.append([run_word, g, 1])
@@ -846,9 +998,10 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
 
 
 def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
-                  new_cost=NEW_PORT_CYCLES, phases=None):
+                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None):
     """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
-    arrival phases (every figure is the most over the phases)."""
+    arrival phases (every figure is the most over the phases). With geometry (FillRows) the fill of the expected map
+    runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready."""
     if not rows:
         return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[])
     entries = []
@@ -857,14 +1010,18 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
         entries += row_entries(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
         writes.append(row_writes(lit))
     writes = np.concatenate(writes)
-    dark = ~np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT).any(axis=1)
+    pixels = np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT)
+    dark = ~pixels.any(axis=1)
+    full = pixels.all(axis=1)
+    tail_lit = pixels[:, -1]
     if phases is None:
         phases = SENSOR_PHASES if period != CORE_GROUP_CYCLES else [0]
     index = np.arange(len(entries))
     result = None
     for phase in phases:
         arrival = np.ceil(index * period + phase / 16).astype(np.int64)
-        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs)
+        fill = None if geometry is None else Fill(geometry, int(arrival[0]) - BAND_LEAD)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill)
         if result is None:
             result = backlog
         else:
@@ -1012,6 +1169,8 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
     carry = None
     taken_lit = []
     taken_starts = []
+    taken_lanes = []
+    taken_band_first = []
 
     def next_band():
         nonlocal worst_inactive, carry
@@ -1055,7 +1214,10 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
         lit = pixels >= threshold
         lit[len(beats) * PIXELS_PER_BEAT:] = False
 
-        expected = expected_row(band_crossings(band["records"], band_row))
+        crossings = band_crossings(band["records"], band_row)
+        taken_lanes.append(row_lanes(crossings))
+        taken_band_first.append(band_row == 0)
+        expected = expected_row(crossings)
         frame_map.append(expected)
         labeler.take_row(lit, expected, frame_row, frame_start)
         pooled.take_row(lit, expected, frame_row, frame_start)
@@ -1087,4 +1249,5 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
 
     return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
                    max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive,
-                   backlog=pixel_backlog(taken_lit, taken_starts))
+                   backlog=pixel_backlog(taken_lit, taken_starts,
+                                         geometry=FillRows(lanes=taken_lanes, band_first=taken_band_first)))

@@ -303,7 +303,14 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     """Words waiting after every cycle, with each stage stepped a cycle at a time, as a reference for pixel_backlog."""
     entries = [e for y, lit in enumerate(rows) for e in ace.row_entries(lit, rows[y - 1] if y else None, frame_starts[y])]
     writes = np.concatenate([ace.row_writes(lit) for lit in rows])
-    lit = np.concatenate(rows).reshape(-1, 8).any(axis=1)
+    pixels = np.concatenate(rows).reshape(-1, 8)
+    lit = pixels.any(axis=1)
+    full = pixels.all(axis=1)
+
+    def kind(g):
+        """1 for an unlit group and 2 for a fully lit one, which run words gather, 0 for others and row starts."""
+        return 0 if g % ace.GROUPS == 0 else 1 if not lit[g] else 2 if full[g] else 0
+
     count = len(entries)
     words = []  # each a list of groups, the head first
     head_in_place = False
@@ -318,7 +325,7 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
 
         head = words[0] if words and head_in_place else None
         if head is not None:
-            pair = len(head) >= 2 and not lit[head[0]] and head[0] % ace.GROUPS != 0
+            pair = len(head) >= 2 and (kind(head[0]) == 1 or (kind(head[0]) == 2 and pixels[head[0] - 1, 7]))
             groups = head[:2] if pair else head[:1]
             if flight + sum(writes[g] for g in groups) <= queue:
                 for g in groups:
@@ -355,12 +362,11 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
         if arrived < count and arrival[arrived] <= t:
             g = arrived
             arrived += 1
-            unlit = not lit[g] and g % ace.GROUPS != 0
             tail = words[-1] if words else None
             if not words:
                 words.append([g])
                 head_in_place = True
-            elif unlit and len(words) > 1 and tail and not lit[tail[0]] and tail[0] % ace.GROUPS != 0 \
+            elif kind(g) and len(words) > 1 and tail and kind(tail[0]) == kind(g) \
                     and len(tail) < ace.RUN_WORD_GROUPS and not moved:
                 tail.append(g)
             else:
@@ -418,6 +424,21 @@ def check_backlog():
         waiting, taken = stepped_backlog(rows, starts, arrival, queue)
         assert backlog.taken == taken, (period, queue)
         assert backlog.peak == waiting, (period, queue, backlog.peak, waiting)
+
+    # The fill: rows lit from end to end over 128 one-pixel openings at a 2-pixel pitch, at the core's rate. The fill
+    # passes the 32 dense groups at about four cycles a group, and run_cut makes the wait up in lit pairs within the
+    # row. With the openings at the row end the row is counted late, and the dark row after it makes the wait up.
+    def fine(x0):
+        return ace.FillRows(lanes=[[[x0 + 2 * i for i in range(128)], [x0 + 2 * i + 1 for i in range(128)]], [[], []]],
+                            band_first=[True, False])
+
+    lit = [lit_row([(0, ace.WIDTH - 1)]), lit_row([])]
+    for x0, first in ((250, 514), (ace.WIDTH - 256, 607)):
+        backlog = ace.pixel_backlog(lit, [True, False], period=ace.CORE_GROUP_CYCLES, geometry=fine(x0))
+        assert backlog.row_cycles[0] == first and sum(backlog.row_cycles) <= 1024 + 2 and max(backlog.peak) <= 4
+    late = ace.pixel_backlog(lit, [True, False], period=ace.CORE_GROUP_CYCLES, geometry=fine(250), pairs=False)
+    assert late.row_cycles == [606, 512]
+    assert ace.pixel_backlog(lit, [True, False], period=ace.CORE_GROUP_CYCLES).row_cycles[0] == 513
 
     # a case carries the backlog of the rows that the core takes
     outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}), pixel_rows([pads_spans()] * 2 + [[]]))
