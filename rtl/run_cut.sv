@@ -352,7 +352,7 @@ module run_cut #(
     logic [2:0]  slot_first [4];
     logic [2:0]  slot_last [4];
     logic [18:0] slot_lead_set;     // first run of the group, which the open run joins
-    logic [3:0]  slot_lead_count;
+    logic [4:0]  slot_lead_count;   // with the second group of a lit pair
     logic        slot_open;
     logic [18:0] slot_open_set;
     logic [3:0]  slot_open_count;
@@ -360,7 +360,6 @@ module run_cut #(
     logic [8:0]  slot_group;
     logic        slot_last_group;
     logic        slot_sof;
-    logic        slot_extra;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -377,7 +376,7 @@ module run_cut #(
         slot_first <= pick_first;
         slot_last <= pick_last;
         slot_lead_set <= (cut_ends != 3'd0) ? pick_set[0] : full_set[7];
-        slot_lead_count <= (cut_ends != 3'd0) ? pick_count[0] : full_count[7];
+        slot_lead_count <= {1'b0, (cut_ends != 3'd0) ? pick_count[0] : full_count[7]} + {1'b0, cut_extra, 3'd0};
         slot_open <= cut_open;
         slot_open_set <= full_set[7];
         slot_open_count <= full_count[7];
@@ -385,7 +384,6 @@ module run_cut #(
         slot_group <= cut_group;
         slot_last_group <= cut_last;
         slot_sof <= cut_sof;
-        slot_extra <= cut_extra;
     end
 
     // OPEN RUN
@@ -398,7 +396,7 @@ module run_cut #(
 
     // The open run always goes on into the first run of the next group.
     assign joined_set = merge_set(open_set, slot_lead_set);
-    assign joined_count = open_count + {9'd0, slot_lead_count} + {9'd0, slot_extra, 3'd0};
+    assign joined_count = open_count + {8'd0, slot_lead_count};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
