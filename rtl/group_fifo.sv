@@ -62,13 +62,17 @@ module group_fifo #(
     end
 
     // WORD
-    // Word: run, lost, sof, row start, then lit[7:0] for a group or n - 1 for a run of n unlit groups. An unlit
-    // group with no flag is a run word of one group as it stands.
+    // Word: run, lost, sof, row start, then lit[7:0] for a group. A run word of n groups with no flag, all unlit or
+    // all lit, holds 0, 0, lit, n - 1 instead. An unlit group with no flag is a run word of one group as it stands.
     logic        unlit;
+    logic        lit_all;
+    logic        run;
     logic [11:0] word;
 
     assign unlit = (lit == 8'd0) & (fifo_data[66:64] == 3'd0);
-    assign word = {unlit, fifo_data[66:64], lit};
+    assign lit_all = (lit == 8'hff) & (fifo_data[66:64] == 3'd0);
+    assign run = unlit | lit_all;
+    assign word = {run, fifo_data[66:65], fifo_data[64] | lit_all, lit & {8{~lit_all}}};
 
     // HEAD STATE
     logic [11:0] head;
@@ -80,8 +84,9 @@ module group_fifo #(
 
     // WRITE AND READ
     // A word that finds the storage empty and the head free or leaving goes straight to the head, so that run_cut
-    // sees it in the cycle after the pop from the pixel FIFO. An unlit group merges into the tail only while that
-    // word stays behind the head, because a merge into the word that moves to the head at the same edge is lost.
+    // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a tail of its
+    // kind only while that word stays behind the head, because a merge into the word that moves to the head at the
+    // same edge is lost.
     logic [11:0] tail;           // the newest word
     logic        to_head;
     logic        merge;
@@ -92,7 +97,8 @@ module group_fifo #(
 
     assign load = head_done & ~empty;
     assign to_head = fifo_pop & empty & (~head_valid | head_done);
-    assign merge = fifo_pop & unlit & ~empty & tail[11] & (tail[7:0] != 8'hff) & ~(load & tail_only);
+    assign merge = fifo_pop & run & ~empty & tail[11] & (tail[8] == lit_all) & (tail[7:0] != 8'hff)
+                 & ~(load & tail_only);
     assign store = fifo_pop & ~to_head & ~merge;
     assign keep = store & ~empty & ~(load & tail_only);
     assign advance = load & ~tail_only;
@@ -192,9 +198,9 @@ module group_fifo #(
         end
     end
 
-    // A run word shows as an unlit group with no flag, since its flags are 0.
+    // A run word shows as one of its groups with no flag.
     assign head_pair = head_valid & head[11] & (head[7:0] != 8'd0);
-    assign head_word = {head[10:8], head[7:0] & {8{~head[11]}}};
+    assign head_word = head[11] ? {3'd0, {8{head[8]}}} : head[10:0];
 
     // A stored word always has one in the head ahead of it.
     assign busy = head_valid;
