@@ -31,16 +31,18 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   separately, and the stepper never runs more than one row ahead of the fill.
 - ``xsort`` is the parallel insertion sorter described under The sorter.
 - ``span_fill`` walks the row at eight pixels per cycle. It applies up to four retired crossings per cycle to the
-  winding count and writes one expected-map word (eight 9-bit aperture numbers) per group into a 16-group FIFO. When
-  neither of the next two groups holds a crossing it emits both in one cycle. It passes a group only when both lane
+  winding count and writes one expected-map word (eight 9-bit aperture numbers) per group into a 16-group FIFO, with a
+  flag for a group that holds no crossing. When neither of the next two groups holds a crossing it emits both in one
+  cycle. It passes a group only when both lane
   frontiers are at or beyond the group's end, or both lanes have ended the row.
 - ``pix_rx`` registers the pixel pins and writes the pixel FIFO. A beat that finds the FIFO full is dropped, and the
   next word written carries a lost-data bit.
 - ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
 - ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 64 words of 12
-  bits and a head: a group's lit bits with its row flags, or a count of up to 256 unlit groups (Throughput).
-- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two unlit groups and two map words,
-  and cuts runs with
+  bits and a head: a group's lit bits with its row flags, or a count of up to 256 groups that are all unlit or all
+  fully lit (Throughput).
+- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two groups of a count word and two
+  map words (Throughput), and cuts runs with
   their x range, sums, overlap count, first and second distinct aperture and a third-seen bit. It also counts the
   beats of every row. A run that goes on past the end of a group in which no run ends gets an open record, which
   carries the run's start and the group's last pixel, when the run queue is empty.
@@ -53,9 +55,10 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   that lost a union keeps its parent pointer until the second row swap after the union, when no half of the
   row-run memory can still name it.
 - ``blob_match`` reads a closed blob's feature record, with priority over ``blob_acc``, then the aperture record of
-  its first aperture. Three radix-4 dividers (``div_radix4``) form the centroids and the area ratio. It serves one
-  blob at a time and reads the aperture record in the cycle the feature record arrives, and it takes the next closed
-  blob only when ``res_tx`` has accepted the result. res_ready held low therefore delays the aperture read of every
+  its first aperture. Three radix-4 dividers (``div_radix4``) form the centroids and the area ratio. It forms one
+  result at a time and reads the aperture record in the cycle the feature record arrives. It asks for the next closed
+  blob's feature record two cycles before the result in work forms, when ``res_tx`` has room for it, so with res_ready
+  high a result forms and a label is freed every 10 cycles. res_ready held low therefore delays the aperture read of every
   later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low (ACE
   interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
   until the result is formed.
@@ -269,6 +272,18 @@ For groups of four crossings (C = 4D) this gives D <= L + P/2, which is 28 group
 of a row. The plan reads the requirement's condition, no more crossings pending than the sorter has slots, as exactly this
 bound. Behind a dense stretch the fill regains one group of lead per cycle on pairs of empty groups.
 
+Beyond the bound ``run_cut`` waits for the fill, and at the core's rate a group arrives every cycle, so the lost
+cycles must be made up later in the row. A row lit from end to end over 128 one-pixel openings at a 2-pixel pitch
+waits about 80 cycles over its 32 dense groups. Each map word therefore carries a flag for a group that holds no
+crossing, whose pixels all take pixel 7 of the word before, and ``group_fifo`` keeps a stretch of fully lit groups as
+one count word, as it does unlit ones. ``run_cut`` takes two fully lit groups of a count word in one cycle when the
+second map word is flagged, both map words are ready and pixel 7 of the group before is lit, so the run goes on. The
+pair passes down the pipeline as the first group's map with the second group's number, and its eight further
+pixels join the run's overlap when pixel 7 has an aperture. Such a row then takes 512 cycles, and a dense stretch at
+a row's end delays that row's count by about 86 cycles, which the next row makes up. A lit row whose groups behind
+the stretch are lit but not fully lit cannot pair and can fall behind at the core's rate (ACE interface, Pixel path
+gives the rule).
+
 .. list-table:: Fill cycles for rows of 128 openings
    :header-rows: 1
 
@@ -394,7 +409,7 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
   in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
   merge decision. A pixel reset clears the FIFO with the rest of the core's pixel path.
 
-**Two unlit groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
+**Two groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
 pay for dense stretches, but at the core's own rate, with a group every cycle, a row whose groups cost two port cycles
 each can never get the cycles back (128 x 2 + 384 = 640 cycles at an 8-pixel pitch). When the head is a count word
 with two groups or more left and the expected-map FIFO holds two words, ``run_cut`` therefore takes both groups in one
@@ -409,9 +424,11 @@ stay within 8 (an unlit group other than a row's last is taken with the queue fu
 the cut stage is reserved too, because with 8 records a row end behind a stalled output could otherwise write nine.
 
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
-run: groups arrive 1.4375 cycles apart (1 at the core's rate), ``run_cut`` takes a group a cycle or an unlit pair,
-the labeler takes a step for each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD
-or MERGE to a record that is not held and 1 for a NEW, with at most 8 records between ``run_cut`` and the port. The
+run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
+``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
+each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
+not held, 1 for a NEW and 1 for each read of a closed blob's record, 10 cycles apart, with at most 8 records between
+``run_cut`` and the port. The
 core keeps up while the words waiting never exceed the group FIFO's depth less the margin below, and a row takes 512
 cycles at the core's rate while the model's row does. The pixel FIFO's 16 words are not counted, because the
 inactive-record rule above needs them for a fill stall. The model is part of the reference model
