@@ -1426,12 +1426,11 @@ def lit_fine_pitch():
 
 # LABELS FREED BEHIND CLOSING ROWS
 
-def one_row_pads(name, seed, pitch, width, frames, core_rate=False):
-    """Frames of three bands of two rows, with 128 pads one row high at the right end of each band's first row and
-    its second row blank, so every pad closes at the end of the row after it and the next band's 128 pads take labels
-    behind them. The pads are numbered 1 to 384 in every frame and their records are written before the first band.
-    The closes at a row end are taken in the unlit groups that start the next row, so the words waiting stay within
-    the rate rule."""
+def one_row_pads(name, seed, pitch, width, frames, core_rate=False, left=None):
+    """Frames of three bands of two rows, with 128 pads one row high on each band's first row and its second row
+    blank, so every pad closes at the end of the row after it and the next band's 128 pads take labels behind them.
+    The pads are numbered 1 to 384 in every frame and their records are written before the first band. Pads at the
+    right end of the row (left None) leave the unlit groups that start the next row to the closes at a row end."""
     case = Case(name, rows=6 * frames, threshold=0x80, seed=seed)
     for frame in range(1, frames):
         case.frames[6 * frame] = True
@@ -1439,8 +1438,8 @@ def one_row_pads(name, seed, pitch, width, frames, core_rate=False):
         for band in range(3):
             row = 6 * frame + 2 * band
             for k in range(128):
-                left = ace.WIDTH - pitch * (128 - k)
-                case.add(ace.trapezoid(1 + 128 * band + k, row, row, left, left + width))
+                x = ace.WIDTH - pitch * (128 - k) if left is None else left + pitch * k
+                case.add(ace.trapezoid(1 + 128 * band + k, row, row, x, x + width))
             case.band(row, 2)
     case.plan()
     case.overrides = ace.aperture_records(case.expected[:6], case.frame_rows()[:6])
@@ -1464,28 +1463,50 @@ def pads_one_row_core():
     return one_row_pads("pads_one_row_core", 62, 8, 4, 1, core_rate=True)
 
 
-def pads_frame_start():
-    """128 pads three rows high at the right end of the row close at the end of the blank row 3, 128 pads on row 4,
-    the frame's last row, stay open through the next frame's first row, and that frame starts 128 pads two rows high,
-    closed by its blank row 2."""
-    case = Case("pads_frame_start", rows=8, threshold=0x80, seed=64)
+def frame_start_pads(name, seed, pitch, width, left=None, settle_rows=2):
+    """128 pads three rows high close at the end of the blank row 3, 128 pads on row 4, the frame's last row, stay
+    open through the next frame's first row, and that frame starts 128 pads two rows high, closed by its blank row 2.
+    The pads sit at the right end of the row, or from the given left pixel on."""
+    case = Case(name, rows=8, threshold=0x80, seed=seed)
     case.frames[5] = True
     for first_number, row0, row1 in ((1, 0, 2), (129, 4, 4), (257, 5, 6)):
         for k in range(128):
-            left = ace.WIDTH - 9 * (128 - k)
-            case.add(ace.trapezoid(first_number + k, row0, row1, left, left + 4))
+            x = ace.WIDTH - pitch * (128 - k) if left is None else left + pitch * k
+            case.add(ace.trapezoid(first_number + k, row0, row1, x, x + width))
     case.band(0, 8)
     case.plan()
     case.paint(range(1, 385))
 
     # The new frame's pads need the labels of the pads that closed at the end of row 3, so those results must be
-    # formed within two rows.
-    case.settle_rows = 2
+    # formed within settle_rows rows.
+    case.settle_rows = settle_rows
     outcome = case.write()
     ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
     fields = {(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}
-    assert sorted(fields) == [(4, 0x100), (8, 0x100), (12, 0x100)] and not any(r >> 19 & 1 for r in outcome.results)
+    assert sorted(fields) == [(width, 0x100), (2 * width, 0x100), (3 * width, 0x100)]
+    assert not any(r >> 19 & 1 for r in outcome.results)
     return outcome
+
+
+def pads_frame_start():
+    return frame_start_pads("pads_frame_start", 64, 9, 4)
+
+
+# LABELS FREED BEHIND CLOSING ROWS, PADS FROM THE ROW START
+# With the pads from pixel 0 the next row's new blobs come right after the row end, so the closes of the row before
+# must hand back their labels sooner. make label-release takes these cases, each as a test of its own, and no run of
+# the sign-off bench does.
+
+def label_release_pitch_9():
+    return frame_start_pads("label_release_pitch_9", 65, 9, 5, left=0)
+
+
+def label_release_pitch_4():
+    return frame_start_pads("label_release_pitch_4", 66, 4, 2, left=0)
+
+
+def label_release_core():
+    return one_row_pads("label_release_core", 67, 8, 4, 4, core_rate=True, left=0)
 
 
 # LONE RESULT BEHIND A COMB
@@ -1671,6 +1692,8 @@ def main():
     for build in (pads_one_row, pads_one_row_core, pads_frame_start):
         build()
     comb_close()
+    for build in (label_release_pitch_9, label_release_pitch_4, label_release_core):
+        build()
 
 
 if __name__ == "__main__":

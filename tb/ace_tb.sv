@@ -2384,6 +2384,8 @@ module ace_tb;
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
+            // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
+            "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
