@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof power-up
+  power-sources-check signoff release units proof power-up label-release
 
 # TEST CASES
 cases:
@@ -64,6 +64,15 @@ POWER_UP_CPUS ?= 0-2
 
 power-up:
 	taskset -c $(POWER_UP_CPUS) tests/power_up/run.sh
+
+# LABEL RELEASE
+# The testbench on the cases in which closed blobs must hand back their labels faster with res_ready high, each case
+# as a test of its own. These cases miss on the RTL and stand in signoff/pending (label_release) while they do, so
+# make ci does not run them.
+LABEL_RELEASE_CPUS ?= 0-2
+
+label-release:
+	taskset -c $(LABEL_RELEASE_CPUS) tests/label_release/run.sh
 
 # The k-induction proofs that an entry of run_label's previous-row buffer is never loaded while resolved, and that
 # group_fifo keeps its groups in order, counted through run words, with the groups held equal to writes less reads.
@@ -134,10 +143,10 @@ power-sources-check:
 # ECOs to GDS with their own sign-off runs, and the hand-off views of all three databases. Each step runs even when
 # one before it fails (make -k), and the run fails if any step did. It takes hours.
 # Three steps run at a time, and one sign-off run at a time holds memory: two side by side, each near 22 GB in its
-# layout checks, took area-06's make signoff to 44.1 GB of 47. The base's final database is written first, once,
-# with the proof and the power-up check beside it on cores 0-2. The base's sign-off run then starts on cores 11-14
-# beside both ECO rounds (ECO 1 on cores 0-3, ECO 2 on 4-10), whose repair stages hold a few GB each. ECO 2's
-# sign-off run starts once its round and the base's run have ended, on cores 8-14, and ECO 1's once ECO 2's has
+# layout checks, took area-06's make signoff to 44.1 GB of 47. The base's final database is written first, once, with
+# the proof, the power-up check and the label release cases beside it on cores 0-2. The base's sign-off run then starts
+# on cores 11-14 beside both ECO rounds (ECO 1 on cores 0-3, ECO 2 on 4-10), whose repair stages hold a few GB each.
+# ECO 2's sign-off run starts once its round and the base's run have ended, on cores 8-14, and ECO 1's once ECO 2's has
 # ended, on cores 7-14. The base's own checks start once the base's run and ECO 1's round have ended, on cores 0-6,
 # beside ECO 2's run. ECO 2's round has seven threads because its round and its sign-off run set the start of ECO 1's
 # run. The base's and ECO 1's runs and both ECO rounds record their exit status instead of failing, so that the runs
@@ -145,7 +154,8 @@ power-sources-check:
 # runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
-  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up
+  signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up \
+  signoff-label-release
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 SIGNOFF_STATUS := base eco1 eco2 eco1-round eco2-round
@@ -183,12 +193,15 @@ signoff-xcheck: signoff-base signoff-eco1-round
 signoff-floorplan: signoff-base signoff-eco1-round
 	$(MAKE) flow-check $(POST_BASE)
 
-# Neither needs a database, so both run beside the base's stages.
+# None of these needs a database, so they run beside the base's stages.
 signoff-proof:
 	$(MAKE) proof
 
 signoff-power-up:
 	$(MAKE) power-up
+
+signoff-label-release:
+	$(MAKE) label-release
 
 signoff-readiness: signoff-base signoff-eco1-round
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)
