@@ -350,7 +350,7 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - serious
      - Open. The bound applies to every lone result. The dense row ends miss it, and the miss stands in signoff/pending.
      - backlog_close, backlog_early, bars_row_end and band_backlog in the workload run, whose result_latency figure sign-off's goal judges
-     - 41 cycles (band_backlog), 38 (backlog_close), 28 and 31 to 32 (bars_row_end), a miss
+     - faults-01: 41 cycles (band_backlog), 38 (backlog_close), 28 and 31 to 32 (bars_row_end), a miss
    * - 36
      - pads_close keeps up with the group FIFO and could no longer end with sts_err 0x03.
      - serious
