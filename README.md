@@ -94,7 +94,7 @@ own database. Sign-off's figures are at the corner named, with extracted parasit
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.767 ns mean; by pin 0.572 to 0.930 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
 | throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
-| lone result latency | 24 core cycles | 22 (bench_result_latency); at most 24 in every case of the bench (labeler-01) | 22 | 22 |
+| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group; the head's bench bounds every lone result and reads 41 on the head's dense row ends (faults-01, signoff/pending) | 22, counted alike | 22, counted alike |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 47.63% (sign-off); 47.66% with both ECOs applied, 47.78% with the ECO allowance (pass) | 47.63% (sign-off) | 47.66% (sign-off) |
 | placed cells | about 32,000 | 89,911 (1,487,596 um2) | 89,945 (1,487,933 um2) | 89,981 (1,489,390 um2) |
@@ -150,8 +150,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make signoff` runs every stage to GDS in build/flow_back/, the whole sign-off run with `--record` (which writes
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
-  readiness check (and its failing case), the proof behind survivor 100 (`make proof`) and the power-up runs (`make
-  power-up`), both beside the base's stages,
+  readiness check (and its failing case), the proof behind survivor 100 (`make proof`), the power-up runs (`make
+  power-up`) and the label release cases (`make label-release`), all beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1` and eco2), and last the views of
   both ECO databases. Every step runs even when one before it fails (make -k), and `make signoff` fails if any did.
   It takes hours and runs outside CI: 290 minutes from an empty build folder in area-06. The base's placement stages run on 8 threads on cores 7 to 14 and its back
@@ -200,7 +200,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   (tests/formal).
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
-  zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (4-6).
+  zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
+- `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
+  faster than the head does with res_ready high (tests/label_release/run.sh), each as a test of its own. They fail
+  today and stand in signoff/pending (label_release), so make ci leaves them out and make signoff fails on them.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
