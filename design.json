@@ -20,7 +20,6 @@
     "rtl/run_cut.sv",
     "rtl/label_pick.sv",
     "rtl/label_first3.sv",
-    "rtl/label_lowest.sv",
     "rtl/label_combine.sv",
     "rtl/run_label.sv",
     "rtl/blob_acc.sv",

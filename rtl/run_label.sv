@@ -276,6 +276,34 @@ module run_label (
     logic       op_seen;
     logic [7:0] op_seen_label;
 
+    // FRESH HEAD
+    // The lowest fresh label is kept in registers, so the close decision and the command compare start from a
+    // register and not from an encoder over the 256 fresh flops. The next one is picked from the rest of the set
+    // a cycle ahead, and the row swap loads the early close's pick, which is the lowest of the closing set.
+    logic         fresh_any;       // fresh holds a label, and fresh_label is its lowest
+    logic [7:0]   fresh_label;
+    logic [255:0] fresh_lowest;
+    logic [255:0] fresh_rest;
+    logic         rest_any;
+    logic [7:0]   rest_label;
+    logic         fresh_take;
+
+    // The decode is written as compares, because synthesis would otherwise share one shifter with the stored
+    // clear's decode, which are never used together, and put the stored issue ahead of the next pick.
+    always_comb begin
+        for (int i = 0; i < 256; i++) begin
+            fresh_lowest[i] = (fresh_label == 8'(i));
+        end
+    end
+
+    assign fresh_rest = fresh & ~fresh_lowest;
+
+    label_pick u_pick_fresh (
+        .bits(fresh_rest),
+        .any(rest_any),
+        .index(rest_label)
+    );
+
     // FREE LABELS
     logic       cand_valid;
     logic [7:0] cand;
@@ -376,7 +404,7 @@ module run_label (
     // last run are folded into the row swap.
     logic row_quiet;
 
-    assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~(|fresh);
+    assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~fresh_any;
     assign eol_go     = row_end & row_quiet;
 
     // Run strobes
@@ -446,8 +474,6 @@ module run_label (
     end
 
     // CLOSING
-    logic       fresh_any;
-    logic [7:0] fresh_label;
     logic       stored_any;
     logic [7:0] stored_label;
     logic       pick_valid;
@@ -466,12 +492,6 @@ module run_label (
     logic       fresh_wait;    // spills unless a union or new label takes the write port
     logic       stored_issue;
 
-    label_pick u_pick_fresh (
-        .bits(fresh),
-        .any(fresh_any),
-        .index(fresh_label)
-    );
-
     label_pick u_pick_stored (
         .bits(stored),
         .any(stored_any),
@@ -480,16 +500,7 @@ module run_label (
 
     assign cr_busy  = cr1_valid | cr2_valid;
     assign out_free = ~close_valid | close_ready;
-    // The command's labels are looked up in the one-hot lowest bit, in parallel with the encoder,
-    // since the compare behind the encoder was the longest path into fresh and stored.
-    logic [255:0] fresh_lowest;
-
-    label_lowest u_lowest_fresh (
-        .bits(fresh),
-        .lowest(fresh_lowest)
-    );
-
-    assign cmd_hits_fresh = cmd_valid & ~cmd_ready & (fresh_lowest[cmd_label] | fresh_lowest[cmd_other]);
+    assign cmd_hits_fresh = cmd_valid & ~cmd_ready & ((fresh_label == cmd_label) | (fresh_label == cmd_other));
 
     logic       mv;
     logic [7:0] mv_l;
@@ -974,8 +985,14 @@ module run_label (
             end
         end
     end
-    assign fresh_clear  = (fresh_out | fresh_spill | fresh_skip) ? fresh_lowest : 256'd0;
-    assign stored_clear = stored_issue ? (256'd1 << pick_label) : 256'd0;
+    assign fresh_take   = fresh_out | fresh_spill | fresh_skip;
+    assign fresh_clear  = fresh_take ? fresh_lowest : 256'd0;
+    // Compares again, so that the stored issue does not share a shifter with the row swap's decodes.
+    always_comb begin
+        for (int i = 0; i < 256; i++) begin
+            stored_clear[i] = stored_issue & (pick_label == 8'(i));
+        end
+    end
 
     // A union clears the loser's bits. The winner needs none of them, because it labels the
     // run being written and so is seen in the current row. The clear trails the union by one
@@ -1014,6 +1031,27 @@ module run_label (
                 stored <= stored & ~stored_clear;
             end else begin
                 stored <= (stored | stored_set) & ~stored_clear;
+            end
+        end
+    end
+
+    // FRESH HEAD UPDATE
+    // Each label bit loads only when it changes, so synthesis gives the nine flops no shared clock gate on the late
+    // take strobe.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh_any   <= 1'b0;
+            fresh_label <= '0;
+        end else begin
+            if (eol_go) begin
+                fresh_any <= early_any;
+            end else if (fresh_take) begin
+                fresh_any <= rest_any;
+            end
+            for (int i = 0; i < 8; i++) begin
+                if (eol_go ? (early_label[i] != fresh_label[i]) : (fresh_take && rest_label[i] != fresh_label[i])) begin
+                    fresh_label[i] <= ~fresh_label[i];
+                end
             end
         end
     end
@@ -1068,7 +1106,7 @@ module run_label (
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
-            busy <= in0_valid | (|seen_prev) | (|seen_cur) | (|fresh) | (|stored) | close_valid |
+            busy <= in0_valid | (|seen_prev) | (|seen_cur) | fresh_any | (|stored) | close_valid |
                     cr_busy | cmd_valid;
         end
     end

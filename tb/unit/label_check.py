@@ -478,7 +478,7 @@ CLOSE_LATENCY = {"comb_far": 2}
 def build(build_dir, kit, rtl_dir):
     rtl = [os.path.join(rtl_dir, f) for f in (
         "sram_2p_512x32.sv", "sram_2p_256x16.sv", "sram_1p_256x64.sv", "clk_gate.sv",
-        "label_pick.sv", "label_first3.sv", "label_lowest.sv", "label_combine.sv", "run_label.sv", "blob_acc.sv")]
+        "label_pick.sv", "label_first3.sv", "label_combine.sv", "run_label.sv", "blob_acc.sv")]
     tb = [os.path.join(HERE, "run_label_tb.sv")]
     if kit:
         pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")

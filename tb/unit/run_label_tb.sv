@@ -210,6 +210,18 @@ module run_label_tb;
         if (err_label_overflow) overflow_count <= overflow_count + 1;
     end
 
+    // FRESH HEAD, the lowest label of the fresh set
+    always @(posedge clk) begin
+        int lowest;
+        lowest = -1;
+        for (int i = 255; i >= 0; i--) begin
+            if (dut.fresh[i]) lowest = i;
+        end
+        if (rst_n && ((lowest >= 0) != dut.fresh_any || (lowest >= 0 && lowest != dut.fresh_label))) begin
+            $display("ERROR fresh head %0d %0d, lowest fresh label %0d", dut.fresh_any, dut.fresh_label, lowest);
+        end
+    end
+
     // ROW-ABOVE RUNS PASSED WHILE NO RECORD WAITS
     always @(posedge clk) begin
         if (dut.scan_pass) scan_passes <= scan_passes + 1;
