@@ -1609,7 +1609,7 @@ overflow error), against the 4 to 8 cycles of every sts_row update and against 2
    * - drop_both_ends
      - The first and last runs of a row dropped, a lone close at that row end
      - 407 cycles, the lone blob without its mark
-     - 24 cycles, passes
+     - 24 cycles, passes (23 since the labeler passes row-above runs behind run_cut's scan position, faults-01)
 
 Both columns come from a Verilator build of the current testbench, as the sign-off bench builds it, on the RTL
 before and after the labeler's change. The wide runs stop at the watchdog on the earlier RTL, so their lone figures
@@ -1643,14 +1643,13 @@ time to the labels run, about 0.2 s.
   with joins counted, as ACE interface, Pixel path now counts them, they reach 1.0 over two groups. label_pool has
   1.0 over two groups with runs alone. All three pass. drop_both_ends keeps 0.7 only with a run counted in the group
   of its last pixel, as the interface counts it.
-- The interface gives no time within which a closed blob's label returns to the pool with res_ready high. The
-  later row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there
-  (settle_rows). The bench formed about 56 results a row in a trial.
+- The model frees closed blobs' labels by rows (settle_rows), not by the interface's 10 cycles a close. The later
+  row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there.
 - A label that lost a merge is free from the end of the row after the merge row (ACE interface, Result
   back-pressure). The model still leaves the row after that undecided, so no case depends on the exact row of
   release.
 - frame_drop drops a run in the last row of a frame and in the first row of the next one, and relies on labels of
-  blobs closed one row before coming back in time (settle_rows = 1), as the bench forms about 56 results a row.
+  blobs closed one row before coming back in time (settle_rows = 1).
 - No case drops runs in two consecutive rows. Row 2 of whole_row_drop leaves out row 1's end runs, because whether
   they find a label depends on when two results of row 1 are formed.
 - Each case runs at one phase of the pixel clock, the one that the cases before it leave.
@@ -1724,9 +1723,8 @@ Main risks
   that later results read again after either reset, and the bench's reloads carry both.
 - The frozen outline has no spare area. Route-06 fills 48.1% of the core routed, and 48.3% with the ECO allowance,
   against the 48% that the outline was derived for.
-- The labeler change's fresh-label loop (fresh through label_lowest, the close decision and the clear back into
-  fresh, about 45 cells) is the worst path of the head's placement. With route-12's tree on that placement, global
-  routing ends at -0.540 ns against route-12's -0.144 ns (area-01), so the routed stages start further from closure.
-  In area-05 it was still -0.337 ns after the repair stage, 418 endpoints in run_label with about 0.4 ns of clock
-  skew against them between two branches of the free tree, and only the third closure round and the fix stage
-  brought it to +0.052 ns. A placement that moves the loop, or a tree that clocks it apart, can undo that.
+- The labeler's fresh-label loop (fresh through the lowest-label pick, the close decision and the clear back into
+  fresh) was the worst path of release 1.1's layouts. The lowest fresh label is now held in registers and picked a
+  cycle ahead, so the close decision starts from a register. The paths into fresh now come from the labeler's step
+  through the spill of unused labels into stored (about -2.5 ns in a unit trial before repair), and a placement that
+  spreads run_label can bring them back.
