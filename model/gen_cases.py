@@ -771,6 +771,26 @@ def third_closing(name, low):
     return outcome
 
 
+def first3_right():
+    """A lone close on label 99, in the right pair of the early close's tree node over labels 96 to 99. Row 0 starts
+    blobs 0 to 99 from the left, and rows 1 and 2 carry on 0 to 98, so 99 closes alone at the end of row 1 while the
+    node's left pair, 96 and 97, stays open."""
+    case = Case("first3_right", rows=4, threshold=0x80, seed=37)
+    case.band(0, 4)
+    case.plan()
+
+    for k in range(99):
+        case.spot(0, 2, 16 * k, 16 * k + 3)
+    case.spot(0, 0, 16 * 99, 16 * 99 + 3)
+
+    assert rate_peak(case) <= 0.7
+    outcome = case.write()
+    fields = sorted((r >> 24 & 0xFFFF, r >> 112) for r in outcome.results)
+    assert fields == sorted([(12, 2)] * 99 + [(4, 0)])
+    assert lone_rows(outcome.results) == [1]
+    return outcome
+
+
 # CLOSES BESIDE MERGES
 
 def close_merge():
@@ -1685,6 +1705,7 @@ def main():
         build()
     first3_rank()
     first3_rank_high()
+    first3_right()
     close_merge()
     mark_backlog()
     frame_drop()

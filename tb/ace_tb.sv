@@ -2266,8 +2266,8 @@ module ace_tb;
     // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
     // workload, the inactive-record cases and lit rows over fine openings after lane_hang, the closes beside merges
     // after u_merge, the label pool cases after labels, the aperture numbering across bands after bands, the held
-    // and early closes, the wide runs, the comb and the early close on the third closing label after latency, and
-    // the tie order at one pixel after webs
+    // and early closes, the wide runs, the comb, the early close on the third closing label and a lone close on label
+    // 99 after latency, and the tie order at one pixel after webs
     function automatic void further_cases(string test, ref string names[$]);
         names.delete();
         case (test)
@@ -2313,6 +2313,7 @@ module ace_tb;
                 names.push_back("comb_close");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
+                names.push_back("first3_right");
             end
             "webs": names.push_back("tie_order");
             default: ;
