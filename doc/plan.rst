@@ -1489,13 +1489,17 @@ Verification
 
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
 reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
-runs take further cases after their own. labels takes the cases in which labels run out (label_pool, label_pool_lone,
-label_pool_rows, whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads cases (pads_close,
-pads_spaced) and find_hop and big_blob. u_merge takes close_merge, and latency takes held_close, early_close, wide_run_teeth,
-wide_run_half, first3_rank and first3_rank_high. In run labeler-01 all twelve pass, with row_cycles 512 and result_latency 22, in
-11.7 s of RTL simulation against the 40 s allowed. Coverage reaches 99.28% of the lines and 98.92% of the branches.
-The mutants check caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The ECO copies give the
-same mutant figures.
+runs take further cases after their own. workload takes the dense row ends whose lone results its result_latency
+figure carries (backlog_close, backlog_early, bars_row_end, band_backlog). lane_hang takes the inactive-record cases
+and lit_fine_pitch. labels takes the cases in which labels run out (label_pool, label_pool_lone, label_pool_rows,
+whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads and pitch cases, bars_over, drain_race,
+find_hop, big_blob and the one-row pads cases (pads_one_row, pads_one_row_core, pads_frame_start). u_merge takes
+close_merge, bands aperture_bands, webs tie_order, and latency takes held_close, early_close, wide_run_teeth,
+wide_run_half, comb_close, first3_rank_high, first3_rank and first3_right. In run faults-01 all twelve pass, with
+row_cycles 512 and result_latency 41 (the dense row ends, a miss), in about 20 s of RTL simulation against the 40 s
+allowed. Coverage reaches 99.3% of the lines and 98.9% of the branches, and the mutants check catches 26 of 30 over
+all modules and 19 of 20 in control logic (with first3_right). The three cases of make label-release stay out of
+every run, since they miss.
 
 The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the
 two found in mutants-01 on the RTL of release 1.0.
@@ -1529,6 +1533,13 @@ labeler-01 then caught all three.
 - Survivor 103 makes blob_match's row mark follow run_label's close register instead of the close taken. In
   mark_backlog 192 blobs close at a marked row end and 63 at the next, unmarked one while a marked close still
   waits, and on the mutant one blob of the first set loses its overflow mark.
+
+The head's draw (faults-01, with the lowest fresh label in registers) left survivor 95 in control logic, which a
+further case catches.
+
+- Survivor 95 drops the first valid bit of the right input of label_first3's node for labels 96 to 99. In
+  first3_right, label 99 closes alone at a row end while 96 to 98 stay open, so on the mutant the early close's tree
+  loses it, the fresh head stays empty and its result is missing. The latency run takes the case.
 
 **Survivors with no port sequence.** Six mutants survive labeler-01: 2, 19, 21, 22, 100 and 104. They make the
 same changes as survivors 2, 19, 21, 22, 99 and 102 of mutants-01, in logic that the labeler change left as it was.
