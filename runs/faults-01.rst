@@ -60,6 +60,11 @@ The same five mutants survive as in pitch-01 (1, 20, 22, 23 and 103, in div_radi
 run_label), and none has a better test yet. ``make ci-eco`` passed (16 of 16 on both ECO copies), and
 ``make eco-cases-check`` passed for both ECOs after the model patches were written again.
 
+With the lowest fresh label held in registers (648b9c0, label_lowest removed) the draw is numbered one lower, and
+CI's run on that commit caught 26 of 30 and 18 of 20: survivors 0, 19, 21 and 22 (the same four as before) and, in
+control logic, 103 and a new one, 95, in label_first3. The case first3_right (dba6462) catches 95, and the mutants
+check then caught 26 of 30 and 19 of 20 with the same draw of 50.
+
 What stays open
 ---------------
 

@@ -43,4 +43,4 @@ pitch-01-a,2026-12-27,c3ddefa,detail placement,-0.412,-79.738,,,,1332241,,45.0,o
 pitch-01-b,2026-12-27,c3ddefa,repair (stopped),-0.852,-191.379,,,,1350062,,45.3,count words and pair take at 48 words; placement wns -0.293 tns -16.302; cts wns -0.852; groute wns -1.317 tns -625.338; stopped in repair when the session ran out
 pitch-01-c,2026-12-27,e1d52ca,detail placement,-0.810,-0.902,,,,1361600,,45.5,count words and pair take at 64 words (the landed RTL); worst path the fresh-label loop
 strings-01,2026-12-27,35b310d,global route,-0.379,-31.710,,0,,1486478,,47.6,head RTL of 06294c8 with rebuffer strings removed after setup repair at resize and tree stages; detail wns -0.009 (was -0.810); cts wns -0.760; groute before repair -1.587
-faults-01,2026-12-27,b0fd85b,function (bench coverage mutants; no synthesis),,,,,,,,,four port faults mended and tested (lit row 512 cycles at the core rate; labels freed every 10 cycles; labeler passes behind the scan position; register writes kept through a pixel reset); bench 16 of 16; lines 99.3% branches 98.9%; mutants 86.7% control 95%; result_latency 41 (dense row ends listed); label_release cases fail
+faults-01,2026-12-27,dba6462,function (bench coverage mutants; no synthesis),,,,,,,,,four port faults mended and tested (lit row 512 cycles at the core rate; labels freed every 10 cycles; labeler passes behind the scan position; register writes kept through a pixel reset); bench 16 of 16; lines 99.3% branches 98.9%; mutants 86.7% control 95% (first3_right catches new survivor 95); result_latency 41 (dense row ends listed); label_release cases fail
