@@ -14,16 +14,21 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-The head carries the group FIFO change for release 1.2 (ACE plan, Throughput): thresholded groups wait between the
-pixel FIFO and run_cut in 64 words of 12 bits, with stretches of unlit groups as count words, and run_cut takes two
-unlit groups a cycle. In the testbench every row of 128 openings at pitches of 2 to 16 pixels, in consecutive rows and
-across a frame start, keeps up at the sensor's rate and at the core's rate, and pads_close keeps up with exact
-results, so openings_pitch has left signoff/pending (runs/pitch-01.rst). The flow's clock tree also changed
-(runs/cts-01.rst), and make signoff now runs one sign-off run at a time. None of this has been through make signoff
-yet: the base has not been routed with the change, its trial placements read 45.5% utilization at 64 words against
-area-06's 45.2% (about 47.9% expected at the end, against 48%), and the labeler's fresh-label loop and the group
-FIFO's word gates were the worst paths of a back end stopped in repair. The figures and the table below are those of
-release 1.1.
+The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends four faults that its ports
+showed (runs/faults-01.rst). A row lit from end to end over 128 one-pixel openings now takes 512 core cycles at the
+core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. Closed blobs
+free their labels one every 10 cycles with res_ready high (13 before). The labeler passes the runs of the row above
+behind run_cut's scan position, so a lone result after a sparse closing row leaves within 22 cycles of its row update.
+A register write accepted during a pixel reset is carried out. The bench now bounds every lone result by 24 cycles,
+with no row left out, and the whole bench, coverage and mutants pass. Two of the requirements' targets still miss in
+the testbench and stand in signoff/pending: the lone results of dense row ends (41 cycles) and the release of labels
+in three cases that no sign-off run takes (make label-release). The flow now removes strings of rebuffer cells after
+every setup repair before routing, which took the head's placement from -0.810 ns to about zero (runs/strings-01.rst),
+and the group FIFO's word gates no longer wait for the THRESHOLD compare or the merge. A trial of the head from
+synthesis to GDS (runs/trial-01.rst), timed by sign-off, meets setup at 115 MHz in the functional mode (+0.035 ns at
+slow) at 46.86% utilization against area-06's 47.63%, and misses recovery in the shift mode by 0.441 ns, on a reset
+bypass path that the flow does not time, and hold by 2.6 ps at one endpoint (signoff/pending). None of this has been
+through make signoff, so the figures and the table below are those of release 1.1, except where a row says otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
 power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
@@ -61,7 +66,11 @@ What changed against release 1.0 (route-12, eco1-05, eco2-04):
 
 Open, and listed in signoff/pending or below:
 
-- openings_pitch (above) for release 1.1. The head builds the group FIFO way (see above).
+- signoff/pending holds the head's open items: setup at slow until a routed database of the head is signed off
+  (ace*:slack), the lone results of dense row ends (ace*:goals:bench_result_latency) and the label release cases
+  (label_release).
+- openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
+  signoff/pending.
 - Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
   with nothing to spare.
 - The labeler's fresh-label loop stays the critical path (-0.337 ns after the repair stage); closure takes three
