@@ -50,6 +50,73 @@ proc fix_slow_nets {margin slew_bound} {
   return [dict values $nets]
 }
 
+# RESET BYPASS AND HOLD
+# In the shift mode test_mode hands the raw resets past rst_sync to every flop, and the shift constraints bound each
+# reset port to every reset pin by 8.0 ns. The flow holds test_mode at 0, so no stage before this one times that
+# path, and trial-01's reset net reached run_label's flops through ten sg13g2_buf_1 at 8.11 ns. Each round therefore
+# also times the reset ports with test_mode at 1 and makes the buf_1 and buf_2 drivers on those paths buf_4.
+proc with_test_mode {script} {
+  set_case_analysis 1 [get_ports test_mode]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports test_mode]
+  return $result
+}
+
+proc reset_slack {} {
+  return [with_test_mode {
+    set worst 1e9
+    foreach path [find_timing_paths -from [get_ports {rst_core_n rst_pix_n}] -path_delay max -corner slow \
+                    -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    set worst
+  }]
+}
+
+proc fix_reset_nets {margin} {
+  return [with_test_mode {
+    set nets {}
+    foreach path [find_timing_paths -from [get_ports {rst_core_n rst_pix_n}] -path_delay max -corner slow \
+                    -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [fix_driver $net]
+        if {$driver eq ""} continue
+        if {[[[$driver getInst] getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        dict set nets [$net getName] $net
+      }
+    }
+    dict values $nets
+  }]
+}
+
+# A hold miss left at fast gets a delay cell in front of its endpoint, as repair_timing would put there.
+set fix_hold_cell sg13g2_dlygate4sd1_1
+
+proc fix_hold_pins {cell round} {
+  global dbu
+  set count 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr count
+    puts [format "Round %d: hold %.4f ns at fast at %s, delay cell %s in front" $round [get_property $path slack] \
+      [get_full_name $pin] $cell]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name fix_hold_${round}_${count} \
+      -net_name fix_hold_net_${round}_$count
+  }
+  return $count
+}
+
 # The buffers go in first, through the resizer. The resized drivers follow by a direct edit of the database, after
 # which the timer stops on their parasitics (EST-0104) until the round's extraction is read.
 proc fix_buffer_nets {nets buffer round} {
@@ -91,8 +158,9 @@ proc fix_buffer_nets {nets buffer round} {
 }
 
 extract_apart $report_dir/parasitics
-set setup_kept [sta::worst_slack -max -corner slow]
+set setup_kept [expr {min([sta::worst_slack -max -corner slow], [reset_slack])}]
 set hold_kept [sta::worst_slack -min -corner fast]
+puts [format "Reset ports with test_mode at 1: %.3f ns at slow" [reset_slack]]
 set summary [list [slack_line "Trim database"]]
 file mkdir $report_dir/before
 timing_reports $report_dir/before
@@ -101,9 +169,12 @@ set kept $::env(FLOW_IN)
 for {set round 1} {$round <= $fix_rounds} {incr round} {
   set nets [fix_slow_nets $fix_margin $fix_slew_bound]
   puts "Round $round: nets on paths within $fix_margin ns at slow with over $fix_slew_bound ns of slew: [llength $nets]"
+  set reset_nets [fix_reset_nets $fix_margin]
+  puts "Round $round: weak drivers on reset paths within $fix_margin ns with test_mode at 1: [llength $reset_nets]"
   set before [cell_states]
   global_route -start_incremental
-  set count [fix_buffer_nets $nets $fix_buffer $round]
+  set count [fix_buffer_nets [concat $nets $reset_nets] $fix_buffer $round]
+  incr count [fix_hold_pins $fix_hold_cell $round]
   if {!$count} {
     lappend summary "Round $round: no net to mend"
     break
@@ -118,9 +189,11 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
   write_db $report_dir/round_$round.odb
 
   extract_apart $report_dir/parasitics
-  set setup [sta::worst_slack -max -corner slow]
+  set reset [reset_slack]
+  set setup [expr {min([sta::worst_slack -max -corner slow], $reset)}]
   set hold [sta::worst_slack -min -corner fast]
   lappend summary [slack_line "Round $round, $count nets mended, [dict size $changed] rerouted"]
+  lappend summary [format "Round %d: reset ports with test_mode at 1: %.3f ns at slow" $round $reset]
   file mkdir $report_dir/round_$round
   timing_reports $report_dir/round_$round
   if {$setup > $setup_kept && $hold >= min(0.0, $hold_kept)} {
