@@ -1,5 +1,5 @@
 Run faults-01: four faults at the ports mended in the RTL, and the bench's lone-result bound without exceptions
-=============================================================================================================
+===============================================================================================================
 
 Faults-01 is the testbench work on four faults of the head (the group FIFO RTL) that the ports showed: a lit row over
 fine-pitch openings that took about 590 core cycles at the core's rate, labels that ran out with res_ready high, a

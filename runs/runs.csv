@@ -45,4 +45,4 @@ pitch-01-c,2026-12-27,e1d52ca,detail placement,-0.810,-0.902,,,,1361600,,45.5,co
 strings-01,2026-12-27,35b310d,global route,-0.379,-31.710,,0,,1486478,,47.6,head RTL of 06294c8 with rebuffer strings removed after setup repair at resize and tree stages; detail wns -0.009 (was -0.810); cts wns -0.760; groute before repair -1.587
 faults-01,2026-12-27,dba6462,function (bench coverage mutants; no synthesis),,,,,,,,,four port faults mended and tested (lit row 512 cycles at the core rate; labels freed every 10 cycles; labeler passes behind the scan position; register writes kept through a pixel reset); bench 16 of 16; lines 99.3% branches 98.9%; mutants 86.7% control 95% (first3_right catches new survivor 95); result_latency 41 (dense row ends listed); label_release cases fail
 trial-01a,2026-12-27,ed743a4,global route (stopped),-0.321,-50.067,,0,,1491553,,47.7,mended RTL without the fresh-label registers; detail -0.014; cts -0.239
-trial-01,2026-12-27,648b9c0,final (sign-off timing and placement only),+0.035,0,-0.003,0,,1445086,87320,46.9,mended head to GDS; sign-off setup func slow +0.035; hold func fast -0.0026 at 1 endpoint; recovery shift slow -0.441 at 13 endpoints (reset bypass not timed by the flow); port skew 0.464; no ECO taken
+trial-01,2026-12-27,36720d2,final (sign-off timing and placement only),+0.053,0,+0.011,0,,1445273,87327,46.9,mended head to GDS (648b9c0 RTL); first final: setup +0.035 hold -0.0026 recovery shift -0.441 (reset bypass not timed by the flow); fix stage run again with reset-bypass and hold mends: setup +0.053 hold +0.011 recovery +0.325; every slack met; port skew 0.464; no ECO taken

@@ -1,11 +1,12 @@
 Run trial-01: the mended head from synthesis to GDS, timed by sign-off
-====================================================================
+======================================================================
 
 Trial-01 took the head's RTL with the four port mends, the group FIFO's tail register and the lowest fresh label in
 registers (commit 648b9c0, the RTL of faults-01) through every flow stage to GDS in the frozen outline, with the
 flow of that commit: placement stages on 8 threads on cores 7 to 14, the back end on 12 threads on cores 3 and 6 to
 14. It was a trial, not make signoff: the build folder was not empty, no ECO was taken, and only sign-off's timing
-and placement checks ran on its final database (``signoff run signoff/ace.toml --only timing,placement``). A first
+and placement checks ran on its final database (``signoff run signoff/ace.toml --only timing,placement``), once
+after the flow of 648b9c0 and once after its fix stage was run again with the change below. A first
 start on ed743a4's RTL, without the fresh-label registers (trial-01a), was stopped after global routing.
 
 Stages
@@ -22,8 +23,9 @@ repair (extracted)      not run                    -0.794 ns at its start,
                                                    -0.225 ns after round 1
 closure                 not run                    +0.018 ns after round 4
 trim                    not run                    -0.075 ns, not kept
-fix                     not run                    +0.035 ns (round 1 kept)
-final                   not run                    2,592,321 um2 with the macros
+fix                     not run                    +0.035 ns (round 1 kept),
+                                                   +0.053 ns run again
+final                   not run                    2,592,321 um2
 ======================  =========================  ===========================  ==================================
 
 Areas are the flow's design area, macros included (1,147,235 um2). The fresh-label registers took 51,000 um2 off the
@@ -58,17 +60,48 @@ standard cells                                87,320, 1,445,086   89,911, 1,487,
 utilization (sign-off)                        46.86%              47.63%
 ===========================================  ==================  ==================
 
-The head meets setup at 115 MHz in the functional mode at slow. Two misses remain:
+The head met setup at 115 MHz in the functional mode at slow, and missed twice:
 
 - Recovery in the shift mode. In shift mode test_mode hands rst_core_n past ``rst_sync`` to every flop, and the
-  shift constraints bound the port to each reset pin by 8.0 ns. The worst path runs through the bypass gates at
+  shift constraints bound the port to each reset pin by 8.0 ns. The worst path ran through the bypass gates at
   2.1 ns and then through a chain of ten ``sg13g2_buf_1`` that the placement's electrical repair built for the
-  reset net's fanout, each driving six to eight loads, and reaches run_label's flops at 8.11 ns. The flow never
-  times this path, because its constraints hold test_mode at 0, so no stage repaired it. Area-06's tree of the same
-  net met the bound without being timed. The fix belongs in the flow: the reset bypass must be timed, or the reset
-  net's buffer tree built to a bound.
-- Hold at fast by 2.6 ps at one scan data input of run_label, inside the flow's reading (-0.003 ns) and below the
-  routed hold margin of 0.01 ns that release 1.1 kept.
+  reset net's fanout, each driving six to eight loads, and reached run_label's flops at 8.11 ns. The flow never
+  timed this path, because its constraints hold test_mode at 0, so no stage repaired it. Area-06's tree of the same
+  net met the bound without being timed.
+- Hold at fast by 2.6 ps at one scan data input of run_label, inside the flow's own reading (-0.003 ns).
+
+Fix stage again
+---------------
+
+The fix stage (36720d2) now also times the reset ports with test_mode at 1 in each round and makes the buf_1 and
+buf_2 drivers on those paths buf_4, and puts a delay cell in front of each hold miss left at fast. It was run again
+on trial-01's trim database, followed by the final stage, and sign-off's timing and placement checks ran again::
+
+   Round 1, 16 nets mended, 22 rerouted: setup 0.034 ns at slow (TNS 0.000 ns), 3.274 ns at fast; hold 0.062 ns
+     at slow, 0.011 ns at fast
+   Round 1: reset ports with test_mode at 1: 0.325 ns at slow
+   Round 2, 6 nets mended, 12 rerouted: setup 0.053 ns at slow (TNS 0.000 ns), 3.274 ns at fast; hold 0.062 ns
+     at slow, 0.011 ns at fast
+   Kept: build/flow_back/fix/round_2.odb
+
+   PASS  placement, parasitics, electrical, corners, constrained, exceptions, clocks, sdc
+   slack: 39 of 40 items passed; the one left is signoff/pending's row ace*:slack, under which nothing failed
+
+===========================================  ====================  ==================
+figure (sign-off)                             trial-01, fix again   area-06
+===========================================  ====================  ==================
+setup, func, slow                             +0.053 ns             +0.052 ns
+hold, func, fast                              +0.011 ns             +0.010 ns
+recovery, shift, slow                         +0.325 ns             met
+port skew, clk_core                           0.464 ns              0.367 ns
+standard cells                                87,327, 1,445,273     89,911, 1,487,596
+                                              um2                   um2
+utilization                                   46.86%                47.63%
+===========================================  ====================  ==================
+
+Every slack of sign-off's timing check is met on this database. It is still a trial: make signoff from an empty
+build folder, the ECOs, the layout and deck checks (DRC, LVS, antennas, IR drop) and the function checks on the
+netlists were not run on it.
 
 Utilization with both ECOs was not measured here (no ECO was taken). The ECOs of release 1.1 added 337 and 1,794 um2,
 so the base's 46.86% leaves about 1.1 points under the specification's 48%.

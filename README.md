@@ -25,10 +25,10 @@ the testbench and stand in signoff/pending: the lone results of dense row ends (
 in three cases that no sign-off run takes (make label-release). The flow now removes strings of rebuffer cells after
 every setup repair before routing, which took the head's placement from -0.810 ns to about zero (runs/strings-01.rst),
 and the group FIFO's word gates no longer wait for the THRESHOLD compare or the merge. A trial of the head from
-synthesis to GDS (runs/trial-01.rst), timed by sign-off, meets setup at 115 MHz in the functional mode (+0.035 ns at
-slow) at 46.86% utilization against area-06's 47.63%, and misses recovery in the shift mode by 0.441 ns, on a reset
-bypass path that the flow does not time, and hold by 2.6 ps at one endpoint (signoff/pending). None of this has been
-through make signoff, so the figures and the table below are those of release 1.1, except where a row says otherwise.
+synthesis to GDS (runs/trial-01.rst), timed by sign-off, meets every slack at 115 MHz (setup +0.053 ns at slow, hold
++0.011 ns at fast, and recovery in the shift mode +0.325 ns once the fix stage also times the reset bypass, which no
+other stage does) at 46.86% utilization against area-06's 47.63%. None of this has been through make signoff, so the
+figures and the table below are those of release 1.1, except where a row says otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
 power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
@@ -66,8 +66,8 @@ What changed against release 1.0 (route-12, eco1-05, eco2-04):
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds the head's open items: setup at slow until a routed database of the head is signed off
-  (ace*:slack), the lone results of dense row ends (ace*:goals:bench_result_latency) and the label release cases
+- signoff/pending holds the head's open items: the ECOs' timing until ECO databases of the head exist
+  (ace_eco*:slack), the lone results of dense row ends (ace*:goals:bench_result_latency) and the label release cases
   (label_release).
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
   signoff/pending.
@@ -226,9 +226,10 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   then repair and a route of the changed nets, keeping the best round), trim (one more such round in a fresh
   session, with buffering and a setup margin), fix (the last violations by ECO on the routed database, with no
   repair: on each path within 0.05 ns of failing, a buf_1 or buf_2 that drives a slow net becomes a buf_4 and any
-  other weak driver of a long slow wire gets a buf_4 beside it; only the new and resized cells are legalized and
-  only their nets routed again, and a round is kept only where the extracted slack is better) and final (fill and
-  GDS).
+  other weak driver of a long slow wire gets a buf_4 beside it, the buf_1 and buf_2 drivers on the reset ports'
+  paths timed with test_mode at 1 (the shift mode's bypass, which no other stage times) become buf_4, and each hold
+  miss at fast gets a delay cell in front of it; only the new and resized cells are legalized and only their nets
+  routed again, and a round is kept only where the extracted slack is better) and final (fill and GDS).
 
 Where the project's own scripts stand beside `signoff`: tests/scan (scan shift through every chain),
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
