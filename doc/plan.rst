@@ -428,9 +428,8 @@ run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws th
 ``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
 each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
 not held, 1 for a NEW and 1 for each read of a closed blob's record, 10 cycles apart, with at most 8 records between
-``run_cut`` and the port. The
-core keeps up while the words waiting never exceed the group FIFO's depth less the margin below, and a row takes 512
-cycles at the core's rate while the model's row does. The pixel FIFO's 16 words are not counted, because the
+``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits below, and at the
+core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are not counted, because the
 inactive-record rule above needs them for a fill stall. The model is part of the reference model
 (model/ace_model.py), and every case of the testbench is written against it.
 
@@ -520,9 +519,11 @@ with sts_err 0x00 and exact results, and every nine-row pitch case took 9 x 512 
 first beat to its last sts_row update, plus the update's 7 cycles. Single rows take 404 to 637 cycles between
 updates, because a frame's first row pays NEWs of one port cycle and the next row ADDs of two, and the group FIFO
 carries the difference. Without the pair take the directed drain_race case took 513 to 547 cycles a row at the
-core's rate. The model is high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and low by up to 5
-where the labeler binds (10 pixels at the sensor's rate), so the interface's limits stand below the 65 words: 55
-at the sensor's rate, which inactive_peak reaches before its labels run out, and 62 at the core's rate.
+core's rate. At the sweep the model was high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and
+low by up to 5 where the labeler binds (10 pixels at the sensor's rate), so the sensor's limit stands below the 65
+words at 55, which inactive_peak reaches before its labels run out. With blob_match's reads of closed blobs in the
+model, the model counts 1 to 11 words more than the RTL in every pitch case at the core's rate (the RTL at most 59),
+and the core's limit is the most that those cases reach in the model, 66 words (ACE interface, Pixel path).
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
