@@ -23,7 +23,7 @@
     "rtl/label_combine.sv",
     "rtl/run_label.sv",
     "rtl/blob_acc.sv",
-    "rtl/div_radix4.sv",
+    "rtl/div_radix16.sv",
     "rtl/blob_match.sv",
     "rtl/res_tx.sv",
     "rtl/ace.sv"

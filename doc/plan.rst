@@ -55,7 +55,7 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   that lost a union keeps its parent pointer until the second row swap after the union, when no half of the
   row-run memory can still name it.
 - ``blob_match`` reads a closed blob's feature record, with priority over ``blob_acc``, then the aperture record of
-  its first aperture. Three radix-4 dividers (``div_radix4``) form the centroids and the area ratio. It forms one
+  its first aperture. Three radix-16 dividers (``div_radix16``) form the centroids and the area ratio. It forms one
   result at a time and reads the aperture record in the cycle the feature record arrives. It asks for the next closed
   blob's feature record two cycles before the result in work forms, when ``res_tx`` has room for it, so with res_ready
   high a result forms and a label is freed every 10 cycles. res_ready held low therefore delays the aperture read of every
@@ -818,7 +818,7 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 2
      - 2
    * - Aperture read and divisions
-     - blob_match, div_radix4
+     - blob_match, div_radix16
      - Centroids start on the feature word with their first step in the start cycle (cy has 20 quotient bits). The
        aperture read takes 2 cycles, then the ratio (16 bits)
      - 11

@@ -29,7 +29,7 @@ module blob_match (
     // A close stays on its port until its feature word arrives, and is taken then. Its read is asked for at once
     // when no record is being formed, or while the record in work ends within two cycles and res_tx has room for
     // it. The word comes two cycles after the grant at the earliest, so it never arrives before that record has
-    // left, and with res_ready high a record forms every ten cycles.
+    // left, and with res_ready high a record forms every six cycles.
     logic asked;        // a granted read whose word has not arrived
     logic forming;      // a feature word taken, its record not yet taken
     logic finishing;
@@ -148,12 +148,10 @@ module blob_match (
     assign exp_cy = ap_record[51:32];
 
     // DIVIDERS
-    // Both centroids start on the feature word and the ratio on the aperture record, so the divisions
-    // overlap the aperture read. Each divider takes its first step in its start cycle.
-    logic [15:0] centroid_divisor;
-
-    assign centroid_divisor = feat_data_valid ? feat_area : area;
-
+    // Both centroids load on the feature word and the ratio starts on the aperture record, so the divisions
+    // overlap the aperture read. The centroids take no step in the load cycle, because the feature word comes
+    // late from blob_acc's read multiplexer and two steps behind it would not fit the period. They still end
+    // with the ratio, whose first steps run in its start cycle on registers.
     logic [15:0] cx;
     logic [19:0] cy;
     logic [15:0] ratio_quotient;
@@ -161,39 +159,42 @@ module blob_match (
     logic        cy_done;
     logic        ratio_done;
 
-    div_radix4 #(
+    div_radix16 #(
         .QUOTIENT_BITS(16),
-        .DIVISOR_BITS(16)
+        .DIVISOR_BITS(16),
+        .STEP_AT_START(1'b0)
     ) u_div_cx (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
         .start(feat_data_valid),
         .numerator({feat_xsum, 4'b0000}),
-        .divisor(centroid_divisor),
+        .divisor(area),
         .quotient(cx),
         .done(cx_done),
         .ending(cx_ending)
     );
 
-    div_radix4 #(
+    div_radix16 #(
         .QUOTIENT_BITS(20),
-        .DIVISOR_BITS(16)
+        .DIVISOR_BITS(16),
+        .STEP_AT_START(1'b0)
     ) u_div_cy (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
         .start(feat_data_valid),
         .numerator({feat_ysum, 4'b0000}),
-        .divisor(centroid_divisor),
+        .divisor(area),
         .quotient(cy),
         .done(cy_done),
         .ending(cy_ending)
     );
 
-    div_radix4 #(
+    div_radix16 #(
         .QUOTIENT_BITS(16),
-        .DIVISOR_BITS(16)
+        .DIVISOR_BITS(16),
+        .STEP_AT_START(1'b1)
     ) u_div_ratio (
         .clk(clk),
         .rst_n(rst_n),

@@ -344,7 +344,7 @@ module blob_match_tb;
         @(negedge clk);
 
         // LONE CLOSES
-        // The close-to-record time is the feature delay plus ten cycles.
+        // The close-to-record time is the feature delay plus six cycles.
         for (int delay = 1; delay <= 4; delay++) begin
             feature_delay = delay;
             repeat (20) begin
@@ -357,7 +357,7 @@ module blob_match_tb;
                 @(negedge clk);
                 close_valid = 1'b0;
                 repeat (20) @(negedge clk);
-                if (latency != delay + 10) begin
+                if (latency != delay + 6) begin
                     errors++;
                     $display("ERROR close to record %0d cycles with a feature delay of %0d", latency, delay);
                 end
@@ -366,7 +366,7 @@ module blob_match_tb;
 
         // CLOSE RATE
         // With closes always waiting, res_tx always ready and the feature port answering two cycles after the
-        // grant, as blob_acc does, a close is taken every ten cycles.
+        // grant, as blob_acc does, a close is taken every six cycles.
         feature_delay = 2;
         close_percent = 100;
         drive_random = 1'b1;
@@ -374,9 +374,9 @@ module blob_match_tb;
         measure_gap = 1'b1;
         repeat (1000) @(negedge clk);
         measure_gap = 1'b0;
-        if (gaps < 90 || worst_gap > 10) begin
+        if (gaps < 160 || worst_gap > 6) begin
             errors++;
-            $display("ERROR closes taken up to %0d cycles apart (%0d closes), ten expected", worst_gap, gaps);
+            $display("ERROR closes taken up to %0d cycles apart (%0d closes), six expected", worst_gap, gaps);
         end
         $display("close rate: %0d closes in 1000 cycles, at most %0d cycles apart", gaps, worst_gap);
         wait_idle();

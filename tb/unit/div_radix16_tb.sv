@@ -1,0 +1,181 @@
+// Unit testbench for the radix-16 divider at the three sizes and start modes that blob_match uses.
+module div_radix16_tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b1;
+
+    always #5 clk = ~clk;
+
+    // Reset is asserted by an edge, so that every asynchronous reset acts.
+    initial begin
+        #1;
+        rst_n = 1'b0;
+    end
+
+    // DEVICES
+    // Ratio: 16 quotient bits, steps in the start cycle. Centroids: 16 and 20 bits, loaded in the start cycle.
+    logic        start;
+    logic [31:0] numerator_16;
+    logic [35:0] numerator_20;
+    logic [15:0] divisor;
+    logic [15:0] quotient_ratio;
+    logic [15:0] quotient_16;
+    logic [19:0] quotient_20;
+    logic        done_ratio;
+    logic        done_16;
+    logic        done_20;
+    logic        ending_ratio;
+    logic        ending_16;
+    logic        ending_20;
+
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1)) u_div_ratio (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
+        .numerator(numerator_16), .divisor(divisor), .quotient(quotient_ratio), .done(done_ratio),
+        .ending(ending_ratio)
+    );
+
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_16 (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
+        .numerator(numerator_16), .divisor(divisor), .quotient(quotient_16), .done(done_16), .ending(ending_16)
+    );
+
+    div_radix16 #(.QUOTIENT_BITS(20), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_20 (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
+        .numerator(numerator_20), .divisor(divisor), .quotient(quotient_20), .done(done_20), .ending(ending_20)
+    );
+
+    // CHECKS
+    int errors = 0;
+    int cases = 0;
+
+    // ending must rise exactly two cycles before done, and stay high with it.
+    int ending_errors = 0;
+
+    task automatic check_ending(input string name, input int cycles, input logic done, input logic ending,
+                                input int done_cycles);
+        if (ending != (cycles >= done_cycles - 2)) begin
+            ending_errors++;
+            if (ending_errors <= 5) begin
+                $display("ERROR %s ending %0b in cycle %0d, done in cycle %0d", name, ending, cycles, done_cycles);
+            end
+        end
+        if (done != (cycles >= done_cycles)) begin
+            errors++;
+            $display("ERROR %s done %0b in cycle %0d, expected from cycle %0d", name, done, cycles, done_cycles);
+        end
+    endtask
+
+    task automatic divide(input logic [15:0] d, input logic [31:0] n16, input logic [35:0] n20);
+        int cycles;
+        @(negedge clk);
+        start = 1'b1;
+        divisor = d;
+        numerator_16 = n16;
+        numerator_20 = n20;
+        @(negedge clk);
+        start = 1'b0;
+        numerator_16 = 'x;
+        numerator_20 = 'x;
+        for (cycles = 1; cycles <= 7; cycles++) begin
+            check_ending("ratio", cycles, done_ratio, ending_ratio, 4);
+            check_ending("16-bit", cycles, done_16, ending_16, 5);
+            check_ending("20-bit", cycles, done_20, ending_20, 6);
+            @(negedge clk);
+        end
+        if (quotient_ratio != 16'(n16 / d) || quotient_16 != 16'(n16 / d) || quotient_20 != 20'(n20 / d)) begin
+            errors++;
+            $display("ERROR %0d / %0d = %0d and %0d (expected %0d), %0d / %0d = %0d (expected %0d)",
+                     n16, d, quotient_ratio, quotient_16, n16 / d, n20, d, quotient_20, n20 / d);
+        end
+        cases++;
+    endtask
+
+    // Random operands whose quotient fits, as blob_match guarantees.
+    task automatic random_case(input logic [15:0] d);
+        logic [47:0] q16;
+        logic [55:0] q20;
+        logic [15:0] r16;
+        logic [15:0] r20;
+        q16 = {$urandom, $urandom} % (48'd1 << 16);
+        q20 = {$urandom, $urandom} % (56'd1 << 20);
+        r16 = $urandom % d;
+        r20 = $urandom % d;
+        divide(d, 32'(q16 * d + r16), 36'(q20 * d + r20));
+    endtask
+
+    initial begin
+        start = 1'b0;
+        divisor = 16'd1;
+        numerator_16 = '0;
+        numerator_20 = '0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+
+        // EDGES OF THE RANGE
+        divide(16'd1, 32'h0000_FFFF, 36'h0_000F_FFFF);
+        divide(16'hFFFF, 32'hFFFE_FFFF, 36'hF_FFEF_FFFF);
+        divide(16'hFFFF, 32'd0, 36'd0);
+        divide(16'd3, 32'h0002_FFFF, 36'h0_0002_FFFF);
+        divide(16'd2, 32'h0001_FFFE, 36'h0_001F_FFFE);
+        divide(16'h8000, 32'h7FFF_FFFF, 36'h7_FFFF_FFFF);
+        divide(16'h5555, 32'h5554_FFFF, 36'h5_554F_FFFF);
+
+        // RANDOM OPERANDS
+        repeat (3000) begin
+            random_case(16'($urandom_range(1, 65535)));
+        end
+        repeat (500) begin
+            random_case(16'($urandom_range(1, 16)));
+        end
+
+        // BACK-TO-BACK START
+        // A start in the cycle after another takes the new operands, and the divisor changes with them.
+        @(negedge clk);
+        start = 1'b1;
+        divisor = 16'd7;
+        numerator_16 = 32'd700;
+        numerator_20 = 36'd7000;
+        @(negedge clk);
+        divisor = 16'd9;
+        numerator_16 = 32'd900;
+        numerator_20 = 36'd9000;
+        @(negedge clk);
+        start = 1'b0;
+        repeat (8) @(negedge clk);
+        if (quotient_ratio != 16'd100 || quotient_16 != 16'd100 || quotient_20 != 20'd1000) begin
+            errors++;
+            $display("ERROR restart gave %0d, %0d and %0d", quotient_ratio, quotient_16, quotient_20);
+        end
+
+        // RESTART IN THE LAST CYCLE
+        // blob_match starts the centroids again in the cycle in which their quotients are read, so the quotient
+        // must hold through the start cycle.
+        divide(16'd5, 32'd500, 36'd5000);
+        @(negedge clk);
+        start = 1'b1;
+        divisor = 16'd3;
+        numerator_16 = 32'd30;
+        numerator_20 = 36'd300;
+        #1;
+        if (quotient_16 != 16'd100 || quotient_20 != 20'd1000 || done_16 || done_20) begin
+            errors++;
+            $display("ERROR start cycle shows %0d and %0d, done %0b %0b", quotient_16, quotient_20, done_16, done_20);
+        end
+        @(negedge clk);
+        start = 1'b0;
+        repeat (8) @(negedge clk);
+        if (quotient_ratio != 16'd10 || quotient_16 != 16'd10 || quotient_20 != 20'd100) begin
+            errors++;
+            $display("ERROR second division gave %0d, %0d and %0d", quotient_ratio, quotient_16, quotient_20);
+        end
+
+        errors += ending_errors;
+        if (errors == 0) begin
+            $display("div_radix16_tb: %0d divisions, PASS", cases);
+        end else begin
+            $display("div_radix16_tb: %0d errors in %0d divisions, FAIL", errors, cases);
+        end
+        $finish;
+    end
+
+endmodule
