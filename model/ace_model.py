@@ -684,16 +684,16 @@ class Labeler:
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
-CLOSE_CYCLES = 10  # cycles between blob_match's feature reads of closed blobs, with res_ready high
+CLOSE_CYCLES = 6  # cycles between blob_match's feature reads of closed blobs, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting. With blob_match's feature reads counted, the model counts 1 to 11
-# words more than the RTL in every pitch case at the core's rate, where the RTL held at most 59 words. The core's
-# limit is therefore the most that those cases reach, one word beyond the group FIFO's 65, which the 16-beat pixel
+# Limits of the rate rule on the words waiting. With blob_match's feature reads counted, the model counts 4 to 23
+# words more than the RTL in every pitch case at the core's rate, where the RTL held at most 61 words. The core's
+# limit is therefore the most that those cases reach, six words beyond the group FIFO's 65, which the 16-beat pixel
 # FIFO in front of it holds. The sensor's limit is the most that inactive_peak reaches with K inactive records
 # before the label pool runs out, and the RTL kept up there with 51 words.
-CORE_WORDS = 66  # words waiting that the core keeps up with at its own rate
+CORE_WORDS = 71  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
