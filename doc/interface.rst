@@ -329,16 +329,16 @@ while the backlog of the model below stays within the group FIFO. The reference 
 - The feature port takes 1 cycle for a NEW and 2 for an ADD or MERGE to a record that the accumulator does not hold
   (the record of the previous command's label is held).
 - The row end takes a labeler step and no port cycle. From the cycle after it, the record of each blob that it closes
-  is read, 10 cycles apart and behind the reads of earlier row ends. A read that is due when the port would start a
+  is read, 6 cycles apart and behind the reads of earlier row ends. A read that is due when the port would start a
   later command goes first and takes 1 port cycle, or 3 right after a NEW.
 - The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit, or
   fully lit, groups without row flags counted as one word, and the group in the head as a word of its own.
 
 The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records
 (Edge records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the
-words waiting never exceed 66. The sensor's limit stands below the group FIFO's 65 words by the most that the model
-fell short of the RTL in the testbench. At the core's rate the model counts 1 to 11 words more than the RTL in every
-pitch case, which held at most 59 words, and the core's limit is the most that those cases reach in the model. Rows
+words waiting never exceed 71. The sensor's limit stands below the group FIFO's 65 words by the most that the model
+fell short of the RTL in the testbench. At the core's rate the model counts 4 to 23 words more than the RTL in every
+pitch case, which held at most 61 words, and the core's limit is the most that those cases reach in the model. Rows
 of at most 128 openings at any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at
 both rates (the pitch cases), and so do rows lit from end to end over them (lit_fine_pitch). A lit row whose groups
 behind a dense stretch are lit but not fully lit can exceed the core's limit. Beyond the rule the pixel FIFO can
@@ -429,7 +429,7 @@ Result back-pressure
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
 blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after
 the one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from
-the cycle after that row end, one every 10 clk_core cycles (up to 12 behind a stream of NEW commands) and behind the
+the cycle after that row end, one every 6 clk_core cycles (up to 8 behind a stream of NEW commands) and behind the
 closes of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with
 res_ready high, when a row end closes many blobs and the rows right after it open many new ones before the closed
 labels come back. Rows of 128 pads one row high with a blank row between them keep their labels at the sensor's
@@ -444,7 +444,7 @@ Status
 sts_row counts the rows that the core has taken, since the core reset. It changes once per row, when run_cut takes
 the row's last group. With clk_pix at 80 MHz or faster that is 4 to 8 clk_core cycles after the clk_pix edge at which
 the row's last beat is sampled at the port, when the model of Pixel path takes the row's last group as it arrives. A
-row whose last group waits is counted up to a few hundred cycles later (210 in the 2-pixel pitch case).
+row whose last group waits is counted up to a few hundred cycles later (220 in the 2-pixel pitch case).
 
 sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO or the
 group FIFO holds a beat.

@@ -58,7 +58,7 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   its first aperture. Three radix-16 dividers (``div_radix16``) form the centroids and the area ratio. It forms one
   result at a time and reads the aperture record in the cycle the feature record arrives. It asks for the next closed
   blob's feature record two cycles before the result in work forms, when ``res_tx`` has room for it, so with res_ready
-  high a result forms and a label is freed every 10 cycles. res_ready held low therefore delays the aperture read of every
+  high a result forms and a label is freed every 6 cycles. res_ready held low therefore delays the aperture read of every
   later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low (ACE
   interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
   until the result is formed.
@@ -427,7 +427,7 @@ the cut stage is reserved too, because with 8 records a row end behind a stalled
 run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
 ``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
 each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
-not held, 1 for a NEW and 1 for each read of a closed blob's record, 10 cycles apart, with at most 8 records between
+not held, 1 for a NEW and 1 for each read of a closed blob's record, 6 cycles apart, with at most 8 records between
 ``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits below, and at the
 core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are not counted, because the
 inactive-record rule above needs them for a fill stall. The model is part of the reference model
@@ -522,14 +522,14 @@ carries the difference. Without the pair take the directed drain_race case took 
 core's rate. At the sweep the model was high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and
 low by up to 5 where the labeler binds (10 pixels at the sensor's rate), so the sensor's limit stands below the 65
 words at 55, which inactive_peak reaches before its labels run out. With blob_match's reads of closed blobs in the
-model, the model counts 1 to 11 words more than the RTL in every pitch case at the core's rate (the RTL at most 59),
-and the core's limit is the most that those cases reach in the model, 66 words (ACE interface, Pixel path).
+model, the model counts 4 to 23 words more than the RTL in every pitch case at the core's rate (the RTL at most 61),
+and the core's limit is the most that those cases reach in the model, 71 words (ACE interface, Pixel path).
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
 of a dense row end still in the run queue and the labeler do: backlog_close (a lone dot behind 48 openings at a
-6-pixel pitch and 24 at 16 pixels) gives 38 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
-row end give 28 and 31 to 32 cycles (bars_row_end), and band_backlog 41. These dense row ends miss the requirements'
+6-pixel pitch and 24 at 16 pixels) gives 34 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
+row end give 23 to 24 and 27 to 28 cycles (bars_row_end), and band_backlog 37. These dense row ends miss the requirements'
 bound, and the miss stands in signoff/pending with these figures. A sparse closing row behind a long walk of the
 labeler meets it, since the labeler passes the runs above behind ``run_cut``'s scan position (Labeler).
 
@@ -822,7 +822,7 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - Centroids start on the feature word with their first step in the start cycle (cy has 20 quotient bits). The
        aperture read takes 2 cycles, then the ratio (16 bits)
      - 11
-     - 10
+     - 6
    * - Offsets and saturation
      - blob_match
      - The quotients
@@ -837,13 +837,13 @@ latency testbench run on the RTL of this release, from the sts_row update.
      -
      -
      - 24
-     - 23
+     - 19
 
-The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. One cycle
-is left after an ordinary row end. The workload prints the worst figure it sees as ``FIGURE result_latency`` (22 in
+The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. Five cycles
+are left after an ordinary row end. The workload prints the worst figure it sees as ``FIGURE result_latency`` (22 in
 the bench run of this release), and the latency case closes a lone blob right behind a row end of 32 narrow openings,
-and another alone on label 244 after 245 bars (23 at worst). A row whose last run joins two blobs uses that cycle as
-well. The early_close case, which the latency run takes after it, closes a lone blob at such a row end in exactly 24
+and another alone on label 244 after 245 bars (19 at worst). A row whose last run joins two blobs uses that cycle as
+well. The early_close case, which the latency run takes after it, closes a lone blob at such a row end in exactly 19
 cycles.
 
 The row end does the same work whatever the row held. A row that dropped runs has no second pass over the row above
@@ -1655,7 +1655,7 @@ time to the labels run, about 0.2 s.
   with joins counted, as ACE interface, Pixel path now counts them, they reach 1.0 over two groups. label_pool has
   1.0 over two groups with runs alone. All three pass. drop_both_ends keeps 0.7 only with a run counted in the group
   of its last pixel, as the interface counts it.
-- The model frees closed blobs' labels by rows (settle_rows), not by the interface's 10 cycles a close. The later
+- The model frees closed blobs' labels by rows (settle_rows), not by the interface's 6 cycles a close. The later
   row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there.
 - A label that lost a merge is free from the end of the row after the merge row (ACE interface, Result
   back-pressure). The model still leaves the row after that undecided, so no case depends on the exact row of
