@@ -169,6 +169,32 @@ module div_radix16_tb;
             $display("ERROR second division gave %0d, %0d and %0d", quotient_ratio, quotient_16, quotient_20);
         end
 
+        // RESET IN MID-DIVISION
+        // The reset ends every division at once, so done and ending are high from the assertion on.
+        @(negedge clk);
+        start = 1'b1;
+        divisor = 16'd11;
+        numerator_16 = 32'd1100;
+        numerator_20 = 36'd11000;
+        @(negedge clk);
+        start = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b0;
+        #1;
+        for (int edge_count = 0; edge_count < 3; edge_count++) begin
+            if (!done_ratio || !done_16 || !done_20 || !ending_ratio || !ending_16 || !ending_20) begin
+                errors++;
+                $display("ERROR division still running in reset: done %0b %0b %0b, ending %0b %0b %0b", done_ratio,
+                         done_16, done_20, ending_ratio, ending_16, ending_20);
+            end
+            @(negedge clk);
+            if (edge_count == 1) begin
+                rst_n = 1'b1;
+                #1;
+            end
+        end
+        divide(16'd13, 32'd1300, 36'd13000);
+
         errors += ending_errors;
         if (errors == 0) begin
             $display("div_radix16_tb: %0d divisions, PASS", cases);
