@@ -1,5 +1,5 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index e297df4..176d8f2 100644
+index a166964..7abde48 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
 @@ -80,6 +80,8 @@ module blob_match (
@@ -20,7 +20,7 @@ index e297df4..176d8f2 100644
      end
  
      // LABEL RELEASE
-@@ -260,7 +264,7 @@ module blob_match (
+@@ -261,7 +265,7 @@ module blob_match (
  
      assign rec_data = {
          last_row, offset_y, offset_x, cx,
