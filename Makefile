@@ -67,8 +67,8 @@ power-up:
 
 # LABEL RELEASE
 # The testbench on the cases in which closed blobs must hand back their labels faster with res_ready high, each case
-# as a test of its own. These cases miss on the RTL and stand in signoff/pending (label_release) while they do, so
-# make ci does not run them.
+# as a test of its own. They run thousands of rows' cycles, so no bench run takes them; make ci and make signoff run
+# them here.
 LABEL_RELEASE_CPUS ?= 0-2
 
 label-release:
@@ -118,17 +118,20 @@ eco-readiness-bad:
 	grep -q 'ECO READINESS FAILED: 1$$' $(READINESS_DIR)/bad/eco_readiness.log
 
 # CONTINUOUS INTEGRATION
-# The function checks, then the bench on both ECO copies, run on cores 0-6 while the flow takes cores 7-14.
+# The function checks, then the bench on both ECO copies and the label release cases, run on cores 0-6 while the flow
+# takes cores 7-14.
 ci:
 	$(MAKE) cases-check xcheck
 	set -o pipefail; ( taskset -c 0-6 $(SIGNOFF) run signoff/ace.toml --only lock,design,bench,coverage,mutants -j 7 \
 	  --out build/signoff/ci-function 2>&1 | tee build/ci-function.log; base=$$?; \
 	  $(MAKE) --no-print-directory ci-eco 2>&1 | tee build/ci-eco.log; eco=$$?; \
-	  echo "function exit $$base, ECO bench exit $$eco"; test $$base -eq 0 -a $$eco -eq 0 ) & function=$$!; \
+	  $(MAKE) --no-print-directory label-release LABEL_RELEASE_CPUS=0-6 2>&1 | tee build/ci-label-release.log; \
+	  labels=$$?; echo "function exit $$base, ECO bench exit $$eco, label release exit $$labels"; \
+	  test $$base -eq 0 -a $$eco -eq 0 -a $$labels -eq 0 ) & function=$$!; \
 	$(MAKE) ci-flow 2>&1 | tee build/ci-flow.log; flow=$$?; \
 	wait $$function; status=$$?; \
 	echo "function exit $$status, flow exit $$flow"; test $$status -eq 0 -a $$flow -eq 0
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # IR FEED POINTS
 # signoff/ace.sources.toml must hold the crossings of the final database's TopMetal1 straps.

@@ -432,9 +432,10 @@ the one in which they lost. With res_ready high, the core reads the records of t
 the cycle after that row end, one every 6 clk_core cycles (up to 8 behind a stream of NEW commands) and behind the
 closes of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with
 res_ready high, when a row end closes many blobs and the rows right after it open many new ones before the closed
-labels come back. Rows of 128 pads one row high with a blank row between them keep their labels at the sensor's
-rate. Such rows at the core's rate, and a frame start that follows a row end closing 128 pads while the frame's last
-row holds 128 more, can run out of labels when the pads start the row. With B open blobs and C blobs closing per row, res_ready may stay low for about
+labels come back, faster than the free labels and those that come back one every 6 cycles cover them. Rows of 128
+pads one row high with a blank row between them keep their labels at the sensor's rate and at the core's rate, and
+so does a frame start that follows a row end closing 128 pads while the frame's last row holds 128 more, with the
+pads starting the row. With B open blobs and C blobs closing per row, res_ready may stay low for about
 (256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
 dropped as described under Errors.
 

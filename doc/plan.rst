@@ -819,8 +819,8 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 2
    * - Aperture read and divisions
      - blob_match, div_radix16
-     - Centroids start on the feature word with their first step in the start cycle (cy has 20 quotient bits). The
-       aperture read takes 2 cycles, then the ratio (16 bits)
+     - Centroids load the feature word and take 4 quotient bits a cycle from the next cycle (cy has 20 quotient
+       bits, 5 cycles). The aperture read takes 2 cycles, then the ratio (16 bits, 4 cycles from its start cycle)
      - 11
      - 6
    * - Offsets and saturation
@@ -840,8 +840,9 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 19
 
 The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. Five cycles
-are left after an ordinary row end. The workload prints the worst figure it sees as ``FIGURE result_latency`` (22 in
-the bench run of this release), and the latency case closes a lone blob right behind a row end of 32 narrow openings,
+are left after an ordinary row end. The workload prints the worst figure it sees as ``FIGURE result_latency``: 18
+after its ordinary row ends and 37 in the bench run of this release, which is band_backlog's dense row end (Two groups
+a cycle), and the latency case closes a lone blob right behind a row end of 32 narrow openings,
 and another alone on label 244 after 245 bars (19 at worst). A row whose last run joins two blobs uses that cycle as
 well. The early_close case, which the latency run takes after it, closes a lone blob at such a row end in exactly 19
 cycles.
@@ -1496,11 +1497,12 @@ and lit_fine_pitch. labels takes the cases in which labels run out (label_pool, 
 whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads and pitch cases, bars_over, drain_race,
 find_hop, big_blob and the one-row pads cases (pads_one_row, pads_one_row_core, pads_frame_start). u_merge takes
 close_merge, bands aperture_bands, webs tie_order, and latency takes held_close, early_close, wide_run_teeth,
-wide_run_half, comb_close, first3_rank_high, first3_rank and first3_right. In run faults-01 all twelve pass, with
-row_cycles 512 and result_latency 41 (the dense row ends, a miss), in about 20 s of RTL simulation against the 40 s
-allowed. Coverage reaches 99.3% of the lines and 98.9% of the branches, and the mutants check catches 26 of 30 over
-all modules and 19 of 20 in control logic (with first3_right). The three cases of make label-release stay out of
-every run, since they miss.
+wide_run_half, comb_close, first3_rank_high, first3_rank and first3_right. In run label-rate-01 all twelve pass,
+with row_cycles 512 and result_latency 37 (the dense row ends, a miss), in about 20 s of RTL simulation against the
+40 s allowed. Coverage reaches 99.3% of the lines and 99.0% of the branches, and the mutants check catches 26 of 30
+over all modules and 19 of 20 in control logic. The three cases of make label-release (label_release_pitch_9,
+label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay out of the bench's runs
+and are a test of their own, which make signoff takes; in label-rate-01 all three pass.
 
 The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the
 two found in mutants-01 on the RTL of release 1.0.
@@ -1725,7 +1727,7 @@ Main risks
   the advance being built at both corners.
 - The channels around the edge banks are narrow at 48%, and the pin gaps of the north edge and the south row only fit
   with pins on two layers.
-- The 24-cycle result latency has no spare cycle in its budget.
+- The 24-cycle result latency leaves five cycles after an ordinary row end and none after a dense one, which misses it.
 - The block is larger than planned. The freeze RTL places 82,068 cells against 32,000, and ``run_label`` alone has
   about 20,000 of them (Floorplan), because it keeps seven 256-bit label vectors in flops.
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the

@@ -67,8 +67,7 @@ What changed against release 1.0 (route-12, eco1-05, eco2-04):
 Open, and listed in signoff/pending or below:
 
 - signoff/pending holds the head's open items: the ECOs' timing until ECO databases of the head exist
-  (ace_eco*:slack), the lone results of dense row ends (ace*:goals:bench_result_latency) and the label release cases
-  (label_release).
+  (ace_eco*:slack) and the lone results of dense row ends (ace*:goals:bench_result_latency).
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
   signoff/pending.
 - Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
@@ -152,7 +151,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 
 - `make ci` is the test command. It checks that the committed cases are the model's, runs the four-state check,
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants` and then the same lock, design and
-  bench checks on both ECO copies, and runs the flow through global and detailed placement with the floorplan and
+  bench checks on both ECO copies and the label release cases (`make label-release`), and runs the flow through global and detailed placement with the floorplan and
   scan check and `signoff run --early` on the placed database. The floorplan check holds the placed cells and macros
   with the ECO allowance to at most the specification's 48%, with no tolerance, since cell area only grows after
   placement, and its failing cases are a turned macro and a placement filled over 48%.
@@ -211,8 +210,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
 - `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
-  faster than the head does with res_ready high (tests/label_release/run.sh), each as a test of its own. They fail
-  today and stand in signoff/pending (label_release), so make ci leaves them out and make signoff fails on them.
+  one every 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
+  too long for a bench run. make ci and make signoff run it.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
