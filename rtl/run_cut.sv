@@ -181,6 +181,25 @@ module run_cut #(
 
     assign new_lit = word[7:0] & {8{~pad}};
 
+    // RECORDS OF A GROUP
+    // A group writes at most one record for each run that it holds, or the row end alone, so never more than four.
+    function automatic logic [2:0] group_writes(input logic [7:0] lit, input logic last);
+        group_writes = 3'd0;
+        for (int i = 0; i < 8; i++) begin
+            group_writes = group_writes + {2'd0, lit[i] & ((i == 0) | ~lit[(i + 7) % 8])};
+        end
+        if (last & (lit == 8'd0)) begin
+            group_writes = 3'd1;
+        end
+    endfunction
+
+    // The row end counts only for an unlit word, and an unlit word is never a lit pair, so pair_ahead gives the same
+    // count as pair_in and keeps the lit pair's terms off the room test. The taken group's count is registered with
+    // it, because the room test must not wait for a count of the take register.
+    logic [2:0] new_writes;
+
+    assign new_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
+
     // TAKEN GROUP
     // A group waits here for the first pixel of the next group, so that a run ending on pixel 7
     // is known to close or to go on before the group is cut.
@@ -191,6 +210,7 @@ module run_cut #(
     logic        take_last;
     logic        take_sof;
     logic        take_pair;         // a lit pair
+    logic [2:0]  take_writes;       // records that the taken group may write
     logic        take_clk;
     logic        cut;
 
@@ -219,6 +239,7 @@ module run_cut #(
         take_last <= row_end;
         take_sof <= row_active ? row_sof : word_sof;
         take_pair <= pair_in & word[0];
+        take_writes <= new_writes;
     end
 
     // SEGMENTED SCAN
@@ -486,7 +507,6 @@ module run_cut #(
     logic [QUEUE_INDEX-1:0] rd_ptr;
     logic [QUEUE_COUNT-1:0] queue_count;
     logic                   queue_pop;
-    logic [2:0]             take_writes;
     logic [RESERVED-1:0]    reserved;
 
     always_comb begin
@@ -530,30 +550,13 @@ module run_cut #(
     end
 
     // A group is taken only while the queue can hold the records that it may write beyond those that
-    // the groups in the pipeline may still write. A group writes at most one record for each run that
-    // it holds, or the row end alone, so never more than four.
-    function automatic logic [2:0] group_writes(input logic [7:0] lit, input logic last);
-        group_writes = 3'd0;
-        for (int i = 0; i < 8; i++) begin
-            group_writes = group_writes + {2'd0, lit[i] & ((i == 0) | ~lit[(i + 7) % 8])};
-        end
-        if (last & (lit == 8'd0)) begin
-            group_writes = 3'd1;
-        end
-    endfunction
-
-    assign take_writes = group_writes(take_lit, take_last);
-
+    // the groups in the pipeline may still write.
     assign reserved = RESERVED'(queue_count) + (take_valid ? RESERVED'(take_writes) : RESERVED'(0))
                     + RESERVED'(cut_writes) + RESERVED'(writes);
 
-    // The word's own records, so that a group with no run is taken while the queue is full. The row end counts only
-    // for an unlit word, so the lit pair's terms are left out of it to keep them off the room test.
+    // The word's own records, so that a group with no run is taken while the queue is full.
     if (EXACT_ROOM) begin : exact_room
-        logic [2:0] word_writes;
-
-        assign word_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
-        assign room = ({1'b0, reserved} + (RESERVED + 1)'(word_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
+        assign room = ({1'b0, reserved} + (RESERVED + 1)'(new_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
     end else begin : four_room
         assign room = (reserved <= RESERVED'(QUEUE_DEPTH - 4));
     end
