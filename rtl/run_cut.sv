@@ -554,9 +554,14 @@ module run_cut #(
     assign reserved = RESERVED'(queue_count) + (take_valid ? RESERVED'(take_writes) : RESERVED'(0))
                     + RESERVED'(cut_writes) + RESERVED'(writes);
 
-    // The word's own records, so that a group with no run is taken while the queue is full.
+    // The word's own records, so that a group with no run is taken while the queue is full. The free records are
+    // counted from registers alone, and the word's count meets them only in the last compare, because it comes
+    // from the group FIFO's head in the same cycle.
     if (EXACT_ROOM) begin : exact_room
-        assign room = ({1'b0, reserved} + (RESERVED + 1)'(new_writes) <= (RESERVED + 1)'(QUEUE_DEPTH));
+        logic signed [RESERVED:0] space;     // below zero while more is reserved than the queue holds
+
+        assign space = (RESERVED + 1)'(QUEUE_DEPTH) - {1'b0, reserved};
+        assign room = (space >= $signed({(RESERVED - 2)'(0), new_writes}));
     end else begin : four_room
         assign room = (reserved <= RESERVED'(QUEUE_DEPTH - 4));
     end
