@@ -76,10 +76,14 @@ module group_fifo #(
 
     // HEAD STATE
     logic [11:0] head;
+    logic        last_one;       // a pop of one group takes the head's last
+    logic        last_two;       // a pop of two groups takes the head's last
     logic        head_done;      // the head's last group is taken
     logic        count_down;
 
-    assign head_done = head_pop & (~head[11] | (head[7:0] == 8'd0) | (head_pop_two & (head[7:0] == 8'd1)));
+    assign last_one = ~head[11] | (head[7:0] == 8'd0);
+    assign last_two = last_one | (head[7:0] == 8'd1);
+    assign head_done = head_pop & (head_pop_two ? last_two : last_one);
     assign count_down = head_pop & ~head_done;
 
     // WRITE AND READ
@@ -87,25 +91,56 @@ module group_fifo #(
     // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a tail of its
     // kind only while that word stays behind the head, because a merge into the word that moves to the head at the
     // same edge is lost.
+    // head_pop arrives late from run_cut's room test, so every decision below is made twice, once for a head that
+    // is done and once for a head that stays, and head_done picks one just ahead of the registers.
     logic [11:0] tail;           // the newest word
+    logic        mergeable;      // the word joins the tail unless the tail leaves
+    logic        load_if_done;
+    logic        to_head_if_done;
+    logic        merge_if_done;
+    logic        store_if_done;
+    logic        keep_if_done;   // the tail moves into the storage
+    logic        to_head_if_held;
+    logic        merge_if_held;
+    logic        store_if_held;
+    logic        keep_if_held;
     logic        to_head;
     logic        merge;
-    logic        store;
     logic        load;
-    logic        keep;           // the tail moves into the storage
     logic        advance;        // the head takes the oldest slot
 
-    assign load = head_done & ~empty;
-    assign to_head = fifo_pop & empty & (~head_valid | head_done);
-    assign merge = fifo_pop & run & ~empty & tail[11] & (tail[8] == lit_all) & (tail[7:0] != 8'hff)
-                 & ~(load & tail_only);
-    assign store = fifo_pop & ~to_head & ~merge;
-    assign keep = store & ~empty & ~(load & tail_only);
+    assign mergeable = fifo_pop & run & ~empty & tail[11] & (tail[8] == lit_all) & (tail[7:0] != 8'hff);
+
+    assign load_if_done = ~empty;
+    assign to_head_if_done = fifo_pop & empty;
+    assign merge_if_done = mergeable & ~tail_only;
+    assign store_if_done = fifo_pop & ~to_head_if_done & ~merge_if_done;
+    assign keep_if_done = store_if_done & ~empty & ~tail_only;
+
+    assign to_head_if_held = fifo_pop & empty & ~head_valid;
+    assign merge_if_held = mergeable;
+    assign store_if_held = fifo_pop & ~to_head_if_held & ~merge_if_held;
+    assign keep_if_held = store_if_held & ~empty;
+
+    assign load = head_done & load_if_done;
+    assign to_head = head_done ? to_head_if_done : to_head_if_held;
+    assign merge = head_done ? merge_if_done : merge_if_held;
     assign advance = load & ~tail_only;
 
     function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
         next_index = (index == INDEX'(SLOTS - 1)) ? INDEX'(0) : index + INDEX'(1);
     endfunction
+
+    // NEXT COUNT AND WRITE INDEX
+    logic [COUNT-1:0] count_if_done;
+    logic [COUNT-1:0] count_if_held;
+    logic [INDEX-1:0] wr_index_if_done;
+    logic [INDEX-1:0] wr_index_if_held;
+
+    assign count_if_done = count + COUNT'(store_if_done) - COUNT'(load_if_done);
+    assign count_if_held = count + COUNT'(store_if_held);
+    assign wr_index_if_done = keep_if_done ? next_index(wr_index) : wr_index;
+    assign wr_index_if_held = keep_if_held ? next_index(wr_index) : wr_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,13 +148,11 @@ module group_fifo #(
             rd_index <= '0;
             count <= '0;
         end else begin
-            if (keep) begin
-                wr_index <= next_index(wr_index);
-            end
+            wr_index <= head_done ? wr_index_if_done : wr_index_if_held;
             if (advance) begin
                 rd_index <= next_index(rd_index);
             end
-            count <= count + COUNT'(store) - COUNT'(load);
+            count <= head_done ? count_if_done : count_if_held;
         end
     end
 
@@ -171,13 +204,17 @@ module group_fifo #(
     end
 
     // HEAD
-    logic head_clk;
+    logic        head_clk;
+    logic [11:0] head_if_done;
+    logic [11:0] head_if_held;
+    logic [11:0] head_next;      // the oldest stored word
+    logic [7:0]  head_left;      // groups left after a pop that does not finish the head
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
         end else begin
-            head_valid <= to_head | load | (head_valid & ~head_done);
+            head_valid <= head_done ? (to_head_if_done | load_if_done) : (to_head_if_held | head_valid);
         end
     end
 
@@ -188,14 +225,13 @@ module group_fifo #(
         .gclk(head_clk)
     );
 
+    assign head_next = tail_only ? tail : storage[rd_index];
+    assign head_left = head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
+    assign head_if_held = to_head_if_held ? word : {head[11:8], head_left};
+    assign head_if_done = to_head_if_done ? word : (load_if_done ? head_next : head_if_held);
+
     always_ff @(posedge head_clk) begin
-        if (to_head) begin
-            head <= word;
-        end else if (load) begin
-            head <= tail_only ? tail : storage[rd_index];
-        end else begin
-            head[7:0] <= head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
-        end
+        head <= head_done ? head_if_done : head_if_held;
     end
 
     // A run word shows as one of its groups with no flag.
