@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof power-up label-release
+  power-sources-check signoff release units proof power-up label-release equiv equiv-bad
 
 # TEST CASES
 cases:
@@ -78,6 +78,21 @@ label-release:
 # group_fifo keeps its groups in order, counted through run words, with the groups held equal to writes less reads.
 proof:
 	taskset -c 0 tests/formal/run.sh
+
+# CYCLE EQUIVALENCE
+# group_fifo and run_cut against the same files at an earlier revision (EQUIV_REF), for a timing change that must keep
+# every output in every cycle. The group FIFO from before lit run words (ed743a4~1) must fail it.
+EQUIV_REF ?=
+
+equiv:
+	test -n "$(EQUIV_REF)" || { echo "equiv: EQUIV_REF must name a revision, for example EQUIV_REF=f6d1fae"; exit 1; }
+	taskset -c 0 tests/equiv/run.sh $(EQUIV_REF)
+
+equiv-bad:
+	mkdir -p build/equiv
+	! taskset -c 0 tests/equiv/run.sh ed743a4~1 > build/equiv/bad.log 2>&1
+	grep -q 'EQUIV FAIL group_fifo-default: Of those cells [0-9]* are proven and [1-9][0-9]* are unproven' \
+	  build/equiv/bad.log
 
 # SCAN SHIFT CHECK
 # Every chain of a database shifts a pattern through, and a chain cut from its input must fail.

@@ -206,6 +206,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   model.patch carries, are what the copy's own model writes.
 - `make proof` runs the k-induction proofs on run_label's previous-row buffer and on group_fifo's order and count
   (tests/formal).
+- `make equiv EQUIV_REF=...` proves group_fifo and run_cut cycle-equivalent to the same files at an earlier
+  revision with Yosys (tests/equiv/run.sh), at their default parameters and the values that change their
+  structure. `make equiv-bad` shows it failing on the group FIFO from before lit run words.
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
