@@ -75,6 +75,7 @@ module blob_match (
     logic [7:0]  label;
     logic [15:0] last_row;
     logic [15:0] area;
+    logic [17:0] area_triple;
     logic [15:0] overlap;
     logic [8:0]  ap1;
     logic [8:0]  ap2;
@@ -92,6 +93,7 @@ module blob_match (
         label <= close_label;
         last_row <= close_row;
         area <= feat_area;
+        area_triple <= {2'b00, feat_area} + {1'b0, feat_area, 1'b0};
         overlap <= feat_overlap;
         ap1 <= feat_ap1;
         ap2 <= feat_data[113:105];
@@ -150,8 +152,9 @@ module blob_match (
     // DIVIDERS
     // Both centroids load on the feature word and the ratio starts on the aperture record, so the divisions
     // overlap the aperture read. The centroids take no step in the load cycle, because the feature word comes
-    // late from blob_acc's read multiplexer and two steps behind it would not fit the period. They still end
-    // with the ratio, whose first steps run in its start cycle on registers.
+    // late from blob_acc's read multiplexer. They divide by the area register and by its triple, which is
+    // formed in the load cycle so that their steps need no carry-save row. The ratio takes its numerator with
+    // the feature word too, so that its start cycle steps on registers, and it ends with the centroids.
     logic [15:0] cx;
     logic [19:0] cy;
     logic [15:0] ratio_quotient;
@@ -162,14 +165,17 @@ module blob_match (
     div_radix16 #(
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0)
+        .STEP_AT_START(1'b0),
+        .TRIPLE_DIVISOR(1'b1)
     ) u_div_cx (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
+        .load(feat_data_valid),
         .start(feat_data_valid),
         .numerator({feat_xsum, 4'b0000}),
         .divisor(area),
+        .divisor_triple(area_triple),
         .quotient(cx),
         .done(cx_done),
         .ending(cx_ending)
@@ -178,30 +184,37 @@ module blob_match (
     div_radix16 #(
         .QUOTIENT_BITS(20),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0)
+        .STEP_AT_START(1'b0),
+        .TRIPLE_DIVISOR(1'b1)
     ) u_div_cy (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
+        .load(feat_data_valid),
         .start(feat_data_valid),
         .numerator({feat_ysum, 4'b0000}),
         .divisor(area),
+        .divisor_triple(area_triple),
         .quotient(cy),
         .done(cy_done),
         .ending(cy_ending)
     );
 
+    // The aperture read register gives the ratio's divisor only in its start cycle, too late for a triple.
     div_radix16 #(
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b1)
+        .STEP_AT_START(1'b1),
+        .TRIPLE_DIVISOR(1'b0)
     ) u_div_ratio (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
+        .load(ap_read),
         .start(ap_pending[1]),
-        .numerator({8'd0, overlap, 8'd0}),
+        .numerator({8'd0, feat_overlap, 8'd0}),
         .divisor(exp_area),
+        .divisor_triple(18'd0),
         .quotient(ratio_quotient),
         .done(ratio_done),
         .ending(ratio_ending)

@@ -13,11 +13,16 @@ module div_radix16_tb;
     end
 
     // DEVICES
-    // Ratio: 16 quotient bits, steps in the start cycle. Centroids: 16 and 20 bits, loaded in the start cycle.
-    logic        start;
+    // As in blob_match: the centroids (16 and 20 bits) load and start in one cycle and divide by a held divisor
+    // and its triple. The ratio (16 bits) loads in the same cycle, starts two cycles later and sees its divisor
+    // only from its start cycle.
+    logic        load;
+    logic        ratio_start;
     logic [31:0] numerator_16;
     logic [35:0] numerator_20;
     logic [15:0] divisor;
+    logic [17:0] divisor_triple;
+    logic [15:0] ratio_divisor;
     logic [15:0] quotient_ratio;
     logic [15:0] quotient_16;
     logic [19:0] quotient_20;
@@ -28,20 +33,24 @@ module div_radix16_tb;
     logic        ending_16;
     logic        ending_20;
 
-    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1)) u_div_ratio (
-        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
-        .numerator(numerator_16), .divisor(divisor), .quotient(quotient_ratio), .done(done_ratio),
-        .ending(ending_ratio)
+    assign divisor_triple = 18'(divisor) * 18'd3;
+
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1), .TRIPLE_DIVISOR(1'b0)) u_div_ratio (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(ratio_start),
+        .numerator(numerator_16), .divisor(ratio_divisor), .divisor_triple(18'd0), .quotient(quotient_ratio),
+        .done(done_ratio), .ending(ending_ratio)
     );
 
-    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_16 (
-        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
-        .numerator(numerator_16), .divisor(divisor), .quotient(quotient_16), .done(done_16), .ending(ending_16)
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0), .TRIPLE_DIVISOR(1'b1)) u_div_16 (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(load),
+        .numerator(numerator_16), .divisor(divisor), .divisor_triple(divisor_triple), .quotient(quotient_16),
+        .done(done_16), .ending(ending_16)
     );
 
-    div_radix16 #(.QUOTIENT_BITS(20), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_20 (
-        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .start(start),
-        .numerator(numerator_20), .divisor(divisor), .quotient(quotient_20), .done(done_20), .ending(ending_20)
+    div_radix16 #(.QUOTIENT_BITS(20), .DIVISOR_BITS(16), .STEP_AT_START(1'b0), .TRIPLE_DIVISOR(1'b1)) u_div_20 (
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(load),
+        .numerator(numerator_20), .divisor(divisor), .divisor_triple(divisor_triple), .quotient(quotient_20),
+        .done(done_20), .ending(ending_20)
     );
 
     // CHECKS
@@ -65,22 +74,36 @@ module div_radix16_tb;
         end
     endtask
 
+    // The ratio is idle, with done and ending high, until its start two cycles after the load.
+    task automatic check_ratio(input int cycles);
+        if (cycles < 2) begin
+            if (!done_ratio || !ending_ratio) begin
+                errors++;
+                $display("ERROR ratio done %0b ending %0b before its start", done_ratio, ending_ratio);
+            end
+        end else begin
+            check_ending("ratio", cycles - 2, done_ratio, ending_ratio, 4);
+        end
+    endtask
+
     task automatic divide(input logic [15:0] d, input logic [31:0] n16, input logic [35:0] n20);
         int cycles;
         @(negedge clk);
-        start = 1'b1;
+        load = 1'b1;
         divisor = d;
         numerator_16 = n16;
         numerator_20 = n20;
-        @(negedge clk);
-        start = 1'b0;
-        numerator_16 = 'x;
-        numerator_20 = 'x;
-        for (cycles = 1; cycles <= 7; cycles++) begin
-            check_ending("ratio", cycles, done_ratio, ending_ratio, 4);
+        for (cycles = 1; cycles <= 8; cycles++) begin
+            @(negedge clk);
+            load = 1'b0;
+            numerator_16 = 'x;
+            numerator_20 = 'x;
+            ratio_start = (cycles == 2);
+            ratio_divisor = (cycles >= 2) ? d : 'x;
+            #1;
+            check_ratio(cycles);
             check_ending("16-bit", cycles, done_16, ending_16, 5);
             check_ending("20-bit", cycles, done_20, ending_20, 6);
-            @(negedge clk);
         end
         if (quotient_ratio != 16'(n16 / d) || quotient_16 != 16'(n16 / d) || quotient_20 != 20'(n20 / d)) begin
             errors++;
@@ -104,8 +127,10 @@ module div_radix16_tb;
     endtask
 
     initial begin
-        start = 1'b0;
+        load = 1'b0;
+        ratio_start = 1'b0;
         divisor = 16'd1;
+        ratio_divisor = 16'd1;
         numerator_16 = '0;
         numerator_20 = '0;
         repeat (3) @(negedge clk);
@@ -128,10 +153,10 @@ module div_radix16_tb;
             random_case(16'($urandom_range(1, 16)));
         end
 
-        // BACK-TO-BACK START
-        // A start in the cycle after another takes the new operands, and the divisor changes with them.
+        // BACK-TO-BACK LOAD
+        // A load in the cycle after another takes the new operands, and the divisor changes with them.
         @(negedge clk);
-        start = 1'b1;
+        load = 1'b1;
         divisor = 16'd7;
         numerator_16 = 32'd700;
         numerator_20 = 36'd7000;
@@ -140,29 +165,41 @@ module div_radix16_tb;
         numerator_16 = 32'd900;
         numerator_20 = 36'd9000;
         @(negedge clk);
-        start = 1'b0;
+        load = 1'b0;
+        @(negedge clk);
+        ratio_start = 1'b1;
+        ratio_divisor = 16'd9;
+        @(negedge clk);
+        ratio_start = 1'b0;
         repeat (8) @(negedge clk);
         if (quotient_ratio != 16'd100 || quotient_16 != 16'd100 || quotient_20 != 20'd1000) begin
             errors++;
             $display("ERROR restart gave %0d, %0d and %0d", quotient_ratio, quotient_16, quotient_20);
         end
 
-        // RESTART IN THE LAST CYCLE
-        // blob_match starts the centroids again in the cycle in which their quotients are read, so the quotient
-        // must hold through the start cycle.
+        // LOAD IN THE LAST CYCLE
+        // blob_match loads every divider again in the cycle in which their quotients are read, so each quotient
+        // must hold through the load cycle. The ratio stays done until its own start.
         divide(16'd5, 32'd500, 36'd5000);
         @(negedge clk);
-        start = 1'b1;
+        load = 1'b1;
         divisor = 16'd3;
         numerator_16 = 32'd30;
         numerator_20 = 36'd300;
         #1;
-        if (quotient_16 != 16'd100 || quotient_20 != 20'd1000 || done_16 || done_20) begin
+        if (quotient_ratio != 16'd100 || quotient_16 != 16'd100 || quotient_20 != 20'd1000 || done_16 || done_20
+            || !done_ratio) begin
             errors++;
-            $display("ERROR start cycle shows %0d and %0d, done %0b %0b", quotient_16, quotient_20, done_16, done_20);
+            $display("ERROR load cycle shows %0d, %0d and %0d, done %0b %0b %0b", quotient_ratio, quotient_16,
+                     quotient_20, done_ratio, done_16, done_20);
         end
         @(negedge clk);
-        start = 1'b0;
+        load = 1'b0;
+        @(negedge clk);
+        ratio_start = 1'b1;
+        ratio_divisor = 16'd3;
+        @(negedge clk);
+        ratio_start = 1'b0;
         repeat (8) @(negedge clk);
         if (quotient_ratio != 16'd10 || quotient_16 != 16'd10 || quotient_20 != 20'd100) begin
             errors++;
@@ -172,13 +209,17 @@ module div_radix16_tb;
         // RESET IN MID-DIVISION
         // The reset ends every division at once, so done and ending are high from the assertion on.
         @(negedge clk);
-        start = 1'b1;
+        load = 1'b1;
         divisor = 16'd11;
         numerator_16 = 32'd1100;
         numerator_20 = 36'd11000;
         @(negedge clk);
-        start = 1'b0;
+        load = 1'b0;
         @(negedge clk);
+        ratio_start = 1'b1;
+        ratio_divisor = 16'd11;
+        @(negedge clk);
+        ratio_start = 1'b0;
         rst_n = 1'b0;
         #1;
         for (int edge_count = 0; edge_count < 3; edge_count++) begin
