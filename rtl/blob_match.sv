@@ -165,8 +165,7 @@ module blob_match (
     div_radix16 #(
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0),
-        .TRIPLE_DIVISOR(1'b1)
+        .STEP_AT_START(1'b0)
     ) u_div_cx (
         .clk(clk),
         .rst_n(rst_n),
@@ -184,8 +183,7 @@ module blob_match (
     div_radix16 #(
         .QUOTIENT_BITS(20),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0),
-        .TRIPLE_DIVISOR(1'b1)
+        .STEP_AT_START(1'b0)
     ) u_div_cy (
         .clk(clk),
         .rst_n(rst_n),
@@ -205,7 +203,7 @@ module blob_match (
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),
         .STEP_AT_START(1'b1),
-        .TRIPLE_DIVISOR(1'b0)
+        .START_BITS(8)
     ) u_div_ratio (
         .clk(clk),
         .rst_n(rst_n),

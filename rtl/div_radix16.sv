@@ -1,9 +1,9 @@
 // Unsigned radix-16 iterative divider, four quotient bits per cycle from two chained radix-4 steps.
 module div_radix16 #(
-    parameter int QUOTIENT_BITS  = 16,    // a multiple of 4, at least 8
-    parameter int DIVISOR_BITS   = 16,
-    parameter bit STEP_AT_START  = 1'b1,  // the first steps run in the start cycle
-    parameter bit TRIPLE_DIVISOR = 1'b0   // 3 x divisor comes from the caller's register
+    parameter int QUOTIENT_BITS = 16,    // a multiple of 4, at least 8
+    parameter int DIVISOR_BITS  = 16,
+    parameter bit STEP_AT_START = 1'b1,  // the first steps run in the start cycle
+    parameter int START_BITS    = 8      // with STEP_AT_START, the loaded remainder's width, at most DIVISOR_BITS - 4
 ) (
     input  logic                                  clk,
     input  logic                                  rst_n,
@@ -12,7 +12,7 @@ module div_radix16 #(
     input  logic                                  start,
     input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load
     input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done
-    input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // with TRIPLE_DIVISOR, held like divisor
+    input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // 3 x divisor, held like it, without STEP_AT_START
     output logic [QUOTIENT_BITS-1:0]              quotient,
     output logic                                  done,
     output logic                                  ending           // done within two cycles
@@ -39,74 +39,139 @@ module div_radix16 #(
     logic [COUNT_BITS-1:0]    count;
     logic                     running;
 
-    // STEP OPERANDS
-    // The steps always run on the registers, so that no start multiplexer stands in front of them. Without
-    // STEP_AT_START the load cycle is the start cycle and the first steps run in the next. With it the numerator
-    // must be loaded in an earlier cycle, and the divisor is first used in the start cycle.
-    logic [DIVISOR_BITS-1:0]  step_remainder [3];
-    logic [QUOTIENT_BITS-1:0] step_shift;
-    logic [3:0]               digits;
-    logic [W-1:0]             divisor_1;
-    logic [W-1:0]             divisor_2;
-    logic [W-1:0]             divisor_3;
-
-    assign step_remainder[0] = remainder;
-    assign step_shift = shift;
+    // DIVISOR MULTIPLES
+    // Every step runs on registers. Without STEP_AT_START the load cycle is the start cycle, the first steps run
+    // in the next, and the caller holds 3 x divisor in a register of its own. With it the numerator is loaded in
+    // an earlier cycle and the divisor arrives only in the start cycle, which forms the triple for the cycles
+    // after it.
+    logic [W-1:0] divisor_1;
+    logic [W-1:0] divisor_2;
+    logic [W-1:0] divisor_3;
 
     assign divisor_1 = {3'b000, divisor};
     assign divisor_2 = {2'b00, divisor, 1'b0};
-    assign divisor_3 = {1'b0, divisor_triple};
+
+    if (STEP_AT_START) begin : g_own_triple
+        logic                    triple_clk;
+        logic [DIVISOR_BITS+1:0] triple;
+
+        clk_gate u_triple_gate (
+            .clk(clk),
+            .enable(start),
+            .test_mode(test_mode),
+            .gclk(triple_clk)
+        );
+
+        always_ff @(posedge triple_clk) begin
+            triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+        end
+
+        assign divisor_3 = {1'b0, triple};
+    end else begin : g_caller_triple
+        assign divisor_3 = {1'b0, divisor_triple};
+    end
 
     // TWO RADIX-4 STEPS
+    logic [DIVISOR_BITS-1:0] step_remainder [3];
+    logic [3:0]              digits;
+
+    assign step_remainder[0] = remainder;
+
     for (genvar k = 0; k < 2; k++) begin : g_step
         logic [DIVISOR_BITS+1:0] partial;
         logic [W-1:0]            partial_w;
         logic [W-1:0]            diff_1;
         logic [W-1:0]            diff_2;
         logic [W-1:0]            diff_3;
-        logic [1:0]              digit;
-        logic [DIVISOR_BITS-1:0] remainder_out;
-
-        assign partial = {step_remainder[k], step_shift[QUOTIENT_BITS-1-2*k -: 2]};
-        assign partial_w = {1'b0, partial};
-        assign diff_1 = partial_w - divisor_1;
-        assign diff_2 = partial_w - divisor_2;
-
-        if (TRIPLE_DIVISOR) begin : g_triple
-            assign diff_3 = partial_w - divisor_3;
-        end else begin : g_carry_save
-            // partial - d - 2d through one carry-save row, so that 3d needs no carry chain of its own
-            logic [W-1:0] csa_sum;
-            logic [W-1:0] csa_carry;
-            logic [W:0]   diff_3_wide;
-
-            assign csa_sum = partial_w ^ ~divisor_1 ^ ~divisor_2;
-            assign csa_carry = {(partial_w[W-2:0] & ~divisor_1[W-2:0]) | (partial_w[W-2:0] & ~divisor_2[W-2:0]) |
-                                (~divisor_1[W-2:0] & ~divisor_2[W-2:0]), 1'b1};
-            assign diff_3_wide = {csa_sum, 1'b1} + {csa_carry, 1'b1};
-            assign diff_3 = diff_3_wide[W:1];
-        end
-
-        // DIGIT SELECT
-        // The candidates are ordered (partial >= 3d implies partial >= 2d), so two levels of 2:1 selection on
-        // the raw signs replace a priority chain.
-        logic below_1;
-        logic below_2;
-        logic below_3;
+        logic                    below_1;
+        logic                    below_2;
+        logic                    below_3;
         logic [DIVISOR_BITS-1:0] low_pick;
         logic [DIVISOR_BITS-1:0] high_pick;
 
+        assign partial = {step_remainder[k], shift[QUOTIENT_BITS-1-2*k -: 2]};
+        assign partial_w = {1'b0, partial};
+        assign diff_1 = partial_w - divisor_1;
+        assign diff_2 = partial_w - divisor_2;
+        assign diff_3 = partial_w - divisor_3;
+
+        // The candidates are ordered (partial >= 3d implies partial >= 2d), so two levels of 2:1 selection on
+        // the raw signs replace a priority chain.
         assign below_1 = diff_1[W-1];
         assign below_2 = diff_2[W-1];
         assign below_3 = diff_3[W-1];
         assign low_pick = below_1 ? partial[DIVISOR_BITS-1:0] : diff_1[DIVISOR_BITS-1:0];
         assign high_pick = below_3 ? diff_2[DIVISOR_BITS-1:0] : diff_3[DIVISOR_BITS-1:0];
-        assign remainder_out = below_2 ? low_pick : high_pick;
-        assign digit[1] = ~below_2;
-        assign digit[0] = below_2 ? ~below_1 : ~below_3;
+        assign step_remainder[k+1] = below_2 ? low_pick : high_pick;
+        assign digits[3-2*k] = ~below_2;
+        assign digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
+    end
 
-        assign step_remainder[k+1] = remainder_out;
-        assign digits[3-2*k -: 2] = digit;
+    // START-CYCLE STEPS
+    // The loaded remainder has START_BITS bits, so the start cycle's partials are narrow and a divisor with a
+    // bit above them fits no candidate. Its 3d candidate goes through one carry-save row, because the triple is
+    // not yet formed.
+    logic [DIVISOR_BITS-1:0] start_remainder;
+    logic [3:0]              start_digits;
+
+    if (STEP_AT_START) begin : g_start_steps
+        logic [DIVISOR_BITS-1:0] narrow_remainder [3];
+
+        assign narrow_remainder[0] = remainder;
+
+        for (genvar k = 0; k < 2; k++) begin : g_narrow_step
+            localparam int N = START_BITS + 2 * k + 2;   // partial width
+            localparam int NW = N + 3;
+
+            logic [N-1:0]  partial;
+            logic [NW-1:0] partial_w;
+            logic [NW-1:0] narrow_1;
+            logic [NW-1:0] narrow_2;
+            logic          divisor_wide;
+            logic [NW-1:0] diff_1;
+            logic [NW-1:0] diff_2;
+            logic [NW-1:0] diff_3;
+            logic [NW-1:0] csa_sum;
+            logic [NW-1:0] csa_carry;
+            logic [NW:0]   diff_3_wide;
+            logic          below_1;
+            logic          below_2;
+            logic          below_3;
+            logic [N-1:0]  low_pick;
+            logic [N-1:0]  high_pick;
+            logic [N-1:0]  picked;
+
+            assign partial = {narrow_remainder[k][N-3:0], shift[QUOTIENT_BITS-1-2*k -: 2]};
+            assign partial_w = {3'b000, partial};
+            assign narrow_1 = {3'b000, divisor[N-1:0]};
+            assign narrow_2 = {2'b00, divisor[N-1:0], 1'b0};
+            assign divisor_wide = |divisor[DIVISOR_BITS-1:N];
+            assign diff_1 = partial_w - narrow_1;
+            assign diff_2 = partial_w - narrow_2;
+
+            // partial - d - 2d through one carry-save row
+            assign csa_sum = partial_w ^ ~narrow_1 ^ ~narrow_2;
+            assign csa_carry = {(partial_w[NW-2:0] & ~narrow_1[NW-2:0]) | (partial_w[NW-2:0] & ~narrow_2[NW-2:0]) |
+                                (~narrow_1[NW-2:0] & ~narrow_2[NW-2:0]), 1'b1};
+            assign diff_3_wide = {csa_sum, 1'b1} + {csa_carry, 1'b1};
+            assign diff_3 = diff_3_wide[NW:1];
+
+            // below_3 is read only when partial >= 2d, which no wide divisor reaches.
+            assign below_1 = divisor_wide | diff_1[NW-1];
+            assign below_2 = divisor_wide | diff_2[NW-1];
+            assign below_3 = diff_3[NW-1];
+            assign low_pick = below_1 ? partial : diff_1[N-1:0];
+            assign high_pick = below_3 ? diff_2[N-1:0] : diff_3[N-1:0];
+            assign picked = below_2 ? low_pick : high_pick;
+            assign narrow_remainder[k+1] = DIVISOR_BITS'(picked);
+            assign start_digits[3-2*k] = ~below_2;
+            assign start_digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
+        end
+
+        assign start_remainder = narrow_remainder[2];
+    end else begin : g_no_start_steps
+        assign start_remainder = step_remainder[2];
+        assign start_digits = digits;
     end
 
     // DATAPATH
@@ -116,8 +181,19 @@ module div_radix16 #(
     logic [QUOTIENT_BITS-1:0] shift_next;
 
     assign step_enable = load | start | running;
-    assign remainder_next = load ? numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS] : step_remainder[2];
-    assign shift_next = load ? numerator[QUOTIENT_BITS-1:0] : {step_shift[QUOTIENT_BITS-5:0], digits};
+
+    always_comb begin
+        if (load) begin
+            remainder_next = numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS];
+            shift_next = numerator[QUOTIENT_BITS-1:0];
+        end else if (start) begin
+            remainder_next = start_remainder;
+            shift_next = {shift[QUOTIENT_BITS-5:0], start_digits};
+        end else begin
+            remainder_next = step_remainder[2];
+            shift_next = {shift[QUOTIENT_BITS-5:0], digits};
+        end
+    end
 
     clk_gate u_step_gate (
         .clk(clk),

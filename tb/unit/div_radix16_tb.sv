@@ -20,6 +20,7 @@ module div_radix16_tb;
     logic        ratio_start;
     logic [31:0] numerator_16;
     logic [35:0] numerator_20;
+    logic [31:0] numerator_ratio;
     logic [15:0] divisor;
     logic [17:0] divisor_triple;
     logic [15:0] ratio_divisor;
@@ -35,19 +36,19 @@ module div_radix16_tb;
 
     assign divisor_triple = 18'(divisor) * 18'd3;
 
-    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1), .TRIPLE_DIVISOR(1'b0)) u_div_ratio (
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1), .START_BITS(8)) u_div_ratio (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(ratio_start),
-        .numerator(numerator_16), .divisor(ratio_divisor), .divisor_triple(18'd0), .quotient(quotient_ratio),
+        .numerator(numerator_ratio), .divisor(ratio_divisor), .divisor_triple(18'd0), .quotient(quotient_ratio),
         .done(done_ratio), .ending(ending_ratio)
     );
 
-    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0), .TRIPLE_DIVISOR(1'b1)) u_div_16 (
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_16 (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(load),
         .numerator(numerator_16), .divisor(divisor), .divisor_triple(divisor_triple), .quotient(quotient_16),
         .done(done_16), .ending(ending_16)
     );
 
-    div_radix16 #(.QUOTIENT_BITS(20), .DIVISOR_BITS(16), .STEP_AT_START(1'b0), .TRIPLE_DIVISOR(1'b1)) u_div_20 (
+    div_radix16 #(.QUOTIENT_BITS(20), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_20 (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(load),
         .numerator(numerator_20), .divisor(divisor), .divisor_triple(divisor_triple), .quotient(quotient_20),
         .done(done_20), .ending(ending_20)
@@ -74,6 +75,16 @@ module div_radix16_tb;
         end
     endtask
 
+    // The ratio's numerator has 24 bits, as in blob_match, drawn so that its quotient fits.
+    function automatic logic [31:0] ratio_numerator(input logic [15:0] d);
+        logic [31:0] draw;
+        logic [7:0]  top;
+        draw = $urandom;
+        top = 8'(draw % ((d < 16'd256) ? 32'(d) : 32'd256));
+        draw = $urandom;
+        return {8'd0, top, draw[15:0]};
+    endfunction
+
     // The ratio is idle, with done and ending high, until its start two cycles after the load.
     task automatic check_ratio(input int cycles);
         if (cycles < 2) begin
@@ -88,16 +99,20 @@ module div_radix16_tb;
 
     task automatic divide(input logic [15:0] d, input logic [31:0] n16, input logic [35:0] n20);
         int cycles;
+        logic [31:0] nr;
+        nr = ratio_numerator(d);
         @(negedge clk);
         load = 1'b1;
         divisor = d;
         numerator_16 = n16;
         numerator_20 = n20;
+        numerator_ratio = nr;
         for (cycles = 1; cycles <= 8; cycles++) begin
             @(negedge clk);
             load = 1'b0;
             numerator_16 = 'x;
             numerator_20 = 'x;
+            numerator_ratio = 'x;
             ratio_start = (cycles == 2);
             ratio_divisor = (cycles >= 2) ? d : 'x;
             #1;
@@ -105,10 +120,10 @@ module div_radix16_tb;
             check_ending("16-bit", cycles, done_16, ending_16, 5);
             check_ending("20-bit", cycles, done_20, ending_20, 6);
         end
-        if (quotient_ratio != 16'(n16 / d) || quotient_16 != 16'(n16 / d) || quotient_20 != 20'(n20 / d)) begin
+        if (quotient_ratio != 16'(nr / d) || quotient_16 != 16'(n16 / d) || quotient_20 != 20'(n20 / d)) begin
             errors++;
-            $display("ERROR %0d / %0d = %0d and %0d (expected %0d), %0d / %0d = %0d (expected %0d)",
-                     n16, d, quotient_ratio, quotient_16, n16 / d, n20, d, quotient_20, n20 / d);
+            $display("ERROR %0d / %0d = %0d (expected %0d), %0d / %0d = %0d (expected %0d), %0d / %0d = %0d (expected %0d)",
+                     nr, d, quotient_ratio, nr / d, n16, d, quotient_16, n16 / d, n20, d, quotient_20, n20 / d);
         end
         cases++;
     endtask
@@ -126,6 +141,10 @@ module div_radix16_tb;
         divide(d, 32'(q16 * d + r16), 36'(q20 * d + r20));
     endtask
 
+    logic [15:0] narrow_edges [10] = '{16'd255, 16'd256, 16'd341, 16'd342, 16'd1023, 16'd1024, 16'd1365, 16'd1366,
+                                        16'd4095, 16'd4096};
+    logic [15:0] ratio_held;
+
     initial begin
         load = 1'b0;
         ratio_start = 1'b0;
@@ -133,6 +152,7 @@ module div_radix16_tb;
         ratio_divisor = 16'd1;
         numerator_16 = '0;
         numerator_20 = '0;
+        numerator_ratio = '0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
 
@@ -153,16 +173,29 @@ module div_radix16_tb;
             random_case(16'($urandom_range(1, 16)));
         end
 
+        // The ratio's start cycle works on 10- and 12-bit partials, so divisors below 4,096 and those at the
+        // edges of the narrow widths reach its narrow candidates.
+        repeat (2000) begin
+            random_case(16'($urandom_range(1, 4500)));
+        end
+        foreach (narrow_edges[i]) begin
+            repeat (20) begin
+                random_case(narrow_edges[i]);
+            end
+        end
+
         // BACK-TO-BACK LOAD
         // A load in the cycle after another takes the new operands, and the divisor changes with them.
         @(negedge clk);
         load = 1'b1;
         divisor = 16'd7;
         numerator_16 = 32'd700;
+        numerator_ratio = 32'd700;
         numerator_20 = 36'd7000;
         @(negedge clk);
         divisor = 16'd9;
         numerator_16 = 32'd900;
+        numerator_ratio = 32'd900;
         numerator_20 = 36'd9000;
         @(negedge clk);
         load = 1'b0;
@@ -181,13 +214,15 @@ module div_radix16_tb;
         // blob_match loads every divider again in the cycle in which their quotients are read, so each quotient
         // must hold through the load cycle. The ratio stays done until its own start.
         divide(16'd5, 32'd500, 36'd5000);
+        ratio_held = quotient_ratio;
         @(negedge clk);
         load = 1'b1;
         divisor = 16'd3;
         numerator_16 = 32'd30;
+        numerator_ratio = 32'd30;
         numerator_20 = 36'd300;
         #1;
-        if (quotient_ratio != 16'd100 || quotient_16 != 16'd100 || quotient_20 != 20'd1000 || done_16 || done_20
+        if (quotient_ratio != ratio_held || quotient_16 != 16'd100 || quotient_20 != 20'd1000 || done_16 || done_20
             || !done_ratio) begin
             errors++;
             $display("ERROR load cycle shows %0d, %0d and %0d, done %0b %0b %0b", quotient_ratio, quotient_16,
@@ -212,6 +247,7 @@ module div_radix16_tb;
         load = 1'b1;
         divisor = 16'd11;
         numerator_16 = 32'd1100;
+        numerator_ratio = 32'd1100;
         numerator_20 = 36'd11000;
         @(negedge clk);
         load = 1'b0;
