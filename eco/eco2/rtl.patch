@@ -1,8 +1,8 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index a166964..7abde48 100644
+index d46e49c..f162979 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -80,6 +80,8 @@ module blob_match (
+@@ -81,6 +81,8 @@ module blob_match (
      logic [8:0]  ap2;
      logic        third_seen;
      logic        overflow_mark;
@@ -11,7 +11,7 @@ index a166964..7abde48 100644
  
      clk_gate u_feature_gate (
          .clk(clk),
-@@ -97,6 +99,8 @@ module blob_match (
+@@ -99,6 +101,8 @@ module blob_match (
          ap2 <= feat_data[113:105];
          third_seen <= feat_data[114];
          overflow_mark <= feat_data[115] | close_mark;
@@ -20,7 +20,7 @@ index a166964..7abde48 100644
      end
  
      // LABEL RELEASE
-@@ -261,7 +265,7 @@ module blob_match (
+@@ -272,7 +276,7 @@ module blob_match (
  
      assign rec_data = {
          last_row, offset_y, offset_x, cx,
