@@ -198,7 +198,7 @@ module blob_match (
         .ending(cy_ending)
     );
 
-    // The aperture read register gives the ratio's divisor only in its start cycle, too late for a triple.
+    // The aperture read register gives the ratio's divisor only in its start cycle, so the divider forms the triple.
     div_radix16 #(
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),

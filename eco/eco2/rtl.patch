@@ -1,5 +1,5 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index d46e49c..f162979 100644
+index bc6a055..420d9fc 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
 @@ -81,6 +81,8 @@ module blob_match (

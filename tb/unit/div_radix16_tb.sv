@@ -122,8 +122,9 @@ module div_radix16_tb;
         end
         if (quotient_ratio != 16'(nr / d) || quotient_16 != 16'(n16 / d) || quotient_20 != 20'(n20 / d)) begin
             errors++;
-            $display("ERROR %0d / %0d = %0d (expected %0d), %0d / %0d = %0d (expected %0d), %0d / %0d = %0d (expected %0d)",
-                     nr, d, quotient_ratio, nr / d, n16, d, quotient_16, n16 / d, n20, d, quotient_20, n20 / d);
+            $display("ERROR %0d / %0d = %0d (expected %0d), %0d / %0d = %0d (expected %0d), %0d / %0d = %0d",
+                     nr, d, quotient_ratio, nr / d, n16, d, quotient_16, n16 / d, n20, d, quotient_20);
+            $display("      (expected %0d)", n20 / d);
         end
         cases++;
     endtask
