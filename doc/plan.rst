@@ -820,7 +820,8 @@ latency testbench run on the RTL of this release, from the sts_row update.
    * - Aperture read and divisions
      - blob_match, div_radix16
      - Centroids load the feature word and take 4 quotient bits a cycle from the next cycle (cy has 20 quotient
-       bits, 5 cycles). The aperture read takes 2 cycles, then the ratio (16 bits, 4 cycles from its start cycle)
+       bits, 5 cycles). The ratio loads its numerator from the same word. The aperture read takes 2 cycles, then
+       the ratio (16 bits, 4 cycles from its start cycle)
      - 11
      - 6
    * - Offsets and saturation
