@@ -408,6 +408,9 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
   a new word follows, so the 63 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
   in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
   merge decision. A pixel reset clears the FIFO with the rest of the core's pixel path.
+- ``run_cut``'s pop comes late, at the end of its room test, so the next count, write index, tail merge, head and
+  head flag are each formed for a head that is done and for one that stays, and the pop selects one in front of the
+  registers.
 
 **Two groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
 pay for dense stretches, but at the core's own rate, with a group every cycle, a row whose groups cost two port cycles
@@ -422,6 +425,8 @@ as one unlit group with the second group's number. At the core's rate a row of 1
 pipeline, so it holds 8 records in four banks of two, taken while the records reserved and the taken group's own
 stay within 8 (an unlit group other than a row's last is taken with the queue full). The open record of the group in
 the cut stage is reserved too, because with 8 records a row end behind a stalled output could otherwise write nine.
+The taken group's record count is held with the take register, and the free records are counted from registers, so
+the room test waits only for the count of the word in front.
 
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
 run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
