@@ -91,36 +91,40 @@ module group_fifo #(
     // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a tail of its
     // kind only while that word stays behind the head, because a merge into the word that moves to the head at the
     // same edge is lost.
-    // head_pop arrives late from run_cut's room test, so every decision below is made twice, once for a head that
-    // is done and once for a head that stays, and head_done picks one just ahead of the registers.
+    // head_pop arrives late from run_cut's room test, and the merge test late from the pixel FIFO's read and the
+    // compare, so the next count and write index are formed for each outcome of both from registers alone, and the
+    // two late signals pick one just ahead of the registers.
     logic [11:0] tail;           // the newest word
+    logic [7:0]  lit_row;        // the group against the row's threshold
+    logic        joins;          // the word is a run word of the tail's kind
+    logic        joinable;       // the tail is a run word with room for one more group, behind the head
     logic        mergeable;      // the word joins the tail unless the tail leaves
     logic        load_if_done;
     logic        to_head_if_done;
     logic        merge_if_done;
-    logic        store_if_done;
-    logic        keep_if_done;   // the tail moves into the storage
     logic        to_head_if_held;
     logic        merge_if_held;
-    logic        store_if_held;
-    logic        keep_if_held;
     logic        to_head;
     logic        merge;
     logic        load;
     logic        advance;        // the head takes the oldest slot
 
-    assign mergeable = fifo_pop & run & ~empty & tail[11] & (tail[8] == lit_all) & (tail[7:0] != 8'hff);
+    // A word with a flag never joins, and one without a flag has the row's threshold, so the merge test needs no
+    // threshold select.
+    for (genvar i = 0; i < 8; i++) begin : compare_row
+        assign lit_row[i] = (fifo_data[8 * i +: 8] >= row_threshold);
+    end
+
+    assign joins = (fifo_data[66:64] == 3'd0) & (tail[8] ? (lit_row == 8'hff) : (lit_row == 8'h00));
+    assign joinable = fifo_pop & ~empty & tail[11] & (tail[7:0] != 8'hff);
+    assign mergeable = joinable & joins;
 
     assign load_if_done = ~empty;
     assign to_head_if_done = fifo_pop & empty;
     assign merge_if_done = mergeable & ~tail_only;
-    assign store_if_done = fifo_pop & ~to_head_if_done & ~merge_if_done;
-    assign keep_if_done = store_if_done & ~empty & ~tail_only;
 
     assign to_head_if_held = fifo_pop & empty & ~head_valid;
     assign merge_if_held = mergeable;
-    assign store_if_held = fifo_pop & ~to_head_if_held & ~merge_if_held;
-    assign keep_if_held = store_if_held & ~empty;
 
     assign load = head_done & load_if_done;
     assign to_head = head_done ? to_head_if_done : to_head_if_held;
@@ -131,16 +135,57 @@ module group_fifo #(
         next_index = (index == INDEX'(SLOTS - 1)) ? INDEX'(0) : index + INDEX'(1);
     endfunction
 
+    // STORE AND KEEP BY OUTCOME
+    // A popped word is stored unless it goes to the head or merges into the tail, and the tail moves into the
+    // storage when a stored word follows it there. Each is given for a head that is done or stays, and for a word
+    // that joins the tail's kind or not.
+    logic store_done_joins;
+    logic store_done_apart;
+    logic store_held_joins;
+    logic store_held_apart;
+    logic keep_done_joins;
+    logic keep_done_apart;
+    logic keep_held_joins;
+    logic keep_held_apart;
+
+    assign store_done_apart = fifo_pop & ~empty;
+    assign store_done_joins = store_done_apart & ~(joinable & ~tail_only);
+    assign store_held_apart = fifo_pop & ~(empty & ~head_valid);
+    assign store_held_joins = store_held_apart & ~joinable;
+    assign keep_done_apart = store_done_apart & ~tail_only;
+    assign keep_done_joins = store_done_joins & ~tail_only;
+    assign keep_held_apart = store_held_apart & ~empty;
+    assign keep_held_joins = store_held_joins & ~empty;
+
     // NEXT COUNT AND WRITE INDEX
+    logic [COUNT-1:0] count_done_joins;
+    logic [COUNT-1:0] count_done_apart;
+    logic [COUNT-1:0] count_held_joins;
+    logic [COUNT-1:0] count_held_apart;
     logic [COUNT-1:0] count_if_done;
     logic [COUNT-1:0] count_if_held;
+    logic [INDEX-1:0] wr_index_step;
+    logic [INDEX-1:0] wr_index_done_joins;
+    logic [INDEX-1:0] wr_index_done_apart;
+    logic [INDEX-1:0] wr_index_held_joins;
+    logic [INDEX-1:0] wr_index_held_apart;
     logic [INDEX-1:0] wr_index_if_done;
     logic [INDEX-1:0] wr_index_if_held;
 
-    assign count_if_done = count + COUNT'(store_if_done) - COUNT'(load_if_done);
-    assign count_if_held = count + COUNT'(store_if_held);
-    assign wr_index_if_done = keep_if_done ? next_index(wr_index) : wr_index;
-    assign wr_index_if_held = keep_if_held ? next_index(wr_index) : wr_index;
+    assign count_done_joins = count + COUNT'(store_done_joins) - COUNT'(load_if_done);
+    assign count_done_apart = count + COUNT'(store_done_apart) - COUNT'(load_if_done);
+    assign count_held_joins = count + COUNT'(store_held_joins);
+    assign count_held_apart = count + COUNT'(store_held_apart);
+    assign count_if_done = joins ? count_done_joins : count_done_apart;
+    assign count_if_held = joins ? count_held_joins : count_held_apart;
+
+    assign wr_index_step = next_index(wr_index);
+    assign wr_index_done_joins = keep_done_joins ? wr_index_step : wr_index;
+    assign wr_index_done_apart = keep_done_apart ? wr_index_step : wr_index;
+    assign wr_index_held_joins = keep_held_joins ? wr_index_step : wr_index;
+    assign wr_index_held_apart = keep_held_apart ? wr_index_step : wr_index;
+    assign wr_index_if_done = joins ? wr_index_done_joins : wr_index_done_apart;
+    assign wr_index_if_held = joins ? wr_index_held_joins : wr_index_held_apart;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
