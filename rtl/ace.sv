@@ -192,6 +192,8 @@ module ace #(
     logic [7:0]  feat_rd_label;
     logic        feat_data_valid;
     logic [127:0] feat_data;
+    logic        feat_ap_read;
+    logic [8:0]  feat_ap_addr;
 
     // RESULT RECORDS
     logic        rec_valid;
@@ -491,6 +493,8 @@ module ace #(
         .feat_rd_label(feat_rd_label),
         .feat_data_valid(feat_data_valid),
         .feat_data(feat_data),
+        .feat_ap_read(feat_ap_read),
+        .feat_ap_addr(feat_ap_addr),
         .busy(busy[6])
     );
 
@@ -511,6 +515,8 @@ module ace #(
         .feat_rd_label(feat_rd_label),
         .feat_data_valid(feat_data_valid),
         .feat_data(feat_data),
+        .feat_ap_read(feat_ap_read),
+        .feat_ap_addr(feat_ap_addr),
         .ap_wr_valid(ap_wr_valid),
         .ap_wr_addr(ap_wr_addr),
         .ap_wr_data(ap_wr_data),

@@ -25,6 +25,8 @@ module blob_acc (
     input  logic [7:0]   feat_rd_label,
     output logic         feat_data_valid,
     output logic [127:0] feat_data,
+    output logic         feat_ap_read,     // the word's aperture field is not 0
+    output logic [8:0]   feat_ap_addr,     // the word's aperture field
 
     output logic         busy
 );
@@ -159,6 +161,8 @@ module blob_acc (
     logic         feat_port;       // feature read owns the port this cycle
     logic [1:0]   resp_stage;
     logic         resp_from_held;
+    logic         resp_from_port;
+    logic         resp_held_ap;    // a held record with an aperture
     logic [127:0] resp_rec;
     logic         label_pending;
     logic         feat_grant;
@@ -202,12 +206,21 @@ module blob_acc (
     always_ff @(posedge clk) begin
         if (feat_grant) begin
             resp_from_held <= held_hit;
+            resp_from_port <= ~held_hit;
+            resp_held_ap   <= held_hit & (held_rec[104:96] != 9'd0);
             resp_rec       <= held_rec;
         end
     end
 
     assign feat_data_valid = resp_stage[1];
     assign feat_data = resp_from_held ? resp_rec : mem_rd_data;
+
+    // APERTURE FIELD
+    // blob_match drives the aperture macro's enable and address from these. They select on resp_from_port,
+    // because resp_from_held loads all 128 bits of feat_data, and the held record's test is made at the grant.
+    // resp_from_port is loaded with the inverse of resp_from_held so that synthesis keeps it as a flop of its own.
+    assign feat_ap_read = (resp_from_port & (mem_rd_data[104:96] != 9'd0)) | resp_held_ap;
+    assign feat_ap_addr = resp_from_port ? mem_rd_data[104:96] : resp_rec[104:96];
 
     // ISSUE
     logic       last_valid;

@@ -15,6 +15,8 @@ module blob_match (
     output logic [7:0]   feat_rd_label,
     input  logic         feat_data_valid,
     input  logic [127:0] feat_data,
+    input  logic         feat_ap_read,    // the word's aperture field is not 0
+    input  logic [8:0]   feat_ap_addr,    // the word's aperture field
     input  logic         ap_wr_valid,
     input  logic [8:0]   ap_wr_addr,
     input  logic [63:0]  ap_wr_data,
@@ -114,12 +116,13 @@ module blob_match (
 
     // APERTURE MEMORY
     // The read is issued from the feature word itself, to save a cycle of the lone-result latency. Packet
-    // writes wait in that cycle only.
+    // writes wait in that cycle only. Enable and address take blob_acc's own copy of the aperture field, whose
+    // select is not loaded by the rest of the word.
     logic        ap_read;
     logic        ap_write;
     logic [63:0] ap_record;
 
-    assign ap_read = feat_data_valid & (feat_ap1 != 9'd0);
+    assign ap_read = feat_data_valid & feat_ap_read;
     assign ap_wr_ready = ~feat_data_valid;
     assign ap_write = ap_wr_valid & ~feat_data_valid;
 
@@ -127,7 +130,7 @@ module blob_match (
         .clk(clk),
         .en(ap_read | ap_write),
         .wr(~feat_data_valid),
-        .addr(feat_data_valid ? feat_ap1 : ap_wr_addr),
+        .addr(feat_data_valid ? feat_ap_addr : ap_wr_addr),
         .wr_data(ap_wr_data),
         .rd_data(ap_record)
     );
@@ -157,6 +160,7 @@ module blob_match (
     // the feature word too, so that its start cycle steps on registers, and it ends with the centroids.
     logic [15:0] cx;
     logic [19:0] cy;
+    logic [15:0] cy_high;
     logic [15:0] ratio_quotient;
     logic        cx_done;
     logic        cy_done;
@@ -176,6 +180,7 @@ module blob_match (
         .divisor(area),
         .divisor_triple(area_triple),
         .quotient(cx),
+        .quotient_high(),
         .done(cx_done),
         .ending(cx_ending)
     );
@@ -194,6 +199,7 @@ module blob_match (
         .divisor(area),
         .divisor_triple(area_triple),
         .quotient(cy),
+        .quotient_high(cy_high),
         .done(cy_done),
         .ending(cy_ending)
     );
@@ -214,6 +220,7 @@ module blob_match (
         .divisor(exp_area),
         .divisor_triple(18'd0),
         .quotient(ratio_quotient),
+        .quotient_high(),
         .done(ratio_done),
         .ending(ratio_ending)
     );
@@ -224,10 +231,6 @@ module blob_match (
     logic        has_aperture;
     logic        ratio_full;
     logic [15:0] ratio;
-    logic [16:0] diff_x;
-    logic [20:0] diff_y;
-    logic [15:0] offset_x;
-    logic [15:0] offset_y;
 
     assign has_aperture = (ap1 != 9'd0);
     assign ratio_full = ({8'd0, overlap[15:8]} >= exp_area);
@@ -242,18 +245,44 @@ module blob_match (
         end
     end
 
+    // OFFSETS
+    // Both offsets come from registers loaded every cycle. cx, the aperture record and ap1 are final a cycle
+    // before the earliest record and hold until the next feature word, which arrives in the record's last cycle
+    // at the earliest. cy's last digit comes only in the record's cycle, so its upper bits are subtracted a
+    // cycle ahead and the digit's carry then picks the upper part.
+    logic [16:0] diff_x;
+    logic [15:0] offset_x_next;
+    logic [20:0] base_y;
+    logic [3:0]  base_y_low;
+    logic [16:0] base_y_high;
+    logic [16:0] base_y_high_plus;
+    logic [4:0]  low_y;
+    logic [20:0] diff_y;
+    logic [15:0] offset_x;
+    logic [15:0] offset_y;
+
     assign diff_x = {1'b0, cx} - {1'b0, exp_cx};
-    assign diff_y = {1'b0, cy} - {1'b0, exp_cy};
+    assign base_y = {1'b0, cy_high, 4'b0000} - {1'b0, exp_cy};
 
     always_comb begin
         if (!has_aperture) begin
-            offset_x = 16'd0;
+            offset_x_next = 16'd0;
         end else if (diff_x[16] != diff_x[15]) begin
-            offset_x = diff_x[16] ? 16'h8000 : 16'h7FFF;
+            offset_x_next = diff_x[16] ? 16'h8000 : 16'h7FFF;
         end else begin
-            offset_x = diff_x[15:0];
+            offset_x_next = diff_x[15:0];
         end
     end
+
+    always_ff @(posedge clk) begin
+        offset_x <= offset_x_next;
+        base_y_low <= base_y[3:0];
+        base_y_high <= base_y[20:4];
+        base_y_high_plus <= base_y[20:4] + 17'd1;
+    end
+
+    assign low_y = {1'b0, base_y_low} + {1'b0, cy[3:0]};
+    assign diff_y = {low_y[4] ? base_y_high_plus : base_y_high, low_y[3:0]};
 
     always_comb begin
         if (!has_aperture) begin

@@ -14,6 +14,7 @@ module div_radix16 #(
     input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done
     input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // 3 x divisor, held like it, without STEP_AT_START
     output logic [QUOTIENT_BITS-1:0]              quotient,
+    output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit
     output logic                                  done,
     output logic                                  ending           // done within two cycles
 );
@@ -222,6 +223,10 @@ module div_radix16 #(
     end
 
     assign quotient = shift;
+
+    // The upper digits are final in the last step's cycle, a cycle before done, and sit in the shift register's
+    // lower bits until that step. In earlier cycles quotient_high carries no result.
+    assign quotient_high = running ? shift[QUOTIENT_BITS-5:0] : shift[QUOTIENT_BITS-1:4];
     assign done = ~running & ~start;
     assign ending = ~start & (~running | (count <= COUNT_BITS'(1)));
 

@@ -24,6 +24,8 @@ module blob_match_tb;
     logic [7:0]   feat_rd_label;
     logic         feat_data_valid;
     logic [127:0] feat_data;
+    logic         feat_ap_read;
+    logic [8:0]   feat_ap_addr;
     logic         ap_wr_valid;
     logic [8:0]   ap_wr_addr;
     logic [63:0]  ap_wr_data;
@@ -95,6 +97,9 @@ module blob_match_tb;
     int   feature_ready_percent = 100;
     int   pending_label [$];
     int   pending_due [$];
+
+    assign feat_ap_addr = feat_data[104:96];
+    assign feat_ap_read = (feat_data[104:96] != 9'd0);
 
     always @(negedge clk) begin
         feat_rd_ready <= ($urandom_range(0, 99) < feature_ready_percent);
