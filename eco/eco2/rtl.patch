@@ -1,8 +1,8 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index bc6a055..420d9fc 100644
+index 12ca63c..fc19a3a 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -81,6 +81,8 @@ module blob_match (
+@@ -83,6 +83,8 @@ module blob_match (
      logic [8:0]  ap2;
      logic        third_seen;
      logic        overflow_mark;
@@ -11,7 +11,7 @@ index bc6a055..420d9fc 100644
  
      clk_gate u_feature_gate (
          .clk(clk),
-@@ -99,6 +101,8 @@ module blob_match (
+@@ -101,6 +103,8 @@ module blob_match (
          ap2 <= feat_data[113:105];
          third_seen <= feat_data[114];
          overflow_mark <= feat_data[115] | close_mark;
@@ -20,7 +20,7 @@ index bc6a055..420d9fc 100644
      end
  
      // LABEL RELEASE
-@@ -272,7 +276,7 @@ module blob_match (
+@@ -301,7 +305,7 @@ module blob_match (
  
      assign rec_data = {
          last_row, offset_y, offset_x, cx,
