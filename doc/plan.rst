@@ -61,7 +61,10 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   high a result forms and a label is freed every 6 cycles. res_ready held low therefore delays the aperture read of every
   later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low (ACE
   interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
-  until the result is formed.
+  until the result is formed. ``blob_acc`` gives the aperture field of the word with a select of its own, so the
+  aperture macro's enable and address wait only for the feature macro's data. The x offset is registered in the
+  cycle after cx ends, and the y offset adds cy's last digit to a registered difference of its upper digits and the
+  expected centroid, so neither subtraction lies between the record and ``res_tx``.
 - ``res_tx`` holds the result FIFO and sends each record as two 64-bit beats.
 
 Clock gates, synchronizers and SRAMs sit behind the wrappers ``clk_gate`` (sg13g2_slgcp_1), ``sync_2ff``,
@@ -831,7 +834,7 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 6
    * - Offsets and saturation
      - blob_match
-     - The quotients
+     - The quotients; cy's last digit is added to a registered difference in the record's cycle
      - 1
      - 0 (in the divisions' last cycle)
    * - Both beats out
