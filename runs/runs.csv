@@ -49,3 +49,6 @@ trial-01,2026-12-27,36720d2,final (sign-off timing and placement only),+0.053,0,
 label-rate-01,2026-12-27,a4b5183,function (bench coverage mutants label-release; unit synthesis of blob_match),,,,,,,,,blob_match forms a record every 6 cycles (10 before) with div_radix16 (two radix-4 steps a cycle); make label-release 3 of 3 pass (all failed); bench 16 of 16; result_latency 37 (41); lines 99.3% branches 99.0%; mutants 86.7% control 95%; blob_match +13163 um2 in unit synthesis; core limit of the model 71 words
 divider-01,2026-12-27,4fbc2c6,function (bench label-release xcheck; unit synthesis of blob_match),,,,,,,,,div_radix16 steps on registers only: centroids divide by area_triple (3 x feat_area) and the ratio loads its numerator with the feature word and runs narrow start steps; blob_match alone worst slack cx +1.380 to +2.061 ns cy +1.263 to +2.055 ratio +0.969 to +1.888; +3538 um2 and +27 flops in unit synthesis; bench 16 of 16 with the same lines; label-release 3 of 3; not placed
 eco-trial-01,2026-12-27,99051f4,ECO rounds on trial-01's final database (no sign-off run),+0.055,0,+0.010,,,,,,ECO 1 from the rebased patch on the head's trial base: 81 added 49 removed 0 resized 0 moved; scan pass; ECO 2: 84 added 10 removed 4 resized 0 moved; setup +0.053 hold +0.008; scan pass; flow's timing with sign-off extraction; about 50 minutes each side by side
+trial-02a,2026-12-27,a4b5183,detail placement (stopped),-1.250,,,,,2475259,,,6-cycle record head placed on cores 0-2; worst run_cut take register to group FIFO count; dividers cy -0.452 cx -0.327 ratio -0.191
+trial-02b,2026-12-27,aac0287,tree (stopped in global route),-0.759,-9.0,,,,2488316,,,divider-01 and the group FIFO count path mended; detail -0.612; worst pixel FIFO read through the compare into the group FIFO write index and count
+trial-02,2026-12-27,7a63ee7,post-route repair (stopped),-1.375,-93.5,-0.132,0,0,2598488,,,merge test on the row threshold; detail -0.012; cts -0.044; groute -0.582 after repair no overflow; droute clean; worst the offset subtraction into res_tx (-1.375) and the feature select into the aperture macro enable (-1.304); repair rounds -1.192 -1.202
