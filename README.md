@@ -16,18 +16,23 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends four faults that its ports
 showed (runs/faults-01.rst). A row lit from end to end over 128 one-pixel openings now takes 512 core cycles at the
-core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. Closed blobs
-free their labels one every 10 cycles with res_ready high (13 before). The labeler passes the runs of the row above
-behind run_cut's scan position, so a lone result after a sparse closing row leaves within 22 cycles of its row update.
-A register write accepted during a pixel reset is carried out. The bench now bounds every lone result by 24 cycles,
-with no row left out, and the whole bench, coverage and mutants pass. Two of the requirements' targets still miss in
-the testbench and stand in signoff/pending: the lone results of dense row ends (41 cycles) and the release of labels
-in three cases that no sign-off run takes (make label-release). The flow now removes strings of rebuffer cells after
-every setup repair before routing, which took the head's placement from -0.810 ns to about zero (runs/strings-01.rst),
-and the group FIFO's word gates no longer wait for the THRESHOLD compare or the merge. A trial of the head from
-synthesis to GDS (runs/trial-01.rst), timed by sign-off, meets every slack at 115 MHz (setup +0.053 ns at slow, hold
-+0.011 ns at fast, and recovery in the shift mode +0.325 ns once the fix stage also times the reset bypass, which no
-other stage does) at 46.86% utilization against area-06's 47.63%. None of this has been through make signoff, so the
+core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. blob_match
+forms a result every 6 cycles with res_ready high (13 in release 1.1), with dividers that take 4 quotient bits a cycle
+(runs/label-rate-01.rst, runs/divider-01.rst), so closed blobs free their labels in time in the three cases of make
+label-release. The labeler passes the runs of the row above behind run_cut's scan position, so a lone result after a
+sparse closing row leaves within 18 cycles of its row update. A register write accepted during a pixel reset is
+carried out. The bench bounds every lone result by 24 cycles, with no row left out, and the bench, coverage and
+mutants pass. One of the requirements' targets still misses in the testbench and stands in signoff/pending: the
+lone results of dense row ends leave up to 37 cycles after their row update, since the records of the row's last
+runs still wait for the feature port, which takes two cycles for each ADD to a record that is not held.
+
+The flow removes strings of rebuffer cells after every setup repair before routing (runs/strings-01.rst). A trial of
+the head before the 6-cycle record, from synthesis to GDS (runs/trial-01.rst), timed by sign-off, met every slack at
+115 MHz (setup +0.053 ns at slow, hold +0.011 ns at fast, recovery in the shift mode +0.325 ns) at 46.86%
+utilization, and both ECO rounds from their rebased patches passed on its final database (runs/eco-trial-01.rst).
+The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst): each start was stopped at its worst paths
+and the RTL mended, last at blob_match's offsets and aperture enable (-1.375 ns at the post-route repair), and
+trial-03 of the mended RTL is recorded in runs/trial-03.rst. None of this has been through make signoff, so the
 figures and the table below are those of release 1.1, except where a row says otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
@@ -68,6 +73,16 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds the head's open items: the ECOs' timing until ECO databases of the head exist
   (ace_eco*:slack) and the lone results of dense row ends (ace*:goals:bench_result_latency).
+- The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, and trial-02 and trial-03
+  are trials (runs/trial-02.rst, runs/trial-03.rst).
+- The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
+  rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
+- Closed blobs free their labels one every 6 cycles, and two of the label release cases fail at 7, so the rate has
+  under one cycle to spare.
+- The model's core limit of 71 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on
+  the model counting 4 to 23 words more than the RTL in the pitch cases (label-rate-01).
+- Five mutants survive without a better test: 1, 21 (registers left out of reset, which the top-level bench cannot
+  reach), 19 and 22 (SRAM wrapper pins) and 103 (run_label).
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
   signoff/pending.
 - Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
@@ -102,7 +117,7 @@ own database. Sign-off's figures are at the corner named, with extracted parasit
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.767 ns mean; by pin 0.572 to 0.930 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
 | throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
-| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group; the head's bench bounds every lone result and reads 41 on the head's dense row ends (faults-01, signoff/pending) | 22, counted alike | 22, counted alike |
+| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group; the head's bench bounds every lone result and reads 37 on the head's dense row ends and 18 after sparse ones (label-rate-01, signoff/pending) | 22, counted alike | 22, counted alike |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 47.63% (sign-off); 47.66% with both ECOs applied, 47.78% with the ECO allowance (pass) | 47.63% (sign-off) | 47.66% (sign-off) |
 | placed cells | about 32,000 | 89,911 (1,487,596 um2) | 89,945 (1,487,933 um2) | 89,981 (1,489,390 um2) |
