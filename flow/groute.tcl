@@ -40,8 +40,21 @@ estimate_parasitics -global_routing
 # hold repair here mends what the routed wires changed and adds the margin of 0.02 ns.
 repair_timing -setup -repair_tns 10 -max_iterations 400 -verbose
 
-# On route-03's database the removal of rebuffer strings took the worst slack here from -0.580 to -0.323 ns.
-remove_rebuffer_strings 10 200
+# On route-03's database the removal of rebuffer strings took the worst slack here from -0.580 to -0.323 ns. The
+# design is globally routed here, so the strings are removed inside an incremental global route, which routes the
+# merged nets again before their parasitics are read (removed outside it, a net kept disconnected segments and the
+# parasitic update stopped on GRT-0267), and the paths are then repaired by sizing only, as remove_rebuffer_strings
+# does before routing.
+set string_cells [rebuffer_strings 3]
+puts "Rebuffer cells in strings of three or more: [llength $string_cells]"
+if {[llength $string_cells]} {
+  global_route -start_incremental
+  remove_buffers {*}$string_cells
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 10 -max_iterations 200 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -verbose
+}
 repair_timing -hold -hold_margin 0.02 -max_iterations 400 -max_buffer_percent 1 -verbose
 global_route -start_incremental
 detailed_placement
