@@ -41,16 +41,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 10 -max_iterations 400 -verbose
 
 # On route-03's database the removal of rebuffer strings took the worst slack here from -0.580 to -0.323 ns. The
-# design is globally routed here, so the strings are removed inside an incremental global route, which routes the
-# merged nets again before their parasitics are read (removed outside it, a net kept disconnected segments and the
-# parasitic update stopped on GRT-0267), and the paths are then repaired by sizing only, as remove_rebuffer_strings
-# does before routing.
+# removal updates the parasitics of each merged net, which the global routes of its parts cannot give (GRT-0267, a
+# net with disconnected segments), so the parasitics are estimated from placement while the strings go, and the
+# whole design is routed again before the paths are repaired by sizing only, as remove_rebuffer_strings does before
+# routing.
 set string_cells [rebuffer_strings 3]
 puts "Rebuffer cells in strings of three or more: [llength $string_cells]"
 if {[llength $string_cells]} {
-  global_route -start_incremental
+  estimate_parasitics -placement
   remove_buffers {*}$string_cells
-  global_route -end_incremental
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_strings.rpt -verbose
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 10 -max_iterations 200 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -verbose
