@@ -52,4 +52,4 @@ eco-trial-01,2026-12-27,99051f4,ECO rounds on trial-01's final database (no sign
 trial-02a,2026-12-27,a4b5183,detail placement (stopped),-1.250,,,,,2475259,,,6-cycle record head placed on cores 0-2; worst run_cut take register to group FIFO count; dividers cy -0.452 cx -0.327 ratio -0.191
 trial-02b,2026-12-27,aac0287,tree (stopped in global route),-0.759,-9.0,,,,2488316,,,divider-01 and the group FIFO count path mended; detail -0.612; worst pixel FIFO read through the compare into the group FIFO write index and count
 trial-02,2026-12-27,7a63ee7,post-route repair (stopped),-1.375,-93.5,-0.132,0,0,2598488,,,merge test on the row threshold; detail -0.012; cts -0.044; groute -0.582 after repair no overflow; droute clean; worst the offset subtraction into res_tx (-1.375) and the feature select into the aperture macro enable (-1.304); repair rounds -1.192 -1.202
-trial-03,2026-12-27,4672711,global route (running when recorded),-0.597,-117.2,,0,,2590996,,,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.623 after setup repair at the ratio divider's start steps; rebuffer string removal stopped the stage on GRT-0267 until parasitics came from placement during it; after a new route -0.597
+trial-03,2026-12-27,4672711,global route (detailed route running when recorded),-0.531,-81.3,,0,,2590996,,,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.623 after setup repair at the ratio divider's start steps; rebuffer string removal stopped the stage on GRT-0267 until parasitics came from placement during it; after a new route -0.597; stage end -0.531

@@ -35,6 +35,6 @@ incremental global route and with a whole new global route after it, since the u
 itself. The stage now estimates parasitics from placement while the strings go, routes the whole design again, and
 repairs the paths by sizing only. On trial-03 that passed the removal: the new route had no overflow, and the sizing
 repair after it read -0.597 ns, TNS -117.2 ns, at the same ratio remainder, so the removal did not gain here. The
-stage was still running, with detailed routing and the repair on extracted wires to follow, when this record was
-written; the layout of the head has therefore not reached its repair stages, and whether those close the ratio's
-start steps, as they closed trial-01's -0.434 ns, is not known.
+stage ended at -0.531 ns, TNS -81.3 ns, after its hold repair and antenna repair (trial-01: -0.434 ns, TNS
+-61.6 ns). Detailed routing was running when this record was written, so the head's layout has not reached its
+repair stages, and whether those close the ratio's start steps, as they closed trial-01's -0.434 ns, is not known.

@@ -32,9 +32,9 @@ the head before the 6-cycle record, from synthesis to GDS (runs/trial-01.rst), t
 utilization, and both ECO rounds from their rebased patches passed on its final database (runs/eco-trial-01.rst).
 The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst): each start was stopped at its worst paths
 and the RTL mended, last at blob_match's offsets and aperture enable (-1.375 ns at the post-route repair).
-Trial-03 of the mended RTL (runs/trial-03.rst) read -0.216 ns after the tree and -0.597 ns after the global route
-stage's setup repair, at the ratio divider's start steps, against trial-01's -0.434 ns there, and had not reached
-detailed routing when recorded. None of this has been through make signoff, so the
+Trial-03 of the mended RTL (runs/trial-03.rst) read -0.216 ns after the tree and -0.531 ns at the end of the global
+route stage, at the ratio divider's start steps, against trial-01's -0.434 ns there, and was in detailed routing when
+recorded. None of this has been through make signoff, so the
 figures and the table below are those of release 1.1, except where a row says otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
