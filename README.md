@@ -73,8 +73,9 @@ What changed against release 1.0 (route-12, eco1-05, eco2-04):
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds the head's open items: the ECOs' timing until ECO databases of the head exist
-  (ace_eco*:slack) and the lone results of dense row ends (ace*:goals:bench_result_latency).
+- signoff/pending holds the head's open items: the base's setup at slow until a routed run of the head's RTL meets
+  115 MHz (ace:slack, with trial-03's figures and worst paths), the ECOs' timing until ECO databases of the head
+  exist (ace_eco*:slack) and the lone results of dense row ends (ace*:goals:bench_result_latency).
 - The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, and trial-02 and trial-03
   are trials (runs/trial-02.rst, runs/trial-03.rst).
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
