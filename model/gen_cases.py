@@ -1529,6 +1529,48 @@ def label_release_core():
     return one_row_pads("label_release_core", 67, 8, 4, 4, core_rate=True, left=0)
 
 
+# LABELS AT A FRAME START AT THE CORE'S RATE
+
+def frame_start_core(name, seed, pitch, width, left):
+    """The rows of frame_start_pads at the core's rate, with the pads from the given left pixel and each set of 128 in
+    a band of its own: rows 0 to 3 with pads 1 to 128 on rows 0 to 2, row 4 (the frame's last row) with pads 129 to
+    256, and the next frame's rows 0 to 2 with pads 257 to 384 on rows 0 and 1. The next frame's first row must
+    start its 128 runs on the labels that the closes at the end of row 3 hand back. The records are written before
+    the first band, with centroid y counted in rows from the first frame start."""
+    case = Case(name, rows=8, threshold=0x80, seed=seed)
+    case.frames[5] = True
+    for first_number, row0, row1 in ((1, 0, 2), (129, 4, 4), (257, 5, 6)):
+        for k in range(128):
+            x = left + pitch * k
+            case.add(ace.trapezoid(first_number + k, row0, row1, x, x + width))
+    case.band(0, 4)
+    case.band(4, 1)
+    case.band(5, 3)
+    case.plan()
+    assert len(case.bands) == 3
+    case.overrides = ace.aperture_records(case.expected, np.arange(case.rows))
+    case.paint(range(1, 385))
+    case.settle_rows = 2
+    case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    fields = {(r >> 24 & 0xFFFF, r >> 40 & 0xFFFF) for r in outcome.results}
+    assert len(outcome.results) == 384 and sorted(fields) == [(width, 0x100), (2 * width, 0x100), (3 * width, 0x100)]
+    assert not any(r >> 19 & 1 for r in outcome.results)
+    return outcome
+
+
+def frame_start_core_4():
+    return frame_start_core("frame_start_core_4", 70, 4, 3, 0)
+
+
+def frame_start_core_2():
+    return frame_start_core("frame_start_core_2", 71, 2, 1, 0)
+
+
+def frame_start_core_14():
+    return frame_start_core("frame_start_core_14", 72, 14, 7, 300)
+
+
 # LONE RESULT BEHIND A COMB
 
 def comb_close():
@@ -1714,6 +1756,8 @@ def main():
         build()
     comb_close()
     for build in (label_release_pitch_9, label_release_pitch_4, label_release_core):
+        build()
+    for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14):
         build()
 
 

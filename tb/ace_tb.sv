@@ -966,6 +966,14 @@ module ace_tb;
             $display("  %s: %0d more", label, list.size() - 8);
     endfunction
 
+    function automatic int overflow_marks(logic [127:0] list[$]);
+        int n;
+        n = 0;
+        foreach (list[i])
+            n += int'(list[i][19]);
+        return n;
+    endfunction
+
     // Compare records with the expected set as the case's flags ask
     function automatic void check_records(logic [127:0] seen[$], logic [127:0] want[$], string label);
         logic [127:0] missing[$];
@@ -983,6 +991,9 @@ module ace_tb;
         multiset_diff(want, seen, missing, extra);
         if (missing.size() == 0 && extra.size() == 0)
             return;
+        if (overflow_marks(seen) != overflow_marks(want))
+            fail($sformatf("%s: %0d results carry the overflow mark, %0d expected", label, overflow_marks(seen),
+                           overflow_marks(want)));
         fail($sformatf("%s: %0d results, %0d expected, %0d missing, %0d unexpected", label, seen.size(), want.size(),
                        missing.size(), extra.size()));
         show_records("missing", missing);
@@ -2299,6 +2310,9 @@ module ace_tb;
                 names.push_back("find_hop");
                 names.push_back("big_blob");
                 names.push_back("frame_drop");
+                names.push_back("frame_start_core_4");
+                names.push_back("frame_start_core_2");
+                names.push_back("frame_start_core_14");
                 names.push_back("pads_one_row");
                 names.push_back("pads_one_row_core");
                 names.push_back("pads_frame_start");
@@ -2385,6 +2399,7 @@ module ace_tb;
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
+            "frame_start_core_4", "frame_start_core_2", "frame_start_core_14": test_case();
             // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
             "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));
