@@ -28,9 +28,9 @@ RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 f
 # miss of that goal there. Every other lone result over 24 cycles fails the bench.
 LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_backlog"}
 
-# Cases of release 1.1 without the row masks, whose lone results the bench bounds on every row. Each has a closing
-# row with two runs, or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
-BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close"}
+# Cases without the row masks, whose lone results the bench bounds on every row. Each has a closing row with two runs,
+# or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
+BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_row_end", "lone_row_end_core"}
 
 
 class Case:
@@ -1592,6 +1592,47 @@ def comb_close():
     return outcome
 
 
+# LONE RESULTS BEHIND A ROW END'S WORK
+
+def lone_row_end(name, seed, core_rate):
+    """Lone closes at a row end that leaves the labeler work behind run_cut's last group. Combs of k one-pixel teeth at
+    a 4-pixel pitch under a bar that ends at x = 4,078 (k = 16, 32 and 64) close at the end of a row that holds only
+    the run at x = 4,080, and a dot at x = 1,000 closes at the end of a row whose last run joins the n runs of the row
+    above, one pixel wide at a 2-pixel pitch up to x = 4,094 (n = 8, 16, 32, 64, 128 and 192). Each shape has four
+    rows, the last one dark, so its blobs have closed and their results left before the next shape starts."""
+    case = Case(name, rows=36, threshold=0x80, seed=seed)
+    case.band(0, 36)
+    case.plan()
+    row = 0
+    for teeth in (16, 32, 64):
+        left = 4078 - 4 * teeth
+        case.spot(row, row, left, left + 4 * teeth)
+        for t in range(teeth):
+            case.spot(row + 1, row + 1, left + 4 * t, left + 4 * t)
+        case.spot(row + 2, row + 2, 4080, 4085)
+        row += 4
+    for runs in (8, 16, 32, 64, 128, 192):
+        left = ace.WIDTH - 2 * runs
+        case.spot(row, row, 1000, 1000)
+        for j in range(runs):
+            case.spot(row, row, left + 2 * j, left + 2 * j)
+        case.spot(row + 1, row + 2, left, ace.WIDTH - 1)
+        row += 4
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2, 3, 6, 7, 10, 11] + [y for y in range(13, 36, 4) for y in (y, y + 2)]
+    return outcome
+
+
+def lone_row_end_sensor():
+    return lone_row_end("lone_row_end", 68, False)
+
+
+def lone_row_end_core():
+    return lone_row_end("lone_row_end_core", 69, True)
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1758,6 +1799,8 @@ def main():
     for build in (label_release_pitch_9, label_release_pitch_4, label_release_core):
         build()
     for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14):
+        build()
+    for build in (lone_row_end_sensor, lone_row_end_core):
         build()
 
 

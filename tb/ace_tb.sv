@@ -2325,6 +2325,8 @@ module ace_tb;
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
                 names.push_back("comb_close");
+                names.push_back("lone_row_end");
+                names.push_back("lone_row_end_core");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
                 names.push_back("first3_right");
@@ -2400,6 +2402,7 @@ module ace_tb;
             "lit_fine_pitch": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14": test_case();
+            "lone_row_end", "lone_row_end_core": test_case();
             // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
             "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));
