@@ -17,6 +17,7 @@ FLAG_EXACT = 1 << 0
 FLAG_LOOSE = 1 << 1
 FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in meta.hex, compare no results
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
+FLAG_FOUR_PHASES = 1 << 6  # run at four phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat
                        # (at the core's rate where the case is sent so), with no bound on their sts_row delay, and
@@ -1444,6 +1445,47 @@ def lit_fine_pitch():
     return outcome
 
 
+# LIT ROWS OVER FINE OPENINGS WITH STRIPES BEHIND THEM
+
+def lit_fine_stripes(name, seed, left):
+    """One band of seven rows, sent at the core's rate, with 128 one-pixel openings at a 2-pixel pitch from x = left
+    on band rows 0 to 5. Rows 0 to 5 are lit from x = 0 to the end of the group that holds the last opening, and
+    behind that by 16-pixel stripes at a 32-pixel pitch, each from pixel 4 of a group, so the groups behind the
+    openings are in turn partly lit, fully lit, partly lit and unlit. Row 6 is dark. Every aperture record has an
+    area of 256 pixels."""
+    case = Case(name, rows=7, threshold=0x80, seed=seed)
+    for i in range(128):
+        case.add(ace.trapezoid(1 + i, 0, 5, left + 2 * i, left + 2 * i + 1))
+    case.band(0, 7)
+    case.plan()
+    assert len(case.bands) == 1
+    case.overrides = {n: ace.ApertureRecord(256, record.cx, record.cy)
+                      for n, record in ace.aperture_records(case.expected, case.frame_rows()).items()}
+    dense_end = 8 * ((left + 255) // 8) + 7
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    case.values[0:6, 0:dense_end + 1] = 0x80
+    for start in range(dense_end + 5, ace.WIDTH - 15, 32):
+        case.values[0:6, start:start + 16] = 0x80
+    case.lit = case.values >= case.threshold
+    case.flags = FLAG_FOUR_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
+    outcome = case.write()
+    stripes = len(range(dense_end + 5, ace.WIDTH - 15, 32))
+    assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [96] * stripes + [6 * (dense_end + 1)]
+    return outcome
+
+
+def lit_fine_stripes_0():
+    return lit_fine_stripes("lit_fine_stripes_0", 73, 0)
+
+
+def lit_fine_stripes_250():
+    return lit_fine_stripes("lit_fine_stripes_250", 74, 250)
+
+
+def lit_fine_stripes_500():
+    return lit_fine_stripes("lit_fine_stripes_500", 75, 500)
+
+
 # LABELS FREED BEHIND CLOSING ROWS
 
 def one_row_pads(name, seed, pitch, width, frames, core_rate=False, left=None):
@@ -1801,6 +1843,8 @@ def main():
     for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14):
         build()
     for build in (lone_row_end_sensor, lone_row_end_core):
+        build()
+    for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()
 
 

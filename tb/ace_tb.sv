@@ -221,10 +221,10 @@ module ace_tb;
                 alternative.push_back(alt_file[i]);
         end
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
-        // Bit 4 asks for three phases of clk_pix. With bit 5, word 7 of meta.hex marks the rows with group FIFO words
-        // waiting just before their last beat under the rate rule, at the rate at which the case is sent, and word 8
-        // the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate.
-        if (case_flags[2] || case_flags[6] || case_flags[31:8] != 0
+        // Bit 4 asks for three phases of clk_pix and bit 6 for four. With bit 5, word 7 of meta.hex marks the rows with
+        // group FIFO words waiting just before their last beat under the rate rule, at the rate at which the case is
+        // sent, and word 8 the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate.
+        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:8] != 0
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
@@ -2111,21 +2111,23 @@ module ace_tb;
     endtask
 
     // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
-    // apart
+    // apart, and one with bit 6 four times, a quarter apart
     task automatic test_case_phases();
         real base;
-        if (!case_flags[4]) begin
+        int phases;
+        if (!case_flags[4] && !case_flags[6]) begin
             test_case();
             return;
         end
-        base = core_period * real'(random_range(0, 999)) / 3000.0;
-        for (int k = 0; k < 3; k++) begin
+        phases = case_flags[6] ? 4 : 3;
+        base = core_period * real'(random_range(0, 999)) / (1000.0 * real'(phases));
+        for (int k = 0; k < phases; k++) begin
             if (k > 0) begin
                 fresh_start();
                 load_case(case_name);
                 set_watchdog(2.0);
             end
-            stream_phase = base + core_period * real'(k) / 3.0;
+            stream_phase = base + core_period * real'(k) / real'(phases);
             $display("case %s, pass %0d: clk_pix rises %0.3f ns after clk_core at the start of the beats", case_name, k,
                      stream_phase);
             test_case();
@@ -2293,6 +2295,9 @@ module ace_tb;
                 names.push_back("inactive_over");
                 names.push_back("inactive_peak");
                 names.push_back("lit_fine_pitch");
+                names.push_back("lit_fine_stripes_0");
+                names.push_back("lit_fine_stripes_250");
+                names.push_back("lit_fine_stripes_500");
             end
             "labels": begin
                 names.push_back("label_pool");
@@ -2399,7 +2404,7 @@ module ace_tb;
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
-            "lit_fine_pitch": test_case_phases();
+            "lit_fine_pitch", "lit_fine_stripes_0", "lit_fine_stripes_250", "lit_fine_stripes_500": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14": test_case();
             "lone_row_end", "lone_row_end_core": test_case();
