@@ -1452,7 +1452,8 @@ def lit_fine_stripes(name, seed, left):
     on band rows 0 to 5. Rows 0 to 5 are lit from x = 0 to the end of the group that holds the last opening, and
     behind that by 16-pixel stripes at a 32-pixel pitch, each from pixel 4 of a group, so the groups behind the
     openings are in turn partly lit, fully lit, partly lit and unlit. Row 6 is dark. Every aperture record has an
-    area of 256 pixels."""
+    area of 256 pixels. Without the fill the model's pixel path keeps every row at 512 cycles with no word waiting,
+    so the bench bounds the sts_row delay of every row."""
     case = Case(name, rows=7, threshold=0x80, seed=seed)
     for i in range(128):
         case.add(ace.trapezoid(1 + i, 0, 5, left + 2 * i, left + 2 * i + 1))
@@ -1469,6 +1470,8 @@ def lit_fine_stripes(name, seed, left):
     case.lit = case.values >= case.threshold
     case.flags = FLAG_FOUR_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
     outcome = case.write()
+    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES)
+    assert max(core.peak) <= 1 and not any(core.before_last) and max(core.row_cycles[1:]) == ace.BEATS_PER_ROW
     stripes = len(range(dense_end + 5, ace.WIDTH - 15, 32))
     assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [96] * stripes + [6 * (dense_end + 1)]
     return outcome

@@ -2330,11 +2330,11 @@ module ace_tb;
                 names.push_back("wide_run_teeth");
                 names.push_back("wide_run_half");
                 names.push_back("comb_close");
-                names.push_back("lone_row_end");
-                names.push_back("lone_row_end_core");
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
                 names.push_back("first3_right");
+                names.push_back("lone_row_end");
+                names.push_back("lone_row_end_core");
             end
             "webs": names.push_back("tie_order");
             default: ;
