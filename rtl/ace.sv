@@ -4,7 +4,7 @@ module ace #(
     parameter int GROUP_DEPTH = 64,      // group FIFO words behind its head
     parameter int QUEUE_DEPTH = 8,       // run queue records, 8 or 16
     parameter bit EXACT_ROOM = 1'b1,     // run_cut's room test counts the word's own records
-    parameter bit PAIR_TAKE = 1'b1       // run_cut takes two unlit groups of a run word in one cycle
+    parameter bit PAIR_TAKE = 1'b1       // run_cut takes two groups of one group FIFO word in one cycle
 ) (
     // CORE CLOCK AND TEST
     input  logic        clk_core,
@@ -142,6 +142,7 @@ module ace #(
     logic        group_pop;
     logic        group_pop_two;
     logic [10:0] group_word;     // lost, sof, row start, lit[7:0]
+    logic        group_second_lit;
     logic        group_busy;
 
     // RUNS
@@ -377,6 +378,7 @@ module ace #(
         .head_pop(group_pop),
         .head_pop_two(group_pop_two),
         .head_word(group_word),
+        .head_second_lit(group_second_lit),
         .busy(group_busy)
     );
 
@@ -394,6 +396,7 @@ module ace #(
         .band_active(band_active),
         .group_valid(group_valid),
         .group_pair(group_pair),
+        .group_second_lit(group_second_lit),
         .group_pop(group_pop),
         .group_pop_two(group_pop_two),
         .group_word(group_word),

@@ -14,10 +14,11 @@ module group_fifo #(
 
     // HEAD
     output logic        head_valid,
-    output logic        head_pair,       // a run word with two or more groups left
+    output logic        head_pair,       // two or more groups left in the head
     input  logic        head_pop,
     input  logic        head_pop_two,    // with head_pop, both groups of a pair
     output logic [10:0] head_word,       // lost, sof, row start, lit[7:0]
+    output logic        head_second_lit, // with head_pair, the second group is fully lit, else unlit
 
     output logic        busy
 );
@@ -64,6 +65,9 @@ module group_fifo #(
     // WORD
     // Word: run, lost, sof, row start, then lit[7:0] for a group. A run word of n groups with no flag, all unlit or
     // all lit, holds 0, 0, lit, n - 1 instead. An unlit group with no flag is a run word of one group as it stands.
+    // A group with no flag that is partly or fully lit and an unlit group after it, or a partly lit group with a lit
+    // pixel 7 and a fully lit group after it, hold 1, 1, 0, the second group's kind, then the first group's lit[7:0]
+    // as a pair word, since no run word has the lost bit.
     logic        unlit;
     logic        lit_all;
     logic        run;
@@ -81,8 +85,13 @@ module group_fifo #(
     logic        head_done;      // the head's last group is taken
     logic        count_down;
 
-    assign last_one = ~head[11] | (head[7:0] == 8'd0);
-    assign last_two = last_one | (head[7:0] == 8'd1);
+    logic        head_run;
+    logic        head_paired;
+
+    assign head_run = head[11] & ~head[10];
+    assign head_paired = head[11] & head[10];
+    assign last_one = ~head[11] | (head_run & (head[7:0] == 8'd0));
+    assign last_two = last_one | head_paired | (head[7:0] == 8'd1);
     assign head_done = head_pop & (head_pop_two ? last_two : last_one);
     assign count_down = head_pop & ~head_done;
 
@@ -90,14 +99,21 @@ module group_fifo #(
     // A word that finds the storage empty and the head free or leaving goes straight to the head, so that run_cut
     // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a tail of its
     // kind only while that word stays behind the head, because a merge into the word that moves to the head at the
-    // same edge is lost.
+    // same edge is lost. A tail of one group with no flag that is partly lit, or a fully lit run word of one
+    // group, takes the group after it in the same way as a pair word, when the pair adds no run boundary.
     // head_pop arrives late from run_cut's room test, and the merge test late from the pixel FIFO's read and the
     // compare, so the next count and write index are formed for each outcome of both from registers alone, and the
     // two late signals pick one just ahead of the registers.
     logic [11:0] tail;           // the newest word
     logic [7:0]  lit_row;        // the group against the row's threshold
-    logic        joins;          // the word is a run word of the tail's kind
-    logic        joinable;       // the tail is a run word with room for one more group, behind the head
+    logic        row_unlit;
+    logic        row_full;
+    logic        tail_run;
+    logic        tail_part;      // a partly lit group with no flag
+    logic        takes_unlit;    // the tail takes an unlit group
+    logic        takes_lit;      // the tail takes a fully lit group
+    logic        joins;          // the group is one that the tail takes
+    logic        joinable;       // the tail stays behind the head
     logic        mergeable;      // the word joins the tail unless the tail leaves
     logic        load_if_done;
     logic        to_head_if_done;
@@ -115,8 +131,16 @@ module group_fifo #(
         assign lit_row[i] = (fifo_data[8 * i +: 8] >= row_threshold);
     end
 
-    assign joins = (fifo_data[66:64] == 3'd0) & (tail[8] ? (lit_row == 8'hff) : (lit_row == 8'h00));
-    assign joinable = fifo_pop & ~empty & tail[11] & (tail[7:0] != 8'hff);
+    // A run word takes a group of its kind while it has room, and a fully lit run word of one group an unlit group
+    // too. A partly lit group takes an unlit group, and a fully lit one behind its lit pixel 7.
+    assign row_unlit = (lit_row == 8'h00);
+    assign row_full = (lit_row == 8'hff);
+    assign tail_run = tail[11] & ~tail[10];
+    assign tail_part = ~tail[11] & (tail[10:8] == 3'd0);
+    assign takes_unlit = tail_part | (tail_run & (tail[8] ? (tail[7:0] == 8'd0) : (tail[7:0] != 8'hff)));
+    assign takes_lit = (tail_part & tail[7]) | (tail_run & tail[8] & (tail[7:0] != 8'hff));
+    assign joins = (fifo_data[66:64] == 3'd0) & ((row_unlit & takes_unlit) | (row_full & takes_lit));
+    assign joinable = fifo_pop & ~empty;
     assign mergeable = joinable & joins;
 
     assign load_if_done = ~empty;
@@ -213,8 +237,10 @@ module group_fifo #(
     );
 
     always_ff @(posedge tail_clk) begin
-        if (merge) begin
+        if (merge & tail_run & (tail[8] == lit_row[0])) begin
             tail[7:0] <= tail[7:0] + 8'd1;
+        end else if (merge) begin
+            tail <= {3'b110, lit_row[0], tail_run ? 8'hff : tail[7:0]};
         end else begin
             tail <= word;
         end
@@ -254,6 +280,7 @@ module group_fifo #(
     logic [11:0] head_if_held;
     logic [11:0] head_next;      // the oldest stored word
     logic [7:0]  head_left;      // groups left after a pop that does not finish the head
+    logic [11:0] head_kept;      // the head after a pop that does not finish it
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -271,17 +298,20 @@ module group_fifo #(
     );
 
     assign head_next = tail_only ? tail : storage[rd_index];
+    // A pair word that gives its first group leaves its second as a run word of one group.
     assign head_left = head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
-    assign head_if_held = to_head_if_held ? word : {head[11:8], head_left};
+    assign head_kept = head_paired ? {3'b100, head[8], 8'd0} : {head[11:8], head_left};
+    assign head_if_held = to_head_if_held ? word : head_kept;
     assign head_if_done = to_head_if_done ? word : (load_if_done ? head_next : head_if_held);
 
     always_ff @(posedge head_clk) begin
         head <= head_done ? head_if_done : head_if_held;
     end
 
-    // A run word shows as one of its groups with no flag.
-    assign head_pair = head_valid & head[11] & (head[7:0] != 8'd0);
-    assign head_word = head[11] ? {3'd0, {8{head[8]}}} : head[10:0];
+    // A run word shows as one of its groups with no flag, and a pair word as its first group.
+    assign head_pair = head_valid & head[11] & (head[10] | (head[7:0] != 8'd0));
+    assign head_word = {head[10:8] & {3{~head[11]}}, head_run ? {8{head[8]}} : head[7:0]};
+    assign head_second_lit = head[8];
 
     // A stored word always has one in the head ahead of it.
     assign busy = head_valid;

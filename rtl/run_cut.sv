@@ -2,7 +2,7 @@
 module run_cut #(
     parameter int QUEUE_DEPTH = 8,       // run records, a power of two in four banks
     parameter bit EXACT_ROOM = 1'b1,     // the room test counts the word's own records instead of four
-    parameter bit PAIR_TAKE = 1'b1       // two groups of a run word taken in one cycle
+    parameter bit PAIR_TAKE = 1'b1       // two groups of one word taken in one cycle
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -12,7 +12,8 @@ module run_cut #(
 
     // GROUP FIFO HEAD
     input  logic        group_valid,
-    input  logic        group_pair,      // the head holds two or more groups of one run word
+    input  logic        group_pair,      // the head holds two or more groups
+    input  logic        group_second_lit, // with group_pair, the second group is fully lit, else unlit
     output logic        group_pop,
     output logic        group_pop_two,
     input  logic [10:0] group_word,      // lost, sof, row start, lit[7:0]
@@ -124,16 +125,15 @@ module run_cut #(
     assign start_in = ~row_active & word_valid & word_start & (~reload | (word_sof & band_active));
 
     // PAIR TAKE
-    // Two unlit groups of a run word go as one unlit group numbered as the second. A pair needs no map data, since
-    // no pixel of it is lit, but both map words are popped. Two lit groups of a run word are taken together only
-    // inside a run that goes on from the group before and when the second group holds no crossing, so that its map
-    // is the first group's last pixel throughout. The pair then goes as the first group's map numbered as the
-    // second, with eight more overlap pixels where that last pixel has an aperture.
+    // The second group of a pair adds no run boundary. It is unlit, so a run on pixel 7 of the first group ends
+    // there, or fully lit behind a lit pixel 7, so that run goes on through it. A pair goes down the pipeline as the
+    // first group, numbered as the first, and both map words are popped. An unlit second group needs no map. A lit
+    // one is taken only when it holds no crossing, so that its map is the first group's pixel 7 throughout, and
+    // pixel 7 then stands for nine pixels.
     logic pair_ahead;
-    logic lit_pair;
 
     assign pair_ahead = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
-    assign pair_in = pair_ahead & (~word[0] | lit_pair);
+    assign pair_in = pair_ahead & (~group_second_lit | map_next_flat);
     assign row_end = last_beat | (pair_in & (beat == 9'd510));
 
     assign map_ready = (pad | beat_in | start_in) & room;
@@ -193,9 +193,9 @@ module run_cut #(
         end
     endfunction
 
-    // The row end counts only for an unlit word, and an unlit word is never a lit pair, so pair_ahead gives the same
-    // count as pair_in and keeps the lit pair's terms off the room test. The taken group's count is registered with
-    // it, because the room test must not wait for a count of the take register.
+    // The row end counts only for an unlit group, whose pair is always taken, so pair_ahead gives the same count as
+    // pair_in and keeps the map flag off the room test. The taken group's count is registered with it, because the
+    // room test must not wait for a count of the take register.
     logic [2:0] new_writes;
 
     assign new_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
@@ -209,13 +209,13 @@ module run_cut #(
     logic [8:0]  take_group;
     logic        take_last;
     logic        take_sof;
-    logic        take_pair;         // a lit pair
+    logic        take_pair;         // a pair with a lit second group
+    logic        take_pair_unlit;   // a pair with an unlit second group
     logic [2:0]  take_writes;       // records that the taken group may write
     logic        take_clk;
     logic        cut;
 
     assign cut = take_valid & (group_take | take_last);
-    assign lit_pair = map_next_flat & take_valid & take_lit[7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,10 +235,11 @@ module run_cut #(
     always_ff @(posedge take_clk) begin
         take_lit <= new_lit;
         take_map <= map_data;
-        take_group <= beat + {8'd0, pair_in};
+        take_group <= beat;
         take_last <= row_end;
         take_sof <= row_active ? row_sof : word_sof;
-        take_pair <= pair_in & word[0];
+        take_pair <= pair_in & group_second_lit;
+        take_pair_unlit <= pair_in & ~group_second_lit;
         take_writes <= new_writes;
     end
 
@@ -251,7 +252,7 @@ module run_cut #(
     logic [3:0]  seg_count [8];
     logic [2:0]  seg_first [8];
 
-    assign next_lit = ~take_last & new_lit[0];
+    assign next_lit = ~take_last & ~take_pair_unlit & new_lit[0];
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -259,6 +260,9 @@ module run_cut #(
             seg_set[i] = {10'd0, take_map[9 * i +: 9]};
             seg_count[i] = {3'd0, take_map[9 * i +: 9] != 9'd0};
             seg_first[i] = 3'(i);
+        end
+        if (take_pair && (take_map[71:63] != 9'd0)) begin
+            seg_count[7] = 4'd9;
         end
         for (int level = 0; level < 2; level++) begin
             for (int i = 7; i >= 0; i--) begin
@@ -299,7 +303,7 @@ module run_cut #(
     logic [8:0]  cut_group;
     logic        cut_last;
     logic        cut_sof;
-    logic        cut_extra;         // a lit pair whose second group has an aperture
+    logic        cut_pair;          // a run that ends on pixel 7 ends eight pixels later
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -320,22 +324,23 @@ module run_cut #(
         cut_group <= take_group;
         cut_last <= take_last;
         cut_sof <= take_sof;
-        cut_extra <= take_pair & (take_map[71:63] != 9'd0);
+        cut_pair <= take_pair;
     end
 
     // LAST SCAN LEVEL
+    // Counts reach 16 only at pixel 7 of a lit pair.
     logic [18:0] full_set [8];
-    logic [3:0]  full_count [8];
+    logic [4:0]  full_count [8];
     logic [2:0]  full_first [8];
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
             full_set[i] = cut_seg_set[i];
-            full_count[i] = cut_seg_count[i];
+            full_count[i] = {1'b0, cut_seg_count[i]};
             full_first[i] = cut_seg_first[i];
             if ((i >= 4) && !cut_seg_flag[i]) begin
                 full_set[i] = merge_set(cut_seg_set[3], cut_seg_set[i]);
-                full_count[i] = cut_seg_count[3] + cut_seg_count[i];
+                full_count[i] = {1'b0, cut_seg_count[3]} + {1'b0, cut_seg_count[i]};
                 full_first[i] = cut_seg_first[3];
             end
         end
@@ -343,7 +348,7 @@ module run_cut #(
 
     // RUNS IN END ORDER
     logic [18:0] pick_set [4];
-    logic [3:0]  pick_count [4];
+    logic [4:0]  pick_count [4];
     logic [2:0]  pick_first [4];
     logic [2:0]  pick_last [4];
 
@@ -352,7 +357,7 @@ module run_cut #(
         index = 3'd0;
         for (int k = 0; k < 4; k++) begin
             pick_set[k] = 19'd0;
-            pick_count[k] = 4'd0;
+            pick_count[k] = 5'd0;
             pick_first[k] = 3'd0;
             pick_last[k] = 3'd0;
         end
@@ -371,18 +376,19 @@ module run_cut #(
     logic        slot_valid;
     logic [2:0]  slot_ends;
     logic [18:0] slot_set [4];
-    logic [3:0]  slot_count [4];
+    logic [4:0]  slot_count [4];
     logic [2:0]  slot_first [4];
     logic [2:0]  slot_last [4];
     logic [18:0] slot_lead_set;     // first run of the group, which the open run joins
-    logic [4:0]  slot_lead_count;   // with the second group of a lit pair
+    logic [4:0]  slot_lead_count;
     logic        slot_open;
     logic [18:0] slot_open_set;
-    logic [3:0]  slot_open_count;
+    logic [4:0]  slot_open_count;
     logic [2:0]  slot_open_first;
     logic [8:0]  slot_group;
     logic        slot_last_group;
     logic        slot_sof;
+    logic        slot_pair;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -399,7 +405,7 @@ module run_cut #(
         slot_first <= pick_first;
         slot_last <= pick_last;
         slot_lead_set <= (cut_ends != 3'd0) ? pick_set[0] : full_set[7];
-        slot_lead_count <= {1'b0, (cut_ends != 3'd0) ? pick_count[0] : full_count[7]} + {1'b0, cut_extra, 3'd0};
+        slot_lead_count <= (cut_ends != 3'd0) ? pick_count[0] : full_count[7];
         slot_open <= cut_open;
         slot_open_set <= full_set[7];
         slot_open_count <= full_count[7];
@@ -407,6 +413,7 @@ module run_cut #(
         slot_group <= cut_group;
         slot_last_group <= cut_last;
         slot_sof <= cut_sof;
+        slot_pair <= cut_pair;
     end
 
     // OPEN RUN
@@ -436,7 +443,7 @@ module run_cut #(
                 open_set <= joined_set;
             end else begin
                 open_start <= {slot_group, slot_open_first};
-                open_count <= {9'd0, slot_open_count};
+                open_count <= {8'd0, slot_open_count};
                 open_set <= slot_open_set;
             end
         end
@@ -450,6 +457,7 @@ module run_cut #(
     logic             queue_empty;
     logic [2:0]       writes;
     logic [2:0]       cut_writes;
+    logic [8:0]       slot_end_group;   // group of a run end on pixel 7
 
     // OPEN RECORD
     // A run that goes on past a group with no run end is sent as an open record, so that the labeler joins the
@@ -457,12 +465,13 @@ module run_cut #(
     logic open_write;
 
     assign open_write = slot_valid & slot_open & (slot_ends == 3'd0) & queue_empty;
+    assign slot_end_group = slot_group + {8'd0, slot_pair};
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             record[k][11:0] = {slot_group, slot_first[k]};
-            record[k][23:12] = {slot_group, slot_last[k]};
-            record[k][36:24] = {9'd0, slot_count[k]};
+            record[k][23:12] = {(slot_last[k] == 3'd7) ? slot_end_group : slot_group, slot_last[k]};
+            record[k][36:24] = {8'd0, slot_count[k]};
             record[k][55:37] = slot_set[k];
             record[k][56] = 1'b1;
             record[k][57] = slot_last_group & (slot_ends == 3'(k + 1));
@@ -481,7 +490,7 @@ module run_cut #(
         end
         if (open_write) begin
             record[0][11:0] = open_valid ? open_start : {slot_group, slot_open_first};
-            record[0][23:12] = {slot_group, 3'd7};
+            record[0][23:12] = {slot_end_group, 3'd7};
         end
     end
 

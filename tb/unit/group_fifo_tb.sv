@@ -16,6 +16,7 @@ module group_fifo_tb #(
     logic        head_pop;
     logic        head_pop_two;
     logic [10:0] head_word;
+    logic        head_second_lit;
     logic        busy;
 
     always #4 clk = ~clk;
@@ -35,6 +36,7 @@ module group_fifo_tb #(
         .head_pop(head_pop),
         .head_pop_two(head_pop_two),
         .head_word(head_word),
+        .head_second_lit(head_second_lit),
         .busy(busy)
     );
 
@@ -73,7 +75,9 @@ module group_fifo_tb #(
     // A word is thresholded when it leaves the pixel FIFO. A row start uses THRESHOLD and latches it for the
     // words after it. The group queue holds every group as run_cut must see it, and the word model follows the
     // storage rules: an unlit or fully lit group with no flag merges into the stored tail when that word is a run
-    // word of its kind of fewer than 256 groups and does not move to the head in the same cycle.
+    // word of its kind of fewer than 256 groups, and does not move to the head in the same cycle. In the same way
+    // an unlit group makes a pair word with a partly lit group with no flag or a fully lit run word of one group,
+    // and a fully lit group with a partly lit group with no flag whose pixel 7 is lit.
     logic [10:0] groups [$];
     logic [11:0] model_store [$];
     logic [11:0] model_head;
@@ -84,6 +88,7 @@ module group_fifo_tb #(
     int          pairs = 0;
     int          merges = 0;
     int          races = 0;          // merges refused because the tail moved to the head
+    int          pair_words = 0;
     int          errors = 0;
 
     function automatic logic [11:0] model_word(logic [66:0] w);
@@ -104,13 +109,25 @@ module group_fifo_tb #(
         return m;
     endfunction
 
-    // A group as run_cut sees it, with a run word shown as one of its groups.
+    // A group as run_cut sees it, with a run word shown as one of its groups and a pair word as its first.
     function automatic logic [10:0] shown(logic [11:0] w);
-        return w[11] ? {3'd0, {8{w[8]}}} : w[10:0];
+        return !w[11] ? w[10:0] : w[10] ? {3'd0, w[7:0]} : {3'd0, {8{w[8]}}};
     endfunction
 
     function automatic int word_groups(logic [11:0] w);
-        return w[11] ? int'(w[7:0]) + 1 : 1;
+        return !w[11] ? 1 : w[10] ? 2 : int'(w[7:0]) + 1;
+    endfunction
+
+    // Whether the tail takes an incoming run word of one group.
+    function automatic bit takes(logic [11:0] tail, logic [11:0] incoming);
+        if (!incoming[11]) begin
+            return 0;
+        end
+        if (tail[11]) begin
+            return !tail[10] && ((tail[8] == incoming[8] && tail[7:0] != 8'hff)
+                                 || (tail[8] && !incoming[8] && tail[7:0] == 8'd0));
+        end
+        return tail[10:8] == 3'd0 && (!incoming[8] || tail[7]);
     endfunction
 
     task automatic error(string text);
@@ -149,25 +166,30 @@ module group_fifo_tb #(
             end
             if (model_head_valid) begin
                 if (head_word !== shown(model_head)
-                    || head_pair !== (model_head[11] && model_head[7:0] != 8'd0)) begin
-                    error($sformatf("head %h pair %b, model head %h", head_word, head_pair, model_head));
+                    || head_pair !== (model_head[11] && (model_head[10] || model_head[7:0] != 8'd0))
+                    || (head_pair && head_second_lit !== model_head[8])) begin
+                    error($sformatf("head %h pair %b second %b, model head %h", head_word, head_pair,
+                                    head_second_lit, model_head));
                 end
             end else if (head_pair !== 1'b0) begin
                 error("head_pair with no head");
             end
 
             // Groups in order
+            // The second group of a pair repeats pixel 7 of the first.
             pops = !head_pop ? 0 : head_pop_two ? 2 : 1;
             for (int k = 0; k < pops; k++) begin
                 logic [10:0] want;
+                logic [10:0] seen;
                 if (groups.size() == 0) begin
                     error("pop with no group held");
                     break;
                 end
                 want = groups.pop_front();
                 read++;
-                if (head_word !== want || (head_pop_two && !(want inside {11'h000, 11'h0ff}))) begin
-                    error($sformatf("group %0d: got %h expected %h, pair %b", read, head_word, want, head_pop_two));
+                seen = (k == 0) ? head_word : {3'd0, {8{head_second_lit}}};
+                if (seen !== want || (head_pop_two && k == 0 && head_word[10:8] != 3'd0)) begin
+                    error($sformatf("group %0d: got %h expected %h, pair %b", read, seen, want, head_pop_two));
                 end
             end
             pairs += head_pop_two;
@@ -176,7 +198,11 @@ module group_fifo_tb #(
             done = head_pop && model_head_valid && (!model_head[11] || word_groups(model_head) <= pops);
             load = done && (model_store.size() != 0);
             if (head_pop && !done) begin
-                model_head[7:0] = model_head[7:0] - 8'(pops);
+                if (model_head[10]) begin
+                    model_head = {3'b100, model_head[8], 8'd0};
+                end else begin
+                    model_head[7:0] = model_head[7:0] - 8'(pops);
+                end
             end
             if (done && !load) begin
                 model_head_valid = 1'b0;
@@ -188,14 +214,17 @@ module group_fifo_tb #(
                 if (model_store.size() == 0 && (!model_head_valid || done)) begin
                     model_head = incoming;
                     model_head_valid = 1'b1;
-                end else if (incoming[11] && model_store.size() != 0 && model_store[$][11]
-                             && model_store[$][8] == incoming[8] && model_store[$][7:0] != 8'hff) begin
+                end else if (model_store.size() != 0 && takes(model_store[$], incoming)) begin
                     if (load && model_store.size() == 1) begin
                         races++;
                         model_store.push_back(incoming);
-                    end else begin
+                    end else if (model_store[$][11] && model_store[$][8] == incoming[8]) begin
                         merges++;
                         model_store[$][7:0] = model_store[$][7:0] + 8'd1;
+                    end else begin
+                        merges++;
+                        pair_words++;
+                        model_store[$] = {3'b110, incoming[8], model_store[$][11] ? 8'hff : model_store[$][7:0]};
                     end
                 end else begin
                     model_store.push_back(incoming);
@@ -209,6 +238,10 @@ module group_fifo_tb #(
     end
 
     // STIMULUS
+    localparam logic [63:0] PART_LOW = 64'h0000_0000_ffff_ffff;    // pixels 0 to 3 lit
+    localparam logic [63:0] PART_HIGH = 64'hffff_ffff_0000_0000;   // pixels 4 to 7 lit
+    localparam logic [63:0] PIXEL_SEVEN = 64'hff00_0000_0000_0000;
+
     int stream_beat = 0;
     int dark_percent = 50;
     int bright_percent = 15;
@@ -271,8 +304,8 @@ module group_fifo_tb #(
     end
 
     task automatic check(string phase);
-        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges, %0d merges refused at a load, %0d errors",
-                 phase, written, read, pairs, merges, races, errors);
+        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words), %0d merges refused at a load, %0d errors",
+                 phase, written, read, pairs, merges, pair_words, races, errors);
     endtask
 
     task automatic expect_words(string name, int want_count, int want_groups [$]);
@@ -292,7 +325,8 @@ module group_fifo_tb #(
     // The only stored word is a run word, and unlit groups arrive every period cycles while the head's last
     // group is taken at the given offset, so that the move of that word into the head meets an arrival at
     // every alignment. head_kind 0 is a lit group in the head, 1 a run word of one group, 2 and 3 a run word of
-    // three groups taken as two and one or as one and two.
+    // three groups taken as two and one or as one and two. With head_kind 4 the only stored word is a partly lit
+    // group whose pixel 7 is unlit, which the first unlit group makes a pair word.
     task automatic merge_race(int head_kind, int period, int offset);
         int last_pops [$];
         directed = 1'b1;
@@ -311,6 +345,13 @@ module group_fifo_tb #(
                 repeat (3) add_word(1'b0, 1'b0, 1'b0, 64'd0);
                 repeat (3) arrive_plan.push_back(1'b1);
                 repeat (3) pop_plan.push_back(0);
+                last_pops = '{1};
+            end
+            4: begin
+                add_word(1'b0, 1'b0, 1'b0, 64'hff);
+                add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+                repeat (2) arrive_plan.push_back(1'b1);
+                repeat (2) pop_plan.push_back(0);
                 last_pops = '{1};
             end
             default: begin
@@ -379,7 +420,7 @@ module group_fifo_tb #(
         pop_gap = 100;
         source_gap = 0;
         for (int k = 0; k < GROUP_DEPTH + 20; k++) begin
-            add_word(1'b0, 1'b0, 1'b0, (k % 3 == 0) ? 64'd0 : 64'hff);
+            add_word(1'b0, 1'b0, 1'b0, (k % 2 == 0) ? 64'hff : PIXEL_SEVEN);
         end
         repeat (GROUP_DEPTH + 20) @(posedge clk);
         if (model_store.size() != GROUP_DEPTH || !u_dut.full || fifo_pop) begin
@@ -418,8 +459,8 @@ module group_fifo_tb #(
         check("count 256");
 
         // The same with fully lit groups: a partly lit group in the head, then 600 fully lit groups, which make
-        // words of 256, 256 and 88, and an unlit group, a fully lit one and an unlit one, which are words of their
-        // own.
+        // words of 256, 256 and 88, and an unlit group, a word of its own, then a fully lit one and an unlit one,
+        // which make a pair word.
         pop_gap = 100;
         add_word(1'b0, 1'b0, 1'b0, 64'hff);
         repeat (600) add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
@@ -428,11 +469,11 @@ module group_fifo_tb #(
         add_word(1'b0, 1'b0, 1'b0, 64'd0);
         add_word(1'b0, 1'b0, 1'b1, {64{1'b1}});
         repeat (620) @(posedge clk);
-        if (GROUP_DEPTH >= 7) expect_words("count 256 lit", 7, '{256, 256, 88, 1, 1, 1, 1});
-        if (model_store.size() == 7 && (model_store[0] != 12'h9ff || model_store[3] != 12'h800
-                                        || model_store[4] != 12'h900 || model_store[6] != 12'h1ff)) begin
+        if (GROUP_DEPTH >= 6) expect_words("count 256 lit", 6, '{256, 256, 88, 1, 2, 1});
+        if (model_store.size() == 6 && (model_store[0] != 12'h9ff || model_store[3] != 12'h800
+                                        || model_store[4] != 12'hcff || model_store[5] != 12'h1ff)) begin
             error($sformatf("lit run words %h %h %h %h", model_store[0], model_store[3], model_store[4],
-                            model_store[6]));
+                            model_store[5]));
         end
         pop_gap = 0;
         pair_percent = 100;
@@ -441,8 +482,79 @@ module group_fifo_tb #(
         wait_empty();
         check("count 256 lit");
 
+        // Pair words: a partly lit group with no flag takes an unlit group, or a fully lit one behind its lit pixel 7,
+        // and a fully lit run word of one group takes an unlit group. A row start, a lost mark, a partly lit group
+        // after a partly lit one, a fully lit group after an unlit pixel 7 and a pair word are not taken into.
+        pop_gap = 100;
+        add_word(1'b0, 1'b0, 1'b0, 64'hff);
+        add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, PART_HIGH);
+        add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        add_word(1'b0, 1'b0, 1'b0, PART_HIGH);
+        repeat (3) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b1, PART_LOW);
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+        add_word(1'b1, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+        add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+        add_word(1'b0, 1'b0, 1'b0, PART_LOW);
+        repeat (2) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        repeat (2) add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        repeat (2) add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
+        add_word(1'b0, 1'b0, 1'b0, 64'd0);
+        repeat (40) @(posedge clk);
+        if (GROUP_DEPTH >= 17) begin
+            logic [11:0] want [16];
+            want = '{12'hc0f, 12'hdf0, 12'hcf0, 12'h801, 12'h10f, 12'h800, 12'h00f, 12'h400, 12'h00f, 12'h900,
+                     12'h00f, 12'hc0f, 12'h800, 12'hcff, 12'h800, 12'h901};
+            expect_words("pair words", 17, '{2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 2, 1, 2, 1, 2, 1});
+            foreach (want[k]) begin
+                if (k < model_store.size() && model_store[k] != want[k]) begin
+                    error($sformatf("pair words: word %0d is %h, expected %h", k, model_store[k], want[k]));
+                end
+            end
+        end
+        // Pair words taken whole and one group at a time.
+        pop_gap = 0;
+        pair_percent = 0;
+        repeat (4) @(posedge clk);
+        pair_percent = 100;
+        repeat (4) @(posedge clk);
+        pair_percent = 50;
+        wait_empty();
+        check("pair words");
+
+        // Lit rows behind a dense stretch: groups partly lit, fully lit, partly lit and unlit in turn, then unlit
+        // and fully lit in turn. After 100 cycles with no pop the words are taken two groups a cycle while a group
+        // arrives every cycle, so the backlog drains and 1,000 groups are read within 1,010 cycles.
+        begin
+            int start_read;
+            pop_gap = 100;
+            source_gap = 0;
+            pair_percent = 100;
+            start_read = read;
+            for (int k = 0; k < 1000; k++) begin
+                add_word(1'b0, 1'b0, 1'b0, (k >= 500) ? ((k % 2 == 1) ? {64{1'b1}} : 64'd0)
+                                           : (k % 4 == 0) ? PART_HIGH : (k % 4 == 1) ? {64{1'b1}}
+                                           : (k % 4 == 2) ? PART_LOW : 64'd0);
+            end
+            repeat (100) @(posedge clk);
+            pop_gap = 0;
+            repeat (910) @(posedge clk);
+            if (GROUP_DEPTH >= 64 && (read - start_read != 1000 || groups.size() != 0)) begin
+                error($sformatf("behind a stretch: %0d groups in 1010 cycles", read - start_read));
+            end
+            pair_percent = 50;
+            wait_empty();
+        end
+        check("behind a stretch");
+
         // Merge against the move of the only stored word into the head.
-        for (int head_kind = 0; head_kind < 4; head_kind++) begin
+        for (int head_kind = 0; head_kind < 5; head_kind++) begin
             for (int period = 1; period <= 3; period++) begin
                 for (int offset = 0; offset < 6; offset++) begin
                     merge_race(head_kind, period, offset);

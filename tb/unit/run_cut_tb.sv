@@ -13,6 +13,7 @@ module run_cut_tb #(
     logic        band_active = 1'b0;
     logic        group_valid;
     logic        group_pair;
+    logic        group_second_lit;
     logic        group_pop;
     logic        group_pop_two;
     logic [10:0] group_word;
@@ -57,6 +58,7 @@ module run_cut_tb #(
         .band_active(band_active),
         .group_valid(group_valid),
         .group_pair(group_pair),
+        .group_second_lit(group_second_lit),
         .group_pop(group_pop),
         .group_pop_two(group_pop_two),
         .group_word(group_word),
@@ -139,15 +141,26 @@ module run_cut_tb #(
     logic flat_on;
 
     // Sources are sampled at the falling edge, because a continuous assignment does not follow
-    // a queue that grows. Two unlit groups, or two fully lit ones, with no flag ahead stand for a run word of two or
-    // more groups, which the group FIFO shows as a pair.
+    // a queue that grows. Two groups with no flag ahead, the second unlit or fully lit behind a lit pixel 7, stand
+    // for a run word or a pair word, which the group FIFO shows as a pair.
+    function automatic bit pair_ahead(int k);
+        logic [10:0] first;
+        logic [10:0] second;
+        if (k + 1 >= words.size()) begin
+            return 0;
+        end
+        first = words[k];
+        second = words[k + 1];
+        return (first[10:8] == 3'd0) && ((second == 11'h000) || (second == 11'h0ff && first[7]));
+    endfunction
+
     always @(negedge clk) begin
         map_shown = (map_ahead == 0) ? maps.size() : ((map_index + map_ahead < maps.size()) ? map_index + map_ahead
                                                                                             : maps.size());
         group_valid = (word_index < words.size()) && fifo_on;
         group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
-        group_pair = group_valid && pair_on && (word_index + 1 < words.size())
-                     && (words[word_index] inside {11'h000, 11'h0ff}) && (words[word_index + 1] == words[word_index]);
+        group_pair = group_valid && pair_on && pair_ahead(word_index);
+        group_second_lit = (word_index + 1 < words.size()) ? words[word_index + 1][0] : 1'bx;
         map_valid = (map_index < map_shown) && map_on;
         map_two = (map_index + 1 < map_shown) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
@@ -155,10 +168,12 @@ module run_cut_tb #(
     end
 
     int pairs = 0;
-    int lit_pairs = 0;
+    int lit_pairs = 0;           // pairs whose second group is lit
     int lit_pairs_extra = 0;     // lit pairs whose second group has an aperture
+    int part_pairs = 0;          // pairs whose first group is partly lit
     int pairs_at_row_end = 0;    // pairs of beats 510 and 511
     int group_errors = 0;
+    int row_end_take [$];        // each row's last take: 0 alone, 1 an unlit pair, 2 a pair with a run
 
     always_ff @(posedge clk) begin
         fifo_on <= ($urandom_range(99) >= fifo_gap);
@@ -175,14 +190,18 @@ module run_cut_tb #(
         if (group_pop_two) begin
             pairs <= pairs + 1;
             pairs_at_row_end <= pairs_at_row_end + (u_dut.beat == 9'd510);
-            lit_pairs <= lit_pairs + group_word[0];
-            lit_pairs_extra <= lit_pairs_extra + (group_word[0] && map_data[71:63] != 9'd0);
+            lit_pairs <= lit_pairs + group_second_lit;
+            lit_pairs_extra <= lit_pairs_extra + (group_second_lit && map_data[71:63] != 9'd0);
+            part_pairs <= part_pairs + !(group_word[7:0] inside {8'h00, 8'hff});
         end
-        // A pair takes two groups of one run word and two map words, and only when both are there.
-        // Two lit groups only with a flat second map word, inside a run from the group before.
+        if (row_done) begin
+            row_end_take.push_back(!group_pop_two ? 0 : (group_word[7:0] == 8'd0) ? 1 : 2);
+        end
+        // A pair takes two groups of one word and two map words, and only when both are there, and a lit second
+        // group only with a flat second map word.
         if ((group_pop_two && !(group_pop && group_pair)) || (map_pop_two && !(map_ready && map_two))
             || (group_pop_two !== map_pop_two) || (!PAIR_TAKE && group_pop_two)
-            || (group_pop_two && group_word[0] && !(map_next_flat && u_dut.take_valid && u_dut.take_lit[7]))) begin
+            || (group_pop_two && group_second_lit && !map_next_flat)) begin
             $display("ERROR %0t: pair pop %b with pair %b, map pop two %b with two words %b", $time, group_pop_two,
                      group_pair, map_pop_two, map_two);
             group_errors <= group_errors + 1;
@@ -202,7 +221,7 @@ module run_cut_tb #(
         logic [8:0]  ap1;
         logic [8:0]  ap2;
         logic        third;
-        logic        unlit_end;   // the row's last group is unlit, and the entry names it as run_start and run_end
+        logic        unlit_end;   // the row's last group is unlit, and the entry names the take that holds it
     } entry_t;
 
     entry_t expected [$];
@@ -335,13 +354,13 @@ module run_cut_tb #(
         endcase
     endfunction
 
-    // Records for the queue and the three output stages exactly, then unlit groups from group 4 or 6, which are
-    // taken as pairs up to beats 510 and 511.
+    // Records for the queue and the three output stages exactly, the last in group 4 or 6, so that it and the
+    // unlit groups after it are taken as pairs up to beats 510 and 511.
     function automatic bit full_pattern(int g, int i);
         if (g >= 1 && g <= QUEUE_DEPTH / 4) begin
             return (i % 2) == 0;
         end
-        return (g == QUEUE_DEPTH / 4 + 1) && (i < 6) && ((i % 2) == 0);
+        return ((g == QUEUE_DEPTH / 4 + 1) && (i == 0 || i == 2)) || ((g == QUEUE_DEPTH / 4 + 2) && (i == 0));
     endfunction
 
     // Stretches of fully lit groups, after a group whose pixel 7 is unlit (groups 4 to 9 of 16) or lit (groups 12
@@ -355,8 +374,36 @@ module run_cut_tb #(
         endcase
     endfunction
 
+    // Lit rows behind a dense stretch: 16-pixel runs at a 32-pixel pitch from pixel 4 of a group, so the groups are
+    // in turn partly lit, fully lit, partly lit and unlit.
+    function automatic bit behind_pattern(int g, int i);
+        case (g % 4)
+            0: return i >= 4;
+            1: return 1;
+            2: return i < 4;
+            default: return 0;
+        endcase
+    endfunction
+
+    // Random groups, each odd one most often a repeat of pixel 7 of the group before.
+    bit repeat_seven = 0;
+
+    function automatic logic [63:0] repeat_beat(int g);
+        logic [63:0] d;
+        bit          copy;
+        copy = (g % 2 == 1) && ($urandom_range(3) != 0);
+        for (int i = 0; i < 8; i++) begin
+            d[8 * i +: 8] = (copy ? repeat_seven : $urandom_range(1)) ? 8'hff : 8'h00;
+        end
+        repeat_seven = d[63];
+        return d;
+    endfunction
+
     function automatic logic [63:0] make_beat(int kind, int g);
         logic [63:0] d;
+        if (kind == 12) begin
+            return repeat_beat(g);
+        end
         for (int i = 0; i < 8; i++) begin
             case (kind)
                 0: d[8 * i +: 8] = 8'($urandom);
@@ -369,6 +416,7 @@ module run_cut_tb #(
                 8: d[8 * i +: 8] = seven_pattern(g, i) ? 8'hff : 8'h00;
                 9: d[8 * i +: 8] = full_pattern(g, i) ? 8'hff : 8'h00;
                 10: d[8 * i +: 8] = stretch_pattern(g, i) ? 8'hff : 8'h00;
+                11: d[8 * i +: 8] = behind_pattern(g, i) ? 8'hff : 8'h00;
                 default: d[8 * i +: 8] = 8'h00;
             endcase
         end
@@ -485,6 +533,8 @@ module run_cut_tb #(
     int entries = 0;
     int open_records = 0;
     int max_queue = 0;
+    int last_first = 0;          // the last run entry
+    int last_last = 0;
 
     always_ff @(posedge clk) begin
         got_row_done <= got_row_done + row_done;
@@ -519,14 +569,33 @@ module run_cut_tb #(
             end
         end else if (run_valid && run_ready) begin
             entry_t e;
+            int     end_first;
+            int     end_last;
             if (expected.size() == 0) begin
                 $display("ERROR unexpected run entry eol=%0b start=%0d", run_eol, run_start);
                 errors++;
             end else begin
                 e = expected.pop_front();
                 entries++;
+                // An unlit last group taken alone names group 511, an unlit pair group 510, and a pair with a run
+                // gives the row end on its last run.
+                end_first = 4088;
+                end_last = 4088;
+                if (e.eol) begin
+                    int take;
+                    take = (row_end_take.size() != 0) ? row_end_take.pop_front() : -1;
+                    if (take < 0) begin
+                        $display("ERROR row end entry with no row end taken");
+                        errors++;
+                    end
+                    end_first = (take == 2) ? last_first : (take == 1) ? 4080 : 4088;
+                    end_last = (take == 2) ? last_last : (take == 1) ? 4080 : 4088;
+                end else begin
+                    last_first = e.first;
+                    last_last = e.last;
+                end
                 if (run_eol != e.eol || run_frame_start != e.sof || run_y != 16'(e.y)
-                    || (e.unlit_end && (run_start != 12'd4088 || run_end != 12'd4088))
+                    || (e.unlit_end && (run_start != 12'(end_first) || run_end != 12'(end_last)))
                     || (!e.eol && (run_start != 12'(e.first) || run_end != 12'(e.last)
                         || run_xsum != 24'(e.xsum) || run_ysum != 28'(e.ysum)
                         || run_overlap != 13'(e.overlap) || run_ap1 != 9'(e.ap1)
@@ -802,6 +871,27 @@ module run_cut_tb #(
             end
         end
 
+        // Partly lit groups and a group of their pixel 7 in pairs, the second unlit or fully lit, against maps of
+        // narrow and wide apertures: random groups, and lit rows behind a dense stretch.
+        begin
+            int first_pairs;
+            int first_lit;
+            first_pairs = part_pairs;
+            first_lit = lit_pairs;
+            pair_gap = 0;
+            for (int r = 0; r < 8; r++) begin
+                add_row(512, (r % 2 == 0) ? 12 : 11, r == 5, 1'b1);
+            end
+            drain();
+            pair_gap = 30;
+            check_counts("partly lit pairs");
+            if (PAIR_TAKE && (part_pairs - first_pairs < 1000 || lit_pairs - first_lit < 300)) begin
+                $display("ERROR %0d pairs of a partly lit group, %0d lit", part_pairs - first_pairs,
+                         lit_pairs - first_lit);
+                errors++;
+            end
+        end
+
         pair_gap = 100;
         measure_rate(3, 512);
         pair_gap = 0;
@@ -809,12 +899,14 @@ module run_cut_tb #(
         one_aperture = 1;
         flat_gap = 0;
         measure_rate(4, PAIR_TAKE ? 257 : 512);
+        // The row start alone, the fully lit group 1 alone, then 255 pairs.
+        measure_rate(11, PAIR_TAKE ? 257 : 512);
         one_aperture = 0;
         flat_gap = 20;
         pair_gap = 30;
         check_counts("rate");
-        $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture), %0d pairs of beats 510 and 511",
-                 max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, pairs_at_row_end);
+        $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture, %0d partly lit first), %0d pairs of beats 510 and 511",
+                 max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, part_pairs, pairs_at_row_end);
         if (PAIR_TAKE && pairs_at_row_end == 0) begin
             $display("ERROR no pair of beats 510 and 511");
             errors++;

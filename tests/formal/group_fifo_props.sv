@@ -53,7 +53,33 @@ module group_fifo_props #(
 
     // GROUPS IN A WORD
     function automatic logic [HELD-1:0] groups(input logic [11:0] w);
-        return w[11] ? HELD'(w[7:0]) + HELD'(1) : HELD'(1);
+        return !w[11] ? HELD'(1) : w[10] ? HELD'(2) : HELD'(w[7:0]) + HELD'(1);
+    endfunction
+
+    // A word that holds the tracked group at the given offset from its first group: a run word of the tracked run
+    // group's kind, a pair word whose first or second group is of that kind, or the tracked partly lit group
+    // itself, alone or as the first group of a pair word.
+    function automatic logic holds(input logic [11:0] w, input logic [11:0] t, input logic [HELD-1:0] offset);
+        if (t[11]) begin
+            return w[11] && (!w[10] ? (w[8] == t[8])
+                                    : (offset == HELD'(1)) ? (w[8] == t[8]) : (w[7:0] == 8'hff && t[8]));
+        end
+        return offset == '0 && (w == t || (t[10:8] == 3'd0 && w[11:9] == 3'b110 && w[7:0] == t[7:0]));
+    endfunction
+
+    // A stored or head word is a group with a flag or partly lit, a run word without flags, or a pair word of a
+    // partly lit group and an unlit one or a fully lit one behind a lit pixel 7, or of a fully lit group and an
+    // unlit one.
+    function automatic logic formed(input logic [11:0] w);
+        logic part;
+        part = w[7:0] != 8'h00 && w[7:0] != 8'hff;
+        if (!w[11]) begin
+            return w[10:8] != 3'd0 || part;
+        end
+        if (!w[10]) begin
+            return !w[9];
+        end
+        return !w[9] && (w[8] ? (part && w[7]) : (part || w[7:0] == 8'hff));
     endfunction
 
     // Slot of the word offset places behind the oldest, for offsets below twice the slots.
@@ -133,7 +159,7 @@ module group_fifo_props #(
 
             // ORDER
             // The tracked group is shown as it was written, or as an unlit or fully lit group with no flag from a
-            // run word of its kind, and the second group of a pair is always such a group.
+            // run word or pair word of its kind, and the second group of a pair is always such a group.
             if (tracking && ahead == '0 && head_pop) begin
                 assert (head_word == (tracked[11] ? {3'd0, {8{tracked[8]}}} : tracked[10:0]));
             end
@@ -144,12 +170,12 @@ module group_fifo_props #(
             // HELPER INVARIANTS
             assert (int'(rd_index) < SLOTS || rd_index == '0);
             assert ((INDEX + 1)'(wr_index) == slot(empty ? 0 : int'(count) - 1));
-            if (head_valid && head[11]) begin
-                assert (head[10:9] == 2'd0);
+            if (head_valid) begin
+                assert (formed(head));
             end
             for (int i = 0; i < GROUP_DEPTH; i++) begin
-                if (i < int'(count) && ordered[i][11]) begin
-                    assert (ordered[i][10:9] == 2'd0);
+                if (i < int'(count)) begin
+                    assert (formed(ordered[i]));
                 end
             end
             if (tracking) begin
@@ -157,19 +183,11 @@ module group_fifo_props #(
                 assert (tracked[11] ? (tracked[10:9] == 2'd0 && tracked[7:0] == 8'd0)
                                     : (tracked[10:0] != 11'd0 && tracked[10:0] != 11'h0ff));
                 if (ahead < head_groups) begin
-                    if (tracked[11]) begin
-                        assert (head[11] && head[8] == tracked[8]);
-                    end else begin
-                        assert (head == tracked && ahead == '0);
-                    end
+                    assert (holds(head, tracked, ahead));
                 end
                 for (int i = 0; i < GROUP_DEPTH; i++) begin
                     if (i < int'(count) && ahead >= head_groups + prefix[i] && ahead < head_groups + prefix[i + 1]) begin
-                        if (tracked[11]) begin
-                            assert (ordered[i][11] && ordered[i][8] == tracked[8]);
-                        end else begin
-                            assert (ordered[i] == tracked && ahead == head_groups + prefix[i]);
-                        end
+                        assert (holds(ordered[i], tracked, ahead - head_groups - prefix[i]));
                     end
                 end
             end
