@@ -913,15 +913,16 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                   fill=None):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
-    run_cut takes the head's next group in a cycle, or two groups of a run word that holds both, while the records in
-    flight and the group's own writes stay within queue, and only once fill has passed the group's map (every map is
-    ready without fill). Two lit groups go together only when pixel 7 of the group before is lit (tail_lit) and the
-    second group holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step
-    a cycle, and the feature port starts a record's cycles once its last step is done. Records leave the count when
-    their port cycles end. The FIFO holds a row start and every group that is neither unlit nor fully lit (full) in a
-    word of its own. An unlit or fully lit group joins the stored tail word when that is a run word of its kind with
-    room, and otherwise starts a word, so the head, which takes the incoming word only while storage is empty, is
-    never added to.
+    run_cut takes the head's next group in a cycle, or two groups of a word that holds both, while the records in
+    flight and the first group's own writes (with the row end of an unlit pair) stay within queue, and only once fill
+    has passed both groups' maps (every map is ready without fill). A fully lit second group goes in a pair only when
+    it holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step a cycle,
+    and the feature port starts a record's cycles once its last step is done. Records leave the count when their port
+    cycles end. The FIFO holds a row start and every group that is neither unlit nor fully lit (full) in a word of
+    its own. An unlit or fully lit group joins the stored tail word when that is a run word of its kind with room.
+    An unlit group also makes a pair word with a tail of one partly lit group or of one fully lit group, and a fully
+    lit group with a tail of one partly lit group whose pixel 7 is lit (tail_lit). Otherwise a group starts a word,
+    so the head, which takes the incoming word only while storage is empty, is never added to.
 
     blob_match reads the record of each closed blob, the first in the cycle after the row end's step and the next
     ones CLOSE_CYCLES apart, behind the reads of earlier row ends. A read that is due when the port would start the
@@ -938,7 +939,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     before_last = [0] * rows
     behind = [0] * rows
     taken = [0] * count
-    head = None  # [run word kind (0 none, 1 unlit, 2 lit), next group, groups left]
+    head = None  # [word kind (0 a group, 1 unlit run, 2 lit run, 3 pair), next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
     reads = deque()  # cycle in which each feature read of a closed blob is due
@@ -964,9 +965,10 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             size = 2 if pairs and run_word and left >= 2 else 1
             if size == 2 and fill is not None and not fill.ready(group + 1, t):
                 size = 1
-            if size == 2 and run_word == 2 and not (tail_lit[group - 1] and (fill is None or fill.flat(group + 1))):
+            if size == 2 and not dark[group + 1] and fill is not None and not fill.flat(group + 1):
                 size = 1
-            if ready and len(flight) + sum(writes[group:group + size]) <= queue:
+            need = writes[group] + (writes[group + 1] if size == 2 and dark[group] else 0)
+            if ready and len(flight) + need <= queue:
                 for g in range(group, group + size):
                     for steps, cycles, record, closes in entries[g]:
                         labeler = max(labeler, t + 1) + steps
@@ -989,12 +991,16 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                             flight[-1] = max(flight[-1], end)
                     taken[g] = t
                 next_take += size
-                head = [run_word, group + size, left - size] if left > size else None
+                if left > size:
+                    kind = run_word if run_word != 3 else 1 if dark[group + 1] else 2
+                    head = [kind, group + size, left - size]
+                else:
+                    head = None
                 if fill is not None:
                     fill.pop(size)
 
         # GROUP FIFO
-        racing = head is None and len(storage) == 1 and storage[0][0]
+        racing = head is None and len(storage) == 1 and storage[0][0] in (1, 2)
         if head is None and storage:
             head = storage.popleft()
         while arrived < count and arrival[arrived] <= t:
@@ -1006,10 +1012,15 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             run_word = (1 if dark[g] else 2 if full[g] else 0) if g % GROUPS != 0 else 0
             races += int(racing and run_word)
             racing = False
+            tail = storage[-1] if storage else None
             if head is None:
                 head = [run_word, g, 1]
-            elif run_word and storage and storage[-1][0] == run_word and storage[-1][2] < RUN_WORD_GROUPS:
-                storage[-1][2] += 1
+            elif run_word and tail and tail[0] == run_word and tail[2] < RUN_WORD_GROUPS:
+                tail[2] += 1
+            elif run_word and tail and tail[2] == 1 and (
+                    (tail[0] == 0 and tail[1] % GROUPS and (run_word == 1 or tail_lit[tail[1]]))
+                    or (tail[0] == 2 and run_word == 1)):
+                storage[-1] = [3, tail[1], 2]
             else:
                 storage.append([run_word, g, 1])
         row = (arrived - 1) // GROUPS

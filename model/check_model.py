@@ -329,9 +329,9 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
 
         head = words[0] if words and head_in_place else None
         if head is not None:
-            pair = len(head) >= 2 and (kind(head[0]) == 1 or (kind(head[0]) == 2 and pixels[head[0] - 1, 7]))
-            groups = head[:2] if pair else head[:1]
-            if flight + sum(writes[g] for g in groups) <= queue:
+            groups = head[:2]
+            need = writes[groups[0]] + (writes[groups[1]] if len(groups) == 2 and not lit[groups[0]] else 0)
+            if flight + need <= queue:
                 for g in groups:
                     taken[g] = t
                     for steps, cycles, record, closes in entries[g]:
@@ -385,11 +385,17 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
             g = arrived
             arrived += 1
             tail = words[-1] if words else None
+            # A pair word: one partly lit group with no flag and an unlit group, or a fully lit one behind its lit
+            # pixel 7, or one fully lit group and an unlit group.
+            pairs = kind(g) and tail and len(tail) == 1 and (
+                (kind(tail[0]) == 0 and tail[0] % ace.GROUPS and (kind(g) == 1 or pixels[tail[0], 7]))
+                or (kind(tail[0]) == 2 and kind(g) == 1))
             if not words:
                 words.append([g])
                 head_in_place = True
-            elif kind(g) and len(words) > 1 and tail and kind(tail[0]) == kind(g) \
-                    and len(tail) < ace.RUN_WORD_GROUPS and not moved:
+            elif kind(g) and len(words) > 1 and tail and not moved and (
+                    (kind(tail[0]) == kind(g) and len(tail) < ace.RUN_WORD_GROUPS and len(set(map(kind, tail))) == 1)
+                    or pairs):
                 tail.append(g)
             else:
                 words.append([g])
@@ -414,22 +420,24 @@ def check_backlog():
     assert writes[:4].tolist() == [0, 3, 1, 0] and writes[510] == 1 and writes[511] == 1
 
     # Groups 1 to 3 hold four NEWs each at the core's rate with four records allowed. Group 2 waits for the port
-    # until cycle 8, group 3 until 14, and the unlit groups behind them, gathered in one word, then go two a cycle.
-    # The head takes the only stored word in cycle 19, as group 19 arrives, which starts a word of its own.
+    # until cycle 8, group 3 until 14, when it goes with the unlit group 4 of its pair word, and the unlit groups
+    # behind them, gathered in one word, then go two a cycle. The head takes the only stored word in cycle 19, as
+    # group 19 arrives, which starts a word of its own.
     row = lit_row([(8 * g + i, 8 * g + i) for g in (1, 2, 3) for i in (0, 2, 4, 6)])
     backlog = ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4)
-    assert backlog.taken[:6] == [1, 2, 8, 14, 15, 15] and backlog.taken[17:20] == [21, 22, 23]
+    assert backlog.taken[:6] == [1, 2, 8, 14, 14, 15] and backlog.taken[17:20] == [21, 22, 23]
     assert backlog.peak == [3] and backlog.before_last == [1] and backlog.row_cycles == [514]
     assert ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4, pairs=False).taken[4:6] == [15, 16]
 
     # Pads of four pixels at an 8-pixel pitch in groups 0 to 127 of two rows. The first row's NEWs keep up. In the
     # second, 128 ADDs of two port cycles arrive in 184 cycles, so the port is 72 cycles behind at the last pad, the
     # 8 records in flight hold 16 of them, and 28 pads wait in words of their own behind the head, with the unlit word
-    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait.
+    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait, the last of them in a pair
+    # word with the first unlit group.
     pads = lit_row(pads_spans())
     backlog = ace.pixel_backlog([pads, pads, lit_row([])], [True, False, False])
     assert backlog.peak == [1, 31, 1] and backlog.before_last == [0, 0, 0]
-    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 59]
+    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 58]
 
     # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row, whose 128
     # new runs end 6 groups before its end. A read right behind a NEW waits for the write-backs to drain, so groups
@@ -470,6 +478,27 @@ def check_backlog():
     late = ace.pixel_backlog(lit, [True, False], period=ace.CORE_GROUP_CYCLES, geometry=fine(250), pairs=False)
     assert late.row_cycles == [606, 512]
     assert ace.pixel_backlog(lit, [True, False], period=ace.CORE_GROUP_CYCLES).row_cycles[0] == 513
+
+    # Six such rows lit up to the openings' last group and behind them in 16-pixel runs at a 32-pixel pitch from
+    # pixel 4 of a group, so the groups there are in turn partly lit, fully lit, partly lit and unlit. They pair as
+    # a partly lit group with the fully lit or the unlit group after it, and the rows take 512 cycles. Without pairs
+    # the wait grows by about 100 cycles a row. With 8-pixel runs at a 16-pixel pitch behind the openings their ADDs
+    # need the port for 450 cycles a row, and the rows fall behind with pairs too.
+    def behind(x0, start, length, pitch):
+        row = lit_row([(0, (x0 + 255) // 8 * 8 + 7)] + [(x, min(x + length, ace.WIDTH) - 1)
+                                                        for x in range(start, ace.WIDTH, pitch)])
+        geometry = fine(x0)
+        geometry = ace.FillRows(lanes=geometry.lanes[:1] * 6 + geometry.lanes[1:], band_first=[True] + [False] * 6)
+        return [row] * 6 + [lit_row([])], geometry
+
+    rows, geometry = behind(250, 8 * ((250 + 255) // 8 + 1) + 4, 16, 32)
+    starts = [True] + [False] * 6
+    paired = ace.pixel_backlog(rows, starts, period=ace.CORE_GROUP_CYCLES, geometry=geometry)
+    assert paired.row_cycles[1:] == [512] * 6 and max(paired.peak) <= ace.CORE_WORDS, paired.row_cycles
+    single = ace.pixel_backlog(rows, starts, period=ace.CORE_GROUP_CYCLES, geometry=geometry, pairs=False)
+    assert min(single.row_cycles[1:6]) > 600 and max(single.peak) > ace.GROUP_FIFO_WORDS
+    rows, geometry = behind(250, 8 * ((250 + 255) // 8 + 1) + 8, 8, 16)
+    assert max(ace.pixel_backlog(rows, starts, period=ace.CORE_GROUP_CYCLES, geometry=geometry).row_cycles[1:6]) > 580
 
     # a case carries the backlog of the rows that the core takes
     outcome = ace.run(simple_case([ace.Edge(0, 0, 1023, 1023, 0, 1)], 3, {}), pixel_rows([pads_spans()] * 2 + [[]]))
