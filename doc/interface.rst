@@ -312,7 +312,8 @@ A blob closes at the end of the first row of its frame that has no run connected
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
 Beats cross into clk_core through the pixel FIFO (16 beats) and wait, thresholded, in the group FIFO (64 words and a
-head), where a stretch of up to 256 groups without row flags that are all unlit, or all fully lit, takes one word. The core keeps up with the sensor
+head), where a stretch of up to 256 groups without row flags that are all unlit, or all fully lit, takes one word, and
+so does a pair of groups without row flags whose second adds no run boundary. The core keeps up with the sensor
 while the backlog of the model below stays within the group FIFO. The reference model holds this model
 (pixel_backlog in model/ace_model.py), and every test case is written against it.
 
@@ -320,9 +321,10 @@ while the backlog of the model below stays within the group FIFO. The reference 
   cycle at the core's rate.
 - The fill draws each group's expected map once both stepper lanes have given their crossings up to it, at most two
   groups a cycle and four crossings a cycle, at most 16 groups ahead of run_cut.
-- run_cut takes the groups in order, one a cycle, or two groups of one count word in one cycle when they are unlit, or
-  when they are fully lit, the fill found no crossing in the second and the group before ends lit. It takes a group
-  only once the fill has drawn it and while at most 8 records are on their way to the feature port.
+- run_cut takes the groups in order, one a cycle, or the first two groups of one word in one cycle when the second is
+  unlit, or fully lit with no crossing found by the fill. It takes a group only once the fill has drawn it, and a
+  pair once both, and while at most 8 records are on their way to the feature port, counting the records of the
+  first group and, when that is unlit, the row end.
 - Each record costs the labeler one step for its run, one for each join and one for each row-above run that it passes
   without a join. A run counts in the group of its last pixel, a join in the group of the last pixel of the
   row-above run that it joins.
@@ -332,17 +334,22 @@ while the backlog of the model below stays within the group FIFO. The reference 
   is read, 6 cycles apart and behind the reads of earlier row ends. A read that is due when the port would start a
   later command goes first and takes 1 port cycle, or 3 right after a NEW.
 - The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit, or
-  fully lit, groups without row flags counted as one word, and the group in the head as a word of its own.
+  fully lit, groups without row flags counted as one word, and the group in the head as a word of its own. A group
+  that arrives behind a stored word of one group without row flags joins it as a pair when it is unlit and the word
+  partly or fully lit, or when it is fully lit and the word partly lit with its pixel 7 lit.
 
 The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records
 (Edge records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the
 words waiting never exceed 71. The sensor's limit stands below the group FIFO's 65 words by the most that the model
-fell short of the RTL in the testbench. At the core's rate the model counts 4 to 23 words more than the RTL in every
+fell short of the RTL in the testbench. At the core's rate the model counts 4 to 17 words more than the RTL in every
 pitch case, which held at most 61 words, and the core's limit is the most that those cases reach in the model. Rows
 of at most 128 openings at any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at
-both rates (the pitch cases), and so do rows lit from end to end over them (lit_fine_pitch). A lit row whose groups
-behind a dense stretch are lit but not fully lit can exceed the core's limit. Beyond the rule the pixel FIFO can
-overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the
+both rates (the pitch cases), and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense
+stretch of openings waits there for the fill, which the model holds, and run_cut makes the wait up behind the stretch
+in pairs. Rows lit over 128 one-pixel openings at a 2-pixel pitch and behind them in 16-pixel runs at a 32-pixel
+pitch therefore keep up at the core's rate too. A row whose groups behind the stretch are partly lit two in a row,
+or whose runs there need the feature port for most of the row, exceeds the core's limit in the model. Beyond the rule
+the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the
 FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results

@@ -39,9 +39,9 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   next word written carries a lost-data bit.
 - ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
 - ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 64 words of 12
-  bits and a head: a group's lit bits with its row flags, or a count of up to 256 groups that are all unlit or all
-  fully lit (Throughput).
-- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two groups of a count word and two
+  bits and a head: a group's lit bits with its row flags, a count of up to 256 groups that are all unlit or all
+  fully lit, or a pair of groups of which the second adds no run boundary (Throughput).
+- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two groups of one word and two
   map words (Throughput), and cuts runs with
   their x range, sums, overlap count, first and second distinct aperture and a third-seen bit. It also counts the
   beats of every row. A run that goes on past the end of a group in which no run ends gets an open record, which
@@ -276,16 +276,18 @@ of a row. The plan reads the requirement's condition, no more crossings pending 
 bound. Behind a dense stretch the fill regains one group of lead per cycle on pairs of empty groups.
 
 Beyond the bound ``run_cut`` waits for the fill, and at the core's rate a group arrives every cycle, so the lost
-cycles must be made up later in the row. A row lit from end to end over 128 one-pixel openings at a 2-pixel pitch
-waits about 80 cycles over its 32 dense groups. Each map word therefore carries a flag for a group that holds no
-crossing, whose pixels all take pixel 7 of the word before, and ``group_fifo`` keeps a stretch of fully lit groups as
-one count word, as it does unlit ones. ``run_cut`` takes two fully lit groups of a count word in one cycle when the
-second map word is flagged, both map words are ready and pixel 7 of the group before is lit, so the run goes on. The
-pair passes down the pipeline as the first group's map with the second group's number, and its eight further
-pixels join the run's overlap when pixel 7 has an aperture. Such a row then takes 512 cycles, and a dense stretch at
-a row's end delays that row's count by about 86 cycles, which the next row makes up. A lit row whose groups behind
-the stretch are lit but not fully lit cannot pair and can fall behind at the core's rate (ACE interface, Pixel path
-gives the rule).
+cycles must be made up later in the row. A row lit over 128 one-pixel openings at a 2-pixel pitch waits about 80
+cycles over its 32 dense groups. Each map word therefore carries a flag for a group that holds no crossing, whose
+pixels all take pixel 7 of the word before, and behind the stretch ``run_cut`` takes two groups in one cycle wherever
+the second adds no run boundary (Two groups a cycle). A lit row then takes 512 cycles, whether it is lit from end to
+end or lit behind the stretch in 16-pixel runs at a 32-pixel pitch, whose groups are in turn partly lit, fully lit,
+partly lit and unlit. A dense stretch at a row's end delays that row's count by about 86 cycles, which the next row
+makes up.
+
+Two kinds of row still cannot make the wait up. Where the groups behind the stretch are partly lit two in a row,
+they go one a cycle. Where their runs need the feature port for more than the cycles left beside the wait, pairs do
+not help, as with 225 runs of 8 pixels at a 16-pixel pitch, whose ADDs take 450 port cycles in every row after the
+first. ACE interface, Pixel path gives the rule, and its model holds both.
 
 .. list-table:: Fill cycles for rows of 128 openings
    :header-rows: 1
@@ -405,8 +407,14 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
 - The head is a register that ``run_cut`` reads as its word. A word that finds the storage empty goes straight to the
   head, so ``run_cut`` sees a beat in the same cycle after its pop from the pixel FIFO as in release 1.1, and sts_row
   keeps its 4 to 8 cycles.
-- The newest stored word waits in a tail register, and unlit groups merge there, unless the tail moves to the head
-  in that cycle. The head is never merged into, so a stretch that starts in the head takes a second word.
+- The newest stored word waits in a tail register, and unlit or fully lit groups merge there, unless the tail moves
+  to the head in that cycle. The head is never merged into, so a stretch that starts in the head takes a second word.
+- A tail of one group without flags also takes the group after it as a pair word when the second adds no run
+  boundary (Two groups a cycle): a partly lit group takes an unlit group, or a fully lit one behind its lit pixel 7,
+  and a fully lit group that is a word of its own takes an unlit group. A pair word sets the lost bit beside the run
+  bit, which no count word does, and keeps the first group's lit bits with the second group's kind in the row-start
+  bit, so it needs no bit of its own. When ``run_cut`` takes only its first group, the second stays in the head as a
+  count word of one group.
 - Every pop from the pixel FIFO copies the tail into the free slot at the write index, and the slot is kept only when
   a new word follows, so the 63 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
   in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
@@ -417,11 +425,22 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
 
 **Two groups a cycle.** ``run_cut`` takes one group a cycle. At the sensor's rate that leaves 224 cycles a row to
 pay for dense stretches, but at the core's own rate, with a group every cycle, a row whose groups cost two port cycles
-each can never get the cycles back (128 x 2 + 384 = 640 cycles at an 8-pixel pitch). When the head is a count word
-with two groups or more left and the expected-map FIFO holds two words, ``run_cut`` therefore takes both groups in one
-cycle, as ``span_fill`` emits two empty map groups in one cycle. An unlit group writes no record (except a row's end
-entry), needs no map data and closes any run that ended on the pixel before it, so the pair passes down the pipeline
-as one unlit group with the second group's number. At the core's rate a row of 128 openings then takes 128 x 2 +
+each can never get the cycles back (128 x 2 + 384 = 640 cycles at an 8-pixel pitch), and neither can a row that
+waits for the fill (Fill). When the head holds two groups or more and the expected-map FIFO holds two words,
+``run_cut`` therefore takes two groups in one cycle, as ``span_fill`` emits two empty map groups in one cycle, where
+the second group adds no run boundary:
+
+- An unlit second group ends any run on pixel 7 of the first, needs no map data and writes no record beyond a row's
+  end entry.
+- A fully lit second group behind a lit pixel 7 carries that pixel's run on. It is taken only when its map word is
+  flagged, so that each of its pixels has the aperture of pixel 7.
+
+The pair passes down the pipeline as the first group with the first group's number, and both map words are popped.
+Behind a fully lit second group, pixel 7 stands for nine pixels: a run that ends there ends on the second group's
+pixel 7, and it counts nine overlap pixels where pixel 7 has an aperture. The group FIFO shows the second group's
+kind beside the head, and the take register keeps one bit for each kind of pair. Every other second group goes
+alone: a partly lit one, a fully lit one behind an unlit pixel 7 (its run starts on its pixel 0), a fully lit one
+that holds a crossing, and one with a row flag. At the core's rate a row of 128 openings then takes 128 x 2 +
 384 / 2 = 448 cycles at an 8-pixel pitch, 64 x 4 + 448 / 2 = 480 at 4 and 32 x 8 + 480 / 2 = 496 at 2.
 
 **Run queue.** With the backlog waiting upstream, the run queue only has to cover the records of one group and the
@@ -433,7 +452,7 @@ the room test waits only for the count of the word in front.
 
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
 run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
-``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
+``run_cut`` takes a group a cycle or a pair of one word once the fill has passed both, the labeler takes a step for
 each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
 not held, 1 for a NEW and 1 for each read of a closed blob's record, 6 cycles apart, with at most 8 records between
 ``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits below, and at the
@@ -530,7 +549,7 @@ carries the difference. Without the pair take the directed drain_race case took 
 core's rate. At the sweep the model was high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and
 low by up to 5 where the labeler binds (10 pixels at the sensor's rate), so the sensor's limit stands below the 65
 words at 55, which inactive_peak reaches before its labels run out. With blob_match's reads of closed blobs in the
-model, the model counts 4 to 23 words more than the RTL in every pitch case at the core's rate (the RTL at most 61),
+model, the model counts 4 to 17 words more than the RTL in every pitch case at the core's rate (the RTL at most 61),
 and the core's limit is the most that those cases reach in the model, 71 words (ACE interface, Pixel path).
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
