@@ -113,7 +113,7 @@ module group_fifo #(
     logic        takes_unlit;    // the tail takes an unlit group
     logic        takes_lit;      // the tail takes a fully lit group
     logic        joins;          // the group is one that the tail takes
-    logic        joinable;       // the tail stays behind the head
+    logic        joinable;       // a stored tail meets the word
     logic        mergeable;      // the word joins the tail unless the tail leaves
     logic        load_if_done;
     logic        to_head_if_done;
@@ -162,14 +162,13 @@ module group_fifo #(
     // STORE AND KEEP BY OUTCOME
     // A popped word is stored unless it goes to the head or merges into the tail, and the tail moves into the
     // storage when a stored word follows it there. Each is given for a head that is done or stays, and for a word
-    // that joins the tail's kind or not.
+    // that joins the tail or not. A word that joins either merges or takes the place of a tail that leaves, or of
+    // no tail at all, so it never keeps a slot.
     logic store_done_joins;
     logic store_done_apart;
     logic store_held_joins;
     logic store_held_apart;
-    logic keep_done_joins;
     logic keep_done_apart;
-    logic keep_held_joins;
     logic keep_held_apart;
 
     assign store_done_apart = fifo_pop & ~empty;
@@ -177,9 +176,7 @@ module group_fifo #(
     assign store_held_apart = fifo_pop & ~(empty & ~head_valid);
     assign store_held_joins = store_held_apart & ~joinable;
     assign keep_done_apart = store_done_apart & ~tail_only;
-    assign keep_done_joins = store_done_joins & ~tail_only;
     assign keep_held_apart = store_held_apart & ~empty;
-    assign keep_held_joins = store_held_joins & ~empty;
 
     // NEXT COUNT AND WRITE INDEX
     logic [COUNT-1:0] count_done_joins;
@@ -189,9 +186,7 @@ module group_fifo #(
     logic [COUNT-1:0] count_if_done;
     logic [COUNT-1:0] count_if_held;
     logic [INDEX-1:0] wr_index_step;
-    logic [INDEX-1:0] wr_index_done_joins;
     logic [INDEX-1:0] wr_index_done_apart;
-    logic [INDEX-1:0] wr_index_held_joins;
     logic [INDEX-1:0] wr_index_held_apart;
     logic [INDEX-1:0] wr_index_if_done;
     logic [INDEX-1:0] wr_index_if_held;
@@ -204,12 +199,10 @@ module group_fifo #(
     assign count_if_held = joins ? count_held_joins : count_held_apart;
 
     assign wr_index_step = next_index(wr_index);
-    assign wr_index_done_joins = keep_done_joins ? wr_index_step : wr_index;
     assign wr_index_done_apart = keep_done_apart ? wr_index_step : wr_index;
-    assign wr_index_held_joins = keep_held_joins ? wr_index_step : wr_index;
     assign wr_index_held_apart = keep_held_apart ? wr_index_step : wr_index;
-    assign wr_index_if_done = joins ? wr_index_done_joins : wr_index_done_apart;
-    assign wr_index_if_held = joins ? wr_index_held_joins : wr_index_held_apart;
+    assign wr_index_if_done = joins ? wr_index : wr_index_done_apart;
+    assign wr_index_if_held = joins ? wr_index : wr_index_held_apart;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
