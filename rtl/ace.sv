@@ -198,6 +198,7 @@ module ace #(
     // RESULT RECORDS
     logic        rec_valid;
     logic        rec_ready;
+    logic        rec_empty;
     logic [127:0] rec_data;   // beat 1 in the high half
 
     // ERRORS AND BUSY
@@ -523,6 +524,7 @@ module ace #(
         .ap_wr_ready(ap_wr_ready),
         .rec_valid(rec_valid),
         .rec_ready(rec_ready),
+        .rec_empty(rec_empty),
         .rec_data(rec_data),
         .busy(busy[7])
     );
@@ -533,6 +535,7 @@ module ace #(
         .test_mode(test_mode),
         .rec_valid(rec_valid),
         .rec_ready(rec_ready),
+        .rec_empty(rec_empty),
         .rec_data(rec_data),
         .res_valid(res_valid),
         .res_last(res_last),

@@ -23,44 +23,94 @@ module blob_match (
     output logic         ap_wr_ready,
     output logic         rec_valid,
     input  logic         rec_ready,
+    input  logic         rec_empty,       // res_tx holds no record
     output logic [127:0] rec_data,
     output logic         busy
 );
 
     // SEQUENCE
-    // A close stays on its port until its feature word arrives, and is taken then. Its read is asked for at once
-    // when no record is being formed, or while the record in work ends within two cycles and res_tx has room for
-    // it. The word comes two cycles after the grant at the earliest, so it never arrives before that record has
-    // left, and with res_ready high a record forms every six cycles.
-    logic asked;        // a granted read whose word has not arrived
-    logic forming;      // a feature word taken, its record not yet taken
-    logic finishing;
-    logic result_take;
-    logic cx_ending;
-    logic cy_ending;
-    logic ratio_ending;
-    logic [1:0] ap_pending;   // aperture read in flight, two cycles
+    // A close is taken into the close register whenever it is empty, and its read is asked for from the port or
+    // from that register. Two records can be in work, one in each bank and each with its own cy divider, so a
+    // read may be asked for two cycles after the last feature word. With a record already in work the read
+    // waits until res_tx will have room for that record when it forms. The older record then always forms and
+    // leaves exactly six cycles after its word, before the younger one's divisions reach its quotients, and with
+    // res_ready high a record forms every four cycles.
+    logic       asked;        // a granted read whose word has not arrived
+    logic       close_held;   // the close register holds a close, taken until its word arrives
+    logic [7:0] held_label;
+    logic [15:0] held_row;
+    logic       held_mark;
+    logic [1:0] in_work;      // feature words taken, their records not yet taken
+    logic       bank_next;    // bank of the next feature word
+    logic       bank_old;     // bank of the oldest record in work
+    logic       ask_ok;
+    logic       grant;
+    logic       result_take;
+    logic       cy_done [2];
 
+    assign close_ready = ~close_held;
     assign result_take = rec_valid & rec_ready;
-    assign finishing = cx_ending & cy_ending & ratio_ending & (ap_pending == 2'b00) & rec_ready;
 
-    assign feat_rd_valid = close_valid & ~asked & (~forming | finishing);
-    assign feat_rd_label = close_label;
-    assign close_ready = feat_data_valid;
+    // rel_valid marks the cycle after a feature word, in which a read is never asked for.
+    always_comb begin
+        case (in_work)
+            2'd0: ask_ok = 1'b1;
+            2'd1: ask_ok = rec_ready & ~rel_valid;
+            default: ask_ok = result_take & rec_empty & ~rel_valid;
+        endcase
+    end
+
+    assign feat_rd_valid = ~asked & ask_ok & (close_held | close_valid);
+    assign feat_rd_label = close_held ? held_label : close_label;
+    assign grant = feat_rd_valid & feat_rd_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             asked <= 1'b0;
-            forming <= 1'b0;
+            close_held <= 1'b0;
+            in_work <= 2'd0;
+            bank_next <= 1'b0;
+            bank_old <= 1'b0;
         end else begin
-            asked <= (asked & ~feat_data_valid) | (feat_rd_valid & feat_rd_ready);
-            forming <= (forming & ~result_take) | feat_data_valid;
+            asked <= (asked & ~feat_data_valid) | grant;
+            close_held <= (close_held & ~feat_data_valid) | (close_valid & ~close_held);
+            in_work <= in_work + {1'b0, feat_data_valid} - {1'b0, result_take};
+            bank_next <= bank_next ^ feat_data_valid;
+            bank_old <= bank_old ^ result_take;
         end
     end
 
-    assign busy = asked | forming;
+    assign busy = close_held | (in_work != 2'd0);
 
-    // FEATURE AND CLOSE FIELDS
+    // CLOSE REGISTER
+    logic close_clk;
+
+    clk_gate u_close_gate (
+        .clk(clk),
+        .enable(close_ready),
+        .test_mode(test_mode),
+        .gclk(close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
+        held_label <= close_label;
+        held_row <= close_row;
+        held_mark <= close_mark;
+    end
+
+    // LABEL RELEASE
+    // The close register keeps the label through the cycle after the word, since it takes no close before then.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rel_valid <= 1'b0;
+        end else begin
+            rel_valid <= feat_data_valid;
+        end
+    end
+
+    assign rel_label = held_label;
+
+    // FEATURE FIELDS
     logic [15:0] feat_area;
     logic [27:0] feat_xsum;
     logic [15:0] feat_overlap;
@@ -73,46 +123,64 @@ module blob_match (
     assign feat_ysum = feat_data[95:64];
     assign feat_ap1 = feat_data[104:96];
 
-    logic        feature_clk;
-    logic [7:0]  label;
-    logic [15:0] last_row;
-    logic [15:0] area;
-    logic [17:0] area_triple;
+    logic        overlap_clk;
     logic [15:0] overlap;
-    logic [8:0]  ap1;
-    logic [8:0]  ap2;
-    logic        third_seen;
-    logic        overflow_mark;
 
-    clk_gate u_feature_gate (
+    clk_gate u_overlap_gate (
         .clk(clk),
         .enable(feat_data_valid),
         .test_mode(test_mode),
-        .gclk(feature_clk)
+        .gclk(overlap_clk)
     );
 
-    always_ff @(posedge feature_clk) begin
-        label <= close_label;
-        last_row <= close_row;
-        area <= feat_area;
-        area_triple <= {2'b00, feat_area} + {1'b0, feat_area, 1'b0};
+    always_ff @(posedge overlap_clk) begin
         overlap <= feat_overlap;
-        ap1 <= feat_ap1;
-        ap2 <= feat_data[113:105];
-        third_seen <= feat_data[114];
-        overflow_mark <= feat_data[115] | close_mark;
     end
 
-    // LABEL RELEASE
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rel_valid <= 1'b0;
-        end else begin
-            rel_valid <= feat_data_valid;
+    // RECORD BANKS
+    logic [15:0] last_row [2];
+    logic [15:0] area [2];
+    logic [17:0] area_triple [2];
+    logic [8:0]  ap1 [2];
+    logic [8:0]  ap2 [2];
+    logic        third_seen [2];
+    logic        overflow_mark [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+        logic        bank_clk;
+        logic [15:0] row_q;
+        logic [15:0] area_q;
+        logic [17:0] triple_q;
+        logic [8:0]  ap1_q;
+        logic [8:0]  ap2_q;
+        logic        third_q;
+        logic        mark_q;
+
+        clk_gate u_bank_gate (
+            .clk(clk),
+            .enable(feat_data_valid & (bank_next == 1'(b))),
+            .test_mode(test_mode),
+            .gclk(bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+            row_q <= held_row;
+            area_q <= feat_area;
+            triple_q <= {2'b00, feat_area} + {1'b0, feat_area, 1'b0};
+            ap1_q <= feat_ap1;
+            ap2_q <= feat_data[113:105];
+            third_q <= feat_data[114];
+            mark_q <= feat_data[115] | held_mark;
         end
-    end
 
-    assign rel_label = label;
+        assign last_row[b] = row_q;
+        assign area[b] = area_q;
+        assign area_triple[b] = triple_q;
+        assign ap1[b] = ap1_q;
+        assign ap2[b] = ap2_q;
+        assign third_seen[b] = third_q;
+        assign overflow_mark[b] = mark_q;
+    end
 
     // APERTURE MEMORY
     // The read is issued from the feature word itself, to save a cycle of the lone-result latency. Packet
@@ -121,6 +189,7 @@ module blob_match (
     logic        ap_read;
     logic        ap_write;
     logic [63:0] ap_record;
+    logic [1:0]  ap_pending;   // aperture read in flight, two cycles
 
     assign ap_read = feat_data_valid & feat_ap_read;
     assign ap_wr_ready = ~feat_data_valid;
@@ -155,21 +224,24 @@ module blob_match (
     // DIVIDERS
     // Both centroids load on the feature word and the ratio starts on the aperture record, so the divisions
     // overlap the aperture read. The centroids take no step in the load cycle, because the feature word comes
-    // late from blob_acc's read multiplexer. They divide by the area register and by its triple, which is
-    // formed in the load cycle so that their steps need no carry-save row. The ratio takes its numerator with
-    // the feature word too, so that its start cycle steps on registers, and it ends with the centroids.
+    // late from blob_acc's read multiplexer. They divide by the bank's area and by its triple, which is formed in
+    // the load cycle so that their steps need no carry-save row. Each bank has its own cy divider, since cy's five
+    // steps outlast the four cycles between words. cx holds its quotient in a register, so the next word can load
+    // it in its last step, and divides by the bank of the newest word. The ratio steps from the overlap register
+    // in its start cycle and ends with the centroids.
     logic [15:0] cx;
-    logic [19:0] cy;
-    logic [15:0] cy_high;
+    logic [19:0] cy [2];
+    logic [15:0] cy_high [2];
     logic [15:0] ratio_quotient;
-    logic        cx_done;
-    logic        cy_done;
-    logic        ratio_done;
+    logic        bank_cx;
+
+    assign bank_cx = ~bank_next;
 
     div_radix16 #(
         .QUOTIENT_BITS(16),
         .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0)
+        .STEP_AT_START(1'b0),
+        .HOLD_QUOTIENT(1'b1)
     ) u_div_cx (
         .clk(clk),
         .rst_n(rst_n),
@@ -177,32 +249,38 @@ module blob_match (
         .load(feat_data_valid),
         .start(feat_data_valid),
         .numerator({feat_xsum, 4'b0000}),
-        .divisor(area),
-        .divisor_triple(area_triple),
+        .divisor(bank_cx ? area[1] : area[0]),
+        .divisor_triple(bank_cx ? area_triple[1] : area_triple[0]),
         .quotient(cx),
         .quotient_high(),
-        .done(cx_done),
-        .ending(cx_ending)
+        .done(),
+        .ending()
     );
 
-    div_radix16 #(
-        .QUOTIENT_BITS(20),
-        .DIVISOR_BITS(16),
-        .STEP_AT_START(1'b0)
-    ) u_div_cy (
-        .clk(clk),
-        .rst_n(rst_n),
-        .test_mode(test_mode),
-        .load(feat_data_valid),
-        .start(feat_data_valid),
-        .numerator({feat_ysum, 4'b0000}),
-        .divisor(area),
-        .divisor_triple(area_triple),
-        .quotient(cy),
-        .quotient_high(cy_high),
-        .done(cy_done),
-        .ending(cy_ending)
-    );
+    for (genvar b = 0; b < 2; b++) begin : g_cy
+        logic cy_load;
+
+        assign cy_load = feat_data_valid & (bank_next == 1'(b));
+
+        div_radix16 #(
+            .QUOTIENT_BITS(20),
+            .DIVISOR_BITS(16),
+            .STEP_AT_START(1'b0)
+        ) u_div_cy (
+            .clk(clk),
+            .rst_n(rst_n),
+            .test_mode(test_mode),
+            .load(cy_load),
+            .start(cy_load),
+            .numerator({feat_ysum, 4'b0000}),
+            .divisor(area[b]),
+            .divisor_triple(area_triple[b]),
+            .quotient(cy[b]),
+            .quotient_high(cy_high[b]),
+            .done(cy_done[b]),
+            .ending()
+        );
+    end
 
     // The aperture read register gives the ratio's divisor only in its start cycle, so the divider forms the triple.
     div_radix16 #(
@@ -214,26 +292,37 @@ module blob_match (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .load(ap_read),
+        .load(1'b0),
         .start(ap_pending[1]),
-        .numerator({8'd0, feat_overlap, 8'd0}),
+        .numerator({8'd0, overlap, 8'd0}),
         .divisor(exp_area),
         .divisor_triple(18'd0),
         .quotient(ratio_quotient),
         .quotient_high(),
-        .done(ratio_done),
-        .ending(ratio_ending)
+        .done(),
+        .ending()
     );
 
+    // RECORD IN WORK
+    // The oldest record is formed once its cy divider is done. Its cx and ratio end no later, because they start
+    // in the same cycle or two cycles after the word and take one and two cycles fewer.
+    assign rec_valid = (in_work != 2'd0) & (bank_old ? cy_done[1] : cy_done[0]);
+
     // RESULT FIELDS
-    // The ratio holds at 0xFFFF exactly when overlap div 256 reaches the expected area, which also
-    // covers an expected area of 0.
+    // The ratio holds at 0xFFFF exactly when overlap div 256 reaches the expected area, which also covers an
+    // expected area of 0. The test is registered in the ratio's start cycle, since the next word replaces the
+    // overlap register and the aperture record before the record leaves.
     logic        has_aperture;
     logic        ratio_full;
     logic [15:0] ratio;
 
-    assign has_aperture = (ap1 != 9'd0);
-    assign ratio_full = ({8'd0, overlap[15:8]} >= exp_area);
+    assign has_aperture = bank_old ? (ap1[1] != 9'd0) : (ap1[0] != 9'd0);
+
+    always_ff @(posedge clk) begin
+        if (ap_pending[1]) begin
+            ratio_full <= ({8'd0, overlap[15:8]} >= exp_area);
+        end
+    end
 
     always_comb begin
         if (!has_aperture) begin
@@ -246,10 +335,10 @@ module blob_match (
     end
 
     // OFFSETS
-    // Both offsets come from registers loaded every cycle. cx, the aperture record and ap1 are final a cycle
-    // before the earliest record and hold until the next feature word, which arrives in the record's last cycle
-    // at the earliest. cy's last digit comes only in the record's cycle, so its upper bits are subtracted a
-    // cycle ahead and the digit's carry then picks the upper part.
+    // Both offsets come from registers loaded every cycle. cx, the aperture record and the bank are final a cycle
+    // before the record forms, and the next word's aperture record arrives in the record's cycle at the earliest.
+    // cy's last digit comes only in the record's cycle, so its upper bits are subtracted a cycle ahead and the
+    // digit's carry then picks the upper part.
     logic [16:0] diff_x;
     logic [15:0] offset_x_next;
     logic [20:0] base_y;
@@ -260,9 +349,13 @@ module blob_match (
     logic [20:0] diff_y;
     logic [15:0] offset_x;
     logic [15:0] offset_y;
+    logic [15:0] cy_high_old;
+    logic [3:0]  cy_low_old;
 
+    assign cy_high_old = bank_old ? cy_high[1] : cy_high[0];
+    assign cy_low_old = bank_old ? cy[1][3:0] : cy[0][3:0];
     assign diff_x = {1'b0, cx} - {1'b0, exp_cx};
-    assign base_y = {1'b0, cy_high, 4'b0000} - {1'b0, exp_cy};
+    assign base_y = {1'b0, cy_high_old, 4'b0000} - {1'b0, exp_cy};
 
     always_comb begin
         if (!has_aperture) begin
@@ -281,7 +374,7 @@ module blob_match (
         base_y_high_plus <= base_y[20:4] + 17'd1;
     end
 
-    assign low_y = {1'b0, base_y_low} + {1'b0, cy[3:0]};
+    assign low_y = {1'b0, base_y_low} + {1'b0, cy_low_old};
     assign diff_y = {low_y[4] ? base_y_high_plus : base_y_high, low_y[3:0]};
 
     always_comb begin
@@ -295,13 +388,11 @@ module blob_match (
     end
 
     // RESULT RECORD
-    // The next feature word arrives in the cycle that the record leaves, at the earliest. Its start drops the
-    // centroid dividers' done flags for that cycle, while their quotients still hold this record's values.
-    assign rec_valid = forming & (feat_data_valid | (cx_done & cy_done)) & ratio_done & (ap_pending == 2'b00);
-
     assign rec_data = {
-        last_row, offset_y, offset_x, cx,
-        8'd0, ratio, area, 4'd0, overflow_mark, third_seen, ap2, ap1
+        bank_old ? last_row[1] : last_row[0], offset_y, offset_x, cx,
+        8'd0, ratio, bank_old ? area[1] : area[0], 4'd0,
+        bank_old ? overflow_mark[1] : overflow_mark[0], bank_old ? third_seen[1] : third_seen[0],
+        bank_old ? ap2[1] : ap2[0], bank_old ? ap1[1] : ap1[0]
     };
 
 endmodule

@@ -2,19 +2,20 @@
 module div_radix16 #(
     parameter int QUOTIENT_BITS = 16,    // a multiple of 4, at least 8
     parameter int DIVISOR_BITS  = 16,
-    parameter bit STEP_AT_START = 1'b1,  // the first steps run in the start cycle
-    parameter int START_BITS    = 8      // with STEP_AT_START, the loaded remainder's width, at most DIVISOR_BITS - 4
+    parameter bit STEP_AT_START = 1'b1,  // the first steps run in the start cycle, on the numerator input
+    parameter int START_BITS    = 8,     // with STEP_AT_START, the numerator's upper width, at most DIVISOR_BITS - 4
+    parameter bit HOLD_QUOTIENT = 1'b0   // the last step writes an output register, so a load may share its cycle
 ) (
     input  logic                                  clk,
     input  logic                                  rst_n,
     input  logic                                  test_mode,
-    input  logic                                  load,
+    input  logic                                  load,            // unused with STEP_AT_START
     input  logic                                  start,
-    input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load
+    input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load, or held through start
     input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done
     input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // 3 x divisor, held like it, without STEP_AT_START
     output logic [QUOTIENT_BITS-1:0]              quotient,
-    output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit
+    output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit, not with HOLD_QUOTIENT
     output logic                                  done,
     output logic                                  ending           // done within two cycles
 );
@@ -42,9 +43,9 @@ module div_radix16 #(
 
     // DIVISOR MULTIPLES
     // Every step runs on registers. Without STEP_AT_START the load cycle is the start cycle, the first steps run
-    // in the next, and the caller holds 3 x divisor in a register of its own. With it the numerator is loaded in
-    // an earlier cycle and the divisor arrives only in the start cycle, which forms the triple for the cycles
-    // after it.
+    // in the next, and the caller holds 3 x divisor in a register of its own. With it the start cycle steps on the
+    // caller's numerator register, and the divisor arrives only in that cycle, which forms the triple for the
+    // cycles after it.
     logic [W-1:0] divisor_1;
     logic [W-1:0] divisor_2;
     logic [W-1:0] divisor_3;
@@ -109,16 +110,18 @@ module div_radix16 #(
     end
 
     // START-CYCLE STEPS
-    // The loaded remainder has START_BITS bits, so the start cycle's partials are narrow and a divisor with a
+    // The numerator's upper part has START_BITS bits, so the start cycle's partials are narrow and a divisor with a
     // bit above them fits no candidate. Its 3d candidate goes through one carry-save row, because the triple is
     // not yet formed.
-    logic [DIVISOR_BITS-1:0] start_remainder;
-    logic [3:0]              start_digits;
+    logic [DIVISOR_BITS-1:0]  start_remainder;
+    logic [QUOTIENT_BITS-1:0] start_shift;
+    logic [3:0]               start_digits;
 
     if (STEP_AT_START) begin : g_start_steps
         logic [DIVISOR_BITS-1:0] narrow_remainder [3];
 
-        assign narrow_remainder[0] = remainder;
+        assign narrow_remainder[0] = numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS];
+        assign start_shift = numerator[QUOTIENT_BITS-1:0];
 
         for (genvar k = 0; k < 2; k++) begin : g_narrow_step
             localparam int N = START_BITS + 2 * k + 2;   // partial width
@@ -142,7 +145,7 @@ module div_radix16 #(
             logic [N-1:0]  high_pick;
             logic [N-1:0]  picked;
 
-            assign partial = {narrow_remainder[k][N-3:0], shift[QUOTIENT_BITS-1-2*k -: 2]};
+            assign partial = {narrow_remainder[k][N-3:0], start_shift[QUOTIENT_BITS-1-2*k -: 2]};
             assign partial_w = {3'b000, partial};
             assign narrow_1 = {3'b000, divisor[N-1:0]};
             assign narrow_2 = {2'b00, divisor[N-1:0], 1'b0};
@@ -172,6 +175,7 @@ module div_radix16 #(
         assign start_remainder = narrow_remainder[2];
     end else begin : g_no_start_steps
         assign start_remainder = step_remainder[2];
+        assign start_shift = shift;
         assign start_digits = digits;
     end
 
@@ -181,15 +185,15 @@ module div_radix16 #(
     logic [DIVISOR_BITS-1:0]  remainder_next;
     logic [QUOTIENT_BITS-1:0] shift_next;
 
-    assign step_enable = load | start | running;
+    assign step_enable = (load & ~STEP_AT_START) | start | running;
 
     always_comb begin
-        if (load) begin
+        if (load && !STEP_AT_START) begin
             remainder_next = numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS];
             shift_next = numerator[QUOTIENT_BITS-1:0];
         end else if (start) begin
             remainder_next = start_remainder;
-            shift_next = {shift[QUOTIENT_BITS-5:0], start_digits};
+            shift_next = {start_shift[QUOTIENT_BITS-5:0], start_digits};
         end else begin
             remainder_next = step_remainder[2];
             shift_next = {shift[QUOTIENT_BITS-5:0], digits};
@@ -222,11 +226,33 @@ module div_radix16 #(
         end
     end
 
-    assign quotient = shift;
-
     // The upper digits are final in the last step's cycle, a cycle before done, and sit in the shift register's
     // lower bits until that step. In earlier cycles quotient_high carries no result.
     assign quotient_high = running ? shift[QUOTIENT_BITS-5:0] : shift[QUOTIENT_BITS-1:4];
+
+    // QUOTIENT
+    if (HOLD_QUOTIENT) begin : g_held_quotient
+        logic                     last_step;
+        logic                     held_clk;
+        logic [QUOTIENT_BITS-1:0] held;
+
+        assign last_step = running & (count == '0);
+
+        clk_gate u_held_gate (
+            .clk(clk),
+            .enable(last_step),
+            .test_mode(test_mode),
+            .gclk(held_clk)
+        );
+
+        always_ff @(posedge held_clk) begin
+            held <= {shift[QUOTIENT_BITS-5:0], digits};
+        end
+
+        assign quotient = held;
+    end else begin : g_shift_quotient
+        assign quotient = shift;
+    end
     assign done = ~running & ~start;
     assign ending = ~start & (~running | (count <= COUNT_BITS'(1)));
 

@@ -5,6 +5,7 @@ module res_tx (
     input  logic         test_mode,
     input  logic         rec_valid,
     output logic         rec_ready,
+    output logic         rec_empty,    // no record stored
     input  logic [127:0] rec_data,
     output logic         res_valid,
     output logic         res_last,
@@ -31,6 +32,7 @@ module res_tx (
     logic load;
 
     assign fifo_empty = (count == 2'd0);
+    assign rec_empty = fifo_empty;
     assign advance = ~res_valid | res_ready;
     assign load = advance & (~fifo_empty | rec_valid);
     assign pop = advance & ~fifo_empty & beat_one_next;

@@ -1,4 +1,4 @@
-// Unit testbench for the blob matcher with a feature-port model and the kit's aperture SRAM model.
+// Unit testbench for the blob matcher with a feature-port model, res_tx and the kit's aperture SRAM model.
 module blob_match_tb;
 
     logic clk = 1'b0;
@@ -32,10 +32,30 @@ module blob_match_tb;
     logic         ap_wr_ready;
     logic         rec_valid;
     logic         rec_ready;
+    logic         rec_empty;
     logic [127:0] rec_data;
     logic         busy;
+    logic         res_valid;
+    logic         res_last;
+    logic [63:0]  res_data;
+    logic         res_ready;
 
     blob_match u_dut (.*, .test_mode(1'b0));
+
+    res_tx u_res_tx (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(1'b0),
+        .rec_valid(rec_valid),
+        .rec_ready(rec_ready),
+        .rec_empty(rec_empty),
+        .rec_data(rec_data),
+        .res_valid(res_valid),
+        .res_last(res_last),
+        .res_data(res_data),
+        .res_ready(res_ready),
+        .busy()
+    );
 
     // REFERENCE DATA
     logic [127:0] features [256];
@@ -92,7 +112,7 @@ module blob_match_tb;
 
     // FEATURE PORT MODEL
     // Answers a fixed number of cycles after the grant, as blob_acc does. blob_match asks for the next word two
-    // cycles before the record in work forms, so with a port of fewer cycles only lone closes are run.
+    // cycles after the last one, so with a port of fewer cycles only lone closes are run.
     int   feature_delay = 3;
     int   feature_ready_percent = 100;
     int   pending_label [$];
@@ -146,7 +166,7 @@ module blob_match_tb;
 
     // CLOSES AND RESULTS
     int close_percent = 100;
-    int rec_ready_percent = 100;
+    int res_ready_percent = 100;
     int label_low = 0;
     int label_high = 255;
     int close_cycle [$];
@@ -160,17 +180,8 @@ module blob_match_tb;
         close_taken <= close_valid && close_ready;
     end
 
-    // rec_ready falls only after a record is taken, as res_tx's room does.
-    logic rec_taken = 1'b0;
-
-    always @(posedge clk) begin
-        rec_taken <= rec_valid && rec_ready;
-    end
-
     always @(negedge clk) begin
-        if (!rec_ready || rec_taken) begin
-            rec_ready <= ($urandom_range(0, 99) < rec_ready_percent);
-        end
+        res_ready <= ($urandom_range(0, 99) < res_ready_percent);
         if (drive_random && (!close_valid || close_taken)) begin
             close_valid <= rst_n && ($urandom_range(0, 99) < close_percent);
             close_label <= 8'($urandom_range(label_low, label_high));
@@ -183,8 +194,9 @@ module blob_match_tb;
     logic [127:0] rec_held_data;
     logic         feat_held;
     logic [7:0]   feat_held_label;
+    int           release_owed [$];   // labels of the taken closes not yet released, in close order
 
-    // A close is taken when its feature word arrives, so its latency counts from the cycle it was first offered.
+    // A close may wait in blob_match's close register, so its latency counts from the cycle it was first offered.
     logic offered = 1'b0;
     int   offer_cycle;
     int   take_cycle = 0;
@@ -210,6 +222,7 @@ module blob_match_tb;
             if (close_valid && close_ready) begin
                 expected.push_back(result_of(features[close_label], close_row, close_mark));
                 expected_label.push_back(close_label);
+                release_owed.push_back(close_label);
                 close_cycle.push_back(offer_cycle);
                 take_gap = cycle - take_cycle;
                 take_cycle = cycle;
@@ -218,10 +231,14 @@ module blob_match_tb;
                     gaps++;
                 end
             end
+            // Releases come in close order, each before its result.
             if (rel_valid) begin
-                if (expected_label.size() == 0 || rel_label != expected_label[0]) begin
+                if (release_owed.size() == 0 || rel_label != release_owed[0]) begin
                     errors++;
-                    $display("ERROR release of label %0d (cycle %0d, %0d owed, first %0d)", rel_label, cycle, expected_label.size(), expected_label.size() ? expected_label[0] : -1);
+                    $display("ERROR release of label %0d (cycle %0d, %0d owed, first %0d)", rel_label, cycle,
+                             release_owed.size(), release_owed.size() ? release_owed[0] : -1);
+                end else begin
+                    void'(release_owed.pop_front());
                 end
                 released.push_back(rel_label);
             end
@@ -246,15 +263,16 @@ module blob_match_tb;
                         errors++;
                         $display("ERROR label %0d: result %h, expected %h (cycle %0d)", expected_label[0], rec_data, expected[0], cycle);
                     end
-                    if (released.size() != 1 || released[0] != expected_label[0]) begin
+                    if (released.size() == 0 || released[0] != expected_label[0]) begin
                         errors++;
-                        $display("ERROR label %0d result without exactly one release", expected_label[0]);
+                        $display("ERROR label %0d result before its release", expected_label[0]);
+                    end else begin
+                        void'(released.pop_front());
                     end
                     latency = cycle - close_cycle[0];
                     void'(expected.pop_front());
                     void'(expected_label.pop_front());
                     void'(close_cycle.pop_front());
-                    released.delete();
                     results++;
                 end
             end
@@ -320,7 +338,7 @@ module blob_match_tb;
         close_valid = 1'b0;
         close_mark = 1'b0;
         ap_wr_valid = 1'b0;
-        rec_ready = 1'b1;
+        res_ready = 1'b1;
         feat_rd_ready = 1'b1;
         rec_held = 1'b0;
         feat_held = 1'b0;
@@ -370,8 +388,8 @@ module blob_match_tb;
         end
 
         // CLOSE RATE
-        // With closes always waiting, res_tx always ready and the feature port answering two cycles after the
-        // grant, as blob_acc does, a close is taken every six cycles.
+        // With closes always waiting, res_ready high and the feature port answering two cycles after the grant, as
+        // blob_acc does, a close is taken and a label released every four cycles.
         feature_delay = 2;
         close_percent = 100;
         drive_random = 1'b1;
@@ -379,9 +397,9 @@ module blob_match_tb;
         measure_gap = 1'b1;
         repeat (1000) @(negedge clk);
         measure_gap = 1'b0;
-        if (gaps < 160 || worst_gap > 6) begin
+        if (gaps < 248 || worst_gap > 4) begin
             errors++;
-            $display("ERROR closes taken up to %0d cycles apart (%0d closes), six expected", worst_gap, gaps);
+            $display("ERROR closes taken up to %0d cycles apart (%0d closes), four expected", worst_gap, gaps);
         end
         $display("close rate: %0d closes in 1000 cycles, at most %0d cycles apart", gaps, worst_gap);
         wait_idle();
@@ -393,7 +411,7 @@ module blob_match_tb;
         for (int phase = 0; phase < 8; phase++) begin
             feature_delay = 2 + phase % 4;
             close_percent = (phase % 2 == 0) ? 100 : 30;
-            rec_ready_percent = (phase < 4) ? 100 : 40;
+            res_ready_percent = (phase < 4) ? 100 : 40;
             feature_ready_percent = (phase < 2) ? 100 : 50;
             ap_write_percent = 40;
             repeat (3000) @(negedge clk);
@@ -410,7 +428,7 @@ module blob_match_tb;
             features[i] = random_feature(511);
         end
         close_percent = 100;
-        rec_ready_percent = 70;
+        res_ready_percent = 70;
         repeat (3000) @(negedge clk);
         wait_idle();
 
@@ -423,6 +441,7 @@ module blob_match_tb;
         close_valid = 1'b0;
         expected.delete();
         expected_label.delete();
+        release_owed.delete();
         close_cycle.delete();
         released.delete();
         pending_due.delete();
@@ -435,7 +454,7 @@ module blob_match_tb;
         @(negedge clk);
         rst_n = 1'b1;
         close_percent = 100;
-        rec_ready_percent = 100;
+        res_ready_percent = 100;
         repeat (200) @(negedge clk);
         wait_idle();
 

@@ -14,8 +14,8 @@ module div_radix16_tb;
 
     // DEVICES
     // As in blob_match: the centroids (16 and 20 bits) load and start in one cycle and divide by a held divisor
-    // and its triple. The ratio (16 bits) loads in the same cycle, starts two cycles later and sees its divisor
-    // only from its start cycle.
+    // and its triple, and the 16-bit one holds its quotient in a register. The ratio (16 bits) starts two cycles
+    // after the load, steps on its numerator in the start cycle only and sees its divisor only from then.
     logic        load;
     logic        ratio_start;
     logic [31:0] numerator_16;
@@ -37,12 +37,12 @@ module div_radix16_tb;
     assign divisor_triple = 18'(divisor) * 18'd3;
 
     div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b1), .START_BITS(8)) u_div_ratio (
-        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(ratio_start),
+        .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(1'b0), .start(ratio_start),
         .numerator(numerator_ratio), .divisor(ratio_divisor), .divisor_triple(18'd0), .quotient(quotient_ratio),
         .done(done_ratio), .ending(ending_ratio)
     );
 
-    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0)) u_div_16 (
+    div_radix16 #(.QUOTIENT_BITS(16), .DIVISOR_BITS(16), .STEP_AT_START(1'b0), .HOLD_QUOTIENT(1'b1)) u_div_16 (
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .load(load), .start(load),
         .numerator(numerator_16), .divisor(divisor), .divisor_triple(divisor_triple), .quotient(quotient_16),
         .done(done_16), .ending(ending_16)
@@ -106,13 +106,13 @@ module div_radix16_tb;
         divisor = d;
         numerator_16 = n16;
         numerator_20 = n20;
-        numerator_ratio = nr;
+        numerator_ratio = 'x;
         for (cycles = 1; cycles <= 8; cycles++) begin
             @(negedge clk);
             load = 1'b0;
             numerator_16 = 'x;
             numerator_20 = 'x;
-            numerator_ratio = 'x;
+            numerator_ratio = (cycles == 2) ? nr : 'x;
             ratio_start = (cycles == 2);
             ratio_divisor = (cycles >= 2) ? d : 'x;
             #1;
@@ -145,6 +145,9 @@ module div_radix16_tb;
     logic [15:0] narrow_edges [10] = '{16'd255, 16'd256, 16'd341, 16'd342, 16'd1023, 16'd1024, 16'd1365, 16'd1366,
                                         16'd4095, 16'd4096};
     logic [15:0] ratio_held;
+    logic [15:0] stream_divisor [61];
+    logic [31:0] stream_numerator [61];
+    logic [31:0] stream_ratio [61];
 
     initial begin
         load = 1'b0;
@@ -241,6 +244,47 @@ module div_radix16_tb;
             errors++;
             $display("ERROR second division gave %0d, %0d and %0d", quotient_ratio, quotient_16, quotient_20);
         end
+
+        // A LOAD EVERY FOUR CYCLES
+        // blob_match loads the 16-bit divider again in its last step, so its held quotient must last from the cycle
+        // after that step to the next division's last step. The ratio starts again in the cycle after its own last
+        // step, in which its quotient is read.
+        for (int k = 0; k <= 60; k++) begin
+            stream_divisor[k] = (k % 3 == 0) ? 16'($urandom_range(1, 16)) : 16'($urandom_range(1, 65535));
+            stream_numerator[k] = 32'(({$urandom, $urandom} % (48'd1 << 16)) * stream_divisor[k] +
+                                      $urandom % stream_divisor[k]);
+            stream_ratio[k] = ratio_numerator(stream_divisor[k]);
+        end
+        @(negedge clk);
+        for (int c = 0; c < 4 * 60 + 6; c++) begin
+            int k;
+            k = c / 4;
+            load = (c % 4 == 0) && (k < 60);
+            numerator_16 = load ? stream_numerator[k] : 'x;
+            if (c % 4 == 1) begin
+                divisor = stream_divisor[k];
+            end
+            ratio_start = (c % 4 == 2) && (k < 60);
+            numerator_ratio = ratio_start ? stream_ratio[k] : 'x;
+            if (c % 4 == 2) begin
+                ratio_divisor = stream_divisor[k];
+            end
+            #1;
+            if (c >= 5 && (c - 5) / 4 < 60 && quotient_16 != 16'(stream_numerator[(c - 5) / 4] / stream_divisor[(c - 5) / 4])) begin
+                errors++;
+                $display("ERROR held quotient %0d in cycle %0d, %0d / %0d expected", quotient_16, c,
+                         stream_numerator[(c - 5) / 4], stream_divisor[(c - 5) / 4]);
+            end
+            if (c >= 6 && c % 4 == 2 && quotient_ratio != 16'(stream_ratio[k - 1] / stream_divisor[k - 1])) begin
+                errors++;
+                $display("ERROR ratio %0d in its next start cycle, %0d / %0d expected", quotient_ratio,
+                         stream_ratio[k - 1], stream_divisor[k - 1]);
+            end
+            @(negedge clk);
+        end
+        load = 1'b0;
+        ratio_start = 1'b0;
+        cases += 60;
 
         // RESET IN MID-DIVISION
         // The reset ends every division at once, so done and ending are high from the assertion on.
