@@ -123,18 +123,23 @@ module blob_match (
     assign feat_ysum = feat_data[95:64];
     assign feat_ap1 = feat_data[104:96];
 
-    logic        overlap_clk;
+    // cx keeps a divisor of its own, so that no bank select lies in front of its steps.
+    logic        word_clk;
     logic [15:0] overlap;
+    logic [15:0] cx_area;
+    logic [17:0] cx_area_triple;
 
-    clk_gate u_overlap_gate (
+    clk_gate u_word_gate (
         .clk(clk),
         .enable(feat_data_valid),
         .test_mode(test_mode),
-        .gclk(overlap_clk)
+        .gclk(word_clk)
     );
 
-    always_ff @(posedge overlap_clk) begin
+    always_ff @(posedge word_clk) begin
         overlap <= feat_overlap;
+        cx_area <= feat_area;
+        cx_area_triple <= {2'b00, feat_area} + {1'b0, feat_area, 1'b0};
     end
 
     // RECORD BANKS
@@ -227,15 +232,11 @@ module blob_match (
     // late from blob_acc's read multiplexer. They divide by the bank's area and by its triple, which is formed in
     // the load cycle so that their steps need no carry-save row. Each bank has its own cy divider, since cy's five
     // steps outlast the four cycles between words. cx holds its quotient in a register, so the next word can load
-    // it in its last step, and divides by the bank of the newest word. The ratio steps from the overlap register
-    // in its start cycle and ends with the centroids.
+    // it in its last step. The ratio steps from the overlap register in its start cycle and ends with the centroids.
     logic [15:0] cx;
     logic [19:0] cy [2];
     logic [15:0] cy_high [2];
     logic [15:0] ratio_quotient;
-    logic        bank_cx;
-
-    assign bank_cx = ~bank_next;
 
     div_radix16 #(
         .QUOTIENT_BITS(16),
@@ -249,8 +250,8 @@ module blob_match (
         .load(feat_data_valid),
         .start(feat_data_valid),
         .numerator({feat_xsum, 4'b0000}),
-        .divisor(bank_cx ? area[1] : area[0]),
-        .divisor_triple(bank_cx ? area_triple[1] : area_triple[0]),
+        .divisor(cx_area),
+        .divisor_triple(cx_area_triple),
         .quotient(cx),
         .quotient_high(),
         .done(),
