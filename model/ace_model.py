@@ -684,16 +684,17 @@ class Labeler:
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
-CLOSE_CYCLES = 6  # cycles between blob_match's feature reads of closed blobs, with res_ready high
+CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting. With blob_match's feature reads counted, the model counts 4 to 23
-# words more than the RTL in every pitch case at the core's rate, where the RTL held at most 61 words. The core's
-# limit is therefore the most that those cases reach, six words beyond the group FIFO's 65, which the 16-beat pixel
-# FIFO in front of it holds. The sensor's limit is the most that inactive_peak reaches with K inactive records
-# before the label pool runs out, and the RTL kept up there with 51 words.
-CORE_WORDS = 71  # words waiting that the core keeps up with at its own rate
+# Limits of the rate rule on the words waiting. With blob_match's feature reads counted, the model counts 1 to 12
+# words more than the RTL's group FIFO in every pitch case at the core's rate, and where that FIFO filled (8 and 10
+# pixels) 2 and 3 more than the RTL held in both FIFOs. The core's limit is therefore the most that those cases
+# reach, nine words beyond the group FIFO's 65, which the 16-beat pixel FIFO in front of it holds. The sensor's
+# limit is the most that inactive_peak reaches with K inactive records before the label pool runs out, and the RTL
+# kept up there with 51 words.
+CORE_WORDS = 74  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
@@ -923,11 +924,11 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     room, and otherwise starts a word, so the head, which takes the incoming word only while storage is empty, is
     never added to.
 
-    blob_match reads the record of each closed blob, the first in the cycle after the row end's step and the next
-    ones CLOSE_CYCLES apart, behind the reads of earlier row ends. A read that is due when the port would start the
-    cycles of a later row's command goes first, and a command with no port cycles never waits for one. A read holds
-    the port for READ_PORT_CYCLES, and for DRAIN_PORT_CYCLES more when it follows a one-cycle command straight away,
-    because the write-backs of a stream of NEWs must drain before blob_acc grants it.
+    blob_match reads the record of each closed blob, the first in the cycle after the row end's step and each
+    further one CLOSE_CYCLES after the port took the one before, behind the reads of earlier row ends. A read that is
+    due when the port would start the cycles of a later row's command goes first, and a command with no port cycles
+    never waits for one. A read holds the port for READ_PORT_CYCLES, after DRAIN_PORT_CYCLES more when it follows a
+    one-cycle command straight away, because the write-backs of a stream of NEWs must drain before blob_acc grants it.
     """
     if full is None:
         full = np.zeros(len(entries), dtype=bool)
@@ -943,6 +944,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     flight = deque()  # cycle in which the port ends each record in flight
     reads = deque()  # cycle in which each feature read of a closed blob is due
     last_read = None
+    read_floor = 0  # earliest cycle of the next read, CLOSE_CYCLES after the port took the one before
     labeler = 0
     port = 0
     last_cycles = 0  # port cycles of the work that ends at port, a read counted as none
@@ -972,10 +974,11 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                         labeler = max(labeler, t + 1) + steps
                         end = max(port, labeler)
                         if cycles:
-                            while reads and reads[0] <= max(port, labeler):
-                                due = reads.popleft()
+                            while reads and max(reads[0], read_floor) <= max(port, labeler):
+                                due = max(reads.popleft(), read_floor)
                                 drain = DRAIN_PORT_CYCLES if last_cycles == 1 and due <= port else 0
-                                port = max(port, due) + READ_PORT_CYCLES + drain
+                                port = max(port, due) + drain + READ_PORT_CYCLES
+                                read_floor = port - READ_PORT_CYCLES + CLOSE_CYCLES
                                 last_cycles = 0
                             port = max(port, labeler) + cycles
                             last_cycles = cycles

@@ -317,6 +317,7 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     pending = []  # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes]
     reads = []  # [cycle due, group of the row end] of each feature read of a closed blob
     last_read = None
+    read_floor = 0  # earliest cycle of the next read, CLOSE_CYCLES after the port took the one before
     reading = 0  # port cycles left of the read in progress
     served = 0  # port cycles of the command whose last cycle the port served in the cycle before, a read as none
     taken = [None] * count
@@ -361,10 +362,11 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
         if reading:
             reading -= 1
             served = 0
-        elif reads and reads[0][0] <= t and not any(p[2] for p in pending if p[4] <= reads[0][1]) \
+        elif reads and max(reads[0][0], read_floor) <= t and not any(p[2] for p in pending if p[4] <= reads[0][1]) \
                 and (port_head is None or port_head[2] == port_head[5]):
             reads.pop(0)
             reading = ace.READ_PORT_CYCLES - 1 + (ace.DRAIN_PORT_CYCLES if served == 1 else 0)
+            read_floor = t + reading + 1 - ace.READ_PORT_CYCLES + ace.CLOSE_CYCLES
             served = 0
         elif port_head is not None:
             port_head[2] -= 1
@@ -431,12 +433,13 @@ def check_backlog():
     assert backlog.peak == [1, 31, 1] and backlog.before_last == [0, 0, 0]
     assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 59]
 
-    # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row, whose 128
-    # new runs end 6 groups before its end. A read right behind a NEW waits for the write-backs to drain, so groups
-    # still wait when that row's last group arrives.
+    # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row at the
+    # core's rate, whose 128 new runs end 6 groups before its end. A read right behind a NEW waits for the write-backs
+    # to drain, so groups still wait when that row's last group arrives.
     dots = lit_row([(4 * k, 4 * k) for k in range(128)])
     news = lit_row([(4048 - 6 * (128 - k), 4051 - 6 * (128 - k)) for k in range(128)])
-    backlog = ace.pixel_backlog([dots, lit_row([]), news, lit_row([])], [True, False, False, False])
+    backlog = ace.pixel_backlog([dots, lit_row([]), news, lit_row([])], [True, False, False, False],
+                                period=ace.CORE_GROUP_CYCLES)
     assert backlog.before_last[2] > 0 and ace.row_entries(lit_row([]), dots, False)[511] == [(1, 0, 1, 128)]
 
     # the stages against a reference stepped a cycle at a time, at both rates
