@@ -329,21 +329,25 @@ while the backlog of the model below stays within the group FIFO. The reference 
 - The feature port takes 1 cycle for a NEW and 2 for an ADD or MERGE to a record that the accumulator does not hold
   (the record of the previous command's label is held).
 - The row end takes a labeler step and no port cycle. From the cycle after it, the record of each blob that it closes
-  is read, 6 cycles apart and behind the reads of earlier row ends. A read that is due when the port would start a
-  later command goes first and takes 1 port cycle, or 3 right after a NEW.
+  is read, each 4 cycles after the port took the one before and behind the reads of earlier row ends. A read that is
+  due when the port would start a later command goes first and takes 1 port cycle, or 3 right after a NEW.
 - The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit, or
   fully lit, groups without row flags counted as one word, and the group in the head as a word of its own.
 
-The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records
-(Edge records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the
-words waiting never exceed 71. The sensor's limit stands below the group FIFO's 65 words by the most that the model
-fell short of the RTL in the testbench. At the core's rate the model counts 4 to 23 words more than the RTL in every
-pitch case, which held at most 61 words, and the core's limit is the most that those cases reach in the model. Rows
-of at most 128 openings at any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at
-both rates (the pitch cases), and so do rows lit from end to end over them (lit_fine_pitch). A lit row whose groups
-behind a dense stretch are lit but not fully lit can exceed the core's limit. Beyond the rule the pixel FIFO can
-overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the
-FIFO overflow error, and the row it belongs to is completed as described under Errors.
+The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records (Edge
+records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
+waiting never exceed 74. The sensor's limit stands below the group FIFO's 65 words by the most that the model fell
+short of the RTL in the testbench. At the core's rate the model counts 1 to 12 words more than the RTL's group FIFO in
+every pitch case, and 2 and 3 more than the RTL held in both FIFOs where the group FIFO filled, and the core's limit
+is the most that those cases reach in the model. Rows of at most 128 openings at any pitch from 2 to 16 pixels, in
+consecutive rows and across a frame start, keep up at both rates (the pitch cases), and so do rows lit from end to end
+over them (lit_fine_pitch). A lit row whose groups behind a dense stretch are lit but not fully lit can exceed the
+core's limit. At the core's rate the rule also misses an input that it counts within the limit. 128 pads of 4, 5 or 8
+pixels at a pitch of 9 pixels from pixel 0, on a frame's first two rows after a frame whose last row holds 128 pads,
+reach 73 words in the model and overflow the pixel FIFO in the frame's second row, while the records of the last row's
+blobs are read. Beyond the rule the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds
+the pixel FIFO full is dropped, which sets the FIFO overflow error, and the row it belongs to is completed as
+described under Errors.
 
 Results
 -------
@@ -427,15 +431,15 @@ Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
-blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after
-the one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from
-the cycle after that row end, one every 6 clk_core cycles (up to 8 behind a stream of NEW commands) and behind the
-closes of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with
-res_ready high, when a row end closes many blobs and the rows right after it open many new ones before the closed
-labels come back, faster than the free labels and those that come back one every 6 cycles cover them. Rows of 128
-pads one row high with a blank row between them keep their labels at the sensor's rate and at the core's rate, and
-so does a frame start that follows a row end closing 128 pads while the frame's last row holds 128 more, with the
-pads starting the row. With B open blobs and C blobs closing per row, res_ready may stay low for about
+blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after the
+one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from the
+cycle after that row end, one every 4 clk_core cycles (up to 6 behind a stream of NEW commands) and behind the closes
+of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with res_ready
+high, when a row end closes many blobs and the rows right after it open many new ones before the closed labels come
+back, faster than the free labels and those that come back one every 4 cycles cover them. Rows of 128 pads one row
+high with a blank row between them keep their labels at the sensor's rate and at the core's rate, and so does a frame
+start that follows a row end closing 128 pads while the frame's last row holds 128 more, with the pads starting the
+row, at pitches of 2 to 15 pixels. With B open blobs and C blobs closing per row, res_ready may stay low for about
 (256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
 dropped as described under Errors.
 

@@ -55,16 +55,21 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   that lost a union keeps its parent pointer until the second row swap after the union, when no half of the
   row-run memory can still name it.
 - ``blob_match`` reads a closed blob's feature record, with priority over ``blob_acc``, then the aperture record of
-  its first aperture. Three radix-16 dividers (``div_radix16``) form the centroids and the area ratio. It forms one
-  result at a time and reads the aperture record in the cycle the feature record arrives. It asks for the next closed
-  blob's feature record two cycles before the result in work forms, when ``res_tx`` has room for it, so with res_ready
-  high a result forms and a label is freed every 6 cycles. res_ready held low therefore delays the aperture read of every
-  later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low (ACE
-  interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
-  until the result is formed. ``blob_acc`` gives the aperture field of the word with a select of its own, so the
-  aperture macro's enable and address wait only for the feature macro's data. The x offset is registered in the
-  cycle after cx ends, and the y offset adds cy's last digit to a registered difference of its upper digits and the
-  expected centroid, so neither subtraction lies between the record and ``res_tx``.
+  its first aperture. Radix-16 dividers (``div_radix16``) form the centroids and the area ratio, and the aperture
+  record is read in the cycle the feature record arrives. A close is taken into a close register whenever that is
+  empty, so ``run_label`` can hand over the next one at once. Two records can be in work, each in a bank of its own
+  with its own cy divider. cx keeps its quotient in a register, so that the next word can load it in its last step,
+  and the ratio steps from the overlap register in its start cycle. The next feature record is asked for two cycles
+  after the last one arrived, once ``res_tx`` will have room for the record in work when it forms (two entries free
+  while an older record leaves). The older record then always forms and leaves six cycles after its word, before
+  the younger one's divisions reach its quotients, and with res_ready high a label is freed every 4 cycles (Label
+  overflow). res_ready held low delays the aperture read of every later blob without bound, which is why the host
+  reuses an aperture number only after sts_busy has been low (ACE interface, Aperture records). The macro keeps its
+  output through packet writes, so the record read stays valid until the result is formed. ``blob_acc`` gives the
+  aperture field of the word with a select of its own, so the aperture macro's enable and address wait only for the
+  feature macro's data. The x offset is registered in the cycle after cx ends, and the y offset adds cy's last digit
+  to a registered difference of its upper digits and the expected centroid, so neither subtraction lies between the
+  record and ``res_tx``.
 - ``res_tx`` holds the result FIFO and sends each record as two 64-bit beats.
 
 Clock gates, synchronizers and SRAMs sit behind the wrappers ``clk_gate`` (sg13g2_slgcp_1), ``sync_2ff``,
@@ -435,11 +440,11 @@ the room test waits only for the count of the word in front.
 run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
 ``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
 each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
-not held, 1 for a NEW and 1 for each read of a closed blob's record, 6 cycles apart, with at most 8 records between
-``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits below, and at the
-core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are not counted, because the
-inactive-record rule above needs them for a fill stall. The model is part of the reference model
-(model/ace_model.py), and every case of the testbench is written against it.
+not held, 1 for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port took the one before,
+with at most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting never exceed the
+limits below, and at the core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are
+not counted, because the inactive-record rule above needs them for a fill stall. The model is part of the reference
+model (model/ace_model.py), and every case of the testbench is written against it.
 
 **Depth.** The depth was set by a sweep in the testbench on the RTL (clk_core 8.695 ns, beats back to back at 12.5 ns
 for the sensor's rate or at the core's period for the core's rate), with the pitch cases (128 openings of P/2
@@ -530,8 +535,13 @@ carries the difference. Without the pair take the directed drain_race case took 
 core's rate. At the sweep the model was high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and
 low by up to 5 where the labeler binds (10 pixels at the sensor's rate), so the sensor's limit stands below the 65
 words at 55, which inactive_peak reaches before its labels run out. With blob_match's reads of closed blobs in the
-model, the model counts 4 to 23 words more than the RTL in every pitch case at the core's rate (the RTL at most 61),
-and the core's limit is the most that those cases reach in the model, 71 words (ACE interface, Pixel path).
+model, each 4 cycles after the one before, the model counts 1 to 12 words more than the RTL's group FIFO in every
+pitch case at the core's rate, and at 8 and 10 pixels, where the group FIFO filled, 3 and 2 more than the RTL held in
+both FIFOs (69 and 72 words, at three phases of clk_pix). The core's limit is the most that those cases reach in the
+model, 74 words (ACE interface, Pixel path). The rule is not exact at that limit. The frame-start pads of Label
+overflow at a pitch of 9 pixels from pixel 0 reach 73 words in the model, but the RTL holds 80 in both FIFOs in the
+frame's second row and loses beats at the core's rate, because a read behind an ADD also waits for write-backs in
+the RTL (63 cycles for the 114 reads of that row) and the model counts that wait only behind a NEW.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
@@ -828,8 +838,8 @@ latency testbench run on the RTL of this release, from the sts_row update.
    * - Aperture read and divisions
      - blob_match, div_radix16
      - Centroids load the feature word and take 4 quotient bits a cycle from the next cycle (cy has 20 quotient
-       bits, 5 cycles). The ratio loads its numerator from the same word. The aperture read takes 2 cycles, then
-       the ratio (16 bits, 4 cycles from its start cycle)
+       bits, 5 cycles). The ratio steps from the overlap register, loaded from the same word. The aperture read
+       takes 2 cycles, then the ratio (16 bits, 4 cycles from its start cycle)
      - 11
      - 6
    * - Offsets and saturation
@@ -887,8 +897,29 @@ label vector, both carried through every join, about 512 flops and two 256-way s
 and no cycles, and every blob that the span rule marks keeps its mark, because it has a run in the row above or the
 row below.
 
-Labels are freed as before. A dropped run holds no label, and a blob that closes is freed when its result is formed,
-so after the rows that drop runs every label returns to the free pool while res_ready is high.
+A dropped run holds no label, and a blob that closes is freed when ``blob_match`` reads its feature record, so after
+the rows that drop runs every label returns to the free pool while res_ready is high.
+
+**Release rate.** The tightest case within the rules is a row end that closes 128 pads while the frame's last row
+holds 128 more, followed by a frame whose first row starts 128 pads from pixel 0 (ACE interface, Result
+back-pressure). The last row's blobs keep their labels to the end of the next frame's first row, so each new pad
+needs one of the 128 labels that closed. At the core's rate a row takes 512 cycles, so the new frame's first run
+comes about 512 cycles after the closing row end, and its k-th run needs a label about 512 + k cycles after it at
+the earliest, because the labeler takes one step a cycle and a NEW one port cycle. With the k-th label back about
+P x k cycles after the row end:
+
+- P = 6 gives 6k > 512 + k from k = 103 on, so the last 25 pads find no label
+- P = 4 has the 128th label back after 508 cycles against 639, about 130 cycles to spare
+- P = 3 would have it back after 381 cycles, about 260 to spare
+
+``blob_match`` frees a label every 4 cycles (P = 4), and 4 is also what the close path gives without a change to
+``run_label``. A close that the row end cannot hand over at once waits in the stored set, and ``run_label`` issues
+the next stored close only once the close port has taken the one before, three cycles ahead of the port, so stored
+closes come at most every 4 cycles. ``blob_acc`` answers one feature read in 3 cycles at most. A matcher faster than
+4 cycles would only speed the closes that the row end hands over in its own cycles. In the RTL the reads of the first
+row end wait behind the 128 NEWs of the frame's last row, where a read right behind a NEW waits 2 cycles for the
+write-backs, so 106 of the 128 reads fall in that row and 22 in the next frame's first row. At pitches of 2 to 15
+pixels from pixel 0, 45 and 301 the free pool of that row runs empty for a moment, and no run is dropped.
 
 SRAM timing
 -----------
@@ -1666,7 +1697,7 @@ time to the labels run, about 0.2 s.
   with joins counted, as ACE interface, Pixel path now counts them, they reach 1.0 over two groups. label_pool has
   1.0 over two groups with runs alone. All three pass. drop_both_ends keeps 0.7 only with a run counted in the group
   of its last pixel, as the interface counts it.
-- The model frees closed blobs' labels by rows (settle_rows), not by the interface's 6 cycles a close. The later
+- The model frees closed blobs' labels by rows (settle_rows), not by the interface's 4 cycles a close. The later
   row of whole_row_drop comes eight rows after 254 blobs close, and the model frees their labels there.
 - A label that lost a merge is free from the end of the row after the merge row (ACE interface, Result
   back-pressure). The model still leaves the row after that undecided, so no case depends on the exact row of

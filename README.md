@@ -17,9 +17,9 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends four faults that its ports
 showed (runs/faults-01.rst). A row lit from end to end over 128 one-pixel openings now takes 512 core cycles at the
 core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. blob_match
-forms a result every 6 cycles with res_ready high (13 in release 1.1), with dividers that take 4 quotient bits a cycle
-(runs/label-rate-01.rst, runs/divider-01.rst), so closed blobs free their labels in time in the three cases of make
-label-release. The labeler passes the runs of the row above behind run_cut's scan position, so a lone result after a
+forms a result every 4 cycles with res_ready high (13 in release 1.1), with two records in work and dividers that take
+4 quotient bits a cycle (runs/label-rate-01.rst, runs/divider-01.rst), so closed blobs free their labels in time in the
+three cases of make label-release. The labeler passes the runs of the row above behind run_cut's scan position, so a lone result after a
 sparse closing row leaves within 18 cycles of its row update. A register write accepted during a pixel reset is
 carried out. The bench bounds every lone result by 24 cycles, with no row left out, and the bench, coverage and
 mutants pass. One of the requirements' targets still misses in the testbench and stands in signoff/pending: the
@@ -80,10 +80,12 @@ Open, and listed in signoff/pending or below:
   are trials (runs/trial-02.rst, runs/trial-03.rst).
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
   rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
-- Closed blobs free their labels one every 6 cycles, and two of the label release cases fail at 7, so the rate has
-  under one cycle to spare.
-- The model's core limit of 71 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on
-  the model counting 4 to 23 words more than the RTL in the pitch cases (label-rate-01).
+- Closed blobs free their labels one every 4 cycles, and a frame of 128 pads from pixel 0 after a row end that closes
+  128 pads, at the core's rate, empties the free pool for a moment at every pitch tried (ACE plan, Label overflow).
+- The model's core limit of 74 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on
+  the model counting more than the RTL in the pitch cases. The same frames at a pitch of 9 pixels from pixel 0
+  overflow the pixel FIFO at the core's rate at 73 words in the model, because the model counts no wait for reads
+  behind ADDs.
 - Five mutants survive without a better test: 1, 21 (registers left out of reset, which the top-level bench cannot
   reach), 19 and 22 (SRAM wrapper pins) and 103 (run_label).
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
@@ -231,7 +233,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
 - `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
-  one every 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
+  one every 4 to 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
   too long for a bench run. make ci and make signoff run it.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
