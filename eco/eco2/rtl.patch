@@ -1,34 +1,53 @@
 diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index 12ca63c..fc19a3a 100644
+index 4781805..92926fc 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -83,6 +83,8 @@ module blob_match (
-     logic [8:0]  ap2;
-     logic        third_seen;
-     logic        overflow_mark;
-+    logic        bridge;
-+    logic [1:0]  aperture_count;
+@@ -150,6 +150,8 @@ module blob_match (
+     logic [8:0]  ap2 [2];
+     logic        third_seen [2];
+     logic        overflow_mark [2];
++    logic        bridge [2];
++    logic [1:0]  aperture_count [2];
  
-     clk_gate u_feature_gate (
-         .clk(clk),
-@@ -101,6 +103,8 @@ module blob_match (
-         ap2 <= feat_data[113:105];
-         third_seen <= feat_data[114];
-         overflow_mark <= feat_data[115] | close_mark;
-+        bridge <= feat_data[116];
-+        aperture_count <= feat_data[118:117];
+     for (genvar b = 0; b < 2; b++) begin : g_bank
+         logic        bank_clk;
+@@ -160,6 +162,8 @@ module blob_match (
+         logic [8:0]  ap2_q;
+         logic        third_q;
+         logic        mark_q;
++        logic        bridge_q;
++        logic [1:0]  count_q;
+ 
+         clk_gate u_bank_gate (
+             .clk(clk),
+@@ -176,6 +180,8 @@ module blob_match (
+             ap2_q <= feat_data[113:105];
+             third_q <= feat_data[114];
+             mark_q <= feat_data[115] | held_mark;
++            bridge_q <= feat_data[116];
++            count_q <= feat_data[118:117];
+         end
+ 
+         assign last_row[b] = row_q;
+@@ -185,6 +191,8 @@ module blob_match (
+         assign ap2[b] = ap2_q;
+         assign third_seen[b] = third_q;
+         assign overflow_mark[b] = mark_q;
++        assign bridge[b] = bridge_q;
++        assign aperture_count[b] = count_q;
      end
  
-     // LABEL RELEASE
-@@ -301,7 +305,7 @@ module blob_match (
- 
+     // APERTURE MEMORY
+@@ -391,7 +399,8 @@ module blob_match (
+     // RESULT RECORD
      assign rec_data = {
-         last_row, offset_y, offset_x, cx,
--        8'd0, ratio, area, 4'd0, overflow_mark, third_seen, ap2, ap1
-+        8'd0, ratio, area, 1'b0, aperture_count, bridge, overflow_mark, third_seen, ap2, ap1
+         bank_old ? last_row[1] : last_row[0], offset_y, offset_x, cx,
+-        8'd0, ratio, bank_old ? area[1] : area[0], 4'd0,
++        8'd0, ratio, bank_old ? area[1] : area[0], 1'b0,
++        bank_old ? aperture_count[1] : aperture_count[0], bank_old ? bridge[1] : bridge[0],
+         bank_old ? overflow_mark[1] : overflow_mark[0], bank_old ? third_seen[1] : third_seen[0],
+         bank_old ? ap2[1] : ap2[0], bank_old ? ap1[1] : ap1[0]
      };
- 
- endmodule
 diff --git a/rtl/label_combine.sv b/rtl/label_combine.sv
 index 000b722..c3d9ea1 100644
 --- a/rtl/label_combine.sv
