@@ -11,11 +11,11 @@ module div_radix16 #(
     input  logic                                  test_mode,
     input  logic                                  load,            // unused with STEP_AT_START
     input  logic                                  start,
-    input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load, or held through start
+    input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load, or read in the start cycle
     input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done
     input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // 3 x divisor, held like it, without STEP_AT_START
     output logic [QUOTIENT_BITS-1:0]              quotient,
-    output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit, not with HOLD_QUOTIENT
+    output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit
     output logic                                  done,
     output logic                                  ending           // done within two cycles
 );
@@ -227,7 +227,8 @@ module div_radix16 #(
     end
 
     // The upper digits are final in the last step's cycle, a cycle before done, and sit in the shift register's
-    // lower bits until that step. In earlier cycles quotient_high carries no result.
+    // lower bits until that step. In earlier cycles, and after a load with HOLD_QUOTIENT, quotient_high carries no
+    // result.
     assign quotient_high = running ? shift[QUOTIENT_BITS-5:0] : shift[QUOTIENT_BITS-1:4];
 
     // QUOTIENT
@@ -253,6 +254,7 @@ module div_radix16 #(
     end else begin : g_shift_quotient
         assign quotient = shift;
     end
+
     assign done = ~running & ~start;
     assign ending = ~start & (~running | (count <= COUNT_BITS'(1)));
 

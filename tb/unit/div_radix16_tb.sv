@@ -270,10 +270,14 @@ module div_radix16_tb;
                 ratio_divisor = stream_divisor[k];
             end
             #1;
-            if (c >= 5 && (c - 5) / 4 < 60 && quotient_16 != 16'(stream_numerator[(c - 5) / 4] / stream_divisor[(c - 5) / 4])) begin
-                errors++;
-                $display("ERROR held quotient %0d in cycle %0d, %0d / %0d expected", quotient_16, c,
-                         stream_numerator[(c - 5) / 4], stream_divisor[(c - 5) / 4]);
+            if (c >= 5 && (c - 5) / 4 < 60) begin
+                int h;
+                h = (c - 5) / 4;
+                if (quotient_16 != 16'(stream_numerator[h] / stream_divisor[h])) begin
+                    errors++;
+                    $display("ERROR held quotient %0d in cycle %0d, %0d / %0d expected", quotient_16, c,
+                             stream_numerator[h], stream_divisor[h]);
+                end
             end
             if (c >= 6 && c % 4 == 2 && quotient_ratio != 16'(stream_ratio[k - 1] / stream_divisor[k - 1])) begin
                 errors++;
