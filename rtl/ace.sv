@@ -161,6 +161,7 @@ module ace #(
     logic        run_third;
     logic        scan_valid;
     logic [11:0] scan_x;
+    logic [11:0] above_limit;
     logic        row_done;
     logic        reload_clear;
 
@@ -419,6 +420,7 @@ module ace #(
         .run_third(run_third),
         .scan_valid(scan_valid),
         .scan_x(scan_x),
+        .above_limit(above_limit),
         .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
@@ -447,6 +449,7 @@ module ace #(
         .run_third(run_third),
         .scan_valid(scan_valid),
         .scan_x(scan_x),
+        .above_limit(above_limit),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_op(cmd_op),

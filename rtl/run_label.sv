@@ -21,6 +21,7 @@ module run_label (
     input  logic        run_third,
     input  logic        scan_valid,
     input  logic [11:0] scan_x,
+    output logic [11:0] above_limit,     // run_cut takes no group that starts past this pixel
 
     // FEATURE COMMANDS
     output logic        cmd_valid,
@@ -398,6 +399,52 @@ module run_label (
     logic scan_pass;
 
     assign scan_pass = ~in0_valid & scan_valid & p_avail & (prev_used != prev_count) & (p_end < scan_x);
+
+    // ROW-ABOVE LIMIT
+    // run_cut takes a group only while few row-above runs that end before the group ahead of it are left to pass or
+    // join, so that a row's update leaves the labeler little work on the row above. That group is the one that
+    // run_cut holds for its next group's first pixel, and the labeler can pass or join every run that ends before it
+    // once the groups behind it are cut. With no finished record in the labeler and none in run_cut's queue, LEFT_IDLE
+    // runs may be left. Otherwise a record in flight can meet one of them in its own step, and the limit is the
+    // buffer's last entry. There is no limit at a row end or in a frame's first row, whose row above is not walked,
+    // from the row's first record on.
+    localparam int LEFT_IDLE = 2;
+    localparam int LEFT_BUSY = PB - 1;
+
+    logic        limit_near;
+    logic [2:0]  limit_entry;
+    logic [12:0] limit_x;
+    logic        head_waits;
+    logic        lift;
+    logic [3:0]  wait_count;     // cycles in which the head has waited
+    logic        frame_row;      // a record of a frame's first row has arrived, and the row has not ended
+
+    assign limit_near  = in0_valid ? c_open : scan_valid;
+    assign limit_entry = pb_head + (limit_near ? 3'(LEFT_IDLE) : 3'(LEFT_BUSY));
+    assign limit_x     = {1'b0, pb_end[limit_entry]} + 13'd16;
+
+    // A run under a run that goes on can wait for an open record that only a further take brings, when run_cut's
+    // queue held records as the run's groups were cut. After 16 cycles in which the head waits so with nothing in
+    // flight, the limit is lifted for one cycle, which lets one take through. A shorter wait would lift it while the
+    // cut stages still hold the record.
+    assign head_waits = prev_live & scan_valid & (in0_valid ? (c_open & ~p_before & (p_start > c_end)) : (p_end >= scan_x));
+    assign lift       = head_waits & (wait_count == 4'd15);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            above_limit <= 12'hFFF;
+            wait_count  <= '0;
+            frame_row   <= 1'b0;
+        end else begin
+            wait_count <= head_waits ? wait_count + 4'd1 : 4'd0;
+            frame_row  <= ~eol_go & (frame_row | (in0_valid & c_fs));
+            if (lift | ~pb_loaded[limit_entry] | limit_x[12] | frame_row | (in0_valid & (c_eol | c_fs))) begin
+                above_limit <= 12'hFFF;
+            end else begin
+                above_limit <= limit_x[11:0];
+            end
+        end
+    end
 
     // Row end
     // Row end waits for reads in flight, so the closed set is final. The vector updates of the
