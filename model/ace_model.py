@@ -683,6 +683,8 @@ class Labeler:
 
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
+ABOVE_LEFT_IDLE = 2  # row-above runs left before a lit group that run_cut takes, with no record in the labeler
+ABOVE_LEFT_BUSY = 7  # the same while the labeler has a record to finish
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 6  # cycles between blob_match's feature reads of closed blobs, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
@@ -700,27 +702,37 @@ SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, i
 
 def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
     """Labeler entries of a row, as (steps, port cycles, queue record, closes) in the group in which run_cut writes
-    them.
+    them (row_work)."""
+    return row_work(lit, above, frame_start, new_cost)[0]
 
-    A run's record is written in the group of its last pixel. Before it the labeler passes, a step each, the runs of
-    the row above that end before the run starts. It takes a step for each row-above run that the run touches, in the
-    group of that run's last pixel or of the run's own if later, as an open record does, and a step for the record
-    itself when the run touches none, or one more for its ADD when a run over two groups or more has a join. A run that
-    touches none is a NEW. Otherwise its first touch is an ADD, which costs no port cycle when the run before touched
-    only that row-above run, whose record is then held, and two otherwise, and each further touch is a MERGE of two.
-    The row end takes a step and closes the blob of each row-above run that no run touched. At a frame start the row
-    above is not read and every run of it closes. The row end rides on the last group's run.
+
+def row_work(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
+    """Labeler entries of a row, as (steps, port cycles, queue record, closes) in the group in which run_cut writes
+    them, and for each entry the groups of the last pixels of the row-above runs that its steps pass or join, in step
+    order.
+
+    A run's record is written in the group of its last pixel. The labeler passes, a step each, the runs of the row
+    above that end before the run starts, each in the group after its last pixel, as it does behind run_cut's scan
+    position, or in the run's first group if that comes sooner. It takes a step for each row-above run that the run
+    touches, in the group of that run's last pixel or of the run's own if later, as an open record does, and a step
+    for the record itself when the run touches none, or one more for its ADD when a run over two groups or more has a
+    join. A run that touches none is a NEW. Otherwise its first touch is an ADD, which costs no port cycle when the run
+    before touched only that row-above run, whose record is then held, and two otherwise, and each further touch is a
+    MERGE of two. A touched run that reaches past the run is left for the next one. The row end takes a step and
+    closes the blob of each row-above run that no run touched. At a frame start the row above is not read and every
+    run of it closes. The row end rides on the last group's run.
     """
     entries = [[] for _ in range(GROUPS)]
+    pops = [[] for _ in range(GROUPS)]
     above_runs = runs_of(above) if above is not None else []
     previous = [] if frame_start else above_runs
     touched = [False] * len(previous)
     k = 0
     held = None
     for start, end in runs_of(lit):
-        passes = 0
+        passed = []
         while k < len(previous) and previous[k][1] < start:
-            passes += 1
+            passed.append(previous[k][1] // PIXELS_PER_BEAT)
             k += 1
         touches = []
         while k < len(previous) and previous[k][0] <= end:
@@ -733,10 +745,14 @@ def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
         last_group = end // PIXELS_PER_BEAT
         steps = {last_group: 0}
         cycles = {last_group: 0}
+        joined = {last_group: []}
         for n, j in enumerate(touches):
             g = min(previous[j][1] // PIXELS_PER_BEAT, last_group)
             steps[g] = steps.get(g, 0) + 1
             cycles[g] = cycles.get(g, 0) + (2 if n or j != held else 0)
+            joined.setdefault(g, [])
+            if previous[j][1] <= end:
+                joined[g].append(previous[j][1] // PIXELS_PER_BEAT)
         if touches:
             steps[last_group] += int(len(touches) > 1 and start // PIXELS_PER_BEAT != last_group)
             held = touches[0] if len(touches) == 1 else None
@@ -745,13 +761,24 @@ def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
             cycles[last_group] += new_cost
             held = None
         groups = sorted(steps)
-        steps[groups[0]] += passes
+        passes = {}
+        for e in passed:
+            passes.setdefault(min(e + 1, groups[0]), []).append(e)
+        for g in sorted(passes):
+            if g == groups[0]:
+                steps[g] += len(passes[g])
+                joined[g] = passes[g] + joined[g]
+            else:
+                entries[g].append((len(passes[g]), 0, 0, 0))
+                pops[g].append(passes[g])
         for g in groups:
             entries[g].append((steps[g], cycles[g], int(g == last_group), 0))
+            pops[g].append(joined[g])
     closes = len(above_runs) if frame_start else touched.count(False)
     last = entries[GROUPS - 1]
     last.append((1, 0, 0 if any(record for _, _, record, _ in last) else 1, closes))
-    return entries
+    pops[GROUPS - 1].append([])
+    return entries, pops
 
 
 # EXPECTED MAP FILL
@@ -910,14 +937,17 @@ class Backlog:
 
 
 def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True, full=None, tail_lit=None,
-                  fill=None):
+                  fill=None, pops=None, first_row=None):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
     run_cut takes the head's next group in a cycle, or two groups of a run word that holds both, while the records in
     flight and the group's own writes stay within queue, and only once fill has passed the group's map (every map is
     ready without fill). Two lit groups go together only when pixel 7 of the group before is lit (tail_lit) and the
-    second group holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step
-    a cycle, and the feature port starts a record's cycles once its last step is done. Records leave the count when
+    second group holds no crossing. A lit group outside a frame's first row (first_row) also waits while more than
+    ABOVE_LEFT_IDLE row-above runs that end two groups or more before it are not yet passed or joined (pops), or more
+    than ABOVE_LEFT_BUSY while the labeler still has a record's step to take. The labeler starts a record's steps in the
+    cycle after its take and takes one step a cycle, and the feature port starts a record's cycles once its last step
+    is done. Records leave the count when
     their port cycles end. The FIFO holds a row start and every group that is neither unlit nor fully lit (full) in a
     word of its own. An unlit or fully lit group joins the stored tail word when that is a run word of its kind with
     room, and otherwise starts a word, so the head, which takes the incoming word only while storage is empty, is
@@ -946,6 +976,8 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     labeler = 0
     port = 0
     last_cycles = 0  # port cycles of the work that ends at port, a read counted as none
+    owed = deque()  # (cycle of the step, row, group of the last pixel) of each row-above run passed or joined
+    record_done = 0  # cycle after the step of the last record taken
     next_take = 0
     arrived = 0
     t = int(arrival[0])
@@ -966,10 +998,22 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                 size = 1
             if size == 2 and run_word == 2 and not (tail_lit[group - 1] and (fill is None or fill.flat(group + 1))):
                 size = 1
+            if ready and pops is not None and not dark[group] and not first_row[group]:
+                while owed and owed[0][0] < t:
+                    owed.popleft()
+                row, column = divmod(group, GROUPS)
+                above = sum(1 for _, y, end in owed if y <= row and end <= column - 3)
+                ready = above <= (ABOVE_LEFT_BUSY if record_done > t else ABOVE_LEFT_IDLE)
             if ready and len(flight) + sum(writes[group:group + size]) <= queue:
                 for g in range(group, group + size):
-                    for steps, cycles, record, closes in entries[g]:
-                        labeler = max(labeler, t + 1) + steps
+                    for n, (steps, cycles, record, closes) in enumerate(entries[g]):
+                        first_step = max(labeler, t + 1)
+                        labeler = first_step + steps
+                        if pops is not None:
+                            for k, end in enumerate(pops[g][n]):
+                                owed.append((first_step + k, g // GROUPS, end))
+                            if record:
+                                record_done = labeler
                         end = max(port, labeler)
                         if cycles:
                             while reads and reads[0] <= max(port, labeler):
@@ -1024,17 +1068,22 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
 
 
 def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
-                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None):
+                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None, above_limit=True):
     """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
     arrival phases (every figure is the most over the phases). With geometry (FillRows) the fill of the expected map
-    runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready."""
+    runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready. Without
+    above_limit a lit group does not wait for the row-above runs left to the labeler."""
     if not rows:
         return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[])
     entries = []
+    pops = []
     writes = []
     for y, lit in enumerate(rows):
-        entries += row_entries(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
+        row_steps, row_pops = row_work(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
+        entries += row_steps
+        pops += row_pops
         writes.append(row_writes(lit))
+    first_row = np.repeat(np.array(frame_starts, dtype=bool), GROUPS)
     writes = np.concatenate(writes)
     pixels = np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT)
     dark = ~pixels.any(axis=1)
@@ -1047,7 +1096,7 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
     for phase in phases:
         arrival = np.ceil(index * period + phase / 16).astype(np.int64)
         fill = None if geometry is None else Fill(geometry, int(arrival[0]) - BAND_LEAD)
-        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill, pops if above_limit else None, first_row)
         if result is None:
             result = backlog
         else:

@@ -301,7 +301,9 @@ def lit_row(spans):
 
 def stepped_backlog(rows, frame_starts, arrival, queue):
     """Words waiting after every cycle, with each stage stepped a cycle at a time, as a reference for pixel_backlog."""
-    entries = [e for y, lit in enumerate(rows) for e in ace.row_entries(lit, rows[y - 1] if y else None, frame_starts[y])]
+    work = [ace.row_work(lit, rows[y - 1] if y else None, frame_starts[y]) for y, lit in enumerate(rows)]
+    entries = [e for row_steps, _ in work for e in row_steps]
+    pops = [e for _, row_pops in work for e in row_pops]
     writes = np.concatenate([ace.row_writes(lit) for lit in rows])
     pixels = np.concatenate(rows).reshape(-1, 8)
     lit = pixels.any(axis=1)
@@ -314,7 +316,9 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     count = len(entries)
     words = []  # each a list of groups, the head first
     head_in_place = False
-    pending = []  # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes]
+    # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes, row-above runs
+    # that its steps pass or join, a record of its own, steps]
+    pending = []
     reads = []  # [cycle due, group of the row end] of each feature read of a closed blob
     last_read = None
     reading = 0  # port cycles left of the read in progress
@@ -324,19 +328,26 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     t = 0
     arrived = 0
     while None in taken:
-        # records in flight: those whose entries are not all done
-        flight = len({id(p[0]) for p in pending})
+        # records in flight: those whose entries are not all done, with the steps before a row's first record in none
+        flight = len({id(p[0]) for p in pending if p[0] is not None})
 
         head = words[0] if words and head_in_place else None
         if head is not None:
             pair = len(head) >= 2 and (kind(head[0]) == 1 or (kind(head[0]) == 2 and pixels[head[0] - 1, 7]))
             groups = head[:2] if pair else head[:1]
-            if flight + sum(writes[g] for g in groups) <= queue:
+            # a lit group outside a frame's first row waits for the row-above runs left two groups before it
+            row, column = divmod(head[0], ace.GROUPS)
+            left = sum(1 for p in pending for end in p[7][p[9] - p[1]:] if p[4] // ace.GROUPS <= row
+                       and end <= column - 3)
+            busy = any(p[8] and p[1] for p in pending)
+            held = lit[head[0]] and not frame_starts[row] and \
+                left > (ace.ABOVE_LEFT_BUSY if busy else ace.ABOVE_LEFT_IDLE)
+            if not held and flight + sum(writes[g] for g in groups) <= queue:
                 for g in groups:
                     taken[g] = t
-                    for steps, cycles, record, closes in entries[g]:
-                        owner = [g] if record or not pending else pending[-1][0]
-                        pending.append([owner, steps, cycles, t + 1, g, cycles, closes])
+                    for n, (steps, cycles, record, closes) in enumerate(entries[g]):
+                        owner = [g] if record else pending[-1][0] if pending else None
+                        pending.append([owner, steps, cycles, t + 1, g, cycles, closes, pops[g][n], record, steps])
                 del head[:len(groups)]
 
         # labeler, then the port, in order
@@ -404,8 +415,9 @@ def check_backlog():
     entries = ace.row_entries(lit_row([(0, 31)]), bars, False)
     assert entries[:4] == [[(2, 4, 0, 0)], [(1, 2, 0, 0)], [(1, 2, 0, 0)], [(1, 0, 1, 0)]]
     assert entries[511] == [(1, 0, 1, 0)] and sum(len(e) for e in entries) == 5
-    entries = ace.row_entries(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
-    assert entries[6] == [(3, 1, 1, 0)] and entries[511] == [(1, 0, 1, 3)]
+    entries, pops = ace.row_work(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
+    assert entries[1] == [(1, 0, 0, 0)] and entries[6] == [(2, 1, 1, 0)] and entries[511] == [(1, 0, 1, 3)]
+    assert pops[1] == [[0]] and pops[6] == [[5]] and pops[511] == [[]]
     entries = ace.row_entries(lit_row([(0, 3), (8, 11), (30, 31)]), lit_row([(0, 20)]), False)
     assert entries[0] == [(1, 2, 1, 0)] and entries[1] == [(1, 0, 1, 0)] and entries[3] == [(2, 1, 1, 0)]
     entries = ace.row_entries(lit_row([(50, 52), (4090, 4095)]), lit_row([(50, 52), (60, 62)]), True)
@@ -438,6 +450,16 @@ def check_backlog():
     news = lit_row([(4048 - 6 * (128 - k), 4051 - 6 * (128 - k)) for k in range(128)])
     backlog = ace.pixel_backlog([dots, lit_row([]), news, lit_row([])], [True, False, False, False])
     assert backlog.before_last[2] > 0 and ace.row_entries(lit_row([]), dots, False)[511] == [(1, 0, 1, 128)]
+
+    # A comb of 64 one-pixel teeth at a 4-pixel pitch ending at pixel 4,074, under a bar, and a row with one run at
+    # pixel 4,080. At the core's rate run_cut reaches the run's group while the labeler still has most teeth to pass,
+    # and takes it only once two of those that end two groups or more before it are left.
+    teeth = lit_row([(4078 - 256 + 4 * k, 4078 - 256 + 4 * k) for k in range(64)])
+    comb = [lit_row([(4078 - 256, 4078)]), teeth, lit_row([(4080, 4085)])]
+    held = ace.pixel_backlog(comb, [True, False, False], period=ace.CORE_GROUP_CYCLES)
+    free = ace.pixel_backlog(comb, [True, False, False], period=ace.CORE_GROUP_CYCLES, above_limit=False)
+    run_group = 2 * ace.GROUPS + 510
+    assert held.taken[run_group] - free.taken[run_group] >= 24 and held.row_cycles[2] > free.row_cycles[2]
 
     # the stages against a reference stepped a cycle at a time, at both rates
     rng = np.random.default_rng(5)
