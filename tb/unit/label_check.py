@@ -472,6 +472,9 @@ CASES = {
 # Most cycles from a row end taken to the first close after it, for cases that bound it
 CLOSE_LATENCY = {"comb_far": 2}
 
+# Cases in which the row-above runs left to pass must limit run_cut's take
+LIMITED = {"comb_far"}
+
 
 # BUILD AND RUN
 
@@ -548,11 +551,14 @@ def check_case(name, binary, build_dir, seed):
         errors.append("label overflow pulses %s, expected %d" % (info.get("overflow"), model.drops))
     if name in CLOSE_LATENCY and info.get("lat_max", 0) > CLOSE_LATENCY[name]:
         errors.append("a close left %s cycles after its row end, %d allowed" % (info["lat_max"], CLOSE_LATENCY[name]))
+    if name in LIMITED and info.get("limit_cycles", 0) == 0:
+        errors.append("the labeler never limited run_cut's take, with teeth of the row above passed behind the scan")
     if paced and info.get("late", 0) > 16:
         errors.append("runs taken up to %d cycles late" % info["late"])
-    summary = "results %d, drops %d, close latency %s..%s, late %s, find reads %s (extra %s), scan passes %s" % (
+    summary = ("results %d, drops %d, close latency %s..%s, late %s, find reads %s (extra %s), scan passes %s, "
+               "limit cycles %s") % (
         len(got), model.drops, info.get("lat_min"), info.get("lat_max"), info.get("late"),
-        info.get("max_reads"), info.get("extra_reads"), info.get("scan_passes"))
+        info.get("max_reads"), info.get("extra_reads"), info.get("scan_passes"), info.get("limit_cycles"))
     return errors, summary
 
 

@@ -36,6 +36,7 @@ module run_cut_tb #(
     logic [8:0]  run_ap1;
     logic [8:0]  run_ap2;
     logic        run_third;
+    logic [11:0] above_limit = 12'hFFF;
     logic        row_done;
     logic        reload_clear;
     logic        err_fifo_overflow;
@@ -80,6 +81,9 @@ module run_cut_tb #(
         .run_ap1(run_ap1),
         .run_ap2(run_ap2),
         .run_third(run_third),
+        .scan_valid(),
+        .scan_x(),
+        .above_limit(above_limit),
         .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
@@ -727,6 +731,40 @@ module run_cut_tb #(
             pair_gap = 30;
             drain();
             check_counts("queue full");
+        end
+
+        // Row-above limit at pixel 800: a lit group that starts past it waits, and unlit groups and a frame's first
+        // row do not. The limit changes at the falling edge, as the other sources do.
+        begin
+            int first;
+            pair_gap = 0;
+            fifo_gap = 0;
+            @(negedge clk) above_limit = 12'd800;
+            first = stream_index;
+            add_row(512, 1, 1'b0, 1'b1);
+            repeat (700) @(posedge clk);
+            $display("row-above limit: %0d of 512 lit groups taken", word_index - first);
+            if (word_index - first != 101) begin
+                $display("ERROR %0d lit groups taken past the row-above limit, 101 expected", word_index - first);
+                errors++;
+            end
+            @(negedge clk) above_limit = 12'hFFF;
+            drain();
+            @(negedge clk) above_limit = 12'd800;
+            first = stream_index;
+            add_row(512, 5, 1'b0, 1'b1);
+            add_row(512, 3, 1'b1, 1'b1);
+            repeat (1600) @(posedge clk);
+            if (word_index - first != 1024) begin
+                $display("ERROR %0d of 1024 unlit and frame-start groups taken under the row-above limit",
+                         word_index - first);
+                errors++;
+            end
+            @(negedge clk) above_limit = 12'hFFF;
+            pair_gap = 30;
+            fifo_gap = 10;
+            drain();
+            check_counts("row-above limit");
         end
 
         // Long dark rows, whose beats past the 512th are dropped one at a time, and a row after them.

@@ -26,6 +26,7 @@ module run_label_tb;
     logic        scan_valid;
     logic [11:0] scan_x;
     logic        scan_enable = 1'b0;
+    logic [11:0] above_limit;
 
     logic        cmd_valid;
     logic        cmd_ready;
@@ -63,6 +64,7 @@ module run_label_tb;
         .run_frame_start(run_frame_start), .run_y(run_y), .run_start(run_start), .run_end(run_end),
         .run_xsum(run_xsum), .run_ysum(run_ysum), .run_overlap(run_overlap), .run_ap1(run_ap1),
         .run_ap2(run_ap2), .run_third(run_third), .scan_valid(scan_valid), .scan_x(scan_x),
+        .above_limit(above_limit),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_op(cmd_op), .cmd_label(cmd_label),
         .cmd_other(cmd_other), .cmd_area(cmd_area), .cmd_xsum(cmd_xsum), .cmd_ysum(cmd_ysum),
         .cmd_overlap(cmd_overlap), .cmd_ap1(cmd_ap1), .cmd_ap2(cmd_ap2), .cmd_third(cmd_third),
@@ -105,6 +107,7 @@ module run_label_tb;
     integer max_reads = 0;
     integer extra_reads = 0;
     integer scan_passes = 0;
+    integer limit_cycles = 0;
 
     // SCAN POSITION
     // The next record to be offered bounds the runs still to come in its row, and a row's end entry leaves none
@@ -201,6 +204,7 @@ module run_label_tb;
         $display("INFO max_reads %0d", max_reads);
         $display("INFO extra_reads %0d", extra_reads);
         $display("INFO scan_passes %0d", scan_passes);
+        $display("INFO limit_cycles %0d", limit_cycles);
         $display("INFO done 1");
         $finish;
     end
@@ -225,6 +229,11 @@ module run_label_tb;
     // ROW-ABOVE RUNS PASSED WHILE NO RECORD WAITS
     always @(posedge clk) begin
         if (dut.scan_pass) scan_passes <= scan_passes + 1;
+    end
+
+    // CYCLES WITH A ROW-ABOVE LIMIT FOR RUN_CUT
+    always @(posedge clk) begin
+        if (rst_n && above_limit != 12'hFFF) limit_cycles <= limit_cycles + 1;
     end
 
     // FIND DEPTH, reads per previous-row run
