@@ -1096,7 +1096,8 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
     for phase in phases:
         arrival = np.ceil(index * period + phase / 16).astype(np.int64)
         fill = None if geometry is None else Fill(geometry, int(arrival[0]) - BAND_LEAD)
-        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill, pops if above_limit else None, first_row)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill,
+                                pops if above_limit else None, first_row)
         if result is None:
             result = backlog
         else:

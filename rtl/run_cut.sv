@@ -42,7 +42,7 @@ module run_cut #(
     output logic        run_third,
     output logic        scan_valid,      // every record of the row not yet sent starts at or after scan_x
     output logic [11:0] scan_x,
-    input  logic [11:0] above_limit,     // no group that starts past this pixel is taken
+    input  logic [11:0] above_limit,     // no lit group that starts past this pixel is taken
 
     // STATUS
     output logic        row_done,
@@ -137,7 +137,8 @@ module run_cut #(
     assign pair_in = pair_ahead & (~word[0] | lit_pair);
     assign row_end = last_beat | (pair_in & (beat == 9'd510));
 
-    assign map_ready = (pad | beat_in | start_in) & room & (({beat, 3'd0} <= above_limit) | row_sof | (word[7:0] == 8'd0));
+    assign map_ready = (pad | beat_in | start_in) & room
+                     & (({beat, 3'd0} <= above_limit) | row_sof | (word[7:0] == 8'd0));
     assign group_take = map_ready & map_valid;
     assign pair_take = pair_in & group_take;
     assign start_take = start_in & group_take;

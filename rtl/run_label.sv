@@ -401,13 +401,9 @@ module run_label (
     assign scan_pass = ~in0_valid & scan_valid & p_avail & (prev_used != prev_count) & (p_end < scan_x);
 
     // ROW-ABOVE LIMIT
-    // run_cut takes a group only while few row-above runs that end before the group ahead of it are left to pass or
-    // join, so that a row's update leaves the labeler little work on the row above. That group is the one that
-    // run_cut holds for its next group's first pixel, and the labeler can pass or join every run that ends before it
-    // once the groups behind it are cut. With no finished record in the labeler and none in run_cut's queue, LEFT_IDLE
-    // runs may be left. Otherwise a record in flight can meet one of them in its own step, and the limit is the
-    // buffer's last entry. There is no limit at a row end or in a frame's first row, whose row above is not walked,
-    // from the row's first record on.
+    // The 16 pixels cover the group or lit pair that run_cut holds for its next group's first pixel, since runs under
+    // it cannot be passed or joined before the next take. A record in flight can meet a run in its own step, so then
+    // the limit is the buffer's last entry. A frame's first row never walks its row above and gives no limit.
     localparam int LEFT_IDLE = 2;
     localparam int LEFT_BUSY = PB - 1;
 
@@ -427,7 +423,8 @@ module run_label (
     // queue held records as the run's groups were cut. After 16 cycles in which the head waits so with nothing in
     // flight, the limit is lifted for one cycle, which lets one take through. A shorter wait would lift it while the
     // cut stages still hold the record.
-    assign head_waits = prev_live & scan_valid & (in0_valid ? (c_open & ~p_before & (p_start > c_end)) : (p_end >= scan_x));
+    assign head_waits = prev_live & scan_valid
+                      & (in0_valid ? (c_open & ~p_before & (p_start > c_end)) : (p_end >= scan_x));
     assign lift       = head_waits & (wait_count == 4'd15);
 
     always_ff @(posedge clk or negedge rst_n) begin
