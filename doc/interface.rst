@@ -322,10 +322,13 @@ while the backlog of the model below stays within the group FIFO. The reference 
   groups a cycle and four crossings a cycle, at most 16 groups ahead of run_cut.
 - run_cut takes the groups in order, one a cycle, or two groups of one count word in one cycle when they are unlit, or
   when they are fully lit, the fill found no crossing in the second and the group before ends lit. It takes a group
-  only once the fill has drawn it and while at most 8 records are on their way to the feature port.
-- Each record costs the labeler one step for its run, one for each join and one for each row-above run that it passes
-  without a join. A run counts in the group of its last pixel, a join in the group of the last pixel of the
-  row-above run that it joins.
+  only once the fill has drawn it and while at most 8 records are on their way to the feature port. Outside a frame's
+  first row it takes a group with a lit pixel only while at most 2 row-above runs that end two groups or more before
+  it are not yet passed or joined, or 7 while the labeler still has a record's step to take.
+- Each record costs the labeler one step for its run and one for each join, and each row-above run that no run
+  touches costs one step for its pass. A run counts in the group of its last pixel, a join in the group of the last
+  pixel of the row-above run that it joins, and a pass in the group after the last pixel of the run passed, or in the
+  next run's first group if that comes sooner.
 - The feature port takes 1 cycle for a NEW and 2 for an ADD or MERGE to a record that the accumulator does not hold
   (the record of the previous command's label is held).
 - The row end takes a labeler step and no port cycle. From the cycle after it, the record of each blob that it closes
@@ -421,7 +424,10 @@ The expected area and centroids come from the record of the first aperture. An e
 
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
-after the sts_row update for the row that closes the blob.
+after the sts_row update for the row that closes the blob. Two kinds of closing row miss this bound. In a row that
+ends in a dense stretch of runs their records still wait for the feature port at the update (37 cycles in the
+testbench's worst case). A row whose last run joins row-above runs in its last four groups makes those joins after
+the update, one a cycle, which gives up to 34 cycles.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~

@@ -354,6 +354,33 @@ label, whether it passes that run or ends the run on it, or the run's end with n
 an extra step only when every step of the last record joins. The open records have then taken at least one step off
 the last record, so a run's last record never takes more steps than the whole run took without open records.
 
+The walk can still fall behind ``run_cut``, which takes up to two groups a cycle where the labeler passes or joins
+one row-above run a cycle. Teeth at two a group under an unlit row, or four joins a group under one wide run, would
+leave most of that work for the row end. ``run_label`` therefore gives ``run_cut`` a registered limit,
+``above_limit``, and ``run_cut`` takes no group with a lit pixel that starts past it.
+
+- The limit is the last pixel of the third row-above run not yet passed or joined, plus 16. While the labeler holds
+  a finished record, or ``run_cut``'s queue holds records, it is the eighth run instead, the buffer's last entry,
+  because each record in flight can pass or join one of those runs in its own step.
+- The 16 pixels cover the group or lit pair that ``run_cut`` holds for its next group's first pixel. The labeler
+  can pass or join every run that ends before that group once the groups behind it are cut, so a held take frees
+  itself as the walk goes on, with the one exception below.
+- Unlit groups are never held. They write no record but the row end, and the row end closes the blobs of the runs
+  left without walking them. A frame's first row is not held either, and from its first record on the labeler
+  gives no limit, because that row's row above is never walked. Nor does it give one at a row end.
+- A run under a run that goes on can wait for an open record that only a further take brings, when ``run_cut``'s
+  queue held records as the run's groups were cut. After 16 cycles in which the head waits so with nothing in
+  flight, the limit is lifted for one cycle, which lets one take through. A shorter wait would lift it while the
+  cut stages still hold the record.
+
+At a row update at most two row-above runs that end two groups or more before the row's last lit group are left
+with no record in flight, and seven with records in flight. The limit costs 17 flops (the limit, a wait count of 4
+bits and a frame-row flag), a 13-bit add behind an 8-way select of the buffer's ends, and a 12-bit compare in
+``run_cut``, estimated at about 0.04 points of utilization (no synthesis was run). In run above-limit-01 it held a
+take in at most 654 cycles of a pitch case's three passes (pitch_12 at the core's rate), none in pitch_2, pitch_3,
+lit_fine_pitch and pads_close, and the group FIFO's peak stayed as before at both rates except at the core's rate in
+pitch_12 (49 words against 48) and pitch_16 (16 against 8), with no beat lost.
+
 **Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
 record in registers and writes back the record that it replaces. The held record is always the current run's label,
 because the first command of a run names it and each join names it as winner or loser. A MERGE with neither record
@@ -426,17 +453,20 @@ as one unlit group with the second group's number. At the core's rate a row of 1
 
 **Run queue.** With the backlog waiting upstream, the run queue only has to cover the records of one group and the
 pipeline, so it holds 8 records in four banks of two, taken while the records reserved and the taken group's own
-stay within 8 (an unlit group other than a row's last is taken with the queue full). The open record of the group in
+stay within 8 (an unlit group other than a row's last is taken with the queue full). A group with a lit pixel also
+waits for the labeler's row-above limit (Labeler), which is a register, so the room test only compares it with the
+beat count. The open record of the group in
 the cut stage is reserved too, because with 8 records a row end behind a stalled output could otherwise write nine.
 The taken group's record count is held with the take register, and the free records are counted from registers, so
 the room test waits only for the count of the word in front.
 
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
 run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
-``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, the labeler takes a step for
-each run, join and row-above run that it passes, and the port takes 2 cycles for an ADD or MERGE to a record that is
-not held, 1 for a NEW and 1 for each read of a closed blob's record, 6 cycles apart, with at most 8 records between
-``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits below, and at the
+``run_cut`` takes a group a cycle or a pair of a count word once the fill has passed it, and a lit group only within
+the labeler's row-above limit, the labeler takes a step for each run and join, and for each row-above run that it
+passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE to a record that is not held, 1
+for a NEW and 1 for each read of a closed blob's record, 6 cycles apart, with at most 8 records between ``run_cut``
+and the port. The core keeps up while the words waiting never exceed the limits below, and at the
 core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are not counted, because the
 inactive-record rule above needs them for a fill stall. The model is part of the reference model
 (model/ace_model.py), and every case of the testbench is written against it.
@@ -539,7 +569,8 @@ of a dense row end still in the run queue and the labeler do: backlog_close (a l
 6-pixel pitch and 24 at 16 pixels) gives 34 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
 row end give 23 to 24 and 27 to 28 cycles (bars_row_end), and band_backlog 37. These dense row ends miss the requirements'
 bound, and the miss stands in signoff/pending with these figures. A sparse closing row behind a long walk of the
-labeler meets it, since the labeler passes the runs above behind ``run_cut``'s scan position (Labeler).
+labeler meets it, since the labeler passes the runs above behind ``run_cut``'s scan position and ``run_cut`` waits
+for it before a lit group (Labeler).
 
 **Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
 pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
@@ -861,6 +892,35 @@ The row end does the same work whatever the row held. A row that dropped runs ha
 under its last groups are left. The cases wide_run_teeth and wide_run_half put one run under 254 and 128 teeth of the
 row above with a lone blob closing at its end, and label_pool_lone closes a lone blob at the end of a row that drops
 runs. Each checks the lone result against 24 cycles.
+
+The row-above limit (Labeler) keeps the walk close behind ``run_cut``, so a row update leaves at most two row-above
+runs before the row's last lit group with no record in flight. The table gives the lone results of two rows that
+the walk used to leave behind, in run above-limit-01 at the sensor's rate and at the core's, before and after the
+limit.
+
+.. list-table:: Lone results behind the walk of the row above (core cycles after the row update)
+   :header-rows: 1
+
+   * - Closing row
+     - Before, sensor's rate
+     - Before, core's rate
+     - With the limit, both rates
+   * - One run at pixels 4,080 to 4,085 under a comb of k one-pixel teeth at a 4-pixel pitch that ends at pixel
+       4,074 (k = 16, 32, 64)
+     - 22, 26, 35
+     - 25, 33, 49
+     - 18
+   * - A dot closes beside one run over n one-pixel runs at a 2-pixel pitch that end at pixel 4,094 (n = 8, 16,
+       32, 64, 128, 192)
+     - 26, 31, 41, 61, 102, 143
+     - 26, 32, 44, 68, 116, 164
+     - 26, 29, 30 to 34, 30 to 34, 30, 30
+
+The second row misses the 24 cycles. Its last four groups go as two lit pairs, and the labeler joins their up to 16
+runs of the row above only from the run's last record, one a cycle, after the update. The figure holds for any n,
+and the miss stands in signoff/pending. The existing latency cases read as before (held_close, early_close 19,
+wide_run_teeth and wide_run_half 18 and 19, comb_close 18, first3_right 18, backlog_close 34, bars_row_end 24, 27
+and 28, band_backlog 37).
 
 Label overflow
 --------------

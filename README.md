@@ -19,12 +19,15 @@ showed (runs/faults-01.rst). A row lit from end to end over 128 one-pixel openin
 core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. blob_match
 forms a result every 6 cycles with res_ready high (13 in release 1.1), with dividers that take 4 quotient bits a cycle
 (runs/label-rate-01.rst, runs/divider-01.rst), so closed blobs free their labels in time in the three cases of make
-label-release. The labeler passes the runs of the row above behind run_cut's scan position, so a lone result after a
-sparse closing row leaves within 18 cycles of its row update. A register write accepted during a pixel reset is
+label-release. The labeler passes the runs of the row above behind run_cut's scan position, and run_cut takes a lit
+group only once few of them are left before it, so a lone result after a sparse closing row leaves within 18 cycles
+of its row update. A register write accepted during a pixel reset is
 carried out. The bench bounds every lone result by 24 cycles, with no row left out, and the bench, coverage and
 mutants pass. One of the requirements' targets still misses in the testbench and stands in signoff/pending: the
 lone results of dense row ends leave up to 37 cycles after their row update, since the records of the row's last
-runs still wait for the feature port, which takes two cycles for each ADD to a record that is not held.
+runs still wait for the feature port, which takes two cycles for each ADD to a record that is not held, and a lone
+result beside a run that joins many runs of the row above up to the row end leaves up to 34 cycles after it, since
+the joins in the run's last four groups are made after the update.
 
 The flow removes strings of rebuffer cells after every setup repair before routing (runs/strings-01.rst). A trial of
 the head before the 6-cycle record, from synthesis to GDS (runs/trial-01.rst), timed by sign-off, met every slack at
@@ -75,7 +78,8 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds the head's open items: the base's setup at slow until a routed run of the head's RTL meets
   115 MHz (ace:slack, with trial-03's figures and worst paths), the ECOs' timing until ECO databases of the head
-  exist (ace_eco*:slack) and the lone results of dense row ends (ace*:goals:bench_result_latency).
+  exist (ace_eco*:slack) and the lone results of dense row ends and of rows whose last run joins many runs of the
+  row above (ace*:goals:bench_result_latency).
 - The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, and trial-02 and trial-03
   are trials (runs/trial-02.rst, runs/trial-03.rst).
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
