@@ -378,8 +378,9 @@ with no record in flight, and seven with records in flight. The limit costs 17 f
 bits and a frame-row flag), a 13-bit add behind an 8-way select of the buffer's ends, and a 12-bit compare in
 ``run_cut``, estimated at about 0.04 points of utilization (no synthesis was run). In run above-limit-01 it held a
 take in at most 654 cycles of a pitch case's three passes (pitch_12 at the core's rate), none in pitch_2, pitch_3,
-lit_fine_pitch and pads_close, and the group FIFO's peak stayed as before at both rates except at the core's rate in
-pitch_12 (49 words against 48) and pitch_16 (16 against 8), with no beat lost.
+lit_fine_pitch and pads_close, and the group FIFO's peak stayed as before at both rates except in pitch_12 (2 words
+against 1 at the sensor's rate, 49 against 48 at the core's) and pitch_16 at the core's rate (16 against 8), with no
+beat lost.
 
 **Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
 record in registers and writes back the record that it replaces. The held record is always the current run's label,
