@@ -376,7 +376,9 @@ leave most of that work for the row end. ``run_label`` therefore gives ``run_cut
 At a row update at most two row-above runs that end two groups or more before the row's last lit group are left
 with no record in flight, and seven with records in flight. The limit costs 17 flops (the limit, a wait count of 4
 bits and a frame-row flag), a 13-bit add behind an 8-way select of the buffer's ends, and a 12-bit compare in
-``run_cut``, estimated at about 0.04 points of utilization (no synthesis was run). In run above-limit-01 it held a
+``run_cut``. In a synthesis of each unit alone (Yosys, the slow-corner cells, ABC at 8.695 ns, memories as black
+boxes, no scan and no timing) ``run_label`` grows from 311,604 to 317,012 um2 and ``run_cut`` from 125,375 to 125,576
+um2, 5,608 um2 or about 0.10 points of utilization, part of it ABC's remapping of the whole unit. In run above-limit-01 it held a
 take in at most 654 cycles of a pitch case's three passes (pitch_12 at the core's rate), none in pitch_2, pitch_3,
 lit_fine_pitch and pads_close, and the group FIFO's peak stayed as before at both rates except in pitch_12 (2 words
 against 1 at the sensor's rate, 49 against 48 at the core's) and pitch_16 at the core's rate (16 against 8), with no
