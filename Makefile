@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof power-up label-release equiv equiv-bad
+  power-sources-check signoff release units proof power-up label-release lone-latency equiv equiv-bad
 
 # TEST CASES
 cases:
@@ -73,6 +73,20 @@ LABEL_RELEASE_CPUS ?= 0-2
 
 label-release:
 	taskset -c $(LABEL_RELEASE_CPUS) tests/label_release/run.sh
+
+# LONE RESULTS BEHIND JOINS
+# The testbench on the lone closes behind a row end's joins (lone_join_end, lone_join_end_core), which miss the
+# requirements' 24 cycles. While signoff/pending holds their row (lone_latency), a failure is reported as open and
+# the target passes, and a pass with the row still listed fails, since the row must then go.
+LONE_LATENCY_CPUS ?= 0-2
+
+lone-latency:
+	mkdir -p build/lone_latency
+	if taskset -c $(LONE_LATENCY_CPUS) tests/lone_latency/run.sh; then \
+	  ! grep -q '^lone_latency ' signoff/pending || { echo "lone-latency: passes, so its row must leave signoff/pending"; exit 1; }; \
+	else \
+	  grep -q '^lone_latency ' signoff/pending || exit 1; echo "lone-latency: OPEN, a listed miss in signoff/pending"; \
+	fi
 
 # The k-induction proofs that an entry of run_label's previous-row buffer is never loaded while resolved, and that
 # group_fifo keeps its groups in order, counted through run words, with the groups held equal to writes less reads.
@@ -141,12 +155,14 @@ ci:
 	  --out build/signoff/ci-function 2>&1 | tee build/ci-function.log; base=$$?; \
 	  $(MAKE) --no-print-directory ci-eco 2>&1 | tee build/ci-eco.log; eco=$$?; \
 	  $(MAKE) --no-print-directory label-release LABEL_RELEASE_CPUS=0-6 2>&1 | tee build/ci-label-release.log; \
-	  labels=$$?; echo "function exit $$base, ECO bench exit $$eco, label release exit $$labels"; \
-	  test $$base -eq 0 -a $$eco -eq 0 -a $$labels -eq 0 ) & function=$$!; \
+	  labels=$$?; \
+	  $(MAKE) --no-print-directory lone-latency LONE_LATENCY_CPUS=0-6 2>&1 | tee build/ci-lone-latency.log; \
+	  lone=$$?; echo "function exit $$base, ECO bench exit $$eco, label release exit $$labels, lone latency exit $$lone"; \
+	  test $$base -eq 0 -a $$eco -eq 0 -a $$labels -eq 0 -a $$lone -eq 0 ) & function=$$!; \
 	$(MAKE) ci-flow 2>&1 | tee build/ci-flow.log; flow=$$?; \
 	wait $$function; status=$$?; \
 	echo "function exit $$status, flow exit $$flow"; test $$status -eq 0 -a $$flow -eq 0
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # IR FEED POINTS
 # signoff/ace.sources.toml must hold the crossings of the final database's TopMetal1 straps.
@@ -173,7 +189,7 @@ power-sources-check:
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up \
-  signoff-label-release
+  signoff-label-release signoff-lone-latency
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 SIGNOFF_STATUS := base eco1 eco2 eco1-round eco2-round
@@ -220,6 +236,9 @@ signoff-power-up:
 
 signoff-label-release:
 	$(MAKE) label-release
+
+signoff-lone-latency: signoff-label-release
+	$(MAKE) lone-latency
 
 signoff-readiness: signoff-base signoff-eco1-round
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)

@@ -1621,13 +1621,13 @@ whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads and pitch
 find_hop, big_blob and the one-row pads cases (pads_one_row, pads_one_row_core, pads_frame_start) and the frame starts
 at the core's rate (frame_start_core_4, frame_start_core_2, frame_start_core_14). u_merge takes close_merge, bands
 aperture_bands, webs tie_order, and latency takes held_close, early_close, wide_run_teeth, wide_run_half, comb_close,
-first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's passes and joins (lone_row_end,
-lone_row_end_core). In run label-rate-01, which had none of the frame_start_core, lit_fine_stripes and lone_row_end
-cases, all twelve pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss), in about 20 s of RTL
-simulation against the 40 s allowed. Coverage reaches 99.3% of the lines and 99.0% of the branches, and the mutants
-check catches 26 of 30 over all modules and 19 of 20 in control logic. The three cases of make label-release
+first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's walk over the row above
+(lone_comb_end, lone_comb_end_core). RESULTS_SENTENCE The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay
-out of the bench's runs and are a test of their own, which make signoff takes; in label-rate-01 all three pass.
+out of the bench's runs and are a test of their own, which make ci and make signoff take. The lone closes behind a
+row end's joins (lone_join_end, lone_join_end_core) miss the requirements' 24 cycles, and the sign-off bench's
+coverage and mutants need every run to pass, so make lone-latency runs them as a test of their own, a listed miss in
+signoff/pending (Result latency).
 
 The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the
 two found in mutants-01 on the RTL of release 1.0.

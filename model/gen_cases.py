@@ -31,7 +31,8 @@ LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_bac
 
 # Cases without the row masks, whose lone results the bench bounds on every row. Each has a closing row with two runs,
 # or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
-BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_row_end", "lone_row_end_core"}
+BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_comb_end", "lone_comb_end_core",
+                       "lone_join_end", "lone_join_end_core"}
 
 
 class Case:
@@ -1639,14 +1640,13 @@ def comb_close():
 
 # LONE RESULTS BEHIND A ROW END'S WORK
 
-def lone_row_end(name, seed, core_rate):
-    """Lone closes at a row end that leaves the labeler work behind run_cut's last group. Combs of k one-pixel teeth at
-    a 4-pixel pitch under a bar that ends at x = 4,078 (k = 16, 32 and 64) close at the end of a row that holds only
-    the run at x = 4,080, and a dot at x = 1,000 closes at the end of a row whose last run joins the n runs of the row
-    above, one pixel wide at a 2-pixel pitch up to x = 4,094 (n = 8, 16, 32, 64, 128 and 192). Each shape has four
-    rows, the last one dark, so its blobs have closed and their results left before the next shape starts."""
-    case = Case(name, rows=36, threshold=0x80, seed=seed)
-    case.band(0, 36)
+def lone_comb_end(name, seed, core_rate):
+    """Lone closes at a row end that leaves the labeler a walk behind run_cut's last group. Combs of k one-pixel teeth
+    at a 4-pixel pitch under a bar that ends at x = 4,078 (k = 16, 32 and 64) close at the end of a row that holds
+    only the run at x = 4,080. Each comb has four rows, the last one dark, so its blobs have closed and their results
+    left before the next comb starts."""
+    case = Case(name, rows=12, threshold=0x80, seed=seed)
+    case.band(0, 12)
     case.plan()
     row = 0
     for teeth in (16, 32, 64):
@@ -1656,6 +1656,22 @@ def lone_row_end(name, seed, core_rate):
             case.spot(row + 1, row + 1, left + 4 * t, left + 4 * t)
         case.spot(row + 2, row + 2, 4080, 4085)
         row += 4
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2, 3, 6, 7, 10, 11]
+    return outcome
+
+
+def lone_join_end(name, seed, core_rate):
+    """Lone closes at a row end that leaves the labeler joins behind run_cut's last group. A dot at x = 1,000 closes
+    at the end of a row whose last run joins the n runs of the row above, one pixel wide at a 2-pixel pitch up to
+    x = 4,094 (n = 8, 16, 32, 64, 128 and 192). Each shape has four rows, the last one dark, so its blobs have closed
+    and their results left before the next shape starts."""
+    case = Case(name, rows=24, threshold=0x80, seed=seed)
+    case.band(0, 24)
+    case.plan()
+    row = 0
     for runs in (8, 16, 32, 64, 128, 192):
         left = ace.WIDTH - 2 * runs
         case.spot(row, row, 1000, 1000)
@@ -1666,16 +1682,24 @@ def lone_row_end(name, seed, core_rate):
     if core_rate:
         case.flags = FLAG_CORE_RATE
     outcome = case.write()
-    assert lone_rows(outcome.results) == [2, 3, 6, 7, 10, 11] + [y for y in range(13, 36, 4) for y in (y, y + 2)]
+    assert lone_rows(outcome.results) == [y for y in range(1, 24, 4) for y in (y, y + 2)]
     return outcome
 
 
-def lone_row_end_sensor():
-    return lone_row_end("lone_row_end", 68, False)
+def lone_comb_end_sensor():
+    return lone_comb_end("lone_comb_end", 68, False)
 
 
-def lone_row_end_core():
-    return lone_row_end("lone_row_end_core", 69, True)
+def lone_comb_end_core():
+    return lone_comb_end("lone_comb_end_core", 69, True)
+
+
+def lone_join_end_sensor():
+    return lone_join_end("lone_join_end", 76, False)
+
+
+def lone_join_end_core():
+    return lone_join_end("lone_join_end_core", 77, True)
 
 
 # THRESHOLD NEAR A ROW START
@@ -1845,7 +1869,7 @@ def main():
         build()
     for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14):
         build()
-    for build in (lone_row_end_sensor, lone_row_end_core):
+    for build in (lone_comb_end_sensor, lone_comb_end_core, lone_join_end_sensor, lone_join_end_core):
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()

@@ -2333,8 +2333,8 @@ module ace_tb;
                 names.push_back("first3_rank_high");
                 names.push_back("first3_rank");
                 names.push_back("first3_right");
-                names.push_back("lone_row_end");
-                names.push_back("lone_row_end_core");
+                names.push_back("lone_comb_end");
+                names.push_back("lone_comb_end_core");
             end
             "webs": names.push_back("tie_order");
             default: ;
@@ -2407,7 +2407,9 @@ module ace_tb;
             "lit_fine_pitch", "lit_fine_stripes_0", "lit_fine_stripes_250", "lit_fine_stripes_500": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14": test_case();
-            "lone_row_end", "lone_row_end_core": test_case();
+            "lone_comb_end", "lone_comb_end_core": test_case();
+            // Lone results behind a row end's joins, a listed miss that make lone-latency runs
+            "lone_join_end", "lone_join_end_core": test_case();
             // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
             "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));

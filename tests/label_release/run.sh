@@ -1,80 +1,8 @@
 #!/usr/bin/env bash
 # The testbench on the cases whose closed labels must come back in time with res_ready high, each case as a test of
 # its own (by default the three label_release cases, which no run of the sign-off bench takes).
-set -uo pipefail
-cd "$(dirname "$0")/../.."
-
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=(label_release_pitch_9 label_release_pitch_4 label_release_core)
 fi
-
-out=build/label_release
-mkdir -p "$out"
-
-# A failed build fails every case.
-fail_all() {
-    echo "$1"
-    for case in "${cases[@]}"; do
-        echo "LABEL RELEASE FAIL $case"
-    done
-    exit 1
-}
-
-# BUILD
-test -n "${PDK_ROOT:-}" || fail_all "PDK_ROOT is not set"
-verilator --version 2>/dev/null | grep -q '^Verilator 5\.' || fail_all "Verilator 5 is not installed"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-  $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-    || fail_all "cannot read the file list of design.json"
-rm -f "$out/obj/bench"
-
-# nproc counts the cores of the taskset that the run is given.
-timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique \
-    -j "$(nproc)" -CFLAGS -O1 --Mdir "$out/obj" --top-module ace_tb -o bench -Itb -Irtl $models $files \
-    > "$out/build.log" 2>&1 || { tail -5 "$out/build.log"; fail_all "build failed, log in $out/build.log"; }
-test -x "$out/obj/bench" || fail_all "no bench in $out/obj"
-
-# CASES
-# The testbench takes each case as a test of the same name and runs no further case after it. A case passes only
-# when the bench exits by itself with status 0, loads that case alone, prints no BENCH FAIL and ends with BENCH PASS,
-# so a watchdog stop, a crash or a time-out fails.
-limit=${BENCH_TIMEOUT:-120}
-status=0
-for case in "${cases[@]}"; do
-    log=$out/$case.log
-    if [ ! -f "tests/cases/$case/meta.hex" ]; then
-        echo "no case tests/cases/$case"
-        echo "LABEL RELEASE FAIL $case"
-        status=1
-        continue
-    fi
-    rc=0
-    timeout -k 10 "$limit" "$out/obj/bench" +verilator+seed+1 +test="$case" +period_ns=8.695 > "$log" 2>&1 || rc=$?
-    { grep '^BENCH FAIL' "$log" || true; } | head -4
-    { grep -v '^- \|^$\|^BENCH FAIL' "$log" || true; } | tail -4
-    last=$({ grep -v '^- \|^$' "$log" || true; } | tail -1)
-    loaded=$(grep -o '^case [^ ]*:' "$log" | tr '\n' ' ')
-    if [ "$rc" -eq 124 ] || [ "$rc" -eq 137 ]; then
-        echo "time-out after $limit s"
-    elif [ "$rc" -ne 0 ]; then
-        echo "bench exit status $rc"
-    fi
-    if [ -n "$loaded" ] && [ "$loaded" != "case $case: " ]; then
-        echo "cases loaded: $loaded"
-    fi
-    if [ "$rc" -eq 0 ] && [ "$loaded" = "case $case: " ] && [ "$last" = "BENCH PASS" ] \
-        && ! grep -q '^BENCH FAIL' "$log"; then
-        echo "LABEL RELEASE PASS $case"
-    else
-        echo "LABEL RELEASE FAIL $case"
-        status=1
-    fi
-done
-exit $status
+exec "$(dirname "$0")/../case_run.sh" "LABEL RELEASE" build/label_release "${cases[@]}"

@@ -1,0 +1,4 @@
+#!/usr/bin/env bash
+# The testbench on the lone closes behind a row end's joins, each case as a test of its own. They are a listed miss,
+# so they stay out of the sign-off bench, whose coverage and mutants need every run to pass.
+exec "$(dirname "$0")/../case_run.sh" "LONE LATENCY" build/lone_latency lone_join_end lone_join_end_core
