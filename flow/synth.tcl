@@ -35,6 +35,18 @@ delete t:\$print
 # RTL's enable. On test_mode, the gates ran free in capture and sign-off's rtl check found the 3,478 registers
 # behind them unequal to the RTL.
 yosys cd $::env(DESIGN_NAME)
+
+# run_label's close registers keep their enable as a multiplexer. The enable is the labeler's early close, about 7 ns
+# deep at the slow corner, and a gate's enable must settle ahead of its clock pin, which the tree puts about 1 ns
+# before the registers' (trial-03: -0.132 ns at that gate after the fix stage).
+select -set close_regs w:u_run_label.close_label w:u_run_label.close_row %u w:u_run_label.close_mark %u %ci1 {t:$_DFFE_*} %i
+set close_count [llength [tee -q -s result.string select -list @close_regs]]
+puts "run_label close registers kept ungated: $close_count"
+if {$close_count != 25} {
+  error "expected the 25 enabled registers of run_label's close output, found $close_count"
+}
+dffunmap -ce-only @close_regs
+
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_WIDTH)
 set inferred 0
 foreach gate [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL)] {
