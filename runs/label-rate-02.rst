@@ -43,7 +43,7 @@ Results
 -------
 
 ===========================================  ==============================  ================================
-run                                          before (9dfb07e)                after (merged head)
+run                                          before (9dfb07e)                after (633cacb)   
 ===========================================  ==============================  ================================
 frame_start_core_4, _2, _14 (labels run)     fail, sts_err 0x40              pass
 scratch sweep, pitch 2 to 15                 3 of 98 pass                    96 of 98 pass

@@ -52,4 +52,7 @@ eco-trial-01,2026-12-27,99051f4,ECO rounds on trial-01's final database (no sign
 trial-02a,2026-12-27,a4b5183,detail placement (stopped),-1.250,,,,,2475259,,,6-cycle record head placed on cores 0-2; worst run_cut take register to group FIFO count; dividers cy -0.452 cx -0.327 ratio -0.191
 trial-02b,2026-12-27,aac0287,tree (stopped in global route),-0.759,-9.0,,,,2488316,,,divider-01 and the group FIFO count path mended; detail -0.612; worst pixel FIFO read through the compare into the group FIFO write index and count
 trial-02,2026-12-27,7a63ee7,post-route repair (stopped),-1.375,-93.5,-0.132,0,0,2598488,,,merge test on the row threshold; detail -0.012; cts -0.044; groute -0.582 after repair no overflow; droute clean; worst the offset subtraction into res_tx (-1.375) and the feature select into the aperture macro enable (-1.304); repair rounds -1.192 -1.202
-trial-03,2026-12-27,4672711,global route (detailed route running when recorded),-0.531,-81.3,,0,,2590996,,,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.623 after setup repair at the ratio divider's start steps; rebuffer string removal stopped the stage on GRT-0267 until parasitics came from placement during it; after a new route -0.597; stage end -0.531
+trial-03,2026-12-27,4672711,final (flow timing; no sign-off run),-0.132,-0.232,+0.010,0,0,2617606,,47.3,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.531 TNS -81.3 (ratio divider start steps); second start from the tree on 8 threads; droute 0 violations; repair -1.175 to -0.488; close -0.209; trim -0.205; fix -0.132 at the inferred gate of run_label's close registers (its clock pin 1 ns before the launching register), then the ratio remainder -0.066
+label-rate-02,2026-12-28,633cacb,function (bench label-release; unit synthesis of blob_match),,,,,,,,,closed blobs read every 4 cycles (6 before) with two record banks and a held cx quotient; frame_start_core_4/_2/_14 pass (fail before); scratch sweep 96 of 98 (3 of 98); blob_match +20536 um2 +188 flops in unit synthesis; pitch 9 frame-start pads still overflow the pixel FIFO
+above-limit-01,2026-12-28,8127517,function (bench; unit synthesis of run_label and run_cut),,,,,,,,,run_cut takes a lit group only within run_label's row-above limit; combs at a row end 18 cycles (22 to 49 before); dots behind n joins 26 to 34 cycles for n = 8 to 192 (26 to 164 before), a listed miss; +5608 um2 +17 flops
+pairs-01,2026-12-28,7704d7f,function (bench coverage mutants; unit synthesis of group_fifo and run_cut),,,,,,,,,two groups of one word wherever the second adds no run boundary; lit_fine_stripes 512 cycles a row and exact (547 to 598 and 0x03 before); +5101 um2 +8 flops
