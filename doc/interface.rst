@@ -343,21 +343,21 @@ while the backlog of the model below stays within the group FIFO. The reference 
 
 The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records (Edge
 records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
-waiting never exceed 74. The sensor's limit stands below the group FIFO's 65 words by the most that the model fell
-short of the RTL in the testbench. At the core's rate the model counts 1 to 12 words more than the RTL's group FIFO in
-every pitch case, and 2 and 3 more than the RTL held in both FIFOs where the group FIFO filled, and the core's limit
-is the most that those cases reach in the model. Rows of at most 128 openings at any pitch from 2 to 16 pixels, in
-consecutive rows and across a frame start, keep up at both rates (the pitch cases), and so do rows lit from end to end
-over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there for the fill, which the model
-holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128 one-pixel openings at a 2-pixel
-pitch and behind them in 16-pixel runs at a 32-pixel pitch therefore keep up at the core's rate too. A row whose
-groups behind the stretch are partly lit two in a row, or whose runs there need the feature port for most of the row,
-exceeds the core's limit in the model. At the core's rate the rule also misses an input that it counts within the
-limit. 128 pads of 4, 5 or 8 pixels at a pitch of 9 pixels from pixel 0, on a frame's first two rows after a frame
-whose last row holds 128 pads, reach 73 words in the model and overflow the pixel FIFO in the frame's second row,
-while the records of the last row's blobs are read. Beyond the rule the pixel FIFO can overflow. The pixel path never
-stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the FIFO overflow error, and the row
-it belongs to is completed as described under Errors.
+waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model fell short of
+the RTL in the testbench (1 word in run depth-01). At the core's rate the model counts 1 to 10 words more than the RTL's
+group FIFO in every pitch case, and 3 and 2 more than the RTL held in both FIFOs where the group FIFO filled (8 and 10
+pixels, depth-01), and the core's limit is the most that those cases reach in the model. Rows of at most 128 openings at
+any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at both rates (the pitch cases),
+and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
+for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
+one-pixel openings at a 2-pixel pitch and behind them in 16-pixel runs at a 32-pixel pitch therefore keep up at the
+core's rate too. A row whose groups behind the stretch are partly lit two in a row, or whose runs there need the feature
+port for most of the row, exceeds the core's limit in the model. At the core's rate the rule also misses an input that
+it counts within the limit. 128 pads of 4, 5 or 8 pixels at a pitch of 9 pixels from pixel 0, on a frame's first two
+rows after a frame whose last row holds 128 pads, reach 73 words in the model and overflow the pixel FIFO in the frame's
+second row (1 to 4 beats lost in depth-01), while the records of the last row's blobs are read. Beyond the rule the
+pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which
+sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
 -------

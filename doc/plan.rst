@@ -579,21 +579,103 @@ openings moved 5 to 7 pixels off the row end it lost 10 beats a pass. At 64 word
 kept up at both rates (peak 60 of 65 words at 8 pixels and the core's rate). The depth is therefore 64 words. At the
 sensor's rate alone 40 would do, and inactive_peak (32 inactive records read while the words waiting stand at the
 rule's limit of 55) peaks at 51 words with no beat lost. A full FIFO also refuses an unlit group that would only merge into its tail, so the
-pixel FIFO covers about 16 cycles and a depth one word short loses beats. Where nothing was lost every case ended
-with sts_err 0x00 and exact results, and every nine-row pitch case took 9 x 512 cycles at the core's rate from its
-first beat to its last sts_row update, plus the update's 7 cycles. Single rows take 404 to 637 cycles between
-updates, because a frame's first row pays NEWs of one port cycle and the next row ADDs of two, and the group FIFO
-carries the difference. Without the pair take the directed drain_race case took 513 to 547 cycles a row at the
-core's rate. At the sweep the model was high by up to 4 words where the port binds (2 to 5 pixels, pads_close) and
-low by up to 5 where the labeler binds (10 pixels at the sensor's rate), so the sensor's limit stands below the 65
-words at 55, which inactive_peak reaches before its labels run out. With blob_match's reads of closed blobs in the
-model, each 4 cycles after the one before, the model counts 1 to 12 words more than the RTL's group FIFO in every
-pitch case at the core's rate, and at 8 and 10 pixels, where the group FIFO filled, 3 and 2 more than the RTL held in
-both FIFOs (69 and 72 words, at three phases of clk_pix). The core's limit is the most that those cases reach in the
-model, 74 words (ACE interface, Pixel path). The rule is not exact at that limit. The frame-start pads of Label
-overflow at a pitch of 9 pixels from pixel 0 reach 73 words in the model, but the RTL holds 80 in both FIFOs in the
-frame's second row and loses beats at the core's rate, because a read behind an ADD also waits for write-backs in
-the RTL (63 cycles for the 114 reads of that row) and the model counts that wait only behind a NEW.
+pixel FIFO covers about 16 cycles and a depth one word short loses beats. Where nothing was lost every case ended with
+sts_err 0x00 and exact results. Without the pair take the directed drain_race case took 513 to 547 cycles a row at the
+core's rate.
+
+Run depth-01 measured the same cases again on the head, with blob_match's reads of closed blobs each 4 cycles after the
+one before, the pair take and the labeler's row-above limit, at six phases of clk_pix for each of two seeds, against the
+model. At the core's rate the cases were written with the core's rate in their flags, so that the testbench bounds the
+sts_row delay on the rows that the model at that rate leaves with no words waiting before their last beat. No beat was
+lost, every case ended with sts_err 0x00 and exact results, and the group FIFO's peaks were the same at every phase but
+one (pitch_6 at the sensor's rate, 37 or 38 words). Every nine-row pitch case took 9 x 512 cycles at the core's rate
+from its first beat to its last sts_row update, plus 7 cycles (8 at 8 pixels and 11 at 10, where the last row ends
+inside a backlog). Single rows take 314 to 652 cycles between updates, because a frame's first row pays NEWs of one port
+cycle and the next row ADDs of two, and the group FIFO carries the difference.
+
+.. list-table:: Peak words waiting in the model and in the RTL (run depth-01)
+   :header-rows: 1
+
+   * - Case
+     - Core's rate, model
+     - Core's rate, group FIFO
+     - Core's rate, both FIFOs
+     - Sensor's rate, model
+     - Sensor's rate, group FIFO
+   * - pitch_2
+     - 30
+     - 29
+     - 33
+     - 27
+     - 25
+   * - pitch_3
+     - 40
+     - 38
+     - 42
+     - 35
+     - 32
+   * - pitch_4
+     - 50
+     - 46
+     - 50
+     - 40
+     - 37
+   * - pitch_5
+     - 58
+     - 54
+     - 58
+     - 42
+     - 39
+   * - pitch_6
+     - 64
+     - 60
+     - 64
+     - 41
+     - 38
+   * - pitch_8
+     - 72
+     - 65
+     - 69
+     - 31
+     - 26
+   * - pitch_10
+     - 74
+     - 65
+     - 72
+     - 11
+     - 5
+   * - pitch_12
+     - 69
+     - 59
+     - 63
+     - 1
+     - 2
+   * - pitch_16
+     - 21
+     - 15
+     - 19
+     - 1
+     - 1
+   * - pads_close
+     - 59
+     - 56
+     - 60
+     - 31
+     - 27
+
+At the core's rate the model counts 1 to 10 words more than the RTL's group FIFO in every pitch case and 3 more in
+pads_close, and at 8 and 10 pixels, where the group FIFO filled, 3 and 2 more than the RTL held in both FIFOs (69 and 72
+words). The core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE interface, Pixel
+path). At the sensor's rate the model counts up to 6 words more than the group FIFO and falls short of it by 1 word at
+most (pitch_12, 1 against 2). The sensor's limit stands below the 65 words at 55, which inactive_peak reaches before its
+labels run out, and there the RTL held 51 words (54 with the pixel FIFO). The 10 words between the limit and the
+group FIFO cover that shortfall.
+
+The rule is not exact at the core's limit. The frame-start pads of Label overflow at a pitch of 9 pixels from pixel 0,
+with pads of 4, 5 or 8 pixels, reach 73 words in the model. In depth-01 the RTL held 80, 79 and 81 words in both FIFOs
+in the frame's second row and lost 2, 1 and 4 beats there in each of 12 passes at the core's rate (sts_err 0x03),
+because a read behind an ADD also waits for write-backs in the RTL (63 cycles for the 114 reads of that row) and the
+model counts that wait only behind a NEW.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records

@@ -86,10 +86,11 @@ Open, and listed in signoff/pending or below:
   rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
 - Closed blobs free their labels one every 4 cycles, and a frame of 128 pads from pixel 0 after a row end that closes
   128 pads, at the core's rate, empties the free pool for a moment at every pitch tried (ACE plan, Label overflow).
-- The model's core limit of 74 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on
-  the model counting more than the RTL in the pitch cases. The same frames at a pitch of 9 pixels from pixel 0
-  overflow the pixel FIFO at the core's rate at 73 words in the model, because the model counts no wait for reads
-  behind ADDs.
+- The model's core limit of 74 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on the
+  model counting 1 to 10 words more than the RTL's group FIFO in the pitch cases at the core's rate (run depth-01).
+  The same frames at a pitch of 9 pixels from pixel 0, with pads of 4, 5 or 8 pixels, reach 73 words in the model but
+  overflow the pixel FIFO at the core's rate (1 to 4 beats lost in depth-01), because the model counts no wait for
+  reads behind ADDs.
 - Five mutants survive without a better test: 1, 21 (registers left out of reset, which the top-level bench cannot
   reach), 19 and 22 (SRAM wrapper pins) and 103 (run_label).
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
