@@ -53,3 +53,4 @@ trial-02a,2026-12-27,a4b5183,detail placement (stopped),-1.250,,,,,2475259,,,6-c
 trial-02b,2026-12-27,aac0287,tree (stopped in global route),-0.759,-9.0,,,,2488316,,,divider-01 and the group FIFO count path mended; detail -0.612; worst pixel FIFO read through the compare into the group FIFO write index and count
 trial-02,2026-12-27,7a63ee7,post-route repair (stopped),-1.375,-93.5,-0.132,0,0,2598488,,,merge test on the row threshold; detail -0.012; cts -0.044; groute -0.582 after repair no overflow; droute clean; worst the offset subtraction into res_tx (-1.375) and the feature select into the aperture macro enable (-1.304); repair rounds -1.192 -1.202
 trial-03,2026-12-27,4672711,global route (detailed route running when recorded),-0.531,-81.3,,0,,2590996,,,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.623 after setup repair at the ratio divider's start steps; rebuffer string removal stopped the stage on GRT-0267 until parasitics came from placement during it; after a new route -0.597; stage end -0.531
+depth-01,2026-12-28,917bd64,testbench (RTL),,,,,,,,,merged head: pitch cases and pads_close at both rates at 12 clk_pix phases with a scratch probe; core rate model 21 to 74 words against RTL group FIFO 15 to 65 (1 to 10 more in the pitch cases; 3 and 2 more than both FIFOs at 8 and 10 pixels); sensor rate model at most 1 word short (pitch_12); no beat lost; CORE_WORDS 74 and SENSOR_WORDS 55 kept; 9-pixel frame-start pads of 4 5 and 8 pixels at the core rate: model 73 words; RTL 79 to 81 words in both FIFOs and 1 to 4 beats lost a pass; bench 15 of 16 (latency run listed)
