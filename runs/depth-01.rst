@@ -21,7 +21,8 @@ What was run
 - The frame-start pads of ACE plan, Label overflow at a 9-pixel pitch from pixel 0 with pads of 4, 5 and 8 pixels at
   the core's rate, built both as the frame_start_core cases are (a band for each set of 128 pads) and as
   ``frame_start_pads`` builds them (one band). Both builds gave the same figures.
-- ``make cases-check`` and ``signoff run signoff/ace.toml --only lock,design,bench``.
+- ``make cases-check``, ``make eco-src`` and ``make eco-cases-check`` for both ECOs, and ``signoff run
+  signoff/ace.toml --only lock,design,bench``.
 
 Peaks
 -----
@@ -63,7 +64,8 @@ Limits
   inactive_peak reaches 55 in the model.
 
 No limit constant changed, so the cases were not regenerated. ``make cases-check``: model checks passed: 13, and the
-written cases match the committed ones.
+written cases match the committed ones. Both ECO model patches apply with no offset or fuzz, and ``make
+eco-cases-check`` passes for eco1 and eco2.
 
 Frame-start pads at a 9-pixel pitch
 -----------------------------------
