@@ -56,5 +56,4 @@ trial-03,2026-12-27,4672711,final (flow timing; no sign-off run),-0.132,-0.232,+
 label-rate-02,2026-12-28,633cacb,function (bench label-release; unit synthesis of blob_match),,,,,,,,,closed blobs read every 4 cycles (6 before) with two record banks and a held cx quotient; frame_start_core_4/_2/_14 pass (fail before); scratch sweep 96 of 98 (3 of 98); blob_match +20536 um2 +188 flops in unit synthesis; pitch 9 frame-start pads still overflow the pixel FIFO
 above-limit-01,2026-12-28,8127517,function (bench; unit synthesis of run_label and run_cut),,,,,,,,,run_cut takes a lit group only within run_label's row-above limit; combs at a row end 18 cycles (22 to 49 before); dots behind n joins 26 to 34 cycles for n = 8 to 192 (26 to 164 before), a listed miss; +5608 um2 +17 flops
 pairs-01,2026-12-28,7704d7f,function (bench coverage mutants; unit synthesis of group_fifo and run_cut),,,,,,,,,two groups of one word wherever the second adds no run boundary; lit_fine_stripes 512 cycles a row and exact (547 to 598 and 0x03 before); +5101 um2 +8 flops
-trial-03,2026-12-27,4672711,global route (detailed route running when recorded),-0.531,-81.3,,0,,2590996,,,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.623 after setup repair at the ratio divider's start steps; rebuffer string removal stopped the stage on GRT-0267 until parasitics came from placement during it; after a new route -0.597; stage end -0.531
 depth-01,2026-12-28,917bd64,testbench (RTL),,,,,,,,,merged head: pitch cases and pads_close at both rates at 12 clk_pix phases with a scratch probe; core rate model 21 to 74 words against RTL group FIFO 15 to 65 (1 to 10 more in the pitch cases; 3 and 2 more than both FIFOs at 8 and 10 pixels); sensor rate model at most 1 word short (pitch_12); no beat lost; CORE_WORDS 74 and SENSOR_WORDS 55 kept; 9-pixel frame-start pads of 4 5 and 8 pixels at the core rate: model 73 words; RTL 79 to 81 words in both FIFOs and 1 to 4 beats lost a pass; bench 15 of 16 (latency run listed)
