@@ -14,31 +14,34 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends four faults that its ports
-showed (runs/faults-01.rst). A row lit from end to end over 128 one-pixel openings now takes 512 core cycles at the
-core's rate, because run_cut takes two fully lit groups a cycle behind map words that hold no crossing. blob_match
-forms a result every 4 cycles with res_ready high (13 in release 1.1), with two records in work and dividers that take
-4 quotient bits a cycle (runs/label-rate-01.rst, runs/divider-01.rst), so closed blobs free their labels in time in the
-three cases of make label-release. The labeler passes the runs of the row above behind run_cut's scan position, and
-run_cut takes a lit group only once few of them are left before it, so a lone result after a sparse closing row leaves
-within 18 cycles of its row update. A register write accepted during a pixel reset is
-carried out. The bench bounds every lone result by 24 cycles, with no row left out, and the bench, coverage and
-mutants pass. One of the requirements' targets still misses in the testbench and stands in signoff/pending: the
-lone results of dense row ends leave up to 37 cycles after their row update, since the records of the row's last
-runs still wait for the feature port, which takes two cycles for each ADD to a record that is not held, and a lone
-result beside a run that joins many runs of the row above up to the row end leaves up to 34 cycles after it, since
-the joins in the run's last four groups are made after the update.
+The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends the faults that its ports
+showed (runs/faults-01.rst and the runs below). run_cut takes two groups of one word in a cycle wherever the second
+adds no run boundary (runs/pairs-01.rst), so rows lit over 128 one-pixel openings, from end to end or in stripes
+behind them, take 512 core cycles at the core's rate. blob_match reads a closed blob's record, and frees its label,
+every 4 cycles with res_ready high, with two records in work (runs/label-rate-02.rst), so closed pads hand back their
+labels in time at a frame start at the core's rate and in the three cases of make label-release. run_cut takes a lit
+group only once the labeler has few runs of the row above left before it (runs/above-limit-01.rst), so a lone result
+after a row that leaves the labeler a walk over the row above leaves within 18 cycles of its row update. A register
+write accepted during a pixel reset is carried out. In run function-01 the bench, coverage and mutants pass, as do
+the label release cases and both ECO copies' benches. Two of the requirements' targets still miss in the testbench
+and stand in signoff/pending: the lone results of dense row ends leave up to 37 cycles after their row update, since
+the records of the row's last runs still wait for the feature port, which takes two cycles for each ADD to a record
+that is not held, and a lone result beside a run that joins many runs of the row above up to the row end leaves 26
+to 34 cycles after it, since the joins in the run's last four groups are made after the update (make lone-latency,
+a listed miss).
 
 The flow removes strings of rebuffer cells after every setup repair before routing (runs/strings-01.rst). A trial of
 the head before the 6-cycle record, from synthesis to GDS (runs/trial-01.rst), timed by sign-off, met every slack at
 115 MHz (setup +0.053 ns at slow, hold +0.011 ns at fast, recovery in the shift mode +0.325 ns) at 46.86%
 utilization, and both ECO rounds from their rebased patches passed on its final database (runs/eco-trial-01.rst).
-The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst): each start was stopped at its worst paths
-and the RTL mended, last at blob_match's offsets and aperture enable (-1.375 ns at the post-route repair).
-Trial-03 of the mended RTL (runs/trial-03.rst) read -0.216 ns after the tree and -0.531 ns at the end of the global
-route stage, at the ratio divider's start steps, against trial-01's -0.434 ns there, and was in detailed routing when
-recorded. None of this has been through make signoff, so the
-figures and the table below are those of release 1.1, except where a row says otherwise.
+The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst). Trial-03 of 4672711's RTL, with the
+6-cycle record and registered offsets but none of the three mends above, went to GDS in the flow (runs/trial-03.rst)
+and ended at -0.132 ns at slow after the fix stage in the flow's own timing, at the inferred clock gate of
+run_label's close registers, with 47.3% of the core in cells and macros. Synthesis now keeps those registers'
+enable as a multiplexer. The three mends add about 31,000 um2 in unit synthesis (20,536 for the 4-cycle reads, 5,608
+for the row-above limit, 5,101 for the pair take), about 0.6 points, so the head's base is expected near 47.9% with
+both ECOs, against the specification's 48%. No layout of the head's RTL exists, and none of this has been through
+make signoff, so the figures and the table below are those of release 1.1, except where a row says otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
 power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
@@ -78,10 +81,11 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds the head's open items: the base's setup at slow until a routed run of the head's RTL meets
   115 MHz (ace:slack, with trial-03's figures and worst paths), the ECOs' timing until ECO databases of the head
-  exist (ace_eco*:slack) and the lone results of dense row ends and of rows whose last run joins many runs of the
-  row above (ace*:goals:bench_result_latency).
-- The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, and trial-02 and trial-03
-  are trials (runs/trial-02.rst, runs/trial-03.rst).
+  exist (ace_eco*:slack), the lone results of dense row ends and of rows whose last run joins many runs of the row
+  above (ace*:goals:bench_result_latency), and make lone-latency's cases (lone_latency).
+- The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, trial-02 and trial-03 are
+  trials, and no layout has the three mends of label-rate-02, above-limit-01 and pairs-01 (runs/trial-02.rst,
+  runs/trial-03.rst). The head's utilization with both ECOs is expected near the specification's 48%.
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
   rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
 - Closed blobs free their labels one every 4 cycles, and a frame of 128 pads from pixel 0 after a row end that closes
@@ -91,8 +95,15 @@ Open, and listed in signoff/pending or below:
   The same frames at a pitch of 9 pixels from pixel 0, with pads of 4, 5 or 8 pixels, reach 73 words in the model but
   overflow the pixel FIFO at the core's rate (1 to 4 beats lost in depth-01), because the model counts no wait for
   reads behind ADDs.
-- Five mutants survive without a better test: 1, 21 (registers left out of reset, which the top-level bench cannot
-  reach), 19 and 22 (SRAM wrapper pins) and 103 (run_label).
+- Six mutants of function-01's draw survive without a better test: 4, 21 and 109 (registers left out of reset, which
+  the top-level bench cannot reach), 22 (an SRAM wrapper pin), 102 (run_label's entry_resolved) and 103
+  (blob_match's read request, which costs a port cycle inside every bound the bench checks).
+- No run of the sign-off bench sends the pitch cases at the core's rate. The core-rate figures of ACE interface,
+  Pixel path rest on the scratch runs of depth-01, and the pitch cases run with the core's rate flag fail the bench's
+  sts_row check, whose rows with words waiting are marked for the sensor's rate.
+- The row-above limit holds run_cut for a few cycles in some pitch cases (up to 654 cycles over three passes of
+  pitch_12 at the core's rate, above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an open
+  record, which the bench probably never reaches.
 - openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
   signoff/pending.
 - Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
@@ -176,7 +187,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 
 - `make ci` is the test command. It checks that the committed cases are the model's, runs the four-state check,
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants` and then the same lock, design and
-  bench checks on both ECO copies and the label release cases (`make label-release`), and runs the flow through global and detailed placement with the floorplan and
+  bench checks on both ECO copies, the label release cases (`make label-release`) and the lone results behind
+  joins (`make lone-latency`), and runs the flow through global and detailed placement with the floorplan and
   scan check and `signoff run --early` on the placed database. The floorplan check holds the placed cells and macros
   with the ECO allowance to at most the specification's 48%, with no tolerance, since cell area only grows after
   placement, and its failing cases are a turned macro and a placement filled over 48%.
@@ -184,7 +196,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
   readiness check (and its failing case), the proof behind survivor 100 (`make proof`), the power-up runs (`make
-  power-up`) and the label release cases (`make label-release`), all beside the base's stages,
+  power-up`), the label release cases (`make label-release`) and `make lone-latency`, all beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1` and eco2), and last the views of
   both ECO databases. Every step runs even when one before it fails (make -k), and `make signoff` fails if any did.
   It takes hours and runs outside CI: 290 minutes from an empty build folder in area-06. The base's placement stages run on 8 threads on cores 7 to 14 and its back
@@ -240,6 +252,11 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
   one every 4 to 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
   too long for a bench run. make ci and make signoff run it.
+- `make lone-latency` runs the testbench on lone_join_end and lone_join_end_core, the lone results behind a row
+  end's joins, each as a test of its own (tests/lone_latency/run.sh). They miss the requirements' 24 cycles, and the
+  sign-off bench's coverage and mutants need every run to pass, so they run here. While signoff/pending holds their
+  row (lone_latency) a failure is reported as open and the target passes, and a pass with the row still listed
+  fails. make ci and make signoff run it.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
