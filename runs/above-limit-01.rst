@@ -41,12 +41,13 @@ sensor's      18 / 18 / 18         26 / 29 / 30 / 30 / 30 / 30
 core's        18 / 18 / 18         26 / 29 / 34 / 34 / 30 / 30
 ============  ===================  ============================================
 
-The combs meet the requirements' 24 cycles, and lone_comb_end and lone_comb_end_core run in the latency run. The
-dots miss it for every n with a figure that no longer grows with n: the run's last four groups go as two lit pairs,
-and their up to 16 joins are made from the run's last record, one a cycle, after the update. Since coverage and
-mutants need every run of the sign-off bench to pass, lone_join_end and lone_join_end_core run in make lone-latency,
-and the miss stands in signoff/pending (lone_latency and the result latency goal). The other latency cases read as before (early_close 19, first3_right 18, comb_close 18, wide_run_teeth and
-wide_run_half 18 and 19, backlog_close 34, bars_row_end 24, 27 and 28, band_backlog 37).
+The combs meet the requirements' 24 cycles, and lone_comb_end and lone_comb_end_core run in the latency run. The dots
+miss it for every n with a figure that no longer grows with n: the run's last four groups go as two lit pairs, and
+their up to 16 joins are made from the run's last record, one a cycle, after the update. Since coverage and mutants
+need every run of the sign-off bench to pass, lone_join_end and lone_join_end_core run in make lone-latency, and the
+miss stands in signoff/pending (lone_latency and the result latency goal). The other latency cases read as before
+(early_close 19, first3_right 18, comb_close 18, wide_run_teeth and wide_run_half 18 and 19, backlog_close 34,
+bars_row_end 24, 27 and 28, band_backlog 37).
 
 The limit held run_cut for some cycles in the pitch cases (summed over three passes, sensor's and core's rate):
 pitch_4 15 and 18, pitch_5 15 and 36, pitch_8 2 and 15, pitch_10 201 and 111, pitch_12 79 and 654, pitch_16 0 and
