@@ -39,9 +39,13 @@ The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst). Trial-
 and ended at -0.132 ns at slow after the fix stage in the flow's own timing, at the inferred clock gate of
 run_label's close registers, with 47.3% of the core in cells and macros. Synthesis now keeps those registers'
 enable as a multiplexer. The three mends add about 31,000 um2 in unit synthesis (20,536 for the 4-cycle reads, 5,608
-for the row-above limit, 5,101 for the pair take), about 0.6 points, so the head's base is expected near 47.9% with
-both ECOs, against the specification's 48%. No layout of the head's RTL exists, and none of this has been through
-make signoff, so the figures and the table below are those of release 1.1, except where a row says otherwise.
+for the row-above limit, 5,101 for the pair take). Trial-04 placed the head with them at 45.5% of the core and
+ended global routing at -0.573 ns, at the ratio divider's start steps, with 47.7% and no overflow
+(runs/trial-04.rst), after -0.828 ns after the tree at blob_acc's write-data gate behind blob_match's new close
+register. From trial-01's and trial-03's growth after placement its final database would be near 48.0%, so the
+head needs area back, most of it in blob_match's second record bank, before make signoff can pass. None of this has
+been through make signoff, so the figures and the table below are those of release 1.1, except where a row says
+otherwise.
 
 Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
 power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
@@ -85,7 +89,8 @@ Open, and listed in signoff/pending or below:
   above (ace*:goals:bench_result_latency), and make lone-latency's cases (lone_latency).
 - The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, trial-02 and trial-03 are
   trials, and no layout has the three mends of label-rate-02, above-limit-01 and pairs-01 (runs/trial-02.rst,
-  runs/trial-03.rst). The head's utilization with both ECOs is expected near the specification's 48%.
+  runs/trial-03.rst), and trial-04 of the head stopped after global routing (runs/trial-04.rst). The head's
+  utilization with both ECOs is expected at or over the specification's 48%.
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
   rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
 - Closed blobs free their labels one every 4 cycles, and a frame of 128 pads from pixel 0 after a row end that closes
