@@ -1702,6 +1702,19 @@ def lone_join_end_core():
     return lone_join_end("lone_join_end_core", 77, True)
 
 
+# LONE DOT
+
+def lone_dot():
+    """One dot on row 0, which closes alone at the end of row 1, with nothing else for the core to do."""
+    case = Case("lone_dot", rows=3, threshold=0x80, seed=78)
+    case.band(0, 3)
+    case.plan()
+    case.spot(0, 0, 1000, 1001)
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [1]
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -1873,6 +1886,7 @@ def main():
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()
+    lone_dot()
 
 
 if __name__ == "__main__":

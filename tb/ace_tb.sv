@@ -1028,6 +1028,7 @@ module ace_tb;
     int worst_latency = -1;
     int lone_results = 0;
     int latency_misses = 0;
+    int last_latency = -1;    // the last lone result measured
 
     task automatic measure_latency(int which);
         foreach (got[i]) begin
@@ -1058,6 +1059,7 @@ module ace_tb;
                 continue;
             lone_results++;
             latency = int'(got_cycle[i] - start);
+            last_latency = latency;
             if (latency > worst_latency)
                 worst_latency = latency;
             if (latency <= LATENCY_LIMIT) begin
@@ -2135,6 +2137,34 @@ module ace_tb;
         end
     endtask
 
+    // LONE RESULT AFTER THE RESETS
+    // The record of a blob that closes alone is read from the cycle after its row end, so the dot's result must leave
+    // the same number of cycles after its sts_row update however many clk_core cycles the band starts after the
+    // resets.
+    localparam int LONE_DELAYS = 4;
+
+    task automatic test_lone_delays();
+        int first;
+        for (int k = 0; k < LONE_DELAYS; k++) begin
+            fresh_start();
+            case_name = "lone_dot";
+            load_case(case_name);
+            set_watchdog(2.0);
+            repeat (k) @(posedge clk_core);
+            last_latency = -1;
+            test_case();
+            $display("lone dot, band start %0d clk_core cycles later: %0d core cycles after the row update", k,
+                     last_latency);
+            if (last_latency < 0)
+                fail("the lone dot gave no lone result");
+            else if (k == 0)
+                first = last_latency;
+            else if (last_latency != first)
+                fail($sformatf("the lone dot's result left %0d core cycles after the row update with the band start %0d clk_core cycles later, %0d without the delay",
+                               last_latency, k, first));
+        end
+    endtask
+
     // THRESHOLD NEAR A ROW START
     // A THRESHOLD write transferred at clk_core edge W applies to the row whose first beat is sampled at clk_pix edge P0
     // when W <= P0 + 21.2 ns, and not when W > P0 + 38.6 ns, with the pixel FIFO empty and no packet word ahead.
@@ -2415,6 +2445,8 @@ module ace_tb;
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
+        if (test_name == "latency")
+            test_lone_delays();
         if (test_name == "bands") begin
             test_threshold();
             test_band_in_time();
