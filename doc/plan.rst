@@ -1704,10 +1704,11 @@ find_hop, big_blob and the one-row pads cases (pads_one_row, pads_one_row_core, 
 at the core's rate (frame_start_core_4, frame_start_core_2, frame_start_core_14). u_merge takes close_merge, bands
 aperture_bands, webs tie_order, and latency takes held_close, early_close, wide_run_teeth, wide_run_half, comb_close,
 first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's walk over the row above
-(lone_comb_end, lone_comb_end_core). In run function-01 all twelve pass, with row_cycles 512 and result_latency 37 (the
-dense row ends, a miss), in about 18 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3% of the
-lines and 99.0% of the branches, and the mutants check catches 27 of 30 over all modules and 17 of 20 in control
-logic. The three cases of make label-release
+(lone_comb_end, lone_comb_end_core), and ends with four passes of a lone dot (lone_dot), each after both resets and
+with the band start 0 to 3 cycles later, whose results must all leave the same number of cycles after their row
+update. In run mutants-02 all twelve pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss),
+in about 24 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3% of the lines and 99.0% of the
+branches, and the mutants check catches 27 of 30 over all modules and 18 of 20 in control logic. The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay
 out of the bench's runs and are a test of their own, which make ci and make signoff take. The lone closes behind a
 row end's joins (lone_join_end, lone_join_end_core) miss the requirements' 24 cycles, and the sign-off bench's

@@ -22,8 +22,8 @@ every 4 cycles with res_ready high, with two records in work (runs/label-rate-02
 labels in time at a frame start at the core's rate and in the three cases of make label-release. run_cut takes a lit
 group only once the labeler has few runs of the row above left before it (runs/above-limit-01.rst), so a lone result
 after a row that leaves the labeler a walk over the row above leaves within 18 cycles of its row update. A register
-write accepted during a pixel reset is carried out. In run function-01 the bench, coverage and mutants pass, as do
-the label release cases and both ECO copies' benches. Two of the requirements' targets still miss in the testbench
+write accepted during a pixel reset is carried out. In runs function-01 and mutants-02 the bench, coverage and
+mutants pass, as do the label release cases and both ECO copies' benches. Two of the requirements' targets still miss in the testbench
 and stand in signoff/pending: the lone results of dense row ends leave up to 37 cycles after their row update, since
 the records of the row's last runs still wait for the feature port, which takes two cycles for each ADD to a record
 that is not held, and a lone result beside a run that joins many runs of the row above up to the row end leaves 26
@@ -100,9 +100,10 @@ Open, and listed in signoff/pending or below:
   The same frames at a pitch of 9 pixels from pixel 0, with pads of 4, 5 or 8 pixels, reach 73 words in the model but
   overflow the pixel FIFO at the core's rate (1 to 4 beats lost in depth-01), because the model counts no wait for
   reads behind ADDs.
-- Six mutants of function-01's draw survive without a better test: 4, 21 and 109 (registers left out of reset, which
-  the top-level bench cannot reach), 22 (an SRAM wrapper pin), 102 (run_label's entry_resolved) and 103
-  (blob_match's read request, which costs a port cycle inside every bound the bench checks).
+- Five mutants of function-01's draw survive without a better test (runs/mutants-02.rst): 4, 21 and 109 (registers
+  left out of reset, which every reset clears at its first edge before any output depends on them), 22 (an SRAM
+  wrapper pin, which changes only data that no read uses) and 102 (run_label's entry_resolved, which an invariant of
+  the previous-row buffer keeps from mattering, though the prover did not settle it in time).
 - No run of the sign-off bench sends the pitch cases at the core's rate. The core-rate figures of ACE interface,
   Pixel path rest on the scratch runs of depth-01, and the pitch cases run with the core's rate flag fail the bench's
   sts_row check, whose rows with words waiting are marked for the sensor's rate.
