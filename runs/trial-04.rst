@@ -3,8 +3,9 @@ Run trial-04: the head with the three mends, placed and routed globally
 
 Trial-04 took 48bf097's RTL and flow (the 4-cycle reads of label-rate-02, the row-above limit of above-limit-01, the
 pair take of pairs-01, and synthesis that keeps run_label's close registers ungated) through the flow in the frozen
-outline to the end of the global route stage, on 8 threads on cores 7 to 14. It is a trial to judge the mends'
-timing and area; detailed routing did not run, and no sign-off check ran on it.
+outline on 8 threads on cores 7 to 14, to the end of the global route stage and then through detailed routing into
+the repair stage's first round, where it was stopped. It is a trial to judge the mends' timing and area, and no
+sign-off check ran on it.
 
 =====================  ===================================  ===================================
 stage                  trial-04 (48bf097)                   trial-03 (4672711)
@@ -42,7 +43,11 @@ near 48.0% of the core, and with both ECOs at or over the specification's 48%. T
 area back, most of it in blob_match's second record bank (188 flops in unit synthesis, label-rate-02), and the two
 paths above mended, before make signoff can pass.
 
+Detailed routing ended with no violation and no antenna violation, at 2,641,143 um2. The repair stage's first
+extraction read setup -0.611 ns and hold -0.080 ns (trial-03: -1.175 ns and -0.093 ns), and the stage was stopped in
+its first round.
+
 Not run
 -------
 
-Detailed routing, the repair, close, trim and fix stages, GDS, the ECO rounds and every sign-off check.
+The rest of the repair stage, the close, trim and fix stages, GDS, the ECO rounds and every sign-off check.
