@@ -89,7 +89,7 @@ Open, and listed in signoff/pending or below:
   above (ace*:goals:bench_result_latency), and make lone-latency's cases (lone_latency).
 - The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, trial-02 and trial-03 are
   trials, and no layout has the three mends of label-rate-02, above-limit-01 and pairs-01 (runs/trial-02.rst,
-  runs/trial-03.rst), and trial-04 of the head stopped after global routing (runs/trial-04.rst). The head's
+  runs/trial-03.rst), and trial-04 of the head was stopped in its repair stage (runs/trial-04.rst). The head's
   utilization with both ECOs is expected at or over the specification's 48%.
 - The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
   rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
