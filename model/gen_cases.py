@@ -25,8 +25,8 @@ FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words wa
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
-# FIGURE result_latency is the one that the sign-off goal judges, and a lone result over 24 cycles on such a row is a
-# miss of that goal there. Every other lone result over 24 cycles fails the bench.
+# FIGURE result_latency is the one that the sign-off goal judges, and fails a lone result over 24 cycles there as on
+# any other row.
 LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_backlog"}
 
 # Cases without the row masks, whose lone results the bench bounds on every row. Each has a closing row with two runs,

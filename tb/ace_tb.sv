@@ -122,8 +122,8 @@ module ace_tb;
         $display("port timing: %0d changes of the clk_core outputs, each at a clk_core edge or a core reset unless failed above",
                  core_output_changes);
         if (lone_results > 0) begin
-            $display("lone results measured: %0d, %0d of them over %0d cycles on rows beyond 0.7 runs and joins a group",
-                     lone_results, latency_misses, LATENCY_LIMIT);
+            $display("lone results measured: %0d, %0d of them over %0d cycles", lone_results, latency_misses,
+                     LATENCY_LIMIT);
             $display("FIGURE result_latency %0d", worst_latency);
         end
         if (failures == 0)
@@ -1021,10 +1021,8 @@ module ace_tb;
     endfunction
 
     // LATENCY OF LONE RESULTS
-    // Every lone result is bounded by 24 cycles, and FIGURE result_latency gives the worst of the run. Sign-off's goal
-    // on the lone-result latency judges the workload run's figure, so the workload run also takes the cases with a lone
-    // result on a row beyond 0.7 runs and joins a group, where the design is known to miss the bound. There such a
-    // miss is left to that goal. Every other lone result over the bound fails the run.
+    // Every lone result over 24 cycles fails the run, whatever its closing row holds, and FIGURE result_latency gives
+    // the worst of the run
     int worst_latency = -1;
     int lone_results = 0;
     int latency_misses = 0;
@@ -1065,13 +1063,11 @@ module ace_tb;
             if (latency <= LATENCY_LIMIT) begin
                 $display("lone result of last row %0d: %0d core cycles after the row update, checked against %0d",
                          last_row, latency, LATENCY_LIMIT);
-            end else if (test_name == "workload" && beyond_rate(closing)) begin
-                latency_misses++;
-                $display("lone result of last row %0d: %0d core cycles after the row update, a miss of the %0d allowed on a row beyond 0.7 runs and joins a group, left to the goal on FIGURE result_latency",
-                         last_row, latency, LATENCY_LIMIT);
             end else begin
-                fail($sformatf("lone result of last row %0d left %0d core cycles after the update of sts_row for its closing row (%0d allowed)",
-                               last_row, latency, LATENCY_LIMIT));
+                latency_misses++;
+                fail($sformatf("lone result of last row %0d left %0d core cycles after the update of sts_row for its closing row (%0d allowed)%s",
+                               last_row, latency, LATENCY_LIMIT,
+                               beyond_rate(closing) ? ", a row beyond 0.7 runs and joins a group" : ""));
             end
         end
     endtask
