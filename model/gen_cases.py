@@ -22,6 +22,8 @@ FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
 FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat
                        # (at the core's rate where the case is sent so), with no bound on their sts_row delay, and
                        # word 8 the rows beyond 0.7 runs and joins a group
+FLAG_CORE_MARKS = 1 << 8  # meta.hex word 9 marks the rows as word 7 does, at the core's rate, for a case that the
+                          # bench sends at both rates
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
@@ -231,6 +233,11 @@ class Case:
                                             period=ace.CORE_GROUP_CYCLES)
             meta.append(sum(1 << y for y, words in enumerate(backlog.before_last) if words))
             meta.append(sum(1 << y for y in dense))
+            if flags & FLAG_CORE_MARKS:
+                assert not flags & FLAG_CORE_RATE
+                core = ace.pixel_backlog(list(self.lit), [y in self.frames for y in range(self.rows)],
+                                         period=ace.CORE_GROUP_CYCLES)
+                meta.append(sum(1 << y for y, words in enumerate(core.before_last) if words))
             if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
                 assert self.name in LATENCY_BY_FIGURE, self.name
         elif flags & FLAG_EXACT:
@@ -1309,7 +1316,7 @@ def pitch_case(pitch):
     case.band(0, 9)
     case.plan()
     openings(case, (0, 7), pitch, 128, ace.WIDTH)
-    case.flags = FLAG_PHASES | FLAG_BACKLOG
+    case.flags = FLAG_PHASES | FLAG_BACKLOG | FLAG_CORE_MARKS
     outcome = case.write()
     assert len(outcome.results) == 256 and (pitch > 8 or min(outcome.backlog.before_last[1:4]) > 0)
     core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES)

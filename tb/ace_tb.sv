@@ -11,7 +11,8 @@ module ace_tb;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
-    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars
+    // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars, and the
+    // workload run at the core's rate
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
@@ -157,7 +158,7 @@ module ace_tb;
     logic [64:0]  pkt_file [PKT_WORDS];
     logic [65:0]  pix_file [PIX_BEATS];
     logic [127:0] exp_file [RECORDS];
-    logic [31:0]  meta_file [9];
+    logic [31:0]  meta_file [10];
     logic [127:0] alt_file [RECORDS];
     int pkt_count;
     int beat_count;
@@ -168,6 +169,7 @@ module ace_tb;
     int count_max;
     logic [31:0] event_beat;
     logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
+    logic [31:0] core_backlog_rows; // the same at the core's rate
     logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group
     logic [127:0] expected[$];
     logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
@@ -223,13 +225,16 @@ module ace_tb;
         // Flags: exact results, a result count only, and (bit 3) a case outside the host rules with its errors alone.
         // Bit 4 asks for three phases of clk_pix and bit 6 for four. With bit 5, word 7 of meta.hex marks the rows with
         // group FIFO words waiting just before their last beat under the rate rule, at the rate at which the case is
-        // sent, and word 8 the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate.
-        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:8] != 0
+        // sent, and word 8 the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate. With
+        // bit 8, word 9 marks the rows as word 7 does at the core's rate, for a case sent at both rates.
+        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:9] != 0
+            || (case_flags[8] && (!case_flags[5] || case_flags[7]))
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
         dense_rows = case_flags[5] ? meta_file[8] : '0;
-        if (case_flags[5] && (int'(meta_file[0]) < 8 || case_rows > 32))
+        core_backlog_rows = case_flags[8] ? meta_file[9] : '0;
+        if (case_flags[5] && (int'(meta_file[0]) < (case_flags[8] ? 9 : 8) || case_rows > 32))
             fail($sformatf("case %s marks rows inside a backlog, but its meta.hex has no such word", name));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
@@ -2075,6 +2080,8 @@ module ace_tb;
         best_backlog_delay = 1 << 30;
         worst_backlog_delay = 0;
         first_update = update_value.size();
+        if (at_core && case_flags[8])
+            backlog_rows = core_backlog_rows;
         if (at_core) begin
             set_pix_period(core_period);
             throughput_phase = 1'b1;
@@ -2302,6 +2309,15 @@ module ace_tb;
         row_delay_check = 1'b0;
     endtask
 
+    // Cases that a run sends at the core's rate after its own, before its further cases: the pitch cases after the
+    // workload
+    function automatic void further_core_cases(string test, ref string names[$]);
+        names.delete();
+        if (test == "workload")
+            foreach (PITCH_CASES[p])
+                names.push_back(PITCH_CASES[p]);
+    endfunction
+
     // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
     // workload, the inactive-record cases and lit rows over fine openings after lane_hang, the closes beside merges
     // after u_merge, the label pool cases after labels, the aperture numbering across bands after bands, the held
@@ -2367,16 +2383,26 @@ module ace_tb;
         endcase
     endfunction
 
+    task automatic run_further_case(string name);
+        fresh_start();
+        case_name = name;
+        load_case(case_name);
+        set_watchdog(2.0);
+        test_case_phases();
+    endtask
+
     task automatic run_further_cases();
         string names[$];
+        bit own_rate;
+        own_rate = core_rate;
+        further_core_cases(test_name, names);
+        core_rate = 1'b1;
+        foreach (names[i])
+            run_further_case(names[i]);
+        core_rate = own_rate;
         further_cases(test_name, names);
-        foreach (names[i]) begin
-            fresh_start();
-            case_name = names[i];
-            load_case(case_name);
-            set_watchdog(2.0);
-            test_case_phases();
-        end
+        foreach (names[i])
+            run_further_case(names[i]);
     endtask
 
     function automatic string default_case(string test);
