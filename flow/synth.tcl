@@ -4,7 +4,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE
 # Flattening keeps modules marked keep_hierarchy, so the sorter comparators (xsort_cmp) stay whole for the ECO.
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Carry chains take Yosys's own lookahead map. The Kogge-Stone map cost 14,052 um2 of mapped area and 11,278 um2 at
+# detailed placement, with worse setup slack there (adders-01).
+synth -flatten -run :fine
 
 # slang gives each kept instance a module of its own (xsort_cmp$ace.u_xsort...). The copies are one module, so
 # every instance is pointed back at a single module under the RTL's name.
@@ -25,7 +27,7 @@ exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # FINE
-synth -top $::env(DESIGN_NAME) -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
 delete t:\$print
 

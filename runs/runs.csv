@@ -59,3 +59,4 @@ pairs-01,2026-12-28,7704d7f,function (bench coverage mutants; unit synthesis of 
 depth-01,2026-12-28,917bd64,testbench (RTL),,,,,,,,,merged head: pitch cases and pads_close at both rates at 12 clk_pix phases with a scratch probe; core rate model 21 to 74 words against RTL group FIFO 15 to 65 (1 to 10 more in the pitch cases; 3 and 2 more than both FIFOs at 8 and 10 pixels); sensor rate model at most 1 word short (pitch_12); no beat lost; CORE_WORDS 74 and SENSOR_WORDS 55 kept; 9-pixel frame-start pads of 4 5 and 8 pixels at the core rate: model 73 words; RTL 79 to 81 words in both FIFOs and 1 to 4 beats lost a pass; bench 15 of 16 (latency run listed)
 trial-04,2026-12-28,48bf097,repair (stopped in its first round; trial; no sign-off run),-0.611,,-0.080,0,0,2641143,,47.7,head with label-rate-02 above-limit-01 pairs-01 and run_label close registers ungated in synthesis; detail -0.126 at 45.5%; cts -0.828 at blob_acc mem_wr_data gate enable from blob_match close_held; groute -1.559 before repair and -0.573 TNS -68.0 at its end; worst the ratio start steps and a cy divider of the record banks; droute 0 violations; repair's first extraction -0.611; expected near 48.0% at the end
 mutants-02,2026-12-28,1aa2a0d,function (bench coverage mutants),,,,,,,,,lone_dot passes after both resets with the band start 0 to 3 cycles later must leave alike; answers survivor 103; mutants 27 of 30 and control 18 of 20 (17 before); survivors 4 21 22 102 109 reasoned unreachable
+adders-01,2026-12-28,7f6e3a0,detail placement (synthesis without the Kogge-Stone carry map; 2 threads),-0.089,-0.336,,,,2508434,,45.3,mapped area -14052 um2 and placed area -11278 um2 against trial-04 (same RTL with the map on 8 threads; -0.126 ns TNS -2.6 ns at 2519712 um2); worst path the stepper's run flag to span_fill's map words
