@@ -685,6 +685,9 @@ RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
 ABOVE_LEFT_IDLE = 2  # row-above runs left before a lit group that run_cut takes, with no record in the labeler
 ABOVE_LEFT_BUSY = 7  # the same while the labeler has a record to finish
+END_WORK = 4  # records in flight, with row-above runs not yet passed or joined where a run may still meet them,
+              # that the row's last take may leave ahead of it
+END_MARGIN = 4  # a row is counted as held when its last take finds more than END_WORK - END_MARGIN (stage_backlog)
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
@@ -934,11 +937,12 @@ class Backlog:
     behind: list  # groups not taken yet when each row's last group arrives, the last one not counted
     row_cycles: list  # cycles from the take of the row's last group to the next row's, the first from the first arrival
     taken: list  # cycle in which run_cut takes each group, at the last phase tried
+    held: list = None  # rows whose last take may wait for the work ahead of it (END_WORK)
     races: int = 0  # cycles in which the head takes the only stored word, a run word, as an unlit group arrives
 
 
 def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True, full=None, tail_lit=None,
-                  fill=None, pops=None, first_row=None):
+                  fill=None, pops=None, first_row=None, above_ends=None, limit=True):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
     run_cut takes the head's next group in a cycle, or two groups of a word that holds both, while the records in
@@ -960,6 +964,14 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     due when the port would start the cycles of a later row's command goes first, and a command with no port cycles
     never waits for one. A read holds the port for READ_PORT_CYCLES, after DRAIN_PORT_CYCLES more when it follows a
     one-cycle command straight away, because the write-backs of a stream of NEWs must drain before blob_acc grants it.
+
+    With above_ends, the last pixels of each row's row-above runs, the row's last group is taken alone, and only while
+    the records in flight, with the row-above runs not yet passed or joined where its last two groups are not both
+    unlit, are END_WORK or fewer. A row-above run that no step has reached and that ends before the last group is
+    passed while the take waits, as behind run_cut's scan position. A row is held when its last group finds more
+    than END_WORK - END_MARGIN once it is ready, or when its last two groups are not both unlit under a row with runs,
+    because the RTL also counts the labeler's records and blob_acc's commands in work, which the model does not.
+    Without limit a lit group does not wait for the row-above runs.
     """
     if full is None:
         full = np.zeros(len(entries), dtype=bool)
@@ -970,6 +982,9 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     before_last = [0] * rows
     behind = [0] * rows
     taken = [0] * count
+    held = [False] * rows
+    walked = [[] for _ in range(rows)]  # cycle of the step of each row-above run passed or joined, by row
+    end_seen = [False] * rows
     head = None  # [word kind (0 a group, 1 unlit run, 2 lit run, 3 pair), next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
@@ -999,15 +1014,29 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             size = 2 if pairs and run_word and left >= 2 else 1
             if size == 2 and fill is not None and not fill.ready(group + 1, t):
                 size = 1
+            if above_ends is not None and group % GROUPS == GROUPS - 2:
+                size = 1
             if size == 2 and not dark[group + 1] and fill is not None and not fill.flat(group + 1):
                 size = 1
-            if ready and pops is not None and not dark[group] and not first_row[group]:
+            if ready and limit and pops is not None and not dark[group] and not first_row[group]:
                 while owed and owed[0][0] < t:
                     owed.popleft()
                 row, column = divmod(group, GROUPS)
                 above = sum(1 for _, y, end in owed if y <= row and end <= column - 3)
                 ready = above <= (ABOVE_LEFT_BUSY if record_done > t else ABOVE_LEFT_IDLE)
             need = writes[group] + (writes[group + 1] if size == 2 and dark[group] else 0)
+            if ready and above_ends is not None and group % GROUPS == GROUPS - 1:
+                row = group // GROUPS
+                work = len(flight)
+                lit_end = not first_row[group] and not (dark[group] and dark[group - 1]) and bool(above_ends[row])
+                if lit_end:
+                    later = above_ends[row][len(walked[row]):]
+                    left = sum(1 for c in walked[row] if c >= t) + sum(1 for e in later if e >= 8 * group % WIDTH)
+                    work += min(7, left)
+                if not end_seen[row]:
+                    end_seen[row] = True
+                    held[row] = lit_end or work > END_WORK - END_MARGIN
+                ready = work <= END_WORK
             if ready and len(flight) + need <= queue:
                 for g in range(group, group + size):
                     for n, (steps, cycles, record, closes) in enumerate(entries[g]):
@@ -1016,6 +1045,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                         if pops is not None:
                             for k, end in enumerate(pops[g][n]):
                                 owed.append((first_step + k, g // GROUPS, end))
+                                walked[g // GROUPS].append(first_step + k)
                             if record:
                                 record_done = labeler
                         end = max(port, labeler)
@@ -1078,17 +1108,19 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
 
     last = [taken[GROUPS * (y + 1) - 1] for y in range(rows)]
     cycles = [last[0] - int(arrival[0]) + 1] + [b - a for a, b in zip(last, last[1:])]
-    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken, races=races)
+    return Backlog(peak=peak, before_last=before_last, behind=behind, row_cycles=cycles, taken=taken, races=races,
+                   held=held)
 
 
 def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
-                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None, above_limit=True):
+                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None, above_limit=True, end_hold=False):
     """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
     arrival phases (every figure is the most over the phases). With geometry (FillRows) the fill of the expected map
     runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready. Without
-    above_limit a lit group does not wait for the row-above runs left to the labeler."""
+    above_limit a lit group does not wait for the row-above runs left to the labeler. With end_hold a row's last group
+    waits for the work ahead of it, as run_cut does."""
     if not rows:
-        return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[])
+        return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[], held=[])
     entries = []
     pops = []
     writes = []
@@ -1098,6 +1130,8 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
         pops += row_pops
         writes.append(row_writes(lit))
     first_row = np.repeat(np.array(frame_starts, dtype=bool), GROUPS)
+    above_ends = [[] if frame_starts[y] or not y else [end for _, end in runs_of(rows[y - 1])]
+                  for y in range(len(rows))]
     writes = np.concatenate(writes)
     pixels = np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT)
     dark = ~pixels.any(axis=1)
@@ -1111,11 +1145,11 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
         arrival = np.ceil(index * period + phase / 16).astype(np.int64)
         fill = None if geometry is None else Fill(geometry, int(arrival[0]) - BAND_LEAD)
         backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill,
-                                pops if above_limit else None, first_row)
+                                pops, first_row, above_ends if end_hold else None, above_limit)
         if result is None:
             result = backlog
         else:
-            for name in ("peak", "before_last", "behind", "row_cycles"):
+            for name in ("peak", "before_last", "behind", "row_cycles", "held"):
                 setattr(result, name, [max(a, b) for a, b in zip(getattr(result, name), getattr(backlog, name))])
             result.taken = backlog.taken
             result.races += backlog.races
@@ -1340,4 +1374,5 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
     return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
                    max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive,
                    backlog=pixel_backlog(taken_lit, taken_starts,
-                                         geometry=FillRows(lanes=taken_lanes, band_first=taken_band_first)))
+                                         geometry=FillRows(lanes=taken_lanes, band_first=taken_band_first),
+                                         end_hold=True))

@@ -163,6 +163,8 @@ module ace #(
     logic        scan_valid;
     logic [11:0] scan_x;
     logic [11:0] above_limit;
+    logic [2:0]  walk_left;
+    logic [2:0]  cmd_count;
     logic        row_done;
     logic        reload_clear;
 
@@ -425,6 +427,8 @@ module ace #(
         .scan_valid(scan_valid),
         .scan_x(scan_x),
         .above_limit(above_limit),
+        .walk_left(walk_left),
+        .cmd_count(cmd_count),
         .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
@@ -454,6 +458,7 @@ module ace #(
         .scan_valid(scan_valid),
         .scan_x(scan_x),
         .above_limit(above_limit),
+        .walk_left(walk_left),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_op(cmd_op),
@@ -502,6 +507,7 @@ module ace #(
         .feat_data(feat_data),
         .feat_ap_read(feat_ap_read),
         .feat_ap_addr(feat_ap_addr),
+        .cmd_count(cmd_count),
         .busy(busy[6])
     );
 

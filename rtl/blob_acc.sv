@@ -28,6 +28,7 @@ module blob_acc (
     output logic         feat_ap_read,     // the word's aperture field is not 0
     output logic [8:0]   feat_ap_addr,     // the word's aperture field
 
+    output logic [2:0]   cmd_count,        // commands queued or in work
     output logic         busy
 );
 
@@ -48,6 +49,7 @@ module blob_acc (
     logic          q_pop;
 
     assign cmd_ready = (q_count != 3'd4);
+    assign cmd_count = q_count;
     assign q_push = cmd_valid & cmd_ready;
 
     always_ff @(posedge clk) begin

@@ -22,6 +22,7 @@ module run_label (
     input  logic        scan_valid,
     input  logic [11:0] scan_x,
     output logic [11:0] above_limit,     // run_cut takes no group that starts past this pixel
+    output logic [2:0]  walk_left,       // row-above runs not yet passed or joined and records not finished, up to 7
 
     // FEATURE COMMANDS
     output logic        cmd_valid,
@@ -440,6 +441,23 @@ module run_label (
             end else begin
                 above_limit <= limit_x[11:0];
             end
+        end
+    end
+
+    // WORK LEFT
+    // run_cut takes a row's last group only while little work is left ahead of it. An open record waiting for the
+    // rest of its run is not counted, and a frame's first row walks no row above.
+    logic [8:0] above_left;
+    logic [3:0] work_sum;
+
+    assign above_left = (frame_row | (in0_valid & c_fs)) ? 9'd0 : prev_count - prev_used;
+    assign work_sum   = {1'b0, above_left[2:0]} + {3'd0, in0_valid & ~c_open} + {3'd0, in1_valid} + {3'd0, cmd_valid};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_left <= '0;
+        end else begin
+            walk_left <= ((above_left > 9'd7) | work_sum[3]) ? 3'd7 : work_sum[2:0];
         end
     end
 
