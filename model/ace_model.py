@@ -1156,6 +1156,11 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
     return result
 
 
+def core_backlog(rows, frame_starts):
+    """pixel_backlog at the core's rate, with the row end hold."""
+    return pixel_backlog(rows, frame_starts, period=CORE_GROUP_CYCLES, end_hold=True)
+
+
 def check_backlog(backlog, limit):
     for y, peak in enumerate(backlog.peak):
         if peak > limit:

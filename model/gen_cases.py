@@ -19,10 +19,9 @@ FLAG_OUTSIDE = 1 << 3  # breaks a host rule on purpose: expect the errors in met
 FLAG_PHASES = 1 << 4  # run at three phases of clk_pix against clk_core
 FLAG_FOUR_PHASES = 1 << 6  # run at four phases of clk_pix against clk_core
 FLAG_CORE_RATE = 1 << 7  # beats at the core's period, back to back
-FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with group FIFO words waiting just before their last beat,
-                       # or whose last take waits for the work ahead of it (at the core's rate where the case is sent
-                       # so), with no bound on their sts_row delay, and word 8 the rows beyond 0.7 runs and joins a
-                       # group. A case of 32 rows or fewer within the host rules carries it where a row is held.
+FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with words waiting before their last beat or a held last take
+                       # (core's rate where the case is sent so), with no bound on their sts_row delay, and word 8 the
+                       # rows beyond 0.7 runs and joins a group. A case within the host rules with a held row has it.
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
@@ -210,9 +209,7 @@ class Case:
         if outside:
             flags = FLAG_OUTSIDE
             errors = outside
-        flags |= self.flags
-        if self.rows <= 32 and not outside and any(outcome.backlog.held):
-            flags |= FLAG_BACKLOG
+        flags |= self.flags | (FLAG_BACKLOG if self.rows <= 32 and not outside and any(outcome.backlog.held) else 0)
 
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -230,10 +227,9 @@ class Case:
             assert self.rows <= 32
             backlog = outcome.backlog
             if flags & FLAG_CORE_RATE:
-                backlog = ace.pixel_backlog(list(self.lit), [y in self.frames for y in range(self.rows)],
-                                            period=ace.CORE_GROUP_CYCLES, end_hold=True)
-            meta.append(sum(1 << y for y, (words, held) in enumerate(zip(backlog.before_last, backlog.held))
-                            if words or held))
+                backlog = ace.core_backlog(list(self.lit),
+                                           [y in self.frames for y in range(self.rows)])
+            meta.append(sum(1 << y for y, words in enumerate(backlog.before_last) if words or backlog.held[y]))
             meta.append(sum(1 << y for y in dense))
             if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
                 assert self.name in LATENCY_BY_FIGURE | BOUNDED_BEYOND_RATE, self.name
@@ -1316,8 +1312,7 @@ def pitch_case(pitch):
     case.flags = FLAG_PHASES | FLAG_BACKLOG
     outcome = case.write()
     assert len(outcome.results) == 256 and (pitch > 8 or min(outcome.backlog.before_last[1:4]) > 0)
-    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES,
-                             end_hold=True)
+    core = ace.core_backlog(list(case.lit), [y in case.frames for y in range(case.rows)])
     ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
     ace.check_backlog(core, ace.CORE_WORDS)
     return outcome
@@ -1415,8 +1410,8 @@ def drain_race():
                 case.spot(y, y, 8 * g + i, 8 * g + i)
     case.flags = FLAG_CORE_RATE
     outcome = case.write()
-    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)],
-                             period=ace.CORE_GROUP_CYCLES, end_hold=True)
+    core = ace.core_backlog(list(case.lit),
+                            [y in case.frames for y in range(case.rows)])
     assert core.races >= 16 and max(core.peak) > 4
     return outcome
 
@@ -1445,8 +1440,7 @@ def lit_fine_pitch():
     case.lit = case.values >= case.threshold
     case.flags = FLAG_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
     outcome = case.write()
-    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES,
-                             end_hold=True)
+    core = ace.core_backlog(list(case.lit), [y in case.frames for y in range(case.rows)])
     assert max(core.peak) <= 1 and not any(core.before_last) and max(core.row_cycles[1:]) == ace.BEATS_PER_ROW
     assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [ace.WIDTH, ace.WIDTH, 6 * ace.WIDTH]
     return outcome
@@ -1477,8 +1471,7 @@ def lit_fine_stripes(name, seed, left):
     case.lit = case.values >= case.threshold
     case.flags = FLAG_FOUR_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG
     outcome = case.write()
-    core = ace.pixel_backlog(list(case.lit), [y in case.frames for y in range(case.rows)], period=ace.CORE_GROUP_CYCLES,
-                             end_hold=True)
+    core = ace.core_backlog(list(case.lit), [y in case.frames for y in range(case.rows)])
     assert max(core.peak) <= 1 and not any(core.before_last) and max(core.row_cycles[1:]) == ace.BEATS_PER_ROW
     stripes = len(range(dense_end + 5, ace.WIDTH - 15, 32))
     assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [96] * stripes + [6 * (dense_end + 1)]
@@ -1522,8 +1515,7 @@ def one_row_pads(name, seed, pitch, width, frames, core_rate=False, left=None):
     outcome = case.write()
     starts = [y in case.frames for y in range(case.rows)]
     ace.check_backlog(outcome.backlog, ace.SENSOR_WORDS)
-    ace.check_backlog(ace.pixel_backlog(list(case.lit), starts, period=ace.CORE_GROUP_CYCLES, end_hold=True),
-                      ace.CORE_WORDS)
+    ace.check_backlog(ace.core_backlog(list(case.lit), starts), ace.CORE_WORDS)
     assert len(outcome.results) == 384 * frames and outcome.max_labels <= ace.LABELS
     assert {r >> 24 & 0xFFFF for r in outcome.results} == {width} and not any(r >> 19 & 1 for r in outcome.results)
     return outcome
