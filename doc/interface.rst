@@ -322,11 +322,15 @@ while the backlog of the model below stays within the group FIFO. The reference 
 - The fill draws each group's expected map once both stepper lanes have given their crossings up to it, at most two
   groups a cycle and four crossings a cycle, at most 16 groups ahead of run_cut.
 - run_cut takes the groups in order, one a cycle, or the first two groups of one word in one cycle when the second is
-  unlit, or fully lit with no crossing found by the fill. It takes a group only once the fill has drawn it, and a
-  pair once both, and while at most 8 records are on their way to the feature port, counting the records of the
-  first group and, when that is unlit, the row end. Outside a frame's first row it takes a group (or pair) whose
-  first group has a lit pixel only while at most 2 row-above runs that end two groups or more before it are not yet
-  passed or joined, or 7 while the labeler still has a record's step to take.
+  unlit, or fully lit with no crossing found by the fill, but never a pair that holds a row's last group. It takes a
+  group only once the fill has drawn it, and a pair once both, and while at most 8 records are on their way to the
+  feature port, counting the records of the first group and, when that is unlit, the row end. Outside a frame's first
+  row it takes a group (or pair) whose first group has a lit pixel only while at most 2 row-above runs that end two
+  groups or more before it are not yet passed or joined, or 7 while the labeler still has a record's step to take.
+- run_cut takes a row's last group only while at most 4 records are on their way to the feature port, counting also,
+  when the row's last two groups are not both unlit and the row does not start a frame, the row-above runs that a
+  step has still to pass or join and those that end in the last group. The model counts the row as held when its
+  last group finds any such work, or when those two groups are not both unlit under a row with runs.
 - Each record costs the labeler one step for its run and one for each join, and each row-above run that no run
   touches costs one step for its pass. A run counts in the group of its last pixel, a join in the group of the last
   pixel of the row-above run that it joins, and a pass in the group after the last pixel of the run passed, or in the
@@ -345,8 +349,9 @@ The core keeps up with the sensor while the words waiting never exceed 55, a rea
 records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
 waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model fell short of
 the RTL in the testbench (1 word in run depth-01). At the core's rate the model counts 1 to 10 words more than the RTL's
-group FIFO in every pitch case, and 3 and 2 more than the RTL held in both FIFOs where the group FIFO filled (8 and 10
-pixels, depth-01), and the core's limit is the most that those cases reach in the model. Rows of at most 128 openings at
+group FIFO in every pitch case but pitch_2, where with the row end hold it counts 31 against 34 (run end-hold-01), and 3
+and 2 more than the RTL held in both FIFOs where the group FIFO filled (8 and 10 pixels, depth-01), and the core's limit
+is the most that those cases reach in the model. Rows of at most 128 openings at
 any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at both rates (the pitch cases),
 and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
 for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
@@ -435,10 +440,10 @@ The expected area and centroids come from the record of the first aperture. An e
 
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
-after the sts_row update for the row that closes the blob. Two kinds of closing row miss this bound. In a row that
-ends in a dense stretch of runs their records still wait for the feature port at the update (37 cycles in the
-testbench's worst case). A row whose last run joins row-above runs in its last four groups makes those joins after
-the update, one a cycle, which gives up to 34 cycles.
+after the sts_row update for the row that closes the blob. The update waits until little of the row's work is left
+(Status), so a row that ends in a dense stretch of runs, or whose last run joins many row-above runs, leaves only its
+last group's work behind it. In the testbench every lone result leaves within 20 cycles of the update, and within
+23 behind a last group that joins four row-above runs (run end-hold-01).
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -460,9 +465,11 @@ Status
 ------
 
 sts_row counts the rows that the core has taken, since the core reset. It changes once per row, when run_cut takes
-the row's last group. With clk_pix at 80 MHz or faster that is 4 to 8 clk_core cycles after the clk_pix edge at which
-the row's last beat is sampled at the port, when the model of Pixel path takes the row's last group as it arrives. A
-row whose last group waits is counted up to a few hundred cycles later (220 in the 2-pixel pitch case).
+the row's last group, which it holds while more of the row's work is left than the model of Pixel path allows. With
+clk_pix at 80 MHz or faster that is 4 to 8 clk_core cycles after the clk_pix edge at which the row's last beat is
+sampled at the port, when the model takes the row's last group as it arrives and does not count it as held. A row
+whose last group waits is counted up to a few hundred cycles later (217 in the 2-pixel pitch case, run end-hold-01),
+and the hold alone delays a row's count by up to 27 cycles in the testbench (pitch_8).
 
 sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO or the
 group FIFO holds a beat.

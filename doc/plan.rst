@@ -487,16 +487,44 @@ the cut stage is reserved too, because with 8 records a row end behind a stalled
 The taken group's record count is held with the take register, and the free records are counted from registers, so
 the room test waits only for the count of the word in front.
 
-**Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can
-run: groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does,
-``run_cut`` takes a group a cycle or a pair of one word once the fill has passed both, and a lit group only within
-the labeler's row-above limit, the labeler takes a step for each run and join, and for each row-above run that it
-passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE to a record that is not held, 1
-for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port took the one before, with at
-most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting never exceed the limits
-below, and at the core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's 16 words are not
-counted, because the inactive-record rule above needs them for a fill stall. The model is part of the reference model
-(model/ace_model.py), and every case of the testbench is written against it.
+**Row end hold.** The sts_row update comes with the take of a row's last group, and a lone result must leave within
+24 cycles of it, of which an ordinary row end uses 18. ``run_cut`` therefore takes a row's last group only while the
+work of the row left ahead of it is small, so that the update leaves the labeler and the feature port little more
+than the last group's own records and joins.
+
+- The work is the run queue's records, ``blob_acc``'s commands queued or in work (``cmd_count``, its queue count)
+  and, where the taken group, the open run or the head has a lit pixel outside a frame's first row, the labeler's
+  ``walk_left``. That is the row-above runs not yet passed or joined and the labeler's finished records not yet
+  stepped, its command register included, registered and held at 7. An open record waiting in the labeler's input
+  buffer is not counted.
+- The last group waits while the work is above 4. The row-above runs that end in the last group are counted and can
+  only be passed or joined after its take, so the hold releases with those four at most, and 4 is the least that
+  never holds for ever. Behind a last group that joins four row-above runs the lone result leaves 23 cycles after
+  the update.
+- While the last group waits and the cut stages and the run queue are empty, the group in the take register is cut
+  with the head's first pixel instead of waiting for the take. Its records and its open record then reach the
+  labeler, and the walk passes or joins the runs under it. A group cut so that has run ends and a last run that goes
+  on also writes an open record for that run behind them, which only an empty queue takes.
+- No pair ends a row, so the last take holds one group and its row-above runs are at most four. This costs a cycle
+  a row only where beats 510 and 511 would have gone as a pair.
+
+Both sums come from registers (the run queue's count, ``cmd_count`` and ``walk_left``), and the head's lit pixels
+only pick one of the two compares, so the room test and the labeler's loops gain no depth. In a synthesis of each unit
+alone (Yosys, the slow-corner cells, ABC at 8.695 ns, memories and clock gates as black boxes, no scan and no timing)
+``run_cut`` grows from 145,362 to 147,471 um2 with 2 flops and ``run_label`` from 316,709 to 317,333 um2 with 3,
+about 2,730 um2 or 0.05 points of utilization (run end-hold-01). The hold is in the rate rule (Rate rule), and the
+cases mark the rows whose last take it may hold.
+
+**Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can run:
+groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does, ``run_cut``
+takes a group a cycle or a pair of one word once the fill has passed both, a lit group only within the labeler's
+row-above limit and a row's last group alone, within the row end hold, the labeler takes a step for each run and join,
+and for each row-above run that it passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE
+to a record that is not held, 1 for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port
+took the one before, with at most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting
+never exceed the limits below, and at the core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's
+16 words are not counted, because the inactive-record rule above needs them for a fill stall. The model is part of the
+reference model (model/ace_model.py), and every case of the testbench is written against it.
 
 **Depth.** The depth was set by a sweep in the testbench on the RTL (clk_core 8.695 ns, beats back to back at 12.5 ns
 for the sensor's rate or at the core's period for the core's rate), with the pitch cases (128 openings of P/2
@@ -679,12 +707,11 @@ model counts that wait only behind a NEW.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
-of a dense row end still in the run queue and the labeler do: backlog_close (a lone dot behind 48 openings at a
-6-pixel pitch and 24 at 16 pixels) gives 34 cycles, and 12 and 16 one-pixel bars at a 6-pixel pitch at a
-row end give 23 to 24 and 27 to 28 cycles (bars_row_end), and band_backlog 37. These dense row ends miss the requirements'
-bound, and the miss stands in signoff/pending with these figures. A sparse closing row behind a long walk of the
-labeler meets it, since the labeler passes the runs above behind ``run_cut``'s scan position and ``run_cut`` waits
-for it before a lit group (Labeler).
+of a dense row end still in the run queue and the labeler do, and the row end hold waits for them. In run end-hold-01,
+at the core's rate with one seed and three phases of clk_pix, the hold changed the group FIFO's peak in the RTL only in
+pitch_2 (34 words against 29) and pitch_3 (39 against 38), and the model's only in pitch_2 (31 against 30), so the
+model now falls 3 words short of the RTL there. pitch_8 and pitch_10 filled the group FIFO (65 words) as before, and
+no beat was lost. The limits stand, and the pixel FIFO's words were not measured.
 
 **Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
 pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
@@ -993,13 +1020,13 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 24
      - 19
 
-The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. Five cycles
-are left after an ordinary row end. The workload prints the worst figure it sees as ``FIGURE result_latency``: 18
-after its ordinary row ends and 37 in the bench run of this release, which is band_backlog's dense row end (Two groups
-a cycle), and the latency case closes a lone blob right behind a row end of 32 narrow openings,
-and another alone on label 244 after 245 bars (19 at worst). A row whose last run joins two blobs uses that cycle as
-well. The early_close case, which the latency run takes after it, closes a lone blob at such a row end in exactly 19
-cycles.
+The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. Five cycles are
+left after an ordinary row end, and the row end hold keeps the work left at the update within them. The workload prints
+the worst figure it sees as ``FIGURE result_latency``: 18 after its ordinary row ends and 20 in run end-hold-01, at the
+dense row ends of bars_row_end and band_backlog (37 before the hold), and the latency case closes a lone blob right
+behind a row end of 32 narrow openings, and another alone on label 244 after 245 bars (19 at worst). A row whose last
+run joins two blobs uses that cycle as well. The early_close case, which the latency run takes after it, closes a lone
+blob at such a row end in exactly 19 cycles.
 
 The row end does the same work whatever the row held. A row that dropped runs has no second pass over the row above
 (Label overflow below), and a wide last run has made its joins in its open records, so only the runs of the row above
@@ -1007,10 +1034,10 @@ under its last groups are left. The cases wide_run_teeth and wide_run_half put o
 row above with a lone blob closing at its end, and label_pool_lone closes a lone blob at the end of a row that drops
 runs. Each checks the lone result against 24 cycles.
 
-The row-above limit (Labeler) keeps the walk close behind ``run_cut``, so a row update leaves at most two row-above
-runs before the row's last lit group with no record in flight. The table gives the lone results of two rows that
-the walk used to leave behind, in run above-limit-01 at the sensor's rate and at the core's, before and after the
-limit.
+The row-above limit (Labeler) keeps the walk close behind ``run_cut``, and the row end hold leaves at the update at
+most four row-above runs and records together. The table gives the lone results of two rows that the walk used to
+leave behind, in run above-limit-01 at the sensor's rate and at the core's, before and after the limit, and in run
+end-hold-01 with the hold.
 
 .. list-table:: Lone results behind the walk of the row above (core cycles after the row update)
    :header-rows: 1
@@ -1019,22 +1046,32 @@ limit.
      - Before, sensor's rate
      - Before, core's rate
      - With the limit, both rates
+     - With the hold, both rates
    * - One run at pixels 4,080 to 4,085 under a comb of k one-pixel teeth at a 4-pixel pitch that ends at pixel
        4,074 (k = 16, 32, 64)
      - 22, 26, 35
      - 25, 33, 49
+     - 18
      - 18
    * - A dot closes beside one run over n one-pixel runs at a 2-pixel pitch that end at pixel 4,094 (n = 8, 16,
        32, 64, 128, 192)
      - 26, 31, 41, 61, 102, 143
      - 26, 32, 44, 68, 116, 164
      - 26, 29, 30 to 34, 30 to 34, 30, 30
+     - 23
 
-The second row misses the 24 cycles. Its last four groups go as two lit pairs, and the labeler joins their up to 16
-runs of the row above only from the run's last record, one a cycle, after the update. The figure holds for any n,
-and the miss stands in signoff/pending. The existing latency cases read as before (held_close, early_close 19,
-wide_run_teeth and wide_run_half 18 and 19, comb_close 18, first3_right 18, backlog_close 34, bars_row_end 24, 27
-and 28, band_backlog 37).
+Without the hold the run's last four groups went as two lit pairs, and the labeler joined their up to 16 runs of the
+row above from the run's last record, one a cycle, after the update. With it the group before the last is cut while
+the last waits, and only the four joins of the last group follow the update, for any n. The other latency cases
+read as before (held_close, early_close 19, wide_run_teeth and wide_run_half 18 and 19, comb_close 18, first3_right
+18), and the dense row ends now meet the bound (backlog_close 19 against 36, backlog_early 19, bars_row_end 20
+against 24 and 27, band_backlog 20 against 37).
+
+The bound rests on the hold's limit and has not been shown for every input. After the update the labeler still has
+the last group's records and the row-above runs that end in it, up to four of each, together with at most four
+runs and records counted by the hold. A last group of four one-pixel runs beside four row-above runs that none of
+them touches, behind a row whose work is just at the limit, could take about eight steps after the update, and no
+case holds such a row.
 
 Label overflow
 --------------
@@ -1711,9 +1748,8 @@ in about 24 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3%
 branches, and the mutants check catches 27 of 30 over all modules and 18 of 20 in control logic. The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay
 out of the bench's runs and are a test of their own, which make ci and make signoff take. The lone closes behind a
-row end's joins (lone_join_end, lone_join_end_core) miss the requirements' 24 cycles, and the sign-off bench's
-coverage and mutants need every run to pass, so make lone-latency runs them as a test of their own, a listed miss in
-signoff/pending (Result latency).
+row end's joins (lone_join_end, lone_join_end_core) run as a test of their own in make lone-latency, and in run
+end-hold-01 they leave within 23 cycles of the update (Result latency).
 
 The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the
 two found in mutants-01 on the RTL of release 1.0.
@@ -1938,7 +1974,8 @@ Main risks
   the advance being built at both corners.
 - The channels around the edge banks are narrow at 48%, and the pin gaps of the north edge and the south row only fit
   with pins on two layers.
-- The 24-cycle result latency leaves five cycles after an ordinary row end and none after a dense one, which misses it.
+- The 24-cycle result latency leaves five cycles after an ordinary row end, and the row end hold keeps a dense one
+  within them by delaying the sts_row update, by up to 27 cycles in the testbench.
 - The block is larger than planned. The freeze RTL places 82,068 cells against 32,000, and ``run_label`` alone has
   about 20,000 of them (Floorplan), because it keeps seven 256-bit label vectors in flops.
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the
