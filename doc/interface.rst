@@ -443,7 +443,10 @@ waiting) with res_ready held high leaves within 24 clk_core cycles: its second b
 after the sts_row update for the row that closes the blob. The update waits until little of the row's work is left
 (Status), so a row that ends in a dense stretch of runs, or whose last run joins many row-above runs, leaves only its
 last group's work behind it. In the testbench every lone result leaves within 20 cycles of the update, and within
-23 behind a last group that joins four row-above runs (run end-hold-01).
+23 behind a last group that joins four row-above runs (run end-hold-01). The last group's own work still misses the
+bound where it holds several runs beside row-above runs that they do not touch, because each such run and each
+row-above run passed takes a labeler step after the update. Four one-pixel runs at pixels 4,089 to 4,095 beside
+one-pixel runs of the row above at 4,088 to 4,094 give 26 cycles (run end-hold-01, a case outside the testbench).
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~

@@ -1067,11 +1067,11 @@ read as before (held_close, early_close 19, wide_run_teeth and wide_run_half 18 
 18), and the dense row ends now meet the bound (backlog_close 19 against 36, backlog_early 19, bars_row_end 20
 against 24 and 27, band_backlog 20 against 37).
 
-The bound rests on the hold's limit and has not been shown for every input. After the update the labeler still has
-the last group's records and the row-above runs that end in it, up to four of each, together with at most four
-runs and records counted by the hold. A last group of four one-pixel runs beside four row-above runs that none of
-them touches, behind a row whose work is just at the limit, could take about eight steps after the update, and no
-case holds such a row.
+The hold does not bound every input. After the update the labeler still has the last group's records and the
+row-above runs that end in it, up to four of each, and a run that touches no row-above run takes a step of its own
+beside the step that passes each of them. Four one-pixel runs at pixels 4,089 to 4,095 under one-pixel runs at 4,088
+to 4,094 of a blob that goes on, with a dot closing alone, take about eight steps after the update, and the dot's
+result left 26 cycles after it at both rates in a case built for run end-hold-01, which the testbench does not hold.
 
 Label overflow
 --------------
@@ -1975,7 +1975,8 @@ Main risks
 - The channels around the edge banks are narrow at 48%, and the pin gaps of the north edge and the south row only fit
   with pins on two layers.
 - The 24-cycle result latency leaves five cycles after an ordinary row end, and the row end hold keeps a dense one
-  within them by delaying the sts_row update, by up to 27 cycles in the testbench.
+  within them by delaying the sts_row update, by up to 27 cycles in the testbench. A last group whose runs pass
+  several row-above runs still misses it (26 cycles, Result latency).
 - The block is larger than planned. The freeze RTL places 82,068 cells against 32,000, and ``run_label`` alone has
   about 20,000 of them (Floorplan), because it keeps seven 256-bit label vectors in flops.
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the
