@@ -1617,6 +1617,10 @@ def frame_start_core_14():
     return frame_start_core("frame_start_core_14", 72, 14, 7, 300)
 
 
+def frame_start_core_9():
+    return frame_start_core("frame_start_core_9", 79, 9, 8, 0)
+
+
 # LONE RESULT BEHIND A COMB
 
 def comb_close():
@@ -1880,7 +1884,7 @@ def main():
     comb_close()
     for build in (label_release_pitch_9, label_release_pitch_4, label_release_core):
         build()
-    for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14):
+    for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14, frame_start_core_9):
         build()
     for build in (lone_comb_end_sensor, lone_comb_end_core, lone_join_end_sensor, lone_join_end_core):
         build()

@@ -192,6 +192,7 @@ module ace #(
     logic        feat_rd_valid;
     logic        feat_rd_ready;
     logic [7:0]  feat_rd_label;
+    logic        feat_rd_behind;
     logic        feat_data_valid;
     logic [127:0] feat_data;
     logic        feat_ap_read;
@@ -498,6 +499,7 @@ module ace #(
         .feat_rd_valid(feat_rd_valid),
         .feat_rd_ready(feat_rd_ready),
         .feat_rd_label(feat_rd_label),
+        .feat_rd_behind(feat_rd_behind),
         .feat_data_valid(feat_data_valid),
         .feat_data(feat_data),
         .feat_ap_read(feat_ap_read),
@@ -520,6 +522,7 @@ module ace #(
         .feat_rd_valid(feat_rd_valid),
         .feat_rd_ready(feat_rd_ready),
         .feat_rd_label(feat_rd_label),
+        .feat_rd_behind(feat_rd_behind),
         .feat_data_valid(feat_data_valid),
         .feat_data(feat_data),
         .feat_ap_read(feat_ap_read),

@@ -23,6 +23,7 @@ module blob_acc (
     input  logic         feat_rd_valid,
     output logic         feat_rd_ready,
     input  logic [7:0]   feat_rd_label,
+    input  logic         feat_rd_behind,   // another closed blob's record is still in work
     output logic         feat_data_valid,
     output logic [127:0] feat_data,
     output logic         feat_ap_read,     // the word's aperture field is not 0
@@ -184,14 +185,19 @@ module blob_acc (
     // One request at a time, so the read data register is never taken by two answers. A granted
     // read goes to the port in its own cycle, so it waits while the victim must be written. A
     // label whose only current copy is the victim waits for that write.
+    // A read behind a record still in work waits while an ADD or MERGE is queued, because the reads
+    // of a closing row end would otherwise take the port from the next row's ADDs while its runs
+    // pile up in the group FIFO. Once the record in work has left, the read goes first again, so a
+    // lone close never waits here.
     logic held_hit;
     logic vic_hit;
     logic vic_due;
+    logic head_port;      // the command at the issue stage is an ADD or MERGE
 
     assign held_hit = held_valid & (held_label == feat_rd_label);
     assign vic_hit = vic_valid & (vic_label == feat_rd_label) & ~held_hit;
     assign vic_due = p2_write & vic_valid;
-    assign feat_rd_ready = ~label_pending & (resp_stage == 2'd0) & ~vic_due & ~vic_hit;
+    assign feat_rd_ready = ~label_pending & (resp_stage == 2'd0) & ~vic_due & ~vic_hit & ~(feat_rd_behind & head_port);
     assign feat_grant = feat_rd_valid & feat_rd_ready;
     assign feat_port = feat_grant & ~held_hit;
 
@@ -255,11 +261,14 @@ module blob_acc (
     assign other_busy = (held_valid & held_label == i_other) | (p1_valid & p1_target == i_other) |
                         (p2_valid & p2_target == i_other) | (vic_valid & vic_label == i_other);
     // A feature read holds off every issue that needs the port, except while it waits for a queued
-    // command of its own label, which may need the port itself.
+    // command of its own label, which may need the port itself. A read behind a record in work
+    // holds off only NEWs.
     logic write_hold;
+    logic new_hold;
 
-    assign write_hold = feat_rd_valid & ~label_pending;
-    assign port_free  = ~write_hold & ~vic_due;
+    assign write_hold = feat_rd_valid & ~label_pending & ~feat_rd_behind;
+    assign new_hold   = feat_rd_valid & ~label_pending & feat_rd_behind;
+    assign port_free  = ~vic_due;
 
     always_comb begin
         issue         = 1'b0;
@@ -311,11 +320,28 @@ module blob_acc (
 
         // A waiting feature read also holds off issues whose completion may write back, or a
         // stream of new labels would take the port slot it needs for as long as it lasts.
-        if (issue_write && write_hold) begin
+        if (((issue_read || issue_write) && write_hold) || (issue_kind == K_NEW && new_hold)) begin
             issue         = 1'b0;
             issue_advance = 1'b0;
             issue_read    = 1'b0;
             issue_write   = 1'b0;
+        end
+    end
+
+    // The command at the issue stage is registered ahead, so the read's grant does not wait for the queue's select.
+    logic [1:0] next_iss_ptr;
+    logic [2:0] next_iss_count;
+    logic [1:0] next_head_op;
+
+    assign next_iss_ptr   = iss_ptr + {1'b0, issue_advance};
+    assign next_iss_count = iss_count + {2'd0, q_push} - {2'd0, issue_advance};
+    assign next_head_op   = (q_push && q_wr_ptr == next_iss_ptr) ? cmd_op : queue[next_iss_ptr][115:114];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_port <= 1'b0;
+        end else begin
+            head_port <= (next_iss_count != 3'd0) & (next_head_op != OP_NEW);
         end
     end
 
@@ -333,10 +359,8 @@ module blob_acc (
             p1_target <= '0;
             p2_target <= '0;
         end else begin
-            if (issue_advance) begin
-                iss_ptr <= iss_ptr + 2'd1;
-            end
-            iss_count <= iss_count + {2'd0, q_push} - {2'd0, issue_advance};
+            iss_ptr   <= next_iss_ptr;
+            iss_count <= next_iss_count;
             p1_valid  <= issue;
             p1_ptr    <= iss_ptr;
             p1_kind   <= issue_kind;

@@ -13,6 +13,7 @@ module blob_match (
     output logic         feat_rd_valid,
     input  logic         feat_rd_ready,
     output logic [7:0]   feat_rd_label,
+    output logic         feat_rd_behind,  // a record is in work, so the read gives way to ADDs and MERGEs
     input  logic         feat_data_valid,
     input  logic [127:0] feat_data,
     input  logic         feat_ap_read,    // the word's aperture field is not 0
@@ -62,6 +63,7 @@ module blob_match (
 
     assign feat_rd_valid = ~asked & ask_ok & (close_held | close_valid);
     assign feat_rd_label = close_held ? held_label : close_label;
+    assign feat_rd_behind = (in_work != 2'd0);
     assign grant = feat_rd_valid & feat_rd_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin

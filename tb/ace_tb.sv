@@ -2348,6 +2348,7 @@ module ace_tb;
                 names.push_back("frame_start_core_4");
                 names.push_back("frame_start_core_2");
                 names.push_back("frame_start_core_14");
+                names.push_back("frame_start_core_9");
                 names.push_back("pads_one_row");
                 names.push_back("pads_one_row_core");
                 names.push_back("pads_frame_start");
@@ -2436,7 +2437,7 @@ module ace_tb;
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch", "lit_fine_stripes_0", "lit_fine_stripes_250", "lit_fine_stripes_500": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
-            "frame_start_core_4", "frame_start_core_2", "frame_start_core_14": test_case();
+            "frame_start_core_4", "frame_start_core_2", "frame_start_core_14", "frame_start_core_9": test_case();
             "lone_comb_end", "lone_comb_end_core": test_case();
             // Lone results behind a row end's joins, a listed miss that make lone-latency runs
             "lone_join_end", "lone_join_end_core": test_case();
