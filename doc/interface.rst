@@ -344,20 +344,20 @@ while the backlog of the model below stays within the group FIFO. The reference 
 The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records (Edge
 records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
 waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model fell short of
-the RTL in the testbench (1 word in run depth-01). At the core's rate the model counts 1 to 10 words more than the RTL's
-group FIFO in every pitch case, and 3 and 2 more than the RTL held in both FIFOs where the group FIFO filled (8 and 10
-pixels, depth-01), and the core's limit is the most that those cases reach in the model. Rows of at most 128 openings at
+the RTL in the testbench (1 word in run depth-01). At the core's rate the model counts 3 to 20 words more than the
+RTL's group FIFO in every pitch case, which holds at most 60 words there (64 with the pixel FIFO, run frame-start-01),
+and the core's limit is the most that those cases reach in the model. Rows of at most 128 openings at
 any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at both rates (the pitch cases),
 and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
 for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
 one-pixel openings at a 2-pixel pitch and behind them in 16-pixel runs at a 32-pixel pitch therefore keep up at the
 core's rate too. A row whose groups behind the stretch are partly lit two in a row, or whose runs there need the feature
-port for most of the row, exceeds the core's limit in the model. At the core's rate the rule also misses an input that
-it counts within the limit. 128 pads of 4, 5 or 8 pixels at a pitch of 9 pixels from pixel 0, on a frame's first two
-rows after a frame whose last row holds 128 pads, reach 73 words in the model and overflow the pixel FIFO in the frame's
-second row (1 to 4 beats lost in depth-01), while the records of the last row's blobs are read. Beyond the rule the
-pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which
-sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
+port for most of the row, exceeds the core's limit in the model. Where the reads of a closing row end meet a row of
+ADDs the core holds fewer words than the model, which lets every read go first (Result back-pressure). 128 pads of 4, 5
+or 8 pixels at a 9-pixel pitch from pixel 0, on a frame's first two rows after a frame whose last row holds 128 pads,
+reach 73 words in the model and at most 63 in the group FIFO, 67 with the pixel FIFO (run frame-start-01). Beyond the
+rule the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is
+dropped, which sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
 -------
@@ -446,7 +446,8 @@ Result back-pressure
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
 blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after the
 one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from the
-cycle after that row end, one every 4 clk_core cycles (up to 6 behind a stream of NEW commands) and behind the closes
+cycle after that row end, one every 4 clk_core cycles (up to 6 behind a stream of NEW commands, and up to 11 behind a
+stream of ADD and MERGE commands, which a read waits for while the record before it is in work) and behind the closes
 of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with res_ready
 high, when a row end closes many blobs and the rows right after it open many new ones before the closed labels come
 back, faster than the free labels and those that come back one every 4 cycles cover them. Rows of 128 pads one row

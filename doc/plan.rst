@@ -663,19 +663,27 @@ cycle and the next row ADDs of two, and the group FIFO carries the difference.
      - 31
      - 27
 
-At the core's rate the model counts 1 to 10 words more than the RTL's group FIFO in every pitch case and 3 more in
-pads_close, and at 8 and 10 pixels, where the group FIFO filled, 3 and 2 more than the RTL held in both FIFOs (69 and 72
-words). The core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE interface, Pixel
-path). At the sensor's rate the model counts up to 6 words more than the group FIFO and falls short of it by 1 word at
-most (pitch_12, 1 against 2). The sensor's limit stands below the 65 words at 55, which inactive_peak reaches before its
-labels run out, and there the RTL held 51 words (54 with the pixel FIFO). The 10 words between the limit and the
-group FIFO cover that shortfall.
+At the core's rate the model counts 3 to 20 words more than the RTL's group FIFO in every pitch case (run
+frame-start-01, three phases of clk_pix), whose peak is 60 words at 8 pixels, 64 with the pixel FIFO, and 3 more in
+pads_close (depth-01). The core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE
+interface, Pixel path). At the sensor's rate the model counts up to 6 words more than the group FIFO and falls short of
+it by 1 word at most (pitch_12, 1 against 2). The sensor's limit stands below the 65 words at 55, which inactive_peak
+reaches before its labels run out, and there the RTL held 51 words (54 with the pixel FIFO). The 10 words between the
+limit and the group FIFO cover that shortfall.
 
-The rule is not exact at the core's limit. The frame-start pads of Label overflow at a pitch of 9 pixels from pixel 0,
-with pads of 4, 5 or 8 pixels, reach 73 words in the model. In depth-01 the RTL held 80, 79 and 81 words in both FIFOs
-in the frame's second row and lost 2, 1 and 4 beats there in each of 12 passes at the core's rate (sts_err 0x03),
-because a read behind an ADD also waits for write-backs in the RTL (63 cycles for the 114 reads of that row) and the
-model counts that wait only behind a NEW.
+A read of a closed blob goes first only while no other closed blob's record is in work. ``blob_match`` flags a
+record in work from the feature word until the record leaves, 8 cycles after the port took its read with res_ready
+high. A read behind such a record is granted only while the command at ``blob_acc``'s issue stage is not an ADD or
+MERGE, and it holds off NEWs alone. Behind a closing row end the reads then take one port cycle in nine from the next
+row's ADDs, where going first they took one in five, and a lone close has no record in work and goes first. The kind of
+the command at the issue stage is registered ahead, in one flop, so the grant waits for no queue select. The model
+lets every read go first, so it counts more than the RTL holds where those reads meet a row of ADDs. The frame-start
+pads of Label overflow at a pitch of 9 pixels from pixel 0 reach 73 words in the model, and in run frame-start-01 the
+group FIFO held at most 62, 61 and 63 words with pads of 4, 5 and 8 pixels (66, 65 and 67 with the pixel FIFO), with
+no beat lost at the core's rate. Over 504 such inputs (pitches of 2 to 15 pixels, pads of 1 to 8 pixels narrower than
+the pitch, from pixels 0, 13, 45, 150, 301 and 600, three phases each) no beat was lost and the group FIFO held at most
+63 words. Against reads that always go first, 13 of them hold 1 to 4 words more (at most 56 words, at pitches of 13
+and 15 pixels) and the rest as many or up to 15 fewer.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records

@@ -690,10 +690,10 @@ CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one,
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting, as run depth-01 measured them. The model counts 1 to 10 words more
-# than the RTL's group FIFO in every pitch case at the core's rate, and where that FIFO filled (8 and 10 pixels) 3
-# and 2 more than the RTL held in both FIFOs. The core's limit is therefore the most that those cases reach, nine
-# words beyond the group FIFO's 65, which the 16-beat pixel FIFO in front of it holds. The sensor's limit is the
+# Limits of the rate rule on the words waiting, as runs depth-01 and frame-start-01 measured them. The model counts 3
+# to 20 words more than the RTL's group FIFO in every pitch case at the core's rate, where that FIFO holds at most 60,
+# because the RTL's reads of closed blobs behind a record in work give way to ADDs and MERGEs. The core's limit is
+# therefore the most that those cases reach, nine words beyond the group FIFO's 65. The sensor's limit is the
 # most that inactive_peak reaches with K inactive records before the label pool runs out. The RTL kept up there
 # with 51 words, and the model fell short of the RTL by 1 word at most at the sensor's rate.
 CORE_WORDS = 74  # words waiting that the core keeps up with at its own rate
