@@ -347,11 +347,11 @@ while the backlog of the model below stays within the group FIFO. The reference 
 
 The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records (Edge
 records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
-waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model fell short of
-the RTL in the testbench (1 word in run depth-01). At the core's rate the model counts more words than the RTL's
-group FIFO in the pitch cases, which hold at most 60 words there (64 with the pixel FIFO) with the read order of
-Result back-pressure (run frame-start-01), and the core's limit is the most that those cases reach in the model.
-With the row end hold the model counts 31 words against the RTL's 34 in pitch_2 (run end-hold-01). Rows of at most 128 openings at
+waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model falls short
+of the RTL in the testbench (2 words at most, in pitch_16). At the core's rate the model counts 1 to 23 words more than
+the RTL's group FIFO in the pitch cases, pads_close and rows of pads across a frame start at pitches of 2 to 15 pixels,
+which hold at most 63 words there (67 with the pixel FIFO), and the core's limit is the most that those cases reach in
+the model (run depth-02). Rows of at most 128 openings at
 any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at both rates (the pitch cases),
 and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
 for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
