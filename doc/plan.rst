@@ -691,13 +691,14 @@ cycle and the next row ADDs of two, and the group FIFO carries the difference.
      - 31
      - 27
 
-At the core's rate the model counts 3 to 20 words more than the RTL's group FIFO in every pitch case (run
-frame-start-01, three phases of clk_pix), whose peak is 60 words at 8 pixels, 64 with the pixel FIFO, and 3 more in
-pads_close (depth-01). The core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE
-interface, Pixel path). At the sensor's rate the model counts up to 6 words more than the group FIFO and falls short of
-it by 1 word at most (pitch_12, 1 against 2). The sensor's limit stands below the 65 words at 55, which inactive_peak
-reaches before its labels run out, and there the RTL held 51 words (54 with the pixel FIFO). The 10 words between the
-limit and the group FIFO cover that shortfall.
+Run depth-02 measured the head with the row end hold and the read order below, at three phases of clk_pix for each
+of two seeds. At the core's rate the model counts 1 to 23 words more than the RTL's group FIFO in the pitch cases,
+pads_close and 504 frame-start inputs, whose group FIFO held at most 63 words (67 with the pixel FIFO). Counted with
+the pixel FIFO the RTL holds up to 3 words more than the model, at 52 words or fewer (pitch_2, 34 against 31). The
+core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE interface, Pixel path). At the
+sensor's rate the model falls short of the group FIFO by 2 words at most (pitch_16, 1 against 3). The sensor's limit
+stands below the 65 words at 55, which inactive_peak reaches before its labels run out, and there the RTL held 51 words
+(54 with the pixel FIFO). The 10 words between the limit and the group FIFO cover that shortfall.
 
 A read of a closed blob goes first only while no other closed blob's record is in work. ``blob_match`` flags a
 record in work from the feature word until the record leaves, 8 cycles after the port took its read with res_ready
@@ -715,11 +716,9 @@ and 15 pixels) and the rest as many or up to 15 fewer.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
 a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
-of a dense row end still in the run queue and the labeler do, and the row end hold waits for them. In run end-hold-01,
-at the core's rate with one seed and three phases of clk_pix, the hold changed the group FIFO's peak in the RTL only in
-pitch_2 (34 words against 29) and pitch_3 (39 against 38), and the model's only in pitch_2 (31 against 30), so the
-model now falls 3 words short of the RTL there. pitch_8 and pitch_10 filled the group FIFO (65 words) as before, and
-no beat was lost. The limits stand, and the pixel FIFO's words were not measured.
+of a dense row end still in the run queue and the labeler do, and the row end hold waits for them. With the hold,
+run depth-02 read pitch_2's peak at 30 words in the group FIFO and 34 with the pixel FIFO, where the model counts 31,
+and no case lost a beat. The limits stand.
 
 **Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
 pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and

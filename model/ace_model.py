@@ -693,12 +693,12 @@ CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one,
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting, as runs depth-01 and frame-start-01 measured them. The model counts 3
-# to 20 words more than the RTL's group FIFO in every pitch case at the core's rate, where that FIFO holds at most 60,
-# because the RTL's reads of closed blobs behind a record in work give way to ADDs and MERGEs. The core's limit is
-# therefore the most that those cases reach, nine words beyond the group FIFO's 65. The sensor's limit is the
-# most that inactive_peak reaches with K inactive records before the label pool runs out. The RTL kept up there
-# with 51 words, and the model fell short of the RTL by 1 word at most at the sensor's rate.
+# Limits of the rate rule on the words waiting, as run depth-02 measured them. The model counts 1 to 23 words more
+# than the RTL's group FIFO in every pitch case, pads_close and the frame-start pads at the core's rate, where that
+# FIFO holds at most 63, partly because the RTL's reads of closed blobs behind a record in work give way to ADDs and
+# MERGEs. The core's limit is therefore the most that those cases reach, nine words beyond the group FIFO's 65. The
+# sensor's limit is the most that inactive_peak reaches with K inactive records before the label pool runs out. The
+# RTL kept up there with 51 words, and the model fell short of the RTL by 2 words at most at the sensor's rate.
 CORE_WORDS = 74  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle

@@ -43,9 +43,10 @@ The hold, from a scratch trace (not committed): one cycle in 33 rows of the work
 row_cycles stays 512; one cycle a row in lit_fine_stripes_0 and _250; none in lit_fine_pitch, lit_fine_stripes_500,
 the frame_start_core cases and pads_close; 11 cycles in two rows of pads_one_row_core; about 26 cycles in 6 of 9
 rows of pitch_2 to pitch_10 at the sensor's rate, up to 8 in pitch_12 and 4 in pitch_16; 26 cycles in band_backlog
-and backlog_close; 27 at most (pitch_8). At the core's rate the group FIFO's peak moved only in pitch_2 (29 to 34
-words) and pitch_3 (38 to 39), and the model's only in pitch_2 (30 to 31), so the model now counts 3 words fewer
-than the RTL there. CORE_WORDS 74 and SENSOR_WORDS 55 stay.
+and backlog_close; 27 at most (pitch_8). At the core's rate a scratch probe read the RTL's peak in pitch_2 at 34
+words against 29 and in pitch_3 at 39 against 38, and the model's in pitch_2 at 31 against 30. On the merged head
+run depth-02 reads pitch_2 at 30 words in the group FIFO and 34 with the pixel FIFO, so the probe's 34 probably
+counted both FIFOs. CORE_WORDS 74 and SENSOR_WORDS 55 stay.
 
 The sign-off bench passed 16 of 16 (row_cycles 512, result_latency 20), coverage 99.34% of lines and 99.06% of
 branches, mutants 27 of 30 and 19 of 20 in control logic, make cases-check, run_cut_tb (which fails without the hold

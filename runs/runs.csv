@@ -60,3 +60,6 @@ depth-01,2026-12-28,917bd64,testbench (RTL),,,,,,,,,merged head: pitch cases and
 trial-04,2026-12-28,48bf097,repair (stopped in its first round; trial; no sign-off run),-0.611,,-0.080,0,0,2641143,,47.7,head with label-rate-02 above-limit-01 pairs-01 and run_label close registers ungated in synthesis; detail -0.126 at 45.5%; cts -0.828 at blob_acc mem_wr_data gate enable from blob_match close_held; groute -1.559 before repair and -0.573 TNS -68.0 at its end; worst the ratio start steps and a cy divider of the record banks; droute 0 violations; repair's first extraction -0.611; expected near 48.0% at the end
 mutants-02,2026-12-28,1aa2a0d,function (bench coverage mutants),,,,,,,,,lone_dot passes after both resets with the band start 0 to 3 cycles later must leave alike; answers survivor 103; mutants 27 of 30 and control 18 of 20 (17 before); survivors 4 21 22 102 109 reasoned unreachable
 adders-01,2026-12-28,7f6e3a0,detail placement (synthesis without the Kogge-Stone carry map; 2 threads),-0.089,-0.336,,,,2508434,,45.3,mapped area -14052 um2 and placed area -11278 um2 against trial-04 (same RTL with the map on 8 threads; -0.126 ns TNS -2.6 ns at 2519712 um2); worst path the stepper's run flag to span_fill's map words
+depth-02,2026-12-28,b1a4b90,testbench (RTL),,,,,,,,,merged head with the row end hold and the read order of frame-start-01: core rate model 21 to 74 against group FIFO 4 to 63 (both FIFOs 8 to 67); sensor model at most 2 words short (pitch_16); frame-start sweep 504 inputs none lost; CORE_WORDS 74 and SENSOR_WORDS 55 kept
+end-hold-01,2026-12-28,e272dfa,function (bench coverage mutants; unit synthesis of run_cut and run_label),,,,,,,,,run_cut takes a row's last group only while at most 4 units of work are ahead of it; result_latency 37 to 20; lone_join_end 26 to 34 to 23 for every n; a hand-built last group of four runs beside four row-above runs still 26; +2733 um2 +5 flops
+frame-start-01,2026-12-28,c99d4d8,function (bench; unit synthesis of blob_acc),,,,,,,,,closed blobs' reads behind a record in work give way to queued ADDs and MERGEs; frame_start_core_9 passes (fails before); sweep of 504 frame-start inputs none lost (10 before); +1 flop
