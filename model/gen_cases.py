@@ -34,7 +34,7 @@ LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_bac
 # Cases without the row masks, whose lone results the bench bounds on every row. Each has a closing row with two runs,
 # or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
 BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_comb_end", "lone_comb_end_core",
-                       "lone_join_end", "lone_join_end_core"}
+                       "lone_join_end", "lone_join_end_core", "lone_group_end", "lone_group_end_core"}
 
 
 class Case:
@@ -1696,6 +1696,27 @@ def lone_join_end(name, seed, core_rate):
     return outcome
 
 
+def lone_group_end(name, seed, core_rate):
+    """A lone close behind the work of a row's last group. A dot at x = 1,000 closes at the end of a row whose last
+    group holds one-pixel runs at x = 4,089, 4,091, 4,093 and 4,095 beside the one-pixel runs of the row above at
+    x = 4,088 to 4,094, which belong to a bar that goes on through x = 4,000 into the closing row. None of the four
+    runs touches a run of the row above, so each takes a labeler step of its own beside the steps that pass them."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    case.spot(0, 0, 4000, ace.WIDTH - 1)
+    case.spot(1, 1, 1000, 1000)
+    for x in (4000, 4088, 4090, 4092, 4094):
+        case.spot(1, 1, x, x)
+    for x in (4000, 4089, 4091, 4093, 4095):
+        case.spot(2, 2, x, x)
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2]
+    return outcome
+
+
 def lone_comb_end_sensor():
     return lone_comb_end("lone_comb_end", 68, False)
 
@@ -1710,6 +1731,14 @@ def lone_join_end_sensor():
 
 def lone_join_end_core():
     return lone_join_end("lone_join_end_core", 77, True)
+
+
+def lone_group_end_sensor():
+    return lone_group_end("lone_group_end", 79, False)
+
+
+def lone_group_end_core():
+    return lone_group_end("lone_group_end_core", 80, True)
 
 
 # LONE DOT
@@ -1893,6 +1922,8 @@ def main():
     for build in (frame_start_core_4, frame_start_core_2, frame_start_core_14, frame_start_core_9):
         build()
     for build in (lone_comb_end_sensor, lone_comb_end_core, lone_join_end_sensor, lone_join_end_core):
+        build()
+    for build in (lone_group_end_sensor, lone_group_end_core):
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()
