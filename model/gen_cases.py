@@ -34,7 +34,8 @@ LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_bac
 # Cases without the row masks, whose lone results the bench bounds on every row. Each has a closing row with two runs,
 # or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
 BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_comb_end", "lone_comb_end_core",
-                       "lone_join_end", "lone_join_end_core", "lone_group_end", "lone_group_end_core"}
+                       "lone_join_end", "lone_join_end_core", "lone_group_end", "lone_group_end_core",
+                       "lone_pair_end", "lone_pair_end_core"}
 
 
 class Case:
@@ -1717,6 +1718,29 @@ def lone_group_end(name, seed, core_rate):
     return outcome
 
 
+def lone_pair_end(name, seed, core_rate):
+    """A lone close behind the work of a row's last two groups, the most that the row end hold leaves. The closing row
+    holds one-pixel runs at x = 4,080 to 4,094 at a 2-pixel pitch, and the row above holds one-pixel runs at x = 4,081
+    to 4,087 between the first four. The hold counts the four row-above runs but not the runs of the group before the
+    last, which is still in run_cut's take register at the last take, so the labeler has twelve steps after the row
+    update, the last four of them new labels back to back, whose write-backs then hold off the dot's feature read."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    case.spot(0, 0, 4000, ace.WIDTH - 1)
+    case.spot(1, 1, 1000, 1000)
+    for x in (4000, 4081, 4083, 4085, 4087):
+        case.spot(1, 1, x, x)
+    case.spot(2, 2, 4000, 4000)
+    for x in range(4080, ace.WIDTH, 2):
+        case.spot(2, 2, x, x)
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2]
+    return outcome
+
+
 def lone_comb_end_sensor():
     return lone_comb_end("lone_comb_end", 68, False)
 
@@ -1739,6 +1763,14 @@ def lone_group_end_sensor():
 
 def lone_group_end_core():
     return lone_group_end("lone_group_end_core", 80, True)
+
+
+def lone_pair_end_sensor():
+    return lone_pair_end("lone_pair_end", 81, False)
+
+
+def lone_pair_end_core():
+    return lone_pair_end("lone_pair_end_core", 82, True)
 
 
 # LONE DOT
@@ -1923,7 +1955,7 @@ def main():
         build()
     for build in (lone_comb_end_sensor, lone_comb_end_core, lone_join_end_sensor, lone_join_end_core):
         build()
-    for build in (lone_group_end_sensor, lone_group_end_core):
+    for build in (lone_group_end_sensor, lone_group_end_core, lone_pair_end_sensor, lone_pair_end_core):
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()
