@@ -35,7 +35,7 @@ LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_bac
 # or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
 BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_comb_end", "lone_comb_end_core",
                        "lone_join_end", "lone_join_end_core", "lone_group_end", "lone_group_end_core",
-                       "lone_pair_end", "lone_pair_end_core"}
+                       "lone_pair_end", "lone_pair_end_core", "lone_merge_end", "lone_merge_end_core"}
 
 
 class Case:
@@ -1719,11 +1719,12 @@ def lone_group_end(name, seed, core_rate):
 
 
 def lone_pair_end(name, seed, core_rate):
-    """A lone close behind the work of a row's last two groups, the most that the row end hold leaves. The closing row
-    holds one-pixel runs at x = 4,080 to 4,094 at a 2-pixel pitch, and the row above holds one-pixel runs at x = 4,081
-    to 4,087 between the first four. The hold counts the four row-above runs but not the runs of the group before the
-    last, which is still in run_cut's take register at the last take, so the labeler has twelve steps after the row
-    update, the last four of them new labels back to back, whose write-backs then hold off the dot's feature read."""
+    """A lone close behind the work of a row's last two groups, which the row end hold counts only in part. The closing
+    row holds one-pixel runs at x = 4,080 to 4,094 at a 2-pixel pitch, and the row above holds one-pixel runs at
+    x = 4,081 to 4,087 between the first four. The hold counts the four row-above runs but not the runs of the group
+    before the last, which is still in run_cut's take register at the last take, so the labeler has twelve steps after
+    the row update, the last four of them new labels back to back, whose write-backs then hold off the dot's feature
+    read."""
     case = Case(name, rows=4, threshold=0x80, seed=seed)
     case.band(0, 4)
     case.plan()
@@ -1734,6 +1735,32 @@ def lone_pair_end(name, seed, core_rate):
     case.spot(2, 2, 4000, 4000)
     for x in range(4080, ace.WIDTH, 2):
         case.spot(2, 2, x, x)
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [2]
+    return outcome
+
+
+def lone_merge_end(name, seed, core_rate):
+    """A lone close behind merges that the row end hold does not count. The closing row holds seven runs of 63 pixels
+    that end at x = 4,070, each over 32 one-pixel runs of the row above at a 2-pixel pitch, and every one of those 224
+    runs starts a blob of its own. The row's last two groups are unlit, so the hold counts only the run queue and
+    blob_acc's commands, while the labeler still has most of the joins, each a merge, to make after the row update."""
+    case = Case(name, rows=4, threshold=0x80, seed=seed)
+    case.band(0, 4)
+    case.plan()
+    width = 63
+    first = 4072 - 7 * (width + 1)
+    case.spot(0, 0, 3584, first - 3)
+    case.spot(1, 1, 1000, 1000)
+    case.spot(1, 1, 3584, 3584)
+    case.spot(2, 2, 3584, 3584)
+    for run in range(7):
+        left = first + run * (width + 1)
+        for j in range(32):
+            case.spot(1, 1, left + 2 * j, left + 2 * j)
+        case.spot(2, 2, left, left + width - 1)
     if core_rate:
         case.flags = FLAG_CORE_RATE
     outcome = case.write()
@@ -1771,6 +1798,14 @@ def lone_pair_end_sensor():
 
 def lone_pair_end_core():
     return lone_pair_end("lone_pair_end_core", 82, True)
+
+
+def lone_merge_end_sensor():
+    return lone_merge_end("lone_merge_end", 83, False)
+
+
+def lone_merge_end_core():
+    return lone_merge_end("lone_merge_end_core", 84, True)
 
 
 # LONE DOT
@@ -1956,6 +1991,8 @@ def main():
     for build in (lone_comb_end_sensor, lone_comb_end_core, lone_join_end_sensor, lone_join_end_core):
         build()
     for build in (lone_group_end_sensor, lone_group_end_core, lone_pair_end_sensor, lone_pair_end_core):
+        build()
+    for build in (lone_merge_end_sensor, lone_merge_end_core):
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
         build()

@@ -2461,9 +2461,10 @@ module ace_tb;
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14", "frame_start_core_9": test_case();
             "lone_comb_end", "lone_comb_end_core": test_case();
-            // Lone results behind a row end's joins or its last groups' runs, a listed miss that make lone-latency runs
+            // Lone results behind a row end's walk or last groups, a listed miss that make lone-latency runs
             "lone_join_end", "lone_join_end_core": test_case();
             "lone_group_end", "lone_group_end_core", "lone_pair_end", "lone_pair_end_core": test_case();
+            "lone_merge_end", "lone_merge_end_core": test_case();
             // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
             "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));
