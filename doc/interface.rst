@@ -443,10 +443,12 @@ waiting) with res_ready held high leaves within 24 clk_core cycles: its second b
 after the sts_row update for the row that closes the blob. The update waits until little of the row's work is left
 (Status), so a row that ends in a dense stretch of runs, or whose last run joins many row-above runs, leaves only its
 last group's work behind it. In the testbench every lone result leaves within 20 cycles of the update, and within
-23 behind a last group that joins four row-above runs (run end-hold-01). The last group's own work still misses the
-bound where it holds several runs beside row-above runs that they do not touch, because each such run and each
-row-above run passed takes a labeler step after the update. Four one-pixel runs at pixels 4,089 to 4,095 beside
-one-pixel runs of the row above at 4,088 to 4,094 give 26 cycles (run end-hold-01, a case outside the testbench).
+23 behind a last group that joins four row-above runs (run end-hold-01). The bound is still missed where the labeler
+has steps left at the update that the hold does not count, one a cycle: runs of the last group beside row-above runs
+that they do not touch (26 cycles), runs in both of the last two groups (31), and the merges of runs that end before
+unlit last groups, whose walk the hold counts only behind lit ones (171 cycles for 224 merges). These cases run in the
+testbench outside the sign-off bench, as a listed miss. A lone result leaves at most 24 cycles plus one for each
+row-above run that the labeler has not passed or joined at the update.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~

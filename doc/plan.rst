@@ -507,6 +507,11 @@ than the last group's own records and joins.
   on also writes an open record for that run behind them, which only an empty queue takes.
 - No pair ends a row, so the last take holds one group and its row-above runs are at most four. This costs a cycle
   a row only where beats 510 and 511 would have gone as a pair.
+- The hold does not count the walk behind unlit last groups, since the row-above runs beyond a row's last run can
+  only be passed after the last take, and more than four of them would hold it for ever. The labeler steps that it
+  leaves after the update, one a cycle, miss the lone result's 24 cycles: runs of the last group beside row-above
+  runs that they do not touch (26 cycles), runs in both of the last two groups (31), and seven runs that end at pixel
+  4,070, each merging 32 one-pixel blobs of the row above (171). make lone-latency runs these cases, a listed miss.
 
 Both sums come from registers (the run queue's count, ``cmd_count`` and ``walk_left``), and the head's lit pixels
 only pick one of the two compares, so the room test and the labeler's loops gain no depth. In a synthesis of each unit
