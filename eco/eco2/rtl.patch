@@ -1,8 +1,6 @@
-diff --git a/rtl/blob_match.sv b/rtl/blob_match.sv
-index 4781805..92926fc 100644
 --- a/rtl/blob_match.sv
 +++ b/rtl/blob_match.sv
-@@ -150,6 +150,8 @@ module blob_match (
+@@ -152,6 +152,8 @@
      logic [8:0]  ap2 [2];
      logic        third_seen [2];
      logic        overflow_mark [2];
@@ -11,7 +9,7 @@ index 4781805..92926fc 100644
  
      for (genvar b = 0; b < 2; b++) begin : g_bank
          logic        bank_clk;
-@@ -160,6 +162,8 @@ module blob_match (
+@@ -162,6 +164,8 @@
          logic [8:0]  ap2_q;
          logic        third_q;
          logic        mark_q;
@@ -20,7 +18,7 @@ index 4781805..92926fc 100644
  
          clk_gate u_bank_gate (
              .clk(clk),
-@@ -176,6 +180,8 @@ module blob_match (
+@@ -178,6 +182,8 @@
              ap2_q <= feat_data[113:105];
              third_q <= feat_data[114];
              mark_q <= feat_data[115] | held_mark;
@@ -29,7 +27,7 @@ index 4781805..92926fc 100644
          end
  
          assign last_row[b] = row_q;
-@@ -185,6 +191,8 @@ module blob_match (
+@@ -187,6 +193,8 @@
          assign ap2[b] = ap2_q;
          assign third_seen[b] = third_q;
          assign overflow_mark[b] = mark_q;
@@ -38,7 +36,7 @@ index 4781805..92926fc 100644
      end
  
      // APERTURE MEMORY
-@@ -391,7 +399,8 @@ module blob_match (
+@@ -393,7 +401,8 @@
      // RESULT RECORD
      assign rec_data = {
          bank_old ? last_row[1] : last_row[0], offset_y, offset_x, cx,
@@ -48,11 +46,9 @@ index 4781805..92926fc 100644
          bank_old ? overflow_mark[1] : overflow_mark[0], bank_old ? third_seen[1] : third_seen[0],
          bank_old ? ap2[1] : ap2[0], bank_old ? ap1[1] : ap1[0]
      };
-diff --git a/rtl/label_combine.sv b/rtl/label_combine.sv
-index 000b722..c3d9ea1 100644
 --- a/rtl/label_combine.sv
 +++ b/rtl/label_combine.sv
-@@ -62,6 +62,25 @@ module label_combine (
+@@ -62,6 +62,25 @@
          end
      end
  
@@ -78,7 +74,7 @@ index 000b722..c3d9ea1 100644
      // RECORD
      always_comb begin
          sum = '0;
-@@ -71,8 +90,10 @@ module label_combine (
+@@ -71,8 +90,10 @@
          sum[95:64]   = a[95:64] + b[95:64];
          sum[104:96]  = first[9] ? 9'd0 : first[8:0];
          sum[113:105] = second[9] ? 9'd0 : second[8:0];
