@@ -62,9 +62,10 @@ puts [format "Moved %d clock gates to their registers, longest move %.0f um" $mo
 # REGISTER TREE
 # The builder repeats each trunk every distance_between_buffers. At 200 um a register sat up to 24 buffers below the
 # port (3.7 ns at slow in route-12). Of 200, 400 and 600 um on the same placement, 400 um left the least setup miss
-# after global routing (runs/area-01.rst). Root, trunk and latency buffers are buf_8: on one placement they left
-# 23,321 um2 less after the tree than buf_16 did, at -0.213 against -0.344 ns, while the registers' arrivals spread
-# over 0.952 against 0.829 ns at slow (runs/trial-05.rst).
+# after global routing (runs/area-01.rst). The root and trunk buffers are asked for as buf_8 (-root_buf, -tree_buf),
+# and buf_16 stays in the list that the builder sizes from: on one placement that left 23,321 um2 less after the tree
+# than a buf_16 root, at -0.213 against -0.344 ns after the tree's repair, while the registers' arrivals spread over
+# 0.952 against 0.829 ns at slow (runs/trial-05.rst).
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8 \
   -tree_buf sg13g2_buf_8 -apply_ndr none -repair_clock_nets
@@ -294,7 +295,7 @@ detailed_placement
 puts "Buffers on clock nets over the fanout limit: $fanout_buffers"
 
 # LEAF SIZES
-# The builder's leaf buffers are buf_8 or buf_16 (23.6 and 45 um2). A buffer that drives registers only takes
+# The builder's buffers are sized from its list (buf_4, buf_8, buf_16). A buffer that drives registers only takes
 # the smallest of buf_4 and buf_8 that keeps its registers under the leaf bound. Buffers higher in the tree keep their
 # size, because the builder balanced the tree with their delays, and the latency buffers (delaybuf) keep theirs too.
 # Since placement parasitics miss detours, the size also follows the span of the leaf net with its driver, from the
