@@ -447,8 +447,10 @@ last group's work behind it. In the testbench every lone result leaves within 20
 has steps left at the update that the hold does not count, one a cycle: runs of the last group beside row-above runs
 that they do not touch (26 cycles), runs in both of the last two groups (31), and the merges of runs that end before
 unlit last groups, whose walk the hold counts only behind lit ones (171 cycles for 224 merges). These cases run in the
-testbench outside the sign-off bench, as a listed miss. A lone result leaves at most 24 cycles plus one for each
-row-above run that the labeler has not passed or joined at the update.
+testbench outside the sign-off bench, as a listed miss. From the labeler's one step a cycle and the feature port's two
+cycles at most a command, a lone result leaves at most 24 cycles plus two for each labeler step left at the update,
+each run of the row not yet labelled and each row-above run not yet passed or joined (a bound not proven, and
+measured only up to 224 steps).
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
