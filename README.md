@@ -193,8 +193,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 
 - `make ci` is the test command. It checks that the committed cases are the model's, runs the four-state check,
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants` and then the same lock, design and
-  bench checks on both ECO copies, the label release cases (`make label-release`) and the lone results behind
-  joins (`make lone-latency`), and runs the flow through global and detailed placement with the floorplan and
+  bench checks on both ECO copies, the label release cases (`make label-release`) and the lone results behind a
+  row end's work (`make lone-latency`), and runs the flow through global and detailed placement with the floorplan and
   scan check and `signoff run --early` on the placed database. The floorplan check holds the placed cells and macros
   with the ECO allowance to at most the specification's 48%, with no tolerance, since cell area only grows after
   placement, and its failing cases are a turned macro and a placement filled over 48%.
@@ -247,6 +247,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
+- `scripts/eco_model_patch.sh eco1` (or eco2) writes the ECO's model.patch again on the tree as it stands: the
+  copy's cases are written by its own model, and every file outside rtl/ that the copy changes goes into the patch,
+  with no offset and no fuzz. Run it after a change to the model, the bench, the cases or ACE interface.
 - `make proof` runs the k-induction proofs on run_label's previous-row buffer and on group_fifo's order and count
   (tests/formal).
 - `make equiv EQUIV_REF=...` proves group_fifo and run_cut cycle-equivalent to the same files at an earlier
@@ -258,9 +261,11 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
   one every 4 to 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
   too long for a bench run. make ci and make signoff run it.
-- `make lone-latency` runs the testbench on lone_join_end and lone_join_end_core, the lone results behind a row
-  end's joins, each as a test of its own (tests/lone_latency/run.sh). They miss the requirements' 24 cycles, and the
-  sign-off bench's coverage and mutants need every run to pass, so they run here. While signoff/pending holds their
+- `make lone-latency` runs the testbench on the lone results behind a row end's joins (lone_join_end, which the row
+  end hold mends), behind its last group's runs (lone_group_end), behind runs in its last two groups
+  (lone_pair_end) and behind merges before unlit last groups (lone_merge_end), each at both rates and each as a test
+  of its own (tests/lone_latency/run.sh). Three of the four miss the requirements' 24 cycles, and the sign-off
+  bench's coverage and mutants need every run to pass, so they run here. While signoff/pending holds their
   row (lone_latency) a failure is reported as open and the target passes, and a pass with the row still listed
   fails. make ci and make signoff run it.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
