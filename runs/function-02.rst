@@ -29,7 +29,13 @@ survivors                      4, 21, 22, 102, 109                    4, 21, 22,
 The draw follows the RTL, so it changed with the merge. Survivors 4, 21, 22 and 102 are those of mutants-02, with the
 same reasoning. Survivor 109 is not drawn any more. Survivor 96 is new: it sticks at 0 blob_acc's hold of issues
 behind a waiting feature read, the hold that keeps a stream of new labels or write-backs from taking the port slot
-that a closed blob's read needs. No run of the bench tells the two apart. The lines that coverage misses include
+that a closed blob's read needs. No run of the bench tells the two apart. As drawn, the mutant clears the hold only
+where it drives issue_read: the command itself still waits, so the port makes a read that nothing uses in place of a
+pending write-back of the victim record. That write-back could delay a waiting read only if the read's own label were
+the victim's, and a closing blob's record is written back at least a row before its close. This is reasoned from the
+RTL, not proven. A case with four ADDs to records that are not held in the last group of a row that closes a lone
+dot (lone_add_end, on the branch mutants-03, outside this run) fails with the whole hold condition at 0, because an
+ADD then reads the closed blob's record as its own, but passes with the mutant as drawn. The lines that coverage misses include
 blob_acc's ADD to a record that is neither held nor the last one written (K_LOAD), as before the merge.
 
 Beside the sign-off checks, on the same commits: make cases-check, the four-state checks (make xcheck), both ECO
@@ -40,5 +46,5 @@ lone_merge_end (171), at both rates, fail as the listed miss.
 Not run
 -------
 
-- No better test for survivor 96 was in this run.
+- Survivor 96 has no test that catches it as drawn, and the sign-off mutant run was not repeated with lone_add_end.
 - Gate-level simulation and equivalence are part of make signoff, not of this run.
