@@ -1,21 +1,20 @@
 name,figure,value
 ace,bench_power_from_ns,9300
 ace,bench_power_to_ns,291311
-ace,bench_result_latency,22
+ace,bench_result_latency,20
 ace,bench_row_cycles,512
-ace,cell_area_um2,1.4876e+06
+ace,cell_area_um2,1.49745e+06
 ace,core_area_um2,5.53229e+06
 ace,die_area_um2,5.63482e+06
-ace,excepted_endpoints,5632
+ace,excepted_endpoints,5954
 ace,exceptions,20
-ace,hold_slack_ns,0.010202
+ace,hold_slack_ns,-0.162506
 ace,max_delays_ns,8
 ace,period_ns,8.695
-ace,power_mw,44.3479
-ace,setup_slack_ns,0.052268
-ace,synth_cells,139447
-ace,timed_endpoints,49957
-ace,wire_length_um,6.20729e+06
+ace,setup_slack_ns,-0.450437
+ace,synth_cells,142861
+ace,timed_endpoints,52556
+ace,wire_length_um,6.25166e+06
 ace_eco1,bench_power_from_ns,9300
 ace_eco1,bench_power_to_ns,291311
 ace_eco1,bench_result_latency,22
