@@ -34,7 +34,7 @@ where it drives issue_read: the command itself still waits, so the port makes a 
 pending write-back of the victim record. That write-back could delay a waiting read only if the read's own label were
 the victim's, and a closing blob's record is written back at least a row before its close. This is reasoned from the
 RTL, not proven. A case with four ADDs to records that are not held in the last group of a row that closes a lone
-dot (lone_add_end, on the branch mutants-03, outside this run) fails with the whole hold condition at 0, because an
+dot (lone_add_end, written after this run and not kept in the tree) fails with the whole hold condition at 0, because an
 ADD then reads the closed blob's record as its own, but passes with the mutant as drawn. The lines that coverage misses include
 blob_acc's ADD to a record that is neither held nor the last one written (K_LOAD), as before the merge.
 

@@ -14,128 +14,61 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff, of commit 5be2966 from an empty build folder (runs/layout-01.rst),
-ended SIGNOFF FAIL for the base: setup -0.450 ns at slow, hold -0.163 ns at scan_in[27], three pins over the slew
-limit, and power and IR drop not computed because the workload run now sends the pitch cases with clk_pix at the
-core's period. Both ECO rounds stopped in the netlist difference on blob_acc's clock gates, so no ECO database of
-the head exists. ECO readiness passed at 47.95% with both ECOs and the allowance. The causes of the setup miss are in
-runs/skew-01.rst. signoff/pending lists every miss. The figures and the table below are those of release 1.1 until
-a make signoff of the head passes. Two attempts that did not go into this layout are kept on branches: lone-hold-01
-(the row end hold that meets 24 cycles in every make lone-latency case) and mutants-03 (a case for survivor 96).
+**Not signed off.** The latest make signoff is run layout-01, of commit 5be2966 from an empty build folder in a
+fresh clone (runs/layout-01.rst). It rebuilt the head's base from synthesis in the frozen outline and ended SIGNOFF
+FAIL with 26 checks passed. Setup missed by 0.450 ns at slow, hold by 0.163 ns at scan_in[27], three pins were over
+the slew limit, and power and IR drop were not computed, since the workload run sends the pitch cases with clk_pix at
+the core's period and sign-off takes the workload's power only from a run at 12.5 ns. Both ECO rounds stopped in the
+netlist difference on blob_acc's clock gates, so no ECO database of the head exists. The scan check, the views check,
+the floorplan check and ECO readiness passed (47.95% with both ECOs and the allowance). Run skew-01 traces most of the
+setup miss to clock skew and the rest to the dividers' step paths. The table below gives release 1.1's figures until
+a make signoff of the head passes.
 
-The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends the faults that its ports
-showed (runs/faults-01.rst and the runs below). run_cut takes two groups of one word in a cycle wherever the second
-adds no run boundary (runs/pairs-01.rst), so rows lit over 128 one-pixel openings, from end to end or in stripes
-behind them, take 512 core cycles at the core's rate. blob_match reads a closed blob's record, and frees its label,
-every 4 cycles with res_ready high, with two records in work (runs/label-rate-02.rst), so closed pads hand back their
-labels in time at a frame start at the core's rate and in the three cases of make label-release. run_cut takes a lit
-group only once the labeler has few runs of the row above left before it (runs/above-limit-01.rst), so a lone result
-after a row that leaves the labeler a walk over the row above leaves within 18 cycles of its row update. A register
-write accepted during a pixel reset is carried out. In runs function-01 and mutants-02 the bench, coverage and
-mutants pass, as do the label release cases and both ECO copies' benches. Two of the requirements' targets still miss in the testbench
-and stand in signoff/pending: the lone results of dense row ends leave up to 37 cycles after their row update, since
-the records of the row's last runs still wait for the feature port, which takes two cycles for each ADD to a record
-that is not held, and a lone result beside a run that joins many runs of the row above up to the row end leaves 26
-to 34 cycles after it, since the joins in the run's last four groups are made after the update (make lone-latency,
-a listed miss).
+The head keeps the requirements' throughput in every case of the testbench. Groups wait in the group FIFO, where a
+stretch of unlit or fully lit groups takes one word, and run_cut takes two groups of one word in a cycle where the
+second adds no run boundary (runs/pairs-01.rst). At the core's rate the workload run sends the pitch cases and the
+frame-start pads, which hold at most 63 words in the group FIFO (runs/frame-start-01.rst, runs/depth-02.rst).
+blob_match reads a closed blob's record, and frees its label, every 4 cycles with res_ready high
+(runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. run_cut holds a row's last
+group while the labeler still has much of the row's work (runs/above-limit-01.rst, runs/end-hold-01.rst), so every
+lone result of the bench leaves within 20 cycles of its row update, and within 23 behind a last group that joins four
+row-above runs. Lone results behind labeler work that the hold does not count miss the requirements' 24 cycles: 26
+cycles behind runs of the last group beside row-above runs that they do not touch, 31 behind runs in the last two
+groups, and up to 171 behind merges before unlit last groups (make lone-latency, signoff/pending lone_latency). In
+run function-02 the bench (16 of 16 runs), coverage and mutants pass.
 
-The flow removes strings of rebuffer cells after every setup repair before routing (runs/strings-01.rst). A trial of
-the head before the 6-cycle record, from synthesis to GDS (runs/trial-01.rst), timed by sign-off, met every slack at
-115 MHz (setup +0.053 ns at slow, hold +0.011 ns at fast, recovery in the shift mode +0.325 ns) at 46.86%
-utilization, and both ECO rounds from their rebased patches passed on its final database (runs/eco-trial-01.rst).
-The 6-cycle record's paths did not close in trial-02 (runs/trial-02.rst). Trial-03 of 4672711's RTL, with the
-6-cycle record and registered offsets but none of the three mends above, went to GDS in the flow (runs/trial-03.rst)
-and ended at -0.132 ns at slow after the fix stage in the flow's own timing, at the inferred clock gate of
-run_label's close registers, with 47.3% of the core in cells and macros. Synthesis now keeps those registers'
-enable as a multiplexer. The three mends add about 31,000 um2 in unit synthesis (20,536 for the 4-cycle reads, 5,608
-for the row-above limit, 5,101 for the pair take). Trial-04 placed the head with them at 45.5% of the core and
-ended global routing at -0.573 ns, at the ratio divider's start steps, with 47.7% and no overflow
-(runs/trial-04.rst), after -0.828 ns after the tree at blob_acc's write-data gate behind blob_match's new close
-register. From trial-01's and trial-03's growth after placement its final database would be near 48.0%, so the
-head needs area back, most of it in blob_match's second record bank, before make signoff can pass. None of this has
-been through make signoff, so the figures and the table below are those of release 1.1, except where a row says
-otherwise.
-
-Release 1.1 (tag release-1.1) is the first release with the labeler change of run labeler-01 and span_fill's
-power-up reset (run reset-01) routed and signed off by the command. One `make signoff` from an empty build folder,
-in a fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its
-final database (eco1-06 and eco2-05) in 290 minutes (runs/release-1.1.rst). Its three whole sign-off runs each
-ended SIGNOFF PASS with 30 checks, and every project script passed: the scan shift check, the four-state checks,
-the floorplan check, the IR feed points, the hand-off views of all three databases, the proof, the power-up runs
-and the ECO readiness check, with utilization at 47.66% with both ECOs applied and 47.78% with the ECO allowance,
-against the specification's 48%. `signoff run --release` then passed on all three databases, one at a time, 31
-checks each. The tag release-1.1 stands on the commit that adds these records, which differs from 4f66e7e only in
-the README, doc/, runs/ and signoff/pending.
-
-By the specification's own terms release 1.1 is **not signed off in full**: the requirements' throughput of one
-row per 512 core cycles with up to 128 openings is missed for openings closer than 16 pixels in consecutive rows,
-and that miss stands in signoff/pending (openings_pitch) with its figures and cause. Every other target in the
-table below is met by this one make signoff.
-
-What changed against release 1.0 (route-12, eco1-05, eco2-04):
-
-- RTL: the labeler keeps the interface's latency and throughput promises at its limits, when labels run out and
-  under a wide run below many runs (ACE design review, findings 19 to 30), and span_fill's partial map is reset with
-  the path reset (finding 31). The bench and its cases are those of labeler-01 and reset-01.
-- Clock tree: the builder gave every buffer the root's size, sg13g2_buf_16, and the tree held 162,846 um2 in
-  route-12 (runs/area-route-12.rst). flow/cts.tcl now spaces the trunk buffers 400 um apart, sizes each leaf from
-  its registers' slew and its net's span (buf_4 within 200 um, buf_8 within 300 um), splits register leaves over
-  300 um into groups with buffers of their own, and repairs hold to zero after the tree with a routed hold margin
-  of 0.01 ns (ACE plan, Clock tree). The tree now holds 102,348 um2, and hold delay cells fell from 38,358 to
-  24,707 um2.
-- Closure: the close and trim stages repair setup by sizing only, and trim keeps its round only where the
-  extracted slack improves (runs/area-04.rst, runs/area-05.rst).
-- make signoff: at most two sign-off runs at once, beside the ECO rounds, and each ECO's scan check and count run
-  once, in its round (see Use): 290 minutes from an empty build folder, against release 1.0's 408.
-- Standard cells 1,486,616 um2 against route-12's 1,531,178 (make area), power at the workload 44.35 mW against
-  48.87 mW (sign-off).
+Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
+fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
+database (eco1-06 and eco2-05) in 290 minutes (runs/release-1.1.rst). Its three sign-off runs each ended SIGNOFF PASS
+with 30 checks, every project script passed, and `signoff run --release` then passed on all three databases, 31
+checks each. By the specification's own terms release 1.1 is not signed off in full, since it misses the throughput
+for openings closer than 16 pixels in consecutive rows (runs/release-1.1.rst). Against release 1.0 it changed the
+labeler (ACE design review, findings 19 to 31), the clock tree (102,348 um2 against 162,846), closure by sizing only,
+and the order of make signoff (290 minutes against 408).
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds the head's open items: the base's setup at slow until a routed run of the head's RTL meets
-  115 MHz (ace:slack, with trial-03's figures and worst paths), the ECOs' timing until ECO databases of the head
-  exist (ace_eco*:slack), the lone results of dense row ends and of rows whose last run joins many runs of the row
-  above (ace*:goals:bench_result_latency), and make lone-latency's cases (lone_latency).
-- The head has no layout that passed make signoff: trial-01 predates the 6-cycle record, trial-02 and trial-03 are
-  trials, and no layout has the three mends of label-rate-02, above-limit-01 and pairs-01 (runs/trial-02.rst,
-  runs/trial-03.rst), and trial-04 of the head was stopped in its repair stage (runs/trial-04.rst). The head's
-  utilization with both ECOs is expected at or over the specification's 48%.
-- The ECO patches as they were taken on area-06's base run at release-1.1 (commit 2345b24); the tree holds them
-  rebased on the head, and every ECO script in the tree is one that the head's ECO rounds run.
-- Closed blobs free their labels one every 4 cycles, and a frame of 128 pads from pixel 0 after a row end that closes
-  128 pads, at the core's rate, empties the free pool for a moment at every pitch tried (ACE plan, Label overflow).
-- The model's core limit of 74 words (ACE interface, Pixel path) lies above the group FIFO's 65 words and rests on the
-  model counting 1 to 10 words more than the RTL's group FIFO in the pitch cases at the core's rate (run depth-01).
-  The same frames at a pitch of 9 pixels from pixel 0, with pads of 4, 5 or 8 pixels, reach 73 words in the model but
-  overflow the pixel FIFO at the core's rate (1 to 4 beats lost in depth-01), because the model counts no wait for
-  reads behind ADDs.
-- Five mutants of function-01's draw survive without a better test (runs/mutants-02.rst): 4, 21 and 109 (registers
-  left out of reset, which every reset clears at its first edge before any output depends on them), 22 (an SRAM
-  wrapper pin, which changes only data that no read uses) and 102 (run_label's entry_resolved, which an invariant of
-  the previous-row buffer keeps from mattering, though the prover did not settle it in time).
-- No run of the sign-off bench sends the pitch cases at the core's rate. The core-rate figures of ACE interface,
-  Pixel path rest on the scratch runs of depth-01, and the pitch cases run with the core's rate flag fail the bench's
-  sts_row check, whose rows with words waiting are marked for the sensor's rate.
+- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir, with
+  the figures above) and make lone-latency's cases (lone_latency).
+- Skew-01 finds 463 of global route's 515 ns of TNS in clock skew, from span_fill's late gated group registers and
+  the balance buffers that the tree stage puts ahead of every free register, and the rest in the ratio and centroid
+  dividers' step paths, which miss even at zero skew.
+- No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
+  2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
+  rounds run.
+- Five mutants of function-02's draw survive without a better test (runs/mutants-02.rst, runs/function-02.rst): 4
+  and 21 (registers left out of reset, which every reset clears at its first edge before any output depends on
+  them), 22 (an SRAM wrapper pin, which changes only data that no read uses), 96 (blob_acc's hold of issues behind a
+  waiting feature read, stuck at 0 only where it drives the read issue, reasoned harmless but not proven) and 102
+  (run_label's entry_resolved, which an invariant of the previous-row buffer keeps from mattering, though the prover
+  did not settle it in time).
 - The row-above limit holds run_cut for a few cycles in some pitch cases (up to 654 cycles over three passes of
-  pitch_12 at the core's rate, above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an open
-  record, which the bench probably never reaches.
-- openings_pitch for release 1.1 (above). The head keeps up in every pitch case of the bench, so the row has left
-  signoff/pending.
-- Hold at sign-off is +0.010 ns on the base, +0.007 ns on ECO 1 and +0.009 ns on ECO 2: the routed hold margin,
-  with nothing to spare.
-- The labeler's fresh-label loop stays the critical path (-0.337 ns after the repair stage); closure takes three
-  rounds and the fix stage two.
-- Utilization with the allowance is 47.78%, within the specification's 48% and 0.28 points over the 47.5% that the
-  area recovery planned for.
-- The kit's extra DRC rules and its density rules were not run (see below); the SRAM macros are black boxes in DRC
-  and LVS.
+  pitch_12 at the core's rate, run above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an
+  open record, which the bench probably never reaches.
+- The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
+  DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
 - The fix stage mends one path for each endpoint in a round.
-- The SRAM clock pins arrive 0.767 ns before the register mean at slow (0.572 to 0.930 ns by pin). Sign-off's own
-  macro paths of area-06 set a window in place of the plan's earlier 0.76 ns minimum (runs/cts-01.rst), and every
-  pin is inside it.
-- Memory: with both ECO sign-off runs side by side in their layout checks, area-06's make signoff peaked at 44.1 GB
-  of 47 GB (3.8 GB available).
 
 ## Targets and measured results
 
@@ -153,7 +86,7 @@ own database. Sign-off's figures are at the corner named, with extracted parasit
 | slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
 | SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.767 ns mean; by pin 0.572 to 0.930 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
 | throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
-| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group; the head's bench bounds every lone result and reads 37 on the head's dense row ends and 18 after sparse ones (label-rate-01, signoff/pending) | 22, counted alike | 22, counted alike |
+| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group (label-rate-01) | 22, counted alike | 22, counted alike |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
 | utilization | 48% with both ECOs | 47.63% (sign-off); 47.66% with both ECOs applied, 47.78% with the ECO allowance (pass) | 47.63% (sign-off) | 47.66% (sign-off) |
 | placed cells | about 32,000 | 89,911 (1,487,596 um2) | 89,945 (1,487,933 um2) | 89,981 (1,489,390 um2) |
@@ -223,7 +156,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   ECO_CPUS, kept in each stage's hash). Each round ends with its scan shift check and count, which the ECO sign-off
   runs do not repeat. ECO 2's sign-off run starts on cores 8 to 14 once its round and the base's run have ended, the
   base's own checks on cores 0 to 6 once ECO 1's round has ended, and ECO 1's sign-off run on cores 7 to 14 once
-  ECO 2's has ended. This order has not yet been run.
+  ECO 2's has ended. Layout-01 ran this order with both ECO rounds stopping at the netlist difference, so the ECO
+  sign-off runs' part of it has not yet been run.
 - `make release`, after `make signoff`, runs `signoff run --release` on the three databases that it built, with
   their figures compared against those that its runs recorded, one run at a time on every core (two side by side
   were ended by the out-of-memory killer), in build/release/.
