@@ -61,10 +61,13 @@ yosys cd ..
 puts "Inferred clock gates tied to scan_en: $inferred"
 
 # REGISTER NAMES
-# Registers are named after the nets that they drive, bit by bit, so that equivalence and the SDC find them.
+# Registers are named after the nets that they drive, bit by bit, so that equivalence, the SDC and the ECO netlist
+# difference find them. The opt after naming must not fold an enable back into a register. It folded the multiplexer
+# of run_label's close registers and rebuilt them with numbered names, which differ from one synthesis to the next,
+# so neither ECO of layout-01 could pair them with the base's.
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -nodffe -purge
 
 # MAPPING
 techmap -map $::env(LATCH_MAP_FILE)
@@ -81,5 +84,7 @@ insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
+# Every register named after its net
+select -assert-none t:sg13g2_*df* {n:$*} %i
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
 exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
