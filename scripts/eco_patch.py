@@ -885,6 +885,14 @@ def main():
           f"{len(patched.kept)} kept module instances")
 
     # REGISTERS
+    # Registers are paired by name. A numbered one (_123_) takes its name from the order of synthesis, so it would
+    # stand as dropped in one netlist and new in the other, and every cone that reads it would differ.
+    for netlist in (base, patched):
+        numbered = sorted(name for name, cell in netlist.cells.items()
+                          if cell["kind"] in ("ff", "latch") and re.fullmatch(r"_[0-9]+_", name))
+        if numbered:
+            raise PatchError(f"{netlist.label}: {len(numbered)} registers have numbered names, for example "
+                             f"{numbered[0]}, and cannot be paired by name")
     base_registers = {register_key(name): name for name, cell in base.cells.items() if cell["kind"] in ("ff", "latch")}
     patched_registers = {register_key(name): name for name, cell in patched.cells.items()
                          if cell["kind"] in ("ff", "latch")}
