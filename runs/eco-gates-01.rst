@@ -1,5 +1,5 @@
 Run eco-gates-01: why layout-01's ECO netlist differences stopped at blob_acc's clock gates
-==========================================================================================
+===========================================================================================
 
 Both ECO rounds of layout-01 stopped in scripts/eco_patch.py, before any cell was placed:
 
@@ -58,8 +58,9 @@ not have helped, since the close registers already were.
 Results on a base of the mended synthesis
 -----------------------------------------
 
-The mended synthesis went through the flow to detail placement on 4 threads. Both netlist differences were run on a
-dump of that placed database with the mended ECO syntheses (``make eco-patch ECO_BASE=build/flow/detail/ace.odb``):
+The mended synthesis went through the flow to the clock tree stage on 4 threads (cores 3 to 6). Both netlist
+differences were run with the mended ECO syntheses on a dump of the tree stage's database (``make eco-patch
+ECO_BASE=build/flow_back/cts/ace.odb``), with the committed settings:
 
 ::
 
@@ -76,22 +77,24 @@ point                       ECO 1                                   ECO 2
 ==========================  ======================================  ======================================
 layout-01's base            stops at mem_wr_data[0], 96 changed     stops at resp_from_port, 55 changed,
                             check points, 25 new registers          49 new registers
-mended base, placed         maps: 49 changed (the sorter's carry     maps: 6 changed, 24 new flops on
-                            inputs), 0 new registers                existing gate nets and chains
+mended base, clock tree     maps: 49 changed (the sorter's carry    maps: 6 changed, 24 new flops on
+                            inputs), 0 new registers                11 existing leaves, chains 28 to 31
 ==========================  ======================================  ======================================
 
-ECO 1's 49 changed check points are exactly the kept comparators' carry inputs, as in eco1-01 to eco1-05. The placed
-base has no clock tree, so each gate's own net holds all its registers (up to 512), and ECO 2 through make stopped
-on the new flops' leaves (``no leaf of its clock and enables has fewer than 8 loads``). The figures above are from
-eco_patch.py run by hand with ``--leaf-fanout 100000``, so ECO 2's new flops went onto the gates' nets directly.
-``make eco-patch-bad`` on the mended base still fails as it should (``cannot map eco_floating``).
+ECO 1's 49 changed check points are exactly the kept comparators' carry inputs, as in eco1-01 to eco1-05. ECO 2's
+new flops each took a leaf of their own gate's tree under the fanout limit of 8, for example
+``u_blob_acc.held_rec[117]`` on ``clknet_4_14__leaf__126640_``. On the detail-placed database, before the tree,
+both differences gave the same counts, ECO 2's only with ``--leaf-fanout 100000`` by hand, since there each gate's
+own net holds all its registers (up to 512). ``make eco-patch-bad`` still fails as it should on both bases
+(``cannot map eco_floating``).
 
 Area and timing
 ---------------
 
 The base netlist changes, because ABC maps the whole design somewhat differently once its input has changed. The
-unmended synthesis run the same way (4 threads, cores 3 to 6) gave exactly layout-01's figures, so the columns
-compare like with like.
+unmended synthesis run the same way to detail placement (4 threads, cores 3 to 6) gave exactly layout-01's figures,
+so those rows compare like with like. The tree rows compare with layout-01's own tree stage on 12 threads, a count
+that flow_back.mk keeps out of the stage's hash.
 
 ===================================================  ===============  ===============
 figure                                               layout-01 RTL,   mended
@@ -103,10 +106,16 @@ detail placement, design area (um2)                  2,520,491        2,515,637
 detail placement, setup WNS at slow (ns)             -0.286           -0.250
 detail placement, setup TNS (ns)                     -2.567           -4.033
 detail placement, worst hold (ns)                    -0.656           -0.670
+after the clock tree, design area (um2)              2,609,752        2,609,331
+after the clock tree, setup WNS at slow (ns)         -0.388           -0.281
+after the clock tree, setup TNS (ns)                 -4.907           -8.717
+after the clock tree, worst hold (ns)                -0.018           -0.016
 ===================================================  ===============  ===============
 
-The changes are of the size that any change of the synthesis input gives. Moving the names after the opt, which we
-also tried, gave -4,500 um2 at synthesis against this mend's +13,250 um2 with ABC's buffers counted.
+The changes are of the size that any change of the synthesis input gives. Giving the names after the opt, which we
+also tried, gave -4,500 um2 at synthesis against this mend's +13,250 um2, both with ABC's buffers counted, but named
+the close registers after the top's nets with the enable flop's type (``close_label[7]$_DFFE_PN0P_``), so we kept
+the names where they were.
 
 Hand-off views
 --------------
@@ -124,10 +133,9 @@ largest ratio 0.679). Its corner-order failure is that of layout-01's make views
 Not run or not shown
 --------------------
 
-- No ECO round went past the netlist difference: no base of the mended synthesis was given a tree, routed or
-  signed off, so neither ECO was placed, routed, counted or signed off, and the new flops' leaves on a real tree
-  were not chosen.
-- The timing effect is known only at detail placement, not after the tree or routing.
+- No ECO round went past the netlist difference. The mended base was not routed or signed off, so neither ECO was
+  placed, routed, counted or signed off, and the leaves were chosen on the tree before routing and repair.
+- The timing effect is known only up to the clock tree, not after routing.
 - make views and make views-check-bad were not run again, since no file that they read has changed. The figures
   above are layout-01's own views and its failing case.
 - An ECO that changes the function of an enable still stops the difference, since its registers would need a gate

@@ -67,4 +67,4 @@ trial-05,2026-12-28,4733244,clock tree (three tree variants on one placement; gl
 function-02,2026-12-28,3689736,function (bench coverage mutants faults),,,,,,,,,merged head (end-hold-01 frame-start-01): bench 16 of 16 row_cycles 512 result_latency 20; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 18 of 20; survivors 4 21 22 96 102 (96 new: blob_acc hold of issues behind a waiting feature read); faults 2 of 2
 skew-01,2026-12-28,5be2966,global route (analysis of layout-01 databases; no change kept),-1.283,-514.9,-0.075,,,,,,1750 failing endpoints; 462.9 ns of TNS from skew and 1582 pass at zero skew; span_fill map_word 1113 endpoints -359 ns behind a gate with 14 latency buffers; ratio divider start -0.589 at zero skew; in memory: divider gate balanced -0.671 on its path; WNS then the divider step path -1.153
 layout-01,2026-12-28,5be2966,sign-off (make signoff from an empty build folder),-0.450,-8.5,-0.163,0,0,1497453,,47.95,SIGNOFF FAIL for the base (power ir slack electrical); both ECO rounds stopped in the netlist difference (blob_acc clock gates unmapped); readiness passes 47.95% with allowance
-eco-gates-01,2026-12-28,94e32a3,detail placement (mended synthesis; netlist differences of both ECOs on its dump; no tree or route),-0.250,-4.033,-0.670,,,,,,design area 2515637 against 2520491 from the old synthesis run alike (-0.286 TNS -2.567); run_label close registers keep their names; ECO 1 maps 49 changed 50 added; ECO 2 maps 6 changed 82 added 24 flops (leaf fanout raised on the untreed base); layout-01 base stops at 25 numbered registers
+eco-gates-01,2026-12-28,94e32a3,clock tree (mended synthesis; netlist differences of both ECOs on its dump; no route),-0.281,-8.717,-0.016,,,2609331,,,run_label close registers keep their names; detail -0.250 TNS -4.033 at 2515637 against -0.286 TNS -2.567 at 2520491 from the old synthesis run alike; tree against layout-01 -0.388 TNS -4.907 at 2609752; ECO 1 maps 49 changed 50 added; ECO 2 maps 6 changed 82 added 24 flops on existing leaves; layout-01 base stops at 25 numbered registers

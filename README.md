@@ -14,16 +14,17 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff, of commit 5be2966 from an empty build folder (runs/layout-01.rst),
-ended SIGNOFF FAIL for the base: setup -0.450 ns at slow, hold -0.163 ns at scan_in[27], three pins over the slew
-limit, and power and IR drop not computed because the workload run now sends the pitch cases with clk_pix at the
-core's period. Both ECO rounds stopped in the netlist difference at blob_acc's clock enables, so no ECO database of
-the head exists. The cause was run_label's close registers, which synthesis rebuilt with numbered names that differ
-from one synthesis to the next. Synthesis now keeps their names, and both differences map on a placed base of the
-mended synthesis (runs/eco-gates-01.rst). ECO readiness passed at 47.95% with both ECOs and the allowance. The causes of the setup miss are in
-runs/skew-01.rst. signoff/pending lists every miss. The figures and the table below are those of release 1.1 until
-a make signoff of the head passes. Two attempts that did not go into this layout are kept on branches: lone-hold-01
-(the row end hold that meets 24 cycles in every make lone-latency case) and mutants-03 (a case for survivor 96).
+**Not signed off.** The latest make signoff, of commit 5be2966 from an empty build folder (runs/layout-01.rst), ended
+SIGNOFF FAIL for the base: setup -0.450 ns at slow, hold -0.163 ns at scan_in[27], three pins over the slew limit, and
+power and IR drop not computed because the workload run now sends the pitch cases with clk_pix at the core's period.
+Both ECO rounds stopped in the netlist difference at blob_acc's clock enables, so no ECO database of the head exists.
+The cause was run_label's close registers, which synthesis rebuilt with numbered names that differ from one synthesis
+to the next. Synthesis now keeps their names, and both differences map on a base of the mended synthesis taken to
+the clock tree (runs/eco-gates-01.rst). ECO readiness passed at 47.95% with both ECOs and the allowance. The causes of the setup miss
+are in runs/skew-01.rst. signoff/pending lists every miss. The figures and the table below are those of release 1.1
+until a make signoff of the head passes. Two attempts that did not go into this layout are kept on branches:
+lone-hold-01 (the row end hold that meets 24 cycles in every make lone-latency case) and mutants-03 (a case for
+survivor 96).
 
 The head carries the group FIFO change for release 1.2 (ACE plan, Throughput) and mends the faults that its ports
 showed (runs/faults-01.rst and the runs below). run_cut takes two groups of one word in a cycle wherever the second
