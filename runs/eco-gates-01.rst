@@ -29,11 +29,11 @@ the synthesis has built so far, so the base's close registers came out as _25528
 _254689_ to _254713_. The multiplexer ends up in front of the register again when the flops are mapped, since the kit
 has no enable flop, so the logic was as intended and only the names were lost.
 
-eco_patch.py pairs registers by name and gives each one a random word from its name. It took the 25 as dropped from
-the base and new in the ECO, and every cone that reads them got other values in the two netlists. The enable of
-blob_acc's write-data gate reads 8 of them (1,118 cells back to 150 registers and ports), and the response
-registers read them in both enable and data. The enable words then differed and so did the next state, which is
-where the script stops. The same cones gave ECO 1 47 changed check points outside the sorter (96 in all, against the
+eco_patch.py pairs registers by name and gives each one a random word from its name. It took the 25 as dropped from the
+base and new in the ECO, and every cone that reads them got other values in the two netlists. The enable of blob_acc's
+write-data gate reads 8 of them (1,118 cells back to 150 registers, macro outputs and ports), and the response
+registers read them in both enable and data. The enable words then differed and so did the next state, which is where
+the script stops. The same cones gave ECO 1 its 47 changed check points outside the sorter (96 in all, against the
 sorter's 49).
 
 Three more registers, above_limit[0] to [2], are in the base and not in ECO 1's synthesis. run_cut compares
