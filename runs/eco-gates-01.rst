@@ -126,9 +126,18 @@ SDCs, and it writes no timing model. That is as it should be, because at_mean_ar
 the mean at both corners as each budget's reference pin, and one SDC serves every corner. Written in one-corner
 sessions from layout-01's final database, ace_func.sdc named other registers for clk_core's budgets
 (u_run_label.in1[79] at slow, u_span_fill.map_word[440] at fast, against map_word[737] with both), so we left the
-session as it is. scripts/check_views.py passed on layout-01's views (fast against typical,
-largest ratio 0.679). Its corner-order failure is that of layout-01's make views-check-bad
-(``FAIL clock-to-output pkt_ready ... of ace_fast_1p32V_m40C.lib 4.147 ns not below typ_1p20V_25C 2.606 ns``).
+session as it is.
+
+``make views-check-bad`` on the copy of layout-01's final database (4 threads, 8 minutes) wrote the views, passed
+them and then failed the fast model written with both corners loaded, as it should:
+
+::
+
+   clock-to-output fast_1p32V_m40C against typ_1p20V_25C: 248 tables, largest ratio 0.679
+   VIEWS CHECK PASSED
+   FAIL clock-to-output pkt_ready (cell_rise from clk_core, 0.156 pF) of ace_fast_1p32V_m40C.lib 4.175 ns not below typ_1p20V_25C 2.649 ns
+   clock-to-output fast_1p32V_m40C against typ_1p20V_25C: 248 tables, largest ratio 1.639
+   VIEWS CHECK FAILED: 12
 
 Not run or not shown
 --------------------
@@ -136,8 +145,9 @@ Not run or not shown
 - No ECO round went past the netlist difference. The mended base was not routed or signed off, so neither ECO was
   placed, routed, counted or signed off, and the leaves were chosen on the tree before routing and repair.
 - The timing effect is known only up to the clock tree, not after routing.
-- make views and make views-check-bad were not run again, since no file that they read has changed. The figures
-  above are layout-01's own views and its failing case.
 - An ECO that changes the function of an enable still stops the difference, since its registers would need a gate
   that the frozen tree does not have. Where the new enable implies the old one, such a register could keep its gate
   and take a multiplexer on its data, which eco_patch.py does not do.
+- The comparison of gate groups between the three syntheses and the one-corner SDC sessions were scripts run by
+  hand and are not kept in the repository. The views were written from layout-01's database only, since the mended
+  base has no final database.
