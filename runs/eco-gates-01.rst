@@ -92,9 +92,11 @@ Area and timing
 ---------------
 
 The base netlist changes, because ABC maps the whole design somewhat differently once its input has changed. The
-unmended synthesis run the same way to detail placement (4 threads, cores 3 to 6) gave exactly layout-01's figures,
-so those rows compare like with like. The tree rows compare with layout-01's own tree stage on 12 threads, a count
-that flow_back.mk keeps out of the stage's hash.
+unmended synthesis run the same way to detail placement (4 threads, cores 3 to 6) gave exactly layout-01's figures, so
+those rows compare like with like. The tree rows compare with layout-01's own tree stage on 12 threads, a count that
+flow_back.mk keeps out of the stage's hash. On the mended placed database the floorplan check passed (standard cells
+1,368,402 against 1,373,256 um2), and so did ``signoff run --early`` with the figures of layout-01's own early run
+(52,548 timed endpoints, 5,938 of them under exceptions), so the SDC still finds every register that it names.
 
 ===================================================  ===============  ===============
 figure                                               layout-01 RTL,   mended
@@ -103,6 +105,7 @@ figure                                               layout-01 RTL,   mended
 standard cells after synthesis, ABC buffers aside    69,473           69,530
 their area (um2)                                     1,066,856        1,069,410
 detail placement, design area (um2)                  2,520,491        2,515,637
+detail placement, floorplan check's utilization      45.7%            45.6%
 detail placement, setup WNS at slow (ns)             -0.286           -0.250
 detail placement, setup TNS (ns)                     -2.567           -4.033
 detail placement, worst hold (ns)                    -0.656           -0.670
