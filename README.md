@@ -19,7 +19,10 @@ fresh clone (runs/layout-01.rst). It rebuilt the head's base from synthesis in t
 FAIL with 26 checks passed. Setup missed by 0.450 ns at slow, hold by 0.163 ns at scan_in[27], three pins were over
 the slew limit, and power and IR drop were not computed, since the workload run sends the pitch cases with clk_pix at
 the core's period and sign-off takes the workload's power only from a run at 12.5 ns. Both ECO rounds stopped in the
-netlist difference on blob_acc's clock gates, so no ECO database of the head exists. The scan check, the views check,
+netlist difference at blob_acc's clock enables, so no ECO database of the head exists. The cause was run_label's
+close registers, which synthesis rebuilt with numbered names that differ from one synthesis to the next. Synthesis
+now keeps their names, and both differences map on a base of the mended synthesis taken to the clock tree
+(runs/eco-gates-01.rst). The scan check, the views check,
 the floorplan check and ECO readiness passed (47.95% with both ECOs and the allowance). Run skew-01 traces most of the
 setup miss to clock skew and the rest to the dividers' step paths. The table below gives release 1.1's figures until
 a make signoff of the head passes.
