@@ -24,6 +24,18 @@ proc load_back_stage {odb} {
   set_dont_use $back_dont_use
 }
 
+# PORT BUDGETS ON THE WIRES
+# at_mean_arrival picks its reference register when the SDC is read, and load_stage reads it before any parasitics.
+# In layout-01 the flow's reference for the clk_core ports then arrived 0.50 ns after the register mean on the
+# extracted wires, so the fix stage read hold at scan_in[27] as +0.073 ns at fast where sign-off, which picks the
+# register on its own parasitics, read -0.116 ns, and -0.163 ns at slow. The SDC is read again whenever new
+# parasitics are in place.
+proc port_budgets {} {
+  global flow_root
+  read_sdc $flow_root/constraints/flow.sdc
+  back_constraints
+}
+
 proc timing_reports {report_dir} {
   report_design_area
   report_tns -digits 3

@@ -14,6 +14,7 @@ proc extract_apart {spef_dir} {
   # on a net that the first round had buffered and routed (RSZ-0074, found route to 7 pins, expected 8).
   estimate_parasitics -placement
   foreach corner {slow fast} { read_spef -corner $corner $spef_dir/$corner.spef }
+  port_budgets
 }
 
 proc slack_line {label} {

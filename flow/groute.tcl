@@ -23,6 +23,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+port_budgets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

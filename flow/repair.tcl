@@ -115,6 +115,7 @@ proc extract_apart {spef_dir round} {
     estimate_parasitics -placement
   }
   foreach corner {slow fast} { read_spef -corner $corner $spef_dir/$corner.spef }
+  port_budgets
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
