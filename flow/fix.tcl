@@ -16,7 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal3-$
 # buf_4, and any other driver over a wire longer than the span gets a buf_4 beside it, which then drives the wire,
 # so that the weak driver sees 3.5 fF of input and a short wire. Only the new and resized cells are legalized, only
 # their nets are routed again, and the round then extracts and times as sign-off does. A round is kept only where
-# it is better at slow and meets hold at fast; otherwise the stage ends on the round before.
+# it is better in setup, hold or slew and worse in none; otherwise the stage ends on the round before.
 set fix_margin 0.05
 set fix_slew_bound 0.3
 set fix_span 40.0
@@ -95,24 +95,64 @@ proc fix_reset_nets {margin} {
   }]
 }
 
-# A hold miss left at fast gets a delay cell in front of its endpoint, as repair_timing would put there.
+# A hold miss left at either corner gets a delay cell in front of its endpoint, as repair_timing would put there.
+# Slow counts too: layout-01's scan_in[27] missed by 0.163 ns at slow and 0.116 ns at fast.
 set fix_hold_cell sg13g2_dlygate4sd1_1
 
 proc fix_hold_pins {cell round} {
   global dbu
   set count 0
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-                  -slack_max 0.0] {
-    set pin [get_property $path endpoint]
+  set pins {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 \
+                    -slack_max 0.0] {
+      set pin [get_property $path endpoint]
+      if {[dict exists $pins [get_full_name $pin]]} continue
+      dict set pins [get_full_name $pin] [list $pin $corner [get_property $path slack]]
+    }
+  }
+  dict for {name entry} $pins {
+    lassign $entry pin corner slack
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     incr count
-    puts [format "Round %d: hold %.4f ns at fast at %s, delay cell %s in front" $round [get_property $path slack] \
-      [get_full_name $pin] $cell]
+    puts [format "Round %d: hold %.4f ns at %s at %s, delay cell %s in front" $round $slack $corner $name $cell]
     insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name fix_hold_${round}_${count} \
       -net_name fix_hold_net_${round}_$count
+  }
+  return $count
+}
+
+# SLEW ON THE EXTRACTED WIRES
+# repair_design judges a net by its own estimate, and no closure stage mended a routed net whose extracted slew is
+# over the limit: in layout-01 an o21ai_1 (_231128_) drove 496 um to two loads with 2.853 ns of slew at slow against
+# 2.507 ns, on no near-critical path, from the repair stage to sign-off. Every net with a pin over its slew limit at
+# either corner is mended like the slow nets of the setup paths.
+proc fix_slew_nets {} {
+  set nets {}
+  foreach corner {slow fast} {
+    tee -quiet -variable report_text [list report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $report_text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {![llength $pin]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      set driver [fix_driver $net]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+proc slew_violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    tee -quiet -variable report_text [list report_check_types -max_slew -violators -corner $corner]
+    foreach line [split $report_text \n] { if {[string match *VIOLATED* $line]} { incr count } }
   }
   return $count
 }
@@ -159,7 +199,9 @@ proc fix_buffer_nets {nets buffer round} {
 
 extract_apart $report_dir/parasitics
 set setup_kept [expr {min([sta::worst_slack -max -corner slow], [reset_slack])}]
-set hold_kept [sta::worst_slack -min -corner fast]
+set hold_kept [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+set slew_kept [slew_violations]
+puts "Pins over the slew limit: $slew_kept"
 puts [format "Reset ports with test_mode at 1: %.3f ns at slow" [reset_slack]]
 set summary [list [slack_line "Trim database"]]
 file mkdir $report_dir/before
@@ -171,9 +213,12 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
   puts "Round $round: nets on paths within $fix_margin ns at slow with over $fix_slew_bound ns of slew: [llength $nets]"
   set reset_nets [fix_reset_nets $fix_margin]
   puts "Round $round: weak drivers on reset paths within $fix_margin ns with test_mode at 1: [llength $reset_nets]"
+  set slew_nets [fix_slew_nets]
+  puts "Round $round: nets with a pin over the slew limit: [llength $slew_nets]"
+  foreach net [concat $nets $reset_nets] { set slew_nets [lsearch -all -inline -not -exact $slew_nets $net] }
   set before [cell_states]
   global_route -start_incremental
-  set count [fix_buffer_nets [concat $nets $reset_nets] $fix_buffer $round]
+  set count [fix_buffer_nets [concat $nets $reset_nets $slew_nets] $fix_buffer $round]
   incr count [fix_hold_pins $fix_hold_cell $round]
   if {!$count} {
     lappend summary "Round $round: no net to mend"
@@ -191,20 +236,26 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
   extract_apart $report_dir/parasitics
   set reset [reset_slack]
   set setup [expr {min([sta::worst_slack -max -corner slow], $reset)}]
-  set hold [sta::worst_slack -min -corner fast]
+  set hold [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner slow])}]
+  set slew [slew_violations]
   lappend summary [slack_line "Round $round, $count nets mended, [dict size $changed] rerouted"]
   lappend summary [format "Round %d: reset ports with test_mode at 1: %.3f ns at slow" $round $reset]
+  lappend summary "Round $round: pins over the slew limit: $slew"
   file mkdir $report_dir/round_$round
   timing_reports $report_dir/round_$round
-  if {$setup > $setup_kept && $hold >= min(0.0, $hold_kept)} {
+  # A round that mends hold or slew alone can leave setup as it was, so it is kept when it is better in one of the
+  # three and worse in none.
+  set better [expr {$setup > $setup_kept || $hold > $hold_kept || $slew < $slew_kept}]
+  if {$better && $setup >= $setup_kept - 0.002 && $hold >= min(0.0, $hold_kept) && $slew <= $slew_kept} {
     set kept $report_dir/round_$round.odb
-    set setup_kept $setup
+    set setup_kept [expr {max($setup, $setup_kept)}]
     set hold_kept $hold
+    set slew_kept $slew
   } else {
     lappend summary "Round $round is worse than the one before and is not kept"
     break
   }
-  if {$setup >= $fix_margin} break
+  if {$setup >= $fix_margin && $hold >= 0.0 && !$slew} break
 }
 lappend summary "Kept: [expr {$kept eq $::env(FLOW_IN) ? {the trim database unchanged} : $kept}]"
 file copy -force $kept $::env(FLOW_OUT)
