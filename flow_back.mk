@@ -23,7 +23,7 @@ flow-$(1): $(2)
 	  --outputs $(BACK_DIR)/$(1)/ace.odb -- $(BACK_OPENROAD) flow/$(4).tcl
 endef
 
-$(eval $(call back_stage,cts,$(BACK_START_RULE),$(BACK_START),cts,3600,))
+$(eval $(call back_stage,cts,$(BACK_START_RULE),$(BACK_START),cts,5400,))
 $(eval $(call back_stage,groute,flow-cts,$(BACK_DIR)/cts/ace.odb,groute,3600,))
 $(eval $(call back_stage,droute,flow-groute,$(BACK_DIR)/groute/ace.odb,droute,14400,))
 $(eval $(call back_stage,repair,flow-droute,$(BACK_DIR)/droute/ace.odb,repair,7200,flow/extract.tcl))

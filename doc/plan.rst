@@ -1300,12 +1300,20 @@ above a leaf is about log2 of the subtree's leaf count. The free register tree (
 levels, a gated subtree of 72 registers 4. A subtree whose count is just over a power of two times 8 ends with
 leaves of 4 or 5 registers, which is why a leaf drives 4.9 registers on average rather than 8 (runs/area-01.rst).
 Trunk buffers repeat every 400 um along each branch. The gates' subtrees are balanced against the free tree by the
-builder's latency buffers and by up to six buffers at the free tree's root (flow/cts.tcl). The builder balances a
-gate's subtree only against the tree that drives the gate, so a gate behind another gate gets no latency buffers of
-its own, and the 101 registers behind u_run_cut's prep gate arrived 0.53 ns before the register mean. A gate whose
-registers arrive more than 0.15 ns early on average therefore gets buffers at its clock pin, outer gates first. On
-area-06's placement the two rules took the spread at slow from 1.02 to 0.66 ns at the tree stage and the tree from
-102,348 to 95,788 um2 (cts-01).
+builder's latency buffers, and each gate is then measured against the mean of all registers (flow/cts.tcl). The
+builder's latency buffers follow its own estimate of a subtree, which left small gated subtrees late: in layout-01
+span_fill's group gates were 0.54 ns after the register mean at the tree stage and launched into the map words
+0.96 ns after those were clocked once routed (runs/skew-01.rst). A gate whose registers arrive more than 0.10 ns
+late on average is therefore hung on the net above the buffer that drives it, one buffer at a time, as long as the
+fanout limit holds and it ends no more than 0.10 ns early. The builder balances a gate's subtree only against the
+tree that drives the gate, so a gate behind another gate gets no latency buffers of its own, and the 101 registers
+behind u_run_cut's prep gate arrived 0.53 ns before the register mean. A gate whose registers arrive more than
+0.15 ns early on average therefore gets buffers at its clock pin, outer gates first. A gate whose worst incoming
+path is within 0.3 ns of failing and launched more than 0.10 ns after its registers are clocked gets up to four
+buffers, while the paths out of its registers keep 0.2 ns more slack. The free tree gets no delay buffers at its
+root: the two buf_16 that layout-01 put there delayed all 3,270 free registers by 0.2 ns, the aperture read
+registers among them. On layout-01's placement these rules took the spread at slow from 0.89 to 0.61 ns at the
+tree stage and from 1.31 to 1.00 ns at global route (runs/timing-05.rst).
 
 **Hold.** Hold is repaired to zero after the tree, on placement parasitics, and again after routing on extracted
 parasitics with a margin of 0.01 ns, under the 12 ps by which the flow's timer reads hold worse than sign-off's

@@ -345,11 +345,10 @@ foreach inst $leaves {
 }
 puts "Leaf buffers resized: $resized"
 
-# EARLY GATED SUBTREES
-# The builder balances a gate's subtree only against the tree that drives the gate, so a gate behind another gate
-# stays early: in area-06 the 101 registers behind u_run_cut's prep gate and the gate under it arrived 0.55 ns
-# before the register mean at slow. A gate whose registers arrive more than 0.15 ns early on average gets buffers
-# at its clock pin. Outer gates go first, since a buffer there also delays the gates behind them.
+# GATE ARRIVALS
+# The builder balances a gate's subtree only against the tree that drives the gate, and its latency buffers in front
+# of a gate follow its own estimate of the subtree. Both ends of the spread therefore sit behind gates, and each gate
+# is measured here against the mean of every register.
 proc gate_above {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -388,6 +387,98 @@ set register_mean [mean_arrival $registers]
 set gates [lsort -integer -index 1 [lmap name [dict keys $gate_registers] {
   list $name [gate_depth [$block findInst $name]]
 }]]
+puts [format "Register mean at slow: %.3f ns" $register_mean]
+
+# LATE GATED SUBTREES
+# In layout-01 span_fill's group gate (_255235_, 26 registers) sat behind 14 of the builder's buffers, 0.54 ns after
+# the register mean at slow at this stage, and its registers launched into the map words 0.96 ns after those were
+# clocked once routed (runs/skew-01.rst). A gate whose registers arrive more than 0.10 ns late on average is hung on
+# the net above the buffer that drives it, one buffer at a time, while that buffer's delay takes it no further than
+# 0.10 ns early and the net above stays within the fanout limit of 8. A buffer left with no load but its dummy
+# loads is removed.
+set gate_late_bound 0.10
+
+proc clock_sinks {net} {
+  set real {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      lappend real $iterm
+    }
+  }
+  return [list $real $dummies]
+}
+
+proc lift_gate {gate late bound} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { return 0 }
+  set above [[$buffer findITerm A] getNet]
+  if {$above eq "NULL" || [net_driver $above] eq ""} { return 0 }
+  set stage [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] -
+                   [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  if {$late - $stage < -$bound} { return 0 }
+  lassign [clock_sinks $net] sinks dummies
+  set emptied [expr {[llength $sinks] == 1}]
+  lassign [clock_sinks $above] above_sinks
+  if {[llength $above_sinks] + ($emptied ? 0 : 1) > 8} { return 0 }
+  $clock_pin disconnect
+  $clock_pin connect $above
+  if {$emptied} {
+    foreach dummy $dummies { odb::dbInst_destroy $dummy }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# One buffer a gate in each pass, with the parasitics estimated again between passes.
+set lifts 0
+set lifted {}
+for {set pass 1} {$pass <= 16} {incr pass} {
+  set moved 0
+  foreach entry $gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set late [expr {[mean_arrival [dict get $gate_registers [$gate getName]]] - $register_mean}]
+    if {$late > $gate_late_bound && [lift_gate $gate $late $gate_late_bound]} {
+      dict incr lifted [$gate getName]
+      incr moved
+    }
+  }
+  if {!$moved} break
+  incr lifts $moved
+  estimate_parasitics -placement
+}
+dict for {name count} $lifted {
+  set pins [dict get $gate_registers $name]
+  puts [format "Gate %s: %d registers, lifted %d buffers, now %+.3f ns from the register mean" $name [llength $pins] \
+    $count [expr {[mean_arrival $pins] - $register_mean}]]
+}
+detailed_placement
+puts "Buffers lifted over late gates: $lifts"
+
+# EARLY GATED SUBTREES
+# A gate behind another gate gets no latency buffers of its own: in area-06 the 101 registers behind u_run_cut's
+# prep gate and the gate under it arrived 0.55 ns before the register mean at slow. A gate whose registers arrive
+# more than 0.15 ns early on average gets buffers at its clock pin. Outer gates go first, since a buffer there also
+# delays the gates behind them.
+proc delay_gate {gate name} {
+  global dbu
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]] \
+    -buffer_name ${name}_buf -net_name $name
+  [[$gate findITerm CLK] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+}
+
 set gate_delays 0
 foreach entry $gates {
   set gate [$block findInst [lindex $entry 0]]
@@ -395,14 +486,9 @@ foreach entry $gates {
   set early [expr {$register_mean - [mean_arrival $pins]}]
   set added 0
   while {$early > 0.15 && $added < 8} {
-    lassign [$gate getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]] \
-      -buffer_name gate_delay_${gate_delays}_buf -net_name gate_delay_$gate_delays
-    [[$gate findITerm CLK] getNet] setSigType CLOCK
+    delay_gate $gate gate_delay_$gate_delays
     incr gate_delays
     incr added
-    estimate_parasitics -placement
     set early [expr {$register_mean - [mean_arrival $pins]}]
   }
   if {$added} {
@@ -413,45 +499,63 @@ foreach entry $gates {
 detailed_placement
 puts "Buffers at the clock pins of early gates: $gate_delays"
 
-# GATED AND FREE REGISTERS
-# The builder balances the free register tree against the gated subtrees coarsely: in route-07 the free registers
-# were clocked 0.17 ns before the gated ones on average at slow. Buffers go in at the root of the free tree until
-# the two means are within 0.06 ns.
-proc behind_gate {iterm} {
-  return [expr {[gate_above $iterm] ne ""}]
+# GATES AHEAD OF THEIR LAUNCH
+# A gated divider step register can be clocked well before the register that launches its operand: in layout-01 the
+# ratio divider's step registers were clocked 0.69 ns before the aperture read register at global route, on a path
+# that missed by 1.283 ns. Setup reads about 0.6 ns worse at global route than here, so a gate whose worst incoming
+# path is within 0.3 ns of failing, launched more than 0.10 ns after the gate's registers are clocked, gets a buffer
+# at its clock pin while the worst path out of its registers keeps 0.2 ns more slack than the path in. At most 4.
+set launch_margin 0.3
+set launch_lead 0.10
+
+proc register_clock_arrival {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set clock_pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {![llength $clock_pin]} { return "" }
+  return [get_property $clock_pin arrival_max_rise]
 }
 
-proc register_means {} {
-  set sums {0.0 0.0}
-  set counts {0 0}
-  foreach pin [sta::all_registers -clock_pins -clock clk_core] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set gated [behind_gate $iterm]
-    lset sums $gated [expr {[lindex $sums $gated] + [get_property $pin arrival_max_rise]}]
-    lset counts $gated [expr {[lindex $counts $gated] + 1}]
+proc worst_path {direction cells} {
+  set paths [find_timing_paths -$direction $cells -path_delay max -corner slow -group_path_count 1]
+  if {![llength $paths]} { return {} }
+  return [lindex $paths 0]
+}
+
+set launch_delays 0
+foreach entry $gates {
+  set gate [$block findInst [lindex $entry 0]]
+  set cells [get_cells [lmap pin [dict get $gate_registers [$gate getName]] {get_full_name [$pin instance]}]]
+  set added 0
+  while {$added < 4} {
+    set into [worst_path to $cells]
+    if {![llength $into]} break
+    # A path found earlier is no longer valid once the next search runs, so its properties are read first.
+    set slack [get_property $into slack]
+    set start [get_property $into startpoint]
+    set end [get_property $into endpoint]
+    if {$slack > $launch_margin || [get_property $start is_port]} break
+    set launch [register_clock_arrival $start]
+    if {$launch eq ""} break
+    set lead [expr {$launch - [register_clock_arrival $end]}]
+    set out [worst_path from $cells]
+    set out_slack [expr {[llength $out] ? [get_property $out slack] : 1e9}]
+    if {$lead < $launch_lead || $out_slack < $slack + 0.2} break
+    delay_gate $gate launch_delay_$launch_delays
+    incr launch_delays
+    incr added
   }
-  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
-}
-
-set free_root [$block findNet clk_core_regs]
-if {$free_root eq "NULL"} { error "no clk_core_regs net: the free register tree has another name" }
-foreach pin [$free_root getITerms] {
-  if {[$pin isOutputSignal]} { set free_root_buffer [$pin getInst] }
-}
-for {set added 0} {$added < 6} {incr added} {
-  estimate_parasitics -placement
-  lassign [register_means] free_mean gated_mean
-  puts [format "Register means at slow: free %.3f ns, gated %.3f ns" $free_mean $gated_mean]
-  if {$gated_mean - $free_mean < 0.06} break
-  lassign [$free_root_buffer getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$free_root_buffer getName]/A] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]] \
-    -buffer_name free_tree_delay_${added}_buf -net_name free_tree_delay_$added
-  [[$free_root_buffer findITerm A] getNet] setSigType CLOCK
+  if {$added} {
+    set into [worst_path to $cells]
+    puts [format "Gate %s: %d buffers at its clock pin for its launch, worst path in now %.3f ns" [$gate getName] \
+      $added [get_property $into slack]]
+  }
 }
 detailed_placement
-puts "Delay buffers at the root of the free register tree: $added"
+puts "Buffers at the clock pins of gates ahead of their launch: $launch_delays"
+
+# The free register tree gets no delay buffers at its root. Layout-01 put two buf_16 there, which moved all 3,270
+# free registers 0.2 ns later to meet a gated mean that span_fill's late gates had raised, and the aperture read
+# registers launched the ratio divider's start path that much later (runs/skew-01.rst).
 
 # TREE TAPS
 # Every input pin of a buffer on the ungated clk_core tree is a place where an SRAM branch can start, at the arrival

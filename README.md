@@ -282,8 +282,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   fails it.
 - `make flow-detail` builds the placed database in build/flow/, and `make flow-final-picture` the routed
   database, GDS and layout picture in build/flow_back/. Each stage reruns when the content of its inputs changes.
-  The back end's stages are cts (clock gates moved beside their registers, the tree, its leaves and the balance of
-  free against gated registers, the SRAM clock branches, then setup and hold repair), groute, droute, repair (rounds
+  The back end's stages are cts (clock gates moved beside their registers, the tree, its leaves, late gates hung
+  higher and early gates delayed against the register mean, the SRAM clock branches, then setup and hold repair), groute, droute, repair (rounds
   of extraction as sign-off extracts, repair and a route of the changed nets only), close (the last violations
   mended at their cause on the routed database: buffers beside weak drivers of long wires on near-critical paths,
   a buffer at the centre of any register leaf over the clock slew bound, clock nets over the fanout limit split,
@@ -291,9 +291,12 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   session, with buffering and a setup margin), fix (the last violations by ECO on the routed database, with no
   repair: on each path within 0.05 ns of failing, a buf_1 or buf_2 that drives a slow net becomes a buf_4 and any
   other weak driver of a long slow wire gets a buf_4 beside it, the buf_1 and buf_2 drivers on the reset ports'
-  paths timed with test_mode at 1 (the shift mode's bypass, which no other stage times) become buf_4, and each hold
-  miss at fast gets a delay cell in front of it; only the new and resized cells are legalized and only their nets
-  routed again, and a round is kept only where the extracted slack is better) and final (fill and GDS).
+  paths timed with test_mode at 1 (the shift mode's bypass, which no other stage times) become buf_4, every net with
+  a pin over the slew limit is mended the same way, and each hold miss at slow or fast gets a delay cell in front of
+  it; only the new and resized cells are legalized and only their nets routed again, and a round is kept only where
+  it is better in setup, hold or slew and worse in none) and final (fill and GDS). Every stage after the tree reads
+  the SDC again once new parasitics are in place, so that the port budgets count from the register mean on those
+  wires, as sign-off's do.
 
 Where the project's own scripts stand beside `signoff`: tests/scan (scan shift through every chain),
 tests/xcheck (no control output unknown after each reset), scripts/check_floorplan.tcl (outline, utilization,
