@@ -67,3 +67,6 @@ trial-05,2026-12-28,4733244,clock tree (three tree variants on one placement; gl
 function-02,2026-12-28,3689736,function (bench coverage mutants faults),,,,,,,,,merged head (end-hold-01 frame-start-01): bench 16 of 16 row_cycles 512 result_latency 20; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 18 of 20; survivors 4 21 22 96 102 (96 new: blob_acc hold of issues behind a waiting feature read); faults 2 of 2
 skew-01,2026-12-28,5be2966,global route (analysis of layout-01 databases; no change kept),-1.283,-514.9,-0.075,,,,,,1750 failing endpoints; 462.9 ns of TNS from skew and 1582 pass at zero skew; span_fill map_word 1113 endpoints -359 ns behind a gate with 14 latency buffers; ratio divider start -0.589 at zero skew; in memory: divider gate balanced -0.671 on its path; WNS then the divider step path -1.153
 layout-01,2026-12-28,5be2966,sign-off (make signoff from an empty build folder),-0.450,-8.5,-0.163,0,0,1497453,,47.95,SIGNOFF FAIL for the base (power ir slack electrical); both ECO rounds stopped in the netlist difference (blob_acc clock gates unmapped); readiness passes 47.95% with allowance
+timing-05,2026-12-28,283c03a,tree (trial on a copy of layout-01's detail placement; new flow/cts.tcl; 8 threads; no sign-off run),-0.280,-3.5,,,,2608050,,47.1,spread at slow 0.608 ns against 0.890; before repair -2.822 TNS -108.8 against -3.013 TNS -463.7; 212 buffers lifted over late gates 9 early-gate buffers 7 launch buffers; no free-root delay
+timing-05,2026-12-28,283c03a,global route (same trial; no sign-off run),-1.106,-216.8,-0.052,0,,2625648,91746,47.45,against layout-01 -1.283 TNS -514.9 hold -0.075; worst the ratio divider start path with 0.49 ns skew left; spread 0.995 against 1.312 ns; tree 67982 um2; hold cells 23596 um2; 47.61% with ECO allowance
+timing-05,2026-12-28,773a8a5,fix (on a copy of layout-01's trim database; new fix.tcl and port budgets),-0.451,-8.5,0.000,,,,,,hold -0.162 slow -0.114 fast to +0.020 and 0.000; slew pins 3 to 0; setup -0.468 to -0.451
