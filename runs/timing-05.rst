@@ -97,7 +97,10 @@ utilization, with the ECO allowance        47.55%, 47.71%              47.45%, 4
 The worst path at global route is still the ratio divider's start path, from the aperture read register to
 ``u_div_ratio.remainder[2]`` (-1.106 ns). The launch now arrives at 3.554 ns against 3.808 ns and the capture at
 3.063 ns against 3.114 ns, so 0.49 ns of skew is left of 0.69 ns, with 8.69 ns of data path. The launch rule did
-not fire on the ratio's step gate at the tree stage. Which of its conditions stopped it was not checked.
+not fire on the ratio's step gate at the tree stage. There the worst path into the gate's registers and the worst
+path out of them is the divider's own step path (-0.280 ns), which a buffer at the gate cannot change, so the rule
+stops before it reaches the start path from the aperture read register (-0.228 ns). The rule should leave out paths
+that both start and end behind the gate; that was not tried.
 
 Divider mapping in synthesis
 ----------------------------
