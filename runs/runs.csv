@@ -52,9 +52,9 @@ eco-trial-01,2026-12-27,99051f4,ECO rounds on trial-01's final database (no sign
 trial-02a,2026-12-27,a4b5183,detail placement (stopped),-1.250,,,,,2475259,,,6-cycle record head placed on cores 0-2; worst run_cut take register to group FIFO count; dividers cy -0.452 cx -0.327 ratio -0.191
 trial-02b,2026-12-27,aac0287,tree (stopped in global route),-0.759,-9.0,,,,2488316,,,divider-01 and the group FIFO count path mended; detail -0.612; worst pixel FIFO read through the compare into the group FIFO write index and count
 trial-02,2026-12-27,7a63ee7,post-route repair (stopped),-1.375,-93.5,-0.132,0,0,2598488,,,merge test on the row threshold; detail -0.012; cts -0.044; groute -0.582 after repair no overflow; droute clean; worst the offset subtraction into res_tx (-1.375) and the feature select into the aperture macro enable (-1.304); repair rounds -1.192 -1.202
-trial-03,2026-12-27,4672711,final (flow timing; no sign-off run),-0.132,-0.232,+0.010,0,0,2617606,,47.3,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.531 TNS -81.3 (ratio divider start steps); second start from the tree on 8 threads; droute 0 violations; repair -1.175 to -0.488; close -0.209; trim -0.205; fix -0.132 at the inferred gate of run_label's close registers (its clock pin 1 ns before the launching register), then the ratio remainder -0.066
+trial-03,2026-12-27,4672711,final (flow timing; no sign-off run),-0.132,-0.232,+0.010,0,0,2617606,,47.3,registered offsets and the aperture field's own select; detail -0.013; cts -0.216 TNS -1.612 (clock gate enables); groute -0.531 TNS -81.3 (ratio divider start steps); second start from the tree on 8 threads; droute 0 violations; repair -1.175 to -0.488; close -0.209; trim -0.205; fix -0.132 at the inferred gate of run_label's close registers (its clock pin 1 ns before the launching register) and then the ratio remainder -0.066
 label-rate-02,2026-12-28,633cacb,function (bench label-release; unit synthesis of blob_match),,,,,,,,,closed blobs read every 4 cycles (6 before) with two record banks and a held cx quotient; frame_start_core_4/_2/_14 pass (fail before); scratch sweep 96 of 98 (3 of 98); blob_match +20536 um2 +188 flops in unit synthesis; pitch 9 frame-start pads still overflow the pixel FIFO
-above-limit-01,2026-12-28,8127517,function (bench; unit synthesis of run_label and run_cut),,,,,,,,,run_cut takes a lit group only within run_label's row-above limit; combs at a row end 18 cycles (22 to 49 before); dots behind n joins 26 to 34 cycles for n = 8 to 192 (26 to 164 before), a listed miss; +5608 um2 +17 flops
+above-limit-01,2026-12-28,8127517,function (bench; unit synthesis of run_label and run_cut),,,,,,,,,run_cut takes a lit group only within run_label's row-above limit; combs at a row end 18 cycles (22 to 49 before); dots behind n joins 26 to 34 cycles for n = 8 to 192 (26 to 164 before) as a listed miss; +5608 um2 +17 flops
 pairs-01,2026-12-28,7704d7f,function (bench coverage mutants; unit synthesis of group_fifo and run_cut),,,,,,,,,two groups of one word wherever the second adds no run boundary; lit_fine_stripes 512 cycles a row and exact (547 to 598 and 0x03 before); +5101 um2 +8 flops
 depth-01,2026-12-28,917bd64,testbench (RTL),,,,,,,,,merged head: pitch cases and pads_close at both rates at 12 clk_pix phases with a scratch probe; core rate model 21 to 74 words against RTL group FIFO 15 to 65 (1 to 10 more in the pitch cases; 3 and 2 more than both FIFOs at 8 and 10 pixels); sensor rate model at most 1 word short (pitch_12); no beat lost; CORE_WORDS 74 and SENSOR_WORDS 55 kept; 9-pixel frame-start pads of 4 5 and 8 pixels at the core rate: model 73 words; RTL 79 to 81 words in both FIFOs and 1 to 4 beats lost a pass; bench 15 of 16 (latency run listed)
 trial-04,2026-12-28,48bf097,repair (stopped in its first round; trial; no sign-off run),-0.611,,-0.080,0,0,2641143,,47.7,head with label-rate-02 above-limit-01 pairs-01 and run_label close registers ungated in synthesis; detail -0.126 at 45.5%; cts -0.828 at blob_acc mem_wr_data gate enable from blob_match close_held; groute -1.559 before repair and -0.573 TNS -68.0 at its end; worst the ratio start steps and a cy divider of the record banks; droute 0 violations; repair's first extraction -0.611; expected near 48.0% at the end
