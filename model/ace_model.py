@@ -683,11 +683,6 @@ class Labeler:
 
 RUN_WORD_GROUPS = 256  # unlit groups that one group FIFO word can count
 QUEUE_RECORDS = 8  # run records allowed between run_cut's take and the end of their feature-port cycles
-ABOVE_LEFT_IDLE = 2  # row-above runs left before a lit group that run_cut takes, with no record in the labeler
-ABOVE_LEFT_BUSY = 7  # the same while the labeler has a record to finish
-END_WORK = 4  # records in flight, with row-above runs not yet passed or joined where a run may still meet them,
-              # that the row's last take may leave ahead of it
-END_MARGIN = 4  # a row is counted as held when its last take finds more than END_WORK - END_MARGIN (stage_backlog)
 NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
@@ -706,14 +701,7 @@ SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, i
 
 def row_entries(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
     """Labeler entries of a row, as (steps, port cycles, queue record, closes) in the group in which run_cut writes
-    them (row_work)."""
-    return row_work(lit, above, frame_start, new_cost)[0]
-
-
-def row_work(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
-    """Labeler entries of a row, as (steps, port cycles, queue record, closes) in the group in which run_cut writes
-    them, and for each entry the groups of the last pixels of the row-above runs that its steps pass or join, in step
-    order.
+    them.
 
     A run's record is written in the group of its last pixel. The labeler passes, a step each, the runs of the row
     above that end before the run starts, each in the group after its last pixel, as it does behind run_cut's scan
@@ -727,7 +715,6 @@ def row_work(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
     run of it closes. The row end rides on the last group's run.
     """
     entries = [[] for _ in range(GROUPS)]
-    pops = [[] for _ in range(GROUPS)]
     above_runs = runs_of(above) if above is not None else []
     previous = [] if frame_start else above_runs
     touched = [False] * len(previous)
@@ -749,14 +736,10 @@ def row_work(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
         last_group = end // PIXELS_PER_BEAT
         steps = {last_group: 0}
         cycles = {last_group: 0}
-        joined = {last_group: []}
         for n, j in enumerate(touches):
             g = min(previous[j][1] // PIXELS_PER_BEAT, last_group)
             steps[g] = steps.get(g, 0) + 1
             cycles[g] = cycles.get(g, 0) + (2 if n or j != held else 0)
-            joined.setdefault(g, [])
-            if previous[j][1] <= end:
-                joined[g].append(previous[j][1] // PIXELS_PER_BEAT)
         if touches:
             steps[last_group] += int(len(touches) > 1 and start // PIXELS_PER_BEAT != last_group)
             held = touches[0] if len(touches) == 1 else None
@@ -771,18 +754,14 @@ def row_work(lit, above, frame_start, new_cost=NEW_PORT_CYCLES):
         for g in sorted(passes):
             if g == groups[0]:
                 steps[g] += len(passes[g])
-                joined[g] = passes[g] + joined[g]
             else:
                 entries[g].append((len(passes[g]), 0, 0, 0))
-                pops[g].append(passes[g])
         for g in groups:
             entries[g].append((steps[g], cycles[g], int(g == last_group), 0))
-            pops[g].append(joined[g])
     closes = len(above_runs) if frame_start else touched.count(False)
     last = entries[GROUPS - 1]
     last.append((1, 0, 0 if any(record for _, _, record, _ in last) else 1, closes))
-    pops[GROUPS - 1].append([])
-    return entries, pops
+    return entries
 
 
 # EXPECTED MAP FILL
@@ -937,21 +916,18 @@ class Backlog:
     behind: list  # groups not taken yet when each row's last group arrives, the last one not counted
     row_cycles: list  # cycles from the take of the row's last group to the next row's, the first from the first arrival
     taken: list  # cycle in which run_cut takes each group, at the last phase tried
-    held: list = None  # rows whose last take may wait for the work ahead of it (END_WORK)
+    held: list = None  # rows whose last take finds work that the row's update waits for
     races: int = 0  # cycles in which the head takes the only stored word, a run word, as an unlit group arrives
 
 
 def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=True, full=None, tail_lit=None,
-                  fill=None, pops=None, first_row=None, above_ends=None, limit=True):
+                  fill=None):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
     run_cut takes the head's next group in a cycle, or two groups of a word that holds both, while the records in
     flight and the first group's own writes (with the row end of an unlit pair) stay within queue, and only once fill
     has passed both groups' maps (every map is ready without fill). A fully lit second group goes in a pair only when
-    it holds no crossing. A lit first group outside a frame's first row (first_row) also waits while more than
-    ABOVE_LEFT_IDLE row-above runs that end two groups or more before it are not yet passed or joined (pops), or more
-    than ABOVE_LEFT_BUSY while the labeler still has a record's step to take. The labeler starts a record's steps in
-    the cycle after its take and takes one step a cycle, and the feature port starts a record's cycles once its last
+    it holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step a cycle, and the feature port starts a record's cycles once its last
     step is done. Records leave the count when their port cycles end. The FIFO holds a row start and every group that
     is neither unlit nor fully lit (full) in a word of its own. An unlit or fully lit group joins the stored tail word
     when that is a run word of its kind with room. An unlit group also makes a pair word with a tail of one partly lit
@@ -965,13 +941,9 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     never waits for one. A read holds the port for READ_PORT_CYCLES, after DRAIN_PORT_CYCLES more when it follows a
     one-cycle command straight away, because the write-backs of a stream of NEWs must drain before blob_acc grants it.
 
-    With above_ends, the last pixels of each row's row-above runs, the row's last group is taken alone, and only while
-    the records in flight, with the row-above runs not yet passed or joined where its last two groups are not both
-    unlit, are END_WORK or fewer. A row-above run that no step has reached and that ends before the last group is
-    passed while the take waits, as behind run_cut's scan position. A row is held when its last group finds more
-    than END_WORK - END_MARGIN once it is ready, or when its last two groups are not both unlit under a row with runs,
-    because the RTL also counts the labeler's records and blob_acc's commands in work, which the model does not.
-    Without limit a lit group does not wait for the row-above runs.
+    A row is held, and its sts_row update can come later than a fixed delay after its last take, when that take
+    finds a record in flight, the labeler or the port at work or a read of a closed blob not yet due, or when the
+    row's last two groups are not both unlit, since their records reach the labeler only after the take.
     """
     if full is None:
         full = np.zeros(len(entries), dtype=bool)
@@ -983,8 +955,6 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     behind = [0] * rows
     taken = [0] * count
     held = [False] * rows
-    walked = [[] for _ in range(rows)]  # cycle of the step of each row-above run passed or joined, by row
-    end_seen = [False] * rows
     head = None  # [word kind (0 a group, 1 unlit run, 2 lit run, 3 pair), next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
@@ -994,8 +964,6 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     labeler = 0
     port = 0
     last_cycles = 0  # port cycles of the work that ends at port, a read counted as none
-    owed = deque()  # (cycle of the step, row, group of the last pixel) of each row-above run passed or joined
-    record_done = 0  # cycle after the step of the last record taken
     next_take = 0
     arrived = 0
     t = int(arrival[0])
@@ -1014,40 +982,18 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             size = 2 if pairs and run_word and left >= 2 else 1
             if size == 2 and fill is not None and not fill.ready(group + 1, t):
                 size = 1
-            if above_ends is not None and group % GROUPS == GROUPS - 2:
-                size = 1
             if size == 2 and not dark[group + 1] and fill is not None and not fill.flat(group + 1):
                 size = 1
-            if ready and limit and pops is not None and not dark[group] and not first_row[group]:
-                while owed and owed[0][0] < t:
-                    owed.popleft()
-                row, column = divmod(group, GROUPS)
-                above = sum(1 for _, y, end in owed if y <= row and end <= column - 3)
-                ready = above <= (ABOVE_LEFT_BUSY if record_done > t else ABOVE_LEFT_IDLE)
             need = writes[group] + (writes[group + 1] if size == 2 and dark[group] else 0)
-            if ready and above_ends is not None and group % GROUPS == GROUPS - 1:
-                row = group // GROUPS
-                work = len(flight)
-                lit_end = not first_row[group] and not (dark[group] and dark[group - 1]) and bool(above_ends[row])
-                if lit_end:
-                    later = above_ends[row][len(walked[row]):]
-                    left = sum(1 for c in walked[row] if c >= t) + sum(1 for e in later if e >= 8 * group % WIDTH)
-                    work += min(7, left)
-                if not end_seen[row]:
-                    end_seen[row] = True
-                    held[row] = lit_end or work > END_WORK - END_MARGIN
-                ready = work <= END_WORK
             if ready and len(flight) + need <= queue:
+                last = group + size - 1
+                if last % GROUPS == GROUPS - 1:
+                    held[last // GROUPS] = (bool(flight) or labeler > t or port > t
+                                            or (last_read is not None and last_read + CLOSE_CYCLES > t)
+                                            or not (dark[last] and dark[last - 1]))
                 for g in range(group, group + size):
                     for n, (steps, cycles, record, closes) in enumerate(entries[g]):
-                        first_step = max(labeler, t + 1)
-                        labeler = first_step + steps
-                        if pops is not None:
-                            for k, end in enumerate(pops[g][n]):
-                                owed.append((first_step + k, g // GROUPS, end))
-                                walked[g // GROUPS].append(first_step + k)
-                            if record:
-                                record_done = labeler
+                        labeler = max(labeler, t + 1) + steps
                         end = max(port, labeler)
                         if cycles:
                             while reads and max(reads[0], read_floor) <= max(port, labeler):
@@ -1113,25 +1059,17 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
 
 
 def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RECORDS, pairs=True,
-                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None, above_limit=True, end_hold=False):
+                  new_cost=NEW_PORT_CYCLES, phases=None, geometry=None):
     """Group FIFO words waiting over rows sent back to back, a group every period core cycles, at the worst of the
     arrival phases (every figure is the most over the phases). With geometry (FillRows) the fill of the expected map
-    runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready. Without
-    above_limit a lit group does not wait for the row-above runs left to the labeler. With end_hold a row's last group
-    waits for the work ahead of it, as run_cut does."""
+    runs ahead of run_cut from BAND_LEAD cycles before the first group, and otherwise every map is ready."""
     if not rows:
         return Backlog(peak=[], before_last=[], behind=[], row_cycles=[], taken=[], held=[])
     entries = []
-    pops = []
     writes = []
     for y, lit in enumerate(rows):
-        row_steps, row_pops = row_work(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
-        entries += row_steps
-        pops += row_pops
+        entries += row_entries(lit, rows[y - 1] if y else None, frame_starts[y], new_cost)
         writes.append(row_writes(lit))
-    first_row = np.repeat(np.array(frame_starts, dtype=bool), GROUPS)
-    above_ends = [[] if frame_starts[y] or not y else [end for _, end in runs_of(rows[y - 1])]
-                  for y in range(len(rows))]
     writes = np.concatenate(writes)
     pixels = np.concatenate(rows).reshape(-1, PIXELS_PER_BEAT)
     dark = ~pixels.any(axis=1)
@@ -1144,8 +1082,7 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
     for phase in phases:
         arrival = np.ceil(index * period + phase / 16).astype(np.int64)
         fill = None if geometry is None else Fill(geometry, int(arrival[0]) - BAND_LEAD)
-        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill,
-                                pops, first_row, above_ends if end_hold else None, above_limit)
+        backlog = stage_backlog(entries, writes, dark, arrival, queue, pairs, full, tail_lit, fill)
         if result is None:
             result = backlog
         else:
@@ -1157,8 +1094,8 @@ def pixel_backlog(rows, frame_starts, period=SENSOR_GROUP_CYCLES, queue=QUEUE_RE
 
 
 def core_backlog(rows, frame_starts):
-    """pixel_backlog at the core's rate, with the row end hold."""
-    return pixel_backlog(rows, frame_starts, period=CORE_GROUP_CYCLES, end_hold=True)
+    """pixel_backlog at the core's rate."""
+    return pixel_backlog(rows, frame_starts, period=CORE_GROUP_CYCLES)
 
 
 def check_backlog(backlog, limit):
@@ -1379,5 +1316,4 @@ def run(packet_words, pixel_words, host_rules=True, settle_rows=None):
     return Outcome(results=results, errors=errors, rows=taken, label_overflow=label_overflow, blobs=len(results),
                    max_runs=labeler.max_runs, max_labels=labeler.max_labels, worst_inactive=worst_inactive,
                    backlog=pixel_backlog(taken_lit, taken_starts,
-                                         geometry=FillRows(lanes=taken_lanes, band_first=taken_band_first),
-                                         end_hold=True))
+                                         geometry=FillRows(lanes=taken_lanes, band_first=taken_band_first)))

@@ -301,9 +301,7 @@ def lit_row(spans):
 
 def stepped_backlog(rows, frame_starts, arrival, queue):
     """Words waiting after every cycle, with each stage stepped a cycle at a time, as a reference for pixel_backlog."""
-    work = [ace.row_work(lit, rows[y - 1] if y else None, frame_starts[y]) for y, lit in enumerate(rows)]
-    entries = [e for row_steps, _ in work for e in row_steps]
-    pops = [e for _, row_pops in work for e in row_pops]
+    entries = [e for y, lit in enumerate(rows) for e in ace.row_entries(lit, rows[y - 1] if y else None, frame_starts[y])]
     writes = np.concatenate([ace.row_writes(lit) for lit in rows])
     pixels = np.concatenate(rows).reshape(-1, 8)
     lit = pixels.any(axis=1)
@@ -316,8 +314,7 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
     count = len(entries)
     words = []  # each a list of groups, the head first
     head_in_place = False
-    # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes, row-above runs
-    # that its steps pass or join, a record of its own, steps]
+    # [record, steps left, cycles left, cycle from which the labeler may step it, group, cycles, closes]
     pending = []
     reads = []  # [cycle due, group of the row end] of each feature read of a closed blob
     last_read = None
@@ -336,19 +333,12 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
         if head is not None:
             groups = head[:2]
             need = writes[groups[0]] + (writes[groups[1]] if len(groups) == 2 and not lit[groups[0]] else 0)
-            # a lit group outside a frame's first row waits for the row-above runs left two groups before it
-            row, column = divmod(head[0], ace.GROUPS)
-            left = sum(1 for p in pending for end in p[7][p[9] - p[1]:] if p[4] // ace.GROUPS <= row
-                       and end <= column - 3)
-            busy = any(p[8] and p[1] for p in pending)
-            held = lit[head[0]] and not frame_starts[row] and \
-                left > (ace.ABOVE_LEFT_BUSY if busy else ace.ABOVE_LEFT_IDLE)
-            if not held and flight + need <= queue:
+            if flight + need <= queue:
                 for g in groups:
                     taken[g] = t
-                    for n, (steps, cycles, record, closes) in enumerate(entries[g]):
+                    for steps, cycles, record, closes in entries[g]:
                         owner = [g] if record else pending[-1][0] if pending else None
-                        pending.append([owner, steps, cycles, t + 1, g, cycles, closes, pops[g][n], record, steps])
+                        pending.append([owner, steps, cycles, t + 1, g, cycles, closes])
                 del head[:len(groups)]
 
         # labeler, then the port, in order
@@ -423,9 +413,8 @@ def check_backlog():
     entries = ace.row_entries(lit_row([(0, 31)]), bars, False)
     assert entries[:4] == [[(2, 4, 0, 0)], [(1, 2, 0, 0)], [(1, 2, 0, 0)], [(1, 0, 1, 0)]]
     assert entries[511] == [(1, 0, 1, 0)] and sum(len(e) for e in entries) == 5
-    entries, pops = ace.row_work(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
+    entries = ace.row_entries(lit_row([(50, 52)]), lit_row([(0, 0), (40, 40), (100, 100)]), False)
     assert entries[1] == [(1, 0, 0, 0)] and entries[6] == [(2, 1, 1, 0)] and entries[511] == [(1, 0, 1, 3)]
-    assert pops[1] == [[0]] and pops[6] == [[5]] and pops[511] == [[]]
     entries = ace.row_entries(lit_row([(0, 3), (8, 11), (30, 31)]), lit_row([(0, 20)]), False)
     assert entries[0] == [(1, 2, 1, 0)] and entries[1] == [(1, 0, 1, 0)] and entries[3] == [(2, 1, 1, 0)]
     entries = ace.row_entries(lit_row([(50, 52), (4090, 4095)]), lit_row([(50, 52), (60, 62)]), True)
@@ -461,16 +450,6 @@ def check_backlog():
     backlog = ace.pixel_backlog([dots, lit_row([]), news, lit_row([])], [True, False, False, False],
                                 period=ace.CORE_GROUP_CYCLES)
     assert backlog.before_last[2] > 0 and ace.row_entries(lit_row([]), dots, False)[511] == [(1, 0, 1, 128)]
-
-    # A comb of 64 one-pixel teeth at a 4-pixel pitch ending at pixel 4,074, under a bar, and a row with one run at
-    # pixel 4,080. At the core's rate run_cut reaches the run's group while the labeler still has most teeth to pass,
-    # and takes it only once two of those that end two groups or more before it are left.
-    teeth = lit_row([(4078 - 256 + 4 * k, 4078 - 256 + 4 * k) for k in range(64)])
-    comb = [lit_row([(4078 - 256, 4078)]), teeth, lit_row([(4080, 4085)])]
-    held = ace.pixel_backlog(comb, [True, False, False], period=ace.CORE_GROUP_CYCLES)
-    free = ace.pixel_backlog(comb, [True, False, False], period=ace.CORE_GROUP_CYCLES, above_limit=False)
-    run_group = 2 * ace.GROUPS + 510
-    assert held.taken[run_group] - free.taken[run_group] >= 24 and held.row_cycles[2] > free.row_cycles[2]
 
     # the stages against a reference stepped a cycle at a time, at both rates
     rng = np.random.default_rng(5)

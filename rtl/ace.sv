@@ -162,9 +162,6 @@ module ace #(
     logic        run_third;
     logic        scan_valid;
     logic [11:0] scan_x;
-    logic [11:0] above_limit;
-    logic [2:0]  walk_left;
-    logic [2:0]  cmd_count;
     logic        row_done;
     logic        reload_clear;
 
@@ -182,6 +179,8 @@ module ace #(
     logic [8:0]  cmd_ap2;
     logic        cmd_third;
     logic        cmd_mark;
+    logic [2:0]  cmd_count;
+    logic        cmd_done;
 
     // CLOSING BLOBS
     logic        close_valid;
@@ -427,10 +426,6 @@ module ace #(
         .run_third(run_third),
         .scan_valid(scan_valid),
         .scan_x(scan_x),
-        .above_limit(above_limit),
-        .walk_left(walk_left),
-        .cmd_count(cmd_count),
-        .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
         .err_row_length(err_row_length),
@@ -458,8 +453,6 @@ module ace #(
         .run_third(run_third),
         .scan_valid(scan_valid),
         .scan_x(scan_x),
-        .above_limit(above_limit),
-        .walk_left(walk_left),
         .cmd_valid(cmd_valid),
         .cmd_ready(cmd_ready),
         .cmd_op(cmd_op),
@@ -473,6 +466,8 @@ module ace #(
         .cmd_ap2(cmd_ap2),
         .cmd_third(cmd_third),
         .cmd_mark(cmd_mark),
+        .cmd_count(cmd_count),
+        .cmd_done(cmd_done),
         .close_valid(close_valid),
         .close_ready(close_ready),
         .close_label(close_label),
@@ -480,6 +475,7 @@ module ace #(
         .close_mark(close_mark),
         .rel_valid(rel_valid),
         .rel_label(rel_label),
+        .row_done(row_done),
         .err_label_overflow(err_label_overflow),
         .busy(busy[5])
     );
@@ -510,6 +506,7 @@ module ace #(
         .feat_ap_read(feat_ap_read),
         .feat_ap_addr(feat_ap_addr),
         .cmd_count(cmd_count),
+        .cmd_done(cmd_done),
         .busy(busy[6])
     );
 

@@ -30,6 +30,7 @@ module blob_acc (
     output logic [8:0]   feat_ap_addr,     // the word's aperture field
 
     output logic [2:0]   cmd_count,        // commands queued or in work
+    output logic         cmd_done,         // the oldest command is finished
     output logic         busy
 );
 
@@ -51,6 +52,7 @@ module blob_acc (
 
     assign cmd_ready = (q_count != 3'd4);
     assign cmd_count = q_count;
+    assign cmd_done = q_pop;
     assign q_push = cmd_valid & cmd_ready;
 
     always_ff @(posedge clk) begin

@@ -2,8 +2,7 @@
 module run_cut #(
     parameter int QUEUE_DEPTH = 8,       // run records, a power of two in four banks
     parameter bit EXACT_ROOM = 1'b1,     // the room test counts the word's own records instead of four
-    parameter bit PAIR_TAKE = 1'b1,      // two groups of one word taken in one cycle
-    parameter int END_WORK = 4           // work that a row's last take may leave ahead of it
+    parameter bit PAIR_TAKE = 1'b1       // two groups of one word taken in one cycle
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -44,12 +43,8 @@ module run_cut #(
     output logic        run_third,
     output logic        scan_valid,      // every record of the row not yet sent starts at or after scan_x
     output logic [11:0] scan_x,
-    input  logic [11:0] above_limit,     // no lit group that starts past this pixel is taken
-    input  logic [2:0]  walk_left,       // the labeler's row-above runs and records still to do, up to 7
-    input  logic [2:0]  cmd_count,       // blob_acc's commands queued or in work
 
     // STATUS
-    output logic        row_done,
     output logic        reload_clear,
     output logic        err_fifo_overflow,
     output logic        err_row_length,
@@ -119,9 +114,8 @@ module run_cut #(
     logic pad_take;
     logic drop;
     logic last_beat;
-    logic row_end;       // the take holds beat 511
-    logic end_ok;
-    logic early_cut;     // the taken group is cut while the row's last take waits
+    logic row_end;       // the take holds beat 511, alone or as the second of a pair
+    logic last_take;
 
     assign last_beat = (beat == 9'd511);
 
@@ -138,14 +132,11 @@ module run_cut #(
     // pixel 7 then stands for nine pixels.
     logic pair_ahead;
 
-    // A pair never ends the row, so that the row's last take holds one group.
-    assign pair_ahead = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat & (beat != 9'd510);
+    assign pair_ahead = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
     assign pair_in = pair_ahead & (~group_second_lit | map_next_flat);
-    assign row_end = last_beat;
+    assign row_end = last_beat | (pair_in & (beat == 9'd510));
 
-    assign map_ready = (pad | beat_in | start_in) & room
-                     & (({beat, 3'd0} <= above_limit) | row_sof | (word[7:0] == 8'd0))
-                     & (~last_beat | end_ok);
+    assign map_ready = (pad | beat_in | start_in) & room;
     assign group_take = map_ready & map_valid;
     assign pair_take = pair_in & group_take;
     assign start_take = start_in & group_take;
@@ -156,8 +147,8 @@ module run_cut #(
     assign err_late_band = ~row_active & word_valid & word_start & ~reload & ~map_valid & ~band_active;
     assign drop = ~row_active & word_valid & (reload ? ~(word_sof & band_active) : ~word_start);
     assign word_done = (group_take & ~pad) | err_late_band | drop;
+    assign last_take = group_take & row_end;
 
-    assign row_done = group_take & row_end;
     assign reload_clear = start_take & reload;
     assign err_row_length = (pad_take & last_beat) | (drop & ~reload & ~extra_seen);
     assign err_fifo_overflow = word_done & word_lost;
@@ -176,7 +167,7 @@ module run_cut #(
                 row_active <= 1'b1;
                 row_sof <= word_sof;
                 extra_seen <= 1'b0;
-            end else if (row_done) begin
+            end else if (last_take) begin
                 row_active <= 1'b0;
             end
             if (drop & ~reload) begin
@@ -202,11 +193,12 @@ module run_cut #(
         end
     endfunction
 
-    // The taken group's count is registered with it, because the room test must not wait for a count of the take
-    // register.
+    // The row end counts only for an unlit group, whose pair is always taken, so pair_ahead gives the same count as
+    // pair_in and keeps the map flag off the room test. The taken group's count is registered with it, because the
+    // room test must not wait for a count of the take register.
     logic [2:0] new_writes;
 
-    assign new_writes = group_writes(new_lit, last_beat);
+    assign new_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
 
     // TAKEN GROUP
     // A group waits here for the first pixel of the next group, so that a run ending on pixel 7
@@ -223,7 +215,7 @@ module run_cut #(
     logic        take_clk;
     logic        cut;
 
-    assign cut = take_valid & (group_take | take_last | early_cut);
+    assign cut = take_valid & (group_take | take_last);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -312,7 +304,6 @@ module run_cut #(
     logic        cut_last;
     logic        cut_sof;
     logic        cut_pair;          // a run that ends on pixel 7 ends eight pixels later
-    logic        cut_early;         // cut by the row end hold, ahead of the next take
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -334,7 +325,6 @@ module run_cut #(
         cut_last <= take_last;
         cut_sof <= take_sof;
         cut_pair <= take_pair;
-        cut_early <= early_cut;
     end
 
     // LAST SCAN LEVEL
@@ -399,7 +389,6 @@ module run_cut #(
     logic        slot_last_group;
     logic        slot_sof;
     logic        slot_pair;
-    logic        slot_early;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -425,7 +414,6 @@ module run_cut #(
         slot_last_group <= cut_last;
         slot_sof <= cut_sof;
         slot_pair <= cut_pair;
-        slot_early <= cut_early;
     end
 
     // OPEN RUN
@@ -475,10 +463,8 @@ module run_cut #(
     // A run that goes on past a group with no run end is sent as an open record, so that the labeler joins the
     // runs of the row above while the run grows. Only an empty queue takes one, so it never delays a run.
     logic open_write;
-    logic open_extra;       // an early cut group's last run goes on behind the runs that end in it
 
     assign open_write = slot_valid & slot_open & (slot_ends == 3'd0) & queue_empty;
-    assign open_extra = slot_valid & slot_early & slot_open & (slot_ends != 3'd0) & queue_empty;
     assign slot_end_group = slot_group + {8'd0, slot_pair};
 
     always_comb begin
@@ -506,12 +492,6 @@ module run_cut #(
             record[0][11:0] = open_valid ? open_start : {slot_group, slot_open_first};
             record[0][23:12] = {slot_end_group, 3'd7};
         end
-        for (int k = 1; k < 4; k++) begin
-            if (open_extra && (slot_ends == 3'(k))) begin
-                record[k] = {1'b1, slot_sof, 1'b0, 1'b1, slot_open_set, {8'd0, slot_open_count},
-                             {slot_end_group, 3'd7}, {slot_group, slot_open_first}};
-            end
-        end
     end
 
     // The open record of the group in the cut stage is not reserved, because it is written only into an empty
@@ -519,11 +499,8 @@ module run_cut #(
     // queue must reserve it, or the row end overflows it behind a stalled output.
     localparam bit OPEN_RESERVED = (QUEUE_DEPTH < 9);
 
-    assign writes = slot_valid ? (slot_ends + {2'd0, ((slot_last_group | open_write) & (slot_ends == 3'd0))
-                                                     | open_extra})
-                               : 3'd0;
-    assign cut_writes = cut_valid ? (cut_ends + {2'd0, ((cut_last | (OPEN_RESERVED & cut_open)) & (cut_ends == 3'd0))
-                                                       | (cut_early & cut_open & (cut_ends != 3'd0))})
+    assign writes = slot_valid ? (slot_ends + {2'd0, (slot_last_group | open_write) & (slot_ends == 3'd0)}) : 3'd0;
+    assign cut_writes = cut_valid ? (cut_ends + {2'd0, (cut_last | (OPEN_RESERVED & cut_open)) & (cut_ends == 3'd0)})
                                   : 3'd0;
 
     // RUN QUEUE
@@ -731,23 +708,6 @@ module run_cut #(
         run_ap2 <= mul[54:46];
         run_third <= mul[55];
     end
-
-    // ROW END HOLD
-    // The row's last take, which updates sts_row, waits while the records in the run queue, blob_acc's commands and,
-    // where a run may still meet the row above in the last two groups, the labeler's row-above runs and records add
-    // up to more than END_WORK. While it waits, the group in the take register is cut at once with the head's first
-    // pixel, so that its records and its open record reach the labeler and the walk can pass the runs under it. Both
-    // sums come from registers, and the head's lit pixels only pick one.
-    logic [QUEUE_COUNT:0]   queued_work;
-    logic [QUEUE_COUNT+1:0] walk_work;
-    logic                   end_lit;     // a run of the taken group or the head may meet the row above
-
-    assign queued_work = {1'b0, queue_count} + (QUEUE_COUNT + 1)'(cmd_count);
-    assign walk_work = {1'b0, queued_work} + (QUEUE_COUNT + 2)'(walk_left);
-    assign end_lit = ~row_sof & ((take_valid & (take_lit != 8'd0)) | open_valid | (new_lit != 8'd0));
-    assign end_ok = end_lit ? (walk_work <= (QUEUE_COUNT + 2)'(END_WORK))
-                            : (queued_work <= (QUEUE_COUNT + 1)'(END_WORK));
-    assign early_cut = last_beat & ~end_ok & take_valid & ~cut_valid & ~slot_valid & queue_empty & (pad | beat_in);
 
     // SCAN POSITION
     // While no record waits behind the cut stages, every record of the row still to come starts at the open run's

@@ -21,8 +21,6 @@ module run_label (
     input  logic        run_third,
     input  logic        scan_valid,
     input  logic [11:0] scan_x,
-    output logic [11:0] above_limit,     // run_cut takes no group that starts past this pixel
-    output logic [2:0]  walk_left,       // row-above runs not yet passed or joined and records not finished, up to 7
 
     // FEATURE COMMANDS
     output logic        cmd_valid,
@@ -38,6 +36,8 @@ module run_label (
     output logic [8:0]  cmd_ap2,
     output logic        cmd_third,
     output logic        cmd_mark,
+    input  logic [2:0]  cmd_count,       // blob_acc's commands queued or in work
+    input  logic        cmd_done,        // blob_acc finishes its oldest command
 
     // CLOSING BLOBS
     output logic        close_valid,
@@ -48,6 +48,8 @@ module run_label (
     input  logic        rel_valid,
     input  logic [7:0]  rel_label,
 
+    // STATUS
+    output logic        row_done,
     output logic        err_label_overflow,
     output logic        busy
 );
@@ -401,72 +403,13 @@ module run_label (
 
     assign scan_pass = ~in0_valid & scan_valid & p_avail & (prev_used != prev_count) & (p_end < scan_x);
 
-    // ROW-ABOVE LIMIT
-    // The 16 pixels cover the group or lit pair that run_cut holds for its next group's first pixel, since runs under
-    // it cannot be passed or joined before the next take. A record in flight can meet a run in its own step, so then
-    // the limit is the buffer's last entry. A frame's first row never walks its row above and gives no limit.
-    localparam int LEFT_IDLE = 2;
-    localparam int LEFT_BUSY = PB - 1;
-
-    logic        limit_near;
-    logic [2:0]  limit_entry;
-    logic [12:0] limit_x;
-    logic        head_waits;
-    logic        lift;
-    logic [3:0]  wait_count;     // cycles in which the head has waited
-    logic        frame_row;      // a record of a frame's first row has arrived, and the row has not ended
-
-    assign limit_near  = in0_valid ? c_open : scan_valid;
-    assign limit_entry = pb_head + (limit_near ? 3'(LEFT_IDLE) : 3'(LEFT_BUSY));
-    assign limit_x     = {1'b0, pb_end[limit_entry]} + 13'd16;
-
-    // A run under a run that goes on can wait for an open record that only a further take brings, when run_cut's
-    // queue held records as the run's groups were cut. After 16 cycles in which the head waits so with nothing in
-    // flight, the limit is lifted for one cycle, which lets one take through. A shorter wait would lift it while the
-    // cut stages still hold the record.
-    assign head_waits = prev_live & scan_valid
-                      & (in0_valid ? (c_open & ~p_before & (p_start > c_end)) : (p_end >= scan_x));
-    assign lift       = head_waits & (wait_count == 4'd15);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            above_limit <= 12'hFFF;
-            wait_count  <= '0;
-            frame_row   <= 1'b0;
-        end else begin
-            wait_count <= head_waits ? wait_count + 4'd1 : 4'd0;
-            frame_row  <= ~eol_go & (frame_row | (in0_valid & c_fs));
-            if (lift | ~pb_loaded[limit_entry] | limit_x[12] | frame_row | (in0_valid & (c_eol | c_fs))) begin
-                above_limit <= 12'hFFF;
-            end else begin
-                above_limit <= limit_x[11:0];
-            end
-        end
-    end
-
-    // WORK LEFT
-    // run_cut takes a row's last group only while little work is left ahead of it. An open record waiting for the
-    // rest of its run is not counted, and a frame's first row walks no row above.
-    logic [8:0] above_left;
-    logic [3:0] work_sum;
-
-    assign above_left = (frame_row | (in0_valid & c_fs)) ? 9'd0 : prev_count - prev_used;
-    assign work_sum   = {1'b0, above_left[2:0]} + {3'd0, in0_valid & ~c_open} + {3'd0, in1_valid} + {3'd0, cmd_valid};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            walk_left <= '0;
-        end else begin
-            walk_left <= ((above_left > 9'd7) | work_sum[3]) ? 3'd7 : work_sum[2:0];
-        end
-    end
-
     // Row end
     // Row end waits for reads in flight, so the closed set is final. The vector updates of the
     // last run are folded into the row swap.
     logic row_quiet;
+    logic end_pending;    // the last row end waits for blob_acc's commands ahead of it
 
-    assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~fresh_any;
+    assign row_quiet  = ~rs1_valid & ~rs2_valid & ~f1_valid & ~f2_valid & ~fresh_any & ~end_pending;
     assign eol_go     = row_end & row_quiet;
 
     // Run strobes
@@ -1163,13 +1106,40 @@ module run_label (
         end
     end
 
+    // ROW DONE
+    // A row is done once its row end is applied and blob_acc has finished every command ahead of it, which it does in
+    // order. A blob that the row end closes then has no command of its own left, so its read waits for no update.
+    // The next row end waits for the count, so rows are done one at a time and in order.
+    logic [2:0] ahead;         // commands in the command register and in blob_acc
+    logic [2:0] end_ahead;     // commands ahead of the waiting row end
+
+    assign ahead = cmd_count + {2'd0, cmd_valid};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_pending <= 1'b0;
+            end_ahead   <= '0;
+            row_done    <= 1'b0;
+        end else begin
+            if (eol_go) begin
+                end_pending <= (ahead != {2'd0, cmd_done});
+                end_ahead   <= ahead - {2'd0, cmd_done};
+                row_done    <= (ahead == {2'd0, cmd_done});
+            end else begin
+                end_pending <= end_pending & ~(cmd_done & (end_ahead == 3'd1));
+                end_ahead   <= end_ahead - {2'd0, end_pending & cmd_done};
+                row_done    <= end_pending & cmd_done & (end_ahead == 3'd1);
+            end
+        end
+    end
+
     // BUSY
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
         end else begin
             busy <= in0_valid | (|seen_prev) | (|seen_cur) | fresh_any | (|stored) | close_valid |
-                    cr_busy | cmd_valid;
+                    cr_busy | cmd_valid | end_pending | row_done;
         end
     end
 

@@ -11,6 +11,8 @@ module ace_tb;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
+    localparam int ROW_DELAY_MIN = 14;   // core cycles from a row's last beat to its sts_row update, with no work left
+    localparam int ROW_DELAY_MAX = 18;
     // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars, and the
     // workload run at the core's rate
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
@@ -724,12 +726,12 @@ module ace_tb;
                                 if (delay < best_backlog_delay)
                                     best_backlog_delay = delay;
                             end else begin
-                                if (throughput_phase && delay > 8)
-                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat at the core's rate (4 to 8 allowed), so the core took more than 512 cycles a row",
-                                                   sts_row, delay));
-                                else if (delay < 4 || delay > 8)
-                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (4 to 8 allowed)",
-                                                   sts_row, delay));
+                                if (throughput_phase && delay > ROW_DELAY_MAX)
+                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat at the core's rate (%0d to %0d allowed), so the core took more than 512 cycles a row",
+                                                   sts_row, delay, ROW_DELAY_MIN, ROW_DELAY_MAX));
+                                else if (delay < ROW_DELAY_MIN || delay > ROW_DELAY_MAX)
+                                    fail($sformatf("sts_row moved to %0d %0d core cycles after the row's last beat (%0d to %0d allowed)",
+                                                   sts_row, delay, ROW_DELAY_MIN, ROW_DELAY_MAX));
                                 if (delay > worst_row_delay)
                                     worst_row_delay = delay;
                                 if (delay < best_row_delay)
@@ -2461,7 +2463,7 @@ module ace_tb;
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14", "frame_start_core_9": test_case();
             "lone_comb_end", "lone_comb_end_core": test_case();
-            // Lone results behind a row end's walk or last groups, a listed miss that make lone-latency runs
+            // Lone results behind a row end's walk or last groups, which make lone-latency runs
             "lone_join_end", "lone_join_end_core": test_case();
             "lone_group_end", "lone_group_end_core", "lone_pair_end", "lone_pair_end_core": test_case();
             "lone_merge_end", "lone_merge_end_core": test_case();

@@ -37,10 +37,7 @@ module run_cut_tb #(
     logic [8:0]  run_ap1;
     logic [8:0]  run_ap2;
     logic        run_third;
-    logic [11:0] above_limit = 12'hFFF;
-    logic [2:0]  walk_left = 3'd0;
-    logic [2:0]  cmd_count = 3'd0;
-    logic        row_done;
+    logic        row_done;         // the row's last take
     logic        reload_clear;
     logic        err_fifo_overflow;
     logic        err_row_length;
@@ -87,16 +84,14 @@ module run_cut_tb #(
         .run_third(run_third),
         .scan_valid(),
         .scan_x(),
-        .above_limit(above_limit),
-        .walk_left(walk_left),
-        .cmd_count(cmd_count),
-        .row_done(row_done),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
         .err_row_length(err_row_length),
         .err_late_band(err_late_band),
         .busy(busy)
     );
+
+    assign row_done = u_dut.last_take;
 
     // RELOAD REGISTER AS IN REGS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -180,7 +175,6 @@ module run_cut_tb #(
     int lit_pairs_extra = 0;     // lit pairs whose second group has an aperture
     int part_pairs = 0;          // pairs whose first group is partly lit
     int pairs_at_row_end = 0;    // pairs of beats 510 and 511
-    int extra_opens = 0;         // open records behind runs that end in an early cut group
     int group_errors = 0;
     int row_end_take [$];        // each row's last take: 0 alone, 1 an unlit pair, 2 a pair with a run
 
@@ -202,9 +196,6 @@ module run_cut_tb #(
             lit_pairs <= lit_pairs + group_second_lit;
             lit_pairs_extra <= lit_pairs_extra + (group_second_lit && map_data[71:63] != 9'd0);
             part_pairs <= part_pairs + !(group_word[7:0] inside {8'h00, 8'hff});
-        end
-        if (u_dut.open_extra) begin
-            extra_opens <= extra_opens + 1;
         end
         if (row_done) begin
             row_end_take.push_back(!group_pop_two ? 0 : (group_word[7:0] == 8'd0) ? 1 : 2);
@@ -771,8 +762,7 @@ module run_cut_tb #(
             add_row(512, 7, 1'b0, 1'b1);
             repeat (700) @(posedge clk);
             $display("stalled output: %0d of 512 groups taken, %0d pairs", word_index - first, pairs - first_pairs);
-            // The row's last group waits for the full queue to drain.
-            if (EXACT_ROOM ? (word_index - first != 511) : (word_index - first > 16)) begin
+            if (EXACT_ROOM ? (word_index - first != 512) : (word_index - first > 16)) begin
                 $display("ERROR %0d groups taken with the output stalled", word_index - first);
                 errors++;
             end
@@ -786,8 +776,8 @@ module run_cut_tb #(
             check_counts("stalled output");
         end
 
-        // Queue full with unlit pairs behind it. Every pair is taken, since it writes no record, up to beat 510, and
-        // beat 511, whose end-of-row entry waits for room, is taken alone.
+        // Queue full with unlit pairs behind it. Every pair is taken, since it writes no record, up to the pair of
+        // beats 510 and 511, whose end-of-row entry waits for room.
         begin
             int first;
             int first_pairs;
@@ -800,7 +790,7 @@ module run_cut_tb #(
             repeat (700) @(posedge clk);
             $display("queue full: %0d of 512 groups taken, %0d pairs, queue %0d", word_index - first,
                      pairs - first_pairs, u_dut.queue_count);
-            want = 511;
+            want = PAIR_TAKE ? 510 : 511;
             if (EXACT_ROOM && (word_index - first != want || u_dut.queue_count != QUEUE_DEPTH)) begin
                 $display("ERROR %0d groups taken with the queue full, %0d expected", word_index - first, want);
                 errors++;
@@ -809,96 +799,6 @@ module run_cut_tb #(
             pair_gap = 30;
             drain();
             check_counts("queue full");
-        end
-
-        // Row-above limit at pixel 800: a lit group that starts past it waits, and unlit groups and a frame's first
-        // row do not. The limit changes at the falling edge, as the other sources do.
-        begin
-            int first;
-            pair_gap = 0;
-            fifo_gap = 0;
-            @(negedge clk) above_limit = 12'd800;
-            first = stream_index;
-            add_row(512, 1, 1'b0, 1'b1);
-            repeat (700) @(posedge clk);
-            $display("row-above limit: %0d of 512 lit groups taken", word_index - first);
-            if (word_index - first != 101) begin
-                $display("ERROR %0d lit groups taken past the row-above limit, 101 expected", word_index - first);
-                errors++;
-            end
-            @(negedge clk) above_limit = 12'hFFF;
-            drain();
-            @(negedge clk) above_limit = 12'd800;
-            first = stream_index;
-            add_row(512, 5, 1'b0, 1'b1);
-            add_row(512, 3, 1'b1, 1'b1);
-            repeat (1600) @(posedge clk);
-            if (word_index - first != 1024) begin
-                $display("ERROR %0d of 1024 unlit and frame-start groups taken under the row-above limit",
-                         word_index - first);
-                errors++;
-            end
-            @(negedge clk) above_limit = 12'hFFF;
-            pair_gap = 30;
-            fifo_gap = 10;
-            drain();
-            check_counts("row-above limit");
-        end
-
-        // Row end hold: the row's last group waits while blob_acc holds more commands than the hold allows, and the
-        // group before it is cut at once, so its records leave. The labeler's work counts only where a run may still
-        // meet the row above, so it holds a lit row end and not a dark one.
-        begin
-            int first;
-            int first_extra;
-            int held;
-            first_extra = extra_opens;
-            pair_gap = 0;
-            fifo_gap = 0;
-            held = 0;
-            for (int r = 0; r < 8; r++) begin
-                @(negedge clk) cmd_count = 3'd5;
-                first = stream_index;
-                add_row(512, 0, 1'b0, 1'b1);
-                for (int c = 0; c < 8000 && word_index - first < 511; c++) @(posedge clk);
-                repeat (100) @(posedge clk);
-                held += int'(word_index - first == 511 && !u_dut.take_valid && !run_valid);
-                @(negedge clk) cmd_count = 3'd4;
-                repeat (20) @(posedge clk);
-                if (word_index - first != 512) begin
-                    $display("ERROR %0d of 512 groups taken once the work ahead fell to the hold's limit",
-                             word_index - first);
-                    errors++;
-                end
-            end
-            if (held != 8) begin
-                $display("ERROR %0d of 8 row ends held by blob_acc's commands with the group before them cut", held);
-                errors++;
-            end
-            @(negedge clk) walk_left = 3'd5;
-            first = stream_index;
-            add_row(512, 5, 1'b0, 1'b1);
-            for (int c = 0; c < 8000 && word_index - first < 512; c++) @(posedge clk);
-            if (word_index - first != 512) begin
-                $display("ERROR %0d of 512 groups of a dark row taken under the labeler's work", word_index - first);
-                errors++;
-            end
-            first = stream_index;
-            add_row(512, 1, 1'b0, 1'b1);
-            for (int c = 0; c < 8000 && word_index - first < 511; c++) @(posedge clk);
-            repeat (100) @(posedge clk);
-            if (word_index - first != 511) begin
-                $display("ERROR %0d of 512 groups of a lit row taken under the labeler's work, 511 expected",
-                         word_index - first);
-                errors++;
-            end
-            @(negedge clk) walk_left = 3'd0;
-            pair_gap = 30;
-            fifo_gap = 10;
-            drain();
-            check_counts("row end hold");
-            $display("row end hold: %0d of 8 row ends held, %0d open records behind run ends", held,
-                     extra_opens - first_extra);
         end
 
         // Long dark rows, whose beats past the 512th are dropped one at a time, and a row after them.
@@ -1002,16 +902,16 @@ module run_cut_tb #(
         one_aperture = 1;
         flat_gap = 0;
         measure_rate(4, PAIR_TAKE ? 257 : 512);
-        // The row start alone, the fully lit group 1 alone, then 254 pairs, and beats 510 and 511 alone.
-        measure_rate(11, PAIR_TAKE ? 258 : 512);
+        // The row start alone, the fully lit group 1 alone, then 255 pairs.
+        measure_rate(11, PAIR_TAKE ? 257 : 512);
         one_aperture = 0;
         flat_gap = 20;
         pair_gap = 30;
         check_counts("rate");
         $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture, %0d partly lit first), %0d pairs of beats 510 and 511",
                  max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, part_pairs, pairs_at_row_end);
-        if (pairs_at_row_end != 0) begin
-            $display("ERROR %0d pairs of beats 510 and 511", pairs_at_row_end);
+        if (PAIR_TAKE && pairs_at_row_end == 0) begin
+            $display("ERROR no pair of beats 510 and 511");
             errors++;
         end
         errors += group_errors;
