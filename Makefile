@@ -75,9 +75,9 @@ label-release:
 	taskset -c $(LABEL_RELEASE_CPUS) tests/label_release/run.sh
 
 # LONE RESULTS BEHIND JOINS
-# The testbench on the lone closes behind a row end's work (tests/lone_latency/run.sh names the cases), some of which
-# miss the requirements' 24 cycles. While signoff/pending holds their row (lone_latency), a failure is reported as
-# open and the target passes, and a pass with the row still listed fails, since the row must then go.
+# The testbench on the lone closes behind a row end's work (tests/lone_latency/run.sh names the cases). A failure is
+# reported as open and the target passes only while signoff/pending lists it (lone_latency), and a pass with that row
+# still listed fails, since the row must then go.
 LONE_LATENCY_CPUS ?= 0-2
 
 lone-latency:

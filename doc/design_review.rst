@@ -17,6 +17,9 @@ group FIFO change (ACE plan, Throughput), each by a reviewer who had only the re
 the change, before its RTL. Findings 32 to 43 are those of the first version (one word a group), 44 to 50 those of the
 second (count words and two unlit groups a cycle), which answered the first.
 
+Finding 51 is the failing case behind moving the sts_row update to the end of a row's work (ACE plan, Row update),
+which removed run_cut's row end hold and row-above limit. That change has had no review by a reviewer outside it.
+
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
 
@@ -441,6 +444,18 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - Counted just before the last beat.
      - early_close and the latency rows stay checked
      - pitch-01
+   * - 51
+     - Seven runs that end at pixel 4,070, each over 32 one-pixel blobs of the row above, with the row's last two
+       groups unlit, and a dot closing alone at the same row end. sts_row moved when run_cut took the last group, and
+       the labeler still had 224 merges to make, so the dot's result left 171 cycles after the update. Holding the
+       last take, or lit takes, for the labeler's work cost about 105 cycles a row in rows of 140 to 162 runs that
+       each join a row-above run, and the pixel FIFO overflowed there at the core's rate.
+     - serious
+     - sts_row counts a row once its row end is applied and blob_acc has finished every command ahead of it. The row
+       end hold and the row-above limit are removed.
+     - make lone-latency (lone_merge_end, lone_pair_end, lone_group_end, lone_join_end, at both rates), the bench's
+       sts_row delay of 14 to 18 cycles on rows that the model does not hold
+     - row-update-01
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

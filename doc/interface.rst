@@ -322,15 +322,9 @@ while the backlog of the model below stays within the group FIFO. The reference 
 - The fill draws each group's expected map once both stepper lanes have given their crossings up to it, at most two
   groups a cycle and four crossings a cycle, at most 16 groups ahead of run_cut.
 - run_cut takes the groups in order, one a cycle, or the first two groups of one word in one cycle when the second is
-  unlit, or fully lit with no crossing found by the fill, but never a pair that holds a row's last group. It takes a
-  group only once the fill has drawn it, and a pair once both, and while at most 8 records are on their way to the
-  feature port, counting the records of the first group and, when that is unlit, the row end. Outside a frame's first
-  row it takes a group (or pair) whose first group has a lit pixel only while at most 2 row-above runs that end two
-  groups or more before it are not yet passed or joined, or 7 while the labeler still has a record's step to take.
-- run_cut takes a row's last group only while at most 4 records are on their way to the feature port, counting also,
-  when the row's last two groups are not both unlit and the row does not start a frame, the row-above runs that a
-  step has still to pass or join and those that end in the last group. The model counts the row as held when its
-  last group finds any such work, or when those two groups are not both unlit under a row with runs.
+  unlit, or fully lit with no crossing found by the fill. It takes a group only once the fill has drawn it, and a
+  pair once both, and while at most 8 records are on their way to the feature port, counting the records of the
+  first group and, when that is unlit, the row end.
 - Each record costs the labeler one step for its run and one for each join, and each row-above run that no run
   touches costs one step for its pass. A run counts in the group of its last pixel, a join in the group of the last
   pixel of the row-above run that it joins, and a pass in the group after the last pixel of the run passed, or in the
@@ -440,17 +434,9 @@ The expected area and centroids come from the record of the first aperture. An e
 
 The order of results is free, and the host matches them by their fields. A lone result (no other blob closing or
 waiting) with res_ready held high leaves within 24 clk_core cycles: its second beat is transferred at most 24 cycles
-after the sts_row update for the row that closes the blob. The update waits until little of the row's work is left
-(Status), so a row that ends in a dense stretch of runs, or whose last run joins many row-above runs, leaves only its
-last group's work behind it. In the testbench every lone result leaves within 20 cycles of the update, and within
-23 behind a last group that joins four row-above runs (run end-hold-01). The bound is still missed where the labeler
-has steps left at the update that the hold does not count, one a cycle: runs of the last group beside row-above runs
-that they do not touch (26 cycles), runs in both of the last two groups (31), and the merges of runs that end before
-unlit last groups, whose walk the hold counts only behind lit ones (171 cycles for 224 merges). These cases run in the
-testbench outside the sign-off bench, as a listed miss. From the labeler's one step a cycle and the feature port's two
-cycles at most a command, a lone result leaves at most 24 cycles plus two for each labeler step left at the update,
-each run of the row not yet labelled and each row-above run not yet passed or joined (a bound not proven, and
-measured only up to 224 steps).
+after the sts_row update for the row that closes the blob. The update comes only once the row's work is done
+(Status), so this holds whatever the closing row holds. The record of a blob that closes alone can be read before
+the update, and in the testbench every lone result leaves within 10 cycles of it.
 
 Result back-pressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -472,12 +458,15 @@ dropped as described under Errors.
 Status
 ------
 
-sts_row counts the rows that the core has taken, since the core reset. It changes once per row, when run_cut takes
-the row's last group, which it holds while more of the row's work is left than the model of Pixel path allows. With
-clk_pix at 80 MHz or faster that is 4 to 8 clk_core cycles after the clk_pix edge at which the row's last beat is
-sampled at the port, when the model takes the row's last group as it arrives and does not count it as held. A row
-whose last group waits is counted up to a few hundred cycles later (217 in the 2-pixel pitch case, run end-hold-01),
-and the hold alone delays a row's count by up to 27 cycles in the testbench (pitch_8).
+sts_row counts the rows that the core has finished since the core reset. It changes once per row, in row order,
+when the labeler has applied the row's end and the feature memory has carried out every update that the labeler sent
+ahead of it. With clk_pix at 80 MHz or faster that is 14 to 18 clk_core cycles after the clk_pix edge at which the
+row's last beat is sampled at the port, for a row that the model of Pixel path does not hold. The model holds a row
+when its last take finds a record on its way to the feature port, the labeler or the port at work, or reads of
+blobs closed at an earlier row end not yet done, and when the row's last two groups are not both unlit. A held row,
+or one with words waiting in the model just before its last beat, can be counted later, by as much as the labeler
+and the feature port have left of it (up to 270 cycles in the 2-pixel pitch case at the core's rate). A row whose
+end was not yet counted when a pixel reset arrives is not counted.
 
 sts_busy is high while a band is active or pending, a blob is open, a result has not left, or the pixel FIFO or the
 group FIFO holds a beat.

@@ -362,34 +362,27 @@ an extra step only when every step of the last record joins. The open records ha
 the last record, so a run's last record never takes more steps than the whole run took without open records.
 
 The walk can still fall behind ``run_cut``, which takes up to two groups a cycle where the labeler passes or joins
-one row-above run a cycle. Teeth at two a group under an unlit row, or four joins a group under one wide run, would
-leave most of that work for the row end. ``run_label`` therefore gives ``run_cut`` a registered limit,
-``above_limit``, and ``run_cut`` takes no group with a lit pixel that starts past it.
+one row-above run a cycle. Teeth at two a group under an unlit row, or four joins a group under one wide run, leave
+most of that work for the row end. That costs no throughput while the group FIFO covers it, and the sts_row update
+waits for it (Row update), so no lone result pays for it.
 
-- The limit is the last pixel of the third row-above run not yet passed or joined, plus 16. While the labeler holds
-  a finished record, or ``run_cut``'s queue holds records, it is the eighth run instead, the buffer's last entry,
-  because each record in flight can pass or join one of those runs in its own step.
-- The 16 pixels cover the group or lit pair that ``run_cut`` holds for its next group's first pixel. The labeler
-  can pass or join every run that ends before that group once the groups behind it are cut, so a held take frees
-  itself as the walk goes on, with the one exception below.
-- Unlit groups are never held. They write no record but the row end, and the row end closes the blobs of the runs
-  left without walking them. A frame's first row is not held either, and from its first record on the labeler
-  gives no limit, because that row's row above is never walked. Nor does it give one at a row end.
-- A run under a run that goes on can wait for an open record that only a further take brings, when ``run_cut``'s
-  queue held records as the run's groups were cut. After 16 cycles in which the head waits so with nothing in
-  flight, the limit is lifted for one cycle, which lets one take through. A shorter wait would lift it while the
-  cut stages still hold the record.
+**Row update.** sts_row counts a row once its work is done, not when ``run_cut`` takes its last group, so the lone
+result's 24 cycles start from a point after which every input leaves the same path.
 
-At a row update at most two row-above runs that end two groups or more before the row's last lit group are left
-with no record in flight, and seven with records in flight. The limit costs 17 flops (the limit, a wait count of 4
-bits and a frame-row flag), a 13-bit add behind an 8-way select of the buffer's ends, and a 12-bit compare in
-``run_cut``. In a synthesis of each unit alone (Yosys, the slow-corner cells, ABC at 8.695 ns, memories as black
-boxes, no scan and no timing) ``run_label`` grows from 311,604 to 317,012 um2 and ``run_cut`` from 125,375 to 125,576
-um2, 5,608 um2 or about 0.10 points of utilization, part of it ABC's remapping of the whole unit. In run above-limit-01 it held a
-take in at most 654 cycles of a pitch case's three passes (pitch_12 at the core's rate), none in pitch_2, pitch_3,
-lit_fine_pitch and pads_close, and the group FIFO's peak stayed as before at both rates except in pitch_12 (2 words
-against 1 at the sensor's rate, 49 against 48 at the core's) and pitch_16 at the core's rate (16 against 8), with no
-beat lost.
+- ``run_label`` applies the row end when the end-of-row record reaches the head of its input buffer, after every run
+  of the row has taken its steps, and with no run or find read in flight.
+- At that cycle the commands ahead of the row end are the one in the command register and those that ``blob_acc``
+  holds (``cmd_count``, queued or in work). ``run_label`` keeps their count and takes one off each time ``blob_acc``
+  finishes its oldest command (``cmd_done``), which it does in order. When the count is zero, a registered
+  ``row_done`` tells ``regs`` to add one to sts_row.
+- The next row end waits while a count is running, so rows are counted one at a time and in order. A row takes at
+  least 256 cycles through ``run_cut``, and five commands should finish within a few tens of cycles, so we expect
+  this wait to cost nothing. No run has measured how often it comes.
+- Either reset clears the count, so a row whose end was not yet counted when a pixel reset arrives is not counted.
+
+A blob that the row end closes has its last run in the row above, so no command behind the row end names it, and
+once the count is zero none ahead of it does either. Its read then waits for nothing but the port's current cycle
+(Result latency). The count costs 5 flops (a pending bit, a 3-bit count and ``row_done``) and a 3-bit add.
 
 **Feature port.** The two feature memories are one 128-bit port with one access per cycle. ``blob_acc`` holds one
 record in registers and writes back the record that it replaces. The held record is always the current run's label,
@@ -440,8 +433,7 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
 (ACE interface, Registers).
 
 - The head is a register that ``run_cut`` reads as its word. A word that finds the storage empty goes straight to the
-  head, so ``run_cut`` sees a beat in the same cycle after its pop from the pixel FIFO as in release 1.1, and sts_row
-  keeps its 4 to 8 cycles.
+  head, so ``run_cut`` sees a beat in the same cycle after its pop from the pixel FIFO as in release 1.1.
 - The newest stored word waits in a tail register, and unlit or fully lit groups merge there, unless the tail moves
   to the head in that cycle. The head is never merged into, so a stretch that starts in the head takes a second word.
 - A tail of one group without flags also takes the group after it as a pair word when the second adds no run
@@ -480,51 +472,15 @@ that holds a crossing, and one with a row flag. At the core's rate a row of 128 
 
 **Run queue.** With the backlog waiting upstream, the run queue only has to cover the records of one group and the
 pipeline, so it holds 8 records in four banks of two, taken while the records reserved and the taken group's own
-stay within 8 (an unlit group other than a row's last is taken with the queue full). A group with a lit pixel also
-waits for the labeler's row-above limit (Labeler), which is a register, so the room test only compares it with the
-beat count. The open record of the group in
+stay within 8 (an unlit group other than a row's last is taken with the queue full). The open record of the group in
 the cut stage is reserved too, because with 8 records a row end behind a stalled output could otherwise write nine.
 The taken group's record count is held with the take register, and the free records are counted from registers, so
 the room test waits only for the count of the word in front.
 
-**Row end hold.** The sts_row update comes with the take of a row's last group, and a lone result must leave within
-24 cycles of it, of which an ordinary row end uses 18. ``run_cut`` therefore takes a row's last group only while the
-work of the row left ahead of it is small, so that the update leaves the labeler and the feature port little more
-than the last group's own records and joins.
-
-- The work is the run queue's records, ``blob_acc``'s commands queued or in work (``cmd_count``, its queue count)
-  and, where the taken group, the open run or the head has a lit pixel outside a frame's first row, the labeler's
-  ``walk_left``. That is the row-above runs not yet passed or joined and the labeler's finished records not yet
-  stepped, its command register included, registered and held at 7. An open record waiting in the labeler's input
-  buffer is not counted.
-- The last group waits while the work is above 4. The row-above runs that end in the last group are counted and can
-  only be passed or joined after its take, so the hold releases with those four at most, and 4 is the least that
-  never holds for ever. Behind a last group that joins four row-above runs the lone result leaves 23 cycles after
-  the update.
-- While the last group waits and the cut stages and the run queue are empty, the group in the take register is cut
-  with the head's first pixel instead of waiting for the take. Its records and its open record then reach the
-  labeler, and the walk passes or joins the runs under it. A group cut so that has run ends and a last run that goes
-  on also writes an open record for that run behind them, which only an empty queue takes.
-- No pair ends a row, so the last take holds one group and its row-above runs are at most four. This costs a cycle
-  a row only where beats 510 and 511 would have gone as a pair.
-- The hold does not count the walk behind unlit last groups, since the row-above runs beyond a row's last run can
-  only be passed after the last take, and more than four of them would hold it for ever. The labeler steps that it
-  leaves after the update, one a cycle, miss the lone result's 24 cycles: runs of the last group beside row-above
-  runs that they do not touch (26 cycles), runs in both of the last two groups (31), and seven runs that end at pixel
-  4,070, each merging 32 one-pixel blobs of the row above (171). make lone-latency runs these cases, a listed miss.
-
-Both sums come from registers (the run queue's count, ``cmd_count`` and ``walk_left``), and the head's lit pixels
-only pick one of the two compares, so the room test and the labeler's loops gain no depth. In a synthesis of each unit
-alone (Yosys, the slow-corner cells, ABC at 8.695 ns, memories and clock gates as black boxes, no scan and no timing)
-``run_cut`` grows from 145,362 to 147,471 um2 with 2 flops and ``run_label`` from 316,709 to 317,333 um2 with 3,
-about 2,730 um2 or 0.05 points of utilization (run end-hold-01). The hold is in the rate rule (Rate rule), and the
-cases mark the rows whose last take it may hold.
-
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can run:
 groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does, ``run_cut``
-takes a group a cycle or a pair of one word once the fill has passed both, a lit group only within the labeler's
-row-above limit and a row's last group alone, within the row end hold, the labeler takes a step for each run and join,
-and for each row-above run that it passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE
+takes a group a cycle or a pair of one word once the fill has passed both, the labeler takes a step for each run and
+join, and for each row-above run that it passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE
 to a record that is not held, 1 for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port
 took the one before, with at most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting
 never exceed the limits below, and at the core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's
@@ -719,11 +675,9 @@ the pitch, from pixels 0, 13, 45, 150, 301 and 600, three phases each) no beat w
 63 words. Against reads that always go first, 13 of them hold 1 to 4 words more (at most 56 words, at pitches of 13
 and 15 pixels) and the rest as many or up to 15 fewer.
 
-The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes when ``run_cut`` takes
-a row's last group. Groups still in the group FIFO at that moment belong to later rows and do not count, but records
-of a dense row end still in the run queue and the labeler do, and the row end hold waits for them. With the hold,
-run depth-02 read pitch_2's peak at 30 words in the group FIFO and 34 with the pixel FIFO, where the model counts 31,
-and no case lost a beat. The limits stand.
+The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes once the row's work is
+done (Row update). Groups still in the group FIFO at that moment belong to later rows, and the records of the row
+itself have all been stepped, so the depth has no bearing on that bound.
 
 **Ways to hold closer pitches.** Before the group FIFO we compared four ways on rows of 128 openings of P/2 pixels at a
 pitch of P = 8, 4 and 2 pixels, in the same columns in consecutive rows. Every run after the first row is then one labeler step and
@@ -982,8 +936,10 @@ Result latency
 --------------
 
 A lone result with res_ready high must leave within 24 core cycles of the sts_row update for the row that closes its
-blob (ACE interface, Results). The plan's budget per stage is below, beside the cycles counted in a trace of the
-latency testbench run on the RTL of this release, from the sts_row update.
+blob (ACE interface, Results). The update comes once the row end is applied and ``blob_acc`` has finished every command
+ahead of it (Row update), so from the row end on a lone close takes the same stages whatever the row held, and none of
+them waits for the labeler or for a command of the closing blob. The budget counts those stages from the row end,
+beside the cycles counted in a trace of the latency testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -993,12 +949,6 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - Waits for
      - Budget (cycles)
      - RTL (cycles)
-   * - Row end reaches the labeler
-     - run_cut, run_label
-     - The run queue to drain behind the sts_row update. The row's last run and its end-of-row entry are two
-       handshakes
-     - 2
-     - 7
    * - Closure found and handed over
      - run_label
      - The row swap, which sends the lowest closing blob in its own cycle
@@ -1006,7 +956,8 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - 2
    * - Feature record read
      - blob_acc, blob_match
-     - The feature port, taken at once because write-backs wait in a victim register, and the two-cycle read
+     - The feature port, taken at once because write-backs wait in a victim register and the read goes ahead of
+       queued commands, and the two-cycle read
      - 2
      - 2
    * - Aperture read and divisions
@@ -1026,64 +977,41 @@ latency testbench run on the RTL of this release, from the sts_row update.
      - Beat 0 passes the empty FIFO, then beat 1
      - 2
      - 2
-   * - Total
+   * - Total from the row end
      -
      -
-     - 24
-     - 19
+     - 22
+     - 12
 
-The row end takes five cycles more than its budget, and the labeler and the feature port paid for them. Five cycles are
-left after an ordinary row end, and the row end hold keeps the work left at the update within them. The workload prints
-the worst figure it sees as ``FIGURE result_latency``: 18 after its ordinary row ends and 20 in run end-hold-01, at the
-dense row ends of bars_row_end and band_backlog (37 before the hold), and the latency case closes a lone blob right
-behind a row end of 32 narrow openings, and another alone on label 244 after 245 bars (19 at worst). A row whose last
-run joins two blobs uses that cycle as well. The early_close case, which the latency run takes after it, closes a lone
-blob at such a row end in exactly 19 cycles.
+The update comes two cycles after the row end at the earliest (``row_done`` and sts_row are registers), and later by
+the port cycles of the commands ahead of the row end, at most five commands. The read does not wait for those
+commands, so a lone result leaves at most 10 cycles after the update in the testbench. A victim write or a read
+already under way when the close arrives can add a cycle or two. The workload prints the worst figure it sees as ``FIGURE result_latency``.
 
-The row end does the same work whatever the row held. A row that dropped runs has no second pass over the row above
-(Label overflow below), and a wide last run has made its joins in its open records, so only the runs of the row above
-under its last groups are left. The cases wide_run_teeth and wide_run_half put one run under 254 and 128 teeth of the
-row above with a lone blob closing at its end, and label_pool_lone closes a lone blob at the end of a row that drops
-runs. Each checks the lone result against 24 cycles.
+The row's own work no longer counts. A row end behind a dense stretch of runs, a last run that joins many runs of the
+row above, runs in the last groups that touch no run of the row above, and merges of runs that end before unlit last
+groups all delay the row end and with it the update, not the lone result. The cases of make lone-latency put each of
+these shapes before a dot that closes alone. The table gives the dot's result in core cycles after the row update, on
+the head before this change (with the row end hold and the row-above limit) and after it (run row-update-01).
 
-The row-above limit (Labeler) keeps the walk close behind ``run_cut``, and the row end hold leaves at the update at
-most four row-above runs and records together. The table gives the lone results of two rows that the walk used to
-leave behind, in run above-limit-01 at the sensor's rate and at the core's, before and after the limit, and in run
-end-hold-01 with the hold.
-
-.. list-table:: Lone results behind the walk of the row above (core cycles after the row update)
+.. list-table:: Lone results behind a row end's work (core cycles after the row update)
    :header-rows: 1
 
-   * - Closing row
-     - Before, sensor's rate
-     - Before, core's rate
-     - With the limit, both rates
-     - With the hold, both rates
-   * - One run at pixels 4,080 to 4,085 under a comb of k one-pixel teeth at a 4-pixel pitch that ends at pixel
-       4,074 (k = 16, 32, 64)
-     - 22, 26, 35
-     - 25, 33, 49
-     - 18
-     - 18
-   * - A dot closes beside one run over n one-pixel runs at a 2-pixel pitch that end at pixel 4,094 (n = 8, 16,
-       32, 64, 128, 192)
-     - 26, 31, 41, 61, 102, 143
-     - 26, 32, 44, 68, 116, 164
-     - 26, 29, 30 to 34, 30 to 34, 30, 30
+   * - Case, both rates
+     - Before
+     - After
+   * - lone_join_end: one run over n one-pixel runs up to pixel 4,094 (n = 8 to 192)
      - 23
-
-Without the hold the run's last four groups went as two lit pairs, and the labeler joined their up to 16 runs of the
-row above from the run's last record, one a cycle, after the update. With it the group before the last is cut while
-the last waits, and only the four joins of the last group follow the update, for any n. The other latency cases
-read as before (held_close, early_close 19, wide_run_teeth and wide_run_half 18 and 19, comb_close 18, first3_right
-18), and the dense row ends now meet the bound (backlog_close 19 against 36, backlog_early 19, bars_row_end 20
-against 24 and 27, band_backlog 20 against 37).
-
-The hold does not bound every input. After the update the labeler still has the last group's records and the
-row-above runs that end in it, up to four of each, and a run that touches no row-above run takes a step of its own
-beside the step that passes each of them. Four one-pixel runs at pixels 4,089 to 4,095 under one-pixel runs at 4,088
-to 4,094 of a blob that goes on, with a dot closing alone, take about eight steps after the update, and the dot's
-result left 26 cycles after it at both rates in a case built for run end-hold-01, which the testbench does not hold.
+     - 10
+   * - lone_group_end: four one-pixel runs in the last group beside runs of the row above
+     - 26
+     - 6
+   * - lone_pair_end: one-pixel runs in the last two groups
+     - 31
+     - 6
+   * - lone_merge_end: seven runs that end at pixel 4,070, each merging 32 blobs
+     - 171
+     - 6
 
 Label overflow
 --------------
@@ -1849,7 +1777,8 @@ cycle. No output changed under a sequence that the interface allows. Survivor 10
 
 **Cases at the labeler's limits.** Each of these cases keeps every rule of the interface, with res_ready high, and
 is checked against the model's results, against the model's sts_err exactly (so a lost beat fails on the FIFO
-overflow error), against the 4 to 8 cycles of every sts_row update and against 24 cycles for every lone result.
+overflow error), against the 14 to 18 cycles of every sts_row update that the model does not hold, and against 24
+cycles for every lone result.
 
 .. list-table::
    :header-rows: 1
@@ -1986,9 +1915,9 @@ Main risks
   the advance being built at both corners.
 - The channels around the edge banks are narrow at 48%, and the pin gaps of the north edge and the south row only fit
   with pins on two layers.
-- The 24-cycle result latency leaves five cycles after an ordinary row end, and the row end hold keeps a dense one
-  within them by delaying the sts_row update, by up to 27 cycles in the testbench. A last group whose runs pass
-  several row-above runs still misses it (26 cycles, Result latency).
+- The 24-cycle result latency is met by counting a row on sts_row only once its work is done (Row update). The
+  update then trails a row's last beat by as much as the labeler and the feature port have left of the row, up to a
+  few hundred cycles in a backlog.
 - The block is larger than planned. The freeze RTL places 82,068 cells against 32,000, and ``run_label`` alone has
   about 20,000 of them (Floorplan), because it keeps seven 256-bit label vectors in flops.
 - Rows denser than the fill bound above (more than 28 consecutive groups of four crossings) stall run_cut and miss the
