@@ -67,3 +67,4 @@ trial-05,2026-12-28,4733244,clock tree (three tree variants on one placement; gl
 function-02,2026-12-28,3689736,function (bench coverage mutants faults),,,,,,,,,merged head (end-hold-01 frame-start-01): bench 16 of 16 row_cycles 512 result_latency 20; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 18 of 20; survivors 4 21 22 96 102 (96 new: blob_acc hold of issues behind a waiting feature read); faults 2 of 2
 skew-01,2026-12-28,5be2966,global route (analysis of layout-01 databases; no change kept),-1.283,-514.9,-0.075,,,,,,1750 failing endpoints; 462.9 ns of TNS from skew and 1582 pass at zero skew; span_fill map_word 1113 endpoints -359 ns behind a gate with 14 latency buffers; ratio divider start -0.589 at zero skew; in memory: divider gate balanced -0.671 on its path; WNS then the divider step path -1.153
 layout-01,2026-12-28,5be2966,sign-off (make signoff from an empty build folder),-0.450,-8.5,-0.163,0,0,1497453,,47.95,SIGNOFF FAIL for the base (power ir slack electrical); both ECO rounds stopped in the netlist difference (blob_acc clock gates unmapped); readiness passes 47.95% with allowance
+row-update-01,2026-12-28,1ec500f,function (bench lone-latency label-release; unit synthesis of run_cut run_label blob_acc),,,,,,,,,sts_row moves once the row end is applied and blob_acc has finished the commands ahead of it; run_cut's row end hold and row-above limit removed; lone results 6 to 10 cycles after the update in every case (lone_merge_end 171 to 6); 112 openings with 12-pixel runs behind at the core's rate 512 cycles a row without overflow (523 to 571 with overflow before); -5633 um2 -17 flops
