@@ -94,6 +94,62 @@ core's rate and three clk_pix phases (scratch cases):
      - 535, 513, 514, 513, 512, no overflow
      - 512 each, sts_err 0x00, exact results
 
+Without the hold and the limit the RTL holds as many group FIFO words as before or fewer. A scratch probe in a copy
+of the bench read the group FIFO's words (its count and head) at every clk_core edge over the pitch cases and
+pads_close at the core's rate, three clk_pix phases each, before and after the change. The model's figures are
+core_backlog's, which the change leaves as they were except pitch_2 (31 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model
+     - RTL before
+     - RTL after
+   * - pitch_2
+     - 30
+     - 30
+     - 27
+   * - pitch_3
+     - 40
+     - 38
+     - 37
+   * - pitch_4
+     - 50
+     - 45
+     - 45
+   * - pitch_5
+     - 58
+     - 51
+     - 51
+   * - pitch_6
+     - 64
+     - 57
+     - 57
+   * - pitch_8
+     - 72
+     - 60
+     - 60
+   * - pitch_10
+     - 74
+     - 58
+     - 57
+   * - pitch_12
+     - 69
+     - 49
+     - 48
+   * - pitch_16
+     - 21
+     - 4
+     - 4
+   * - pads_close
+     - 59
+     - 56
+     - 56
+
+The model still counts 3 to 21 words more than the group FIFO in the pitch cases, so CORE_WORDS 74 stands, and
+every pitch case kept up at the core's rate with exact results. The frame-start sweep of depth-02 was not run again.
+
 The sign-off bench passed 16 of 16 (row_cycles 512, result_latency 10). Quiet rows update 14 to 18 cycles after
 their last beat, and held rows up to 270 cycles after it (pitch_2 at the core's rate, 217 before). run_cut is
 cycle-equivalent, by Yosys equiv_simple and equiv_induct at its five settings, to its form before the hold
