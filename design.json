@@ -74,9 +74,9 @@
       "+test=u_merge",
       "+test=labels",
       "+test=bands",
-      "+test=errors",
       "+test=latency",
-      "+test=webs"
+      "+test=webs",
+      "+test=core_rate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1743,19 +1743,21 @@ Verification
 ------------
 
 The testbench (tb/ace_tb.sv) checks the RTL against the reference model's results in twelve runs: workload,
-reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, errors, latency and webs. Several
-runs take further cases after their own. workload takes the dense row ends whose lone results its result_latency
+reset_core, reset_pix, reset_both, backpressure, lane_hang, u_merge, labels, bands, latency, webs and core_rate.
+Several runs take further cases after their own. workload takes the dense row ends whose lone results its result_latency
 figure carries (backlog_close, backlog_early, bars_row_end, band_backlog). lane_hang takes the inactive-record cases,
 lit_fine_pitch and the lit rows with stripes behind the openings (lit_fine_stripes_0, lit_fine_stripes_250,
 lit_fine_stripes_500). labels takes the cases in which labels run out (label_pool, label_pool_lone, label_pool_rows,
 whole_row_drop, drop_both_ends, mark_backlog and frame_drop), the pads and pitch cases, bars_over, drain_race,
 find_hop, big_blob and the one-row pads cases (pads_one_row, pads_one_row_core, pads_frame_start) and the frame starts
 at the core's rate (frame_start_core_4, frame_start_core_2, frame_start_core_14). u_merge takes close_merge, bands
-aperture_bands, webs tie_order, and latency takes held_close, early_close, wide_run_teeth, wide_run_half, comb_close,
+aperture_bands and the errors case, webs tie_order, and latency takes held_close, early_close, wide_run_teeth, wide_run_half, comb_close,
 first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's walk over the row above
 (lone_comb_end, lone_comb_end_core), and ends with four passes of a lone dot (lone_dot), each after both resets and
 with the band start 0 to 3 cycles later, whose results must all leave the same number of cycles after their row
-update. In run mutants-02 all twelve pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss),
+update. core_rate sends the pitch cases at the core's rate, each at three phases of clk_pix. They run there and not
+in the workload run, because sign-off takes the workload's activity for power only with clk_pix at its own period.
+In run mutants-02 all twelve runs of that time pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss),
 in about 24 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3% of the lines and 99.0% of the
 branches, and the mutants check catches 27 of 30 over all modules and 18 of 20 in control logic. The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay

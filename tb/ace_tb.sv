@@ -12,7 +12,7 @@ module ace_tb;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
     // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars, and the
-    // workload run at the core's rate
+    // core_rate run at the core's rate
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
@@ -2309,13 +2309,15 @@ module ace_tb;
         row_delay_check = 1'b0;
     endtask
 
-    // Cases that a run sends at the core's rate after its own, before its further cases: the pitch cases after the
-    // workload
+    // Cases that a run sends at the core's rate after its own, before its further cases: the other pitch cases after
+    // the first in the core_rate run
     function automatic void further_core_cases(string test, ref string names[$]);
         names.delete();
-        if (test == "workload")
+        if (test == "core_rate") begin
             foreach (PITCH_CASES[p])
-                names.push_back(PITCH_CASES[p]);
+                if (p > 0)
+                    names.push_back(PITCH_CASES[p]);
+        end
     endfunction
 
     // Cases that a run takes after its own, each from both resets: the lone results on dense row ends after the
@@ -2412,6 +2414,7 @@ module ace_tb;
             "reset_pix": return "workload";
             "reset_both": return "u_merge";
             "backpressure": return "workload";
+            "core_rate": return PITCH_CASES[0];
             default: return test;
         endcase
     endfunction
@@ -2428,7 +2431,7 @@ module ace_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         verbose = $test$plusargs("verbose");
-        core_rate = $test$plusargs("core_rate");
+        core_rate = $test$plusargs("core_rate") || test_name == "core_rate";
         void'($value$plusargs("period_ns=%f", core_period));
         if (!$value$plusargs("case=%s", case_name))
             case_name = default_case(test_name);
@@ -2456,6 +2459,7 @@ module ace_tb;
             "find_hop", "big_blob": test_case();
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
+            "core_rate": test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch", "lit_fine_stripes_0", "lit_fine_stripes_250", "lit_fine_stripes_500": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
@@ -2475,6 +2479,13 @@ module ace_tb;
         if (test_name == "bands") begin
             test_threshold();
             test_band_in_time();
+
+            // The errors case, which has no run of its own among the bench's twelve
+            fresh_start();
+            case_name = "errors";
+            load_case(case_name);
+            set_watchdog(2.0);
+            test_errors();
         end
         finish_run();
     end

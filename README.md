@@ -113,9 +113,8 @@ Open, and listed in signoff/pending or below:
   left out of reset, which every reset clears at its first edge before any output depends on them), 22 (an SRAM
   wrapper pin, which changes only data that no read uses) and 102 (run_label's entry_resolved, which an invariant of
   the previous-row buffer keeps from mattering, though the prover did not settle it in time).
-- No run of the sign-off bench sends the pitch cases at the core's rate. The core-rate figures of ACE interface,
-  Pixel path rest on the scratch runs of depth-01, and the pitch cases run with the core's rate flag fail the bench's
-  sts_row check, whose rows with words waiting are marked for the sensor's rate.
+- The bench's core_rate run sends the pitch cases at the core's rate, each at three phases of clk_pix, with the
+  sts_row delay held to 4 to 8 cycles on every row whose last group the model takes as it arrives.
 - The row-above limit holds run_cut for a few cycles in some pitch cases (up to 654 cycles over three passes of
   pitch_12 at the core's rate, above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an open
   record, which the bench probably never reaches.
