@@ -1755,9 +1755,14 @@ aperture_bands and the errors case, webs tie_order, and latency takes held_close
 first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's walk over the row above
 (lone_comb_end, lone_comb_end_core), and ends with four passes of a lone dot (lone_dot), each after both resets and
 with the band start 0 to 3 cycles later, whose results must all leave the same number of cycles after their row
-update. core_rate sends the pitch cases at the core's rate, each at three phases of clk_pix. They run there and not
-in the workload run, because sign-off takes the workload's activity for power only with clk_pix at its own period.
-In run mutants-02 all twelve runs of that time pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss),
+update. core_rate sends the pitch cases at the core's rate, each at three phases of clk_pix, and then the rows lit
+over a dense stretch of one-pixel openings and partly lit behind it (partly_lit_4_12_28 to partly_lit_16_32_28, with
+runs of 4 to 16 pixels at pitches of 10 to 32 pixels behind 128 openings, and keep_up_0 to keep_up_500, with 12-pixel
+runs at a 24-pixel pitch behind 112 openings). In these we also check that sts_row moves no more than 2 cycles later
+after the last beat of a row that repeats the row before than after that row's, so a core that needs more than 512
+cycles a row fails even where the model marks the row as held. The pitch cases run there and not in the workload run,
+because sign-off takes the workload's activity for power only with clk_pix at its own period. In run mutants-02 all
+twelve runs of that time pass, with row_cycles 512 and result_latency 37 (the dense row ends, a miss),
 in about 24 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3% of the lines and 99.0% of the
 branches, and the mutants check catches 27 of 30 over all modules and 18 of 20 in control logic. The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay

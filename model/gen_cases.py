@@ -24,6 +24,8 @@ FLAG_BACKLOG = 1 << 5  # meta.hex word 7 holds the rows with words waiting befor
                        # rows beyond 0.7 runs and joins a group. A case within the host rules with a held row has it.
 FLAG_CORE_MARKS = 1 << 8  # meta.hex word 9 marks the rows as word 7 does, at the core's rate, for a case that the
                           # bench sends at both rates
+FLAG_PACE = 1 << 9  # meta.hex word 9 marks the rows whose sts_row delay may not exceed that of the row before, for a
+                    # case sent at the core's rate
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
@@ -238,6 +240,9 @@ class Case:
                 assert not flags & FLAG_CORE_RATE
                 core = ace.core_backlog(list(self.lit), [y in self.frames for y in range(self.rows)])
                 meta.append(sum(1 << y for y, words in enumerate(core.before_last) if words or core.held[y]))
+            if flags & FLAG_PACE:
+                assert flags & FLAG_CORE_RATE and not flags & FLAG_CORE_MARKS
+                meta.append(sum(1 << y for y in paced_rows(self)))
             if flags & FLAG_EXACT and set(lone_rows(outcome.results)) & set(dense):
                 assert self.name in LATENCY_BY_FIGURE | BOUNDED_BEYOND_RATE, self.name
         elif flags & FLAG_EXACT:
@@ -255,6 +260,14 @@ def dense_rows(case):
     the row starts a frame."""
     return [y for y in range(case.rows)
             if densest_stretch(case.lit[y], None if y in case.frames or y == 0 else case.lit[y - 1]) > RATE_LIMIT]
+
+
+def paced_rows(case):
+    """Rows with runs that repeat the row before, neither of them a frame's first row, so that a core that keeps up
+    moves sts_row no later after such a row's last beat than after the one before."""
+    return [y for y in range(1, case.rows)
+            if y not in case.frames and y - 1 not in case.frames and case.lit[y].any()
+            and (case.lit[y] == case.lit[y - 1]).all()]
 
 
 def lone_rows(results):
@@ -1497,6 +1510,123 @@ def lit_fine_stripes_500():
     return lit_fine_stripes("lit_fine_stripes_500", 75, 500)
 
 
+# PARTLY LIT GROUPS BEHIND A DENSE STRETCH AT THE CORE'S RATE
+
+def fill_geometry(case):
+    """The crossings that each lane gives on every row of the case's bands, for the fill term of the model."""
+    lanes = []
+    band_first = []
+    for (_, rows, _), records in zip(case.bands, case.records):
+        for row in range(rows):
+            lanes.append(ace.row_lanes(ace.band_crossings(records, row)))
+            band_first.append(row == 0)
+    return ace.FillRows(lanes=lanes, band_first=band_first)
+
+
+def behind_stretch(name, seed, left, openings, length, pitch, offset, count=None):
+    """One band of seven rows, sent at the core's rate, with one-pixel openings at a 2-pixel pitch from x = left on
+    band rows 0 to 5, each with an area of 256 pixels. Rows 0 to 5 are lit from x = 0 to the end of the group that
+    holds the last opening, and behind that by count runs of the given length and pitch (or as many as end in the
+    row), the first from the given pixel of the next group. Row 6 is dark. The bench holds the sts_row delay of every
+    row that the model takes as it arrives to 4 to 8 cycles, and that of rows 2 to 5 to the row before's."""
+    case = Case(name, rows=7, threshold=0x80, seed=seed)
+    for i in range(openings):
+        case.add(ace.trapezoid(1 + i, 0, 5, left + 2 * i, left + 2 * i + 1))
+    case.band(0, 7)
+    case.plan()
+    assert len(case.bands) == 1
+    case.overrides = {n: ace.ApertureRecord(256, record.cx, record.cy)
+                      for n, record in ace.aperture_records(case.expected, case.frame_rows()).items()}
+    dense_end = 8 * ((left + 2 * openings - 1) // 8) + 7
+    starts = list(range(dense_end + 1 + offset, ace.WIDTH - length + 1, pitch))[:count]
+    case.values = np.zeros((case.rows, ace.WIDTH), dtype=np.int64)
+    case.values[0:6, 0:dense_end + 1] = 0x80
+    for start in starts:
+        case.values[0:6, start:start + length] = 0x80
+    case.lit = case.values >= case.threshold
+    case.flags = FLAG_PHASES | FLAG_CORE_RATE | FLAG_BACKLOG | FLAG_PACE
+    outcome = case.write()
+    assert paced_rows(case) == [2, 3, 4, 5]
+    assert sorted(r >> 24 & 0xFFFF for r in outcome.results) == [6 * length] * len(starts) + [6 * (dense_end + 1)]
+    frame_starts = [y in case.frames for y in range(case.rows)]
+    core = ace.core_backlog(list(case.lit), frame_starts)
+    with_fill = ace.pixel_backlog(list(case.lit), frame_starts, period=ace.CORE_GROUP_CYCLES,
+                                  geometry=fill_geometry(case), end_hold=True)
+    return outcome, len(starts), core, with_fill
+
+
+def partly_lit(name, seed, left, length, pitch, offset):
+    """128 openings with 127 runs behind them, or as many as end in the row. Every group behind the stretch is partly
+    lit or unlit, or at a 32-pixel pitch in turn partly lit, fully lit, partly lit and unlit. The model without the
+    fill keeps every row at 512 cycles."""
+    outcome, runs, core, _ = behind_stretch(name, seed, left, 128, length, pitch, offset, count=127)
+    assert runs == 127 or pitch == 32
+    assert max(core.row_cycles[2:]) == ace.BEATS_PER_ROW and max(core.peak) <= ace.CORE_WORDS
+    return outcome
+
+
+def keep_up(name, seed, left):
+    """112 openings, with runs of 12 pixels at a 24-pixel pitch from pixel 2 of a group up to the row end behind
+    them. The model with the fill and the row end hold keeps every row at 512 cycles within the core's limit of
+    words, so the rule of the pixel path holds the RTL to it."""
+    outcome, runs, _, with_fill = behind_stretch(name, seed, left, 112, 12, 24, 2)
+    assert 140 <= runs <= 162
+    assert max(with_fill.peak) <= ace.CORE_WORDS and max(with_fill.row_cycles[1:]) == ace.BEATS_PER_ROW
+    return outcome
+
+
+def partly_lit_4_12_28():
+    return partly_lit("partly_lit_4_12_28", 85, 28, 4, 12, 2)
+
+
+def partly_lit_4_12_250():
+    return partly_lit("partly_lit_4_12_250", 86, 250, 4, 12, 2)
+
+
+def partly_lit_8_16_28():
+    return partly_lit("partly_lit_8_16_28", 87, 28, 8, 16, 4)
+
+
+def partly_lit_8_16_500():
+    return partly_lit("partly_lit_8_16_500", 88, 500, 8, 16, 4)
+
+
+def partly_lit_5_10_0():
+    return partly_lit("partly_lit_5_10_0", 89, 0, 5, 10, 2)
+
+
+def partly_lit_5_10_400():
+    return partly_lit("partly_lit_5_10_400", 90, 400, 5, 10, 2)
+
+
+def partly_lit_10_20_28():
+    return partly_lit("partly_lit_10_20_28", 91, 28, 10, 20, 2)
+
+
+def partly_lit_10_20_250():
+    return partly_lit("partly_lit_10_20_250", 92, 250, 10, 20, 2)
+
+
+def partly_lit_16_32_28():
+    return partly_lit("partly_lit_16_32_28", 93, 28, 16, 32, 4)
+
+
+def keep_up_0():
+    return keep_up("keep_up_0", 94, 0)
+
+
+def keep_up_51():
+    return keep_up("keep_up_51", 95, 51)
+
+
+def keep_up_250():
+    return keep_up("keep_up_250", 96, 250)
+
+
+def keep_up_500():
+    return keep_up("keep_up_500", 97, 500)
+
+
 # LABELS FREED BEHIND CLOSING ROWS
 
 def one_row_pads(name, seed, pitch, width, frames, core_rate=False, left=None):
@@ -1995,6 +2125,11 @@ def main():
     for build in (lone_merge_end_sensor, lone_merge_end_core):
         build()
     for build in (lit_fine_stripes_0, lit_fine_stripes_250, lit_fine_stripes_500):
+        build()
+    for build in (partly_lit_4_12_28, partly_lit_4_12_250, partly_lit_8_16_28, partly_lit_8_16_500, partly_lit_5_10_0,
+                  partly_lit_5_10_400, partly_lit_10_20_28, partly_lit_10_20_250, partly_lit_16_32_28):
+        build()
+    for build in (keep_up_0, keep_up_51, keep_up_250, keep_up_500):
         build()
     lone_dot()
 

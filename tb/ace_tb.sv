@@ -11,10 +11,18 @@ module ace_tb;
     localparam int PIXEL_FIFO_WORDS = 16;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
+    localparam int PACE_SLACK = 2;  // cycles by which a repeated row's sts_row delay may exceed the row before's
     // Openings at close pitches, which the labels run takes after the pads cases with the overflowing bars, and the
     // core_rate run at the core's rate
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
+    // Rows lit over a dense stretch of openings and partly lit behind it, which the core_rate run takes after the
+    // pitch cases
+    localparam string BEHIND_STRETCH_CASES[13] = '{"partly_lit_4_12_28", "partly_lit_4_12_250", "partly_lit_8_16_28",
+                                                   "partly_lit_8_16_500", "partly_lit_5_10_0", "partly_lit_5_10_400",
+                                                   "partly_lit_10_20_28", "partly_lit_10_20_250",
+                                                   "partly_lit_16_32_28", "keep_up_0", "keep_up_51", "keep_up_250",
+                                                   "keep_up_500"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
     localparam real RESET_MIN_NS = 50.0;
     localparam int PKT_WORDS = 1 << 14;
@@ -170,6 +178,7 @@ module ace_tb;
     logic [31:0] event_beat;
     logic [31:0] backlog_rows;      // rows whose sts_row delay is not bounded
     logic [31:0] core_backlog_rows; // the same at the core's rate
+    logic [31:0] paced_rows;        // rows whose sts_row delay may not exceed the row before's at the core's rate
     logic [31:0] dense_rows;        // rows beyond 0.7 runs and joins a group
     logic [127:0] expected[$];
     logic [127:0] alternative[$];   // results of a case when a row takes the THRESHOLD that the bench writes
@@ -226,15 +235,18 @@ module ace_tb;
         // Bit 4 asks for three phases of clk_pix and bit 6 for four. With bit 5, word 7 of meta.hex marks the rows with
         // group FIFO words waiting just before their last beat under the rate rule, at the rate at which the case is
         // sent, and word 8 the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate. With
-        // bit 8, word 9 marks the rows as word 7 does at the core's rate, for a case sent at both rates.
-        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:9] != 0
+        // bit 8, word 9 marks the rows as word 7 does at the core's rate, for a case sent at both rates. With bit 9,
+        // word 9 of a case sent at the core's rate marks the rows whose sts_row delay may not exceed the row before's.
+        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:10] != 0
             || (case_flags[8] && (!case_flags[5] || case_flags[7]))
+            || (case_flags[9] && (!case_flags[5] || !case_flags[7]))
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
             fail($sformatf("case %s has flags 0x%0h, which ask for no check or for two", name, case_flags));
         backlog_rows = case_flags[5] ? meta_file[7] : '0;
         dense_rows = case_flags[5] ? meta_file[8] : '0;
         core_backlog_rows = case_flags[8] ? meta_file[9] : '0;
-        if (case_flags[5] && (int'(meta_file[0]) < (case_flags[8] ? 9 : 8) || case_rows > 32))
+        paced_rows = case_flags[9] ? meta_file[9] : '0;
+        if (case_flags[5] && (int'(meta_file[0]) < (case_flags[8] || case_flags[9] ? 9 : 8) || case_rows > 32))
             fail($sformatf("case %s marks rows inside a backlog, but its meta.hex has no such word", name));
         scan_case();
         $display("case %s: %0d packet words, %0d beats, %0d rows (%0d frames), %0d results, errors 0x%02h, flags 0x%0h, event beat 0x%08h",
@@ -554,6 +566,7 @@ module ace_tb;
     int best_row_delay = 1 << 30;
     int worst_backlog_delay = 0;    // rows that end inside a backlog
     int best_backlog_delay = 1 << 30;
+    int row_delay[int];             // sts_row delay of each row of the case, by stream row
 
     bit throughput_phase = 1'b0;
     realtime row_start_ns[$];       // clk_pix edge that sampled each row's first beat
@@ -717,6 +730,7 @@ module ace_tb;
                         end else begin
                             int delay;
                             delay = int'(core_cycle - 1 - row_end_cycle.pop_front());
+                            row_delay[int'(sts_row - row_base) - 1] = delay;
                             if (throughput_phase && !core_row_check) begin
                             end else if (in_backlog(int'(sts_row - row_base) - 1)) begin
                                 if (delay > worst_backlog_delay)
@@ -2080,6 +2094,7 @@ module ace_tb;
         best_backlog_delay = 1 << 30;
         worst_backlog_delay = 0;
         first_update = update_value.size();
+        row_delay.delete();
         if (at_core && case_flags[8])
             backlog_rows = core_backlog_rows;
         if (at_core) begin
@@ -2097,6 +2112,7 @@ module ace_tb;
             $display("core cycles of each row at the core's rate:%s", cycles);
             throughput_phase = 1'b0;
             set_pix_period(PIX_PERIOD_NOMINAL);
+            check_pace();
         end
         if (case_flags[5] && worst_row_delay > 0)
             $display("sts_row delay after the row's last beat: %0d to %0d core cycles", best_row_delay, worst_row_delay);
@@ -2114,6 +2130,26 @@ module ace_tb;
         row_delay_check = 1'b0;
         core_row_check = 1'b0;
     endtask
+
+    // A core that keeps up moves sts_row as soon after a row's last beat as after the last beat of the row before,
+    // where the row repeats the row before
+    function automatic void check_pace();
+        string delays;
+        delays = "";
+        foreach (row_delay[y])
+            delays = {delays, $sformatf(" %0d", row_delay[y])};
+        if (paced_rows != 0)
+            $display("sts_row delay after each row's last beat at the core's rate:%s", delays);
+        for (int y = 1; y < 32; y++) begin
+            if (!paced_rows[y])
+                continue;
+            if (!row_delay.exists(y) || !row_delay.exists(y - 1))
+                fail($sformatf("no sts_row delay measured for row %0d or the row before", y));
+            else if (row_delay[y] > row_delay[y - 1] + PACE_SLACK)
+                fail($sformatf("sts_row moved %0d core cycles after row %0d's last beat and %0d after row %0d's, so the core took more than 512 cycles for a row that repeats the row before",
+                               row_delay[y], y, row_delay[y - 1], y - 1));
+        end
+    endfunction
 
     // A case with bit 4 of its flags runs three times, with the beats at phases of clk_pix a third of the core period
     // apart, and one with bit 6 four times, a quarter apart
@@ -2309,14 +2345,16 @@ module ace_tb;
         row_delay_check = 1'b0;
     endtask
 
-    // Cases that a run sends at the core's rate after its own, before its further cases: the other pitch cases after
-    // the first in the core_rate run
+    // Cases that a run sends at the core's rate after its own, before its further cases: the other pitch cases and the
+    // rows behind a dense stretch of openings after the first pitch case in the core_rate run
     function automatic void further_core_cases(string test, ref string names[$]);
         names.delete();
         if (test == "core_rate") begin
             foreach (PITCH_CASES[p])
                 if (p > 0)
                     names.push_back(PITCH_CASES[p]);
+            foreach (BEHIND_STRETCH_CASES[c])
+                names.push_back(BEHIND_STRETCH_CASES[c]);
         end
     endfunction
 
@@ -2460,6 +2498,9 @@ module ace_tb;
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "core_rate": test_case_phases();
+            "partly_lit_4_12_28", "partly_lit_4_12_250", "partly_lit_8_16_28", "partly_lit_8_16_500": test_case_phases();
+            "partly_lit_5_10_0", "partly_lit_5_10_400", "partly_lit_10_20_28", "partly_lit_10_20_250": test_case_phases();
+            "partly_lit_16_32_28", "keep_up_0", "keep_up_51", "keep_up_250", "keep_up_500": test_case_phases();
             "bars_over", "backlog_close", "backlog_early", "bars_row_end", "inactive_peak", "drain_race": test_case_phases();
             "lit_fine_pitch", "lit_fine_stripes_0", "lit_fine_stripes_250", "lit_fine_stripes_500": test_case_phases();
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();

@@ -113,8 +113,11 @@ Open, and listed in signoff/pending or below:
   left out of reset, which every reset clears at its first edge before any output depends on them), 22 (an SRAM
   wrapper pin, which changes only data that no read uses) and 102 (run_label's entry_resolved, which an invariant of
   the previous-row buffer keeps from mattering, though the prover did not settle it in time).
-- The bench's core_rate run sends the pitch cases at the core's rate, each at three phases of clk_pix, with the
-  sts_row delay held to 4 to 8 cycles on every row whose last group the model takes as it arrives.
+- The bench's core_rate run sends the pitch cases at the core's rate, and then rows lit over a dense stretch of
+  one-pixel openings and partly lit behind it (partly_lit_*, keep_up_*). Those overflow the pixel FIFO on the head and
+  the sts_row delay grows by 10 to 57 cycles a row, so the run fails and stands in signoff/pending
+  (ace*:bench:run/test=core_rate). While it fails, the mutants and gate-level checks, which need every run to pass,
+  cannot pass either.
 - The row-above limit holds run_cut for a few cycles in some pitch cases (up to 654 cycles over three passes of
   pitch_12 at the core's rate, above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an open
   record, which the bench probably never reaches.
