@@ -108,9 +108,11 @@ Open, and listed in signoff/pending or below:
   left out of reset, which every reset clears at its first edge before any output depends on them), 22 (an SRAM
   wrapper pin, which changes only data that no read uses) and 102 (run_label's entry_resolved, which an invariant of
   the previous-row buffer keeps from mattering, though the prover did not settle it in time).
-- No run of the sign-off bench sends the pitch cases at the core's rate. The core-rate figures of ACE interface,
-  Pixel path rest on the scratch runs of depth-01, and the pitch cases run with the core's rate flag fail the bench's
-  sts_row check, whose rows with words waiting are marked for the sensor's rate.
+- The bench's core_rate run sends the pitch cases at the core's rate, and then rows lit over a dense stretch of
+  one-pixel openings and partly lit behind it (partly_lit_*, keep_up_*). Those overflow the pixel FIFO on the head and
+  the sts_row delay grows by 10 to 57 cycles a row, so the run fails and stands in signoff/pending
+  (ace*:bench:run/test=core_rate). While it fails, the mutants and gate-level checks, which need every run to pass,
+  cannot pass either.
 - The sts_row update trails a row's last beat by the labeler's and the feature port's work left at its last take,
   up to 270 cycles in pitch_2 at the core's rate (row-update-01), so the bench bounds the update to 14 to 18 cycles
   only on rows that the model leaves with no such work.
