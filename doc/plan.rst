@@ -1767,7 +1767,8 @@ in about 24 s of RTL simulation against the 40 s allowed. Coverage reaches 99.3%
 branches, and the mutants check catches 27 of 30 over all modules and 18 of 20 in control logic. The three cases of make label-release
 (label_release_pitch_9, label_release_pitch_4, label_release_core) run thousands of rows' cycles each, so they stay
 out of the bench's runs and are a test of their own, which make ci and make signoff take. The lone closes behind a
-row end's joins (lone_join_end, lone_join_end_core) run as a test of their own in make lone-latency, and in run
+row end's joins (lone_join_end, lone_join_end_core) run as a test of their own in make lone-latency, beside the lone
+closes behind the runs of a row's last groups and behind merges before unlit last groups, and in run
 end-hold-01 they leave within 23 cycles of the update (Result latency).
 
 The labeler change gave the RTL a new draw of mutants, so the numbers below are those of labeler-01, except for the

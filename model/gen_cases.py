@@ -37,7 +37,9 @@ LATENCY_BY_FIGURE = {"backlog_close", "backlog_early", "bars_row_end", "band_bac
 # or a run and a join, in two neighbouring groups, which is beyond RATE_LIMIT.
 BOUNDED_BEYOND_RATE = {"workload", "label_pool_lone", "latency", "early_close", "lone_comb_end", "lone_comb_end_core",
                        "lone_join_end", "lone_join_end_core", "lone_group_end", "lone_group_end_core",
-                       "lone_pair_end", "lone_pair_end_core", "lone_merge_end", "lone_merge_end_core"}
+                       "lone_pair_end", "lone_pair_end_core", "lone_merge_end", "lone_merge_end_core",
+                       "lone_group_sweep", "lone_group_sweep_core", "lone_pair_sweep", "lone_pair_sweep_core",
+                       "lone_merge_sweep", "lone_merge_sweep_core"}
 
 
 class Case:
@@ -1898,6 +1900,67 @@ def lone_merge_end(name, seed, core_rate):
     return outcome
 
 
+def lone_shapes(name, seed, core_rate, shapes):
+    """Lone closes behind a row end's last groups, a shape of four rows each, the last one dark. In every shape a dot
+    on row y + 1 closes alone at the end of row y + 2, and a bar on row y keeps a blob open through row y + 2 by its
+    first pixel b, lit on rows y + 1 and y + 2. Each shape gives the bar's start, the one-pixel runs of row y + 1 and
+    the runs of row y + 2 as (first, last) pixels."""
+    case = Case(name, rows=4 * len(shapes), threshold=0x80, seed=seed)
+    case.band(0, case.rows)
+    case.plan()
+    for n, (bar, bar_end, dot, above, closing) in enumerate(shapes):
+        row = 4 * n
+        case.spot(row, row, bar, bar_end)
+        case.spot(row + 1, row + 2, bar, bar)
+        case.spot(row + 1, row + 1, dot, dot)
+        for x in above:
+            case.spot(row + 1, row + 1, x, x)
+        for first, last in closing:
+            case.spot(row + 2, row + 2, first, last)
+    if core_rate:
+        case.flags = FLAG_CORE_RATE
+    outcome = case.write()
+    assert lone_rows(outcome.results) == [4 * n + 2 for n in range(len(shapes))]
+    return outcome
+
+
+def lone_group_sweep(name, seed, core_rate):
+    """The bar from b to the row end, one-pixel runs of row y + 1 at x = 4,088 to 4,094, and in row y + 2 the last two,
+    three or four of the one-pixel runs at x = 4,089 to 4,095, which touch no run of row y + 1."""
+    shapes = []
+    for n, (bar, count) in enumerate(((3000, 2), (3300, 3), (3600, 4), (4000, 2), (3100, 4), (3900, 3))):
+        shapes.append((bar, ace.WIDTH - 1, 150 + 300 * n, range(4088, ace.WIDTH, 2),
+                       [(x, x) for x in range(4089, ace.WIDTH, 2)][4 - count:]))
+    return lone_shapes(name, seed, core_rate, shapes)
+
+
+def lone_pair_sweep(name, seed, core_rate):
+    """The bar from b to the row end, in row y + 1 the last two, three or four of the one-pixel runs at x = 4,081 to
+    4,087, and in row y + 2 one-pixel runs at a 2-pixel pitch from x = 4,080 to 4,094."""
+    shapes = []
+    for n, (bar, count) in enumerate(((3000, 2), (3300, 3), (3600, 4), (4000, 3), (3100, 2), (3900, 4))):
+        shapes.append((bar, ace.WIDTH - 1, 150 + 300 * n, list(range(4081, 4088, 2))[4 - count:],
+                       [(x, x) for x in range(4080, ace.WIDTH, 2)]))
+    return lone_shapes(name, seed, core_rate, shapes)
+
+
+def lone_merge_sweep(name, seed, core_rate):
+    """k runs of 2m - 1 pixels in row y + 2 that end at x = 4,070, each over m one-pixel blobs of row y + 1 at a
+    2-pixel pitch, with the bar of row y from 100 to 400 pixels before the first of them to 3 pixels before it. The
+    row's last three groups are unlit. The merges go from 16 to 224, and 96 of them lie in a row of 98 runs."""
+    shapes = []
+    merges = ((2, 8, 100), (3, 8, 250), (5, 8, 400), (7, 8, 100), (2, 32, 250), (5, 16, 400), (3, 32, 100),
+              (7, 32, 400))
+    for n, (k, m, lead) in enumerate(merges):
+        first = 4072 - 2 * m * k
+        starts = [first + 2 * m * r for r in range(k)]
+        shapes.append((first - lead, first - 3, 150 + 200 * n,
+                       [start + 2 * j for start in starts for j in range(m)],
+                       [(start, start + 2 * m - 2) for start in starts]))
+    assert shapes[-1][4][-1][1] == 4070 and len(shapes[6][3]) + 2 == 98
+    return lone_shapes(name, seed, core_rate, shapes)
+
+
 def lone_comb_end_sensor():
     return lone_comb_end("lone_comb_end", 68, False)
 
@@ -1936,6 +1999,30 @@ def lone_merge_end_sensor():
 
 def lone_merge_end_core():
     return lone_merge_end("lone_merge_end_core", 84, True)
+
+
+def lone_group_sweep_sensor():
+    return lone_group_sweep("lone_group_sweep", 98, False)
+
+
+def lone_group_sweep_core():
+    return lone_group_sweep("lone_group_sweep_core", 99, True)
+
+
+def lone_pair_sweep_sensor():
+    return lone_pair_sweep("lone_pair_sweep", 100, False)
+
+
+def lone_pair_sweep_core():
+    return lone_pair_sweep("lone_pair_sweep_core", 101, True)
+
+
+def lone_merge_sweep_sensor():
+    return lone_merge_sweep("lone_merge_sweep", 102, False)
+
+
+def lone_merge_sweep_core():
+    return lone_merge_sweep("lone_merge_sweep_core", 103, True)
 
 
 # LONE DOT
@@ -2130,6 +2217,9 @@ def main():
                   partly_lit_5_10_400, partly_lit_10_20_28, partly_lit_10_20_250, partly_lit_16_32_28):
         build()
     for build in (keep_up_0, keep_up_51, keep_up_250, keep_up_500):
+        build()
+    for build in (lone_group_sweep_sensor, lone_group_sweep_core, lone_pair_sweep_sensor, lone_pair_sweep_core,
+                  lone_merge_sweep_sensor, lone_merge_sweep_core):
         build()
     lone_dot()
 

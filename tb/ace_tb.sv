@@ -2510,6 +2510,8 @@ module ace_tb;
             "lone_join_end", "lone_join_end_core": test_case();
             "lone_group_end", "lone_group_end_core", "lone_pair_end", "lone_pair_end_core": test_case();
             "lone_merge_end", "lone_merge_end_core": test_case();
+            "lone_group_sweep", "lone_group_sweep_core", "lone_pair_sweep", "lone_pair_sweep_core": test_case();
+            "lone_merge_sweep", "lone_merge_sweep_core": test_case();
             // Closed labels handed back behind pads from the row start, which no run of the sign-off bench takes
             "label_release_pitch_9", "label_release_pitch_4", "label_release_core": test_case();
             default: fail($sformatf("unknown test %s", test_name));

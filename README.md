@@ -274,8 +274,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   too long for a bench run. make ci and make signoff run it.
 - `make lone-latency` runs the testbench on the lone results behind a row end's joins (lone_join_end, which the row
   end hold mends), behind its last group's runs (lone_group_end), behind runs in its last two groups
-  (lone_pair_end) and behind merges before unlit last groups (lone_merge_end), each at both rates and each as a test
-  of its own (tests/lone_latency/run.sh). Three of the four miss the requirements' 24 cycles, and the sign-off
+  (lone_pair_end) and behind merges before unlit last groups (lone_merge_end), with sweeps of the last three shapes
+  over the bar's start, the runs in the last groups and 16 to 224 merges (lone_group_sweep, lone_pair_sweep,
+  lone_merge_sweep), each at both rates and each as a test of its own (tests/lone_latency/run.sh). Three of the four miss the requirements' 24 cycles, and the sign-off
   bench's coverage and mutants need every run to pass, so they run here. While signoff/pending holds their
   row (lone_latency) a failure is reported as open and the target passes, and a pass with the row still listed
   fails. make ci and make signoff run it.
