@@ -269,10 +269,11 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   too long for a bench run. make ci and make signoff run it.
 - `make lone-latency` runs the testbench on the lone results behind a row end's joins (lone_join_end), behind its
   last group's runs (lone_group_end), behind runs in its last two groups (lone_pair_end) and behind merges before
-  unlit last groups (lone_merge_end), each at both rates and each as a test of its own (tests/lone_latency/run.sh),
-  since the sign-off bench has no run to spare for them. A failure would be reported as open, and the target pass,
-  only while signoff/pending lists a lone_latency row, and a pass with that row listed fails. make ci and make
-  signoff run it.
+  unlit last groups (lone_merge_end), with sweeps of the last three shapes over the bar's start, the runs in the last
+  groups and 16 to 224 merges (lone_group_sweep, lone_pair_sweep, lone_merge_sweep), each at both rates and each as a
+  test of its own (tests/lone_latency/run.sh), since the sign-off bench has no run to spare for them. A failure would
+  be reported as open, and the target pass, only while signoff/pending lists a lone_latency row, and a pass with that
+  row listed fails. make ci and make signoff run it.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
