@@ -71,6 +71,10 @@ labeler's worst row ends ran as scratch cases in a copy of the bench and are not
      - 59, 75, 171
      - 6 to 7
 
+After the merge of the sweeps over the same shapes, make lone-latency passes all 14 cases: lone_group_sweep and
+lone_pair_sweep leave at 6 cycles (24 to 26 and 29 to 31 before), and lone_merge_sweep at 6 to 7 for 16 to 224
+merges (26 to 171 before), at both rates.
+
 Rows of 112 one-pixel openings at a 2-pixel pitch from x0, lit up to the stretch's last group and behind it in
 12-pixel runs at a 24-pixel pitch from pixel 2 of a group (140 to 162 runs a row), six rows and a dark one, at the
 core's rate and three clk_pix phases (scratch cases):
@@ -158,6 +162,33 @@ cycle-equivalent, by Yosys equiv_simple and equiv_induct at its five settings, t
 In unit synthesis (Yosys with read_slang, the slow-corner cells, ABC at 8.695 ns, memories and clock gates as black
 boxes, no scan) run_cut falls from 148,108 to 145,539 um2 (2 flops fewer), run_label from 319,331 to 317,171 um2 (15
 fewer) and blob_acc from 92,869 to 91,964 um2 (no logic change, ABC's remapping), 5,633 um2 in all.
+
+With the bench's core_rate run and the rows behind a dense stretch merged in, the keep_up cases (the shape of the
+table above at x0 = 0, 51, 250 and 500) run at 512 cycles a row with the pace check's sts_row delays even (17 to 19
+cycles), no overflow and exact results, in a copy of the bench that runs them one at a time. partly_lit_4_12_28 still
+overflows (547, 545 and 530 cycles for rows 2 to 4), since its rows lose the fill's wait in partly lit groups two in a
+row, which this change does not touch. The core_rate run therefore stays open in signoff/pending, and
+
+::
+
+   OPEN  bench        15 of 16 items passed, 420 s
+   ERROR coverage     1 of 2 items passed, 413 s
+   ERROR mutants      0 of 1 items passed, 483 s
+   figures: bench_power_from_ns=9300 bench_power_to_ns=2.9138e+05 bench_row_cycles=512 bench_result_latency=10
+
+coverage and mutants cannot pass while a run of the bench fails. The same checks on the row update before that merge
+(db361ad, in a worktree outside the project folder, so the lock check had nothing to compare) passed:
+
+::
+
+   PASS  bench        16 of 16 items passed, 342 s
+   PASS  coverage     3 of 3 items passed, 392 s
+   PASS  mutants      2 of 2 items passed, 1808 s
+
+with 99.34% of lines and 99.05% of branches, and mutants 27 of 30 and 17 of 20 in control logic. The survivors are 4,
+21 and 109 (registers left out of reset), 22 (an SRAM wrapper pin), 102 (run_label's entry_resolved, as in mutants-02)
+and 97, blob_acc's hold of issues behind a waiting feature read, the same logic as function-02's survivor 96, which
+still has no better test. No line of the new count in run_label is left uncovered.
 
 Not met or not run
 ------------------
