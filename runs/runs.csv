@@ -71,3 +71,4 @@ eco-gates-01,2026-12-28,94e32a3,clock tree (mended synthesis; netlist difference
 timing-05,2026-12-28,283c03a,tree (trial on a copy of layout-01's detail placement; new flow/cts.tcl; 8 threads; no sign-off run),-0.280,-3.5,,,,2608050,,47.1,spread at slow 0.608 ns against 0.890; before repair -2.822 TNS -108.8 against -3.013 TNS -463.7; 212 buffers lifted over late gates 9 early-gate buffers 7 launch buffers; no free-root delay
 timing-05,2026-12-28,283c03a,global route (same trial; no sign-off run),-1.106,-216.8,-0.052,0,,2625648,91746,47.45,against layout-01 -1.283 TNS -514.9 hold -0.075; worst the ratio divider start path with 0.49 ns skew left; spread 0.995 against 1.312 ns; tree 67982 um2; hold cells 23596 um2; 47.61% with ECO allowance
 timing-05,2026-12-28,773a8a5,fix (on a copy of layout-01's trim database; new fix.tcl and port budgets),-0.451,-8.5,0.000,,,,,,hold -0.162 slow -0.114 fast to +0.020 and 0.000; slew pins 3 to 0; setup -0.468 to -0.451
+row-update-01,2026-12-28,1ec500f,function (bench lone-latency label-release; unit synthesis of run_cut run_label blob_acc),,,,,,,,,sts_row moves once the row end is applied and blob_acc has finished the commands ahead of it; run_cut's row end hold and row-above limit removed; lone results 6 to 10 cycles after the update in every case (lone_merge_end 171 to 6); 112 openings with 12-pixel runs behind at the core's rate 512 cycles a row without overflow (523 to 571 with overflow before); -5633 um2 -17 flops
