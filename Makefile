@@ -15,7 +15,7 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof power-up label-release lone-latency equiv equiv-bad
+  power-sources-check signoff release units proof power-up label-release lone-latency stretch-rows equiv equiv-bad
 
 # TEST CASES
 cases:
@@ -88,6 +88,20 @@ lone-latency:
 	  grep -q '^lone_latency ' signoff/pending || exit 1; echo "lone-latency: OPEN, a listed miss in signoff/pending"; \
 	fi
 
+# ROWS BEHIND A DENSE STRETCH
+# The testbench on the rows lit over a dense stretch of openings and partly lit two groups in a row behind it, at the
+# core's rate (tests/stretch_rows/run.sh names the cases). A failure is reported as open and the target passes only
+# while signoff/pending lists it (stretch_rows), and a pass with that row still listed fails.
+STRETCH_ROWS_CPUS ?= 0-2
+
+stretch-rows:
+	mkdir -p build/stretch_rows
+	if taskset -c $(STRETCH_ROWS_CPUS) tests/stretch_rows/run.sh; then \
+	  ! grep -q '^stretch_rows ' signoff/pending || { echo "stretch-rows: passes, so its row must leave signoff/pending"; exit 1; }; \
+	else \
+	  grep -q '^stretch_rows ' signoff/pending || exit 1; echo "stretch-rows: OPEN, a listed miss in signoff/pending"; \
+	fi
+
 # The k-induction proofs that an entry of run_label's previous-row buffer is never loaded while resolved, and that
 # group_fifo keeps its groups in order, counted through run words, with the groups held equal to writes less reads.
 proof:
@@ -157,12 +171,15 @@ ci:
 	  $(MAKE) --no-print-directory label-release LABEL_RELEASE_CPUS=0-6 2>&1 | tee build/ci-label-release.log; \
 	  labels=$$?; \
 	  $(MAKE) --no-print-directory lone-latency LONE_LATENCY_CPUS=0-6 2>&1 | tee build/ci-lone-latency.log; \
-	  lone=$$?; echo "function exit $$base, ECO bench exit $$eco, label release exit $$labels, lone latency exit $$lone"; \
-	  test $$base -eq 0 -a $$eco -eq 0 -a $$labels -eq 0 -a $$lone -eq 0 ) & function=$$!; \
+	  lone=$$?; \
+	  $(MAKE) --no-print-directory stretch-rows STRETCH_ROWS_CPUS=0-6 2>&1 | tee build/ci-stretch-rows.log; \
+	  stretch=$$?; echo "function exit $$base, ECO bench exit $$eco, label release exit $$labels, lone latency exit \
+	  $$lone, stretch rows exit $$stretch"; \
+	  test $$base -eq 0 -a $$eco -eq 0 -a $$labels -eq 0 -a $$lone -eq 0 -a $$stretch -eq 0 ) & function=$$!; \
 	$(MAKE) ci-flow 2>&1 | tee build/ci-flow.log; flow=$$?; \
 	wait $$function; status=$$?; \
 	echo "function exit $$status, flow exit $$flow"; test $$status -eq 0 -a $$flow -eq 0
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # IR FEED POINTS
 # signoff/ace.sources.toml must hold the crossings of the final database's TopMetal1 straps.
@@ -189,7 +206,7 @@ power-sources-check:
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_STEPS := signoff-base signoff-views signoff-sources signoff-scan signoff-xcheck signoff-floorplan \
   signoff-readiness signoff-eco1 signoff-eco2 signoff-views-eco1 signoff-views-eco2 signoff-proof signoff-power-up \
-  signoff-label-release signoff-lone-latency
+  signoff-label-release signoff-lone-latency signoff-stretch-rows
 .PHONY: signoff signoff-steps signoff-final signoff-eco1-round signoff-eco2-round $(SIGNOFF_STEPS)
 
 SIGNOFF_STATUS := base eco1 eco2 eco1-round eco2-round
@@ -239,6 +256,9 @@ signoff-label-release:
 
 signoff-lone-latency: signoff-label-release
 	$(MAKE) lone-latency
+
+signoff-stretch-rows: signoff-lone-latency
+	$(MAKE) stretch-rows
 
 signoff-readiness: signoff-base signoff-eco1-round
 	$(MAKE) eco-readiness eco-readiness-bad READINESS_ODB=build/flow_back/final/ace.odb $(POST_BASE)

@@ -350,8 +350,10 @@ any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, kee
 and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
 for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
 one-pixel openings at a 2-pixel pitch and behind them in 16-pixel runs at a 32-pixel pitch therefore keep up at the
-core's rate too. A row whose groups behind the stretch are partly lit two in a row, or whose runs there need the feature
-port for most of the row, exceeds the core's limit in the model. Where the reads of a closing row end meet a row of
+core's rate too. Rows whose groups behind the stretch are partly lit two in a row, or whose runs there need the
+feature port for most of the row, exceed the core's limit in the model and do not keep up at the core's rate, since
+run_cut cannot make the fill's wait up there. Their pixel FIFO overflows within a few rows (make stretch-rows), which
+misses the requirements' one row per 512 core cycles for rows of at most 128 openings. Where the reads of a closing row end meet a row of
 ADDs the core holds fewer words than the model, which lets every read go first (Result back-pressure). 128 pads of 4, 5
 or 8 pixels at a 9-pixel pitch from pixel 0, on a frame's first two rows after a frame whose last row holds 128 pads,
 reach 73 words in the model and at most 63 in the group FIFO, 67 with the pixel FIFO (run frame-start-01). Beyond the

@@ -32,14 +32,26 @@ models="$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm
   $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
     || fail_all "cannot read the file list of design.json"
-rm -f "$out/obj/bench"
 
-# nproc counts the cores of the taskset that the run is given.
-timeout 900 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique \
-    -j "$(nproc)" -CFLAGS -O1 --Mdir "$out/obj" --top-module ace_tb -o bench -Itb -Irtl $models $files \
-    > "$out/build.log" 2>&1 || { tail -5 "$out/build.log"; fail_all "build failed, log in $out/build.log"; }
-test -x "$out/obj/bench" || fail_all "no bench in $out/obj"
+# The bench is built once for every caller of this script and rebuilt only when the content of its sources, the
+# cases' reader or the build command changes, since a build takes most of a run's time.
+bench=build/case_bench
+flags="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique -CFLAGS -O1
+    --top-module ace_tb -o bench -Itb -Irtl"
+mkdir -p "$bench"
+key=$( { verilator --version; echo $flags; cat $models $files tb/*.sv* 2>/dev/null; } | sha256sum | cut -d' ' -f1)
+exec 9>"$bench/lock"
+flock 9
+if [ ! -x "$bench/obj/bench" ] || [ "$(cat "$bench/key" 2>/dev/null)" != "$key" ]; then
+    rm -f "$bench/obj/bench" "$bench/key"
+    # nproc counts the cores of the taskset that the run is given.
+    timeout 900 verilator $flags -j "$(nproc)" --Mdir "$bench/obj" $models $files > "$bench/build.log" 2>&1 \
+        || { tail -5 "$bench/build.log"; fail_all "build failed, log in $bench/build.log"; }
+    test -x "$bench/obj/bench" && echo "$key" > "$bench/key"
+fi
+flock -u 9
+test -x "$bench/obj/bench" || fail_all "no bench in $bench/obj"
 
 # CASES
 # The testbench takes each case as a test of the same name and runs no further case after it. A case passes only
@@ -56,11 +68,11 @@ for case in "${cases[@]}"; do
         continue
     fi
     rc=0
-    timeout -k 10 "$limit" "$out/obj/bench" +verilator+seed+1 +test="$case" +period_ns=8.695 > "$log" 2>&1 || rc=$?
+    timeout -k 10 "$limit" "$bench/obj/bench" +verilator+seed+1 +test="$case" +period_ns=8.695 > "$log" 2>&1 || rc=$?
     { grep '^BENCH FAIL' "$log" || true; } | head -4
     { grep -v '^- \|^$\|^BENCH FAIL' "$log" || true; } | tail -4
     last=$({ grep -v '^- \|^$' "$log" || true; } | tail -1)
-    loaded=$(grep -o '^case [^ ]*:' "$log" | tr '\n' ' ')
+    loaded=$(grep -o '^case [^ ]*:' "$log" | sort -u | tr '\n' ' ')
     if [ "$rc" -eq 124 ] || [ "$rc" -eq 137 ]; then
         echo "time-out after $limit s"
     elif [ "$rc" -ne 0 ]; then
