@@ -17,28 +17,44 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 **Not signed off.** The latest make signoff is run layout-01, of commit 5be2966 from an empty build folder in a
 fresh clone (runs/layout-01.rst). It rebuilt the head's base from synthesis in the frozen outline and ended SIGNOFF
 FAIL with 26 checks passed. Setup missed by 0.450 ns at slow, hold by 0.163 ns at scan_in[27], three pins were over
-the slew limit, and power and IR drop were not computed, since the workload run sends the pitch cases with clk_pix at
-the core's period and sign-off takes the workload's power only from a run at 12.5 ns. Both ECO rounds stopped in the
-netlist difference at blob_acc's clock enables, so no ECO database of the head exists. The cause was run_label's
-close registers, which synthesis rebuilt with numbered names that differ from one synthesis to the next. Synthesis
-now keeps their names, and both differences map on a base of the mended synthesis taken to the clock tree
-(runs/eco-gates-01.rst). The scan check, the views check,
-the floorplan check and ECO readiness passed (47.95% with both ECOs and the allowance). Run skew-01 traces most of the
-setup miss to clock skew and the rest to the dividers' step paths. The table below gives release 1.1's figures until
-a make signoff of the head passes.
+the slew limit, and power and IR drop were not computed, since the workload run then sent the pitch cases with
+clk_pix at the core's period. Both ECO rounds stopped in the netlist difference, so no ECO database of the head
+exists. The scan check, the views check, the floorplan check and ECO readiness passed (47.95% with both ECOs and the
+allowance). No make signoff has run since, and the changes below are judged by trials and by the testbench only.
 
-The head keeps the requirements' throughput in every case of the testbench. Groups wait in the group FIFO, where a
-stretch of unlit or fully lit groups takes one word, and run_cut takes two groups of one word in a cycle where the
-second adds no run boundary (runs/pairs-01.rst). At the core's rate the workload run sends the pitch cases and the
-frame-start pads, which hold at most 63 words in the group FIFO (runs/frame-start-01.rst, runs/depth-02.rst).
-blob_match reads a closed blob's record, and frees its label, every 4 cycles with res_ready high
-(runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. run_cut holds a row's last
-group while the labeler still has much of the row's work (runs/above-limit-01.rst, runs/end-hold-01.rst), so every
-lone result of the bench leaves within 20 cycles of its row update, and within 23 behind a last group that joins four
-row-above runs. Lone results behind labeler work that the hold does not count miss the requirements' 24 cycles: 26
-cycles behind runs of the last group beside row-above runs that they do not touch, 31 behind runs in the last two
-groups, and up to 171 behind merges before unlit last groups (make lone-latency, signoff/pending lone_latency). In
-run function-02 the bench (16 of 16 runs), coverage and mutants pass.
+- The pitch cases at the core's rate run in a bench run of their own (core_rate), so the workload run is again a
+  sensor-rate run from which sign-off can take power.
+- The ECO differences stopped at 25 close registers of run_label that synthesis rebuilt with numbered names, which
+  differ from one synthesis to the next. Synthesis now keeps their names, and both differences map on a base of the
+  mended synthesis taken to the clock tree (runs/eco-gates-01.rst).
+- The flow's port budgets counted from a reference register picked before any parasitics, which arrived 0.50 ns
+  after the register mean on layout-01's wires, so no stage saw the hold miss at scan_in[27]. Every stage after the
+  tree now reads the SDC again on new parasitics, and the fix stage mends hold at both corners and every pin over the
+  slew limit. On a copy of layout-01's trim database that took hold to +0.020 ns at slow and 0.000 ns at fast and
+  left no pin over the slew limit (runs/timing-05.rst).
+- The tree stage hangs late clock gates higher, delays early ones and no longer delays every free register. On
+  layout-01's placement global route then ended at -1.106 ns, TNS -216.8 ns, against -1.283 ns and -514.9 ns
+  (runs/timing-05.rst, runs/skew-01.rst). The worst path is the ratio divider's start path, which misses on its data
+  path alone, as do the centroid dividers' step paths. No change to the dividers has been kept.
+
+sts_row now counts a row once the labeler has applied its end and blob_acc has finished every command ahead of it
+(runs/row-update-01.rst). A lone result therefore leaves a fixed path after its row update: within 10 cycles in the
+bench and 6 to 10 cycles in every case of make lone-latency, where 26 to 171 cycles were measured before. run_cut's
+row end hold and row-above limit are gone, which gives back 5,633 um2 in unit synthesis, and the rows of 112
+openings with 12-pixel runs behind a dense stretch now keep up at the core's rate. sts_row trails a row's last beat
+by the work that the row leaves, 14 to 18 cycles where the model holds no work and up to about 270 cycles in pitch_2
+at the core's rate. run_cut takes two groups of one word in a cycle where the second adds no run boundary
+(runs/pairs-01.rst), and blob_match reads a closed blob's record, and frees its label, every 4 cycles with res_ready
+high (runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. In make ci of this head
+the bench (16 of 16 runs), coverage and mutants pass, as do the label release and lone-latency cases and both ECO
+copies' benches.
+
+The requirements' throughput is still missed at the core's rate for rows lit over a dense stretch of openings whose
+groups behind it are partly lit two in a row. The fill passes the stretch at about 2 cycles a group, and run_cut makes
+the wait up only by taking two groups of one word, which such groups never form, so the pixel FIFO overflows within a
+few rows (make stretch-rows, a listed miss in signoff/pending). Packing two partly lit groups into one group FIFO
+word was tried and not kept. It mended only some of these rows, needed run_cut's limit gone as well, added
+3,030 um2 against about 2,800 um2 of utilization margin, and left run_cut taking one group a cycle.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -51,27 +67,28 @@ and the order of make signoff (290 minutes against 408).
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir, with
-  the figures above) and make lone-latency's cases (lone_latency).
-- Skew-01 finds 463 of global route's 515 ns of TNS in clock skew, from span_fill's late gated group registers and
-  the balance buffers that the tree stage puts ahead of every free register, and the rest in the ratio and centroid
-  dividers' step paths, which miss even at zero skew.
+- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir) and
+  the rows behind a dense stretch (stretch_rows). The slack, electrical, power and IR rows stand until a make signoff
+  of the head shows the mends above.
+- The dividers' step paths and the ratio divider's start path miss on their data paths. A radix-16 step with all 15
+  comparisons in parallel would remove one of the two chained ripple subtractions, at about 0.4 points of utilization
+  for the four dividers, which does not fit under 48% with the ECOs (runs/timing-05.rst).
 - No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
   2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
   rounds run.
-- Five mutants of function-02's draw survive without a better test (runs/mutants-02.rst, runs/function-02.rst): 4
-  and 21 (registers left out of reset, which every reset clears at its first edge before any output depends on
-  them), 22 (an SRAM wrapper pin, which changes only data that no read uses), 96 (blob_acc's hold of issues behind a
-  waiting feature read, stuck at 0 only where it drives the read issue, reasoned harmless but not proven) and 102
-  (run_label's entry_resolved, which an invariant of the previous-row buffer keeps from mattering, though the prover
-  did not settle it in time).
-- The row-above limit holds run_cut for a few cycles in some pitch cases (up to 654 cycles over three passes of
-  pitch_12 at the core's rate, run above-limit-01), and it is lifted for one cycle after 16 cycles of waiting on an
-  open record, which the bench probably never reaches.
+- Six mutants of this head's draw survive without a better test. 4, 21 and 109 are registers left out of reset, which
+  every reset clears at its first edge before any output depends on them. 22 is an SRAM wrapper pin, which changes
+  only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0, which no run of
+  the bench tells apart. 102 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
+  mattering, though the prover did not settle it in time.
+- The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
+  write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
 - The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
   DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
 - The fix stage mends one path for each endpoint in a round.
+- make ci took 28 minutes in its last run, over the 20 minutes aimed at, most of it in the Verilator build of the
+  bench for the case targets.
 
 ## Targets and measured results
 
@@ -138,8 +155,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 
 - `make ci` is the test command. It checks that the committed cases are the model's, runs the four-state check,
   runs `signoff run signoff/ace.toml --only lock,design,bench,coverage,mutants` and then the same lock, design and
-  bench checks on both ECO copies, the label release cases (`make label-release`) and the lone results behind a
-  row end's work (`make lone-latency`), and runs the flow through global and detailed placement with the floorplan and
+  bench checks on both ECO copies, the label release cases (`make label-release`), the lone results behind a
+  row end's work (`make lone-latency`) and the rows behind a dense stretch (`make stretch-rows`), and runs the flow through global and detailed placement with the floorplan and
   scan check and `signoff run --early` on the placed database. The floorplan check holds the placed cells and macros
   with the ECO allowance to at most the specification's 48%, with no tolerance, since cell area only grows after
   placement, and its failing cases are a turned macro and a placement filled over 48%.
@@ -147,7 +164,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   runs/signoff.csv), the hand-off views and their failing case, the check of the IR feed points against the final
   database, the scan shift check (and its failing case), the four-state checks, the floorplan check, the ECO
   readiness check (and its failing case), the proof behind survivor 100 (`make proof`), the power-up runs (`make
-  power-up`), the label release cases (`make label-release`) and `make lone-latency`, all beside the base's stages,
+  power-up`), the label release cases (`make label-release`), `make lone-latency` and `make stretch-rows`, all beside the base's stages,
   then each ECO to GDS with its own sign-off run (`make eco-signoff ECO=eco1` and eco2), and last the views of
   both ECO databases. Every step runs even when one before it fails (make -k), and `make signoff` fails if any did.
   It takes hours and runs outside CI: 290 minutes from an empty build folder in area-06. The base's placement stages run on 8 threads on cores 7 to 14 and its back
@@ -207,13 +224,19 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make label-release` runs the testbench on the three cases in which closed blobs must hand back their labels
   one every 4 to 6 cycles with res_ready high (tests/label_release/run.sh), each as a test of its own, since they run
   too long for a bench run. make ci and make signoff run it.
-- `make lone-latency` runs the testbench on the lone results behind a row end's joins (lone_join_end, which the row
-  end hold mends), behind its last group's runs (lone_group_end), behind runs in its last two groups
-  (lone_pair_end) and behind merges before unlit last groups (lone_merge_end), each at both rates and each as a test
-  of its own (tests/lone_latency/run.sh). Three of the four miss the requirements' 24 cycles, and the sign-off
-  bench's coverage and mutants need every run to pass, so they run here. While signoff/pending holds their
-  row (lone_latency) a failure is reported as open and the target passes, and a pass with the row still listed
-  fails. make ci and make signoff run it.
+- `make lone-latency` runs the testbench on the lone results behind a row end's joins (lone_join_end), behind its
+  last group's runs (lone_group_end), behind runs in its last two groups (lone_pair_end) and behind merges before
+  unlit last groups (lone_merge_end), with sweeps of the last three shapes over the bar's start, the runs in the last
+  groups and 16 to 224 merges (lone_group_sweep, lone_pair_sweep, lone_merge_sweep), each at both rates and each as a
+  test of its own (tests/lone_latency/run.sh), since the sign-off bench has no run to spare for them. A failure would
+  be reported as open, and the target pass, only while signoff/pending lists a lone_latency row, and a pass with that
+  row listed fails. make ci and make signoff run it.
+- `make stretch-rows` runs the testbench on the rows lit over a dense stretch of openings and partly lit two groups
+  in a row behind it, at the core's rate (tests/stretch_rows/run.sh). They miss the requirements' throughput, so the
+  sign-off bench, whose coverage and mutants need every run to pass, does not take them. While signoff/pending holds
+  their row (stretch_rows) a failure is reported as open and the target passes, and a pass with the row still listed
+  fails. make ci and make signoff run it. The case targets share one build of the bench (tests/case_run.sh), which is
+  made again only when the content of its sources changes.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
   fails it.
