@@ -34,10 +34,11 @@ files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".j
     || fail_all "cannot read the file list of design.json"
 
 # The bench is built once for every caller of this script and rebuilt only when the content of its sources, the
-# cases' reader or the build command changes, since a build takes most of a run's time.
+# cases' reader or the build command changes. The C++ is compiled without optimization: with -O1 a build took
+# about 11 minutes on 7 cores, against about 1 minute, for cases that run a few seconds each.
 bench=build/case_bench
 flags="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique -CFLAGS -O1
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-assign unique --x-initial unique -CFLAGS -O0
     --top-module ace_tb -o bench -Itb -Irtl"
 mkdir -p "$bench"
 key=$( { verilator --version; echo $flags; cat $models $files tb/*.sv* 2>/dev/null; } | sha256sum | cut -d' ' -f1)

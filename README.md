@@ -87,8 +87,6 @@ Open, and listed in signoff/pending or below:
   DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
 - The fix stage mends one path for each endpoint in a round.
-- make ci took 28 minutes in its last run, over the 20 minutes aimed at, most of it in the Verilator build of the
-  bench for the case targets.
 
 ## Targets and measured results
 
