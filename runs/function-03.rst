@@ -39,6 +39,11 @@ ci-eco), the four-state checks and the flow through detailed placement with the 
 run passed in the same make ci, which took 28 minutes, 11 of them in an optimized Verilator build of the bench for
 the case targets. That build now runs without C++ optimization (about 1 minute).
 
+make ci of 859efd3, the same RTL, in a fresh clone with an empty HOME as CI runs it, passed in 17 minutes. Its flow
+part placed the head at 45.5% in the floorplan check (1,364,164 um2 of cells, with the ECO allowance and the macros)
+and ended detailed placement at WNS -0.068 ns, TNS -0.441 ns, against 45.7% and -0.286 ns, TNS -2.567 ns for
+layout-01's RTL.
+
 Not run
 -------
 
