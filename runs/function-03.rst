@@ -28,8 +28,13 @@ make stretch-rows              not a target                     8 of 8 fail, lis
 
 The draw follows the RTL, so it changed with the merge. Survivors 4, 21, 22, 102 and 109 carry the reasoning of
 mutants-02. Survivor 97 holds the whole condition of blob_acc's hold of issues behind a waiting feature read at 0,
-where function-02's survivor 96 held it only where it drives the read issue. No run of the bench tells it apart, and
-no better test exists yet.
+as its text reads. In the mutated netlist it gates only the issue_read select, as survivor 96 did, so the command
+itself still waits. It changes a cycle only where a read that is served from the held record, or that waits on the
+victim, meets a command at the head that needs the port, and the port then makes a read that nothing uses in place
+of the victim's write-back. A scratch monitor saw no such cycle in the 12 bench runs and 426 further row-end shapes,
+and sign-off's mutant binary passed 360 of those shapes. A case of columns closing beside a lone dot at the row end
+fails with the whole condition at 0 but passes with the mutant as drawn, like held_close, and was not added. This is
+reasoned and probed, not proven, and no better test exists.
 
 In make stretch-rows the eight partly_lit cases fail at the core's rate: sts_row trails rows 0 to 5 of
 partly_lit_4_12_28 by 15, 50, 83, 101, 119 and 137 cycles and the pixel FIFO overflows, and partly_lit_10_20_28

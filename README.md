@@ -78,8 +78,8 @@ Open, and listed in signoff/pending or below:
   rounds run.
 - Six mutants of this head's draw survive without a better test. 4, 21 and 109 are registers left out of reset, which
   every reset clears at its first edge before any output depends on them. 22 is an SRAM wrapper pin, which changes
-  only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0, which no run of
-  the bench tells apart. 102 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
+  only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0 where it drives
+  the read issue, which changes no result in any shape probed but is not proven harmless (run function-03). 102 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
   mattering, though the prover did not settle it in time.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
