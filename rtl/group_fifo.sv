@@ -1,6 +1,6 @@
 // Thresholded pixel groups between the pixel FIFO and run_cut, with stretches of unlit groups kept as counts.
 module group_fifo #(
-    parameter int GROUP_DEPTH = 64   // stored words behind the head register
+    parameter int GROUP_DEPTH = 47   // stored words behind the head register
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -63,23 +63,30 @@ module group_fifo #(
     end
 
     // WORD
-    // Word: run, lost, sof, row start, then lit[7:0] for a group. A run word of n groups with no flag, all unlit or
-    // all lit, holds 0, 0, lit, n - 1 instead. An unlit group with no flag is a run word of one group as it stands.
-    // A group with no flag that is partly or fully lit and an unlit group after it, or a partly lit group with a lit
-    // pixel 7 and a fully lit group after it, hold 1, 1, 0, the second group's kind, then the first group's lit[7:0]
-    // as a pair word, since no run word has the lost bit.
-    logic        unlit;
-    logic        lit_all;
-    logic        run;
-    logic [11:0] word;
+    // Word: double, then run, lost, sof, row start and lit[7:0] for a group. A run word of n groups with no flag, all
+    // unlit or all lit, holds 0, 0, lit, n - 1 instead. An unlit group with no flag is a run word of one group as it
+    // stands. A group with no flag that is partly or fully lit and an unlit group after it, or a partly lit group
+    // with a lit pixel 7 and a fully lit group after it, hold 1, 1, 0, the second group's kind, then the first
+    // group's lit[7:0] as a pair word, since no run word has the lost bit. A group with no flag and a partly lit group
+    // after it that make no pair word hold the double bit, the second group's lit[7:0] and the first group's
+    // lit[7:0] as a double word.
+    localparam int WORD = 17;
+
+    logic            unlit;
+    logic            lit_all;
+    logic            run;
+    logic [WORD-1:0] word;
 
     assign unlit = (lit == 8'd0) & (fifo_data[66:64] == 3'd0);
     assign lit_all = (lit == 8'hff) & (fifo_data[66:64] == 3'd0);
     assign run = unlit | lit_all;
-    assign word = {run, fifo_data[66:65], fifo_data[64] | lit_all, lit & {8{~lit_all}}};
+    assign word = {5'd0, run, fifo_data[66:65], fifo_data[64] | lit_all, lit & {8{~lit_all}}};
 
     // HEAD STATE
+    // A double word in the head holds its first group as a group word and its second apart.
     logic [11:0] head;
+    logic        head_double;    // head_second follows the head's group
+    logic [7:0]  head_second;
     logic        last_one;       // a pop of one group takes the head's last
     logic        last_two;       // a pop of two groups takes the head's last
     logic        head_done;      // the head's last group is taken
@@ -90,8 +97,8 @@ module group_fifo #(
 
     assign head_run = head[11] & ~head[10];
     assign head_paired = head[11] & head[10];
-    assign last_one = ~head[11] | (head_run & (head[7:0] == 8'd0));
-    assign last_two = last_one | head_paired | (head[7:0] == 8'd1);
+    assign last_one = (~head[11] & ~head_double) | (head_run & (head[7:0] == 8'd0));
+    assign last_two = last_one | head_paired | head_double | (head[7:0] == 8'd1);
     assign head_done = head_pop & (head_pop_two ? last_two : last_one);
     assign count_down = head_pop & ~head_done;
 
@@ -100,18 +107,21 @@ module group_fifo #(
     // sees it in the cycle after the pop from the pixel FIFO. An unlit or a fully lit group merges into a tail of its
     // kind only while that word stays behind the head, because a merge into the word that moves to the head at the
     // same edge is lost. A tail of one group with no flag that is partly lit, or a fully lit run word of one
-    // group, takes the group after it in the same way as a pair word, when the pair adds no run boundary.
+    // group, takes the group after it in the same way as a pair word, when the pair adds no run boundary, and as a
+    // double word otherwise.
     // head_pop arrives late from run_cut's room test, and the merge test late from the pixel FIFO's read and the
     // compare, so the next count and write index are formed for each outcome of both from registers alone, and the
     // two late signals pick one just ahead of the registers.
-    logic [11:0] tail;           // the newest word
+    logic [WORD-1:0] tail;       // the newest word
     logic [7:0]  lit_row;        // the group against the row's threshold
     logic        row_unlit;
     logic        row_full;
     logic        tail_run;
     logic        tail_part;      // a partly lit group with no flag
+    logic        tail_single;    // one group with no flag
     logic        takes_unlit;    // the tail takes an unlit group
     logic        takes_lit;      // the tail takes a fully lit group
+    logic        grows;          // the group goes into a run word or a pair word
     logic        joins;          // the group is one that the tail takes
     logic        joinable;       // a stored tail meets the word
     logic        mergeable;      // the word joins the tail unless the tail leaves
@@ -135,11 +145,15 @@ module group_fifo #(
     // too. A partly lit group takes an unlit group, and a fully lit one behind its lit pixel 7.
     assign row_unlit = (lit_row == 8'h00);
     assign row_full = (lit_row == 8'hff);
-    assign tail_run = tail[11] & ~tail[10];
-    assign tail_part = ~tail[11] & (tail[10:8] == 3'd0);
+    // Any other partly lit group with no flag makes a double word with a tail of one group. An unlit or fully lit
+    // group does not, so that it can still make a pair word with the group after it.
+    assign tail_run = ~tail[16] & tail[11] & ~tail[10];
+    assign tail_part = ~tail[16] & ~tail[11] & (tail[10:8] == 3'd0);
+    assign tail_single = tail_part | (tail_run & (tail[7:0] == 8'd0));
     assign takes_unlit = tail_part | (tail_run & (tail[8] ? (tail[7:0] == 8'd0) : (tail[7:0] != 8'hff)));
     assign takes_lit = (tail_part & tail[7]) | (tail_run & tail[8] & (tail[7:0] != 8'hff));
-    assign joins = (fifo_data[66:64] == 3'd0) & ((row_unlit & takes_unlit) | (row_full & takes_lit));
+    assign grows = (row_unlit & takes_unlit) | (row_full & takes_lit);
+    assign joins = (fifo_data[66:64] == 3'd0) & (grows | (tail_single & ~row_unlit & ~row_full));
     assign joinable = fifo_pop & ~empty;
     assign mergeable = joinable & joins;
 
@@ -230,10 +244,12 @@ module group_fifo #(
     );
 
     always_ff @(posedge tail_clk) begin
-        if (merge & tail_run & (tail[8] == lit_row[0])) begin
+        if (merge & grows & tail_run & (tail[8] == lit_row[0])) begin
             tail[7:0] <= tail[7:0] + 8'd1;
+        end else if (merge & grows) begin
+            tail <= {5'd0, 3'b110, lit_row[0], tail_run ? 8'hff : tail[7:0]};
         end else if (merge) begin
-            tail <= {3'b110, lit_row[0], tail_run ? 8'hff : tail[7:0]};
+            tail <= {1'b1, lit_row, tail_run ? {8{tail[8]}} : tail[7:0]};
         end else begin
             tail <= word;
         end
@@ -242,7 +258,7 @@ module group_fifo #(
     // STORAGE
     // Every pop copies the tail into the free slot at the write index, and the slot is kept only when a stored
     // word follows the tail. The gate enables therefore wait for neither the compare nor the merge decision.
-    logic [11:0] storage [SLOTS > 0 ? SLOTS : 1];
+    logic [WORD-1:0] storage [SLOTS > 0 ? SLOTS : 1];
 
     if (SLOTS > 0) begin : slots
         for (genvar k = 0; k < SLOTS; k++) begin : entry
@@ -255,7 +271,7 @@ module group_fifo #(
                 .gclk(entry_clk)
             );
 
-            logic [11:0] stored;
+            logic [WORD-1:0] stored;
 
             always_ff @(posedge entry_clk) begin
                 stored <= tail;
@@ -268,12 +284,14 @@ module group_fifo #(
     end
 
     // HEAD
-    logic        head_clk;
-    logic [11:0] head_if_done;
-    logic [11:0] head_if_held;
-    logic [11:0] head_next;      // the oldest stored word
-    logic [7:0]  head_left;      // groups left after a pop that does not finish the head
-    logic [11:0] head_kept;      // the head after a pop that does not finish it
+    logic            head_clk;
+    logic [11:0]     head_if_done;
+    logic [11:0]     head_if_held;
+    logic [WORD-1:0] head_next;      // the oldest stored word
+    logic [11:0]     head_next_group;
+    logic [7:0]      head_left;      // groups left after a pop that does not finish the head
+    logic [11:0]     head_kept;      // the head after a pop that does not finish it
+    logic            head_load;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -291,14 +309,21 @@ module group_fifo #(
     );
 
     assign head_next = tail_only ? tail : storage[rd_index];
-    // A pair word that gives its first group leaves its second as a run word of one group.
+    assign head_next_group = head_next[16] ? {4'd0, head_next[7:0]} : head_next[11:0];
+
+    // A pair word that gives its first group leaves its second as a run word of one group, and a double word its
+    // second as a group word.
     assign head_left = head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
-    assign head_kept = head_paired ? {3'b100, head[8], 8'd0} : {head[11:8], head_left};
-    assign head_if_held = to_head_if_held ? word : head_kept;
-    assign head_if_done = to_head_if_done ? word : (load_if_done ? head_next : head_if_held);
+    assign head_kept = head_double ? {4'd0, head_second}
+                     : head_paired ? {3'b100, head[8], 8'd0} : {head[11:8], head_left};
+    assign head_if_held = to_head_if_held ? word[11:0] : head_kept;
+    assign head_if_done = to_head_if_done ? word[11:0] : (load_if_done ? head_next_group : head_if_held);
+    assign head_load = head_done & ~to_head_if_done & load_if_done;
 
     always_ff @(posedge head_clk) begin
         head <= head_done ? head_if_done : head_if_held;
+        head_double <= head_load & head_next[16];
+        head_second <= head_next[15:8];
     end
 
     // A run word shows as one of its groups with no flag, and a pair word as its first group.

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module group_fifo_tb #(
-    parameter int GROUP_DEPTH = 64
+    parameter int GROUP_DEPTH = 47
 );
 
     logic        clk = 1'b0;
@@ -77,10 +77,14 @@ module group_fifo_tb #(
     // storage rules: an unlit or fully lit group with no flag merges into the stored tail when that word is a run
     // word of its kind of fewer than 256 groups, and does not move to the head in the same cycle. In the same way
     // an unlit group makes a pair word with a partly lit group with no flag or a fully lit run word of one group,
-    // and a fully lit group with a partly lit group with no flag whose pixel 7 is lit.
+    // and a fully lit group with a partly lit group with no flag whose pixel 7 is lit. Any other partly lit group with
+    // no flag makes a double word with a stored word of one group with no flag, and the head shows a double word's
+    // groups one at a time.
     logic [10:0] groups [$];
-    logic [11:0] model_store [$];
+    logic [16:0] model_store [$];
     logic [11:0] model_head;
+    bit          model_head_double = 1'b0;
+    logic [7:0]  model_head_second;
     bit          model_head_valid = 1'b0;
     int          model_threshold = 0;
     int          written = 0;
@@ -89,6 +93,7 @@ module group_fifo_tb #(
     int          merges = 0;
     int          races = 0;          // merges refused because the tail moved to the head
     int          pair_words = 0;
+    int          double_words = 0;
     int          errors = 0;
 
     function automatic logic [11:0] model_word(logic [66:0] w);
@@ -114,8 +119,8 @@ module group_fifo_tb #(
         return !w[11] ? w[10:0] : w[10] ? {3'd0, w[7:0]} : {3'd0, {8{w[8]}}};
     endfunction
 
-    function automatic int word_groups(logic [11:0] w);
-        return !w[11] ? 1 : w[10] ? 2 : int'(w[7:0]) + 1;
+    function automatic int word_groups(logic [16:0] w);
+        return w[16] ? 2 : !w[11] ? 1 : w[10] ? 2 : int'(w[7:0]) + 1;
     endfunction
 
     // Whether the tail takes an incoming run word of one group.
@@ -128,6 +133,15 @@ module group_fifo_tb #(
                                  || (tail[8] && !incoming[8] && tail[7:0] == 8'd0));
         end
         return tail[10:8] == 3'd0 && (!incoming[8] || tail[7]);
+    endfunction
+
+    // Whether a word is one group with no flag, and its lit pixels.
+    function automatic bit single(logic [11:0] w);
+        return w[11] ? (!w[10] && w[7:0] == 8'd0) : (w[10:8] == 3'd0);
+    endfunction
+
+    function automatic logic [7:0] lit_of(logic [11:0] w);
+        return w[11] ? {8{w[8]}} : w[7:0];
     endfunction
 
     task automatic error(string text);
@@ -157,7 +171,7 @@ module group_fifo_tb #(
             end
             // The newest word waits in the tail register and the older ones in the slots from the read index.
             for (int k = 0; k < model_store.size(); k++) begin
-                logic [11:0] stored;
+                logic [16:0] stored;
                 stored = (k == model_store.size() - 1) ? u_dut.tail
                                                        : u_dut.storage[(int'(u_dut.rd_index) + k) % (GROUP_DEPTH - 1)];
                 if (stored !== model_store[k]) begin
@@ -195,10 +209,13 @@ module group_fifo_tb #(
             pairs += head_pop_two;
 
             // Word model step
-            done = head_pop && model_head_valid && (!model_head[11] || word_groups(model_head) <= pops);
+            done = head_pop && model_head_valid && ((model_head_double ? 2 : word_groups(model_head)) <= pops);
             load = done && (model_store.size() != 0);
             if (head_pop && !done) begin
-                if (model_head[10]) begin
+                if (model_head_double) begin
+                    model_head = {4'd0, model_head_second};
+                    model_head_double = 1'b0;
+                end else if (model_head[10]) begin
                     model_head = {3'b100, model_head[8], 8'd0};
                 end else begin
                     model_head[7:0] = model_head[7:0] - 8'(pops);
@@ -213,25 +230,36 @@ module group_fifo_tb #(
                 written++;
                 if (model_store.size() == 0 && (!model_head_valid || done)) begin
                     model_head = incoming;
+                    model_head_double = 1'b0;
                     model_head_valid = 1'b1;
-                end else if (model_store.size() != 0 && takes(model_store[$], incoming)) begin
+                end else if (model_store.size() != 0 && !model_store[$][16]
+                             && (takes(model_store[$][11:0], incoming)
+                                 || (single(model_store[$][11:0]) && single(incoming) && !incoming[11]))) begin
                     if (load && model_store.size() == 1) begin
                         races++;
                         model_store.push_back(incoming);
+                    end else if (!takes(model_store[$][11:0], incoming)) begin
+                        merges++;
+                        double_words++;
+                        model_store[$] = {1'b1, lit_of(incoming), lit_of(model_store[$][11:0])};
                     end else if (model_store[$][11] && model_store[$][8] == incoming[8]) begin
                         merges++;
                         model_store[$][7:0] = model_store[$][7:0] + 8'd1;
                     end else begin
                         merges++;
                         pair_words++;
-                        model_store[$] = {3'b110, incoming[8], model_store[$][11] ? 8'hff : model_store[$][7:0]};
+                        model_store[$] = {5'd0, 3'b110, incoming[8], model_store[$][11] ? 8'hff : model_store[$][7:0]};
                     end
                 end else begin
-                    model_store.push_back(incoming);
+                    model_store.push_back({5'd0, incoming});
                 end
             end
             if (load) begin
-                model_head = model_store.pop_front();
+                logic [16:0] next;
+                next = model_store.pop_front();
+                model_head = next[16] ? {4'd0, next[7:0]} : next[11:0];
+                model_head_double = next[16];
+                model_head_second = next[15:8];
                 model_head_valid = 1'b1;
             end
         end
@@ -304,8 +332,8 @@ module group_fifo_tb #(
     end
 
     task automatic check(string phase);
-        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words), %0d merges refused at a load, %0d errors",
-                 phase, written, read, pairs, merges, pair_words, races, errors);
+        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words, %0d double words), %0d merges refused at a load, %0d errors",
+                 phase, written, read, pairs, merges, pair_words, double_words, races, errors);
     endtask
 
     task automatic expect_words(string name, int want_count, int want_groups [$]);
@@ -414,13 +442,14 @@ module group_fifo_tb #(
         dark_percent = 50;
         check("random order");
 
-        // Full: the sink stops until the FIFO holds the head and GROUP_DEPTH words, and the source waits.
+        // Full: the sink stops until the FIFO holds the head and GROUP_DEPTH words, and the source waits. Row starts
+        // keep a word each.
         threshold_walk = 1'b0;
         threshold = 8'h80;
         pop_gap = 100;
         source_gap = 0;
         for (int k = 0; k < GROUP_DEPTH + 20; k++) begin
-            add_word(1'b0, 1'b0, 1'b0, (k % 2 == 0) ? 64'hff : PIXEL_SEVEN);
+            add_word(1'b0, 1'b0, 1'b1, (k % 2 == 0) ? 64'hff : PIXEL_SEVEN);
         end
         repeat (GROUP_DEPTH + 20) @(posedge clk);
         if (model_store.size() != GROUP_DEPTH || !u_dut.full || fifo_pop) begin
@@ -470,8 +499,8 @@ module group_fifo_tb #(
         add_word(1'b0, 1'b0, 1'b1, {64{1'b1}});
         repeat (620) @(posedge clk);
         if (GROUP_DEPTH >= 6) expect_words("count 256 lit", 6, '{256, 256, 88, 1, 2, 1});
-        if (model_store.size() == 6 && (model_store[0] != 12'h9ff || model_store[3] != 12'h800
-                                        || model_store[4] != 12'hcff || model_store[5] != 12'h1ff)) begin
+        if (model_store.size() == 6 && (model_store[0] != 17'h009ff || model_store[3] != 17'h00800
+                                        || model_store[4] != 17'h00cff || model_store[5] != 17'h001ff)) begin
             error($sformatf("lit run words %h %h %h %h", model_store[0], model_store[3], model_store[4],
                             model_store[5]));
         end
@@ -483,8 +512,9 @@ module group_fifo_tb #(
         check("count 256 lit");
 
         // Pair words: a partly lit group with no flag takes an unlit group, or a fully lit one behind its lit pixel 7,
-        // and a fully lit run word of one group takes an unlit group. A row start, a lost mark, a partly lit group
-        // after a partly lit one, a fully lit group after an unlit pixel 7 and a pair word are not taken into.
+        // and a fully lit run word of one group takes an unlit group. A partly lit group with no flag makes a double
+        // word with an unlit or fully lit word of one group before it. A row start, a lost mark, a fully lit group
+        // after an unlit pixel 7, a pair word and a double word are not taken into.
         pop_gap = 100;
         add_word(1'b0, 1'b0, 1'b0, 64'hff);
         add_word(1'b0, 1'b0, 1'b0, PART_LOW);
@@ -507,11 +537,11 @@ module group_fifo_tb #(
         repeat (2) add_word(1'b0, 1'b0, 1'b0, {64{1'b1}});
         add_word(1'b0, 1'b0, 1'b0, 64'd0);
         repeat (40) @(posedge clk);
-        if (GROUP_DEPTH >= 17) begin
-            logic [11:0] want [16];
-            want = '{12'hc0f, 12'hdf0, 12'hcf0, 12'h801, 12'h10f, 12'h800, 12'h00f, 12'h400, 12'h00f, 12'h900,
-                     12'h00f, 12'hc0f, 12'h800, 12'hcff, 12'h800, 12'h901};
-            expect_words("pair words", 17, '{2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 2, 1, 2, 1, 2, 1});
+        if (GROUP_DEPTH >= 15) begin
+            logic [16:0] want [15];
+            want = '{17'h00c0f, 17'h00df0, 17'h00cf0, 17'h00801, 17'h0010f, 17'h10f00, 17'h00400, 17'h0000f, 17'h10fff,
+                     17'h00c0f, 17'h00800, 17'h00cff, 17'h00800, 17'h00901, 17'h00800};
+            expect_words("pair words", 15, '{2, 2, 2, 2, 1, 2, 1, 1, 2, 2, 1, 2, 1, 2, 1});
             foreach (want[k]) begin
                 if (k < model_store.size() && model_store[k] != want[k]) begin
                     error($sformatf("pair words: word %0d is %h, expected %h", k, model_store[k], want[k]));

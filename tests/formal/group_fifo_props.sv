@@ -12,18 +12,20 @@ module group_fifo_props #(
     input logic             full,
     input logic             empty,
     input logic             load,
-    input logic [11:0]      word,
+    input logic [16:0]      word,
     input logic             head_valid,
     input logic             head_pair,
     input logic             head_pop,
     input logic             head_pop_two,
     input logic [10:0]      head_word,
     input logic [11:0]      head,
+    input logic             head_double,
+    input logic [7:0]       head_second,
     input logic [COUNT-1:0] count,
     input logic [INDEX-1:0] wr_index,
     input logic [INDEX-1:0] rd_index,
-    input logic [11:0]      tail,
-    input logic [11:0]      storage [SLOTS > 0 ? SLOTS : 1]
+    input logic [16:0]      tail,
+    input logic [16:0]      storage [SLOTS > 0 ? SLOTS : 1]
 );
 
     // START IN RESET
@@ -52,29 +54,44 @@ module group_fifo_props #(
     end
 
     // GROUPS IN A WORD
-    function automatic logic [HELD-1:0] groups(input logic [11:0] w);
-        return !w[11] ? HELD'(1) : w[10] ? HELD'(2) : HELD'(w[7:0]) + HELD'(1);
+    function automatic logic [HELD-1:0] groups(input logic [16:0] w);
+        return w[16] ? HELD'(2) : !w[11] ? HELD'(1) : w[10] ? HELD'(2) : HELD'(w[7:0]) + HELD'(1);
+    endfunction
+
+    // The head as a stored word, a double word rebuilt from its two groups.
+    function automatic logic [16:0] head_stored(input logic [11:0] h, input logic double, input logic [7:0] second);
+        return double ? {1'b1, second, h[7:0]} : {5'd0, h};
     endfunction
 
     // A word that holds the tracked group at the given offset from its first group: a run word of the tracked run
     // group's kind, a pair word whose first or second group is of that kind, or the tracked partly lit group
-    // itself, alone or as the first group of a pair word.
-    function automatic logic holds(input logic [11:0] w, input logic [11:0] t, input logic [HELD-1:0] offset);
-        if (t[11]) begin
-            return w[11] && (!w[10] ? (w[8] == t[8])
-                                    : (offset == HELD'(1)) ? (w[8] == t[8]) : (w[7:0] == 8'hff && t[8]));
+    // itself, alone or as the first group of a pair word. A double word holds the tracked group's lit pixels at its
+    // offset, and a group word with no flag that a double word left in the head holds an unlit or fully lit group.
+    function automatic logic holds(input logic [16:0] w, input logic [11:0] t, input logic [HELD-1:0] offset);
+        logic [7:0] lit;
+        lit = t[11] ? {8{t[8]}} : t[7:0];
+        if (w[16]) begin
+            return t[10:9] == 2'd0 && (t[11] || !t[8]) && ((offset == '0) ? w[7:0] == lit : w[15:8] == lit);
         end
-        return offset == '0 && (w == t || (t[10:8] == 3'd0 && w[11:9] == 3'b110 && w[7:0] == t[7:0]));
+        if (t[11]) begin
+            return (w[11] && (!w[10] ? (w[8] == t[8])
+                                     : (offset == HELD'(1)) ? (w[8] == t[8]) : (w[7:0] == 8'hff && t[8])))
+                || (offset == '0 && w[11:8] == 4'd0 && w[7:0] == lit);
+        end
+        return offset == '0 && (w[11:0] == t || (t[10:8] == 3'd0 && w[11:9] == 3'b110 && w[7:0] == t[7:0]));
     endfunction
 
     // A stored or head word is a group with a flag or partly lit, a run word without flags, or a pair word of a
     // partly lit group and an unlit one or a fully lit one behind a lit pixel 7, or of a fully lit group and an
-    // unlit one.
-    function automatic logic formed(input logic [11:0] w);
+    // unlit one. A double word stays in storage, and the head shows each of its groups as a group word with no flag.
+    function automatic logic formed(input logic [16:0] w, input logic in_head);
         logic part;
         part = w[7:0] != 8'h00 && w[7:0] != 8'hff;
+        if (w[16]) begin
+            return !in_head;
+        end
         if (!w[11]) begin
-            return w[10:8] != 3'd0 || part;
+            return w[10:8] != 3'd0 || part || in_head;
         end
         if (!w[10]) begin
             return !w[9];
@@ -91,11 +108,11 @@ module group_fifo_props #(
 
     logic [HELD-1:0] pops;
     logic [HELD-1:0] head_groups;
-    logic [11:0]     ordered [GROUP_DEPTH];        // stored words, oldest first, the tail last
+    logic [16:0]     ordered [GROUP_DEPTH];        // stored words, oldest first, the tail last
     logic [HELD-1:0] prefix [GROUP_DEPTH + 1];   // groups in the stored words ahead of each word
 
     assign pops = !head_pop ? HELD'(0) : (head_pop_two ? HELD'(2) : HELD'(1));
-    assign head_groups = head_valid ? groups(head) : HELD'(0);
+    assign head_groups = head_valid ? groups(head_stored(head, head_double, head_second)) : HELD'(0);
 
     always @(*) begin
         prefix[0] = '0;
@@ -139,7 +156,7 @@ module group_fifo_props #(
             end
         end else if (!tracked_out && mark && fifo_pop) begin
             tracking <= 1'b1;
-            tracked <= word;
+            tracked <= word[11:0];
             ahead <= held - pops;
         end
     end
@@ -171,11 +188,12 @@ module group_fifo_props #(
             assert (int'(rd_index) < SLOTS || rd_index == '0);
             assert ((INDEX + 1)'(wr_index) == slot(empty ? 0 : int'(count) - 1));
             if (head_valid) begin
-                assert (formed(head));
+                assert (formed({5'd0, head}, 1'b1));
+                assert (!head_double || head[11:8] == 4'd0);
             end
             for (int i = 0; i < GROUP_DEPTH; i++) begin
                 if (i < int'(count)) begin
-                    assert (formed(ordered[i]));
+                    assert (formed(ordered[i], 1'b0));
                 end
             end
             if (tracking) begin
@@ -183,7 +201,7 @@ module group_fifo_props #(
                 assert (tracked[11] ? (tracked[10:9] == 2'd0 && tracked[7:0] == 8'd0)
                                     : (tracked[10:0] != 11'd0 && tracked[10:0] != 11'h0ff));
                 if (ahead < head_groups) begin
-                    assert (holds(head, tracked, ahead));
+                    assert (holds(head_stored(head, head_double, head_second), tracked, ahead));
                 end
                 for (int i = 0; i < GROUP_DEPTH; i++) begin
                     if (i < int'(count) && ahead >= head_groups + prefix[i] && ahead < head_groups + prefix[i + 1]) begin
