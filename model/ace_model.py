@@ -687,15 +687,14 @@ NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
-GROUP_FIFO_WORDS = 65  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting, as run depth-02 measured them. The model counts 1 to 23 words more
-# than the RTL's group FIFO in every pitch case, pads_close and the frame-start pads at the core's rate, where that
-# FIFO holds at most 63, partly because the RTL's reads of closed blobs behind a record in work give way to ADDs and
-# MERGEs. The core's limit is therefore the most that those cases reach, nine words beyond the group FIFO's 65. The
-# sensor's limit is the most that inactive_peak reaches with K inactive records before the label pool runs out. The
-# RTL kept up there with 51 words, and the model fell short of the RTL by 2 words at most at the sensor's rate.
-CORE_WORDS = 74  # words waiting that the core keeps up with at its own rate
-SENSOR_WORDS = 55  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
+GROUP_FIFO_WORDS = 48  # GROUP_DEPTH and the head
+# Limits of the rate rule on the words waiting, as run pairs-02 measured them. The core's limit is the most that the
+# model reaches with the fill over rows lit across 128 one-pixel openings at a 2-pixel pitch and partly lit behind
+# them, where the RTL's group FIFO held at most 44 of its 48 words. The pitch cases, pads_close and the frame-start
+# pads reach at most 39 at the core's rate. The sensor's limit is the most that inactive_peak reaches with K inactive
+# records before the label pool runs out, where the RTL held 26 words.
+CORE_WORDS = 53  # words waiting that the core keeps up with at its own rate
+SENSOR_WORDS = 28  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
 
@@ -955,7 +954,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
     behind = [0] * rows
     taken = [0] * count
     held = [False] * rows
-    head = None  # [word kind (0 a group, 1 unlit run, 2 lit run, 3 pair), next group, groups left]
+    head = None  # [word kind (0 a group, 1 unlit run, 2 lit run, 3 pair, 4 double), next group, groups left]
     storage = deque()
     flight = deque()  # cycle in which the port ends each record in flight
     reads = deque()  # cycle in which each feature read of a closed blob is due
@@ -979,7 +978,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
         if head is not None:
             run_word, group, left = head
             ready = fill is None or fill.ready(group, t)
-            size = 2 if pairs and run_word and left >= 2 else 1
+            size = 2 if pairs and run_word in (1, 2, 3) and left >= 2 else 1
             if size == 2 and fill is not None and not fill.ready(group + 1, t):
                 size = 1
             if size == 2 and not dark[group + 1] and fill is not None and not fill.flat(group + 1):
@@ -1015,7 +1014,7 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                     taken[g] = t
                 next_take += size
                 if left > size:
-                    kind = run_word if run_word != 3 else 1 if dark[group + 1] else 2
+                    kind = run_word if run_word < 3 else 0 if run_word == 4 else 1 if dark[group + 1] else 2
                     head = [kind, group + size, left - size]
                 else:
                     head = None
@@ -1044,6 +1043,8 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                     (tail[0] == 0 and tail[1] % GROUPS and (run_word == 1 or tail_lit[tail[1]]))
                     or (tail[0] == 2 and run_word == 1)):
                 storage[-1] = [3, tail[1], 2]
+            elif not run_word and tail and tail[2] == 1 and tail[1] % GROUPS and g % GROUPS:
+                storage[-1] = [4, tail[1], 2]
             else:
                 storage.append([run_word, g, 1])
         row = (arrived - 1) // GROUPS

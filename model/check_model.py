@@ -311,6 +311,14 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
         """1 for an unlit group and 2 for a fully lit one, which run words gather, 0 for others and row starts."""
         return 0 if g % ace.GROUPS == 0 else 1 if not lit[g] else 2 if full[g] else 0
 
+    def paired(first, second):
+        return kind(second) and ((kind(first) == 0 and first % ace.GROUPS and (kind(second) == 1 or pixels[first, 7]))
+                                 or (kind(first) == 2 and kind(second) == 1))
+
+    def double(word):
+        """Two groups that make neither a run word nor a pair word, which run_cut takes one at a time."""
+        return len(word) == 2 and not paired(*word) and not (kind(word[0]) and kind(word[0]) == kind(word[1]))
+
     count = len(entries)
     words = []  # each a list of groups, the head first
     head_in_place = False
@@ -331,7 +339,7 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
 
         head = words[0] if words and head_in_place else None
         if head is not None:
-            groups = head[:2]
+            groups = head[:1] if double(head) else head[:2]
             need = writes[groups[0]] + (writes[groups[1]] if len(groups) == 2 and not lit[groups[0]] else 0)
             if flight + need <= queue:
                 for g in groups:
@@ -390,15 +398,17 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
             tail = words[-1] if words else None
             # A pair word: one partly lit group with no flag and an unlit group, or a fully lit one behind its lit
             # pixel 7, or one fully lit group and an unlit group.
-            pairs = kind(g) and tail and len(tail) == 1 and (
-                (kind(tail[0]) == 0 and tail[0] % ace.GROUPS and (kind(g) == 1 or pixels[tail[0], 7]))
-                or (kind(tail[0]) == 2 and kind(g) == 1))
+            pairs = tail and len(tail) == 1 and paired(tail[0], g)
+            # A partly lit group with no flag makes a double word with any other word of one group with no flag.
+            doubles = tail and len(tail) == 1 and tail[0] % ace.GROUPS and g % ace.GROUPS and not kind(g)
             if not words:
                 words.append([g])
                 head_in_place = True
             elif kind(g) and len(words) > 1 and tail and not moved and (
                     (kind(tail[0]) == kind(g) and len(tail) < ace.RUN_WORD_GROUPS and len(set(map(kind, tail))) == 1)
                     or pairs):
+                tail.append(g)
+            elif len(words) > 1 and not moved and doubles:
                 tail.append(g)
             else:
                 words.append([g])
@@ -434,13 +444,12 @@ def check_backlog():
 
     # Pads of four pixels at an 8-pixel pitch in groups 0 to 127 of two rows. The first row's NEWs keep up. In the
     # second, 128 ADDs of two port cycles arrive in 184 cycles, so the port is 72 cycles behind at the last pad, the
-    # 8 records in flight hold 16 of them, and 28 pads wait in words of their own behind the head, with the unlit word
-    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait, the last of them in a pair
-    # word with the first unlit group.
+    # 8 records in flight hold 16 of them, and 28 pads wait two to a double word behind the head, with the unlit word
+    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait in 28 double words.
     pads = lit_row(pads_spans())
     backlog = ace.pixel_backlog([pads, pads, lit_row([])], [True, False, False])
-    assert backlog.peak == [1, 31, 1] and backlog.before_last == [0, 0, 0]
-    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 58]
+    assert backlog.peak == [1, 16, 1] and backlog.before_last == [0, 0, 0]
+    assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 30]
 
     # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row at the
     # core's rate, whose 128 new runs end 6 groups before its end. A read right behind a NEW waits for the write-backs
