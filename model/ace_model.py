@@ -689,11 +689,11 @@ READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
 GROUP_FIFO_WORDS = 48  # GROUP_DEPTH and the head
 # Limits of the rate rule on the words waiting, as run pairs-02 measured them. The core's limit is the most that the
-# model reaches with the fill over rows lit across 128 one-pixel openings at a 2-pixel pitch and partly lit behind
-# them, where the RTL's group FIFO held at most 44 of its 48 words. The pitch cases, pads_close and the frame-start
-# pads reach at most 39 at the core's rate. The sensor's limit is the most that inactive_peak reaches with K inactive
-# records before the label pool runs out, where the RTL held 26 words.
-CORE_WORDS = 53  # words waiting that the core keeps up with at its own rate
+# model reaches with the fill over the rows behind a dense stretch that the RTL kept up with (keep_up_51, 46 words in
+# the group FIFO). Those that reached 61 words or more in the model filled the group FIFO's 48 and lost beats. The
+# pitch cases, pads_close and the frame-start pads reach at most 39 at the core's rate. The sensor's limit is the most
+# that inactive_peak reaches with K inactive records before the label pool runs out, where the RTL held 26 words.
+CORE_WORDS = 59  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 28  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
@@ -1043,6 +1043,9 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                     (tail[0] == 0 and tail[1] % GROUPS and (run_word == 1 or tail_lit[tail[1]]))
                     or (tail[0] == 2 and run_word == 1)):
                 storage[-1] = [3, tail[1], 2]
+            elif run_word and tail and tail[0] == 4 and g % GROUPS and (run_word == 1 or tail_lit[tail[1] + 1]):
+                storage[-1] = [1 if dark[tail[1]] else 2 if full[tail[1]] else 0, tail[1], 1]
+                storage.append([3, tail[1] + 1, 2])
             elif not run_word and tail and tail[2] == 1 and tail[1] % GROUPS and g % GROUPS:
                 storage[-1] = [4, tail[1], 2]
             else:

@@ -410,6 +410,9 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
                 tail.append(g)
             elif len(words) > 1 and not moved and doubles:
                 tail.append(g)
+            elif len(words) > 1 and not moved and double(tail) and paired(tail[1], g):
+                words[-1] = [tail[0]]
+                words.append([tail[1], g])
             else:
                 words.append([g])
             waiting[(arrived - 1) // ace.GROUPS] = max(waiting[(arrived - 1) // ace.GROUPS], len(words))
@@ -444,11 +447,12 @@ def check_backlog():
 
     # Pads of four pixels at an 8-pixel pitch in groups 0 to 127 of two rows. The first row's NEWs keep up. In the
     # second, 128 ADDs of two port cycles arrive in 184 cycles, so the port is 72 cycles behind at the last pad, the
-    # 8 records in flight hold 16 of them, and 28 pads wait two to a double word behind the head, with the unlit word
-    # after them. At the core's rate the port is 128 cycles behind, and 56 pads wait in 28 double words.
+    # 8 records in flight hold 16 of them, and 28 pads wait two to a double word behind the head, but the last double
+    # word splits, since its second pad makes a pair word with the first unlit group, and the unlit word follows. At
+    # the core's rate the port is 128 cycles behind, and 56 pads wait in 28 double words.
     pads = lit_row(pads_spans())
     backlog = ace.pixel_backlog([pads, pads, lit_row([])], [True, False, False])
-    assert backlog.peak == [1, 16, 1] and backlog.before_last == [0, 0, 0]
+    assert backlog.peak == [1, 17, 1] and backlog.before_last == [0, 0, 0]
     assert ace.pixel_backlog([pads, pads], [True, False], period=ace.CORE_GROUP_CYCLES).peak == [1, 30]
 
     # 128 dots close at the end of an unlit row, and blob_match reads their records through the next row at the

@@ -157,6 +157,22 @@ module group_fifo #(
     assign joinable = fifo_pop & ~empty;
     assign mergeable = joinable & joins;
 
+    // SPLIT
+    // A double word in the tail gives its second group to a pair word with an unlit group, or with a fully lit one
+    // behind its lit pixel 7, and is stored as its first group alone, so that a double word never costs run_cut a
+    // pair take. A tail that moves to the head at that edge keeps its double word. The slot is kept only when the
+    // tail stays, so its data needs no head_pop.
+    logic            splits;         // the tail's double word splits for the group
+    logic            split_held;
+    logic            split;
+    logic [WORD-1:0] tail_first;     // the double word's first group as a word of its own
+
+    assign splits = tail[16] & (fifo_data[66:64] == 3'd0) & (row_unlit | (row_full & tail[15]));
+    assign split_held = fifo_pop & ~empty & splits;
+    assign split = split_held & ~(head_done & tail_only);
+    assign tail_first = ((tail[7:0] == 8'h00) | (tail[7:0] == 8'hff)) ? {5'd0, 3'b100, tail[0], 8'd0}
+                                                                     : {9'd0, tail[7:0]};
+
     assign load_if_done = ~empty;
     assign to_head_if_done = fifo_pop & empty;
     assign merge_if_done = mergeable & ~tail_only;
@@ -250,14 +266,16 @@ module group_fifo #(
             tail <= {5'd0, 3'b110, lit_row[0], tail_run ? 8'hff : tail[7:0]};
         end else if (merge) begin
             tail <= {1'b1, lit_row, tail_run ? {8{tail[8]}} : tail[7:0]};
+        end else if (split) begin
+            tail <= {5'd0, 3'b110, lit_row[0], tail[15:8]};
         end else begin
             tail <= word;
         end
     end
 
     // STORAGE
-    // Every pop copies the tail into the free slot at the write index, and the slot is kept only when a stored
-    // word follows the tail. The gate enables therefore wait for neither the compare nor the merge decision.
+    // Every pop copies the tail, or its first group where it splits, into the free slot at the write index, and the
+    // slot is kept only when a stored word follows the tail. The gate enables therefore wait for neither the compare nor the merge decision.
     logic [WORD-1:0] storage [SLOTS > 0 ? SLOTS : 1];
 
     if (SLOTS > 0) begin : slots
@@ -274,7 +292,7 @@ module group_fifo #(
             logic [WORD-1:0] stored;
 
             always_ff @(posedge entry_clk) begin
-                stored <= tail;
+                stored <= split_held ? tail_first : tail;
             end
 
             assign storage[k] = stored;

@@ -94,6 +94,7 @@ module group_fifo_tb #(
     int          races = 0;          // merges refused because the tail moved to the head
     int          pair_words = 0;
     int          double_words = 0;
+    int          splits = 0;             // double words that gave their second group to a pair word
     int          errors = 0;
 
     function automatic logic [11:0] model_word(logic [66:0] w);
@@ -250,6 +251,16 @@ module group_fifo_tb #(
                         pair_words++;
                         model_store[$] = {5'd0, 3'b110, incoming[8], model_store[$][11] ? 8'hff : model_store[$][7:0]};
                     end
+                end else if (model_store.size() != 0 && model_store[$][16] && incoming[11]
+                             && (!incoming[8] || model_store[$][15])
+                             && !(load && model_store.size() == 1)) begin
+                    // The double word's second group makes a pair word with the group, and its first stays alone.
+                    splits++;
+                    model_store.push_back({5'd0, 3'b110, incoming[8], model_store[$][15:8]});
+                    model_store[model_store.size() - 2] = (model_store[model_store.size() - 2][7:0] == 8'h00
+                                                           || model_store[model_store.size() - 2][7:0] == 8'hff)
+                        ? {5'd0, 3'b100, model_store[model_store.size() - 2][0], 8'd0}
+                        : {9'd0, model_store[model_store.size() - 2][7:0]};
                 end else begin
                     model_store.push_back({5'd0, incoming});
                 end
@@ -332,8 +343,8 @@ module group_fifo_tb #(
     end
 
     task automatic check(string phase);
-        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words, %0d double words), %0d merges refused at a load, %0d errors",
-                 phase, written, read, pairs, merges, pair_words, double_words, races, errors);
+        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words, %0d double words, %0d split), %0d merges refused at a load, %0d errors",
+                 phase, written, read, pairs, merges, pair_words, double_words, splits, races, errors);
     endtask
 
     task automatic expect_words(string name, int want_count, int want_groups [$]);

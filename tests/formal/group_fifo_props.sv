@@ -83,12 +83,13 @@ module group_fifo_props #(
 
     // A stored or head word is a group with a flag or partly lit, a run word without flags, or a pair word of a
     // partly lit group and an unlit one or a fully lit one behind a lit pixel 7, or of a fully lit group and an
-    // unlit one. A double word stays in storage, and the head shows each of its groups as a group word with no flag.
+    // unlit one. A double word's second group is partly lit. A double word stays in storage, and the head shows each of
+    // its groups as a group word with no flag.
     function automatic logic formed(input logic [16:0] w, input logic in_head);
         logic part;
         part = w[7:0] != 8'h00 && w[7:0] != 8'hff;
         if (w[16]) begin
-            return !in_head;
+            return !in_head && w[15:8] != 8'h00 && w[15:8] != 8'hff;
         end
         if (!w[11]) begin
             return w[10:8] != 3'd0 || part || in_head;
