@@ -687,13 +687,13 @@ NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
-GROUP_FIFO_WORDS = 48  # GROUP_DEPTH and the head
-# Limits of the rate rule on the words waiting, as run pairs-02 measured them. The core's limit is the most that the
-# model reaches with the fill over the rows behind a dense stretch that the RTL kept up with (keep_up_51, 46 words in
-# the group FIFO). Those that reached 61 words or more in the model filled the group FIFO's 48 and lost beats. The
-# pitch cases, pads_close and the frame-start pads reach at most 39 at the core's rate. The sensor's limit is the most
-# that inactive_peak reaches with K inactive records before the label pool runs out, where the RTL held 26 words.
-CORE_WORDS = 59  # words waiting that the core keeps up with at its own rate
+GROUP_FIFO_WORDS = 52  # GROUP_DEPTH and the head
+# Limits of the rate rule on the words waiting, as run stretch-01 measured them. The core's limit is the most that the
+# model reaches with the fill over the rows behind a dense stretch of openings (10_20 and keep_up from x0 = 0), all of
+# which the RTL keeps up with, its group FIFO holding at most 51 words there. The pitch cases, pads_close and the
+# frame-start pads reach fewer at the core's rate. The sensor's limit is the most that inactive_peak reaches with K
+# inactive records before the label pool runs out.
+CORE_WORDS = 61  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 28  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
 
@@ -795,8 +795,9 @@ class Fill:
     and with two places or fewer left only the lane with the lower last crossing gives one. The fill passes group g
     once each lane's last crossing lies beyond the group or the lane has ended the row, FILL_LATENCY cycles after it
     was given, one group a cycle or two that hold four crossings or fewer together, and a group of c crossings no
-    sooner than c / 4 cycles after the group before, while the expected-map FIFO has room. Crossings leave the count
-    as their group is passed, and run_cut can take a group from the cycle after.
+    sooner than c / 4 cycles after the group before, while the expected-map FIFO has room. A group passes with the
+    three after it in one cycle when those hold no crossing. Crossings leave the count as their group is passed, and
+    run_cut can take a group from the cycle after.
     """
 
     def __init__(self, geometry, start):
@@ -884,13 +885,18 @@ class Fill:
         cost = (int(self.counts[first]) + 3) // 4
         if self.words >= MAP_WORDS or not self.beyond(g) or t < self.group_start + max(cost, 1) - 1:
             return
-        two = (g < GROUPS - 1 and self.words <= MAP_WORDS - 2 and self.counts[first] + self.counts[first + 1] <= 4
-               and self.beyond(g + 1))
-        for k in range(1 + int(two)):
+        size = 1
+        if (g < GROUPS - 3 and self.words <= MAP_WORDS - 4 and not self.counts[first + 1:first + 4].any()
+                and self.beyond(g + 3)):
+            size = 4
+        elif (g < GROUPS - 1 and self.words <= MAP_WORDS - 2 and self.counts[first] + self.counts[first + 1] <= 4
+              and self.beyond(g + 1)):
+            size = 2
+        for k in range(size):
             self.passed[first + k] = t
             self.held[self.row] -= int(self.counts[first + k])
-        self.words += 1 + int(two)
-        self.group += 1 + int(two)
+        self.words += size
+        self.group += size
         self.group_start = t + 1
         if self.group == GROUPS:
             self.row += 1
@@ -923,16 +929,18 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
                   fill=None):
     """Overlapped stages behind the group FIFO, cycle by cycle, with group n reaching the FIFO in cycle arrival[n].
 
-    run_cut takes the head's next group in a cycle, or two groups of a word that holds both, while the records in
-    flight and the first group's own writes (with the row end of an unlit pair) stay within queue, and only once fill
-    has passed both groups' maps (every map is ready without fill). A fully lit second group goes in a pair only when
-    it holds no crossing. The labeler starts a record's steps in the cycle after its take and takes one step a cycle, and the feature port starts a record's cycles once its last
-    step is done. Records leave the count when their port cycles end. The FIFO holds a row start and every group that
-    is neither unlit nor fully lit (full) in a word of its own. An unlit or fully lit group joins the stored tail word
-    when that is a run word of its kind with room. An unlit group also makes a pair word with a tail of one partly lit
-    group or of one fully lit group, and a fully lit group with a tail of one partly lit group whose pixel 7 is lit
-    (tail_lit). Otherwise a group starts a word, so the head, which takes the incoming word only while storage is
-    empty, is never added to.
+    run_cut takes the head's next group in a cycle, two groups of a pair or run word, or four groups of an unlit run
+    word, while the records in flight and the groups' own writes (the row end of unlit groups) stay within queue, and
+    only once fill has passed the maps of all of them (every map is ready without fill). A fully lit second group goes
+    in a pair only when it holds no crossing. The two groups of a double word go one a cycle. The labeler starts a
+    record's steps in the cycle after its take and takes one step a cycle, and the feature port starts a record's
+    cycles once its last step is done. Records leave the count when their port cycles end. The FIFO holds a row start
+    in a word of its own. An unlit or fully lit group joins the stored tail word when that is a run word of its kind
+    with room. An unlit group also makes a pair word with a tail of one partly lit group or of one fully lit group,
+    and a fully lit group with a tail of one partly lit group whose pixel 7 is lit (tail_lit). A partly lit group makes
+    a double word with any other tail of one group. A double word in the tail whose second group would make a pair
+    word with the group that arrives gives that group up to the pair word. Otherwise a group starts a word, so the
+    head, which takes the incoming word only while storage is empty, is never added to.
 
     blob_match reads the record of each closed blob, the first in the cycle after the row end's step and each
     further one CLOSE_CYCLES after the port took the one before, behind the reads of earlier row ends. A read that is
@@ -979,11 +987,15 @@ def stage_backlog(entries, writes, dark, arrival, queue=QUEUE_RECORDS, pairs=Tru
             run_word, group, left = head
             ready = fill is None or fill.ready(group, t)
             size = 2 if pairs and run_word in (1, 2, 3) and left >= 2 else 1
-            if size == 2 and fill is not None and not fill.ready(group + 1, t):
+            if pairs and run_word == 1 and left >= 4 and (fill is None or fill.ready(group + 3, t)):
+                size = 4
+            elif size == 2 and fill is not None and not fill.ready(group + 1, t):
                 size = 1
             if size == 2 and not dark[group + 1] and fill is not None and not fill.flat(group + 1):
                 size = 1
             need = writes[group] + (writes[group + 1] if size == 2 and dark[group] else 0)
+            if size == 4:
+                need = int(writes[group:group + 4].sum())
             if ready and len(flight) + need <= queue:
                 last = group + size - 1
                 if last % GROUPS == GROUPS - 1:

@@ -341,6 +341,10 @@ def stepped_backlog(rows, frame_starts, arrival, queue):
         if head is not None:
             groups = head[:1] if double(head) else head[:2]
             need = writes[groups[0]] + (writes[groups[1]] if len(groups) == 2 and not lit[groups[0]] else 0)
+            # four groups of an unlit run word
+            if len(head) >= 4 and kind(head[0]) == 1 and kind(head[1]) == 1:
+                groups = head[:4]
+                need = sum(writes[g] for g in groups)
             if flight + need <= queue:
                 for g in groups:
                     taken[g] = t
@@ -437,11 +441,11 @@ def check_backlog():
 
     # Groups 1 to 3 hold four NEWs each at the core's rate with four records allowed. Group 2 waits for the port
     # until cycle 8, group 3 until 14, when it goes with the unlit group 4 of its pair word, and the unlit groups
-    # behind them, gathered in one word, then go two a cycle. The head takes the only stored word in cycle 19, as
-    # group 19 arrives, which starts a word of its own.
+    # behind them, gathered in one word, then go four a cycle (groups 5 to 12 in cycles 15 and 16), and two or one a
+    # cycle once run_cut has met the groups as they arrive.
     row = lit_row([(8 * g + i, 8 * g + i) for g in (1, 2, 3) for i in (0, 2, 4, 6)])
     backlog = ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4)
-    assert backlog.taken[:6] == [1, 2, 8, 14, 14, 15] and backlog.taken[17:20] == [21, 22, 23]
+    assert backlog.taken[:13] == [1, 2, 8, 14, 14] + [15] * 4 + [16] * 4 and backlog.taken[17:20] == [20, 20, 21]
     assert backlog.peak == [3] and backlog.before_last == [1] and backlog.row_cycles == [514]
     assert ace.pixel_backlog([row], [True], period=ace.CORE_GROUP_CYCLES, queue=4, pairs=False).taken[4:6] == [15, 16]
 

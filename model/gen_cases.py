@@ -2061,9 +2061,9 @@ def threshold_window():
 def threshold_backlog():
     """Openings of 2 pixels at a 4-pixel pitch at the end of rows 0 to 2, 250 of them, so that words still wait at the
     start of row 3, whose blob takes the old or the new THRESHOLD as in threshold_window. Two such groups share a
-    double word, so 250 openings, which the label pool still holds with row 3's blob, wait in about 40 words and no
-    longer fill the group FIFO at the sensor's rate. The row's first beat then waits in the group FIFO and not in the
-    pixel FIFO."""
+    double word, so 250 openings, which the label pool still holds with row 3's blob, wait in about 40 words, more
+    than the sensor's limit, and do not fill the group FIFO at the sensor's rate. The row's first beat then waits in
+    the group FIFO and not in the pixel FIFO."""
     case = Case("threshold_backlog", rows=6, threshold=0xA0, seed=57)
     case.band(0, 6)
     case.plan()
@@ -2082,7 +2082,7 @@ def threshold_backlog():
     case.second_threshold = 0x80
     case.flags = FLAG_BACKLOG
     outcome = case.write()
-    assert outcome.backlog.before_last[2] >= ace.GROUP_FIFO_WORDS - 10
+    assert outcome.backlog.before_last[2] > ace.SENSOR_WORDS
     return outcome
 
 

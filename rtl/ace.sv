@@ -1,7 +1,7 @@
 // Stencil aperture comparison engine, one 4,096-pixel swath.
 module ace #(
     parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
-    parameter int GROUP_DEPTH = 47,      // group FIFO words behind its head
+    parameter int GROUP_DEPTH = 51,      // group FIFO words behind its head
     parameter int QUEUE_DEPTH = 8,       // run queue records, 8 or 16
     parameter bit EXACT_ROOM = 1'b1,     // run_cut's room test counts the word's own records
     parameter bit PAIR_TAKE = 1'b1       // run_cut takes two groups of one group FIFO word in one cycle
@@ -122,8 +122,10 @@ module ace #(
     // EXPECTED MAP
     logic        map_valid;
     logic        map_two;
+    logic        map_four;
     logic        map_ready;
     logic        map_pop_two;
+    logic        map_pop_four;
     logic        map_next_flat;
     logic [71:0] map_data;     // aperture number of pixel i in [9i+8:9i]
 
@@ -141,6 +143,8 @@ module ace #(
     logic        group_pair;
     logic        group_pop;
     logic        group_pop_two;
+    logic        group_pop_four;
+    logic        group_four;
     logic [10:0] group_word;     // lost, sof, row start, lit[7:0]
     logic        group_second_lit;
     logic        group_busy;
@@ -329,9 +333,11 @@ module ace #(
         .fill_row_done(fill_row_done),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_four(map_four),
         .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
+        .map_pop_four(map_pop_four),
         .map_data(map_data),
         .err_late_crossing(err_late_crossing),
         .busy(busy[2])
@@ -381,8 +387,10 @@ module ace #(
         .head_pair(group_pair),
         .head_pop(group_pop),
         .head_pop_two(group_pop_two),
+        .head_pop_four(group_pop_four),
         .head_word(group_word),
         .head_second_lit(group_second_lit),
+        .head_four(group_four),
         .busy(group_busy)
     );
 
@@ -401,14 +409,18 @@ module ace #(
         .group_valid(group_valid),
         .group_pair(group_pair),
         .group_second_lit(group_second_lit),
+        .group_four(group_four),
         .group_pop(group_pop),
         .group_pop_two(group_pop_two),
+        .group_pop_four(group_pop_four),
         .group_word(group_word),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_four(map_four),
         .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
+        .map_pop_four(map_pop_four),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),

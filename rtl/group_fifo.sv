@@ -1,6 +1,6 @@
 // Thresholded pixel groups between the pixel FIFO and run_cut, with stretches of unlit groups kept as counts.
 module group_fifo #(
-    parameter int GROUP_DEPTH = 47   // stored words behind the head register
+    parameter int GROUP_DEPTH = 51   // stored words behind the head register
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -17,8 +17,10 @@ module group_fifo #(
     output logic        head_pair,       // two or more groups left in the head
     input  logic        head_pop,
     input  logic        head_pop_two,    // with head_pop, both groups of a pair
+    input  logic        head_pop_four,   // with head_pop, four groups of an unlit run word
     output logic [10:0] head_word,       // lost, sof, row start, lit[7:0]
     output logic        head_second_lit, // with head_pair, the second group is fully lit, else unlit
+    output logic        head_four,       // an unlit run word with four or more groups left in the head
 
     output logic        busy
 );
@@ -89,6 +91,7 @@ module group_fifo #(
     logic [7:0]  head_second;
     logic        last_one;       // a pop of one group takes the head's last
     logic        last_two;       // a pop of two groups takes the head's last
+    logic        last_four;      // a pop of four groups takes the head's last
     logic        head_done;      // the head's last group is taken
     logic        count_down;
 
@@ -99,7 +102,8 @@ module group_fifo #(
     assign head_paired = head[11] & head[10];
     assign last_one = (~head[11] & ~head_double) | (head_run & (head[7:0] == 8'd0));
     assign last_two = last_one | head_paired | head_double | (head[7:0] == 8'd1);
-    assign head_done = head_pop & (head_pop_two ? last_two : last_one);
+    assign last_four = head_run & (head[7:0] == 8'd3);
+    assign head_done = head_pop & (head_pop_four ? last_four : head_pop_two ? last_two : last_one);
     assign count_down = head_pop & ~head_done;
 
     // WRITE AND READ
@@ -331,7 +335,7 @@ module group_fifo #(
 
     // A pair word that gives its first group leaves its second as a run word of one group, and a double word its
     // second as a group word.
-    assign head_left = head[7:0] - {6'd0, head_pop_two, ~head_pop_two};
+    assign head_left = head[7:0] - {5'd0, head_pop_four, head_pop_two, ~head_pop_two & ~head_pop_four};
     assign head_kept = head_double ? {4'd0, head_second}
                      : head_paired ? {3'b100, head[8], 8'd0} : {head[11:8], head_left};
     assign head_if_held = to_head_if_held ? word[11:0] : head_kept;
@@ -348,6 +352,7 @@ module group_fifo #(
     assign head_pair = head_valid & head[11] & (head[10] | (head[7:0] != 8'd0));
     assign head_word = {head[10:8] & {3{~head[11]}}, head_run ? {8{head[8]}} : head[7:0]};
     assign head_second_lit = head[8];
+    assign head_four = head_valid & head_run & ~head[8] & (head[7:0] >= 8'd3);
 
     // A stored word always has one in the head ahead of it.
     assign busy = head_valid;

@@ -2,7 +2,8 @@
 module run_cut #(
     parameter int QUEUE_DEPTH = 8,       // run records, a power of two in four banks
     parameter bit EXACT_ROOM = 1'b1,     // the room test counts the word's own records instead of four
-    parameter bit PAIR_TAKE = 1'b1       // two groups of one word taken in one cycle
+    parameter bit PAIR_TAKE = 1'b1,      // two groups of one word taken in one cycle
+    parameter bit FOUR_TAKE = 1'b1       // four groups of an unlit run word taken in one cycle
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -14,16 +15,20 @@ module run_cut #(
     input  logic        group_valid,
     input  logic        group_pair,      // the head holds two or more groups
     input  logic        group_second_lit, // with group_pair, the second group is fully lit, else unlit
+    input  logic        group_four,      // the head is an unlit run word of four or more groups
     output logic        group_pop,
     output logic        group_pop_two,
+    output logic        group_pop_four,
     input  logic [10:0] group_word,      // lost, sof, row start, lit[7:0]
 
     // EXPECTED MAP
     input  logic        map_valid,
     input  logic        map_two,         // the map FIFO holds two or more words
+    input  logic        map_four,        // the map FIFO holds four or more words
     input  logic        map_next_flat,   // the second word's group holds no crossing
     output logic        map_ready,
     output logic        map_pop_two,
+    output logic        map_pop_four,
     input  logic [71:0] map_data,
 
     // RUNS
@@ -110,6 +115,8 @@ module run_cut #(
     logic start_in;
     logic group_take;
     logic pair_take;
+    logic four_in;
+    logic four_take;
     logic start_take;
     logic pad_take;
     logic drop;
@@ -133,16 +140,25 @@ module run_cut #(
     logic pair_ahead;
 
     assign pair_ahead = PAIR_TAKE & beat_in & group_pair & map_two & ~last_beat;
-    assign pair_in = pair_ahead & (~group_second_lit | map_next_flat);
-    assign row_end = last_beat | (pair_in & (beat == 9'd510));
+    assign pair_in = pair_ahead & (~group_second_lit | map_next_flat) & ~four_in;
+    assign row_end = last_beat | (pair_in & (beat == 9'd510)) | (four_in & (beat == 9'd508));
+
+    // FOUR UNLIT GROUPS
+    // Four groups of an unlit run word are taken as one unlit group, as an unlit pair is, so that the unlit tail of
+    // a row costs a quarter of its groups in cycles. They need no map data, only four map words to pop. The test
+    // comes from registers alone, as pair_ahead does, so the row end's count in the room test waits for no map flag.
+    assign four_in = FOUR_TAKE & beat_in & group_four & map_four & (beat <= 9'd508);
 
     assign map_ready = (pad | beat_in | start_in) & room;
     assign group_take = map_ready & map_valid;
     assign pair_take = pair_in & group_take;
+    assign four_take = four_in & group_take;
     assign start_take = start_in & group_take;
     assign pad_take = pad & group_take;
     assign map_pop_two = pair_take;
+    assign map_pop_four = four_take;
     assign group_pop_two = pair_take;
+    assign group_pop_four = four_take;
 
     assign err_late_band = ~row_active & word_valid & word_start & ~reload & ~map_valid & ~band_active;
     assign drop = ~row_active & word_valid & (reload ? ~(word_sof & band_active) : ~word_start);
@@ -161,7 +177,7 @@ module run_cut #(
             extra_seen <= 1'b0;
         end else begin
             if (group_take) begin
-                beat <= beat + {7'd0, pair_take, ~pair_take};
+                beat <= beat + {6'd0, four_take, pair_take, ~pair_take & ~four_take};
             end
             if (start_take) begin
                 row_active <= 1'b1;
@@ -198,7 +214,8 @@ module run_cut #(
     // room test must not wait for a count of the take register.
     logic [2:0] new_writes;
 
-    assign new_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510)));
+    assign new_writes = group_writes(new_lit, last_beat | (pair_ahead & (beat == 9'd510))
+                                              | (four_in & (beat == 9'd508)));
 
     // TAKEN GROUP
     // A group waits here for the first pixel of the next group, so that a run ending on pixel 7
@@ -239,7 +256,7 @@ module run_cut #(
         take_last <= row_end;
         take_sof <= row_active ? row_sof : word_sof;
         take_pair <= pair_in & group_second_lit;
-        take_pair_unlit <= pair_in & ~group_second_lit;
+        take_pair_unlit <= (pair_in & ~group_second_lit) | four_in;
         take_writes <= new_writes;
     end
 

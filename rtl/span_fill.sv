@@ -15,8 +15,10 @@ module span_fill (
     output logic        fill_row_done,
     output logic        map_valid,
     output logic        map_two,          // two or more words held
+    output logic        map_four,         // four or more words held
     input  logic        map_ready,
     input  logic        map_pop_two,      // with map_ready, two words taken
+    input  logic        map_pop_four,     // with map_ready, four words taken
     output logic        map_next_flat,    // the second word's group holds no crossing
     output logic [71:0] map_data,
     output logic        err_late_crossing,
@@ -109,8 +111,10 @@ module span_fill (
     // WINDOW OF TWO GROUPS
     // Offsets count from the group's first pixel. A crossing behind the fill is taken at offset 0, and
     // offsets never fall along the queue, so the crossings apply in queue order.
-    logic [9:0]  group_next;         // g + 1 and g + 2, kept in registers beside the group
+    logic [9:0]  group_next;         // g + 1, g + 2 and g + 4, kept in registers beside the group
     logic [9:0]  group_after;
+    logic [9:0]  group_beyond;
+    logic [4:0]  far;                // queue entry k is empty or lies beyond group g + 3
     logic [4:0]  in_window;          // prefix of queue entries within groups g and g+1
     logic [4:0]  in_group;           // prefix within group g
     logic [3:0]  late;
@@ -126,6 +130,7 @@ module span_fill (
         assign entry_group = {1'b0, queue[k].x[11:3]};
         assign window_here = queue_valid[k] & (entry_group <= group_next);
         assign group_here = queue_valid[k] & (entry_group <= {1'b0, group});
+        assign far[k] = ~queue_valid[k] | (entry_group >= group_beyond);
 
         if (k == 0) begin : g_first
             assign in_window[k] = window_here;
@@ -212,8 +217,10 @@ module span_fill (
     // queue's crossings lie in it.
     logic       clear_one;
     logic       clear_two;
+    logic       clear_four;
     logic       emit_one;
     logic       emit_two;
+    logic       emit_four;
     logic [2:0] window_count;
     logic [2:0] group_count;
     logic       row_end;
@@ -228,13 +235,28 @@ module span_fill (
                      & (sort_head[12:3] >= group_after)
                      & ~(ret_valid[0] & ({1'b0, ret_x[11:3]} < group_after));
 
-    assign emit_two = row_run & clear_two & ~in_window[4] & (map_count <= 5'(MAP_DEPTH - 2)) & (group != 9'd511);
-    assign emit_one = row_run & clear_one & ~in_group[4] & (map_count <= 5'(MAP_DEPTH - 1)) & ~emit_two;
+    assign clear_four = (lane_bound[12:3] >= group_beyond)
+                      & (lane_bound[25:16] >= group_beyond)
+                      & (sort_head[12:3] >= group_beyond)
+                      & ~(ret_valid[0] & ({1'b0, ret_x[11:3]} < group_beyond));
+
+    // FOUR GROUPS
+    // Group g and the three groups after it, which hold no crossing, go in one cycle. The three take the aperture
+    // that g leaves, so they are written with the second word of a pair. The queue is in x order, so the first five
+    // entries show whether a crossing lies in groups g + 1 to g + 3.
+    logic flat_three;
+
+    assign flat_three = &(in_group | far);
+    assign emit_four = row_run & clear_four & flat_three & ~in_group[4] & (map_count <= 5'(MAP_DEPTH - 4))
+                     & (group <= 9'd508);
+    assign emit_two = row_run & clear_two & ~in_window[4] & (map_count <= 5'(MAP_DEPTH - 2)) & (group != 9'd511)
+                    & ~emit_four;
+    assign emit_one = row_run & clear_one & ~in_group[4] & (map_count <= 5'(MAP_DEPTH - 1)) & ~emit_two & ~emit_four;
 
     assign window_count = 3'(in_window[0]) + 3'(in_window[1]) + 3'(in_window[2]) + 3'(in_window[3]);
     assign group_count = 3'(in_group[0]) + 3'(in_group[1]) + 3'(in_group[2]) + 3'(in_group[3]);
     assign pop_count = !row_run ? 3'd0 : (emit_two ? window_count : group_count);
-    assign row_end = (emit_two && group == 9'd510) || (emit_one && group == 9'd511);
+    assign row_end = (emit_four && group == 9'd508) || (emit_two && group == 9'd510) || (emit_one && group == 9'd511);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -242,6 +264,7 @@ module span_fill (
             group <= '0;
             group_next <= 10'd1;
             group_after <= 10'd2;
+            group_beyond <= 10'd4;
             count <= '0;
             aperture <= '0;
             fill_parity <= 1'b0;
@@ -260,6 +283,7 @@ module span_fill (
                     group <= '0;
                     group_next <= 10'd1;
                     group_after <= 10'd2;
+                    group_beyond <= 10'd4;
                 end
             end else if (row_end) begin
                 row_run <= 1'b0;
@@ -271,16 +295,25 @@ module span_fill (
             end else begin
                 count <= chain_count[pop_count];
                 aperture <= chain_ap[pop_count];
-                if (emit_two) begin
+                if (emit_four) begin
+                    group <= group + 9'd4;
+                    group_next <= group_next + 10'd4;
+                    group_after <= group_after + 10'd4;
+                    group_beyond <= group_beyond + 10'd4;
+                    partial_zero <= '0;
+                    touched <= 1'b0;
+                end else if (emit_two) begin
                     group <= group + 9'd2;
                     group_next <= group_next + 10'd2;
                     group_after <= group_after + 10'd2;
+                    group_beyond <= group_beyond + 10'd2;
                     partial_zero <= '0;
                     touched <= 1'b0;
                 end else if (emit_one) begin
                     group <= group + 9'd1;
                     group_next <= group_next + 10'd1;
                     group_after <= group_after + 10'd1;
+                    group_beyond <= group_beyond + 10'd1;
                     partial_zero <= '0;
                     touched <= 1'b0;
                 end else begin
@@ -300,7 +333,7 @@ module span_fill (
             for (int i = 0; i < 8; i++) begin
                 if (row_end) begin
                     partial_ap[i] <= '0;
-                end else if (emit_one || emit_two) begin
+                end else if (emit_one || emit_two || emit_four) begin
                     partial_ap[i] <= chain_ap[pop_count];
                 end else begin
                     partial_ap[i] <= pixel_ap[i];
@@ -320,7 +353,7 @@ module span_fill (
     logic [MAP_DEPTH-1:0] map_flat;
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
-    logic [1:0]  map_pops;
+    logic [2:0]  map_pops;
 
     for (genvar i = 0; i < 8; i++) begin : g_word
         assign first_word[9*i +: 9] = pixel[i];
@@ -335,8 +368,9 @@ module span_fill (
         logic write_second;
         logic word_clk;
 
-        assign write_first = (emit_one | emit_two) & (write_ptr == 4'(j));
-        assign write_second = emit_two & (write_ptr + 4'd1 == 4'(j));
+        assign write_first = (emit_one | emit_two | emit_four) & (write_ptr == 4'(j));
+        assign write_second = (emit_two & (write_ptr + 4'd1 == 4'(j)))
+                            | (emit_four & ((4'(j) - write_ptr) >= 4'd1) & ((4'(j) - write_ptr) <= 4'd3));
 
         clk_gate u_gate (
             .clk(clk),
@@ -353,9 +387,10 @@ module span_fill (
 
     assign map_valid = map_count != 5'd0;
     assign map_two = map_count > 5'd1;
+    assign map_four = map_count > 5'd3;
     assign map_data = map_word[read_ptr];
     assign map_next_flat = map_flat[read_ptr + 4'd1];
-    assign map_pops = (map_valid & map_ready) ? {map_pop_two, ~map_pop_two} : 2'd0;
+    assign map_pops = (map_valid & map_ready) ? {map_pop_four, map_pop_two, ~map_pop_two & ~map_pop_four} : 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -363,9 +398,9 @@ module span_fill (
             read_ptr <= '0;
             map_count <= '0;
         end else begin
-            write_ptr <= write_ptr + (emit_two ? 4'd2 : (emit_one ? 4'd1 : 4'd0));
+            write_ptr <= write_ptr + (emit_four ? 4'd4 : (emit_two ? 4'd2 : (emit_one ? 4'd1 : 4'd0)));
             read_ptr <= read_ptr + 4'(map_pops);
-            map_count <= map_count + (emit_two ? 5'd2 : (emit_one ? 5'd1 : 5'd0)) - 5'(map_pops);
+            map_count <= map_count + (emit_four ? 5'd4 : (emit_two ? 5'd2 : (emit_one ? 5'd1 : 5'd0))) - 5'(map_pops);
         end
     end
 

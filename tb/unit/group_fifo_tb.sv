@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module group_fifo_tb #(
-    parameter int GROUP_DEPTH = 47
+    parameter int GROUP_DEPTH = 51
 );
 
     logic        clk = 1'b0;
@@ -15,8 +15,10 @@ module group_fifo_tb #(
     logic        head_pair;
     logic        head_pop;
     logic        head_pop_two;
+    logic        head_pop_four;
     logic [10:0] head_word;
     logic        head_second_lit;
+    logic        head_four;
     logic        busy;
 
     always #4 clk = ~clk;
@@ -35,19 +37,22 @@ module group_fifo_tb #(
         .head_pair(head_pair),
         .head_pop(head_pop),
         .head_pop_two(head_pop_two),
+        .head_pop_four(head_pop_four),
         .head_word(head_word),
         .head_second_lit(head_second_lit),
+        .head_four(head_four),
         .busy(busy)
     );
 
     // SOURCE AND SINK
     // The pixel FIFO stand-in offers the next word of its queue, and the sink pops the head at random, two groups
-    // at a time while the head holds a pair. A directed step follows a plan of arrivals and pops instead, one
-    // entry a cycle.
+    // at a time while the head holds a pair, and four while it holds four unlit groups. A directed step follows a
+    // plan of arrivals and pops instead, one entry a cycle.
     logic [66:0] source [$];
     int          source_gap = 10;   // percent of cycles with the pixel FIFO empty
     int          pop_gap = 10;      // percent of cycles in which a valid head is not popped
     int          pair_percent = 50; // percent of pops of a pair that take both groups
+    int          four_percent = 50; // percent of pops of four unlit groups that take all four
     bit          directed = 1'b0;
     bit          arrive_plan [$];
     int          pop_plan [$];      // 0 none, 1 one group, 2 both groups of a pair
@@ -63,12 +68,14 @@ module group_fifo_tb #(
         end else begin
             source_on = ($urandom_range(99) >= source_gap);
             sink_on = ($urandom_range(99) >= pop_gap);
-            sink_groups = !sink_on ? 0 : ($urandom_range(99) < pair_percent) ? 2 : 1;
+            sink_groups = !sink_on ? 0 : ($urandom_range(99) < four_percent) ? 4
+                        : ($urandom_range(99) < pair_percent) ? 2 : 1;
         end
         fifo_valid = source_on && (source.size() != 0);
         fifo_data = (source.size() != 0) ? source[0] : 67'bx;
         head_pop = (sink_groups != 0) && head_valid;
-        head_pop_two = head_pop && (sink_groups == 2) && head_pair;
+        head_pop_four = head_pop && (sink_groups == 4) && head_four;
+        head_pop_two = head_pop && (sink_groups >= 2) && head_pair && !head_pop_four;
     end
 
     // MODELS
@@ -90,6 +97,7 @@ module group_fifo_tb #(
     int          written = 0;
     int          read = 0;
     int          pairs = 0;
+    int          fours = 0;
     int          merges = 0;
     int          races = 0;          // merges refused because the tail moved to the head
     int          pair_words = 0;
@@ -182,17 +190,19 @@ module group_fifo_tb #(
             if (model_head_valid) begin
                 if (head_word !== shown(model_head)
                     || head_pair !== (model_head[11] && (model_head[10] || model_head[7:0] != 8'd0))
-                    || (head_pair && head_second_lit !== model_head[8])) begin
-                    error($sformatf("head %h pair %b second %b, model head %h", head_word, head_pair,
-                                    head_second_lit, model_head));
+                    || (head_pair && head_second_lit !== model_head[8])
+                    || head_four !== (!model_head_double && model_head[11:10] == 2'b10 && !model_head[8]
+                                      && model_head[7:0] >= 8'd3)) begin
+                    error($sformatf("head %h pair %b second %b four %b, model head %h", head_word, head_pair,
+                                    head_second_lit, head_four, model_head));
                 end
-            end else if (head_pair !== 1'b0) begin
-                error("head_pair with no head");
+            end else if (head_pair !== 1'b0 || head_four !== 1'b0) begin
+                error("head_pair or head_four with no head");
             end
 
             // Groups in order
             // The second group of a pair repeats pixel 7 of the first.
-            pops = !head_pop ? 0 : head_pop_two ? 2 : 1;
+            pops = !head_pop ? 0 : head_pop_four ? 4 : head_pop_two ? 2 : 1;
             for (int k = 0; k < pops; k++) begin
                 logic [10:0] want;
                 logic [10:0] seen;
@@ -203,11 +213,14 @@ module group_fifo_tb #(
                 want = groups.pop_front();
                 read++;
                 seen = (k == 0) ? head_word : {3'd0, {8{head_second_lit}}};
-                if (seen !== want || (head_pop_two && k == 0 && head_word[10:8] != 3'd0)) begin
-                    error($sformatf("group %0d: got %h expected %h, pair %b", read, seen, want, head_pop_two));
+                if (seen !== want || (head_pop_two && k == 0 && head_word[10:8] != 3'd0)
+                    || (head_pop_four && want !== 11'd0)) begin
+                    error($sformatf("group %0d: got %h expected %h, pair %b four %b", read, seen, want, head_pop_two,
+                                    head_pop_four));
                 end
             end
             pairs += head_pop_two;
+            fours += head_pop_four;
 
             // Word model step
             done = head_pop && model_head_valid && ((model_head_double ? 2 : word_groups(model_head)) <= pops);
@@ -343,8 +356,8 @@ module group_fifo_tb #(
     end
 
     task automatic check(string phase);
-        $display("%s: %0d groups written, %0d read, %0d pairs, %0d merges (%0d pair words, %0d double words, %0d split), %0d merges refused at a load, %0d errors",
-                 phase, written, read, pairs, merges, pair_words, double_words, splits, races, errors);
+        $display("%s: %0d groups written, %0d read, %0d pairs, %0d fours, %0d merges (%0d pair words, %0d double words, %0d split), %0d merges refused at a load, %0d errors",
+                 phase, written, read, pairs, fours, merges, pair_words, double_words, splits, races, errors);
     endtask
 
     task automatic expect_words(string name, int want_count, int want_groups [$]);

@@ -4,7 +4,8 @@
 module run_cut_tb #(
     parameter int QUEUE_DEPTH = 8,
     parameter bit EXACT_ROOM = 1'b1,
-    parameter bit PAIR_TAKE = 1'b1
+    parameter bit PAIR_TAKE = 1'b1,
+    parameter bit FOUR_TAKE = 1'b1
 );
 
     logic        clk = 1'b0;
@@ -16,12 +17,16 @@ module run_cut_tb #(
     logic        group_second_lit;
     logic        group_pop;
     logic        group_pop_two;
+    logic        group_four;
+    logic        group_pop_four;
     logic [10:0] group_word;
     logic        map_valid;
     logic        map_two;
+    logic        map_four;
     logic        map_next_flat;
     logic        map_ready;
     logic        map_pop_two;
+    logic        map_pop_four;
     logic [71:0] map_data;
     logic        run_valid;
     logic        run_ready;
@@ -49,7 +54,8 @@ module run_cut_tb #(
     run_cut #(
         .QUEUE_DEPTH(QUEUE_DEPTH),
         .EXACT_ROOM(EXACT_ROOM),
-        .PAIR_TAKE(PAIR_TAKE)
+        .PAIR_TAKE(PAIR_TAKE),
+        .FOUR_TAKE(FOUR_TAKE)
     ) u_dut (
         .clk(clk),
         .rst_n(rst_n),
@@ -59,14 +65,18 @@ module run_cut_tb #(
         .group_valid(group_valid),
         .group_pair(group_pair),
         .group_second_lit(group_second_lit),
+        .group_four(group_four),
         .group_pop(group_pop),
         .group_pop_two(group_pop_two),
+        .group_pop_four(group_pop_four),
         .group_word(group_word),
         .map_valid(map_valid),
         .map_two(map_two),
+        .map_four(map_four),
         .map_next_flat(map_next_flat),
         .map_ready(map_ready),
         .map_pop_two(map_pop_two),
+        .map_pop_four(map_pop_four),
         .map_data(map_data),
         .run_valid(run_valid),
         .run_ready(run_ready),
@@ -119,12 +129,14 @@ module run_cut_tb #(
     int          ready_gap = 10;
     int          pair_gap = 30;       // percent of cycles in which two groups ahead are not shown as a pair
     int          flat_gap = 20;       // percent of cycles in which a flat second map word is not shown as flat
+    int          four_gap = 30;       // percent of cycles in which four unlit groups ahead are not shown as such
     bit          one_aperture = 0;    // map rows of a single aperture, every word flat
     int          map_ahead = 0;       // map words shown beyond the one being read, or 0 for all
 
     logic fifo_on;
     logic map_on;
     logic pair_on;
+    logic four_on;
     int   map_shown;
 
     // A map word is flat when all its pixels carry the last pixel of the word before, as for a group with no
@@ -157,38 +169,51 @@ module run_cut_tb #(
         return (first[10:8] == 3'd0) && ((second == 11'h000) || (second == 11'h0ff && first[7]));
     endfunction
 
+    // Four unlit groups with no flag ahead stand for an unlit run word, which the group FIFO shows as four.
+    function automatic bit four_ahead(int k);
+        if (k + 3 >= words.size()) begin
+            return 0;
+        end
+        return (words[k] == 11'h000) && (words[k + 1] == 11'h000) && (words[k + 2] == 11'h000)
+            && (words[k + 3] == 11'h000);
+    endfunction
+
     always @(negedge clk) begin
         map_shown = (map_ahead == 0) ? maps.size() : ((map_index + map_ahead < maps.size()) ? map_index + map_ahead
                                                                                             : maps.size());
         group_valid = (word_index < words.size()) && fifo_on;
         group_word = (word_index < words.size()) ? words[word_index] : 11'bx;
         group_pair = group_valid && pair_on && pair_ahead(word_index);
+        group_four = group_valid && four_on && four_ahead(word_index);
         group_second_lit = (word_index + 1 < words.size()) ? words[word_index + 1][0] : 1'bx;
         map_valid = (map_index < map_shown) && map_on;
         map_two = (map_index + 1 < map_shown) && map_on;
+        map_four = (map_index + 3 < map_shown) && map_on;
         map_data = (map_index < maps.size()) ? maps[map_index] : 72'bx;
         map_next_flat = map_two && flat_on && flat_word(map_index + 1);
     end
 
     int pairs = 0;
+    int fours = 0;
     int lit_pairs = 0;           // pairs whose second group is lit
     int lit_pairs_extra = 0;     // lit pairs whose second group has an aperture
     int part_pairs = 0;          // pairs whose first group is partly lit
     int pairs_at_row_end = 0;    // pairs of beats 510 and 511
     int group_errors = 0;
-    int row_end_take [$];        // each row's last take: 0 alone, 1 an unlit pair, 2 a pair with a run
+    int row_end_take [$];        // each row's last take: 0 alone, 1 an unlit pair, 2 a pair with a run, 3 four
 
     always_ff @(posedge clk) begin
         fifo_on <= ($urandom_range(99) >= fifo_gap);
         map_on <= ($urandom_range(99) >= map_gap);
         pair_on <= ($urandom_range(99) >= pair_gap);
+        four_on <= ($urandom_range(99) >= four_gap);
         flat_on <= ($urandom_range(99) >= flat_gap);
         run_ready <= ($urandom_range(99) >= ready_gap);
         if (group_pop) begin
-            word_index <= word_index + (group_pop_two ? 2 : 1);
+            word_index <= word_index + (group_pop_four ? 4 : group_pop_two ? 2 : 1);
         end
         if (map_valid && map_ready) begin
-            map_index <= map_index + (map_pop_two ? 2 : 1);
+            map_index <= map_index + (map_pop_four ? 4 : map_pop_two ? 2 : 1);
         end
         if (group_pop_two) begin
             pairs <= pairs + 1;
@@ -197,8 +222,16 @@ module run_cut_tb #(
             lit_pairs_extra <= lit_pairs_extra + (group_second_lit && map_data[71:63] != 9'd0);
             part_pairs <= part_pairs + !(group_word[7:0] inside {8'h00, 8'hff});
         end
+        fours <= fours + group_pop_four;
         if (row_done) begin
-            row_end_take.push_back(!group_pop_two ? 0 : (group_word[7:0] == 8'd0) ? 1 : 2);
+            row_end_take.push_back(group_pop_four ? 3 : !group_pop_two ? 0 : (group_word[7:0] == 8'd0) ? 1 : 2);
+        end
+        // Four groups are taken only from four unlit groups with four map words there, and never with a pair.
+        if ((group_pop_four && !(group_pop && group_four)) || (map_pop_four && !(map_ready && map_four))
+            || (group_pop_four !== map_pop_four) || (!FOUR_TAKE && group_pop_four) || (group_pop_four && group_pop_two)) begin
+            $display("ERROR %0t: four pop %b with four %b, map pop four %b with four words %b", $time, group_pop_four,
+                     group_four, map_pop_four, map_four);
+            group_errors <= group_errors + 1;
         end
         // A pair takes two groups of one word and two map words, and only when both are there, and a lit second
         // group only with a flat second map word.
@@ -580,8 +613,8 @@ module run_cut_tb #(
             end else begin
                 e = expected.pop_front();
                 entries++;
-                // An unlit last group taken alone names group 511, an unlit pair group 510, and a pair with a run
-                // gives the row end on its last run.
+                // An unlit last group taken alone names group 511, an unlit pair group 510, four unlit groups
+                // group 508, and a pair with a run gives the row end on its last run.
                 end_first = 4088;
                 end_last = 4088;
                 if (e.eol) begin
@@ -591,8 +624,8 @@ module run_cut_tb #(
                         $display("ERROR row end entry with no row end taken");
                         errors++;
                     end
-                    end_first = (take == 2) ? last_first : (take == 1) ? 4080 : 4088;
-                    end_last = (take == 2) ? last_last : (take == 1) ? 4080 : 4088;
+                    end_first = (take == 3) ? 4064 : (take == 2) ? last_first : (take == 1) ? 4080 : 4088;
+                    end_last = (take == 3) ? 4064 : (take == 2) ? last_last : (take == 1) ? 4080 : 4088;
                 end else begin
                     last_first = e.first;
                     last_last = e.last;
@@ -750,8 +783,8 @@ module run_cut_tb #(
         check_counts("queue bound");
 
         // Groups of four runs fill the output stages and the queue beyond the four-record room, and unlit groups
-        // follow, in pairs where the pair take is on. The room test on the word's own records takes every one of
-        // them up to the row end, which needs a record.
+        // follow, in pairs where the pair take is on, with no take of four. The room test on the word's own records
+        // takes every one of them up to the row end, which needs a record.
         begin
             int first;
             int first_pairs;
@@ -759,6 +792,7 @@ module run_cut_tb #(
             first_pairs = pairs;
             ready_gap = 100;
             pair_gap = 0;
+            four_gap = 100;
             add_row(512, 7, 1'b0, 1'b1);
             repeat (700) @(posedge clk);
             $display("stalled output: %0d of 512 groups taken, %0d pairs", word_index - first, pairs - first_pairs);
@@ -772,6 +806,7 @@ module run_cut_tb #(
             end
             ready_gap = 10;
             pair_gap = 30;
+            four_gap = 30;
             drain();
             check_counts("stalled output");
         end
@@ -895,6 +930,7 @@ module run_cut_tb #(
             end
         end
 
+        four_gap = 100;
         pair_gap = 100;
         measure_rate(3, 512);
         pair_gap = 0;
@@ -907,11 +943,19 @@ module run_cut_tb #(
         one_aperture = 0;
         flat_gap = 20;
         pair_gap = 30;
+        // The row start alone, 127 takes of four unlit groups, a pair and the last group.
+        four_gap = 0;
+        measure_rate(5, FOUR_TAKE ? 130 : PAIR_TAKE ? 257 : 512);
+        four_gap = 30;
         check_counts("rate");
-        $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture, %0d partly lit first), %0d pairs of beats 510 and 511",
-                 max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, part_pairs, pairs_at_row_end);
+        $display("largest queue fill %0d, %0d open records, %0d pairs (%0d lit, %0d of them with an aperture, %0d partly lit first), %0d pairs of beats 510 and 511, %0d takes of four",
+                 max_queue, open_records, pairs, lit_pairs, lit_pairs_extra, part_pairs, pairs_at_row_end, fours);
         if (PAIR_TAKE && pairs_at_row_end == 0) begin
             $display("ERROR no pair of beats 510 and 511");
+            errors++;
+        end
+        if (FOUR_TAKE && fours < 1000) begin
+            $display("ERROR only %0d takes of four", fours);
             errors++;
         end
         errors += group_errors;

@@ -35,6 +35,9 @@ module span_fill_tb;
     logic        map_two;
     logic        map_ready = 1'b0;
     logic        map_pop_two;
+    logic        map_four;
+    logic        map_pop_four;
+    logic        four_on = 1'b0;
     logic        map_next_flat;
     logic        two_on = 1'b0;
     logic [71:0] map_data;
@@ -65,8 +68,8 @@ module span_fill_tb;
         .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .band_active(band_active),
         .ret_valid(ret_valid), .ret_ready(ret_ready), .ret_x(ret_x), .ret_closing(ret_closing),
         .ret_ap(ret_ap), .sort_head(sort_head), .lane_bound(lane_bound), .fill_parity(fill_parity),
-        .fill_row_done(fill_row_done), .map_valid(map_valid), .map_two(map_two), .map_ready(map_ready),
-        .map_pop_two(map_pop_two), .map_next_flat(map_next_flat), .map_data(map_data),
+        .fill_row_done(fill_row_done), .map_valid(map_valid), .map_two(map_two), .map_four(map_four),
+        .map_ready(map_ready), .map_pop_two(map_pop_two), .map_pop_four(map_pop_four), .map_next_flat(map_next_flat), .map_data(map_data),
         .err_late_crossing(err_late_crossing), .busy(busy[2])
     );
 
@@ -91,6 +94,7 @@ module span_fill_tb;
     int errors;
     int words;
     int pairs;
+    int fours;
     int flats;
     int late_count;
     int overflow_count;
@@ -321,9 +325,11 @@ module span_fill_tb;
     end
 
     // MAP CHECK
-    // Before the throughput phase the reader takes two words at random, as run_cut does for a pair, never the last
-    // group of a row with the first of the next. The second word has no port, so it is read inside the FIFO.
-    assign map_pop_two = two_on && map_two && (words % 512 != 511);
+    // Before the throughput phase the reader takes two or four words at random, as run_cut does for a pair or four
+    // unlit groups, never the last groups of a row with the first of the next. The words after the first have no
+    // port, so they are read inside the FIFO.
+    assign map_pop_four = four_on && map_four && (words % 512 <= 508);
+    assign map_pop_two = two_on && map_two && (words % 512 != 511) && !map_pop_four;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -364,6 +370,15 @@ module span_fill_tb;
                                      expected[row][8*group+8+i]);
                             errors++;
                         end
+                        for (int k = 1; k < 4; k++) begin
+                            if (map_pop_four && errors < 20 && u_span_fill.map_word[u_span_fill.read_ptr + 4'(k)][9*i +: 9]
+                                                               !== expected[row][8*(group+k)+i]) begin
+                                $display("ERROR row %0d pixel %0d: map word %0d of four %0d, expected %0d", row,
+                                         8*(group+k)+i, k, u_span_fill.map_word[u_span_fill.read_ptr + 4'(k)][9*i +: 9],
+                                         expected[row][8*(group+k)+i]);
+                                errors++;
+                            end
+                        end
                     end
                 end
                 // A flat second word carries this word's last pixel throughout.
@@ -377,8 +392,9 @@ module span_fill_tb;
                         end
                     end
                 end
-                words += map_pop_two ? 2 : 1;
+                words += map_pop_four ? 4 : map_pop_two ? 2 : 1;
                 pairs += map_pop_two;
+                fours += map_pop_four;
             end
             // Empty cycles count only while the fill has a further row in hand, so a band started late by
             // the loader is not charged to the fill.
@@ -388,6 +404,7 @@ module span_fill_tb;
             end
             map_ready <= ($urandom_range(0, 99) < ready_percent);
             two_on <= (ready_percent < 100) && ($urandom_range(0, 99) < 40);
+            four_on <= (ready_percent < 100) && ($urandom_range(0, 99) < 20);
         end
     end
 
@@ -424,8 +441,12 @@ module span_fill_tb;
                      overflow_count);
             errors++;
         end
-        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles, %0d pops of two, %0d flat words seen",
-                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles, pairs, flats);
+        if (fours < 100) begin
+            $display("ERROR only %0d pops of four", fours);
+            errors++;
+        end
+        $display("span_fill_tb SLOTS=%0d rows %0d words %0d, throughput phase %0d rows in %0d cycles, longest row %0d cycles, %0d empty map cycles, %0d pops of two, %0d pops of four, %0d flat words seen",
+                 SLOTS, total_rows, words, throughput_rows, throughput_cycles, max_row_cycles, gap_cycles, pairs, fours, flats);
         if (errors == 0) begin
             $display("PASS");
         end else begin

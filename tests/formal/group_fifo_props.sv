@@ -17,6 +17,8 @@ module group_fifo_props #(
     input logic             head_pair,
     input logic             head_pop,
     input logic             head_pop_two,
+    input logic             head_pop_four,
+    input logic             head_four,
     input logic [10:0]      head_word,
     input logic [11:0]      head,
     input logic             head_double,
@@ -47,10 +49,11 @@ module group_fifo_props #(
         end
     end
 
-    // run_cut pops only a valid head, and two groups only from a pair.
+    // run_cut pops only a valid head, two groups only from a pair and four only from an unlit run word.
     always @(*) begin
         assume (!head_pop || head_valid);
         assume (!head_pop_two || (head_pop && head_pair));
+        assume (!head_pop_four || (head_pop && head_four && !head_pop_two));
     end
 
     // GROUPS IN A WORD
@@ -112,7 +115,7 @@ module group_fifo_props #(
     logic [16:0]     ordered [GROUP_DEPTH];        // stored words, oldest first, the tail last
     logic [HELD-1:0] prefix [GROUP_DEPTH + 1];   // groups in the stored words ahead of each word
 
-    assign pops = !head_pop ? HELD'(0) : (head_pop_two ? HELD'(2) : HELD'(1));
+    assign pops = !head_pop ? HELD'(0) : head_pop_four ? HELD'(4) : (head_pop_two ? HELD'(2) : HELD'(1));
     assign head_groups = head_valid ? groups(head_stored(head, head_double, head_second)) : HELD'(0);
 
     always @(*) begin
@@ -184,6 +187,9 @@ module group_fifo_props #(
             if (tracking && ahead == HELD'(1) && head_pop_two) begin
                 assert (tracked[11]);
             end
+            if (tracking && ahead != '0 && ahead < HELD'(4) && head_pop_four) begin
+                assert (tracked[11] && !tracked[8]);
+            end
 
             // HELPER INVARIANTS
             assert (int'(rd_index) < SLOTS || rd_index == '0);
@@ -226,7 +232,8 @@ module group_fifo_formal #(
     input logic        fifo_valid,
     input logic [66:0] fifo_data,
     input logic        head_pop,
-    input logic        head_pop_two
+    input logic        head_pop_two,
+    input logic        head_pop_four
 );
 
     (* gclk *) logic step;
@@ -250,6 +257,8 @@ module group_fifo_formal #(
         .head_pair(),
         .head_pop(head_pop),
         .head_pop_two(head_pop_two),
+        .head_pop_four(head_pop_four),
+        .head_four(),
         .head_word(),
         .busy()
     );
