@@ -795,9 +795,9 @@ class Fill:
     and with two places or fewer left only the lane with the lower last crossing gives one. The fill passes group g
     once each lane's last crossing lies beyond the group or the lane has ended the row, FILL_LATENCY cycles after it
     was given, one group a cycle or two that hold four crossings or fewer together, and a group of c crossings no
-    sooner than c / 4 cycles after the group before, while the expected-map FIFO has room. A group passes with the
-    three after it in one cycle when those hold no crossing. Crossings leave the count as their group is passed, and
-    run_cut can take a group from the cycle after.
+    sooner than c / 4 cycles after the group before, while the expected-map FIFO has room. Four groups that hold no
+    crossing pass in one cycle. Crossings leave the count as their group is passed, and run_cut can take a group from
+    the cycle after.
     """
 
     def __init__(self, geometry, start):
@@ -886,7 +886,7 @@ class Fill:
         if self.words >= MAP_WORDS or not self.beyond(g) or t < self.group_start + max(cost, 1) - 1:
             return
         size = 1
-        if (g < GROUPS - 3 and self.words <= MAP_WORDS - 4 and not self.counts[first + 1:first + 4].any()
+        if (g < GROUPS - 3 and self.words <= MAP_WORDS - 4 and not self.counts[first:first + 4].any()
                 and self.beyond(g + 3)):
             size = 4
         elif (g < GROUPS - 1 and self.words <= MAP_WORDS - 2 and self.counts[first] + self.counts[first + 1] <= 4

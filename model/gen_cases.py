@@ -1560,11 +1560,13 @@ def behind_stretch(name, seed, left, openings, length, pitch, offset, count=None
 
 def partly_lit(name, seed, left, length, pitch, offset):
     """128 openings with 127 runs behind them, or as many as end in the row. Every group behind the stretch is partly
-    lit or unlit, or at a 32-pixel pitch in turn partly lit, fully lit, partly lit and unlit. The model without the
-    fill keeps every row at 512 cycles."""
-    outcome, runs, core, _ = behind_stretch(name, seed, left, 128, length, pitch, offset, count=127)
+    lit or unlit, or at a 32-pixel pitch in turn partly lit, fully lit, partly lit and unlit. The model with the fill
+    keeps every row at 512 cycles within the core's limit of words, so the rule of the pixel path holds the RTL to
+    it."""
+    outcome, runs, core, with_fill = behind_stretch(name, seed, left, 128, length, pitch, offset, count=127)
     assert runs == 127 or pitch == 32
     assert max(core.row_cycles[2:]) == ace.BEATS_PER_ROW and max(core.peak) <= ace.CORE_WORDS
+    assert max(with_fill.peak) <= ace.CORE_WORDS and max(with_fill.row_cycles[1:]) == ace.BEATS_PER_ROW
     return outcome
 
 

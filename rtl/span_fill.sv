@@ -111,10 +111,8 @@ module span_fill (
     // WINDOW OF TWO GROUPS
     // Offsets count from the group's first pixel. A crossing behind the fill is taken at offset 0, and
     // offsets never fall along the queue, so the crossings apply in queue order.
-    logic [9:0]  group_next;         // g + 1, g + 2 and g + 4, kept in registers beside the group
+    logic [9:0]  group_next;         // g + 1 and g + 2, kept in registers beside the group
     logic [9:0]  group_after;
-    logic [9:0]  group_beyond;
-    logic [4:0]  far;                // queue entry k is empty or lies beyond group g + 3
     logic [4:0]  in_window;          // prefix of queue entries within groups g and g+1
     logic [4:0]  in_group;           // prefix within group g
     logic [3:0]  late;
@@ -130,7 +128,6 @@ module span_fill (
         assign entry_group = {1'b0, queue[k].x[11:3]};
         assign window_here = queue_valid[k] & (entry_group <= group_next);
         assign group_here = queue_valid[k] & (entry_group <= {1'b0, group});
-        assign far[k] = ~queue_valid[k] | (entry_group >= group_beyond);
 
         if (k == 0) begin : g_first
             assign in_window[k] = window_here;
@@ -218,6 +215,7 @@ module span_fill (
     logic       clear_one;
     logic       clear_two;
     logic       clear_four;
+    logic [9:0] group_beyond;        // g + 4
     logic       emit_one;
     logic       emit_two;
     logic       emit_four;
@@ -235,20 +233,19 @@ module span_fill (
                      & (sort_head[12:3] >= group_after)
                      & ~(ret_valid[0] & ({1'b0, ret_x[11:3]} < group_after));
 
+    assign group_beyond = group_after + 10'd2;
     assign clear_four = (lane_bound[12:3] >= group_beyond)
                       & (lane_bound[25:16] >= group_beyond)
                       & (sort_head[12:3] >= group_beyond)
                       & ~(ret_valid[0] & ({1'b0, ret_x[11:3]} < group_beyond));
 
     // FOUR GROUPS
-    // Group g and the three groups after it, which hold no crossing, go in one cycle. The three take the aperture
-    // that g leaves, so they are written with the second word of a pair. The queue is in x order, so the first five
-    // entries show whether a crossing lies in groups g + 1 to g + 3.
-    logic flat_three;
+    // Four groups that hold no crossing go in one cycle, each with the aperture that the fill holds, as the second
+    // word of a pair does. The queue is in x order, so its first entry shows whether a crossing lies in them.
+    logic quiet_four;
 
-    assign flat_three = &(in_group | far);
-    assign emit_four = row_run & clear_four & flat_three & ~in_group[4] & (map_count <= 5'(MAP_DEPTH - 4))
-                     & (group <= 9'd508);
+    assign quiet_four = ~queue_valid[0] | ({1'b0, queue[0].x[11:3]} >= group_beyond);
+    assign emit_four = row_run & clear_four & quiet_four & (map_count <= 5'(MAP_DEPTH - 4)) & (group <= 9'd508);
     assign emit_two = row_run & clear_two & ~in_window[4] & (map_count <= 5'(MAP_DEPTH - 2)) & (group != 9'd511)
                     & ~emit_four;
     assign emit_one = row_run & clear_one & ~in_group[4] & (map_count <= 5'(MAP_DEPTH - 1)) & ~emit_two & ~emit_four;
@@ -264,7 +261,6 @@ module span_fill (
             group <= '0;
             group_next <= 10'd1;
             group_after <= 10'd2;
-            group_beyond <= 10'd4;
             count <= '0;
             aperture <= '0;
             fill_parity <= 1'b0;
@@ -283,7 +279,6 @@ module span_fill (
                     group <= '0;
                     group_next <= 10'd1;
                     group_after <= 10'd2;
-                    group_beyond <= 10'd4;
                 end
             end else if (row_end) begin
                 row_run <= 1'b0;
@@ -299,21 +294,18 @@ module span_fill (
                     group <= group + 9'd4;
                     group_next <= group_next + 10'd4;
                     group_after <= group_after + 10'd4;
-                    group_beyond <= group_beyond + 10'd4;
                     partial_zero <= '0;
                     touched <= 1'b0;
                 end else if (emit_two) begin
                     group <= group + 9'd2;
                     group_next <= group_next + 10'd2;
                     group_after <= group_after + 10'd2;
-                    group_beyond <= group_beyond + 10'd2;
                     partial_zero <= '0;
                     touched <= 1'b0;
                 end else if (emit_one) begin
                     group <= group + 9'd1;
                     group_next <= group_next + 10'd1;
                     group_after <= group_after + 10'd1;
-                    group_beyond <= group_beyond + 10'd1;
                     partial_zero <= '0;
                     touched <= 1'b0;
                 end else begin
@@ -363,14 +355,19 @@ module span_fill (
     assign first_flat = (group_count == 3'd0) & ~touched;
     assign second_flat = (window_count == group_count);
 
+    logic [MAP_DEPTH-1:0] at_write;
+
+    assign at_write = MAP_DEPTH'(1) << write_ptr;
+
     for (genvar j = 0; j < MAP_DEPTH; j++) begin : g_map
         logic write_first;
         logic write_second;
         logic word_clk;
 
-        assign write_first = (emit_one | emit_two | emit_four) & (write_ptr == 4'(j));
-        assign write_second = (emit_two & (write_ptr + 4'd1 == 4'(j)))
-                            | (emit_four & ((4'(j) - write_ptr) >= 4'd1) & ((4'(j) - write_ptr) <= 4'd3));
+        assign write_first = (emit_one | emit_two | emit_four) & at_write[j];
+        assign write_second = ((emit_two | emit_four) & at_write[(j + MAP_DEPTH - 1) % MAP_DEPTH])
+                            | (emit_four & at_write[(j + MAP_DEPTH - 2) % MAP_DEPTH])
+                            | (emit_four & at_write[(j + MAP_DEPTH - 3) % MAP_DEPTH]);
 
         clk_gate u_gate (
             .clk(clk),
