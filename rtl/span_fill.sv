@@ -366,8 +366,8 @@ module span_fill (
 
         assign write_first = (emit_one | emit_two | emit_four) & at_write[j];
         assign write_second = ((emit_two | emit_four) & at_write[(j + MAP_DEPTH - 1) % MAP_DEPTH])
-                            | (emit_four & at_write[(j + MAP_DEPTH - 2) % MAP_DEPTH])
-                            | (emit_four & at_write[(j + MAP_DEPTH - 3) % MAP_DEPTH]);
+                            | (emit_four & (at_write[(j + MAP_DEPTH - 2) % MAP_DEPTH]
+                                            | at_write[(j + MAP_DEPTH - 3) % MAP_DEPTH]));
 
         clk_gate u_gate (
             .clk(clk),
