@@ -279,7 +279,8 @@ module group_fifo #(
 
     // STORAGE
     // Every pop copies the tail, or its first group where it splits, into the free slot at the write index, and the
-    // slot is kept only when a stored word follows the tail. The gate enables therefore wait for neither the compare nor the merge decision.
+    // slot is kept only when a stored word follows the tail. The gate enables therefore wait for neither the compare
+    // nor the merge decision.
     logic [WORD-1:0] storage [SLOTS > 0 ? SLOTS : 1];
 
     if (SLOTS > 0) begin : slots

@@ -19,7 +19,7 @@ module ace_tb;
     localparam string PITCH_CASES[9] = '{"pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10",
                                          "pitch_12", "pitch_16"};
     // Rows lit over a dense stretch of openings and partly lit behind it, which the core_rate run takes after the
-    // pitch cases. The partly_lit cases that still overflow at the core's rate run in make stretch-rows.
+    // pitch cases. The other partly_lit cases run in make stretch-rows, since this run has no time to spare for them.
     localparam string BEHIND_STRETCH_CASES[5] = '{"partly_lit_16_32_28", "keep_up_0", "keep_up_51", "keep_up_250",
                                                   "keep_up_500"};
     localparam real PIX_PERIOD_NOMINAL = 12.5;
