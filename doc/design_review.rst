@@ -19,6 +19,8 @@ second (count words and two unlit groups a cycle), which answered the first.
 
 Finding 51 is the failing case behind moving the sts_row update to the end of a row's work (ACE plan, Row update),
 which removed run_cut's row end hold and row-above limit. That change has had no review by a reviewer outside it.
+Finding 52 is the failing case behind double words in the group FIFO and the take of four unlit groups (ACE plan,
+Throughput). It was shown on the RTL by make stretch-rows and has had no outside review either.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -456,6 +458,18 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - make lone-latency (lone_merge_end, lone_pair_end, lone_group_end, lone_join_end, at both rates), the bench's
        sts_row delay of 14 to 18 cycles on rows that the model does not hold
      - row-update-01
+   * - 52
+     - 128 one-pixel openings at a 2-pixel pitch, lit from pixel 0, and behind them 127 runs of 5 pixels at a 10-pixel
+       pitch from pixel 2 of a group, at the core's rate. run_cut waits about 90 cycles for the fill and 75 for the
+       port, every partly lit group that arrives meanwhile takes a group FIFO word (101 to 117 words at the peak), and
+       the unlit tail of 320 groups at two a cycle leaves the row at 516 to 519 cycles.
+     - serious
+     - Double words of 17 bits hold two partly lit groups, 51 words and the head. run_cut takes four groups of an
+       unlit run word in a cycle, and span_fill draws four groups with no crossing in a cycle. Rows whose ADDs need
+       more port cycles than the wait leaves of the row still exceed the core's limit.
+     - make stretch-rows (partly_lit at 4, 5, 8 and 10-pixel runs), the core_rate run, group_fifo_tb, run_cut_tb,
+       span_fill_tb, the group FIFO proof
+     - stretch-01: every row 512 cycles, at most 51 words
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

@@ -311,20 +311,23 @@ Each blob has these features:
 A blob closes at the end of the first row of its frame that has no run connected to it. The blobs of a frame's last
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
-Beats cross into clk_core through the pixel FIFO (16 beats) and wait, thresholded, in the group FIFO (64 words and a
-head), where a stretch of up to 256 groups without row flags that are all unlit, or all fully lit, takes one word, and
-so does a pair of groups without row flags whose second adds no run boundary. The core keeps up with the sensor
-while the backlog of the model below stays within the group FIFO. The reference model holds this model
-(pixel_backlog in model/ace_model.py), and every test case is written against it.
+Beats cross into clk_core through the pixel FIFO (16 beats) and wait, thresholded, in the group FIFO (51 words and a
+head). A stretch of up to 256 groups without row flags that are all unlit, or all fully lit, takes one word, and so
+does a pair of groups without row flags whose second adds no run boundary, or a double of two groups without row flags
+whose second is partly lit. The core keeps up with the sensor while the backlog of the model below stays within the
+limits that follow it. The reference model holds this model (pixel_backlog in model/ace_model.py), and every test case
+is written against it.
 
 - Groups of eight pixels arrive 1.4375 clk_core cycles apart at the sensor's rate (one beat every 12.5 ns), or one a
   cycle at the core's rate.
-- The fill draws each group's expected map once both stepper lanes have given their crossings up to it, at most two
-  groups a cycle and four crossings a cycle, at most 16 groups ahead of run_cut.
-- run_cut takes the groups in order, one a cycle, or the first two groups of one word in one cycle when the second is
-  unlit, or fully lit with no crossing found by the fill. It takes a group only once the fill has drawn it, and a
-  pair once both, and while at most 8 records are on their way to the feature port, counting the records of the
-  first group and, when that is unlit, the row end.
+- The fill draws each group's expected map once both stepper lanes have given their crossings up to it, at most 16
+  groups ahead of run_cut. It draws one group a cycle, two that hold at most four crossings together, or four that
+  hold none, and at most four crossings a cycle.
+- run_cut takes the groups in order, one a cycle. It takes the first two groups of one word in one cycle when the
+  second is unlit, or fully lit with no crossing found by the fill, and the first four groups of an unlit stretch in
+  one cycle. The two groups of a double go one a cycle. It takes groups only once the fill has drawn all of them, and
+  while at most 8 records are on their way to the feature port, counting the records of the groups taken, the row end
+  included.
 - Each record costs the labeler one step for its run and one for each join, and each row-above run that no run
   touches costs one step for its pass. A run counts in the group of its last pixel, a join in the group of the last
   pixel of the row-above run that it joins, and a pass in the group after the last pixel of the run passed, or in the
@@ -337,28 +340,30 @@ while the backlog of the model below stays within the group FIFO. The reference 
 - The words waiting are the groups that have arrived and are not taken, with every stretch of up to 256 unlit, or
   fully lit, groups without row flags counted as one word, and the group in the head as a word of its own. A group
   that arrives behind a stored word of one group without row flags joins it as a pair when it is unlit and the word
-  partly or fully lit, or when it is fully lit and the word partly lit with its pixel 7 lit.
+  partly or fully lit, or when it is fully lit and the word partly lit with its pixel 7 lit. Otherwise a partly lit
+  group without row flags joins such a word as a double. A double splits when the group after it would make a pair
+  with its second group: its first group stays a word of its own and its second makes the pair.
 
-The core keeps up with the sensor while the words waiting never exceed 55, a read of 32 inactive edge records (Edge
+The core keeps up with the sensor while the words waiting never exceed 28, a read of 32 inactive edge records (Edge
 records) included, and with beats at the core's rate it takes 512 cycles a row over consecutive rows while the words
-waiting never exceed 74. The sensor's limit stands 10 words below the group FIFO's 65, more than the model falls short
-of the RTL in the testbench (2 words at most, in pitch_16). At the core's rate the model counts 1 to 23 words more than
-the RTL's group FIFO in the pitch cases, pads_close and rows of pads across a frame start at pitches of 2 to 15 pixels,
-which hold at most 63 words there (67 with the pixel FIFO), and the core's limit is the most that those cases reach in
-the model (run depth-02). Rows of at most 128 openings at
-any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up at both rates (the pitch cases),
-and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense stretch of openings waits there
-for the fill, which the model holds, and run_cut makes the wait up behind the stretch in pairs. Rows lit over 128
-one-pixel openings at a 2-pixel pitch and behind them in 16-pixel runs at a 32-pixel pitch therefore keep up at the
-core's rate too. Rows whose groups behind the stretch are partly lit two in a row, or whose runs there need the
-feature port for most of the row, exceed the core's limit in the model and do not keep up at the core's rate, since
-run_cut cannot make the fill's wait up there. Their pixel FIFO overflows within a few rows (make stretch-rows), which
-misses the requirements' one row per 512 core cycles for rows of at most 128 openings. Where the reads of a closing row end meet a row of
-ADDs the core holds fewer words than the model, which lets every read go first (Result back-pressure). 128 pads of 4, 5
-or 8 pixels at a 9-pixel pitch from pixel 0, on a frame's first two rows after a frame whose last row holds 128 pads,
-reach 73 words in the model and at most 63 in the group FIFO, 67 with the pixel FIFO (run frame-start-01). Beyond the
-rule the pixel FIFO can overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is
-dropped, which sets the FIFO overflow error, and the row it belongs to is completed as described under Errors.
+waiting never exceed 61. The sensor's limit is the most that inactive_peak reaches before its labels run out, where
+the RTL holds 26 words. The core's limit is the most that the model reaches over rows lit across a dense stretch of
+openings and partly lit behind it (10_20 and keep_up from x0 = 0), where the RTL's group FIFO holds at most 51 words
+with its head (run stretch-01). The pitch cases and the pads rows reach at most 39 words in the model at the core's
+rate.
+
+Rows of at most 128 openings at any pitch from 2 to 16 pixels, in consecutive rows and across a frame start, keep up
+at both rates (the pitch cases), and so do rows lit from end to end over them (lit_fine_pitch). A lit row over a dense
+stretch of openings waits there for the fill, about 80 cycles for 128 one-pixel openings at a 2-pixel pitch, and the
+group FIFO holds the groups that arrive meanwhile, two partly lit groups to a word. run_cut makes the wait up behind
+the stretch in pairs and in unlit groups four at a time. Such rows keep up at the core's rate whether the groups
+behind the stretch are fully lit or partly lit two in a row, while the port cycles of their runs fit in what the wait
+leaves of the row, as for 127 runs of 4 to 16 pixels at pitches of 10 to 32 pixels (make stretch-rows and the
+core_rate run). A row whose ADDs need more, such as 225 runs of 8 pixels at a 16-pixel pitch (450 port cycles),
+exceeds the core's limit in the model. Where the reads of a closing row end meet a row of ADDs the core holds fewer
+words than the model, which lets every read go first (Result back-pressure). Beyond the rule the pixel FIFO can
+overflow. The pixel path never stalls the sensor. A beat that finds the pixel FIFO full is dropped, which sets the
+FIFO overflow error, and the row it belongs to is completed as described under Errors.
 
 Results
 -------

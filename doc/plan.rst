@@ -33,16 +33,17 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
 - ``span_fill`` walks the row at eight pixels per cycle. It applies up to four retired crossings per cycle to the
   winding count and writes one expected-map word (eight 9-bit aperture numbers) per group into a 16-group FIFO, with a
   flag for a group that holds no crossing. When neither of the next two groups holds a crossing it emits both in one
-  cycle. It passes a group only when both lane
+  cycle, and four in one cycle when none of the next four does. It passes a group only when both lane
   frontiers are at or beyond the group's end, or both lanes have ended the row.
 - ``pix_rx`` registers the pixel pins and writes the pixel FIFO. A beat that finds the FIFO full is dropped, and the
   next word written carries a lost-data bit.
 - ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
-- ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 64 words of 12
+- ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 51 words of 17
   bits and a head: a group's lit bits with its row flags, a count of up to 256 groups that are all unlit or all
-  fully lit, or a pair of groups of which the second adds no run boundary (Throughput).
-- ``run_cut`` takes one thresholded group and one expected-map word per cycle, or two groups of one word and two
-  map words (Throughput), and cuts runs with
+  fully lit, a pair of groups of which the second adds no run boundary, or a double of two groups without row flags of
+  which the second is partly lit (Throughput).
+- ``run_cut`` takes one thresholded group and one expected-map word per cycle, two groups of one word and two map
+  words, or four unlit groups and four map words (Throughput), and cuts runs with
   their x range, sums, overlap count, first and second distinct aperture and a third-seen bit. It also counts the
   beats of every row. A run that goes on past the end of a group in which no run ends gets an open record, which
   carries the run's start and the group's last pixel, when the run queue is empty.
@@ -278,7 +279,8 @@ next row may take only half the slots. A stretch of D groups holding C crossings
 
 For groups of four crossings (C = 4D) this gives D <= L + P/2, which is 28 groups mid-row and 22 groups at the start
 of a row. The plan reads the requirement's condition, no more crossings pending than the sorter has slots, as exactly this
-bound. Behind a dense stretch the fill regains one group of lead per cycle on pairs of empty groups.
+bound. Behind a dense stretch the fill regains one group of lead per cycle on pairs of empty groups, and three on
+four empty groups.
 
 Beyond the bound ``run_cut`` waits for the fill, and at the core's rate a group arrives every cycle, so the lost
 cycles must be made up later in the row. A row lit over 128 one-pixel openings at a 2-pixel pitch waits about 80
@@ -289,10 +291,16 @@ end or lit behind the stretch in 16-pixel runs at a 32-pixel pitch, whose groups
 partly lit and unlit. A dense stretch at a row's end delays that row's count by about 86 cycles, which the next row
 makes up.
 
-Two kinds of row still cannot make the wait up. Where the groups behind the stretch are partly lit two in a row,
-they go one a cycle. Where their runs need the feature port for more than the cycles left beside the wait, pairs do
-not help, as with 225 runs of 8 pixels at a 16-pixel pitch, whose ADDs take 450 port cycles in every row after the
-first. ACE interface, Pixel path gives the rule, and its model holds both.
+Where the groups behind the stretch are partly lit two in a row, they make no pairs and go one a cycle, and where
+their runs are ADDs of two port cycles closer than two groups apart the port holds ``run_cut`` back further. Behind
+128 one-pixel openings, 127 runs of 4 pixels at a 12-pixel pitch wait about 80 cycles for the fill and 42 for the port,
+and 5 pixels at a 10-pixel pitch 84 to 92 and 75, which leaves about 140 cycles for the 286 or 320 unlit groups of the
+row's tail. Two such rows a cycle are not enough there, so ``run_cut`` takes an unlit stretch four groups a cycle,
+and ``span_fill`` draws four empty groups a cycle to stay ahead of it (Four unlit groups a cycle). The groups that
+arrive during the waits must also fit in the group FIFO, up to about 100 partly lit groups, which double words hold
+two to a word (Group FIFO). Rows whose runs need the port for more than what the wait leaves of the row still fall
+behind, as with 225 runs of 8 pixels at a 16-pixel pitch, whose ADDs take 450 port cycles in every row after the
+first. ACE interface, Pixel path gives the rule, and its model holds it.
 
 .. list-table:: Fill cycles for rows of 128 openings
    :header-rows: 1
@@ -425,7 +433,8 @@ pixel FIFO and the 16-record run queue, about 46 port cycles, and kept up only w
 
 **Group FIFO.** ``group_fifo`` holds the backlog in clk_core between the pixel FIFO's read side and ``run_cut``, in its
 narrowest form. It takes a word from the pixel FIFO every cycle while it has room and thresholds it on the way in, so
-a word is 12 bits: the row flags (lost, sof, row start) and the eight lit bits. A stretch of up to 256 unlit groups
+a group is 12 bits: the row flags (lost, sof, row start) and the eight lit bits. A stored word is 17 bits, so that
+it can hold two groups (double words below). A stretch of up to 256 unlit groups
 without flags is one word holding its count, because an unlit group that arrives behind such a word in storage is
 added to its count. The words waiting are then the lit groups that are not yet paid, plus one for each stretch of
 unlit groups between them, which is about the runs waiting of the table below rather than the groups. A row start is
@@ -442,8 +451,14 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
   bit, which no count word does, and keeps the first group's lit bits with the second group's kind in the row-start
   bit, so it needs no bit of its own. When ``run_cut`` takes only its first group, the second stays in the head as a
   count word of one group.
+- A partly lit group without flags that makes no pair word with such a tail makes a double word with it, which sets
+  the double bit and holds both groups' lit bits. The head keeps a double word's second group in a register of its
+  own, so ``run_cut`` sees a group word and takes a double one group a cycle. A double word in the tail splits when
+  the group after it would make a pair word with its second group: the first group is stored alone and the second
+  makes the pair, so a double never costs a pair take. Behind a dense stretch the groups that arrive during the
+  fill's wait are mostly partly lit, and double words hold them in half the words.
 - Every pop from the pixel FIFO copies the tail into the free slot at the write index, and the slot is kept only when
-  a new word follows, so the 63 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
+  a new word follows, so the 50 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
   in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
   merge decision. A pixel reset clears the FIFO with the rest of the core's pixel path.
 - ``run_cut``'s pop comes late, at the end of its room test, so the next count, write index, tail merge, head and
@@ -470,6 +485,17 @@ alone: a partly lit one, a fully lit one behind an unlit pixel 7 (its run starts
 that holds a crossing, and one with a row flag. At the core's rate a row of 128 openings then takes 128 x 2 +
 384 / 2 = 448 cycles at an 8-pixel pitch, 64 x 4 + 448 / 2 = 480 at 4 and 32 x 8 + 480 / 2 = 496 at 2.
 
+**Four unlit groups a cycle.** Behind a dense stretch whose groups are partly lit two in a row, the wait for the fill
+and for the port leaves too few cycles for the row's unlit tail at two groups a cycle (Fill). When the head is an
+unlit run word with four groups or more left and the expected-map FIFO holds four words, ``run_cut`` takes four
+groups in one cycle, as one unlit group with the first group's number. Unlit groups need no map data, so the test
+waits for no map flag, and all four map words are popped. A take of four ends the row when it holds beat 511, with
+the row end's record as an unlit pair's is. ``span_fill`` draws four groups in one cycle when none of them holds a
+crossing, which it tells from the retire queue's first entry and from the lane frontiers, the sorter's head and the
+retire port being beyond the fourth group, as for a pair. The three later words are written with the aperture that
+the first leaves, and all four are flagged as holding no crossing when they do. An unlit row of 512 groups then takes
+the row start, 127 takes of four, a pair and the last group, 130 cycles.
+
 **Run queue.** With the backlog waiting upstream, the run queue only has to cover the records of one group and the
 pipeline, so it holds 8 records in four banks of two, taken while the records reserved and the taken group's own
 stay within 8 (an unlit group other than a row's last is taken with the queue full). The open record of the group in
@@ -479,7 +505,8 @@ the room test waits only for the count of the word in front.
 
 **Rate rule.** ACE interface, Pixel path states what the design holds as a model of the pixel path that a test can run:
 groups arrive 1.4375 cycles apart (1 at the core's rate), the fill draws the map as ``span_fill`` does, ``run_cut``
-takes a group a cycle or a pair of one word once the fill has passed both, the labeler takes a step for each run and
+takes a group a cycle, a pair of one word once the fill has passed both, or four groups of an unlit stretch once the
+fill has passed them, the labeler takes a step for each run and
 join, and for each row-above run that it passes as ``run_cut`` passes its end, and the port takes 2 cycles for an ADD or MERGE
 to a record that is not held, 1 for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port
 took the one before, with at most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting
@@ -565,9 +592,8 @@ records in every column.
 
 At 56 words the 8-pixel case filled the FIFO and kept up only because the pixel FIFO took the rest, and with the
 openings moved 5 to 7 pixels off the row end it lost 10 beats a pass. At 64 words the same offsets at 5 to 12 pixels
-kept up at both rates (peak 60 of 65 words at 8 pixels and the core's rate). The depth is therefore 64 words. At the
-sensor's rate alone 40 would do, and inactive_peak (32 inactive records read while the words waiting stand at the
-rule's limit of 55) peaks at 51 words with no beat lost. A full FIFO also refuses an unlit group that would only merge into its tail, so the
+kept up at both rates (peak 60 of 65 words at 8 pixels and the core's rate), so the depth was set at 64 words of 12
+bits. At the sensor's rate alone 40 would do. A full FIFO also refuses an unlit group that would only merge into its tail, so the
 pixel FIFO covers about 16 cycles and a depth one word short loses beats. Where nothing was lost every case ended with
 sts_err 0x00 and exact results. Without the pair take the directed drain_race case took 513 to 547 cycles a row at the
 core's rate.
@@ -652,14 +678,21 @@ cycle and the next row ADDs of two, and the group FIFO carries the difference.
      - 31
      - 27
 
-Run depth-02 measured the head with the row end hold and the read order below, at three phases of clk_pix for each
-of two seeds. At the core's rate the model counts 1 to 23 words more than the RTL's group FIFO in the pitch cases,
-pads_close and 504 frame-start inputs, whose group FIFO held at most 63 words (67 with the pixel FIFO). Counted with
-the pixel FIFO the RTL holds up to 3 words more than the model, at 52 words or fewer (pitch_2, 34 against 31). The
-core's limit is the most that those cases reach in the model, 74 words at 10 pixels (ACE interface, Pixel path). At the
-sensor's rate the model falls short of the group FIFO by 2 words at most (pitch_16, 1 against 3). The sensor's limit
-stands below the 65 words at 55, which inactive_peak reaches before its labels run out, and there the RTL held 51 words
-(54 with the pixel FIFO). The 10 words between the limit and the group FIFO cover that shortfall.
+Run depth-02 measured the 64 words of 12 bits with the row end hold and the read order below, at three phases of
+clk_pix for each of two seeds. At the core's rate the model counted 1 to 23 words more than the RTL's group FIFO in the
+pitch cases, pads_close and 504 frame-start inputs, whose group FIFO held at most 63 words (67 with the pixel FIFO).
+
+Rows lit over 128 one-pixel openings at a 2-pixel pitch and partly lit behind them then needed 66 to 117 words at the
+core's rate, in a copy of the RTL whose group FIFO could not fill (run stretch-01): the groups that arrive during the
+fill's wait of about 80 cycles, and the port's wait of up to 75 cycles where the runs behind the stretch are ADDs
+closer than two groups apart, took a word each. With double words and the four-group take they need at most 51 words
+with the head (5_10_0), 50 in 5_10_400, 49 in 10_20 and 48 in 4_12. The depth is therefore 51 words of 17 bits and the
+head. At 50 words the sts_row delay of 5_10_0 grew by 2 cycles a row, since each group refused by a full FIFO stays in
+the pixel FIFO, which is popped at most one beat a cycle and never drains at the core's rate. A double word only ever
+joins two words into one, so no input needs more words than with 12-bit words at the same timing. The model counts up
+to 61 words over the stretch rows (10_20_28 and keep_up_0), which is the core's limit (ACE interface, Pixel path), and
+at most 39 over the pitch cases and the pads rows at the core's rate. The sensor's limit, 28 words, is the most that
+inactive_peak reaches before its labels run out, where the RTL holds 26.
 
 A read of a closed blob goes first only while no other closed blob's record is in work. ``blob_match`` flags a
 record in work from the feature word until the record leaves, 8 cycles after the port took its read with res_ready
@@ -673,7 +706,9 @@ group FIFO held at most 62, 61 and 63 words with pads of 4, 5 and 8 pixels (66, 
 no beat lost at the core's rate. Over 504 such inputs (pitches of 2 to 15 pixels, pads of 1 to 8 pixels narrower than
 the pitch, from pixels 0, 13, 45, 150, 301 and 600, three phases each) no beat was lost and the group FIFO held at most
 63 words. Against reads that always go first, 13 of them hold 1 to 4 words more (at most 56 words, at pitches of 13
-and 15 pixels) and the rest as many or up to 15 fewer.
+and 15 pixels) and the rest as many or up to 15 fewer. These figures are of 12-bit words. With double words the four
+frame-start cases of the sign-off bench keep up, frame_start_core_9 with at most 36 words, and the sweep over 504
+inputs has not been run again.
 
 The lone result's 24 cycles (Result latency) are counted from the sts_row update, which comes once the row's work is
 done (Row update). Groups still in the group FIFO at that moment belong to later rows, and the records of the row
