@@ -73,3 +73,4 @@ timing-05,2026-12-28,283c03a,global route (same trial; no sign-off run),-1.106,-
 timing-05,2026-12-28,773a8a5,fix (on a copy of layout-01's trim database; new fix.tcl and port budgets),-0.451,-8.5,0.000,,,,,,hold -0.162 slow -0.114 fast to +0.020 and 0.000; slew pins 3 to 0; setup -0.468 to -0.451
 row-update-01,2026-12-28,1ec500f,function (bench lone-latency label-release; unit synthesis of run_cut run_label blob_acc),,,,,,,,,sts_row moves once the row end is applied and blob_acc has finished the commands ahead of it; run_cut's row end hold and row-above limit removed; lone results 6 to 10 cycles after the update in every case (lone_merge_end 171 to 6); 112 openings with 12-pixel runs behind at the core's rate 512 cycles a row without overflow (523 to 571 with overflow before); -5633 um2 -17 flops
 function-03,2026-12-28,693e9e2,function (make ci: bench coverage mutants and the case targets),,,,,,,,,bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 102 109; lone-latency 14 of 14 pass; stretch-rows 8 of 8 fail (listed miss); simulation 47.8 s
+stretch-01,2026-12-28,555583d,function (bench coverage mutants stretch-rows lone-latency label-release; unit synthesis of group_fifo run_cut span_fill),,,,,,,,,double words of 17 bits and 51 words in the group FIFO; run_cut takes four unlit groups a cycle and span_fill draws four groups with no crossing a cycle; stretch-rows 8 of 8 pass at 512 cycles a row with at most 51 words (8 of 8 overflowed before); bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 103 109; +7449 um2 in unit synthesis against a budget of 4000

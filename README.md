@@ -49,12 +49,12 @@ high (runs/label-rate-02.rst). A register write accepted during a pixel reset is
 the bench (16 of 16 runs), coverage and mutants pass, as do the label release and lone-latency cases and both ECO
 copies' benches.
 
-The requirements' throughput is still missed at the core's rate for rows lit over a dense stretch of openings whose
-groups behind it are partly lit two in a row. The fill passes the stretch at about 2 cycles a group, and run_cut makes
-the wait up only by taking two groups of one word, which such groups never form, so the pixel FIFO overflows within a
-few rows (make stretch-rows, a listed miss in signoff/pending). Packing two partly lit groups into one group FIFO
-word was tried and not kept. It mended only some of these rows, needed run_cut's limit gone as well, added
-3,030 um2 against about 2,800 um2 of utilization margin, and left run_cut taking one group a cycle.
+Rows lit over a dense stretch of openings whose groups behind it are partly lit two in a row now keep up at the core's
+rate too (runs/stretch-01.rst). The group FIFO holds two partly lit groups in a word of 17 bits, 51 words and the
+head, and run_cut takes four groups of an unlit stretch in a cycle, with span_fill drawing four groups with no crossing
+in a cycle. make stretch-rows passes all eight rows at 512 cycles a row, with at most 51 words in the group FIFO. In
+unit synthesis this costs about 7,500 um2 (group_fifo +6,999, span_fill +1,501, run_cut -1,052), well above the
+2,800 um2 of utilization margin left at layout-01, and no layout of it has been run.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -67,9 +67,10 @@ and the order of make signoff (290 minutes against 408).
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir) and
-  the rows behind a dense stretch (stretch_rows). The slack, electrical, power and IR rows stand until a make signoff
-  of the head shows the mends above.
+- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
+  stand until a make signoff of the head shows the mends above.
+- The stretch rows' mend adds about 7,500 um2 in unit synthesis, so the head may no longer fit 48% utilization with
+  both ECOs (runs/stretch-01.rst).
 - The dividers' step paths and the ratio divider's start path miss on their data paths. A radix-16 step with all 15
   comparisons in parallel would remove one of the two chained ripple subtractions, at about 0.4 points of utilization
   for the four dividers, which does not fit under 48% with the ECOs (runs/timing-05.rst).
@@ -232,10 +233,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   be reported as open, and the target pass, only while signoff/pending lists a lone_latency row, and a pass with that
   row listed fails. make ci and make signoff run it.
 - `make stretch-rows` runs the testbench on the rows lit over a dense stretch of openings and partly lit two groups
-  in a row behind it, at the core's rate (tests/stretch_rows/run.sh). They miss the requirements' throughput, so the
-  sign-off bench, whose coverage and mutants need every run to pass, does not take them. While signoff/pending holds
-  their row (stretch_rows) a failure is reported as open and the target passes, and a pass with the row still listed
-  fails. make ci and make signoff run it. The case targets share one build of the bench (tests/case_run.sh), which is
+  in a row behind it, at the core's rate, each as a test of its own (tests/stretch_rows/run.sh), since the sign-off
+  bench has no run to spare for them. A failure would be reported as open, and the target pass, only while
+  signoff/pending lists a stretch_rows row, and a pass with that row listed fails. make ci and make signoff run it. The case targets share one build of the bench (tests/case_run.sh), which is
   made again only when the content of its sources changes.
 - `make xcheck` is the four-state Icarus check (no control output unknown after each reset), `make scan-check`
   shifts a pattern through every scan chain of the placed database, and `make scan-check-bad` shows that a cut chain
