@@ -151,5 +151,6 @@ Not met or not run
 - Rows whose runs behind the stretch need the port for more than the wait leaves of the row (225 runs of 8 pixels at
   a 16-pixel pitch) still exceed the core's limit in the model. No case of the bench holds such rows.
 - tb/unit/pix_fifo_tb.sv still names run_cut's row_done port, which row-update-01 removed, and was not built.
-- No gate-level simulation or ECO copy check (make eco-cases-check, make ci-eco) was run. ACE interface, Pixel path
-  changed, so the ECO model patches may no longer apply.
+- The ECO model patches were written again (scripts/eco_model_patch.sh). make eco-cases-check passes for both ECOs
+  and make ci-eco runs both copies' benches, 16 of 16 each. make xcheck passes, and the bench passed 16 of 16 again
+  after the last comment changes. No gate-level simulation was run.

@@ -45,9 +45,9 @@ openings with 12-pixel runs behind a dense stretch now keep up at the core's rat
 by the work that the row leaves, 14 to 18 cycles where the model holds no work and up to about 270 cycles in pitch_2
 at the core's rate. run_cut takes two groups of one word in a cycle where the second adds no run boundary
 (runs/pairs-01.rst), and blob_match reads a closed blob's record, and frees its label, every 4 cycles with res_ready
-high (runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. In make ci of this head
-the bench (16 of 16 runs), coverage and mutants pass, as do the label release and lone-latency cases and both ECO
-copies' benches.
+high (runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. On this head the bench
+(16 of 16 runs), coverage and mutants pass, as do the label release, lone-latency and stretch rows cases and both ECO
+copies' benches (runs/stretch-01.rst). make ci's placement flow has not been run on it.
 
 Rows lit over a dense stretch of openings whose groups behind it are partly lit two in a row now keep up at the core's
 rate too (runs/stretch-01.rst). The group FIFO holds two partly lit groups in a word of 17 bits, 51 words and the
@@ -80,12 +80,13 @@ Open, and listed in signoff/pending or below:
 - Six mutants of this head's draw survive without a better test. 4, 21 and 109 are registers left out of reset, which
   every reset clears at its first edge before any output depends on them. 22 is an SRAM wrapper pin, which changes
   only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0 where it drives
-  the read issue, which changes no result in any shape probed but is not proven harmless (run function-03). 102 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
-  mattering, though the prover did not settle it in time.
+  the read issue, which changes no result in any shape probed but is not proven harmless (run function-03). 103
+  (102 before run stretch-01 changed the draw) is run_label's entry_resolved, which an invariant of the previous-row
+  buffer keeps from mattering, though the prover did not settle it in time.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
-- The sign-off bench's runs take 47.8 s of simulation together (run function-03), above the 40 s that sign-off's
-  bench guidance asks for.
+- The sign-off bench's runs took 47.8 s of simulation together in run function-03 and 32.2 s in run stretch-01,
+  against the 40 s that sign-off's bench guidance asks for.
 - The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
   DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
