@@ -53,8 +53,9 @@ Rows lit over a dense stretch of openings whose groups behind it are partly lit 
 rate too (runs/stretch-01.rst). The group FIFO holds two partly lit groups in a word of 17 bits, 51 words and the
 head, and run_cut takes four groups of an unlit stretch in a cycle, with span_fill drawing four groups with no crossing
 in a cycle. make stretch-rows passes all eight rows at 512 cycles a row, with at most 51 words in the group FIFO. In
-unit synthesis this costs about 7,500 um2 (group_fifo +6,999, span_fill +1,501, run_cut -1,052), well above the
-2,800 um2 of utilization margin left at layout-01, and no layout of it has been run.
+unit synthesis this costs about 7,500 um2 (group_fifo +6,999, span_fill +1,502, run_cut -1,052), and at detailed
+placement 0.7 points of utilization, well above the margin left at layout-01. No layout after placement has been run
+on it.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -69,8 +70,9 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
   stand until a make signoff of the head shows the mends above.
-- The stretch rows' mend adds about 7,500 um2 in unit synthesis, so the head may no longer fit 48% utilization with
-  both ECOs (runs/stretch-01.rst).
+- The stretch rows' mend adds about 7,500 um2 in unit synthesis and 35,903 um2 of placed cells: the floorplan check
+  reads 46.2% at detailed placement against 45.5% before, which points at about 48.8% for the final base with both
+  ECOs, over the specification's 48% (runs/stretch-01.rst).
 - The dividers' step paths and the ratio divider's start path miss on their data paths. A radix-16 step with all 15
   comparisons in parallel would remove one of the two chained ripple subtractions, at about 0.4 points of utilization
   for the four dividers, which does not fit under 48% with the ECOs (runs/timing-05.rst).
