@@ -294,8 +294,9 @@ makes up.
 Where the groups behind the stretch are partly lit two in a row, they make no pairs and go one a cycle, and where
 their runs are ADDs of two port cycles closer than two groups apart the port holds ``run_cut`` back further. Behind
 128 one-pixel openings, 127 runs of 4 pixels at a 12-pixel pitch wait about 80 cycles for the fill and 42 for the port,
-and 5 pixels at a 10-pixel pitch 84 to 92 and 75, which leaves about 140 cycles for the 286 or 320 unlit groups of the
-row's tail. Two such rows a cycle are not enough there, so ``run_cut`` takes an unlit stretch four groups a cycle,
+and 5 pixels at a 10-pixel pitch 84 to 92 and 75. At two groups a cycle the first row's 286 unlit tail groups then
+fit with no cycle to spare, and the second row's 320 take it to 519 cycles, so ``run_cut`` takes an unlit stretch
+four groups a cycle,
 and ``span_fill`` draws four empty groups a cycle to stay ahead of it (Four unlit groups a cycle). The groups that
 arrive during the waits must also fit in the group FIFO, up to about 100 partly lit groups, which double words hold
 two to a word (Group FIFO). Rows whose runs need the port for more than what the wait leaves of the row still fall
