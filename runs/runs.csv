@@ -74,4 +74,4 @@ timing-05,2026-12-28,773a8a5,fix (on a copy of layout-01's trim database; new fi
 row-update-01,2026-12-28,1ec500f,function (bench lone-latency label-release; unit synthesis of run_cut run_label blob_acc),,,,,,,,,sts_row moves once the row end is applied and blob_acc has finished the commands ahead of it; run_cut's row end hold and row-above limit removed; lone results 6 to 10 cycles after the update in every case (lone_merge_end 171 to 6); 112 openings with 12-pixel runs behind at the core's rate 512 cycles a row without overflow (523 to 571 with overflow before); -5633 um2 -17 flops
 function-03,2026-12-28,693e9e2,function (make ci: bench coverage mutants and the case targets),,,,,,,,,bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 102 109; lone-latency 14 of 14 pass; stretch-rows 8 of 8 fail (listed miss); simulation 47.8 s
 stretch-01,2026-12-28,555583d,function (bench coverage mutants stretch-rows lone-latency label-release; unit synthesis of group_fifo run_cut span_fill),,,,,,,,,double words of 17 bits and 51 words in the group FIFO; run_cut takes four unlit groups a cycle and span_fill draws four groups with no crossing a cycle; stretch-rows 8 of 8 pass at 512 cycles a row with at most 51 words (8 of 8 overflowed before); bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 103 109; +7449 um2 in unit synthesis against a budget of 4000
-stretch-01,2026-12-28,74e0b9e,detail placement (make flow-check; cores 0-2 with 8 threads),-0.255,-6.298,,,,2547302,,46.2,floorplan check 46.2% with ECO allowance (cells 1400067 um2) against function-03 45.5% (1364164 um2); worst paths the divider steps (u_div_cx shift to remainder); group FIFO head +0.829 ns
+stretch-01,2026-12-28,74e0b9e,detail placement (make flow-check; cores 0-2 with 8 threads),-0.255,-6.298,,,,2547302,,46.2,floorplan check 46.2% with ECO allowance (cells 1400067 um2) against 45.5% (1364164 um2) for the head on the same machine; changed units +14909 um2 placed and untouched units +20994; worst paths the divider steps (u_div_cx shift to remainder); group FIFO head +0.829 ns

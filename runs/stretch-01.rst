@@ -135,19 +135,24 @@ OpenSTA on each unit at slow with ideal clocks and the ports at 0 ns:
 Summed over the units, the path from the group FIFO's head register through run_cut's take to the group FIFO's next
 state is about 6.2 ns (main 5.9 ns), about 2.3 ns under the period.
 
-The flow through detailed placement (make flow-check, on cores 0 to 2 with the flow's 8 threads) placed this RTL
-at 46.2% in the floorplan check, against 45.5% for the head's RTL in function-03's make ci::
+The flow through detailed placement (make flow-check, on cores 0 to 2 with the flow's 8 threads) was run on this RTL
+and, for a baseline on the same machine, on a clone of the head (8500a99). The floorplan check::
 
-   ok   utilization 46.2% (cells 1400067, ECO allowance 8025, macros 1147235 um2, core 5532294 um2), allowed 42% to 48%
-   FLOORPLAN CHECK PASSED
+   head:  ok   utilization 45.5% (cells 1364164, ECO allowance 8109, macros 1147235 um2, core 5532294 um2), allowed 42% to 48%
+   this:  ok   utilization 46.2% (cells 1400067, ECO allowance 8025, macros 1147235 um2, core 5532294 um2), allowed 42% to 48%
 
-That is 35,903 um2 more standard cells, about five times the unit figure, since placement adds the scan flops of
-the 107 new registers and the buffering of the wider read multiplexer and the take paths. Area-06 gained 2.58 points
-from detailed placement to its final database, so the base would land near 48.8% with both ECOs, over the
-specification's 48%. Detailed placement ended at WNS -0.255 ns, TNS -6.298 ns (function-03: -0.068 ns, -0.441 ns),
-all on the dividers' step paths (u_div_cx shift to remainder). The group FIFO's head from the pixel FIFO read had
-+0.829 ns in the stage's own report, and the take decision and the four take's paths in span_fill and run_cut more
-than 2.7 ns.
+The head's figures are those of function-03's make ci, so the flow repeats itself. Of the 35,903 um2 more standard
+cells, the placed cells by unit (scripts/units.tcl on both databases) give group_fifo +10,458 um2, span_fill +3,981
+and run_cut +470, 14,909 um2 in the three changed units, and run_label +14,501, blob_match +4,162 and xsort +3,357 in
+units whose RTL did not change. Synthesis already differed by 35,887 um2 for the whole block, so the flattened
+synthesis and the placement that follows take other choices on the same logic, and we count the mend at about
+15,000 um2 placed. Area-06 gained 2.58 points from detailed placement to its final database, so this base would land
+near 48.8% with both ECOs, over the specification's 48%.
+
+Detailed placement ended at WNS -0.255 ns, TNS -6.298 ns (head -0.068 ns, -0.441 ns), all on the dividers' step
+paths (u_div_cx shift to remainder), which this change does not touch. The group FIFO's head from the pixel FIFO read
+had +0.829 ns in the stage's own report, and the take decision and the four take's paths in span_fill and run_cut
+more than 2.7 ns.
 
 make equiv EQUIV_REF=main fails on both units, by design: group_fifo's words changed, and run_cut and group_fifo have
 new ports. In a scratch proof run_cut with FOUR_TAKE at 0 and the new ports removed is cycle-equivalent to main's at
@@ -156,8 +161,9 @@ its default, QUEUE_DEPTH=4 and PAIR_TAKE=0 (3,338 cells proven at the default).
 Not met or not run
 ------------------
 
-- The area is over its budget, as above, and the placed utilization of 46.2% points at about 48.8% for the final
-  base with both ECOs, over 48%. Nothing after detailed placement was run on this RTL.
+- The area is over its budget, about 7,450 um2 in unit synthesis and about 15,000 um2 placed, and the placed
+  utilization of 46.2% points at about 48.8% for the final base with both ECOs, over 48%. Nothing after detailed
+  placement was run on this RTL.
 - The frame-start sweep of depth-02 (504 inputs) was not run again with double words. The four frame-start cases of
   the sign-off bench pass.
 - threshold_backlog, with double words, no longer fills the group FIFO at the sensor's rate, so no case holds a row

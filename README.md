@@ -70,8 +70,9 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
   stand until a make signoff of the head shows the mends above.
-- The stretch rows' mend adds about 7,500 um2 in unit synthesis and 35,903 um2 of placed cells: the floorplan check
-  reads 46.2% at detailed placement against 45.5% before, which points at about 48.8% for the final base with both
+- The stretch rows' mend adds about 7,500 um2 in unit synthesis and about 15,000 um2 of placed cells in the changed
+  units. The floorplan check reads 46.2% at detailed placement against 45.5% on the same flow before, 35,903 um2 of
+  cells with the changes of synthesis in untouched units, which points at about 48.8% for the final base with both
   ECOs, over the specification's 48% (runs/stretch-01.rst).
 - The dividers' step paths and the ratio divider's start path miss on their data paths. A radix-16 step with all 15
   comparisons in parallel would remove one of the two chained ripple subtractions, at about 0.4 points of utilization
