@@ -83,7 +83,7 @@ cases at most 21 at the core's rate.
 - make bench (lock, design, bench): 16 of 16, row_cycles 512, result_latency 10.
 - make lone-latency: 14 of 14 (6 to 10 cycles). make label-release: 3 of 3.
 - make cases-check and check_model pass (no committed case changed), make proof passes (the group FIFO at two words
-  with the take of four).
+  with the take of four), and fails on a scratch copy whose take of four ends a run word one group late.
 - group_fifo_tb (830 takes of four), run_cut_tb (2,395 takes of four, the unlit rows at 130 cycles) and span_fill_tb
   (160 pops of four, every map word checked) pass. None of the unit benches has a make target.
 - The slow_row fault makes the workload fail with 513 cycles a row.
