@@ -2,8 +2,8 @@
 module div_radix16 #(
     parameter int QUOTIENT_BITS = 16,    // a multiple of 4, at least 8
     parameter int DIVISOR_BITS  = 16,
-    parameter bit STEP_AT_START = 1'b1,  // the first steps run in the start cycle, on the numerator input
-    parameter int START_BITS    = 8,     // with STEP_AT_START, the numerator's upper width, at most DIVISOR_BITS - 4
+    parameter bit STEP_AT_START = 1'b1,  // one step in the start cycle on the inputs, the last one after done
+    parameter int START_BITS    = 8,     // with STEP_AT_START, the numerator's upper width, at most DIVISOR_BITS - 3
     parameter bit HOLD_QUOTIENT = 1'b0   // the last step writes an output register, so a load may share its cycle
 ) (
     input  logic                                  clk,
@@ -12,7 +12,7 @@ module div_radix16 #(
     input  logic                                  load,            // unused with STEP_AT_START
     input  logic                                  start,
     input  logic [QUOTIENT_BITS+DIVISOR_BITS-1:0] numerator,       // taken with load, or read in the start cycle
-    input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done
+    input  logic [DIVISOR_BITS-1:0]               divisor,         // held from start until done, or read at start
     input  logic [DIVISOR_BITS+1:0]               divisor_triple,  // 3 x divisor, held like it, without STEP_AT_START
     output logic [QUOTIENT_BITS-1:0]              quotient,
     output logic [QUOTIENT_BITS-5:0]              quotient_high,   // quotient without its last digit
@@ -43,35 +43,37 @@ module div_radix16 #(
 
     // DIVISOR MULTIPLES
     // Every step runs on registers. Without STEP_AT_START the load cycle is the start cycle, the first steps run
-    // in the next, and the caller holds 3 x divisor in a register of its own. With it the start cycle steps on the
-    // caller's numerator register, and the divisor arrives only in that cycle, which forms the triple for the
-    // cycles after it.
-    logic [W-1:0] divisor_1;
-    logic [W-1:0] divisor_2;
-    logic [W-1:0] divisor_3;
+    // in the next, and the caller holds the divisor and 3 x divisor in registers of its own. With it the divisor
+    // arrives only in the start cycle, which takes it and its triple into registers here.
+    logic [DIVISOR_BITS-1:0] divisor_held;
+    logic [W-1:0]            divisor_1;
+    logic [W-1:0]            divisor_2;
+    logic [W-1:0]            divisor_3;
 
-    assign divisor_1 = {3'b000, divisor};
-    assign divisor_2 = {2'b00, divisor, 1'b0};
-
-    if (STEP_AT_START) begin : g_own_triple
-        logic                    triple_clk;
+    if (STEP_AT_START) begin : g_own_divisor
+        logic                    operand_clk;
         logic [DIVISOR_BITS+1:0] triple;
 
-        clk_gate u_triple_gate (
+        clk_gate u_operand_gate (
             .clk(clk),
             .enable(start),
             .test_mode(test_mode),
-            .gclk(triple_clk)
+            .gclk(operand_clk)
         );
 
-        always_ff @(posedge triple_clk) begin
+        always_ff @(posedge operand_clk) begin
+            divisor_held <= divisor;
             triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
         end
 
         assign divisor_3 = {1'b0, triple};
-    end else begin : g_caller_triple
+    end else begin : g_caller_divisor
+        assign divisor_held = divisor;
         assign divisor_3 = {1'b0, divisor_triple};
     end
+
+    assign divisor_1 = {3'b000, divisor_held};
+    assign divisor_2 = {2'b00, divisor_held, 1'b0};
 
     // TWO RADIX-4 STEPS
     logic [DIVISOR_BITS-1:0] step_remainder [3];
@@ -109,74 +111,63 @@ module div_radix16 #(
         assign digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
     end
 
-    // START-CYCLE STEPS
-    // The numerator's upper part has START_BITS bits, so the start cycle's partials are narrow and a divisor with a
-    // bit above them fits no candidate. Its 3d candidate goes through one carry-save row, because the triple is
-    // not yet formed.
+    // START-CYCLE STEP
+    // The numerator's upper part has START_BITS bits, so the start cycle's partial is narrow and a divisor with a
+    // bit above it fits no candidate. Its 3d candidate goes through one carry-save row, because the triple is not
+    // yet formed. The start cycle runs a single step, so the divisor read register feeds one compare-subtract only.
     logic [DIVISOR_BITS-1:0]  start_remainder;
     logic [QUOTIENT_BITS-1:0] start_shift;
-    logic [3:0]               start_digits;
+    logic [1:0]               start_digit;
 
-    if (STEP_AT_START) begin : g_start_steps
-        logic [DIVISOR_BITS-1:0] narrow_remainder [3];
+    if (STEP_AT_START) begin : g_start_step
+        localparam int N = START_BITS + 2;   // partial width
+        localparam int NW = N + 3;
 
-        assign narrow_remainder[0] = numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS];
+        logic [N-1:0]  partial;
+        logic [NW-1:0] partial_w;
+        logic [NW-1:0] narrow_1;
+        logic [NW-1:0] narrow_2;
+        logic          divisor_wide;
+        logic [NW-1:0] diff_1;
+        logic [NW-1:0] diff_2;
+        logic [NW-1:0] diff_3;
+        logic [NW-1:0] csa_sum;
+        logic [NW-1:0] csa_carry;
+        logic [NW:0]   diff_3_wide;
+        logic          below_1;
+        logic          below_2;
+        logic          below_3;
+        logic [N-1:0]  low_pick;
+        logic [N-1:0]  high_pick;
+
         assign start_shift = numerator[QUOTIENT_BITS-1:0];
+        assign partial = {numerator[QUOTIENT_BITS+START_BITS-1:QUOTIENT_BITS], start_shift[QUOTIENT_BITS-1 -: 2]};
+        assign partial_w = {3'b000, partial};
+        assign narrow_1 = {3'b000, divisor[N-1:0]};
+        assign narrow_2 = {2'b00, divisor[N-1:0], 1'b0};
+        assign divisor_wide = |divisor[DIVISOR_BITS-1:N];
+        assign diff_1 = partial_w - narrow_1;
+        assign diff_2 = partial_w - narrow_2;
 
-        for (genvar k = 0; k < 2; k++) begin : g_narrow_step
-            localparam int N = START_BITS + 2 * k + 2;   // partial width
-            localparam int NW = N + 3;
+        // partial - d - 2d through one carry-save row
+        assign csa_sum = partial_w ^ ~narrow_1 ^ ~narrow_2;
+        assign csa_carry = {(partial_w[NW-2:0] & ~narrow_1[NW-2:0]) | (partial_w[NW-2:0] & ~narrow_2[NW-2:0]) |
+                            (~narrow_1[NW-2:0] & ~narrow_2[NW-2:0]), 1'b1};
+        assign diff_3_wide = {csa_sum, 1'b1} + {csa_carry, 1'b1};
+        assign diff_3 = diff_3_wide[NW:1];
 
-            logic [N-1:0]  partial;
-            logic [NW-1:0] partial_w;
-            logic [NW-1:0] narrow_1;
-            logic [NW-1:0] narrow_2;
-            logic          divisor_wide;
-            logic [NW-1:0] diff_1;
-            logic [NW-1:0] diff_2;
-            logic [NW-1:0] diff_3;
-            logic [NW-1:0] csa_sum;
-            logic [NW-1:0] csa_carry;
-            logic [NW:0]   diff_3_wide;
-            logic          below_1;
-            logic          below_2;
-            logic          below_3;
-            logic [N-1:0]  low_pick;
-            logic [N-1:0]  high_pick;
-            logic [N-1:0]  picked;
-
-            assign partial = {narrow_remainder[k][N-3:0], start_shift[QUOTIENT_BITS-1-2*k -: 2]};
-            assign partial_w = {3'b000, partial};
-            assign narrow_1 = {3'b000, divisor[N-1:0]};
-            assign narrow_2 = {2'b00, divisor[N-1:0], 1'b0};
-            assign divisor_wide = |divisor[DIVISOR_BITS-1:N];
-            assign diff_1 = partial_w - narrow_1;
-            assign diff_2 = partial_w - narrow_2;
-
-            // partial - d - 2d through one carry-save row
-            assign csa_sum = partial_w ^ ~narrow_1 ^ ~narrow_2;
-            assign csa_carry = {(partial_w[NW-2:0] & ~narrow_1[NW-2:0]) | (partial_w[NW-2:0] & ~narrow_2[NW-2:0]) |
-                                (~narrow_1[NW-2:0] & ~narrow_2[NW-2:0]), 1'b1};
-            assign diff_3_wide = {csa_sum, 1'b1} + {csa_carry, 1'b1};
-            assign diff_3 = diff_3_wide[NW:1];
-
-            // below_3 is read only when partial >= 2d, which no wide divisor reaches.
-            assign below_1 = divisor_wide | diff_1[NW-1];
-            assign below_2 = divisor_wide | diff_2[NW-1];
-            assign below_3 = diff_3[NW-1];
-            assign low_pick = below_1 ? partial : diff_1[N-1:0];
-            assign high_pick = below_3 ? diff_2[N-1:0] : diff_3[N-1:0];
-            assign picked = below_2 ? low_pick : high_pick;
-            assign narrow_remainder[k+1] = DIVISOR_BITS'(picked);
-            assign start_digits[3-2*k] = ~below_2;
-            assign start_digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
-        end
-
-        assign start_remainder = narrow_remainder[2];
-    end else begin : g_no_start_steps
-        assign start_remainder = step_remainder[2];
-        assign start_shift = shift;
-        assign start_digits = digits;
+        // below_3 is read only when partial >= 2d, which no wide divisor reaches.
+        assign below_1 = divisor_wide | diff_1[NW-1];
+        assign below_2 = divisor_wide | diff_2[NW-1];
+        assign below_3 = diff_3[NW-1];
+        assign low_pick = below_1 ? partial : diff_1[N-1:0];
+        assign high_pick = below_3 ? diff_2[N-1:0] : diff_3[N-1:0];
+        assign start_remainder = DIVISOR_BITS'(below_2 ? low_pick : high_pick);
+        assign start_digit = {~below_2, below_2 ? ~below_1 : ~below_3};
+    end else begin : g_no_start_step
+        assign start_remainder = '0;
+        assign start_shift = '0;
+        assign start_digit = 2'b00;
     end
 
     // DATAPATH
@@ -191,9 +182,9 @@ module div_radix16 #(
         if (load && !STEP_AT_START) begin
             remainder_next = numerator[QUOTIENT_BITS+DIVISOR_BITS-1:QUOTIENT_BITS];
             shift_next = numerator[QUOTIENT_BITS-1:0];
-        end else if (start) begin
+        end else if (start && STEP_AT_START) begin
             remainder_next = start_remainder;
-            shift_next = {start_shift[QUOTIENT_BITS-5:0], start_digits};
+            shift_next = {start_shift[QUOTIENT_BITS-3:0], start_digit};
         end else begin
             remainder_next = step_remainder[2];
             shift_next = {shift[QUOTIENT_BITS-5:0], digits};
@@ -251,6 +242,10 @@ module div_radix16 #(
         end
 
         assign quotient = held;
+    end else if (STEP_AT_START) begin : g_last_step
+        // The last step runs on the registers once the count has ended, and its digit goes straight out. The
+        // registers hold until the next start, so the quotient is valid through that start cycle.
+        assign quotient = {shift[QUOTIENT_BITS-3:0], digits[3:2]};
     end else begin : g_shift_quotient
         assign quotient = shift;
     end

@@ -15,7 +15,7 @@ module div_radix16_tb;
     // DEVICES
     // As in blob_match: the centroids (16 and 20 bits) load and start in one cycle and divide by a held divisor
     // and its triple, and the 16-bit one holds its quotient in a register. The ratio (16 bits) starts two cycles
-    // after the load, steps on its numerator in the start cycle only and sees its divisor only from then.
+    // after the load and sees its numerator and divisor only in its start cycle.
     logic        load;
     logic        ratio_start;
     logic [31:0] numerator_16;
@@ -114,7 +114,7 @@ module div_radix16_tb;
             numerator_20 = 'x;
             numerator_ratio = (cycles == 2) ? nr : 'x;
             ratio_start = (cycles == 2);
-            ratio_divisor = (cycles >= 2) ? d : 'x;
+            ratio_divisor = (cycles == 2) ? d : ~d;
             #1;
             check_ratio(cycles);
             check_ending("16-bit", cycles, done_16, ending_16, 5);
