@@ -75,6 +75,35 @@ module div_radix16 #(
     assign divisor_1 = {3'b000, divisor_held};
     assign divisor_2 = {2'b00, divisor_held, 1'b0};
 
+    // Carry out of x + y from a tree of generate and propagate pairs, so that a sign does not wait for a ripple
+    // chain. Bit 0 of both operands is the carry in.
+    localparam int CW = W + 2;
+
+    function automatic logic carry_out(input logic [CW-1:0] x, input logic [CW-1:0] y);
+        logic [CW-1:0] g;
+        logic [CW-1:0] p;
+        int count;
+        g = x & y;
+        p = x | y;
+        count = CW;
+        while (count > 1) begin
+            for (int j = 0; j < count / 2; j++) begin
+                g[j] = g[2*j+1] | (p[2*j+1] & g[2*j]);
+                p[j] = p[2*j+1] & p[2*j];
+            end
+            if (count % 2 == 1) begin
+                g[count/2] = g[count-1];
+                p[count/2] = p[count-1];
+            end
+            count = (count + 1) / 2;
+        end
+        return g[0];
+    endfunction
+
+    function automatic logic at_least(input logic [W-1:0] a, input logic [W-1:0] b);
+        return carry_out({a, 2'b10}, {~b, 2'b10});
+    endfunction
+
     // TWO RADIX-4 STEPS
     logic [DIVISOR_BITS-1:0] step_remainder [3];
     logic [3:0]              digits;
@@ -84,9 +113,9 @@ module div_radix16 #(
     for (genvar k = 0; k < 2; k++) begin : g_step
         logic [DIVISOR_BITS+1:0] partial;
         logic [W-1:0]            partial_w;
-        logic [W-1:0]            diff_1;
-        logic [W-1:0]            diff_2;
-        logic [W-1:0]            diff_3;
+        logic [DIVISOR_BITS-1:0] diff_1;
+        logic [DIVISOR_BITS-1:0] diff_2;
+        logic [DIVISOR_BITS-1:0] diff_3;
         logic                    below_1;
         logic                    below_2;
         logic                    below_3;
@@ -95,17 +124,19 @@ module div_radix16 #(
 
         assign partial = {step_remainder[k], shift[QUOTIENT_BITS-1-2*k -: 2]};
         assign partial_w = {1'b0, partial};
-        assign diff_1 = partial_w - divisor_1;
-        assign diff_2 = partial_w - divisor_2;
-        assign diff_3 = partial_w - divisor_3;
+        // A candidate is picked only when it is below d, so 16 bits of each difference suffice. The signs come
+        // from comparators of their own, since a difference's carry chain is the longest path of the step.
+        assign diff_1 = partial[DIVISOR_BITS-1:0] - divisor_1[DIVISOR_BITS-1:0];
+        assign diff_2 = partial[DIVISOR_BITS-1:0] - divisor_2[DIVISOR_BITS-1:0];
+        assign diff_3 = partial[DIVISOR_BITS-1:0] - divisor_3[DIVISOR_BITS-1:0];
 
         // The candidates are ordered (partial >= 3d implies partial >= 2d), so two levels of 2:1 selection on
         // the raw signs replace a priority chain.
-        assign below_1 = diff_1[W-1];
-        assign below_2 = diff_2[W-1];
-        assign below_3 = diff_3[W-1];
-        assign low_pick = below_1 ? partial[DIVISOR_BITS-1:0] : diff_1[DIVISOR_BITS-1:0];
-        assign high_pick = below_3 ? diff_2[DIVISOR_BITS-1:0] : diff_3[DIVISOR_BITS-1:0];
+        assign below_1 = ~at_least(partial_w, divisor_1);
+        assign below_2 = ~at_least(partial_w, divisor_2);
+        assign below_3 = ~at_least(partial_w, divisor_3);
+        assign low_pick = below_1 ? partial[DIVISOR_BITS-1:0] : diff_1;
+        assign high_pick = below_3 ? diff_2 : diff_3;
         assign step_remainder[k+1] = below_2 ? low_pick : high_pick;
         assign digits[3-2*k] = ~below_2;
         assign digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
