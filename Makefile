@@ -15,7 +15,8 @@ cpu_count = $(shell $(PYTHON) -c 'import sys; print(sum(int(r.split("-")[-1]) - 
 include eco.mk
 
 .PHONY: cases cases-check eco-cases-check bench function xcheck xcheck-synth scan-check scan-check-bad eco-readiness eco-readiness-bad ci \
-  power-sources-check signoff release units proof power-up label-release lone-latency stretch-rows equiv equiv-bad
+  power-sources-check signoff release units proof power-up label-release lone-latency stretch-rows equiv equiv-bad \
+  divider-check divider-check-bad
 
 # TEST CASES
 cases:
@@ -121,6 +122,22 @@ equiv-bad:
 	! taskset -c 0 tests/equiv/run.sh ed743a4~1 > build/equiv/bad.log 2>&1
 	grep -q 'EQUIV FAIL group_fifo-default: Of those cells [0-9]* are proven and [1-9][0-9]* are unproven' \
 	  build/equiv/bad.log
+
+# DIVIDER
+# The divider against integer division (tests/divider/run.sh). A copy whose compares lose their carry in must fail
+# the sweep at reduced widths.
+DIVIDER_CPUS ?= 0-2
+
+divider-check:
+	taskset -c $(DIVIDER_CPUS) tests/divider/run.sh
+
+divider-check-bad:
+	mkdir -p build/divider-bad
+	sed -e "s/{a, 2'b10}/{a, 2'b00}/" rtl/div_radix16.sv > build/divider-bad/div_radix16.sv
+	! cmp -s rtl/div_radix16.sv build/divider-bad/div_radix16.sv
+	! taskset -c $(DIVIDER_CPUS) tests/divider/run.sh build/divider-bad/div_radix16.sv build/divider-bad \
+	  > build/divider-bad/run.log 2>&1
+	grep -q 'DIVIDER FAIL sweep-8-6: ERROR' build/divider-bad/run.log
 
 # SCAN SHIFT CHECK
 # Every chain of a database shifts a pattern through, and a chain cut from its input must fail.
