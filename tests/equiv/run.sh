@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Cycle equivalence of group_fifo and run_cut against the same files at an earlier revision, for changes that must
-# keep every output in every cycle, by Yosys equiv_simple and equiv_induct on state matched by name.
+# Cycle equivalence of group_fifo, run_cut and the divider's centroid forms against the same files at an earlier
+# revision, for changes that must keep every output in every cycle, by Yosys equiv_simple and equiv_induct on state
+# matched by name.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -10,18 +11,20 @@ out=build/equiv
 mkdir -p "$out"
 failed=0
 
-# Each unit is proved at its default parameters and at the values that change its structure.
+# Each unit is proved at its default parameters and at the values that change its structure. The divider is proved
+# in blob_match's centroid forms only (commas join parameters), since its start-step form runs another schedule.
 declare -A settings=(
     [group_fifo]="default GROUP_DEPTH=2 GROUP_DEPTH=5"
     [run_cut]="default QUEUE_DEPTH=4 QUEUE_DEPTH=16 EXACT_ROOM=0 PAIR_TAKE=0"
+    [div_radix16]="STEP_AT_START=0,HOLD_QUOTIENT=1 STEP_AT_START=0,QUOTIENT_BITS=20"
 )
 
-for unit in group_fifo run_cut; do
+for unit in group_fifo run_cut div_radix16; do
     git show "$ref:rtl/$unit.sv" > "$out/$unit.ref.sv" || { echo "EQUIV FAIL $unit: no rtl/$unit.sv at $ref"; exit 1; }
     for setting in ${settings[$unit]}; do
         name=$unit-$setting
         parameter=""
-        [ "$setting" = default ] || parameter="-G $setting"
+        [ "$setting" = default ] || parameter="-G ${setting//,/ -G }"
 
         # The latch clock gate of the proofs keeps the head's gated loads as they are in silicon.
         cat > "$out/$name.ys" <<SCRIPT
