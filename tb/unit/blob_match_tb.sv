@@ -22,6 +22,7 @@ module blob_match_tb;
     logic         feat_rd_valid;
     logic         feat_rd_ready;
     logic [7:0]   feat_rd_label;
+    logic         feat_rd_behind;
     logic         feat_data_valid;
     logic [127:0] feat_data;
     logic         feat_ap_read;

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The divider against integer division: the unit testbench at blob_match's sizes and rhythm, and the sweep over every
-# operand pair at reduced widths and over random pairs at full width, all on the divider file given (the tree's by
-# default).
+# The divider against integer division: the unit testbench at blob_match's sizes and rhythm, the sweep over every
+# operand pair at reduced widths and over random pairs at full width, and blob_match's own testbench, all on the
+# divider file given (the tree's by default).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,8 +14,8 @@ failed=0
 build() {
     local name=$1 top=$2 bench=$3
     shift 3
-    verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" "$@" -Mdir "$out/$name" \
-        tests/formal/clk_gate_latch.sv "$divider" "$bench" > "$out/$name.build.log" 2>&1
+    verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" -Mdir "$out/$name" \
+        tests/formal/clk_gate_latch.sv "$divider" "$@" "$bench" > "$out/$name.build.log" 2>&1
 }
 
 check() {
@@ -37,6 +37,19 @@ if build unit div_radix16_tb tb/unit/div_radix16_tb.sv; then
     done
 else
     echo "DIVIDER FAIL unit: build failed, log in $out/unit.build.log"
+    failed=1
+fi
+
+# BLOB_MATCH TESTBENCH
+# With res_tx and the kit's model of the aperture SRAM
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+if build blob_match blob_match_tb tb/unit/blob_match_tb.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" rtl/sram_1p_512x64.sv rtl/blob_match.sv rtl/res_tx.sv; then
+    for seed in 1 2 3; do
+        check "blob_match-seed$seed" "$out/blob_match/Vblob_match_tb" "$seed" "^blob_match_tb:"
+    done
+else
+    echo "DIVIDER FAIL blob_match: build failed, log in $out/blob_match.build.log"
     failed=1
 fi
 
