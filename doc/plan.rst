@@ -58,18 +58,21 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   its first aperture. Radix-16 dividers (``div_radix16``) form the centroids and the area ratio, and the aperture
   record is read in the cycle the feature record arrives. A close is taken into a close register whenever that is
   empty, so ``run_label`` can hand over the next one at once. Two records can be in work, each in a bank of its own
-  with its own cy divider. cx keeps its quotient in a register, so that the next word can load it in its last step,
-  and the ratio steps from the overlap register in its start cycle. The next feature record is asked for two cycles
-  after the last one arrived, once ``res_tx`` will have room for the record in work when it forms (two entries free
-  while an older record leaves). The older record then always forms and leaves six cycles after its word, before
-  the younger one's divisions reach its quotients, and with res_ready high a label is freed every 4 cycles (Label
-  overflow). res_ready held low delays the aperture read of every later blob without bound, which is why the host
-  reuses an aperture number only after sts_busy has been low (ACE interface, Aperture records). The macro keeps its
-  output through packet writes, so the record read stays valid until the result is formed. ``blob_acc`` gives the
-  aperture field of the word with a select of its own, so the aperture macro's enable and address wait only for the
-  feature macro's data. The x offset is registered in the cycle after cx ends, and the y offset adds cy's last digit
-  to a registered difference of its upper digits and the expected centroid, so neither subtraction lies between the
-  record and ``res_tx``.
+  with its own cy divider. cx keeps its quotient in a register, so that the next word can load it in its last step.
+  The ratio takes one step from the overlap register in its start cycle, when the aperture record arrives, and keeps
+  the divisor and its triple in registers of its own. Its eighth step runs on its registers in the record's cycle, so
+  the aperture read register feeds one narrow step only. Each radix-4 step takes its three signs from comparators of
+  its own (trees of generate and propagate pairs), so its remainder select does not wait for the differences' carry
+  chains. The next feature record is asked for two cycles after the last one arrived, once ``res_tx`` will have room
+  for the record in work when it forms (two entries free while an older record leaves). The older record then always
+  forms and leaves six cycles after its word, before the younger one's divisions reach its quotients, and with
+  res_ready high a label is freed every 4 cycles (Label overflow). res_ready held low delays the aperture read of
+  every later blob without bound, which is why the host reuses an aperture number only after sts_busy has been low
+  (ACE interface, Aperture records). The macro keeps its output through packet writes, so the record read stays valid
+  until the result is formed. ``blob_acc`` gives the aperture field of the word with a select of its own, so the
+  aperture macro's enable and address wait only for the feature macro's data. The x offset is registered in the cycle
+  after cx ends, and the y offset adds cy's last digit to a registered difference of its upper digits and the expected
+  centroid, so neither subtraction lies between the record and ``res_tx``.
 - ``res_tx`` holds the result FIFO and sends each record as two 64-bit beats.
 
 Clock gates, synchronizers and SRAMs sit behind the wrappers ``clk_gate`` (sg13g2_slgcp_1), ``sync_2ff``,
@@ -963,13 +966,15 @@ beside the cycles counted in a trace of the latency testbench run.
    * - Aperture read and divisions
      - blob_match, div_radix16
      - Centroids load the feature word and take 4 quotient bits a cycle from the next cycle (cy has 20 quotient
-       bits, 5 cycles). The ratio steps from the overlap register, loaded from the same word. The aperture read
-       takes 2 cycles, then the ratio (16 bits, 4 cycles from its start cycle)
+       bits, 5 cycles). The aperture read takes 2 cycles, then the ratio takes 2 quotient bits from the overlap
+       register, loaded from the same word, 4 bits in each of the next 3 cycles and its last 2 bits in the record's
+       cycle
      - 11
      - 6
    * - Offsets and saturation
      - blob_match
-     - The quotients; cy's last digit is added to a registered difference in the record's cycle
+     - The quotients; cy's last digit is added to a registered difference, and the ratio's last digit is formed,
+       in the record's cycle
      - 1
      - 0 (in the divisions' last cycle)
    * - Both beats out

@@ -34,8 +34,13 @@ allowance). No make signoff has run since, and the changes below are judged by t
   left no pin over the slew limit (runs/timing-05.rst).
 - The tree stage hangs late clock gates higher, delays early ones and no longer delays every free register. On
   layout-01's placement global route then ended at -1.106 ns, TNS -216.8 ns, against -1.283 ns and -514.9 ns
-  (runs/timing-05.rst, runs/skew-01.rst). The worst path is the ratio divider's start path, which misses on its data
-  path alone, as do the centroid dividers' step paths. No change to the dividers has been kept.
+  (runs/timing-05.rst, runs/skew-01.rst). The worst path was the ratio divider's start path, which missed on its data
+  path alone, as did the centroid dividers' step paths.
+- The ratio divider now takes one step in its start cycle and its last step in the record's cycle, so the aperture
+  read register feeds one narrow step, and every radix-4 step takes its signs from comparators of its own. In unit
+  synthesis of blob_match every divider path arrives within 5.20 ns at slow, against 6.18 to 6.54 ns, for 1,474 um2,
+  with no cycle added (runs/divider-02.rst). In flat synthesis of ace the start path keeps its gain, but ABC maps
+  g_cy[0]'s step path as deep as before. Nothing has been placed with the change.
 
 sts_row now counts a row once the labeler has applied its end and blob_acc has finished every command ahead of it
 (runs/row-update-01.rst). A lone result therefore leaves a fixed path after its row update: within 10 cycles in the
@@ -70,9 +75,12 @@ Open, and listed in signoff/pending or below:
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir) and
   the rows behind a dense stretch (stretch_rows). The slack, electrical, power and IR rows stand until a make signoff
   of the head shows the mends above.
-- The dividers' step paths and the ratio divider's start path miss on their data paths. A radix-16 step with all 15
-  comparisons in parallel would remove one of the two chained ripple subtractions, at about 0.4 points of utilization
-  for the four dividers, which does not fit under 48% with the ECOs (runs/timing-05.rst).
+- The dividers' step paths are judged in unit synthesis only. ABC's area script relaxes every cone of a netlist up
+  to its slowest, so in flat synthesis of ace g_cy[0]'s step path comes out as long nand2 and nand3 chains again
+  (7.79 ns with ABC's buffers removed, 7.74 ns before), and only a trial through global route shows the placed slack
+  (runs/divider-02.rst).
+- `make equiv-bad` no longer shows its failing case. group_fifo has gained a port (head_second_lit_gate) since
+  ed743a4~1, so the proof stops in equiv_make before it counts unproven cells (runs/divider-02.rst).
 - No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
   2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
   rounds run.
@@ -215,9 +223,14 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   with no offset and no fuzz. Run it after a change to the model, the bench, the cases or ACE interface.
 - `make proof` runs the k-induction proofs on run_label's previous-row buffer and on group_fifo's order and count
   (tests/formal).
-- `make equiv EQUIV_REF=...` proves group_fifo and run_cut cycle-equivalent to the same files at an earlier
-  revision with Yosys (tests/equiv/run.sh), at their default parameters and the values that change their
-  structure. `make equiv-bad` shows it failing on the group FIFO from before lit run words.
+- `make equiv EQUIV_REF=...` proves group_fifo, run_cut and the divider's two centroid forms cycle-equivalent to
+  the same files at an earlier revision with Yosys (tests/equiv/run.sh), at their default parameters and the values
+  that change their structure. The ratio's form runs another schedule since divider-02 and is not covered.
+  `make equiv-bad` is meant to show it failing on the group FIFO from before lit run words (see the open items).
+- `make divider-check` runs the divider's unit testbench and blob_match's at seeds 1 to 3, and a sweep of the
+  ratio's form and both centroid forms against integer division, over every operand pair at 8/6 and 12/4 quotient
+  and divisor bits and 300,000 random pairs at 16/16 and 20/16 bits (tests/divider/run.sh). `make divider-check-bad`
+  shows it failing on compares that lose their carry in.
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
