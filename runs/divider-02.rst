@@ -4,7 +4,7 @@ Run divider-02: the dividers' start and step paths inside the period
 Divider-02 changes ``div_radix16`` so that no divider path runs two ripple chains from the aperture read register,
 and no radix-4 step waits for its differences' carry chains to select its remainder. The quotients, the cycle counts
 of every division and every port of ``blob_match`` outside the ratio field of ``rec_data`` with ``rec_valid`` low
-are as before. Nothing was routed.
+are as before. The flow was run through detailed placement only, at 3 threads.
 
 Cause
 -----
@@ -102,6 +102,33 @@ cone up to the slowest arrival of the whole netlist, so in ``ace`` it can map th
 wherever its own delay model still sees slack. The unit figures above therefore hold only while the dividers are
 the slowest cones of the module, as they are in ``blob_match`` alone.
 
+Detail placement
+----------------
+
+The flow ran from synthesis through detailed placement (make flow-detail) on 3 threads on cores 0 to 2, for main,
+for 0997ab5 (the single start step alone) and for the head, each in a folder of its own. The flow keeps 8 threads,
+so these are three placements at another thread count, not the CI's; main gave the same WNS as function-03's 8
+threads. The divider paths were read on each detail database with the flow's libraries, SDC and placement
+parasitics, ideal clocks, at slow.
+
+==================================  ====================  ====================  ====================
+worst path to (slack, arrival)      main (8500a99)        single start step     head (9ded5d8)
+==================================  ====================  ====================  ====================
+u_div_ratio from the aperture read  -0.058 ns, 8.117 ns   +2.719 ns, 5.360 ns   +2.418 ns, 5.657 ns
+u_div_ratio, any register           -0.058 ns, 8.117 ns   -0.034 ns, 8.123 ns   -0.074 ns, 8.142 ns
+u_div_cx                            -0.068 ns, 8.143 ns   -0.066 ns, 8.083 ns   -0.021 ns, 8.042 ns
+g_cy[0].u_div_cy                    -0.026 ns, 8.123 ns   -0.065 ns, 8.163 ns   -0.185 ns, 8.259 ns
+g_cy[1].u_div_cy                    -0.049 ns, 8.112 ns   -0.254 ns, 8.336 ns   +0.020 ns, 8.069 ns
+WNS, TNS                            -0.068, -0.441 ns     -0.254, -3.493 ns     -0.185, -1.469 ns
+design area                         2,511,399 um2         2,505,863 um2         2,507,839 um2
+==================================  ====================  ====================  ====================
+
+At detail placement the start path gains 2.4 to 2.8 ns in both changed netlists. The step paths gain nothing: repair
+leaves every one of them within 0.26 ns of failing in all three placements, and the worst of the design is a cy step
+path in both changed ones. The comparators' 1.1 to 1.4 ns in unit synthesis is lost in the flat mapping described
+above. A step path still needs about 8.1 ns of data path after placement, so with the clock skew of timing-05 it
+will miss again at global route.
+
 Cycles
 ------
 
@@ -134,8 +161,8 @@ Tests
 Not run or open
 ---------------
 
-- No placement. The flat synthesis above suggests that the step paths will not keep their unit gain in the flow;
-  only a trial through global route will show the placed slack of the three dividers.
+- Nothing past detailed placement, and that only at 3 threads. The tree, global route and the ratio start path's
+  slack with real clocks were not run.
 - ``make equiv-bad`` fails at main and at the head: group_fifo has gained a port (head_second_lit_gate) since
   ed743a4~1, so the proof stops at equiv_make with no count of unproven cells and the target's grep finds no line.
 - The ratio's start-step form has no equivalence proof against main; it is covered by the sweep, both unit benches

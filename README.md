@@ -39,8 +39,10 @@ allowance). No make signoff has run since, and the changes below are judged by t
 - The ratio divider now takes one step in its start cycle and its last step in the record's cycle, so the aperture
   read register feeds one narrow step, and every radix-4 step takes its signs from comparators of its own. In unit
   synthesis of blob_match every divider path arrives within 5.20 ns at slow, against 6.18 to 6.54 ns, for 1,474 um2,
-  with no cycle added (runs/divider-02.rst). In flat synthesis of ace the start path keeps its gain, but ABC maps
-  g_cy[0]'s step path as deep as before. Nothing has been placed with the change.
+  with no cycle added (runs/divider-02.rst). At detailed placement (3 threads) the start path has +2.418 ns of
+  slack against -0.058 ns, but the step paths stay within 0.26 ns of failing as at main, since ABC maps them deep
+  again in flat synthesis of ace. The worst path of that placement is g_cy[0]'s step path (-0.185 ns, TNS -1.469 ns,
+  against -0.068 ns and -0.441 ns at main).
 
 sts_row now counts a row once the labeler has applied its end and blob_acc has finished every command ahead of it
 (runs/row-update-01.rst). A lone result therefore leaves a fixed path after its row update: within 10 cycles in the
@@ -75,9 +77,10 @@ Open, and listed in signoff/pending or below:
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir) and
   the rows behind a dense stretch (stretch_rows). The slack, electrical, power and IR rows stand until a make signoff
   of the head shows the mends above.
-- The dividers' step paths are judged in unit synthesis only. ABC's area script relaxes every cone of a netlist up
-  to its slowest, so in flat synthesis of ace g_cy[0]'s step path comes out as long nand2 and nand3 chains again
-  (7.79 ns with ABC's buffers removed, 7.74 ns before), and only a trial through global route shows the placed slack
+- The dividers' step paths still need about 8.1 ns of data path after placement, so with the tree's skew they will
+  miss again at global route. ABC's area script relaxes every cone of a netlist up to its slowest, so in flat
+  synthesis of ace g_cy[0]'s step path comes out as long nand2 and nand3 chains again (7.79 ns with ABC's buffers
+  removed, 7.74 ns before), and the comparators' gain in unit synthesis does not reach the layout
   (runs/divider-02.rst).
 - `make equiv-bad` no longer shows its failing case. group_fifo has gained a port (head_second_lit_gate) since
   ed743a4~1, so the proof stops in equiv_make before it counts unproven cells (runs/divider-02.rst).
