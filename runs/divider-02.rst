@@ -86,15 +86,15 @@ Flat synthesis
 and once after OpenROAD's remove_buffers, which the floorplan stage also runs (REMOVE_ABC_BUFFERS). ABC's buffers
 make the first reading slow; the second has no buffers on long fanouts.
 
-===========================  ======================  ======================  ======================  ======================
-worst path to                main, as written        head, as written        main, unbuffered        head, unbuffered
-===========================  ======================  ======================  ======================  ======================
-u_div_ratio, aperture read   12.391 ns               5.359 ns                7.962 ns                4.043 ns
-u_div_ratio, any register    12.391 ns               10.933 ns               7.962 ns                7.111 ns
-u_div_cx                     11.505 ns               10.525 ns               8.023 ns                6.511 ns
-g_cy[0].u_div_cy             11.012 ns               11.702 ns               7.743 ns                7.788 ns
-g_cy[1].u_div_cy             11.159 ns               11.154 ns               7.683 ns                7.387 ns
-===========================  ======================  ======================  ======================  ======================
+===========================  ===========  ===========  ================  ================
+worst path to                main         head         main, no buffers  head, no buffers
+===========================  ===========  ===========  ================  ================
+u_div_ratio, aperture read   12.391 ns    5.359 ns     7.962 ns          4.043 ns
+u_div_ratio, any register    12.391 ns    10.933 ns    7.962 ns          7.111 ns
+u_div_cx                     11.505 ns    10.525 ns    8.023 ns          6.511 ns
+g_cy[0].u_div_cy             11.012 ns    11.702 ns    7.743 ns          7.788 ns
+g_cy[1].u_div_cy             11.159 ns    11.154 ns    7.683 ns          7.387 ns
+===========================  ===========  ===========  ================  ================
 
 In the flat netlist the start path keeps its gain, but the step paths keep only part of theirs, and g_cy[0] none:
 its worst path passes 42 logic cells, mostly nand2 and nand3 in chains. ABC's area script recovers area on every
@@ -107,9 +107,9 @@ Detail placement
 
 The flow ran from synthesis through detailed placement (make flow-detail) on 3 threads on cores 0 to 2, for main,
 for 0997ab5 (the single start step alone) and for the head, each in a folder of its own. The flow keeps 8 threads,
-so these are three placements at another thread count, not the CI's; main gave the same WNS as function-03's 8
-threads. The divider paths were read on each detail database with the flow's libraries, SDC and placement
-parasitics, ideal clocks, at slow.
+so these are three placements at another thread count, not the CI's. Main's WNS (-0.068 ns) equals the one that
+function-03 read at detailed placement on 8 threads. The divider paths were read on each detail database with the
+flow's libraries, SDC and placement parasitics, ideal clocks, at slow.
 
 ==================================  ====================  ====================  ====================
 worst path to (slack, arrival)      main (8500a99)        single start step     head (9ded5d8)
@@ -123,11 +123,12 @@ WNS, TNS                            -0.068, -0.441 ns     -0.254, -3.493 ns     
 design area                         2,511,399 um2         2,505,863 um2         2,507,839 um2
 ==================================  ====================  ====================  ====================
 
-At detail placement the start path gains 2.4 to 2.8 ns in both changed netlists. The step paths gain nothing: repair
-leaves every one of them within 0.26 ns of failing in all three placements, and the worst of the design is a cy step
-path in both changed ones. The comparators' 1.1 to 1.4 ns in unit synthesis is lost in the flat mapping described
-above. A step path still needs about 8.1 ns of data path after placement, so with the clock skew of timing-05 it
-will miss again at global route.
+At detail placement the start path gains 2.4 to 2.8 ns in both changed netlists. The ratio's last step now lies
+between its registers and res_tx's output register, with +3.178 ns of slack on the head (4.827 ns of data path).
+The step paths gain nothing. Repair leaves every one of them within 0.26 ns of failing in all three placements, and
+the worst path of the design is a cy step path in both changed ones. The comparators' 1.1 to 1.4 ns in unit
+synthesis is lost in the flat mapping described above. A step path still needs about 8.1 ns of data path after
+placement, so with the clock skew of timing-05 it can be expected to miss again at global route.
 
 Cycles
 ------
