@@ -42,9 +42,9 @@ module div_radix16 #(
     logic                     running;
 
     // DIVISOR MULTIPLES
-    // Every step runs on registers. Without STEP_AT_START the load cycle is the start cycle, the first steps run
-    // in the next, and the caller holds the divisor and 3 x divisor in registers of its own. With it the divisor
-    // arrives only in the start cycle, which takes it and its triple into registers here.
+    // The steady steps run on registers. Without STEP_AT_START the load cycle is the start cycle, the first steps
+    // run in the next, and the caller holds the divisor and 3 x divisor in registers of its own. With it the
+    // divisor arrives only in the start cycle, which takes it and its triple into registers here.
     logic [DIVISOR_BITS-1:0] divisor_held;
     logic [W-1:0]            divisor_1;
     logic [W-1:0]            divisor_2;
@@ -124,6 +124,7 @@ module div_radix16 #(
 
         assign partial = {step_remainder[k], shift[QUOTIENT_BITS-1-2*k -: 2]};
         assign partial_w = {1'b0, partial};
+
         // A candidate is picked only when it is below d, so 16 bits of each difference suffice. The signs come
         // from comparators of their own, since a difference's carry chain is the longest path of the step.
         assign diff_1 = partial[DIVISOR_BITS-1:0] - divisor_1[DIVISOR_BITS-1:0];
