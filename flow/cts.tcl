@@ -505,6 +505,9 @@ puts "Buffers at the clock pins of early gates: $gate_delays"
 # that missed by 1.283 ns. Setup reads about 0.6 ns worse at global route than here, so a gate whose worst incoming
 # path is within 0.3 ns of failing, launched more than 0.10 ns after the gate's registers are clocked, gets a buffer
 # at its clock pin while the worst path out of its registers keeps 0.2 ns more slack than the path in. At most 4.
+# Paths that start and end behind the same gate are left out on both sides, since a buffer at the gate moves both
+# of their ends. In timing-05 the ratio divider's own step path (-0.280 ns) stood as the worst path both in and out
+# and stopped the rule before it reached the start path from the aperture read register (-0.228 ns).
 set launch_margin 0.3
 set launch_lead 0.10
 
@@ -515,19 +518,27 @@ proc register_clock_arrival {pin} {
   return [get_property $clock_pin arrival_max_rise]
 }
 
-proc worst_path {direction cells} {
-  set paths [find_timing_paths -$direction $cells -path_delay max -corner slow -group_path_count 1]
-  if {![llength $paths]} { return {} }
-  return [lindex $paths 0]
+proc worst_path {direction cells names} {
+  set far [expr {$direction eq "to" ? "startpoint" : "endpoint"}]
+  set paths [find_timing_paths -$direction $cells -path_delay max -corner slow -group_path_count 200 \
+    -endpoint_path_count 4 -sort_by_slack]
+  foreach path $paths {
+    set pin [get_property $path $far]
+    if {![get_property $pin is_port] && [dict exists $names [get_full_name [$pin instance]]]} continue
+    return $path
+  }
+  return {}
 }
 
 set launch_delays 0
 foreach entry $gates {
   set gate [$block findInst [lindex $entry 0]]
-  set cells [get_cells [lmap pin [dict get $gate_registers [$gate getName]] {get_full_name [$pin instance]}]]
+  set names [dict create]
+  foreach pin [dict get $gate_registers [$gate getName]] { dict set names [get_full_name [$pin instance]] 1 }
+  set cells [get_cells [dict keys $names]]
   set added 0
   while {$added < 4} {
-    set into [worst_path to $cells]
+    set into [worst_path to $cells $names]
     if {![llength $into]} break
     # A path found earlier is no longer valid once the next search runs, so its properties are read first.
     set slack [get_property $into slack]
@@ -537,7 +548,7 @@ foreach entry $gates {
     set launch [register_clock_arrival $start]
     if {$launch eq ""} break
     set lead [expr {$launch - [register_clock_arrival $end]}]
-    set out [worst_path from $cells]
+    set out [worst_path from $cells $names]
     set out_slack [expr {[llength $out] ? [get_property $out slack] : 1e9}]
     if {$lead < $launch_lead || $out_slack < $slack + 0.2} break
     delay_gate $gate launch_delay_$launch_delays
@@ -545,7 +556,7 @@ foreach entry $gates {
     incr added
   }
   if {$added} {
-    set into [worst_path to $cells]
+    set into [worst_path to $cells $names]
     puts [format "Gate %s: %d buffers at its clock pin for its launch, worst path in now %.3f ns" [$gate getName] \
       $added [get_property $into slack]]
   }
