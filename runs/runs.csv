@@ -76,3 +76,4 @@ function-03,2026-12-28,693e9e2,function (make ci: bench coverage mutants and the
 stretch-01,2026-12-28,555583d,function (bench coverage mutants stretch-rows lone-latency label-release; unit synthesis of group_fifo run_cut span_fill),,,,,,,,,double words of 17 bits and 51 words in the group FIFO; run_cut takes four unlit groups a cycle and span_fill draws four groups with no crossing a cycle; stretch-rows 8 of 8 pass at 512 cycles a row with at most 51 words (8 of 8 overflowed before); bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.06% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 103 109; +7449 um2 in unit synthesis against a budget of 4000
 stretch-01,2026-12-28,74e0b9e,detail placement (make flow-check; cores 0-2 with 8 threads),-0.255,-6.298,,,,2547302,,46.2,floorplan check 46.2% with ECO allowance (cells 1400067 um2) against 45.5% (1364164 um2) for the head on the same machine; changed units +14909 um2 placed and untouched units +20994; worst paths the divider steps (u_div_cx shift to remainder); group FIFO head +0.829 ns
 divider-02,2026-12-28,9ded5d8,detail placement (3 threads; also bench lone-latency label-release cases-check equiv divider-check coverage mutants and unit synthesis of blob_match),-0.185,-1.469,-0.663,,,2507839,,45.3,ratio divider takes one step at start and its last in the record's cycle and every radix-4 step takes its signs from comparator trees; unit STA at slow worst divider path 5.204 ns (cy) against 6.541 ns (ratio start now 3.836 ns); blob_match +1474 um2 +15 flops; no cycle added; detail placement start path +2.418 ns against -0.058 ns but step paths within 0.26 ns of failing as at main (main -0.068 ns TNS -0.441 ns on 3 threads); bench 16 of 16 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20 with survivors 4 21 22 97 102 109
+trial-06,2026-12-28,8500a99,repair (droute and repair on 8 threads by hand; trial; no sign-off run),-0.914,-36.8,+0.010,0,0,2616786,,47.3,detail -0.068 TNS -0.441 at 2511399; cts -0.151 TNS -1.8 (divider steps); groute -1.285 TNS -189.0 at 2613469 no overflow (ratio divider start path); droute 0 violations 0 antenna; repair worst run_label close_label from seen_prev 8.78 ns of data path; launch rule on paths that cross the gate 21 buffers against 17 with the same end slack
