@@ -6,10 +6,15 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Flattening keeps modules marked keep_hierarchy, so the sorter comparators (xsort_cmp) stay whole for the ECO.
 # Carry chains take Yosys's own lookahead map. The Kogge-Stone map cost 14,052 um2 of mapped area and 11,278 um2 at
 # detailed placement, with worse setup slack there (adders-01).
+# The dividers' radix-4 steps are kept too, so that ABC maps each step alone and keeps its comparator trees. In the
+# flat netlist the area script relaxed them to the slowest cone of the design, and every step path came back as
+# nand and o21ai chains (divider-02). They are flattened again after mapping.
+setattr -mod -set keep_hierarchy 1 div_radix4_step$*
 synth -flatten -run :fine
 
 # slang gives each kept instance a module of its own (xsort_cmp$ace.u_xsort...). The copies are one module, so
-# every instance is pointed back at a single module under the RTL's name.
+# every instance is pointed back at a single module under the RTL's name. Each copy must first be proven equal to
+# the one kept, since a parameter can make copies differ that share a name.
 set merged {}
 foreach module [tee -q -s result.string select -list-mod A:keep_hierarchy] {
   if {[string first \$ $module] < 0} continue
@@ -17,6 +22,11 @@ foreach module [tee -q -s result.string select -list-mod A:keep_hierarchy] {
   if {$base ni $merged} {
     yosys rename $module $base
     lappend merged $base
+  } else {
+    equiv_make $base $module copy_check
+    equiv_simple copy_check
+    equiv_status -assert copy_check
+    delete copy_check
   }
   chtype -map \\$module \\$base
 }
@@ -75,6 +85,10 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
+
+# Steps back into their dividers
+setattr -mod -unset keep_hierarchy div_radix4_step
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -32,7 +32,6 @@ module div_radix16 #(
     localparam int CYCLES = QUOTIENT_BITS / 4;
     localparam int RUN_CYCLES = STEP_AT_START ? CYCLES - 1 : CYCLES;
     localparam int COUNT_BITS = width_of(RUN_CYCLES);
-    localparam int W = DIVISOR_BITS + 3;
 
     // The quotient only fits when the numerator's upper DIVISOR_BITS are below the divisor. The caller
     // checks that where it can happen, and the result is then meaningless.
@@ -46,9 +45,7 @@ module div_radix16 #(
     // run in the next, and the caller holds the divisor and 3 x divisor in registers of its own. With it the
     // divisor arrives only in the start cycle, which takes it and its triple into registers here.
     logic [DIVISOR_BITS-1:0] divisor_held;
-    logic [W-1:0]            divisor_1;
-    logic [W-1:0]            divisor_2;
-    logic [W-1:0]            divisor_3;
+    logic [DIVISOR_BITS+1:0] triple_held;
 
     if (STEP_AT_START) begin : g_own_divisor
         logic                    operand_clk;
@@ -66,81 +63,31 @@ module div_radix16 #(
             triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
         end
 
-        assign divisor_3 = {1'b0, triple};
+        assign triple_held = triple;
     end else begin : g_caller_divisor
         assign divisor_held = divisor;
-        assign divisor_3 = {1'b0, divisor_triple};
+        assign triple_held = divisor_triple;
     end
 
-    assign divisor_1 = {3'b000, divisor_held};
-    assign divisor_2 = {2'b00, divisor_held, 1'b0};
-
-    // Carry out of x + y from a tree of generate and propagate pairs, so that a sign does not wait for a ripple
-    // chain. Bit 0 of both operands is the carry in.
-    localparam int CW = W + 2;
-
-    function automatic logic carry_out(input logic [CW-1:0] x, input logic [CW-1:0] y);
-        logic [CW-1:0] g;
-        logic [CW-1:0] p;
-        int count;
-        g = x & y;
-        p = x | y;
-        count = CW;
-        while (count > 1) begin
-            for (int j = 0; j < count / 2; j++) begin
-                g[j] = g[2*j+1] | (p[2*j+1] & g[2*j]);
-                p[j] = p[2*j+1] & p[2*j];
-            end
-            if (count % 2 == 1) begin
-                g[count/2] = g[count-1];
-                p[count/2] = p[count-1];
-            end
-            count = (count + 1) / 2;
-        end
-        return g[0];
-    endfunction
-
-    function automatic logic at_least(input logic [W-1:0] a, input logic [W-1:0] b);
-        return carry_out({a, 2'b10}, {~b, 2'b10});
-    endfunction
-
     // TWO RADIX-4 STEPS
+    // Synthesis maps each step on its own, so that its comparators keep their depth whatever the rest of the
+    // design leaves as slack.
     logic [DIVISOR_BITS-1:0] step_remainder [3];
     logic [3:0]              digits;
 
     assign step_remainder[0] = remainder;
 
     for (genvar k = 0; k < 2; k++) begin : g_step
-        logic [DIVISOR_BITS+1:0] partial;
-        logic [W-1:0]            partial_w;
-        logic [DIVISOR_BITS-1:0] diff_1;
-        logic [DIVISOR_BITS-1:0] diff_2;
-        logic [DIVISOR_BITS-1:0] diff_3;
-        logic                    below_1;
-        logic                    below_2;
-        logic                    below_3;
-        logic [DIVISOR_BITS-1:0] low_pick;
-        logic [DIVISOR_BITS-1:0] high_pick;
-
-        assign partial = {step_remainder[k], shift[QUOTIENT_BITS-1-2*k -: 2]};
-        assign partial_w = {1'b0, partial};
-
-        // A candidate is picked only when it is below d, so 16 bits of each difference suffice. The signs come
-        // from comparators of their own, since a difference's carry chain is the longest path of the step.
-        assign diff_1 = partial[DIVISOR_BITS-1:0] - divisor_1[DIVISOR_BITS-1:0];
-        assign diff_2 = partial[DIVISOR_BITS-1:0] - divisor_2[DIVISOR_BITS-1:0];
-        assign diff_3 = partial[DIVISOR_BITS-1:0] - divisor_3[DIVISOR_BITS-1:0];
-
-        // The candidates are ordered (partial >= 3d implies partial >= 2d), so two levels of 2:1 selection on
-        // the raw signs replace a priority chain.
-        assign below_1 = ~at_least(partial_w, divisor_1);
-        assign below_2 = ~at_least(partial_w, divisor_2);
-        assign below_3 = ~at_least(partial_w, divisor_3);
-        assign low_pick = below_1 ? partial[DIVISOR_BITS-1:0] : diff_1;
-        assign high_pick = below_3 ? diff_2 : diff_3;
-        assign step_remainder[k+1] = below_2 ? low_pick : high_pick;
-        assign digits[3-2*k] = ~below_2;
-        assign digits[2-2*k] = below_2 ? ~below_1 : ~below_3;
+        div_radix4_step #(
+            .DIVISOR_BITS(DIVISOR_BITS)
+        ) u_step (
+            .remainder(step_remainder[k]),
+            .numerator_bits(shift[QUOTIENT_BITS-1-2*k -: 2]),
+            .divisor(divisor_held),
+            .divisor_triple(triple_held),
+            .remainder_next(step_remainder[k+1]),
+            .digit(digits[3-2*k -: 2])
+        );
     end
 
     // START-CYCLE STEP
@@ -284,5 +231,85 @@ module div_radix16 #(
 
     assign done = ~running & ~start;
     assign ending = ~start & (~running | (count <= COUNT_BITS'(1)));
+
+endmodule
+
+// One radix-4 step of the divider: the next remainder and the quotient digit.
+module div_radix4_step #(
+    parameter int DIVISOR_BITS = 16
+) (
+    input  logic [DIVISOR_BITS-1:0] remainder,
+    input  logic [1:0]              numerator_bits,  // the next two numerator bits, shifted in below
+    input  logic [DIVISOR_BITS-1:0] divisor,
+    input  logic [DIVISOR_BITS+1:0] divisor_triple,
+    output logic [DIVISOR_BITS-1:0] remainder_next,
+    output logic [1:0]              digit
+);
+
+    localparam int W = DIVISOR_BITS + 3;
+    localparam int CW = W + 2;
+
+    // Carry out of x + y from a tree of generate and propagate pairs, so that a sign does not wait for a ripple
+    // chain. Bit 0 of both operands is the carry in.
+    function automatic logic carry_out(input logic [CW-1:0] x, input logic [CW-1:0] y);
+        logic [CW-1:0] g;
+        logic [CW-1:0] p;
+        int count;
+        g = x & y;
+        p = x | y;
+        count = CW;
+        while (count > 1) begin
+            for (int j = 0; j < count / 2; j++) begin
+                g[j] = g[2*j+1] | (p[2*j+1] & g[2*j]);
+                p[j] = p[2*j+1] & p[2*j];
+            end
+            if (count % 2 == 1) begin
+                g[count/2] = g[count-1];
+                p[count/2] = p[count-1];
+            end
+            count = (count + 1) / 2;
+        end
+        return g[0];
+    endfunction
+
+    function automatic logic at_least(input logic [W-1:0] a, input logic [W-1:0] b);
+        return carry_out({a, 2'b10}, {~b, 2'b10});
+    endfunction
+
+    logic [DIVISOR_BITS+1:0] partial;
+    logic [W-1:0]            partial_w;
+    logic [W-1:0]            divisor_1;
+    logic [W-1:0]            divisor_2;
+    logic [W-1:0]            divisor_3;
+    logic [DIVISOR_BITS-1:0] diff_1;
+    logic [DIVISOR_BITS-1:0] diff_2;
+    logic [DIVISOR_BITS-1:0] diff_3;
+    logic                    below_1;
+    logic                    below_2;
+    logic                    below_3;
+    logic [DIVISOR_BITS-1:0] low_pick;
+    logic [DIVISOR_BITS-1:0] high_pick;
+
+    assign partial = {remainder, numerator_bits};
+    assign partial_w = {1'b0, partial};
+    assign divisor_1 = {3'b000, divisor};
+    assign divisor_2 = {2'b00, divisor, 1'b0};
+    assign divisor_3 = {1'b0, divisor_triple};
+
+    // A candidate is picked only when it is below d, so 16 bits of each difference suffice. The signs come from
+    // comparators of their own, since a difference's carry chain is the longest path of the step.
+    assign diff_1 = partial[DIVISOR_BITS-1:0] - divisor_1[DIVISOR_BITS-1:0];
+    assign diff_2 = partial[DIVISOR_BITS-1:0] - divisor_2[DIVISOR_BITS-1:0];
+    assign diff_3 = partial[DIVISOR_BITS-1:0] - divisor_3[DIVISOR_BITS-1:0];
+
+    // The candidates are ordered (partial >= 3d implies partial >= 2d), so two levels of 2:1 selection on the raw
+    // signs replace a priority chain.
+    assign below_1 = ~at_least(partial_w, divisor_1);
+    assign below_2 = ~at_least(partial_w, divisor_2);
+    assign below_3 = ~at_least(partial_w, divisor_3);
+    assign low_pick = below_1 ? partial[DIVISOR_BITS-1:0] : diff_1;
+    assign high_pick = below_3 ? diff_2 : diff_3;
+    assign remainder_next = below_2 ? low_pick : high_pick;
+    assign digit = {~below_2, below_2 ? ~below_1 : ~below_3};
 
 endmodule
