@@ -74,3 +74,4 @@ timing-05,2026-12-28,773a8a5,fix (on a copy of layout-01's trim database; new fi
 row-update-01,2026-12-28,1ec500f,function (bench lone-latency label-release; unit synthesis of run_cut run_label blob_acc),,,,,,,,,sts_row moves once the row end is applied and blob_acc has finished the commands ahead of it; run_cut's row end hold and row-above limit removed; lone results 6 to 10 cycles after the update in every case (lone_merge_end 171 to 6); 112 openings with 12-pixel runs behind at the core's rate 512 cycles a row without overflow (523 to 571 with overflow before); -5633 um2 -17 flops
 function-03,2026-12-28,693e9e2,function (make ci: bench coverage mutants and the case targets),,,,,,,,,bench 16 of 16 row_cycles 512 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20; survivors 4 21 22 97 102 109; lone-latency 14 of 14 pass; stretch-rows 8 of 8 fail (listed miss); simulation 47.8 s
 divider-02,2026-12-28,9ded5d8,detail placement (3 threads; also bench lone-latency label-release cases-check equiv divider-check coverage mutants and unit synthesis of blob_match),-0.185,-1.469,-0.663,,,2507839,,45.3,ratio divider takes one step at start and its last in the record's cycle and every radix-4 step takes its signs from comparator trees; unit STA at slow worst divider path 5.204 ns (cy) against 6.541 ns (ratio start now 3.836 ns); blob_match +1474 um2 +15 flops; no cycle added; detail placement start path +2.418 ns against -0.058 ns but step paths within 0.26 ns of failing as at main (main -0.068 ns TNS -0.441 ns on 3 threads); bench 16 of 16 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20 with survivors 4 21 22 97 102 109
+divider-03,2026-12-28,45e4be9,detail placement (4 threads; also synthesis STA bench lone-latency cases-check equiv divider-check flow-check flow-early),0.013,0.000,-0.666,,,2506754,,45.3,each radix-4 step is a module of its own that synthesis keeps whole through ABC and flattens after mapping; flat synthesis STA at slow worst divider path 5.472 ns (10.933 to 11.702 ns on divider-02); detail placement every divider path +0.398 ns or better against -0.185 ns (divider-02 at 4 threads) but short of the +1.0 ns target; design area -1085 um2; two syntheses byte-identical and ECO 2 keeps the dividers' names; equiv against main fails on start_shift and start_remainder as on divider-02
