@@ -63,7 +63,8 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   the divisor and its triple in registers of its own. Its eighth step runs on its registers in the record's cycle, so
   the aperture read register feeds one narrow step only. Each radix-4 step takes its three signs from comparators of
   its own (trees of generate and propagate pairs), so its remainder select does not wait for the differences' carry
-  chains. The next feature record is asked for two cycles after the last one arrived, once ``res_tx`` will have room
+  chains. Each step is a module of its own (``div_radix4_step``, the same in all four dividers), which synthesis
+  maps alone and then flattens into its divider, so that the mapping of the rest of ``ace`` does not lengthen it. The next feature record is asked for two cycles after the last one arrived, once ``res_tx`` will have room
   for the record in work when it forms (two entries free while an older record leaves). The older record then always
   forms and leaves six cycles after its word, before the younger one's divisions reach its quotients, and with
   res_ready high a label is freed every 4 cycles (Label overflow). res_ready held low delays the aperture read of

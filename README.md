@@ -43,6 +43,11 @@ allowance). No make signoff has run since, and the changes below are judged by t
   slack against -0.058 ns, but the step paths stay within 0.26 ns of failing as at main, since ABC maps them deep
   again in flat synthesis of ace. The worst path of that placement is g_cy[0]'s step path (-0.185 ns, TNS -1.469 ns,
   against -0.068 ns and -0.441 ns at main).
+- Each radix-4 step is now a module of its own (div_radix4_step), which synthesis keeps whole through ABC and
+  flattens into its divider after mapping, so ABC no longer relaxes the steps to the slowest cone of ace. In
+  synthesis of ace every divider path arrives within 5.47 ns at slow (10.53 to 11.70 ns before), and at detailed
+  placement on 4 threads every one has +0.398 ns of slack or more against -0.185 ns, WNS +0.013 ns and TNS 0, for
+  1,085 um2 less design area (runs/divider-03.rst).
 
 sts_row now counts a row once the labeler has applied its end and blob_acc has finished every command ahead of it
 (runs/row-update-01.rst). A lone result therefore leaves a fixed path after its row update: within 10 cycles in the
@@ -77,11 +82,13 @@ Open, and listed in signoff/pending or below:
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir) and
   the rows behind a dense stretch (stretch_rows). The slack, electrical, power and IR rows stand until a make signoff
   of the head shows the mends above.
-- The dividers' step paths still need about 8.1 ns of data path after placement, so with the tree's skew they will
-  miss again at global route. ABC's area script relaxes every cone of a netlist up to its slowest, so in flat
-  synthesis of ace g_cy[0]'s step path comes out as long nand2 and nand3 chains again (7.79 ns with ABC's buffers
-  removed, 7.74 ns before), and the comparators' gain in unit synthesis does not reach the layout
-  (runs/divider-02.rst).
+- The dividers' step paths need 7.43 to 7.67 ns of data path after placement, which leaves +0.40 ns where +1.0 ns
+  was sought, so with the tree's skew they may miss again at global route. Inside each step ABC still maps the
+  comparators as nand chains as deep as the differences, and the placer fans the remainder select out through
+  sg13g2_buf_1 cells (runs/divider-03.rst).
+- `make equiv EQUIV_REF=main` fails in the divider's two centroid forms, on the internal wires start_shift and
+  start_remainder only, which main drives and the head ties to 0. Divider-02's head fails the same way. Against
+  divider-02 the forms pass (runs/divider-03.rst).
 - `make equiv-bad` no longer shows its failing case. group_fifo has gained a port (head_second_lit_gate) since
   ed743a4~1, so the proof stops in equiv_make before it counts unproven cells (runs/divider-02.rst).
 - No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
@@ -228,7 +235,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   (tests/formal).
 - `make equiv EQUIV_REF=...` proves group_fifo, run_cut and the divider's two centroid forms cycle-equivalent to
   the same files at an earlier revision with Yosys (tests/equiv/run.sh), at their default parameters and the values
-  that change their structure. The ratio's form runs another schedule since divider-02 and is not covered.
+  that change their structure. The ratio's form runs another schedule since divider-02 and is not covered. The
+  proof flattens div_radix4_step into the divider.
   `make equiv-bad` is meant to show it failing on the group FIFO from before lit run words (see the open items).
 - `make divider-check` runs the divider's unit testbench and blob_match's at seeds 1 to 3, and a sweep of the
   ratio's form and both centroid forms against integer division, over every operand pair at 8/6 and 12/4 quotient
