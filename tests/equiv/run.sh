@@ -5,9 +5,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+# --gate FILE proves FILE in place of the tree's copy of the unit that it is named after, and that unit alone, with
+# its logs in build/equiv/gate.
+gate_file=""
+out=build/equiv
+if [ "${1:-}" = --gate ]; then
+    gate_file=${2:-}
+    shift 2 || true
+    test -f "$gate_file" || { echo "EQUIV FAIL: no file $gate_file to compare"; exit 1; }
+    out=build/equiv/gate
+fi
 ref=${1:-}
 test -n "$ref" || { echo "EQUIV FAIL: no revision given"; exit 1; }
-out=build/equiv
 mkdir -p "$out"
 failed=0
 
@@ -19,8 +28,15 @@ declare -A settings=(
     [div_radix16]="STEP_AT_START=0,HOLD_QUOTIENT=1 STEP_AT_START=0,QUOTIENT_BITS=20"
 )
 
-for unit in group_fifo run_cut div_radix16; do
+units="group_fifo run_cut div_radix16"
+if [ -n "$gate_file" ]; then
+    units=$(basename "$gate_file" .sv)
+    test -n "${settings[$units]:-}" || { echo "EQUIV FAIL: $gate_file names no unit of the proof"; exit 1; }
+fi
+
+for unit in $units; do
     git show "$ref:rtl/$unit.sv" > "$out/$unit.ref.sv" || { echo "EQUIV FAIL $unit: no rtl/$unit.sv at $ref"; exit 1; }
+    gate=${gate_file:-rtl/$unit.sv}
     for setting in ${settings[$unit]}; do
         name=$unit-$setting
         parameter=""
@@ -33,7 +49,7 @@ prep -top $unit
 flatten
 rename $unit gold
 design -stash gold
-read_slang --top $unit --single-unit --ignore-timing $parameter tests/formal/clk_gate_latch.sv rtl/$unit.sv
+read_slang --top $unit --single-unit --ignore-timing $parameter tests/formal/clk_gate_latch.sv $gate
 prep -top $unit
 flatten
 rename $unit gate
