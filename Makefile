@@ -109,19 +109,31 @@ proof:
 	taskset -c 0 tests/formal/run.sh
 
 # CYCLE EQUIVALENCE
-# group_fifo and run_cut against the same files at an earlier revision (EQUIV_REF), for a timing change that must keep
-# every output in every cycle. The group FIFO from before lit run words (ed743a4~1) must fail it.
+# group_fifo, run_cut and the divider's centroid forms against the same files at an earlier revision (EQUIV_REF), for
+# a timing change that must keep every output in every cycle. The failing case proves HEAD's group_fifo against a
+# copy whose pixel compare is strict, which must leave unproven cells at every setting. Its ports stay HEAD's, so the
+# proof reaches equiv_status however the ports change. The target stops if the compare's line is gone.
 EQUIV_REF ?=
+EQUIV_BAD = build/equiv/bad
 
 equiv:
 	test -n "$(EQUIV_REF)" || { echo "equiv: EQUIV_REF must name a revision, for example EQUIV_REF=f6d1fae"; exit 1; }
 	taskset -c 0 tests/equiv/run.sh $(EQUIV_REF)
 
 equiv-bad:
-	mkdir -p build/equiv
-	! taskset -c 0 tests/equiv/run.sh ed743a4~1 > build/equiv/bad.log 2>&1
+	rm -rf $(EQUIV_BAD)
+	mkdir -p $(EQUIV_BAD)
+	git show HEAD:rtl/group_fifo.sv > $(EQUIV_BAD)/group_fifo.head.sv
+	test "$$(grep -c '>= word_threshold);' $(EQUIV_BAD)/group_fifo.head.sv)" = 1 || \
+	  { echo "equiv-bad: group_fifo has no single compare with word_threshold to make strict"; exit 1; }
+	sed 's/>= word_threshold);/> word_threshold);/' $(EQUIV_BAD)/group_fifo.head.sv > $(EQUIV_BAD)/group_fifo.sv
+	test "$$(grep -c ' > word_threshold);' $(EQUIV_BAD)/group_fifo.sv)" = 1
+	! taskset -c 0 tests/equiv/run.sh --gate $(EQUIV_BAD)/group_fifo.sv HEAD > $(EQUIV_BAD)/run.log 2>&1
 	grep -q 'EQUIV FAIL group_fifo-default: Of those cells [0-9]* are proven and [1-9][0-9]* are unproven' \
-	  build/equiv/bad.log
+	  $(EQUIV_BAD)/run.log
+	! grep -v -e 'EQUIV FAIL group_fifo-[^ ]*: Of those cells [0-9]* are proven and [1-9][0-9]* are unproven' \
+	  -e '^EQUIV FAIL$$' $(EQUIV_BAD)/run.log
+	cat $(EQUIV_BAD)/run.log
 
 # DIVIDER
 # The divider against integer division (tests/divider/run.sh). A copy whose compares lose their carry in must fail
