@@ -3,7 +3,7 @@
 
 module pix_fifo_tb #(
     parameter int PIX_DEPTH = 16,
-    parameter int GROUP_DEPTH = 48
+    parameter int GROUP_DEPTH = 51
 );
 
     logic        clk_pix = 1'b0;
@@ -29,12 +29,15 @@ module pix_fifo_tb #(
     logic        group_pair;
     logic        group_pop;
     logic        group_pop_two;
+    logic        group_pop_four;
+    logic        group_second_lit;
+    logic        group_four;
     logic [10:0] group_word;
     logic        group_busy;
     logic        map_on = 1'b1;
     logic        map_ready;
     logic        reload;
-    logic        row_done;
+    logic        row_done;        // run_cut takes a row's last group
     logic        reload_clear;
     logic        err_fifo_overflow;
     logic        err_row_length;
@@ -144,7 +147,10 @@ module pix_fifo_tb #(
         .head_pair(group_pair),
         .head_pop(group_pop),
         .head_pop_two(group_pop_two),
+        .head_pop_four(group_pop_four),
         .head_word(group_word),
+        .head_second_lit(group_second_lit),
+        .head_four(group_four),
         .busy(group_busy)
     );
 
@@ -156,17 +162,24 @@ module pix_fifo_tb #(
         .band_active(1'b1),
         .group_valid(group_valid),
         .group_pair(group_pair),
+        .group_second_lit(group_second_lit),
+        .group_four(group_four),
         .group_pop(group_pop),
         .group_pop_two(group_pop_two),
+        .group_pop_four(group_pop_four),
         .group_word(group_word),
         .map_valid(map_on),
         .map_two(map_on),
+        .map_four(map_on),
+        .map_next_flat(1'b1),
         .map_ready(map_ready),
         .map_pop_two(),
+        .map_pop_four(),
         .map_data(72'd0),
         .run_valid(run_valid),
         .run_ready(1'b1),
         .run_eol(),
+        .run_open(),
         .run_frame_start(),
         .run_y(),
         .run_start(),
@@ -177,7 +190,8 @@ module pix_fifo_tb #(
         .run_ap1(),
         .run_ap2(),
         .run_third(),
-        .row_done(row_done),
+        .scan_valid(),
+        .scan_x(),
         .reload_clear(reload_clear),
         .err_fifo_overflow(err_fifo_overflow),
         .err_row_length(err_row_length),
@@ -186,6 +200,10 @@ module pix_fifo_tb #(
     );
 
     // REGS STAND-IN
+    // sts_row now waits for the labeler, so the stand-in counts run_cut's take of the row's last group, which was
+    // the row_done port before the row update moved to the labeler.
+    assign row_done = u_run_cut.last_take;
+
     always_ff @(posedge clk_core or negedge rst_path_core_n) begin
         if (!rst_path_core_n) begin
             reload <= 1'b1;
@@ -306,7 +324,7 @@ module pix_fifo_tb #(
     end
 
     // STIMULUS
-    task automatic send_row(bit sof, int beats, int gap_percent, bit lit = 1'b0);
+    task automatic send_row(bit sof, int beats, int gap_percent, bit part_lit = 1'b0);
         for (int b = 0; b < beats; b++) begin
             @(posedge clk_pix);
             while ($urandom_range(99) < gap_percent) begin
@@ -316,8 +334,13 @@ module pix_fifo_tb #(
             pix_valid <= 1'b1;
             pix_sof <= sof && (b == 0);
             pix_sol <= (b == 0);
-            // Mostly dark with lit spans, so that the runs stay well below one per cycle.
-            pix_data <= (lit || $urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
+            // Mostly dark with lit spans, so that the runs stay well below one per cycle. A partly lit beat has
+            // its even pixels lit.
+            if (part_lit) begin
+                pix_data <= {$urandom, $urandom} & 64'h7f7f_7f7f_7f7f_7f7f | 64'h0080_0080_0080_0080;
+            end else begin
+                pix_data <= ($urandom_range(7) == 0) ? {$urandom, $urandom} | 64'h8080_8080_8080_8080 : 64'd0;
+            end
             pix_last <= (b == beats - 1);
             pix_first <= (b == 0);
         end
@@ -360,10 +383,10 @@ module pix_fifo_tb #(
             errors++;
         end
 
-        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped. The beats are lit, because
-        // unlit ones would merge into run words.
+        // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped. The beats are partly lit,
+        // because unlit and fully lit ones merge into run words, and two of them share a double word.
         map_on = 1'b0;
-        send_row(1'b0, PIX_DEPTH + GROUP_DEPTH + 24, 0, 1'b1);
+        send_row(1'b0, PIX_DEPTH + 2 * GROUP_DEPTH + 24, 0, 1'b1);
         map_on = 1'b1;
         send_row(1'b0, 512, 0);
         settle();
