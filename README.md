@@ -86,8 +86,6 @@ Open, and listed in signoff/pending or below:
   synthesis of ace g_cy[0]'s step path comes out as long nand2 and nand3 chains again (7.79 ns with ABC's buffers
   removed, 7.74 ns before), and the comparators' gain in unit synthesis does not reach the layout
   (runs/divider-02.rst).
-- `make equiv-bad` no longer shows its failing case. group_fifo has gained a port (head_second_lit_gate) since
-  ed743a4~1, so the proof stops in equiv_make before it counts unproven cells (runs/divider-02.rst).
 - No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
   2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
   rounds run.
@@ -234,11 +232,17 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make equiv EQUIV_REF=...` proves group_fifo, run_cut and the divider's two centroid forms cycle-equivalent to
   the same files at an earlier revision with Yosys (tests/equiv/run.sh), at their default parameters and the values
   that change their structure. The ratio's form runs another schedule since divider-02 and is not covered.
-  `make equiv-bad` is meant to show it failing on the group FIFO from before lit run words (see the open items).
+  `make equiv-bad` shows it failing in equiv_status with unproven cells at every setting of group_fifo, on a copy of
+  HEAD's group_fifo whose pixel compare is made strict in build/equiv/bad and handed to tests/equiv/run.sh with
+  `--gate`. Both sides have HEAD's ports, so a change of ports cannot stop the proof before it counts cells.
 - `make divider-check` runs the divider's unit testbench and blob_match's at seeds 1 to 3, and a sweep of the
   ratio's form and both centroid forms against integer division, over every operand pair at 8/6 and 12/4 quotient
   and divisor bits and 300,000 random pairs at 16/16 and 20/16 bits (tests/divider/run.sh). `make divider-check-bad`
   shows it failing on compares that lose their carry in.
+- The unit testbenches in tb/unit/ other than the divider's and blob_match's have no target, and are run by hand
+  when their unit changes. pix_fifo_tb, for example, is built by Verilator from rtl/sync_2ff.sv, rst_sync.sv,
+  pix_rx.sv, pix_fifo.sv, group_fifo.sv and run_cut.sv with the latch clock gate of the proofs
+  (tests/formal/clk_gate_latch.sv). Each bench prints PASS or FAIL with its name, which its exit status does not show.
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
