@@ -78,3 +78,4 @@ stretch-01,2026-12-28,74e0b9e,detail placement (make flow-check; cores 0-2 with 
 divider-02,2026-12-28,9ded5d8,detail placement (3 threads; also bench lone-latency label-release cases-check equiv divider-check coverage mutants and unit synthesis of blob_match),-0.185,-1.469,-0.663,,,2507839,,45.3,ratio divider takes one step at start and its last in the record's cycle and every radix-4 step takes its signs from comparator trees; unit STA at slow worst divider path 5.204 ns (cy) against 6.541 ns (ratio start now 3.836 ns); blob_match +1474 um2 +15 flops; no cycle added; detail placement start path +2.418 ns against -0.058 ns but step paths within 0.26 ns of failing as at main (main -0.068 ns TNS -0.441 ns on 3 threads); bench 16 of 16 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20 with survivors 4 21 22 97 102 109
 trial-06,2026-12-28,8500a99,repair (droute and repair on 8 threads by hand; trial; no sign-off run),-0.914,-36.8,+0.010,0,0,2616786,,47.3,detail -0.068 TNS -0.441 at 2511399; cts -0.151 TNS -1.8 (divider steps); groute -1.285 TNS -189.0 at 2613469 no overflow (ratio divider start path); droute 0 violations 0 antenna; repair worst run_label close_label from seen_prev 8.78 ns of data path; launch rule on paths that cross the gate 21 buffers against 17 with the same end slack
 divider-03,2026-12-28,45e4be9,detail placement (4 threads; also synthesis STA bench lone-latency cases-check equiv divider-check flow-check flow-early),0.013,0.000,-0.666,,,2506754,,45.3,each radix-4 step is a module of its own that synthesis keeps whole through ABC and flattens after mapping; flat synthesis STA at slow worst divider path 5.472 ns (10.933 to 11.702 ns on divider-02); detail placement every divider path +0.398 ns or better against -0.185 ns (divider-02 at 4 threads) but short of the +1.0 ns target; design area -1085 um2; two syntheses byte-identical and ECO 2 keeps the dividers' names; equiv against main fails on start_shift and start_remainder as on divider-02
+trial-07,2026-12-29,8f62c83,global route (trial; no sign-off run),-0.759,-334.1,,0,,2650986,,47.9,stretch-01 and divider-02 merged; detail -0.463 TNS -9.3 at 2538413 floorplan check 46.0%; cts -0.699 TNS -17.4; groute worst g_cy[0] step then cx and run_label close_label -0.710; 48.06% with the ECO allowance at global route so over 48% before routing; ABC -D 7000 or 6500 4356 um2 less synthesized area and 7.0 or 6.0 no change (not placed)
