@@ -1,7 +1,7 @@
 // Stencil aperture comparison engine, one 4,096-pixel swath.
 module ace #(
-    parameter int PIX_DEPTH = 16,        // pixel FIFO words, a power of two
-    parameter int GROUP_DEPTH = 51,      // group FIFO words behind its head
+    parameter int PIX_DEPTH = 8,         // pixel FIFO words, a power of two
+    parameter int GROUP_DEPTH = 59,      // group FIFO words behind its head
     parameter int QUEUE_DEPTH = 8,       // run queue records, 8 or 16
     parameter bit EXACT_ROOM = 1'b1,     // run_cut's room test counts the word's own records
     parameter bit PAIR_TAKE = 1'b1       // run_cut takes two groups of one group FIFO word in one cycle

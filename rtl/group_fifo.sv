@@ -1,6 +1,6 @@
 // Thresholded pixel groups between the pixel FIFO and run_cut, with stretches of unlit groups kept as counts.
 module group_fifo #(
-    parameter int GROUP_DEPTH = 51   // stored words behind the head register
+    parameter int GROUP_DEPTH = 59   // stored words behind the head register
 ) (
     input  logic        clk,
     input  logic        rst_n,

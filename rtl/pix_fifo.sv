@@ -1,6 +1,6 @@
 // Pixel FIFO from clk_pix to clk_core.
 module pix_fifo #(
-    parameter int DEPTH = 16          // words, a power of two
+    parameter int DEPTH = 8           // words, a power of two
 ) (
     // WRITE SIDE, clk_pix
     input  logic        wr_clk,

@@ -8,7 +8,7 @@
 module ace_tb;
 
     localparam int ROW_BEATS = 512;
-    localparam int PIXEL_FIFO_WORDS = 16;
+    localparam int PIXEL_FIFO_WORDS = 8;
     localparam int LATENCY_LIMIT = 24;
     localparam int ROW_CYCLES_LIMIT = 512;
     localparam int ROW_DELAY_MIN = 14;   // core cycles from a row's last beat to its sts_row update, with no work left
