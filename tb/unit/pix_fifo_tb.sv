@@ -2,8 +2,9 @@
 `timescale 1ps/1ps
 
 module pix_fifo_tb #(
-    parameter int PIX_DEPTH = 16,
-    parameter int GROUP_DEPTH = 51
+    parameter int PIX_DEPTH = 8,
+    parameter int GROUP_DEPTH = 59,
+    parameter int PIX_HALF_PS = 6250    // 4347 runs clk_pix at the core's period
 );
 
     logic        clk_pix = 1'b0;
@@ -46,8 +47,16 @@ module pix_fifo_tb #(
     logic        run_busy;
     logic [15:0] sts_row;
 
-    // The pixel clock period is not a multiple of the core period, so the phase sweeps.
-    always #6250 clk_pix = ~clk_pix;
+    // At the sensor's rate the pixel clock period is not a multiple of the core period, so the phase sweeps. At the
+    // core's period the phase stays where +pix_offset_ps puts the first clk_pix edge.
+    int pix_offset_ps = 0;
+
+    initial begin
+        void'($value$plusargs("pix_offset_ps=%d", pix_offset_ps));
+        #(pix_offset_ps);
+        forever #(PIX_HALF_PS) clk_pix = ~clk_pix;
+    end
+
     always #4347 clk_core = ~clk_core;
 
     // RESETS
@@ -56,7 +65,7 @@ module pix_fifo_tb #(
     // which the bench gives it by moving the change past the edge. Half the changes are placed in that
     // window.
     localparam int CORE_PERIOD_PS = 8694;
-    localparam int PIX_PERIOD_PS = 12500;
+    localparam int PIX_PERIOD_PS = 2 * PIX_HALF_PS;
     localparam int PIN_BOUND_PS = 8000;
     localparam int WINDOW_PS = 300;
 
@@ -85,7 +94,7 @@ module pix_fifo_tb #(
         return delay;
     endfunction
 
-    always @(rst_core_n) rst_core_late_n <= #(crossing_delay(PIX_PERIOD_PS, PIX_PERIOD_PS / 2)) rst_core_n;
+    always @(rst_core_n) rst_core_late_n <= #(crossing_delay(PIX_PERIOD_PS, pix_offset_ps + PIX_HALF_PS)) rst_core_n;
     always @(rst_pix_n) rst_pix_late_n <= #(crossing_delay(CORE_PERIOD_PS, CORE_PERIOD_PS / 2)) rst_pix_n;
 
     rst_sync u_rst_path_core (
@@ -298,6 +307,22 @@ module pix_fifo_tb #(
         end
     end
 
+    // WRITE SIDE VIEW
+    // Words that the write side counts as held, its own pointer less the synchronized read pointer.
+    localparam int INDEX = $clog2(PIX_DEPTH);
+
+    int most_held = 0;
+
+    always @(posedge clk_pix) begin
+        if (timing_on && rst_path_pix_n) begin
+            logic [INDEX:0] rd_seen;
+            for (int k = 0; k <= INDEX; k++) begin
+                rd_seen[k] = ^(u_pix_fifo.rd_gray_sync >> k);
+            end
+            if (int'(u_pix_fifo.wr_bin - rd_seen) > most_held) most_held = int'(u_pix_fifo.wr_bin - rd_seen);
+        end
+    end
+
     // THRESHOLD DELAY
     // Time from the clk_pix edge that samples a row's first beat to the clk_core edge at which the group FIFO
     // compares it with THRESHOLD.
@@ -382,6 +407,11 @@ module pix_fifo_tb #(
             $display("ERROR sts_row delay outside 4 to 8 cycles");
             errors++;
         end
+        $display("write side held at most %0d of %0d words, %0d beats lost", most_held, PIX_DEPTH, lost_words);
+        if (lost_words != 0) begin
+            $display("ERROR beats lost while the core keeps up");
+            errors++;
+        end
 
         // Overflow: the core stops taking beats, so both FIFOs fill and beats are dropped. The beats are partly lit,
         // because unlit and fully lit ones merge into run words, and two of them share a double word.
@@ -389,6 +419,9 @@ module pix_fifo_tb #(
         send_row(1'b0, PIX_DEPTH + 2 * GROUP_DEPTH + 24, 0, 1'b1);
         map_on = 1'b1;
         send_row(1'b0, 512, 0);
+
+        // run_cut takes a partly lit group in about 4 cycles, so the full group FIFO outlasts the row behind it.
+        for (int k = 0; k < 4000 && (fifo_valid || group_busy || run_busy); k++) @(posedge clk_core);
         settle();
         if (lost_words == 0 || overflow_pulses != lost_words) begin
             $display("ERROR overflow: %0d lost words, %0d overflow pulses", lost_words, overflow_pulses);
