@@ -311,7 +311,7 @@ Each blob has these features:
 A blob closes at the end of the first row of its frame that has no run connected to it. The blobs of a frame's last
 row close at the end of the next frame's first row. A blob stays open while no further row arrives.
 
-Beats cross into clk_core through the pixel FIFO (16 beats) and wait, thresholded, in the group FIFO (51 words and a
+Beats cross into clk_core through the pixel FIFO (8 beats) and wait, thresholded, in the group FIFO (59 words and a
 head). A stretch of up to 256 groups without row flags that are all unlit, or all fully lit, takes one word, and so
 does a pair of groups without row flags whose second adds no run boundary, or a double of two groups without row flags
 whose second is partly lit. The core keeps up with the sensor while the backlog of the model below stays within the

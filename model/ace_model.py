@@ -687,12 +687,13 @@ NEW_PORT_CYCLES = 1  # a NEW only writes its record back
 CLOSE_CYCLES = 4  # cycles from a feature read of a closed blob to the next one, with res_ready high
 READ_PORT_CYCLES = 1  # port cycles of a feature read
 DRAIN_PORT_CYCLES = 2  # further cycles of a read right behind a one-cycle command, while write-backs drain
-GROUP_FIFO_WORDS = 52  # GROUP_DEPTH and the head
+GROUP_FIFO_WORDS = 60  # GROUP_DEPTH and the head
 # Limits of the rate rule on the words waiting, as run stretch-01 measured them. The core's limit is the most that the
 # model reaches with the fill over the rows behind a dense stretch of openings (10_20 and keep_up from x0 = 0), all of
 # which the RTL keeps up with, its group FIFO holding at most 51 words there. The pitch cases, pads_close and the
 # frame-start pads reach fewer at the core's rate. The sensor's limit is the most that inactive_peak reaches with K
-# inactive records before the label pool runs out.
+# inactive records before the label pool runs out. Both hold for the pixel FIFO of 8 beats, since the 8 words added to
+# the group FIFO take at least the groups of the 8 beats removed (run pixdepth-01).
 CORE_WORDS = 61  # words waiting that the core keeps up with at its own rate
 SENSOR_WORDS = 28  # words waiting that the core keeps up with at the sensor's rate, with K inactive records
 SENSOR_PHASES = range(0, 16, 2)  # arrival offsets tried at the sensor's rate, in sixteenths of a core cycle
