@@ -21,6 +21,8 @@ Finding 51 is the failing case behind moving the sts_row update to the end of a 
 which removed run_cut's row end hold and row-above limit. That change has had no review by a reviewer outside it.
 Finding 52 is the failing case behind double words in the group FIFO and the take of four unlit groups (ACE plan,
 Throughput). It was shown on the RTL by make stretch-rows and has had no outside review either.
+Finding 53 is the area that the stretch rows' mend left over the specification's utilization, answered by moving the
+pixel path's backlog from the pixel FIFO to the group FIFO. It has had no outside review.
 
 The last column names the recorded run in which each cover now stands, for most of them the whole sign-off run of
 route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
@@ -470,6 +472,16 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
      - make stretch-rows (partly_lit at 4, 5, 8 and 10-pixel runs), the core_rate run, group_fifo_tb, run_cut_tb,
        span_fill_tb, the group FIFO proof
      - stretch-01: every row 512 cycles, at most 51 words
+   * - 53
+     - Utilization. With the stretch rows' mend the head's placed cells point past the specification's 48% with both
+       ECOs. pix_fifo held 16 beats of 67 bits in flops, about four times a group FIFO word a group, and at the core's
+       rate its depth beyond the crossing's only held beats that the group FIFO had refused, which it never gives back.
+     - serious
+     - The pixel FIFO holds the 8 beats that the crossing needs at any phase, and the group FIFO 59 words and the head,
+       8 words for the 8 beats. The inactive-record bound counts 8 beats and 8 group FIFO words, and K stays 32.
+     - make bench, make stretch-rows, pix_fifo_tb at the sensor's rate and at the core's period from 18 phases, the
+       bench's overflow burst at 8 beats, make equiv at 59 and 51 words against 5851404
+     - pixdepth-01: 45.2% at detailed placement (46.0% before), every row that passed still passes
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

@@ -37,8 +37,9 @@ Everything runs on clk_core except ``pix_rx`` and the write side of ``pix_fifo``
   frontiers are at or beyond the group's end, or both lanes have ended the row.
 - ``pix_rx`` registers the pixel pins and writes the pixel FIFO. A beat that finds the FIFO full is dropped, and the
   next word written carries a lost-data bit.
-- ``pix_fifo`` holds 16 words of 67 bits (data, sof, sol, lost) in clock-gated flops.
-- ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 51 words of 17
+- ``pix_fifo`` holds 8 words of 67 bits (data, sof, sol, lost) in clock-gated flops, the depth that the crossing
+  needs (Clocks and modes).
+- ``group_fifo`` takes a beat from the pixel FIFO every cycle while it has room, thresholds it and holds 59 words of 17
   bits and a head: a group's lit bits with its row flags, a count of up to 256 groups that are all unlit or all
   fully lit, a pair of groups of which the second adds no run boundary, or a double of two groups without row flags of
   which the second is partly lit (Throughput).
@@ -142,6 +143,23 @@ clk_core, so nothing else crosses. The synchronizer's first stage and the FIFO s
 bound of 8.0 ns and no hold check. These exceptions are written in the constraints with their reasons, and there is no
 multicycle or false path inside one clock.
 
+The pixel FIFO is only as deep as the crossing needs to pass one beat every cycle, and the backlog waits in the group
+FIFO, whose 17-bit words cost about a quarter of a 67-bit beat. A slot written at a clk_pix edge is busy until the
+write side sees it read:
+
+- the write pointer moves at that edge, and the next clk_core edge samples it, within one core period (a)
+- two clk_core edges later it has passed the synchronizer's second flop and the register behind it, so valid rises
+- the pop comes one cycle later, and the read pointer moves at that edge
+- the next clk_pix edge samples the read pointer, within one pixel period (b), and the edge after passes it through
+  the second flop, so the slot can be written again at the edge after that
+
+That is a + 3 core periods + b + 2 pixel periods, plus one period of its own clock for each synchronizer that
+resolves an edge late. At the core's rate a + b is one period, so a slot is busy for 6 cycles, or 8 with both
+synchronizers late, at any phase. At the sensor's rate it is busy for at most 4 x 8.695 + 3 x 12.5 = 72.3 ns, or
+93.5 ns with both late, which is 7.5 beats. The depth is therefore 8 words, the smallest power of two that takes a beat
+every cycle at the core's rate. A cycle in which the group FIFO refuses a word then uses up a beat of the pixel
+FIFO's slack, which the group FIFO's extra words make up (Throughput, Depth).
+
 There are two modes, each with its own constraints.
 
 .. list-table::
@@ -224,22 +242,27 @@ stepper runs ahead of the fill, held back by the sorter's slots and the one-row 
 
 **Inactive records.** A lane reads every live record of its bank on every row, one per cycle, and a record that is not
 active on the row gives no crossing. While a lane reads inactive records its frontier stands still, and the fill
-stops at the group of the lane's last crossing. ``run_cut`` then lives on the groups between it and that crossing and
-on the 16-word pixel FIFO, at 1.4375 core cycles a beat at the sensor's rate. The tightest case is mid-row:
+stops at the group of the lane's last crossing. ``run_cut`` then lives on the groups between it and that crossing,
+while the beats that arrive, one every 1.4375 core cycles at the sensor's rate, wait in the pixel FIFO and the group
+FIFO. We count 16 beats of waiting room for the two FIFOs together: the 8 words of the pixel FIFO and 8 of the group
+FIFO's 59 words and head, each of which holds at least one group. The rate rule keeps at most 28 words waiting at the
+sensor's rate, so at least 32 words are free, and the count below is conservative by 24 beats or more. The tightest
+case is mid-row:
 
 - The fill is at most L = 16 groups ahead of ``run_cut``.
 - The other lane can fill the sorter with crossings beyond the stalled lane's frontier while three or more slots are
   free. The stalled lane then inserts alone into the last two slots, so its last crossing lies at most about two
   groups beyond the fill.
 - ``run_cut`` can therefore wait 16 + 2 + 16 = 34 beats, or 34 x 1.4375 = 48.9 cycles, before a beat is lost.
+  Counting the 32 free group FIFO words instead of 8 gives 58 beats, 83.4 cycles.
 - From the read of the next active record to ``run_cut``'s use of its group the pipeline takes about 8 cycles: two
   for the edge memory read, one in the lane's crossing queue, one for insertion, one for the registered head flag,
   one in the retire queue, one for the expected-map FIFO and one in ``run_cut``.
 
 That leaves 48.9 - 8 = 40 cycles, so 40 inactive records. At a row end there is more room. Once both lanes have given
 their last crossings of row y, the fill may finish that row, and ``run_cut`` has the expected-map FIFO, the groups of
-the crossings still in the sorter (about 22 with one crossing per group) and the pixel FIFO, 16 + 22 + 16 = 54 beats
-or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
+the crossings still in the sorter (about 22 with one crossing per group) and the 16 beats of waiting room, 16 + 22 +
+16 = 54 beats or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
 the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the lane
 starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
 crossing a full row ahead of the fill, and the interface leaves those reads out of the count. The plan sets K = 32 inactive records (ACE interface, Edge
@@ -270,7 +293,9 @@ leaves the stepper and the fill as they are.
 The estimates are below the measured limits by about ten records, so the pipeline and the lead are counted
 conservatively above. K = 32 keeps 18 records of margin on the mid-row pattern, which covers patterns that were
 not built. The inactive case holds both patterns at exactly K and must pass, and the inactive_over case holds the
-row-end pattern with 224 records per lane and must lose beats.
+row-end pattern with 224 records per lane and must lose beats. The sweep ran with a pixel FIFO of 16 words and has not been repeated
+with 8. The waiting room that it measured is the same 16 beats or more, since 8 group FIFO words took the place of the
+8 beats (Depth).
 
 **Fill.** ``span_fill`` spends one cycle on a group with one to four crossings, one cycle on two empty groups in a
 row, and one cycle on an empty group whose neighbour holds a crossing. Crossings reach it at two per cycle at most,
@@ -463,7 +488,7 @@ compared with THRESHOLD and latches it for the rest of its row, so THRESHOLD is 
   makes the pair, so a double never costs a pair take. Behind a dense stretch the groups that arrive during the
   fill's wait are mostly partly lit, and double words hold them in half the words.
 - Every pop from the pixel FIFO copies the tail into the free slot at the write index, and the slot is kept only when
-  a new word follows, so the 50 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
+  a new word follows, so the 58 slots hold only finished words. Storage is in clock-gated flops, one gate a slot, as
   in the pixel FIFO, and each gate's enable is the pop and the write index alone, never the THRESHOLD compare or the
   merge decision. A pixel reset clears the FIFO with the rest of the core's pixel path.
 - ``run_cut``'s pop comes late, at the end of its room test, so the next count, write index, tail merge, head and
@@ -516,7 +541,7 @@ join, and for each row-above run that it passes as ``run_cut`` passes its end, a
 to a record that is not held, 1 for a NEW and 1 for each read of a closed blob's record, each 4 cycles after the port
 took the one before, with at most 8 records between ``run_cut`` and the port. The core keeps up while the words waiting
 never exceed the limits below, and at the core's rate it takes 512 cycles a row over consecutive rows. The pixel FIFO's
-16 words are not counted, because the inactive-record rule above needs them for a fill stall. The model is part of the
+8 words are not counted, because the inactive-record rule above needs them for a fill stall. The model is part of the
 reference model (model/ace_model.py), and every case of the testbench is written against it.
 
 **Depth.** The depth was set by a sweep in the testbench on the RTL (clk_core 8.695 ns, beats back to back at 12.5 ns
@@ -698,6 +723,16 @@ joins two words into one, so no input needs more words than with 12-bit words at
 to 61 words over the stretch rows (10_20_28 and keep_up_0), which is the core's limit (ACE interface, Pixel path), and
 at most 39 over the pitch cases and the pads rows at the core's rate. The sensor's limit, 28 words, is the most that
 inactive_peak reaches before its labels run out, where the RTL holds 26.
+
+Run pixdepth-01 moved the pixel path's backlog out of the pixel FIFO, whose 67-bit beats cost about four times a
+17-bit group FIFO word. At the core's rate the pixel FIFO is popped at most a beat a cycle, so it never gives back a
+beat that the group FIFO once refused, and its depth beyond the crossing's only held such beats. The pixel FIFO now
+holds the 8 beats that the crossing needs (Clocks and modes), and the group FIFO 59 words and the head. Each of the 8
+beats removed held one group, and each of the 8 words added holds at least one, while a group that the group FIFO
+takes sooner can only join a word that it would otherwise have started. No input therefore loses a beat that it kept
+before, and the words that the RTL needs are those measured above. The bench, make stretch-rows, make lone-latency and
+make label-release pass on it, and in pix_fifo_tb the write side counts at most 6 of the 8 beats with clk_pix at the
+core's period (18 phases) and 4 at the sensor's rate.
 
 A read of a closed blob goes first only while no other closed blob's record is in work. ``blob_match`` flags a
 record in work from the feature word until the record leaves, 8 cycles after the port took its read with res_ready

@@ -69,6 +69,13 @@ unit synthesis this costs about 7,500 um2 (group_fifo +6,999, span_fill +1,502, 
 placement 0.7 points of utilization, well above the margin left at layout-01. No layout after placement has been run
 on it.
 
+The pixel FIFO holds 8 beats, the depth that the clock crossing needs to take a beat every cycle at any phase, and the
+backlog that its other 8 beats held waits in the group FIFO, which holds 59 words and the head (runs/pixdepth-01.rst).
+In unit synthesis pix_fifo takes 34,436 um2 less and group_fifo 8,813 um2 more. At detailed placement on 4 threads the
+floorplan check reads 45.2% with 1,344,260 um2 of cells, against 46.0% with 1,391,178 um2 on 5851404 (8 threads). The
+bench (16 of 16), make stretch-rows, make lone-latency, make label-release and both ECO copies' benches pass on it, as
+do pix_fifo_tb at both rates and make cases-check.
+
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
 database (eco1-06 and eco2-05) in 290 minutes (runs/release-1.1.rst). Its three sign-off runs each ended SIGNOFF PASS
@@ -82,10 +89,11 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
   stand until a make signoff of the head shows the mends above.
-- The stretch rows' mend adds about 7,500 um2 in unit synthesis and about 15,000 um2 of placed cells in the changed
-  units. The floorplan check reads 46.2% at detailed placement against 45.5% on the same flow before, 35,903 um2 of
-  cells with the changes of synthesis in untouched units, which points at about 48.8% for the final base with both
-  ECOs, over the specification's 48% (runs/stretch-01.rst).
+- Utilization with both ECOs is not known for a routed base of the head. Before the pixel FIFO's change the floorplan
+  check read 46.0% at detailed placement, and the pixel FIFO's change takes 0.85 points of cells off that (45.2% on 4
+  threads, runs/pixdepth-01.rst). With the 2.6 points that stretch-01's estimate adds from detailed placement to the
+  final base with both ECOs, that points at about 47.8%, a thin 0.2 points under the specification's 48%. No layout
+  after placement has been run on it.
 - The dividers' step paths need 7.43 to 7.67 ns of data path after placement, which leaves +0.40 ns where +1.0 ns
   was sought, so with the tree's skew they may miss again at global route. Inside each step ABC still maps the
   comparators as nand chains as deep as the differences, and the placer fans the remainder select out through
