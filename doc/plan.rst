@@ -261,12 +261,13 @@ case is mid-row:
 
 That leaves 48.9 - 8 = 40 cycles, so 40 inactive records. At a row end there is more room. Once both lanes have given
 their last crossings of row y, the fill may finish that row, and ``run_cut`` has the expected-map FIFO, the groups of
-the crossings still in the sorter (about 22 with one crossing per group) and the 16 beats of waiting room, 16 + 22 +
-16 = 54 beats or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended gives
-the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the lane
-starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
-crossing a full row ahead of the fill, and the interface leaves those reads out of the count. The plan sets K = 32 inactive records (ACE interface, Edge
-records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock and the lane's row start.
+the crossings still in the sorter (about 22 with one crossing per group) and the 16 beats of waiting room, 16 + 22 + 16
+= 54 beats or 77 cycles, about 69 records after the pipeline. A band start that arrives after the last band has ended
+gives the mid-row case, because the lanes join the band only then. After a row on which a lane gave no crossing, the
+lane starts its next row while the fill still has the whole of that row ahead of it, so it reads up to its first
+crossing a full row ahead of the fill, and the interface leaves those reads out of the count. The plan sets K = 32
+inactive records (ACE interface, Edge records), which keeps 8 cycles, about 5 beats, for the phase of the pixel clock
+and the lane's row start.
 
 The inactive count was swept in the testbench on the RTL at the real clocks (clk_core 8.695 ns, clk_pix 12.5 ns,
 beats back to back at the sensor's rate), with the two patterns of the inactive case and five or six pixel-clock
@@ -293,9 +294,10 @@ leaves the stepper and the fill as they are.
 The estimates are below the measured limits by about ten records, so the pipeline and the lead are counted
 conservatively above. K = 32 keeps 18 records of margin on the mid-row pattern, which covers patterns that were
 not built. The inactive case holds both patterns at exactly K and must pass, and the inactive_over case holds the
-row-end pattern with 224 records per lane and must lose beats. The sweep ran with a pixel FIFO of 16 words and has not been repeated
-with 8. The waiting room that it measured is the same 16 beats or more, since 8 group FIFO words took the place of the
-8 beats (Depth).
+row-end pattern with 224 records per lane and must lose beats.
+
+The sweep ran with a pixel FIFO of 16 words and has not been repeated with 8. The waiting room that it measured is the
+same 16 beats or more, since 8 group FIFO words took the place of the 8 beats (Depth).
 
 **Fill.** ``span_fill`` spends one cycle on a group with one to four crossings, one cycle on two empty groups in a
 row, and one cycle on an empty group whose neighbour holds a crossing. Crossings reach it at two per cycle at most,
