@@ -481,7 +481,7 @@ route-12 on the freeze RTL (SIGNOFF PASS), or says that no run covers it.
        8 words for the 8 beats. The inactive-record bound counts 8 beats and 8 group FIFO words, and K stays 32.
      - make bench, make stretch-rows, pix_fifo_tb at the sensor's rate and at the core's period from 18 phases, the
        bench's overflow burst at 8 beats, make equiv at 59 and 51 words against 5851404
-     - pixdepth-01: 45.2% at detailed placement (46.0% before), every row that passed still passes
+     - pixdepth-01: 45.2% at detailed placement (45.6% before), every row that passed still passes
 
 ECO readiness against what the ECOs needed
 ------------------------------------------

@@ -78,3 +78,4 @@ stretch-01,2026-12-28,74e0b9e,detail placement (make flow-check; cores 0-2 with 
 divider-02,2026-12-28,9ded5d8,detail placement (3 threads; also bench lone-latency label-release cases-check equiv divider-check coverage mutants and unit synthesis of blob_match),-0.185,-1.469,-0.663,,,2507839,,45.3,ratio divider takes one step at start and its last in the record's cycle and every radix-4 step takes its signs from comparator trees; unit STA at slow worst divider path 5.204 ns (cy) against 6.541 ns (ratio start now 3.836 ns); blob_match +1474 um2 +15 flops; no cycle added; detail placement start path +2.418 ns against -0.058 ns but step paths within 0.26 ns of failing as at main (main -0.068 ns TNS -0.441 ns on 3 threads); bench 16 of 16 result_latency 10; coverage 99.34% lines 99.05% branches; mutants 27 of 30 and control 17 of 20 with survivors 4 21 22 97 102 109
 trial-06,2026-12-28,8500a99,repair (droute and repair on 8 threads by hand; trial; no sign-off run),-0.914,-36.8,+0.010,0,0,2616786,,47.3,detail -0.068 TNS -0.441 at 2511399; cts -0.151 TNS -1.8 (divider steps); groute -1.285 TNS -189.0 at 2613469 no overflow (ratio divider start path); droute 0 violations 0 antenna; repair worst run_label close_label from seen_prev 8.78 ns of data path; launch rule on paths that cross the gate 21 buffers against 17 with the same end slack
 divider-03,2026-12-28,45e4be9,detail placement (4 threads; also synthesis STA bench lone-latency cases-check equiv divider-check flow-check flow-early),0.013,0.000,-0.666,,,2506754,,45.3,each radix-4 step is a module of its own that synthesis keeps whole through ABC and flattens after mapping; flat synthesis STA at slow worst divider path 5.472 ns (10.933 to 11.702 ns on divider-02); detail placement every divider path +0.398 ns or better against -0.185 ns (divider-02 at 4 threads) but short of the +1.0 ns target; design area -1085 um2; two syntheses byte-identical and ECO 2 keeps the dividers' names; equiv against main fails on start_shift and start_remainder as on divider-02
+pixdepth-01,2026-12-29,3c30465,detail placement (4 threads; also bench stretch-rows lone-latency label-release cases-check ci-eco proof equiv equiv-bad xcheck pix_fifo_tb unit synthesis and a baseline of 5851404 on the same cores),0.000,0.000,-0.665,,,2491495,83481,45.0,pixel FIFO 16 to 8 beats (the crossing's depth) and group FIFO 51 to 59 words and the head; unit synthesis pix_fifo -34436 um2 group_fifo +8813 um2; floorplan check 45.2% cells 1344260 against 45.6% 1368136 on 5851404 (4 threads) with pix_fifo -44955 and group_fifo +14374 placed and +6705 in untouched units; cases peak at 51 words with the head (partly_lit_5_10_0) and the write side at most 6 of 8 beats outside the overflow burst; bench 16 of 16; K stays 32

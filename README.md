@@ -72,8 +72,8 @@ on it.
 The pixel FIFO holds 8 beats, the depth that the clock crossing needs to take a beat every cycle at any phase, and the
 backlog that its other 8 beats held waits in the group FIFO, which holds 59 words and the head (runs/pixdepth-01.rst).
 In unit synthesis pix_fifo takes 34,436 um2 less and group_fifo 8,813 um2 more. At detailed placement on 4 threads the
-floorplan check reads 45.2% with 1,344,260 um2 of cells, against 46.0% with 1,391,178 um2 on 5851404 (8 threads). The
-bench (16 of 16), make stretch-rows, make lone-latency, make label-release and both ECO copies' benches pass on it, as
+floorplan check reads 45.2% with 1,344,260 um2 of cells, against 45.6% with 1,368,136 um2 on 5851404, and the two
+units take 30,581 um2 less. The bench (16 of 16), make stretch-rows, make lone-latency, make label-release and both ECO copies' benches pass on it, as
 do pix_fifo_tb at both rates and make cases-check.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
@@ -89,11 +89,10 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
   stand until a make signoff of the head shows the mends above.
-- Utilization with both ECOs is not known for a routed base of the head. Before the pixel FIFO's change the floorplan
-  check read 46.0% at detailed placement, and the pixel FIFO's change takes 0.85 points of cells off that (45.2% on 4
-  threads, runs/pixdepth-01.rst). With the 2.6 points that stretch-01's estimate adds from detailed placement to the
-  final base with both ECOs, that points at about 47.8%, a thin 0.2 points under the specification's 48%. No layout
-  after placement has been run on it.
+- Utilization with both ECOs is not known for a routed base of the head. Stretch-01 read 46.2% at detailed placement
+  on 8 threads and estimated about 48.8% for the final base with both ECOs. The pixel FIFO's change takes 0.43 points
+  of cells off the placed block on 4 threads (45.6% to 45.2%, runs/pixdepth-01.rst), so on that estimate the base
+  would land near 48.4%, still over the specification's 48%. No layout after placement has been run on it.
 - The dividers' step paths need 7.43 to 7.67 ns of data path after placement, which leaves +0.40 ns where +1.0 ns
   was sought, so with the tree's skew they may miss again at global route. Inside each step ABC still maps the
   comparators as nand chains as deep as the differences, and the placer fans the remainder select out through
