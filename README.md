@@ -257,7 +257,9 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - The unit testbenches in tb/unit/ other than the divider's and blob_match's have no target, and are run by hand
   when their unit changes. pix_fifo_tb, for example, is built by Verilator from rtl/sync_2ff.sv, rst_sync.sv,
   pix_rx.sv, pix_fifo.sv, group_fifo.sv and run_cut.sv with the latch clock gate of the proofs
-  (tests/formal/clk_gate_latch.sv). Each bench prints PASS or FAIL with its name, which its exit status does not show.
+  (tests/formal/clk_gate_latch.sv). It runs clk_pix at the sensor's rate, or at the core's period with
+-GPIX_HALF_PS=4347, where +pix_offset_ps=N sets the phase. Each bench prints PASS or FAIL with its name, which its exit
+status does not show.
 - `make power-up` runs the testbench on first3_rank and label_pool first in their runs, with every register and
   memory bit drawn at random at seeds 1 to 3 (tests/power_up/run.sh). `RESET_FILL=0` starts the same runs from
   zeros and `RESET_FILL=1` from ones. POWER_UP_CPUS sets its cores (0-2 by default).
