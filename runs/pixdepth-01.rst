@@ -82,6 +82,16 @@ The stretch rows hold what stretch-01 measured, so no case came near the 59 word
 overflow burst the pixel FIFO never held more than the crossing's own beats. The cases alone would pass with fewer
 words. We kept 59 so that no input loses room against 5851404.
 
+The sign-off checks with coverage and mutants, once at the end (``signoff run signoff/ace.toml --only
+lock,design,bench,coverage,mutants -j 2``, cores 0 to 2)::
+
+   PASS  bench        16 of 16 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 240 s
+   PASS  mutants      2 of 2 items passed, 928 s
+
+Coverage is 99.35% of lines and 99.06% of branches, and mutants 86.7% and 85.0% in control logic. The survivors are
+4, 8, 22, 23, 97, 103 and 108.
+
 Area
 ----
 
@@ -142,4 +152,7 @@ Not met or not run
 - The probe's peaks were not taken on 5851404 for comparison, beyond stretch-01's figures for the stretch rows.
 - The inactive-record sweep of the plan was not repeated with 8 beats.
 - The frame-start sweep of depth-02 (504 inputs) was not run again.
-- Nothing after detailed placement was run on this RTL, and no make signoff. RESULT_SIGNOFF
+- Nothing after detailed placement was run on this RTL, and no make signoff.
+- Survivor 8 (a stuck bit in a divider step's digit logic) and the new 22 (a pixel FIFO read pointer synchronizer's
+  second flop out of reset) have no better test yet. Survivors 4, 23 (the SRAM wrapper pin, 22 before), 97, 103 and
+  108 (109 before) are the head's, drawn at new numbers because the draw follows the RTL.
