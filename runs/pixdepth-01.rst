@@ -79,8 +79,10 @@ run bands (the overflow burst)                 39                      8
 =============================================  ======================  ===========================
 
 The stretch rows hold what stretch-01 measured, so no case came near the 59 words and the head, and outside the
-overflow burst the pixel FIFO never held more than the crossing's own beats. The cases alone would pass with fewer
-words. We kept 59 so that no input loses room against 5851404.
+overflow burst the pixel FIFO never held more than the crossing's own beats. A scratch copy at 51 words with the
+8-beat pixel FIFO passed partly_lit_5_10_0, 5_10_400, 10_20_28, 4_12_28, keep_up_0, lit_fine_stripes_0 and the
+core_rate run with the same peaks and 512 cycles a row, so the cases alone need no added word. We kept 59 so that no
+input loses room against 5851404. The 8 words cost 14,374 um2 placed.
 
 The sign-off checks with coverage and mutants, once at the end (``signoff run signoff/ace.toml --only
 lock,design,bench,coverage,mutants -j 2``, cores 0 to 2)::
