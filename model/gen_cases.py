@@ -975,6 +975,27 @@ def big_blob():
     return outcome
 
 
+# CY DIVIDER OF THE SECOND BANK
+
+def cy_bank():
+    """A dot on row 0 closes first and takes bank 0, so the blob on rows 1 to 3 takes bank 1's cy divider. Its area
+    of 4,600 puts three times the divisor just below 2**14, and its y sum leaves a remainder of 4,200 before the last
+    digit, so that digit's first step compares a partial of 16,800 against 13,800 and the two differ first at bit
+    14."""
+    case = Case("cy_bank", rows=5, threshold=0x80, seed=79)
+    case.add(ace.trapezoid(9, 1, 3, 100.0, 3100.0))
+    case.band(0, 5)
+    case.plan()
+    case.spot(0, 0, 3900, 3901)
+    case.spot(1, 1, 100, 1099)
+    case.spot(2, 2, 100, 3099)
+    case.spot(3, 3, 100, 699)
+    outcome = case.write()
+    fields = [(r >> 24 & 0xFFFF, r >> 112) for r in outcome.results]
+    assert sorted(fields) == [(2, 0), (4600, 3)]
+    return outcome
+
+
 # BANDS
 
 def bands():
@@ -2182,7 +2203,7 @@ def main():
     drain_race()
     for build in (wide_run_teeth, wide_run_half, whole_row_drop, drop_both_ends):
         build()
-    for build in (find_hop, big_blob):
+    for build in (find_hop, big_blob, cy_bank):
         build()
     for build in (pads_close, pads_spaced):
         build()

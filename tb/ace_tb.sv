@@ -2395,6 +2395,7 @@ module ace_tb;
                 names.push_back("mark_backlog");
                 names.push_back("find_hop");
                 names.push_back("big_blob");
+                names.push_back("cy_bank");
                 names.push_back("frame_drop");
                 names.push_back("frame_start_core_4");
                 names.push_back("frame_start_core_2");
@@ -2493,7 +2494,7 @@ module ace_tb;
             "label_pool", "label_pool_lone", "label_pool_rows": test_case();
             "wide_run_teeth", "wide_run_half", "whole_row_drop", "drop_both_ends": test_case();
             "pads_close", "pads_spaced": test_case();
-            "find_hop", "big_blob": test_case();
+            "find_hop", "big_blob", "cy_bank": test_case();
             "pitch_2", "pitch_3", "pitch_4", "pitch_5", "pitch_6", "pitch_8", "pitch_10", "pitch_12", "pitch_16":
                 test_case_phases();
             "core_rate": test_case_phases();
