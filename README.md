@@ -103,16 +103,19 @@ Open, and listed in signoff/pending or below:
 - No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
   2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
   rounds run.
-- Six mutants of this head's draw survive without a better test. 4, 21 and 109 are registers left out of reset, which
-  every reset clears at its first edge before any output depends on them. 22 is an SRAM wrapper pin, which changes
-  only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0 where it drives
-  the read issue, which changes no result in any shape probed but is not proven harmless (run function-03). 103
-  (102 before run stretch-01 changed the draw) is run_label's entry_resolved, which an invariant of the previous-row
-  buffer keeps from mattering, though the prover did not settle it in time.
+- Six mutants of this head's draw survive without a better test. 4 and 108 are registers left out of reset, which
+  every reset clears at its first edge before any output depends on them. 22 leaves bit 1 of the pixel FIFO's read
+  pointer synchronizer out of the write side's reset. No legal input shows it, because the flop then loads the reset
+  first stage at every clk_pix edge, and the interface's 50 ns pulse with both clocks running keeps the write side in
+  reset over at least one such edge under either reset. Until that edge only full reads the flop, and full is low
+  then, since the write pointer and the other synchronized bits are 0. 23 is an SRAM wrapper pin, which changes only data that no read uses. 97 holds blob_acc's
+  hold of issues behind a waiting feature read at 0 where it drives the read issue, which changes no result in any
+  shape probed but is not proven harmless (run function-03). 103 is run_label's entry_resolved, which an invariant
+  of the previous-row buffer keeps from mattering, though the prover did not settle it in time.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
-- The sign-off bench's runs took 47.8 s of simulation together in run function-03 and 32.2 s in run stretch-01,
-  against the 40 s that sign-off's bench guidance asks for.
+- The sign-off bench's runs took 47.8 s of simulation together in run function-03, 32.2 s in run stretch-01 and
+  28.3 s in run mutants-03, against the 40 s that sign-off's bench guidance asks for.
 - The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
   DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
