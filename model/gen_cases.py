@@ -979,7 +979,7 @@ def big_blob():
 
 def cy_bank():
     """A dot on row 0 closes first and takes bank 0, so the blob on rows 1 to 3 takes bank 1's cy divider. Its area
-    of 4,600 puts three times the divisor just below 2**14, and its y sum leaves a remainder of 4,200 before the last
+    of 4,600 puts three times the divisor below 2**14, and its y sum leaves a remainder of 4,200 before the last
     digit, so that digit's first step compares a partial of 16,800 against 13,800 and the two differ first at bit
     14."""
     case = Case("cy_bank", rows=5, threshold=0x80, seed=79)

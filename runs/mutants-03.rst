@@ -22,8 +22,16 @@ bank 0.
 The new case cy_bank (5 rows, 2,560 beats) lights a dot on row 0, which closes first and takes bank 0, and a blob
 on rows 1 to 3 of 1,000, 3,000 and 600 pixels under aperture 9. Its area is 4,600 and its y sum 8,800, so the
 remainder before the last digit is 4,200 and the last digit's first step compares 16,800 against 13,800. cy is 30
-(1.875 rows past row 1, in sixteenths), and the record's offset_y is -2. With the mutant the digit ends at 11 and cy
-at 27, so offset_y reads -5. The case runs in the labels run, after big_blob.
+sixteenths of a row (1.875) and the aperture's is 32, so the record's offset_y is -2. With the mutant the last hex
+digit is 11 in place of 14 and cy is 27, so offset_y reads -5. The case runs in the labels run, after big_blob.
+
+The mutant was applied by hand to a scratch copy of the RTL, as a parameter that drops the term in g_cy[1]'s first
+step alone, and the bench built on it (Verilator at -O1). cy_bank fails there as its own test and in the labels
+run::
+
+   BENCH FAIL at 51875.989 ns (core cycle 5965): case cy_bank: 2 results, 2 expected, 1 missing, 1 unexpected
+     missing: 0003fffee8a14c9900008211f8000009 (last row 3, area 4600, apertures 9/0)
+     unexpected: 0003fffbe8a14c9900008211f8000009 (last row 3, area 4600, apertures 9/0)
 
 Survivor 22
 -----------
@@ -67,6 +75,16 @@ The draw is pixdepth-01's, since the RTL is unchanged. Mutant 8 is now caught by
 cy_bank with offset_y 0xFFFB in place of 0xFFFE (mutants/runs/8.log of the check). make cases-check passes with the
 new case.
 
-The bench's 28.3 s were measured while a scratch bench build ran on the same three cores, so they overstate the
-case's cost. cy_bank adds 2,560 beats behind one double reset to the labels run, which now sends 228,352 beats in 49 case
-passes, so it should cost about 1% of that run. No figure of the case alone was taken.
+The bench's 28.3 s there were measured while a scratch bench build ran on the same three cores. make bench alone
+afterwards (``make bench CORES=2`` on cores 1 and 2) passed 16 of 16 runs with rtl_simulation_s=24.8, against 25.2
+in pixdepth-01, so the case's cost is within the spread of the machine's load. cy_bank adds 2,560 beats behind one
+double reset to the labels run, which now sends 228,352 beats in 49 case passes.
+
+Not done
+--------
+
+- No make ci and no make signoff were run. The ECO copies' benches were not run with the new case.
+- The scratch mutant was written by hand from the mutated netlist's text, and only the labels run and cy_bank alone
+  were run on it.
+- Survivor 22 is reasoned, not proven, and no run asserts a reset without clock edges, which the interface rules
+  out.

@@ -80,4 +80,4 @@ trial-06,2026-12-28,8500a99,repair (droute and repair on 8 threads by hand; tria
 divider-03,2026-12-28,45e4be9,detail placement (4 threads; also synthesis STA bench lone-latency cases-check equiv divider-check flow-check flow-early),0.013,0.000,-0.666,,,2506754,,45.3,each radix-4 step is a module of its own that synthesis keeps whole through ABC and flattens after mapping; flat synthesis STA at slow worst divider path 5.472 ns (10.933 to 11.702 ns on divider-02); detail placement every divider path +0.398 ns or better against -0.185 ns (divider-02 at 4 threads) but short of the +1.0 ns target; design area -1085 um2; two syntheses byte-identical and ECO 2 keeps the dividers' names; equiv against main fails on start_shift and start_remainder as on divider-02
 trial-07,2026-12-29,8f62c83,global route (trial; no sign-off run),-0.759,-334.1,,0,,2650986,,47.9,stretch-01 and divider-02 merged; detail -0.463 TNS -9.3 at 2538413 floorplan check 46.0%; cts -0.699 TNS -17.4; groute worst g_cy[0] step then cx and run_label close_label -0.710; 48.06% with the ECO allowance at global route so over 48% before routing; ABC -D 7000 or 6500 4356 um2 less synthesized area and 7.0 or 6.0 no change (not placed)
 pixdepth-01,2026-12-29,3c30465,detail placement (4 threads; also bench stretch-rows lone-latency label-release cases-check ci-eco proof equiv equiv-bad xcheck pix_fifo_tb unit synthesis and a baseline of 5851404 on the same cores),0.000,0.000,-0.665,,,2491495,83481,45.0,pixel FIFO 16 to 8 beats (the crossing's depth) and group FIFO 51 to 59 words and the head; unit synthesis pix_fifo -34436 um2 group_fifo +8813 um2; floorplan check 45.2% cells 1344260 against 45.6% 1368136 on 5851404 (4 threads) with pix_fifo -44955 and group_fifo +14374 placed and +6705 in untouched units; cases peak at 51 words with the head (partly_lit_5_10_0) and the write side at most 6 of 8 beats outside the overflow burst; bench 16 of 16; K stays 32
-mutants-03,2026-12-29,bb5062c,function (bench coverage mutants),,,,,,,,,case cy_bank gives bank 1 a cy divider step where bit 14 decides; catches survivor 8; mutants 27 of 30 and control 17 of 20; survivors 4 22 23 97 103 108 with 22 reasoned unreachable under the reset rule; bench 16 of 16 and rtl_simulation_s 28.3 under load
+mutants-03,2026-12-29,bb5062c,function (bench coverage mutants),,,,,,,,,case cy_bank gives bank 1 a cy divider step where bit 14 decides; catches survivor 8; mutants 27 of 30 and control 17 of 20; survivors 4 22 23 97 103 108 with 22 reasoned unreachable under the reset rule; bench 16 of 16 and rtl_simulation_s 24.8 (make bench)
