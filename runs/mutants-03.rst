@@ -68,8 +68,12 @@ figure                         pixdepth-01                      mutants-03
 lines, branches                99.35%, 99.06%                   99.35%, 99.06%
 mutants, all and control       26 of 30, 17 of 20               27 of 30, 17 of 20
 survivors                      4, 8, 22, 23, 97, 103, 108       4, 22, 23, 97, 103, 108
-rtl_simulation_s               25.2                             28.3
+rtl_simulation_s               25.2                             28.3 (24.8 in make bench)
 =============================  ===============================  ===============================
+
+ECO 2's model sets bit 21 of cy_bank's second record, as it does in big_blob's, so ECO 2's model patch now holds the
+case's records as that model writes them. make eco-cases-check passes for both ECOs, and ``make ci-eco1`` and ``make ci-eco2`` (lock,
+design and bench of each copy, on cores 0 to 2) pass 16 of 16 runs each.
 
 The draw is pixdepth-01's, since the RTL is unchanged. Mutant 8 is now caught by the labels run, which fails on
 cy_bank with offset_y 0xFFFB in place of 0xFFFE (mutants/runs/8.log of the check). make cases-check passes with the
@@ -83,7 +87,7 @@ double reset to the labels run, which now sends 228,352 beats in 49 case passes.
 Not done
 --------
 
-- No make ci and no make signoff were run. The ECO copies' benches were not run with the new case.
+- No make ci and no make signoff were run, nor the label release, lone-latency and stretch rows targets.
 - The scratch mutant was written by hand from the mutated netlist's text, and only the labels run and cy_bank alone
   were run on it.
 - Survivor 22 is reasoned, not proven, and no run asserts a reset without clock edges, which the interface rules
