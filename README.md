@@ -108,10 +108,11 @@ Open, and listed in signoff/pending or below:
   pointer synchronizer out of the write side's reset. No legal input shows it, because the flop then loads the reset
   first stage at every clk_pix edge, and the interface's 50 ns pulse with both clocks running keeps the write side in
   reset over at least one such edge under either reset. Until that edge only full reads the flop, and full is low
-  then, since the write pointer and the other synchronized bits are 0. 23 is an SRAM wrapper pin, which changes only data that no read uses. 97 holds blob_acc's
-  hold of issues behind a waiting feature read at 0 where it drives the read issue, which changes no result in any
-  shape probed but is not proven harmless (run function-03). 103 is run_label's entry_resolved, which an invariant
-  of the previous-row buffer keeps from mattering, though the prover did not settle it in time.
+  then, since the write pointer and the other synchronized bits are 0 (run mutants-03). 23 is an SRAM wrapper pin,
+  which changes only data that no read uses. 97 holds blob_acc's hold of issues behind a waiting feature read at 0
+  where it drives the read issue, which changes no result in any shape probed but is not proven harmless (run
+  function-03). 103 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
+  mattering, though the prover did not settle it in time.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
 - The sign-off bench's runs took 47.8 s of simulation together in run function-03, 32.2 s in run stretch-01 and
