@@ -81,3 +81,4 @@ divider-03,2026-12-28,45e4be9,detail placement (4 threads; also synthesis STA be
 trial-07,2026-12-29,8f62c83,global route (trial; no sign-off run),-0.759,-334.1,,0,,2650986,,47.9,stretch-01 and divider-02 merged; detail -0.463 TNS -9.3 at 2538413 floorplan check 46.0%; cts -0.699 TNS -17.4; groute worst g_cy[0] step then cx and run_label close_label -0.710; 48.06% with the ECO allowance at global route so over 48% before routing; ABC -D 7000 or 6500 4356 um2 less synthesized area and 7.0 or 6.0 no change (not placed)
 pixdepth-01,2026-12-29,3c30465,detail placement (4 threads; also bench stretch-rows lone-latency label-release cases-check ci-eco proof equiv equiv-bad xcheck pix_fifo_tb unit synthesis and a baseline of 5851404 on the same cores),0.000,0.000,-0.665,,,2491495,83481,45.0,pixel FIFO 16 to 8 beats (the crossing's depth) and group FIFO 51 to 59 words and the head; unit synthesis pix_fifo -34436 um2 group_fifo +8813 um2; floorplan check 45.2% cells 1344260 against 45.6% 1368136 on 5851404 (4 threads) with pix_fifo -44955 and group_fifo +14374 placed and +6705 in untouched units; cases peak at 51 words with the head (partly_lit_5_10_0) and the write side at most 6 of 8 beats outside the overflow burst; bench 16 of 16; K stays 32
 mutants-03,2026-12-29,bb5062c,function (bench coverage mutants),,,,,,,,,case cy_bank gives bank 1 a cy divider step where bit 14 decides; catches survivor 8; mutants 27 of 30 and control 17 of 20; survivors 4 22 23 97 103 108 with 22 reasoned unreachable under the reset rule; bench 16 of 16 and rtl_simulation_s 24.8 (make bench)
+trial-08,2026-12-29,5851404,repair (tree and routing on 8 threads; trial; no sign-off run),-0.178,-3.3,+0.010,0,0,2625642,,47.5,stretch-01 divider-03 and the launch rule on crossing paths; detail -0.026 TNS -0.2 at 2515370 floorplan check 45.6%; cts -0.009; groute -0.395 TNS -52.0 at 2622986 (47.56% with the ECO allowance) no overflow worst run_label close registers clocked 0.42 ns before their launch; droute 0 violations 2 antenna cleared by the repair; repair worst close_row[15]; a tree rule for free registers ahead of their launch tried on 4 threads and not kept (-0.088 at the tree stage and no loads found for escaped names)

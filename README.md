@@ -15,66 +15,33 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 ## Status
 
 **Not signed off.** The latest make signoff is run layout-01, of commit 5be2966 from an empty build folder in a
-fresh clone (runs/layout-01.rst). It rebuilt the head's base from synthesis in the frozen outline and ended SIGNOFF
-FAIL with 26 checks passed. Setup missed by 0.450 ns at slow, hold by 0.163 ns at scan_in[27], three pins were over
-the slew limit, and power and IR drop were not computed, since the workload run then sent the pitch cases with
-clk_pix at the core's period. Both ECO rounds stopped in the netlist difference, so no ECO database of the head
-exists. The scan check, the views check, the floorplan check and ECO readiness passed (47.95% with both ECOs and the
-allowance). No make signoff has run since, and the changes below are judged by trials and by the testbench only.
+fresh clone (runs/layout-01.rst). It ended SIGNOFF FAIL with 26 checks passed: setup missed by 0.450 ns at slow, hold
+by 0.163 ns at scan_in[27], three pins were over the slew limit, power and IR drop were not computed, and both ECO
+rounds stopped in the netlist difference, so no ECO database of the head exists. No make signoff has run since. The
+head below is judged by the testbench, make ci and the trials trial-06 to trial-08, none of which ran a sign-off
+check.
 
-- The pitch cases at the core's rate run in a bench run of their own (core_rate), so the workload run is again a
-  sensor-rate run from which sign-off can take power.
-- The ECO differences stopped at 25 close registers of run_label that synthesis rebuilt with numbered names, which
-  differ from one synthesis to the next. Synthesis now keeps their names, and both differences map on a base of the
-  mended synthesis taken to the clock tree (runs/eco-gates-01.rst).
-- The flow's port budgets counted from a reference register picked before any parasitics, which arrived 0.50 ns
-  after the register mean on layout-01's wires, so no stage saw the hold miss at scan_in[27]. Every stage after the
-  tree now reads the SDC again on new parasitics, and the fix stage mends hold at both corners and every pin over the
-  slew limit. On a copy of layout-01's trim database that took hold to +0.020 ns at slow and 0.000 ns at fast and
-  left no pin over the slew limit (runs/timing-05.rst).
-- The tree stage hangs late clock gates higher, delays early ones and no longer delays every free register. On
-  layout-01's placement global route then ended at -1.106 ns, TNS -216.8 ns, against -1.283 ns and -514.9 ns
-  (runs/timing-05.rst, runs/skew-01.rst). The worst path was the ratio divider's start path, which missed on its data
-  path alone, as did the centroid dividers' step paths.
-- The ratio divider now takes one step in its start cycle and its last step in the record's cycle, so the aperture
-  read register feeds one narrow step, and every radix-4 step takes its signs from comparators of its own. In unit
-  synthesis of blob_match every divider path arrives within 5.20 ns at slow, against 6.18 to 6.54 ns, for 1,474 um2,
-  with no cycle added (runs/divider-02.rst). At detailed placement (3 threads) the start path has +2.418 ns of
-  slack against -0.058 ns, but the step paths stay within 0.26 ns of failing as at main, since ABC maps them deep
-  again in flat synthesis of ace. The worst path of that placement is g_cy[0]'s step path (-0.185 ns, TNS -1.469 ns,
-  against -0.068 ns and -0.441 ns at main).
-- Each radix-4 step is now a module of its own (div_radix4_step), which synthesis keeps whole through ABC and
-  flattens into its divider after mapping, so ABC no longer relaxes the steps to the slowest cone of ace. In
-  synthesis of ace every divider path arrives within 5.47 ns at slow (10.53 to 11.70 ns before), and at detailed
-  placement on 4 threads every one has +0.398 ns of slack or more against -0.185 ns, WNS +0.013 ns and TNS 0, for
-  1,085 um2 less design area (runs/divider-03.rst).
+Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
+it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
+(runs/row-update-01.rst). Rows lit over a dense stretch of openings keep up at the core's rate whatever lies behind
+the stretch: the group FIFO holds two partly lit groups in a word, run_cut takes four groups of an unlit stretch in a
+cycle and span_fill draws four groups with no crossing in a cycle, and make stretch-rows passes all eight rows at 512
+cycles a row (runs/stretch-01.rst). The pixel FIFO holds the 8 beats that the clock crossing needs and the group FIFO
+59 words of 17 bits and the head, which holds the same backlog in a third of the area (runs/pixdepth-01.rst). The
+pitch cases at the core's rate run in a bench run of their own (core_rate), so the workload run is again a
+sensor-rate run from which sign-off can take power.
 
-sts_row now counts a row once the labeler has applied its end and blob_acc has finished every command ahead of it
-(runs/row-update-01.rst). A lone result therefore leaves a fixed path after its row update: within 10 cycles in the
-bench and 6 to 10 cycles in every case of make lone-latency, where 26 to 171 cycles were measured before. run_cut's
-row end hold and row-above limit are gone, which gives back 5,633 um2 in unit synthesis, and the rows of 112
-openings with 12-pixel runs behind a dense stretch now keep up at the core's rate. sts_row trails a row's last beat
-by the work that the row leaves, 14 to 18 cycles where the model holds no work and up to about 270 cycles in pitch_2
-at the core's rate. run_cut takes two groups of one word in a cycle where the second adds no run boundary
-(runs/pairs-01.rst), and blob_match reads a closed blob's record, and frees its label, every 4 cycles with res_ready
-high (runs/label-rate-02.rst). A register write accepted during a pixel reset is carried out. On this head the bench
-(16 of 16 runs), coverage and mutants pass, as do the label release, lone-latency and stretch rows cases and both ECO
-copies' benches (runs/stretch-01.rst). make ci's placement flow has not been run on it.
+Timing. The ratio divider's start cycle takes one narrow step, so the aperture read register feeds one compare, and
+every radix-4 step is a module of its own (div_radix4_step) that synthesis maps alone and flattens back, so ABC no
+longer relaxes the steps to the slowest cone of ace (runs/divider-02.rst, runs/divider-03.rst). The flow reads the
+port budgets again on new parasitics, its fix stage mends hold at both corners and every pin over the slew limit
+(runs/timing-05.rst), and the tree stage hangs late gates higher, delays early ones and delays gates clocked ahead
+of the paths that cross into them (runs/trial-06.rst). The ECO differences map on a base of this synthesis taken to the tree (runs/eco-gates-01.rst).
 
-Rows lit over a dense stretch of openings whose groups behind it are partly lit two in a row now keep up at the core's
-rate too (runs/stretch-01.rst). The group FIFO holds two partly lit groups in a word of 17 bits, 51 words and the
-head, and run_cut takes four groups of an unlit stretch in a cycle, with span_fill drawing four groups with no crossing
-in a cycle. make stretch-rows passes all eight rows at 512 cycles a row, with at most 51 words in the group FIFO. In
-unit synthesis this costs about 7,500 um2 (group_fifo +6,999, span_fill +1,502, run_cut -1,052), and at detailed
-placement 0.7 points of utilization, well above the margin left at layout-01. No layout after placement has been run
-on it.
-
-The pixel FIFO holds 8 beats, the depth that the clock crossing needs to take a beat every cycle at any phase, and the
-backlog that its other 8 beats held waits in the group FIFO, which holds 59 words and the head (runs/pixdepth-01.rst).
-In unit synthesis pix_fifo takes 34,436 um2 less and group_fifo 8,813 um2 more. At detailed placement on 4 threads the
-floorplan check reads 45.2% with 1,344,260 um2 of cells, against 45.6% with 1,368,136 um2 on 5851404, and the two
-units take 30,581 um2 less. The bench (16 of 16), make stretch-rows, make lone-latency, make label-release and both ECO copies' benches pass on it, as
-do pix_fifo_tb at both rates and make cases-check.
+Trial-08 took the head as it stood before the pixel FIFO's change (5851404) from synthesis in the frozen outline
+through the post-route repair (runs/trial-08.rst). Detailed placement ended at -0.026 ns, the tree at -0.009 ns,
+global route at -0.395 ns with TNS -52.0 ns, no overflow and 47.56% of the core with the ECO allowance, and the
+repair at -0.178 ns with TNS -3.3 ns, hold +0.010 ns, no routing or antenna violation and 47.60% with the allowance.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -89,14 +56,15 @@ Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
   stand until a make signoff of the head shows the mends above.
-- Utilization with both ECOs is not known for a routed base of the head. Stretch-01 read 46.2% at detailed placement
-  on 8 threads and estimated about 48.8% for the final base with both ECOs. The pixel FIFO's change takes 0.43 points
-  of cells off the placed block on 4 threads (45.6% to 45.2%, runs/pixdepth-01.rst), so on that estimate the base
-  would land near 48.4%, still over the specification's 48%. No layout after placement has been run on it.
-- The dividers' step paths need 7.43 to 7.67 ns of data path after placement, which leaves +0.40 ns where +1.0 ns
-  was sought, so with the tree's skew they may miss again at global route. Inside each step ABC still maps the
-  comparators as nand chains as deep as the differences, and the placer fans the remainder select out through
-  sg13g2_buf_1 cells (runs/divider-03.rst).
+- Utilization with both ECOs is not known for a routed base of the head. Trial-08 (5851404, before the pixel FIFO's
+  change) reached 47.41% of the core at global route, 47.56% with the ECO allowance, and layout-01 grew by about 0.3
+  points from global route to its final database. The pixel FIFO's change took 0.43 points of cells off the placed
+  block (runs/pixdepth-01.rst), so the head's base with both ECOs is expected near 47.5%, which no layout after
+  placement has measured.
+- Trial-08's global route ended at -0.395 ns at slow, TNS -52.0 ns, on run_label's close registers, which hang on the
+  free tree 0.42 ns ahead of the labeler registers that launch their early close. A tree-stage rule that moves such
+  registers behind a buffer of their own was tried and not kept (runs/trial-08.rst), so the post-route stages must
+  close these paths. After the repair they stood at -0.178 ns (runs/trial-08.rst).
 - `make equiv EQUIV_REF=main` fails in the divider's two centroid forms, on the internal wires start_shift and
   start_remainder only, which main drives and the head ties to 0. Divider-02's head fails the same way. Against
   divider-02 the forms pass (runs/divider-03.rst).
