@@ -83,8 +83,6 @@ Open, and listed in signoff/pending or below:
   mattering, though the prover did not settle it in time.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
-- The sign-off bench's runs took 47.8 s of simulation together in run function-03, 32.2 s in run stretch-01 and
-  24.8 s in run mutants-03, against the 40 s that sign-off's bench guidance asks for.
 - The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
   DRC and LVS.
 - Inner clock nets that the 400 um trunk spacing leaves long were not changed; only register clock pins are judged.
