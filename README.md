@@ -81,6 +81,16 @@ Open, and listed in signoff/pending or below:
   where it drives the read issue, which changes no result in any shape probed but is not proven harmless (run
   function-03). 103 is run_label's entry_resolved, which an invariant of the previous-row buffer keeps from
   mattering, though the prover did not settle it in time.
+- At the core's rate a row lit over a dense stretch of openings keeps up only while the port cycles of the runs
+  behind the stretch fit in what the fill's wait leaves of the row. 225 runs of 8 pixels at a 16-pixel pitch behind
+  128 one-pixel openings (450 port cycles for their ADDs) exceed the core's limit in the model, no case of the bench
+  holds such a row, and the requirements' rate for rows of at most 128 openings is missed there.
+- The plan's sweeps of inactive records and of the 504 frame-start inputs were not run again after the pixel FIFO
+  went to 8 beats and the group FIFO to 59 words; the bench's cases of both kinds pass. The crossing's 8-cycle worst
+  case (both synchronizers resolving late) rests on the plan's derivation, since the simulator never resolves late.
+  No gate-level simulation of the head has run outside sign-off.
+- make equiv proves run_cut without its four-group take at no setting of its own (FOUR_TAKE=0), and group_fifo at
+  its default depth only against a revision of the same depth.
 - The 24-cycle bound after the row update is reasoned from the fixed path behind the row end, not proven. A victim
   write-back or a read already under way can add a cycle or two, and no input was built to find the worst case.
 - The kit's extra DRC rules and its density rules were not run (see below), and the SRAM macros are black boxes in
