@@ -71,7 +71,7 @@ except res_ready, which feeds the result port's pop logic.
    * - sts_row[15:0]
      - out
      - clk_core
-     - Rows taken by the core since the core reset, wrapping at 65,536
+     - Rows finished by the core since the core reset (Status), wrapping at 65,536
    * - sts_busy
      - out
      - clk_core

@@ -416,7 +416,7 @@ result's 24 cycles start from a point after which every input leaves the same pa
   finishes its oldest command (``cmd_done``), which it does in order. When the count is zero, a registered
   ``row_done`` tells ``regs`` to add one to sts_row.
 - The next row end waits while a count is running, so rows are counted one at a time and in order. A row takes at
-  least 256 cycles through ``run_cut``, and five commands should finish within a few tens of cycles, so we expect
+  least 128 cycles through ``run_cut``, and five commands should finish within a few tens of cycles, so we expect
   this wait to cost nothing. No run has measured how often it comes.
 - Either reset clears the count, so a row whose end was not yet counted when a pixel reset arrives is not counted.
 

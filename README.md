@@ -23,8 +23,8 @@ check.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
-(runs/row-update-01.rst). Rows lit over a dense stretch of openings keep up at the core's rate whatever lies behind
-the stretch: the group FIFO holds two partly lit groups in a word, run_cut takes four groups of an unlit stretch in a
+(runs/row-update-01.rst). Rows lit over a dense stretch of openings keep up at the core's rate while the port cycles
+of the runs behind the stretch fit in what the fill's wait leaves: the group FIFO holds two partly lit groups in a word, run_cut takes four groups of an unlit stretch in a
 cycle and span_fill draws four groups with no crossing in a cycle, and make stretch-rows passes all eight rows at 512
 cycles a row (runs/stretch-01.rst). The pixel FIFO holds the 8 beats that the clock crossing needs and the group FIFO
 59 words of 17 bits and the head, which holds the same backlog in a third of the area (runs/pixdepth-01.rst). The
