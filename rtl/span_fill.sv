@@ -117,7 +117,7 @@ module span_fill (
     logic [4:0]  in_group;           // prefix within group g
     logic [3:0]  late;
     logic [3:0]  offset [4];
-    logic [3:0]  reach [4];          // running maximum of the offsets
+    logic [15:0] reach_le [4];       // bit i: the running maximum of offsets 0 to k is at most i
 
 
     for (genvar k = 0; k < 5; k++) begin : g_window
@@ -140,10 +140,16 @@ module span_fill (
         if (k < 4) begin : g_offset
             assign late[k] = entry_group < {1'b0, group};
             assign offset[k] = late[k] ? 4'd0 : {queue[k].x[11:3] != group, queue[k].x[2:0]};
+            // The running maximum is at most i exactly when every offset up to k is, so each pixel's test is an
+            // AND of constant compares instead of a chain of maximum steps.
+            logic [15:0] offset_le;
+            for (genvar i = 0; i < 16; i++) begin : g_le
+                assign offset_le[i] = offset[k] <= 4'(i);
+            end
             if (k == 0) begin : g_reach0
-                assign reach[k] = offset[k];
+                assign reach_le[k] = offset_le;
             end else begin : g_reach
-                assign reach[k] = (offset[k] > reach[k-1]) ? offset[k] : reach[k-1];
+                assign reach_le[k] = offset_le & reach_le[k-1];
             end
         end
     end
@@ -183,8 +189,12 @@ module span_fill (
         logic       base_zero;
 
         for (genvar k = 0; k < 4; k++) begin : g_applied
-            assign applied[k] = in_window[k] & (reach[k] <= 4'(i));
-            assign on_pixel[k] = in_window[k] & (reach[k] == 4'(i));
+            assign applied[k] = in_window[k] & reach_le[k][i];
+            if (i == 0) begin : g_on0
+                assign on_pixel[k] = applied[k];
+            end else begin : g_on
+                assign on_pixel[k] = applied[k] & ~reach_le[k][i-1];
+            end
         end
 
         if (i < 8) begin : g_first_group

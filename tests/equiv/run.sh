@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Cycle equivalence of group_fifo, run_cut and the divider's centroid forms against the same files at an earlier
+# Cycle equivalence of group_fifo, run_cut, span_fill and the divider's centroid forms against the same files at an earlier
 # revision, for changes that must keep every output in every cycle, by Yosys equiv_simple and equiv_induct on state
 # matched by name.
 set -euo pipefail
@@ -26,9 +26,10 @@ declare -A settings=(
     [group_fifo]="default GROUP_DEPTH=2 GROUP_DEPTH=5"
     [run_cut]="default QUEUE_DEPTH=4 QUEUE_DEPTH=16 EXACT_ROOM=0 PAIR_TAKE=0"
     [div_radix16]="STEP_AT_START=0,HOLD_QUOTIENT=1 STEP_AT_START=0,QUOTIENT_BITS=20"
+    [span_fill]="default"
 )
 
-units="group_fifo run_cut div_radix16"
+units="group_fifo run_cut div_radix16 span_fill"
 if [ -n "$gate_file" ]; then
     units=$(basename "$gate_file" .sv)
     test -n "${settings[$units]:-}" || { echo "EQUIV FAIL: $gate_file names no unit of the proof"; exit 1; }
