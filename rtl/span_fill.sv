@@ -140,8 +140,8 @@ module span_fill (
         if (k < 4) begin : g_offset
             assign late[k] = entry_group < {1'b0, group};
             assign offset[k] = late[k] ? 4'd0 : {queue[k].x[11:3] != group, queue[k].x[2:0]};
-            // The running maximum is at most i exactly when every offset up to k is, so each pixel's test is an
-            // AND of constant compares instead of a chain of maximum steps.
+            // Each pixel compares every offset up to k with its own index. A running maximum of the offsets put a
+            // chain of compares on the map word's path.
             logic [15:0] offset_le;
             for (genvar i = 0; i < 16; i++) begin : g_le
                 assign offset_le[i] = offset[k] <= 4'(i);
@@ -155,12 +155,33 @@ module span_fill (
     end
 
     // WINDING CHAIN
-    // State after each of the first four queue entries, applied in order.
+    // State after each of the first four queue entries, applied in order. The tests for a count of 0 or 1 come from
+    // the prefix sums of the steps rather than the serial count, which was on the map word's path. A count held at 0
+    // ends at most v when the start plus the sum is at most v and the sum since every later step is at most v as
+    // well. The hold at 15 can't matter there, since four steps from 12 or more never reach 1.
     logic [3:0] chain_count [5];
     logic [8:0] chain_ap [5];
     logic [3:0] leaves_zero;
+    logic [3:0] low_before;           // count before entry k is at most 1
+    logic signed [3:0] walk [5];      // sum of the steps of entries 0 to k-1
 
     always_comb begin
+        walk[0] = 4'sd0;
+        for (int k = 0; k < 4; k++) begin
+            walk[k+1] = queue[k].closing ? walk[k] - 4'sd1 : walk[k] + 4'sd1;
+        end
+
+        for (int k = 0; k < 4; k++) begin
+            leaves_zero[k] = $signed({2'b00, count}) + 6'(walk[k+1]) <= 6'sd0;
+            low_before[k] = $signed({2'b00, count}) + 6'(walk[k]) <= 6'sd1;
+            for (int m = 1; m <= k + 1; m++) begin
+                if (walk[k+1] > walk[m]) leaves_zero[k] = 1'b0;
+            end
+            for (int m = 1; m <= k; m++) begin
+                if (walk[k] - walk[m] > 4'sd1) low_before[k] = 1'b0;
+            end
+        end
+
         chain_count[0] = count;
         chain_ap[0] = aperture;
         for (int k = 0; k < 4; k++) begin
@@ -169,9 +190,8 @@ module span_fill (
                 chain_ap[k+1] = queue[k].ap;
             end else begin
                 chain_count[k+1] = (chain_count[k] == 4'd0) ? 4'd0 : chain_count[k] - 4'd1;
-                chain_ap[k+1] = (chain_count[k] <= 4'd1) ? 9'd0 : chain_ap[k];
+                chain_ap[k+1] = low_before[k] ? 9'd0 : chain_ap[k];
             end
-            leaves_zero[k] = chain_count[k+1] == 4'd0;
         end
     end
 
