@@ -109,7 +109,7 @@ proof:
 	taskset -c 0 tests/formal/run.sh
 
 # CYCLE EQUIVALENCE
-# group_fifo, run_cut and the divider's centroid forms against the same files at an earlier revision (EQUIV_REF), for
+# group_fifo, run_cut, span_fill and the divider's centroid forms against the same files at an earlier revision (EQUIV_REF), for
 # a timing change that must keep every output in every cycle. The failing case proves HEAD's group_fifo against a
 # copy whose pixel compare is strict, which must leave unproven cells at every setting. Its ports stay HEAD's, so the
 # proof reaches equiv_status however the ports change. The target stops if the compare's line is gone.

@@ -223,7 +223,7 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
   with no offset and no fuzz. Run it after a change to the model, the bench, the cases or ACE interface.
 - `make proof` runs the k-induction proofs on run_label's previous-row buffer and on group_fifo's order and count
   (tests/formal).
-- `make equiv EQUIV_REF=...` proves group_fifo, run_cut and the divider's two centroid forms cycle-equivalent to
+- `make equiv EQUIV_REF=...` proves group_fifo, run_cut, span_fill and the divider's two centroid forms cycle-equivalent to
   the same files at an earlier revision with Yosys (tests/equiv/run.sh), at their default parameters and the values
   that change their structure. The ratio's form runs another schedule since divider-02 and is not covered. The
   proof flattens div_radix4_step into the divider.
