@@ -82,3 +82,6 @@ trial-07,2026-12-29,8f62c83,global route (trial; no sign-off run),-0.759,-334.1,
 pixdepth-01,2026-12-29,3c30465,detail placement (4 threads; also bench stretch-rows lone-latency label-release cases-check ci-eco proof equiv equiv-bad xcheck pix_fifo_tb unit synthesis and a baseline of 5851404 on the same cores),0.000,0.000,-0.665,,,2491495,83481,45.0,pixel FIFO 16 to 8 beats (the crossing's depth) and group FIFO 51 to 59 words and the head; unit synthesis pix_fifo -34436 um2 group_fifo +8813 um2; floorplan check 45.2% cells 1344260 against 45.6% 1368136 on 5851404 (4 threads) with pix_fifo -44955 and group_fifo +14374 placed and +6705 in untouched units; cases peak at 51 words with the head (partly_lit_5_10_0) and the write side at most 6 of 8 beats outside the overflow burst; bench 16 of 16; K stays 32
 mutants-03,2026-12-29,bb5062c,function (bench coverage mutants),,,,,,,,,case cy_bank gives bank 1 a cy divider step where bit 14 decides; catches survivor 8; mutants 27 of 30 and control 17 of 20; survivors 4 22 23 97 103 108 with 22 reasoned unreachable under the reset rule; bench 16 of 16 and rtl_simulation_s 24.8 (make bench)
 trial-08,2026-12-29,5851404,repair (tree and routing on 8 threads; trial; no sign-off run),-0.178,-3.3,+0.010,0,0,2625642,,47.5,stretch-01 divider-03 and the launch rule on crossing paths; detail -0.026 TNS -0.2 at 2515370 floorplan check 45.6%; cts -0.009; groute -0.395 TNS -52.0 at 2622986 (47.56% with the ECO allowance) no overflow worst run_label close registers clocked 0.42 ns before their launch; droute 0 violations 2 antenna cleared by the repair; repair worst close_row[15]; a tree rule for free registers ahead of their launch tried on 4 threads and not kept (-0.088 at the tree stage and no loads found for escaped names)
+trial-09b,2026-12-30,76554a8,global route (3 threads; control; no sign-off run),-0.854,-443.8,+0.014,0,,2595342,,46.9,the same figures as layout-03 at detail placement (+0.019) the tree (-0.134 TNS -1.0) and global route at 3 threads against layout-03's 8 and 12; 1307 of 1640 failing endpoints in span_fill at the map words
+trial-09,2026-12-30,0aac688,global route (3 threads; trial; no sign-off run),-0.262,-23.5,-0.095,0,,2597047,,46.9,span_fill pixel tests as ANDs of constant offset compares; synthesis 2735774 um2 against 2773889; detail -0.256 TNS -7.1; cts -0.037; span_fill 165 failing endpoints at -0.262; xsort 70 at -0.169; run_label 30 at -0.248
+trial-10,2026-12-30,ff60725,global route (3 threads; trial; no sign-off run),-0.493,-15.4,-0.089,0,,2610995,,47.2,trial-09 and the 0-or-1 count tests from prefix sums; synthesis 2733627 um2; detail -0.186 TNS -0.2; cts -0.011; span_fill 27 failing endpoints at -0.282; worst blob_match cx divider -0.493 (3 endpoints) then xsort 102 at -0.432
