@@ -60,7 +60,8 @@ proc mend_slow_stages {touched goal bound round} {
     if {[$inst isDoNotTouch] || [llength [$net getBTerms]]} continue
     set master [[$inst getMaster] getName]
     if {[dict exists $buffer_sizes $master]} {
-      replace_cell [get_cells -of_objects $pin] [get_lib_cells */[dict get $buffer_sizes $master]]
+      # Both corners' libraries hold the cell, and replace_cell takes one of them.
+      replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[dict get $buffer_sizes $master]] 0]
       incr resized
       continue
     }
