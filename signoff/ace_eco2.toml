@@ -15,7 +15,8 @@ except = [
   "u_blob_acc.held_rec[116]*", "u_blob_acc.held_rec[117]*", "u_blob_acc.held_rec[118]*",
   "u_blob_acc.mem_wr_data[116]*", "u_blob_acc.mem_wr_data[117]*", "u_blob_acc.mem_wr_data[118]*",
   "u_blob_acc.resp_rec[116]*", "u_blob_acc.resp_rec[117]*", "u_blob_acc.resp_rec[118]*",
-  "u_blob_match.bridge*", "u_blob_match.aperture_count[0]*", "u_blob_match.aperture_count[1]*",
+  "u_blob_match.g_bank[0].bridge_q*", "u_blob_match.g_bank[1].bridge_q*",
+  "u_blob_match.g_bank[0].count_q*", "u_blob_match.g_bank[1].count_q*",
   "u_res_tx.entry_0[20]*", "u_res_tx.entry_0[21]*", "u_res_tx.entry_0[22]*",
   "u_res_tx.entry_1[20]*", "u_res_tx.entry_1[21]*", "u_res_tx.entry_1[22]*",
 ]
