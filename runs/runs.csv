@@ -85,3 +85,4 @@ trial-08,2026-12-29,5851404,repair (tree and routing on 8 threads; trial; no sig
 trial-09b,2026-12-30,76554a8,global route (3 threads; control; no sign-off run),-0.854,-443.8,+0.014,0,,2595342,,46.9,the same figures as layout-03 at detail placement (+0.019) the tree (-0.134 TNS -1.0) and global route at 3 threads against layout-03's 8 and 12; 1307 of 1640 failing endpoints in span_fill at the map words
 trial-09,2026-12-30,0aac688,global route (3 threads; trial; no sign-off run),-0.262,-23.5,-0.095,0,,2597047,,46.9,span_fill pixel tests as ANDs of constant offset compares; synthesis 2735774 um2 against 2773889; detail -0.256 TNS -7.1; cts -0.037; span_fill 165 failing endpoints at -0.262; xsort 70 at -0.169; run_label 30 at -0.248
 trial-10,2026-12-30,ff60725,global route (3 threads; trial; no sign-off run),-0.493,-15.4,-0.089,0,,2610995,,47.2,trial-09 and the 0-or-1 count tests from prefix sums; synthesis 2733627 um2; detail -0.186 TNS -0.2; cts -0.011; span_fill 27 failing endpoints at -0.282; worst blob_match cx divider -0.493 (3 endpoints) then xsort 102 at -0.432
+layout-03,2026-12-30,76554a8,sign-off (make signoff from an empty build folder),-0.263,-5.35,+0.012,0,0,1460260,68859,47.28,SIGNOFF FAIL for the base with 25 passed (setup -0.263 func at span_fill map words and -0.191 shift at rst_core_n's bound; faults on the stale slow_row patch; power 38.50 mW ir 0.115% electrical passed under stale pending rows); ECO 2 to GDS 77 changed 0 moved and SIGNOFF FAIL 24 passed (clock slew 259 ps at its new flops' leaves and frozen exception names besides); ECO 1 round stopped in its repair on replace_cell (STA-0116); readiness 0.879 ns 49.1% 47.28% with both ECOs and the allowance

@@ -1,5 +1,5 @@
 Run trial-09: span_fill's pixel tests without serial chains, to global route
-===========================================================================
+============================================================================
 
 Layout-03 (make signoff of 76554a8) reached global route at -0.854 ns with 1,307 of its 1,640 failing endpoints in
 span_fill, and every one of them ended at a map word or the partial map. The worst path ran 8.09 ns of data from

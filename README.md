@@ -14,12 +14,17 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff is run layout-01, of commit 5be2966 from an empty build folder in a
-fresh clone (runs/layout-01.rst). It ended SIGNOFF FAIL with 26 checks passed: setup missed by 0.450 ns at slow, hold
-by 0.163 ns at scan_in[27], three pins were over the slew limit, power and IR drop were not computed, and both ECO
-rounds stopped in the netlist difference, so no ECO database of the head exists. No make signoff has run since. The
-head below is judged by the testbench, make ci and the trials trial-06 to trial-08, none of which ran a sign-off
-check.
+**Not signed off.** The latest make signoff is run layout-03, of commit 76554a8 from an empty build folder in a
+fresh clone (runs/layout-03.rst). Its RTL, constraints and flow are those of 1e3b719. The base ended SIGNOFF FAIL
+with 25 checks passed. Setup at slow is missed by 0.263 ns in the func mode (63 endpoints, TNS -5.35 ns, all at
+span_fill's map words) and by 0.191 ns in the shift mode, where the 8 ns bound on rst_core_n is missed at 5 of
+edge_step's lane registers. The faults check could not apply the slow_row fault patch. Power, IR drop and the
+electrical limits passed, and failed only on the pending rows that layout-01 had left. Hold passes at every corner
+(+0.012 ns at fast), and no pin is over a slew, capacitance or fanout limit. ECO 2's round reached GDS within its goals (77 cells
+changed, none moved), and its sign-off run ended SIGNOFF FAIL with 24 checks passed, on the base's setup, on 12
+clock pins over the slew limit at the leaves of its new flops, and on frozen exceptions that named its flops as the
+RTL did before the rebase. ECO 1's round stopped in its repair on a fault of the repair script, so no ECO 1
+database exists.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
@@ -36,12 +41,15 @@ every radix-4 step is a module of its own (div_radix4_step) that synthesis maps 
 longer relaxes the steps to the slowest cone of ace (runs/divider-02.rst, runs/divider-03.rst). The flow reads the
 port budgets again on new parasitics, its fix stage mends hold at both corners and every pin over the slew limit
 (runs/timing-05.rst), and the tree stage hangs late gates higher, delays early ones and delays gates clocked ahead
-of the paths that cross into them (runs/trial-06.rst). The ECO differences map on a base of this synthesis taken to the tree (runs/eco-gates-01.rst).
+of the paths that cross into them (runs/trial-06.rst).
 
-Trial-08 took the head as it stood before the pixel FIFO's change (5851404) from synthesis in the frozen outline
-through the post-route repair (runs/trial-08.rst). Detailed placement ended at -0.026 ns, the tree at -0.009 ns,
-global route at -0.395 ns with TNS -52.0 ns, no overflow and 47.56% of the core with the ECO allowance, and the
-repair at -0.178 ns with TNS -3.3 ns, hold +0.010 ns, no routing or antenna violation and 47.60% with the allowance.
+Since layout-03 the head tests each pixel of span_fill against the crossings before it with ANDs of constant
+offset compares, and takes the tests for a winding count of 0 or 1 from prefix sums of the crossing steps, so
+neither runs through a serial chain. make equiv proves span_fill equal to 76554a8. Taken to global route on 3
+threads (runs/trial-09.rst), the head reached -0.493 ns with TNS -15.4 ns, against -0.854 ns and TNS -443.8 ns for
+76554a8 run the same way, which gives layout-03's figures exactly. span_fill's failing endpoints there fell from
+1,307 to 27. The head also mends the slow_row fault patch, which sign-off's faults check now applies, and ECO
+repair's buffer sizing, which stopped ECO 1's round in layout-03. No make signoff of the head has run.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -54,23 +62,18 @@ and the order of make signoff (290 minutes against 408).
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds layout-01's misses on every level (ace*:slack, ace*:electrical, ace*:power and ace*:ir). They
-  stand until a make signoff of the head shows the mends above.
-- Utilization with both ECOs is not known for a routed base of the head. Trial-08 (5851404, before the pixel FIFO's
-  change) reached 47.41% of the core at global route, 47.56% with the ECO allowance, and layout-01 grew by about 0.3
-  points from global route to its final database. The pixel FIFO's change took 0.43 points of cells off the placed
-  block (runs/pixdepth-01.rst), so the head's base with both ECOs is expected near 47.5%, which no layout after
-  placement has measured.
-- Trial-08's global route ended at -0.395 ns at slow, TNS -52.0 ns, on run_label's close registers, which hang on the
-  free tree 0.42 ns ahead of the labeler registers that launch their early close. A tree-stage rule that moves such
-  registers behind a buffer of their own was tried and not kept (runs/trial-08.rst), so the post-route stages must
-  close these paths. After the repair they stood at -0.178 ns (runs/trial-08.rst).
-- `make equiv EQUIV_REF=main` fails in the divider's two centroid forms, on the internal wires start_shift and
-  start_remainder only, which main drives and the head ties to 0. Divider-02's head fails the same way. Against
-  divider-02 the forms pass (runs/divider-03.rst).
-- No ECO database of the head exists. The ECO patches as taken on area-06's base run at release-1.1 (commit
-  2345b24). The tree holds them rebased on the head, and every ECO script in the tree is one that the head's ECO
-  rounds run.
+- signoff/pending holds layout-03's misses: setup at slow on every level (span_fill's map words in the func mode,
+  rst_core_n's 8 ns bound in the shift mode), ECO 1 with no database, and ECO 2's clock slew at the leaves of its
+  new flops. The fix stage reads the shift-mode reset path (-0.191 ns) and has no repair for it. ECO 2's six new
+  blob_match flops were placed about 300 um from the other loads of their leaves, and the ECO stages mended no
+  clock slew.
+- make signoff has not run on the head, so its span_fill change, the mended ECO repair, the fault patch and ECO 2's
+  frozen exceptions are shown only by make equiv, trial-09 (to global route), a rerun of ECO 1's repair on
+  layout-03's route database and sign-off's faults and frozen checks run alone.
+- Against revisions before divider-02, make equiv fails in the divider's two centroid forms, on the internal wires
+  start_shift and start_remainder only, which those revisions drive and the head ties to 0 (runs/divider-03.rst).
+- The ECO patches as taken on area-06's base run at release-1.1 (commit 2345b24). The tree holds them rebased on
+  the head, and every ECO script in the tree is one that the head's ECO rounds run.
 - Six mutants of this head's draw survive without a better test. 4 and 108 are registers left out of reset, which
   every reset clears at its first edge before any output depends on them. 22 leaves bit 1 of the pixel FIFO's read
   pointer synchronizer out of the write side's reset. No legal input shows it, because the flop then loads the reset
@@ -100,37 +103,37 @@ Open, and listed in signoff/pending or below:
 
 ## Targets and measured results
 
-The figures come from one `make signoff` of commit 4f66e7e, in a fresh clone with an empty build folder, which
-rebuilt the base from synthesis to GDS (area-06) and took both ECOs on its final database (eco1-06, eco2-05), and
-from `signoff run --release` on the same three databases afterwards (runs/release-1.1.rst). Each ECO column is its
-own database. Sign-off's figures are at the corner named, with extracted parasitics and 5% OCV.
+The figures come from layout-03, one `make signoff` of commit 76554a8 in a fresh clone with an empty build folder,
+which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-03.rst).
+ECO 1's round stopped in its repair, so ECO 1 has no column of figures. Sign-off's figures are at the corner named,
+with extracted parasitics and 5% OCV. Release 1.1's figures, the latest that passed, are in runs/release-1.1.rst.
 
-| target | specification | base (area-06) | ECO 1 (eco1-06) | ECO 2 (eco2-05) |
-|---|---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | WNS +0.052 ns (pass) | WNS +0.052 ns (pass) | WNS +0.052 ns (pass) |
-| hold, every corner, after routing | 0 ns | +0.010 ns at fast (pass) | +0.007 ns (pass) | +0.009 ns (pass) |
-| port skew, clk_core | 0.5 ns | 0.367 ns at slow (pass) | 0.367 ns (pass) | 0.367 ns (pass) |
-| clock slew | 150 ps at typical | 84.6 ps (pass) | 84.6 ps (pass) | 84.6 ps (pass) |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) | no pin over (pass) |
-| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.767 ns mean; by pin 0.572 to 0.930 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree | frozen tree |
-| throughput | 512 core cycles per row, up to 128 openings | **miss** for openings closer than 16 pixels: 512 (bench_row_cycles), and every case at the labeler's limits keeps up, but pads_close (8-pixel pitch) loses 161 beats over six rows, since each ADD to a record that is not held takes 2 feature-port cycles against 1.4375 a group (signoff/pending, openings_pitch) | miss; the same on the ECO copy | miss; the same on the ECO copy |
-| lone result latency | 24 core cycles | **miss**: 22 (bench_result_latency) counted only lone results whose closing row kept within 0.7 runs and joins a group (label-rate-01) | 22, counted alike | 22, counted alike |
-| outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) | unchanged (frozen) |
-| utilization | 48% with both ECOs | 47.63% (sign-off); 47.66% with both ECOs applied, 47.78% with the ECO allowance (pass) | 47.63% (sign-off) | 47.66% (sign-off) |
-| placed cells | about 32,000 | 89,911 (1,487,596 um2) | 89,945 (1,487,933 um2) | 89,981 (1,489,390 um2) |
-| ECO size | at most 250 added or resized, 1% moved | | 76 added, 0 resized, 0 moved (goals, pass) | 74 added, 0 resized, 0 moved (goals, pass) |
-| static IR drop | 3% per rail | 0.14% (1.7 mV) at 44.3 mW | 0.14% (1.7 mV) | 0.14% (1.7 mV) |
-| power at the workload | no limit; sign-off's figure at typical | 44.35 mW, clock 20.31 mW (release 1.0: 48.87 mW) | 44.36 mW | 44.37 mW |
-| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes | 0; LVS passes |
-| equivalence | netlist against RTL | passes | passes, against the patched synthesis | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 98.9%; 86.7% and 90% | 99.3% and 98.9%; 86.7% and 90% | 99.3% and 98.9%; 86.7% and 90% |
-| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.430 ns, 57.6%, 47.78% (pass) | | |
-| scan | every flop in a chain, 400 at most | 10,789 flops in 32 chains, shift passes | shift passes, 32 chains | 10,810 flops, shift passes, new flops in existing chains |
-| sign-off verdict | SIGNOFF PASS | PASS, 30 passed; release SIGNOFF PASS, 31 passed | PASS, 30 passed; release SIGNOFF PASS, 31 passed | PASS, 30 passed; release SIGNOFF PASS, 31 passed |
+| target | specification | base (layout-03) | ECO 2 (layout-03) |
+|---|---|---|---|
+| core clock, slow corner, after routing | 8.695 ns | **miss**: WNS -0.263 ns in func (63 endpoints, TNS -5.35 ns, span_fill); -0.191 ns in shift at rst_core_n's 8 ns bound | **miss**: the same paths as the base |
+| hold, every corner, after routing | 0 ns | +0.012 ns at fast (pass) | +0.012 ns (pass) |
+| port skew, clk_core | 0.5 ns | 0.350 ns at slow (pass) | 0.350 ns (pass) |
+| clock slew | 150 ps at typical | 82.0 ps (pass) | **miss**: 259.2 ps at 12 pins, the leaves of ECO 2's new blob_match flops |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) |
+| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.816 ns mean; by pin 0.540 to 1.421 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree |
+| throughput | 512 core cycles per row, up to 128 openings | 512 in every bench run (bench_row_cycles); make stretch-rows 8 of 8 rows at 512; **miss** where the runs behind a dense stretch need more port cycles than the fill's wait leaves (model only, no bench case) | 512 (bench_row_cycles) on the ECO copy |
+| lone result latency | 24 core cycles | 10 after the row update (bench_result_latency); make lone-latency 14 of 14 cases pass | 10, counted alike |
+| outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) |
+| utilization | 48% with both ECOs | 47.28% with both ECOs and the allowance (ECO readiness); floorplan check 45.2% at detailed placement (pass) | 47.17% (cells and macros) |
+| placed cells | about 32,000 | 68,859 cells, buffers and ties aside (1,460,260 um2) | 68,770 (1,462,348 um2) |
+| ECO size | at most 250 added or resized, 1% moved | | 77 changed, 0 moved (goals, pass); 94 instances added, 9 removed, 0 resized (ECO count) |
+| static IR drop | 3% per rail | 0.115% (1.38 mV) on VDD, 0.097% on VSS (pass) | 0.115% (1.38 mV) (pass) |
+| power at the workload | no limit; sign-off's figure at typical | 38.50 mW, clock 15.27 mW | 38.53 mW, clock 15.28 mW |
+| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes |
+| equivalence | netlist against RTL | passes | passes, against the patched synthesis |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | 99.35% and 99.06%; 90% and 85% |
+| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.879 ns, 49.1%, 47.28% (pass) | |
+| scan | every flop in a chain, 400 at most | 11,075 flops, shift passes | 11,099 flops, shift passes |
+| sign-off verdict | SIGNOFF PASS | **FAIL**, 25 passed; slack open; power, ir and electrical failed only on stale pending rows; faults failed on the fault patch | **FAIL**, 24 passed; slack open; clocks failed; frozen failed on exception names that the rebased RTL no longer has; power, ir and electrical failed only on stale pending rows |
 
-The block is about 2.8 times the planned cell count. Synthesis gives 67,965 logic cells (area-06); the label tables of
-run_label (seven 256-bit vectors), the sorter and the run queue of run_cut take most of it. The outline was derived
-from the routed area of route-02 and frozen (ACE plan, Floorplan).
+The block is over twice the requirements' cell count. Sign-off's size check counts 68,859 cells, buffers and ties
+aside, in layout-03's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
+run_cut take most of it. The outline was derived from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
 left out (``extra_rules = false`` in signoff/ace.common.toml): their latch-up part ran for over three hours without
