@@ -14,17 +14,16 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff is run layout-03, of commit 76554a8 from an empty build folder in a
-fresh clone (runs/layout-03.rst). Its RTL, constraints and flow are those of 1e3b719. The base ended SIGNOFF FAIL
-with 25 checks passed. Setup at slow is missed by 0.263 ns in the func mode (63 endpoints, TNS -5.35 ns, all at
-span_fill's map words) and by 0.191 ns in the shift mode, where the 8 ns bound on rst_core_n is missed at 5 of
-edge_step's lane registers. The faults check could not apply the slow_row fault patch. Power, IR drop and the
-electrical limits passed, and failed only on the pending rows that layout-01 had left. Hold passes at every corner
-(+0.012 ns at fast), and no pin is over a slew, capacitance or fanout limit. ECO 2's round reached GDS within its goals (77 cells
-changed, none moved), and its sign-off run ended SIGNOFF FAIL with 24 checks passed, on the base's setup, on 12
-clock pins over the slew limit at the leaves of its new flops, and on frozen exceptions that named its flops as the
-RTL did before the rebase. ECO 1's round stopped in its repair on a fault of the repair script, so no ECO 1
-database exists.
+**Not signed off.** The latest make signoff is run layout-03, of commit 76554a8 from an empty build folder in a fresh
+clone (runs/layout-03.rst). Its RTL, constraints and flow are those of 1e3b719. The base ended SIGNOFF FAIL with 25
+checks passed. Setup at slow is missed by 0.263 ns in the func mode (63 endpoints, TNS -5.35 ns, all at span_fill's
+map words) and by 0.191 ns in the shift mode, where the 8 ns bound on rst_core_n is missed at 5 of edge_step's lane
+registers. The faults check could not apply the slow_row fault patch. Power, IR drop and the electrical limits passed,
+and failed only on the pending rows that layout-01 had left. Hold passes at every corner (+0.012 ns at fast), and no
+pin is over a slew, capacitance or fanout limit. ECO 2's round reached GDS within its goals (77 cells changed, none
+moved), and its sign-off run ended SIGNOFF FAIL with 24 checks passed, on the base's setup, on 12 clock pins over the
+slew limit at the leaves of its new flops, and on frozen exceptions that named its flops as the RTL did before the
+rebase. ECO 1's round stopped in its repair on a fault of the repair script, so no ECO 1 database exists.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
