@@ -74,6 +74,84 @@ foreach name [dict keys $changed_nets] {
 }
 puts "Nets emptied by the change and removed: $emptied"
 
+# NEW FLOPS ON THE CLOCK TREE
+# The patch places a new flop by its data, and in layout-03 ECO 2's six new flops stood about 300 um from the other
+# loads of their leaf, which took that leaf's clock slew to 259 ps against the limit of 150 ps. Each new flop
+# therefore joins the leaf of its own clock tree, below the same clock gate or port, whose nearest load is closest to
+# it among the leaves with room under the fanout limit, and is placed beside that load.
+set clock_fanout_limit 8
+
+proc tree_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc clock_leaves {net} {
+  set visited {}
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq "" || ![tree_buffer [$driver getInst]]} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [dict exists $visited [[$input getNet] getName]]} break
+    dict set visited [$net getName] 1
+    set net [$input getNet]
+  }
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[tree_buffer [$iterm getInst]]} {
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+set moved_flops 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set own [$clock getNet]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf [clock_leaves $own] {
+    set loads [expr {[llength [$leaf getITerms]] - 1 + ($leaf ne $own ? 1 : 0)}]
+    if {$loads > $clock_fanout_limit} continue
+    foreach iterm [$leaf getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isOutputSignal] || $sink eq $inst || [tree_buffer $sink] || [[$sink getMaster] isBlock]} continue
+      lassign [$sink getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf $sink_x $sink_y] }
+    }
+  }
+  if {$best eq ""} {
+    puts "New flop [$inst getName]: no leaf of its clock tree has room under the fanout limit"
+    continue
+  }
+  lassign $best distance leaf sink_x sink_y
+  if {$leaf ne $own} {
+    $clock disconnect
+    $clock connect $leaf
+    dict set changed_nets [$own getName] 1
+    dict set changed_nets [$leaf getName] 1
+  }
+  $inst setLocation $sink_x $sink_y
+  incr moved_flops
+  puts [format "New flop %s: leaf %s, placed beside its nearest load, %.1f um away" [$inst getName] \
+    [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "New flops placed at their clock leaves: $moved_flops"
+
 # PLACEMENT
 # New cells start next to the logic that they join, and go to the nearest free sites.
 foreach {name net} [legalize_changed $before] { dict set changed_nets $name 1 }

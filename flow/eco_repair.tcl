@@ -93,6 +93,27 @@ proc hold_miss_nets {goal} {
   return [dict keys $nets]
 }
 
+# ELECTRICAL LIMITS
+# A new gate on a base net adds its load to the base's driver, which can take the net over the fanout limit while
+# every path still meets timing (ECO 2 on the base of 8fec4a5: place43791/X at 14 loads against 8).
+# So a round also counts the pins of touched nets over a slew, capacitance or fanout limit at both corners, and
+# repairs while any remain.
+proc electrical_violations {touched} {
+  set count 0
+  foreach corner {slow fast} {
+    tee -quiet -variable report_text \
+      [list report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner]
+    foreach line [split $report_text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {![llength $pin]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [dict exists $touched [$net getName]]} { incr count }
+    }
+  }
+  return $count
+}
+
 # REPAIR ROUNDS
 # Each round extracts as sign-off does and repairs with small margins, by sizing and buffering for setup and by
 # buffers for hold and electrical limits. Every cell and net that the change did not touch is marked dont_touch for
@@ -111,8 +132,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set setup [touched_slack [dict keys $touched] max slow]
   set hold [touched_slack [dict keys $touched] min fast]
   set design_hold [sta::worst_slack -min -corner fast]
+  set electrical [electrical_violations $touched]
+  lappend summary "Round $round: pins of touched nets over a slew, capacitance or fanout limit: $electrical"
+  puts [lindex $summary end]
   if {$setup >= $setup_goal - 0.001 && $hold >= $hold_goal - 0.001 &&
-      $design_hold >= $design_hold_goal - 0.001} break
+      $design_hold >= $design_hold_goal - 0.001 && !$electrical} break
   if {$round == $repair_rounds} break
 
   # The global router must be in incremental mode before any cell is added, or the new nets get no guides.

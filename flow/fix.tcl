@@ -54,7 +54,9 @@ proc fix_slow_nets {margin slew_bound} {
 # In the shift mode test_mode hands the raw resets past rst_sync to every flop, and the shift constraints bound each
 # reset port to every reset pin by 8.0 ns. The flow holds test_mode at 0, so no stage before this one times that
 # path, and trial-01's reset net reached run_label's flops through ten sg13g2_buf_1 at 8.11 ns. Each round therefore
-# also times the reset ports with test_mode at 1 and makes the buf_1 and buf_2 drivers on those paths buf_4.
+# also times the reset ports with test_mode at 1 and makes the buf_1 and buf_2 drivers on those paths buf_4. Other
+# drivers whose loads see more than the slew bound are mended as on the setup paths: layout-03 missed by 0.191 ns
+# into edge_step's live_end registers behind an inv_1 and a nor2_1 at 1.3 ns of slew.
 proc with_test_mode {script} {
   set_case_analysis 1 [get_ports test_mode]
   set result [uplevel 1 $script]
@@ -86,8 +88,9 @@ proc fix_reset_nets {margin} {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set driver [fix_driver $net]
-        if {$driver eq ""} continue
-        if {[[[$driver getInst] getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        set weak [expr {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}}]
+        if {!$weak && [get_property $pin slew_max] <= $::fix_slew_bound} continue
         dict set nets [$net getName] $net
       }
     }
