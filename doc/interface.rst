@@ -462,6 +462,10 @@ row, at pitches of 2 to 15 pixels. With B open blobs and C blobs closing per row
 (256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
 dropped as described under Errors.
 
+With res_ready held high, the results leave at the pace at which their records are read. Where the rows after a
+closing row hold no runs, the second beat of each result of that row end is therefore transferred at most 4 cycles
+after the second beat of the one before.
+
 Status
 ------
 

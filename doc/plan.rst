@@ -1770,7 +1770,9 @@ aperture_bands and the errors case, webs tie_order, and latency takes held_close
 first3_rank_high, first3_rank, first3_right and the lone closes behind a row end's walk over the row above
 (lone_comb_end, lone_comb_end_core), and ends with four passes of a lone dot (lone_dot), each after both resets and
 with the band start 0 to 3 cycles later, whose results must all leave the same number of cycles after their row
-update. core_rate sends the pitch cases at the core's rate, each at three phases of clk_pix, and then the rows lit
+update, and then with result_pace, 24 pads that close at one row end ahead of a blank row, whose results must leave
+at most 4 cycles apart. core_rate sends the pitch cases at the core's rate, each at three phases of clk_pix, and
+then the rows lit
 over a dense stretch of one-pixel openings and partly lit behind it (partly_lit_4_12_28 to partly_lit_16_32_28, with
 runs of 4 to 16 pixels at pitches of 10 to 32 pixels behind 128 openings, and keep_up_0 to keep_up_500, with 12-pixel
 runs at a 24-pixel pitch behind 112 openings). In these we also check that sts_row moves no more than 2 cycles later

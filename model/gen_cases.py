@@ -26,6 +26,7 @@ FLAG_CORE_MARKS = 1 << 8  # meta.hex word 9 marks the rows as word 7 does, at th
                           # bench sends at both rates
 FLAG_PACE = 1 << 9  # meta.hex word 9 marks the rows whose sts_row delay may not exceed that of the row before, for a
                     # case sent at the core's rate
+FLAG_RESULT_PACE = 1 << 10  # the results of the blobs that one row end closes leave one every 4 cycles
 RATE_LIMIT = 0.7  # runs and joins a group over a row, the rule of release 1.1 for the lone-result bound
 
 # Cases with a lone result closing on a row beyond RATE_LIMIT. The bench runs them in the workload run, whose
@@ -2059,6 +2060,23 @@ def lone_dot():
     return outcome
 
 
+# RESULTS OF ONE ROW END
+
+def result_pace():
+    """24 pads on row 0 close together at the end of the blank row 1, and the blank row 2 gives the core nothing else
+    to do, so their records are read one every 4 cycles and their results leave at that pace."""
+    case = Case("result_pace", rows=3, threshold=0x80, seed=104)
+    for k in range(24):
+        case.add(ace.trapezoid(1 + k, 0, 0, 1000 + 16 * k, 1006 + 16 * k))
+    case.band(0, 3)
+    case.plan()
+    case.paint(range(1, 25))
+    case.flags = FLAG_RESULT_PACE
+    outcome = case.write()
+    assert len(outcome.results) == 24 and {r >> 112 for r in outcome.results} == {0}
+    return outcome
+
+
 # THRESHOLD NEAR A ROW START
 
 def threshold_row(case, row):
@@ -2242,6 +2260,7 @@ def main():
                   lone_merge_sweep_sensor, lone_merge_sweep_core):
         build()
     lone_dot()
+    result_pace()
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ module ace_tb;
     localparam int ROW_BEATS = 512;
     localparam int PIXEL_FIFO_WORDS = 8;
     localparam int LATENCY_LIMIT = 24;
+    localparam int RESULT_PACE = 4;    // core cycles between the results of blobs that one row end closes
     localparam int ROW_CYCLES_LIMIT = 512;
     localparam int ROW_DELAY_MIN = 14;   // core cycles from a row's last beat to its sts_row update, with no work left
     localparam int ROW_DELAY_MAX = 18;
@@ -236,7 +237,8 @@ module ace_tb;
         // sent, and word 8 the rows beyond 0.7 runs and joins a group. Bit 7 sends the case at the core's rate. With
         // bit 8, word 9 marks the rows as word 7 does at the core's rate, for a case sent at both rates. With bit 9,
         // word 9 of a case sent at the core's rate marks the rows whose sts_row delay may not exceed the row before's.
-        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:10] != 0
+        // Bit 10 asks that the results of the blobs that one row end closes leave one every 4 cycles.
+        if (case_flags[2] || (case_flags[4] && case_flags[6]) || case_flags[31:11] != 0
             || (case_flags[8] && (!case_flags[5] || case_flags[7]))
             || (case_flags[9] && (!case_flags[5] || !case_flags[7]))
             || (case_flags[3] ? case_flags[1:0] != 2'b00 : case_flags[1:0] inside {2'b00, 2'b11}))
@@ -1089,6 +1091,41 @@ module ace_tb;
             end
         end
     endtask
+
+    // PACE OF RESULTS FROM ONE ROW END
+    // With res_ready high and no runs behind the closing row, the records of the blobs that one row end closes are read
+    // one every 4 cycles, so each of their results must leave at most 4 cycles after the one before.
+    function automatic void check_result_pace(int which);
+        longint cycles[int][$];
+        int bursts;
+        bursts = 0;
+        foreach (got[i])
+            if (got_segment[i] == which)
+                cycles[int'(got[i][127:112])].push_back(got_cycle[i]);
+        foreach (cycles[row]) begin
+            string gaps;
+            int widest;
+            if (cycles[row].size() < 2)
+                continue;
+            bursts++;
+            cycles[row].sort();
+            gaps = "";
+            widest = 0;
+            for (int k = 1; k < cycles[row].size(); k++) begin
+                int gap;
+                gap = int'(cycles[row][k] - cycles[row][k - 1]);
+                gaps = {gaps, $sformatf(" %0d", gap)};
+                if (gap > widest)
+                    widest = gap;
+            end
+            $display("results of last row %0d: %0d, core cycles apart:%s", row, cycles[row].size(), gaps);
+            if (widest > RESULT_PACE)
+                fail($sformatf("results of blobs with last row %0d left up to %0d core cycles apart, one every %0d expected",
+                               row, widest, RESULT_PACE));
+        end
+        if (bursts == 0)
+            fail("no row end closed two or more blobs");
+    endfunction
 
     // END OF CASE CHECKS
     function automatic string error_names(logic [6:0] bits);
@@ -2124,6 +2161,8 @@ module ace_tb;
         end
         if (case_name == "latency" && lone_results == 0)
             fail("the latency case gave no lone result");
+        if (case_flags[10])
+            check_result_pace(segment);
         check_status(case_errors, case_name);
         check_idle(case_name);
         row_delay_check = 1'b0;
@@ -2506,6 +2545,7 @@ module ace_tb;
             "band_backlog", "comb_close", "pads_one_row", "pads_one_row_core", "pads_frame_start": test_case();
             "frame_start_core_4", "frame_start_core_2", "frame_start_core_14", "frame_start_core_9": test_case();
             "lone_comb_end", "lone_comb_end_core": test_case();
+            "result_pace": test_case();
             // Lone results behind a row end's walk or last groups, which make lone-latency runs
             "lone_join_end", "lone_join_end_core": test_case();
             "lone_group_end", "lone_group_end_core", "lone_pair_end", "lone_pair_end_core": test_case();
@@ -2517,8 +2557,10 @@ module ace_tb;
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         run_further_cases();
-        if (test_name == "latency")
+        if (test_name == "latency") begin
             test_lone_delays();
+            run_further_case("result_pace");
+        end
         if (test_name == "bands") begin
             test_threshold();
             test_band_in_time();

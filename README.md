@@ -218,6 +218,8 @@ IHP SG13G2 kit in $PDK_ROOT. Only `SIGNOFF PASS` from `signoff run signoff/ace.t
 - `make units UNITS_ODB=... UNITS_RUN=...` reads a placed or routed database and writes the macro table, the
   standard cells by unit and the picture above (UNITS_PNG), in build/units/ by default.
 - `make bench` runs the testbench alone, `make cases` writes the cases again.
+- The bench's latency run ends with result_pace, in which the 24 results of one row end must leave at most 4
+  cycles apart with res_ready high. A result FIFO that never reports itself empty fails it.
 - `make eco-cases-check ECO=eco1` (or eco2) builds the ECO's copy and checks that its cases, which its
   model.patch carries, are what the copy's own model writes.
 - `scripts/eco_model_patch.sh eco1` (or eco2) writes the ECO's model.patch again on the tree as it stands: the
