@@ -60,8 +60,7 @@ proc mend_slow_stages {touched goal bound round} {
     if {[$inst isDoNotTouch] || [llength [$net getBTerms]]} continue
     set master [[$inst getMaster] getName]
     if {[dict exists $buffer_sizes $master]} {
-      # Both corners' libraries hold the cell, and replace_cell takes one of them.
-      replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[dict get $buffer_sizes $master]] 0]
+      lappend ::stage_resizes [$inst getName] [dict get $buffer_sizes $master]
       incr resized
       continue
     }
@@ -74,6 +73,18 @@ proc mend_slow_stages {touched goal bound round} {
   }
   puts "Round $round: [dict size $stages] outputs over $bound ns of slew on touched paths under the goal,\
     $buffered buffered, $resized buffers resized"
+}
+
+# A slow buffer is resized by a direct edit of the database once the round's repair has run, since the resizer
+# stops on the parasitics of a cell resized beside the extracted wires (EST-0104, layout-04's ECO 1 round), until
+# the next round's extraction is read.
+proc resize_stage_buffers {} {
+  set db [ord::get_db]
+  foreach {name master} $::stage_resizes {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} { $inst swapMaster [$db findMaster $master] }
+  }
+  set ::stage_resizes {}
 }
 
 # HOLD MISSES ELSEWHERE
@@ -142,6 +153,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   # The global router must be in incremental mode before any cell is added, or the new nets get no guides.
   set before [cell_states]
   global_route -start_incremental
+  set ::stage_resizes {}
   mend_slow_stages [dict keys $touched] $setup_goal $slow_stage_slew $round
   set opened $touched
   set missed [hold_miss_nets $design_hold_goal]
@@ -174,6 +186,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_iterations 100 -verbose
   foreach inst $marked_cells { $inst setDoNotTouch 0 }
   foreach net $marked_nets { $net setDoNotTouch 0 }
+  resize_stage_buffers
 
   # A round that changed no cell ends the repair, since the next one would find the same paths.
   if {[cell_states] eq $before} {
