@@ -14,41 +14,47 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff is run layout-03, of commit 76554a8 from an empty build folder in a fresh
-clone (runs/layout-03.rst). Its RTL, constraints and flow are those of 1e3b719. The base ended SIGNOFF FAIL with 25
-checks passed. Setup at slow is missed by 0.263 ns in the func mode (63 endpoints, TNS -5.35 ns, all at span_fill's
-map words) and by 0.191 ns in the shift mode, where the 8 ns bound on rst_core_n is missed at 5 of edge_step's lane
-registers. The faults check could not apply the slow_row fault patch. Power, IR drop and the electrical limits passed,
-and failed only on the pending rows that layout-01 had left. Hold passes at every corner (+0.012 ns at fast), and no
-pin is over a slew, capacitance or fanout limit. ECO 2's round reached GDS within its goals (77 cells changed, none
-moved), and its sign-off run ended SIGNOFF FAIL with 24 checks passed, on the base's setup, on 12 clock pins over the
-slew limit at the leaves of its new flops, and on frozen exceptions that named its flops as the RTL did before the
-rebase. ECO 1's round stopped in its repair on a fault of the repair script, so no ECO 1 database exists.
+**Not signed off.** The latest make signoff is run layout-04, of commit fb977ec from an empty build folder in a
+fresh clone (runs/layout-04.rst). The clone moved to 0504115 (the result_pace case and an empty signoff/pending)
+before the base's sign-off run and to 89e9b50 (ECO repair) before ECO 1's repair ran again, each time changing no
+input of a stage that had run. The base ended SIGNOFF FAIL with 29 checks passed, on the rtl check alone: the final
+netlist's 92 outputs, clocks, resets and macro inputs are proved equal to the RTL, but 935 of its 11,172 registers
+are not, 24 of them (run_label's pb_start[1] and pb_end[1]) read as differing and 911 unmatched. Setup passes at
+every corner in both modes (+0.108 ns at slow in the func mode, +1.293 ns in the shift mode), hold passes (+0.010 ns
+at fast), no pin is over a slew, capacitance or fanout limit, and power (39.02 mW), IR drop (0.103%), DRC, LVS,
+faults, mutants and every project script pass. Both ECO rounds reached GDS on the base's final database. ECO 2's
+repair mended 18 pins of touched nets over a slew, capacitance or fanout limit in one round, its new flops stand at
+their clock leaves, and its touched paths meet timing (+0.154 ns at slow in the flow). ECO 1's repair stopped on
+EST-0104 at its first try, and with its buffer resize moved after the round's repair it reached +0.074 ns. ECO 2's
+sign-off run was started at 22:52 and had not ended when this record was written, and ECO 1's sign-off run did
+not start, so neither ECO has a sign-off verdict from layout-04.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
 (runs/row-update-01.rst). Rows lit over a dense stretch of openings keep up at the core's rate while the port cycles
-of the runs behind the stretch fit in what the fill's wait leaves: the group FIFO holds two partly lit groups in a word, run_cut takes four groups of an unlit stretch in a
-cycle and span_fill draws four groups with no crossing in a cycle, and make stretch-rows passes all eight rows at 512
-cycles a row (runs/stretch-01.rst). The pixel FIFO holds the 8 beats that the clock crossing needs and the group FIFO
-59 words of 17 bits and the head, which holds the same backlog in a third of the area (runs/pixdepth-01.rst). The
-pitch cases at the core's rate run in a bench run of their own (core_rate), so the workload run is again a
-sensor-rate run from which sign-off can take power.
+of the runs behind the stretch fit in what the fill's wait leaves: the group FIFO holds two partly lit groups in a
+word, run_cut takes four groups of an unlit stretch in a cycle and span_fill draws four groups with no crossing in a
+cycle, and make stretch-rows passes all eight rows at 512 cycles a row (runs/stretch-01.rst). The pixel FIFO holds
+the 8 beats that the clock crossing needs and the group FIFO 59 words of 17 bits and the head, which holds the same
+backlog in a third of the area (runs/pixdepth-01.rst). The pitch cases at the core's rate run in a bench run of
+their own (core_rate), so the workload run is again a sensor-rate run from which sign-off can take power. With
+res_ready high the results of one row end leave 4 cycles apart, which the latency run's result_pace case checks.
 
-Timing. The ratio divider's start cycle takes one narrow step, so the aperture read register feeds one compare, and
-every radix-4 step is a module of its own (div_radix4_step) that synthesis maps alone and flattens back, so ABC no
-longer relaxes the steps to the slowest cone of ace (runs/divider-02.rst, runs/divider-03.rst). The flow reads the
-port budgets again on new parasitics, its fix stage mends hold at both corners and every pin over the slew limit
+Timing. span_fill tests each pixel against the crossings before it with ANDs of constant offset compares, and takes
+the tests for a winding count of 0 or 1 from prefix sums of the crossing steps, so neither runs through a serial
+chain (make equiv proves it equal to the earlier serial form). Layout-04 reached -0.493 ns at global route against
+layout-03's -0.854 ns, and the routed stages closed it (runs/layout-04.rst). The ratio divider's start cycle takes
+one narrow step, and every radix-4 step is a module of its own that synthesis maps alone and flattens back
+(runs/divider-02.rst, runs/divider-03.rst). The flow reads the port budgets again on new parasitics, its fix stage
+mends hold at both corners, every pin over the slew limit and the slow drivers of the reset paths in the shift mode
 (runs/timing-05.rst), and the tree stage hangs late gates higher, delays early ones and delays gates clocked ahead
 of the paths that cross into them (runs/trial-06.rst).
 
-Since layout-03 the head tests each pixel of span_fill against the crossings before it with ANDs of constant
-offset compares, and takes the tests for a winding count of 0 or 1 from prefix sums of the crossing steps, so
-neither runs through a serial chain. make equiv proves span_fill equal to 76554a8. Taken to global route on 3
-threads (runs/trial-09.rst), the head reached -0.493 ns with TNS -15.4 ns, against -0.854 ns and TNS -443.8 ns for
-76554a8 run the same way, which gives layout-03's figures exactly. span_fill's failing endpoints there fell from
-1,307 to 27. The head also mends the slow_row fault patch, which sign-off's faults check now applies, and ECO
-repair's buffer sizing, which stopped ECO 1's round in layout-03. No make signoff of the head has run.
+ECO rounds. A new gate on a base net adds its load to the base's driver, so ECO repair runs while a touched net has
+a pin over a slew, capacitance or fanout limit, even where every path meets timing (ECO 2 on 8fec4a5's base left
+place43791/X at 14 loads against 8). Each new flop of an ECO joins the nearest leaf of its own clock tree with room
+under the fanout limit and is placed beside that leaf's nearest load, and a slow buffer is resized by a direct edit
+after the round's repair.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
@@ -61,14 +67,17 @@ and the order of make signoff (290 minutes against 408).
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds layout-03's misses: setup at slow on every level (span_fill's map words in the func mode,
-  rst_core_n's 8 ns bound in the shift mode), ECO 1 with no database, and ECO 2's clock slew at the leaves of its
-  new flops. The fix stage reads the shift-mode reset path (-0.191 ns) and has no repair for it. ECO 2's six new
-  blob_match flops were placed about 300 um from the other loads of their leaves, and the ECO stages mended no
-  clock slew.
-- make signoff has not run on the head, so its span_fill change, the mended ECO repair, the fault patch and ECO 2's
-  frozen exceptions are shown only by make equiv, trial-09 (to global route), a rerun of ECO 1's repair on
-  layout-03's route database and sign-off's faults and frozen checks run alone.
+- signoff/pending holds layout-04's rtl miss on every level: the check pairs none of run_label's seen_prev,
+  seen_cur and fresh vectors (256 bits each) and some divider registers with the final netlist, and reads
+  pb_start[1] and pb_end[1] (24 bits) as differing. Synthesis names run_label's eight 12-bit pb_start and pb_end
+  entries as two 48-bit words (pb_end[0][0..47], pb_end[1][0..47]), so the netlist's pb_end[1][0..11] need not
+  hold the RTL's entry 1. The equiv check proves the final netlist equal to the synthesized one, register by register,
+  and the bench passes on both (gatesim), but no proof ties the registers to the RTL. Layout-03 passed rtl with the
+  same run_label RTL, and the cause of the difference was not found.
+- Neither ECO has a sign-off verdict from layout-04: ECO 2's run had not ended, and ECO 1's run and both ECOs'
+  hand-off views did not run. Layout-04 also ran no make signoff to its end in one go (runs/layout-04.rst).
+- The fix stage's buffering of slow drivers on the shift-mode reset paths found nothing to mend in layout-04
+  (+1.293 ns), so it has not yet been seen to work on a miss.
 - Against revisions before divider-02, make equiv fails in the divider's two centroid forms, on the internal wires
   start_shift and start_remainder only, which those revisions drive and the head ties to 0 (runs/divider-03.rst).
 - The ECO patches as taken on area-06's base run at release-1.1 (commit 2345b24). The tree holds them rebased on
@@ -102,36 +111,37 @@ Open, and listed in signoff/pending or below:
 
 ## Targets and measured results
 
-The figures come from layout-03, one `make signoff` of commit 76554a8 in a fresh clone with an empty build folder,
-which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-03.rst).
-ECO 1's round stopped in its repair, so ECO 1 has no column of figures. Sign-off's figures are at the corner named,
-with extracted parasitics and 5% OCV. Release 1.1's figures, the latest that passed, are in runs/release-1.1.rst.
+The figures come from layout-04, one `make signoff` of commit fb977ec in a fresh clone with an empty build folder,
+which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-04.rst).
+The ECO 2 column holds the flow's figures and the ECO count, since its sign-off run had not ended; ECO 1 has no
+column for the same reason. Sign-off's figures are at the corner named, with extracted parasitics and 5% OCV. Release 1.1's figures,
+the latest that passed, are in runs/release-1.1.rst.
 
-| target | specification | base (layout-03) | ECO 2 (layout-03) |
+| target | specification | base (layout-04) | ECO 2 (layout-04) |
 |---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | **miss**: WNS -0.263 ns in func (63 endpoints, TNS -5.35 ns, span_fill); -0.191 ns in shift at rst_core_n's 8 ns bound | **miss**: the same paths as the base |
-| hold, every corner, after routing | 0 ns | +0.012 ns at fast (pass) | +0.012 ns (pass) |
-| port skew, clk_core | 0.5 ns | 0.350 ns at slow (pass) | 0.350 ns (pass) |
-| clock slew | 150 ps at typical | 82.0 ps (pass) | **miss**: 259.2 ps at 12 pins, the leaves of ECO 2's new blob_match flops |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin over (pass) |
-| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.816 ns mean; by pin 0.540 to 1.421 ns (flow's clock report); setup and hold at every macro pin pass at sign-off | frozen tree |
-| throughput | 512 core cycles per row, up to 128 openings | 512 in every bench run (bench_row_cycles); make stretch-rows 8 of 8 rows at 512; **miss** where the runs behind a dense stretch need more port cycles than the fill's wait leaves (model only, no bench case) | 512 (bench_row_cycles) on the ECO copy |
-| lone result latency | 24 core cycles | 10 after the row update (bench_result_latency); make lone-latency 14 of 14 cases pass | 10, counted alike |
+| core clock, slow corner, after routing | 8.695 ns | +0.108 ns in func, +1.293 ns in shift (pass) | +0.108 ns in the flow (touched paths +0.154 ns); sign-off not ended |
+| hold, every corner, after routing | 0 ns | +0.010 ns at fast (pass) | +0.010 ns at fast in the flow |
+| port skew, clk_core | 0.5 ns | 0.477 ns at slow (pass) | not judged |
+| clock slew | 150 ps at typical | 88.2 ps (pass) | not judged; new flops placed beside their leaf loads (0 to 99 um) |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin of a touched net over a limit in the flow (18 before its repair) |
+| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.725 ns mean; by pin 0.326 to 1.069 ns (flow's clock report after trim); setup and hold at every macro pin pass at sign-off | frozen tree |
+| throughput | 512 core cycles per row, up to 128 openings | 512 in every bench run (bench_row_cycles); make stretch-rows 8 of 8 rows at 512; **miss** where the runs behind a dense stretch need more port cycles than the fill's wait leaves (model only, no bench case) | not judged |
+| lone result latency | 24 core cycles | 10 after the row update (bench_result_latency); make lone-latency 14 of 14 cases pass | not judged |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) |
-| utilization | 48% with both ECOs | 47.28% with both ECOs and the allowance (ECO readiness); floorplan check 45.2% at detailed placement (pass) | 47.17% (cells and macros) |
-| placed cells | about 32,000 | 68,859 cells, buffers and ties aside (1,460,260 um2) | 68,770 (1,462,348 um2) |
-| ECO size | at most 250 added or resized, 1% moved | | 77 changed, 0 moved (goals, pass); 94 instances added, 9 removed, 0 resized (ECO count) |
-| static IR drop | 3% per rail | 0.115% (1.38 mV) on VDD, 0.097% on VSS (pass) | 0.115% (1.38 mV) (pass) |
-| power at the workload | no limit; sign-off's figure at typical | 38.50 mW, clock 15.27 mW | 38.53 mW, clock 15.28 mW |
-| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | 0; LVS passes |
-| equivalence | netlist against RTL | passes | passes, against the patched synthesis |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | 99.35% and 99.06%; 90% and 85% |
-| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.879 ns, 49.1%, 47.28% (pass) | |
+| utilization | 48% with both ECOs | 47.47% with both ECOs and the allowance (ECO readiness); 47.32% cells and macros at sign-off | not judged |
+| placed cells | about 32,000 | 68,780 cells, buffers and ties aside (1,470,889 um2) | not judged |
+| ECO size | at most 250 added or resized, 1% moved | | 78 instances added, 9 removed, 0 resized, 0 moved (ECO count, pass) |
+| static IR drop | 3% per rail | 0.103% (1.24 mV) (pass) | not judged |
+| power at the workload | no limit; sign-off's figure at typical | 39.02 mW, clock 15.91 mW | not judged |
+| DRC, LVS | clean | 0 on the kit's main rules; LVS passes | not judged |
+| equivalence | netlist against RTL | final against synthesized netlist proved (equiv); against the RTL **miss**: outputs, clocks, resets and macro inputs proved, 935 of 11,172 registers not (rtl) | not judged |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | not judged |
+| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.565 ns, 54.8%, 47.47% (pass) | |
 | scan | every flop in a chain, 400 at most | 11,075 flops, shift passes | 11,099 flops, shift passes |
-| sign-off verdict | SIGNOFF PASS | **FAIL**, 25 passed; slack open; power, ir and electrical failed only on stale pending rows; faults failed on the fault patch | **FAIL**, 24 passed; slack open; clocks failed; frozen failed on exception names that the rebased RTL no longer has; power, ir and electrical failed only on stale pending rows |
+| sign-off verdict | SIGNOFF PASS | **FAIL**, 29 passed; failed rtl | none: the run had not ended |
 
-The block is over twice the requirements' cell count. Sign-off's size check counts 68,859 cells, buffers and ties
-aside, in layout-03's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
+The block is over twice the requirements' cell count. Sign-off's size check counts 68,780 cells, buffers and ties
+aside, in layout-04's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
 run_cut take most of it. The outline was derived from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
