@@ -54,8 +54,8 @@ with 65 added (24 flops), 9 removed and 39 base nets reused and proved.
   limit with every touched path meeting timing (+0.159 ns at slow, hold +0.066 ns at fast), so the repair ran one
   round, which left none (+0.154 ns, hold +0.066 ns). The fix stage found no net to mend. The ECO count gives 78
   instances added, 9 removed, 0 resized and 0 moved of 92,305, 112 nets rerouted. The scan check shifts 11,099
-  flops.Its sign-off run started at 22:52 and had not ended when this
-  record was written, so ECO 2 has no sign-off figures from layout-04.
+  flops. Its sign-off run started at 22:52 and was stopped at 23:16, after lock, design and size had
+  passed, since it could not end in the time left, so ECO 2 has no sign-off verdict from layout-04.
 - ECO 1: the first round of its repair stopped on ``[ERROR EST-0104] inconsistent parasitics state``, with the
   touched paths at -1.595 ns (TNS -518.4 ns) and 8 pins of touched nets over a limit. The round had resized one slow
   buffer by replace_cell and then inserted a buffer beside the extracted wires. With the resize moved to a direct
@@ -96,7 +96,7 @@ ECO 2 round (GDS, scan check, count)  4-10, 7 threads   19:59 to 21:36
 the base's own checks and views       0-6               22:01 to 22:12
 ECO 1 round from its repair           0-3, 4 threads    21:39 to 22:43
 ECO 2 repair again (89e9b50)          8-14, 7 threads   22:10 to 22:40
-ECO 2 sign-off run                    0-14              22:52, not ended when written
+ECO 2 sign-off run                    0-14              22:52 to 23:16, stopped
 ECO 1 sign-off run and views          not run
 ECO 2 views                           not run
 ====================================  ================  =====================
@@ -115,7 +115,7 @@ cores.
 The picture is runs/layout-04-units.png (make units on the base's final database).
 
 runs/signoff.csv holds layout-04's figures for ace. Its ace_eco2 rows are still layout-03's and its ace_eco1 rows
-release 1.1's, since no ECO sign-off run of layout-04 ended.
+release 1.1's, since no ECO sign-off run of layout-04 reached its end.
 
 Not run or unchecked: ECO 1's and ECO 2's sign-off runs to a verdict, both ECOs' hand-off views, and a make signoff
 of one commit from start to end. The fix stage's new reset-path rule found no miss to mend, so it is not yet seen

@@ -26,8 +26,8 @@ faults, mutants and every project script pass. Both ECO rounds reached GDS on th
 repair mended 18 pins of touched nets over a slew, capacitance or fanout limit in one round, its new flops stand at
 their clock leaves, and its touched paths meet timing (+0.154 ns at slow in the flow). ECO 1's repair stopped on
 EST-0104 at its first try, and with its buffer resize moved after the round's repair it reached +0.074 ns. ECO 2's
-sign-off run was started at 22:52 and had not ended when this record was written, and ECO 1's sign-off run did
-not start, so neither ECO has a sign-off verdict from layout-04.
+sign-off run was started at 22:52 and stopped at 23:16 before its end (after lock, design and size had passed),
+since it could not end in the time left, and ECO 1's sign-off run did not start, so neither ECO has a sign-off verdict from layout-04.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
@@ -74,7 +74,7 @@ Open, and listed in signoff/pending or below:
   hold the RTL's entry 1. The equiv check proves the final netlist equal to the synthesized one, register by register,
   and the bench passes on both (gatesim), but no proof ties the registers to the RTL. Layout-03 passed rtl with the
   same run_label RTL, and the cause of the difference was not found.
-- Neither ECO has a sign-off verdict from layout-04: ECO 2's run had not ended, and ECO 1's run and both ECOs'
+- Neither ECO has a sign-off verdict from layout-04: ECO 2's run was stopped before its end, and ECO 1's run and both ECOs'
   hand-off views did not run. Layout-04 also ran no make signoff to its end in one go (runs/layout-04.rst).
 - The fix stage's buffering of slow drivers on the shift-mode reset paths found nothing to mend in layout-04
   (+1.293 ns), so it has not yet been seen to work on a miss.
@@ -113,7 +113,7 @@ Open, and listed in signoff/pending or below:
 
 The figures come from layout-04, one `make signoff` of commit fb977ec in a fresh clone with an empty build folder,
 which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-04.rst).
-The ECO 2 column holds the flow's figures and the ECO count, since its sign-off run had not ended; ECO 1 has no
+The ECO 2 column holds the flow's figures and the ECO count, since its sign-off run was stopped before its end; ECO 1 has no
 column for the same reason. Sign-off's figures are at the corner named, with extracted parasitics and 5% OCV. Release 1.1's figures,
 the latest that passed, are in runs/release-1.1.rst.
 
@@ -138,7 +138,7 @@ the latest that passed, are in runs/release-1.1.rst.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | not judged |
 | ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.565 ns, 54.8%, 47.47% (pass) | |
 | scan | every flop in a chain, 400 at most | 11,075 flops, shift passes | 11,099 flops, shift passes |
-| sign-off verdict | SIGNOFF PASS | **FAIL**, 29 passed; failed rtl | none: the run had not ended |
+| sign-off verdict | SIGNOFF PASS | **FAIL**, 29 passed; failed rtl | none: the run was stopped before its end |
 
 The block is over twice the requirements' cell count. Sign-off's size check counts 68,780 cells, buffers and ties
 aside, in layout-04's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
