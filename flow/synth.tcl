@@ -2,6 +2,21 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# The RTL's unpacked register arrays (run_label's pb_* and hist_* entries, the lane and accumulator queues) are
+# mapped to one register word per entry before the coarse passes. Left to the coarse memory passes, memory_share
+# merges the writes of neighbouring entries into wide ports and the words come out as groups of entries:
+# pb_start[0..7] of 12 bits became pb_start[0] and pb_start[1] of 48 bits, so that sign-off's rtl check paired
+# pb_start[1][0..11] with the RTL's entry 1 where it holds entry 4, and could not prove the registers behind them.
+# Mapped here, every register bit keeps the RTL's entry and bit index in its name.
+memory_collect
+memory_map
+opt_clean
+set arrays_left [tee -q -s result.string select -list t:\$mem* t:\$memrd* t:\$memwr*]
+if {[llength $arrays_left] != 0} {
+  error "register arrays left unmapped: $arrays_left"
+}
+
 # COARSE
 # Flattening keeps modules marked keep_hierarchy, so the sorter comparators (xsort_cmp) stay whole for the ECO.
 # Carry chains take Yosys's own lookahead map. The Kogge-Stone map cost 14,052 um2 of mapped area and 11,278 um2 at
