@@ -451,9 +451,10 @@ Result back-pressure
 While res_ready is low, closed blobs wait and keep their labels. The core has 256 labels. Labels are held by open
 blobs, by closed blobs until their record is read, and by labels that lost a merge until the end of the row after the
 one in which they lost. With res_ready high, the core reads the records of the blobs that a row end closes from the
-cycle after that row end, one every 4 clk_core cycles (up to 6 behind a stream of NEW commands, and up to 11 behind a
-stream of ADD and MERGE commands, which a read waits for while the record before it is in work) and behind the closes
-of earlier row ends, and frees each label as its record is read. Labels can therefore also run out with res_ready
+cycle after that row end, one every 4 clk_core cycles (later while the labeler looks up the closing row's runs for
+the next row, up to 6 behind a stream of NEW commands, and up to 11 behind a stream of ADD and MERGE commands, which
+a read waits for while the record before it is in work) and behind the closes of earlier row ends, and frees each
+label as its record is read. Labels can therefore also run out with res_ready
 high, when a row end closes many blobs and the rows right after it open many new ones before the closed labels come
 back, faster than the free labels and those that come back one every 4 cycles cover them. Rows of 128 pads one row
 high with a blank row between them keep their labels at the sensor's rate and at the core's rate, and so does a frame
@@ -462,9 +463,9 @@ row, at pitches of 2 to 15 pixels. With B open blobs and C blobs closing per row
 (256 - 2B) / C rows before labels run out. The pixel path never waits for this, so runs that then find no label are
 dropped as described under Errors.
 
-With res_ready held high, the results leave at the pace at which their records are read. Where the rows after a
-closing row hold no runs, the second beat of each result of that row end is therefore transferred at most 4 cycles
-after the second beat of the one before.
+With res_ready held high, the results leave at the pace at which their records are read. Where the closing row and
+the rows after it hold no runs, the second beat of each result of that row end is therefore transferred at most 4
+cycles after the second beat of the one before.
 
 Status
 ------

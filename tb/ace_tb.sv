@@ -1093,8 +1093,8 @@ module ace_tb;
     endtask
 
     // PACE OF RESULTS FROM ONE ROW END
-    // With res_ready high and no runs behind the closing row, the records of the blobs that one row end closes are read
-    // one every 4 cycles, so each of their results must leave at most 4 cycles after the one before.
+    // With res_ready high and no runs in the closing row or behind it, the records of the blobs that one row end closes
+    // are read one every 4 cycles, so each of their results must leave at most 4 cycles after the one before.
     function automatic void check_result_pace(int which);
         longint cycles[int][$];
         int bursts;

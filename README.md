@@ -38,7 +38,8 @@ cycle, and make stretch-rows passes all eight rows at 512 cycles a row (runs/str
 the 8 beats that the clock crossing needs and the group FIFO 59 words of 17 bits and the head, which holds the same
 backlog in a third of the area (runs/pixdepth-01.rst). The pitch cases at the core's rate run in a bench run of
 their own (core_rate), so the workload run is again a sensor-rate run from which sign-off can take power. With
-res_ready high the results of one row end leave 4 cycles apart, which the latency run's result_pace case checks.
+res_ready high the results of a row end leave 4 cycles apart where the closing row and the rows after it hold no
+runs, which the latency run's result_pace case checks.
 
 Timing. span_fill tests each pixel against the crossings before it with ANDs of constant offset compares, and takes
 the tests for a winding count of 0 or 1 from prefix sums of the crossing steps, so neither runs through a serial
