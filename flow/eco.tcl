@@ -75,10 +75,10 @@ foreach name [dict keys $changed_nets] {
 puts "Nets emptied by the change and removed: $emptied"
 
 # NEW FLOPS ON THE CLOCK TREE
-# The patch places a new flop by its data, and in layout-03 ECO 2's six new flops stood about 300 um from the other
-# loads of their leaf, which took that leaf's clock slew to 259 ps against the limit of 150 ps. Each new flop
-# therefore joins the leaf of its own clock tree, below the same clock gate or port, whose nearest load is closest to
-# it among the leaves with room under the fanout limit, and is placed beside that load.
+# The patch places a new flop by its data, which can stand hundreds of um from the other loads of the leaf that
+# drives its clock and take that leaf's clock slew over its limit. Each new flop therefore joins the leaf of its own
+# clock tree, below the same clock gate or port, whose nearest load is closest to it among the leaves with room under
+# the fanout limit, and is placed beside that load.
 set clock_fanout_limit 8
 
 proc tree_buffer {inst} {

@@ -76,8 +76,8 @@ proc mend_slow_stages {touched goal bound round} {
 }
 
 # A slow buffer is resized by a direct edit of the database once the round's repair has run, since the resizer
-# stops on the parasitics of a cell resized beside the extracted wires (EST-0104, layout-04's ECO 1 round), until
-# the next round's extraction is read.
+# stops on the parasitics of a cell resized beside the extracted wires (EST-0104), until the next round's extraction
+# is read.
 proc resize_stage_buffers {} {
   set db [ord::get_db]
   foreach {name master} $::stage_resizes {

@@ -53,10 +53,10 @@ proc fix_slow_nets {margin slew_bound} {
 # RESET BYPASS AND HOLD
 # In the shift mode test_mode hands the raw resets past rst_sync to every flop, and the shift constraints bound each
 # reset port to every reset pin by 8.0 ns. The flow holds test_mode at 0, so no stage before this one times that
-# path, and trial-01's reset net reached run_label's flops through ten sg13g2_buf_1 at 8.11 ns. Each round therefore
-# also times the reset ports with test_mode at 1 and makes the buf_1 and buf_2 drivers on those paths buf_4. Other
-# drivers whose loads see more than the slew bound are mended as on the setup paths: layout-03 missed by 0.191 ns
-# into edge_step's live_end registers behind an inv_1 and a nor2_1 at 1.3 ns of slew.
+# path, and a reset net strung through chains of sg13g2_buf_1 can miss it. Each round therefore also times the reset
+# ports with test_mode at 1 and makes the buf_1 and buf_2 drivers on those paths buf_4. Other drivers whose loads see
+# more than the slew bound, such as a small inverter or nor2 driving a long net at over 1 ns of slew, are mended as
+# on the setup paths.
 proc with_test_mode {script} {
   set_case_analysis 1 [get_ports test_mode]
   set result [uplevel 1 $script]
