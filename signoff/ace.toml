@@ -11,6 +11,11 @@ patch = "tests/faults/slow_row.patch"
 fails = "bench:run/test=workload"
 
 [[fault]]
+name = "rec_empty"
+patch = "tests/faults/rec_empty.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
 name = "reload_no_reset"
 patch = "tests/faults/reload_no_reset.patch"
 command = "tests/xcheck/run.sh"
