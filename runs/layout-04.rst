@@ -40,7 +40,7 @@ Global route gave trial-10's figures exactly (-0.493 ns, TNS -15.4 ns), as the n
 The base's sign-off run
 -----------------------
 
-SIGNOFF FAIL, 29 passed; failed rtlDETAIL
+SIGNOFF FAIL, 29 passed; failed rtl
 
 ECO rounds
 ----------

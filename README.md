@@ -14,20 +14,14 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff is run layout-04, of commit fb977ec from an empty build folder in a
-fresh clone (runs/layout-04.rst). The clone moved to 0504115 (the result_pace case and an empty signoff/pending)
-before the base's sign-off run and to 89e9b50 (ECO repair) before ECO 1's repair ran again, each time changing no
-input of a stage that had run. The base ended SIGNOFF FAIL with 29 checks passed, on the rtl check alone: the final
-netlist's 92 outputs, clocks, resets and macro inputs are proved equal to the RTL, but 935 of its 11,172 registers
-are not, 24 of them (run_label's pb_start[1] and pb_end[1]) read as differing and 911 unmatched. Setup passes at
-every corner in both modes (+0.108 ns at slow in the func mode, +1.293 ns in the shift mode), hold passes (+0.010 ns
-at fast), no pin is over a slew, capacitance or fanout limit, and power (39.02 mW), IR drop (0.103%), DRC, LVS,
-faults, mutants and every project script pass. Both ECO rounds reached GDS on the base's final database. ECO 2's
-repair mended 18 pins of touched nets over a slew, capacitance or fanout limit in one round, its new flops stand at
-their clock leaves, and its touched paths meet timing (+0.154 ns at slow in the flow). ECO 1's repair stopped on
-EST-0104 at its first try, and with its buffer resize moved after the round's repair it reached +0.074 ns. ECO 2's
-sign-off run was started at 22:52 and stopped at 23:16 before its end (after lock, design and size had passed),
-since it could not end in the time left, and ECO 1's sign-off run did not start, so neither ECO has a sign-off verdict from layout-04.
+**Not signed off.** The latest make signoff that ended is run layout-04, of commit fb977ec (runs/layout-04.rst):
+its base failed sign-off on the rtl check alone, and neither ECO reached a sign-off verdict. Layout-05, one make
+signoff of commit 4008623 from an empty build folder in a fresh clone, had not ended when this was written
+(runs/layout-05.rst). Its base reached GDS with setup +0.048 ns at slow and hold +0.002 ns at fast in the flow, and
+the base's sign-off run had passed 26 checks, among them equiv, bench, lvs, drc, ir, power and corners, with none
+failed and rtl, mutants, timing's slack and electrical checks, levels, goals and faults still running. Both ECO
+rounds were in their repair and fix stages. Sign-off's rtl check alone on the synthesized netlist of 4008623 proved
+all 11,209 registers, the outputs, clocks, resets and macro inputs equal to the RTL.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
@@ -43,42 +37,35 @@ runs, which the latency run's result_pace case checks.
 
 Timing. span_fill tests each pixel against the crossings before it with ANDs of constant offset compares, and takes
 the tests for a winding count of 0 or 1 from prefix sums of the crossing steps, so neither runs through a serial
-chain (make equiv proves it equal to the earlier serial form). Layout-04 reached -0.493 ns at global route against
-layout-03's -0.854 ns, and the routed stages closed it (runs/layout-04.rst). The ratio divider's start cycle takes
+chain (make equiv proves it equal to the earlier serial form). The ratio divider's start cycle takes
 one narrow step, and every radix-4 step is a module of its own that synthesis maps alone and flattens back
 (runs/divider-02.rst, runs/divider-03.rst). The flow reads the port budgets again on new parasitics, its fix stage
 mends hold at both corners, every pin over the slew limit and the slow drivers of the reset paths in the shift mode
 (runs/timing-05.rst), and the tree stage hangs late gates higher, delays early ones and delays gates clocked ahead
 of the paths that cross into them (runs/trial-06.rst).
 
+Synthesis maps every register array of the RTL one register word per entry before its coarse passes, so each
+register keeps the RTL's entry and bit index in its name and sign-off's rtl check pairs it with the RTL's.
+
 ECO rounds. A new gate on a base net adds its load to the base's driver, so ECO repair runs while a touched net has
-a pin over a slew, capacitance or fanout limit, even where every path meets timing (ECO 2 on 8fec4a5's base left
-place43791/X at 14 loads against 8). Each new flop of an ECO joins the nearest leaf of its own clock tree with room
+a pin over a slew, capacitance or fanout limit, even where every path meets timing. Each new flop of an ECO joins the nearest leaf of its own clock tree with room
 under the fanout limit and is placed beside that leaf's nearest load, and a slow buffer is resized by a direct edit
 after the round's repair.
 
 Release 1.1 (tag release-1.1) is the latest signed-off release. One `make signoff` from an empty build folder, in a
 fresh clone of commit 4f66e7e, rebuilt the base from synthesis to GDS (run area-06) and took both ECOs on its final
-database (eco1-06 and eco2-05) in 290 minutes (runs/release-1.1.rst). Its three sign-off runs each ended SIGNOFF PASS
+database (eco1-06 and eco2-05) (runs/release-1.1.rst). Its three sign-off runs each ended SIGNOFF PASS
 with 30 checks, every project script passed, and `signoff run --release` then passed on all three databases, 31
 checks each. By the specification's own terms release 1.1 is not signed off in full, since it misses the throughput
 for openings closer than 16 pixels in consecutive rows (runs/release-1.1.rst). Against release 1.0 it changed the
 labeler (ACE design review, findings 19 to 31), the clock tree (102,348 um2 against 162,846), closure by sizing only,
-and the order of make signoff (290 minutes against 408).
+and the order of make signoff.
 
 Open, and listed in signoff/pending or below:
 
-- signoff/pending holds layout-04's rtl miss on every level: the check pairs none of run_label's seen_prev,
-  seen_cur and fresh vectors (256 bits each) and some divider registers with the final netlist, and reads
-  pb_start[1] and pb_end[1] (24 bits) as differing. Synthesis names run_label's eight 12-bit pb_start and pb_end
-  entries as two 48-bit words (pb_end[0][0..47], pb_end[1][0..47]), so the netlist's pb_end[1][0..11] need not
-  hold the RTL's entry 1. The equiv check proves the final netlist equal to the synthesized one, register by register,
-  and the bench passes on both (gatesim), but no proof ties the registers to the RTL. Layout-03 passed rtl with the
-  same run_label RTL, and the cause of the difference was not found.
-- Neither ECO has a sign-off verdict from layout-04: ECO 2's run was stopped before its end, and ECO 1's run and both ECOs'
-  hand-off views did not run. Layout-04 also ran no make signoff to its end in one go (runs/layout-04.rst).
-- The fix stage's buffering of slow drivers on the shift-mode reset paths found nothing to mend in layout-04
-  (+1.293 ns), so it has not yet been seen to work on a miss.
+- No database of the head has a sign-off verdict: layout-05 had not ended (see above), so the base's rtl result on
+  the final netlist, both ECOs' sign-off runs (ECO 2's electrical check among them) and their hand-off views are
+  open.
 - Against revisions before divider-02, make equiv fails in the divider's two centroid forms, on the internal wires
   start_shift and start_remainder only, which those revisions drive and the head ties to 0 (runs/divider-03.rst).
 - The ECO patches as taken on area-06's base run at release-1.1 (commit 2345b24). The tree holds them rebased on
