@@ -3,19 +3,19 @@ ace,bench_power_from_ns,9300
 ace,bench_power_to_ns,291381
 ace,bench_result_latency,10
 ace,bench_row_cycles,512
-ace,cell_area_um2,1.47089e+06
+ace,cell_area_um2,1.44918e+06
 ace,core_area_um2,5.53229e+06
 ace,die_area_um2,5.63482e+06
-ace,excepted_endpoints,9844
+ace,excepted_endpoints,9856
 ace,exceptions,20
-ace,hold_slack_ns,0.010086
+ace,hold_slack_ns,0.001624
 ace,max_delays_ns,8
 ace,period_ns,8.695
-ace,power_mw,39.022
-ace,setup_slack_ns,0.107962
-ace,synth_cells,138070
-ace,timed_endpoints,51256
-ace,wire_length_um,6.16466e+06
+ace,power_mw,38.6165
+ace,setup_slack_ns,0.047645
+ace,synth_cells,137394
+ace,timed_endpoints,51262
+ace,wire_length_um,6.08188e+06
 ace_eco1,bench_power_from_ns,9300
 ace_eco1,bench_power_to_ns,291311
 ace_eco1,bench_result_latency,22

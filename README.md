@@ -14,14 +14,23 @@ macros outlined with their wrapper names, and the power grid left out. Written b
 
 ## Status
 
-**Not signed off.** The latest make signoff that ended is run layout-04, of commit fb977ec (runs/layout-04.rst):
-its base failed sign-off on the rtl check alone, and neither ECO reached a sign-off verdict. Layout-05, one make
-signoff of commit 4008623 from an empty build folder in a fresh clone, had not ended when this was written
-(runs/layout-05.rst). Its base reached GDS with setup +0.048 ns at slow and hold +0.002 ns at fast in the flow, and
-the base's sign-off run had passed 26 checks, among them equiv, bench, lvs, drc, ir, power and corners, with none
-failed and rtl, mutants, timing's slack and electrical checks, levels, goals and faults still running. Both ECO
-rounds were in their repair and fix stages. Sign-off's rtl check alone on the synthesized netlist of 4008623 proved
-all 11,209 registers, the outputs, clocks, resets and macro inputs equal to the RTL.
+**Not signed off.** Run layout-05 is one make signoff of commit 4008623 from an empty build folder in a fresh
+clone (runs/layout-05.rst). Its base ended SIGNOFF FAIL with 29 checks passed, on the rtl check alone: the final
+netlist's ports, 92 outputs, clocks, resets and 2,588 macro inputs are proved equal to the RTL, but 888 of its 11,196
+registers are not paired with the RTL's (run_label's seen_prev, seen_cur and fresh vectors and its close registers,
+the dividers' quotient, remainder and shift registers, two result bits of res_tx), and 13 registers of the RTL have
+no partner. Sign-off's rtl check alone on the synthesized netlist of the same commit proves all 11,209 of its
+registers equal to the RTL, and the equiv check proves every register of the final netlist equal to the synthesized
+one. Setup passes at every corner in both modes (+0.048 ns at slow in the func mode, +0.634 ns in the shift mode),
+hold passes (+0.002 ns at fast), no pin is over a slew, capacitance or fanout limit, and port skew (0.397 ns), clock
+slew (79.8 ps), power (38.62 mW), IR drop (0.101%), DRC, LVS, faults (3 of 3), mutants and gatesim pass. ECO 2
+reached GDS with 110 instances added, 3 resized and 2 moved (ECO count, pass), no pin of a touched net over a limit
+in the flow and +0.059 ns at slow; its sign-off run had passed lock, frozen, equiv, bench, crossings, placement, coverage and
+antenna, with none failed, when the run was stopped before its end, so it has no verdict and its electrical check did not
+report. ECO 1's round was in its fix stage after a repair to +0.048 ns, and its sign-off run, both ECOs' hand-off
+views and the base's own checks on its final database (views, IR feed points, scan, xcheck, floorplan, ECO
+readiness) did not run. The power-up check failed in that run: its Verilator build was ended by its 900 s time-out
+while another check shared its cores; run again on its own it had no result when the run was stopped.
 
 Function. sts_row counts a row once the labeler has applied its end and blob_acc has finished every command ahead of
 it, so a lone result leaves 6 to 10 cycles after its row update in the bench and in every case of make lone-latency
@@ -63,9 +72,17 @@ and the order of make signoff.
 
 Open, and listed in signoff/pending or below:
 
-- No database of the head has a sign-off verdict: layout-05 had not ended (see above), so the base's rtl result on
-  the final netlist, both ECOs' sign-off runs (ECO 2's electrical check among them) and their hand-off views are
-  open.
+- signoff/pending holds layout-05's rtl miss on every level: 888 of the final netlist's 11,196 registers are not
+  paired with the RTL's and 13 RTL registers (run_label's op_seen and op_seen_label, which synthesis merges with
+  runs_wr_data, blob_match's area_triple[0], area_triple[18], cx_area_triple[0] and divisor_held[0]) have no
+  partner. The same check passes on the synthesized netlist, and the equiv check proves the final netlist equal to
+  the synthesized one register by register. Run alone on the databases after scan stitching, resizing and the clock
+  tree, the check already finds no partner for the same 13 registers there (and also fails its outputs and loops
+  items on them). The cause is not found.
+- Neither ECO has a sign-off verdict from layout-05: ECO 2's sign-off run was stopped before its end, before its
+  electrical check reported; ECO 1's round did not end, and its sign-off run and both ECOs' hand-off views did not
+  run. The base's own checks on its final database did not run, and its power-up check failed on a build time-out
+  (see Status).
 - Against revisions before divider-02, make equiv fails in the divider's two centroid forms, on the internal wires
   start_shift and start_remainder only, which those revisions drive and the head ties to 0 (runs/divider-03.rst).
 - The ECO patches as taken on area-06's base run at release-1.1 (commit 2345b24). The tree holds them rebased on
@@ -99,37 +116,35 @@ Open, and listed in signoff/pending or below:
 
 ## Targets and measured results
 
-The figures come from layout-04, one `make signoff` of commit fb977ec in a fresh clone with an empty build folder,
-which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-04.rst).
-The ECO 2 column holds the flow's figures and the ECO count, since its sign-off run was stopped before its end; ECO 1 has no
-column for the same reason. Sign-off's figures are at the corner named, with extracted parasitics and 5% OCV. Release 1.1's figures,
-the latest that passed, are in runs/release-1.1.rst.
+The figures come from layout-05, one `make signoff` of commit 4008623 in a fresh clone with an empty build folder,
+which rebuilt the base from synthesis to GDS and took both ECO rounds on its final database (runs/layout-05.rst).
+The ECO 2 column holds the flow's figures and the ECO count, and its sign-off figures where its run ended; ECO 1 has
+no column, since its sign-off run did not run. Sign-off's figures are at the corner named, with extracted parasitics
+and 5% OCV. Release 1.1's figures, the latest that passed, are in runs/release-1.1.rst.
 
-| target | specification | base (layout-04) | ECO 2 (layout-04) |
+| target | specification | base (layout-05) | ECO 2 (layout-05) |
 |---|---|---|---|
-| core clock, slow corner, after routing | 8.695 ns | +0.108 ns in func, +1.293 ns in shift (pass) | +0.108 ns in the flow (touched paths +0.154 ns); sign-off not ended |
-| hold, every corner, after routing | 0 ns | +0.010 ns at fast (pass) | +0.010 ns at fast in the flow |
-| port skew, clk_core | 0.5 ns | 0.477 ns at slow (pass) | not judged |
-| clock slew | 150 ps at typical | 88.2 ps (pass) | not judged; new flops placed beside their leaf loads (0 to 99 um) |
-| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin of a touched net over a limit in the flow (18 before its repair) |
-| SRAM clock advance, slow | 0.8 ns target, below about 1.7 ns where the macro's setup and hold pass (plan, SRAM timing) | 0.725 ns mean; by pin 0.326 to 1.069 ns (flow's clock report after trim); setup and hold at every macro pin pass at sign-off | frozen tree |
-| throughput | 512 core cycles per row, up to 128 openings | 512 in every bench run (bench_row_cycles); make stretch-rows 8 of 8 rows at 512; **miss** where the runs behind a dense stretch need more port cycles than the fill's wait leaves (model only, no bench case) | not judged |
+| core clock, slow corner, after routing | 8.695 ns | +0.048 ns in func, +0.634 ns in shift (pass) | +0.059 ns in the flow (touched paths +0.031 ns after repair) |
+| hold, every corner, after routing | 0 ns | +0.002 ns at fast (pass) | +0.002 ns at fast in the flow |
+| port skew, clk_core | 0.5 ns | 0.397 ns at slow (pass) | frozen tree |
+| clock slew | 150 ps at typical | 79.8 ps (pass) | new flops placed beside their leaf loads |
+| slew, capacitance, fanout | Liberty limits, fanout 8 | no pin over (pass) | no pin of a touched net over a limit in the flow (22 before its repair) |
+| throughput | 512 core cycles per row, up to 128 openings | 512 in every bench run (bench_row_cycles); make stretch-rows 8 of 8 rows at 512; **miss** where the runs behind a dense stretch need more port cycles than the fill's wait leaves (model only, no bench case) | 16 of 16 bench runs pass |
 | lone result latency | 24 core cycles | 10 after the row update (bench_result_latency); make lone-latency 14 of 14 cases pass | not judged |
 | outline | rectangle 1.25:1, fixed at RTL freeze | core 2,632.32 x 2,101.68 um (1.2525:1) | unchanged (frozen) |
-| utilization | 48% with both ECOs | 47.47% with both ECOs and the allowance (ECO readiness); 47.32% cells and macros at sign-off | not judged |
-| placed cells | about 32,000 | 68,780 cells, buffers and ties aside (1,470,889 um2) | not judged |
-| ECO size | at most 250 added or resized, 1% moved | | 78 instances added, 9 removed, 0 resized, 0 moved (ECO count, pass) |
-| static IR drop | 3% per rail | 0.103% (1.24 mV) (pass) | not judged |
-| power at the workload | no limit; sign-off's figure at typical | 39.02 mW, clock 15.91 mW | not judged |
+| utilization | 48% with both ECOs | 46.93% cells and macros at sign-off (pass); with both ECOs: ECO readiness did not run | not judged |
+| placed cells | about 32,000 | 68,409 cells, buffers and ties aside (1,449,181 um2) | not judged |
+| ECO size | at most 250 added or resized, 1% moved | | 110 instances added, 9 removed, 3 resized, 2 moved of 90,116 (ECO count, pass) |
+| static IR drop | 3% per rail | 0.101% (1.21 mV) (pass) | not judged |
+| power at the workload | no limit; sign-off's figure at typical | 38.62 mW, clock 15.56 mW | not judged |
 | DRC, LVS | clean | 0 on the kit's main rules; LVS passes | not judged |
-| equivalence | netlist against RTL | final against synthesized netlist proved (equiv); against the RTL **miss**: outputs, clocks, resets and macro inputs proved, 935 of 11,172 registers not (rtl) | not judged |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | not judged |
-| ECO readiness | compare slack 0.3 ns, sorter density 60% (plan), utilization with both ECOs 48% | 0.565 ns, 54.8%, 47.47% (pass) | |
-| scan | every flop in a chain, 400 at most | 11,075 flops, shift passes | 11,099 flops, shift passes |
+| equivalence | netlist against RTL | final against synthesized netlist proved (equiv); against the RTL **miss**: ports, outputs, clocks, resets and macro inputs proved, 888 of 11,196 registers not paired (rtl) | final against the ECO's synthesized netlist proved (equiv) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.35% and 99.06%; 90% and 85% | coverage passes in its sign-off run |
+| scan | every flop in a chain, 400 at most | the scan check did not run on the final database | 11,099 flops, shift passes |
 | sign-off verdict | SIGNOFF PASS | **FAIL**, 29 passed; failed rtl | none: the run was stopped before its end |
 
-The block is over twice the requirements' cell count. Sign-off's size check counts 68,780 cells, buffers and ties
-aside, in layout-04's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
+The block is over twice the requirements' cell count. Sign-off's size check counts 68,409 cells, buffers and ties
+aside, in layout-05's base. The label tables of run_label (seven 256-bit vectors), the sorter and the run queue of
 run_cut take most of it. The outline was derived from the routed area of route-02 and frozen (ACE plan, Floorplan).
 
 The DRC runs on the kit's main rules, as a release run does for a block of over 10,000 cells. The extra rules are
