@@ -17,6 +17,17 @@ if {[llength $arrays_left] != 0} {
   error "register arrays left unmapped: $arrays_left"
 }
 
+# REGISTERS OF THEIR OWN
+# Every register of the RTL stays a flop of its own. The opt passes merge flops that share their inputs, such as
+# run_label's op_seen with runs_wr_en and op_seen_label with the low bits of runs_wr_data, or bit 0 of an area and of
+# its triple. Sign-off's rtl check pairs a merged flop with the RTL's registers while it is a plain flop but not once
+# scan has swapped it for a scan flop, and then can't prove the registers that it feeds. The keep attribute stops
+# the merge alone: enables, resets and constants are still folded and unread flops still removed. It is taken off
+# once the flops are mapped.
+yosys proc
+setattr -set keep 1 -set ace_own_register 1 {t:$*dff*}
+puts "Registers kept apart: [llength [tee -q -s result.string select -list a:ace_own_register]] flop cells"
+
 # COARSE
 # Flattening keeps modules marked keep_hierarchy, so the sorter comparators (xsort_cmp) stay whole for the ECO.
 # Carry chains take Yosys's own lookahead map. The Kogge-Stone map cost 14,052 um2 of mapped area and 11,278 um2 at
@@ -97,6 +108,10 @@ opt -nodffe -purge
 # MAPPING
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset keep a:ace_own_register
+setattr -unset ace_own_register a:ace_own_register
+set kept [tee -q -s result.string select -list a:keep {t:sg13g2_*df*} %i]
+if {[llength $kept] != 0} { error "flops still marked keep after mapping: [lrange $kept 0 4]" }
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
