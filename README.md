@@ -54,7 +54,10 @@ mends hold at both corners, every pin over the slew limit and the slow drivers o
 of the paths that cross into them (runs/trial-06.rst).
 
 Synthesis maps every register array of the RTL one register word per entry before its coarse passes, so each
-register keeps the RTL's entry and bit index in its name and sign-off's rtl check pairs it with the RTL's.
+register keeps the RTL's entry and bit index in its name and sign-off's rtl check pairs it with the RTL's. It also
+keeps every register of the RTL as a flop of its own, where the opt passes would merge registers that share their
+inputs: sign-off's rtl check pairs a merged flop while it is a plain flop but not once it is a scan flop
+(runs/rtl-01.rst).
 
 ECO rounds. A new gate on a base net adds its load to the base's driver, so ECO repair runs while a touched net has
 a pin over a slew, capacitance or fanout limit, even where every path meets timing. Each new flop of an ECO joins the nearest leaf of its own clock tree with room
@@ -73,12 +76,12 @@ and the order of make signoff.
 Open, and listed in signoff/pending or below:
 
 - signoff/pending holds layout-05's rtl miss on every level: 888 of the final netlist's 11,196 registers are not
-  paired with the RTL's and 13 RTL registers (run_label's op_seen and op_seen_label, which synthesis merges with
-  runs_wr_data, blob_match's area_triple[0], area_triple[18], cx_area_triple[0] and divisor_held[0]) have no
-  partner. The same check passes on the synthesized netlist, and the equiv check proves the final netlist equal to
-  the synthesized one register by register. Run alone on the databases after scan stitching, resizing and the clock
-  tree, the check already finds no partner for the same 13 registers there (and also fails its outputs and loops
-  items on them). The cause is not found.
+  paired with the RTL's and 13 RTL registers have no partner, while the same check passes on the synthesized
+  netlist and the equiv check proves the final netlist equal to the synthesized one register by register. The 13
+  are registers that synthesis merged with others of the same inputs, and the 888 are those that they feed. Since
+  commit 270b91f synthesis keeps them apart, and on the scan-stitched database of that synthesis, with the final
+  stage's port net names, the rtl check passes (runs/rtl-01.rst); no final netlist of it has been checked, so the
+  row stays until a make signoff shows the check passing.
 - Neither ECO has a sign-off verdict from layout-05: ECO 2's sign-off run was stopped before its end, before its
   electrical check reported; ECO 1's round did not end, and its sign-off run and both ECOs' hand-off views did not
   run. The base's own checks on its final database did not run, and its power-up check failed on a build time-out
