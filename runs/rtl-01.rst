@@ -1,10 +1,10 @@
 Run rtl-01: registers that synthesis merged, and sign-off's rtl check after scan
-===============================================================================
+================================================================================
 
 Layout-05's base failed sign-off's rtl check alone: 888 of the final netlist's 11,196 registers were not paired with
 the RTL's, and 13 registers of the RTL had no partner (runs/layout-05.rst). This run looked for the stage of the flow
 at which the check stops pairing them, and checked a change to synthesis on the first database where it failed.
-Every database here was built in one build folder on this machine; the back end was not run.
+Every database here was built in one build folder on this machine; the flow was not run beyond global route.
 
 Where the pairing breaks
 ------------------------
@@ -52,9 +52,30 @@ used the same script with an earlier wording of its comment.
   items, 106 s. Without the renaming it fails 92 outputs, 99 loops and 468 registers next to the ports, with no
   register unmatched and no RTL register without a partner.
 
+Placement and global route
+--------------------------
+
+The same build folder went on from scan stitching to global route (placement stages on cores 7 to 14 with 8
+threads, the tree and global route on cores 3 to 14 with 12 threads), against layout-05's stages of 4008623:
+
+=================  ==========================================  ==========================================
+stage              this run (270b91f's synthesis)              layout-05 (4008623)
+=================  ==========================================  ==========================================
+detail placement   -0.205 ns, TNS -2.86 ns, 2,492,935 um2      +0.009 ns, TNS 0, 2,488,325 um2
+clock tree         -0.529 ns, TNS -9.37 ns, 2,583,693 um2      -0.038 ns, TNS -0.068 ns, 2,576,198 um2
+global route       -0.553 ns, TNS -32.3 ns, hold +0.011 ns,    -0.337 ns, TNS -27.0 ns, hold +0.014 ns,
+                   2,602,354 um2, no overflow                  2,591,764 um2, no overflow
+=================  ==========================================  ==========================================
+
+Synthesis gave 138,006 cells against 137,403, 13 of them the flops kept apart. At global route the flow's report of
+the worst paths by group holds five failing paths, all from run_label's seen_cur[234] into its close registers
+(close_valid and close_row, -0.553 to -0.538 ns); layout-04 went from -0.493 ns at global route to +0.108 ns after its
+post-route stages and layout-05 from -0.337 ns to +0.048 ns. Detailed routing and the post-route stages were not
+run on this synthesis.
+
 Not run
 -------
 
-The flow after scan stitching and sign-off on a final netlist of this synthesis: whether the whole rtl check passes
-on the final netlist of a make signoff is open until one runs. The change adds 13 flops to the placement, whose
-effect on timing was not read here.
+Detailed routing, the post-route stages and sign-off on a final netlist of this synthesis: whether the whole rtl
+check passes on the final netlist of a make signoff, and whether the post-route stages close the 0.553 ns at global
+route, are open until one runs.

@@ -88,3 +88,4 @@ trial-10,2026-12-30,ff60725,global route (3 threads; trial; no sign-off run),-0.
 layout-03,2026-12-30,76554a8,sign-off (make signoff from an empty build folder),-0.263,-5.35,+0.012,0,0,1460260,68859,47.28,SIGNOFF FAIL for the base with 25 passed (setup -0.263 func at span_fill map words and -0.191 shift at rst_core_n's bound; faults on the stale slow_row patch; power 38.50 mW ir 0.115% electrical passed under stale pending rows); ECO 2 to GDS 77 changed 0 moved and SIGNOFF FAIL 24 passed (clock slew 259 ps at its new flops' leaves and frozen exception names besides); ECO 1 round stopped in its repair on replace_cell (STA-0116); readiness 0.879 ns 49.1% 47.28% with both ECOs and the allowance
 layout-04,2026-12-30,fb977ec,sign-off (make signoff from an empty build folder; clone moved to 0504115 and 89e9b50),+0.108,0.0,+0.010,0,0,1470889,68780,47.47,SIGNOFF FAIL for the base with 29 passed (rtl: 935 of 11172 registers not proved against the RTL; outputs clocks resets and macros proved); shift +1.293; power 39.02 mW ir 0.103% port skew 0.477 ns; groute -0.493 TNS -15.4; ECO 2 to GDS 78 added 9 removed 0 moved with 18 electrical pins repaired and sign-off not ended; ECO 1 repair stopped on EST-0104 then +0.074 after the resize mend with 79 added 49 removed 1 resized; readiness 0.565 ns 54.8% 47.47%
 layout-05,2026-12-31,4008623,sign-off (make signoff from an empty build folder; stopped before its end),+0.048,0.0,+0.002,0,0,1449181,68409,46.93,SIGNOFF FAIL for the base with 29 passed (rtl: 888 of 11196 registers not paired with the RTL and 13 RTL registers with no partner; outputs clocks resets and macros proved); shift +0.634 after the fix stage mended -0.743; power 38.62 mW ir 0.101% port skew 0.397 ns clock slew 79.8 ps; groute -0.337 TNS -27.0; ECO 2 to GDS 110 added 9 removed 3 resized 2 moved and its sign-off run stopped with none failed; ECO 1 round stopped in its fix stage; power-up failed on its build time-out
+rtl-01,2026-12-31,270b91f,global route (trial; no sign-off run),-0.553,-32.261,+0.011,0,,2602354,,47,synthesis keeps merged registers apart (11088 flops; 138006 cells; 2739332 um2); rtl check passes on the scan-stitched database with the final port net names (6 of 6 in 106 s) where 4008623 left 13 RTL registers without partner; detail -0.205 TNS -2.86; cts -0.529 TNS -9.37; worst run_label seen_cur[234] into close_valid and close_row
