@@ -4,7 +4,7 @@ Run rtl-01: registers that synthesis merged, and sign-off's rtl check after scan
 Layout-05's base failed sign-off's rtl check alone: 888 of the final netlist's 11,196 registers were not paired with
 the RTL's, and 13 registers of the RTL had no partner (runs/layout-05.rst). This run looked for the stage of the flow
 at which the check stops pairing them, and checked a change to synthesis on the first database where it failed.
-Every database here was built in one build folder on this machine; the flow was not run beyond global route.
+Every database here was built in one build folder on this machine; the flow was run to detailed routing.
 
 Where the pairing breaks
 ------------------------
@@ -52,8 +52,8 @@ used the same script with an earlier wording of its comment.
   items, 106 s. Without the renaming it fails 92 outputs, 99 loops and 468 registers next to the ports, with no
   register unmatched and no RTL register without a partner.
 
-Placement and global route
---------------------------
+Placement and routing
+---------------------
 
 The same build folder went on from scan stitching to global route (placement stages on cores 7 to 14 with 8
 threads, the tree and global route on cores 3 to 14 with 12 threads), against layout-05's stages of 4008623:
@@ -70,12 +70,14 @@ global route       -0.553 ns, TNS -32.3 ns, hold +0.011 ns,    -0.337 ns, TNS -2
 Synthesis gave 138,006 cells against 137,403, 13 of them the flops kept apart. At global route the flow's report of
 the worst paths by group holds five failing paths, all from run_label's seen_cur[234] into its close registers
 (close_valid and close_row, -0.553 to -0.538 ns); layout-04 went from -0.493 ns at global route to +0.108 ns after its
-post-route stages and layout-05 from -0.337 ns to +0.048 ns. Detailed routing and the post-route stages were not
-run on this synthesis.
+post-route stages and layout-05 from -0.337 ns to +0.048 ns. Detailed routing then ended with 0 violations (158, 23
+and 9 in its first rounds), its antenna repair found 17 violations after the first routing and 0 after the second,
+and the design area was 2,602,485 um2; it ran from about 15:00 to 15:34 on cores 3 to 14. The repair stage was
+started and stopped before its first report, so no timing after detailed routing was read.
 
 Not run
 -------
 
-Detailed routing, the post-route stages and sign-off on a final netlist of this synthesis: whether the whole rtl
+The post-route stages and sign-off on a final netlist of this synthesis: whether the whole rtl
 check passes on the final netlist of a make signoff, and whether the post-route stages close the 0.553 ns at global
 route, are open until one runs.
